@@ -1,0 +1,119 @@
+Segment-trigger board specification
+===================================
+
+The board finds, for every pretrigger region, the straight track segment in
+each of three drift-tube chambers and sends it to the sector combiner exactly
+64 crossings after the region's pretrigger frame started. This document gives
+the algorithm as the RTL computes it, every number format, the timing and the
+behaviour at resets. The pins, frames and registers are in the interface
+document, and the C++ model in ``model/`` computes the same numbers bit for
+bit.
+
+Units and formats
+-----------------
+
+Lengths use one unit, LU = 15 µm, so radii, wire positions and intercepts
+add without scaling. Times use the TDC's 0.78125 ns bin. Angles are slopes
+dy/dz.
+
+==================  ========  ===========  =========================================
+Quantity            Symbol    Format       Notes
+==================  ========  ===========  =========================================
+Hit time            t         u17, bins    32 bcid + fine, below 114048
+Region crossing     N         u12          From the pretrigger frame
+Pretrigger slope    M         s16          m̄ = M / 2\ :sup:`14`
+√(1+m̄²)             S         u17          S / 2\ :sup:`15`
+m̄ / √(1+m̄²)         U         s16          U / 2\ :sup:`15`
+Tube t0             t0        u11, bins    Tube table
+Wire position       y, z      s18, s15 LU  Tube table, chamber frame
+Hit offset          d         u17, bins    (t − 32 N) mod 114048
+r(t) index          k         u10          clamp(d − t0, 0, 1023)
+Radius              r         u10 LU       r(t) table
+r·√(1+m̄²)           rs        u12 LU       (r S + 2\ :sup:`14`) >> 15
+m̄·z                 mz        s17 LU       (M z + 2\ :sup:`13`) >>> 14
+Wire base           base      s19 LU       y − mz
+Candidates          b+, b−    s19 LU       base + rs, base − rs
+Candidate bin       bin(b)    s13          (b · 15729) >>> 20, bins of 0.99998 mm
+==================  ========  ===========  =========================================
+
+``>>>`` is an arithmetic shift, so it rounds toward minus infinity. S is the
+integer square root, rounded down, of 2\ :sup:`30` + 4 M², and U is
+M · 2\ :sup:`16` / S rounded toward zero. The scheduler computes S and U once
+per region and hands them to the engines with the region.
+
+Region and hit matching
+-----------------------
+
+A region of chamber c takes the hit words whose tube lies between the
+region's lowest and highest tube and whose offset d is below the match
+window W. Which words are looked at is set by their arrival stamp s (see the
+interface document) against the region's crossing N, the pretrigger latency
+P, the lookback L and the deadline D. With q = (s − N − P) mod 3564 taken in
+the range −1782 to 1781:
+
+* −L ≤ q < D: the word is used.
+* D ≤ q < D + 2: a matching word is not used and sets the late flag.
+* otherwise the word is not looked at.
+
+Every matched word is counted. None is ever removed, whatever the order of
+arrival.
+
+Tangent candidates and the peak
+-------------------------------
+
+Each matched hit gives two candidates, b+ and b−. Every candidate counts the
+candidates of the region, its own included, whose bin is its own bin or the
+next one up. The peak is the candidate with the highest count, and ties go to
+the lowest bin. Its bin P opens the two-bin peak window, bins P and P + 1.
+The reference value of the window is C = ((P + 1) · 8533) >>> 7, in LU.
+
+A region with more than 16 matched hits gets no peak and no fit (quality 4).
+
+Selection and signs
+-------------------
+
+A hit with exactly one candidate in the window is selected with that sign,
+α = +1 for b+ and α = −1 for b−. A hit with both candidates in the window is
+selected with its sign open. A hit with neither is not selected. Where two
+selected hits share a tube, the one with the lower d is kept, and two hits
+with equal tube and equal d are the same hit.
+
+If fewer than three hits are selected, the segment carries quality 3.
+
+Both candidates of a hit lie in a window two bins wide only when 2 rs is
+below 2 mm, so an open hit passes within 1 mm of its wire. Wires of one layer
+are 30 mm apart, so one layer can hold at most one open hit, and a chamber of
+two multilayers with three layers each leaves at most six open signs, 64
+combinations. The fitter tries all of them. If a tube table places wires so
+that more than six signs stay open, the six open hits of the lowest tubes
+are enumerated and the others take α = +1.
+
+Fit
+---
+
+Each selected hit k contributes a point (a\ :sub:`k`, x\ :sub:`k`) to a
+straight-line least-squares fit x = b' + a δ with unit weights:
+
+* x\ :sub:`k` = base\ :sub:`k` + α\ :sub:`k` rs\ :sub:`k` − C, which is the
+  chosen candidate relative to the window reference;
+* a\ :sub:`k` = z\ :sub:`k` − α\ :sub:`k` ru\ :sub:`k` for a hit with a fixed
+  sign, where ru\ :sub:`k` = (r\ :sub:`k` U + 2\ :sup:`14`) >>> 15;
+* a\ :sub:`k` = z\ :sub:`k` for a hit with an open sign.
+
+This is the seeded method's linearization x + w δ − b = 0 with a = −w. For an
+open hit the term α r u is below 1 mm, so its contribution to x through δ is
+below 4 µm for a 4 mrad slope error, and leaving it out makes the design of
+the fit the same for every combination of open signs.
+
+The fitter evaluates χ² for every combination of the open signs, keeps the
+lowest, and solves the kept combination for b' and δ. The intercept is
+b = C + b'. The exact integer arithmetic, its widths and its roundings, and
+the rule for equal χ², are given in the section on fit arithmetic.
+
+Segment fields
+~~~~~~~~~~~~~~
+
+* intercept: b − y\ :sub:`ref`, rounded to LU, saturated to s16;
+* slope_corr: δ in units of 2\ :sup:`−15`, rounded, saturated to s12;
+* chi2: χ² in units of 64 LU², rounded, saturated at 255;
+* hits: the number of selected hits.
