@@ -117,3 +117,14 @@ Segment fields
 * slope_corr: δ in units of 2\ :sup:`−15`, rounded, saturated to s12;
 * chi2: χ² in units of 64 LU², rounded, saturated at 255;
 * hits: the number of selected hits.
+
+Slots
+-----
+
+There are four slots, and a slot is one engine in each chamber. A pretrigger
+frame with a good CRC takes the lowest free slot. The slot stays busy from
+the frame's acceptance until its three segment frames have been sent, 768 UI
+after the frame start, so at most four regions are open within any 64
+crossings. Where frames end in the same lane-clock cycle on both lanes, lane 0
+takes its slot first. A frame that finds no free slot still produces its
+three segment frames at the fixed time, with quality 5.
