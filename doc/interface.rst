@@ -202,21 +202,22 @@ refused with the busy status and change nothing. After a swap the shadow
 bank holds the previously active tables, so the host writes a shadow bank in
 full before each swap.
 
-==============================  ==============================================
-Address                         Entry
-==============================  ==============================================
-0x04000 + 512 c + 2 region      Region entry word 0: lowest tube in bits 8:0,
-                               highest tube in bits 24:16
-0x04000 + 512 c + 2 region + 1  Region entry word 1: reference position
-                               y\ :sub:`ref`, signed 18 bits, 15 µm LSB
-0x08000 + 2048 c + 2 tube      Tube entry word 0: wire y, signed 18 bits,
-                               15 µm LSB, in bits 17:0
-0x08000 + 2048 c + 2 tube + 1  Tube entry word 1: t0 in bits 26:16 (0.78125 ns
-                               bins, unsigned), wire z in bits 14:0 (signed,
-                               15 µm LSB)
-0x10000 + 1024 c + index       r(t) entry: radius in bits 9:0, 15 µm LSB, for
-                               drift time ``index`` in 0.78125 ns bins
-=============================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Word address
+     - Entry
+   * - 0x04000 + 512 c + 2 region
+     - Region entry word 0: lowest tube in bits 8:0, highest tube in bits 24:16.
+   * - 0x04000 + 512 c + 2 region + 1
+     - Region entry word 1: reference position y\ :sub:`ref`, signed 18 bits, 15 µm LSB.
+   * - 0x08000 + 2048 c + 2 tube
+     - Tube entry word 0: wire y, signed 18 bits, 15 µm LSB, in bits 17:0.
+   * - 0x08000 + 2048 c + 2 tube + 1
+     - Tube entry word 1: t0 in bits 26:16 (0.78125 ns bins, unsigned), wire z in bits 14:0 (signed, 15 µm LSB).
+   * - 0x10000 + 1024 c + index
+     - r(t) entry: radius in bits 9:0, 15 µm LSB, for drift time ``index`` in 0.78125 ns bins.
 
 A hit matches a region of chamber c when its tube lies between the lowest
 and the highest tube of the region's entry, both included. Positions are in the chamber

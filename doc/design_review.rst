@@ -1,0 +1,98 @@
+Design review
+=============
+
+The board's plan was worked through by reviewers who had no part in it, with
+concrete cases for rates, buffer depths, clock crossings, resources and pins.
+Each fault they could show is listed here with the fix the plan took and the
+test or run that covers it. A finding is closed only when that test or run
+exists in the repository and passes. Later faults, and later changes of the
+architecture, are added at the end of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 22 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - serious
+     - At 200 kHz per tube a chamber runs at 93 to 94% of its lane capacity. With a queue per lane hits wait about 650 ns, and even one shared queue loses a hit on 11% of 6-hit tracks at a 20-crossing deadline.
+     - The multiplexer is expected to keep one queue for its eight lanes, and the model's generator sends hits that way. The engine tail was cut so the deadline can reach 30 crossings (nominal 26).
+     - Physics study, deadline-miss figures at 200 kHz and at 2.8 Gb/s
+     - open
+   * - DR-2
+     - serious
+     - With positions relative to each multilayer's middle, a track's candidates fall in two bins 60 mm apart at m̄ = 0.3, so a 3 + 3 track keeps one multilayer.
+     - One frame per chamber with the origin at its middle, and a two-bin peak window with ties to the lowest bin, in the model and in the double-precision run.
+     - Model unit test of a 3 + 3 track at slopes 0.3 and 0.8, physics study
+     - open
+   * - DR-3
+     - serious
+     - At D = 24 the last hit, a one-candidate-per-cycle histogram and the unbudgeted transmit path add up to 63 to 67 crossings.
+     - D is measured at the pins, candidates are held in registers two per cycle, the fit has a fixed cycle budget, and every stage including transmit is in the budget.
+     - Top-level case at D = 30 with eight hits in the last crossing, 16 hits and open signs, segment on time with a full fit
+     - open
+   * - DR-4
+     - serious
+     - With 17 hits or a duplicate tube, evicting a counted hit leaves a stale peak, so the result depends on arrival order.
+     - Every matched hit is counted and none is removed. Above 16 hits the overflow code goes out with no fit. Duplicate tubes are resolved in selection.
+     - Model and top-level cases with one hit set in several orders (17 hits, duplicate tubes, tied peaks)
+     - open
+   * - DR-5
+     - serious
+     - A bunch-clock loss resets the deadline, lookback and active bank in the bunch domains while the host still holds the old shadow index and writes the live bank.
+     - Configuration and active banks live in the system domain and are copied to the processing domain after every reset release.
+     - Top-level relock case with non-default settings and no register writes
+     - open
+   * - DR-6
+     - serious
+     - A reset of the processing domain alone zeroes a result FIFO's write pointer while the read pointer stays, and six stale results go out.
+     - Every crossing FIFO and bridge is reset from both sides and held until both have left reset. Results carry slot and sequence tags, checked at release.
+     - Each domain reset alone in mid-traffic, and an access in the first cycle after each reset
+     - open
+   * - DR-7
+     - moderate
+     - Host writes continue into a shadow bank whose swap is pending, so the new bank mixes two updates.
+     - Shadow writes are refused with the busy status from the swap request until the acknowledge.
+     - Register testbench: write during a pending swap, swap with four regions open
+     - open
+   * - DR-8
+     - moderate
+     - A tube entry of 37 to 41 bits does not fit one 512 x 36 EBR.
+     - Tube tables take more than one EBR width per bank.
+     - Synthesis report, full-chamber table load and readback
+     - open
+   * - DR-9
+     - moderate
+     - An EBR histogram cleared by replay keeps stale counts after a reset in mid-region.
+     - Register-held candidates, nothing kept between regions.
+     - Processing reset in mid-region, next region against the model
+     - open
+   * - DR-10
+     - moderate
+     - A lookback counted from the time a region opens misses 27% of the second frame's hits.
+     - Scans start at the pointer-table entry of the frame's own crossing minus the lookback, and one history pass serves every region opened before it began.
+     - Four regions in one crossing with hits at the earliest times of the window
+     - open
+   * - R-1
+     - serious
+     - A track along a row of wires within 1 mm of four of them leaves four signs open, but the fitter tried only eight combinations.
+     - The largest open count follows from the geometry: one open hit per layer, six per chamber. The fitter enumerates all 64 combinations.
+     - Model unit tests with four and six open signs
+     - open
+   * - R-2
+     - serious
+     - The deadline cut of a frame 8.33 crossings after another falls between two pointer-table entries, and the lane and pretrigger clocks are asynchronous, so the cut moves after a relock.
+     - Deadline and lookback are whole crossings on the chamber's arrival stamp, counted from its orbit marker, and derived from the frame's bunch ID in both the RTL and the model.
+     - Model unit tests of the window edges, top-level relock case
+     - open
+   * - R-3
+     - serious
+     - A 64-entry pointer table is overwritten before a region with lookback above about 45 opens.
+     - The pointer table has 128 entries and the pass time is derived for the largest lookback.
+     - Matcher test at lookback 63 with the second frame opening late
+     - open
