@@ -73,7 +73,9 @@ word's last character has index ``i``. Its stamp is
    s = floor(5 i / 6) mod 3564
 
 that is, 10 UI per character against 12 UI per crossing. The count restarts
-at every marker. Because the stamp depends only on the character stream, the
+at every marker. The stamp counts the crossing of arrival at the board's pins
+from the marker's own arrival, so fibre and multiplexer delays only move the
+pretrigger latency P, never the rules. Because the stamp depends only on the character stream, the
 same input gives the same stamps after every reset and relock, whatever the
 phase of the board's clocks. A chamber is synchronized once it has seen an
 orbit marker on its live lanes.
@@ -186,6 +188,8 @@ Address    Name              Bits   Reset      Meaning
                                                chamber c (bit 3 swaps the region
                                                table). Reads the pending requests.
 0x00105    ACTIVE_BANK       3:0    0          Active bank of each table set
+0x00106    ROAD              15:0   4000       R, half-width of the road around
+                                               the pretrigger line, LU
 =========  ================  =====  =========  ====================================
 
 Values outside a field's range are clamped to its limits on write, and the

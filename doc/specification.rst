@@ -55,7 +55,17 @@ the range −1782 to 1781:
 * D ≤ q < D + 2: a matching word is not used and sets the late flag.
 * otherwise the word is not looked at.
 
-Every matched word is counted. None is ever removed, whatever the order of
+The tube range is a band across all six layers, so for a steep track it
+holds many more tubes than the track crosses. The engine therefore applies a
+road that follows the pretrigger slope: after calibration, a hit is matched
+only if its wire base (y − m̄ z) lies within R of the region's reference,
+that is −R ≤ base − y\ :sub:`ref` ≤ R, with R the ROAD register in LU. A hit
+outside the road is dropped before it is counted, so it can neither fill the
+candidate array nor cause an overflow. With 30 mm tubes, a 60 mm road is
+about four columns of tubes per layer, which at 200 kHz per tube and an
+850 ns window holds about four background hits beside a track's six.
+
+Every matched hit is counted. None is ever removed, whatever the order of
 arrival.
 
 Tangent candidates and the peak
@@ -123,8 +133,8 @@ Slots
 
 There are four slots, and a slot is one engine in each chamber. A pretrigger
 frame with a good CRC takes the lowest free slot. The slot stays busy from
-the frame's acceptance until its three segment frames have been sent, 768 UI
-after the frame start, so at most four regions are open within any 64
-crossings. Where frames end in the same lane-clock cycle on both lanes, lane 0
+the frame's acceptance until its release time, 768 UI after the frame start,
+when its three segment frames start. A frame accepted after that time can
+take the slot, so at most four regions are open within any 64 crossings. Where frames end in the same lane-clock cycle on both lanes, lane 0
 takes its slot first. A frame that finds no free slot still produces its
 three segment frames at the fixed time, with quality 5.

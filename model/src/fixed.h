@@ -27,6 +27,7 @@ struct EngineInput {
     bool late = false;
     bool lane_error = false;
     bool unsynced = false;
+    int road = 4000;                // R, LU
 };
 
 struct EngineOutput {

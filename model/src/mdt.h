@@ -53,6 +53,7 @@ struct Config {
     int deadline = 26;       // D, 0 to 30
     int lookback = 24;       // L, 0 to 63
     int window = 1088;       // W, bins
+    int road = 4000;         // R, LU
 };
 
 struct Pretrigger {
