@@ -1,0 +1,857 @@
+// Per-chamber hit buffer and time/region matcher.
+// The lane side writes every hit word into its lane ring, tagged with a
+// crossing count, and writes one pointer-table entry (the eight write
+// pointers and the stamp) at every new crossing. The processing side loads
+// those entries in order, reads each ring live up to the latest entry and
+// runs history passes from the entry of the window start for regions that
+// open after their first hits arrived. One merge feeds a window filter per
+// slot, and hit_done and rgn_final follow once the crossings are complete.
+module mdt_matcher (
+    // lane side
+    input  wire         clk_lane,
+    input  wire         rst_lane,
+    input  wire         chr_tick,
+    input  wire [7:0]   word_valid,
+    // The reserved bits 22:17 of every hit word are ignored.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [255:0] word_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [11:0]  stamp,
+    input  wire         synced,
+    input  wire [7:0]   lane_dead,
+    input  wire [7:0]   lane_err,       // code or disparity error pulse per lane
+
+    // processing side
+    input  wire         clk_proc,
+    input  wire         rst_proc,
+    input  wire [11:0]  cfg_pt_latency, // P
+    input  wire [5:0]   cfg_lookback,   // L
+    input  wire [4:0]   cfg_deadline,   // D
+    input  wire [10:0]  cfg_window,     // W
+
+    input  wire         rgn_open,       // pulse: region opens in slot rgn_slot
+    input  wire [1:0]   rgn_slot,
+    input  wire [11:0]  rgn_bcid,
+    input  wire [8:0]   rgn_tube_lo,
+    input  wire [8:0]   rgn_tube_hi,
+
+    output reg  [3:0]   hit_valid,      // per slot, at most one hit per cycle
+    output reg  [35:0]  hit_tube,       // slot s in [9*s +: 9]
+    output reg  [67:0]  hit_d,          // slot s in [17*s +: 17], d = (t - 32 N) mod 114048
+    output reg  [3:0]   hit_done,       // pulse: no more hits for the slot's region
+    output reg  [3:0]   rgn_final,      // pulse: late window over, flags below valid
+    output reg  [3:0]   rgn_late,
+    output reg  [3:0]   rgn_lane_err,
+    output reg  [3:0]   rgn_unsync,
+
+    output reg          ev_late_hit,    // monitor pulses in clk_proc
+    output reg          ev_format_err
+);
+
+localparam [11:0] ORBIT    = 12'd3564;
+localparam [6:0]  AGE_MAX  = 7'd100;     // oldest table entry a history pass may start from
+localparam        FAR      = 400;        // window offsets beyond this are not served
+
+integer l;
+integer s;
+
+// Ring addresses run through a 9-bit LFSR instead of a binary count. They
+// are only ever compared for equality, and the ring then uses 511 of its
+// 512 words without a carry chain per pointer.
+localparam [8:0] RING_FIRST = 9'h001;
+function [8:0] ring_next;
+    input [8:0] addr;
+    ring_next = {addr[7:0], addr[8] ^ addr[4]};
+endfunction
+
+// ---------------------------------------------------------------------------
+// Reset crossing
+
+// Each side holds its crossing logic in reset while the other side is in
+// reset, and the processing side leaves last because it follows the lane
+// side's combined reset.
+reg  [1:0] proc_rst_lane;
+always @(posedge clk_lane or posedge rst_proc)
+    if (rst_proc)
+        proc_rst_lane <= 2'b11;
+    else
+        proc_rst_lane <= {proc_rst_lane[0], 1'b0};
+
+wire lrst = rst_lane | proc_rst_lane[1];
+
+reg  [1:0] lane_rst_proc;
+always @(posedge clk_proc or posedge lrst)
+    if (lrst)
+        lane_rst_proc <= 2'b11;
+    else
+        lane_rst_proc <= {lane_rst_proc[0], 1'b0};
+
+wire lane_down = lane_rst_proc[1];
+wire prst      = rst_proc | lane_down;
+
+// ---------------------------------------------------------------------------
+// Lane side: ring and table writes
+
+reg  [7:0]   in_valid;
+reg  [207:0] in_word;          // {tube, t} per lane
+reg  [11:0]  in_stamp;
+reg          in_changed;
+reg          in_step1;
+reg          in_step2;
+reg          in_err;
+reg          in_unsync;
+
+reg  [9:0]   wr_c;
+reg  [9:0]   wr_c1;
+reg  [9:0]   wr_c2;
+reg  [11:0]  wr_stamp;
+reg  [11:0]  stamp_p1;
+reg  [11:0]  stamp_p2;
+reg          wr_first;
+reg  [71:0]  wp;
+reg          skip_pend;
+reg  [71:0]  skip_ptr;
+reg          acc_err;
+reg          acc_unsync;
+
+reg          tab_we;
+reg  [6:0]   tab_waddr;
+reg  [86:0]  tab_wdata;          // {brk, unsync, err, stamp, pointers}
+reg  [9:0]   pub_c;
+reg  [9:0]   pub_gray;
+
+// input stage
+// Ticks are at least two lane cycles apart, so the stamp compares made here
+// always see the stamp of the previous tick already written back.
+always @(posedge clk_lane or posedge lrst) begin
+    if (lrst) begin
+        in_valid   <= 8'd0;
+        in_word    <= 208'd0;
+        in_stamp   <= 12'd0;
+        in_changed <= 1'b0;
+        in_step1   <= 1'b0;
+        in_step2   <= 1'b0;
+        in_err     <= 1'b0;
+        in_unsync  <= 1'b0;
+    end else begin
+        in_valid <= chr_tick ? word_valid : 8'd0;
+        for (l = 0; l < 8; l = l + 1)
+            in_word[26*l +: 26] <= {word_data[32*l+23 +: 9], word_data[32*l +: 17]};
+        in_stamp   <= stamp;
+        in_changed <= chr_tick & (wr_first | (stamp != wr_stamp));
+        in_step1   <= ~wr_first & (stamp == stamp_p1);
+        in_step2   <= ~wr_first & (stamp == stamp_p2);
+        in_err     <= |lane_err | |lane_dead;
+        in_unsync  <= ~synced;
+    end
+end
+
+wire ev_err    = in_err;
+wire ev_unsync = in_unsync;
+wire changed   = in_changed;
+wire step1     = in_step1;
+wire step2     = in_step2;
+wire [9:0] c_new = ~changed ? wr_c : step2 ? wr_c2 : wr_c1;
+wire [9:0] pub_next = pub_c + 10'd1;
+
+always @(posedge clk_lane or posedge lrst) begin
+    if (lrst) begin
+        wr_c       <= 10'd0;
+        wr_c1      <= 10'd1;
+        wr_c2      <= 10'd2;
+        wr_stamp   <= 12'd0;
+        stamp_p1   <= 12'd0;
+        stamp_p2   <= 12'd0;
+        wr_first   <= 1'b1;
+        wp         <= {8{RING_FIRST}};
+        skip_pend  <= 1'b0;
+        skip_ptr   <= {8{RING_FIRST}};
+        acc_err    <= 1'b0;
+        acc_unsync <= 1'b0;
+        tab_we     <= 1'b0;
+        tab_waddr  <= 7'd0;
+        tab_wdata  <= 87'd0;
+        pub_c      <= 10'd0;
+        pub_gray   <= 10'd0;
+    end else begin
+        tab_we     <= 1'b0;
+        wr_c1      <= wr_c + 10'd1;
+        wr_c2      <= wr_c + 10'd2;
+        acc_err    <= acc_err | ev_err;
+        acc_unsync <= acc_unsync | ev_unsync;
+
+        // A stamp step of two is the orbit wrap that skips 3563. The
+        // skipped crossing still gets its entry, one cycle later, so that
+        // crossing counts and stamps stay in step.
+        if (skip_pend) begin
+            tab_we    <= 1'b1;
+            tab_waddr <= wr_c[6:0];
+            tab_wdata <= {3'b000, wr_stamp, skip_ptr};
+            skip_pend <= 1'b0;
+        end
+
+        if (changed) begin
+            tab_we     <= 1'b1;
+            tab_waddr  <= wr_c[6:0] + 7'd1;
+            tab_wdata  <= {~(step1 | step2), acc_unsync, acc_err, step2 ? stamp_p1 : in_stamp, wp};
+            acc_err    <= ev_err;
+            acc_unsync <= ev_unsync;
+            wr_c       <= c_new;
+            wr_stamp   <= in_stamp;
+            stamp_p1   <= (in_stamp >= ORBIT - 12'd1) ? in_stamp - (ORBIT - 12'd1) : in_stamp + 12'd1;
+            stamp_p2   <= (in_stamp >= ORBIT - 12'd2) ? in_stamp - (ORBIT - 12'd2) : in_stamp + 12'd2;
+            wr_first   <= 1'b0;
+            if (step2) begin
+                skip_pend <= 1'b1;
+                skip_ptr  <= wp;
+            end
+        end
+
+        for (l = 0; l < 8; l = l + 1)
+            if (in_valid[l])
+                wp[9*l +: 9] <= ring_next(wp[9*l +: 9]);
+
+        // publish each entry as it is written
+        if (tab_we) begin
+            pub_c    <= pub_next;
+            pub_gray <= pub_next ^ (pub_next >> 1);
+        end
+    end
+end
+
+// ---------------------------------------------------------------------------
+// Rings and pointer table
+
+wire [7:0]   rd_re;
+wire [71:0]  rd_addr;
+wire [287:0] rd_data;
+
+genvar g;
+generate
+    for (g = 0; g < 8; g = g + 1) begin : ring
+        mdt_matcher_ram #(.AW(9), .DW(36)) ram (
+            .wclk  (clk_lane),
+            .we    (in_valid[g] & ~lrst),
+            .waddr (wp[9*g +: 9]),
+            .wdata ({c_new, in_word[26*g +: 26]}),
+            .rclk  (clk_proc),
+            .re    (rd_re[g]),
+            .raddr (rd_addr[9*g +: 9]),
+            .rdata (rd_data[36*g +: 36])
+        );
+    end
+endgenerate
+
+wire        tab_re;
+wire [6:0]  tab_raddr;
+wire [86:0] tab_rdata;
+
+mdt_matcher_ram #(.AW(7), .DW(87)) table_ram (
+    .wclk  (clk_lane),
+    .we    (tab_we),
+    .waddr (tab_waddr),
+    .wdata (tab_wdata),
+    .rclk  (clk_proc),
+    .re    (tab_re),
+    .raddr (tab_raddr),
+    .rdata (tab_rdata)
+);
+
+// ---------------------------------------------------------------------------
+// Processing side: entry loader
+
+reg  [9:0] pub_s1;
+reg  [9:0] pub_s2;
+reg  [1:0] synced_s;
+always @(posedge clk_proc or posedge prst)
+    if (prst) begin
+        pub_s1   <= 10'd0;
+        pub_s2   <= 10'd0;
+        synced_s <= 2'b00;
+    end else begin
+        pub_s1   <= pub_gray;
+        pub_s2   <= pub_s1;
+        synced_s <= {synced_s[0], synced};
+    end
+
+wire synced_p = synced_s[1];
+
+reg [9:0] pub_bin;
+integer b;
+always @* begin
+    pub_bin[9] = pub_s2[9];
+    for (b = 8; b >= 0; b = b - 1)
+        pub_bin[b] = pub_bin[b+1] ^ pub_s2[b];
+end
+
+// slot state
+localparam [1:0] ST_IDLE = 2'd0, ST_COLLECT = 2'd1, ST_LATE = 2'd2;
+reg  [1:0]  state    [0:3];
+reg  [9:0]  c_s      [0:3];
+reg  [9:0]  c_b      [0:3];
+reg  [9:0]  c_end    [0:3];
+reg  [9:0]  c_late   [0:3];
+reg  [11:0] n_bcid   [0:3];
+reg  [12:0] n_wrap   [0:3];     // 3564 - N
+reg  [10:0] win      [0:3];
+reg  [6:0]  ld_lim   [0:3];     // L + D
+reg  [6:0]  ld_lim2  [0:3];     // L + D + 2
+reg  [35:0] tube_lo;
+reg  [35:0] tube_hi;
+reg  [3:0]  force_end;
+reg  [3:0]  win_open;
+reg  [3:0]  end_seen;
+reg  [3:0]  late_seen;
+reg  [3:0]  flag_late;
+reg  [3:0]  flag_err;
+reg  [3:0]  flag_unsync;
+
+reg  [9:0]  ld_asked;
+reg         ld_land;
+reg  [9:0]  c_live;
+reg  [11:0] s_live;
+reg  [71:0] limit;
+reg         base_ok;
+reg  [6:0]  valid_age;
+reg  [6:0]  err_age;
+reg  [6:0]  unsync_age;
+
+// pass control
+reg  [3:0]  hist_wait;
+reg  [9:0]  hist_first;
+reg         start_req;
+reg         start_fly;
+reg  [71:0] start_ptr;
+reg  [3:0]  pass_now;
+reg         pass_run;
+wire [3:0]  pass_take = (!pass_run && !start_req && !start_fly) ? hist_wait : 4'd0;
+wire        pass_go   = pass_take != 4'd0;
+
+// The loader holds at a region's last entry, or as soon as a region has
+// passed it, until the readers have caught up, so that hit_done and
+// rgn_final find a quiet moment even under full traffic. It never holds
+// while the region still waits for history, nor once it trails the lane
+// side by 16 entries, so the table can never be overrun.
+/* verilator lint_off UNUSEDSIGNAL */
+wire [9:0] ld_ahead = pub_bin - ld_asked;
+/* verilator lint_on UNUSEDSIGNAL */
+reg freeze;
+always @* begin
+    freeze = 1'b0;
+    for (s = 0; s < 4; s = s + 1)
+        if (!force_end[s] && !hist_wait[s] && !pass_now[s] &&
+            ((state[s] == ST_COLLECT && (ld_asked == c_end[s] || end_seen[s])) ||
+             (state[s] == ST_LATE && (ld_asked == c_late[s] || late_seen[s]))))
+            freeze = 1'b1;
+    if (ld_ahead[9:4] != 6'd0)
+        freeze = 1'b0;
+end
+
+// The start pointers of a pass are read when a region asks for it, not when
+// the pass begins, so a pass that waits behind a long one still finds its
+// table entry in place.
+wire ld_read = (ld_asked != pub_bin) & ~freeze & ~start_req;
+assign tab_re   = ld_read | start_req;
+assign tab_raddr = start_req ? hist_first[6:0] : ld_asked[6:0] + 7'd1;
+
+wire        e_brk = tab_rdata[86];
+wire        e_unsync = tab_rdata[85] | e_brk;
+wire        e_err = tab_rdata[84];
+wire [11:0] e_stamp = tab_rdata[83:72];
+wire [9:0]  e_c   = c_live + 10'd1;
+
+always @(posedge clk_proc or posedge prst) begin
+    if (prst) begin
+        ld_asked   <= 10'd0;
+        ld_land    <= 1'b0;
+        c_live     <= 10'd0;
+        s_live     <= 12'd0;
+        limit      <= {8{RING_FIRST}};
+        base_ok    <= 1'b0;
+        valid_age  <= 7'd0;
+        err_age    <= 7'd127;
+        unsync_age <= 7'd127;
+    end else begin
+        ld_land <= ld_read;
+        if (ld_read)
+            ld_asked <= ld_asked + 10'd1;
+        if (ld_land) begin
+            c_live     <= e_c;
+            s_live     <= e_stamp;
+            limit      <= tab_rdata[71:0];
+            base_ok    <= 1'b1;
+            valid_age  <= e_brk ? 7'd0 : valid_age + {6'd0, valid_age != 7'd127};
+            err_age    <= e_err ? 7'd0 : err_age + {6'd0, err_age != 7'd127};
+            unsync_age <= e_unsync ? 7'd0 : unsync_age + {6'd0, unsync_age != 7'd127};
+        end
+    end
+end
+
+// ---------------------------------------------------------------------------
+// Region setup pipeline
+
+reg  [11:0] p_mod;
+always @(posedge clk_proc)
+    p_mod <= (cfg_pt_latency >= ORBIT) ? cfg_pt_latency - ORBIT : cfg_pt_latency;
+
+reg         o1_v, o2_v, o3_v, o4_v, o5_v;
+reg  [1:0]  o1_slot, o2_slot, o3_slot, o4_slot, o5_slot;
+reg  [11:0] o1_n, o2_n, o3_n, o4_n, o5_n;
+reg  [8:0]  o1_lo, o2_lo, o3_lo, o4_lo, o5_lo;
+reg  [8:0]  o1_hi, o2_hi, o3_hi, o4_hi, o5_hi;
+reg  [9:0]  o1_c, o2_c, o3_c;
+reg         o1_base, o2_base, o3_base, o4_base, o5_base;
+reg  [13:0] o1_a;
+reg  [13:0] o2_raw;
+reg  [13:0] o3_q;
+reg  [9:0]  o4_ct;
+reg         o4_far, o5_far;
+reg  [9:0]  o5_cs, o5_cend, o5_clate;
+
+// q = (S - N - P) mod 3564, taken between -1782 and 1781
+wire [13:0] o2_fix = ($signed(o2_raw) < -14'sd5346) ? 14'd7128 :
+                     ($signed(o2_raw) < -14'sd1782) ? 14'd3564 :
+                     ($signed(o2_raw) >  14'sd1781) ? -14'd3564 : 14'd0;
+wire        o3_far = ($signed(o3_q) > FAR) || ($signed(o3_q) < -FAR) || o3_n > 12'd3563;
+
+always @(posedge clk_proc or posedge rst_proc) begin
+    if (rst_proc) begin
+        {o1_v, o2_v, o3_v, o4_v, o5_v} <= 5'd0;
+    end else begin
+        o1_v    <= rgn_open;
+        o1_slot <= rgn_slot;
+        o1_n    <= rgn_bcid;
+        o1_lo   <= rgn_tube_lo;
+        o1_hi   <= rgn_tube_hi;
+        o1_c    <= c_live;
+        o1_base <= base_ok;
+        o1_a    <= {2'b00, s_live} - {2'b00, rgn_bcid};
+
+        o2_v    <= o1_v;
+        o2_slot <= o1_slot;
+        o2_n    <= o1_n;
+        o2_lo   <= o1_lo;
+        o2_hi   <= o1_hi;
+        o2_c    <= o1_c;
+        o2_base <= o1_base;
+        o2_raw  <= o1_a - {2'b00, p_mod};
+
+        o3_v    <= o2_v;
+        o3_slot <= o2_slot;
+        o3_n    <= o2_n;
+        o3_lo   <= o2_lo;
+        o3_hi   <= o2_hi;
+        o3_c    <= o2_c;
+        o3_base <= o2_base;
+        o3_q    <= o2_raw + o2_fix;
+
+        o4_v    <= o3_v;
+        o4_slot <= o3_slot;
+        o4_n    <= o3_n;
+        o4_lo   <= o3_lo;
+        o4_hi   <= o3_hi;
+        o4_base <= o3_base;
+        o4_ct   <= o3_c - o3_q[9:0];
+        o4_far  <= o3_far;
+
+        o5_v     <= o4_v;
+        o5_slot  <= o4_slot;
+        o5_n     <= o4_n;
+        o5_lo    <= o4_lo;
+        o5_hi    <= o4_hi;
+        o5_base  <= o4_base;
+        o5_far   <= o4_far;
+        o5_cs    <= o4_ct - {4'd0, cfg_lookback};
+        o5_cend  <= o4_ct + {5'd0, cfg_deadline};
+        o5_clate <= o4_ct + {5'd0, cfg_deadline} + 10'd2;
+    end
+end
+
+// activation
+wire [9:0] act_age   = c_live - o5_cs;
+wire       act_past  = (act_age != 10'd0) & ~act_age[9];
+wire [6:0] max_age   = (valid_age < AGE_MAX) ? valid_age : AGE_MAX;
+wire       act_clip  = act_age > {3'd0, max_age};
+wire [9:0] act_seff  = act_clip ? c_live - {3'd0, max_age} : o5_cs;
+
+// Only the sign of these modular differences is used.
+/* verilator lint_off UNUSEDSIGNAL */
+wire [9:0] act_egap  = (ld_land ? e_c : c_live) - o5_cend;
+wire [9:0] act_lgap  = (ld_land ? e_c : c_live) - o5_clate;
+wire [9:0] first_gap = act_seff - hist_first;
+/* verilator lint_on UNUSEDSIGNAL */
+
+wire       act_ok    = o5_base & base_ok & ~o5_far & ~lane_down & synced_p;
+wire       act_hist  = act_ok & act_past;
+// Entry flags already loaded count if the entry lies after the window start
+// and not after the window end.
+wire [9:0] act_late0 = c_live - o5_cend;
+wire       act_open0 = act_late0[9];
+wire       act_err   = (act_past & (err_age != 7'd127) & ({3'd0, err_age} < act_age) &
+                        (act_open0 | ({3'd0, err_age} >= act_late0))) |
+                       (ld_land & ~act_age[9] & act_open0 & e_err);
+wire       act_unsync   = ~o5_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) |
+                       (act_past & (unsync_age != 7'd127) & ({3'd0, unsync_age} < act_age) &
+                        (act_open0 | ({3'd0, unsync_age} >= act_late0))) |
+                       (ld_land & ~act_age[9] & act_open0 & e_unsync);
+wire [3:0] act_pulse = o5_v ? (4'b0001 << o5_slot) : 4'b0000;
+
+// ---------------------------------------------------------------------------
+// Lane readers
+
+wire [3:0]   slot_act;
+reg  [3:0]   slot_close;
+wire [7:0]   caught;
+wire [7:0]   hist_busy;
+wire [31:0]  lane_busy;
+wire [7:0]   fmt_err;
+wire [31:0]  out_pend;
+wire [7:0]   out_hist;
+wire [287:0] out_word;
+reg  [7:0]   out_take;
+
+generate
+    for (g = 0; g < 4; g = g + 1) begin : act
+        assign slot_act[g] = (state[g] != ST_IDLE) & ~force_end[g];
+    end
+    for (g = 0; g < 8; g = g + 1) begin : lane
+        mdt_matcher_reader reader (
+            .clk        (clk_proc),
+            .rst        (prst),
+            .ram_re     (rd_re[g]),
+            .ram_raddr  (rd_addr[9*g +: 9]),
+            .ram_rdata  (rd_data[36*g +: 36]),
+            .live_limit (limit[9*g +: 9]),
+            .slot_act   (slot_act),
+            .slot_open  (act_pulse),
+            .slot_close (slot_close),
+            .tube_lo    (tube_lo),
+            .tube_hi    (tube_hi),
+            .pass_go    (pass_go),
+            .pass_start (start_ptr[9*g +: 9]),
+            .pass_slots (pass_take),
+            .caught_up  (caught[g]),
+            .hist_busy  (hist_busy[g]),
+            .slot_busy  (lane_busy[4*g +: 4]),
+            .fmt_err    (fmt_err[g]),
+            .out_pend   (out_pend[4*g +: 4]),
+            .out_hist   (out_hist[g]),
+            .out_word   (out_word[36*g +: 36]),
+            .out_take   (out_take[g])
+        );
+    end
+endgenerate
+
+// ---------------------------------------------------------------------------
+// Merge and window filter
+
+reg  [7:0]  rr_above;         // lanes after the last winner
+reg  [7:0]  req;
+reg  [3:0]  m_pend;
+reg         m_hist;
+reg  [35:0] m_word;
+reg  [36:0] pick_word;
+reg  [3:0]  pick_pend;
+
+// round robin, the last winner has the lowest priority
+wire [7:0] req_hi   = req & rr_above;
+wire [7:0] one_hi   = req_hi & (~req_hi + 8'd1);
+wire [7:0] one_all  = req & (~req + 8'd1);
+wire [7:0] pick_one = (req_hi != 8'd0) ? one_hi : one_all;
+
+always @* begin
+    for (l = 0; l < 8; l = l + 1)
+        req[l] = out_pend[4*l +: 4] != 4'd0;
+    out_take  = pick_one;
+    pick_word = 37'd0;
+    pick_pend = 4'd0;
+    for (l = 0; l < 8; l = l + 1)
+        if (out_take[l]) begin
+            pick_word = pick_word | {out_hist[l], out_word[36*l +: 36]};
+            pick_pend = pick_pend | out_pend[4*l +: 4];
+        end
+end
+
+// filter stage 1: bcid offsets with and without the orbit wrap, window
+// position of the arrival tag and which reader path the word came from
+reg  [3:0]  f1_valid;
+reg  [3:0]  f1_fmt;
+reg  [3:0]  f1_src;
+reg  [8:0]  f1_tube;
+reg  [4:0]  f1_fine;
+reg  [12:0] f1_ea  [0:3];
+reg  [13:0] f1_eb  [0:3];
+reg  [9:0]  f1_u   [0:3];
+
+// A live word belongs to a region from the region's live boundary on, a
+// history word only before it.
+reg  [9:0]  src_gap [0:3];
+always @*
+    for (s = 0; s < 4; s = s + 1)
+        src_gap[s] = m_word[35:26] - c_b[s];
+
+always @(posedge clk_proc or posedge prst) begin
+    if (prst) begin
+        rr_above <= 8'hff;
+        m_pend   <= 4'd0;
+        m_hist   <= 1'b0;
+        m_word   <= 36'd0;
+        f1_valid <= 4'd0;
+        f1_fmt   <= 4'd0;
+        f1_src   <= 4'd0;
+        f1_tube  <= 9'd0;
+        f1_fine  <= 5'd0;
+        for (s = 0; s < 4; s = s + 1) begin
+            f1_ea[s] <= 13'd0;
+            f1_eb[s] <= 14'd0;
+            f1_u[s]  <= 10'd0;
+        end
+    end else begin
+        if (req != 8'd0)
+            rr_above <= ~((pick_one << 1) - 8'd1);
+        m_pend <= pick_pend;
+        m_hist <= pick_word[36];
+        m_word <= pick_word[35:0];
+
+        f1_valid <= m_pend;
+        f1_tube  <= m_word[25:17];
+        f1_fine  <= m_word[4:0];
+        for (s = 0; s < 4; s = s + 1) begin
+            f1_fmt[s] <= (m_word[25:17] <= 9'd431) & (m_word[16:5] <= 12'd3563);
+            f1_src[s] <= m_hist ? src_gap[s][9] : ~src_gap[s][9];
+            f1_ea[s]  <= {1'b0, m_word[16:5]} - {1'b0, n_bcid[s]};
+            f1_eb[s]  <= {2'b00, m_word[16:5]} + {1'b0, n_wrap[s]};
+            f1_u[s]   <= m_word[35:26] - c_s[s];
+        end
+    end
+end
+
+// filter stage 2: d = 32 e + fine with e = (bcid - N) mod 3564, which must
+// lie below 64 crossings because W is at most 2047 bins
+reg  [5:0]  f2_e6  [0:3];
+reg  [3:0]  f2_in;
+reg  [3:0]  f2_hit;
+reg  [3:0]  f2_late;
+always @* begin
+    for (s = 0; s < 4; s = s + 1) begin
+        if (f1_ea[s][12]) begin
+            f2_e6[s] = f1_eb[s][5:0];
+            f2_in[s] = f1_eb[s][13:6] == 8'd0;
+        end else begin
+            f2_e6[s] = f1_ea[s][5:0];
+            f2_in[s] = f1_ea[s][12:6] == 7'd0;
+        end
+        f2_in[s]   = f2_in[s] & f1_valid[s] & f1_fmt[s] & f1_src[s] &
+                     ({f2_e6[s], f1_fine} < win[s]) & (f1_u[s][9:7] == 3'd0);
+        f2_hit[s]  = f2_in[s] & (f1_u[s][6:0] < ld_lim[s]);
+        f2_late[s] = f2_in[s] & ~(f1_u[s][6:0] < ld_lim[s]) & (f1_u[s][6:0] < ld_lim2[s]);
+    end
+end
+
+reg [3:0] late_hit;
+always @(posedge clk_proc or posedge rst_proc) begin
+    if (rst_proc) begin
+        hit_valid <= 4'd0;
+        hit_tube  <= 36'd0;
+        hit_d     <= 68'd0;
+        late_hit  <= 4'd0;
+    end else begin
+        hit_valid <= f2_hit & ~{4{lane_down}};
+        late_hit  <= f2_late & ~{4{lane_down}};
+        for (s = 0; s < 4; s = s + 1) begin
+            hit_tube[9*s +: 9] <= f1_tube;
+            hit_d[17*s +: 17]  <= {6'd0, f2_e6[s], f1_fine};
+        end
+    end
+end
+
+// ---------------------------------------------------------------------------
+// Slot state and completion
+
+reg [3:0] busy;
+always @* begin
+    for (s = 0; s < 4; s = s + 1) begin
+        busy[s] = m_pend[s] | f1_valid[s];
+        for (l = 0; l < 8; l = l + 1)
+            busy[s] = busy[s] | lane_busy[4*l + s];
+    end
+end
+
+wire       all_caught = &caught;
+wire       ld_idle    = ~ld_land & ~ld_read;
+
+always @(posedge clk_proc or posedge rst_proc) begin
+    if (rst_proc) begin
+        for (s = 0; s < 4; s = s + 1) begin
+            state[s]   <= ST_IDLE;
+            c_s[s]     <= 10'd0;
+            c_b[s]     <= 10'd0;
+            c_end[s]   <= 10'd0;
+            c_late[s]  <= 10'd0;
+            n_bcid[s]  <= 12'd0;
+            n_wrap[s]  <= 13'd0;
+            win[s]     <= 11'd0;
+            ld_lim[s]  <= 7'd0;
+            ld_lim2[s] <= 7'd0;
+        end
+        tube_lo      <= 36'd0;
+        tube_hi      <= 36'd0;
+        force_end    <= 4'd0;
+        win_open     <= 4'd0;
+        end_seen     <= 4'd0;
+        late_seen    <= 4'd0;
+        flag_late    <= 4'd0;
+        flag_err     <= 4'd0;
+        flag_unsync  <= 4'd0;
+        hist_wait    <= 4'd0;
+        hist_first   <= 10'd0;
+        start_req    <= 1'b0;
+        start_fly    <= 1'b0;
+        start_ptr    <= 72'd0;
+        slot_close   <= 4'd0;
+        hit_done     <= 4'd0;
+        rgn_final    <= 4'd0;
+        rgn_late     <= 4'd0;
+        rgn_lane_err <= 4'd0;
+        rgn_unsync   <= 4'd0;
+    end else begin
+        hit_done   <= 4'd0;
+        rgn_final  <= 4'd0;
+        slot_close <= 4'd0;
+        hist_wait  <= hist_wait & ~pass_take;
+
+        // the oldest start among the regions waiting for a pass
+        start_fly <= start_req;
+        if (start_fly)
+            start_ptr <= tab_rdata[71:0];
+        start_req <= 1'b0;
+        if (o5_v && act_hist && ((hist_wait & ~pass_take) == 4'd0 || first_gap[9])) begin
+            hist_first <= act_seff;
+            start_req  <= 1'b1;
+        end
+        if (lane_down) begin
+            start_req <= 1'b0;
+            start_fly <= 1'b0;
+        end
+
+        for (s = 0; s < 4; s = s + 1) begin
+            if (act_pulse[s]) begin
+                state[s]          <= ST_COLLECT;
+                c_s[s]            <= o5_cs;
+                c_b[s]            <= c_live;
+                c_end[s]          <= o5_cend;
+                c_late[s]         <= o5_clate;
+                n_bcid[s]         <= o5_n;
+                n_wrap[s]         <= 13'd3564 - {1'b0, o5_n};
+                win[s]            <= cfg_window;
+                ld_lim[s]         <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline};
+                ld_lim2[s]        <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline} + 7'd2;
+                tube_lo[9*s +: 9] <= o5_lo;
+                tube_hi[9*s +: 9] <= o5_hi;
+                force_end[s]      <= ~act_ok;
+                win_open[s]       <= ~act_age[9] | (ld_land & (e_c == o5_cs));
+                end_seen[s]       <= ~act_egap[9];
+                late_seen[s]      <= ~act_lgap[9];
+                slot_close[s]     <= ~act_lgap[9];
+                flag_late[s]      <= 1'b0;
+                flag_err[s]       <= act_err;
+                flag_unsync[s]    <= act_unsync & ~o5_far;
+                hist_wait[s]      <= act_hist;
+            end else if (state[s] != ST_IDLE) begin
+                if (lane_down | ~synced_p) begin
+                    force_end[s]   <= 1'b1;
+                    flag_unsync[s] <= 1'b1;
+                    hist_wait[s]   <= 1'b0;
+                end
+
+                if (ld_land) begin
+                    if (e_c == c_end[s])
+                        end_seen[s] <= 1'b1;
+                    if (e_c == c_late[s]) begin
+                        late_seen[s]  <= 1'b1;
+                        slot_close[s] <= 1'b1;
+                    end
+                end
+
+                // entry flags inside the window
+                if (ld_land && state[s] == ST_COLLECT && !end_seen[s]) begin
+                    if (win_open[s]) begin
+                        flag_err[s]    <= flag_err[s] | e_err;
+                        flag_unsync[s] <= flag_unsync[s] | e_unsync;
+                    end else if (e_c == c_s[s])
+                        win_open[s] <= 1'b1;
+                end
+
+                if (late_hit[s])
+                    flag_late[s] <= 1'b1;
+
+                if (state[s] == ST_COLLECT && !busy[s] && !hist_wait[s] && !pass_now[s] &&
+                    (force_end[s] || (end_seen[s] && all_caught && ld_idle))) begin
+                    state[s]    <= ST_LATE;
+                    hit_done[s] <= 1'b1;
+                end
+
+                if (state[s] == ST_LATE && !busy[s] && !late_hit[s] &&
+                    (force_end[s] || (late_seen[s] && all_caught && ld_idle))) begin
+                    state[s]        <= ST_IDLE;
+                    force_end[s]    <= 1'b0;
+                    rgn_final[s]    <= 1'b1;
+                    rgn_late[s]     <= flag_late[s];
+                    rgn_lane_err[s] <= flag_err[s];
+                    rgn_unsync[s]   <= flag_unsync[s];
+                end
+            end
+        end
+    end
+end
+
+// history passes
+always @(posedge clk_proc or posedge prst) begin
+    if (prst) begin
+        pass_now <= 4'd0;
+        pass_run <= 1'b0;
+    end else if (pass_go) begin
+        pass_now <= pass_take;
+        pass_run <= 1'b1;
+    end else if (pass_run && hist_busy == 8'd0) begin
+        pass_now <= 4'd0;
+        pass_run <= 1'b0;
+    end
+end
+
+// ---------------------------------------------------------------------------
+// Monitor pulses
+
+reg [5:0] late_cnt;
+reg [6:0] fmt_cnt;
+reg [2:0] late_new;
+reg [3:0] fmt_new;
+always @* begin
+    late_new = 3'd0;
+    for (s = 0; s < 4; s = s + 1)
+        late_new = late_new + {2'd0, late_hit[s]};
+    fmt_new = 4'd0;
+    for (l = 0; l < 8; l = l + 1)
+        fmt_new = fmt_new + {3'd0, fmt_err[l]};
+end
+
+wire [6:0] late_sum = {1'b0, late_cnt} + {4'd0, late_new};
+wire [7:0] fmt_sum  = {1'b0, fmt_cnt} + {4'd0, fmt_new};
+
+always @(posedge clk_proc or posedge rst_proc) begin
+    if (rst_proc) begin
+        late_cnt      <= 6'd0;
+        fmt_cnt       <= 7'd0;
+        ev_late_hit   <= 1'b0;
+        ev_format_err <= 1'b0;
+    end else begin
+        ev_late_hit   <= late_sum != 7'd0;
+        ev_format_err <= fmt_sum != 8'd0;
+        if (late_sum != 7'd0)
+            late_cnt <= (late_sum > 7'd64) ? 6'd63 : late_sum[5:0] - 6'd1;
+        if (fmt_sum != 8'd0)
+            fmt_cnt <= (fmt_sum > 8'd128) ? 7'd127 : fmt_sum[6:0] - 7'd1;
+    end
+end
+
+endmodule
