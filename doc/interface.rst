@@ -188,7 +188,7 @@ Address    Name              Bits   Reset      Meaning
                                                chamber c (bit 3 swaps the region
                                                table). Reads the pending requests.
 0x00105    ACTIVE_BANK       3:0    0          Active bank of each table set
-0x00106    ROAD              15:0   4000       R, half-width of the road around
+0x00106    ROAD              12:0   4000       R, half-width of the road around
                                                the pretrigger line, LU
 =========  ================  =====  =========  ====================================
 

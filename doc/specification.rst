@@ -33,10 +33,32 @@ r·√(1+m̄²)           rs        u12 LU       (r S + 2\ :sup:`14`) >> 15
 m̄·z                 mz        s17 LU       (M z + 2\ :sup:`13`) >>> 14
 Wire base           base      s19 LU       y − mz
 Candidates          b+, b−    s19 LU       base + rs, base − rs
-Candidate bin       bin(b)    s13          (b · 15729) >>> 20, bins of 0.99998 mm
+Fine radius term    rs4       u14, LU/4    (r S + 2\ :sup:`12`) >> 13
+Fine m̄·z            mz4       s19, LU/4    (M z + 2\ :sup:`11`) >>> 12
+Fine offset         e4        s17, LU/4    4 y − mz4 − 4 y\ :sub:`ref`
+Candidate bin       bin       s8           see below, 1 mm bins from y\ :sub:`ref`
 ==================  ========  ===========  =========================================
 
-``>>>`` is an arithmetic shift, so it rounds toward minus infinity. S is the
+``>>>`` is an arithmetic shift, so it rounds toward minus infinity.
+
+The candidates are binned at a quarter of an LU, on a grid of exact 1 mm bins
+that starts at the region's reference position. For a candidate e4 ± rs4,
+with u = 3 (e4 ± rs4 + 43200),
+
+.. code-block:: text
+
+   bin = (((u >> 5) · 10486) >> 18) − 162
+
+which is floor((b − y\ :sub:`ref`) / 1 mm) of the candidate taken at LU/4
+precision. The multiplication by 10486 / 2\ :sup:`18` is an exact division by
+25 for the u >> 5 values the road allows (below 8192), because the road keeps
+every matched hit within R ≤ 8191 LU of y\ :sub:`ref`. The fine terms serve
+only the binning, and the fit uses rs and base in LU. A first version binned
+b in LU with a multiplier for 1/66.667, whose 0.99998 mm bins drift 20 µm from
+the 1 mm grid over a metre. In the physics study (200,000 tracks, seed 20261)
+it chose the same hits as the double-precision run on 97.9% of tracks, and
+most differences had a candidate at a bin edge. Exact bins at LU/4 give
+99.2%, of which 0.5 points are lost to regions above 16 hits. S is the
 integer square root, rounded down, of 2\ :sup:`30` + 4 M², and U is
 M · 2\ :sup:`16` / S rounded toward zero. The scheduler computes S and U once
 per region and hands them to the engines with the region.
@@ -59,7 +81,8 @@ The tube range is a band across all six layers, so for a steep track it
 holds many more tubes than the track crosses. The engine therefore applies a
 road that follows the pretrigger slope: after calibration, a hit is matched
 only if its wire base (y − m̄ z) lies within R of the region's reference,
-that is −R ≤ base − y\ :sub:`ref` ≤ R, with R the ROAD register in LU. A hit
+that is −R ≤ base − y\ :sub:`ref` ≤ R, with R the ROAD register in LU
+(0 to 8191). A hit
 outside the road is dropped before it is counted, so it can neither fill the
 candidate array nor cause an overflow. With 30 mm tubes, a 60 mm road is
 about four columns of tubes per layer, which at 200 kHz per tube and an
@@ -75,7 +98,8 @@ Each matched hit gives two candidates, b+ and b−. Every candidate counts the
 candidates of the region, its own included, whose bin is its own bin or the
 next one up. The peak is the candidate with the highest count, and ties go to
 the lowest bin. Its bin P opens the two-bin peak window, bins P and P + 1.
-The reference value of the window is C = ((P + 1) · 8533) >>> 7, in LU.
+The reference value of the window is C = y\ :sub:`ref` + (((P + 1) · 8533) >>> 7),
+in LU, close to the window's middle.
 
 A region with more than 16 matched hits gets no peak and no fit (quality 4).
 

@@ -46,8 +46,10 @@ struct Calibrated {
     int32_t bin_minus = 0;
 };
 
-int32_t candidate_bin(int64_t b) {
-    return int32_t(shift_floor(b * 15729, 20));
+// 1 mm bins from yref, taken at LU/4; exact for the offsets the road allows
+int32_t candidate_bin(int64_t offset4) {
+    int64_t u = 3 * (offset4 + 43200);
+    return int32_t((((u >> 5) * 10486) >> 18) - 162);
 }
 
 Calibrated calibrate(const MatchedHit& hit, const EngineInput& input, const RegionSetup& setup) {
@@ -63,8 +65,12 @@ Calibrated calibrate(const MatchedHit& hit, const EngineInput& input, const Regi
     c.z = tube.z;
     int32_t mz = int32_t(shift_floor(int64_t(input.pretrigger.slope) * tube.z + (1 << 13), 14));
     c.base = tube.y - mz;
-    c.bin_plus = candidate_bin(int64_t(c.base) + c.rs);
-    c.bin_minus = candidate_bin(int64_t(c.base) - c.rs);
+
+    int64_t rs4 = (r * setup.S + (1 << 12)) >> 13;
+    int64_t mz4 = shift_floor(int64_t(input.pretrigger.slope) * tube.z + (1 << 11), 12);
+    int64_t offset4 = 4 * int64_t(tube.y) - mz4 - 4 * int64_t(input.region.yref);
+    c.bin_plus = candidate_bin(offset4 + rs4);
+    c.bin_minus = candidate_bin(offset4 - rs4);
     return c;
 }
 
@@ -164,7 +170,7 @@ EngineOutput engine_fixed(const EngineInput& input) {
             peak = bin;
         }
     }
-    int32_t reference = int32_t(shift_floor(int64_t(peak + 1) * 8533, 7));
+    int32_t reference = input.region.yref + int32_t(shift_floor(int64_t(peak + 1) * 8533, 7));
 
     // selection
     auto in_window = [peak](int32_t bin) { return bin == peak || bin == peak + 1; };

@@ -21,11 +21,6 @@ DoubleResult seeded_double(const EngineInput& input) {
     DoubleResult result;
     const std::vector<MatchedHit>& hits = input.hits;
     const ChamberTables& tables = *input.tables;
-    if (hits.size() > size_t(kMaxHits)) {
-        result.quality = kOverflow;
-        return result;
-    }
-
     // Calibrated hits
     double slope = input.pretrigger.slope / 16384.0;
     double norm = std::sqrt(1 + slope * slope);
@@ -40,11 +35,27 @@ DoubleResult seeded_double(const EngineInput& input) {
         base[k] = y[k] - slope * z[k];
     }
 
-    // Candidates in 1 mm bins and the best two-bin window, ties to the lowest bin
+    // Road around the pretrigger line, then the overflow rule
+    double road_mm = input.road * kLengthUnitMm;
+    double reference_mm = input.region.yref * kLengthUnitMm;
+    std::vector<bool> in_road(count);
+    size_t kept = 0;
+    for (size_t k = 0; k < count; ++k) {
+        in_road[k] = std::fabs(base[k] - reference_mm) <= road_mm;
+        kept += in_road[k];
+    }
+    result.matched = int(kept);
+    if (kept > size_t(kMaxHits)) {
+        result.quality = kOverflow;
+        return result;
+    }
+
+    // Candidates in 1 mm bins from yref and the best two-bin window, ties to the lowest bin
     std::vector<Candidate> candidates;
     for (size_t k = 0; k < count; ++k)
         for (int sign : {+1, -1})
-            candidates.push_back({int(k), sign, int(std::floor(base[k] + sign * radius[k] * norm))});
+            if (in_road[k])
+                candidates.push_back({int(k), sign, int(std::floor(base[k] + sign * radius[k] * norm - reference_mm))});
     if (candidates.empty())
         return result;
 

@@ -7,6 +7,7 @@ namespace mdt {
 
 struct DoubleResult {
     uint8_t quality = kTooFewHits;
+    int matched = 0;                // hits inside the road
     std::vector<int> selected;      // indices into EngineInput::hits, ascending tube
     std::vector<int> sign;
     std::vector<bool> open;

@@ -178,7 +178,18 @@ Tally run(uint64_t seed, double tube_rate_hz, long tracks, bool compare) {
                         ++matched_track_hits;
                         break;
                     }
-            bool overflow = match.hits.size() > size_t(kMaxHits);
+            EngineInput input;
+            input.pretrigger = pretrigger;
+            input.region = region;
+            input.tables = &tables;
+            input.hits = match.hits;
+            input.late = match.late;
+            input.road = config.road;
+            EngineOutput fixed = engine_fixed(input);
+            DoubleResult reference = seeded_double(input);
+
+            // Overflow is judged after the road, as the engine does
+            bool overflow = fixed.segment.quality == kOverflow;
             tally.overflow += overflow;
             int slope_class = pretrigger.region / kRegionColumns;
             tally.class_regions[slope_class] += 1;
@@ -190,19 +201,7 @@ Tally run(uint64_t seed, double tube_rate_hz, long tracks, bool compare) {
             if (matched_track_hits < 6)
                 continue;
             ++tally.six_hit;
-            if (overflow) {
-                ++tally.six_hit_overflow;
-                continue;
-            }
-
-            EngineInput input;
-            input.pretrigger = pretrigger;
-            input.region = region;
-            input.tables = &tables;
-            input.hits = match.hits;
-            input.late = match.late;
-            EngineOutput fixed = engine_fixed(input);
-            DoubleResult reference = seeded_double(input);
+            tally.six_hit_overflow += overflow;
 
             ++tally.compared;
             bool fixed_fit = fixed.segment.quality <= kFitLaneError;
@@ -299,7 +298,7 @@ int main(int argc, char** argv) {
 
     std::printf("\nRegions at 200 kHz per tube, D 26\n");
     std::printf("%-44s %10ld\n", "regions", nominal.regions);
-    std::printf("%-44s %10.5f\n", "above 16 matched hits",
+    std::printf("%-44s %10.5f\n", "above 16 matched hits in the road",
                 check("overflow fraction", ratio(nominal.overflow, nominal.regions)));
     std::printf("%-22s %10s %10s %10s\n", "slope class", "regions", "contained", "above 16");
     for (int k = 0; k < kSlopeClasses; ++k)
@@ -307,7 +306,7 @@ int main(int argc, char** argv) {
                     check("containment by class", ratio(nominal.class_contained[k], nominal.class_regions[k])),
                     check("overflow by class", ratio(nominal.class_overflow[k], nominal.class_regions[k])));
     std::printf("%-44s %10ld\n", "tracks with six or more matched hits", nominal.six_hit);
-    std::printf("%-44s %10ld\n", "  of which above 16 matched hits", nominal.six_hit_overflow);
+    std::printf("%-44s %10ld\n", "  of which above 16 in the road (failed)", nominal.six_hit_overflow);
     std::printf("%-44s %10ld\n", "  compared", nominal.compared);
     std::printf("%-44s %10ld\n", "  no fit, fixed point", nominal.fixed_no_fit);
     std::printf("%-44s %10ld\n", "  no fit, double precision", nominal.double_no_fit);
