@@ -1,0 +1,331 @@
+Top-level testbench
+===================
+
+The top-level testbench runs the real ``mdt_top`` in Verilator, with the
+ECP5 cell models of ``sim/ecp5``, and drives it only at its pins and its
+register bus. A C++ harness (``tests/top/harness.cpp``) sends every chamber
+and pretrigger lane as a 480 Mb/s bit stream from its own 8b/10b encoder,
+loads the case's registers and tables, decodes the six segment lanes with
+its own decoder and compares every segment frame bit for bit, and in time,
+with the case's ``expected.txt``. The harness follows the interface
+document, the register file's section and the case format in the
+generator's section. The RTL was read only to locate failures.
+
+A thin wrapper, ``tests/top/mdt_top_tb.v``, instantiates ``mdt_top``, hands
+the register bus of ``mdt_regs`` to the harness and exposes the domain
+clocks and resets. The harness has no RGMII and UDP driver yet, so the
+wrapper forces ``bus_req``, ``bus_we``, ``bus_addr`` and ``bus_wdata`` of
+``mdt_top`` for the whole run, and ``mdt_eth`` never reaches the bus. Every
+register access therefore goes through the same decoder, refusal rules and
+crossings as a host access, but the register protocol over UDP is not
+exercised here.
+
+Timeline
+--------
+
+A case counts time in UI from its own start. The harness places case time 0
+at 800 µs after power-up (``start_us`` of a test), on a crossing boundary,
+because two things must be done before it:
+
+* the table load, 7,205 register writes at two ``clk_sys`` cycles each, which
+  ends with the tables active at about 155 µs;
+* delay tuning of all 26 receivers, which scan up to 128 taps at 4.6 µs each.
+  All receivers were locked and every chamber synchronized at 595 µs in
+  every run without drift.
+
+Before case time 0 every lane sends K28.5 on the character grid of its case
+block, and the chamber lanes carry K28.1 at the first character boundary at
+or after bunch 0 of each earlier orbit (every 42,768 UI before
+``bunch0_ui``), as the interface requires of the multiplexer. Without these
+markers the lanes would be declared dead before the case starts.
+
+The bunch clock is exact, with its rising edge at the start of every crossing
+of the case grid. The 25 MHz oscillator runs 37 ppm fast and the PHY receive
+clock 23 ppm slow, so the system and Ethernet domains drift against the bunch
+domains in every test.
+
+Stimulus
+--------
+
+Character ``j`` of lane ``N`` starts at ``800 µs + (S + K + 10 j) UI`` plus the
+drift, with S and K from the lane's header. Characters outside the listed
+ones are K28.5. One running disparity is kept from power-up, starting at
+RD−. A dead lane is held low. A code group is sent with bit ``a`` first
+(``abcdei fghj``), the usual 8b/10b order, which the interface leaves open.
+Edges are rounded to 1 ps.
+
+Drift is a common phase modulation of all 26 lanes against the bunch clock,
+``A sin(2π t / 40 µs)`` with t from power-up. The ``phase_drift`` test uses
+A = 0.4 UI (833 ps), a peak rate of 131 ppm. The receivers must follow a
+swing of 0.8 UI every 40 µs from their lock until the end of the case, and
+the pretrigger frames of the case arrive near the peak, 0.4 UI later than
+without drift.
+
+Register load
+-------------
+
+The bus driver follows the bus rules of the register file: a one-cycle
+``bus_req``, then a wait for ``bus_ack``, and the next request in the cycle
+after the acknowledge at the earliest. A request that sees no acknowledge
+within 100 ``clk_sys`` cycles is a miss, and so is any status other than 0
+on a case write.
+
+The writes of ``registers.txt`` go out in file order once ``rst_sys`` is low.
+Before the TABLE_SWAP write the driver polls STATUS until bit 2 is set,
+because a swap requested without the processing domain returns status 3 and
+is not recorded. It then polls TABLE_SWAP every 10 µs until it reads 0. If
+that has not happened when the first pretrigger frame starts, the test
+records a miss. After the swap it polls STATUS every 10 µs until both
+pretrigger lanes are locked and the three chambers synchronized, and logs
+the time. At the first pretrigger frame it logs STATUS and LANE_DEAD.
+
+Checking
+--------
+
+Each segment lane is sampled at its edges. The bits between two edges are
+counted on the nominal UI, so a run of bits needs no clock recovery. The
+lane aligns on the first K28.5 after case time 0 and from then on every
+group must decode. An invalid group, a running-disparity error, a control
+character other than K28.5 and K27.7, or a control character inside a frame
+is a miss. A frame is K27.7 and nine data characters.
+
+Frames are paired, per lane, in order with the expected frames of that lane.
+A missing frame, an extra frame and any byte that differs are misses. For
+every pair the harness measures
+
+.. code-block:: text
+
+   offset = t(first bit of the segment K27.7) − t(first bit of the pretrigger K27.7) − 768 UI
+
+with both times at the pins. The pretrigger time includes the lane's skew K
+and the drift. The expected S of a case does not include K, so the log also
+prints the offset from S. The output can change only on the grid of the
+edge clock, while a pretrigger frame arrives at any phase, so a frame is on
+time when its offset is within ±1 UI. The ``relock`` test allows ±2 UI, the
+one UI of extra tolerance that the architecture allows where a relock
+changed the delay taps.
+
+A test passes when it has no miss. The harness prints a line for every
+frame, a ``PASS`` or ``FAIL`` line per test, and closes with
+``N passed, N failed``. It exits with 1 if any test failed.
+
+Tests
+-----
+
+Every test reads one case folder of ``tests/cases``.
+
+====================  =====================  =================================================
+Test                  Case                   Changed by the harness, and what it adds
+====================  =====================  =================================================
+single_region         single_region
+four_in_one_crossing  four_in_one_crossing
+back_to_back          back_to_back
+fifth_region          fifth_region
+bad_crc               bad_crc
+late_hits             late_hits
+dead_lane             dead_lane              Lane 13 held low. Chambers 0 and 2 must match
+                                             their model frames, chamber 1 sends quality 2.
+max_deadline          max_deadline           D = 30 from the case's registers
+arrival_orders        arrival_orders
+phase_drift           back_to_back           0.4 UI drift of every input lane
+reset_sys             single_region          ``rst_sys`` forced for 0.4 µs at 40 µs, in the
+                                             middle of the table load. DEADLINE is read in
+                                             the first cycle after the reset and must give
+                                             status 0 and 26. The whole load is then repeated.
+reset_proc            single_region          ``rst_proc`` forced for 0.4 µs at case time
+                                             600 UI, in hit traffic and before the first
+                                             region. PROC_STATUS is read in the first
+                                             ``clk_sys`` cycle after the reset and must give
+                                             status 0 or 3. The frames must match the case.
+reset_lane_left       single_region          ``rst_lane_left`` as above, STATUS read after it
+                                             must give status 0. The chambers retune and
+                                             miss the marker at ``bunch0_ui``, so every frame
+                                             must carry quality 7 with zero fields.
+reset_lane_right      single_region          ``rst_lane_right`` as above. The pretrigger
+                                             lanes retune for longer than the case lasts, so
+                                             no segment frame may be sent.
+relock                max_deadline           Bunch clock stopped at 600 µs for 10 µs and
+                                             restarted 7 ns later in phase. No register
+                                             write after the loss, D = 30 and bank 1 active.
+                                             Frames must match the case within ±2 UI.
+====================  =====================  =================================================
+
+The domain resets are forced on the outputs of the reset synchronizers in
+``mdt_top``, because the top level has no reset input per domain. The force
+is released just after a rising edge of the domain's own clock. The net
+then keeps its forced value until its synchronizer flop next writes it, so
+the harness takes the end of the reset from the net and starts the register
+access at that instant, which puts ``bus_req`` in the first ``clk_sys``
+cycle after the reset ends. Note that ``rst_sys`` also holds the bunch
+domains in reset through ``bunch_hold``, so ``reset_sys`` is a reset of
+every domain except Ethernet.
+
+The frames of ``reset_lane_left`` are derived by the harness from the case:
+bits 51 to 8 set to zero, quality 7 and a new CRC-8. A lane reset in front
+of the first region follows from the measured tuning time and not from a
+rule of the specification, so these two tests must change if tuning gets
+faster than one case.
+
+Running
+-------
+
+.. code-block:: text
+
+   make tb-top                    # build once, every test, TB_TOP_JOBS=4 at a time
+   build/tbtop/verilator/Vmdt_top_tb --list
+   build/tbtop/verilator/Vmdt_top_tb --jobs 2 single_region relock
+   make tb-fourstate              # Icarus, control outputs after reset
+   make tb-coverage               # outside CI, line coverage of rtl/
+   make tb-gate                   # outside CI, netlist smoke test
+
+``tests/top/top.mk`` holds these targets and is meant to be included by the
+root Makefile. The harness forks one process per test, so a test that
+crashes is reported as failed and the others go on. Before any test it runs
+a self-test of the encoder and decoder (known code groups, and every data
+and control character through both disparities) and of the CRC-8 against
+the check value 0xF4.
+
+The Verilator build took 1 min 20 s to 1 min 32 s on two cores at ``-O1``. A test takes
+33 s of one core (800 µs of start-up and about 15 µs of case), and
+``relock`` about 60 s. All 15 tests took 5 min 15 s with two jobs.
+``make tb-top`` with four jobs, the CI setting, has not been timed.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``tests/top/fourstate_tb.v`` runs ``mdt_top`` in Icarus with the bunch clock,
+the oscillator and the PHY clock running and every lane held low. From
+0.5 µs after the last domain leaves reset (``rst_sys``, ``bunch_ready``,
+``rst_proc`` and both lane resets) it watches, for 8 µs and at every change,
+the segment lanes, every SDRAM output but the data bus, the RGMII transmit
+clock, control and data, the LEDs, MDC, the PHY reset and the flash select
+and data out. Any X or Z is reported. The target takes about 25 s with the compile.
+
+Gate-level smoke test
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/top/gate.ys`` synthesizes ``rtl/`` with ``synth_ecp5 -nowidelut
+-noflatten``, with the stubs handled as in the build flow, and writes the
+netlist to ``build/tbtop/gate/``. The hierarchy is kept so the wrapper can
+still reach the register bus. ``tests/top/gate_models.py`` then lists every
+cell type of the netlist that neither the yosys ECP5 simulation library
+(read from the yosys installation) nor ``sim/ecp5`` defines, and fails if
+there is one. Only then is the harness built on the netlist and run on
+``single_region``.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make tb-coverage`` builds the harness with ``--coverage-line``, runs every
+test, merges the coverage files with ``verilator_coverage`` and prints the
+line coverage per file of ``rtl/`` with ``tests/top/line_coverage.py``. It
+fails below the 90% release target.
+
+Results
+-------
+
+The RTL was still landing while these runs were made, so the figures below
+describe the tree at the time of the run, not a release. From
+``make tb-top TB_TOP_JOBS=2`` (build 1 min 32 s, 15 tests 5 min 15 s):
+
+====================  ======  ===========  ===========  ======================================
+Test                  Frames  Bytes equal  Offset, UI   Outcome
+====================  ======  ===========  ===========  ======================================
+single_region         3       0            +1.50        quality 6 instead of fitted segments
+four_in_one_crossing  12      0            +1.50        quality 6
+back_to_back          24      0            +1.50        quality 6
+fifth_region          15      3            +1.50        the three quality 5 frames equal
+bad_crc               6       0            +1.50        quality 6, no frame for the bad CRC
+late_hits             3       0            +1.50        quality 6
+dead_lane             6       0            +1.50        quality 6, LANE_DEAD reads 0x2000
+max_deadline          3       0            +1.50        quality 3 with 1 or 2 hits
+arrival_orders        24      6            +1.50        the six quality 4 (17 hits) frames equal
+phase_drift           24      0            +1.10, 1.12  quality 6
+reset_sys             3       0            +1.50        DEADLINE read 26 with status 0
+reset_proc            3       0            +1.50        PROC_STATUS status 3 after the reset
+reset_lane_left       3       3            +1.50        quality 7 frames equal
+reset_lane_right      0       0                         no K28.5 on any segment lane
+relock                3       0            +1.86        on time within ±2 UI, bytes as
+                                                        max_deadline
+====================  ======  ===========  ===========  ======================================
+
+Every test failed. The misses come from three places.
+
+* Latency. Every frame leaves 1.5 UI late at the pins (2 to 3 UI after the
+  case's S, which leaves out the skew). A run between two RTL changes
+  measured +5.50 UI on every frame. The trigger unit counts its 768 UI from
+  the IDDRX2F sampling edge, after the DELAYF, while the interface counts
+  them from the first bit at the pins, so the tap delay adds to the latency.
+* Engines. No test gets a fitted segment, so the engine results are not yet
+  checked against the model. Frames with quality 4, 5 and 7 are equal to the
+  model bit for bit, including their CRC.
+* Right lane reset. The segment lanes send nothing, not even K28.5, while
+  the pretrigger receivers retune, and the same holds before their first
+  lock.
+
+What the runs do show: the harness's own encoder is understood by every
+receiver (all 26 lock, the pretrigger frames are decoded with the right
+bunch ID and region, the dead lane is the only one flagged), and its decoder
+reads the segment lanes of the design without a code error. The latency
+offset follows the lane skew exactly (lane 0 with K = 1.5 UI and lane 1 with
+K = 0.5 UI both give +1.50 at the pins), and the 7 ns phase step of the
+relock moves it by 0.36 UI (3.36 UI modulo one UI).
+
+``make tb-fourstate`` (Icarus) fails. The segment lanes, the RGMII transmit
+outputs and the LEDs carry no X or Z, but every SDRAM output and the flash
+select and data out are Z for the whole window, because ``mdt_sdram`` and
+``mdt_flash`` are still stubs.
+
+``make tb-gate`` fails at the model check, after about 4.5 min of synthesis:
+
+.. code-block:: text
+
+   no simulation model for DP16KD (18 instances)
+   no simulation model for MULT18X18D (12 instances)
+   FAIL 2 cell types of the netlist cannot be simulated
+
+The yosys ECP5 library defines DP16KD only as a black box and has no
+MULT18X18D, so the netlist cannot be simulated until behavioural models of
+these two cells exist. The netlist uses DP16KD at widths 9, 18 and 36 with
+``NOREG`` outputs and ``READBEFOREWRITE`` on six of them. The harness has not
+been run on a netlist, and its build step in ``tb-gate`` has never run.
+
+The steps of ``make tb-coverage``, on the tree of the +5.50 UI run (15 tests
+in 6 min 32 s with two jobs), gave 79.7% line coverage of ``rtl/`` (2,976 of 3,735 lines), below the
+90% release target. The lowest files are the Ethernet protocol and MAC
+(``mdt_eth_proto`` 23.7%, ``mdt_eth_rx`` 42.4%, ``mdt_eth_tx`` 40.4%), which
+the forced bus leaves idle, ``mdt_regs`` (51.9%, no monitor, spy or table
+read access) and ``mdt_monitor`` (62.8%). Verilator counts a line as covered
+when any of its statements ran, so a line can count without the engine ever
+producing a fit.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check was run once on a bad input and failed as it should:
+
+* a copy of ``fifth_region`` with one byte of a quality 5 frame changed in
+  ``expected.txt`` gives a byte miss on exactly that frame, while the same
+  frame is equal with the committed file;
+* a copy of ``single_region`` with ``1bc*5x`` in ``lanes.txt`` fails with the
+  file, line and text;
+* ``+plant_x`` forces an X onto segment lane 2 in the four-state run, which
+  then reports the segment lanes;
+* ``line_coverage.py`` fails on a file without ``rtl/`` lines and on 50%
+  coverage;
+* ``gate_models.py`` fails on the netlist above.
+
+Known gaps
+~~~~~~~~~~
+
+* The Ethernet path is cut off the register bus, so neither the register
+  protocol nor the RGMII receive and transmit domains are exercised, and
+  ``rst_tx`` and ``rst_rx`` are not reset alone.
+* A reset falls before the first region opens, never with a region open, and
+  the two lane resets are checked against derived frames, not model frames.
+* The table swap with regions open and a write during a pending swap are not
+  tested here.
+* There is no case with a region opened before its chamber saw an orbit
+  marker, other than ``reset_lane_left``.
+* Line coverage has not been measured on a passing design, and the stubs
+  (``mdt_flash``, ``mdt_sdram``, ``mdt_spy``) have no lines to count.

@@ -1,0 +1,58 @@
+# Top-level testbench, four-state run, gate-level smoke test and line coverage
+
+TB_TOP := build/tbtop
+TB_TOP_JOBS ?= 4
+TB_TOP_SOURCES := tests/top/harness.cpp tests/top/line_code.cpp tests/top/case_files.cpp
+TB_TOP_DEPENDS := tests/top/mdt_top_tb.v $(TB_TOP_SOURCES) $(wildcard tests/top/*.h) $(RTL) $(MODELS)
+TB_TOP_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps \
+	-Wno-fatal -Wno-lint -Wno-style --top-module mdt_top_tb -CFLAGS -O1
+
+.PHONY: tb-top tb-fourstate tb-gate tb-coverage
+
+# Verilator harness, every case from one binary
+$(TB_TOP)/verilator/Vmdt_top_tb: $(TB_TOP_DEPENDS)
+	@mkdir -p $(TB_TOP)
+	$(TB_TOP_VERILATOR) -j $(TB_TOP_JOBS) -Mdir $(TB_TOP)/verilator \
+		tests/top/mdt_top_tb.v $(MODELS) $(RTL) $(abspath $(TB_TOP_SOURCES)) > $(TB_TOP)/verilator_build.log
+
+tb-top: $(TB_TOP)/verilator/Vmdt_top_tb
+	$< --jobs $(TB_TOP_JOBS) --cases tests/cases | tee $(TB_TOP)/tb_top.log
+	tail -1 $(TB_TOP)/tb_top.log | grep -q ' 0 failed$$'
+
+# Four-state run in Icarus
+tb-fourstate:
+	@mkdir -p $(TB_TOP)/fourstate
+	iverilog -g2005 -o $(TB_TOP)/fourstate/tb.vvp tests/top/fourstate_tb.v $(MODELS) $(RTL)
+	vvp -n $(TB_TOP)/fourstate/tb.vvp | tee $(TB_TOP)/fourstate/icarus.log
+	grep -q '^PASS four-state' $(TB_TOP)/fourstate/icarus.log
+
+# Line coverage of the RTL over every case, outside CI
+$(TB_TOP)/coverage/Vmdt_top_tb: $(TB_TOP_DEPENDS)
+	@mkdir -p $(TB_TOP)
+	$(TB_TOP_VERILATOR) --coverage-line -j $(TB_TOP_JOBS) -Mdir $(TB_TOP)/coverage \
+		tests/top/mdt_top_tb.v $(MODELS) $(RTL) $(abspath $(TB_TOP_SOURCES)) > $(TB_TOP)/coverage_build.log
+
+tb-coverage: $(TB_TOP)/coverage/Vmdt_top_tb
+	rm -rf $(TB_TOP)/coverage/data
+	mkdir -p $(TB_TOP)/coverage/data
+	$< --jobs $(TB_TOP_JOBS) --coverage $(TB_TOP)/coverage/data > $(TB_TOP)/coverage/tb_top.log || true
+	tail -1 $(TB_TOP)/coverage/tb_top.log
+	verilator_coverage --write-info $(TB_TOP)/coverage/lines.info $(TB_TOP)/coverage/data/*.dat
+	python3 tests/top/line_coverage.py $(TB_TOP)/coverage/lines.info rtl 90 | tee $(TB_TOP)/coverage/summary.txt
+
+# Gate-level smoke test of the synthesized netlist on single_region, outside CI.
+# The cell library is read from the yosys installation.
+TB_GATE := $(TB_TOP)/gate
+YOSYS_LATTICE = $(shell yosys-config --datdir)/lattice
+
+$(TB_GATE)/mdt_top_gate.v: tests/top/gate.ys $(RTL)
+	@mkdir -p $(TB_GATE)
+	yosys -q -l $(TB_GATE)/yosys.log -s tests/top/gate.ys
+
+tb-gate: $(TB_GATE)/mdt_top_gate.v
+	python3 tests/top/gate_models.py $< $(YOSYS_LATTICE)/cells_sim_ecp5.v $(MODELS)
+	$(TB_TOP_VERILATOR) -j $(TB_TOP_JOBS) -Mdir $(TB_GATE)/verilator -I$(YOSYS_LATTICE) \
+		tests/top/mdt_top_tb.v $(MODELS) $(YOSYS_LATTICE)/cells_sim_ecp5.v $< \
+		$(abspath $(TB_TOP_SOURCES)) > $(TB_GATE)/verilator_build.log
+	$(TB_GATE)/verilator/Vmdt_top_tb single_region | tee $(TB_GATE)/tb_gate.log
+	tail -1 $(TB_GATE)/tb_gate.log | grep -q ' 0 failed$$'
