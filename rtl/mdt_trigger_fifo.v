@@ -1,0 +1,107 @@
+// Dual-clock FIFO with Gray pointers, held in reset while either side is
+module mdt_trigger_fifo #(
+    parameter WIDTH     = 8,
+    parameter ADDR_BITS = 2
+) (
+    input  wire             wr_clk,
+    input  wire             wr_rst,
+    input  wire             wr_en,
+    input  wire [WIDTH-1:0] wr_data,
+    output wire             wr_full,
+    output wire             wr_ready,       // out of reset on both sides
+
+    input  wire             rd_clk,
+    input  wire             rd_rst,
+    input  wire             rd_en,
+    output wire [WIDTH-1:0] rd_data,
+    output wire             rd_empty,
+    output wire             rd_ready
+);
+
+// Each side also holds its pointers in reset while the other side's reset is
+// asserted, so a reset of one domain alone leaves no stale entries behind.
+(* async_reg = "true" *) reg [1:0] wr_peer_rst;
+(* async_reg = "true" *) reg [1:0] rd_peer_rst;
+
+always @(posedge wr_clk) begin
+    if (wr_rst)
+        wr_peer_rst <= 2'b11;
+    else
+        wr_peer_rst <= {wr_peer_rst[0], rd_rst};
+end
+
+always @(posedge rd_clk) begin
+    if (rd_rst)
+        rd_peer_rst <= 2'b11;
+    else
+        rd_peer_rst <= {rd_peer_rst[0], wr_rst};
+end
+
+wire wr_hold = wr_rst || wr_peer_rst[1];
+wire rd_hold = rd_rst || rd_peer_rst[1];
+
+// storage and pointers
+reg [WIDTH-1:0] mem [0:(1<<ADDR_BITS)-1];
+
+reg  [ADDR_BITS:0] wr_bin;
+reg  [ADDR_BITS:0] wr_gray;
+(* async_reg = "true" *) reg [ADDR_BITS:0] wr_rd_gray_meta;
+reg  [ADDR_BITS:0] wr_rd_gray;
+
+reg  [ADDR_BITS:0] rd_bin;
+reg  [ADDR_BITS:0] rd_gray;
+(* async_reg = "true" *) reg [ADDR_BITS:0] rd_wr_gray_meta;
+reg  [ADDR_BITS:0] rd_wr_gray;
+
+// write side
+wire [ADDR_BITS:0] wr_bin_next = wr_bin + 1'b1;
+wire [ADDR_BITS:0] full_gray   = {~wr_rd_gray[ADDR_BITS:ADDR_BITS-1], wr_rd_gray[ADDR_BITS-2:0]};
+
+assign wr_full  = wr_gray == full_gray;
+assign wr_ready = !wr_hold;
+
+always @(posedge wr_clk) begin
+    if (wr_en && !wr_hold && !wr_full)
+        mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+end
+
+always @(posedge wr_clk) begin
+    if (wr_hold) begin
+        wr_bin          <= 0;
+        wr_gray         <= 0;
+        wr_rd_gray_meta <= 0;
+        wr_rd_gray      <= 0;
+    end else begin
+        wr_rd_gray_meta <= rd_gray;
+        wr_rd_gray      <= wr_rd_gray_meta;
+        if (wr_en && !wr_full) begin
+            wr_bin  <= wr_bin_next;
+            wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+        end
+    end
+end
+
+// read side
+wire [ADDR_BITS:0] rd_bin_next = rd_bin + 1'b1;
+
+assign rd_empty = rd_hold || rd_gray == rd_wr_gray;
+assign rd_ready = !rd_hold;
+assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
+
+always @(posedge rd_clk) begin
+    if (rd_hold) begin
+        rd_bin          <= 0;
+        rd_gray         <= 0;
+        rd_wr_gray_meta <= 0;
+        rd_wr_gray      <= 0;
+    end else begin
+        rd_wr_gray_meta <= wr_gray;
+        rd_wr_gray      <= rd_wr_gray_meta;
+        if (rd_en && !rd_empty) begin
+            rd_bin  <= rd_bin_next;
+            rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+        end
+    end
+end
+
+endmodule

@@ -1,0 +1,265 @@
+// Processing side of the scheduler: region table lookup, region open, bank swaps,
+// engine result collection. A request from the lane side is looked up in the
+// region table of the active bank (two words per chamber) and opened in its slot
+// four cycles after it left the crossing FIFO. Each engine is marked open from
+// rgn_open to its res_valid, and a chamber's bank swaps only while none of its
+// engines is open. Results are held per engine and sent one per cycle, lowest
+// engine first, to the lane side.
+module mdt_trigger_region (
+    input  wire         clk_proc,
+    input  wire         rst_proc,
+    input  wire         cfg_valid,
+    input  wire [3:0]   cfg_bank,
+    input  wire [3:0]   swap_req,
+    output reg  [3:0]   swap_ack,
+    output reg  [3:0]   bank,
+
+    // requests from the lane side
+    input  wire [74:0]  req_data,
+    input  wire         req_empty,
+    output wire         req_pop,
+
+    output reg          rgn_open,
+    output reg  [1:0]   rgn_slot,
+    output reg  [11:0]  rgn_bcid,
+    output reg  [15:0]  rgn_slope,
+    output reg  [16:0]  rgn_s,
+    output reg  [15:0]  rgn_u,
+    output reg  [26:0]  rgn_tube_lo,
+    output reg  [26:0]  rgn_tube_hi,
+    output reg  [53:0]  rgn_yref,
+
+    input  wire [11:0]  res_valid,
+    input  wire [191:0] res_intercept,
+    input  wire [143:0] res_slope,
+    input  wire [95:0]  res_chi2,
+    input  wire [59:0]  res_hits,
+    input  wire [35:0]  res_quality,
+
+    // results to the lane side
+    output wire         out_push,
+    output wire [51:0]  out_data,
+    input  wire         out_full,
+
+    // both crossing FIFOs out of reset on both sides
+    input  wire         link_ready,
+
+    // region table, system clock
+    input  wire         clk_sys,
+    input  wire         tbl_we,
+    input  wire         tbl_bank,
+    input  wire [10:0]  tbl_addr,
+    input  wire [24:0]  tbl_wdata,
+    output wire [31:0]  tbl_rdata
+);
+
+genvar c, s;
+
+// configuration after reset
+reg loaded;
+
+// region table
+reg  [9:0]  lookup_addr;
+wire [53:0] lookup_data;
+wire [53:0] sys_data;
+
+generate
+    for (c = 0; c < 3; c = c + 1) begin : table_chamber
+        mdt_trigger_table table_bank (
+            .clk_proc   (clk_proc),
+            .proc_addr  (lookup_addr),
+            .proc_rdata (lookup_data[18*c +: 18]),
+            .clk_sys    (clk_sys),
+            .sys_we     (tbl_we && tbl_addr[10:9] == c),
+            .sys_addr   ({tbl_bank, tbl_addr[8:0]}),
+            .sys_wdata  (tbl_addr[0] ? tbl_wdata[17:0] : {tbl_wdata[24:16], tbl_wdata[8:0]}),
+            .sys_rdata  (sys_data[18*c +: 18])
+        );
+    end
+endgenerate
+
+// readback two clk_sys cycles after the address, chamber 3 reads zero
+reg [1:0]  sys_chamber;
+reg        sys_word;
+reg [1:0]  out_chamber;
+reg        out_word;
+reg [53:0] sys_out;
+reg [17:0] sys_entry;
+always @(*) begin
+    case (out_chamber)
+        2'd0: sys_entry = sys_out[17:0];
+        2'd1: sys_entry = sys_out[35:18];
+        2'd2: sys_entry = sys_out[53:36];
+        default: sys_entry = 18'd0;
+    endcase
+end
+
+// The EBR output is registered once more, so the packing below stays out of
+// the EBR's long clock-to-output path.
+always @(posedge clk_sys) begin
+    sys_chamber <= tbl_addr[10:9];
+    sys_word    <= tbl_addr[0];
+    out_chamber <= sys_chamber;
+    out_word    <= sys_word;
+    sys_out     <= sys_data;
+end
+
+assign tbl_rdata = out_word ? {14'd0, sys_entry} : {7'd0, sys_entry[17:9], 7'd0, sys_entry[8:0]};
+
+// lookup
+localparam IDLE = 2'd0, ADDR1 = 2'd1, DATA0 = 2'd2, DATA1 = 2'd3;
+reg  [1:0]  state;
+/* verilator lint_off UNUSEDSIGNAL */
+// the region number is used from the FIFO output, for the table address
+reg  [74:0] request;
+/* verilator lint_on UNUSEDSIGNAL */
+reg  [3:0]  slot_tag [0:3];
+
+assign req_pop = state == IDLE && loaded && !req_empty;
+
+always @(posedge clk_proc) begin
+    rgn_open <= 1'b0;
+
+    if (rst_proc || !link_ready) begin
+        state       <= IDLE;
+        lookup_addr <= 10'd0;
+    end else begin
+        case (state)
+            IDLE: if (req_pop) begin
+                request     <= req_data;
+                lookup_addr <= {bank[3], req_data[56:49], 1'b0};
+                state       <= ADDR1;
+            end
+            ADDR1: begin
+                lookup_addr[0] <= 1'b1;
+                state          <= DATA0;
+            end
+            DATA0: begin
+                rgn_tube_lo <= {lookup_data[44:36], lookup_data[26:18], lookup_data[8:0]};
+                rgn_tube_hi <= {lookup_data[53:45], lookup_data[35:27], lookup_data[17:9]};
+                state       <= DATA1;
+            end
+            default: begin
+                rgn_open  <= 1'b1;
+                rgn_slot  <= request[70:69];
+                rgn_bcid  <= request[68:57];
+                rgn_slope <= request[48:33];
+                rgn_s     <= request[32:16];
+                rgn_u     <= request[15:0];
+                rgn_yref  <= lookup_data;
+                slot_tag[request[70:69]] <= request[74:71];
+                state     <= IDLE;
+            end
+        endcase
+    end
+end
+
+// open engines, 4 c + slot
+reg  [11:0] engine_open;
+wire [11:0] opening = rgn_open ? (12'h111 << rgn_slot) : 12'd0;
+
+// An engine may still report the region it drops at rgn_open. A res_valid in
+// the cycle of rgn_open or the three cycles after it is taken as that old
+// result and ignored, so it cannot carry the new region's tag.
+reg  [1:0]  guard_count [0:3];
+reg  [3:0]  guard;
+integer g, h;
+always @(*) begin
+    for (g = 0; g < 4; g = g + 1)
+        guard[g] = guard_count[g] != 2'd0 || (rgn_open && rgn_slot == g[1:0]);
+end
+wire [11:0] result_valid = res_valid & engine_open & ~{3{guard}};
+
+always @(posedge clk_proc) begin
+    for (h = 0; h < 4; h = h + 1) begin
+        if (rst_proc)
+            guard_count[h] <= 2'd0;
+        else if (rgn_open && rgn_slot == h[1:0])
+            guard_count[h] <= 2'd3;
+        else if (guard_count[h] != 2'd0)
+            guard_count[h] <= guard_count[h] - 2'd1;
+    end
+end
+
+always @(posedge clk_proc) begin
+    if (rst_proc || !link_ready)
+        engine_open <= 12'd0;
+    else
+        engine_open <= (engine_open & ~result_valid) | opening;
+end
+
+// bank swaps; a region being looked up or opened this cycle counts as open.
+// A request is granted once and must fall before it can be granted again.
+reg  [3:0] swap_done;
+wire [3:0] swap_grant;
+wire [3:0] set_busy;
+assign set_busy[0] = |engine_open[3:0]  || rgn_open;
+assign set_busy[1] = |engine_open[7:4]  || rgn_open;
+assign set_busy[2] = |engine_open[11:8] || rgn_open;
+assign set_busy[3] = state != IDLE || req_pop;
+
+assign swap_grant = loaded ? (swap_req & ~swap_done & ~set_busy) : 4'd0;
+
+always @(posedge clk_proc) begin
+    swap_ack <= 4'd0;
+    if (rst_proc) begin
+        loaded    <= 1'b0;
+        bank      <= 4'd0;
+        swap_done <= 4'd0;
+    end else begin
+        // banks reload whenever cfg_valid rises, also after a system reset
+        if (!cfg_valid) begin
+            loaded <= 1'b0;
+        end else if (!loaded) begin
+            loaded <= 1'b1;
+            bank   <= cfg_bank;
+        end else begin
+            bank <= bank ^ swap_grant;
+        end
+        swap_ack  <= swap_grant;
+        swap_done <= (swap_done | swap_grant) & swap_req;
+    end
+end
+
+// result hold, one per engine; results of engines that are not open are dropped
+reg  [11:0]  held;
+reg  [575:0] held_data;
+reg  [3:0]  pick;
+reg         pick_valid;
+integer e;
+
+always @(*) begin
+    pick       = 4'd0;
+    pick_valid = 1'b0;
+    for (e = 11; e >= 0; e = e - 1)
+        if (held[e]) begin
+            pick       = e[3:0];
+            pick_valid = 1'b1;
+        end
+end
+
+assign out_push = pick_valid && !out_full && link_ready;
+assign out_data = {pick, held_data[48*pick +: 48]};
+
+generate
+    for (c = 0; c < 3; c = c + 1) begin : hold_chamber
+        for (s = 0; s < 4; s = s + 1) begin : hold_slot
+            localparam integer E = 4 * c + s;
+            always @(posedge clk_proc) begin
+                if (result_valid[E])
+                    held_data[48*E +: 48] <= {slot_tag[s],
+                                     res_intercept[16*E +: 16], res_slope[12*E +: 12],
+                                     res_chi2[8*E +: 8], res_hits[5*E +: 5], res_quality[3*E +: 3]};
+            end
+        end
+    end
+endgenerate
+
+always @(posedge clk_proc) begin
+    if (rst_proc || !link_ready)
+        held <= 12'd0;
+    else
+        held <= (held & ~((out_push ? 12'd1 : 12'd0) << pick)) | result_valid;
+end
+
+endmodule

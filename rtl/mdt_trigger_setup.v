@@ -1,0 +1,283 @@
+// Region setup for both pretrigger lanes: S = isqrt(2^30 + 4 M^2), U = trunc(M 2^16 / S).
+// Three serial stages run as a pipeline, each producing two result bits per cycle
+// (square 8 cycles, root 9, divide 8). The root and divide compare against all
+// three nonzero digits at once, so a cycle holds one subtraction in depth. A slope
+// enters as soon as byte 4 of its frame is in, lane 0 first, and leaves with the
+// frame record that arrived meanwhile. Items of frames that failed are dropped.
+module mdt_trigger_setup #(
+    parameter RECORD_BITS = 8
+) (
+    input  wire                     clk,
+    input  wire                     rst,
+
+    input  wire [1:0]               slope_valid,
+    input  wire [31:0]              slope,          // lane p in [16*p +: 16]
+
+    input  wire [1:0]               record_valid,
+    input  wire [2*RECORD_BITS-1:0] record,
+
+    output reg                      out_valid,
+    output reg  [15:0]              out_slope,
+    output reg  [16:0]              out_s,
+    output reg  [15:0]              out_u,
+    output reg  [RECORD_BITS-1:0]   out_record
+);
+
+// Slopes waiting for the square stage, and frame records by lane and frame
+// parity. A record slot is reused two frames later, 50 cycles after its slope,
+// while an item leaves at most 40 cycles after its slope.
+reg  [1:0]             waiting;
+reg  [1:0]             waiting_fresh;
+reg  [31:0]            waiting_slope;
+reg  [31:0]            waiting_magnitude;
+reg  [35:0]            waiting_triple;  // 3 |M|, ready one cycle after the slope
+reg  [1:0]             waiting_parity;
+reg  [1:0]             parity;
+reg  [3:0]             record_held;    // {lane, parity}
+reg  [RECORD_BITS-1:0] records [0:3];
+
+// square
+reg                    sq_busy;
+reg                    sq_done;
+reg  [2:0]             sq_count;
+reg  [33:0]            sq_p;
+reg  [16:0]            sq_m1;
+reg  [17:0]            sq_m3;
+reg  [15:0]            sq_slope;
+reg  [1:0]             sq_tag;         // {lane, parity}
+
+// root, radix 4
+reg                    rt_busy;
+reg                    rt_done;
+reg  [3:0]             rt_count;
+reg  [35:0]            rt_x;
+reg  [18:0]            rt_rem;
+reg  [17:0]            rt_root;
+reg  [22:0]            rt_trial3;      // 24 rt_root + 9
+reg  [15:0]            rt_slope;
+reg  [1:0]             rt_tag;
+
+// divide, radix 4
+reg                    dv_busy;
+reg  [2:0]             dv_count;
+reg  [16:0]            dv_rem;
+reg  [13:0]            dv_quot;
+reg  [16:0]            dv_s;
+reg  [18:0]            dv_s3;          // 3 S
+reg  [15:0]            dv_slope;
+reg  [1:0]             dv_tag;
+
+// square stage input, lane 0 first
+wire [1:0]  ready      = waiting & ~waiting_fresh;
+wire        take       = (ready != 2'b00) && !sq_busy && !sq_done;
+wire        take_lane  = !ready[0];
+wire [15:0] take_slope = take_lane ? waiting_slope[31:16] : waiting_slope[15:0];
+wire [15:0] magnitude  = take_lane ? waiting_magnitude[31:16] : waiting_magnitude[15:0];
+wire [17:0] triple     = take_lane ? waiting_triple[35:18] : waiting_triple[17:0];
+wire [15:0] rt_magnitude = rt_slope[15] ? (~rt_slope + 16'd1) : rt_slope;
+
+reg  [17:0] sq_partial;
+always @(*) begin
+    case (sq_p[1:0])
+        2'd0: sq_partial = 18'd0;
+        2'd1: sq_partial = {1'b0, sq_m1};
+        2'd2: sq_partial = {sq_m1, 1'b0};
+        default: sq_partial = sq_m3;
+    endcase
+end
+wire [19:0] sq_sum = {2'b00, sq_p[33:16]} + {2'b00, sq_partial};
+
+// root digit: R' = 16 R + x - (8 r d + d^2), largest d that leaves R' >= 0.
+// Remainders fit in 19 bits (root) and 17 bits (divide), so the upper bits of
+// the differences only carry their sign.
+/* verilator lint_off UNUSEDSIGNAL */
+wire [22:0] rt_shifted = {rt_rem, rt_x[35:32]};
+wire [22:0] rt_less1   = rt_shifted - {2'b00, rt_root, 3'b001};
+wire [22:0] rt_less2   = rt_shifted - {1'b0, rt_root, 4'b0100};
+wire [22:0] rt_less3   = rt_shifted - rt_trial3;
+
+// quotient digit: largest multiple of S that fits in 4 rem
+wire [18:0] dv_shifted = {dv_rem, 2'b00};
+wire [19:0] dv_less1   = {1'b0, dv_shifted} - {3'b000, dv_s};
+wire [19:0] dv_less2   = {1'b0, dv_shifted} - {2'b00, dv_s, 1'b0};
+wire [19:0] dv_less3   = {1'b0, dv_shifted} - {1'b0, dv_s3};
+/* verilator lint_on UNUSEDSIGNAL */
+
+reg  [1:0]  rt_digit;
+reg  [18:0] rt_next;
+always @(*) begin
+    if (!rt_less3[22]) begin
+        rt_digit = 2'd3;
+        rt_next  = rt_less3[18:0];
+    end else if (!rt_less2[22]) begin
+        rt_digit = 2'd2;
+        rt_next  = rt_less2[18:0];
+    end else if (!rt_less1[22]) begin
+        rt_digit = 2'd1;
+        rt_next  = rt_less1[18:0];
+    end else begin
+        rt_digit = 2'd0;
+        rt_next  = rt_shifted[18:0];
+    end
+end
+
+reg  [1:0]  dv_digit;
+reg  [16:0] dv_next;
+always @(*) begin
+    if (!dv_less3[19]) begin
+        dv_digit = 2'd3;
+        dv_next  = dv_less3[16:0];
+    end else if (!dv_less2[19]) begin
+        dv_digit = 2'd2;
+        dv_next  = dv_less2[16:0];
+    end else if (!dv_less1[19]) begin
+        dv_digit = 2'd1;
+        dv_next  = dv_less1[16:0];
+    end else begin
+        dv_digit = 2'd0;
+        dv_next  = dv_shifted[16:0];
+    end
+end
+
+wire sq_to_rt = sq_done && !rt_busy && !rt_done;
+wire rt_to_dv = rt_done && !dv_busy;
+wire dv_end   = dv_busy && dv_count == 3'd7;
+reg  finished;
+
+// records
+integer p, q;
+always @(posedge clk) begin
+    if (rst) begin
+        parity      <= 2'b00;
+        record_held <= 4'd0;
+    end else begin
+        for (p = 0; p < 2; p = p + 1) begin
+            if (slope_valid[p]) begin
+                parity[p] <= ~parity[p];
+                record_held[{p[0], ~parity[p]}] <= 1'b0;
+            end else if (record_valid[p]) begin
+                record_held[{p[0], parity[p]}] <= 1'b1;
+                records[{p[0], parity[p]}]     <= record[RECORD_BITS*p +: RECORD_BITS];
+            end
+        end
+        if (dv_end)
+            record_held[dv_tag] <= 1'b0;
+    end
+end
+
+always @(posedge clk) begin
+    out_valid <= finished && !rst;
+    finished  <= 1'b0;
+
+    if (rst) begin
+        waiting       <= 2'b00;
+        waiting_fresh <= 2'b00;
+        sq_busy <= 1'b0;
+        sq_done <= 1'b0;
+        rt_busy <= 1'b0;
+        rt_done <= 1'b0;
+        dv_busy <= 1'b0;
+    end else begin
+        // waiting slopes; a newer slope of the same lane replaces an older one
+        for (q = 0; q < 2; q = q + 1) begin
+            waiting_fresh[q] <= slope_valid[q];
+            waiting_triple[18*q +: 18] <= {2'b00, waiting_magnitude[16*q +: 16]} +
+                                          {1'b0, waiting_magnitude[16*q +: 16], 1'b0};
+            if (slope_valid[q]) begin
+                waiting[q]                     <= 1'b1;
+                waiting_slope[16*q +: 16]      <= slope[16*q +: 16];
+                waiting_magnitude[16*q +: 16]  <= slope[16*q + 15] ? ~slope[16*q +: 16] + 16'd1
+                                                                   : slope[16*q +: 16];
+                waiting_parity[q]              <= ~parity[q];
+            end else if (take && take_lane == q[0]) begin
+                waiting[q] <= 1'b0;
+            end
+        end
+
+        // square, radix 4, product shifts right two bits a cycle
+        if (take) begin
+            sq_busy  <= 1'b1;
+            sq_count <= 3'd0;
+            sq_p     <= {18'd0, magnitude};
+            sq_m1    <= {1'b0, magnitude};
+            sq_m3    <= triple;
+            sq_slope <= take_slope;
+            sq_tag   <= {take_lane, take_lane ? waiting_parity[1] : waiting_parity[0]};
+        end else if (sq_busy) begin
+            sq_p     <= {sq_sum, sq_p[15:2]};
+            sq_count <= sq_count + 3'd1;
+            if (sq_count == 3'd7) begin
+                sq_busy <= 1'b0;
+                sq_done <= 1'b1;
+            end
+        end else if (sq_to_rt) begin
+            sq_done <= 1'b0;
+        end
+
+        // root, nine digits of the radicand padded to 36 bits
+        if (sq_to_rt) begin
+            rt_busy  <= 1'b1;
+            rt_count <= 4'd0;
+            rt_x     <= {2'b00, 34'h040000000 + {sq_p[31:0], 2'b00}};
+            rt_rem   <= 19'd0;
+            rt_root  <= 18'd0;
+            rt_trial3 <= 23'd9;
+            rt_slope <= sq_slope;
+            rt_tag   <= sq_tag;
+        end else if (rt_busy) begin
+            rt_x     <= {rt_x[31:0], 4'd0};
+            rt_rem   <= rt_next;
+            rt_root  <= {rt_root[15:0], rt_digit};
+            // 24 (4 r + d) + 9 = 4 (24 r + 9) + 24 d - 27
+            case (rt_digit)
+                2'd0: rt_trial3 <= {rt_trial3[20:0], 2'b00} - 23'd27;
+                2'd1: rt_trial3 <= {rt_trial3[20:0], 2'b00} - 23'd3;
+                2'd2: rt_trial3 <= {rt_trial3[20:0], 2'b00} + 23'd21;
+                default: rt_trial3 <= {rt_trial3[20:0], 2'b00} + 23'd45;
+            endcase
+            rt_count <= rt_count + 4'd1;
+            if (rt_count == 4'd8) begin
+                rt_busy <= 1'b0;
+                rt_done <= 1'b1;
+            end
+        end else if (rt_to_dv) begin
+            rt_done <= 1'b0;
+        end
+
+        // divide; |M| < S / 2, so |M| is already the first remainder
+        if (rt_to_dv) begin
+            dv_busy  <= 1'b1;
+            dv_count <= 3'd0;
+            dv_rem   <= {1'b0, rt_magnitude};
+            dv_quot  <= 14'd0;
+            dv_s     <= rt_root[16:0];
+            dv_s3    <= {2'b00, rt_root[16:0]} + {1'b0, rt_root[16:0], 1'b0};
+            dv_slope <= rt_slope;
+            dv_tag   <= rt_tag;
+        end else if (dv_busy) begin
+            dv_rem   <= dv_next;
+            dv_quot  <= {dv_quot[11:0], dv_digit};
+            dv_count <= dv_count + 3'd1;
+            if (dv_end) begin
+                dv_busy   <= 1'b0;
+                finished  <= record_held[dv_tag];
+            end
+        end
+    end
+end
+
+// Result, held until the next item. U takes its sign one cycle after the last
+// digit, to keep the negation out of the digit's path.
+reg [15:0] quotient;
+always @(posedge clk) begin
+    if (dv_end) begin
+        quotient   <= {dv_quot, dv_digit};
+        out_slope  <= dv_slope;
+        out_s      <= dv_s;
+        out_record <= records[dv_tag];
+    end
+    if (finished)
+        out_u <= out_slope[15] ? ~quotient + 16'd1 : quotient;
+end
+
+endmodule
