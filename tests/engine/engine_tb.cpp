@@ -1,0 +1,1056 @@
+// Segment engine against the fixed-point model
+#include <verilated.h>
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <fstream>
+#include <memory>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "Vmdt_engine.h"
+#include "fixed.h"
+#include "generator.h"
+#include "geometry.h"
+
+using namespace mdt;
+
+namespace {
+
+constexpr int kResultTimeout = 1000;
+constexpr int kRoadOff = 1 << 20;
+
+// Table sets, by number in the replay file
+enum TableSet { kChamber0 = 0, kChamber1 = 1, kChamber2 = 2, kColumnSet = 10, kAlternateSet = 11 };
+
+int lu(double mm) {
+    return int(std::lround(mm / kLengthUnitMm));
+}
+
+// Every layer of a column on one y, so a line at that y passes all six
+// wires. In odd columns layers 4 and 5 sit 300 LU higher, which leaves four
+// hits open and two fixed for a line through the other four wires.
+ChamberTables column_tables(bool alternate, int road, int yref_column) {
+    ChamberTables tables;
+    for (int tube = 0; tube < kTubeSlots; ++tube) {
+        int column = tube_column(tube);
+        int layer = tube_layer(tube);
+        TubeEntry& entry = tables.tube[size_t(tube)];
+        entry.y = lu((column - 35.5) * kTubePitchMm);
+        if (alternate && column % 2 == 1 && layer >= 4)
+            entry.y += 300;
+        entry.z = lu(wire_position(tube % kTubes).z);
+        entry.t0 = 100;
+    }
+
+    // spare tube slots 500 to 503 mark the road edges around the reference column
+    int yref = lu((yref_column - 35.5) * kTubePitchMm);
+    int edge[4] = {yref - road, yref + road, yref - road - 1, yref + road + 1};
+    for (int i = 0; i < 4; ++i) {
+        TubeEntry& entry = tables.tube[size_t(500 + i)];
+        entry.y = std::clamp(edge[i], -131072, 131071);
+        entry.z = 0;
+        entry.t0 = 100;
+    }
+
+    for (int k = 0; k < kRtEntries; ++k)
+        tables.rt[size_t(k)] = uint16_t(std::min(k, 973));
+    return tables;
+}
+
+struct Region {
+    std::string name;
+    int bank = 0;
+    int table_set = kChamber0;
+    int16_t slope = 0;
+    int32_t yref = 0;
+    std::vector<MatchedHit> hits;    // arrival order
+    std::vector<int> gaps;           // idle cycles before each hit
+    bool late = false;
+    bool lane_error = false;
+    bool unsynced = false;
+    int ending = 0;                  // 0 hit_done then rgn_final, 1 both at once, 2 rgn_final only, 3 rgn_final late
+    std::vector<MatchedHit> ignored; // sent with rgn_open and after hit_done, never counted
+};
+
+struct Outcome {
+    bool valid = false;
+    int pulses = 0;
+    Segment segment;
+    long last_hit_cycle = -1;
+    long final_cycle = -1;
+    long result_cycle = -1;
+};
+
+// Drives cfg_road where the engine has that port
+template <typename Top>
+auto drive_road(Top& top, int road, int) -> decltype(top.cfg_road = 0, bool()) {
+    top.cfg_road = uint16_t(road);
+    return true;
+}
+template <typename Top>
+bool drive_road(Top&, int, long) {
+    return false;
+}
+
+struct TableOp {
+    bool write = false;
+    int sel = 0;
+    int bank = 0;
+    int addr = 0;
+    uint32_t data = 0;
+};
+
+class Bench {
+public:
+    Bench(VerilatedContext* context, int road) : top(context), road(road) {
+        road_port = drive_road(top, road, 0);
+        top.clk_proc = 0;
+        top.clk_sys = 0;
+        top.rst_proc = 1;
+        top.eval();
+        for (int i = 0; i < 4; ++i)
+            proc_cycle();
+        top.rst_proc = 0;
+    }
+
+    Vmdt_engine top;
+    int road;
+    bool road_port = false;
+    long cycle = 0;
+    long readback_errors = 0;
+    long readbacks = 0;
+    std::string first_readback_error;
+
+    std::deque<TableOp> ops;
+
+    // One clk_proc period. clk_sys edges in between serve the table queue.
+    void proc_cycle() {
+        for (;;) {
+            uint64_t next = std::min(proc_edge, sys_edge);
+            if (sys_edge == next) {
+                top.clk_sys = !top.clk_sys;
+                sys_edge += 5000;
+                top.eval();
+                if (top.clk_sys)
+                    sys_rise();
+            }
+            if (proc_edge == next) {
+                top.clk_proc = !top.clk_proc;
+                proc_edge += 6250;
+                top.eval();
+                if (top.clk_proc) {
+                    ++cycle;
+                    return;
+                }
+            }
+        }
+    }
+
+    void drain_ops() {
+        while (!ops.empty() || !reads.empty())
+            proc_cycle();
+    }
+
+    void load(int bank, const ChamberTables& tables, bool check) {
+        for (int tube = 0; tube < kTubeSlots; ++tube) {
+            const TubeEntry& entry = tables.tube[size_t(tube)];
+            ops.push_back({true, 0, bank, tube, uint32_t(entry.y) & 0x3FFFFu});
+            ops.push_back({true, 1, bank, tube,
+                           (uint32_t(entry.t0 & 0x7FF) << 16) | (uint32_t(entry.z) & 0x7FFFu)});
+        }
+        for (int k = 0; k < kRtEntries; ++k)
+            ops.push_back({true, 2, bank, k, tables.rt[size_t(k)]});
+        if (!check)
+            return;
+
+        // readback in interface positions, zero elsewhere
+        for (int tube = 0; tube < kTubeSlots; tube += 7) {
+            const TubeEntry& entry = tables.tube[size_t(tube)];
+            ops.push_back({false, 0, bank, tube, uint32_t(entry.y) & 0x3FFFFu});
+            ops.push_back({false, 1, bank, tube,
+                           (uint32_t(entry.t0 & 0x7FF) << 16) | (uint32_t(entry.z) & 0x7FFFu)});
+        }
+        for (int k = 0; k < kRtEntries; k += 13)
+            ops.push_back({false, 2, bank, k, tables.rt[size_t(k)]});
+        ops.push_back({false, 3, bank, 5, 0});
+    }
+
+private:
+    struct Pending {
+        int edges = 0;
+        TableOp op;
+    };
+    std::deque<Pending> reads;
+    uint64_t proc_edge = 6250;
+    uint64_t sys_edge = 5000;
+
+    void sys_rise() {
+        // tbl_rdata is due two clk_sys edges after the edge that took the address
+        for (Pending& pending : reads)
+            ++pending.edges;
+        if (!reads.empty() && reads.front().edges == 2) {
+            const TableOp& op = reads.front().op;
+            ++readbacks;
+            if (top.tbl_rdata != op.data) {
+                ++readback_errors;
+                if (first_readback_error.empty()) {
+                    std::ostringstream text;
+                    text << "sel " << op.sel << " bank " << op.bank << " address " << op.addr << ": read 0x"
+                         << std::hex << top.tbl_rdata << ", expected 0x" << op.data;
+                    first_readback_error = text.str();
+                }
+            }
+            reads.pop_front();
+        }
+
+        top.tbl_we = 0;
+        if (ops.empty())
+            return;
+        TableOp op = ops.front();
+        ops.pop_front();
+        top.tbl_we = op.write;
+        top.tbl_sel = uint8_t(op.sel);
+        top.tbl_bank = uint8_t(op.bank);
+        top.tbl_addr = uint16_t(op.addr);
+        top.tbl_wdata = op.data;
+        if (!op.write)
+            reads.push_back({0, op});
+        top.eval();
+    }
+};
+
+class Tables {
+public:
+    explicit Tables(int road) {
+        for (int chamber = 0; chamber < kChambers; ++chamber)
+            chambers[chamber] = make_tables(chamber);
+        columns = column_tables(false, road, 36);
+        alternate = column_tables(true, road, 36);
+    }
+
+    const ChamberTables& get(int set) const {
+        switch (set) {
+            case kChamber0: return chambers[0];
+            case kChamber1: return chambers[1];
+            case kChamber2: return chambers[2];
+            case kColumnSet: return columns;
+            default: return alternate;
+        }
+    }
+
+private:
+    ChamberTables chambers[kChambers];
+    ChamberTables columns;
+    ChamberTables alternate;
+};
+
+EngineOutput expected(const Region& region, const Tables& tables, int road) {
+    EngineInput input;
+    input.pretrigger.slope = region.slope;
+    input.region.yref = region.yref;
+    input.tables = &tables.get(region.table_set);
+    input.hits = region.hits;
+    input.late = region.late;
+    input.lane_error = region.lane_error;
+    input.unsynced = region.unsynced;
+    input.road = road;
+    return engine_fixed(input);
+}
+
+int sign_extend(uint32_t value, int bits) {
+    int shift = 32 - bits;
+    return int32_t(value << shift) >> shift;
+}
+
+Outcome run(Bench& bench, const Region& region) {
+    Vmdt_engine& top = bench.top;
+    Outcome out;
+    auto watch = [&]() {
+        if (top.res_valid) {
+            ++out.pulses;
+            if (!out.valid) {
+                out.valid = true;
+                out.result_cycle = bench.cycle;
+                out.segment.intercept = int16_t(sign_extend(top.res_intercept, 16));
+                out.segment.slope_corr = int16_t(sign_extend(top.res_slope, 12));
+                out.segment.chi2 = top.res_chi2;
+                out.segment.hits = top.res_hits;
+                out.segment.quality = top.res_quality;
+            }
+        }
+    };
+
+    RegionSetup setup = region_setup(region.slope);
+    top.rgn_open = 1;
+    top.rgn_bank = uint8_t(region.bank);
+    top.rgn_slope = uint16_t(region.slope);
+    top.rgn_s = setup.S;
+    top.rgn_u = uint16_t(setup.U);
+    top.rgn_yref = uint32_t(region.yref) & 0x3FFFFu;
+    if (!region.ignored.empty()) {
+        top.hit_valid = 1;
+        top.hit_tube = region.ignored[0].tube;
+        top.hit_d = region.ignored[0].d;
+    }
+    bench.proc_cycle();
+    watch();
+    top.rgn_open = 0;
+    top.hit_valid = 0;
+
+    for (size_t i = 0; i < region.hits.size(); ++i) {
+        int gap = i < region.gaps.size() ? region.gaps[i] : 0;
+        for (int idle = 0; idle < gap; ++idle) {
+            bench.proc_cycle();
+            watch();
+        }
+        top.hit_valid = 1;
+        top.hit_tube = region.hits[i].tube;
+        top.hit_d = region.hits[i].d;
+        bench.proc_cycle();
+        watch();
+        out.last_hit_cycle = bench.cycle;
+        top.hit_valid = 0;
+    }
+
+    auto final_pulse = [&]() {
+        top.rgn_final = 1;
+        top.rgn_late = region.late;
+        top.rgn_lane_err = region.lane_error;
+        top.rgn_unsync = region.unsynced;
+        bench.proc_cycle();
+        watch();
+        out.final_cycle = bench.cycle;
+        top.rgn_final = 0;
+        top.rgn_late = 0;
+        top.rgn_lane_err = 0;
+        top.rgn_unsync = 0;
+    };
+
+    if (region.ending == 0 || region.ending == 3) {
+        top.hit_done = 1;
+        bench.proc_cycle();
+        watch();
+        top.hit_done = 0;
+        for (const MatchedHit& hit : region.ignored) {
+            top.hit_valid = 1;
+            top.hit_tube = hit.tube;
+            top.hit_d = hit.d;
+            bench.proc_cycle();
+            watch();
+        }
+        top.hit_valid = 0;
+        int wait = region.ending == 3 ? 300 : 3;
+        for (int idle = 0; idle < wait; ++idle) {
+            bench.proc_cycle();
+            watch();
+        }
+        final_pulse();
+    } else if (region.ending == 1) {
+        top.hit_done = 1;
+        final_pulse();
+        top.hit_done = 0;
+    } else {
+        final_pulse();
+    }
+
+    for (int wait = 0; wait < kResultTimeout && !out.valid; ++wait) {
+        bench.proc_cycle();
+        watch();
+    }
+
+    // a second pulse before the next rgn_open is an error
+    for (int wait = 0; wait < 8; ++wait) {
+        bench.proc_cycle();
+        watch();
+    }
+    return out;
+}
+
+bool same(const Segment& a, const Segment& b) {
+    return a.intercept == b.intercept && a.slope_corr == b.slope_corr && a.chi2 == b.chi2 && a.hits == b.hits &&
+           a.quality == b.quality;
+}
+
+std::string fields(const Segment& s) {
+    std::ostringstream text;
+    text << s.intercept << " " << s.slope_corr << " " << int(s.chi2) << " " << int(s.hits) << " " << int(s.quality);
+    return text.str();
+}
+
+// Replay file: one region with its table set, and both results
+void write_region(const std::string& path, const Region& region, int road, const Segment* want, const Outcome* got) {
+    std::ofstream file(path);
+    file << "# Engine region for --replay, written by tests/engine/engine_tb.cpp\n";
+    file << "name " << region.name << "\n";
+    file << "bank " << region.bank << "\n";
+    file << "tables " << region.table_set << "\n";
+    file << "slope " << region.slope << "\n";
+    file << "yref " << region.yref << "\n";
+    file << "road " << road << "\n";
+    file << "flags " << region.late << " " << region.lane_error << " " << region.unsynced << "\n";
+    file << "ending " << region.ending << "\n";
+    for (size_t i = 0; i < region.hits.size(); ++i)
+        file << "hit " << region.hits[i].tube << " " << region.hits[i].d << " "
+             << (i < region.gaps.size() ? region.gaps[i] : 0) << "\n";
+    for (const MatchedHit& hit : region.ignored)
+        file << "ignored " << hit.tube << " " << hit.d << "\n";
+    if (want)
+        file << "# expected intercept slope_corr chi2 hits quality: " << fields(*want) << "\n";
+    if (got)
+        file << "# rtl " << (got->valid ? fields(got->segment) : std::string("no result")) << ", pulses "
+             << got->pulses << "\n";
+}
+
+bool read_region(const std::string& path, Region& region, int& road) {
+    std::ifstream file(path);
+    if (!file)
+        return false;
+    std::string line;
+    while (std::getline(file, line)) {
+        if (line.empty() || line[0] == '#')
+            continue;
+        std::istringstream in(line);
+        std::string key;
+        in >> key;
+        if (key == "name") {
+            in >> region.name;
+        } else if (key == "bank") {
+            in >> region.bank;
+        } else if (key == "tables") {
+            in >> region.table_set;
+        } else if (key == "slope") {
+            int slope;
+            in >> slope;
+            region.slope = int16_t(slope);
+        } else if (key == "yref") {
+            in >> region.yref;
+        } else if (key == "road") {
+            in >> road;
+        } else if (key == "flags") {
+            in >> region.late >> region.lane_error >> region.unsynced;
+        } else if (key == "ending") {
+            in >> region.ending;
+        } else if (key == "hit") {
+            MatchedHit hit;
+            int gap = 0;
+            in >> hit.tube >> hit.d >> gap;
+            region.hits.push_back(hit);
+            region.gaps.push_back(gap);
+        } else if (key == "ignored") {
+            MatchedHit hit;
+            in >> hit.tube >> hit.d;
+            region.ignored.push_back(hit);
+        } else {
+            std::fprintf(stderr, "replay: unknown line '%s'\n", line.c_str());
+            return false;
+        }
+        if (in.fail()) {
+            std::fprintf(stderr, "replay: bad line '%s'\n", line.c_str());
+            return false;
+        }
+    }
+    return true;
+}
+
+// Pass and fail counts, and the first mismatching region
+class Score {
+public:
+    Score(std::string mismatch_path, int road) : mismatch_path_(std::move(mismatch_path)), road_(road) {}
+
+    int passed = 0;
+    int failed = 0;
+    int regions = 0;
+    int region_mismatches = 0;
+
+    void check(bool ok, const std::string& what) {
+        if (ok) {
+            ++passed;
+        } else {
+            ++failed;
+            std::printf("FAIL %s\n", what.c_str());
+        }
+    }
+
+    // One result pulse, equal to the model in every field
+    bool compare(const Region& region, const Outcome& got, const Segment& want) {
+        ++regions;
+        bool ok = got.valid && got.pulses == 1 && same(got.segment, want);
+        if (ok) {
+            ++passed;
+            return true;
+        }
+        ++failed;
+        ++region_mismatches;
+        std::printf("FAIL region %s: expected %s, rtl %s, pulses %d\n", region.name.c_str(), fields(want).c_str(),
+                    got.valid ? fields(got.segment).c_str() : "no result", got.pulses);
+        if (region_mismatches == 1) {
+            write_region(mismatch_path_, region, road_, &want, &got);
+            std::printf("first mismatching region written to %s\n", mismatch_path_.c_str());
+        }
+        return false;
+    }
+
+private:
+    std::string mismatch_path_;
+    int road_;
+};
+
+void shuffle(std::vector<MatchedHit>& hits, Random& random) {
+    for (size_t i = hits.size(); i > 1; --i)
+        std::swap(hits[i - 1], hits[size_t(random.next() % i)]);
+}
+
+// A generator region: one track and 200 kHz background, matched by tube range and window
+Region generator_region(uint64_t seed, int bank) {
+    Random random(seed);
+    GeneratorSettings settings;
+    int chamber = bank == 0 ? 0 : 2;
+    int64_t crossing = 100 + int64_t(random.next() % 3000);
+    std::vector<GenHit> hits;
+    Track track = make_track(random, settings, chamber, crossing, 0, hits);
+    double collision_ns = double(crossing) * kCrossingNs;
+    add_background(random, settings.tube_rate_hz, collision_ns - 200.0, collision_ns + 1200.0, hits);
+    std::stable_sort(hits.begin(), hits.end(), [](const GenHit& a, const GenHit& b) { return a.ready_ns < b.ready_ns; });
+
+    Region region;
+    region.name = "generator_" + std::to_string(seed);
+    region.bank = bank;
+    region.table_set = chamber == 0 ? kChamber0 : kChamber2;
+    region.slope = track.pretrigger.slope;
+    RegionEntry entry = region_entry(track.pretrigger.region);
+    region.yref = entry.yref;
+    for (const GenHit& hit : hits) {
+        int64_t d = hit.edge_bin - int64_t(kBinsPerCrossing) * crossing;
+        if (d < 0 || d >= Config().window || hit.tube < entry.tube_lo || hit.tube > entry.tube_hi)
+            continue;
+        region.hits.push_back({hit.tube, uint32_t(d)});
+    }
+
+    if (random.uniform() < 0.5)
+        shuffle(region.hits, random);
+    for (size_t i = 0; i < region.hits.size(); ++i)
+        region.gaps.push_back(random.uniform() < 0.6 ? 0 : int(random.next() % 4));
+    region.late = random.uniform() < 0.08;
+    region.lane_error = random.uniform() < 0.05;
+    region.unsynced = random.uniform() < 0.02;
+    region.ending = int(random.next() % 4);
+    return region;
+}
+
+// Hits of the line y = intercept + slope z on the generator's chamber, one per tube within reach
+std::vector<MatchedHit> line_hits(int chamber, double intercept_mm, double slope, int first_layer, int last_layer) {
+    std::vector<MatchedHit> hits;
+    double norm = std::sqrt(1 + slope * slope);
+    for (int tube = 0; tube < kTubes; ++tube) {
+        int layer = tube_layer(tube);
+        if (layer < first_layer || layer > last_layer)
+            continue;
+        Wire wire = wire_position(tube);
+        double distance = std::fabs(slope * wire.z + intercept_mm - wire.y) / norm;
+        if (distance >= kMaxRadiusMm)
+            continue;
+        int d = tube_t0_bins(chamber, tube) + int(std::floor(drift_time(distance) / kBinNs));
+        hits.push_back({uint16_t(tube), uint32_t(d)});
+    }
+    return hits;
+}
+
+// A hit on the column tables at distance r LU from its wire
+MatchedHit column_hit(int column, int layer, int radius) {
+    return {uint16_t(tube_number(column, layer)), uint32_t(100 + radius)};
+}
+
+// From the cycle in which an input is high to the cycle in which a registered
+// output is high. The edges are those that sample the input and set the output.
+long cycles_between(long input_edge, long output_edge) {
+    return output_edge + 1 - input_edge;
+}
+
+// Latency figures of the engine document: the worst case and rgn_final
+// after the fit from the latency table, and the o = 0 case from the text
+// below it. A figure that cannot be found is -1, which fails its check.
+struct Documented {
+    int worst = -1;
+    int final_wait = -1;
+    int no_open = -1;
+};
+
+int last_number(const std::string& text) {
+    size_t end = text.find_last_of("0123456789");
+    if (end == std::string::npos)
+        return -1;
+    size_t begin = text.find_last_not_of("0123456789", end);
+    return std::atoi(text.substr(begin + 1, end - begin).c_str());
+}
+
+Documented read_documented(const std::string& path) {
+    Documented doc;
+    std::ifstream file(path);
+    std::string line, text;
+    while (std::getline(file, line)) {
+        if (line.rfind("last hit_valid to res_valid, rgn_final early", 0) == 0)
+            doc.worst = last_number(line);
+        if (line.rfind("rgn_final to res_valid, fit already done", 0) == 0)
+            doc.final_wait = last_number(line);
+        text += line + " ";
+    }
+    size_t at = text.find("o = 0");
+    size_t gives = at == std::string::npos ? at : text.find(" gives ", at);
+    if (gives != std::string::npos)
+        doc.no_open = std::atoi(text.c_str() + gives + 7);
+    return doc;
+}
+
+int column_yref(int column) {
+    return lu((column - 35.5) * kTubePitchMm);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    int road = 4000;
+    int random_regions = 3000;
+    uint64_t seed = 1;
+    std::string replay;
+    std::string out_dir = "build/tbunit/engine";
+    std::string doc_path = "doc/spec/engine.rst";
+    for (int i = 1; i < argc; ++i) {
+        std::string arg = argv[i];
+        auto value = [&]() -> std::string {
+            if (i + 1 >= argc) {
+                std::fprintf(stderr, "%s needs a value\n", arg.c_str());
+                std::exit(2);
+            }
+            return argv[++i];
+        };
+        if (arg == "--road")
+            road = std::atoi(value().c_str());
+        else if (arg == "--regions")
+            random_regions = std::atoi(value().c_str());
+        else if (arg == "--seed")
+            seed = std::strtoull(value().c_str(), nullptr, 0);
+        else if (arg == "--replay")
+            replay = value();
+        else if (arg == "--out")
+            out_dir = value();
+        else if (arg == "--doc")
+            doc_path = value();
+        else if (arg[0] != '+') {
+            std::fprintf(stderr, "unknown option %s\n", arg.c_str());
+            return 2;
+        }
+    }
+
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+
+    std::string mismatch_path = out_dir + "/first_mismatch.txt";
+    std::remove(mismatch_path.c_str());
+    Score score(mismatch_path, road);
+
+    // The road is checked where the engine has its port, otherwise the model runs without it.
+    auto bench = std::make_unique<Bench>(context.get(), road);
+    int model_road = bench->road_port ? road : kRoadOff;
+    score.check(bench->road_port, "engine port cfg_road (road " + std::to_string(road) + " LU)");
+
+    Tables tables(road);
+
+    // Replay of one region
+    if (!replay.empty()) {
+        Region region;
+        int replay_road = road;
+        if (!read_region(replay, region, replay_road)) {
+            std::printf("cannot read %s\n", replay.c_str());
+            std::printf("0 passed, 1 failed\n");
+            return 1;
+        }
+        if (replay_road != road) {
+            std::printf("replay needs --road %d\n", replay_road);
+            std::printf("0 passed, 1 failed\n");
+            return 1;
+        }
+        bench->load(region.bank, tables.get(region.table_set), false);
+        bench->drain_ops();
+        Outcome got = run(*bench, region);
+        score.compare(region, got, expected(region, tables, model_road).segment);
+        std::printf("%d passed, %d failed\n", score.passed, score.failed);
+        return score.failed ? 1 : 0;
+    }
+
+    // Tables and readback
+    bench->load(0, tables.get(kChamber0), true);
+    bench->load(1, tables.get(kChamber2), true);
+    bench->drain_ops();
+    score.check(bench->readbacks > 0 && bench->readback_errors == 0,
+                "table readback, " + std::to_string(bench->readback_errors) + " of " +
+                    std::to_string(bench->readbacks) + " wrong" +
+                    (bench->first_readback_error.empty() ? "" : ", first " + bench->first_readback_error));
+
+    // Generator regions at 200 kHz per tube
+    int overflow = 0, too_few = 0, fitted = 0, random_mismatch = 0;
+    for (int i = 0; i < random_regions; ++i) {
+        Region region = generator_region(seed * 1000003 + uint64_t(i), i % 2);
+        Segment want = expected(region, tables, model_road).segment;
+        if (!score.compare(region, run(*bench, region), want))
+            ++random_mismatch;
+        overflow += want.quality == kOverflow;
+        too_few += want.quality == kTooFewHits;
+        fitted += want.quality <= kFitLaneError;
+    }
+    std::printf("generator regions: %d compared, %d mismatched (model: %d fitted, %d too few, %d overflow)\n",
+                random_regions, random_mismatch, fitted, too_few, overflow);
+
+    // Arrival orders of one hit set
+    Random random(seed ^ 0x5EEDull);
+    auto order_case = [&](Region region) {
+        Segment want = expected(region, tables, model_road).segment;
+        std::vector<MatchedHit> hits = region.hits;
+        bool all_same = true;
+        Segment first;
+        for (int order = 0; order < 8; ++order) {
+            Region variant = region;
+            if (order == 1)
+                std::reverse(variant.hits.begin(), variant.hits.end());
+            else if (order == 2)
+                std::sort(variant.hits.begin(), variant.hits.end(),
+                          [](const MatchedHit& a, const MatchedHit& b) { return a.tube != b.tube ? a.tube > b.tube : a.d > b.d; });
+            else if (order > 2)
+                shuffle(variant.hits, random);
+            variant.name = region.name + "_order" + std::to_string(order);
+            Outcome got = run(*bench, variant);
+            score.compare(variant, got, want);
+            if (order == 0)
+                first = got.segment;
+            else
+                all_same = all_same && got.valid && same(got.segment, first);
+        }
+        score.check(all_same, region.name + ": same result in eight arrival orders");
+        return want;
+    };
+
+    bench->load(0, tables.get(kColumnSet), false);
+    bench->load(1, tables.get(kAlternateSet), false);
+    bench->drain_ops();
+
+    {
+        // 17 hits in the road: six on a line at 300 LU from column 36, eleven beside it
+        Region region;
+        region.name = "seventeen_hits";
+        region.table_set = kColumnSet;
+        region.yref = column_yref(36);
+        for (int layer = 0; layer < 6; ++layer)
+            region.hits.push_back(column_hit(36, layer, 300));
+        for (int i = 0; i < 11; ++i)
+            region.hits.push_back(column_hit(35 + i % 3, i % 6, 50 + 80 * i));
+        Segment want = order_case(region);
+        score.check(want.quality == kOverflow && want.hits == 17, "seventeen_hits: model gives quality 4 with 17 hits");
+    }
+    {
+        // Duplicate tubes: a second, later hit in two track tubes and one hit sent twice
+        Region region;
+        region.name = "duplicate_tubes";
+        region.table_set = kColumnSet;
+        region.yref = column_yref(36);
+        for (int layer = 0; layer < 6; ++layer)
+            region.hits.push_back(column_hit(36, layer, 300 + 5 * layer));
+        region.hits.push_back(column_hit(36, 1, 330));
+        region.hits.push_back(column_hit(36, 4, 290));
+        region.hits.push_back(column_hit(36, 2, 310));
+        region.hits.push_back(column_hit(37, 3, 700));
+        order_case(region);
+    }
+    {
+        // Tied peaks: one column at slope 0 puts the track and its mirror in windows of equal count
+        Region region;
+        region.name = "tied_peaks";
+        region.table_set = kColumnSet;
+        region.yref = column_yref(36);
+        for (int layer = 0; layer < 5; ++layer)
+            region.hits.push_back(column_hit(36, layer, 400));
+        region.hits.push_back(column_hit(35, 2, 900));
+        region.hits.push_back(column_hit(37, 5, 120));
+        order_case(region);
+    }
+
+    // 3 + 3 tracks at slopes 0.3 and 0.8 on the generator's chamber
+    bench->load(0, tables.get(kChamber0), false);
+    bench->drain_ops();
+    int three_three = 0, three_three_both = 0, three_three_six = 0;
+    for (double slope : {0.3, -0.3, 0.8, -0.8}) {
+        for (int step = 0; step < 8; ++step) {
+            double intercept = -200.0 + 53.0 * step;
+            std::vector<MatchedHit> hits = line_hits(0, intercept, slope, 0, 5);
+
+            // one hit per layer, the nearest wire
+            std::vector<MatchedHit> chosen;
+            for (int layer = 0; layer < 6; ++layer) {
+                const MatchedHit* best = nullptr;
+                for (const MatchedHit& hit : hits)
+                    if (tube_layer(hit.tube) == layer && (!best || hit.d < best->d))
+                        best = &hit;
+                if (best)
+                    chosen.push_back(*best);
+            }
+            if (chosen.size() != 6)
+                continue;
+
+            Region region;
+            region.name = "three_three_" + std::to_string(slope) + "_" + std::to_string(step);
+            region.table_set = kChamber0;
+            region.slope = slope_code(slope);
+            region.yref = lu(intercept);
+            region.hits = chosen;
+            EngineOutput model = expected(region, tables, model_road);
+            bool both = false, lower = false, upper = false;
+            for (int index : model.selected) {
+                int layer = tube_layer(region.hits[size_t(index)].tube);
+                lower = lower || layer < 3;
+                upper = upper || layer >= 3;
+            }
+            both = lower && upper && model.segment.hits >= 5;
+            ++three_three;
+            three_three_both += both;
+            three_three_six += model.segment.hits == 6;
+            score.compare(region, run(*bench, region), model.segment);
+        }
+    }
+    // A mirror candidate one bin below the track can tie with the track's own
+    // window, and the lower window then leaves out a track hit in its top bin.
+    std::printf("3 + 3 tracks: the model selects all six hits in %d of %d\n", three_three_six, three_three);
+    score.check(three_three == 32 && three_three_both == three_three,
+                "3 + 3 tracks: " + std::to_string(three_three_both) + " of " + std::to_string(three_three) +
+                    " select five or six hits from both multilayers");
+
+    // Four and six open signs, and the worst-case latency
+    bench->load(0, tables.get(kAlternateSet), false);
+    bench->drain_ops();
+    auto open_case = [&](const std::string& name, int column, int noise, int spacing, int expect_open) {
+        Region region;
+        region.name = name;
+        region.table_set = kAlternateSet;
+        region.yref = column_yref(column);
+        for (int layer = 0; layer < 6; ++layer) {
+            bool shifted = column % 2 == 1 && layer >= 4;
+            region.hits.push_back(column_hit(column, layer, shifted ? 300 : 2 * layer + 1));
+        }
+        for (int i = 0; i < noise; ++i)
+            region.hits.push_back(column_hit(column + (i % 2 ? 1 : -1) * (1 + i % 2), (i * 5) % 6, 120 + 83 * i));
+        if (expect_open == 0) {
+            // every track hit 400 LU from its wire, so no sign stays open
+            for (size_t i = 0; i < 6; ++i)
+                region.hits[i].d = 100 + 400;
+        }
+        for (size_t i = 0; i < region.hits.size(); ++i)
+            region.gaps.push_back(i == 0 ? 0 : spacing - 1);
+        region.ending = 1;
+        EngineOutput model = expected(region, tables, model_road);
+        int open = int(std::count(model.open.begin(), model.open.end(), true));
+        score.check(open == expect_open, name + ": model leaves " + std::to_string(open) + " signs open");
+        Outcome got = run(*bench, region);
+        score.compare(region, got, model.segment);
+        return got;
+    };
+    open_case("four_open", 37, 4, 1, 4);
+    open_case("four_open_noise", 35, 10, 1, 4);
+    open_case("six_open", 36, 4, 1, 6);
+
+    Documented documented = read_documented(doc_path);
+    score.check(documented.worst > 0 && documented.no_open > 0 && documented.final_wait > 0,
+                "latency figures found in " + doc_path);
+
+    Outcome worst = open_case("six_open_sixteen_hits", 36, 10, 2, 6);
+    long worst_latency = worst.valid ? cycles_between(worst.last_hit_cycle, worst.result_cycle) : -1;
+    std::printf("latency, 16 hits, six open, hits every second cycle: %ld cycles from last hit_valid to res_valid "
+                "(documented %d)\n", worst_latency, documented.worst);
+    score.check(worst_latency == documented.worst, "worst-case latency equals the documented figure");
+
+    Outcome none = open_case("no_open_sixteen_hits", 36, 10, 2, 0);
+    long none_latency = none.valid ? cycles_between(none.last_hit_cycle, none.result_cycle) : -1;
+    std::printf("latency, 16 hits, none open: %ld cycles (documented %d)\n", none_latency, documented.no_open);
+    score.check(none_latency == documented.no_open, "no-open latency equals the documented figure");
+
+    {
+        // rgn_final long after the fit: the result follows rgn_final after two cycles
+        Region region;
+        region.name = "final_late";
+        region.table_set = kAlternateSet;
+        region.yref = column_yref(36);
+        for (int layer = 0; layer < 6; ++layer)
+            region.hits.push_back(column_hit(36, layer, 40 * layer + 3));
+        region.ending = 3;
+        Outcome got = run(*bench, region);
+        score.compare(region, got, expected(region, tables, model_road).segment);
+        long wait = got.valid ? cycles_between(got.final_cycle, got.result_cycle) : -1;
+        score.check(wait == documented.final_wait,
+                    "rgn_final to res_valid with the fit done: " + std::to_string(wait) + " cycles");
+    }
+
+    {
+        // Hits with rgn_open and after hit_done are not taken
+        Region region;
+        region.name = "outside_interval";
+        region.table_set = kAlternateSet;
+        region.yref = column_yref(36);
+        for (int layer = 0; layer < 6; ++layer)
+            region.hits.push_back(column_hit(36, layer, 30 * layer + 250));
+        for (int i = 0; i < 4; ++i)
+            region.ignored.push_back(column_hit(36, i, 40 + 10 * i));
+        for (int ending : {0, 3}) {
+            region.ending = ending;
+            region.name = "outside_interval_" + std::to_string(ending);
+            score.compare(region, run(*bench, region), expected(region, tables, model_road).segment);
+        }
+        Region counted = region;
+        counted.hits.insert(counted.hits.end(), region.ignored.begin(), region.ignored.end());
+        score.check(!same(expected(region, tables, model_road).segment, expected(counted, tables, model_road).segment),
+                    "outside_interval: the ignored hits would change the result");
+    }
+
+    // Road edges: base exactly R from y_ref is inside, R + 1 is outside
+    if (bench->road_port) {
+        bench->load(0, tables.get(kColumnSet), false);
+        bench->drain_ops();
+        Region region;
+        region.name = "road_edges";
+        region.table_set = kColumnSet;
+        region.yref = column_yref(36);
+        const int copies[4] = {6, 7, 3, 3};
+        for (int layer = 0; layer < 4; ++layer)
+            region.hits.push_back(column_hit(36, layer, 200));
+        for (int tube = 500; tube < 504; ++tube)
+            for (int copy = 0; copy < copies[tube - 500]; ++copy)
+                region.hits.push_back({uint16_t(tube), uint32_t(100 + copy)});
+        Segment want = expected(region, tables, model_road).segment;
+        score.check(want.quality == kOverflow && want.hits == 17, "road_edges: model counts the hits at R, not R + 1");
+        score.compare(region, run(*bench, region), want);
+    }
+
+    // Reset in mid-region, and a region opened in the first cycle after it
+    bench->load(0, tables.get(kChamber0), false);
+    bench->drain_ops();
+    for (int where = 0; where < 3; ++where) {
+        Region aborted = generator_region(seed * 7919 + uint64_t(where), 0);
+        Region next = generator_region(seed * 7919 + 100 + uint64_t(where), 0);
+        next.name += "_after_reset";
+        Vmdt_engine& top = bench->top;
+
+        RegionSetup setup = region_setup(aborted.slope);
+        top.rgn_open = 1;
+        top.rgn_bank = 0;
+        top.rgn_slope = uint16_t(aborted.slope);
+        top.rgn_s = setup.S;
+        top.rgn_u = uint16_t(setup.U);
+        top.rgn_yref = uint32_t(aborted.yref) & 0x3FFFFu;
+        bench->proc_cycle();
+        top.rgn_open = 0;
+        size_t half = aborted.hits.size() / 2;
+        size_t sent = where == 0 ? half : aborted.hits.size();
+        for (size_t i = 0; i < sent; ++i) {
+            top.hit_valid = 1;
+            top.hit_tube = aborted.hits[i].tube;
+            top.hit_d = aborted.hits[i].d;
+            bench->proc_cycle();
+        }
+        top.hit_valid = 0;
+        if (where > 0) {
+            top.hit_done = 1;
+            bench->proc_cycle();
+            top.hit_done = 0;
+            for (int i = 0; i < (where == 1 ? 2 : 40); ++i)
+                bench->proc_cycle();
+        }
+
+        int pulses = 0;
+        top.rst_proc = 1;
+        for (int i = 0; i < 3; ++i) {
+            bench->proc_cycle();
+            pulses += top.res_valid;
+        }
+        top.rst_proc = 0;
+
+        // rgn_final in the first cycle after the reset, without a region: no result may follow
+        if (where > 0) {
+            top.rgn_final = 1;
+            bench->proc_cycle();
+            top.rgn_final = 0;
+            for (int i = 0; i < 300; ++i) {
+                bench->proc_cycle();
+                pulses += top.res_valid;
+            }
+            score.check(pulses == 0, "reset " + std::to_string(where) + ": no result from the aborted region");
+        }
+
+        // the first case opens its next region in the first cycle after the reset
+        Outcome got = run(*bench, next);
+        score.compare(next, got, expected(next, tables, model_road).segment);
+    }
+
+    {
+        // rgn_open in mid-region drops the old region
+        Region first = generator_region(seed * 31 + 1, 0);
+        Region second = generator_region(seed * 31 + 2, 0);
+        second.name += "_reopened";
+        Vmdt_engine& top = bench->top;
+        RegionSetup setup = region_setup(first.slope);
+        top.rgn_open = 1;
+        top.rgn_bank = 0;
+        top.rgn_slope = uint16_t(first.slope);
+        top.rgn_s = setup.S;
+        top.rgn_u = uint16_t(setup.U);
+        top.rgn_yref = uint32_t(first.yref) & 0x3FFFFu;
+        bench->proc_cycle();
+        top.rgn_open = 0;
+        for (const MatchedHit& hit : first.hits) {
+            top.hit_valid = 1;
+            top.hit_tube = hit.tube;
+            top.hit_d = hit.d;
+            bench->proc_cycle();
+        }
+        top.hit_valid = 0;
+        top.rgn_final = 1;
+        bench->proc_cycle();
+        top.rgn_final = 0;
+        score.compare(second, run(*bench, second), expected(second, tables, model_road).segment);
+    }
+
+    // Shadow bank writes are not seen until rgn_bank selects that bank
+    {
+        bench->load(0, tables.get(kChamber0), false);
+        bench->load(1, tables.get(kChamber2), false);
+        bench->drain_ops();
+        Region region = generator_region(seed * 4099, 0);
+        region.name = "bank0_before";
+        region.ending = 3;
+        score.compare(region, run(*bench, region), expected(region, tables, model_road).segment);
+
+        // bank 1 rewritten with chamber 1 while bank 0 regions run
+        bench->load(1, tables.get(kChamber1), false);
+        int during = 0;
+        while (!bench->ops.empty()) {
+            Region busy = generator_region(seed * 4099 + 1 + uint64_t(during), 0);
+            busy.name = "bank0_during_write_" + std::to_string(during);
+            score.compare(busy, run(*bench, busy), expected(busy, tables, model_road).segment);
+            ++during;
+        }
+        score.check(during >= 2, "shadow writes overlapped " + std::to_string(during) + " regions");
+
+        region.name = "bank0_after";
+        score.compare(region, run(*bench, region), expected(region, tables, model_road).segment);
+
+        Region other = region;
+        other.name = "bank1_after";
+        other.bank = 1;
+        other.table_set = kChamber1;
+        score.compare(other, run(*bench, other), expected(other, tables, model_road).segment);
+    }
+
+    std::printf("regions compared: %d, mismatched: %d\n", score.regions, score.region_mismatches);
+    std::printf("%d passed, %d failed\n", score.passed, score.failed);
+    return score.failed ? 1 : 0;
+}
