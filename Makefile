@@ -1,0 +1,117 @@
+# Build flow of the segment-trigger board
+
+SEED ?= 1
+
+RTL := $(sort $(wildcard rtl/*.v))
+MODELS := $(sort $(wildcard sim/ecp5/*.v))
+LPF := constraints/mdt_top.lpf
+DEVICE := --85k --package CABGA554 --speed 8
+
+SYNTH := build/synth
+PACK := build/pack
+PNR := build/pnr/seed$(SEED)
+BIT := build/bit/seed$(SEED)
+
+STAMP := python3 flow/stamp.py
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+.PHONY: all test lint models tb-clocks pincheck synth pack pnr bit clean FORCE
+.DELETE_ON_ERROR:
+
+all: lint models tb-clocks pincheck synth pack
+
+test:
+	python3 tests/run_checks.py
+
+# Lint
+lint:
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module mdt_top $(RTL) $(MODELS)
+
+# Cell models
+models:
+	@mkdir -p build/models
+	iverilog -g2005 -Wall -o build/models/ecp5_models.vvp sim/ecp5/tb/ecp5_models_tb.v $(MODELS)
+	vvp -n build/models/ecp5_models.vvp | tee build/models/icarus.log
+	grep -q '^PASS' build/models/icarus.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ecp5_models_tb \
+		-Mdir build/models/verilator sim/ecp5/tb/ecp5_models_tb.v $(MODELS) > build/models/verilator_build.log
+	build/models/verilator/Vecp5_models_tb | tee build/models/verilator.log
+	grep -q '^PASS' build/models/verilator.log
+
+# Clock start-up, bunch-clock loss and relock of the top level, Icarus and Verilator
+tb-clocks:
+	@mkdir -p build/tb_clocks
+	iverilog -g2005 -o build/tb_clocks/tb.vvp sim/ecp5/tb/mdt_top_clocks_tb.v $(MODELS) $(RTL)
+	vvp -n build/tb_clocks/tb.vvp | tee build/tb_clocks/icarus.log
+	grep -q '^PASS' build/tb_clocks/icarus.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -j 2 \
+		--top-module mdt_top_clocks_tb -Mdir build/tb_clocks/verilator \
+		sim/ecp5/tb/mdt_top_clocks_tb.v $(MODELS) $(RTL) > build/tb_clocks/verilator_build.log
+	build/tb_clocks/verilator/Vmdt_top_clocks_tb | tee build/tb_clocks/verilator.log
+	grep -q '^PASS' build/tb_clocks/verilator.log
+
+# Pin plan
+pincheck:
+	python3 flow/pincheck.py $(LPF) rtl/mdt_top.v
+	python3 flow/pincheck_bad.py $(LPF) rtl/mdt_top.v build/pins
+
+# Synthesis
+synth: $(SYNTH)/resources.txt
+
+$(SYNTH)/inputs.sha256: FORCE
+	@$(STAMP) $@ $(RTL) flow/synth.ys -- "$$(yosys -V)"
+
+$(SYNTH)/mdt_top.json: $(SYNTH)/inputs.sha256
+	yosys -q -l $(SYNTH)/yosys.log -s flow/synth.ys
+
+$(SYNTH)/resources.txt: $(SYNTH)/mdt_top.json
+	python3 flow/resources.py $(SYNTH)/stat.json $(SYNTH)/stubs.txt | tee $@
+
+# Packing
+pack: $(PACK)/pack.log
+
+$(PACK)/inputs.sha256: $(SYNTH)/mdt_top.json FORCE
+	@$(STAMP) $@ $(SYNTH)/mdt_top.json $(LPF) rtl/mdt_top.v -- "$$(nextpnr-ecp5 --version 2>&1)"
+
+$(PACK)/pack.log: $(PACK)/inputs.sha256
+	python3 flow/pincheck.py $(LPF) rtl/mdt_top.v
+	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/mdt_top.json --lpf $(LPF) --pack-only -l $@.tmp
+	! grep 'ignoring clock constraint' $@.tmp
+	mv $@.tmp $@
+
+# Place and route
+pnr: $(PNR)/mdt_top.config
+
+$(PNR)/inputs.sha256: $(SYNTH)/mdt_top.json FORCE
+	@$(STAMP) $@ $(SYNTH)/mdt_top.json $(LPF) rtl/mdt_top.v -- "$$(nextpnr-ecp5 --version 2>&1)" "seed $(SEED)"
+
+$(PNR)/mdt_top.config: $(PNR)/inputs.sha256 $(PACK)/pack.log
+	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/mdt_top.json --lpf $(LPF) --placer static --seed $(SEED) \
+		--report $(PNR)/report.json --placed-svg $(PNR)/placed.svg --textcfg $@.tmp \
+		-l $(PNR)/nextpnr.log > /dev/null 2>&1; echo $$? > $(PNR)/nextpnr.rc
+	grep -v 'fill="none"' $(PNR)/placed.svg > $(PNR)/placed_cells.svg
+	rsvg-convert --width 1000 --background-color white $(PNR)/placed_cells.svg -o $(PNR)/placed.png
+	test $$(stat -c %s $(PNR)/placed.png) -lt 300000
+	python3 flow/timing.py $(PNR)/nextpnr.log $(PNR)/report.json | tee $(PNR)/timing.txt
+	test "$$(cat $(PNR)/nextpnr.rc)" = 0
+	! grep 'ignoring clock constraint' $(PNR)/nextpnr.log
+	mv $@.tmp $@
+
+# Bitstream
+bit: $(BIT)/mdt_top.bit
+
+$(BIT)/inputs.sha256: $(PNR)/mdt_top.config FORCE
+	@$(STAMP) $@ $(PNR)/mdt_top.config -- "$$(ecppack --help 2>&1 | head -1)"
+
+$(BIT)/mdt_top.bit: $(BIT)/inputs.sha256
+	ecppack --compress --input $(PNR)/mdt_top.config --bit $@
+
+clean:
+	rm -rf build/synth build/pack build/pnr build/bit build/models build/pins
+
+FORCE:
+
+# Testbench targets of the units
+include $(wildcard tests/*/*.mk)

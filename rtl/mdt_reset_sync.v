@@ -1,0 +1,24 @@
+// Reset synchronizer: asserts at once, releases on the third clock edge
+module mdt_reset_sync #(
+    parameter STAGES = 3
+) (
+    input  wire clk,
+    input  wire rst_in,
+    output wire rst_out
+);
+
+    reg [STAGES-1:0] chain;
+
+    // Start in reset, as the input may already be high when the clock starts
+    initial chain = {STAGES{1'b1}};
+
+    always @(posedge clk or posedge rst_in) begin
+        if (rst_in)
+            chain <= {STAGES{1'b1}};
+        else
+            chain <= {chain[STAGES-2:0], 1'b0};
+    end
+
+    assign rst_out = chain[STAGES-1];
+
+endmodule
