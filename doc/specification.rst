@@ -36,7 +36,7 @@ Candidates          b+, b−    s19 LU       base + rs, base − rs
 Fine radius term    rs4       u14, LU/4    (r S + 2\ :sup:`12`) >> 13
 Fine m̄·z            mz4       s19, LU/4    (M z + 2\ :sup:`11`) >>> 12
 Fine offset         e4        s17, LU/4    4 y − mz4 − 4 y\ :sub:`ref`
-Candidate bin       bin       s8           see below, 1 mm bins from y\ :sub:`ref`
+Candidate bin       bin       s9           see below, 1 mm bins from y\ :sub:`ref`
 ==================  ========  ===========  =========================================
 
 ``>>>`` is an arithmetic shift, so it rounds toward minus infinity.

@@ -72,7 +72,7 @@ cases: $(BUILD)/stimulus
 	$(BUILD)/stimulus --out $(CASES)
 
 check-cases: $(BUILD)/check_cases
-	$(BUILD)/check_cases $(wildcard $(CASES)/*/)
+	$(BUILD)/check_cases $(dir $(wildcard $(CASES)/*/case.txt))
 
 clean:
 	rm -rf $(BUILD)

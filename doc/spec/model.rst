@@ -42,13 +42,14 @@ Engine
 
 ``engine_fixed`` follows the specification step by step:
 
-#. calibration of every matched hit (r, rs, ru, mz, base, b+ and b−, and the
-   bin of each candidate);
+#. calibration of every matched hit (r, rs, ru, mz, base, b+ and b−), and
+   the bin of each candidate from the fine terms rs4, mz4 and e4 at LU/4;
 #. the road, which drops every hit with base − y\ :sub:`ref` outside −R to R
    (``EngineInput::road``) before anything is counted;
 #. the count of every candidate over its own bin and the next, and the peak
    with ties to the lowest bin;
-#. the window reference C and the selection, with the duplicate-tube rule;
+#. the window reference C, which includes y\ :sub:`ref`, and the selection,
+   with the duplicate-tube rule;
 #. the fit of the selected hits in ascending tube order.
 
 The quality code is decided in this order, so the highest code that applies
@@ -118,8 +119,13 @@ We implemented the following points where the documents leave a choice:
   agree.
 * The window reference C enters both x and the intercept, so C + b' does not
   depend on which integer reference is used. Our tests cannot tell a model
-  with C taken at bin P from one with C at bin P + 1, and only the widths of
-  x and b' in the RTL depend on it.
+  with C taken at bin P from one with C at bin P + 1, nor one that leaves
+  y\ :sub:`ref` out of C, and only the widths of x and b' in the RTL depend
+  on it.
+* The specification lists the candidate bin as s8. With R = 8191 and the
+  largest rs (r = 1023 LU at M = −32768) the offsets reach ±41916 LU/4, so
+  the bins run from −158 to 157 and need nine bits. The model keeps them in
+  32 bits.
 
 Unit tests
 ----------
@@ -128,14 +134,19 @@ The tests are in ``model/tests``. ``make test`` in ``model/`` builds them
 into one runner, ``model_tests``, which prints one line per case and ends
 with ``N passed, N failed``. Its exit status is non-zero if any case fails
 or if no case ran, and an argument restricts the run to the cases whose name
-contains it. The whole run takes under 0.1 s.
+contains it. The whole run takes about 1 s.
 
 The geometry of the tests is built by hand in ``chamber.h``: six layers of
 72 tubes, 30 mm apart along y, layers 26 mm apart, multilayer middles 200 mm
 apart, odd layers shifted by 15 mm and the origin at the chamber middle.
 Every t0 is 100 bins and r(t) is the identity up to 973 LU, so a hit at
 radius r LU has d = 100 + r. Unless a case says otherwise, y\ :sub:`ref` is 0
-and the road is open to the register maximum of 65535 LU.
+and the road is 8191 LU, the largest the specification allows. The
+three-plus-three tracks take y\ :sub:`ref` on the nearest 50 mm step of
+their intercept, so the track at −151.7 mm stays inside the road. Noise hits
+go into the three middle columns, whose bases lie inside the road for slopes
+up to 0.5. Only ``engine_road_keeps_track`` sets a road of 65535 LU, as a
+stand-in for no road at all.
 
 ============================================  ===================================================
 Case                                          What must hold
@@ -169,8 +180,14 @@ Case                                          What must hold
 ``engine_order_with_tied_peaks``              Two 3-hit tracks of equal count: the lower bin
                                               wins, in either placement and 43 arrival orders.
 ``engine_quality_codes``                      Codes 0 to 4 and 7, their precedence and fields.
-``engine_known_answers``                      Eight hit sets against segments worked out
-                                              separately from the documents.
+``engine_known_answers``                      22 hit sets against segments worked out
+                                              separately from the documents, all bases
+                                              within 8191 LU of y\ :sub:`ref`: eight
+                                              general tracks, a candidate 1 LU/4 below, on
+                                              and above the edges 3 and 6 mm from
+                                              y\ :sub:`ref` on both sides, bases at the
+                                              road limit with the largest rs, and a
+                                              saturated intercept.
 ``engine_road_edges``                         base − y\ :sub:`ref` = ±R is inside the road and
                                               ±(R + 1) is not, seen through the overflow of a
                                               region with 16 other hits. R = 0 keeps only
@@ -178,6 +195,14 @@ Case                                          What must hold
 ``engine_road_keeps_track``                   A track at m̄ = 0.8 with 14 background hits a few
                                               columns away fits with the 60 mm road, in 43
                                               arrival orders, and overflows without it.
+``bin_rule_is_exact``                         The bin rule equals floor(3 x / 800), the exact
+                                              1 mm bin of an offset x in LU/4, for every x
+                                              within ±41916 LU/4, with u >> 5 below 8192.
+``bin_engine_every_offset``                   Through the engine, every offset within
+                                              ±4 · 8191 LU/4 lands in its exact bin (see
+                                              below).
+``bin_engine_minus_candidates``               The same for a b− at every offset from
+                                              −41914 to +30975 LU/4.
 ``fit_four_open_signs``                       Four open hits with signs − + + −.
 ``fit_six_open_signs``                        Six open hits with signs + − − + − +.
 ``fit_seven_open_signs``                      The seventh open hit is fitted as b+.
@@ -191,12 +216,58 @@ Case                                          What must hold
 ============================================  ===================================================
 
 In the open-sign cases the wires are moved to within 0.5 mm of a track at
-m̄ = 0.3 whose intercept sits at C, so both candidates of every open hit fall
-in the window. The test also checks, in double precision over every
-combination, that the true signs give the lowest χ² by a wide margin, so a
-fitter that keeps any other combination fails.
+m̄ = 0.3. The intercept is 4999.6 LU and y\ :sub:`ref` is 4800 LU (72 mm),
+so the track lies 3 mm above y\ :sub:`ref`, in the middle of the window of
+bins 2 and 3, and both candidates of every open hit fall in the window. The
+test also checks, in double precision over every combination, that the true
+signs give the lowest χ² by a wide margin, so a fitter that keeps any other
+combination fails.
+
+The engine cannot report a bin, so ``bin_engine_every_offset`` observes it
+through the selection. Two anchor hits with r = 0 put four candidates in bin
+A, and a probe hit with r = 0 puts two at offset x. At M = 1024 a z of 0, 2,
+6 or 10 gives mz4 of 0 to 3, so every LU/4 offset is reached with an integer
+y. The probe is selected only when its bin is within one of A, so three runs
+with A at e − 2, e and e + 2, where e = floor(3 x / 800), pin the bin to e.
+Anchors must themselves lie inside the road, so near ±122 bins only two of
+the three runs are made.
+
+Offsets beyond ±4 · 8191 LU/4 need r > 0. ``bin_engine_minus_candidates``
+works at M = −32768, where mz4 is exactly −8 z, so e4 = 4 (base −
+y\ :sub:`ref`) and the choice of r sets the offset of b− to the LU/4. Two
+anchors put their b− in bin A and the probe puts its b− at x. The probe is
+fitted with α = −1 only when its bin is within one of A, because a tie
+between the b− group and the b+ group goes to the lower bin. The same does
+not work for b+, which loses such a tie. Positive offsets above
+4 · 8191 LU/4 (bins 123 to 157) are therefore checked by
+``bin_rule_is_exact`` only, and the engine is not seen to bin them.
 
 Every case was seen to fail on a copy of the model with one deliberate
 fault, for example a tie rule flipped to the highest bin, a lookback one
 crossing short, the late band three crossings wide, or the duplicate rule
-keeping the later hit.
+keeping the later hit. The bin checks were seen to fail as follows.
+
+=============================================  ===========================================
+Fault                                          Cases that fail
+=============================================  ===========================================
+bias 43201 in the model                        ``bin_engine_every_offset``,
+                                               ``bin_engine_minus_candidates``,
+                                               ``engine_known_answers``
+multiplier 10485 in the model                  ``bin_engine_every_offset``,
+                                               ``bin_engine_minus_candidates``,
+                                               ``engine_known_answers``
+bias 43201 in the rule of the test             ``bin_rule_is_exact``
+multiplier 10485 in the rule of the test       ``bin_rule_is_exact``
+y\ :sub:`ref` left out of C in the model       none, as explained above
+C at bin P instead of P + 1 in the model       none, as explained above
+intercept not saturated in the model           ``engine_known_answers``
+=============================================  ===========================================
+
+A multiplier of 10487 is not a fault inside the road, because it first
+differs from a division by 25 at u >> 5 = 8474.
+
+The list of 61 faults used on the first version of the tests was run again
+on the present ones. Four no longer match the code: the old bin constant,
+replaced by the faults above, the low edge of C, redone above, and two
+truncations of rs and ru written for an earlier version of the calibration.
+Each of the other 57 makes at least one case fail.

@@ -101,7 +101,7 @@ inline mdt::EngineInput engine_input(const mdt::ChamberTables& tables, double sl
     input.region.tube_hi = mdt::kTubes - 1;
     input.region.yref = 0;
     input.tables = &tables;
-    input.road = 65535;
+    input.road = 8191;
     input.hits = hits;
     return input;
 }

@@ -97,9 +97,11 @@ std::vector<int> column_40(const std::vector<int>& layers) {
     return tubes;
 }
 
-// Intercept at C of bin 74, so both candidates of every open hit stay in the window
+// yref is 72 mm and the intercept 3 mm above it, the middle of the window of
+// bins 2 and 3, so both candidates of every open hit stay in the window.
 const double kSlope = 0.3;
 const double kIntercept = 4999.6;
+const int32_t kReference = 4800;
 
 void check_open_case(const std::vector<int>& open_layers, const std::vector<int>& open_radii,
                      const std::vector<int>& open_signs) {
@@ -129,7 +131,7 @@ void check_open_case(const std::vector<int>& open_layers, const std::vector<int>
     for (const Placed& p : hits)
         matched.push_back({uint16_t(p.tube), uint32_t(test::kT0 + p.radius)});
     mdt::EngineInput input = test::engine_input(*tables, m, matched);
-    input.region.yref = 4500;
+    input.region.yref = kReference;
     mdt::EngineOutput out = mdt::engine_fixed(input);
 
     CHECK_EQ(out.segment.quality, mdt::kFit);
@@ -170,7 +172,7 @@ void check_open_case(const std::vector<int>& open_layers, const std::vector<int>
         CHECK_EQ(out.sign[k], by_tube[k].sign);
 
     CHECK(std::fabs(out.intercept_mm / mdt::kLengthUnitMm - b) < 2.0);
-    CHECK(std::abs(out.segment.intercept - int(std::lround(b - 4500))) <= 2);
+    CHECK(std::abs(out.segment.intercept - int(std::lround(b - kReference))) <= 2);
     CHECK(std::fabs(out.slope_corr) < 2e-4);
 }
 

@@ -418,6 +418,14 @@ void add_region_noise(Random& random, Case& test, int chamber, size_t region, in
         int tube = entry.tube_lo + int(random.next() % uint64_t(entry.tube_hi - entry.tube_lo + 1));
         if (std::find(avoid.begin(), avoid.end(), tube) != avoid.end())
             continue;
+
+        // only tubes whose wire base lies inside the road count towards the region
+        const TubeEntry& wire = g_tables[chamber].tube[size_t(tube)];
+        int64_t mz = (int64_t(test.regions[region].pretrigger.slope) * wire.z + (1 << 13)) >> 14;
+        int64_t offset = wire.y - mz - entry.yref;
+        if (offset < -test.config.road || offset > test.config.road)
+            continue;
+
         GenHit hit;
         hit.tube = uint16_t(tube);
         hit.edge_bin = 32 * crossing + int64_t(random.next() % 1000);
