@@ -17,7 +17,7 @@ STAMP := python3 flow/stamp.py
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all test lint models tb-clocks pincheck synth pack pnr bit clean FORCE
+.PHONY: all test lint models tb-clocks pincheck synth pack pnr bit mutants clean FORCE
 .DELETE_ON_ERROR:
 
 all: lint models tb-clocks pincheck synth pack
@@ -107,6 +107,10 @@ $(BIT)/inputs.sha256: $(PNR)/mdt_top.config FORCE
 
 $(BIT)/mdt_top.bit: $(BIT)/inputs.sha256
 	ecppack --compress --input $(PNR)/mdt_top.config --bit $@
+
+# Planted faults, each caught by its check in a copy of the tree
+mutants:
+	python3 tests/mutation/run.py
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/bit build/models build/pins

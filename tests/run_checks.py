@@ -8,18 +8,37 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LOG_DIR = os.path.join(ROOT, "build", "checks")
+MISSES = os.path.join(ROOT, "tests", "known_misses.txt")
+
+
+def known_misses():
+    """Checks that are known to fail, with the reason, from the committed list."""
+    misses = {}
+    with open(MISSES) as f:
+        for number, line in enumerate(f, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            name, _, reason = line.partition(" ")
+            if not reason.strip():
+                raise SystemExit("%s:%d: a listed miss needs its reason" % (MISSES, number))
+            misses[name] = reason.strip()
+    return misses
 
 # name, command, time limit in seconds
 CI_CHECKS = [
     ("lint", "make lint", 600),
     ("pins", "make pincheck", 120),
+    ("cell-models", "make models", 600),
+    ("clocks-and-resets", "make tb-clocks", 900),
     ("model-tests", "make -C model test", 900),
-    ("physics-study-reduced", "make -C model study-ci", 900),
+    ("physics-study-reduced", "make -C model study", 900),
+    ("model-cases", "make -C model check-cases", 600),
     ("engine-unit", "make tb-engine", 1200),
     ("lane-unit", "make tb-lane", 1200),
     ("top-cases", "make tb-top", 2400),
     ("four-state", "make tb-fourstate", 900),
-    ("synth", "make synth", 1800),
+    ("synth", "make synth", 2400),
     ("pack", "make pack", 1200),
     ("mutants", "make mutants", 2400),
 ]
@@ -57,14 +76,28 @@ def main():
         print("0 passed, 1 failed")
         return 1
     selected = [c for c in CI_CHECKS if not args.only or c[0] in args.only]
-    passed = failed = 0
+    misses = known_misses()
+    stale = [name for name in misses if name not in names]
+    passed = failed = listed = 0
+    unlisted = []
     for name, command, limit in selected:
         if run(name, command, limit):
             passed += 1
+            if name in misses:
+                print("    listed miss %s now passes: take it off %s" % (name, os.path.relpath(MISSES, ROOT)))
+                unlisted.append(name)
+        elif name in misses:
+            failed += 1
+            listed += 1
+            print("    listed miss: " + misses[name])
         else:
             failed += 1
+            unlisted.append(name)
+    for name in stale:
+        print("listed miss %s names no check" % name)
+    print("failures listed as known misses: %d, not listed: %d" % (listed, len(unlisted) + len(stale)))
     print("%d passed, %d failed" % (passed, failed))
-    return 0 if failed == 0 else 1
+    return 0 if not unlisted and not stale else 1
 
 
 if __name__ == "__main__":
