@@ -1,0 +1,26 @@
+// Table RAM with a processing-clock read port and a system-clock read/write port
+module mdt_engine_ram #(
+    parameter WIDTH = 18,
+    parameter ADDR_BITS = 10
+) (
+    input  wire                 clk_read,
+    input  wire [ADDR_BITS-1:0] read_addr,
+    output reg  [WIDTH-1:0]     read_data,
+
+    input  wire                 clk_host,
+    input  wire                 host_we,
+    input  wire [ADDR_BITS-1:0] host_addr,
+    input  wire [WIDTH-1:0]     host_wdata,
+    output reg  [WIDTH-1:0]     host_rdata
+);
+    reg [WIDTH-1:0] mem [0:(1 << ADDR_BITS) - 1];
+
+    always @(posedge clk_read)
+        read_data <= mem[read_addr];
+
+    always @(posedge clk_host) begin
+        if (host_we)
+            mem[host_addr] <= host_wdata;
+        host_rdata <= mem[host_addr];
+    end
+endmodule
