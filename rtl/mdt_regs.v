@@ -35,6 +35,7 @@ module mdt_regs (
     output wire [5:0]   cfg_lookback,
     output wire [4:0]   cfg_deadline,
     output wire [10:0]  cfg_window,
+    output wire [15:0]  cfg_road,
     output wire [3:0]   cfg_bank,
     output wire [3:0]   swap_req,       // level, clk_proc
     input  wire [3:0]   swap_ack,       // pulse, clk_proc
@@ -101,6 +102,7 @@ module mdt_regs (
     reg [4:0]  deadline;
     reg [5:0]  lookback;
     reg [10:0] window;
+    reg [15:0] road;
     reg [3:0]  active;
     reg [3:0]  pending;
 
@@ -125,6 +127,7 @@ module mdt_regs (
         .sys_lookback    (lookback),
         .sys_deadline    (deadline),
         .sys_window      (window),
+        .sys_road        (road),
         .sys_active      (active),
         .sys_pending     (pending),
         .sys_swap_done   (swap_done),
@@ -139,6 +142,7 @@ module mdt_regs (
         .cfg_lookback    (cfg_lookback),
         .cfg_deadline    (cfg_deadline),
         .cfg_window      (cfg_window),
+        .cfg_road        (cfg_road),
         .cfg_bank        (cfg_bank),
         .swap_req        (swap_req),
         .swap_ack        (swap_ack),
@@ -165,6 +169,7 @@ module mdt_regs (
     wire [4:0]  deadline_in   = (bus_wdata > 32'd30) ? 5'd30 : bus_wdata[4:0];
     wire [5:0]  lookback_in   = (bus_wdata > 32'd63) ? 6'd63 : bus_wdata[5:0];
     wire [10:0] window_in     = (bus_wdata > 32'd2047) ? 11'd2047 : bus_wdata[10:0];
+    wire [15:0] road_in       = (bus_wdata > 32'd65535) ? 16'd65535 : bus_wdata[15:0];
 
     wire unused = &{1'b0, status_sync[31]};
 
@@ -193,6 +198,7 @@ module mdt_regs (
             deadline <= 5'd26;
             lookback <= 6'd24;
             window <= 11'd1088;
+            road <= 16'd4000;
             active <= 0;
             pending <= 0;
             status_req <= 0;
@@ -311,6 +317,10 @@ module mdt_regs (
                             8'h05: begin
                                 bus_rdata <= {28'd0, active};
                                 if (bus_we) bus_status <= BAD_ADDRESS;
+                            end
+                            8'h06: begin
+                                bus_rdata <= {16'd0, road};
+                                if (bus_we) road <= road_in;
                             end
                             default: bus_status <= BAD_ADDRESS;
                         endcase

@@ -58,6 +58,7 @@ cfg_pt_latency     12      out     clk_proc    Copy of PT_LATENCY
 cfg_lookback       6       out     clk_proc    Copy of LOOKBACK
 cfg_deadline       5       out     clk_proc    Copy of DEADLINE
 cfg_window         11      out     clk_proc    Copy of MATCH_WINDOW
+cfg_road           16      out     clk_proc    Copy of ROAD
 cfg_bank           4       out     clk_proc    Copy of ACTIVE_BANK
 swap_req           4       out     clk_proc    Swap request per set, level
 swap_ack           4       in      clk_proc    Swap done per set, one-cycle pulse
@@ -94,7 +95,7 @@ Configuration copy
 ``mdt_regs_proc`` copies the configuration with a two-phase toggle handshake
 that runs all the time. The processing side toggles its request, the system
 side sees it through two flops, captures PT_LATENCY, DEADLINE, LOOKBACK,
-MATCH_WINDOW, ACTIVE_BANK and the pending swaps into a 42-bit snapshot, and
+MATCH_WINDOW, ROAD, ACTIVE_BANK and the pending swaps into a 58-bit snapshot, and
 toggles its acknowledge. When the acknowledge has come back through two
 flops, the processing side loads the snapshot into the ``cfg_*`` outputs
 and asks again. The snapshot does not change between capture and load, so
@@ -216,7 +217,6 @@ Resources and timing
 --------------------
 
 Out of context with yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5
-(``--placer static``), the register file uses 655 LUT4 (541 logic and 114
-carry), 530 flip-flops and no EBR. Seeds 1 and 2 both reach 217 MHz on
-``clk_sys`` against the 133 MHz target and 425 MHz on ``clk_proc`` against
-107 MHz.
+(``--placer static``), the register file uses 709 LUT4 (595 logic and 114
+carry), 578 flip-flops and no EBR. Seed 1 reaches 208 MHz on ``clk_sys``
+against the 133 MHz target and 414 MHz on ``clk_proc`` against 107 MHz.

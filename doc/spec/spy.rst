@@ -1,0 +1,307 @@
+Spy, SDRAM and flash
+====================
+
+The spy writes two kinds of capture into the SDRAM: a record per region
+with its frame, matched hits and the three segments, or a raw burst of the
+characters of one chamber lane. The host arms a capture through the spy
+registers and reads the SDRAM back over the spy port of the Ethernet unit.
+Data cross from ``clk_proc`` and ``clk_lane_left`` into ``clk_sys`` through
+dual-clock FIFOs, and the SDRAM controller serves both the capture writes
+and the readout. The spy never holds up the trigger path. When a queue or a
+FIFO is full, the capture stops and reports an overflow.
+
+The RTL is ``rtl/mdt_spy.v`` with ``mdt_spy_fifo`` (512-entry dual-clock
+FIFO in one EBR), ``rtl/mdt_sdram.v`` and ``rtl/mdt_flash.v``.
+
+Record capture
+--------------
+
+In ``clk_proc`` each chamber has a queue of 16 entries in LUT RAM. A
+matched word enters the queue of its chamber with the mask of the slots it
+reached and the tube and d of its lowest slot. An engine result waits in a
+holder of its chamber and enters the same queue in the next cycles without
+a hit, in two halves, so a result never overtakes the hits of its region.
+Region opens have a holder of their own. One entry per cycle goes into the
+records FIFO, the open first, then the chamber queues in turn.
+
+The capture overflows when a queue is full, when a second result of a
+chamber arrives before the first has been queued, when two engines of one
+chamber deliver results in the same cycle, when a second open arrives
+before the first has been written, or when the FIFO is full and an entry
+waits.
+
+In ``clk_sys`` the record builder takes one entry at a time:
+
+* An open starts record n (the count of opens since the capture was
+  armed) for its slot and writes words 0 to 3 of the record.
+* A hit is written into the record of every open slot in its mask. For a
+  slot other than the lowest, d is moved to that slot's crossing with
+  d + 32 ((N\ :sub:`low` − N) mod 3564), modulo 114048, so every record
+  holds the d of its own region.
+* A result half is written into the record of its slot. When the second
+  half of the third chamber has been written, word 3 is written with the
+  complete flag and the hit counts, and the slot is closed.
+
+The builder needs about a dozen cycles per hit and slot and four per other
+word, and every SDRAM write waits for its acknowledge. It keeps up with
+about 8 M entries/s, against about 0.3 M/s for 3 kHz of pretriggers with
+30 hits in each chamber. A slot must not be reused by a new region before the result
+of its previous region has left the queues, which the slot release of the
+trigger unit, 64 crossings after the frame, guarantees by far.
+
+Raw capture
+-----------
+
+``raw_lane`` selects the lane within every chamber, and the spy takes the
+characters of chamber ``LANE`` / 8 from ``raw_valid`` and ``raw_char``. In
+``clk_lane_left`` three characters are packed into a word and written into
+the raw FIFO (16 M words/s at the full lane rate). The builder writes them
+to the raw area from the TRIGGER write on, until LENGTH words are written.
+A 300-word burst took 18.8 µs in the testbench, which is the lane rate.
+
+SDRAM layout
+------------
+
+Word addresses are those of the spy port, in 32-bit words. Bits 23:22 of
+an address are ignored, so the 4 M words of the SDRAM repeat.
+
+=====================  ==========  =============================================
+Words                  Area        Contents
+=====================  ==========  =============================================
+0x000000 to 0x1FFFFF   Records     16384 records of 128 words, record n at 128 n
+                                   (n modulo 16384 in ring mode)
+0x200000 to 0x3FFFFF   Raw         LENGTH words from 0x200000
+=====================  ==========  =============================================
+
+Nothing is cleared at arming, so words that a capture has not written hold
+older data.
+
+Record format
+~~~~~~~~~~~~~
+
+=============  ========================================================================
+Word           Contents
+=============  ========================================================================
+0              0x5C in bits 31:24, slot in bits 17:16, bcid in bits 11:0
+1              Pretrigger slope in bits 15:0
+2              Record number n
+3              Written 0 at the open and last of all at completion: bit 31 complete,
+               bits 23:16, 15:8 and 7:0 the hit counts of chambers 2, 1 and 0
+               (saturating at 255)
+4 + 2 c        Segment of chamber c: intercept in bits 31:16, slope correction in
+               bits 15:4
+5 + 2 c        chi2 in bits 15:8, hits in bits 7:3, quality in bits 2:0
+16 + 32 c + k  Hit k of chamber c in arrival order, k < 32: tube in bits 28:20, d in
+               bits 16:0
+=============  ========================================================================
+
+Words 10 to 15 are not written. A record with 16 hits in each chamber
+fills 58 words (232 bytes). The host takes a record as valid when word 3
+has bit 31 set and word 2 equals the record number it expects. A record
+whose region never delivered all three results (after a processing reset,
+for example) stays incomplete.
+
+Raw format
+~~~~~~~~~~
+
+Each word holds three characters in arrival order, {is_k, byte} in bits
+8:0, 17:9 and 26:18. Bits 31:27 are zero.
+
+Registers
+---------
+
+Word address 0x02000 + offset. Every access is answered in the next
+``clk_sys`` cycle with status 0, and unmapped offsets read as zero.
+
+======  ==========  ======  ========  ============================================================
+Offset  Name        Access  Reset     Contents
+======  ==========  ======  ========  ============================================================
+0x00    CONTROL     R/W     0         Bit 0 arm, bit 1 kind (0 records, 1 raw), bit 2 ring
+                                      (records wrap after 16384 instead of stopping). A write
+                                      starts a new capture when bit 0 is 1 and stops the
+                                      running one when it is 0.
+0x01    LANE        R/W     0         Raw lane 0 to 23 (8 c + lane), larger values are clamped.
+                                      Written only while no capture runs.
+0x02    LENGTH      R/W     1024      Raw burst in words, 1 to 0x200000, clamped
+0x03    TRIGGER     W       \-        Starts the raw burst of an armed raw capture
+0x04    STATUS      R       \-        Bit 0 running, bit 1 done, bit 2 overflow, bit 3 SDRAM
+                                      ready
+0x05    FILL        R       0         Records completed, or raw words written
+0x06    STARTED     R       0         Records started
+======  ==========  ======  ========  ============================================================
+
+For 15 cycles after a CONTROL write the capture side is held, so queues and
+FIFO entries of the previous capture are dropped. A capture ends with done
+when the raw burst is complete or when 16384 records have been started
+without ring, and with overflow as listed above. Both flags stay until the
+next CONTROL write.
+
+Resets
+------
+
+Both FIFOs are reset from both of their sides, as the crossings of the
+register file are, so a reset of one clock domain alone never leaves stale
+entries behind.
+
+====================  ==================================================================
+Reset                 Outcome
+====================  ==================================================================
+``rst_proc``          The hit queues and the records FIFO are emptied. The regions open
+                      at the reset keep incomplete records, and the capture goes on with
+                      the regions opened after it.
+``rst_lane_left``     The raw FIFO is emptied. A running raw capture stops with
+                      overflow, because its burst would have a gap.
+``rst_sys``           Everything returns to its reset value, and the SDRAM is
+                      initialized again (200 µs), during which readouts end at once.
+====================  ==================================================================
+
+Readout
+-------
+
+The Ethernet unit pulses ``rd_req`` with a word address and a count of 1
+to 256. The spy reads the words from the SDRAM in order and returns each on
+``rd_valid`` and ``rd_data``, then pulses ``rd_done``. Readout requests go
+before capture writes at the SDRAM port, and a readout of 256 words takes
+about 770 cycles. While the SDRAM is initializing, ``rd_done`` follows at
+once without data, which the host sees as status 3.
+
+SDRAM controller
+----------------
+
+``mdt_sdram`` drives a 16-bit SDR SDRAM of 4 banks, 4096 rows and 512
+columns at the 100 MHz of ``clk_sys``. A 32-bit word is a burst of two
+columns, low half first, with CAS latency 3. The word address splits into
+column (bits 7:0, doubled), bank (bits 9:8) and row (bits 21:10), so a
+stream of consecutive words stays 256 words in one row and then moves to
+the next bank.
+
+A row stays open until a request needs another row of its bank or a
+refresh falls due. A request to an open row issues its READ or WRITE at
+once, so words along a row go out every second cycle. The testbench
+measured 2.01 cycles per word for 256 sequential writes and 2.04 for reads.
+A row miss costs a precharge and an activate, about 6 cycles.
+
+=========================  ======  ====================================================
+Timing                     Cycles  Rule
+=========================  ======  ====================================================
+Power-up wait              20000   200 µs of NOP, then precharge all, eight refreshes
+                                   and the mode register
+Refresh                    1500    One auto refresh every 15 µs with all banks closed
+tRP, tRCD, tMRD            2       20 ns
+tRAS                       5       Activate to precharge
+tRC                        7       Activate to activate in one bank (tRAS + tRP)
+tRRD                       2       Activate to activate in different banks
+tRFC                       7       Refresh to the next command
+Write recovery             4       Last write data to precharge
+Read to write              6       Until the read burst has left DQ
+=========================  ======  ====================================================
+
+Command, address and write data leave through ODDRX1F with both data
+inputs equal, so every output is registered in its I/O cell. The SDRAM
+clock comes from an ODDRX1F with D0 = 0 and D1 = 1, so it rises at the
+falling edge of ``clk_sys``, in the middle of each command. DQ is captured
+by IDDRX1F, and the falling-edge sample (Q1) is used. With a READ leaving
+its register at edge t, the SDRAM sees it at t + 1.5 cycles, and with CAS
+latency 3 the low column is valid from t + 3.5 cycles plus t\ :sub:`AC`
+until t + 4.5 cycles plus t\ :sub:`OH`. The falling edge at t + 4.5 cycles
+lies in that window, and the data reach the fabric at edge t + 6.
+
+Timing budget at 100 MHz, with device figures assumed for a CL3 part of
+the 143 MHz grade (marked A) and board delays assumed equal on clock and
+data:
+
+==============================  ===========================  ==================
+Path                            Assumed device figures       Margin
+==============================  ===========================  ==================
+Command and data at the SDRAM   setup 1.5 ns, hold 0.8 ns    3.5 ns, 4.2 ns
+Read data at the falling edge   t\ :sub:`AC` 5.4 ns,         4.6 ns, 2.7 ns
+                                t\ :sub:`OH` 2.7 ns
+==============================  ===========================  ==================
+
+The command and the write data change at the rising edge of ``clk_sys``
+and are sampled 5 ns later. The read data are valid from t\ :sub:`AC`
+after one SDRAM clock edge to t\ :sub:`OH` after the next, and the falling
+edge of ``clk_sys`` samples them 10 ns after the first of these edges.
+
+The read hold margin of 2.7 ns is the smallest and depends on the input
+delay of the I/O cell, which has not been checked against the device
+timing.
+
+The controller takes one request at a time. ``mem_ack`` marks the cycle in
+which a request was taken, and a request that is still held in the next
+cycle is not taken twice. Read data return on ``mem_rvalid`` seven cycles
+after the acknowledge, in request order. ``sdram_dqm`` is held low.
+
+Configuration flash
+-------------------
+
+``mdt_flash`` runs SPI mode 0 at 25 MHz on the CCLK pin through USRMCLK. A
+byte given on ``cmd_valid`` and ``cmd_byte`` while ``cmd_ready`` is high is
+sent most significant bit first with chip select low, and the byte
+received meanwhile comes back on ``rsp_valid`` and ``rsp_byte``. With
+``cmd_last`` the chip select rises after the byte and stays high for at
+least 80 ns. A command of n bytes takes about 34 n cycles. Any flash
+command can be sent this way, such as read identification (0x9F), read
+(0x03), write enable, sector erase and page program. The testbench read an
+identification and four data bytes from a behavioural flash.
+
+The command port is not yet connected to the register map.
+
+Resources and timing
+--------------------
+
+Out of context with yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5
+(``--placer static``, each clock constrained to its target):
+
+=============  =========================================  ==========  ======================
+Unit           LUT4                                       Flip-flops  Other
+=============  =========================================  ==========  ======================
+``mdt_spy``    2,775 (2,291 logic, 322 carry, 108 RAM)    1,251       2 EBR
+``mdt_sdram``  361 (325 logic, 36 carry), synthesis only  217         36 ODDRX1F, 16 IDDRX1F
+=============  =========================================  ==========  ======================
+
+===================  ==========  ==========  ==========
+``mdt_spy`` clock    Target      Seed 1      Seed 2
+===================  ==========  ==========  ==========
+``clk_sys``          133 MHz     134.4 MHz   137.1 MHz
+``clk_proc``         107 MHz     130.2 MHz   125.5 MHz
+``clk_lane_left``    160 MHz     164.3 MHz   192.0 MHz
+===================  ==========  ==========  ==========
+
+``clk_sys`` passes with little margin. Its worst paths run from the FIFO
+and slot registers through the record builder's address arithmetic.
+``mdt_sdram`` was not placed out of context, because its ports are I/O
+cells, and ``mdt_flash`` was not synthesized alone.
+
+With the Ethernet unit (3,478 LUTs) and the register file (709), the
+group of Ethernet, registers, SDRAM and spy comes to about 7,320 LUTs
+against its budget of 6,000, and to 5 of its 8 EBRs. Most of the spy's
+logic is in the record path: the selection of the lowest slot's hit and
+of the results among the engines in ``clk_proc``, and the per-slot state
+and address arithmetic of the builder.
+
+Verification
+------------
+
+Testbenches in the build folder, not committed, run under Icarus Verilog
+with a behavioural SDRAM that checks the command timing, the mode and bus
+contention, and returns read data between t\ :sub:`AC` and t\ :sub:`OH`:
+
+* Controller: 256 sequential writes and reads, 4096 random accesses over
+  banks and rows and 2100 sequential words across row and bank ends, about
+  41 refreshes, all data correct, no timing error and at most 15.06 µs
+  between refreshes. A read delay one cycle short and a tRCD of one cycle
+  were each seen to fail.
+* Spy: seven records from six pretriggers on the four slots, one of them
+  with two regions open at once and a word that reached both, every word
+  read back over ``rd_*`` and compared. A processing reset in the middle
+  of a region, a status read in the first cycle after it, and two more
+  regions, whose records were complete and correct while the cut one stayed
+  incomplete. Then a flood of hits on all chambers (overflow reported,
+  capture stopped), a re-arm, a raw burst of 300 words checked character
+  by character, and a lane reset in the middle of a raw burst (overflow
+  reported). The record check was seen to fail with the d conversion
+  removed.
+
+Not covered: a system reset during a capture, the flash erase and program
+commands, and the SDRAM I/O timing on the device.

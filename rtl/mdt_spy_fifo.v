@@ -1,0 +1,113 @@
+// Dual-clock FIFO of 512 entries in one EBR, Gray pointers, reset from both sides
+module mdt_spy_fifo #(
+    parameter WIDTH = 36
+) (
+    input  wire              clk_write,
+    input  wire              rst_write,
+    input  wire              write,         // ignored while full
+    input  wire [WIDTH-1:0]  write_data,
+    output wire              full,
+
+    input  wire              clk_read,
+    input  wire              rst_read,
+    input  wire              read,          // ignored while empty
+    output reg  [WIDTH-1:0]  read_data,     // valid the cycle after read
+    output wire              empty,
+    output reg               read_resetting // either side in reset, clk_read
+);
+
+    // Both halves are reset when either side is, and leave reset in their own clock
+    wire reset_any = rst_write | rst_read;
+    reg [1:0] write_reset_pipe;
+    reg [1:0] read_reset_pipe;
+
+    always @(posedge clk_write or posedge reset_any)
+        if (reset_any) write_reset_pipe <= 2'b11;
+        else write_reset_pipe <= {write_reset_pipe[0], 1'b0};
+
+    always @(posedge clk_read or posedge reset_any)
+        if (reset_any) read_reset_pipe <= 2'b11;
+        else read_reset_pipe <= {read_reset_pipe[0], 1'b0};
+
+    wire write_reset = write_reset_pipe[1];
+    wire read_reset = read_reset_pipe[1];
+
+    always @(posedge clk_read or posedge reset_any)
+        if (reset_any) read_resetting <= 1'b1;
+        else read_resetting <= read_reset_pipe[0];
+
+    function [9:0] to_gray;
+        input [9:0] value;
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [9:0] from_gray;
+        input [9:0] gray;
+        integer k;
+        begin
+            from_gray[9] = gray[9];
+            for (k = 8; k >= 0; k = k - 1)
+                from_gray[k] = from_gray[k + 1] ^ gray[k];
+        end
+    endfunction
+
+    (* ram_style = "block" *)
+    reg [WIDTH-1:0] entries [0:511];
+
+    reg [9:0] write_pointer, write_gray;
+    reg [9:0] read_pointer, read_gray;
+    reg [9:0] read_gray_meta, read_gray_sync;
+    reg [9:0] write_gray_meta, write_gray_sync;
+
+    // The far pointer is turned back into binary in a register of its own to keep the
+    // XOR chain off the full and empty paths. The flags are one cycle late, which is safe.
+    reg [9:0] read_seen, write_seen;
+
+    // Write side
+
+    assign full = write_reset || (write_pointer[8:0] == read_seen[8:0] && write_pointer[9] != read_seen[9]);
+
+    always @(posedge clk_write)
+        if (write && !full) entries[write_pointer[8:0]] <= write_data;
+
+    always @(posedge clk_write or posedge write_reset)
+        if (write_reset) begin
+            write_pointer <= 0;
+            write_gray <= 0;
+            read_gray_meta <= 0;
+            read_gray_sync <= 0;
+            read_seen <= 0;
+        end else begin
+            read_gray_meta <= read_gray;
+            read_gray_sync <= read_gray_meta;
+            read_seen <= from_gray(read_gray_sync);
+            if (write && !full) begin
+                write_pointer <= write_pointer + 1'b1;
+                write_gray <= to_gray(write_pointer + 1'b1);
+            end
+        end
+
+    // Read side
+    assign empty = read_reset || read_pointer == write_seen;
+
+    always @(posedge clk_read)
+        if (read && !empty) read_data <= entries[read_pointer[8:0]];
+
+    always @(posedge clk_read or posedge read_reset)
+        if (read_reset) begin
+            read_pointer <= 0;
+            read_gray <= 0;
+            write_gray_meta <= 0;
+            write_gray_sync <= 0;
+            write_seen <= 0;
+        end else begin
+            write_gray_meta <= write_gray;
+            write_gray_sync <= write_gray_meta;
+            write_seen <= from_gray(write_gray_sync);
+            if (read && !empty) begin
+                read_pointer <= read_pointer + 1'b1;
+                read_gray <= to_gray(read_pointer + 1'b1);
+            end
+        end
+
+endmodule
