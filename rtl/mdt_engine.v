@@ -1,7 +1,7 @@
 // Segment engine: calibration, tangent candidates, sign-combination fit
 //
-// Each matched hit is calibrated into its two tangent candidates, which are
-// held in registers with the hit. Every new pair is compared with the held
+// Each matched hit is calibrated, and a hit inside the road is held in
+// registers with its two tangent candidates. Every new pair is compared with the held
 // candidates, so the best two-bin window (highest count, lowest bin) is
 // known a few cycles after the last hit. The peak then selects the hits and
 // their signs, and mdt_engine_fit solves the open-sign combinations.
@@ -24,6 +24,7 @@ module mdt_engine (
     input  wire         rgn_late,
     input  wire         rgn_lane_err,
     input  wire         rgn_unsync,
+    input  wire [12:0]  cfg_road,       // R, LU, static
 
     output wire         res_valid,      // pulse, once per region, after rgn_final
     output wire [15:0]  res_intercept,
@@ -51,6 +52,8 @@ module mdt_engine (
     reg        [16:0] slope_s;
     reg signed [15:0] slope_u;
     reg signed [17:0] yref;
+    reg signed [18:0] road_low, road_high;
+    reg signed [21:0] fine_offset;                // 43200 - 4 yref, LU/4
 
     always @(posedge clk_proc)
         if (rgn_open) begin
@@ -59,6 +62,9 @@ module mdt_engine (
             slope_s <= rgn_s;
             slope_u <= rgn_u;
             yref <= rgn_yref;
+            road_low <= {rgn_yref[17], rgn_yref} - $signed({6'd0, cfg_road});
+            road_high <= {rgn_yref[17], rgn_yref} + $signed({6'd0, cfg_road});
+            fine_offset <= 22'sd43200 - ($signed({{4{rgn_yref[17]}}, rgn_yref}) <<< 2);
         end
 
     // Tables. The tube table is split into y and (t0, z) so that each host
@@ -120,7 +126,9 @@ module mdt_engine (
     reg        [6:0]  rs_6, rs_7, rs_8;
     reg signed [11:0] a_plus_6, a_minus_6, a_open_6, a_plus_7, a_minus_7, a_open_7;
     reg signed [11:0] a_plus_8, a_minus_8, a_open_8;
-    reg signed [12:0] new_plus, new_minus, new_plus_next, new_plus_prev, new_minus_next, new_minus_prev;
+    reg signed [8:0]  new_plus, new_minus, new_plus_next, new_plus_prev, new_minus_next, new_minus_prev;
+    reg signed [21:0] fine_y_3, fine_4, fine_5, fine_plus_6, fine_minus_6;
+    reg               road_5, road_6, road_7, road_8;
     reg signed [33:0] bin_plus_high, bin_plus_low, bin_minus_high, bin_minus_low;
 
     wire signed [17:0] d_minus_t0 = $signed({1'b0, d_2}) - $signed({7'd0, t0_2});
@@ -130,30 +138,42 @@ module mdt_engine (
     // Rounding shifts drop the low bits of these intermediates
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [30:0] mz_round = (mz_product + 31'sd8192) >>> 14;
+    wire signed [30:0] mz4_round = (mz_product + 31'sd2048) >>> 12;
     wire        [26:0] rs_round = (rs_product + 27'd16384) >> 15;
+    wire        [26:0] rs4_round = (rs_product + 27'd4096) >> 13;
     wire signed [25:0] ru_round = (ru_product + 26'sd16384) >>> 15;
     wire signed [18:0] mz = mz_round[18:0];
     wire        [11:0] rs = rs_round[11:0];
+    wire        [13:0] rs4 = rs4_round[13:0];
     wire signed [15:0] ru = ru_round[15:0];
     wire signed [15:0] a_plus_full = z_offset_5 - ru;
     wire signed [15:0] a_minus_full = z_offset_5 + ru;
     wire signed [15:0] a_open_full = z_offset_5;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Candidate bin, (b * 15729) >>> 20, as shifts and adds in two stages
-    function signed [33:0] times_15744;
-        input signed [18:0] b;
-        times_15744 = ($signed({{15{b[18]}}, b}) <<< 14) - ($signed({{15{b[18]}}, b}) <<< 9)
-                      - ($signed({{15{b[18]}}, b}) <<< 7);
+    // Candidate bin, ((u >> 5) * 10486 >> 18) - 162 with u = 3 (e4 +- rs4 + 43200).
+    // The -162 goes into the low partial sum as -162 * 2^18, which the
+    // truncating shift keeps exact.
+    function signed [33:0] times_10240;
+        input signed [21:0] v;
+        reg   signed [33:0] w;
+        begin
+            w = ($signed({{12{v[21]}}, v}) + ($signed({{12{v[21]}}, v}) <<< 1)) >>> 5;
+            times_10240 = (w <<< 13) + (w <<< 11);
+        end
     endfunction
-    function signed [33:0] times_15;
-        input signed [18:0] b;
-        times_15 = ($signed({{15{b[18]}}, b}) <<< 4) - $signed({{15{b[18]}}, b});
+    function signed [33:0] times_246_less_offset;
+        input signed [21:0] v;
+        reg   signed [33:0] w;
+        begin
+            w = ($signed({{12{v[21]}}, v}) + ($signed({{12{v[21]}}, v}) <<< 1)) >>> 5;
+            times_246_less_offset = (w <<< 8) - (w <<< 3) - (w <<< 1) - 34'sd42467328;
+        end
     endfunction
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [33:0] bin_plus_full = bin_plus_high - bin_plus_low;
-    wire signed [33:0] bin_minus_full = bin_minus_high - bin_minus_low;
+    wire signed [33:0] bin_plus_full = bin_plus_high + bin_plus_low;
+    wire signed [33:0] bin_minus_full = bin_minus_high + bin_minus_low;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk_proc) begin
@@ -174,6 +194,7 @@ module mdt_engine (
         tube_3 <= tube_2;
         d_3 <= d_2;
         y_3 <= y_2;
+        fine_y_3 <= ($signed({{4{y_2[17]}}, y_2}) <<< 2) + fine_offset;
         z_3 <= z_2;
         mz_product <= slope_m * z_2;
 
@@ -182,11 +203,14 @@ module mdt_engine (
         z_4 <= z_3;
         r_4 <= rt_read;
         base_4 <= y_3 - mz;
+        fine_4 <= fine_y_3 - mz4_round[21:0];
 
         tube_5 <= tube_4;
         d_5 <= d_4;
         z_offset_5 <= {z_4[14], z_4} + 16'sd8;
         base_5 <= base_4;
+        fine_5 <= fine_4;
+        road_5 <= base_4 >= road_low && base_4 <= road_high;
         rs_product <= r_4 * slope_s;
         ru_product <= $signed({1'b0, r_4}) * slope_u;
 
@@ -194,6 +218,9 @@ module mdt_engine (
         d_6 <= d_5;
         b_plus_6 <= base_5 + $signed({7'd0, rs});
         b_minus_6 <= base_5 - $signed({7'd0, rs});
+        fine_plus_6 <= fine_5 + $signed({8'd0, rs4});
+        fine_minus_6 <= fine_5 - $signed({8'd0, rs4});
+        road_6 <= road_5;
         rs_6 <= rs > 12'd127 ? 7'd127 : rs[6:0];
         a_plus_6 <= a_plus_full[15:4];
         a_minus_6 <= a_minus_full[15:4];
@@ -207,10 +234,11 @@ module mdt_engine (
         a_plus_7 <= a_plus_6;
         a_minus_7 <= a_minus_6;
         a_open_7 <= a_open_6;
-        bin_plus_high <= times_15744(b_plus_6);
-        bin_plus_low <= times_15(b_plus_6);
-        bin_minus_high <= times_15744(b_minus_6);
-        bin_minus_low <= times_15(b_minus_6);
+        road_7 <= road_6;
+        bin_plus_high <= times_10240(fine_plus_6);
+        bin_plus_low <= times_246_less_offset(fine_plus_6);
+        bin_minus_high <= times_10240(fine_minus_6);
+        bin_minus_low <= times_246_less_offset(fine_minus_6);
 
         tube_8 <= tube_7;
         d_8 <= d_7;
@@ -220,26 +248,28 @@ module mdt_engine (
         a_plus_8 <= a_plus_7;
         a_minus_8 <= a_minus_7;
         a_open_8 <= a_open_7;
-        new_plus <= bin_plus_full[32:20];
-        new_minus <= bin_minus_full[32:20];
-        new_plus_next <= bin_plus_full[32:20] + 13'sd1;
-        new_plus_prev <= bin_plus_full[32:20] - 13'sd1;
-        new_minus_next <= bin_minus_full[32:20] + 13'sd1;
-        new_minus_prev <= bin_minus_full[32:20] - 13'sd1;
+        road_8 <= road_7;
+        new_plus <= bin_plus_full[26:18];
+        new_minus <= bin_minus_full[26:18];
+        new_plus_next <= bin_plus_full[26:18] + 9'sd1;
+        new_plus_prev <= bin_plus_full[26:18] - 9'sd1;
+        new_minus_next <= bin_minus_full[26:18] + 9'sd1;
+        new_minus_prev <= bin_minus_full[26:18] - 9'sd1;
     end
 
     // Candidate array
     reg         [4:0]  stored;
     wire               new_valid = stage_valid[7];
     wire        [3:0]  new_slot = stored[3:0];
-    wire               new_store = new_valid && !stored[4];
+    wire               new_inside = new_valid && road_8;
+    wire               new_store = new_inside && !stored[4];
 
     reg        [SLOTS-1:0] slot_valid;
     reg        [5:0]       matched;
     reg        [8:0]       slot_tube [0:SLOTS-1];
     reg        [16:0]      slot_d [0:SLOTS-1];
-    reg signed [12:0]      slot_bin_plus [0:SLOTS-1];
-    reg signed [12:0]      slot_bin_minus [0:SLOTS-1];
+    reg signed [8:0]       slot_bin_plus [0:SLOTS-1];
+    reg signed [8:0]       slot_bin_minus [0:SLOTS-1];
     reg signed [18:0]      slot_b_plus [0:SLOTS-1];
     reg signed [18:0]      slot_b_minus [0:SLOTS-1];
     reg        [6:0]       slot_rs [0:SLOTS-1];
@@ -253,10 +283,10 @@ module mdt_engine (
     reg [2*SLOTS-1:0] near_plus_same, near_plus_next, near_plus_prev;
     reg [2*SLOTS-1:0] near_minus_same, near_minus_next, near_minus_prev;
     reg               flags_valid;
-    reg signed [12:0] flag_plus, flag_minus;
+    reg signed [8:0]  flag_plus, flag_minus;
 
 
-    integer i;
+    integer i1;
     always @(posedge clk_proc) begin
         if (rst_proc || rgn_open) begin
             slot_valid <= {SLOTS{1'b0}};
@@ -264,7 +294,7 @@ module mdt_engine (
             matched <= 6'd0;
             flags_valid <= 1'b0;
         end else begin
-            if (hit_valid && accept && matched != 6'd63)
+            if (new_inside && matched != 6'd63)
                 matched <= matched + 1'b1;
             flags_valid <= new_store;
             if (new_store) begin
@@ -275,19 +305,19 @@ module mdt_engine (
 
         flag_plus <= new_plus;
         flag_minus <= new_minus;
-        for (i = 0; i < SLOTS; i = i + 1) begin
-            near_plus_same[2*i]    <= slot_valid[i] && slot_bin_plus[i] == new_plus;
-            near_plus_same[2*i+1]  <= slot_valid[i] && slot_bin_minus[i] == new_plus;
-            near_plus_next[2*i]    <= slot_valid[i] && slot_bin_plus[i] == new_plus_next;
-            near_plus_next[2*i+1]  <= slot_valid[i] && slot_bin_minus[i] == new_plus_next;
-            near_plus_prev[2*i]    <= slot_valid[i] && slot_bin_plus[i] == new_plus_prev;
-            near_plus_prev[2*i+1]  <= slot_valid[i] && slot_bin_minus[i] == new_plus_prev;
-            near_minus_same[2*i]   <= slot_valid[i] && slot_bin_plus[i] == new_minus;
-            near_minus_same[2*i+1] <= slot_valid[i] && slot_bin_minus[i] == new_minus;
-            near_minus_next[2*i]   <= slot_valid[i] && slot_bin_plus[i] == new_minus_next;
-            near_minus_next[2*i+1] <= slot_valid[i] && slot_bin_minus[i] == new_minus_next;
-            near_minus_prev[2*i]   <= slot_valid[i] && slot_bin_plus[i] == new_minus_prev;
-            near_minus_prev[2*i+1] <= slot_valid[i] && slot_bin_minus[i] == new_minus_prev;
+        for (i1 = 0; i1 < SLOTS; i1 = i1 + 1) begin
+            near_plus_same[2*i1]    <= slot_valid[i1] && slot_bin_plus[i1] == new_plus;
+            near_plus_same[2*i1+1]  <= slot_valid[i1] && slot_bin_minus[i1] == new_plus;
+            near_plus_next[2*i1]    <= slot_valid[i1] && slot_bin_plus[i1] == new_plus_next;
+            near_plus_next[2*i1+1]  <= slot_valid[i1] && slot_bin_minus[i1] == new_plus_next;
+            near_plus_prev[2*i1]    <= slot_valid[i1] && slot_bin_plus[i1] == new_plus_prev;
+            near_plus_prev[2*i1+1]  <= slot_valid[i1] && slot_bin_minus[i1] == new_plus_prev;
+            near_minus_same[2*i1]   <= slot_valid[i1] && slot_bin_plus[i1] == new_minus;
+            near_minus_same[2*i1+1] <= slot_valid[i1] && slot_bin_minus[i1] == new_minus;
+            near_minus_next[2*i1]   <= slot_valid[i1] && slot_bin_plus[i1] == new_minus_next;
+            near_minus_next[2*i1+1] <= slot_valid[i1] && slot_bin_minus[i1] == new_minus_next;
+            near_minus_prev[2*i1]   <= slot_valid[i1] && slot_bin_plus[i1] == new_minus_prev;
+            near_minus_prev[2*i1+1] <= slot_valid[i1] && slot_bin_minus[i1] == new_minus_prev;
         end
 
         if (new_store) begin
@@ -301,13 +331,13 @@ module mdt_engine (
             slot_a_plus[new_slot] <= a_plus_8;
             slot_a_minus[new_slot] <= a_minus_8;
             slot_a_open[new_slot] <= a_open_8;
-            for (i = 0; i < SLOTS; i = i + 1) begin
-                slot_beaten[new_slot][i] <= slot_valid[i] && slot_tube[i] == tube_8 && slot_d[i] <= d_8;
-                slot_below[new_slot][i] <= slot_valid[i] && slot_tube[i] < tube_8;
-                if (slot_valid[i] && slot_tube[i] == tube_8 && d_8 < slot_d[i])
-                    slot_beaten[i][new_slot] <= 1'b1;
-                if (slot_valid[i] && tube_8 < slot_tube[i])
-                    slot_below[i][new_slot] <= 1'b1;
+            for (i1 = 0; i1 < SLOTS; i1 = i1 + 1) begin
+                slot_beaten[new_slot][i1] <= slot_valid[i1] && slot_tube[i1] == tube_8 && slot_d[i1] <= d_8;
+                slot_below[new_slot][i1] <= slot_valid[i1] && slot_tube[i1] < tube_8;
+                if (slot_valid[i1] && slot_tube[i1] == tube_8 && d_8 < slot_d[i1])
+                    slot_beaten[i1][new_slot] <= 1'b1;
+                if (slot_valid[i1] && tube_8 < slot_tube[i1])
+                    slot_below[i1][new_slot] <= 1'b1;
             end
         end
     end
@@ -330,13 +360,13 @@ module mdt_engine (
     reg        [5:0]  sum_minus_same, sum_minus_next, sum_minus_prev;
     reg               half_pair_plus, half_pair_plus_prev, half_pair_minus, half_pair_minus_prev;
     reg               half_exists_plus_prev, half_exists_minus_prev;
-    reg signed [12:0] half_bin_plus, half_bin_minus;
+    reg signed [8:0]  half_bin_plus, half_bin_minus;
     reg               pair_plus, pair_plus_prev, pair_minus, pair_minus_prev;
     reg               exists_plus_prev, exists_minus_prev;
-    reg signed [12:0] sum_bin_plus, sum_bin_minus;
+    reg signed [8:0]  sum_bin_plus, sum_bin_minus;
     reg        [6:0]  count_plus, count_plus_prev, count_minus, count_minus_prev;
     reg               count_exists_plus_prev, count_exists_minus_prev;
-    reg signed [12:0] count_bin_plus, count_bin_minus;
+    reg signed [8:0]  count_bin_plus, count_bin_minus;
 
     always @(posedge clk_proc) begin
         if (rst_proc || rgn_open) begin
@@ -361,10 +391,10 @@ module mdt_engine (
         half_count[9] <= popcount16(near_minus_next[31:16]);
         half_count[10] <= popcount16(near_minus_prev[15:0]);
         half_count[11] <= popcount16(near_minus_prev[31:16]);
-        half_pair_plus <= flag_minus == flag_plus || flag_minus == flag_plus + 13'sd1;
-        half_pair_plus_prev <= flag_minus == flag_plus - 13'sd1 || flag_minus == flag_plus;
-        half_pair_minus <= flag_plus == flag_minus || flag_plus == flag_minus + 13'sd1;
-        half_pair_minus_prev <= flag_plus == flag_minus - 13'sd1 || flag_plus == flag_minus;
+        half_pair_plus <= flag_minus == flag_plus || flag_minus == flag_plus + 9'sd1;
+        half_pair_plus_prev <= flag_minus == flag_plus - 9'sd1 || flag_minus == flag_plus;
+        half_pair_minus <= flag_plus == flag_minus || flag_plus == flag_minus + 9'sd1;
+        half_pair_minus_prev <= flag_plus == flag_minus - 9'sd1 || flag_plus == flag_minus;
         half_exists_plus_prev <= |near_plus_prev;
         half_exists_minus_prev <= |near_minus_prev;
         half_bin_plus <= flag_plus;
@@ -399,28 +429,28 @@ module mdt_engine (
     // so the running best needs comparing only with the bins just changed.
     function better;
         input        [6:0]  count_a;
-        input signed [12:0] bin_a;
+        input signed [8:0]  bin_a;
         input        [6:0]  count_b;
-        input signed [12:0] bin_b;
+        input signed [8:0]  bin_b;
         better = count_a > count_b || (count_a == count_b && bin_a < bin_b);
     endfunction
 
     reg               pick_valid;
     reg        [6:0]  pick_count_a, pick_count_b;
-    reg signed [12:0] pick_bin_a, pick_bin_b;
+    reg signed [8:0]  pick_bin_a, pick_bin_b;
     reg        [6:0]  best_count;
-    reg signed [12:0] best_bin;
+    reg signed [8:0]  best_bin;
 
     wire        [6:0]  plus_prev_count = count_exists_plus_prev ? count_plus_prev : 7'd0;
     wire        [6:0]  minus_prev_count = count_exists_minus_prev ? count_minus_prev : 7'd0;
-    wire signed [12:0] plus_prev_bin = count_bin_plus - 13'sd1;
-    wire signed [12:0] minus_prev_bin = count_bin_minus - 13'sd1;
+    wire signed [8:0]  plus_prev_bin = count_bin_plus - 9'sd1;
+    wire signed [8:0]  minus_prev_bin = count_bin_minus - 9'sd1;
 
     always @(posedge clk_proc) begin
         if (rst_proc || rgn_open) begin
             pick_valid <= 1'b0;
             best_count <= 7'd0;
-            best_bin <= 13'sd0;
+            best_bin <= 9'sd0;
         end else begin
             pick_valid <= counts_valid;
             if (pick_valid) begin
@@ -470,9 +500,9 @@ module mdt_engine (
     reg signed [11:0]      fit_a [0:SLOTS-1];
     reg signed [7:0]       fit_x [0:SLOTS-1];
 
-    reg  signed [13:0] peak_next;
-    wire signed [27:0] peak_wide = {{14{peak_next[13]}}, peak_next};
-    // C = ((P + 1) * 8533) >>> 7, as shifts and adds over two states
+    reg  signed [9:0]  peak_next;
+    wire signed [27:0] peak_wide = {{18{peak_next[9]}}, peak_next};
+    // C = yref + (((P + 1) * 8533) >>> 7), the product as shifts and adds over two states
     reg signed [27:0] peak_part [0:1];
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [27:0] peak_scaled = peak_part[0] + peak_part[1];
@@ -484,11 +514,12 @@ module mdt_engine (
     // x of the candidate in use, or p for an open sign
     reg signed [18:0] b_used [0:SLOTS-1];
     reg signed [18:0] x_used [0:SLOTS-1];
+    integer i2;
     always @(*)
-        for (i = 0; i < SLOTS; i = i + 1) begin
-            b_used[i] = open_sign[i] && open_rank[i] != 3'd7 ? slot_b_minus[i] + $signed({12'd0, slot_rs[i]})
-                      : in_plus[i] ? slot_b_plus[i] : slot_b_minus[i];
-            x_used[i] = b_used[i] - window_ref;
+        for (i2 = 0; i2 < SLOTS; i2 = i2 + 1) begin
+            b_used[i2] = open_sign[i2] && open_rank[i2] != 3'd7 ? slot_b_minus[i2] + $signed({12'd0, slot_rs[i2]})
+                      : in_plus[i2] ? slot_b_plus[i2] : slot_b_minus[i2];
+            x_used[i2] = b_used[i2] - window_ref;
         end
 
     reg                fit_start;
@@ -515,6 +546,7 @@ module mdt_engine (
             accept <= 1'b0;
     end
 
+    integer i3;
     always @(posedge clk_proc) begin
         fit_start <= 1'b0;
         result_pulse <= 1'b0;
@@ -532,50 +564,50 @@ module mdt_engine (
 
             case (state)
                 WAIT: begin
-                    peak_next <= {best_bin[12], best_bin} + 14'sd1;
+                    peak_next <= {best_bin[8], best_bin} + 10'sd1;
                     if (!accept && !pipe_busy)
                         state <= WINDOW;
                 end
                 WINDOW: begin
                     peak_part[0] <= (peak_wide <<< 13) + (peak_wide <<< 8) + (peak_wide <<< 6);
                     peak_part[1] <= (peak_wide <<< 4) + (peak_wide <<< 2) + peak_wide;
-                    for (i = 0; i < SLOTS; i = i + 1) begin
-                        in_plus[i] <= slot_valid[i] && (slot_bin_plus[i] == best_bin || slot_bin_plus[i] == peak_next[12:0]);
-                        in_minus[i] <= slot_valid[i] && (slot_bin_minus[i] == best_bin || slot_bin_minus[i] == peak_next[12:0]);
+                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1) begin
+                        in_plus[i3] <= slot_valid[i3] && (slot_bin_plus[i3] == best_bin || slot_bin_plus[i3] == peak_next[8:0]);
+                        in_minus[i3] <= slot_valid[i3] && (slot_bin_minus[i3] == best_bin || slot_bin_minus[i3] == peak_next[8:0]);
                     end
                     state <= KEEP;
                 end
                 KEEP: begin
-                    window_ref <= peak_scaled[25:7];
-                    for (i = 0; i < SLOTS; i = i + 1) begin
-                        keep[i] <= (in_plus[i] || in_minus[i]) && !(|(slot_beaten[i] & (in_plus | in_minus)));
-                        open_sign[i] <= in_plus[i] && in_minus[i] && !(|(slot_beaten[i] & (in_plus | in_minus)));
+                    window_ref <= {yref[17], yref} + peak_scaled[25:7];
+                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1) begin
+                        keep[i3] <= (in_plus[i3] || in_minus[i3]) && !(|(slot_beaten[i3] & (in_plus | in_minus)));
+                        open_sign[i3] <= in_plus[i3] && in_minus[i3] && !(|(slot_beaten[i3] & (in_plus | in_minus)));
                     end
                     state <= COUNT;
                 end
                 COUNT: begin
-                    for (i = 0; i < SLOTS; i = i + 1)
-                        below_open[i] <= popcount16(slot_below[i] & open_sign);
+                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1)
+                        below_open[i3] <= popcount16(slot_below[i3] & open_sign);
                     open_total <= popcount16(open_sign);
                     kept_count <= popcount16(keep);
                     state <= RANK;
                 end
                 RANK: begin
-                    for (i = 0; i < SLOTS; i = i + 1)
-                        open_rank[i] <= below_open[i] > 5'd5 ? 3'd7 : below_open[i][2:0];
+                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1)
+                        open_rank[i3] <= below_open[i3] > 5'd5 ? 3'd7 : below_open[i3][2:0];
                     open_count <= open_total > 5'd6 ? 3'd6 : open_total[2:0];
                     state <= LOAD;
                 end
                 LOAD: begin
-                    for (i = 0; i < SLOTS; i = i + 1) begin
-                        open_fit[i] <= open_sign[i] && open_rank[i] != 3'd7;
-                        fit_x[i] <= x_used[i][7:0];
-                        if (open_sign[i] && open_rank[i] != 3'd7)
-                            fit_a[i] <= slot_a_open[i];
-                        else if (in_plus[i])
-                            fit_a[i] <= slot_a_plus[i];
+                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1) begin
+                        open_fit[i3] <= open_sign[i3] && open_rank[i3] != 3'd7;
+                        fit_x[i3] <= x_used[i3][7:0];
+                        if (open_sign[i3] && open_rank[i3] != 3'd7)
+                            fit_a[i3] <= slot_a_open[i3];
+                        else if (in_plus[i3])
+                            fit_a[i3] <= slot_a_plus[i3];
                         else
-                            fit_a[i] <= slot_a_minus[i];
+                            fit_a[i3] <= slot_a_minus[i3];
                     end
                     result_intercept <= 16'sd0;
                     result_slope <= 12'sd0;

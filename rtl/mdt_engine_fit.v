@@ -144,25 +144,25 @@ module mdt_engine_fit (
         uext7 = {11'd0, v};
     endfunction
 
-    integer k, m;
+    integer m1;
     always @(*) begin
-        for (m = 0; m < LANES; m = m + 1) begin
-            lane_a[m] = 18'sd0;
-            lane_b[m] = 18'sd0;
+        for (m1 = 0; m1 < LANES; m1 = m1 + 1) begin
+            lane_a[m1] = 18'sd0;
+            lane_b[m1] = 18'sd0;
         end
         (* parallel_case *)
         case (1'b1)
             at_step[0], at_step[1], at_step[2], at_step[3]:
-                for (m = 0; m < 4; m = m + 1) begin
-                    lane_a[m] = use_mask[4*step[1:0]+m] ? ext12(slot_a[4*step[1:0]+m]) : 18'sd0;
-                    lane_b[m] = lane_a[m];
-                    lane_a[m+4] = lane_a[m];
-                    lane_b[m+4] = use_mask[4*step[1:0]+m] ? ext8(slot_x[4*step[1:0]+m]) : 18'sd0;
+                for (m1 = 0; m1 < 4; m1 = m1 + 1) begin
+                    lane_a[m1] = use_mask[4*step[1:0]+m1] ? ext12(slot_a[4*step[1:0]+m1]) : 18'sd0;
+                    lane_b[m1] = lane_a[m1];
+                    lane_a[m1+4] = lane_a[m1];
+                    lane_b[m1+4] = use_mask[4*step[1:0]+m1] ? ext8(slot_x[4*step[1:0]+m1]) : 18'sd0;
                 end
             at_step[4]: begin
-                for (m = 0; m < OPEN; m = m + 1) begin
-                    lane_a[m] = n_op;
-                    lane_b[m] = ext12(a[m]);
+                for (m1 = 0; m1 < OPEN; m1 = m1 + 1) begin
+                    lane_a[m1] = n_op;
+                    lane_b[m1] = ext12(a[m1]);
                 end
                 lane_a[6] = n_op; lane_b[6] = ext8(p[0]);
                 lane_a[7] = n_op; lane_b[7] = ext8(p[1]);
@@ -180,83 +180,83 @@ module mdt_engine_fit (
             at_step[5]: begin
                 lane_a[0] = n_op; lane_b[0] = ext8(p[4]);
                 lane_a[1] = n_op; lane_b[1] = ext8(p[5]);
-                for (m = 2; m < 8; m = m + 1) begin
-                    lane_a[m] = uext7(q[pair_i(m[3:0] - 4'd2)]);
-                    lane_b[m] = uext7(q[pair_j(m[3:0] - 4'd2)]);
+                for (m1 = 2; m1 < 8; m1 = m1 + 1) begin
+                    lane_a[m1] = uext7(q[pair_i(m1[3:0] - 4'd2)]);
+                    lane_b[m1] = uext7(q[pair_j(m1[3:0] - 4'd2)]);
                 end
             end
             at_step[7]:
-                for (m = 0; m < 8; m = m + 1) begin
-                    lane_a[m] = uext7(q[pair_i(m[3:0] + 4'd6)]);
-                    lane_b[m] = uext7(q[pair_j(m[3:0] + 4'd6)]);
+                for (m1 = 0; m1 < 8; m1 = m1 + 1) begin
+                    lane_a[m1] = uext7(q[pair_i(m1[3:0] + 4'd6)]);
+                    lane_b[m1] = uext7(q[pair_j(m1[3:0] + 4'd6)]);
                 end
             at_step[9]: begin
-                for (m = 0; m < OPEN; m = m + 1) begin
-                    lane_a[m] = uext7(q[m]);
-                    lane_b[m] = {{5{p_centred[m][12]}}, p_centred[m]};
+                for (m1 = 0; m1 < OPEN; m1 = m1 + 1) begin
+                    lane_a[m1] = uext7(q[m1]);
+                    lane_b[m1] = {{5{p_centred[m1][12]}}, p_centred[m1]};
                 end
                 lane_a[6] = uext7(q[4]); lane_b[6] = uext7(q[5]);
             end
             at_step[11]: begin
-                for (m = 0; m < OPEN; m = m + 1) begin
-                    lane_a[m] = uext7(q[m]);
-                    lane_b[m] = {{7{a_hat[m][10]}}, a_hat[m]};
+                for (m1 = 0; m1 < OPEN; m1 = m1 + 1) begin
+                    lane_a[m1] = uext7(q[m1]);
+                    lane_b[m1] = {{7{a_hat[m1][10]}}, a_hat[m1]};
                 end
                 lane_a[6] = {2'b00, caa_h}; lane_b[6] = {5'd0, kappa[0]};
                 lane_a[7] = {2'b00, caa_h}; lane_b[7] = {5'd0, kappa[1]};
             end
             at_step[12]: begin
-                for (m = 0; m < OPEN; m = m + 1) begin
-                    lane_a[m] = {2'b00, caa_h};
-                    lane_b[m] = pi_term[m];
+                for (m1 = 0; m1 < OPEN; m1 = m1 + 1) begin
+                    lane_a[m1] = {2'b00, caa_h};
+                    lane_b[m1] = pi_term[m1];
                 end
                 lane_a[6] = {2'b00, caa_h}; lane_b[6] = {5'd0, kappa[2]};
                 lane_a[7] = {2'b00, caa_h}; lane_b[7] = {5'd0, kappa[3]};
             end
             at_step[14]: begin
-                for (m = 0; m < OPEN; m = m + 1) begin
-                    lane_a[m] = cax_hat;
-                    lane_b[m] = psi[m];
+                for (m1 = 0; m1 < OPEN; m1 = m1 + 1) begin
+                    lane_a[m1] = cax_hat;
+                    lane_b[m1] = psi[m1];
                 end
                 lane_a[6] = {2'b00, caa_h}; lane_b[6] = {5'd0, kappa[4]};
                 lane_a[7] = {2'b00, caa_h}; lane_b[7] = {5'd0, kappa[5]};
             end
             at_step[13]:
-                for (m = 0; m < 8; m = m + 1) begin
-                    lane_a[m] = {2'b00, caa_h};
-                    lane_b[m] = {5'd0, kappa[m + 6]};
+                for (m1 = 0; m1 < 8; m1 = m1 + 1) begin
+                    lane_a[m1] = {2'b00, caa_h};
+                    lane_b[m1] = {5'd0, kappa[m1 + 6]};
                 end
             at_step[15]: begin
                 lane_a[0] = {2'b00, caa_h}; lane_b[0] = {5'd0, kappa[14]};
-                for (m = 1; m < 8; m = m + 1) begin
-                    lane_a[m] = psi[pair_i(m[3:0] - 4'd1)];
-                    lane_b[m] = psi[pair_j(m[3:0] - 4'd1)];
+                for (m1 = 1; m1 < 8; m1 = m1 + 1) begin
+                    lane_a[m1] = psi[pair_i(m1[3:0] - 4'd1)];
+                    lane_b[m1] = psi[pair_j(m1[3:0] - 4'd1)];
                 end
             end
             at_step[16]:
-                for (m = 0; m < 8; m = m + 1) begin
-                    lane_a[m] = psi[pair_i(m[3:0] + 4'd7)];
-                    lane_b[m] = psi[pair_j(m[3:0] + 4'd7)];
+                for (m1 = 0; m1 < 8; m1 = m1 + 1) begin
+                    lane_a[m1] = psi[pair_i(m1[3:0] + 4'd7)];
+                    lane_b[m1] = psi[pair_j(m1[3:0] + 4'd7)];
                 end
             at_step[19], at_step[20]:
-                for (m = 0; m < 8; m = m + 1) begin
-                    lane_a[m] = use_mask[8*step[0]+m] ? ext8(slot_x[8*step[0]+m]) : 18'sd0;
-                    lane_b[m] = lane_a[m];
+                for (m1 = 0; m1 < 8; m1 = m1 + 1) begin
+                    lane_a[m1] = use_mask[8*step[0]+m1] ? ext8(slot_x[8*step[0]+m1]) : 18'sd0;
+                    lane_b[m1] = lane_a[m1];
                 end
             at_step[21]: begin
-                for (m = 0; m < OPEN; m = m + 1) begin
-                    lane_a[m] = uext7(q[m]);
-                    lane_b[m] = ext12(a[m]);
+                for (m1 = 0; m1 < OPEN; m1 = m1 + 1) begin
+                    lane_a[m1] = uext7(q[m1]);
+                    lane_b[m1] = ext12(a[m1]);
                 end
                 lane_a[6] = uext7(q[0]); lane_b[6] = ext8(p[0]);
                 lane_a[7] = uext7(q[1]); lane_b[7] = ext8(p[1]);
             end
             at_step[22]:
-                for (m = 0; m < 4; m = m + 1) begin
-                    lane_a[m] = uext7(q[m + 2]);
-                    lane_b[m] = ext8(p[m + 2]);
-                    lane_a[m + 4] = uext7(q[m]);
-                    lane_b[m + 4] = uext7(q[m]);
+                for (m1 = 0; m1 < 4; m1 = m1 + 1) begin
+                    lane_a[m1] = uext7(q[m1 + 2]);
+                    lane_b[m1] = ext8(p[m1 + 2]);
+                    lane_a[m1 + 4] = uext7(q[m1]);
+                    lane_b[m1 + 4] = uext7(q[m1]);
                 end
             at_step[23]: begin
                 lane_a[0] = uext7(q[4]); lane_b[0] = uext7(q[4]);
@@ -298,11 +298,12 @@ module mdt_engine_fit (
     // therefore used two steps after its operands are chosen.
     reg signed [17:0] lane_a_held [0:LANES-1];
     reg signed [17:0] lane_b_held [0:LANES-1];
+    integer m2;
     always @(posedge clk)
-        for (m = 0; m < LANES; m = m + 1) begin
-            lane_a_held[m] <= lane_a[m];
-            lane_b_held[m] <= lane_b[m];
-            prod[m] <= lane_a_held[m] * lane_b_held[m];
+        for (m2 = 0; m2 < LANES; m2 = m2 + 1) begin
+            lane_a_held[m2] <= lane_a[m2];
+            lane_b_held[m2] <= lane_b[m2];
+            prod[m2] <= lane_a_held[m2] * lane_b_held[m2];
         end
 
     // Normalisation of the score
@@ -324,9 +325,10 @@ module mdt_engine_fit (
     end
     wire signed [25:0] cax_shifted = cax0 >>> shift;
     reg  signed [16:0] a_centred_shifted [0:OPEN-1];
+    integer k1;
     always @(*)
-        for (k = 0; k < OPEN; k = k + 1)
-            a_centred_shifted[k] = a_centred[k] >>> shift;
+        for (k1 = 0; k1 < OPEN; k1 = k1 + 1)
+            a_centred_shifted[k1] = a_centred[k1] >>> shift;
 
     // Sequenced datapath
     reg signed [25:0] sweep_aa;
@@ -344,10 +346,11 @@ module mdt_engine_fit (
     end
 
     // Hits of the current group, registered before they are summed
+    integer k2;
     always @(posedge clk)
-        for (k = 0; k < 4; k = k + 1) begin
-            group_a[k] <= use_mask[4*step[1:0]+k] ? {{4{slot_a[4*step[1:0]+k][11]}}, slot_a[4*step[1:0]+k]} : 16'sd0;
-            group_x[k] <= use_mask[4*step[1:0]+k] ? {{4{slot_x[4*step[1:0]+k][7]}}, slot_x[4*step[1:0]+k]} : 12'sd0;
+        for (k2 = 0; k2 < 4; k2 = k2 + 1) begin
+            group_a[k2] <= use_mask[4*step[1:0]+k2] ? {{4{slot_a[4*step[1:0]+k2][11]}}, slot_a[4*step[1:0]+k2]} : 16'sd0;
+            group_x[k2] <= use_mask[4*step[1:0]+k2] ? {{4{slot_x[4*step[1:0]+k2][7]}}, slot_x[4*step[1:0]+k2]} : 12'sd0;
         end
 
     // Open hits of the current group by rank, as an and-or selection
@@ -355,16 +358,17 @@ module mdt_engine_fit (
     reg        [6:0]  open_q [0:OPEN-1];
     reg signed [7:0]  open_p [0:OPEN-1];
     reg signed [11:0] open_a [0:OPEN-1];
+    integer k3, m3;
     always @(*)
-        for (m = 0; m < OPEN; m = m + 1) begin
-            open_q[m] = 7'd0;
-            open_p[m] = 8'sd0;
-            open_a[m] = 12'sd0;
-            for (k = 0; k < 4; k = k + 1) begin
-                open_pick[m][k] = open_mask[4*step[1:0]+k] && slot_j[4*step[1:0]+k] == m[2:0];
-                open_q[m] = open_q[m] | (open_pick[m][k] ? slot_q[4*step[1:0]+k] : 7'd0);
-                open_p[m] = open_p[m] | (open_pick[m][k] ? slot_x[4*step[1:0]+k] : 8'sd0);
-                open_a[m] = open_a[m] | (open_pick[m][k] ? slot_a[4*step[1:0]+k] : 12'sd0);
+        for (m3 = 0; m3 < OPEN; m3 = m3 + 1) begin
+            open_q[m3] = 7'd0;
+            open_p[m3] = 8'sd0;
+            open_a[m3] = 12'sd0;
+            for (k3 = 0; k3 < 4; k3 = k3 + 1) begin
+                open_pick[m3][k3] = open_mask[4*step[1:0]+k3] && slot_j[4*step[1:0]+k3] == m3[2:0];
+                open_q[m3] = open_q[m3] | (open_pick[m3][k3] ? slot_q[4*step[1:0]+k3] : 7'd0);
+                open_p[m3] = open_p[m3] | (open_pick[m3][k3] ? slot_x[4*step[1:0]+k3] : 8'sd0);
+                open_a[m3] = open_a[m3] | (open_pick[m3][k3] ? slot_a[4*step[1:0]+k3] : 12'sd0);
             end
         end
 
@@ -373,6 +377,7 @@ module mdt_engine_fit (
         sweep_xx = ((prod[0][17:0] + prod[1][17:0]) + (prod[2][17:0] + prod[3][17:0]))
                  + ((prod[4][17:0] + prod[5][17:0]) + (prod[6][17:0] + prod[7][17:0]));
 
+    integer k4, m4;
     always @(posedge clk) begin
         if (start) begin
             sum_a <= 16'sd0;
@@ -380,10 +385,10 @@ module mdt_engine_fit (
             sum_aa <= 26'sd0;
             sum_ax <= 22'sd0;
             sum_xx <= 18'sd0;
-            for (k = 0; k < OPEN; k = k + 1) begin
-                q[k] <= 7'd0;
-                p[k] <= 8'sd0;
-                a[k] <= 12'sd0;
+            for (k4 = 0; k4 < OPEN; k4 = k4 + 1) begin
+                q[k4] <= 7'd0;
+                p[k4] <= 8'sd0;
+                a[k4] <= 12'sd0;
             end
         end else if (running) begin
             // sums
@@ -392,11 +397,11 @@ module mdt_engine_fit (
                 sum_x <= sum_x + step_x;
             end
             if (step <= 6'd3)
-                for (m = 0; m < OPEN; m = m + 1)
-                    if (|open_pick[m]) begin
-                        q[m] <= open_q[m];
-                        p[m] <= open_p[m];
-                        a[m] <= open_a[m];
+                for (m4 = 0; m4 < OPEN; m4 = m4 + 1)
+                    if (|open_pick[m4]) begin
+                        q[m4] <= open_q[m4];
+                        p[m4] <= open_p[m4];
+                        a[m4] <= open_a[m4];
                     end
             if (step >= 6'd2 && step <= 6'd5) begin
                 sum_aa <= sum_aa + sweep_aa;
@@ -405,8 +410,8 @@ module mdt_engine_fit (
 
             // centring
             if (step == 6'd6) begin
-                for (k = 0; k < OPEN; k = k + 1)
-                    a_centred[k] <= prod[k][16:0] - {sum_a[15], sum_a};
+                for (k4 = 0; k4 < OPEN; k4 = k4 + 1)
+                    a_centred[k4] <= prod[k4][16:0] - {sum_a[15], sum_a};
                 p_centred[0] <= prod[6][12:0] - {sum_x[11], sum_x};
                 p_centred[1] <= prod[7][12:0] - {sum_x[11], sum_x};
             end
@@ -421,18 +426,18 @@ module mdt_engine_fit (
             if (step == 6'd7) begin
                 p_centred[4] <= prod[0][12:0] - {sum_x[11], sum_x};
                 p_centred[5] <= prod[1][12:0] - {sum_x[11], sum_x};
-                for (k = 0; k < 6; k = k + 1)
-                    kappa[k] <= prod[k + 2][12:0];
+                for (k4 = 0; k4 < 6; k4 = k4 + 1)
+                    kappa[k4] <= prod[k4 + 2][12:0];
             end
             if (step == 6'd9) begin
-                for (k = 0; k < 8; k = k + 1)
-                    kappa[k + 6] <= prod[k][12:0];
+                for (k4 = 0; k4 < 8; k4 = k4 + 1)
+                    kappa[k4 + 6] <= prod[k4][12:0];
                 shift <= next_shift;
             end
             if (step == 6'd10) begin
                 caa_h <= caa_short;
-                for (k = 0; k < OPEN; k = k + 1)
-                    a_hat[k] <= a_centred_shifted[k][10:0];
+                for (k4 = 0; k4 < OPEN; k4 = k4 + 1)
+                    a_hat[k4] <= a_centred_shifted[k4][10:0];
                 cax_held <= cax_shifted;
             end
             if (step == 6'd11)
@@ -441,53 +446,53 @@ module mdt_engine_fit (
 
             // coefficients
             if (step == 6'd11) begin
-                for (k = 0; k < OPEN; k = k + 1)
-                    pi_term[k] <= prod[k][17:0];
+                for (k4 = 0; k4 < OPEN; k4 = k4 + 1)
+                    pi_term[k4] <= prod[k4][17:0];
                 kappa[14] <= prod[6][12:0];
             end
             if (step == 6'd13) begin
-                for (k = 0; k < OPEN; k = k + 1)
-                    psi[k] <= prod[k][17:0];
+                for (k4 = 0; k4 < OPEN; k4 = k4 + 1)
+                    psi[k4] <= prod[k4][17:0];
                 quad[0] <= -prod[6];
                 quad[1] <= -prod[7];
             end
             if (step == 6'd14) begin
-                for (k = 0; k < OPEN; k = k + 1)
-                    cpi[k] <= prod[k];
+                for (k4 = 0; k4 < OPEN; k4 = k4 + 1)
+                    cpi[k4] <= prod[k4];
                 quad[2] <= -prod[6];
                 quad[3] <= -prod[7];
             end
             if (step == 6'd16) begin
-                for (k = 0; k < OPEN; k = k + 1)
-                    lin[k] <= cpi[k] - prod[k];
+                for (k4 = 0; k4 < OPEN; k4 = k4 + 1)
+                    lin[k4] <= cpi[k4] - prod[k4];
                 quad[4] <= -prod[6];
                 quad[5] <= -prod[7];
             end
             if (step == 6'd15)
-                for (k = 0; k < 8; k = k + 1)
-                    quad[k + 6] <= -prod[k];
+                for (k4 = 0; k4 < 8; k4 = k4 + 1)
+                    quad[k4 + 6] <= -prod[k4];
             if (step == 6'd17) begin
                 quad[14] <= -prod[0];
-                for (k = 1; k < 8; k = k + 1)
-                    quad[k - 1] <= quad[k - 1] - prod[k];
+                for (k4 = 1; k4 < 8; k4 = k4 + 1)
+                    quad[k4 - 1] <= quad[k4 - 1] - prod[k4];
             end
             if (step == 6'd18)
-                for (k = 0; k < 8; k = k + 1)
-                    quad[k + 7] <= quad[k + 7] - prod[k];
+                for (k4 = 0; k4 < 8; k4 = k4 + 1)
+                    quad[k4 + 7] <= quad[k4 + 7] - prod[k4];
 
             // products for the kept combination
             if (step == 6'd21 || step == 6'd22)
                 sum_xx <= sum_xx + sweep_xx;
             if (step == 6'd23) begin
-                for (k = 0; k < OPEN; k = k + 1)
-                    qa[k] <= prod[k][18:0];
+                for (k4 = 0; k4 < OPEN; k4 = k4 + 1)
+                    qa[k4] <= prod[k4][18:0];
                 qp[0] <= prod[6][15:0];
                 qp[1] <= prod[7][15:0];
             end
             if (step == 6'd24) begin
-                for (k = 0; k < 4; k = k + 1) begin
-                    qp[k + 2] <= prod[k][15:0];
-                    qq[k] <= prod[k + 4][12:0];
+                for (k4 = 0; k4 < 4; k4 = k4 + 1) begin
+                    qp[k4 + 2] <= prod[k4][15:0];
+                    qq[k4] <= prod[k4 + 4][12:0];
                 end
             end
             if (step == 6'd25) begin
@@ -532,12 +537,12 @@ module mdt_engine_fit (
     endfunction
 
     function [3:0] pair_index;
-        input [2:0] i;
-        input [2:0] j;
+        input [2:0] first;
+        input [2:0] second;
         reg [2:0] lo, hi;
         begin
-            lo = i < j ? i : j;
-            hi = i < j ? j : i;
+            lo = first < second ? first : second;
+            hi = first < second ? second : first;
             case ({lo, hi})
                 6'o01: pair_index = 4'd0;  6'o02: pair_index = 4'd1;  6'o03: pair_index = 4'd2;
                 6'o04: pair_index = 4'd3;  6'o05: pair_index = 4'd4;  6'o12: pair_index = 4'd5;
@@ -548,7 +553,6 @@ module mdt_engine_fit (
         end
     endfunction
 
-    integer e, f;
     reg  [2:0] walk_bit;           // bit switched or flipped in this step
 
     // One adder per register: a + b, or a - b as a + ~b + 1 through the
@@ -585,26 +589,28 @@ module mdt_engine_fit (
         quad_column = {{4{quad[pair_index(row, bit_index)][35]}}, quad[pair_index(row, bit_index)]};
     endfunction
 
+    integer e1, f1;
     always @(*) begin
         next_act = walk_act && walk_hit + 1'b1 < opens;
         next_bit = walk_act ? (walk_hit + 1'b1 >= opens ? 3'd0 : walk_hit + 1'b1) : trailing_zeros(walk_gray + 1'b1);
-        for (e = 0; e < 4; e = e + 1)
-            next_negate[e] = next_act ? ((next_bit == 3'd4 && e[0]) || (next_bit == 3'd5 && e[1]))
-                                      : !(next_bit == walk_bit ? walk_negate[e] : combo[e][next_bit]);
-        for (f = 0; f < OPEN; f = f + 1)
-            next_quad[f] = next_act ? quad_column(f[2:0], next_bit) : quad_column(f[2:0], next_bit) <<< 1;
-        for (e = 0; e < 4; e = e + 1)
-            walk_step_field[e] = walk_act ? field[e][walk_bit] : field[e][walk_bit] <<< 1;
+        for (e1 = 0; e1 < 4; e1 = e1 + 1)
+            next_negate[e1] = next_act ? ((next_bit == 3'd4 && e1[0]) || (next_bit == 3'd5 && e1[1]))
+                                      : !(next_bit == walk_bit ? walk_negate[e1] : combo[e1][next_bit]);
+        for (f1 = 0; f1 < OPEN; f1 = f1 + 1)
+            next_quad[f1] = next_act ? quad_column(f1[2:0], next_bit) : quad_column(f1[2:0], next_bit) <<< 1;
+        for (e1 = 0; e1 < 4; e1 = e1 + 1)
+            walk_step_field[e1] = walk_act ? field[e1][walk_bit] : field[e1][walk_bit] <<< 1;
     end
 
-    function better;
+    function lower_score;
         input signed [39:0] score_a;
         input        [5:0]  combo_a;
         input signed [39:0] score_b;
         input        [5:0]  combo_b;
-        better = score_a < score_b || (score_a == score_b && combo_a < combo_b);
+        lower_score = score_a < score_b || (score_a == score_b && combo_a < combo_b);
     endfunction
 
+    integer e2, f2;
     always @(posedge clk) begin
         record <= 1'b0;
         walk_done <= 1'b0;
@@ -619,15 +625,15 @@ module mdt_engine_fit (
             walk_gray <= 4'd0;
             walk_bit <= 3'd0;
             walk_negate <= 4'b0000;
-            for (f = 0; f < OPEN; f = f + 1)
-                walk_step_quad[f] <= quad_column(f[2:0], 3'd0);
+            for (f2 = 0; f2 < OPEN; f2 = f2 + 1)
+                walk_step_quad[f2] <= quad_column(f2[2:0], 3'd0);
             walk_last <= opens >= 3'd4 ? 4'd15 : (4'd1 << opens) - 4'd1;
             best_any <= 1'b0;
-            for (e = 0; e < 4; e = e + 1) begin
-                score[e] <= 40'sd0;
-                combo[e] <= 6'd0;
-                for (f = 0; f < OPEN; f = f + 1)
-                    field[e][f] <= {{4{lin[f][35]}}, lin[f]};
+            for (e2 = 0; e2 < 4; e2 = e2 + 1) begin
+                score[e2] <= 40'sd0;
+                combo[e2] <= 6'd0;
+                for (f2 = 0; f2 < OPEN; f2 = f2 + 1)
+                    field[e2][f2] <= {{4{lin[f2][35]}}, lin[f2]};
             end
             if (opens == 3'd0) begin
                 walking <= 1'b0;
@@ -635,18 +641,18 @@ module mdt_engine_fit (
                 walk_done <= 1'b1;
             end
         end else if (walking) begin
-            for (e = 0; e < 4; e = e + 1) begin
-                score[e] <= add_or_sub(score[e], walk_step_field[e], walk_negate[e]);
-                combo[e][walk_bit] <= walk_negate[e];
-                for (f = 0; f < OPEN; f = f + 1)
-                    if (f[2:0] != walk_bit)
-                        field[e][f] <= add_or_sub(field[e][f], walk_step_quad[f], walk_negate[e]);
+            for (e2 = 0; e2 < 4; e2 = e2 + 1) begin
+                score[e2] <= add_or_sub(score[e2], walk_step_field[e2], walk_negate[e2]);
+                combo[e2][walk_bit] <= walk_negate[e2];
+                for (f2 = 0; f2 < OPEN; f2 = f2 + 1)
+                    if (f2[2:0] != walk_bit)
+                        field[e2][f2] <= add_or_sub(field[e2][f2], walk_step_quad[f2], walk_negate[e2]);
             end
 
             walk_bit <= next_bit;
             walk_negate <= next_negate;
-            for (f = 0; f < OPEN; f = f + 1)
-                walk_step_quad[f] <= next_quad[f];
+            for (f2 = 0; f2 < OPEN; f2 = f2 + 1)
+                walk_step_quad[f2] <= next_quad[f2];
 
             if (walk_act) begin
                 if (walk_hit + 1'b1 >= opens) begin
@@ -668,10 +674,10 @@ module mdt_engine_fit (
         // running minimum, ties to the lowest combination
         if (record) begin
             best_any <= 1'b1;
-            for (e = 0; e < 4; e = e + 1)
-                if (!best_any || better(score[e], combo[e], best_score[e], best_combo[e])) begin
-                    best_score[e] <= score[e];
-                    best_combo[e] <= combo[e];
+            for (e2 = 0; e2 < 4; e2 = e2 + 1)
+                if (!best_any || lower_score(score[e2], combo[e2], best_score[e2], best_combo[e2])) begin
+                    best_score[e2] <= score[e2];
+                    best_combo[e2] <= combo[e2];
                 end
         end
         if (clear) begin
@@ -689,12 +695,12 @@ module mdt_engine_fit (
         walk_done_late <= walk_done && !clear;
         merge_first <= walk_done_late && !clear;
         if (walk_done_late) begin
-            if (better(best_score[1], best_combo[1], best_score[0], best_combo[0])) begin
+            if (lower_score(best_score[1], best_combo[1], best_score[0], best_combo[0])) begin
                 merge_score[0] <= best_score[1]; merge_combo[0] <= best_combo[1];
             end else begin
                 merge_score[0] <= best_score[0]; merge_combo[0] <= best_combo[0];
             end
-            if (better(best_score[3], best_combo[3], best_score[2], best_combo[2])) begin
+            if (lower_score(best_score[3], best_combo[3], best_score[2], best_combo[2])) begin
                 merge_score[1] <= best_score[3]; merge_combo[1] <= best_combo[3];
             end else begin
                 merge_score[1] <= best_score[2]; merge_combo[1] <= best_combo[2];
@@ -702,7 +708,7 @@ module mdt_engine_fit (
         end
         merge_done <= merge_first && !clear;
         if (merge_first)
-            kept <= better(merge_score[1], merge_combo[1], merge_score[0], merge_combo[0])
+            kept <= lower_score(merge_score[1], merge_combo[1], merge_score[0], merge_combo[0])
                     ? merge_combo[1] : merge_combo[0];
     end
 
@@ -720,19 +726,21 @@ module mdt_engine_fit (
     reg signed [17:0] term_xx [0:OPEN-1];
     reg signed [17:0] xx_plus [0:OPEN-1];
     reg signed [17:0] xx_minus [0:OPEN-1];
+    integer k5;
     always @(posedge clk)
-        for (k = 0; k < OPEN; k = k + 1) begin
-            xx_plus[k] <= $signed({qp[k][15], qp[k], 1'b0}) + $signed({5'd0, qq[k]});
-            xx_minus[k] <= $signed({5'd0, qq[k]}) - $signed({qp[k][15], qp[k], 1'b0});
+        for (k5 = 0; k5 < OPEN; k5 = k5 + 1) begin
+            xx_plus[k5] <= $signed({qp[k5][15], qp[k5], 1'b0}) + $signed({5'd0, qq[k5]});
+            xx_minus[k5] <= $signed({5'd0, qq[k5]}) - $signed({qp[k5][15], qp[k5], 1'b0});
         end
     reg signed [11:0] half_x [0:1];
     reg signed [21:0] half_ax [0:1];
     reg signed [17:0] half_xx [0:1];
+    integer k6;
     always @(*)
-        for (k = 0; k < OPEN; k = k + 1) begin
-            term_x[k] = kept[k] ? -$signed({5'd0, q[k]}) : $signed({5'd0, q[k]});
-            term_ax[k] = kept[k] ? -$signed({{3{qa[k][18]}}, qa[k]}) : $signed({{3{qa[k][18]}}, qa[k]});
-            term_xx[k] = kept[k] ? xx_minus[k] : xx_plus[k];
+        for (k6 = 0; k6 < OPEN; k6 = k6 + 1) begin
+            term_x[k6] = kept[k6] ? -$signed({5'd0, q[k6]}) : $signed({5'd0, q[k6]});
+            term_ax[k6] = kept[k6] ? -$signed({{3{qa[k6][18]}}, qa[k6]}) : $signed({{3{qa[k6][18]}}, qa[k6]});
+            term_xx[k6] = kept[k6] ? xx_minus[k6] : xx_plus[k6];
         end
 
     // K from the seven partial products, in two steps

@@ -52,8 +52,6 @@ localparam [11:0] ORBIT    = 12'd3564;
 localparam [6:0]  AGE_MAX  = 7'd100;     // oldest table entry a history pass may start from
 localparam        FAR      = 400;        // window offsets beyond this are not served
 
-integer l;
-integer s;
 
 // Ring addresses run through a 9-bit LFSR instead of a binary count. They
 // are only ever compared for equality, and the ring then uses 511 of its
@@ -123,6 +121,7 @@ reg  [9:0]   pub_gray;
 // input stage
 // Ticks are at least two lane cycles apart, so the stamp compares made here
 // always see the stamp of the previous tick already written back.
+integer l1;
 always @(posedge clk_lane or posedge lrst) begin
     if (lrst) begin
         in_valid   <= 8'd0;
@@ -135,8 +134,8 @@ always @(posedge clk_lane or posedge lrst) begin
         in_unsync  <= 1'b0;
     end else begin
         in_valid <= chr_tick ? word_valid : 8'd0;
-        for (l = 0; l < 8; l = l + 1)
-            in_word[26*l +: 26] <= {word_data[32*l+23 +: 9], word_data[32*l +: 17]};
+        for (l1 = 0; l1 < 8; l1 = l1 + 1)
+            in_word[26*l1 +: 26] <= {word_data[32*l1+23 +: 9], word_data[32*l1 +: 17]};
         in_stamp   <= stamp;
         in_changed <= chr_tick & (wr_first | (stamp != wr_stamp));
         in_step1   <= ~wr_first & (stamp == stamp_p1);
@@ -154,6 +153,7 @@ wire step2     = in_step2;
 wire [9:0] c_new = ~changed ? wr_c : step2 ? wr_c2 : wr_c1;
 wire [9:0] pub_next = pub_c + 10'd1;
 
+integer l2;
 always @(posedge clk_lane or posedge lrst) begin
     if (lrst) begin
         wr_c       <= 10'd0;
@@ -207,9 +207,9 @@ always @(posedge clk_lane or posedge lrst) begin
             end
         end
 
-        for (l = 0; l < 8; l = l + 1)
-            if (in_valid[l])
-                wp[9*l +: 9] <= ring_next(wp[9*l +: 9]);
+        for (l2 = 0; l2 < 8; l2 = l2 + 1)
+            if (in_valid[l2])
+                wp[9*l2 +: 9] <= ring_next(wp[9*l2 +: 9]);
 
         // publish each entry as it is written
         if (tab_we) begin
@@ -277,11 +277,11 @@ always @(posedge clk_proc or posedge prst)
 wire synced_p = synced_s[1];
 
 reg [9:0] pub_bin;
-integer b;
+integer b1;
 always @* begin
     pub_bin[9] = pub_s2[9];
-    for (b = 8; b >= 0; b = b - 1)
-        pub_bin[b] = pub_bin[b+1] ^ pub_s2[b];
+    for (b1 = 8; b1 >= 0; b1 = b1 - 1)
+        pub_bin[b1] = pub_bin[b1+1] ^ pub_s2[b1];
 end
 
 // slot state
@@ -336,12 +336,13 @@ wire        pass_go   = pass_take != 4'd0;
 wire [9:0] ld_ahead = pub_bin - ld_asked;
 /* verilator lint_on UNUSEDSIGNAL */
 reg freeze;
+integer s1;
 always @* begin
     freeze = 1'b0;
-    for (s = 0; s < 4; s = s + 1)
-        if (!force_end[s] && !hist_wait[s] && !pass_now[s] &&
-            ((state[s] == ST_COLLECT && (ld_asked == c_end[s] || end_seen[s])) ||
-             (state[s] == ST_LATE && (ld_asked == c_late[s] || late_seen[s]))))
+    for (s1 = 0; s1 < 4; s1 = s1 + 1)
+        if (!force_end[s1] && !hist_wait[s1] && !pass_now[s1] &&
+            ((state[s1] == ST_COLLECT && (ld_asked == c_end[s1] || end_seen[s1])) ||
+             (state[s1] == ST_LATE && (ld_asked == c_late[s1] || late_seen[s1]))))
             freeze = 1'b1;
     if (ld_ahead[9:4] != 6'd0)
         freeze = 1'b0;
@@ -559,16 +560,17 @@ wire [7:0] one_hi   = req_hi & (~req_hi + 8'd1);
 wire [7:0] one_all  = req & (~req + 8'd1);
 wire [7:0] pick_one = (req_hi != 8'd0) ? one_hi : one_all;
 
+integer l3;
 always @* begin
-    for (l = 0; l < 8; l = l + 1)
-        req[l] = out_pend[4*l +: 4] != 4'd0;
+    for (l3 = 0; l3 < 8; l3 = l3 + 1)
+        req[l3] = out_pend[4*l3 +: 4] != 4'd0;
     out_take  = pick_one;
     pick_word = 37'd0;
     pick_pend = 4'd0;
-    for (l = 0; l < 8; l = l + 1)
-        if (out_take[l]) begin
-            pick_word = pick_word | {out_hist[l], out_word[36*l +: 36]};
-            pick_pend = pick_pend | out_pend[4*l +: 4];
+    for (l3 = 0; l3 < 8; l3 = l3 + 1)
+        if (out_take[l3]) begin
+            pick_word = pick_word | {out_hist[l3], out_word[36*l3 +: 36]};
+            pick_pend = pick_pend | out_pend[4*l3 +: 4];
         end
 end
 
@@ -586,10 +588,12 @@ reg  [9:0]  f1_u   [0:3];
 // A live word belongs to a region from the region's live boundary on, a
 // history word only before it.
 reg  [9:0]  src_gap [0:3];
+integer s2;
 always @*
-    for (s = 0; s < 4; s = s + 1)
-        src_gap[s] = m_word[35:26] - c_b[s];
+    for (s2 = 0; s2 < 4; s2 = s2 + 1)
+        src_gap[s2] = m_word[35:26] - c_b[s2];
 
+integer s3;
 always @(posedge clk_proc or posedge prst) begin
     if (prst) begin
         rr_above <= 8'hff;
@@ -601,10 +605,10 @@ always @(posedge clk_proc or posedge prst) begin
         f1_src   <= 4'd0;
         f1_tube  <= 9'd0;
         f1_fine  <= 5'd0;
-        for (s = 0; s < 4; s = s + 1) begin
-            f1_ea[s] <= 13'd0;
-            f1_eb[s] <= 14'd0;
-            f1_u[s]  <= 10'd0;
+        for (s3 = 0; s3 < 4; s3 = s3 + 1) begin
+            f1_ea[s3] <= 13'd0;
+            f1_eb[s3] <= 14'd0;
+            f1_u[s3]  <= 10'd0;
         end
     end else begin
         if (req != 8'd0)
@@ -616,12 +620,12 @@ always @(posedge clk_proc or posedge prst) begin
         f1_valid <= m_pend;
         f1_tube  <= m_word[25:17];
         f1_fine  <= m_word[4:0];
-        for (s = 0; s < 4; s = s + 1) begin
-            f1_fmt[s] <= (m_word[25:17] <= 9'd431) & (m_word[16:5] <= 12'd3563);
-            f1_src[s] <= m_hist ? src_gap[s][9] : ~src_gap[s][9];
-            f1_ea[s]  <= {1'b0, m_word[16:5]} - {1'b0, n_bcid[s]};
-            f1_eb[s]  <= {2'b00, m_word[16:5]} + {1'b0, n_wrap[s]};
-            f1_u[s]   <= m_word[35:26] - c_s[s];
+        for (s3 = 0; s3 < 4; s3 = s3 + 1) begin
+            f1_fmt[s3] <= (m_word[25:17] <= 9'd431) & (m_word[16:5] <= 12'd3563);
+            f1_src[s3] <= m_hist ? src_gap[s3][9] : ~src_gap[s3][9];
+            f1_ea[s3]  <= {1'b0, m_word[16:5]} - {1'b0, n_bcid[s3]};
+            f1_eb[s3]  <= {2'b00, m_word[16:5]} + {1'b0, n_wrap[s3]};
+            f1_u[s3]   <= m_word[35:26] - c_s[s3];
         end
     end
 end
@@ -632,23 +636,25 @@ reg  [5:0]  f2_e6  [0:3];
 reg  [3:0]  f2_in;
 reg  [3:0]  f2_hit;
 reg  [3:0]  f2_late;
+integer s4;
 always @* begin
-    for (s = 0; s < 4; s = s + 1) begin
-        if (f1_ea[s][12]) begin
-            f2_e6[s] = f1_eb[s][5:0];
-            f2_in[s] = f1_eb[s][13:6] == 8'd0;
+    for (s4 = 0; s4 < 4; s4 = s4 + 1) begin
+        if (f1_ea[s4][12]) begin
+            f2_e6[s4] = f1_eb[s4][5:0];
+            f2_in[s4] = f1_eb[s4][13:6] == 8'd0;
         end else begin
-            f2_e6[s] = f1_ea[s][5:0];
-            f2_in[s] = f1_ea[s][12:6] == 7'd0;
+            f2_e6[s4] = f1_ea[s4][5:0];
+            f2_in[s4] = f1_ea[s4][12:6] == 7'd0;
         end
-        f2_in[s]   = f2_in[s] & f1_valid[s] & f1_fmt[s] & f1_src[s] &
-                     ({f2_e6[s], f1_fine} < win[s]) & (f1_u[s][9:7] == 3'd0);
-        f2_hit[s]  = f2_in[s] & (f1_u[s][6:0] < ld_lim[s]);
-        f2_late[s] = f2_in[s] & ~(f1_u[s][6:0] < ld_lim[s]) & (f1_u[s][6:0] < ld_lim2[s]);
+        f2_in[s4]   = f2_in[s4] & f1_valid[s4] & f1_fmt[s4] & f1_src[s4] &
+                     ({f2_e6[s4], f1_fine} < win[s4]) & (f1_u[s4][9:7] == 3'd0);
+        f2_hit[s4]  = f2_in[s4] & (f1_u[s4][6:0] < ld_lim[s4]);
+        f2_late[s4] = f2_in[s4] & ~(f1_u[s4][6:0] < ld_lim[s4]) & (f1_u[s4][6:0] < ld_lim2[s4]);
     end
 end
 
 reg [3:0] late_hit;
+integer s5;
 always @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
         hit_valid <= 4'd0;
@@ -658,9 +664,9 @@ always @(posedge clk_proc or posedge rst_proc) begin
     end else begin
         hit_valid <= f2_hit & ~{4{lane_down}};
         late_hit  <= f2_late & ~{4{lane_down}};
-        for (s = 0; s < 4; s = s + 1) begin
-            hit_tube[9*s +: 9] <= f1_tube;
-            hit_d[17*s +: 17]  <= {6'd0, f2_e6[s], f1_fine};
+        for (s5 = 0; s5 < 4; s5 = s5 + 1) begin
+            hit_tube[9*s5 +: 9] <= f1_tube;
+            hit_d[17*s5 +: 17]  <= {6'd0, f2_e6[s5], f1_fine};
         end
     end
 end
@@ -669,30 +675,32 @@ end
 // Slot state and completion
 
 reg [3:0] busy;
+integer l4, s6;
 always @* begin
-    for (s = 0; s < 4; s = s + 1) begin
-        busy[s] = m_pend[s] | f1_valid[s];
-        for (l = 0; l < 8; l = l + 1)
-            busy[s] = busy[s] | lane_busy[4*l + s];
+    for (s6 = 0; s6 < 4; s6 = s6 + 1) begin
+        busy[s6] = m_pend[s6] | f1_valid[s6];
+        for (l4 = 0; l4 < 8; l4 = l4 + 1)
+            busy[s6] = busy[s6] | lane_busy[4*l4 + s6];
     end
 end
 
 wire       all_caught = &caught;
 wire       ld_idle    = ~ld_land & ~ld_read;
 
+integer s7;
 always @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
-        for (s = 0; s < 4; s = s + 1) begin
-            state[s]   <= ST_IDLE;
-            c_s[s]     <= 10'd0;
-            c_b[s]     <= 10'd0;
-            c_end[s]   <= 10'd0;
-            c_late[s]  <= 10'd0;
-            n_bcid[s]  <= 12'd0;
-            n_wrap[s]  <= 13'd0;
-            win[s]     <= 11'd0;
-            ld_lim[s]  <= 7'd0;
-            ld_lim2[s] <= 7'd0;
+        for (s7 = 0; s7 < 4; s7 = s7 + 1) begin
+            state[s7]   <= ST_IDLE;
+            c_s[s7]     <= 10'd0;
+            c_b[s7]     <= 10'd0;
+            c_end[s7]   <= 10'd0;
+            c_late[s7]  <= 10'd0;
+            n_bcid[s7]  <= 12'd0;
+            n_wrap[s7]  <= 13'd0;
+            win[s7]     <= 11'd0;
+            ld_lim[s7]  <= 7'd0;
+            ld_lim2[s7] <= 7'd0;
         end
         tube_lo      <= 36'd0;
         tube_hi      <= 36'd0;
@@ -734,71 +742,71 @@ always @(posedge clk_proc or posedge rst_proc) begin
             start_fly <= 1'b0;
         end
 
-        for (s = 0; s < 4; s = s + 1) begin
-            if (act_pulse[s]) begin
-                state[s]          <= ST_COLLECT;
-                c_s[s]            <= o5_cs;
-                c_b[s]            <= c_live;
-                c_end[s]          <= o5_cend;
-                c_late[s]         <= o5_clate;
-                n_bcid[s]         <= o5_n;
-                n_wrap[s]         <= 13'd3564 - {1'b0, o5_n};
-                win[s]            <= cfg_window;
-                ld_lim[s]         <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline};
-                ld_lim2[s]        <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline} + 7'd2;
-                tube_lo[9*s +: 9] <= o5_lo;
-                tube_hi[9*s +: 9] <= o5_hi;
-                force_end[s]      <= ~act_ok;
-                win_open[s]       <= ~act_age[9] | (ld_land & (e_c == o5_cs));
-                end_seen[s]       <= ~act_egap[9];
-                late_seen[s]      <= ~act_lgap[9];
-                slot_close[s]     <= ~act_lgap[9];
-                flag_late[s]      <= 1'b0;
-                flag_err[s]       <= act_err;
-                flag_unsync[s]    <= act_unsync & ~o5_far;
-                hist_wait[s]      <= act_hist;
-            end else if (state[s] != ST_IDLE) begin
+        for (s7 = 0; s7 < 4; s7 = s7 + 1) begin
+            if (act_pulse[s7]) begin
+                state[s7]          <= ST_COLLECT;
+                c_s[s7]            <= o5_cs;
+                c_b[s7]            <= c_live;
+                c_end[s7]          <= o5_cend;
+                c_late[s7]         <= o5_clate;
+                n_bcid[s7]         <= o5_n;
+                n_wrap[s7]         <= 13'd3564 - {1'b0, o5_n};
+                win[s7]            <= cfg_window;
+                ld_lim[s7]         <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline};
+                ld_lim2[s7]        <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline} + 7'd2;
+                tube_lo[9*s7 +: 9] <= o5_lo;
+                tube_hi[9*s7 +: 9] <= o5_hi;
+                force_end[s7]      <= ~act_ok;
+                win_open[s7]       <= ~act_age[9] | (ld_land & (e_c == o5_cs));
+                end_seen[s7]       <= ~act_egap[9];
+                late_seen[s7]      <= ~act_lgap[9];
+                slot_close[s7]     <= ~act_lgap[9];
+                flag_late[s7]      <= 1'b0;
+                flag_err[s7]       <= act_err;
+                flag_unsync[s7]    <= act_unsync & ~o5_far;
+                hist_wait[s7]      <= act_hist;
+            end else if (state[s7] != ST_IDLE) begin
                 if (lane_down | ~synced_p) begin
-                    force_end[s]   <= 1'b1;
-                    flag_unsync[s] <= 1'b1;
-                    hist_wait[s]   <= 1'b0;
+                    force_end[s7]   <= 1'b1;
+                    flag_unsync[s7] <= 1'b1;
+                    hist_wait[s7]   <= 1'b0;
                 end
 
                 if (ld_land) begin
-                    if (e_c == c_end[s])
-                        end_seen[s] <= 1'b1;
-                    if (e_c == c_late[s]) begin
-                        late_seen[s]  <= 1'b1;
-                        slot_close[s] <= 1'b1;
+                    if (e_c == c_end[s7])
+                        end_seen[s7] <= 1'b1;
+                    if (e_c == c_late[s7]) begin
+                        late_seen[s7]  <= 1'b1;
+                        slot_close[s7] <= 1'b1;
                     end
                 end
 
                 // entry flags inside the window
-                if (ld_land && state[s] == ST_COLLECT && !end_seen[s]) begin
-                    if (win_open[s]) begin
-                        flag_err[s]    <= flag_err[s] | e_err;
-                        flag_unsync[s] <= flag_unsync[s] | e_unsync;
-                    end else if (e_c == c_s[s])
-                        win_open[s] <= 1'b1;
+                if (ld_land && state[s7] == ST_COLLECT && !end_seen[s7]) begin
+                    if (win_open[s7]) begin
+                        flag_err[s7]    <= flag_err[s7] | e_err;
+                        flag_unsync[s7] <= flag_unsync[s7] | e_unsync;
+                    end else if (e_c == c_s[s7])
+                        win_open[s7] <= 1'b1;
                 end
 
-                if (late_hit[s])
-                    flag_late[s] <= 1'b1;
+                if (late_hit[s7])
+                    flag_late[s7] <= 1'b1;
 
-                if (state[s] == ST_COLLECT && !busy[s] && !hist_wait[s] && !pass_now[s] &&
-                    (force_end[s] || (end_seen[s] && all_caught && ld_idle))) begin
-                    state[s]    <= ST_LATE;
-                    hit_done[s] <= 1'b1;
+                if (state[s7] == ST_COLLECT && !busy[s7] && !hist_wait[s7] && !pass_now[s7] &&
+                    (force_end[s7] || (end_seen[s7] && all_caught && ld_idle))) begin
+                    state[s7]    <= ST_LATE;
+                    hit_done[s7] <= 1'b1;
                 end
 
-                if (state[s] == ST_LATE && !busy[s] && !late_hit[s] &&
-                    (force_end[s] || (late_seen[s] && all_caught && ld_idle))) begin
-                    state[s]        <= ST_IDLE;
-                    force_end[s]    <= 1'b0;
-                    rgn_final[s]    <= 1'b1;
-                    rgn_late[s]     <= flag_late[s];
-                    rgn_lane_err[s] <= flag_err[s];
-                    rgn_unsync[s]   <= flag_unsync[s];
+                if (state[s7] == ST_LATE && !busy[s7] && !late_hit[s7] &&
+                    (force_end[s7] || (late_seen[s7] && all_caught && ld_idle))) begin
+                    state[s7]        <= ST_IDLE;
+                    force_end[s7]    <= 1'b0;
+                    rgn_final[s7]    <= 1'b1;
+                    rgn_late[s7]     <= flag_late[s7];
+                    rgn_lane_err[s7] <= flag_err[s7];
+                    rgn_unsync[s7]   <= flag_unsync[s7];
                 end
             end
         end
@@ -826,13 +834,14 @@ reg [5:0] late_cnt;
 reg [6:0] fmt_cnt;
 reg [2:0] late_new;
 reg [3:0] fmt_new;
+integer l5, s8;
 always @* begin
     late_new = 3'd0;
-    for (s = 0; s < 4; s = s + 1)
-        late_new = late_new + {2'd0, late_hit[s]};
+    for (s8 = 0; s8 < 4; s8 = s8 + 1)
+        late_new = late_new + {2'd0, late_hit[s8]};
     fmt_new = 4'd0;
-    for (l = 0; l < 8; l = l + 1)
-        fmt_new = fmt_new + {3'd0, fmt_err[l]};
+    for (l5 = 0; l5 < 8; l5 = l5 + 1)
+        fmt_new = fmt_new + {3'd0, fmt_err[l5]};
 end
 
 wire [6:0] late_sum = {1'b0, late_cnt} + {4'd0, late_new};

@@ -38,9 +38,9 @@ module mdt_matcher_reader (
 
 // ring addresses follow the LFSR of the lane side
 localparam [8:0] RING_FIRST = 9'h001;
-function [8:0] ring_next;
+function [8:0] ring_step;
     input [8:0] addr;
-    ring_next = {addr[7:0], addr[8] ^ addr[4]};
+    ring_step = {addr[7:0], addr[8] ^ addr[4]};
 endfunction
 
 reg  [8:0] live_ptr;
@@ -58,10 +58,10 @@ reg  [35:0] stop;
 reg  [3:0]  stop_armed;
 reg  [3:0]  live_off;
 reg  [3:0]  at_stop;
-integer s;
+integer s1;
 always @*
-    for (s = 0; s < 4; s = s + 1)
-        at_stop[s] = stop_armed[s] & (live_ptr == stop[9*s +: 9]);
+    for (s1 = 0; s1 < 4; s1 = s1 + 1)
+        at_stop[s1] = stop_armed[s1] & (live_ptr == stop[9*s1 +: 9]);
 wire [3:0] live_mask = slot_act & ~live_off & ~at_stop;
 
 // read select
@@ -83,6 +83,7 @@ reg         s2_hist;
 reg  [3:0]  s2_mask;
 reg  [35:0] s2_word;
 
+integer s2;
 always @(posedge clk or posedge rst) begin
     if (rst) begin
         live_ptr    <= RING_FIRST;
@@ -98,21 +99,21 @@ always @(posedge clk or posedge rst) begin
         live_off    <= 4'd0;
     end else begin
         if (use_live) begin
-            live_ptr <= ring_next(live_ptr);
+            live_ptr <= ring_step(live_ptr);
             live_off <= live_off | at_stop;
         end
-        for (s = 0; s < 4; s = s + 1) begin
-            if (slot_close[s]) begin
-                stop[9*s +: 9] <= live_limit;
-                stop_armed[s]  <= 1'b1;
+        for (s2 = 0; s2 < 4; s2 = s2 + 1) begin
+            if (slot_close[s2]) begin
+                stop[9*s2 +: 9] <= live_limit;
+                stop_armed[s2]  <= 1'b1;
             end
-            if (slot_open[s]) begin
-                stop_armed[s] <= 1'b0;
-                live_off[s]   <= 1'b0;
+            if (slot_open[s2]) begin
+                stop_armed[s2] <= 1'b0;
+                live_off[s2]   <= 1'b0;
             end
         end
         if (use_hist)
-            hist_addr <= ring_next(hist_addr);
+            hist_addr <= ring_step(hist_addr);
         if (live_req & hist_req & advance)
             prefer_hist <= use_live;
 
@@ -136,9 +137,10 @@ end
 wire [16:0] s2_t    = s2_word[16:0];
 wire [8:0]  s2_tube = s2_word[25:17];
 reg  [3:0]  tube_ok;
+integer s3;
 always @*
-    for (s = 0; s < 4; s = s + 1)
-        tube_ok[s] = s2_tube >= tube_lo[9*s +: 9] && s2_tube <= tube_hi[9*s +: 9];
+    for (s3 = 0; s3 < 4; s3 = s3 + 1)
+        tube_ok[s3] = s2_tube >= tube_lo[9*s3 +: 9] && s2_tube <= tube_hi[9*s3 +: 9];
 
 always @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -291,6 +291,7 @@ module mdt_top (
                 .rgn_late(rgn_late[e]),
                 .rgn_lane_err(rgn_lane_err[e]),
                 .rgn_unsync(rgn_unsync[e]),
+                .cfg_road(cfg_road[12:0]),
                 .res_valid(res_valid[e]),
                 .res_intercept(res_intercept[16*e +: 16]),
                 .res_slope(res_slope[12*e +: 12]),
@@ -632,7 +633,7 @@ module mdt_top (
 
     wire unused_flash = ^{flash_cmd_ready, flash_rsp_valid, flash_rsp_byte};
 
-    // mdt_engine has no port for the road half-width yet
-    wire unused_road = ^cfg_road;
+    // R is 13 bits, the register above it is unused
+    wire unused_road = ^cfg_road[15:13];
 
 endmodule

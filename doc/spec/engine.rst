@@ -38,6 +38,8 @@ rgn_final       1      in   Pulse. The three flags below are valid in this cycle
 rgn_late        1      in   Quality 1 flag.
 rgn_lane_err    1      in   Quality 2 flag.
 rgn_unsync      1      in   Quality 7 flag.
+cfg_road        13     in   Road half-width R in LU, 0 to 8191. Static, taken at
+                            ``rgn_open``.
 res_valid       1      out  Pulse, exactly once per region that saw ``rgn_final``
                             before the next ``rgn_open`` or ``rst_proc``.
 res_intercept   16     out  Segment field intercept, valid with ``res_valid``.
@@ -92,29 +94,55 @@ Calibration
 ~~~~~~~~~~~
 
 A hit goes through eight registered stages, one hit per cycle, and its two
-candidates enter the candidate array nine cycles after ``hit_valid``.
+candidates enter the candidate array nine cycles after ``hit_valid``. The
+fit works on rs and base in LU, while the bins come from the fine terms at
+LU/4 (rs4, mz4 and e4 of the units table).
 
 =====  ===================================================================
 Cycle  Work
 =====  ===================================================================
 0      tube_y and tube_zt are read at (bank, tube)
 1      RAM outputs are registered
-2      k = clamp(d − t0, 0, 1023) addresses r(t), M z is multiplied
-3      r is read, mz is rounded and base = y − mz is formed
-4      r S and r U are multiplied, z + 8 is formed
-5      rs, ru, b+, b−, and a' for α = +1, α = −1 and an open sign
-6      b · 15729 as two partial sums of shifts
-7      the bins of b+ and b− and each bin ± 1 are registered
-8      candidates are compared with the held ones and stored
+2      k = clamp(d − t0, 0, 1023) addresses r(t), M z is multiplied,
+       4 y + 43200 − 4 y\ :sub:`ref` is formed
+3      r is read, mz and mz4 are rounded, base = y − mz and
+       e4 + 43200 are formed
+4      r S and r U are multiplied, z + 8 is formed, base is tested
+       against the road
+5      rs, rs4, ru, b+, b−, e4 ± rs4 + 43200, and a' for α = +1,
+       α = −1 and an open sign
+6      u = 3 (e4 ± rs4 + 43200), then (u >> 5) · 10486 as two partial
+       sums of shifts
+7      the bins of both candidates and each bin ± 1 are registered
+8      a hit inside the road is counted, its candidates are compared
+       with the held ones and stored
 =====  ===================================================================
+
+At ``rgn_open`` the engine latches y\ :sub:`ref` − R, y\ :sub:`ref` + R and
+43200 − 4 y\ :sub:`ref`, so the road test is two comparisons of base and
+the fine offset needs no subtraction of its own. A hit outside the road
+still runs through the pipeline, but at cycle 8 it is neither counted nor
+stored, so it can neither take a slot nor push the region to quality 4.
+
+The −162 of the bin rule is folded into the second partial sum as
+−162 · 2\ :sup:`18`, which leaves the truncating shift exact. Bins are
+9-bit signed. Inside the road e4 lies within ±(4 R + 2) and rs4 is at most
+9150 (r = 1023 and m̄ = ±2), so e4 ± rs4 lies within ±41,916. Then u is positive, u >> 5 stays
+below 8,192, and every bin lies between −158 and 157, with room for bin + 1
+and bin − 1. The bins of a hit outside the road can be anything, because
+they are never used.
+
+For example, with y\ :sub:`ref` = 31000 and a hit whose base is 31135,
+e4 + 43200 is 43740. A candidate with rs4 = 1000 has u = 134220,
+u >> 5 = 4194, and bin (4194 · 10486) >> 18 − 162 = 167 − 162 = 5.
 
 Candidates and peak
 ~~~~~~~~~~~~~~~~~~~
 
-The array holds 16 hits with both candidates each. A hit past the sixteenth
-is counted in the matched-hit count but not stored, because the region will
-carry quality 4. With each new pair (bins u and v) every held candidate is
-compared with u − 1, u, u + 1, v − 1, v and v + 1. Four cycles later the
+The array holds 16 hits with both candidates each. A hit inside the road
+past the sixteenth is counted in the matched-hit count but not stored,
+because the region will carry quality 4. With each new pair (bins u and v)
+every held candidate is compared with u − 1, u, u + 1, v − 1, v and v + 1. Four cycles later the
 engine knows the window counts of bins u, u − 1, v and v − 1, which are the
 only bins whose count can change. A bin's count depends only on the bin and
 never falls, so the best (count, bin) pair is kept in a register and
@@ -130,12 +158,12 @@ Selection
 ~~~~~~~~~
 
 When the hits are over and the pipeline is empty, five cycles select the
-hits: the window test (with the first half of C), the duplicate rule (with
-the rest of C), the count of open hits on lower tubes, the open-hit rank,
-and the fitter operands. An open hit of rank 6 or more becomes a fixed hit
-with α = +1. A region with more than 16 matched
-hits gets quality 4 and a region with fewer than three selected hits gets
-quality 3, with no fit in either case.
+hits: the window test (with the two partial products of C), the duplicate
+rule (with their sum shifted and added to y\ :sub:`ref`), the count of open
+hits on lower tubes, the open-hit rank, and the fitter operands. An open hit
+of rank 6 or more becomes a fixed hit with α = +1. A region with more than
+16 hits inside the road gets quality 4 and a region with fewer than three
+selected hits gets quality 3, with no fit in either case.
 
 Fitter
 ~~~~~~
@@ -217,25 +245,24 @@ Resources
 
 Synthesis is ``synth_ecp5 -nowidelut -top mdt_engine`` (Yosys 0.69), and
 the clock figures come from nextpnr-ecp5 0.11 out of context (``--85k
---package CABGA554 --speed 8 --freq 107 --placer static``) on seeds 1, 2
-and 3.
+--package CABGA554 --speed 8 --freq 107 --placer static``).
 
 ==================  ==============  ===========================================
 Resource            One engine      Note
 ==================  ==============  ===========================================
-LUT4                18,338
-CCU2C               3,006           two LUT4 each, carry chains
-TRELLIS_FF          10,573
+LUT4                16,780
+CCU2C               3,080           two LUT4 each, carry chains
+TRELLIS_FF          10,458
 DP16KD              5               tube_y 1, tube_zt 2, radius 2
 MULT18X18D          11              3 in calibration, 8 shared in the fitter
-clk_proc            104.5 MHz       seed 1 (98.2 seed 2, 107.05 seed 3)
-clk_sys             160.1 MHz       seed 1 (168.6 seed 2, 161.5 seed 3)
+clk_proc            94.18 MHz       seed 1 (99.50 seed 2)
+clk_sys             171.09 MHz      seed 1 (153.40 seed 2)
 ==================  ==============  ===========================================
 
-The fitter alone (``-top mdt_engine_fit``) is 11,114 LUT4, 2,159 CCU2C and
+The fitter alone (``-top mdt_engine_fit``) is 11,053 LUT4, 2,157 CCU2C and
 6,177 flip-flops, so calibration, the candidate array, the peak and the
-selection take the other 7,224 LUT4, 847 CCU2C and 4,396 flip-flops.
-Counting a CCU2C as two LUT4, one engine uses 24,350 LUT4, and twelve
+selection take the other 5,727 LUT4, 923 CCU2C and 4,281 flip-flops.
+Counting a CCU2C as two LUT4, one engine uses 22,940 LUT4, and twelve
 would not fit the 83,640 of the device. The requirements' estimate for the
 three engine units comes to about 2,600 LUTs per engine, so the engine is
 about nine times over it. The widest structures are the 16-slot register
@@ -243,16 +270,52 @@ array with its per-slot comparators and multiplexers, the operand
 multiplexers of the eight shared multipliers, and the four enumerators with
 six 40-bit fields each. No finer breakdown was measured.
 
-Only seed 3 meets 107 MHz on clk_proc. On seed 1 the critical path
-(9.57 ns) runs from the fitter's step counter through the slot multiplexer
-of the sums and the operand multiplexer into an operand register of a
-multiplier. The next endpoints are the enumerator scores (9.50 ns), the
-duplicate rule in selection (9.33 ns) and the clock enables of the
-enumerator fields (9.30 ns). On every seed the 80 MHz processing clock
-itself (12.5 ns) is met with at least 2.3 ns to spare.
+Against the previous version (13-bit bins of 0.99998 mm and no road, with
+18,338 LUT4, 3,006 CCU2C and 10,573 flip-flops from the same command), the
+engine has 1,558 fewer LUT4 and 115 fewer flip-flops, and 74 more CCU2C.
+Most of the saving is in the candidate comparators, which now compare 9-bit
+bins. The fitter's logic did not change, but its own count moved from
+11,114 to 11,053 LUT4 when its loop variables were renamed. We did not look
+into why.
+
+Seeds 1 and 2 miss 107 MHz on clk_proc. On seed 1 the critical path
+(10.62 ns, of which 9.04 ns is routing) runs from the fitter's step counter
+through the operand selection and the fitter's clock enables into an
+enumerator field and the reset of ``walk_negate``. On seed 2 (10.05 ns,
+8.47 ns routing) it runs from the same counter to the reset of
+``walk_last``. Both lie in the fitter and not in the road or the bins. The
+80 MHz processing clock itself (12.5 ns) is met on both seeds.
+Before the road and the exact bins were added, the same command gave
+104.5, 98.2 and 107.05 MHz on seeds 1, 2 and 3, with the critical path
+also in the fitter. Seed 3 was not rerun on the current RTL.
 
 Verification
 ------------
+
+The current RTL is checked by the unit testbench (``make tb-engine``, in
+``tests/engine/``), which runs the engine in Verilator with ``cfg_road``
+driven and compares every region with ``engine_fixed``. The results are
+below. The rows other than R = 4000 were run with the testbench binary
+directly (``--road R --regions 1000``).
+
+=========  ==============================  =================================
+R (LU)     Regions compared, mismatched    Other checks of the testbench
+=========  ==============================  =================================
+4000       3,083, 0                        all pass (3,104 passed, 0 failed)
+8191       1,084, 0                        all pass
+1000       1,086, 0                        3 fail (see below)
+0          1,090, 0                        4 fail (see below)
+=========  ==============================  =================================
+
+The checks that fail at R = 1000 and R = 0 are the testbench's fixed
+scenarios (the 17-hit overflow case, the two latency cases and, at R = 0,
+the 3 + 3 tracks), whose hits then lie partly outside the road, so the model
+itself no longer gives the scenario. No region differed from the model.
+The comparison was seen to fail: with the two partial sums of the bin
+subtracted instead of added, 3,002 of the 3,083 regions mismatched.
+
+The Icarus runs described next were made before the road and the exact
+bins were added, against the model of that time. They were not repeated.
 
 The RTL was simulated with Icarus against two references: a Python
 transcription of the fit arithmetic and of the specification's selection
@@ -289,8 +352,11 @@ Known shortfalls
 * Worst-case fit latency is 90 cycles from the last candidate, against 32.
 * Logic is about nine times the engine's share of the requirements' LUT
   estimate, so twelve engines do not fit the device.
-* Out of context, clk_proc meets 107 MHz on one seed of three (98.2 to
-  107.05 MHz).
+* Out of context, clk_proc misses 107 MHz (94.18 and 99.50 MHz on seeds 1
+  and 2, the only seeds run on the current RTL).
+* The testbench's fixed scenarios need R of about 4000. At R = 1000 and
+  R = 0 some of them no longer give their scenario, although every region
+  still matches the model.
 * ``clk_sys`` and ``clk_proc`` were simulated at fixed periods only, and the
   table port was not exercised while the processing side reads the same
   bank.
