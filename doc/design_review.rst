@@ -96,3 +96,45 @@ architecture, are added at the end of the table.
      - The pointer table has 128 entries and the pass time is derived for the largest lookback.
      - Matcher test at lookback 63 with the second frame opening late
      - open
+   * - R-4
+     - serious
+     - At 200 kHz per tube the tube-range bands of steep regions hold 54 tubes, and 15% of regions went above 16 matched hits with no fit (physics study, run record "Physics study: road and exact bins").
+     - A road of half-width R around the pretrigger line, applied in the engine after calibration, before anything is counted.
+     - Physics study at full statistics (0.56% above 16 hits), model road-edge tests, engine unit testbench
+     - closed
+   * - R-5
+     - moderate
+     - Bins of 0.99998 mm drift up to 20 µm from the 1 mm grid over a metre, so 2.1% of tracks chose other hits than the double-precision run.
+     - Candidates binned at LU/4 on exact 1 mm bins from the region reference.
+     - Physics study (99.07% agreement), exhaustive bin-rule test, known-answer regions on bin edges
+     - closed
+   * - R-6
+     - serious
+     - One engine takes about 23,000 LUT4 equivalents and 82 to 101 processing cycles from its last hit to the result, so twelve do not fit the device and no segment is finished at its release time.
+     - A compact engine architecture over the same arithmetic.
+     - Engine unit testbench, synthesis report, top-level cases
+     - open
+   * - R-7
+     - moderate
+     - Regions open 21 to 25 crossings after the frame start, not about 10, because the frame, the receiver and the serial root and divider come first.
+     - The region opens in the matchers before S and U are ready.
+     - Trigger unit testbench, top-level cases
+     - open
+   * - R-8
+     - moderate
+     - The release counted 768 UI from the IDDRX2F sampling edge, after the tuned input delay, so frames left 1.1 to 1.9 UI late at the pins.
+     - The release is corrected by the DELAYF tap delay rounded to whole UI.
+     - Top-level exit-time check at the pins
+     - open
+   * - R-9
+     - moderate
+     - During a reset of the right lane domain the segment lanes sent nothing, while the interface has K28.5 in every gap.
+     - The transmitters send idles whenever their clocks run.
+     - Top-level right-lane reset case
+     - open
+   * - R-10
+     - moderate
+     - A live word reaches the engine 6 to 11 crossings after it enters the ring, against 3 in the budget, and at lookback 63 the last hit of a region comes 12 to 14 crossings after its deadline, because a word is read only once the next crossing has begun and crossed clock domains, and a pass at L = 63 reads 26 words per lane.
+     - None in the matcher yet. The latency budget in the specification takes the measured figures.
+     - Matcher testbench figures in the matcher section
+     - open
