@@ -70,17 +70,15 @@ localparam integer RELEASE_UI = 768 - 4 * TX_CYCLES + IO_UI;
 localparam [31:0]  RELEASE_WORD = RELEASE_UI;
 localparam [31:0]  GRID_WORD    = RELEASE_UI % 10;
 
-// lane time
-reg [8:0] lane_time;
-reg [2:0] lane_phase;
+// Lane time runs from configuration on, through rst_lane, because the idle
+// stream of the segment lanes is placed by it.
+/* verilator lint_off PROCASSINIT */
+reg [8:0] lane_time = 9'd0;
+reg [2:0] lane_phase = 3'd0;
+/* verilator lint_on PROCASSINIT */
 always @(posedge clk_lane) begin
-    if (rst_lane) begin
-        lane_time  <= 9'd0;
-        lane_phase <= 3'd0;
-    end else begin
-        lane_time  <= lane_time + 9'd1;
-        lane_phase <= (lane_phase == 3'd4) ? 3'd0 : lane_phase + 3'd1;
-    end
+    lane_time  <= lane_time + 9'd1;
+    lane_phase <= (lane_phase == 3'd4) ? 3'd0 : lane_phase + 3'd1;
 end
 
 // pretrigger receivers
@@ -92,7 +90,6 @@ wire [21:0] frame_stamp;
 wire [1:0]  slope_valid;
 wire [31:0] slope;
 wire [7:0]  grid_phase;
-wire [1:0]  grid_valid;
 
 genvar p;
 generate
@@ -104,10 +101,18 @@ generate
         wire       chr_disp_err;
         wire [1:0] chr_start;
         wire       aligned;
+        wire [6:0] tap;
+        reg  [1:0] pin_ui;
         /* verilator lint_off UNUSEDSIGNAL */
         // realignments are counted by the lane monitors, not here
         wire       ev_realign;
         /* verilator lint_on UNUSEDSIGNAL */
+
+        // The IDDRX2F samples a bit tap x 25 ps after it reaches the pin plus
+        // about half a UI, since the tuning parks in the middle of the eye.
+        // Rounded to whole UI that is 1 below tap 84 (2100 ps) and 2 from there.
+        always @(posedge clk_lane)
+            pin_ui <= (tap >= 7'd84) ? 2'd2 : 2'd1;
 
         mdt_lane_rx rx (
             .clk_eclk     (clk_eclk),
@@ -121,8 +126,20 @@ generate
             .chr_disp_err (chr_disp_err),
             .chr_start    (chr_start),
             .aligned      (aligned),
-            .ev_realign   (ev_realign)
+            .ev_realign   (ev_realign),
+            .tap          (tap)
         );
+
+`ifndef SYNTHESIS
+        // the frame stamp counts back by the receiver's own latency
+        initial begin
+            if (rx.RX_LATENCY != PT_RX_LATENCY) begin
+                $display("ERROR mdt_trigger: PT_RX_LATENCY %0d differs from mdt_lane_rx RX_LATENCY %0d",
+                         PT_RX_LATENCY, rx.RX_LATENCY);
+                $finish;
+            end
+        end
+`endif
 
         mdt_trigger_frame_rx #(.RX_LATENCY(PT_RX_LATENCY)) frame (
             .clk_lane     (clk_lane),
@@ -136,8 +153,8 @@ generate
             .chr_disp_err (chr_disp_err),
             .chr_start    (chr_start),
             .aligned      (aligned),
+            .pin_ui       (pin_ui),
             .grid_phase   (grid_phase[4*p +: 4]),
-            .grid_valid   (grid_valid[p]),
             .slope_valid  (slope_valid[p]),
             .slope        (slope[16*p +: 16]),
             .frame_ok     (frame_ok[p]),
@@ -217,6 +234,7 @@ mdt_trigger_setup #(.RECORD_BITS(26)) setup (
     .record_valid ({pick1[2], pick0[2]}),
     .record       ({seq1, pick1[1:0], frame_bcid[23:12], frame_region[15:8],
                     seq0, pick0[1:0], frame_bcid[11:0],  frame_region[7:0]}),
+    .frame_end    (frame_ok | frame_bad),
     .out_valid    (setup_valid),
     .out_slope    (setup_slope),
     .out_s        (setup_s),
@@ -366,7 +384,7 @@ generate
         mdt_trigger_tx tx (
             .clk_eclk        (clk_eclk),
             .clk_lane        (clk_lane),
-            .rst_lane        (rst_lane || !grid_valid[p]),
+            .rst_lane        (rst_lane),
             .lane_time       (lane_time),
             .lane_phase      (lane_phase),
             .grid_phase      (shifted),

@@ -14,10 +14,10 @@ module mdt_trigger_frame_rx #(
     input  wire         chr_disp_err,
     input  wire [1:0]   chr_start,
     input  wire         aligned,
+    input  wire [1:0]   pin_ui,         // delay from the pin to the IDDRX2F sampling edge, whole UI
 
-    // character grid, UI mod 10 of the latest character start, valid from the first one
+    // character grid, UI mod 10 of the latest character start at the pins
     output reg  [3:0]   grid_phase,
-    output reg          grid_valid,
 
     // slope known after byte 4, before the CRC is checked
     output reg          slope_valid,
@@ -48,29 +48,31 @@ function [7:0] crc8_next;
     end
 endfunction
 
-// stamp of this character, in UI of the IDDRX2F word grid
+// Stamp of this character at the pins, in UI. The IDDRX2F word grid is moved
+// back by the input delay, so stamps and grid count from the pin.
 wire [8:0]  capture_time = lane_time - RX_LATENCY[8:0];
-wire [10:0] chr_stamp    = {capture_time, chr_start};
+wire [10:0] chr_stamp    = {capture_time, chr_start} - {9'd0, pin_ui};
 
 localparam [3:0] LATENCY_MOD5 = RX_LATENCY % 5;
 wire [3:0] phase_sum     = {1'b0, lane_phase} + 4'd5 - LATENCY_MOD5;
 wire [2:0] phase_wrap    = phase_sum[2:0] - 3'd5;
 wire [2:0] capture_phase = (phase_sum >= 4'd5) ? phase_wrap : phase_sum[2:0];
 
-wire [4:0] phase20 = {capture_phase, 2'b00} + {3'b000, chr_start};
-wire [3:0] phase10 = (phase20 >= 5'd10) ? phase20[3:0] - 4'd10 : phase20[3:0];
+wire [4:0] sample20 = {capture_phase, 2'b00} + {3'b000, chr_start};
+wire [4:0] phase20  = (sample20 >= {3'b000, pin_ui}) ? sample20 - {3'b000, pin_ui}
+                                                     : sample20 + 5'd20 - {3'b000, pin_ui};
+wire [3:0] phase10  = (phase20 >= 5'd10) ? phase20[3:0] - 4'd10 : phase20[3:0];
 
-// The grid is kept through a loss of alignment, so the segment lanes and their
-// queued frames go on until the receiver finds the characters again.
-always @(posedge clk_lane) begin
-    if (rst_lane) begin
-        grid_valid <= 1'b0;
-        grid_phase <= 4'd0;
-    end else if (chr_valid && aligned) begin
-        grid_valid <= 1'b1;
+// The grid is kept through a loss of alignment and through rst_lane, so the
+// idles of the segment lanes go on until the receiver finds the characters
+// again. It starts at 0 from configuration.
+/* verilator lint_off PROCASSINIT */
+initial grid_phase = 4'd0;
+/* verilator lint_on PROCASSINIT */
+
+always @(posedge clk_lane)
+    if (chr_valid && aligned && !rst_lane)
         grid_phase <= phase10;
-    end
-end
 
 // frame assembly
 reg        in_frame;

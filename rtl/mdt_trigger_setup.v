@@ -1,9 +1,9 @@
 // Region setup for both pretrigger lanes: S = isqrt(2^30 + 4 M^2), U = trunc(M 2^16 / S).
-// Three serial stages run as a pipeline, each producing two result bits per cycle
-// (square 8 cycles, root 9, divide 8). The root and divide compare against all
-// three nonzero digits at once, so a cycle holds one subtraction in depth. A slope
-// enters as soon as byte 4 of its frame is in, lane 0 first, and leaves with the
-// frame record that arrived meanwhile. Items of frames that failed are dropped.
+// The square takes one cycle in a multiplier, the root produces two result bits
+// per cycle (nine cycles) and the divide three (six cycles), comparing against
+// all nonzero digits at once. A slope enters as soon as byte 4 of its frame is
+// in, lane 0 first, and leaves with the frame record that arrived meanwhile.
+// Items of frames that failed are dropped.
 module mdt_trigger_setup #(
     parameter RECORD_BITS = 8
 ) (
@@ -15,6 +15,7 @@ module mdt_trigger_setup #(
 
     input  wire [1:0]               record_valid,
     input  wire [2*RECORD_BITS-1:0] record,
+    input  wire [1:0]               frame_end,      // frame accepted or dropped, per lane
 
     output reg                      out_valid,
     output reg  [15:0]              out_slope,
@@ -25,24 +26,23 @@ module mdt_trigger_setup #(
 
 // Slopes waiting for the square stage, and frame records by lane and frame
 // parity. A record slot is reused two frames later, 50 cycles after its slope,
-// while an item leaves at most 40 cycles after its slope.
+// while an item leaves at most 35 cycles after its slope. The setup can be
+// done before its frame ends, so the last divide digit waits for the frame end
+// of its lane and parity, and only then is the item sent or dropped.
 reg  [1:0]             waiting;
-reg  [1:0]             waiting_fresh;
 reg  [31:0]            waiting_slope;
 reg  [31:0]            waiting_magnitude;
-reg  [35:0]            waiting_triple;  // 3 |M|, ready one cycle after the slope
 reg  [1:0]             waiting_parity;
 reg  [1:0]             parity;
 reg  [3:0]             record_held;    // {lane, parity}
+reg  [3:0]             record_known;
 reg  [RECORD_BITS-1:0] records [0:3];
 
-// square
-reg                    sq_busy;
+// square; the operand is registered so that the multiplier has a full cycle
+reg                    sq_load;
+reg  [15:0]            sq_m;
 reg                    sq_done;
-reg  [2:0]             sq_count;
-reg  [33:0]            sq_p;
-reg  [16:0]            sq_m1;
-reg  [17:0]            sq_m3;
+reg  [31:0]            sq_p;
 reg  [15:0]            sq_slope;
 reg  [1:0]             sq_tag;         // {lane, parity}
 
@@ -57,50 +57,34 @@ reg  [22:0]            rt_trial3;      // 24 rt_root + 9
 reg  [15:0]            rt_slope;
 reg  [1:0]             rt_tag;
 
-// divide, radix 4
+// divide, radix 8; multiple d is d S
 reg                    dv_busy;
 reg  [2:0]             dv_count;
 reg  [16:0]            dv_rem;
-reg  [13:0]            dv_quot;
+reg  [14:0]            dv_quot;
 reg  [16:0]            dv_s;
-reg  [18:0]            dv_s3;          // 3 S
+reg  [19:0]            dv_multiple [1:7];
 reg  [15:0]            dv_slope;
 reg  [1:0]             dv_tag;
 
 // square stage input, lane 0 first
-wire [1:0]  ready      = waiting & ~waiting_fresh;
-wire        take       = (ready != 2'b00) && !sq_busy && !sq_done;
-wire        take_lane  = !ready[0];
+wire        take       = (waiting != 2'b00) && !sq_load && !sq_done;
+wire        take_lane  = !waiting[0];
 wire [15:0] take_slope = take_lane ? waiting_slope[31:16] : waiting_slope[15:0];
 wire [15:0] magnitude  = take_lane ? waiting_magnitude[31:16] : waiting_magnitude[15:0];
-wire [17:0] triple     = take_lane ? waiting_triple[35:18] : waiting_triple[17:0];
 wire [15:0] rt_magnitude = rt_slope[15] ? (~rt_slope + 16'd1) : rt_slope;
 
-reg  [17:0] sq_partial;
-always @(*) begin
-    case (sq_p[1:0])
-        2'd0: sq_partial = 18'd0;
-        2'd1: sq_partial = {1'b0, sq_m1};
-        2'd2: sq_partial = {sq_m1, 1'b0};
-        default: sq_partial = sq_m3;
-    endcase
-end
-wire [19:0] sq_sum = {2'b00, sq_p[33:16]} + {2'b00, sq_partial};
-
-// root digit: R' = 16 R + x - (8 r d + d^2), largest d that leaves R' >= 0.
-// Remainders fit in 19 bits (root) and 17 bits (divide), so the upper bits of
-// the differences only carry their sign.
+// Root digit: R' = 16 R + x - (8 r d + d^2), largest d that leaves R' >= 0.
+// Quotient digit: largest multiple of S that fits in 8 rem. Remainders fit in
+// 19 bits (root) and 17 bits (divide), so the upper bits of the differences
+// only carry their sign.
 /* verilator lint_off UNUSEDSIGNAL */
 wire [22:0] rt_shifted = {rt_rem, rt_x[35:32]};
 wire [22:0] rt_less1   = rt_shifted - {2'b00, rt_root, 3'b001};
 wire [22:0] rt_less2   = rt_shifted - {1'b0, rt_root, 4'b0100};
 wire [22:0] rt_less3   = rt_shifted - rt_trial3;
-
-// quotient digit: largest multiple of S that fits in 4 rem
-wire [18:0] dv_shifted = {dv_rem, 2'b00};
-wire [19:0] dv_less1   = {1'b0, dv_shifted} - {3'b000, dv_s};
-wire [19:0] dv_less2   = {1'b0, dv_shifted} - {2'b00, dv_s, 1'b0};
-wire [19:0] dv_less3   = {1'b0, dv_shifted} - {1'b0, dv_s3};
+wire [19:0] dv_shifted = {dv_rem, 3'b000};
+wire [20:0] dv_less [1:7];
 /* verilator lint_on UNUSEDSIGNAL */
 
 reg  [1:0]  rt_digit;
@@ -121,47 +105,75 @@ always @(*) begin
     end
 end
 
-reg  [1:0]  dv_digit;
+// The multiples grow with d, so the ones that fit form a thermometer code and
+// the digit is their count.
+wire [7:1] dv_fits;
+
+genvar d;
+generate
+    for (d = 1; d < 8; d = d + 1) begin : divide_digit
+        assign dv_less[d] = {1'b0, dv_shifted} - {1'b0, dv_multiple[d]};
+        assign dv_fits[d] = !dv_less[d][20];
+    end
+endgenerate
+
+reg  [2:0]  dv_digit;
 reg  [16:0] dv_next;
 always @(*) begin
-    if (!dv_less3[19]) begin
-        dv_digit = 2'd3;
-        dv_next  = dv_less3[16:0];
-    end else if (!dv_less2[19]) begin
-        dv_digit = 2'd2;
-        dv_next  = dv_less2[16:0];
-    end else if (!dv_less1[19]) begin
-        dv_digit = 2'd1;
-        dv_next  = dv_less1[16:0];
-    end else begin
-        dv_digit = 2'd0;
-        dv_next  = dv_shifted[16:0];
-    end
+    casez (dv_fits)
+        7'b1??????: dv_digit = 3'd7;
+        7'b01?????: dv_digit = 3'd6;
+        7'b001????: dv_digit = 3'd5;
+        7'b0001???: dv_digit = 3'd4;
+        7'b00001??: dv_digit = 3'd3;
+        7'b000001?: dv_digit = 3'd2;
+        7'b0000001: dv_digit = 3'd1;
+        default:    dv_digit = 3'd0;
+    endcase
+end
+
+// The remainder is chosen by a tree on the fit bits, not on the digit, to keep
+// the digit encoding out of the path.
+always @(*) begin
+    if (dv_fits[4])
+        dv_next = dv_fits[6] ? (dv_fits[7] ? dv_less[7][16:0] : dv_less[6][16:0])
+                             : (dv_fits[5] ? dv_less[5][16:0] : dv_less[4][16:0]);
+    else
+        dv_next = dv_fits[2] ? (dv_fits[3] ? dv_less[3][16:0] : dv_less[2][16:0])
+                             : (dv_fits[1] ? dv_less[1][16:0] : dv_shifted[16:0]);
 end
 
 wire sq_to_rt = sq_done && !rt_busy && !rt_done;
 wire rt_to_dv = rt_done && !dv_busy;
-wire dv_end   = dv_busy && dv_count == 3'd7;
+wire dv_last  = dv_busy && dv_count == 3'd5;
+wire dv_end   = dv_last && record_known[dv_tag];
 reg  finished;
 
 // records
 integer p, q;
 always @(posedge clk) begin
     if (rst) begin
-        parity      <= 2'b00;
-        record_held <= 4'd0;
+        parity       <= 2'b00;
+        record_held  <= 4'd0;
+        record_known <= 4'd0;
     end else begin
         for (p = 0; p < 2; p = p + 1) begin
             if (slope_valid[p]) begin
                 parity[p] <= ~parity[p];
-                record_held[{p[0], ~parity[p]}] <= 1'b0;
-            end else if (record_valid[p]) begin
-                record_held[{p[0], parity[p]}] <= 1'b1;
-                records[{p[0], parity[p]}]     <= record[RECORD_BITS*p +: RECORD_BITS];
+                record_held[{p[0], ~parity[p]}]  <= 1'b0;
+                record_known[{p[0], ~parity[p]}] <= 1'b0;
+            end else if (frame_end[p]) begin
+                record_known[{p[0], parity[p]}] <= 1'b1;
+                if (record_valid[p]) begin
+                    record_held[{p[0], parity[p]}] <= 1'b1;
+                    records[{p[0], parity[p]}]     <= record[RECORD_BITS*p +: RECORD_BITS];
+                end
             end
         end
-        if (dv_end)
-            record_held[dv_tag] <= 1'b0;
+        if (dv_end) begin
+            record_held[dv_tag]  <= 1'b0;
+            record_known[dv_tag] <= 1'b0;
+        end
     end
 end
 
@@ -170,9 +182,8 @@ always @(posedge clk) begin
     finished  <= 1'b0;
 
     if (rst) begin
-        waiting       <= 2'b00;
-        waiting_fresh <= 2'b00;
-        sq_busy <= 1'b0;
+        waiting <= 2'b00;
+        sq_load <= 1'b0;
         sq_done <= 1'b0;
         rt_busy <= 1'b0;
         rt_done <= 1'b0;
@@ -180,9 +191,6 @@ always @(posedge clk) begin
     end else begin
         // waiting slopes; a newer slope of the same lane replaces an older one
         for (q = 0; q < 2; q = q + 1) begin
-            waiting_fresh[q] <= slope_valid[q];
-            waiting_triple[18*q +: 18] <= {2'b00, waiting_magnitude[16*q +: 16]} +
-                                          {1'b0, waiting_magnitude[16*q +: 16], 1'b0};
             if (slope_valid[q]) begin
                 waiting[q]                     <= 1'b1;
                 waiting_slope[16*q +: 16]      <= slope[16*q +: 16];
@@ -194,36 +202,30 @@ always @(posedge clk) begin
             end
         end
 
-        // square, radix 4, product shifts right two bits a cycle
+        // square
+        sq_load <= take;
         if (take) begin
-            sq_busy  <= 1'b1;
-            sq_count <= 3'd0;
-            sq_p     <= {18'd0, magnitude};
-            sq_m1    <= {1'b0, magnitude};
-            sq_m3    <= triple;
+            sq_m     <= magnitude;
             sq_slope <= take_slope;
             sq_tag   <= {take_lane, take_lane ? waiting_parity[1] : waiting_parity[0]};
-        end else if (sq_busy) begin
-            sq_p     <= {sq_sum, sq_p[15:2]};
-            sq_count <= sq_count + 3'd1;
-            if (sq_count == 3'd7) begin
-                sq_busy <= 1'b0;
-                sq_done <= 1'b1;
-            end
+        end
+        if (sq_load) begin
+            sq_done <= 1'b1;
+            sq_p    <= sq_m * sq_m;
         end else if (sq_to_rt) begin
             sq_done <= 1'b0;
         end
 
         // root, nine digits of the radicand padded to 36 bits
         if (sq_to_rt) begin
-            rt_busy  <= 1'b1;
-            rt_count <= 4'd0;
-            rt_x     <= {2'b00, 34'h040000000 + {sq_p[31:0], 2'b00}};
-            rt_rem   <= 19'd0;
-            rt_root  <= 18'd0;
+            rt_busy   <= 1'b1;
+            rt_count  <= 4'd0;
+            rt_x      <= {2'b00, 34'h040000000 + {sq_p, 2'b00}};
+            rt_rem    <= 19'd0;
+            rt_root   <= 18'd0;
             rt_trial3 <= 23'd9;
-            rt_slope <= sq_slope;
-            rt_tag   <= sq_tag;
+            rt_slope  <= sq_slope;
+            rt_tag    <= sq_tag;
         end else if (rt_busy) begin
             rt_x     <= {rt_x[31:0], 4'd0};
             rt_rem   <= rt_next;
@@ -249,12 +251,18 @@ always @(posedge clk) begin
             dv_busy  <= 1'b1;
             dv_count <= 3'd0;
             dv_rem   <= {1'b0, rt_magnitude};
-            dv_quot  <= 14'd0;
+            dv_quot  <= 15'd0;
             dv_s     <= rt_root[16:0];
-            dv_s3    <= {2'b00, rt_root[16:0]} + {1'b0, rt_root[16:0], 1'b0};
+            dv_multiple[1] <= {3'b000, rt_root[16:0]};
+            dv_multiple[2] <= {2'b00, rt_root[16:0], 1'b0};
+            dv_multiple[3] <= {3'b000, rt_root[16:0]} + {2'b00, rt_root[16:0], 1'b0};
+            dv_multiple[4] <= {1'b0, rt_root[16:0], 2'b00};
+            dv_multiple[5] <= {3'b000, rt_root[16:0]} + {1'b0, rt_root[16:0], 2'b00};
+            dv_multiple[6] <= {2'b00, rt_root[16:0], 1'b0} + {1'b0, rt_root[16:0], 2'b00};
+            dv_multiple[7] <= {rt_root[16:0], 3'b000} - {3'b000, rt_root[16:0]};
             dv_slope <= rt_slope;
             dv_tag   <= rt_tag;
-        end else if (dv_busy) begin
+        end else if (dv_busy && (!dv_last || dv_end)) begin
             dv_rem   <= dv_next;
             dv_quot  <= {dv_quot[11:0], dv_digit};
             dv_count <= dv_count + 3'd1;
@@ -266,12 +274,13 @@ always @(posedge clk) begin
     end
 end
 
-// Result, held until the next item. U takes its sign one cycle after the last
-// digit, to keep the negation out of the digit's path.
+// Result, held until the next item. The quotient has two bits below U, and U
+// takes its sign one cycle after the last digit, to keep the negation out of
+// the digit's path.
 reg [15:0] quotient;
 always @(posedge clk) begin
     if (dv_end) begin
-        quotient   <= {dv_quot, dv_digit};
+        quotient   <= {dv_quot, dv_digit[2]};
         out_slope  <= dv_slope;
         out_s      <= dv_s;
         out_record <= records[dv_tag];

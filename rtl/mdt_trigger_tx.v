@@ -2,8 +2,8 @@
 // the three segment lanes 3p + c. Characters are placed on the pretrigger lane's
 // own character grid shifted by the release offset, K28.5 fills every slot that
 // carries no frame, and a queued frame starts in the slot that its release time
-// names. Each character goes through the 8b/10b encoder and a 10-to-4 gearbox into
-// the ODDRX2F of its lane.
+// names. The idle stream, encoders and gearboxes run from configuration on and
+// ignore rst_lane, which clears only the queue and the frame in progress.
 module mdt_trigger_tx (
     input  wire         clk_eclk,
     input  wire         clk_lane,
@@ -85,13 +85,16 @@ always @(posedge clk_lane) begin
         queue[queue_wr[2:0]] <= {push_time, push_no_slot, push_slot, push_seq, push_bcid, push_region};
 end
 
+// Power-up values stand in for a reset on the idle path.
+/* verilator lint_off PROCASSINIT */
+
 // character slot, worked out two cycles ahead from the lane phase
 reg  [3:0] grid_offset;
 reg  [3:0] slot_distance;
-reg        slot_soon;
-reg  [1:0] position_soon;
-reg        slot_now;
-reg  [1:0] slot_position;
+reg        slot_soon = 1'b0;
+reg  [1:0] position_soon = 2'd0;
+reg        slot_now = 1'b0;
+reg  [1:0] slot_position = 2'd0;
 always @(*) begin
     case (lane_phase)
         3'd3:    grid_offset = 4'd0;
@@ -105,9 +108,9 @@ always @(*) begin
 end
 
 always @(posedge clk_lane) begin
-    slot_soon     <= !rst_lane && slot_distance < 4'd4;
+    slot_soon     <= slot_distance < 4'd4;
     position_soon <= slot_distance[1:0];
-    slot_now      <= !rst_lane && slot_soon;
+    slot_now      <= slot_soon;
     slot_position <= position_soon;
 end
 
@@ -153,52 +156,57 @@ always @(posedge clk_lane)
 
 // Character selection, decided one cycle ahead. Slots are at least two cycles
 // apart, so char_count cannot change between the decision and its slot.
-reg          enc_valid;
+reg          enc_valid = 1'b0;
 // kept as registers so that synthesis does not fold them into the encoders
-(* keep *) reg [23:0] enc_data;
-(* keep *) reg        enc_k;
-reg  [1:0]   enc_position;
-reg          send_data;
-reg          send_start;
-reg          send_idle;
+(* keep *) reg [23:0] enc_data = {3{K28_5}};
+(* keep *) reg        enc_k = 1'b1;
+reg  [1:0]   enc_position = 2'd0;
+reg          send_data = 1'b0;
+reg          send_start = 1'b0;
+reg          send_idle = 1'b0;
 
+// a frame cut by rst_lane is finished with idles
 always @(posedge clk_lane) begin
     send_data  <= !rst_lane && slot_soon && char_count != 4'd0;
     send_start <= !rst_lane && slot_soon && char_count == 4'd0 && due_soon;
-    send_idle  <= !rst_lane && slot_soon && char_count == 4'd0 && !due_soon;
+    send_idle  <= slot_soon && (rst_lane || (char_count == 4'd0 && !due_soon));
+end
+
+always @(posedge clk_lane) begin
+    enc_valid <= slot_now;
+    if (slot_now)
+        enc_position <= slot_position;
+    if (send_data) begin
+        enc_k    <= 1'b0;
+        enc_data <= next_byte;
+    end else if (send_start) begin
+        enc_k    <= 1'b1;
+        enc_data <= {3{K27_7}};
+    end else if (send_idle) begin
+        enc_k    <= 1'b1;
+        enc_data <= {3{K28_5}};
+    end
 end
 
 always @(posedge clk_lane) begin
     release_valid <= 1'b0;
-    enc_valid     <= 1'b0;
 
     if (rst_lane) begin
         queue_wr   <= 4'd0;
         queue_rd   <= 4'd0;
         char_count <= 4'd0;
         crc        <= 24'd0;
-        enc_k      <= 1'b1;
-        enc_data   <= {3{K28_5}};
     end else begin
         if (push && !queue_full)
             queue_wr <= queue_wr + 4'd1;
 
-        if (slot_now) begin
-            enc_valid    <= 1'b1;
-            enc_position <= slot_position;
-        end
-
         if (send_data) begin
-            enc_k      <= 1'b0;
-            enc_data   <= next_byte;
             frame_bytes <= {frame_bytes[183:128], 8'd0, frame_bytes[119:64], 8'd0, frame_bytes[55:0], 8'd0};
             crc        <= {crc8_next(crc[23:16], next_byte[23:16]),
                            crc8_next(crc[15:8],  next_byte[15:8]),
                            crc8_next(crc[7:0],   next_byte[7:0])};
             char_count <= char_count - 4'd1;
         end else if (send_start) begin
-            enc_k           <= 1'b1;
-            enc_data        <= {3{K27_7}};
             for (k = 0; k < 3; k = k + 1)
                 frame_bytes[64*k +: 64] <= {head_id, replace_start[k] ? {41'd0, replace_code}
                                                                        : held[48*k +: 44]};
@@ -209,32 +217,32 @@ always @(posedge clk_lane) begin
             release_no_slot <= head_no_slot;
             release_slot    <= head_slot;
             release_late    <= !head_no_slot && |replace_start;
-        end else if (send_idle) begin
-            enc_k    <= 1'b1;
-            enc_data <= {3{K28_5}};
         end
     end
 end
 
-// encoders, gearboxes and output registers
-reg [1:0] gear_position;
-reg       gear_load;
+// encoders, gearboxes and output registers; the encoders are reset once after
+// configuration, so their running disparity starts negative
+reg       encoder_reset = 1'b1;
+reg [1:0] gear_position = 2'd0;
+reg       gear_load = 1'b0;
 always @(posedge clk_lane) begin
+    encoder_reset <= 1'b0;
     gear_position <= enc_position;
-    gear_load     <= enc_valid && !rst_lane;
+    gear_load     <= enc_valid;
 end
 
 genvar g;
 generate
     for (g = 0; g < 3; g = g + 1) begin : lane
         wire [9:0]  code;
-        reg  [8:0]  rest;
+        reg  [8:0]  rest = 9'd0;
         reg  [12:0] window;
-        reg  [3:0]  word;
+        reg  [3:0]  word = 4'd0;
 
         mdt_8b10b_enc encoder (
             .clk      (clk_lane),
-            .rst      (rst_lane),
+            .rst      (encoder_reset),
             .in_valid (enc_valid),
             .in_data  (enc_data[8*g +: 8]),
             .in_k     (enc_k),
@@ -256,16 +264,11 @@ generate
         end
 
         always @(posedge clk_lane) begin
-            if (rst_lane) begin
-                rest <= 9'd0;
-                word <= 4'd0;
-            end else begin
-                rest <= window[12:4];
-                word <= window[3:0];
-            end
+            rest <= window[12:4];
+            word <= window[3:0];
         end
 
-        // The word register already sends zeros in reset, so the cell reset is unused
+        // the gearbox word is never reset, so neither is the cell
         ODDRX2F oddr (
             .SCLK (clk_lane),
             .ECLK (clk_eclk),
@@ -278,5 +281,7 @@ generate
         );
     end
 endgenerate
+
+/* verilator lint_on PROCASSINIT */
 
 endmodule

@@ -5,9 +5,9 @@ Pretrigger decoder, scheduler and segment output
 gives each region an engine slot, opens it in the processing clock with the
 parameters the engines need, collects the twelve engine results and sends
 the segment frames on the six output lanes. Every frame that passes its
-checks produces three segment frames whose K27.7 leaves its ODDRX2F exactly
-768 UI (64 crossings) after the pretrigger K27.7 reached its IDDRX2F, with a
-result or with a quality code that says why there is none.
+checks produces three segment frames whose K27.7 leaves the pins 768 UI
+(64 crossings) after the pretrigger K27.7 reached the pins, to within one UI,
+with a result or with a quality code that says why there is none.
 
 The receivers, slot allocation, region setup arithmetic, result store and
 segment lanes run on the right lane clock ``clk_lane``, the table lookup,
@@ -21,7 +21,7 @@ Submodule              Contents
 =====================  ==========================================================
 mdt_lane_rx            One per pretrigger lane, from the lane design
 mdt_trigger_frame_rx   Frame assembly, CRC-8, bcid check, frame stamp, grid phase
-mdt_trigger_setup      S and U for both lanes, three-stage serial pipeline
+mdt_trigger_setup      S and U for both lanes, multiplier square, radix-8 root and divide
 mdt_trigger_fifo       Dual-clock FIFO, Gray pointers, reset from both sides
 mdt_trigger_region     Region table, lookup, ``rgn_open``, swaps, result hold
 mdt_trigger_table      One chamber's region table, both banks, one EBR
@@ -77,23 +77,32 @@ pt_locked          2      out     clk_lane    Pretrigger receiver aligned
 =================  =====  ======  ==========  =============================================
 
 The parameter ``PT_RX_LATENCY`` must equal ``RX_LATENCY`` of ``mdt_lane_rx``
-(9 at present), because the frame stamp is counted back from it.
+(9 at present), because the frame stamp is counted back from it. The lane
+receiver keeps its figure as a local parameter, so ``mdt_trigger`` compares
+the two at time zero of every simulation and stops it with an error message
+if they differ. Synthesis skips the check (``ifndef SYNTHESIS``), so a change
+of either figure shows up in the first simulation run.
 
 Pretrigger frames
 -----------------
 
 Each lane's receiver delivers characters with ``chr_start``, the bit of the
-IDDRX2F word in which the character began. The frame receiver counts the
-IDDRX2F word of a character as ``lane_time − PT_RX_LATENCY``, so a character
-gets the stamp
+IDDRX2F word in which the character began, and ``tap``, the DELAYF tap in
+use. The frame receiver counts the IDDRX2F word of a character as
+``lane_time − PT_RX_LATENCY`` and moves the result back by ``pin_ui``, the
+delay from the pin to the sampling edge in whole UI (see Fixed latency), so a
+character gets the stamp
 
 .. code-block:: text
 
-   stamp = 4 (lane_time − PT_RX_LATENCY) + chr_start        (UI, mod 2048)
+   stamp = 4 (lane_time − PT_RX_LATENCY) + chr_start − pin_ui    (UI, mod 2048)
 
-where ``lane_time`` is a free-running clk_lane count. The stamp of the K27.7
-is the frame's stamp. The same arithmetic modulo 10 gives the lane's
-character grid phase, which the segment lanes copy.
+where ``lane_time`` is a clk_lane count that runs from configuration on and
+ignores ``rst_lane``. Stamps therefore count at the pins. The stamp of the
+K27.7 is the frame's stamp. The same arithmetic modulo 10 gives the lane's
+character grid phase at the pins, which the segment lanes copy. The grid
+phase starts at 0 after configuration and is kept through a loss of
+alignment and through ``rst_lane``.
 
 A K27.7 starts a frame. Nine data characters follow, and the CRC-8 of the
 first eight (polynomial 0x07, initial value 0, most significant bit first)
@@ -128,36 +137,45 @@ Region setup
 ------------
 
 The engines need S = isqrt(2\ :sup:`30` + 4 M²) and U = trunc(M 2\ :sup:`16` / S)
-at ``rgn_open``. One unit computes them for both lanes, in three serial
-stages that work as a pipeline:
+at ``rgn_open``. One unit computes them for both lanes, in three stages that
+work as a pipeline:
 
-==========  ======  ====================================================
+==========  ======  =======================================================
 Stage       Cycles  Method
-==========  ======  ====================================================
-Square      8       M², two multiplier bits per cycle, 3 ``|M|`` precomputed
+==========  ======  =======================================================
+Square      2       Operand register, then M² in one MULT18X18D
 Root        9       Restoring root, two result bits per cycle
-Divide      8       Restoring division, two quotient bits per cycle
+Divide      6       Restoring division, three quotient bits per cycle
 Sign        1       U = −quotient for negative M
-==========  ======  ====================================================
+==========  ======  =======================================================
 
-The root and the divide try all three nonzero digits in parallel and keep
-the largest that leaves a nonnegative remainder, so a cycle holds one
-subtraction in depth. Because S > 2 ``|M|``, the division starts with ``|M|`` as its
-remainder and needs only 16 quotient bits. Every stage takes one slope at a
-time, so the unit accepts a new slope every 10 cycles, while the two lanes
-together bring at most two per 25 cycles.
+The root and the divide try all nonzero digits in parallel and keep the
+largest that leaves a nonnegative remainder. In the divide the multiples of
+S grow with the digit, so the ones that fit form a thermometer code and the
+digit is their count. Because S > 2 ``|M|``, the division starts with ``|M|``
+as its remainder. It takes 18 quotient bits, and U drops the lowest two.
 
-The slope is complete with byte 4 of the frame, five characters before the
-CRC, so the setup starts on byte 4 for every frame and runs while the frame
-ends. Its frame record (slot, tag, bcid, region) joins it when the frame is
-accepted. Records are kept by lane and by the parity of the lane's frame
-count, and an item whose frame failed finds no record and is dropped. When
-both lanes deliver a slope at once, lane 0 goes first and lane 1 waits up to
-ten cycles.
+The root stays at two bits per cycle because it must also update its trial
+value (24 r + 9 for digit 3) from the digit it has just chosen. A radix-8
+root (six cycles) was built and matched every slope, but its path from
+the subtraction through the digit to the trial update came to 8.3 ns,
+against the 6.25 ns of the unit's clk_lane target.
+
+The slope is complete with byte 4 of the frame, five characters (12 or 13
+cycles) before the CRC, so the setup starts on byte 4 for every frame. Its
+last divide digit comes only a few cycles after the frame end, so rather
+than rely on that margin it waits until the frame of its lane and parity has
+been accepted or dropped (``frame_ok`` or ``frame_bad``). The item then leaves
+with its frame record (slot, tag, bcid, region), or is dropped if the frame
+failed. Records are kept by lane and by the parity of the lane's frame
+count. When both lanes deliver a slope at once, lane 0 goes first and lane 1
+waits for the root, up to seven cycles.
 
 All 65,536 slopes were run through the unit on lane 0, together with a
 second permutation on lane 1 at offsets of 0 to 12 cycles, against integer
-references of S and U. Every result matched.
+references of S and U. Every result matched. From the slope to the result
+the unit took 22 to 33 cycles in that run, in which lane 1's frames end up to
+23 cycles after their slope, later than a real frame can.
 
 Opening a region
 ----------------
@@ -175,17 +193,25 @@ Step                                          Time
 ============================================  =========================
 Frame up to the end of byte 4                 50 UI
 Receiver latency (``RX_LATENCY``)             9 clk_lane cycles
-Setup, alone or after the other lane          32 to 43 clk_lane cycles
+Setup, alone or after the other lane          22 to 32 clk_lane cycles
 FIFO write and pointer synchronizer           1 clk_lane, 2 to 3 clk_proc
-Lookup                                        4 clk_proc cycles
+Lookup, and the wait behind earlier regions   4 clk_proc cycles each
 ============================================  =========================
 
-In simulation ``rgn_open`` came 253 to 305 UI (21.1 to 25.4 crossings) after
-the pretrigger K27.7. The architecture's budget assumes about 10 crossings.
-That figure cannot be reached, because the frame alone lasts 8.3 crossings
-and the receiver adds 3 more, and the serial setup adds another 6 to 10. The
-history pass of a region therefore starts about 10 to 14 crossings later
+In simulation ``rgn_open`` came 214 to 266 UI (17.8 to 22.2 crossings)
+after the pretrigger K27.7, against 253 to 305 UI before the setup was
+shortened. The setup alone now takes 22 cycles from the slope instead of
+32. The architecture's budget assumes about 10 crossings. That figure
+cannot be reached, because the frame alone lasts 8.3 crossings, the
+receiver adds 3 more and the CRC must be checked before a region may open.
+The history pass of a region therefore starts about 8 to 12 crossings later
 than the budget assumed, which the matcher and engine budgets must absorb.
+
+About 3 more crossings could be gained by opening the region in the
+matchers as soon as the frame is accepted and giving S and U to the engines
+when they are ready. The engine takes S and U only at ``rgn_open`` and
+drops its state there, so this needs a separate load of S and U in
+``mdt_engine`` and has not been done.
 
 Region table
 ------------
@@ -268,32 +294,82 @@ is empty or carries a different tag. Quality 5 and 6 frames carry bcid,
 region and the quality code, and zero in every other field. The nine data
 characters follow the K27.7 back to back, CRC last.
 
+Idle stream
+-----------
+
+The character slots, the choice of character, the encoders and the gearboxes
+take no reset. They start from their power-up values, the encoders get a
+one-cycle reset after configuration, and from then on every character slot
+of a segment lane carries K28.5 with the running disparity kept, unless a
+frame is being sent. This holds while ``rst_lane`` is asserted and while the
+pretrigger receivers are tuning. In simulation the first K28.5 began at the
+pins 21 UI after the clocks started.
+
+Until its pretrigger lane has locked for the first time, a segment lane runs
+on grid phase 0. When the lane locks, the segment lanes move to its grid,
+which cuts one character. The far end sees one code error there and
+realigns on the next comma. ``rst_lane`` clears the release queue and the
+frame being sent, and a frame cut by it is finished with idles, so the far
+end sees a broken frame. The grid is kept through ``rst_lane``.
+
+While the edge clock is stopped (the clock unit stops it on a loss of the
+bunch clock), the ODDRX2F holds its last bit, so each segment pair carries a
+steady level until the clocks restart. The idle stream then goes on from
+where it stopped, and the far end may see one code error at the gap.
+
 Fixed latency
 -------------
 
-Of the 768 UI, 748 are counted by the release cycle. The rest are constant
-delays of the I/O cells and the transmit pipeline.
+The latency is counted from the first bit of the pretrigger K27.7 at the
+pins to the first bit of the segment K27.7 at the pins. Of the 768 UI, 748
+are counted by the release cycle. The rest are constant delays of the I/O
+cells and the transmit pipeline, and the input delay, which the tuning
+chooses per lane and which the stamp takes back in whole UI (``pin_ui``).
 
-=====================================================  ====
+=====================================================  ============
 Delay                                                  UI
-=====================================================  ====
+=====================================================  ============
+DELAYF and the wait for the sampling edge              d + w
+Taken back in the stamp                                −pin_ui
 IDDRX2F, Q0 sampled before the word's capture edge     3
 Release count                                          748
 Selection register, encoder, gearbox register          12
 ODDRX2F, D0 leaves after the edge that loads the word  5
-Total                                                  768
-=====================================================  ====
+Total                                                  768 + e
+=====================================================  ============
 
-The ODDRX2F row counts the one clk_lane cycle in which the word is presented
-and the 1 UI from the loading edge to D0.
+Here d is the DELAYF delay (25 ps a tap) and w the wait from the delayed
+start of the bit to the first ECLK edge that samples it. The ODDRX2F row
+counts the one clk_lane cycle in which the word is presented and the 1 UI
+from the loading edge to D0. The rows from the IDDRX2F on are folded into
+``IO_UI`` (−8) in ``mdt_trigger.v``.
 
-The cell delays are those of the behavioural models in ``sim/ecp5``. They
-are folded into ``IO_UI`` (−8) in ``mdt_trigger.v`` and must be checked
-against the silicon cells before the first board test. Measured from the
-IDDRX2F sampling edge of the first K27.7 bit to the ODDRX2F edge that
-launches the first segment K27.7 bit, the latency is exactly 768 UI. At the
-pins it is 768 UI to within the input sampling phase that the delay taps
-choose, less than one UI.
+The tuning parks the sampling edge in the middle of the eye, so w is about
+half a UI, and ``pin_ui`` is d + 1/2 UI rounded to whole UI. With
+UI = 2083.3 ps that sum reaches 1.5 UI at tap 83.3, so ``pin_ui`` is 1 for
+taps 0 to 83 and 2 for taps 84 to 127. The remaining error is
+
+.. code-block:: text
+
+   e = d + w − pin_ui
+
+For example, tap 60 gives d = 1500 ps = 0.72 UI. The edge comes about
+1.22 UI after the bit reached the pin, ``pin_ui`` is 1, and the frame
+leaves 0.22 UI late. Because w lies between 0 and 1 UI whatever the tuning
+did, e stays within one UI for every tap, and with the edge in the eye
+middle it stays within half a UI plus the tap step of 0.012 UI.
+
+``pin_ui`` is taken from ``tap`` when the character is delivered, nine
+cycles after its capture. While the tuning recentres, the tap moves one step
+every four cycles, so the value used may be off by up to three taps
+(0.04 UI). A change of ``pin_ui`` moves the grid of the segment lanes by one
+UI like a slip of the receiver, and a frame queued before the change leaves
+one UI off.
+
+The cell delays are those of the behavioural models in ``sim/ecp5``, which
+give the DELAYF no delay at tap 0 and the IDDRX2F no setup time. Both must
+be checked against the silicon cells, together with ``IO_UI``, before the
+first board test.
 
 Clock crossings
 ---------------
@@ -325,9 +401,9 @@ Resets
 Reset              Outcome
 =================  ==============================================================
 ``rst_lane``       Frames in reception, slots, tags, release queues and the
-                   result store are cleared. Segment lanes send zeros until the
-                   pretrigger receiver is aligned again, then idles. Frames
-                   accepted before the reset produce no segment frames. Both
+                   result store are cleared. Segment lanes go on sending idles
+                   on the grid they had. Frames accepted before the reset
+                   produce no segment frames. Both
                    FIFOs are held in reset on both sides, and the processing
                    side drops its lookup, open engines and held results.
 ``rst_proc``       Lookup, open engines, held results and banks are cleared.
@@ -362,21 +438,20 @@ cannot be placed out of context. The stand-ins are not counted below.
 =====================  ======  ===========================================
 Cell                   Count   Notes
 =====================  ======  ===========================================
-LUT4                   2735    336 of them in the six 8b/10b encoders
-CCU2C                  221     Mostly the setup's subtractors
-LUT4 total             3177    LUT4 plus two per CCU2C, budget 2300
-TRELLIS_FF             2941
+LUT4                   2631
+CCU2C                  278     Mostly the setup's subtractors
+LUT4 total             3187    LUT4 plus two per CCU2C, budget 2300
+TRELLIS_FF             2961
 TRELLIS_DPR16X4        86      FIFOs, release queues, result store
 DP16KD                 3       Region table, budget 4
-MULT18X18D             0
+MULT18X18D             1       M² in the setup, budget 0
 =====================  ======  ===========================================
 
-The unit is 877 LUT4 over its budget. Counted as LUT4 plus two per carry
-cell, the setup takes 918, the processing side 705, each segment-lane block
-476 without its encoders, and the six encoders 336. The largest single item in the processing side is
-the result hold of 12 x 48 bits and its 12-to-1 selection. The two
-``mdt_lane_rx`` instances add 452 LUT4 and 53 CCU2C each, outside these
-figures.
+The unit is 887 LUT4 over its budget. The largest single item in the
+processing side is the result hold of 12 x 48 bits and its 12-to-1
+selection. The multiplier is not in the unit's budget. It brings the
+board's multiplier estimate from at most 132 to at most 133 of 156. The
+two ``mdt_lane_rx`` instances are outside these figures.
 
 Place and route ran out of context with ``nextpnr-ecp5 --85k --package
 CABGA554 --speed 8 --out-of-context --freq 160 --placer static``. The
@@ -386,21 +461,22 @@ the clocks, and 134 MHz for clk_sys.
 ====  ===============  ===============  ===============
 Seed  clk_lane (MHz)   clk_proc (MHz)   clk_sys (MHz)
 ====  ===============  ===============  ===============
-1     168.9            150.2            202.4
-2     160.9            156.6            202.4
-3     162.8            144.8            202.4
-4     161.3            149.2            202.4
+1     166.9            142.2            202.4
+2     163.9            138.1            198.0
 ====  ===============  ===============  ===============
 
-Every clock meets its target on all four seeds, clk_lane by 0.04 ns on
-seed 2. The slowest clk_lane paths run inside ``mdt_8b10b_enc``, from its
-input register to ``out_code``, about 6.2 ns when placed badly. The frame
-bytes are a shift register and the sign of U gets its own cycle because a
-byte multiplexer and the negation after the last digit were each slower
-than that. The encoder input registers carry ``keep``, because without it
-synthesis merged the character selection into the encoder logic. Across
-clocks nextpnr reports only the Gray pointer paths into the first
-synchronizer flop, at most 0.96 ns routed.
+Every clock meets its target on both seeds. Seeds 3 and 4 were not run on
+this version. On both seeds the slowest clk_lane path runs from
+``frame_ok`` through the slot allocation into the sequence count or the
+release queue, with more than two thirds of its delay in routing. The
+operand of the multiplier gets its own register, and the divide picks its
+next remainder by a tree on the fit bits rather than on the encoded digit,
+because each path was slower than 6.25 ns without it (7.0 and 6.7 ns). The
+frame bytes are a shift register and the sign of U gets its own cycle for
+the same reason. The encoder input registers carry ``keep``, because
+without it synthesis merged the character selection into the encoder
+logic. Across clocks nextpnr reports only the Gray pointer paths into the
+first synchronizer flop, at most 1.13 ns routed.
 
 Verification
 ------------
@@ -411,9 +487,12 @@ The testbench drives both pretrigger pins bit by bit through the
 runs once for each start offset of 0 to 3 UI, and the K27.7 of the frames
 lands on every bit of the IDDRX2F word. Each run checks:
 
-* latency of every segment frame, exactly 768 UI;
+* latency of every segment frame from pin to pin, within one UI of 768 UI;
 * content and CRC of every segment frame, and continuous K28.5 idles and
   running disparity between frames;
+* the first K28.5 on every segment lane within 40 UI of the clocks starting,
+  no code error before the pretrigger lane first locks or during the lane
+  reset, and at most one when it locks;
 * S, U, tube ranges and y\ :sub:`ref` at every ``rgn_open``;
 * frames on both lanes, four regions in one crossing and a fifth region;
 * a bad CRC, results early, late, and late in one chamber only;
@@ -424,31 +503,71 @@ lands on every bit of the IDDRX2F word. Each run checks:
   ``cfg_valid``, and a reload when ``cfg_valid`` rises again;
 * the monitor event counts against the frames seen.
 
-The same runs were repeated with the lane design's own ``mdt_lane_rx``
-(delay tuning through the DELAYF model) in place of the behavioural
-receiver. The latency is then counted from the IDDRX2F sampling edge that
-follows the delay taps, and it was 768 UI for every frame.
+The behavioural receiver samples half a UI into each bit and reports tap 0,
+so its frames leave 0.5 UI early, as the arithmetic above predicts. The same
+runs were repeated with the lane design's own ``mdt_lane_rx`` (delay tuning
+through the DELAYF model) in place of the behavioural receiver, with the
+input streams shifted by 0 to 2000 ps so that the tuning parks at different
+taps. The testbench also checks that ``tap`` equals the tap of the DELAYF
+model whenever a K27.7 arrives.
+
+Every run passed. Latency is given as the offset from 768 UI, pin to pin.
+
+==========  ===========  ===========  ===============
+Shift (ps)  Tap          ``pin_ui``   Offset (UI)
+==========  ===========  ===========  ===============
+0           83           1            +0.50
+200         75           1            +0.40
+400         67           1            +0.31
+600         59           1            +0.21
+700         55           1            +0.16
+800         51 and 95    1 and 2      +0.12
+1000        43           1            +0.02
+1200        120          2            −0.08
+1400        112          2            −0.17
+1600        104          2            −0.27
+1800        96           2            −0.36
+2000        88           2            −0.46
+==========  ===========  ===========  ===============
+
+The 700 ps shift was run at all four start offsets, the others at offset 0.
+At 800 ps the receivers parked at tap 51 after start-up and at tap 95 after
+the lane reset, and every frame still left at the same offset.
+
+In the top-level testbench (``make tb-top``) the latency offsets of all
+cases lie between −0.14 and +0.50 UI, against +1.10 to +1.86 UI in its
+last run before the correction. No case misses on latency there.
 
 Each planted fault below, made in a copy of the RTL, was caught by a failing
-run.
+run. The stale-result case schedules its second region so that the old
+result arrives in the guard window after ``rgn_open``. That timing depends
+on the time to ``rgn_open`` and was set again when the setup was shortened.
 
-==============================================  ==============================
-Fault                                           Caught by
-==============================================  ==============================
-``IO_UI`` off by 4                              Latency check
-Fourth slot never taken                         Segment contents
-A fifth region given a busy slot                Segment contents
-Chamber 0 swap ignores open engines             Swap check
-Tag not compared at release                     Stale-result case
-Segment CRC starts at 1                         Segment CRC check
-``res_valid`` guard after ``rgn_open`` removed  Segment contents (offset 1)
-Root digit 1 trial off by one                   Setup sweep
-Divide digit 3 compares against 2 S             Setup sweep
-==============================================  ==============================
+==================================================  ==============================
+Fault                                               Caught by
+==================================================  ==============================
+``pin_ui`` fixed at 0                               Latency check (tap 112)
+Encoders reset by ``rst_lane``                      Idle check
+``PT_RX_LATENCY`` set to 8                          Latency figure check
+``IO_UI`` off by 4                                  Latency check
+Fourth slot never taken                             Segment contents
+A fifth region given a busy slot                    Segment contents
+Chamber 0 swap ignores open engines                 Swap check
+Tag not compared at release                         Stale-result case
+Segment CRC starts at 1                             Segment CRC check
+``res_valid`` guard after ``rgn_open`` removed      Segment contents
+Root digit 1 trial off by one                       Setup sweep
+Divide multiple 7 S taken as 8 S                    Setup sweep
+Divide remainders of digits 4 and 5 swapped         Setup sweep
+Setup does not wait for the frame end               Setup sweep
+==================================================  ==============================
 
 Not covered: a pretrigger lane that loses alignment while frames are
-queued, the register file's handshake together with this unit, and the
-gate-level netlist. A lane that loses alignment keeps its segment lanes on
-the last grid, so queued frames still leave. If it then locks onto a
-different character boundary, the grid moves with it and frames queued
-before the move may land up to 9 UI off their time.
+queued, a change of ``pin_ui`` while frames are queued, the register file's
+handshake together with this unit, the four-state run and the gate-level
+netlist. The tuning parked at taps 43 to 120 only, so the ends of the tap
+range are covered by the arithmetic above, not by a run. A lane that loses
+alignment keeps its segment lanes on the last grid, so queued frames still
+leave. If it then locks onto a different character boundary, the grid moves
+with it and frames queued before the move may land up to 9 UI off their
+time.
