@@ -1,20 +1,22 @@
 // Segment engine: calibration, tangent candidates, sign-combination fit
 //
-// Each matched hit is calibrated, and a hit inside the road is held in
-// registers with its two tangent candidates. Every new pair is compared with the held
-// candidates, so the best two-bin window (highest count, lowest bin) is
-// known a few cycles after the last hit. The peak then selects the hits and
-// their signs, and mdt_engine_fit solves the open-sign combinations.
+// Hits are calibrated one per cycle and kept in a 16-slot store. The peak
+// search walks the stored candidates one per cycle against a shared bank of
+// bin comparators, so it mostly keeps pace with arrival. After the last hit
+// the engine runs serially on three shared 18x18 multipliers: one pass over
+// the hits for the sums, the coefficients of the open hits, one sign
+// combination per cycle for the score, and the exact solution.
 module mdt_engine (
     input  wire         clk_proc,
     input  wire         rst_proc,
 
-    input  wire         rgn_open,       // pulse: a new region starts, all state is dropped
-    input  wire         rgn_bank,       // active table bank for this region
-    input  wire [15:0]  rgn_slope,      // M
-    input  wire [16:0]  rgn_s,          // S
-    input  wire [15:0]  rgn_u,          // U
+    input  wire         rgn_open,
+    input  wire         rgn_bank,
+    input  wire [15:0]  rgn_slope,
+    input  wire [16:0]  rgn_s,
+    input  wire [15:0]  rgn_u,
     input  wire [17:0]  rgn_yref,
+    input  wire [12:0]  cfg_road,
 
     input  wire         hit_valid,
     input  wire [8:0]   hit_tube,
@@ -24,27 +26,25 @@ module mdt_engine (
     input  wire         rgn_late,
     input  wire         rgn_lane_err,
     input  wire         rgn_unsync,
-    input  wire [12:0]  cfg_road,       // R, LU, static
 
-    output wire         res_valid,      // pulse, once per region, after rgn_final
+    output wire         res_valid,
     output wire [15:0]  res_intercept,
     output wire [11:0]  res_slope,
     output wire [7:0]   res_chi2,
     output wire [4:0]   res_hits,
-    output wire [2:0]   res_quality,    // 0 to 4, or 7 when unsynchronized
+    output wire [2:0]   res_quality,
 
-    // table port, system clock
     input  wire         clk_sys,
     input  wire         tbl_we,
-    input  wire [1:0]   tbl_sel,        // 0 tube word 0, 1 tube word 1, 2 r(t)
+    input  wire [1:0]   tbl_sel,
     input  wire         tbl_bank,
-    input  wire [9:0]   tbl_addr,       // tube or r(t) index
+    input  wire [9:0]   tbl_addr,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]  tbl_wdata,      // bits 31:27 are not part of any table word
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [31:0]  tbl_rdata       // two clk_sys cycles after the address
+    output wire [31:0]  tbl_rdata
 );
-    localparam SLOTS = 16;
+    wire clear = rst_proc || rgn_open;
 
     // Region parameters
     reg               bank;
@@ -52,8 +52,7 @@ module mdt_engine (
     reg        [16:0] slope_s;
     reg signed [15:0] slope_u;
     reg signed [17:0] yref;
-    reg signed [18:0] road_low, road_high;
-    reg signed [21:0] fine_offset;                // 43200 - 4 yref, LU/4
+    reg        [12:0] road;
 
     always @(posedge clk_proc)
         if (rgn_open) begin
@@ -62,13 +61,10 @@ module mdt_engine (
             slope_s <= rgn_s;
             slope_u <= rgn_u;
             yref <= rgn_yref;
-            road_low <= {rgn_yref[17], rgn_yref} - $signed({6'd0, cfg_road});
-            road_high <= {rgn_yref[17], rgn_yref} + $signed({6'd0, cfg_road});
-            fine_offset <= 22'sd43200 - ($signed({{4{rgn_yref[17]}}, rgn_yref}) <<< 2);
+            road <= cfg_road;
         end
 
-    // Tables. The tube table is split into y and (t0, z) so that each host
-    // word maps onto one RAM and no byte enables are needed.
+    // Tables
     wire [17:0] y_read;
     wire [25:0] zt_read;
     wire [9:0]  rt_read;
@@ -110,77 +106,64 @@ module mdt_engine (
 
     // Calibration pipeline
     reg               accept;
-    reg        [7:0]  stage_valid;
-    reg        [8:0]  tube_1, tube_2, tube_3, tube_4, tube_5, tube_6, tube_7, tube_8;
-    reg        [16:0] d_1, d_2, d_3, d_4, d_5, d_6, d_7, d_8;
+    reg        [6:0]  stage_valid;
+    reg        [8:0]  tube_1, tube_2, tube_3, tube_4, tube_5, tube_6, tube_7;
+    reg        [16:0] d_1, d_2, d_3, d_4, d_5, d_6, d_7;
     reg signed [17:0] y_2, y_3;
-    reg signed [14:0] z_2, z_3, z_4;
-    reg signed [15:0] z_offset_5;                 // z + 8, the rounding offset of a'
+    reg signed [14:0] z_2, z_3, z_4, z_5, z_6, z_7;
     reg        [10:0] t0_2;
-    reg signed [30:0] mz_product;
-    reg signed [18:0] base_4, base_5;
+    reg signed [18:0] base_4, base_5, base_6, base_7;
+    reg signed [22:0] fine_4;
+    reg signed [25:0] fine_5;
     reg        [9:0]  r_4;
+    reg               road_5, road_6, road_7;
+    // Products stay full width, their low bits only reach the rounding
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg signed [30:0] mz_product;
     reg        [26:0] rs_product;
-    reg signed [25:0] ru_product;
-    reg signed [18:0] b_plus_6, b_minus_6, b_plus_7, b_minus_7, b_plus_8, b_minus_8;
-    reg        [6:0]  rs_6, rs_7, rs_8;
-    reg signed [11:0] a_plus_6, a_minus_6, a_open_6, a_plus_7, a_minus_7, a_open_7;
-    reg signed [11:0] a_plus_8, a_minus_8, a_open_8;
-    reg signed [8:0]  new_plus, new_minus, new_plus_next, new_plus_prev, new_minus_next, new_minus_prev;
-    reg signed [21:0] fine_y_3, fine_4, fine_5, fine_plus_6, fine_minus_6;
-    reg               road_5, road_6, road_7, road_8;
-    reg signed [33:0] bin_plus_high, bin_plus_low, bin_minus_high, bin_minus_low;
+    reg signed [26:0] ru_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg        [11:0] rs_6, rs_7;
+    reg signed [11:0] ru_6, ru_7;
+    reg        [12:0] quarter_plus, quarter_minus;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // only the bits above 2^18 form the bin
+    reg        [26:0] bin_product_plus, bin_product_minus;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire signed [17:0] d_minus_t0 = $signed({1'b0, d_2}) - $signed({7'd0, t0_2});
     wire        [9:0]  rt_index = d_minus_t0 < 0 ? 10'd0 : (d_minus_t0 > 18'sd1023 ? 10'd1023 : d_minus_t0[9:0]);
     assign rt_addr = {bank, rt_index};
 
-    // Rounding shifts drop the low bits of these intermediates
+    // Rounded shifts, (p + 2^(s-1)) >> s taken as ((p >> (s-1)) + 1) >> 1
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [30:0] mz_round = (mz_product + 31'sd8192) >>> 14;
-    wire signed [30:0] mz4_round = (mz_product + 31'sd2048) >>> 12;
-    wire        [26:0] rs_round = (rs_product + 27'd16384) >> 15;
-    wire        [26:0] rs4_round = (rs_product + 27'd4096) >> 13;
-    wire signed [25:0] ru_round = (ru_product + 26'sd16384) >>> 15;
-    wire signed [18:0] mz = mz_round[18:0];
-    wire        [11:0] rs = rs_round[11:0];
-    wire        [13:0] rs4 = rs4_round[13:0];
-    wire signed [15:0] ru = ru_round[15:0];
-    wire signed [15:0] a_plus_full = z_offset_5 - ru;
-    wire signed [15:0] a_minus_full = z_offset_5 + ru;
-    wire signed [15:0] a_open_full = z_offset_5;
+    wire signed [18:0] mz_round = {mz_product[30], mz_product[30:13]} + 19'sd1;
+    wire signed [20:0] mz4_round = {mz_product[30], mz_product[30:11]} + 21'sd1;
+    wire        [13:0] rs_round = {1'b0, rs_product[26:14]} + 14'd1;
+    wire        [15:0] rs4_round = {1'b0, rs_product[26:12]} + 16'd1;
+    wire signed [13:0] ru_round = {ru_product[26], ru_product[26:14]} + 14'sd1;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [18:0] mz = {mz_round[18], mz_round[18:1]};
+    wire signed [22:0] mz4 = {{3{mz4_round[20]}}, mz4_round[20:1]};
+    wire        [15:0] rs4_triple = {1'b0, rs4_round[14:1]} + {rs4_round[14:1], 1'b0};
+    wire signed [19:0] road_offset = {base_4[18], base_4} - {{2{yref[17]}}, yref};
+    wire signed [19:0] road_limit = {7'd0, road};
 
-    // Candidate bin, ((u >> 5) * 10486 >> 18) - 162 with u = 3 (e4 +- rs4 + 43200).
-    // The -162 goes into the low partial sum as -162 * 2^18, which the
-    // truncating shift keeps exact.
-    function signed [33:0] times_10240;
-        input signed [21:0] v;
-        reg   signed [33:0] w;
-        begin
-            w = ($signed({{12{v[21]}}, v}) + ($signed({{12{v[21]}}, v}) <<< 1)) >>> 5;
-            times_10240 = (w <<< 13) + (w <<< 11);
-        end
-    endfunction
-    function signed [33:0] times_246_less_offset;
-        input signed [21:0] v;
-        reg   signed [33:0] w;
-        begin
-            w = ($signed({{12{v[21]}}, v}) + ($signed({{12{v[21]}}, v}) <<< 1)) >>> 5;
-            times_246_less_offset = (w <<< 8) - (w <<< 3) - (w <<< 1) - 34'sd42467328;
-        end
-    endfunction
-
+    // u = 3 e4 + 129600 +- 3 rs4, then u >> 5 for the bin multiplier
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [33:0] bin_plus_full = bin_plus_high + bin_plus_low;
-    wire signed [33:0] bin_minus_full = bin_minus_high + bin_minus_low;
+    wire signed [25:0] tripled_plus = fine_5 + $signed({10'd0, rs4_triple});
+    wire signed [25:0] tripled_minus = fine_5 - $signed({10'd0, rs4_triple});
+    wire        [8:0]  bin_high_plus = bin_product_plus[26:18];
+    wire        [8:0]  bin_high_minus = bin_product_minus[26:18];
     /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [8:0]  new_bin_plus = $signed(bin_high_plus) - 9'sd162;
+    wire signed [8:0]  new_bin_minus = $signed(bin_high_minus) - 9'sd162;
 
     always @(posedge clk_proc) begin
-        if (rst_proc || rgn_open)
-            stage_valid <= 8'd0;
+        if (clear)
+            stage_valid <= 7'd0;
         else
-            stage_valid <= {stage_valid[6:0], hit_valid && accept};
+            stage_valid <= {stage_valid[5:0], hit_valid && accept};
 
         tube_1 <= hit_tube;
         d_1 <= hit_d;
@@ -194,7 +177,6 @@ module mdt_engine (
         tube_3 <= tube_2;
         d_3 <= d_2;
         y_3 <= y_2;
-        fine_y_3 <= ($signed({{4{y_2[17]}}, y_2}) <<< 2) + fine_offset;
         z_3 <= z_2;
         mz_product <= slope_m * z_2;
 
@@ -203,482 +185,984 @@ module mdt_engine (
         z_4 <= z_3;
         r_4 <= rt_read;
         base_4 <= y_3 - mz;
-        fine_4 <= fine_y_3 - mz4_round[21:0];
+        fine_4 <= ({{3{y_3[17]}}, y_3, 2'b00} - mz4) - {{3{yref[17]}}, yref, 2'b00};
 
         tube_5 <= tube_4;
         d_5 <= d_4;
-        z_offset_5 <= {z_4[14], z_4} + 16'sd8;
+        z_5 <= z_4;
         base_5 <= base_4;
-        fine_5 <= fine_4;
-        road_5 <= base_4 >= road_low && base_4 <= road_high;
+        fine_5 <= {{3{fine_4[22]}}, fine_4} + {{2{fine_4[22]}}, fine_4, 1'b0} + 26'sd129600;
+        road_5 <= road_offset >= -road_limit && road_offset <= road_limit;
         rs_product <= r_4 * slope_s;
         ru_product <= $signed({1'b0, r_4}) * slope_u;
 
         tube_6 <= tube_5;
         d_6 <= d_5;
-        b_plus_6 <= base_5 + $signed({7'd0, rs});
-        b_minus_6 <= base_5 - $signed({7'd0, rs});
-        fine_plus_6 <= fine_5 + $signed({8'd0, rs4});
-        fine_minus_6 <= fine_5 - $signed({8'd0, rs4});
+        z_6 <= z_5;
+        base_6 <= base_5;
         road_6 <= road_5;
-        rs_6 <= rs > 12'd127 ? 7'd127 : rs[6:0];
-        a_plus_6 <= a_plus_full[15:4];
-        a_minus_6 <= a_minus_full[15:4];
-        a_open_6 <= a_open_full[15:4];
+        rs_6 <= rs_round[12:1];
+        ru_6 <= ru_round[12:1];
+        quarter_plus <= tripled_plus[17:5];
+        quarter_minus <= tripled_minus[17:5];
 
         tube_7 <= tube_6;
         d_7 <= d_6;
-        b_plus_7 <= b_plus_6;
-        b_minus_7 <= b_minus_6;
-        rs_7 <= rs_6;
-        a_plus_7 <= a_plus_6;
-        a_minus_7 <= a_minus_6;
-        a_open_7 <= a_open_6;
+        z_7 <= z_6;
+        base_7 <= base_6;
         road_7 <= road_6;
-        bin_plus_high <= times_10240(fine_plus_6);
-        bin_plus_low <= times_246_less_offset(fine_plus_6);
-        bin_minus_high <= times_10240(fine_minus_6);
-        bin_minus_low <= times_246_less_offset(fine_minus_6);
-
-        tube_8 <= tube_7;
-        d_8 <= d_7;
-        b_plus_8 <= b_plus_7;
-        b_minus_8 <= b_minus_7;
-        rs_8 <= rs_7;
-        a_plus_8 <= a_plus_7;
-        a_minus_8 <= a_minus_7;
-        a_open_8 <= a_open_7;
-        road_8 <= road_7;
-        new_plus <= bin_plus_full[26:18];
-        new_minus <= bin_minus_full[26:18];
-        new_plus_next <= bin_plus_full[26:18] + 9'sd1;
-        new_plus_prev <= bin_plus_full[26:18] - 9'sd1;
-        new_minus_next <= bin_minus_full[26:18] + 9'sd1;
-        new_minus_prev <= bin_minus_full[26:18] - 9'sd1;
+        rs_7 <= rs_6;
+        ru_7 <= ru_6;
+        bin_product_plus <= quarter_plus * 14'd10486;
+        bin_product_minus <= quarter_minus * 14'd10486;
     end
 
-    // Candidate array
-    reg         [4:0]  stored;
-    wire               new_valid = stage_valid[7];
-    wire        [3:0]  new_slot = stored[3:0];
-    wire               new_inside = new_valid && road_8;
-    wire               new_store = new_inside && !stored[4];
+    // Hit store
+    reg        [4:0]  stored;
+    reg        [5:0]  matched;
+    reg        [15:0] slot_valid;
+    reg        [8:0]  slot_tube [0:15];
+    reg        [16:0] slot_d [0:15];
+    reg signed [8:0]  cand_bin [0:31];
+    reg        [15:0] held_beats [0:15];  // bit j: earlier hit j beats this one on the same tube
+    reg        [15:0] new_beats [0:15];   // bit j: this hit beats earlier hit j on the same tube
+    reg        [66:0] hit_mem [0:15];     // tube, base, rs, ru, z
+    reg        [17:0] bin_mem [0:15];     // bins of b+ and b-, read by the peak search
 
-    reg        [SLOTS-1:0] slot_valid;
-    reg        [5:0]       matched;
-    reg        [8:0]       slot_tube [0:SLOTS-1];
-    reg        [16:0]      slot_d [0:SLOTS-1];
-    reg signed [8:0]       slot_bin_plus [0:SLOTS-1];
-    reg signed [8:0]       slot_bin_minus [0:SLOTS-1];
-    reg signed [18:0]      slot_b_plus [0:SLOTS-1];
-    reg signed [18:0]      slot_b_minus [0:SLOTS-1];
-    reg        [6:0]       slot_rs [0:SLOTS-1];
-    reg signed [11:0]      slot_a_plus [0:SLOTS-1];
-    reg signed [11:0]      slot_a_minus [0:SLOTS-1];
-    reg signed [11:0]      slot_a_open [0:SLOTS-1];
-    reg        [SLOTS-1:0] slot_beaten [0:SLOTS-1];   // same tube and lower d, or the same hit earlier
-    reg        [SLOTS-1:0] slot_below [0:SLOTS-1];    // lower tube
+    wire in_road = stage_valid[6] && road_7;
+    wire store = in_road && !stored[4];
+    wire [3:0] new_slot = stored[3:0];
 
-    // window flags of the held candidates against the new pair
-    reg [2*SLOTS-1:0] near_plus_same, near_plus_next, near_plus_prev;
-    reg [2*SLOTS-1:0] near_minus_same, near_minus_next, near_minus_prev;
-    reg               flags_valid;
-    reg signed [8:0]  flag_plus, flag_minus;
+    // One comparison of d per slot serves both directions of the duplicate rule
+    reg [15:0] same_tube, earlier_d;
+    integer c;
+    always @(*)
+        for (c = 0; c < 16; c = c + 1) begin
+            same_tube[c] = slot_valid[c] && slot_tube[c] == tube_7;
+            earlier_d[c] = d_7 < slot_d[c];
+        end
 
-
-    integer i1;
+    integer i;
     always @(posedge clk_proc) begin
-        if (rst_proc || rgn_open) begin
-            slot_valid <= {SLOTS{1'b0}};
+        if (clear) begin
+            slot_valid <= 16'd0;
             stored <= 5'd0;
             matched <= 6'd0;
-            flags_valid <= 1'b0;
         end else begin
-            if (new_inside && matched != 6'd63)
+            if (in_road && matched != 6'd63)
                 matched <= matched + 1'b1;
-            flags_valid <= new_store;
-            if (new_store) begin
+            if (store) begin
                 slot_valid[new_slot] <= 1'b1;
                 stored <= stored + 1'b1;
             end
         end
 
-        flag_plus <= new_plus;
-        flag_minus <= new_minus;
-        for (i1 = 0; i1 < SLOTS; i1 = i1 + 1) begin
-            near_plus_same[2*i1]    <= slot_valid[i1] && slot_bin_plus[i1] == new_plus;
-            near_plus_same[2*i1+1]  <= slot_valid[i1] && slot_bin_minus[i1] == new_plus;
-            near_plus_next[2*i1]    <= slot_valid[i1] && slot_bin_plus[i1] == new_plus_next;
-            near_plus_next[2*i1+1]  <= slot_valid[i1] && slot_bin_minus[i1] == new_plus_next;
-            near_plus_prev[2*i1]    <= slot_valid[i1] && slot_bin_plus[i1] == new_plus_prev;
-            near_plus_prev[2*i1+1]  <= slot_valid[i1] && slot_bin_minus[i1] == new_plus_prev;
-            near_minus_same[2*i1]   <= slot_valid[i1] && slot_bin_plus[i1] == new_minus;
-            near_minus_same[2*i1+1] <= slot_valid[i1] && slot_bin_minus[i1] == new_minus;
-            near_minus_next[2*i1]   <= slot_valid[i1] && slot_bin_plus[i1] == new_minus_next;
-            near_minus_next[2*i1+1] <= slot_valid[i1] && slot_bin_minus[i1] == new_minus_next;
-            near_minus_prev[2*i1]   <= slot_valid[i1] && slot_bin_plus[i1] == new_minus_prev;
-            near_minus_prev[2*i1+1] <= slot_valid[i1] && slot_bin_minus[i1] == new_minus_prev;
-        end
-
-        if (new_store) begin
-            slot_tube[new_slot] <= tube_8;
-            slot_d[new_slot] <= d_8;
-            slot_bin_plus[new_slot] <= new_plus;
-            slot_bin_minus[new_slot] <= new_minus;
-            slot_b_plus[new_slot] <= b_plus_8;
-            slot_b_minus[new_slot] <= b_minus_8;
-            slot_rs[new_slot] <= rs_8;
-            slot_a_plus[new_slot] <= a_plus_8;
-            slot_a_minus[new_slot] <= a_minus_8;
-            slot_a_open[new_slot] <= a_open_8;
-            for (i1 = 0; i1 < SLOTS; i1 = i1 + 1) begin
-                slot_beaten[new_slot][i1] <= slot_valid[i1] && slot_tube[i1] == tube_8 && slot_d[i1] <= d_8;
-                slot_below[new_slot][i1] <= slot_valid[i1] && slot_tube[i1] < tube_8;
-                if (slot_valid[i1] && slot_tube[i1] == tube_8 && d_8 < slot_d[i1])
-                    slot_beaten[i1][new_slot] <= 1'b1;
-                if (slot_valid[i1] && tube_8 < slot_tube[i1])
-                    slot_below[i1][new_slot] <= 1'b1;
-            end
+        if (store) begin
+            slot_tube[new_slot] <= tube_7;
+            slot_d[new_slot] <= d_7;
+            cand_bin[{new_slot, 1'b0}] <= new_bin_plus;
+            cand_bin[{new_slot, 1'b1}] <= new_bin_minus;
+            held_beats[new_slot] <= same_tube & ~earlier_d;
+            new_beats[new_slot] <= same_tube & earlier_d;
         end
     end
 
-    // Window counts of the new bins and of the bins just below them
-    // Balanced popcounts, so no 16-deep adder chain is built
-    function [2:0] popcount4;
-        input [3:0] bits;
-        popcount4 = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
-    endfunction
+    always @(posedge clk_proc)
+        if (store)
+            hit_mem[new_slot] <= {tube_7, base_7, rs_7, ru_7, z_7};
+
+    always @(posedge clk_proc)
+        if (store)
+            bin_mem[new_slot] <= {new_bin_plus, new_bin_minus};
+
+    // Bin comparators, shared by the peak search and the window test
     function [4:0] popcount16;
         input [15:0] bits;
-        popcount16 = ({2'd0, popcount4(bits[3:0])} + {2'd0, popcount4(bits[7:4])})
-                   + ({2'd0, popcount4(bits[11:8])} + {2'd0, popcount4(bits[15:12])});
+        integer b;
+        begin
+            popcount16 = 5'd0;
+            for (b = 0; b < 16; b = b + 1)
+                popcount16 = popcount16 + {4'd0, bits[b]};
+        end
     endfunction
 
-    reg               halves_valid, sums_valid, counts_valid;
-    reg        [4:0]  half_count [0:11];
-    reg        [5:0]  sum_plus_same, sum_plus_next, sum_plus_prev;
-    reg        [5:0]  sum_minus_same, sum_minus_next, sum_minus_prev;
-    reg               half_pair_plus, half_pair_plus_prev, half_pair_minus, half_pair_minus_prev;
-    reg               half_exists_plus_prev, half_exists_minus_prev;
-    reg signed [8:0]  half_bin_plus, half_bin_minus;
-    reg               pair_plus, pair_plus_prev, pair_minus, pair_minus_prev;
-    reg               exists_plus_prev, exists_minus_prev;
-    reg signed [8:0]  sum_bin_plus, sum_bin_minus;
-    reg        [6:0]  count_plus, count_plus_prev, count_minus, count_minus_prev;
-    reg               count_exists_plus_prev, count_exists_minus_prev;
-    reg signed [8:0]  count_bin_plus, count_bin_minus;
-
-    always @(posedge clk_proc) begin
-        if (rst_proc || rgn_open) begin
-            halves_valid <= 1'b0;
-            sums_valid <= 1'b0;
-            counts_valid <= 1'b0;
-        end else begin
-            halves_valid <= flags_valid;
-            sums_valid <= halves_valid;
-            counts_valid <= sums_valid;
-        end
-
-        half_count[0] <= popcount16(near_plus_same[15:0]);
-        half_count[1] <= popcount16(near_plus_same[31:16]);
-        half_count[2] <= popcount16(near_plus_next[15:0]);
-        half_count[3] <= popcount16(near_plus_next[31:16]);
-        half_count[4] <= popcount16(near_plus_prev[15:0]);
-        half_count[5] <= popcount16(near_plus_prev[31:16]);
-        half_count[6] <= popcount16(near_minus_same[15:0]);
-        half_count[7] <= popcount16(near_minus_same[31:16]);
-        half_count[8] <= popcount16(near_minus_next[15:0]);
-        half_count[9] <= popcount16(near_minus_next[31:16]);
-        half_count[10] <= popcount16(near_minus_prev[15:0]);
-        half_count[11] <= popcount16(near_minus_prev[31:16]);
-        half_pair_plus <= flag_minus == flag_plus || flag_minus == flag_plus + 9'sd1;
-        half_pair_plus_prev <= flag_minus == flag_plus - 9'sd1 || flag_minus == flag_plus;
-        half_pair_minus <= flag_plus == flag_minus || flag_plus == flag_minus + 9'sd1;
-        half_pair_minus_prev <= flag_plus == flag_minus - 9'sd1 || flag_plus == flag_minus;
-        half_exists_plus_prev <= |near_plus_prev;
-        half_exists_minus_prev <= |near_minus_prev;
-        half_bin_plus <= flag_plus;
-        half_bin_minus <= flag_minus;
-
-        sum_plus_same <= {1'b0, half_count[0]} + {1'b0, half_count[1]};
-        sum_plus_next <= {1'b0, half_count[2]} + {1'b0, half_count[3]};
-        sum_plus_prev <= {1'b0, half_count[4]} + {1'b0, half_count[5]};
-        sum_minus_same <= {1'b0, half_count[6]} + {1'b0, half_count[7]};
-        sum_minus_next <= {1'b0, half_count[8]} + {1'b0, half_count[9]};
-        sum_minus_prev <= {1'b0, half_count[10]} + {1'b0, half_count[11]};
-        pair_plus <= half_pair_plus;
-        pair_plus_prev <= half_pair_plus_prev;
-        pair_minus <= half_pair_minus;
-        pair_minus_prev <= half_pair_minus_prev;
-        exists_plus_prev <= half_exists_plus_prev;
-        exists_minus_prev <= half_exists_minus_prev;
-        sum_bin_plus <= half_bin_plus;
-        sum_bin_minus <= half_bin_minus;
-
-        count_plus <= 7'd1 + {6'd0, pair_plus} + ({1'b0, sum_plus_same} + {1'b0, sum_plus_next});
-        count_plus_prev <= 7'd1 + {6'd0, pair_plus_prev} + ({1'b0, sum_plus_prev} + {1'b0, sum_plus_same});
-        count_minus <= 7'd1 + {6'd0, pair_minus} + ({1'b0, sum_minus_same} + {1'b0, sum_minus_next});
-        count_minus_prev <= 7'd1 + {6'd0, pair_minus_prev} + ({1'b0, sum_minus_prev} + {1'b0, sum_minus_same});
-        count_exists_plus_prev <= exists_plus_prev;
-        count_exists_minus_prev <= exists_minus_prev;
-        count_bin_plus <= sum_bin_plus;
-        count_bin_minus <= sum_bin_minus;
-    end
-
-    // Peak tracking. A bin's count depends only on the bin and only grows,
-    // so the running best needs comparing only with the bins just changed.
     function better;
-        input        [6:0]  count_a;
-        input signed [8:0]  bin_a;
-        input        [6:0]  count_b;
-        input signed [8:0]  bin_b;
+        input        [5:0] count_a;
+        input signed [8:0] bin_a;
+        input        [5:0] count_b;
+        input signed [8:0] bin_b;
         better = count_a > count_b || (count_a == count_b && bin_a < bin_b);
     endfunction
 
-    reg               pick_valid;
-    reg        [6:0]  pick_count_a, pick_count_b;
-    reg signed [8:0]  pick_bin_a, pick_bin_b;
-    reg        [6:0]  best_count;
+    reg signed [8:0]  target;
+    reg               target_live;
+    reg        [31:0] match_below, match_same, match_above;
+    reg               match_live;
+    reg signed [8:0]  match_bin;
+    reg        [4:0]  low_count [0:1];
+    reg        [4:0]  high_count [0:1];
+    reg               low_exists;
+    reg               count_live;
+    reg signed [8:0]  count_bin;
+    reg        [5:0]  pick_count;
+    reg signed [8:0]  pick_bin;
+    reg               pick_live;
+    reg        [5:0]  best_count;
     reg signed [8:0]  best_bin;
+    reg        [5:0]  peak_index;
 
-    wire        [6:0]  plus_prev_count = count_exists_plus_prev ? count_plus_prev : 7'd0;
-    wire        [6:0]  minus_prev_count = count_exists_minus_prev ? count_minus_prev : 7'd0;
-    wire signed [8:0]  plus_prev_bin = count_bin_plus - 9'sd1;
-    wire signed [8:0]  minus_prev_bin = count_bin_minus - 9'sd1;
-
-    always @(posedge clk_proc) begin
-        if (rst_proc || rgn_open) begin
-            pick_valid <= 1'b0;
-            best_count <= 7'd0;
-            best_bin <= 9'sd0;
-        end else begin
-            pick_valid <= counts_valid;
-            if (pick_valid) begin
-                if (better(pick_count_a, pick_bin_a, pick_count_b, pick_bin_b)) begin
-                    if (better(pick_count_a, pick_bin_a, best_count, best_bin)) begin
-                        best_count <= pick_count_a;
-                        best_bin <= pick_bin_a;
-                    end
-                end else if (better(pick_count_b, pick_bin_b, best_count, best_bin)) begin
-                    best_count <= pick_count_b;
-                    best_bin <= pick_bin_b;
-                end
+    wire [31:0] cand_valid;
+    genvar g;
+    generate
+        for (g = 0; g < 32; g = g + 1) begin : candidate
+            wire signed [9:0] difference = {cand_bin[g][8], cand_bin[g]} - {target[8], target};
+            assign cand_valid[g] = slot_valid[g / 2];
+            always @(posedge clk_proc) begin
+                match_below[g] <= cand_valid[g] && difference == -10'sd1;
+                match_same[g] <= cand_valid[g] && difference == 10'sd0;
+                match_above[g] <= cand_valid[g] && difference == 10'sd1;
             end
         end
+    endgenerate
 
-        if (better(count_plus, count_bin_plus, plus_prev_count, plus_prev_bin)) begin
-            pick_count_a <= count_plus;
-            pick_bin_a <= count_bin_plus;
-        end else begin
-            pick_count_a <= plus_prev_count;
-            pick_bin_a <= plus_prev_bin;
+    wire [5:0]        low_total = {1'b0, low_count[0]} + {1'b0, low_count[1]};
+    wire [5:0]        high_total = {1'b0, high_count[0]} + {1'b0, high_count[1]};
+    wire signed [8:0] count_bin_below = count_bin - 9'sd1;
+
+    localparam IDLE = 4'd0, WAIT = 4'd1, WIN1 = 4'd3, WIN2 = 4'd4, WIN3 = 4'd5, WIN4 = 4'd6,
+               SUM = 4'd7, COEF = 4'd8, ENUM = 4'd9, SOLVE = 4'd10, DIVIDE = 4'd11, DONE = 4'd12;
+    reg [3:0] state;
+
+    wire [17:0] peak_pair = bin_mem[peak_index[4:1]];
+    wire peak_issue = state == WAIT && {peak_index} < {stored, 1'b0};
+    wire peak_busy = target_live || match_live || count_live || pick_live;
+    wire calibrating = |stage_valid;
+    wire peak_final = state == WAIT && !accept && !calibrating && peak_index == {stored, 1'b0} && !peak_busy;
+
+    always @(posedge clk_proc) begin
+        target_live <= 1'b0;
+        if (peak_issue) begin
+            target <= peak_index[0] ? peak_pair[8:0] : peak_pair[17:9];
+            target_live <= 1'b1;
+        end else if (peak_final) begin
+            target <= best_bin;
         end
-        if (better(count_minus, count_bin_minus, minus_prev_count, minus_prev_bin)) begin
-            pick_count_b <= count_minus;
-            pick_bin_b <= count_bin_minus;
+
+        match_live <= target_live;
+        match_bin <= target;
+
+        low_count[0] <= popcount16(match_below[15:0] | match_same[15:0]);
+        low_count[1] <= popcount16(match_below[31:16] | match_same[31:16]);
+        high_count[0] <= popcount16(match_same[15:0] | match_above[15:0]);
+        high_count[1] <= popcount16(match_same[31:16] | match_above[31:16]);
+        low_exists <= |match_below;
+        count_live <= match_live;
+        count_bin <= match_bin;
+
+        pick_live <= count_live;
+        if (low_exists && better(low_total, count_bin_below, high_total, count_bin)) begin
+            pick_count <= low_total;
+            pick_bin <= count_bin_below;
         end else begin
-            pick_count_b <= minus_prev_count;
-            pick_bin_b <= minus_prev_bin;
+            pick_count <= high_total;
+            pick_bin <= count_bin;
+        end
+
+        if (pick_live && better(pick_count, pick_bin, best_count, best_bin)) begin
+            best_count <= pick_count;
+            best_bin <= pick_bin;
+        end
+
+        if (clear) begin
+            target_live <= 1'b0;
+            match_live <= 1'b0;
+            count_live <= 1'b0;
+            pick_live <= 1'b0;
+            best_count <= 6'd0;
+            best_bin <= 9'sd0;
+            peak_index <= 6'd0;
+        end else if (peak_issue) begin
+            peak_index <= peak_index + 1'b1;
         end
     end
 
-    // Region end and selection
-    localparam IDLE = 4'd0, WAIT = 4'd1, WINDOW = 4'd2, KEEP = 4'd3, COUNT = 4'd4, RANK = 4'd5,
-               LOAD = 4'd6, FIT = 4'd7, DONE = 4'd8;
+    // Selection. Both beat rows are written only when their own hit is
+    // stored, so every pair is covered by the row of its later hit.
+    reg [15:0] beaten [0:15];
+    integer row, column;
+    always @(*)
+        for (row = 0; row < 16; row = row + 1)
+            for (column = 0; column < 16; column = column + 1)
+                beaten[row][column] = column < row ? held_beats[row][column]
+                                    : column > row ? new_beats[column][row] : 1'b0;
 
-    reg [3:0] state;
-    reg       final_seen;
-    reg       flag_late, flag_lane, flag_unsync;
-
-    wire pipe_busy = |stage_valid || flags_valid || halves_valid || sums_valid || counts_valid || pick_valid;
-
-    reg signed [18:0]      window_ref;            // C
-    reg        [SLOTS-1:0] in_plus, in_minus, keep, open_sign, open_fit;
-    reg        [2:0]       open_rank [0:SLOTS-1];
-    reg        [4:0]       kept_count;
-    reg        [2:0]       open_count;
-    reg signed [11:0]      fit_a [0:SLOTS-1];
-    reg signed [7:0]       fit_x [0:SLOTS-1];
-
-    reg  signed [9:0]  peak_next;
-    wire signed [27:0] peak_wide = {{18{peak_next[9]}}, peak_next};
-    // C = yref + (((P + 1) * 8533) >>> 7), the product as shifts and adds over two states
-    reg signed [27:0] peak_part [0:1];
+    reg        [15:0] in_plus, in_minus, keep, open_sign;
+    reg signed [9:0]  peak_next;
+    reg signed [23:0] peak_part [0:1];
+    reg signed [18:0] window_ref;              // C
+    wire signed [23:0] peak_wide = {{14{peak_next[9]}}, peak_next};
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [27:0] peak_scaled = peak_part[0] + peak_part[1];
+    wire signed [23:0] peak_scaled = peak_part[0] + peak_part[1];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg  [4:0] open_total;
-    reg  [4:0] below_open [0:SLOTS-1];
+    // Sum pass over the stored hits
+    reg        [15:0] sum_left;                // kept slots not yet read
+    reg        [3:0]  sum_index;
+    reg               r1_live, r1_open, r1_plus;
+    reg        [8:0]  r1_tube;
+    reg signed [18:0] r1_base, r2_base;
+    reg        [11:0] r1_rs, r2_rs;
+    reg signed [11:0] r1_ru, r2_ru;
+    reg signed [14:0] r1_z, r2_z;
+    reg               r2_live, r2_open, r2_plus;
+    reg        [4:0]  r2_rank;
+    reg               r3_live, r3_enum;
+    reg        [2:0]  r3_rank;
+    reg        [6:0]  r3_q;
+    reg signed [11:0] r3_lever;
+    reg signed [7:0]  r3_x;
+    reg        [1:0]  s3_live;
+    reg        [4:0]  n;
+    reg signed [15:0] sum_a;
+    reg signed [11:0] sum_x;
+    reg signed [24:0] sum_aa;
+    reg signed [21:0] sum_ax;
+    reg signed [17:0] sum_xx;
+    reg        [2:0]  opens;
+    reg signed [11:0] open_a [0:5];
+    reg signed [7:0]  open_p [0:5];
+    reg        [6:0]  open_q [0:5];
+    reg signed [10:0] init_a;                  // sum of q, every open sign +1
 
-    // x of the candidate in use, or p for an open sign
-    reg signed [18:0] b_used [0:SLOTS-1];
-    reg signed [18:0] x_used [0:SLOTS-1];
-    integer i2;
+    integer f;
+    always @(*) begin
+        sum_index = 4'd0;
+        for (f = 15; f >= 0; f = f - 1)
+            if (sum_left[f])
+                sum_index = f[3:0];
+    end
+    wire [66:0] hit_word = hit_mem[sum_index];
+    reg  [15:0] below;
+    integer t;
     always @(*)
-        for (i2 = 0; i2 < SLOTS; i2 = i2 + 1) begin
-            b_used[i2] = open_sign[i2] && open_rank[i2] != 3'd7 ? slot_b_minus[i2] + $signed({12'd0, slot_rs[i2]})
-                      : in_plus[i2] ? slot_b_plus[i2] : slot_b_minus[i2];
-            x_used[i2] = b_used[i2] - window_ref;
+        for (t = 0; t < 16; t = t + 1)
+            below[t] = slot_tube[t] < r1_tube;
+
+    // a' = (a + 8) >>> 4 and x0 relative to C, which lies within -70 to 71 for a kept hit
+    wire               r2_enum = r2_open && r2_rank < 5'd6;
+    wire               r2_up = r2_open || r2_plus;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [16:0] lever_full = (r2_enum ? {{2{r2_z[14]}}, r2_z}
+                                   : r2_up ? {{2{r2_z[14]}}, r2_z} - {{5{r2_ru[11]}}, r2_ru}
+                                   : {{2{r2_z[14]}}, r2_z} + {{5{r2_ru[11]}}, r2_ru}) + 17'sd8;
+    wire signed [20:0] x_full = (r2_enum ? {{2{r2_base[18]}}, r2_base}
+                                : r2_up ? {{2{r2_base[18]}}, r2_base} + $signed({9'd0, r2_rs})
+                                : {{2{r2_base[18]}}, r2_base} - $signed({9'd0, r2_rs}))
+                              - {{2{window_ref[18]}}, window_ref};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [11:0] new_lever = lever_full[15:4];
+    wire signed [7:0]  new_x = x_full[7:0];
+
+    // Shared multipliers. Operands are chosen one cycle, multiplied the
+    // next, and the product is used in the cycle after that.
+    reg signed [17:0] lane_a [0:2];
+    reg signed [17:0] lane_b [0:2];
+    reg signed [17:0] next_a [0:2];
+    reg signed [17:0] next_b [0:2];
+    reg signed [35:0] product [0:2];
+
+    always @(posedge clk_proc)
+        for (i = 0; i < 3; i = i + 1) begin
+            lane_a[i] <= next_a[i];
+            lane_b[i] <= next_b[i];
+            product[i] <= lane_a[i] * lane_b[i];
         end
 
-    reg                fit_start;
-    wire               fit_done;
-    wire signed [11:0] fit_slope;
-    wire signed [15:0] fit_offset;
-    wire        [7:0]  fit_chi2;
+    // Coefficients of the open hits
+    reg        [5:0]  pc;
+    reg        [28:0] caa;
+    reg signed [25:0] cax0;
+    reg        [28:0] n_saa;
+    reg signed [25:0] sa_sx0;
+    reg        [2:0]  shift;
+    reg        [15:0] caa_h;
+    reg signed [25:0] cax_held;
+    reg signed [17:0] cax_hat;
+    reg signed [16:0] a_tilde [0:5];
+    reg signed [12:0] p_tilde [0:5];
+    reg signed [18:0] qa [0:5];
+    reg signed [17:0] psi [0:5];
+    reg signed [17:0] pi_term [0:5];
+    reg signed [14:0] pq [0:5];
+    reg signed [35:0] lin [0:5];
+    reg signed [20:0] init_b;
+    reg signed [39:0] init_lin;
+    reg signed [20:0] init_qa;
+    reg signed [16:0] init_pq;
+    reg        [15:0] sum_qq;
+    reg        [2:0]  tag_kind [0:1];           // 1 cent0, 2 cent1, 3 A, 4 B, 5 C
+    reg        [2:0]  tag_open [0:1];
+    reg               lin_add;
+    reg        [2:0]  lin_open;
 
-    reg        [2:0]  result_quality;
-    reg        [4:0]  result_hits;
+    // Issue kind and open hit of the step, decoded one step ahead
+    reg  [5:0] pc_b, pc_c, pc_end;
+    reg  [2:0] coef_kind;                      // 1 cent0, 2 cent1, 3 A, 4 B, 5 C
+    reg  [2:0] coef_j;
+    wire [5:0] pc_next = pc + 1'b1;
+    wire [5:0] opens_wide = {3'd0, opens};
+    wire [5:0] pc_b_start = opens_wide + 6'd2 > 6'd5 ? opens_wide + 6'd2 : 6'd5;
+    wire [5:0] pc_c_start = pc_b_start + (opens > 3'd3 ? opens_wide : 6'd3);
+    wire       next_a_issue = pc_next >= 6'd2 && pc_next < 6'd2 + opens_wide;
+    wire       next_b_issue = pc_next >= pc_b && pc_next < pc_b + opens_wide;
+    wire       next_c_issue = pc_next >= pc_c && pc_next < pc_c + opens_wide;
+    wire signed [16:0] a_hat_b = a_tilde[coef_j] >>> shift;
+    wire [2:0] next_shift = caa[28] ? 3'd7 : |caa[27:26] ? 3'd6 : |caa[25:24] ? 3'd5 : |caa[23:22] ? 3'd4
+                          : |caa[21:20] ? 3'd3 : |caa[19:18] ? 3'd2 : |caa[17:16] ? 3'd1 : 3'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [28:0] caa_shifted = caa >> {shift, 1'b0};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Enumeration, one sign combination per cycle
+    reg        [6:0]  walk_step;
+    reg        [6:0]  walk_last;
+    reg               walk_init;
+    reg               e0_live;
+    reg        [5:0]  e0_code;
+    reg signed [10:0] e0_a;
+    reg signed [20:0] e0_b;
+    reg signed [39:0] e0_lin;
+    reg signed [20:0] e0_qa;
+    reg signed [16:0] e0_pq;
+    reg        [6:1]  e_live;
+    reg        [5:0]  e_code [1:6];
+    reg signed [10:0] e_a [1:6];
+    reg signed [20:0] e_qa [1:6];
+    reg signed [16:0] e_pq [1:6];
+    reg signed [39:0] e_lin [1:4];
+    reg        [1:0]  e_bh [1:2];
+    reg        [16:0] e_bl1;
+    reg        [18:0] e_bhbl2;
+    reg signed [41:0] e_b2 [3:4];
+    reg        [1:0]  e_a2h3;
+    reg        [17:0] e_ca2h4;
+    reg signed [41:0] e_s5, e_t5;
+    reg signed [41:0] e_score6;
+    reg               best_any;
+    reg signed [41:0] best_score;
+    reg        [5:0]  best_code;
+    reg signed [10:0] best_a;
+    reg signed [20:0] best_qa;
+    reg signed [16:0] best_pq;
+
+    function [2:0] trailing_zeros;
+        input [5:0] v;
+        casez (v)
+            6'b?????1: trailing_zeros = 3'd0;
+            6'b????10: trailing_zeros = 3'd1;
+            6'b???100: trailing_zeros = 3'd2;
+            6'b??1000: trailing_zeros = 3'd3;
+            6'b?10000: trailing_zeros = 3'd4;
+            default:   trailing_zeros = 3'd5;
+        endcase
+    endfunction
+
+    // The sign flipped by the next step is decoded one step ahead. A flip
+    // from +1 to -1 subtracts twice the open hit's terms, as a + ~b + 1
+    // through an extra low bit so that each term has one carry chain.
+    reg        [2:0]  flip;
+    wire       [5:0]  walk_after = walk_step[5:0] + 6'd2;
+    wire              flip_down = !e0_code[flip];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       [11:0] step_a = {e0_a, 1'b1} + {{3'd0, open_q[flip], 1'b0} ^ {11{flip_down}}, flip_down};
+    wire       [21:0] step_b = {e0_b, 1'b1} + {{{2{psi[flip][17]}}, psi[flip], 1'b0} ^ {21{flip_down}}, flip_down};
+    wire       [40:0] step_lin = {e0_lin, 1'b1} + {{{3{lin[flip][35]}}, lin[flip], 1'b0} ^ {40{flip_down}}, flip_down};
+    wire       [21:0] step_qa = {e0_qa, 1'b1} + {{qa[flip][18], qa[flip], 1'b0} ^ {21{flip_down}}, flip_down};
+    wire       [17:0] step_pq = {e0_pq, 1'b1} + {{pq[flip][14], pq[flip], 1'b0} ^ {17{flip_down}}, flip_down};
+
+    // |B| stays below 2^19, so the top bits of its magnitude are never set
+    wire signed [20:0] b_magnitude = e0_b[20] ? -e0_b : e0_b;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg         [3:0]  bh_square;
+    always @(*)
+        case (e_bh[2])
+            2'd0:    bh_square = 4'd0;
+            2'd1:    bh_square = 4'd1;
+            2'd2:    bh_square = 4'd4;
+            default: bh_square = 4'd9;
+        endcase
+
+    // Solution
+    reg        [3:0]  solve_step;
+    reg signed [11:0] sx;
+    reg signed [21:0] sax;
+    reg signed [17:0] sxx;
+    reg        [20:0] cxx;
+    reg signed [25:0] cax;
+    reg signed [25:0] sa_sx;
+    reg        [32:0] n_caa_low;
+    reg        [32:0] caa_n;
+    reg signed [40:0] sx_caa;
+    reg signed [51:0] chi_num;
+    reg signed [40:0] offset_num;
+    reg               div_go;
+    wire       [24:0] cax_magnitude = cax[25] ? -cax[24:0] : cax[24:0];
+
+    // Lane operands by phase
+    integer l;
+    always @(*) begin
+        for (l = 0; l < 3; l = l + 1) begin
+            next_a[l] = 18'sd0;
+            next_b[l] = 18'sd0;
+        end
+        case (state)
+            SUM:
+                if (r3_live) begin
+                    next_a[0] = {{6{r3_lever[11]}}, r3_lever};
+                    next_b[0] = {{10{r3_x[7]}}, r3_x};
+                    next_a[1] = {{6{r3_lever[11]}}, r3_lever};
+                    next_b[1] = {{6{r3_lever[11]}}, r3_lever};
+                    next_a[2] = {{10{r3_x[7]}}, r3_x};
+                    next_b[2] = {{10{r3_x[7]}}, r3_x};
+                end
+            COEF:
+                if (coef_kind == 3'd1) begin
+                    next_a[0] = {{2{sum_a[15]}}, sum_a};
+                    next_b[0] = {{6{sum_x[11]}}, sum_x};
+                    next_a[1] = {13'd0, n};
+                    next_b[1] = {3'd0, sum_aa[14:0]};
+                    next_a[2] = {13'd0, n};
+                    next_b[2] = {8'd0, sum_aa[24:15]};
+                end else if (coef_kind == 3'd2) begin
+                    next_a[0] = {13'd0, n};
+                    next_b[0] = {{11{sum_ax[21]}}, sum_ax[21:15]};
+                    next_a[1] = {13'd0, n};
+                    next_b[1] = {3'd0, sum_ax[14:0]};
+                    next_a[2] = {{2{sum_a[15]}}, sum_a};
+                    next_b[2] = {{2{sum_a[15]}}, sum_a};
+                end else if (coef_kind == 3'd3) begin
+                    next_a[0] = {13'd0, n};
+                    next_b[0] = {{6{open_a[coef_j][11]}}, open_a[coef_j]};
+                    next_a[1] = {13'd0, n};
+                    next_b[1] = {{10{open_p[coef_j][7]}}, open_p[coef_j]};
+                    next_a[2] = {11'd0, open_q[coef_j]};
+                    next_b[2] = {{6{open_a[coef_j][11]}}, open_a[coef_j]};
+                end else if (coef_kind == 3'd4) begin
+                    next_a[0] = {11'd0, open_q[coef_j]};
+                    next_b[0] = {a_hat_b[16], a_hat_b};
+                    next_a[1] = {11'd0, open_q[coef_j]};
+                    next_b[1] = {{5{p_tilde[coef_j][12]}}, p_tilde[coef_j]};
+                    next_a[2] = {11'd0, open_q[coef_j]};
+                    next_b[2] = {{10{open_p[coef_j][7]}}, open_p[coef_j]};
+                end else if (coef_kind == 3'd5) begin
+                    next_a[0] = {2'd0, caa_h};
+                    next_b[0] = pi_term[coef_j];
+                    next_a[1] = cax_hat;
+                    next_b[1] = psi[coef_j];
+                    next_a[2] = {11'd0, open_q[coef_j]};
+                    next_b[2] = {11'd0, open_q[coef_j]};
+                end
+            ENUM: begin
+                next_a[0] = {{7{e0_a[10]}}, e0_a};
+                next_b[0] = {{7{e0_a[10]}}, e0_a};
+                next_a[1] = {2'd0, caa_h};
+                next_b[1] = {2'd0, product[0][15:0]};
+                next_a[2] = {1'b0, b_magnitude[16:0]};
+                next_b[2] = {1'b0, b_magnitude[16:0]};
+            end
+            SOLVE:
+                case (solve_step)
+                    4'd1: begin
+                        next_a[0] = {13'd0, n};
+                        next_b[0] = sxx;
+                        next_a[1] = {{6{sx[11]}}, sx};
+                        next_b[1] = {{6{sx[11]}}, sx};
+                        next_a[2] = {{2{sum_a[15]}}, sum_a};
+                        next_b[2] = {{6{sx[11]}}, sx};
+                    end
+                    4'd2: begin
+                        next_a[0] = {13'd0, n};
+                        next_b[0] = {3'd0, sax[14:0]};
+                        next_a[1] = {13'd0, n};
+                        next_b[1] = {{11{sax[21]}}, sax[21:15]};
+                        next_a[2] = {13'd0, n};
+                        next_b[2] = {3'd0, caa[14:0]};
+                    end
+                    4'd3: begin
+                        next_a[0] = {13'd0, n};
+                        next_b[0] = {4'd0, caa[28:15]};
+                        next_a[1] = {{6{sx[11]}}, sx};
+                        next_b[1] = {3'd0, caa[14:0]};
+                        next_a[2] = {{6{sx[11]}}, sx};
+                        next_b[2] = {4'd0, caa[28:15]};
+                    end
+                    4'd4: begin
+                        next_a[0] = {4'd0, caa[28:15]};
+                        next_b[0] = {12'd0, cxx[20:15]};
+                        next_a[1] = {4'd0, caa[28:15]};
+                        next_b[1] = {3'd0, cxx[14:0]};
+                        next_a[2] = {3'd0, caa[14:0]};
+                        next_b[2] = {12'd0, cxx[20:15]};
+                    end
+                    4'd5: begin
+                        next_a[0] = {3'd0, caa[14:0]};
+                        next_b[0] = {3'd0, cxx[14:0]};
+                        next_a[1] = {8'd0, cax_magnitude[24:15]};
+                        next_b[1] = {8'd0, cax_magnitude[24:15]};
+                        next_a[2] = {8'd0, cax_magnitude[24:15]};
+                        next_b[2] = {3'd0, cax_magnitude[14:0]};
+                    end
+                    4'd6: begin
+                        next_a[0] = {3'd0, cax_magnitude[14:0]};
+                        next_b[0] = {3'd0, cax_magnitude[14:0]};
+                        next_a[1] = {{2{sum_a[15]}}, sum_a};
+                        next_b[1] = {3'd0, cax[14:0]};
+                        next_a[2] = {{2{sum_a[15]}}, sum_a};
+                        next_b[2] = {{7{cax[25]}}, cax[25:15]};
+                    end
+                    default: ;
+                endcase
+            default: ;
+        endcase
+    end
+
+    // Divider, shared by the three quotients in turn
+    reg         [1:0]  div_kind;
+    reg signed  [51:0] div_num;
+    reg         [39:0] div_den;
+    wire               div_done;
+    wire signed [15:0] div_value;
+
+    always @(*)
+        case (div_kind)
+            2'd0: begin
+                div_num = {{15{cax[25]}}, cax, 11'd0};
+                div_den = {11'd0, caa};
+            end
+            2'd1: begin
+                div_num = {{11{offset_num[40]}}, offset_num};
+                div_den = {7'd0, caa_n};
+            end
+            default: begin
+                div_num = chi_num;
+                div_den = {1'b0, caa_n, 6'd0};
+            end
+        endcase
+
+    mdt_engine_div divider (
+        .clk(clk_proc), .clear(clear), .start(div_go), .kind(div_kind),
+        .num(div_num), .den(div_den), .done(div_done), .quotient(div_value));
+
+    // Region end, result
+    reg       final_seen;
+    reg       flag_late, flag_lane, flag_unsync;
+    reg [2:0] result_quality;
+    reg [4:0] result_hits;
     reg signed [15:0] result_intercept;
     reg signed [11:0] result_slope;
     reg        [7:0]  result_chi2;
     reg               result_sent;
     reg               result_pulse;
 
-    wire signed [20:0] intercept_full = {{2{window_ref[18]}}, window_ref} + {{5{fit_offset[15]}}, fit_offset}
+    wire signed [20:0] intercept_full = {{2{window_ref[18]}}, window_ref} + {{5{div_value[15]}}, div_value}
                                       - {{3{yref[17]}}, yref};
 
     always @(posedge clk_proc) begin
-        if (rst_proc || rgn_open)
+        if (clear)
             accept <= rgn_open && !rst_proc;
         else if (hit_done || rgn_final)
             accept <= 1'b0;
     end
 
-    integer i3;
     always @(posedge clk_proc) begin
-        fit_start <= 1'b0;
         result_pulse <= 1'b0;
-        if (rst_proc || rgn_open) begin
+        div_go <= 1'b0;
+        walk_init <= 1'b0;
+        lin_add <= 1'b0;
+        tag_kind[0] <= 3'd0;
+        tag_kind[1] <= 3'd0;
+
+        case (state)
+            WAIT:
+                if (peak_final) begin
+                    peak_next <= {best_bin[8], best_bin} + 10'sd1;
+                    state <= WIN1;
+                end
+            WIN1: begin
+                peak_part[0] <= (peak_wide <<< 13) + (peak_wide <<< 8) + (peak_wide <<< 6);
+                peak_part[1] <= (peak_wide <<< 4) + (peak_wide <<< 2) + peak_wide;
+                state <= WIN2;
+            end
+            WIN2: begin
+                window_ref <= {yref[17], yref} + {{2{peak_scaled[23]}}, peak_scaled[23:7]};
+                for (i = 0; i < 16; i = i + 1) begin
+                    in_plus[i] <= match_same[2 * i] || match_above[2 * i];
+                    in_minus[i] <= match_same[2 * i + 1] || match_above[2 * i + 1];
+                end
+                state <= WIN3;
+            end
+            WIN3: begin
+                for (i = 0; i < 16; i = i + 1) begin
+                    keep[i] <= (in_plus[i] || in_minus[i]) && !(|(beaten[i] & (in_plus | in_minus)));
+                    open_sign[i] <= in_plus[i] && in_minus[i] && !(|(beaten[i] & (in_plus | in_minus)));
+                end
+                state <= WIN4;
+            end
+            WIN4: begin
+                n <= popcount16(keep);
+                result_intercept <= 16'sd0;
+                result_slope <= 12'sd0;
+                result_chi2 <= 8'd0;
+                sum_left <= keep;
+                sum_a <= 16'sd0;
+                sum_x <= 12'sd0;
+                sum_aa <= 25'sd0;
+                sum_ax <= 22'sd0;
+                sum_xx <= 18'sd0;
+                opens <= 3'd0;
+                init_a <= 11'sd0;
+                if (matched > 6'd16) begin
+                    result_quality <= 3'd4;
+                    result_hits <= matched > 6'd31 ? 5'd31 : matched[4:0];
+                    state <= DONE;
+                end else if (popcount16(keep) < 5'd3) begin
+                    result_quality <= 3'd3;
+                    result_hits <= popcount16(keep);
+                    state <= DONE;
+                end else begin
+                    result_quality <= 3'd0;
+                    result_hits <= popcount16(keep);
+                    state <= SUM;
+                end
+            end
+
+            SUM: begin
+                sum_left <= sum_left & (sum_left - 1'b1);
+                if (sum_left == 16'd0 && !r1_live && !r2_live && !r3_live && s3_live == 2'd0) begin
+                    pc <= 6'd0;
+                    pc_b <= pc_b_start;
+                    pc_c <= pc_c_start;
+                    // without open hits the walk needs none of the per-hit terms
+                    pc_end <= opens == 3'd0 ? 6'd6 : pc_c_start + opens_wide + 6'd3;
+                    coef_kind <= 3'd1;
+                    coef_j <= 3'd0;
+                    init_b <= 21'sd0;
+                    init_lin <= 40'sd0;
+                    init_qa <= 21'sd0;
+                    init_pq <= 17'sd0;
+                    sum_qq <= 16'd0;
+                    state <= COEF;
+                end
+            end
+
+            COEF: begin
+                pc <= pc + 1'b1;
+                tag_kind[0] <= coef_kind;
+                tag_open[0] <= coef_j;
+                coef_kind <= pc_next == 6'd1 ? 3'd2 : next_a_issue ? 3'd3 : next_b_issue ? 3'd4
+                           : next_c_issue ? 3'd5 : 3'd0;
+                coef_j <= next_a_issue ? pc_next[2:0] - 3'd2 : next_b_issue ? pc_next[2:0] - pc_b[2:0]
+                        : pc_next[2:0] - pc_c[2:0];
+                tag_kind[1] <= tag_kind[0];
+                tag_open[1] <= tag_open[0];
+                if (pc == 6'd4)
+                    shift <= next_shift;
+                if (pc == 6'd5) begin
+                    caa_h <= caa_shifted[15:0];
+                    cax_held <= cax0 >>> shift;
+                end
+                if (pc == 6'd6)
+                    cax_hat <= cax_held > 26'sd131071 ? 18'sd131071
+                             : cax_held < -26'sd131072 ? -18'sd131072 : cax_held[17:0];
+                // With Caa = 0 every a' is equal and Cax is 0, so taking Caa as 1
+                // from here on gives the slope 0, b' = round(Sx / n) and chi2 from
+                // Cxx, without a separate path.
+                if (pc == pc_end) begin
+                    if (caa == 29'd0)
+                        caa <= 29'd1;
+                    walk_init <= 1'b1;
+                    state <= ENUM;
+                end
+            end
+
+            ENUM:
+                if (!walk_init && !e0_live && e_live == 6'd0) begin
+                    solve_step <= 4'd0;
+                    state <= SOLVE;
+                end
+
+            SOLVE: begin
+                solve_step <= solve_step + 1'b1;
+                if (solve_step == 4'd4) begin
+                    div_go <= 1'b1;
+                    div_kind <= 2'd0;
+                end
+                if (solve_step == 4'd8)
+                    state <= DIVIDE;
+            end
+
+            DIVIDE:
+                if (div_done && div_kind == 2'd2)
+                    state <= DONE;
+
+            DONE:
+                if (final_seen && !result_sent) begin
+                    result_sent <= 1'b1;
+                    result_pulse <= 1'b1;
+                end
+            default: ;
+        endcase
+
+        // sum pass
+        r1_live <= state == SUM && sum_left != 16'd0;
+        r1_open <= open_sign[sum_index];
+        r1_plus <= in_plus[sum_index];
+        r1_tube <= hit_word[66:58];
+        r1_base <= hit_word[57:39];
+        r1_rs <= hit_word[38:27];
+        r1_ru <= hit_word[26:15];
+        r1_z <= hit_word[14:0];
+
+        r2_live <= r1_live;
+        r2_open <= r1_open;
+        r2_plus <= r1_plus;
+        r2_rank <= popcount16(open_sign & below);
+        r2_base <= r1_base;
+        r2_rs <= r1_rs;
+        r2_ru <= r1_ru;
+        r2_z <= r1_z;
+
+        r3_live <= r2_live;
+        r3_enum <= r2_enum;
+        r3_rank <= r2_rank[2:0];
+        r3_q <= r2_rs[6:0];
+        r3_lever <= new_lever;
+        r3_x <= new_x;
+
+        s3_live <= {s3_live[0], r3_live};
+        if (r3_live) begin
+            sum_a <= sum_a + {{4{r3_lever[11]}}, r3_lever};
+            sum_x <= sum_x + {{4{r3_x[7]}}, r3_x};
+            if (r3_enum) begin
+                open_a[r3_rank] <= r3_lever;
+                open_p[r3_rank] <= r3_x;
+                open_q[r3_rank] <= r3_q;
+                opens <= opens + 1'b1;
+                init_a <= init_a + $signed({4'd0, r3_q});
+            end
+        end
+        if (s3_live[1]) begin
+            sum_ax <= sum_ax + product[0][21:0];
+            sum_aa <= sum_aa + product[1][24:0];
+            sum_xx <= sum_xx + product[2][17:0];
+        end
+
+        // coefficients, products of the step two cycles back
+        case (tag_kind[1])
+            3'd1: begin
+                n_saa <= {product[2][13:0], 15'd0} + product[1][28:0];
+                sa_sx0 <= product[0][25:0];
+            end
+            3'd2: begin
+                caa <= n_saa - product[2][28:0];
+                cax0 <= $signed({product[0][10:0], 15'd0}) + product[1][25:0] - sa_sx0;
+            end
+            3'd3: begin
+                a_tilde[tag_open[1]] <= product[0][16:0] - {sum_a[15], sum_a};
+                p_tilde[tag_open[1]] <= product[1][12:0] - {sum_x[11], sum_x};
+                qa[tag_open[1]] <= product[2][18:0];
+                init_qa <= init_qa + {{2{product[2][18]}}, product[2][18:0]};
+            end
+            3'd4: begin
+                psi[tag_open[1]] <= product[0][17:0];
+                pi_term[tag_open[1]] <= product[1][17:0];
+                pq[tag_open[1]] <= product[2][14:0];
+                init_b <= init_b + {{3{product[0][17]}}, product[0][17:0]};
+                init_pq <= init_pq + {{2{product[2][14]}}, product[2][14:0]};
+            end
+            3'd5: begin
+                lin[tag_open[1]] <= product[0] - product[1];
+                sum_qq <= sum_qq + product[2][15:0];
+            end
+            default: ;
+        endcase
+        lin_add <= tag_kind[1] == 3'd5;
+        lin_open <= tag_open[1];
+        if (lin_add)
+            init_lin <= init_lin + {{4{lin[lin_open][35]}}, lin[lin_open]};
+
+        // solution
+        if (state == SOLVE)
+            case (solve_step)
+                4'd0: begin
+                    sx <= sum_x + {best_a[10], best_a};
+                    sax <= sum_ax + {best_qa[20], best_qa};
+                    sxx <= sum_xx + $signed({2'd0, sum_qq}) + {best_pq, 1'b0};
+                end
+                4'd3: begin
+                    cxx <= product[0][20:0] - product[1][20:0];
+                    sa_sx <= product[2][25:0];
+                end
+                4'd4: begin
+                    cax <= $signed({product[1][10:0], 15'd0}) + product[0][25:0] - sa_sx;
+                    n_caa_low <= product[2][32:0];
+                end
+                4'd5: begin
+                    caa_n <= {product[0][17:0], 15'd0} + n_caa_low;
+                    sx_caa <= $signed({product[2][25:0], 15'd0}) + {{5{product[1][35]}}, product[1]};
+                end
+                4'd6:
+                    chi_num <= $signed({product[0][21:0], 30'd0})
+                             + $signed({{2{product[1][34]}}, product[1][34:0], 15'd0})
+                             + $signed({{2{product[2][34]}}, product[2][34:0], 15'd0});
+                4'd7:
+                    chi_num <= chi_num + {{16{product[0][35]}}, product[0]}
+                             - $signed({product[1][21:0], 30'd0})
+                             - $signed({{1{product[2][35]}}, product[2][34:0], 16'd0});
+                4'd8: begin
+                    chi_num <= chi_num - {{16{product[0][35]}}, product[0]};
+                    offset_num <= sx_caa - $signed({product[2][25:0], 15'd0}) - {{5{product[1][35]}}, product[1]};
+                end
+                default: ;
+            endcase
+
+        // quotients in the order slope, b', chi2
+        if (div_done && (state == SOLVE || state == DIVIDE)) begin
+            case (div_kind)
+                2'd0: result_slope <= div_value[11:0];
+                2'd1: result_intercept <= intercept_full > 21'sd32767 ? 16'sd32767
+                                        : intercept_full < -21'sd32768 ? -16'sd32768
+                                        : intercept_full[15:0];
+                default: result_chi2 <= div_value[7:0];
+            endcase
+            if (div_kind != 2'd2) begin
+                div_go <= 1'b1;
+                div_kind <= div_kind + 1'b1;
+            end
+        end
+
+        if (rgn_final) begin
+            final_seen <= 1'b1;
+            flag_late <= rgn_late;
+            flag_lane <= rgn_lane_err;
+            flag_unsync <= rgn_unsync;
+        end
+
+        if (clear) begin
             state <= rgn_open && !rst_proc ? WAIT : IDLE;
             final_seen <= 1'b0;
             result_sent <= 1'b0;
-        end else begin
-            if (rgn_final) begin
-                final_seen <= 1'b1;
-                flag_late <= rgn_late;
-                flag_lane <= rgn_lane_err;
-                flag_unsync <= rgn_unsync;
-            end
-
-            case (state)
-                WAIT: begin
-                    peak_next <= {best_bin[8], best_bin} + 10'sd1;
-                    if (!accept && !pipe_busy)
-                        state <= WINDOW;
-                end
-                WINDOW: begin
-                    peak_part[0] <= (peak_wide <<< 13) + (peak_wide <<< 8) + (peak_wide <<< 6);
-                    peak_part[1] <= (peak_wide <<< 4) + (peak_wide <<< 2) + peak_wide;
-                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1) begin
-                        in_plus[i3] <= slot_valid[i3] && (slot_bin_plus[i3] == best_bin || slot_bin_plus[i3] == peak_next[8:0]);
-                        in_minus[i3] <= slot_valid[i3] && (slot_bin_minus[i3] == best_bin || slot_bin_minus[i3] == peak_next[8:0]);
-                    end
-                    state <= KEEP;
-                end
-                KEEP: begin
-                    window_ref <= {yref[17], yref} + peak_scaled[25:7];
-                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1) begin
-                        keep[i3] <= (in_plus[i3] || in_minus[i3]) && !(|(slot_beaten[i3] & (in_plus | in_minus)));
-                        open_sign[i3] <= in_plus[i3] && in_minus[i3] && !(|(slot_beaten[i3] & (in_plus | in_minus)));
-                    end
-                    state <= COUNT;
-                end
-                COUNT: begin
-                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1)
-                        below_open[i3] <= popcount16(slot_below[i3] & open_sign);
-                    open_total <= popcount16(open_sign);
-                    kept_count <= popcount16(keep);
-                    state <= RANK;
-                end
-                RANK: begin
-                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1)
-                        open_rank[i3] <= below_open[i3] > 5'd5 ? 3'd7 : below_open[i3][2:0];
-                    open_count <= open_total > 5'd6 ? 3'd6 : open_total[2:0];
-                    state <= LOAD;
-                end
-                LOAD: begin
-                    for (i3 = 0; i3 < SLOTS; i3 = i3 + 1) begin
-                        open_fit[i3] <= open_sign[i3] && open_rank[i3] != 3'd7;
-                        fit_x[i3] <= x_used[i3][7:0];
-                        if (open_sign[i3] && open_rank[i3] != 3'd7)
-                            fit_a[i3] <= slot_a_open[i3];
-                        else if (in_plus[i3])
-                            fit_a[i3] <= slot_a_plus[i3];
-                        else
-                            fit_a[i3] <= slot_a_minus[i3];
-                    end
-                    result_intercept <= 16'sd0;
-                    result_slope <= 12'sd0;
-                    result_chi2 <= 8'd0;
-                    if (matched > 6'd16) begin
-                        result_quality <= 3'd4;
-                        result_hits <= matched > 6'd31 ? 5'd31 : matched[4:0];
-                        state <= DONE;
-                    end else if (kept_count < 5'd3) begin
-                        result_quality <= 3'd3;
-                        result_hits <= kept_count;
-                        state <= DONE;
-                    end else begin
-                        result_quality <= 3'd0;
-                        result_hits <= kept_count;
-                        fit_start <= 1'b1;
-                        state <= FIT;
-                    end
-                end
-                FIT:
-                    if (fit_done) begin
-                        result_intercept <= intercept_full > 21'sd32767 ? 16'sd32767
-                                          : intercept_full < -21'sd32768 ? -16'sd32768
-                                          : intercept_full[15:0];
-                        result_slope <= fit_slope;
-                        result_chi2 <= fit_chi2;
-                        state <= DONE;
-                    end
-                DONE:
-                    if (final_seen && !result_sent) begin
-                        result_sent <= 1'b1;
-                        result_pulse <= 1'b1;
-                    end
-                default: ;
-            endcase
+            r1_live <= 1'b0;
+            r2_live <= 1'b0;
+            r3_live <= 1'b0;
+            s3_live <= 2'd0;
+            div_go <= 1'b0;
+            walk_init <= 1'b0;
+            tag_kind[0] <= 3'd0;
+            tag_kind[1] <= 3'd0;
         end
     end
 
-    // Fitter operands, open hits numbered by ascending tube
-    wire [SLOTS*12-1:0] fit_a_bus;
-    wire [SLOTS*8-1:0]  fit_x_bus;
-    wire [SLOTS*7-1:0]  fit_q_bus;
-    wire [SLOTS*3-1:0]  fit_rank_bus;
-
-    genvar g;
-    generate
-        for (g = 0; g < SLOTS; g = g + 1) begin : bus
-            assign fit_a_bus[12*g +: 12] = fit_a[g];
-            assign fit_x_bus[8*g +: 8] = fit_x[g];
-            assign fit_q_bus[7*g +: 7] = slot_rs[g];
-            assign fit_rank_bus[3*g +: 3] = open_rank[g];
+    // Gray-order walk of the open signs and the score pipeline
+    always @(posedge clk_proc) begin
+        if (walk_init) begin
+            e0_live <= 1'b1;
+            e0_code <= 6'd0;
+            e0_a <= init_a;
+            e0_b <= init_b;
+            e0_lin <= init_lin;
+            e0_qa <= init_qa;
+            e0_pq <= init_pq;
+            walk_step <= 7'd0;
+            flip <= 3'd0;
+            walk_last <= (7'd1 << opens) - 7'd1;
+            best_any <= 1'b0;
+        end else if (e0_live) begin
+            if (walk_step == walk_last) begin
+                e0_live <= 1'b0;
+            end else begin
+                walk_step <= walk_step + 1'b1;
+                flip <= trailing_zeros(walk_after);
+                e0_code[flip] <= flip_down;
+                e0_a <= step_a[11:1];
+                e0_b <= step_b[21:1];
+                e0_lin <= step_lin[40:1];
+                e0_qa <= step_qa[21:1];
+                e0_pq <= step_pq[17:1];
+            end
         end
-    endgenerate
 
-    mdt_engine_fit fitter (
-        .clk(clk_proc),
-        .clear(rst_proc || rgn_open),
-        .start(fit_start),
-        .hits(kept_count),
-        .open_hits(open_count),
-        .use_mask(keep),
-        .open_mask(open_fit),
-        .lever(fit_a_bus),
-        .offset(fit_x_bus),
-        .spread(fit_q_bus),
-        .rank(fit_rank_bus),
-        .done(fit_done),
-        .slope(fit_slope),
-        .intercept(fit_offset),
-        .chi2(fit_chi2)
-    );
+        // stage 1: A squared and the low part of |B| squared on the lanes
+        e_live[1] <= e0_live;
+        e_code[1] <= e0_code;
+        e_a[1] <= e0_a;
+        e_qa[1] <= e0_qa;
+        e_pq[1] <= e0_pq;
+        e_lin[1] <= e0_lin;
+        e_bh[1] <= b_magnitude[18:17];
+        e_bl1 <= b_magnitude[16:0];
+
+        // stage 2: cross term of |B| squared
+        e_live[2] <= e_live[1];
+        e_code[2] <= e_code[1];
+        e_a[2] <= e_a[1];
+        e_qa[2] <= e_qa[1];
+        e_pq[2] <= e_pq[1];
+        e_lin[2] <= e_lin[1];
+        e_bh[2] <= e_bh[1];
+        e_bhbl2 <= (e_bh[1][0] ? {2'd0, e_bl1} : 19'd0) + (e_bh[1][1] ? {1'b0, e_bl1, 1'b0} : 19'd0);
+
+        // stage 3: Caa_h times the low 16 bits of A squared
+        e_live[3] <= e_live[2];
+        e_code[3] <= e_code[2];
+        e_a[3] <= e_a[2];
+        e_qa[3] <= e_qa[2];
+        e_pq[3] <= e_pq[2];
+        e_lin[3] <= e_lin[2];
+        e_a2h3 <= product[0][17:16];
+        e_b2[3] <= $signed({8'd0, product[2][33:0]}) + $signed({5'd0, e_bhbl2, 18'd0})
+                 + $signed({4'd0, bh_square, 34'd0});
+
+        e_live[4] <= e_live[3];
+        e_code[4] <= e_code[3];
+        e_a[4] <= e_a[3];
+        e_qa[4] <= e_qa[3];
+        e_pq[4] <= e_pq[3];
+        e_lin[4] <= e_lin[3];
+        e_b2[4] <= e_b2[3];
+        e_ca2h4 <= (e_a2h3[0] ? {2'd0, caa_h} : 18'd0) + (e_a2h3[1] ? {1'b0, caa_h, 1'b0} : 18'd0);
+
+        // stage 5 and 6: J' = 2 L - Caa_h A^2 - B^2
+        e_live[5] <= e_live[4];
+        e_code[5] <= e_code[4];
+        e_a[5] <= e_a[4];
+        e_qa[5] <= e_qa[4];
+        e_pq[5] <= e_pq[4];
+        e_s5 <= $signed({8'd0, product[1][33:0]}) + $signed({8'd0, e_ca2h4, 16'd0});
+        e_t5 <= {{1{e_lin[4][39]}}, e_lin[4], 1'b0} - e_b2[4];
+
+        e_live[6] <= e_live[5];
+        e_code[6] <= e_code[5];
+        e_a[6] <= e_a[5];
+        e_qa[6] <= e_qa[5];
+        e_pq[6] <= e_pq[5];
+        e_score6 <= e_t5 - e_s5;
+
+        // lowest score, ties to the lowest combination
+        if (e_live[6] && (!best_any || e_score6 < best_score || (e_score6 == best_score && e_code[6] < best_code))) begin
+            best_any <= 1'b1;
+            best_score <= e_score6;
+            best_code <= e_code[6];
+            best_a <= e_a[6];
+            best_qa <= e_qa[6];
+            best_pq <= e_pq[6];
+        end
+
+        if (clear) begin
+            e0_live <= 1'b0;
+            e_live <= 6'd0;
+        end
+    end
 
     // Result, highest quality code wins
     wire [2:0] flagged_quality = flag_unsync ? 3'd7

@@ -1,99 +1,106 @@
-// Rounding divider, floor((2 num + den) / (2 den)) saturated to [SAT_LO, SAT_HI]
-module mdt_engine_div #(
-    parameter NUM_BITS = 44,
-    parameter DEN_BITS = 36,
-    parameter QUO_BITS = 12,
-    parameter OUT_BITS = 12,
-    parameter signed [OUT_BITS-1:0] SAT_LO = -2048,
-    parameter signed [OUT_BITS-1:0] SAT_HI = 2047
-) (
-    input  wire                       clk,
-    input  wire                       clear,
-    input  wire                       start,
-    input  wire signed [NUM_BITS-1:0] num,
-    input  wire        [DEN_BITS-1:0] den,
-    output reg                        done,
-    output reg  signed [OUT_BITS-1:0] quotient
+// Rounding divider shared by the three quotients of the fit
+//
+// Computes floor((2 num + den) / (2 den)) and saturates it to the range of
+// the quotient kind. A negative dividend is biased by the divisor minus one,
+// so that the magnitude quotient gives the floor. The dividend bits above the
+// quotient width are compared with the divisor once, which saturates on a
+// fit, and the rest are brought down two per cycle against one, two and
+// three times the divisor.
+module mdt_engine_div (
+    input  wire               clk,
+    input  wire               clear,
+    input  wire               start,
+    input  wire [1:0]         kind,         // 0 slope, 1 intercept, 2 chi2
+    input  wire signed [51:0] num,
+    input  wire        [39:0] den,
+    output reg                done,
+    output reg  signed [15:0] quotient
 );
-    localparam WORK = NUM_BITS + 2;
-    localparam DIV_BITS = DEN_BITS + 1 + QUO_BITS;
-    localparam WIDE = (WORK > DIV_BITS ? WORK : DIV_BITS) + 1;
+    localparam IDLE = 3'd0, LOAD = 3'd1, SPLIT = 3'd2, STEP = 3'd3, ROUND = 3'd4;
 
-    // Start takes three cycles: 2 num + den, its magnitude, then the range
-    // check, one carry chain each. A negative dividend is biased by
-    // divisor - 1 (divisor + ~twice) so that the magnitude quotient gives
-    // the floor.
-    reg                    load_twice, load_magnitude;
-    reg signed [WORK-1:0]  twice;
-    reg        [WIDE-1:0]  divisor;
-    reg        [WIDE-1:0]  magnitude;
-    reg                    negative;
+    reg        [2:0]  phase;
+    reg        [1:0]  held_kind;
+    reg signed [52:0] twice;
+    reg        [40:0] divisor;
+    reg        [42:0] divisor3;
+    reg        [51:0] magnitude;
+    reg        [40:0] remainder;
+    reg        [15:0] low;
+    reg        [15:0] bits;
+    reg        [3:0]  count;
+    reg               negative;
 
-    wire [WIDE-1:0] twice_wide = {{WIDE-WORK{twice[WORK-1]}}, twice};
-    wire            overflow = magnitude >= (divisor << QUO_BITS);
+    // quotient width and saturation of each kind
+    wire        [3:0]  steps = held_kind == 2'd0 ? 4'd6 : held_kind == 2'd1 ? 4'd8 : 4'd4;
+    wire signed [16:0] low_limit = held_kind == 2'd0 ? -17'sd2048 : held_kind == 2'd1 ? -17'sd32768 : 17'sd0;
+    wire signed [16:0] high_limit = held_kind == 2'd0 ? 17'sd2047 : held_kind == 2'd1 ? 17'sd32767 : 17'sd255;
 
-    reg [WIDE-1:0]     remainder;
-    reg [WIDE-1:0]     step_div;
-    reg [QUO_BITS-1:0] bits;
-    reg [5:0]          count;
-    reg                busy;
-    reg                finish;
+    // dividend above and below the quotient bits
+    wire [43:0] partial = held_kind == 2'd0 ? {4'd0, magnitude[51:12]}
+                        : held_kind == 2'd1 ? {8'd0, magnitude[51:16]} : magnitude[51:8];
+    wire [15:0] low_first = held_kind == 2'd0 ? {magnitude[11:0], 4'd0}
+                          : held_kind == 2'd1 ? magnitude[15:0] : {magnitude[7:0], 8'd0};
+    wire        overflow = partial >= {3'd0, divisor};
 
-    wire               fits = remainder >= step_div;
-    wire signed [QUO_BITS+1:0] value = negative ? -$signed({2'b00, bits}) : $signed({2'b00, bits});
+    wire [42:0] shifted = {remainder, low[15:14]};
+    // After a fit the remainder is below the divisor, so bits 42:41 are zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [43:0] minus_one = {1'b0, shifted} - {3'd0, divisor};
+    wire [43:0] minus_two = {1'b0, shifted} - {2'd0, divisor, 1'b0};
+    wire [43:0] minus_three = {1'b0, shifted} - {1'b0, divisor3};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        fits_one = !minus_one[43];
+    wire        fits_two = !minus_two[43];
+    wire        fits_three = !minus_three[43];
+
+    wire signed [16:0] value = negative ? -$signed({1'b0, bits}) : $signed({1'b0, bits});
 
     always @(posedge clk) begin
         done <= 1'b0;
-        finish <= 1'b0;
-        load_twice <= start;
-        load_magnitude <= load_twice;
+        case (phase)
+            LOAD: begin
+                negative <= twice[52];
+                magnitude <= twice[52] ? {11'd0, divisor} + ~twice[51:0] : twice[51:0];
+                divisor3 <= {1'b0, divisor, 1'b0} + {2'd0, divisor};
+                phase <= SPLIT;
+            end
+            SPLIT:
+                if (overflow) begin
+                    quotient <= negative ? low_limit[15:0] : high_limit[15:0];
+                    done <= 1'b1;
+                    phase <= IDLE;
+                end else begin
+                    remainder <= partial[40:0];
+                    low <= low_first;
+                    bits <= 16'd0;
+                    count <= steps;
+                    phase <= STEP;
+                end
+            STEP: begin
+                remainder <= fits_three ? minus_three[40:0] : fits_two ? minus_two[40:0]
+                           : fits_one ? minus_one[40:0] : shifted[40:0];
+                low <= {low[13:0], 2'b00};
+                bits <= {bits[13:0], fits_two, fits_three || (fits_one && !fits_two)};
+                count <= count - 1'b1;
+                if (count == 4'd1)
+                    phase <= ROUND;
+            end
+            ROUND: begin
+                quotient <= value < low_limit ? low_limit[15:0] : value > high_limit ? high_limit[15:0] : value[15:0];
+                done <= 1'b1;
+                phase <= IDLE;
+            end
+            default: ;
+        endcase
 
         if (start) begin
-            twice <= {num[NUM_BITS-1], num, 1'b0} + {{WORK-DEN_BITS{1'b0}}, den};
-            divisor <= {{WIDE-DEN_BITS-1{1'b0}}, den, 1'b0};
+            twice <= {num, 1'b0} + {13'd0, den};
+            divisor <= {den, 1'b0};
+            held_kind <= kind;
+            phase <= LOAD;
         end
-        if (load_twice) begin
-            negative <= twice[WORK-1];
-            magnitude <= twice[WORK-1] ? divisor + ~twice_wide : twice_wide;
-        end
-
-        if (load_magnitude) begin
-            remainder <= magnitude;
-            step_div <= divisor << (QUO_BITS - 1);
-            bits <= {QUO_BITS{1'b0}};
-            count <= QUO_BITS[5:0];
-            busy <= !overflow;
-            if (overflow) begin
-                quotient <= negative ? SAT_LO : SAT_HI;
-                done <= 1'b1;
-            end
-        end else if (busy) begin
-            if (fits)
-                remainder <= remainder - step_div;
-            step_div <= step_div >> 1;
-            bits <= {bits[QUO_BITS-2:0], fits};
-            count <= count - 1'b1;
-            if (count == 6'd1) begin
-                busy <= 1'b0;
-                finish <= 1'b1;
-            end
-        end
-
-        if (finish) begin
-            if (value < $signed({{QUO_BITS+2-OUT_BITS{SAT_LO[OUT_BITS-1]}}, SAT_LO}))
-                quotient <= SAT_LO;
-            else if (value > $signed({{QUO_BITS+2-OUT_BITS{SAT_HI[OUT_BITS-1]}}, SAT_HI}))
-                quotient <= SAT_HI;
-            else
-                quotient <= value[OUT_BITS-1:0];
-            done <= 1'b1;
-        end
-
         if (clear) begin
-            load_twice <= 1'b0;
-            load_magnitude <= 1'b0;
-            busy <= 1'b0;
-            finish <= 1'b0;
+            phase <= IDLE;
             done <= 1'b0;
         end
     end

@@ -1,16 +1,17 @@
 Segment engine
 ==============
 
-An engine serves one region of one chamber at a time. It calibrates every
-matched hit into its two tangent candidates, tracks the best two-bin window
-while hits arrive, selects the hits and signs at the peak, and fits the
-open-sign combinations with the integer arithmetic of the fit arithmetic
-section. The result leaves once, after the fit is done and ``rgn_final`` has
-come. Nothing is kept from one region to the next.
+An engine serves one region of one chamber at a time. Hits are calibrated
+one per cycle into their two tangent candidates and kept in a store of 16
+slots, and the peak search keeps pace with the arrivals. After the last hit
+the engine works serially on three shared 18 x 18 multipliers: one pass over
+the stored hits for the sums, the coefficients of the open hits, one sign
+combination per cycle for the score, and the exact solution with one shared
+divider. The arithmetic is that of the fit arithmetic section, bit for bit.
+Nothing is kept from one region to the next.
 
-The RTL is ``rtl/mdt_engine.v`` with three submodules: ``mdt_engine_ram``
-(one table RAM), ``mdt_engine_fit`` (sums, score, enumeration and solution)
-and ``mdt_engine_div`` (rounding divider).
+The RTL is ``rtl/mdt_engine.v`` with two submodules, ``mdt_engine_ram`` (one
+table RAM) and ``mdt_engine_div`` (the rounding divider).
 
 Ports
 -----
@@ -30,6 +31,7 @@ rgn_slope       16     in   M, signed.
 rgn_s           17     in   S.
 rgn_u           16     in   U, signed.
 rgn_yref        18     in   y\ :sub:`ref`, signed, LU.
+cfg_road        13     in   R, LU, latched with ``rgn_open``.
 hit_valid       1      in   One matched hit, at most one per cycle.
 hit_tube        9      in   Tube number.
 hit_d           17     in   d = (t − 32 N) mod 114048.
@@ -38,8 +40,6 @@ rgn_final       1      in   Pulse. The three flags below are valid in this cycle
 rgn_late        1      in   Quality 1 flag.
 rgn_lane_err    1      in   Quality 2 flag.
 rgn_unsync      1      in   Quality 7 flag.
-cfg_road        13     in   Road half-width R in LU, 0 to 8191. Static, taken at
-                            ``rgn_open``.
 res_valid       1      out  Pulse, exactly once per region that saw ``rgn_final``
                             before the next ``rgn_open`` or ``rst_proc``.
 res_intercept   16     out  Segment field intercept, valid with ``res_valid``.
@@ -58,9 +58,9 @@ tbl_rdata       32     out  Readback, two ``clk_sys`` cycles after the address.
 
 Hits are taken from the cycle after ``rgn_open`` up to and including the
 cycle of ``hit_done`` or ``rgn_final``, whichever comes first. Hits outside
-that interval, and all inputs while ``rst_proc`` is asserted, are ignored. ``rst_proc`` has the
-same effect as ``rgn_open`` without opening a region, so no result follows
-until the next ``rgn_open``.
+that interval, and all inputs while ``rst_proc`` is asserted, are ignored.
+``rst_proc`` has the same effect as ``rgn_open`` without opening a region,
+so no result follows until the next ``rgn_open``.
 
 Tables
 ------
@@ -80,12 +80,9 @@ radius     2048 x 10     bank, r(t) index    r
 
 The tube table is split into y and (t0, z) because the host writes the two
 tube words separately, and a split by word needs no byte enables. Yosys maps
-the three RAMs onto five DP16KD (``mapping memory ... via $__DP16KD_`` for
-each of them in the synthesis log).
-
-Readback words carry the fields in their interface positions and zero
-elsewhere, so word 1 reads back t0 in bits 26:16 and z in bits 14:0 with bit
-15 zero.
+the three RAMs onto five DP16KD. Readback words carry the fields in their
+interface positions and zero elsewhere, so word 1 reads back t0 in bits 26:16
+and z in bits 14:0 with bit 15 zero.
 
 Operation
 ---------
@@ -93,118 +90,141 @@ Operation
 Calibration
 ~~~~~~~~~~~
 
-A hit goes through eight registered stages, one hit per cycle, and its two
-candidates enter the candidate array nine cycles after ``hit_valid``. The
-fit works on rs and base in LU, while the bins come from the fine terms at
-LU/4 (rs4, mz4 and e4 of the units table).
+A hit goes through seven registered stages and is stored seven cycles after
+``hit_valid``. Rounded shifts are taken as ((p >> (s − 1)) + 1) >> 1, which
+equals (p + 2\ :sup:`s−1`) >> s and needs a carry chain only over the bits
+kept.
 
 =====  ===================================================================
 Cycle  Work
 =====  ===================================================================
 0      tube_y and tube_zt are read at (bank, tube)
 1      RAM outputs are registered
-2      k = clamp(d − t0, 0, 1023) addresses r(t), M z is multiplied,
-       4 y + 43200 − 4 y\ :sub:`ref` is formed
-3      r is read, mz and mz4 are rounded, base = y − mz and
-       e4 + 43200 are formed
-4      r S and r U are multiplied, z + 8 is formed, base is tested
-       against the road
-5      rs, rs4, ru, b+, b−, e4 ± rs4 + 43200, and a' for α = +1,
-       α = −1 and an open sign
-6      u = 3 (e4 ± rs4 + 43200), then (u >> 5) · 10486 as two partial
-       sums of shifts
-7      the bins of both candidates and each bin ± 1 are registered
-8      a hit inside the road is counted, its candidates are compared
-       with the held ones and stored
+2      k = clamp(d − t0, 0, 1023) addresses r(t), M z is multiplied
+3      r is read, base = y − mz and e4 = 4 y − mz4 − 4 y\ :sub:`ref`
+4      r S and r U are multiplied, 3 e4 + 129600 is formed, the road test
+5      rs, ru, rs4, and u = 3 e4 + 129600 ± 3 rs4, then u >> 5
+6      (u >> 5) · 10486 on one multiplier for each candidate
+7      bins, and the hit is stored if it lies inside the road
 =====  ===================================================================
 
-At ``rgn_open`` the engine latches y\ :sub:`ref` − R, y\ :sub:`ref` + R and
-43200 − 4 y\ :sub:`ref`, so the road test is two comparisons of base and
-the fine offset needs no subtraction of its own. A hit outside the road
-still runs through the pipeline, but at cycle 8 it is neither counted nor
-stored, so it can neither take a slot nor push the region to quality 4.
+Every hit inside the road is counted. The first 16 are stored, and a region
+with more hits gets quality 4 whatever is stored.
 
-The −162 of the bin rule is folded into the second partial sum as
-−162 · 2\ :sup:`18`, which leaves the truncating shift exact. Bins are
-9-bit signed. Inside the road e4 lies within ±(4 R + 2) and rs4 is at most
-9150 (r = 1023 and m̄ = ±2), so e4 ± rs4 lies within ±41,916. Then u is positive, u >> 5 stays
-below 8,192, and every bin lies between −158 and 157, with room for bin + 1
-and bin − 1. The bins of a hit outside the road can be anything, because
-they are never used.
+Hit store
+~~~~~~~~~
 
-For example, with y\ :sub:`ref` = 31000 and a hit whose base is 31135,
-e4 + 43200 is 43740. A candidate with rs4 = 1000 has u = 134220,
-u >> 5 = 4194, and bin (4194 · 10486) >> 18 − 162 = 167 − 162 = 5.
+The store keeps tube, d and the two bins of each hit in registers, because
+the comparators need them all at once. Base, rs, ru, z and tube go to a
+16-word distributed RAM that the sum pass reads one slot per cycle.
 
-Candidates and peak
-~~~~~~~~~~~~~~~~~~~
+When a hit is stored, it is compared with every held hit once by tube and
+once by d. Two rows of bits are written for the new slot only: which earlier
+hits beat it (same tube, d lower or equal) and which earlier hits it beats
+(same tube, d lower). The pair (i, j) with j stored later is read from row j,
+so the duplicate rule needs no other comparison and no bit is ever written
+from another slot's store.
 
-The array holds 16 hits with both candidates each. A hit inside the road
-past the sixteenth is counted in the matched-hit count but not stored,
-because the region will carry quality 4. With each new pair (bins u and v)
-every held candidate is compared with u − 1, u, u + 1, v − 1, v and v + 1. Four cycles later the
-engine knows the window counts of bins u, u − 1, v and v − 1, which are the
-only bins whose count can change. A bin's count depends only on the bin and
-never falls, so the best (count, bin) pair is kept in a register and
-compared with those four only. The result equals the full search over all
-candidates, in every arrival order.
+Peak search
+~~~~~~~~~~~
 
-At the same time the new hit is compared with the held ones by tube and d.
-Two 16 x 16 bit masks record which hit beats which under the duplicate-tube
-rule (lower d, or the earlier copy of the same hit) and which has the lower
-tube. Selection needs no further comparison of tubes.
+The peak search walks the stored candidates in storage order, one per
+cycle. For candidate bin c, 32 comparators find every held candidate at
+c − 1, c and c + 1, which gives the window counts of bins c − 1 and c over
+all candidates stored so far. The pair with the higher count (ties to the
+lower bin, and bin c − 1 only if it holds a candidate) is compared with the
+running best. Counts only grow, and the last evaluation of every bin happens
+after the last candidate that can change its count, so the running best
+equals the full search in every arrival order. With one hit every cycle the
+walk falls behind by up to 16 cycles, and with one hit every second cycle it
+keeps pace.
 
 Selection
 ~~~~~~~~~
 
-When the hits are over and the pipeline is empty, five cycles select the
-hits: the window test (with the two partial products of C), the duplicate
-rule (with their sum shifted and added to y\ :sub:`ref`), the count of open
-hits on lower tubes, the open-hit rank, and the fitter operands. An open hit
-of rank 6 or more becomes a fixed hit with α = +1. A region with more than
-16 hits inside the road gets quality 4 and a region with fewer than three
-selected hits gets quality 3, with no fit in either case.
+The same comparators, loaded with the peak P, give the window test for all
+candidates in one cycle. A hit is kept when one of its candidates is in bins
+P or P + 1 and no kept-window hit on its tube beats it. It is open when both
+are. C is formed from P + 1 by shifts and adds over two cycles. Selection
+takes four cycles from the peak to the first cycle of the sum pass.
 
-Fitter
-~~~~~~
+Sum pass
+~~~~~~~~
 
-The fitter shares eight 18 x 18 multipliers between all its products under
-a fixed schedule. The operands are registered in front of each multiplier,
-because a MULT18X18D without its own registers takes 6.5 ns, so a product is
-used two steps after its operands are chosen.
+The kept hits are read one per cycle in slot order, and the others are
+skipped. For each kept hit, the open hits with a lower tube are counted (16 tube comparators) to give the rank of an open hit.
+An open hit of rank 6 or more becomes a fixed hit with α = +1. a', x0 (or p)
+are formed, and the three multipliers give a'·x0, a'² and x0², which are
+summed into Sax0, Saa and Sxx0. The open hits of rank 0 to 5 are written to a
+six-entry table of a', p and q, in rank order.
 
-========  ====================================================================
-Steps     Work
-========  ====================================================================
-0 to 5    Sums Sa, Saa, Sx0 and Sax0, four hits per step. The open hits are
-          copied into six registers in rank order.
-4 to 8    n a', n p, Sa², Sa Sx0, n Saa, n Sax0 and all q\ :sub:`i` q\ :sub:`j`,
-          giving ã and p̃ (steps 6 to 8), Caa and Cax0 (step 8).
-9 to 11   h (step 9), then Caa_h and â (step 10) and Ĉ (step 11). The
-          priority encoder, the barrel shifter and the saturation take a
-          step each.
-9 to 18   π, ψ, L̂ (step 16) and Q̂ (step 18), 42 products over eight steps.
-19        Enumeration starts. Sxx0 and the open-hit products of the
-          solution use the idle multipliers in steps 19 to 25.
-========  ====================================================================
+Coefficients
+~~~~~~~~~~~~
 
-Four enumerators each hold a score and the six local fields
-h\ :sub:`i` = L̂\ :sub:`i` + Σ α\ :sub:`k` Q̂\ :sub:`ik` of their
-current combination. Enumerator e gives open hits 4 and 5 the signs of its
-bits 0 and 1. All four first switch the open hits on one per step (o steps,
-adding the hit's field to the score and its Q̂ column to the other fields),
-then walk the signs of open hits 0 to 3 in Gray order (2\ :sup:`min(o,4)` − 1
-steps, each adding twice the field with its new sign). Every combination
-visited is compared with the enumerator's best, ties going to the lower
-index, and the four bests are merged in two more steps. With o below 5 the
-extra enumerators repeat combinations already visited, which is harmless.
+The same three multipliers then work through a fixed schedule that depends
+only on the number o of enumerated open hits. A product is used two cycles
+after its operands are chosen.
 
-The kept combination is then solved exactly. Its Sx, Sax and Sxx are formed
-by additions, and the multipliers give Cxx, Cax, K, n Caa and the
-numerator of b' in three rounds. Three restoring dividers give slope (12
-quotient bits), b' (16) and chi2 (8). Each takes three cycles to form
-2 num + den, its magnitude and the saturation check, then one quotient bit
-per cycle.
+=============  ========================================================
+Steps          Products and results
+=============  ========================================================
+0, 1           Sa·Sx0, n·Saa, Sa², n·Sax0, giving Caa and Cax0 (step 3)
+4 to 6         h, then Caa_h and Cax0 >>> h, then Ĉ
+2 to o + 1     n·a', n·p and q·a' per open hit, giving ã and p̃
+from 5         q·â, q·p̃ and q·p per open hit, giving ψ, π and p·q
+from 8         Caa_h·π, Ĉ·ψ and q² per open hit, giving L̂
+=============  ========================================================
+
+The second group starts at max(5, o + 2) and the third three steps or o
+steps later, whichever is later. Without open hits the walk needs none of
+the per-hit terms, and the coefficients end after step 6.
+
+Enumeration
+~~~~~~~~~~~
+
+The score of a combination is built from three sums over the open hits
+that change by one term per sign flip:
+
+.. code-block:: text
+
+   A = Σ α_j q_j     B = Σ α_j ψ_j     L = Σ α_j L̂_j
+   J' = 2 L − Caa_h A² − B² = 2 J − Caa_h Σ q_j² − Σ ψ_j²
+
+Because α² = 1, the pair terms of J are −Caa_h (A² − Σ q²) / 2 −
+(B² − Σ ψ²) / 2, so J' differs from 2 J by a constant of the region. The
+lowest J' and the lowest J are taken by the same combination, ties
+included. J' fits 42 bits.
+
+The walk visits the combinations in Gray order, starting at c = 0 with every
+open sign +1. Each step flips one sign and adds twice the open hit's terms
+to A, B, L and to two more sums, Σ α q a' and Σ α p q, which the solution
+needs. Each combination then goes through a six-stage pipeline: A² and the
+low 17 bits of |B| squared on two multipliers, Caa_h times the low 16 bits
+of A² on the third (A² is below 2\ :sup:`18`, so its top bits are added by
+shifts), and the score. The lowest score is kept with its index c, ties
+going to the lower c, together with its three sums. The enumeration takes
+2\ :sup:`o` + 8 cycles.
+
+Solution
+~~~~~~~~
+
+For the kept combination, Sx = Sx0 + A, Sax = Sax0 + Σ α q a' and
+Sxx = Sxx0 + Σ q² + 2 Σ α p q. Six steps on the three multipliers form Cxx,
+Cax, n·Caa, Sx·Caa, Sa·Cax, Caa·Cxx and Cax², with wide operands split into
+15-bit low parts. The products are summed into K and the numerator of b'.
+
+One divider serves the three quotients in turn: slope (as soon as Cax is
+known), then b', then chi2. It forms 2 num + den and its magnitude in two
+cycles. The dividend bits above the quotient width are then compared once
+with the divisor, which saturates the quotient on a fit, and the remaining
+bits are brought down two per cycle against one, two and three times the
+divisor. The slope takes 10 cycles, b' 12 and chi2 8, and one more cycle
+each to start the next.
+
+When Caa is 0, every a' is equal, so Cax is 0 too. We then take Caa as 1
+for the solution, which gives exactly the slope 0, b' = round(Sx / n) and
+chi2 = min(255, round(Cxx / 64 n)) of the fit arithmetic, with no separate
+path. The enumeration has already kept c = 0, because every L̂ and ψ is 0.
 
 Result
 ~~~~~~
@@ -217,28 +237,34 @@ for codes 3 and above, and hits is zero for code 7.
 Latency
 -------
 
-Measured in simulation with Icarus on a region of 16 hits (12 near their
-wires, six signs enumerated, four noise hits), hits on every second cycle:
+Measured in simulation (Verilator, ``tests/engine``) on a region of 16 hits,
+8 of them kept and six signs enumerated, hits on every second cycle,
+``rgn_final`` with the last ``hit_done``:
 
-===============================================  ======
-Interval                                         Cycles
-===============================================  ======
-hit_valid to candidate stored                    9
-last candidate stored to final peak              5
-peak to fitter start (selection)                 6
-fitter start to enumeration start                20
-enumeration, o = 6 (6 switch-on, 15 flip steps)  22
-merge and solution to divider start              15
-dividers (b' is the longest) to fit done         22
-fit done to res_valid                            2
-last hit_valid to res_valid, rgn_final early     101
-rgn_final to res_valid, fit already done         2
-===============================================  ======
+=================================================  ======
+Interval                                           Cycles
+=================================================  ======
+hit_valid to hit stored                            7
+last hit stored to peak known                      8
+selection                                          4
+sum pass, 8 kept hits                              12
+coefficients, o = 6                                24
+enumeration, o = 6                                 72
+solution to the first division                     5
+three divisions in turn                            33
+last division to res_valid                         1
+last hit_valid to res_valid, rgn_final early       166
+rgn_final to res_valid, fit already done           2
+=================================================  ======
 
-The fit therefore ends 90 cycles after the last candidate in the worst case,
-against the 32 cycles of the latency budget, so the target is not met. With
-o = 0 (six hits, ten noise hits) the same measurement gives 82 cycles from
-the last hit to ``res_valid``, because the enumeration takes one step.
+With o = 0 (the same hits 400 LU from their wires) the same measurement
+gives 86 cycles from the last hit to ``res_valid``, because the coefficients
+take 7 cycles and the enumeration 9. From the schedule, the sum pass takes
+the number of kept hits plus 4 cycles, the coefficients take 13 cycles for
+o = 1 and 24 for o = 6, and the enumeration 2\ :sup:`o` + 8. The longest
+case is therefore 16 kept hits with six signs enumerated, 8 cycles more than
+the measurement above (174). With hits on every cycle the peak search adds
+up to 16 cycles behind the last hit.
 
 Resources
 ---------
@@ -250,113 +276,47 @@ the clock figures come from nextpnr-ecp5 0.11 out of context (``--85k
 ==================  ==============  ===========================================
 Resource            One engine      Note
 ==================  ==============  ===========================================
-LUT4                16,780
-CCU2C               3,080           two LUT4 each, carry chains
-TRELLIS_FF          10,458
+LUT4                4,015
+CCU2C               1,438           two LUT4 each, carry chains
+TRELLIS_DPR16X4     80              distributed RAM, 16 x 4 each
+TRELLIS_FF          4,436
 DP16KD              5               tube_y 1, tube_zt 2, radius 2
-MULT18X18D          11              3 in calibration, 8 shared in the fitter
-clk_proc            94.18 MHz       seed 1 (99.50 seed 2)
-clk_sys             171.09 MHz      seed 1 (153.40 seed 2)
+MULT18X18D          8               5 in calibration, 3 shared lanes
+clk_proc            116.2 MHz       seed 1 (118.3 seed 2, 122.7 seed 3)
+clk_sys             170.0 MHz       seed 1 (169.5 seed 2, 170.3 seed 3)
 ==================  ==============  ===========================================
 
-The fitter alone (``-top mdt_engine_fit``) is 11,053 LUT4, 2,157 CCU2C and
-6,177 flip-flops, so calibration, the candidate array, the peak and the
-selection take the other 5,727 LUT4, 923 CCU2C and 4,281 flip-flops.
-Counting a CCU2C as two LUT4, one engine uses 22,940 LUT4, and twelve
-would not fit the 83,640 of the device. The requirements' estimate for the
-three engine units comes to about 2,600 LUTs per engine, so the engine is
-about nine times over it. The widest structures are the 16-slot register
-array with its per-slot comparators and multiplexers, the operand
-multiplexers of the eight shared multipliers, and the four enumerators with
-six 40-bit fields each. No finer breakdown was measured.
-
-Against the previous version (13-bit bins of 0.99998 mm and no road, with
-18,338 LUT4, 3,006 CCU2C and 10,573 flip-flops from the same command), the
-engine has 1,558 fewer LUT4 and 115 fewer flip-flops, and 74 more CCU2C.
-Most of the saving is in the candidate comparators, which now compare 9-bit
-bins. The fitter's logic did not change, but its own count moved from
-11,114 to 11,053 LUT4 when its loop variables were renamed. We did not look
-into why.
-
-Seeds 1 and 2 miss 107 MHz on clk_proc. On seed 1 the critical path
-(10.62 ns, of which 9.04 ns is routing) runs from the fitter's step counter
-through the operand selection and the fitter's clock enables into an
-enumerator field and the reset of ``walk_negate``. On seed 2 (10.05 ns,
-8.47 ns routing) it runs from the same counter to the reset of
-``walk_last``. Both lie in the fitter and not in the road or the bins. The
-80 MHz processing clock itself (12.5 ns) is met on both seeds.
-Before the road and the exact bins were added, the same command gave
-104.5, 98.2 and 107.05 MHz on seeds 1, 2 and 3, with the critical path
-also in the fitter. Seed 3 was not rerun on the current RTL.
+Counting a CCU2C as two LUT4, one engine takes 6,891 LUT4. After packing,
+nextpnr reports 8,107 TRELLIS_COMB cells and 80 TRELLIS_RAMW, because each
+distributed RAM takes two COMB cells and one RAMW. By the names of the LUTs
+in the synthesized netlist, the largest users are the operand multiplexers
+of the three shared multipliers (about 620 LUT4, more if the logic named
+after the small distributed RAMs is counted with them), the divider (about
+450 LUT4 and 158 CCU2C), the 32 comparators of the peak search (160 CCU2C)
+and the d comparators of the store (120 CCU2C). Twelve engines at 6,891
+come to 82,692 LUT4, which does not fit the 83,640 of the device next to
+the rest of the design.
 
 Verification
 ------------
 
-The current RTL is checked by the unit testbench (``make tb-engine``, in
-``tests/engine/``), which runs the engine in Verilator with ``cfg_road``
-driven and compares every region with ``engine_fixed``. The results are
-below. The rows other than R = 4000 were run with the testbench binary
-directly (``--road R --regions 1000``).
-
-=========  ==============================  =================================
-R (LU)     Regions compared, mismatched    Other checks of the testbench
-=========  ==============================  =================================
-4000       3,083, 0                        all pass (3,104 passed, 0 failed)
-8191       1,084, 0                        all pass
-1000       1,086, 0                        3 fail (see below)
-0          1,090, 0                        4 fail (see below)
-=========  ==============================  =================================
-
-The checks that fail at R = 1000 and R = 0 are the testbench's fixed
-scenarios (the 17-hit overflow case, the two latency cases and, at R = 0,
-the 3 + 3 tracks), whose hits then lie partly outside the road, so the model
-itself no longer gives the scenario. No region differed from the model.
-The comparison was seen to fail: with the two partial sums of the bin
-subtracted instead of added, 3,002 of the 3,083 regions mismatched.
-
-The Icarus runs described next were made before the road and the exact
-bins were added, against the model of that time. They were not repeated.
-
-The RTL was simulated with Icarus against two references: a Python
-transcription of the fit arithmetic and of the specification's selection
-rules, kept outside the repository, and the C++ model (``engine_fixed`` in
-``model/src/fixed.cpp``). The regions are random: tracks over slopes from
-−0.9 to 0.9 with noise hits, duplicate tubes, repeated hits, overflow
-regions, tube columns that leave four to six signs open, columns that leave
-twelve hits open (so the six-open rule applies), the three flags, and
-regions cut short by ``rst_proc`` or by the next ``rgn_open``, either while
-hits arrive or while the fit runs. The final RTL gave no mismatch with
-either reference over 1,500 regions from six seeds (168 of them cut short,
-49 during the fit), and no ``res_valid`` outside a finished region. A run
-weighted toward cut-short fits (200 regions, 122 cut short during the fit)
-also matched both references. Earlier versions passed a further 3,500
-regions against both references.
-
-The fit is cleared by ``rgn_open`` and ``rst_proc``. Before that clear was
-added, the weighted run gave 11 mismatches in 200 regions, because a divider
-of the abandoned fit could finish inside the next region's fit.
-
-A separate testbench wrote and read back all 4,096 table words (both banks
-of the three tables, tube addresses 0 to 511) with reads on every cycle,
-and every word came back in its interface layout two ``clk_sys`` cycles
-after its address.
-
-The comparison was seen to fail on planted faults: rounding replaced by the
-floor in the divider gave 144 mismatches in 200 regions, and a result pulse
-on every cycle after ``rgn_final`` was counted as 598 extra results. The
-committed unit testbench is separate work.
+The unit testbench (``tests/engine``) was run against this RTL with 3,000
+generator regions and its directed cases: 3,083 regions compared, none
+mismatched, and every other check passed, the latency figures above
+included. The generator and directed regions never reach the high parts of
+the score terms (|B| of 2\ :sup:`17` or more, A\ :sup:`2` of 2\ :sup:`16` or
+more), so a separate harness drives 400 regions of a made-up tube table
+with six open hits at the ends of the lever arm and ten fixed hits near its
+middle, and every fifth region with all wires at one z, so that Caa is 0.
+Those regions reach both high parts (214 and 1,884 of 25,536 scored
+combinations, counted with a copy of the RTL that prints them) and match
+the model. A wrong shift planted in the cross term of B\ :sup:`2` passed the
+unit testbench and was caught by this harness in 16 of 400 regions.
 
 Known shortfalls
 ----------------
 
-* Worst-case fit latency is 90 cycles from the last candidate, against 32.
-* Logic is about nine times the engine's share of the requirements' LUT
-  estimate, so twelve engines do not fit the device.
-* Out of context, clk_proc misses 107 MHz (94.18 and 99.50 MHz on seeds 1
-  and 2, the only seeds run on the current RTL).
-* The testbench's fixed scenarios need R of about 4000. At R = 1000 and
-  R = 0 some of them no longer give their scenario, although every region
-  still matches the model.
-* ``clk_sys`` and ``clk_proc`` were simulated at fixed periods only, and the
-  table port was not exercised while the processing side reads the same
-  bank.
+* Area is 6,891 LUT4 per engine, against 3,500.
+* Worst-case latency is 174 cycles from the last hit, against 50, and the
+  latency budget of the board is not met.
+* The harness of made-up regions is not part of the committed tests.

@@ -2,7 +2,7 @@
 
 TB_ENGINE := build/tbunit/engine
 TB_ENGINE_MODEL := build/tbunit/model
-TB_ENGINE_RTL := rtl/mdt_engine.v rtl/mdt_engine_fit.v rtl/mdt_engine_div.v rtl/mdt_engine_ram.v
+TB_ENGINE_RTL := $(sort $(wildcard rtl/mdt_engine*.v))
 TB_ENGINE_ROAD ?= 4000
 TB_ENGINE_REGIONS ?= 3000
 
