@@ -227,3 +227,38 @@ A hit matches a region of chamber c when its tube lies between the lowest
 and the highest tube of the region's entry, both included. Positions are in the chamber
 frame: y along the tube layers, z across them, with the origin at the middle
 of the chamber.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is
+fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A table swap against an open region of that chamber
+     - The swap waits for the first processing cycle in which no region of the chamber is open. A region opened in the same cycle as the swap uses the bank that was active before it.
+   * - A shadow-table write against a pending swap of the same set
+     - The write is refused with status 2 (busy) and changes nothing, from the write of TABLE_SWAP until the swap has taken place.
+   * - A register access against a domain in reset or without a clock
+     - Status 3 (time-out) after at most 65 system-clock cycles. Table writes need only the system clock and succeed.
+   * - Spy capture writes against spy readout at the SDRAM
+     - Readout goes first. A capture that cannot keep up stops and sets its overflow flag, and the trigger path is never held up.
+   * - Frames on both pretrigger lanes accepted in the same cycle
+     - Lane 0 takes the lowest free slot, lane 1 the next one.
+   * - A fifth region while four slots are busy
+     - The frame is accepted without a slot and its three segment frames leave on time with quality 5.
+   * - A frame arriving as a slot frees
+     - A slot frees at its release, 748 UI after its pretrigger frame start. A frame accepted two lane-clock cycles after the release or later takes it, and an earlier one does not.
+   * - Two hits of one tube in one region
+     - Both are counted. The one with the lower d is used in the fit, and the order of arrival does not matter.
+   * - A repeated request sequence number over UDP
+     - The cached reply is sent again and the request is not executed a second time.
+
+.. include:: spec/protocol.rst
+
+.. include:: spec/spy.rst

@@ -162,3 +162,96 @@ when its three segment frames start. A frame accepted after that time can
 take the slot, so at most four regions are open within any 64 crossings. Where frames end in the same lane-clock cycle on both lanes, lane 0
 takes its slot first. A frame that finds no free slot still produces its
 three segment frames at the fixed time, with quality 5.
+
+Latency
+-------
+
+Every segment frame leaves its pin 768 UI after the first bit of its
+pretrigger frame reached the board's pins. The trigger unit counts the 768 UI
+in the right lane clock from the character position of the K27.7, corrected
+by the tuned input delay, so the exit time is within one UI of 768 for every
+delay tap. The steps in between, as measured in the units' own testbenches,
+are given below in crossings from the pretrigger frame start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Step
+     - Crossings
+     - Measured in
+   * - Frame received and accepted (100 UI of frame and the receiver)
+     - about 11
+     - trigger unit
+   * - Region opens in the matchers and engines (frame, table, S and U)
+     - 17.8 to 22.2
+     - trigger unit
+   * - Hit deadline D at the pins (register, nominal 26, at most 30)
+     - 26
+     -
+   * - Lane receive path, last bit of a word at the pin to the ring
+     - 3.7 to 4.3
+     - lane unit
+   * - Matcher, start of the deadline crossing to the region's last hit (L = 24)
+     - 5.8 to 6.8
+     - matcher unit
+   * - Engine, last hit to result, no open sign (86 cycles)
+     - 34.4
+     - engine unit testbench
+   * - Engine, last hit to result, six open signs (174 cycles)
+     - 69.6
+     - engine schedule
+   * - Result to the release, which is 20 UI before the bit leaves the pin
+     - about 2
+     - trigger unit
+
+At the nominal deadline the steps add up to about 26 + 6.8 + 34.4 + 2 = 69
+crossings for a region without open signs, so no engine result reaches its
+release in time and the segment leaves on time with quality 6 (not
+finished). The plan assumed 16 crossings for the fit, 10 for the opening of a
+region and 3 for the matcher. The fixed latency itself holds, because the
+frame always leaves at its release. Closing the gap needs a faster engine,
+which is the main open item of the design.
+
+Resets and clock loss
+---------------------
+
+The clocks, the resets of each domain and every clock crossing are given in
+the clock and reset plan. Configuration and the active table banks live in
+the system domain, which a loss of the bunch clock never resets, and the
+processing domain receives a fresh copy after every release of its reset, so
+a relock needs no register writes. A reset of one domain alone leaves the
+crossings reset from both sides until both have left reset, and no port
+accepts a transfer while the logic behind it is in reset.
+
+Units
+-----
+
+The sections below describe each unit as built, with its ports, latency and
+resources.
+
+.. include:: spec/lane.rst
+
+.. include:: spec/matcher.rst
+
+.. include:: spec/engine.rst
+
+.. include:: spec/fit_arithmetic.rst
+
+.. include:: spec/trigger.rst
+
+.. include:: spec/registers.rst
+
+.. include:: spec/ethernet.rst
+
+.. include:: spec/monitors.rst
+
+.. include:: spec/model.rst
+
+.. include:: spec/generator.rst
+
+.. include:: spec/unit_tests.rst
+
+.. include:: spec/testbench.rst
+
+.. include:: spec/flow.rst

@@ -28,6 +28,7 @@ def known_misses():
 # name, command, time limit in seconds
 CI_CHECKS = [
     ("lint", "make lint", 600),
+    ("documents", "python3 tests/doccheck.py", 120),
     ("pins", "make pincheck", 120),
     ("cell-models", "make models", 600),
     ("clocks-and-resets", "make tb-clocks", 900),

@@ -199,7 +199,7 @@ The walk visits the combinations in Gray order, starting at c = 0 with every
 open sign +1. Each step flips one sign and adds twice the open hit's terms
 to A, B, L and to two more sums, Σ α q a' and Σ α p q, which the solution
 needs. Each combination then goes through a six-stage pipeline: A² and the
-low 17 bits of |B| squared on two multipliers, Caa_h times the low 16 bits
+low 17 bits of \|B\| squared on two multipliers, Caa_h times the low 16 bits
 of A² on the third (A² is below 2\ :sup:`18`, so its top bits are added by
 shifts), and the score. The lowest score is kept with its index c, ties
 going to the lower c, together with its three sums. The enumeration takes
@@ -304,7 +304,7 @@ The unit testbench (``tests/engine``) was run against this RTL with 3,000
 generator regions and its directed cases: 3,083 regions compared, none
 mismatched, and every other check passed, the latency figures above
 included. The generator and directed regions never reach the high parts of
-the score terms (|B| of 2\ :sup:`17` or more, A\ :sup:`2` of 2\ :sup:`16` or
+the score terms (\|B\| of 2\ :sup:`17` or more, A\ :sup:`2` of 2\ :sup:`16` or
 more), so a separate harness drives 400 regions of a made-up tube table
 with six open hits at the ends of the lever arm and ten fixed hits near its
 middle, and every fifth region with all wires at one z, so that Caa is 0.

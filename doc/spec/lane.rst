@@ -38,7 +38,15 @@ chr_start[1:0]     out   Bit of the IDDRX2F word that carried the first bit of t
                          character, see below
 aligned            out   Character boundary known, characters are being delivered
 ev_realign         out   One-cycle pulse when the boundary moves or is lost
+tap[6:0]           out   DELAYF tap in use, 0 to 127, registered in ``clk_lane``
 =================  ====  ===============================================================
+
+``tap`` is 0 from reset and at every restart of the scan (the cycle after
+LOADN goes low). It changes by one at a time while the delay is stepped,
+two cycles after the rising edge of the MOVE pulse for that step, and holds
+between steps. It therefore counts up through the scan, down during the park
+move, and by 42 taps in either direction when tracking recentres the delay.
+Each tap adds about 25 ps to the input path.
 
 The module has one parameter, ``DWELL_BITS`` (default 9), which sets the scan
 dwell per tap to 2\ :sup:`DWELL_BITS` cycles. Testbenches may lower it to
