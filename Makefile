@@ -17,7 +17,7 @@ STAMP := python3 flow/stamp.py
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all test lint models tb-clocks pincheck synth pack pnr bit mutants clean FORCE
+.PHONY: all test release lint models tb-clocks pincheck synth pack pnr bit mutants clean FORCE
 .DELETE_ON_ERROR:
 
 all: lint models tb-clocks pincheck synth pack
@@ -107,6 +107,18 @@ $(BIT)/inputs.sha256: $(PNR)/mdt_top.config FORCE
 
 $(BIT)/mdt_top.bit: $(BIT)/inputs.sha256
 	ecppack --compress --input $(PNR)/mdt_top.config --bit $@
+
+# Full-size runs outside CI: four seeds, the full physics study, coverage, gate level
+RELEASE_SEEDS := 1 2 3 4
+
+release:
+	$(MAKE) test
+	for seed in $(RELEASE_SEEDS); do $(MAKE) pnr SEED=$$seed & done; wait
+	for seed in $(RELEASE_SEEDS); do test -f build/pnr/seed$$seed/mdt_top.config || exit 1; done
+	$(MAKE) bit SEED=1
+	$(MAKE) -C model study-full
+	$(MAKE) tb-coverage
+	$(MAKE) tb-gate
 
 # Planted faults, each caught by its check in a copy of the tree
 mutants:
