@@ -91,8 +91,8 @@ $(PNR)/mdt_top.config: $(PNR)/inputs.sha256 $(PACK)/pack.log
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/mdt_top.json --lpf $(LPF) --placer static --seed $(SEED) \
 		--report $(PNR)/report.json --placed-svg $(PNR)/placed.svg --textcfg $@.tmp \
 		-l $(PNR)/nextpnr.log > /dev/null 2>&1; echo $$? > $(PNR)/nextpnr.rc
-	grep -v 'fill="none"' $(PNR)/placed.svg > $(PNR)/placed_cells.svg
-	rsvg-convert --width 1000 --background-color white $(PNR)/placed_cells.svg -o $(PNR)/placed.png
+	python3 flow/placement_map.py $(PNR)/placed.svg $(PNR)/placed_map.svg
+	rsvg-convert $(PNR)/placed_map.svg -o $(PNR)/placed.png
 	test $$(stat -c %s $(PNR)/placed.png) -lt 300000
 	python3 flow/timing.py $(PNR)/nextpnr.log $(PNR)/report.json | tee $(PNR)/timing.txt
 	test "$$(cat $(PNR)/nextpnr.rc)" = 0
