@@ -198,9 +198,9 @@ are given below in crossings from the pretrigger frame start.
    * - Engine, last hit to result, no open sign (86 cycles)
      - 34.4
      - engine unit testbench
-   * - Engine, last hit to result, six open signs (174 cycles)
-     - 69.6
-     - engine schedule
+   * - Engine, last hit to result, six open signs (176 cycles)
+     - 70.4
+     - engine unit testbench
    * - Result to the release, which is 20 UI before the bit leaves the pin
      - about 2
      - trigger unit

@@ -259,12 +259,12 @@ rgn_final to res_valid, fit already done           2
 
 With o = 0 (the same hits 400 LU from their wires) the same measurement
 gives 86 cycles from the last hit to ``res_valid``, because the coefficients
-take 7 cycles and the enumeration 9. From the schedule, the sum pass takes
-the number of kept hits plus 4 cycles, the coefficients take 13 cycles for
-o = 1 and 24 for o = 6, and the enumeration 2\ :sup:`o` + 8. The longest
-case is therefore 16 kept hits with six signs enumerated, 8 cycles more than
-the measurement above (174). With hits on every cycle the peak search adds
-up to 16 cycles behind the last hit.
+take 7 cycles and the enumeration 9. The coefficients take 13 cycles for o = 1 and 24 for o = 6, and the
+enumeration 2\ :sup:`o` + 8. The sum pass takes 12 cycles for 8 kept hits
+and 22 for 16. The longest case is 16 kept hits with six signs enumerated,
+measured in the unit testbench with a hit every second cycle (176). With
+hits on every cycle the peak search adds up to 15 more cycles behind the
+last hit, 191 in the same testbench.
 
 Resources
 ---------
@@ -317,6 +317,6 @@ Known shortfalls
 ----------------
 
 * Area is 6,891 LUT4 per engine, against 3,500.
-* Worst-case latency is 174 cycles from the last hit, against 50, and the
+* Worst-case latency is 176 cycles from the last hit, against 50, and the
   latency budget of the board is not met.
 * The harness of made-up regions is not part of the committed tests.

@@ -172,8 +172,8 @@ Running
 .. code-block:: text
 
    make tb-top                    # build once, every test, TB_TOP_JOBS=4 at a time
-   build/tbtop/verilator/Vmdt_top_tb --list
-   build/tbtop/verilator/Vmdt_top_tb --jobs 2 single_region relock
+   build/tb_top/verilator/Vmdt_top_tb --list
+   build/tb_top/verilator/Vmdt_top_tb --jobs 2 single_region relock
    make tb-fourstate              # Icarus, control outputs after reset
    make tb-coverage               # outside CI, line coverage of rtl/
    make tb-gate                   # outside CI, netlist smoke test
@@ -206,7 +206,7 @@ Gate-level smoke test
 
 ``tests/top/gate.ys`` synthesizes ``rtl/`` with ``synth_ecp5 -nowidelut
 -noflatten``, with the stubs handled as in the build flow, and writes the
-netlist to ``build/tbtop/gate/``. The hierarchy is kept so the wrapper can
+netlist to ``build/tb_top/gate/``. The hierarchy is kept so the wrapper can
 still reach the register bus. ``tests/top/gate_models.py`` then lists every
 cell type of the netlist that neither the yosys ECP5 simulation library
 (read from the yosys installation) nor ``sim/ecp5`` defines, and fails if

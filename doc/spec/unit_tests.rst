@@ -7,7 +7,7 @@ against the fixed-point model, and ``make tb-lane`` runs the chamber receiver
 on serial lanes against a reference computed from the character streams.
 Each prints a ``FAIL`` line for every miss, ends with ``N passed, N failed``
 and exits non-zero on any failure. Build and run outputs go to
-``build/tbunit/``.
+``build/tb_engine/`` and ``build/tb_lane/``.
 
 Segment engine
 --------------
@@ -57,9 +57,17 @@ Open signs                  Column tables (every layer of a column on one y, and
                             in odd columns layers 4 and 5 raised by 300 LU) with
                             hits near their wires: four open signs, four with ten
                             noise hits, and six open signs.
-Latency                     16 hits with six open signs, and 16 hits with none
-                            open, one hit every second cycle, ``rgn_final`` with
-                            ``hit_done`` right after the last hit.
+Score limits                2000 regions on made-up tubes (below), 500 of each
+                            kind, written into bank 0 before each region. Every
+                            one must keep 16 hits with six open signs and fit
+                            with quality 0.
+Latency                     16 hits with six open signs (8 kept), and 16 hits
+                            with none open, one hit every second cycle,
+                            ``rgn_final`` with ``hit_done`` right after the last
+                            hit.
+Longest case                One more region of the first score-limit kind, 16
+                            kept with six open signs, hits every second cycle
+                            and then back to back.
 ``rgn_final`` late          Result two cycles after ``rgn_final`` when the fit
                             is done.
 Outside the interval        Hits with ``rgn_open`` and after ``hit_done`` must
@@ -84,38 +92,122 @@ is high to the cycle in which ``res_valid`` is high. The harness reads the
 documented figures from the latency section of the engine document and fails
 if a figure is missing or differs.
 
+Score limits
+~~~~~~~~~~~~
+
+Generator regions never reach the high parts of the combination score, so
+a fault there passes them (the generator row of the results table). The
+score-limit regions are built from the specification's rules instead of
+from a chamber. The made-up table has r(t) = k, so a hit with d = t0 + r
+gets exactly the radius r, and each region writes y, z and t0 of its own 16
+tubes. Tubes are drawn at random from 0 to 431, so tube order and z are
+unrelated, and the hits arrive shuffled with gaps of 0 or 1 cycle. The
+number of regions is a harness option (``--lever-regions``,
+``TB_ENGINE_LEVER`` in make), and with none the reach checks below fail.
+
+Every hit is placed so that one candidate (both for an open hit) lies 4 to
+129 LU above y\ :sub:`ref`, inside bins 0 and 1 with 4 LU to spare. The peak
+is then bin 0 and C = y\ :sub:`ref` + 66. A fixed hit has rs of 150 to
+1000 LU, which puts its other candidate at least 170 LU outside the window.
+An open hit has rs of at most 62 LU and its midpoint at most 62 − rs from
+the window centre. The tube y is base plus M z, rounded as the engine does.
+
+=================  ===============================================================
+Kind               Hits
+=================  ===============================================================
+lever_both_ends    Six open hits, three at z = +12800 to +13300 LU and three at
+                   the same distance below, q of 56 to 62 LU. Ten fixed hits at
+                   z within ±300 LU, x spread over the window. M is random
+                   within ±8000.
+lever_one_end      Six open hits at one end, z of 10500 to 11500 LU, q of 40 to
+                   62 LU. Ten fixed hits within ±1500 LU.
+wide_correlated    All 16 hits at z of ±14000 to ±16000 LU, with x at 50 to 62
+                   LU from the centre on the side of the sign of z. Open hits
+                   have q of 2 to 30 LU. This drives Ĉ into saturation.
+flat               M = 0 and one z for every hit, so ru = 0, every a' is equal
+                   and Caa = 0. Six open hits with q of 40 to 62 LU.
+=================  ===============================================================
+
+The far ends of ``lever_both_ends`` lie beyond 11000 LU on purpose. \|B\| can
+only pass 2\ :sup:`17` when Caa is just below 2\ :sup:`2h+16`, which for a
+3 + 3 split at ±A' (in units of 16 LU) means 96 A'\ :sup:`2` close to
+2\ :sup:`26`, that is A' of 800 to 836 or z of 12800 to 13380 LU. With
+the far ends at 11000 LU the largest \|B\| we saw was 116,085.
+
+The harness reads the score terms of each scored combination from the
+engine's own registers (``e0_b``, ``e0_a``, ``cax_hat``, ``caa_h`` and
+``opens``, made visible by ``--public-flat-rw``) and counts how often each
+high part is reached. The score-limit regions must reach \|B\| ≥ 2\ :sup:`17`,
+A\ :sup:`2` ≥ 2\ :sup:`16`, a saturated Ĉ and open signs with Caa = 0.
+\|B\| must stay below 175,600 and never reach 2\ :sup:`18`. That bound follows
+from q ≤ 70 and from the six â\ :sup:`2` summing to less than n 2\ :sup:`16`
+(Σ ã\ :sub:`k`\ :sup:`2` = n Caa), so \|B\| ≤ 70 √(6 · 2\ :sup:`20`). The
+register names tie the harness to this RTL, and a renamed register breaks
+the build rather than the count.
+
 When a region mismatches, the first one is written to
-``build/tbunit/engine/first_mismatch.txt`` with its tables, parameters, hits,
-gaps and both results. ``make tb-engine-replay`` runs it again.
+``build/tb_engine/first_mismatch.txt`` with its tables, parameters, hits,
+gaps and both results. Made-up tubes are written as ``tube`` lines.
+``make tb-engine-replay`` runs it again.
 
 Results
 ~~~~~~~
 
-The last run was made on an engine RTL that has no ``cfg_road`` and still
-bins candidates by the first rule, (b · 15729) >>> 20, while the
-specification and the model now bin at LU/4 on exact 1 mm bins from
-y\ :sub:`ref`. Every mismatch below comes from that difference.
+Run on the current engine RTL with ``make tb-engine`` (3000 generator
+regions, 2000 score-limit regions, road 4000 LU), about 20 s with the
+build:
 
 =========================================  ========================================
 Check                                      Result
 =========================================  ========================================
-Regions compared with the model            3083, 40 mismatched
-Generator regions                          3000, 38 mismatched
-Generator regions by model quality         2414 fitted, 1 too few, 531 overflow
-3 + 3 tracks                               32, 2 mismatched, all select both
-                                           multilayers
-Directed cases (orders, open signs,        all match
-reset, shadow bank, outside interval)
-Latency, 16 hits, six open                 101 cycles, as documented
-Latency, 16 hits, none open                82 cycles, as documented
+Regions compared with the model            5085, none mismatched
+Generator regions by model quality         2928 fitted, 1 too few, 17 overflow
+Score-limit regions                        2000, all keep 16 with six open
+Checks                                     5114 passed, 1 failed
+Latency, 16 hits, 8 kept, six open         166 cycles, as documented
+Latency, 16 hits, none open                86 cycles, as documented
+Latency, 16 kept, six open                 176 cycles, documented 174, fails
+Latency, 16 kept, six open, back to back   191 cycles
 ``rgn_final`` to ``res_valid``, fit done   2 cycles, as documented
-``cfg_road`` port                          missing, fails
-Run time                                   about 30 s with the build
 =========================================  ========================================
 
-On the RTL of the first binning rule, with the model of that rule, all 3083
-regions matched. The overflow count is high because the road is off. With the
-road, most of these regions fall to 16 hits or fewer.
+The one failure is the longest case. The engine document derives 174
+cycles from the schedule, and the engine takes 176. The harness traces the
+engine state in both latency cases, and the whole difference is in the sum
+pass: 12 cycles for 8 kept hits out of 16 stored, but 22 rather than 20 for
+16 kept. Every other step takes the same time in both. The check compares
+with the figure in the engine document, so it fails until one of the two
+changes.
+
+Scored combinations and the high parts they reach:
+
+============  ============  ============  ==========  ===========  =======
+Regions       Combinations  \|B\| ≥ 2^17  A² ≥ 2^16   Ĉ saturated  Caa = 0
+============  ============  ============  ==========  ===========  =======
+Generator     3,707         0             0           0            0
+Score limits  128,000       1,000         3,006       31,168       32,000
+============  ============  ============  ==========  ===========  =======
+
+The largest \|B\| was 22,032 in generator regions and 149,859 in score-limit
+regions, and the largest A\ :sup:`2` 11,236 and 135,424.
+
+To see that the score-limit regions catch faults in the score, the harness
+was run on copies of the tree with one line of ``rtl/mdt_engine.v`` changed:
+
+=======================================================  ==============================
+Change                                                   Result
+=======================================================  ==============================
+Cross term of B\ :sup:`2`, bit 18 term subtracted        no mismatch
+Cross term of B\ :sup:`2`, bit 17 term taken on bit 18   28 mismatched (lever_both_ends)
+Caa_h A\ :sup:`2`, bit 16 term taken on bit 17           38 mismatched (3
+                                                         lever_both_ends, 35
+                                                         lever_one_end)
+=======================================================  ==============================
+
+The first change is equivalent. Its term is used only when \|B\| ≥
+2\ :sup:`18`, which the bound above rules out, so no input can show it.
+The harness without the score-limit regions passed the other two changes
+(3104 passed, 0 failed on each).
 
 The model selects all six hits of a 3 + 3 track in 30 of the 32 lines. In the
 other two (slope ±0.3, intercept 118 mm), the track's candidates fall in bins
@@ -231,7 +323,10 @@ takes nearly its full length and then waits for the next marker.
 Not covered
 -----------
 
-* The engine road itself, until the engine has ``cfg_road``.
+* Open hits with q above 62 LU. The score-limit regions keep 4 LU of
+  margin to the bin edges, so the last few LU of q up to 70 are not driven.
+* Late, lane-error and unsynchronized flags in the score-limit regions,
+  which are covered by the generator regions.
 * The 14-entry give-up of a joining lane, and the 20-cycle join wait at its
   limit (skews stay below 6 characters).
 * The spy tap of the chamber receiver.

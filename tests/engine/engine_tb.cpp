@@ -11,10 +11,13 @@
 #include <memory>
 #include <sstream>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "Vmdt_engine.h"
+#include "Vmdt_engine___024root.h"
 #include "fixed.h"
+#include "fixed_fit.h"
 #include "generator.h"
 #include "geometry.h"
 
@@ -26,7 +29,7 @@ constexpr int kResultTimeout = 1000;
 constexpr int kRoadOff = 1 << 20;
 
 // Table sets, by number in the replay file
-enum TableSet { kChamber0 = 0, kChamber1 = 1, kChamber2 = 2, kColumnSet = 10, kAlternateSet = 11 };
+enum TableSet { kChamber0 = 0, kChamber1 = 1, kChamber2 = 2, kColumnSet = 10, kAlternateSet = 11, kMadeUpSet = 12 };
 
 int lu(double mm) {
     return int(std::lround(mm / kLengthUnitMm));
@@ -76,6 +79,7 @@ struct Region {
     bool unsynced = false;
     int ending = 0;                  // 0 hit_done then rgn_final, 1 both at once, 2 rgn_final only, 3 rgn_final late
     std::vector<MatchedHit> ignored; // sent with rgn_open and after hit_done, never counted
+    std::vector<std::pair<int, TubeEntry>> tubes;  // tube entries written over the table set
 };
 
 struct Outcome {
@@ -97,6 +101,48 @@ template <typename Top>
 bool drive_road(Top&, int, long) {
     return false;
 }
+
+int sign_extend(uint32_t value, int bits) {
+    int shift = 32 - bits;
+    return int32_t(value << shift) >> shift;
+}
+
+// Score terms of every combination the engine scores, read from its internal
+// registers. The names are those of the RTL, so a renamed register breaks the build.
+struct Reach {
+    long combinations = 0;
+    long b17 = 0;             // |B| >= 2^17
+    long b18 = 0;             // |B| >= 2^18
+    long a16 = 0;             // A^2 >= 2^16
+    long c_saturated = 0;     // C-hat at -2^17 or 2^17 - 1
+    long c_high = 0;          // |C-hat| >= 2^16
+    long flat = 0;            // Caa = 0 with open signs
+    long max_b = 0;
+    long max_a2 = 0;
+
+    void sample(const Vmdt_engine___024root& root) {
+        if (!root.mdt_engine__DOT__e0_live)
+            return;
+        long b = std::labs(long(sign_extend(root.mdt_engine__DOT__e0_b, 21)));
+        long a = sign_extend(root.mdt_engine__DOT__e0_a, 11);
+        long c = sign_extend(root.mdt_engine__DOT__cax_hat, 18);
+        ++combinations;
+        b17 += b >= (1 << 17);
+        b18 += b >= (1 << 18);
+        a16 += a * a >= (1 << 16);
+        c_saturated += c == -(1 << 17) || c == (1 << 17) - 1;
+        c_high += std::labs(c) >= (1 << 16);
+        flat += root.mdt_engine__DOT__caa_h == 0 && root.mdt_engine__DOT__opens != 0;
+        max_b = std::max(max_b, b);
+        max_a2 = std::max(max_a2, a * a);
+    }
+
+    void print(const char* what) const {
+        std::printf("%s: %ld combinations scored, |B| >= 2^17 in %ld, |B| >= 2^18 in %ld, A^2 >= 2^16 in %ld, "
+                    "C-hat saturated in %ld, |C-hat| >= 2^16 in %ld, Caa = 0 in %ld, largest |B| %ld, largest A^2 %ld\n",
+                    what, combinations, b17, b18, a16, c_saturated, c_high, flat, max_b, max_a2);
+    }
+};
 
 struct TableOp {
     bool write = false;
@@ -123,6 +169,9 @@ public:
     int road;
     bool road_port = false;
     long cycle = 0;
+    Reach reach;
+    std::vector<std::pair<long, int>> states;  // cycle and new engine state, while traced
+    bool trace_states = false;
     long readback_errors = 0;
     long readbacks = 0;
     std::string first_readback_error;
@@ -146,9 +195,22 @@ public:
                 top.eval();
                 if (top.clk_proc) {
                     ++cycle;
+                    reach.sample(*top.rootp);
+                    int state = top.rootp->mdt_engine__DOT__state;
+                    if (trace_states && (states.empty() || states.back().second != state))
+                        states.push_back({cycle, state});
                     return;
                 }
             }
+        }
+    }
+
+    void write_tubes(int bank, const std::vector<std::pair<int, TubeEntry>>& tubes) {
+        for (const auto& tube : tubes) {
+            const TubeEntry& entry = tube.second;
+            ops.push_back({true, 0, bank, tube.first, uint32_t(entry.y) & 0x3FFFFu});
+            ops.push_back({true, 1, bank, tube.first,
+                           (uint32_t(entry.t0 & 0x7FF) << 16) | (uint32_t(entry.z) & 0x7FFFu)});
         }
     }
 
@@ -232,6 +294,10 @@ public:
             chambers[chamber] = make_tables(chamber);
         columns = column_tables(false, road, 36);
         alternate = column_tables(true, road, 36);
+
+        // made-up tubes start empty, and r(t) is r = k so that d - t0 picks r directly
+        for (int k = 0; k < kRtEntries; ++k)
+            made_up.rt[size_t(k)] = uint16_t(k);
     }
 
     const ChamberTables& get(int set) const {
@@ -240,6 +306,7 @@ public:
             case kChamber1: return chambers[1];
             case kChamber2: return chambers[2];
             case kColumnSet: return columns;
+            case kMadeUpSet: return made_up;
             default: return alternate;
         }
     }
@@ -248,24 +315,24 @@ private:
     ChamberTables chambers[kChambers];
     ChamberTables columns;
     ChamberTables alternate;
+    ChamberTables made_up;
 };
 
 EngineOutput expected(const Region& region, const Tables& tables, int road) {
+    ChamberTables own = tables.get(region.table_set);
+    for (const auto& tube : region.tubes)
+        own.tube[size_t(tube.first)] = tube.second;
+
     EngineInput input;
     input.pretrigger.slope = region.slope;
     input.region.yref = region.yref;
-    input.tables = &tables.get(region.table_set);
+    input.tables = &own;
     input.hits = region.hits;
     input.late = region.late;
     input.lane_error = region.lane_error;
     input.unsynced = region.unsynced;
     input.road = road;
     return engine_fixed(input);
-}
-
-int sign_extend(uint32_t value, int bits) {
-    int shift = 32 - bits;
-    return int32_t(value << shift) >> shift;
 }
 
 Outcome run(Bench& bench, const Region& region) {
@@ -400,6 +467,8 @@ void write_region(const std::string& path, const Region& region, int road, const
              << (i < region.gaps.size() ? region.gaps[i] : 0) << "\n";
     for (const MatchedHit& hit : region.ignored)
         file << "ignored " << hit.tube << " " << hit.d << "\n";
+    for (const auto& tube : region.tubes)
+        file << "tube " << tube.first << " " << tube.second.y << " " << tube.second.z << " " << tube.second.t0 << "\n";
     if (want)
         file << "# expected intercept slope_corr chi2 hits quality: " << fields(*want) << "\n";
     if (got)
@@ -446,6 +515,15 @@ bool read_region(const std::string& path, Region& region, int& road) {
             MatchedHit hit;
             in >> hit.tube >> hit.d;
             region.ignored.push_back(hit);
+        } else if (key == "tube") {
+            int tube = 0;
+            TubeEntry entry;
+            in >> tube >> entry.y >> entry.z >> entry.t0;
+            if (tube < 0 || tube >= kTubeSlots) {
+                std::fprintf(stderr, "replay: bad tube in '%s'\n", line.c_str());
+                return false;
+            }
+            region.tubes.push_back({tube, entry});
         } else {
             std::fprintf(stderr, "replay: unknown line '%s'\n", line.c_str());
             return false;
@@ -579,6 +657,7 @@ struct Documented {
     int worst = -1;
     int final_wait = -1;
     int no_open = -1;
+    int longest = -1;
 };
 
 int last_number(const std::string& text) {
@@ -604,7 +683,97 @@ Documented read_documented(const std::string& path) {
     size_t gives = at == std::string::npos ? at : text.find(" gives ", at);
     if (gives != std::string::npos)
         doc.no_open = std::atoi(text.c_str() + gives + 7);
+
+    // "The longest case is ... (174)."
+    size_t longest = text.find("The longest case is");
+    size_t open = longest == std::string::npos ? longest : text.find('(', longest);
+    if (open != std::string::npos && text.find('.', longest) > open)
+        doc.longest = std::atoi(text.c_str() + open + 1);
     return doc;
+}
+
+// Engine state codes of the RTL, in cycles from the last hit_valid
+void print_states(const Bench& bench, const Outcome& got) {
+    std::printf("engine states after the last hit_valid (state@cycle):");
+    for (const auto& state : bench.states)
+        if (state.first >= got.last_hit_cycle)
+            std::printf(" %d@%ld", state.second, cycles_between(got.last_hit_cycle, state.first));
+    std::printf("\n");
+}
+
+// Sixteen hits on made-up tubes, six of them open, all in bins 0 and 1 of
+// the road (offsets 0 to 133 LU from yref), which puts C at yref + 66.
+enum LeverKind { kLeverBoth = 0, kLeverOneEnd = 1, kWideCorrelated = 2, kFlat = 3, kLeverKinds = 4 };
+
+Region lever_region(Random& random, int kind, int index) {
+    static const char* const names[kLeverKinds] = {"lever_both_ends", "lever_one_end", "wide_correlated", "flat"};
+    auto uniform_int = [&](int lo, int hi) { return lo + int(random.next() % uint64_t(hi - lo + 1)); };
+    auto random_sign = [&]() { return random.next() % 2 ? 1 : -1; };
+
+    Region region;
+    region.name = std::string(names[kind]) + "_" + std::to_string(index);
+    region.table_set = kMadeUpSet;
+    region.slope = int16_t(kind == kFlat ? 0 : uniform_int(-8000, 8000));
+    region.yref = uniform_int(-100000, 100000);
+    region.ending = uniform_int(0, 2);
+    RegionSetup setup = region_setup(region.slope);
+
+    std::vector<MatchedHit> hits;
+    int flat_z = uniform_int(-15000, 15000);
+    int end = random_sign();
+    for (int i = 0; i < kMaxHits; ++i) {
+        bool open = i < kMaxOpen;
+
+        int z = kind == kLeverBoth ? uniform_int(-300, 300) : uniform_int(-1500, 1500);
+        if (kind == kFlat)
+            z = flat_z;
+        else if (kind == kWideCorrelated)
+            z = random_sign() * uniform_int(14000, 16000);
+        else if (open && kind == kLeverOneEnd)
+            z = end * uniform_int(10500, 11500);
+        else if (open)
+            z = (i % 2 ? 1 : -1) * uniform_int(12800, 13300);
+        int side = z >= 0 ? 1 : -1;
+
+        // x correlated with z in the wide kind, spread at random otherwise
+        int rs_target, offset;
+        if (open) {
+            rs_target = kind == kWideCorrelated ? uniform_int(2, 30) : uniform_int(kind == kLeverBoth ? 56 : 40, 62);
+            int room = 62 - rs_target;
+            offset = 66 + (kind == kWideCorrelated ? side * (room - uniform_int(0, 3)) : uniform_int(-room, room));
+        } else {
+            rs_target = uniform_int(150, 1000);
+            offset = kind == kWideCorrelated ? 66 + side * uniform_int(50, 62) : uniform_int(4, 129);
+        }
+        int r = int((int64_t(rs_target) << 15) / setup.S);
+        int rs = int((int64_t(r) * setup.S + (1 << 14)) >> 15);
+        int sign = open ? 0 : random_sign();
+        int base = region.yref + offset - sign * rs;
+        int mz = int(shift_floor(int64_t(region.slope) * z + (1 << 13), 14));
+
+        TubeEntry entry;
+        entry.y = base + mz;
+        entry.z = z;
+        entry.t0 = uint16_t(uniform_int(0, 1000));
+        hits.push_back({0, uint32_t(entry.t0 + r)});
+        region.tubes.push_back({0, entry});
+    }
+
+    // distinct tubes, so tube order and z are unrelated
+    std::vector<int> tubes(kTubes);
+    for (int t = 0; t < kTubes; ++t)
+        tubes[size_t(t)] = t;
+    for (int i = 0; i < kMaxHits; ++i) {
+        std::swap(tubes[size_t(i)], tubes[size_t(i + int(random.next() % uint64_t(kTubes - i)))]);
+        hits[size_t(i)].tube = uint16_t(tubes[size_t(i)]);
+        region.tubes[size_t(i)].first = tubes[size_t(i)];
+    }
+    for (int i = kMaxHits; i > 1; --i)
+        std::swap(hits[size_t(i - 1)], hits[size_t(random.next() % uint64_t(i))]);
+    region.hits = hits;
+    for (int i = 0; i < kMaxHits; ++i)
+        region.gaps.push_back(uniform_int(0, 1));
+    return region;
 }
 
 int column_yref(int column) {
@@ -616,9 +785,10 @@ int column_yref(int column) {
 int main(int argc, char** argv) {
     int road = 4000;
     int random_regions = 3000;
+    int lever_regions = 400;
     uint64_t seed = 1;
     std::string replay;
-    std::string out_dir = "build/tbunit/engine";
+    std::string out_dir = "build/tb_engine";
     std::string doc_path = "doc/spec/engine.rst";
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
@@ -633,6 +803,8 @@ int main(int argc, char** argv) {
             road = std::atoi(value().c_str());
         else if (arg == "--regions")
             random_regions = std::atoi(value().c_str());
+        else if (arg == "--lever-regions")
+            lever_regions = std::atoi(value().c_str());
         else if (arg == "--seed")
             seed = std::strtoull(value().c_str(), nullptr, 0);
         else if (arg == "--replay")
@@ -651,7 +823,9 @@ int main(int argc, char** argv) {
     context->commandArgs(argc, argv);
 
     std::string mismatch_path = out_dir + "/first_mismatch.txt";
-    std::remove(mismatch_path.c_str());
+    // a replay reads this file, so only a full run clears it
+    if (replay.empty())
+        std::remove(mismatch_path.c_str());
     Score score(mismatch_path, road);
 
     // The road is checked where the engine has its port, otherwise the model runs without it.
@@ -676,6 +850,7 @@ int main(int argc, char** argv) {
             return 1;
         }
         bench->load(region.bank, tables.get(region.table_set), false);
+        bench->write_tubes(region.bank, region.tubes);
         bench->drain_ops();
         Outcome got = run(*bench, region);
         score.compare(region, got, expected(region, tables, model_road).segment);
@@ -705,6 +880,85 @@ int main(int argc, char** argv) {
     }
     std::printf("generator regions: %d compared, %d mismatched (model: %d fitted, %d too few, %d overflow)\n",
                 random_regions, random_mismatch, fitted, too_few, overflow);
+    bench->reach.print("generator regions");
+    bench->reach = Reach();
+
+    // Score terms at their limits, on made-up tubes
+    bench->load(0, tables.get(kMadeUpSet), false);
+    bench->drain_ops();
+    Random lever_random(seed ^ 0x1E7E2ull);
+    int lever_mismatch = 0, lever_off_target = 0;
+    std::string first_off_target;
+    for (int i = 0; i < lever_regions; ++i) {
+        Region region = lever_region(lever_random, i % kLeverKinds, i);
+        EngineOutput model = expected(region, tables, model_road);
+        int open = int(std::count(model.open.begin(), model.open.end(), true));
+        if (model.segment.hits != kMaxHits || open != kMaxOpen || model.segment.quality != kFit) {
+            ++lever_off_target;
+            if (first_off_target.empty())
+                first_off_target = region.name + " (" + std::to_string(model.segment.hits) + " kept, " +
+                                   std::to_string(open) + " open, quality " +
+                                   std::to_string(int(model.segment.quality)) + ")";
+        }
+        bench->write_tubes(0, region.tubes);
+        bench->drain_ops();
+        if (!score.compare(region, run(*bench, region), model.segment))
+            ++lever_mismatch;
+    }
+    std::printf("lever regions: %d compared, %d mismatched\n", lever_regions, lever_mismatch);
+    bench->reach.print("lever regions");
+    score.check(lever_off_target == 0, "lever regions: every one keeps 16 hits with six open, " +
+                                           std::to_string(lever_off_target) + " do not" +
+                                           (first_off_target.empty() ? "" : ", first " + first_off_target));
+
+    // The two high parts of the score that the generator misses. |B| cannot
+    // reach 2^18: with q at most 70 and the sum of the six a-hat squared below
+    // n 2^16, |B| is at most 70 sqrt(6 * 2^20), about 175,600.
+    score.check(bench->reach.b17 > 0, "lever regions reach |B| >= 2^17");
+    score.check(bench->reach.a16 > 0, "lever regions reach A^2 >= 2^16");
+    score.check(bench->reach.c_saturated > 0, "lever regions saturate C-hat");
+    score.check(bench->reach.flat > 0, "lever regions score open signs with Caa = 0");
+    score.check(bench->reach.b18 == 0 && bench->reach.max_b < 175600, "|B| stays below its bound of 175,600");
+
+    // Longest case: 16 kept hits and six open signs, hits every second cycle, rgn_final with hit_done
+    {
+        Documented documented = read_documented(doc_path);
+        Region region = lever_region(lever_random, kLeverBoth, lever_regions);
+        region.name = "longest_sixteen_kept";
+        region.ending = 1;
+        for (size_t i = 0; i < region.gaps.size(); ++i)
+            region.gaps[i] = i == 0 ? 0 : 1;
+        EngineOutput model = expected(region, tables, model_road);
+        int open = int(std::count(model.open.begin(), model.open.end(), true));
+        score.check(model.segment.hits == kMaxHits && open == kMaxOpen,
+                    "longest_sixteen_kept: model keeps " + std::to_string(model.segment.hits) + " hits, " +
+                        std::to_string(open) + " open");
+        bench->write_tubes(0, region.tubes);
+        bench->drain_ops();
+        bench->states.clear();
+        bench->trace_states = true;
+        Outcome got = run(*bench, region);
+        bench->trace_states = false;
+        score.compare(region, got, model.segment);
+        long latency = got.valid ? cycles_between(got.last_hit_cycle, got.result_cycle) : -1;
+        long longest = latency;
+        print_states(*bench, got);
+        std::printf("latency, 16 kept, six open, hits every second cycle: %ld cycles from last hit_valid to "
+                    "res_valid (documented %d)\n", latency, documented.longest);
+        score.check(documented.longest > 0 && latency == documented.longest,
+                    "longest-case latency equals the documented figure");
+
+        // back to back, the peak search may fall up to 16 cycles behind
+        region.name = "longest_back_to_back";
+        for (int& gap : region.gaps)
+            gap = 0;
+        got = run(*bench, region);
+        score.compare(region, got, model.segment);
+        latency = got.valid ? cycles_between(got.last_hit_cycle, got.result_cycle) : -1;
+        std::printf("latency, 16 kept, six open, hits every cycle: %ld cycles\n", latency);
+        score.check(latency > 0 && latency <= longest + 16,
+                    "back-to-back latency within 16 cycles of hits every second cycle");
+    }
 
     // Arrival orders of one hit set
     Random random(seed ^ 0x5EEDull);
@@ -864,7 +1118,11 @@ int main(int argc, char** argv) {
     score.check(documented.worst > 0 && documented.no_open > 0 && documented.final_wait > 0,
                 "latency figures found in " + doc_path);
 
+    bench->states.clear();
+    bench->trace_states = true;
     Outcome worst = open_case("six_open_sixteen_hits", 36, 10, 2, 6);
+    bench->trace_states = false;
+    print_states(*bench, worst);
     long worst_latency = worst.valid ? cycles_between(worst.last_hit_cycle, worst.result_cycle) : -1;
     std::printf("latency, 16 hits, six open, hits every second cycle: %ld cycles from last hit_valid to res_valid "
                 "(documented %d)\n", worst_latency, documented.worst);

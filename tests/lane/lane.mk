@@ -1,6 +1,6 @@
 # Chamber receiver unit testbench: serial lanes in Verilator, streams and checks in Python
 
-TB_LANE := build/tbunit/lane
+TB_LANE := build/tb_lane
 TB_LANE_RTL := rtl/mdt_chamber_rx.v rtl/mdt_lane_rx.v rtl/mdt_8b10b_dec.v
 TB_LANE_MODELS := sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/CLKDIVF.v
 

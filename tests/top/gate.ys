@@ -9,4 +9,4 @@ setattr -mod -unset blackbox @stubs
 setundef -undriven -zero @stubs
 
 synth_ecp5 -nowidelut -noflatten -top mdt_top
-write_verilog -noattr build/tbtop/gate/mdt_top_gate.v
+write_verilog -noattr build/tb_top/gate/mdt_top_gate.v

@@ -1,6 +1,6 @@
 # Top-level testbench, four-state run, gate-level smoke test and line coverage
 
-TB_TOP := build/tbtop
+TB_TOP := build/tb_top
 TB_TOP_JOBS ?= 4
 TB_TOP_SOURCES := tests/top/harness.cpp tests/top/line_code.cpp tests/top/case_files.cpp
 TB_TOP_DEPENDS := tests/top/mdt_top_tb.v $(TB_TOP_SOURCES) $(wildcard tests/top/*.h) $(RTL) $(MODELS)

@@ -17,7 +17,7 @@ model's `engine_fixed` on all 3,083 regions of the engine unit testbench.
 | MULT18X18D, DP16KD | 11, 5 | 8, 5 |
 | clk_proc, seeds 1 / 2 / 3 (MHz) | 94.2 / 99.5 / – | 116.2 / 118.3 / 122.7 |
 | Last hit to result, no open sign (cycles) | 82 | 86 |
-| Last hit to result, six open signs (cycles) | 101 | 174 (by the schedule, 16 hits) |
+| Last hit to result, six open signs (cycles) | 101 | 176 (measured, 16 kept hits, 191 with a hit every cycle) |
 | Twelve engines plus the rest (LUT4 equivalents) | about 312,000 (373%) | about 119,000 (142%) |
 
 The first engine held 16 hit slots and 32 candidates in registers, built the
