@@ -8,8 +8,10 @@ module mdt_8b10b_dec (
     input  wire         clk,
     input  wire         rst,
     input  wire         in_valid,
+    input  wire         in_lane,        // running disparity of lane 0 or 1
     input  wire [9:0]   in_code,
     output reg          out_valid,
+    output reg          out_lane,
     output reg  [7:0]   out_data,
     output reg          out_k,
     output reg          out_code_err,
@@ -94,10 +96,12 @@ endfunction
 
 // Input register, so that the lookups start from a flop
 reg        code_valid;
+reg        code_lane;
 reg  [9:0] code;
 
 always @(posedge clk) begin
     code_valid <= in_valid && !rst;
+    code_lane  <= in_lane;
     code       <= in_code;
 end
 
@@ -134,8 +138,9 @@ wire [5:0] high_k = decode4(~fghj);
 /* verilator lint_on UNUSEDSIGNAL */
 wire [2:0] y      = (k28 && abcdei == 6'b110000) ? high_k[2:0] : high[2:0];
 
-reg        rd;
+reg  [1:0] rd;
 reg        look_valid;
+reg        look_lane;
 reg  [7:0] look_data;
 reg        look_k;
 reg        look_rd;
@@ -145,19 +150,20 @@ reg        look_a7_low, look_a7_high, look_k28;
 
 always @(posedge clk) begin
     if (rst) begin
-        rd         <= 1'b0;
+        rd         <= 2'b00;
         look_valid <= 1'b0;
     end else begin
         look_valid <= code_valid;
         // a wrong code still sets the disparity it carries
         if (code_valid && ones > 4'd5)
-            rd <= 1'b1;
+            rd[code_lane] <= 1'b1;
         else if (code_valid && ones < 4'd5)
-            rd <= 1'b0;
+            rd[code_lane] <= 1'b0;
     end
+    look_lane    <= code_lane;
     look_data    <= {y, x};
     look_k       <= is_k;
-    look_rd      <= rd;
+    look_rd      <= rd[code_lane];
     look_valid6  <= low[6];
     look_valid4  <= high[5];
     look_a7      <= high[4];
@@ -187,6 +193,7 @@ always @(posedge clk) begin
         out_valid <= 1'b0;
     else
         out_valid <= look_valid;
+    out_lane     <= look_lane;
     out_data     <= look_data;
     out_k        <= look_k;
     out_code_err <= !good;

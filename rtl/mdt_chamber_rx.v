@@ -8,7 +8,7 @@
 // a few cycles for it. Hit words are assembled behind the deskew and stamped
 // on the chamber's character grid.
 module mdt_chamber_rx #(
-    parameter DWELL_BITS  = 9,          // lane scan dwell, see mdt_lane_rx
+    parameter DWELL_BITS  = 9,          // lane scan dwell, see mdt_lane_tuner
     parameter DEAD_CYCLES = 24576       // live set without a marker tick this long is dropped
 ) (
     input  wire         clk_eclk,       // 240 MHz edge clock of the left banks
@@ -60,29 +60,113 @@ reg  [7:0] head_avail;
 reg  [7:0] nearly_full;
 reg  [79:0] head;           // {error, k, byte} per lane
 
-genvar l;
+// Shared tap scan
+wire        miss_tick;
+wire [7:0]  scan_request;
+wire [7:0]  scan_start;
+wire        dwell;
+wire        judge;
+wire        step;
+wire [7:0]  judged_good;
+wire [31:0] judged_phase;
+wire [7:0]  park_load;
+wire [6:0]  park_steps;
+wire [7:0]  restart;
+
+mdt_lane_tuner #(.LANES(8), .DWELL_BITS(DWELL_BITS)) tuner (
+    .clk_lane     (clk_lane),
+    .rst_lane     (rst_lane),
+    .miss_tick    (miss_tick),
+    .scan_request (scan_request),
+    .scan_start   (scan_start),
+    .dwell        (dwell),
+    .judge        (judge),
+    .step         (step),
+    .judged_good  (judged_good),
+    .judged_phase (judged_phase),
+    .park_load    (park_load),
+    .park_steps   (park_steps),
+    .restart      (restart)
+);
+
+wire [7:0]  char_valid;
+wire [79:0] char_code;
+wire [15:0] char_start;
+wire [7:0]  char_suspect;
+wire [7:0]  char_first;
+
+// One decoder for each two lanes
+genvar p;
 generate
-    for (l = 0; l < 8; l = l + 1) begin : lane
-        wire [1:0] chr_start;
+    for (p = 0; p < 4; p = p + 1) begin : pair
+        wire [7:0] data;
+        wire       k;
+        wire       code_err;
+        wire       disp_err;
+        wire [1:0] start;
 
         // Deskew works on whole characters, so the bit offset is not needed.
         /* verilator lint_off UNUSEDSIGNAL */
-        wire [1:0] unused_start = chr_start;
+        wire [1:0] unused_start = start;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        mdt_lane_rx #(.DWELL_BITS(DWELL_BITS)) rx (
+        mdt_lane_decode #(.LANES(2)) decode (
+            .clk_lane     (clk_lane),
+            .rst_lane     (rst_lane),
+            .char_valid   (char_valid[2*p +: 2]),
+            .char_code    (char_code[20*p +: 20]),
+            .char_start   (char_start[4*p +: 4]),
+            .char_suspect (char_suspect[2*p +: 2]),
+            .char_first   (char_first[2*p +: 2]),
+            .chr_valid    (chr_valid[2*p +: 2]),
+            .chr_data     (data),
+            .chr_k        (k),
+            .chr_code_err (code_err),
+            .chr_disp_err (disp_err),
+            .chr_start    (start)
+        );
+
+        assign chr_data[16*p +: 16]  = {data, data};
+        assign chr_k[2*p +: 2]        = {k, k};
+        assign chr_code_err[2*p +: 2] = {code_err, code_err};
+        assign chr_disp_err[2*p +: 2] = {disp_err, disp_err};
+    end
+endgenerate
+
+genvar l;
+generate
+    for (l = 0; l < 8; l = l + 1) begin : lane
+        wire [6:0] tap;
+
+        // The tap only matters to the fixed latency of the right side.
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire [6:0] unused_tap = tap;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        mdt_lane_path rx (
             .clk_eclk     (clk_eclk),
             .clk_lane     (clk_lane),
             .rst_lane     (rst_lane),
             .pad_in       (lane_in[l]),
-            .chr_valid    (chr_valid[l]),
-            .chr_data     (chr_data[8*l +: 8]),
-            .chr_k        (chr_k[l]),
-            .chr_code_err (chr_code_err[l]),
-            .chr_disp_err (chr_disp_err[l]),
-            .chr_start    (chr_start),
+            .miss_tick    (miss_tick),
+            .scan_request (scan_request[l]),
+            .scan_start   (scan_start[l]),
+            .dwell        (dwell),
+            .judge        (judge),
+            .step         (step),
+            .judged_good  (judged_good[l]),
+            .judged_phase (judged_phase[4*l +: 4]),
+            .park_load    (park_load[l]),
+            .park_steps   (park_steps),
+            .restart      (restart[l]),
+            .char_valid   (char_valid[l]),
+            .char_code    (char_code[10*l +: 10]),
+            .char_start   (char_start[2*l +: 2]),
+            .char_suspect (char_suspect[l]),
+            .char_first   (char_first[l]),
             .aligned      (chr_aligned[l]),
-            .ev_realign   (chr_realign[l])
+            .ev_realign   (chr_realign[l]),
+            .tap          (tap)
         );
 
         // K27.7 belongs to the pretrigger and segment lanes only
@@ -94,7 +178,10 @@ generate
         reg  [10:0] buffer [0:15];
         reg  [4:0]  write_ptr;
         reg  [4:0]  read_ptr;
+        // fill never exceeds 16, and its lowest bit decides nothing
+        /* verilator lint_off UNUSEDSIGNAL */
         wire [4:0]  fill = write_ptr - read_ptr;
+        /* verilator lint_on UNUSEDSIGNAL */
         wire [10:0] entry = buffer[read_ptr[3:0]];
         wire        marker = !bad && chr_k[l] && chr_data[8*l +: 8] == 8'h3C;
 
@@ -111,7 +198,7 @@ generate
                 write_ptr <= 5'd0;
                 read_ptr  <= 5'd0;
             end else begin
-                if (chr_valid[l] && fill != 5'd16)
+                if (chr_valid[l] && !fill[4])
                     write_ptr <= write_ptr + 5'd1;
                 if (pop[l])
                     read_ptr <= read_ptr + 5'd1;
@@ -119,7 +206,7 @@ generate
 
             avail[l]           <= head_avail[l];
             at_marker[l]       <= head_marker[l];
-            nearly_full[l]     <= fill >= 5'd14;
+            nearly_full[l]     <= fill[4] || fill[3:1] == 3'b111;
             head[10*l +: 10]   <= entry[9:0];
 
             ev_code_err[l] <= chr_valid[l] && (chr_code_err[l] || wrong_k) && !rst_lane;
@@ -128,7 +215,7 @@ generate
         end
 
         // a full buffer on a live lane means lost characters
-        always @(*) kill[l] = flush || (chr_valid[l] && fill == 5'd16);
+        always @(*) kill[l] = flush || (chr_valid[l] && fill[4]);
     end
 endgenerate
 
@@ -136,6 +223,8 @@ endgenerate
 // When a live lane shows K28.1, the decision waits one round so that the
 // majority over the live lanes can be counted from registered flags.
 // Nothing is read from a live lane during that round, so the flags hold.
+// The round starts only once every live lane has a character, because a
+// late lane's marker would otherwise reach the majority too late.
 reg        decide;
 reg  [4:0] hold;
 reg  [3:0] count_live;
@@ -149,18 +238,30 @@ reg        group_ready;
 reg        group_marker;
 reg        marker_stall;
 reg        tick;
+reg        expiring;        // set timeout due within three cycles
+reg        decide_tick;     // decide, unless the timeout is that close
 reg  [7:0] joining;
 reg  [7:0] discard;
 reg  [7:0] stray;
-integer    i;
+
+// Counted by nibbles through a table, because a chain of one-bit adds
+// maps to seven carry chains per count.
+function [2:0] ones;
+    input [3:0] bits;
+    case (bits)
+        4'b0000:                                     ones = 3'd0;
+        4'b0001, 4'b0010, 4'b0100, 4'b1000:          ones = 3'd1;
+        4'b0111, 4'b1011, 4'b1101, 4'b1110:          ones = 3'd3;
+        4'b1111:                                     ones = 3'd4;
+        default:                                     ones = 3'd2;
+    endcase
+endfunction
+
+wire [7:0] live_markers = live & at_marker;
 
 always @(*) begin
-    count_live    = 4'd0;
-    count_markers = 4'd0;
-    for (i = 0; i < 8; i = i + 1) begin
-        count_live    = count_live + {3'd0, live[i]};
-        count_markers = count_markers + {3'd0, live[i] && at_marker[i]};
-    end
+    count_live    = {1'b0, ones(live[3:0])} + {1'b0, ones(live[7:4])};
+    count_markers = {1'b0, ones(live_markers[3:0])} + {1'b0, ones(live_markers[7:4])};
 end
 
 // Flags over all lanes, registered with the head flags
@@ -200,7 +301,7 @@ always @(*) begin
         marker_stall = 1'b0;
     end
 
-    tick    = decide && group_ready && !marker_stall &&
+    tick    = decide_tick && group_ready && !marker_stall &&
               (!group_marker || none_waiting || hold_done);
     joining = (tick && group_marker) ? at_marker & ~live : 8'd0;
 
@@ -217,7 +318,7 @@ end
 always @(posedge clk_lane) begin
     if (rst_lane || tick || live == 8'd0)
         marker_checked <= 1'b0;
-    else if (decide && marker_stall)
+    else if (decide && marker_stall && group_ready)
         marker_checked <= 1'b1;
 end
 
@@ -264,6 +365,15 @@ always @(posedge clk_lane) begin
         since_marker <= 15'd0;
     else if (!timeout)
         since_marker <= since_marker + 15'd1;
+
+    // No tick in the last two cycles before the timeout, because it would
+    // leave the tick stage after the set is gone. The flag is registered into
+    // the decision a cycle ahead to keep it off the tick path.
+    if (live == 8'd0 || word_orbit)
+        expiring <= 1'b0;
+    else if (since_marker == DEAD_CYCLES[14:0] - 15'd3)
+        expiring <= 1'b1;
+    decide_tick <= !decide && !expiring && !rst_lane;
 end
 
 assign lane_dead = ~live;
@@ -328,9 +438,17 @@ end
 assign ev_word = word_valid;
 
 // Spy tap
+// The two lanes of a pair share their character bus.
+wire [8:0] pair_char [0:3];
+
+assign pair_char[0] = {chr_k[0], chr_data[7:0]};
+assign pair_char[1] = {chr_k[2], chr_data[23:16]};
+assign pair_char[2] = {chr_k[4], chr_data[39:32]};
+assign pair_char[3] = {chr_k[6], chr_data[55:48]};
+
 always @(posedge clk_lane) begin
     spy_valid <= chr_valid[spy_sel] && !rst_lane;
-    spy_char  <= {chr_k[spy_sel], chr_data[8*spy_sel +: 8]};
+    spy_char  <= pair_char[spy_sel[2:1]];
 end
 
 endmodule

@@ -1,12 +1,9 @@
 // One 480 Mb/s 8b/10b lane: delay tuning, word alignment, decode
 //
-// After reset the DELAYF taps are scanned against the incoming stream. At each
-// tap we note where the commas fall on a free-running bit count (mod 10). That
-// position moves by one bit wherever the sampling point crosses an eye edge,
-// so the taps between two such moves form an eye and we park in its middle.
-// The character boundary then follows the commas, and a one-bit slip of the
-// boundary while tracking (drift has pushed the sampling point over an edge)
-// moves the taps half a UI back into an eye.
+// The lane data path (mdt_lane_path) and the tap scan (mdt_lane_tuner) are
+// separate modules, so that the chamber receiver can run the scans of its
+// eight lanes from one tuner. This wrapper gives a single lane its own tuner
+// and decoder.
 module mdt_lane_rx #(
     parameter DWELL_BITS = 9        // scan dwell per tap is 2**DWELL_BITS cycles
 ) (
@@ -25,35 +22,145 @@ module mdt_lane_rx #(
     // word captured exactly RX_LATENCY clk_lane cycles before chr_valid.
     output wire [1:0]   chr_start,
     output wire         aligned,
-    output wire         ev_realign
+    output wire         ev_realign,
+    output wire [6:0]   tap             // DELAYF tap in use
 );
 // The pretrigger receiver copies this figure, nothing here reads it.
 /* verilator lint_off UNUSEDPARAM */
 localparam RX_LATENCY = 9;
 /* verilator lint_on UNUSEDPARAM */
 
-localparam [6:0] LAST_TAP   = 7'd127;
-localparam [6:0] HALF_UI    = 7'd42;    // 2083 ps / 2 at 25 ps a tap
-localparam [6:0] MIN_EYE    = 7'd16;
-localparam [4:0] SETTLE     = 5'd31;
-localparam [7:0] MISS_LIMIT = 8'd255;   // cycles without a comma on the boundary
+wire       miss_tick;
+wire       scan_request;
+wire       scan_start;
+wire       dwell;
+wire       judge;
+wire       step;
+wire       judged_good;
+wire [3:0] judged_phase;
+wire       park_load;
+wire [6:0] park_steps;
+wire       restart;
+wire       char_valid;
+wire [9:0] char_code;
+wire [1:0] char_start;
+wire       char_suspect;
+wire       char_first;
 
-localparam TIMER_BITS = (DWELL_BITS > 8) ? DWELL_BITS : 8;
+mdt_lane_tuner #(.LANES(1), .DWELL_BITS(DWELL_BITS)) tuner (
+    .clk_lane     (clk_lane),
+    .rst_lane     (rst_lane),
+    .miss_tick    (miss_tick),
+    .scan_request (scan_request),
+    .scan_start   (scan_start),
+    .dwell        (dwell),
+    .judge        (judge),
+    .step         (step),
+    .judged_good  (judged_good),
+    .judged_phase (judged_phase),
+    .park_load    (park_load),
+    .park_steps   (park_steps),
+    .restart      (restart)
+);
 
-localparam [3:0] ST_LOAD     = 4'd0;
-localparam [3:0] ST_SETTLE   = 4'd1;
-localparam [3:0] ST_DWELL    = 4'd2;
-localparam [3:0] ST_EVAL     = 4'd3;
-localparam [3:0] ST_STEP     = 4'd4;
-localparam [3:0] ST_FINISH   = 4'd5;
-localparam [3:0] ST_PARK     = 4'd6;
-localparam [3:0] ST_HUNT     = 4'd7;
-localparam [3:0] ST_TRACK    = 4'd8;
-localparam [3:0] ST_RECENTRE = 4'd9;
-localparam [3:0] ST_JUDGE    = 4'd10;
-localparam [3:0] ST_WAIT     = 4'd11;
+mdt_lane_path path (
+    .clk_eclk     (clk_eclk),
+    .clk_lane     (clk_lane),
+    .rst_lane     (rst_lane),
+    .pad_in       (pad_in),
+    .miss_tick    (miss_tick),
+    .scan_request (scan_request),
+    .scan_start   (scan_start),
+    .dwell        (dwell),
+    .judge        (judge),
+    .step         (step),
+    .judged_good  (judged_good),
+    .judged_phase (judged_phase),
+    .park_load    (park_load),
+    .park_steps   (park_steps),
+    .restart      (restart),
+    .char_valid   (char_valid),
+    .char_code    (char_code),
+    .char_start   (char_start),
+    .char_suspect (char_suspect),
+    .char_first   (char_first),
+    .aligned      (aligned),
+    .ev_realign   (ev_realign),
+    .tap          (tap)
+);
 
-reg  [3:0] state;
+mdt_lane_decode #(.LANES(1)) decode (
+    .clk_lane     (clk_lane),
+    .rst_lane     (rst_lane),
+    .char_valid   (char_valid),
+    .char_code    (char_code),
+    .char_start   (char_start),
+    .char_suspect (char_suspect),
+    .char_first   (char_first),
+    .chr_valid    (chr_valid),
+    .chr_data     (chr_data),
+    .chr_k        (chr_k),
+    .chr_code_err (chr_code_err),
+    .chr_disp_err (chr_disp_err),
+    .chr_start    (chr_start)
+);
+
+endmodule
+
+
+// Lane data path: delay, gearbox, comma search, boundary tracking, cut
+//
+// During a scan the lane only collects comma statistics per tap and steps
+// when the tuner says so. After parking it takes the character boundary from
+// the first comma, tracks it, and recentres the delay by half a UI itself
+// when the boundary slips by one bit. Boundaries are kept as phases that
+// rotate with the words, so the lane needs no bit count of its own.
+// Several modules share this file because the scan is split from the path.
+/* verilator lint_off DECLFILENAME */
+module mdt_lane_path (
+    input  wire         clk_eclk,
+    input  wire         clk_lane,
+    input  wire         rst_lane,
+    input  wire         pad_in,
+
+    // from the tuner
+    input  wire         miss_tick,
+    output wire         scan_request,
+    input  wire         scan_start,
+    input  wire         dwell,
+    input  wire         judge,
+    input  wire         step,
+    output reg          judged_good,
+    output reg  [3:0]   judged_phase,
+    input  wire         park_load,
+    input  wire [6:0]   park_steps,
+    input  wire         restart,
+
+    // cut characters, not yet decoded
+    output reg          char_valid,
+    output reg  [9:0]   char_code,
+    output reg  [1:0]   char_start,
+    output reg          char_suspect,
+    output reg          char_first,     // first one behind a new boundary
+
+    output wire         aligned,
+    output wire         ev_realign,
+    output wire [6:0]   tap
+);
+/* verilator lint_on DECLFILENAME */
+
+localparam [6:0] HALF_UI = 7'd42;       // 2083 ps / 2 at 25 ps a tap
+
+localparam [2:0] ST_SCAN     = 3'd0;
+localparam [2:0] ST_PARK     = 3'd1;
+localparam [2:0] ST_HUNT     = 3'd2;
+localparam [2:0] ST_TRACK    = 3'd3;
+localparam [2:0] ST_RECENTRE = 3'd4;
+
+reg  [2:0] state;
+reg  [6:0] tap_count;
+reg  [6:0] steps;           // tap moves still to go
+reg  [1:0] move_phase;
 
 // Input delay and gearbox
 reg        delay_loadn;
@@ -100,9 +207,6 @@ IDDRX2F gearbox (
 
 // Word pipeline, earliest bit in bit 0
 reg  [3:0] word1, word2, word3, word4, word5;
-reg  [3:0] frame3;      // free-running bit count mod 10 at bit 0 of word3
-reg  [3:0] frame4;
-reg  [3:0] frame5;
 
 always @(posedge clk_lane) begin
     word1 <= {q3, q2, q1, q0};
@@ -110,12 +214,6 @@ always @(posedge clk_lane) begin
     word3 <= word2;
     word4 <= word3;
     word5 <= word4;
-    if (rst_lane)
-        frame3 <= 4'd0;
-    else
-        frame3 <= (frame3 >= 4'd6) ? frame3 - 4'd6 : frame3 + 4'd4;
-    frame4 <= frame3;
-    frame5 <= frame4;
 end
 
 // Comma search in word3
@@ -134,183 +232,124 @@ always @(*) begin
     end
 end
 
-wire [3:0] comma_sum = frame3 + {2'd0, comma_offset};
 reg        comma_valid;
-reg  [3:0] comma_pos;
+reg  [1:0] comma_offset_reg;
 
 always @(posedge clk_lane) begin
-    comma_valid <= |comma_at && !rst_lane;
-    comma_pos   <= (comma_sum >= 4'd10) ? comma_sum - 4'd10 : comma_sum;
+    comma_valid      <= |comma_at && !rst_lane;
+    comma_offset_reg <= comma_offset;
 end
 
-// Tap mover, one step every four cycles
-reg  [6:0] tap;
-reg  [6:0] steps;           // still to go
-reg  [1:0] move_phase;
-wire       moving = steps != 7'd0;
+// Boundary phase. Positions are kept relative to a bit count that advances
+// by 4 mod 10 every cycle, as the bit of word3 (mod 10) at which a boundary
+// lies. So each phase register counts down by 4 mod 10 every cycle, and a
+// comma registered from offset s lies on the boundary when the phase is
+// s + 6 (mod 10). Loaded from that comma, the phase is s + 2 a cycle later.
+function [3:0] rotate;
+    input [3:0] phase;
+    rotate = (phase >= 4'd4) ? phase - 4'd4 : phase + 4'd6;
+endfunction
+
+function comma_at_phase;
+    input [3:0] phase;
+    input [1:0] offset;
+    input [3:0] distance;
+    reg   [3:0] key;
+    begin
+        key = {2'd0, offset} + distance;
+        comma_at_phase = phase == ((key >= 4'd10) ? key - 4'd10 : key);
+    end
+endfunction
+
+wire [3:0] comma_phase = {1'b0, comma_offset_reg[1], !comma_offset_reg[1], comma_offset_reg[0]};
+
+reg  [3:0] phase;           // boundary, or the first comma of a scan tap
+reg  [3:0] pending_phase;
+wire       on_phase   = comma_valid && comma_at_phase(phase, comma_offset_reg, 4'd6);
+wire       on_pending = comma_valid && comma_at_phase(pending_phase, comma_offset_reg, 4'd6);
+wire       slip_up    = comma_at_phase(phase, comma_offset_reg, 4'd5);
+wire       slip_down  = comma_at_phase(phase, comma_offset_reg, 4'd7);
+
+// Comma statistics of the current scan tap
+reg  [1:0] comma_count;
+reg        tap_mixed;
 
 always @(posedge clk_lane) begin
-    delay_loadn <= !(rst_lane || state == ST_LOAD);
-    if (rst_lane || state == ST_LOAD) begin
-        tap        <= 7'd0;
-        move_phase <= 2'd0;
-        delay_move <= 1'b0;
-    end else if (moving) begin
-        move_phase <= move_phase + 2'd1;
-        delay_move <= move_phase == 2'd1 || move_phase == 2'd2;
-        if (move_phase == 2'd3)
-            tap <= delay_down ? tap - 7'd1 : tap + 7'd1;
-    end else begin
-        move_phase <= 2'd0;
-        delay_move <= 1'b0;
+    if (!dwell) begin
+        comma_count <= 2'd0;
+        tap_mixed   <= 1'b0;
+    end else if (comma_valid) begin
+        if (comma_count != 2'd0 && !on_phase)
+            tap_mixed <= 1'b1;
+        if (comma_count != 2'd3)
+            comma_count <= comma_count + 2'd1;
+    end
+
+    if (judge) begin
+        judged_good  <= comma_count >= 2'd2 && !tap_mixed;
+        judged_phase <= phase;
     end
 end
 
-// Scan statistics of the current tap
-reg  [TIMER_BITS-1:0] timer;
-reg  [1:0] comma_count;
-reg  [3:0] tap_pos;
-reg        tap_mixed;
-reg        tap_good;
-
-// Run of good taps with one comma position, ending at the current tap
-reg        prev_good;
-reg  [3:0] prev_pos;
-reg  [6:0] run_length;
-reg        run_bounded;     // a bad tap or a position change lies below it
-reg        run_same;
-
-// Park distances, registered from run_length ahead of use
-reg  [6:0] park_middle;
-reg  [6:0] park_above;
-reg  [6:0] park_below;
-reg        run_long;
-reg        run_eye;
-
-always @(posedge clk_lane) begin
-    run_eye     <= run_length >= MIN_EYE;
-    park_middle <= {1'b0, run_length[6:1]} + 7'd1;
-    park_above  <= run_length - HALF_UI - 7'd1;
-    park_below  <= run_length + HALF_UI - 7'd1;
-    run_long    <= run_length > HALF_UI;
-end
-
 // Alignment
-reg  [3:0] align_pos;
-reg  [3:0] align_up;        // align_pos + 1 and - 1, mod 10
-reg  [3:0] align_down;
+reg        in_round;
 reg        pending;
-reg  [3:0] pending_pos;
 reg        realign_pulse;
 reg        boundary_new;
+reg  [2:0] miss_count;
+reg        recentre;
 wire       tracking = state == ST_TRACK || state == ST_RECENTRE;
-wire       missed = timer[7:0] == MISS_LIMIT;
+wire       missed = miss_tick && miss_count == 3'd7;
+wire       moving;
+wire       scan_first = state == ST_SCAN && dwell && comma_valid && comma_count == 2'd0;
+wire       hunt_found = state == ST_HUNT && comma_valid;
+wire       moved      = tracking && !on_phase && pending && on_pending;
+
+// Tap above 85 (127 - HALF_UI) and from 42 (HALF_UI) on, written out
+// because a compare with a constant would take a carry chain.
+wire       above_85 = tap_count[6] && (tap_count[5] || (tap_count[4] && (tap_count[3] || (tap_count[2] && tap_count[1]))));
+wire       from_42  = tap_count[6] || (tap_count[5] && (tap_count[4] || (tap_count[3] && (tap_count[2] || tap_count[1]))));
+
+assign scan_request = state == ST_SCAN && !in_round;
+
+always @(posedge clk_lane) begin
+    if (scan_first || hunt_found || moved)
+        phase <= comma_phase;
+    else
+        phase <= rotate(phase);
+
+    if (tracking && comma_valid && !on_phase && !(pending && on_pending))
+        pending_phase <= comma_phase;
+    else
+        pending_phase <= rotate(pending_phase);
+end
 
 always @(posedge clk_lane) begin
     realign_pulse <= 1'b0;
     boundary_new  <= 1'b0;
-    timer         <= timer + 1'b1;
-    align_up      <= (align_pos == 4'd9) ? 4'd0 : align_pos + 4'd1;
-    align_down    <= (align_pos == 4'd0) ? 4'd9 : align_pos - 4'd1;
+    recentre      <= 1'b0;
+    if (miss_tick)
+        miss_count <= miss_count + 3'd1;
 
     if (rst_lane) begin
-        state   <= ST_LOAD;
-        steps   <= 7'd0;
-        pending <= 1'b0;
+        state    <= ST_SCAN;
+        in_round <= 1'b0;
+        pending  <= 1'b0;
     end else begin
-        if (moving && move_phase == 2'd3)
-            steps <= steps - 7'd1;
-
         case (state)
-        ST_LOAD: begin
-            steps       <= 7'd0;
-            timer       <= {TIMER_BITS{1'b0}};
-            prev_good   <= 1'b0;
-            run_length  <= 7'd0;
-            run_bounded <= 1'b0;
-            state       <= ST_SETTLE;
-        end
-
-        ST_SETTLE: begin
-            comma_count <= 2'd0;
-            tap_mixed   <= 1'b0;
-            if (timer[4:0] == SETTLE) begin
-                timer <= {TIMER_BITS{1'b0}};
-                state <= ST_DWELL;
+        ST_SCAN: begin
+            if (scan_start)
+                in_round <= 1'b1;
+            if (park_load) begin
+                in_round <= 1'b0;
+                state    <= ST_PARK;
             end
-        end
-
-        ST_DWELL: begin
-            if (comma_valid) begin
-                if (comma_count == 2'd0)
-                    tap_pos <= comma_pos;
-                else if (comma_pos != tap_pos)
-                    tap_mixed <= 1'b1;
-                if (comma_count != 2'd3)
-                    comma_count <= comma_count + 2'd1;
-            end
-            if (&timer[DWELL_BITS-1:0])
-                state <= ST_JUDGE;
-        end
-
-        ST_JUDGE: begin
-            tap_good <= comma_count >= 2'd2 && !tap_mixed;
-            run_same <= comma_count >= 2'd2 && !tap_mixed && prev_good && tap_pos == prev_pos;
-            state    <= ST_EVAL;
-        end
-
-        ST_EVAL: begin
-            prev_good <= tap_good;
-            prev_pos  <= tap_pos;
-            if (!run_same && run_bounded && run_eye) begin
-                // both edges seen, back to the middle of the run
-                steps      <= park_middle;
-                delay_down <= 1'b1;
-                state      <= ST_PARK;
-            end else begin
-                if (run_same) begin
-                    run_length <= run_length + 7'd1;
-                end else begin
-                    run_length  <= {6'd0, tap_good};
-                    run_bounded <= tap != 7'd0;
-                end
-                if (tap == LAST_TAP) begin
-                    state <= ST_WAIT;
-                end else begin
-                    steps      <= 7'd1;
-                    delay_down <= 1'b0;
-                    state      <= ST_STEP;
-                end
-            end
-        end
-
-        ST_STEP: begin
-            timer <= {TIMER_BITS{1'b0}};
-            if (!moving)
-                state <= ST_SETTLE;
-        end
-
-        ST_WAIT:
-            state <= ST_FINISH;
-
-        // One edge in range only: park half a UI from it. A run from the
-        // lower edge up to the last tap holds that point if it is long
-        // enough, otherwise the point lies below the lower edge.
-        ST_FINISH: begin
-            delay_down <= 1'b1;
-            state      <= ST_PARK;
-            if (!run_bounded)
-                steps <= 7'd63;
-            else if (run_long)
-                steps <= park_above;
-            else if (run_length != 7'd0)
-                steps <= park_below;
-            else
-                state <= ST_LOAD;
+            if (restart)
+                in_round <= 1'b0;
         end
 
         ST_PARK: begin
-            timer <= {TIMER_BITS{1'b0}};
+            miss_count <= 3'd0;
             if (!moving)
                 state <= ST_HUNT;
         end
@@ -318,47 +357,86 @@ always @(posedge clk_lane) begin
         ST_HUNT: begin
             pending <= 1'b0;
             if (comma_valid) begin
-                align_pos    <= comma_pos;
                 boundary_new <= 1'b1;
-                timer        <= {TIMER_BITS{1'b0}};
+                miss_count   <= 3'd0;
                 state        <= ST_TRACK;
             end else if (missed) begin
-                state <= ST_LOAD;
+                state <= ST_SCAN;
             end
         end
 
         ST_TRACK, ST_RECENTRE: begin
-            if (state == ST_RECENTRE && !moving)
+            // the move is loaded a cycle after the slip, so wait for it
+            if (state == ST_RECENTRE && !moving && !recentre)
                 state <= ST_TRACK;
 
-            if (comma_valid && comma_pos == align_pos) begin
-                timer   <= {TIMER_BITS{1'b0}};
-                pending <= 1'b0;
-            end else if (comma_valid && pending && comma_pos == pending_pos) begin
+            if (on_phase) begin
+                miss_count <= 3'd0;
+                pending    <= 1'b0;
+            end else if (pending && on_pending) begin
                 // second comma on a new boundary
-                align_pos     <= comma_pos;
                 pending       <= 1'b0;
-                timer         <= {TIMER_BITS{1'b0}};
+                miss_count    <= 3'd0;
                 realign_pulse <= 1'b1;
                 boundary_new  <= 1'b1;
-                if (state == ST_TRACK && (comma_pos == align_up || comma_pos == align_down)) begin
+                if (state == ST_TRACK && (slip_up || slip_down)) begin
                     // slip over an eye edge: half a UI on, or back if out of taps
-                    steps      <= HALF_UI;
-                    delay_down <= (comma_pos == align_up) ? tap > LAST_TAP - HALF_UI : tap >= HALF_UI;
+                    recentre   <= 1'b1;
+                    delay_down <= slip_up ? above_85 : from_42;
                     state      <= ST_RECENTRE;
                 end
             end else if (comma_valid) begin
-                pending     <= 1'b1;
-                pending_pos <= comma_pos;
+                pending <= 1'b1;
             end else if (missed) begin
                 realign_pulse <= 1'b1;
-                state         <= ST_LOAD;
+                state         <= ST_SCAN;
             end
         end
 
         default:
-            state <= ST_LOAD;
+            state <= ST_SCAN;
         endcase
+    end
+
+    if (step && in_round)
+        delay_down <= 1'b0;
+    if (park_load)
+        delay_down <= 1'b1;
+end
+
+// Tap mover, one step every four cycles
+wire       give_up = state != ST_SCAN && missed;
+
+assign moving = steps != 7'd0;
+
+always @(posedge clk_lane) begin
+    delay_loadn <= !(rst_lane || scan_start);
+    if (rst_lane || scan_start) begin
+        tap_count  <= 7'd0;
+        steps      <= 7'd0;
+        move_phase <= 2'd0;
+        delay_move <= 1'b0;
+    end else begin
+        if (step && in_round)
+            steps <= 7'd1;
+        else if (park_load)
+            steps <= park_steps;
+        else if (recentre)
+            steps <= HALF_UI;
+        else if (give_up)
+            steps <= 7'd0;
+        else if (moving && move_phase == 2'd3)
+            steps <= steps - 7'd1;
+
+        if (moving) begin
+            move_phase <= move_phase + 2'd1;
+            delay_move <= move_phase == 2'd1 || move_phase == 2'd2;
+            if (move_phase == 2'd3)
+                tap_count <= delay_down ? tap_count - 7'd1 : tap_count + 7'd1;
+        end else begin
+            move_phase <= 2'd0;
+            delay_move <= 1'b0;
+        end
     end
 end
 
@@ -370,31 +448,411 @@ always @(posedge clk_lane)
 assign aligned    = aligned_out;
 assign ev_realign = realign_pulse;
 
-// Character extraction from word5
+// Character extraction from word5. Word5 is two cycles behind word3, so
+// the boundary lies at bit phase - 2 of word5.
 wire [12:0] char_window = {word2[0], word3, word4, word5};
-wire [3:0]  start_bit = (align_pos >= frame5) ? align_pos - frame5 : align_pos + 4'd10 - frame5;
-reg         char_valid;
-reg  [9:0]  char_code;
-reg  [1:0]  char_start;
-reg         char_suspect;
+wire [1:0]  start_bit = {phase[2], phase[0]};
+wire        cut = tracking && phase >= 4'd2 && phase <= 4'd5 && !rst_lane;
+reg         armed;
 
 // Characters cut while a comma off the boundary waits for confirmation are
 // marked as code errors. A one-bit slip decodes into valid-looking bytes
 // often enough that whole words could otherwise get through.
 always @(posedge clk_lane) begin
-    char_valid   <= tracking && start_bit < 4'd4 && !rst_lane;
+    char_valid   <= cut;
     char_suspect <= pending;
-    case (start_bit[1:0])
+    char_first   <= cut && (armed || boundary_new);
+    case (start_bit)
         2'd0: char_code <= char_window[9:0];
         2'd1: char_code <= char_window[10:1];
         2'd2: char_code <= char_window[11:2];
         default: char_code <= char_window[12:3];
     endcase
-    char_start <= start_bit[1:0];
+    char_start <= start_bit;
+
+    if (rst_lane)
+        armed <= 1'b1;
+    else if (armed || boundary_new)
+        armed <= !cut;
 end
 
-// Decode
+assign tap          = tap_count;
+
+endmodule
+
+
+// Tap scan for up to eight lanes
+//
+// Lanes that ask for a scan while the tuner is idle start a round together
+// from tap 0 and are stepped up in lockstep, each collecting its own comma
+// statistics during the dwell. While the next tap settles, the tuner goes
+// through the lanes of the round one by one, updates the run of good taps of
+// each from a small RAM and, once a lane has an eye or the round reaches
+// tap 127, hands that lane its park move and drops it from the round.
+/* verilator lint_off DECLFILENAME */
+module mdt_lane_tuner #(
+    parameter LANES      = 8,
+    parameter DWELL_BITS = 9
+) (
+    input  wire                 clk_lane,
+    input  wire                 rst_lane,
+
+    output reg                  miss_tick,      // every 32 cycles
+
+    input  wire [LANES-1:0]     scan_request,
+    output reg  [LANES-1:0]     scan_start,
+    output reg                  dwell,
+    output reg                  judge,
+    output reg                  step,
+    input  wire [LANES-1:0]     judged_good,
+    input  wire [4*LANES-1:0]   judged_phase,
+    output reg  [LANES-1:0]     park_load,
+    output reg  [6:0]           park_steps,
+    output reg  [LANES-1:0]     restart
+);
+/* verilator lint_on DECLFILENAME */
+
+localparam [6:0] LAST_TAP = 7'd127;
+localparam [6:0] HALF_UI  = 7'd42;
+localparam [6:0] MIN_EYE  = 7'd16;
+localparam [4:0] SETTLE   = 5'd31;
+
+localparam TIMER_BITS = (DWELL_BITS > 5) ? DWELL_BITS : 5;
+
+// The lanes report comma phases against a count that falls by 4 mod 10 per
+// cycle. This bit count rises by 4 mod 10, so a phase plus the count at the
+// judge gives a comma position that can be compared from tap to tap.
+reg  [3:0] frame;
+reg  [3:0] judge_frame;
+reg  [4:0] prescale;
+
+always @(posedge clk_lane) begin
+    if (rst_lane) begin
+        frame    <= 4'd0;
+        prescale <= 5'd0;
+    end else begin
+        frame    <= (frame >= 4'd6) ? frame - 4'd6 : frame + 4'd4;
+        prescale <= prescale + 5'd1;
+    end
+    if (judge)
+        judge_frame <= frame;
+    miss_tick <= prescale == 5'd31 && !rst_lane;
+end
+
+// Round sequence
+localparam [2:0] ST_IDLE   = 3'd0;
+localparam [2:0] ST_SETTLE = 3'd1;
+localparam [2:0] ST_DWELL  = 3'd2;
+localparam [2:0] ST_STEP   = 3'd3;
+localparam [2:0] ST_LAST   = 3'd4;
+
+reg  [2:0]            state;
+reg  [TIMER_BITS-1:0] timer;
+reg  [6:0]            scan_tap;
+reg  [LANES-1:0]      round;
+reg  [LANES-1:0]      round_done;   // dropped by the evaluation
+reg                   eval_start;
+reg                   eval_busy;
+reg                   eval_last;    // evaluating tap 127, no step was made
+wire                  round_empty = !eval_busy && !eval_start && (round & ~round_done) == {LANES{1'b0}};
+
+always @(posedge clk_lane) begin
+    scan_start <= {LANES{1'b0}};
+    judge      <= 1'b0;
+    step       <= 1'b0;
+    eval_start <= 1'b0;
+    timer      <= timer + 1'b1;
+
+    if (rst_lane) begin
+        state <= ST_IDLE;
+        round <= {LANES{1'b0}};
+        dwell <= 1'b0;
+    end else begin
+        round <= round & ~round_done;
+
+        case (state)
+        ST_IDLE: begin
+            timer    <= {TIMER_BITS{1'b0}};
+            scan_tap <= 7'd0;
+            if (scan_request != {LANES{1'b0}}) begin
+                round      <= scan_request;
+                scan_start <= scan_request;
+                state      <= ST_SETTLE;
+            end
+        end
+
+        ST_SETTLE: begin
+            if (timer[4:0] == SETTLE) begin
+                timer <= {TIMER_BITS{1'b0}};
+                dwell <= 1'b1;
+                state <= ST_DWELL;
+            end
+            if (round_empty) begin
+                dwell <= 1'b0;
+                state <= ST_IDLE;
+            end
+        end
+
+        ST_DWELL: begin
+            if (round_empty) begin
+                dwell <= 1'b0;
+                state <= ST_IDLE;
+            end else if (&timer[DWELL_BITS-1:0]) begin
+                dwell <= 1'b0;
+                judge <= 1'b1;
+                timer <= {TIMER_BITS{1'b0}};
+                if (scan_tap == LAST_TAP) begin
+                    eval_start <= 1'b1;
+                    state      <= ST_LAST;
+                end else begin
+                    step  <= 1'b1;
+                    state <= ST_STEP;
+                end
+            end
+        end
+
+        // The lanes load their one-step move the cycle after step and are
+        // done four cycles later, before the evaluation can park any of them.
+        ST_STEP: begin
+            if (timer[2:0] == 3'd5) begin
+                timer      <= {TIMER_BITS{1'b0}};
+                scan_tap   <= scan_tap + 7'd1;
+                eval_start <= 1'b1;
+                state      <= ST_SETTLE;
+            end
+        end
+
+        ST_LAST: begin
+            if (!eval_busy && !eval_start)
+                state <= ST_IDLE;
+        end
+
+        default:
+            state <= ST_IDLE;
+        endcase
+    end
+end
+
+// Evaluation, four cycles per lane: fetch, compare, update, finish
+localparam LANE_BITS = (LANES > 4) ? 3 : (LANES > 2) ? 2 : 1;
+
+reg  [LANE_BITS-1:0] eval_lane;
+reg  [1:0]           eval_phase;
+reg                  eval_first;    // the judged statistics belong to tap 0
+
+// {prev_good, prev_pos, run_length, run_bounded} per lane
+reg  [12:0] run_state [0:LANES-1];
+wire [12:0] run_read = run_state[eval_lane];
+
+reg        now_good;
+reg  [3:0] now_phase;
+reg  [3:0] now_pos;
+reg        now_in_round;
+reg        prev_good;
+reg  [3:0] prev_pos;
+reg  [6:0] prev_length;
+reg        prev_bounded;
+reg        run_same;
+reg  [6:0] new_length;
+reg        new_bounded;
+
+wire [3:0] pos_sum = now_phase + judge_frame;
+wire [3:0] pos     = (pos_sum >= 4'd10) ? pos_sum - 4'd10 : pos_sum;
+
+localparam [LANES-1:0] FIRST_LANE = 1;
+localparam [31:0]          LAST_INDEX = LANES - 1;
+localparam [LANE_BITS-1:0] LAST_LANE  = LAST_INDEX[LANE_BITS-1:0];
+wire [LANES-1:0] lane_select = FIRST_LANE << eval_lane;
+wire       last_lane = eval_lane == LAST_LANE;
+
+always @(posedge clk_lane) begin
+    park_load  <= {LANES{1'b0}};
+    restart    <= {LANES{1'b0}};
+    round_done <= {LANES{1'b0}};
+
+    if (rst_lane) begin
+        eval_busy <= 1'b0;
+    end else if (eval_start) begin
+        eval_busy  <= 1'b1;
+        eval_lane  <= {LANE_BITS{1'b0}};
+        eval_phase <= 2'd0;
+        eval_last  <= state == ST_LAST;
+        eval_first <= state != ST_LAST && scan_tap == 7'd1;
+    end else if (eval_busy) begin
+        eval_phase <= eval_phase + 2'd1;
+
+        case (eval_phase)
+        2'd0: begin
+            now_good     <= judged_good[eval_lane];
+            now_phase    <= judged_phase[4*eval_lane +: 4];
+            now_in_round <= (round & lane_select) != {LANES{1'b0}};
+            {prev_good, prev_pos, prev_length, prev_bounded} <= run_read;
+        end
+
+        2'd1: begin
+            now_pos  <= pos;
+            run_same <= now_good && prev_good && pos == prev_pos;
+        end
+
+        2'd2: begin
+            if (eval_first) begin
+                new_length  <= {6'd0, now_good};
+                new_bounded <= 1'b0;
+            end else if (run_same) begin
+                new_length  <= prev_length + 7'd1;
+                new_bounded <= prev_bounded;
+            end else begin
+                new_length  <= {6'd0, now_good};
+                new_bounded <= 1'b1;
+            end
+            if (now_in_round && !run_same && prev_bounded && prev_length >= MIN_EYE && !eval_first) begin
+                // Both edges seen, back to the middle of the run. The lane
+                // has already made the step to the next tap unless this was
+                // the last one.
+                park_load    <= lane_select;
+                round_done   <= lane_select;
+                park_steps   <= {1'b0, prev_length[6:1]} + (eval_last ? 7'd1 : 7'd2);
+                now_in_round <= 1'b0;
+            end
+        end
+
+        default: begin
+            if (now_in_round)
+                run_state[eval_lane] <= {now_good, now_pos, new_length, new_bounded};
+
+            // One edge in range only: park half a UI from it. A run from the
+            // lower edge up to the last tap holds that point if it is long
+            // enough, otherwise the point lies below the lower edge.
+            if (now_in_round && eval_last) begin
+                round_done <= lane_select;
+                park_load  <= lane_select;
+                if (!new_bounded)
+                    park_steps <= 7'd63;
+                else if (new_length > HALF_UI)
+                    park_steps <= new_length - HALF_UI - 7'd1;
+                else if (new_length != 7'd0)
+                    park_steps <= new_length + HALF_UI - 7'd1;
+                else begin
+                    park_load <= {LANES{1'b0}};
+                    restart   <= lane_select;
+                end
+            end
+
+            if (last_lane)
+                eval_busy <= 1'b0;
+            else
+                eval_lane <= eval_lane + 1'b1;
+        end
+        endcase
+    end
+end
+
+endmodule
+
+
+// Decoder for one lane, or shared by two lanes of a chamber
+//
+// A lane cuts at most one character every two cycles, except for one pair in
+// consecutive cycles when its boundary moves. Two lanes therefore fit one
+// decoder if each has a one-character hold: held characters go first (lane 0
+// before lane 1), then new ones, and whatever is not taken is held. Shared,
+// a character can leave up to two cycles later than it would alone. The
+// decoder keeps one running disparity per lane.
+/* verilator lint_off DECLFILENAME */
+module mdt_lane_decode #(
+    parameter LANES = 1             // 1 or 2
+) (
+    input  wire                 clk_lane,
+    input  wire                 rst_lane,
+
+    input  wire [LANES-1:0]     char_valid,
+    input  wire [10*LANES-1:0]  char_code,
+    input  wire [2*LANES-1:0]   char_start,
+    input  wire [LANES-1:0]     char_suspect,
+    input  wire [LANES-1:0]     char_first,
+
+    // lane l delivers when chr_valid[l] is high, the rest is shared
+    output wire [LANES-1:0]     chr_valid,
+    output wire [7:0]           chr_data,
+    output wire                 chr_k,
+    output wire                 chr_code_err,
+    output wire                 chr_disp_err,
+    output wire [1:0]           chr_start
+);
+/* verilator lint_on DECLFILENAME */
+
+reg        pick_valid;
+reg        pick_lane;
+reg  [9:0] pick_code;
+reg  [1:0] pick_start;
+reg        pick_suspect;
+reg        pick_first;
+
+generate
+    if (LANES == 1) begin : single
+        always @(*) begin
+            pick_valid   = char_valid[0];
+            pick_lane    = 1'b0;
+            pick_code    = char_code[9:0];
+            pick_start   = char_start[1:0];
+            pick_suspect = char_suspect[0];
+            pick_first   = char_first[0];
+        end
+    end else begin : shared
+        // {first, suspect, start, code} per lane
+        reg  [1:0]  held;
+        reg  [13:0] hold0;
+        reg  [13:0] hold1;
+        reg  [1:0]  lost;       // a held character was overwritten
+        wire [13:0] arrive0 = {char_first[0], char_suspect[0], char_start[1:0], char_code[9:0]};
+        wire [13:0] arrive1 = {char_first[1], char_suspect[1], char_start[3:2], char_code[19:10]};
+        wire        take_held0 = held[0];
+        wire        take_held1 = !held[0] && held[1];
+        wire        take_new0  = held == 2'b00 && char_valid[0];
+        wire        take_new1  = held == 2'b00 && !char_valid[0] && char_valid[1];
+        reg  [13:0] pick;
+
+        always @(*) begin
+            if (held[0])
+                pick = hold0;
+            else if (held[1])
+                pick = hold1;
+            else if (char_valid[0])
+                pick = arrive0;
+            else
+                pick = arrive1;
+            pick_valid   = held != 2'b00 || char_valid != 2'b00;
+            pick_lane    = take_held1 || take_new1;
+            pick_code    = pick[9:0];
+            pick_start   = pick[11:10];
+            pick_suspect = pick[12] || (take_held0 && lost[0]) || (take_held1 && lost[1]);
+            pick_first   = pick[13];
+        end
+
+        // A third character of one lane within two cycles only comes from
+        // garbled input. The held one is then replaced, and the one that
+        // replaces it is marked as a code error.
+        always @(posedge clk_lane) begin
+            if (char_valid[0] && !take_new0) begin
+                hold0   <= arrive0;
+                lost[0] <= held[0] && !take_held0;
+            end
+            if (char_valid[1] && !take_new1) begin
+                hold1   <= arrive1;
+                lost[1] <= held[1] && !take_held1;
+            end
+
+            if (rst_lane)
+                held <= 2'b00;
+            else
+                held <= {(held[1] && !take_held1) || (char_valid[1] && !take_new1),
+                         (held[0] && !take_held0) || (char_valid[0] && !take_new0)};
+        end
+    end
+endgenerate
+
 wire       dec_valid;
+wire       dec_lane;
 wire [7:0] dec_data;
 wire       dec_k;
 wire       dec_code_err;
@@ -403,46 +861,48 @@ wire       dec_disp_err;
 mdt_8b10b_dec decoder (
     .clk          (clk_lane),
     .rst          (rst_lane),
-    .in_valid     (char_valid),
-    .in_code      (char_code),
+    .in_valid     (pick_valid),
+    .in_lane      (pick_lane),
+    .in_code      (pick_code),
     .out_valid    (dec_valid),
+    .out_lane     (dec_lane),
     .out_data     (dec_data),
     .out_k        (dec_k),
     .out_code_err (dec_code_err),
     .out_disp_err (dec_disp_err)
 );
 
+// Side flags, as long as the decoder
 reg  [5:0] start_pipe;
 reg  [2:0] suspect_pipe;
+reg  [2:0] first_pipe;
 
 always @(posedge clk_lane) begin
-    start_pipe   <= {start_pipe[3:0], char_start};
-    suspect_pipe <= {suspect_pipe[1:0], char_suspect};
+    start_pipe   <= {start_pipe[3:0], pick_start};
+    suspect_pipe <= {suspect_pipe[1:0], pick_suspect};
+    first_pipe   <= {first_pipe[1:0], pick_first};
 end
 
-wire [1:0] start_out   = start_pipe[5:4];
-wire       suspect_out = suspect_pipe[2];
-
-// The decoder's running disparity is stale after a new boundary, so the
-// first character behind one is not judged on disparity.
-reg  [2:0] fresh_pipe;
-reg        fresh;
-
-always @(posedge clk_lane) begin
-    fresh_pipe <= {fresh_pipe[1:0], boundary_new};
-    if (rst_lane || fresh_pipe[2])
-        fresh <= 1'b1;
-    else if (dec_valid)
-        fresh <= 1'b0;
-end
-
+// The running disparity is stale after a new boundary, so the first
+// character behind one is not judged on disparity.
 wire k_known = dec_data == 8'hBC || dec_data == 8'h3C || dec_data == 8'hFB;
 
-assign chr_valid    = dec_valid;
 assign chr_data     = dec_data;
 assign chr_k        = dec_k;
-assign chr_code_err = dec_code_err || (dec_k && !k_known) || suspect_out;
-assign chr_disp_err = dec_disp_err && !fresh;
-assign chr_start    = start_out;
+assign chr_code_err = dec_code_err || (dec_k && !k_known) || suspect_pipe[2];
+assign chr_disp_err = dec_disp_err && !first_pipe[2];
+assign chr_start    = start_pipe[5:4];
+
+generate
+    if (LANES == 1) begin : single_out
+        // only lane 0 exists
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire unused_lane = dec_lane;
+        /* verilator lint_on UNUSEDSIGNAL */
+        assign chr_valid = dec_valid;
+    end else begin : shared_out
+        assign chr_valid = {dec_valid && dec_lane, dec_valid && !dec_lane};
+    end
+endgenerate
 
 endmodule
