@@ -12,19 +12,27 @@ PACKAGE = "CABGA554"
 # Supply of each I/O standard
 STANDARD_VCCIO = {"LVDS": "2.5", "LVCMOS25": "2.5", "LVCMOS33": "3.3"}
 
-# Banks allowed for each group of ports, by name prefix
+# Banks and I/O standard of each group of ports, by name prefix
 GROUP_BANKS = [
-    (r"chamber_lane\[([0-9]|1[0-5])\]$", {6}),
-    (r"chamber_lane\[(1[6-9]|2[0-3])\]$", {7}),
-    (r"bunch_clk$", {2}),
-    (r"pt_lane\[", {2, 3}),
-    (r"seg_lane\[", {2, 3}),
-    (r"osc_25m$", {0}),
-    (r"eth_", {0, 1}),
-    (r"sdram_", {0, 1}),
-    (r"flash_", {8}),
-    (r"(board_rst_n|led\[|phy_int_n)", {4}),
+    (r"chamber_lane\[([0-9]|1[0-5])\]$", {6}, "LVDS"),
+    (r"chamber_lane\[(1[6-9]|2[0-3])\]$", {7}, "LVDS"),
+    (r"bunch_clk$", {2}, "LVDS"),
+    (r"pt_lane\[", {2, 3}, "LVDS"),
+    (r"seg_lane\[", {2, 3}, "LVDS"),
+    (r"osc_25m$", {0}, "LVCMOS33"),
+    (r"eth_", {0, 1}, "LVCMOS33"),
+    (r"sdram_", {0, 1}, "LVCMOS33"),
+    (r"flash_", {8}, "LVCMOS33"),
+    (r"(board_rst_n|led\[|phy_int_n)", {4}, "LVCMOS33"),
 ]
+
+# Frequency of every constrained clock, MHz, from the clock and reset plan
+CLOCK_MHZ = {
+    "bunch_clk": 40.0, "osc_25m": 25.0, "eth_rxc": 125.0,
+    "clk_eclk_right": 240.0, "clk_eclk_left": 240.0,
+    "clk_lane_right": 120.0, "clk_lane_left": 120.0,
+    "clk_proc": 80.0, "clk_sys": 100.0, "clk_tx": 125.0, "clk_tx90": 125.0,
+}
 
 # Function the site must have, by port
 SITE_FUNCTION = {
@@ -170,10 +178,12 @@ def main():
             errors.append(f"{port}: {standard} needs VCCIO {STANDARD_VCCIO[standard]} V, bank {bank} is at {vccio[bank]} V")
         elif standard and standard not in STANDARD_VCCIO:
             errors.append(f"{port}: I/O standard {standard} not in the plan")
-        for pattern, banks in GROUP_BANKS:
+        for pattern, banks, group_standard in GROUP_BANKS:
             if re.match(pattern, port):
                 if bank not in banks:
                     errors.append(f"{port}: on {site} in bank {bank}, plan allows banks {sorted(banks)}")
+                if standard != group_standard:
+                    errors.append(f"{port}: I/O standard {standard}, plan has {group_standard}")
                 break
         else:
             errors.append(f"{port}: no bank rule in the pin plan")
@@ -189,6 +199,11 @@ def main():
     for clock in clocks:
         if ("NET", clock) not in frequencies:
             errors.append(f"{clock}: clock net without FREQUENCY")
+    for (kind, name), value in frequencies.items():
+        if name not in CLOCK_MHZ:
+            errors.append(f"{name}: FREQUENCY on a clock that is not in the plan")
+        elif abs(float(value) - CLOCK_MHZ[name]) > 1e-6:
+            errors.append(f"{name}: FREQUENCY {value} MHz, plan has {CLOCK_MHZ[name]} MHz")
     for kind, name in frequencies:
         if kind == "NET" and name not in clocks:
             errors.append(f"{name}: FREQUENCY on a net that is not a clock wire of mdt_top")

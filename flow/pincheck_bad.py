@@ -47,6 +47,12 @@ CASES = [
     ("unparsed_statement",
      lambda text: text + 'LOCATE COMP "led[1]" SIDE "AB24";\n',
      "unparsed statement"),
+    ("lane_single_ended",
+     lambda text: text.replace('"chamber_lane[22]" IO_TYPE=LVDS', '"chamber_lane[22]" IO_TYPE=LVCMOS25'),
+     "plan has LVDS"),
+    ("clock_frequency_wrong",
+     lambda text: text.replace('FREQUENCY NET "clk_proc" 80.000000 MHZ', 'FREQUENCY NET "clk_proc" 40.000000 MHZ'),
+     "plan has 80.0 MHz"),
 ]
 
 

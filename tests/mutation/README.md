@@ -26,3 +26,14 @@ extreme regions reach |B| = 149,859 and did not see it. Faults of the same
 kind one bit lower (bit 17 of |B|, and bit 17 of A² in the Caa_h · A² term),
 run in scratch copies, made 28 and 38 of those regions mismatch, where the
 testbench before those regions passed them.
+
+M004 lets a loop over the eight lanes of a chamber run to index 8. The ninth
+pass reads `live[8]`, which is outside the vector, so its condition is never
+true, and its only write goes to `missed[17:16]`, which is outside the vector
+too and is dropped, so the fault changes nothing.
+
+M001, the LVDS standard of a chamber lane swapped for LVCMOS25 in the LPF,
+was not caught at first: the pin check tested each bank's supply against the
+standard but not the standard against the plan. The check now holds the
+standard of every port group and the frequency of every clock, and its list
+of broken copies has both cases.
