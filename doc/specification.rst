@@ -195,23 +195,29 @@ are given below in crossings from the pretrigger frame start.
    * - Matcher, start of the deadline crossing to the region's last hit (L = 24)
      - 5.8 to 6.8
      - matcher unit
-   * - Engine, last hit to result, no open sign (86 cycles)
-     - 34.4
+   * - Engine, last hit to result, no open sign, 6 kept hits (43 cycles)
+     - 17.2
      - engine unit testbench
-   * - Engine, last hit to result, six open signs (176 cycles)
-     - 70.4
+   * - Engine, last hit to result, one open sign, n kept hits (49 + n cycles)
+     - 22 to 26
+     - engine testbench measurement
+   * - Engine, last hit to result, 16 kept hits, six open signs (149 cycles)
+     - 59.6
      - engine unit testbench
    * - Result to the release, which is 20 UI before the bit leaves the pin
      - about 2
      - trigger unit
 
-At the nominal deadline the steps add up to about 26 + 6.8 + 34.4 + 2 = 69
-crossings for a region without open signs, so no engine result reaches its
-release in time and the segment leaves on time with quality 6 (not
-finished). The plan assumed 16 crossings for the fit, 10 for the opening of a
-region and 3 for the matcher. The fixed latency itself holds, because the
-frame always leaves at its release. Closing the gap needs a faster engine,
-which is the main open item of the design.
+At the nominal deadline the steps add up to about 26 + 6.8 + 17.2 + 2 = 52
+crossings for a region without open signs and about 57 with one open sign,
+inside the 64. With two open signs the engine takes 63 + n cycles and with
+three 68 + n, which still fits at the nominal deadline for a few kept hits,
+but a region with six open signs (149 cycles) cannot finish and its segment
+leaves on time with quality 6 (not finished). Open signs need hits within
+about 1 mm of their wires, so regions with more than three are rare. The
+plan assumed 16 crossings for the fit, 10 for the opening of a region and 3
+for the matcher. The fixed latency itself holds in every case, because the
+frame always leaves at its release.
 
 Resets and clock loss
 ---------------------

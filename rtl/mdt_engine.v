@@ -5,7 +5,8 @@
 // bin comparators, so it mostly keeps pace with arrival. After the last hit
 // the engine runs serially on three shared 18x18 multipliers: one pass over
 // the hits for the sums, the coefficients of the open hits, one sign
-// combination per cycle for the score, and the exact solution.
+// combination per cycle for the score (skipped with at most one open sign),
+// and the exact solution on two dividers.
 module mdt_engine (
     input  wire         clk_proc,
     input  wire         rst_proc,
@@ -329,23 +330,35 @@ module mdt_engine (
     wire [5:0]        high_total = {1'b0, high_count[0]} + {1'b0, high_count[1]};
     wire signed [8:0] count_bin_below = count_bin - 9'sd1;
 
-    localparam IDLE = 4'd0, WAIT = 4'd1, WIN1 = 4'd3, WIN2 = 4'd4, WIN3 = 4'd5, WIN4 = 4'd6,
+    localparam IDLE = 4'd0, WAIT = 4'd1, WIN1 = 4'd3, WIN2 = 4'd4, WIN3 = 4'd6,
                SUM = 4'd7, COEF = 4'd8, ENUM = 4'd9, SOLVE = 4'd10, DIVIDE = 4'd11, DONE = 4'd12;
     reg [3:0] state;
 
     wire [17:0] peak_pair = bin_mem[peak_index[4:1]];
     wire peak_issue = state == WAIT && {peak_index} < {stored, 1'b0};
-    wire peak_busy = target_live || match_live || count_live || pick_live;
     wire calibrating = |stage_valid;
+
+    // When the walk has caught up, the b+ candidate of a hit is issued in the
+    // cycle it is stored, straight from the calibration pipeline.
+    wire peak_bypass = state == WAIT && store && peak_index == {stored, 1'b0};
+
+    // The peak is taken while the last pick is still being compared with the
+    // running best, so it goes to the comparators one cycle earlier.
+    wire              pick_wins = pick_live && better(pick_count, pick_bin, best_count, best_bin);
+    wire signed [8:0] best_next = pick_wins ? pick_bin : best_bin;
+    wire peak_busy = target_live || match_live || count_live;
     wire peak_final = state == WAIT && !accept && !calibrating && peak_index == {stored, 1'b0} && !peak_busy;
 
     always @(posedge clk_proc) begin
         target_live <= 1'b0;
-        if (peak_issue) begin
+        if (peak_bypass) begin
+            target <= new_bin_plus;
+            target_live <= 1'b1;
+        end else if (peak_issue) begin
             target <= peak_index[0] ? peak_pair[8:0] : peak_pair[17:9];
             target_live <= 1'b1;
         end else if (peak_final) begin
-            target <= best_bin;
+            target <= best_next;
         end
 
         match_live <= target_live;
@@ -368,7 +381,7 @@ module mdt_engine (
             pick_bin <= count_bin;
         end
 
-        if (pick_live && better(pick_count, pick_bin, best_count, best_bin)) begin
+        if (pick_wins) begin
             best_count <= pick_count;
             best_bin <= pick_bin;
         end
@@ -381,7 +394,7 @@ module mdt_engine (
             best_count <= 6'd0;
             best_bin <= 9'sd0;
             peak_index <= 6'd0;
-        end else if (peak_issue) begin
+        end else if (peak_issue || peak_bypass) begin
             peak_index <= peak_index + 1'b1;
         end
     end
@@ -396,7 +409,8 @@ module mdt_engine (
                 beaten[row][column] = column < row ? held_beats[row][column]
                                     : column > row ? new_beats[column][row] : 1'b0;
 
-    reg        [15:0] in_plus, in_minus, keep, open_sign;
+    reg        [15:0] in_plus, keep, open_sign;
+    reg        [15:0] window_plus, window_minus, keep_now, open_now;
     reg signed [9:0]  peak_next;
     reg signed [23:0] peak_part [0:1];
     reg signed [18:0] window_ref;              // C
@@ -410,18 +424,21 @@ module mdt_engine (
     reg        [3:0]  sum_index;
     reg               r1_live, r1_open, r1_plus;
     reg        [8:0]  r1_tube;
-    reg signed [18:0] r1_base, r2_base;
-    reg        [11:0] r1_rs, r2_rs;
-    reg signed [11:0] r1_ru, r2_ru;
-    reg signed [14:0] r1_z, r2_z;
-    reg               r2_live, r2_open, r2_plus;
+    reg signed [18:0] r1_base;
+    reg        [11:0] r1_rs;
+    reg signed [11:0] r1_ru;
+    reg signed [14:0] r1_z;
+    reg               r2_live, r2_open;
+    reg        [6:0]  r2_q;
     reg        [4:0]  r2_rank;
+    reg signed [11:0] r2_lever_fixed, r2_lever_open;
+    reg signed [7:0]  r2_x_fixed, r2_x_open;
     reg               r3_live, r3_enum;
     reg        [2:0]  r3_rank;
     reg        [6:0]  r3_q;
     reg signed [11:0] r3_lever;
     reg signed [7:0]  r3_x;
-    reg        [1:0]  s3_live;
+    reg               s3_live;
     reg        [4:0]  n;
     reg signed [15:0] sum_a;
     reg signed [11:0] sum_x;
@@ -442,26 +459,69 @@ module mdt_engine (
                 sum_index = f[3:0];
     end
     wire [66:0] hit_word = hit_mem[sum_index];
+
+    // Window test straight from the comparators, so that the sum pass can
+    // start in the next cycle
+    integer w;
+    always @(*)
+        for (w = 0; w < 16; w = w + 1) begin
+            window_plus[w] = match_same[2 * w] || match_above[2 * w];
+            window_minus[w] = match_same[2 * w + 1] || match_above[2 * w + 1];
+        end
+
+    integer k;
+    always @(*)
+        for (k = 0; k < 16; k = k + 1) begin
+            keep_now[k] = (window_plus[k] || window_minus[k]) && !(|(beaten[k] & (window_plus | window_minus)));
+            open_now[k] = window_plus[k] && window_minus[k] && !(|(beaten[k] & (window_plus | window_minus)));
+        end
     reg  [15:0] below;
     integer t;
     always @(*)
         for (t = 0; t < 16; t = t + 1)
             below[t] = slot_tube[t] < r1_tube;
 
-    // a' = (a + 8) >>> 4 and x0 relative to C, which lies within -70 to 71 for a kept hit
-    wire               r2_enum = r2_open && r2_rank < 5'd6;
-    wire               r2_up = r2_open || r2_plus;
+    // a' = (a + 8) >>> 4 and x0 relative to C, which lies within -70 to 71
+    // for a kept hit. Both the fixed and the enumerated form are made before
+    // the rank is known, so the multipliers take them one stage earlier.
+    wire               r1_up = r1_open || r1_plus;
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [16:0] lever_full = (r2_enum ? {{2{r2_z[14]}}, r2_z}
-                                   : r2_up ? {{2{r2_z[14]}}, r2_z} - {{5{r2_ru[11]}}, r2_ru}
-                                   : {{2{r2_z[14]}}, r2_z} + {{5{r2_ru[11]}}, r2_ru}) + 17'sd8;
-    wire signed [20:0] x_full = (r2_enum ? {{2{r2_base[18]}}, r2_base}
-                                : r2_up ? {{2{r2_base[18]}}, r2_base} + $signed({9'd0, r2_rs})
-                                : {{2{r2_base[18]}}, r2_base} - $signed({9'd0, r2_rs}))
-                              - {{2{window_ref[18]}}, window_ref};
+    wire signed [16:0] lever_fixed = (r1_up ? {{2{r1_z[14]}}, r1_z} - {{5{r1_ru[11]}}, r1_ru}
+                                    : {{2{r1_z[14]}}, r1_z} + {{5{r1_ru[11]}}, r1_ru}) + 17'sd8;
+    wire signed [16:0] lever_open = {{2{r1_z[14]}}, r1_z} + 17'sd8;
+    wire signed [20:0] x_fixed = (r1_up ? {{2{r1_base[18]}}, r1_base} + $signed({9'd0, r1_rs})
+                                 : {{2{r1_base[18]}}, r1_base} - $signed({9'd0, r1_rs}))
+                               - {{2{window_ref[18]}}, window_ref};
+    wire signed [20:0] x_open = {{2{r1_base[18]}}, r1_base} - {{2{window_ref[18]}}, window_ref};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [11:0] new_lever = lever_full[15:4];
-    wire signed [7:0]  new_x = x_full[7:0];
+    wire               r2_enum = r2_open && r2_rank < 5'd6;
+    wire signed [11:0] new_lever = r2_enum ? r2_lever_open : r2_lever_fixed;
+    wire signed [7:0]  new_x = r2_enum ? r2_x_open : r2_x_fixed;
+
+    wire sum_end = state == SUM && sum_left == 16'd0 && !r1_live && !r2_live && !r3_live;
+
+    // n times the high parts of Saa and Sax0 in LUTs, so that Caa and Cax0
+    // need only one step on the multipliers after the last sum. These must
+    // stay shift-and-add, since a product would take two more MULT18X18D.
+    // n is at most 16, so bit 4 set means n = 16 and no other bit set. Two
+    // register stages, and the sums are complete two cycles before
+    // coefficient step 2 reads them.
+    reg        [13:0] saa_pair [0:1];
+    reg signed [10:0] sax_pair [0:1];
+    reg        [13:0] n_saa_high;
+    reg signed [10:0] n_sax_high;
+    wire       [13:0] saa_high = {4'd0, sum_aa[24:15]};
+    wire       [10:0] sax_high = {{4{sum_ax[21]}}, sum_ax[21:15]};
+
+    always @(posedge clk_proc) begin
+        saa_pair[0] <= n[4] ? saa_high << 4 : (n[0] ? saa_high : 14'd0) + (n[1] ? saa_high << 1 : 14'd0);
+        saa_pair[1] <= (n[2] ? saa_high << 2 : 14'd0) + (n[3] ? saa_high << 3 : 14'd0);
+        sax_pair[0] <= n[4] ? sax_high << 4 : (n[0] ? sax_high : 11'd0) + (n[1] ? sax_high << 1 : 11'd0);
+        sax_pair[1] <= (n[2] ? sax_high << 2 : 11'd0) + (n[3] ? sax_high << 3 : 11'd0);
+
+        n_saa_high <= saa_pair[0] + saa_pair[1];
+        n_sax_high <= sax_pair[0] + sax_pair[1];
+    end
 
     // Shared multipliers. Operands are chosen one cycle, multiplied the
     // next, and the product is used in the cycle after that.
@@ -482,8 +542,9 @@ module mdt_engine (
     reg        [5:0]  pc;
     reg        [28:0] caa;
     reg signed [25:0] cax0;
-    reg        [28:0] n_saa;
+    reg        [28:0] sa_square;
     reg signed [25:0] sa_sx0;
+    wire       [28:0] caa_formed = {n_saa_high, 15'd0} + product[1][28:0] - sa_square;
     reg        [2:0]  shift;
     reg        [15:0] caa_h;
     reg signed [25:0] cax_held;
@@ -507,13 +568,13 @@ module mdt_engine (
 
     // Issue kind and open hit of the step, decoded one step ahead
     reg  [5:0] pc_b, pc_c, pc_end;
-    reg  [2:0] coef_kind;                      // 1 cent0, 2 cent1, 3 A, 4 B, 5 C
+    reg  [2:0] coef_kind;                      // 1 cent, 3 A, 4 B, 5 C, 6 Sa terms
     reg  [2:0] coef_j;
     wire [5:0] pc_next = pc + 1'b1;
     wire [5:0] opens_wide = {3'd0, opens};
-    wire [5:0] pc_b_start = opens_wide + 6'd2 > 6'd5 ? opens_wide + 6'd2 : 6'd5;
+    wire [5:0] pc_b_start = opens_wide + 6'd1 > 6'd4 ? opens_wide + 6'd1 : 6'd4;
     wire [5:0] pc_c_start = pc_b_start + (opens > 3'd3 ? opens_wide : 6'd3);
-    wire       next_a_issue = pc_next >= 6'd2 && pc_next < 6'd2 + opens_wide;
+    wire       next_a_issue = pc_next >= 6'd1 && pc_next < 6'd1 + opens_wide;
     wire       next_b_issue = pc_next >= pc_b && pc_next < pc_b + opens_wide;
     wire       next_c_issue = pc_next >= pc_c && pc_next < pc_c + opens_wide;
     wire signed [16:0] a_hat_b = a_tilde[coef_j] >>> shift;
@@ -522,6 +583,13 @@ module mdt_engine (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [28:0] caa_shifted = caa >> {shift, 1'b0};
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // With no open sign the solution follows the first step, since it takes
+    // Caa in the cycle it is formed. With one open sign the two scores
+    // differ only by 4 L, so we take c = 1 when L > 0 and skip the walk.
+    wire direct_pick = state == COEF && (opens == 3'd0 ? pc == 6'd0 : opens == 3'd1 && pc == 6'd10);
+    wire flip_single = lin[0] > 36'sd0;
+    reg  single_flip;
 
     // Enumeration, one sign combination per cycle
     reg        [6:0]  walk_step;
@@ -592,7 +660,12 @@ module mdt_engine (
             default: bh_square = 4'd9;
         endcase
 
-    // Solution
+    // Solution. Sums of the kept combination, from the walk or, with at most
+    // one open sign, from the sums with every sign +1.
+    wire              walked = opens > 3'd1;
+    wire signed [10:0] fit_a = walked ? best_a : single_flip ? -init_a : init_a;
+    wire signed [20:0] fit_qa = walked ? best_qa : single_flip ? -init_qa : init_qa;
+    wire signed [16:0] fit_pq = walked ? best_pq : single_flip ? -init_pq : init_pq;
     reg        [3:0]  solve_step;
     reg signed [11:0] sx;
     reg signed [21:0] sax;
@@ -606,7 +679,13 @@ module mdt_engine (
     reg signed [51:0] chi_num;
     reg signed [40:0] offset_num;
     reg               div_go;
-    wire       [24:0] cax_magnitude = cax[25] ? -cax[24:0] : cax[24:0];
+    reg               offset_held, chi_held, slope_taken;
+    reg signed [40:0] sa_cax;
+
+    // Without open signs Cax equals Cax0 of the coefficients, so the slope
+    // and the products with Cax can start three steps earlier.
+    wire signed [25:0] cax_fit = opens == 3'd0 ? cax0 : cax;
+    wire       [24:0] cax_magnitude = cax_fit[25] ? -cax_fit[24:0] : cax_fit[24:0];
 
     // Lane operands by phase
     integer l;
@@ -617,29 +696,25 @@ module mdt_engine (
         end
         case (state)
             SUM:
-                if (r3_live) begin
-                    next_a[0] = {{6{r3_lever[11]}}, r3_lever};
-                    next_b[0] = {{10{r3_x[7]}}, r3_x};
-                    next_a[1] = {{6{r3_lever[11]}}, r3_lever};
-                    next_b[1] = {{6{r3_lever[11]}}, r3_lever};
-                    next_a[2] = {{10{r3_x[7]}}, r3_x};
-                    next_b[2] = {{10{r3_x[7]}}, r3_x};
+                if (sum_end) begin
+                    next_a[0] = {{2{sum_a[15]}}, sum_a};
+                    next_b[0] = {{6{sum_x[11]}}, sum_x};
+                    next_a[2] = {{2{sum_a[15]}}, sum_a};
+                    next_b[2] = {{2{sum_a[15]}}, sum_a};
+                end else if (r2_live) begin
+                    next_a[0] = {{6{new_lever[11]}}, new_lever};
+                    next_b[0] = {{10{new_x[7]}}, new_x};
+                    next_a[1] = {{6{new_lever[11]}}, new_lever};
+                    next_b[1] = {{6{new_lever[11]}}, new_lever};
+                    next_a[2] = {{10{new_x[7]}}, new_x};
+                    next_b[2] = {{10{new_x[7]}}, new_x};
                 end
             COEF:
                 if (coef_kind == 3'd1) begin
-                    next_a[0] = {{2{sum_a[15]}}, sum_a};
-                    next_b[0] = {{6{sum_x[11]}}, sum_x};
+                    next_a[0] = {13'd0, n};
+                    next_b[0] = {3'd0, sum_ax[14:0]};
                     next_a[1] = {13'd0, n};
                     next_b[1] = {3'd0, sum_aa[14:0]};
-                    next_a[2] = {13'd0, n};
-                    next_b[2] = {8'd0, sum_aa[24:15]};
-                end else if (coef_kind == 3'd2) begin
-                    next_a[0] = {13'd0, n};
-                    next_b[0] = {{11{sum_ax[21]}}, sum_ax[21:15]};
-                    next_a[1] = {13'd0, n};
-                    next_b[1] = {3'd0, sum_ax[14:0]};
-                    next_a[2] = {{2{sum_a[15]}}, sum_a};
-                    next_b[2] = {{2{sum_a[15]}}, sum_a};
                 end else if (coef_kind == 3'd3) begin
                     next_a[0] = {13'd0, n};
                     next_b[0] = {{6{open_a[coef_j][11]}}, open_a[coef_j]};
@@ -681,10 +756,17 @@ module mdt_engine (
                         next_b[2] = {{6{sx[11]}}, sx};
                     end
                     4'd2: begin
-                        next_a[0] = {13'd0, n};
-                        next_b[0] = {3'd0, sax[14:0]};
-                        next_a[1] = {13'd0, n};
-                        next_b[1] = {{11{sax[21]}}, sax[21:15]};
+                        if (opens == 3'd0) begin
+                            next_a[0] = {{2{sum_a[15]}}, sum_a};
+                            next_b[0] = {3'd0, cax0[14:0]};
+                            next_a[1] = {{2{sum_a[15]}}, sum_a};
+                            next_b[1] = {{7{cax0[25]}}, cax0[25:15]};
+                        end else begin
+                            next_a[0] = {13'd0, n};
+                            next_b[0] = {3'd0, sax[14:0]};
+                            next_a[1] = {13'd0, n};
+                            next_b[1] = {{11{sax[21]}}, sax[21:15]};
+                        end
                         next_a[2] = {13'd0, n};
                         next_b[2] = {3'd0, caa[14:0]};
                     end
@@ -707,18 +789,18 @@ module mdt_engine (
                     4'd5: begin
                         next_a[0] = {3'd0, caa[14:0]};
                         next_b[0] = {3'd0, cxx[14:0]};
-                        next_a[1] = {8'd0, cax_magnitude[24:15]};
-                        next_b[1] = {8'd0, cax_magnitude[24:15]};
-                        next_a[2] = {8'd0, cax_magnitude[24:15]};
-                        next_b[2] = {3'd0, cax_magnitude[14:0]};
+                        next_a[1] = {{2{sum_a[15]}}, sum_a};
+                        next_b[1] = {3'd0, cax_fit[14:0]};
+                        next_a[2] = {{2{sum_a[15]}}, sum_a};
+                        next_b[2] = {{7{cax_fit[25]}}, cax_fit[25:15]};
                     end
                     4'd6: begin
                         next_a[0] = {3'd0, cax_magnitude[14:0]};
                         next_b[0] = {3'd0, cax_magnitude[14:0]};
-                        next_a[1] = {{2{sum_a[15]}}, sum_a};
-                        next_b[1] = {3'd0, cax[14:0]};
-                        next_a[2] = {{2{sum_a[15]}}, sum_a};
-                        next_b[2] = {{7{cax[25]}}, cax[25:15]};
+                        next_a[1] = {8'd0, cax_magnitude[24:15]};
+                        next_b[1] = {8'd0, cax_magnitude[24:15]};
+                        next_a[2] = {8'd0, cax_magnitude[24:15]};
+                        next_b[2] = {3'd0, cax_magnitude[14:0]};
                     end
                     default: ;
                 endcase
@@ -726,32 +808,33 @@ module mdt_engine (
         endcase
     end
 
-    // Divider, shared by the three quotients in turn
-    reg         [1:0]  div_kind;
-    reg signed  [51:0] div_num;
-    reg         [39:0] div_den;
-    wire               div_done;
+    // Dividers. The slope and then chi2 share one, and b' has its own
+    // because its dividend is ready before the slope is done.
+    reg         [1:0]  div_kind;               // 0 slope, 2 chi2
+    wire               div_last, div_done;
+    // The slope takes 12 bits of the quotient and chi2 8. chi2 stays in the
+    // divider until the next region, and the result reads it from there.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [15:0] div_value;
-
-    always @(*)
-        case (div_kind)
-            2'd0: begin
-                div_num = {{15{cax[25]}}, cax, 11'd0};
-                div_den = {11'd0, caa};
-            end
-            2'd1: begin
-                div_num = {{11{offset_num[40]}}, offset_num};
-                div_den = {7'd0, caa_n};
-            end
-            default: begin
-                div_num = chi_num;
-                div_den = {1'b0, caa_n, 6'd0};
-            end
-        endcase
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [51:0] div_num = div_kind == 2'd0 ? {{15{cax_fit[25]}}, cax_fit, 11'd0} : chi_num;
+    wire        [39:0] div_den = div_kind == 2'd0 ? {11'd0, caa} : {1'b0, caa_n, 6'd0};
 
     mdt_engine_div divider (
         .clk(clk_proc), .clear(clear), .start(div_go), .kind(div_kind),
-        .num(div_num), .den(div_den), .done(div_done), .quotient(div_value));
+        .num(div_num), .den(div_den), .last(div_last), .done(div_done), .quotient(div_value));
+
+    reg                offset_go;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire               offset_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire               offset_done;
+    wire signed [15:0] offset_value;
+
+    mdt_engine_div offset_divider (
+        .clk(clk_proc), .clear(clear), .start(offset_go), .kind(2'd1),
+        .num({{11{offset_num[40]}}, offset_num}), .den({7'd0, caa_n}),
+        .last(offset_last), .done(offset_done), .quotient(offset_value));
 
     // Region end, result
     reg       final_seen;
@@ -760,11 +843,10 @@ module mdt_engine (
     reg [4:0] result_hits;
     reg signed [15:0] result_intercept;
     reg signed [11:0] result_slope;
-    reg        [7:0]  result_chi2;
     reg               result_sent;
     reg               result_pulse;
 
-    wire signed [20:0] intercept_full = {{2{window_ref[18]}}, window_ref} + {{5{div_value[15]}}, div_value}
+    wire signed [20:0] intercept_full = {{2{window_ref[18]}}, window_ref} + {{5{offset_value[15]}}, offset_value}
                                       - {{3{yref[17]}}, yref};
 
     always @(posedge clk_proc) begin
@@ -777,15 +859,17 @@ module mdt_engine (
     always @(posedge clk_proc) begin
         result_pulse <= 1'b0;
         div_go <= 1'b0;
+        offset_go <= 1'b0;
         walk_init <= 1'b0;
         lin_add <= 1'b0;
         tag_kind[0] <= 3'd0;
-        tag_kind[1] <= 3'd0;
+        tag_kind[1] <= tag_kind[0];
+        tag_open[1] <= tag_open[0];
 
         case (state)
             WAIT:
                 if (peak_final) begin
-                    peak_next <= {best_bin[8], best_bin} + 10'sd1;
+                    peak_next <= {best_next[8], best_next} + 10'sd1;
                     state <= WIN1;
                 end
             WIN1: begin
@@ -795,25 +879,21 @@ module mdt_engine (
             end
             WIN2: begin
                 window_ref <= {yref[17], yref} + {{2{peak_scaled[23]}}, peak_scaled[23:7]};
-                for (i = 0; i < 16; i = i + 1) begin
-                    in_plus[i] <= match_same[2 * i] || match_above[2 * i];
-                    in_minus[i] <= match_same[2 * i + 1] || match_above[2 * i + 1];
-                end
+                in_plus <= window_plus;
+                keep <= keep_now;
+                open_sign <= open_now;
+                sum_left <= keep_now;
                 state <= WIN3;
             end
+
+            // The first kept hit is read here already. A region that ends
+            // with code 3 or 4 leaves the sum pass running into sums nobody
+            // reads.
             WIN3: begin
-                for (i = 0; i < 16; i = i + 1) begin
-                    keep[i] <= (in_plus[i] || in_minus[i]) && !(|(beaten[i] & (in_plus | in_minus)));
-                    open_sign[i] <= in_plus[i] && in_minus[i] && !(|(beaten[i] & (in_plus | in_minus)));
-                end
-                state <= WIN4;
-            end
-            WIN4: begin
                 n <= popcount16(keep);
                 result_intercept <= 16'sd0;
                 result_slope <= 12'sd0;
-                result_chi2 <= 8'd0;
-                sum_left <= keep;
+                sum_left <= sum_left & (sum_left - 1'b1);
                 sum_a <= 16'sd0;
                 sum_x <= 12'sd0;
                 sum_aa <= 25'sd0;
@@ -838,7 +918,8 @@ module mdt_engine (
 
             SUM: begin
                 sum_left <= sum_left & (sum_left - 1'b1);
-                if (sum_left == 16'd0 && !r1_live && !r2_live && !r3_live && s3_live == 2'd0) begin
+                if (sum_end) begin
+                    tag_kind[0] <= 3'd6;
                     pc <= 6'd0;
                     pc_b <= pc_b_start;
                     pc_c <= pc_c_start;
@@ -859,25 +940,28 @@ module mdt_engine (
                 pc <= pc + 1'b1;
                 tag_kind[0] <= coef_kind;
                 tag_open[0] <= coef_j;
-                coef_kind <= pc_next == 6'd1 ? 3'd2 : next_a_issue ? 3'd3 : next_b_issue ? 3'd4
-                           : next_c_issue ? 3'd5 : 3'd0;
-                coef_j <= next_a_issue ? pc_next[2:0] - 3'd2 : next_b_issue ? pc_next[2:0] - pc_b[2:0]
+                coef_kind <= next_a_issue ? 3'd3 : next_b_issue ? 3'd4 : next_c_issue ? 3'd5 : 3'd0;
+                coef_j <= next_a_issue ? pc_next[2:0] - 3'd1 : next_b_issue ? pc_next[2:0] - pc_b[2:0]
                         : pc_next[2:0] - pc_c[2:0];
-                tag_kind[1] <= tag_kind[0];
-                tag_open[1] <= tag_open[0];
-                if (pc == 6'd4)
+                if (pc == 6'd3)
                     shift <= next_shift;
-                if (pc == 6'd5) begin
+                if (pc == 6'd4) begin
                     caa_h <= caa_shifted[15:0];
                     cax_held <= cax0 >>> shift;
                 end
-                if (pc == 6'd6)
+                if (pc == 6'd5)
                     cax_hat <= cax_held > 26'sd131071 ? 18'sd131071
                              : cax_held < -26'sd131072 ? -18'sd131072 : cax_held[17:0];
                 // With Caa = 0 every a' is equal and Cax is 0, so taking Caa as 1
                 // from here on gives the slope 0, b' = round(Sx / n) and chi2 from
                 // Cxx, without a separate path.
-                if (pc == pc_end) begin
+                if (direct_pick) begin
+                    single_flip <= flip_single;
+                    if (caa == 29'd0 && opens != 3'd0)
+                        caa <= 29'd1;
+                    solve_step <= 4'd0;
+                    state <= SOLVE;
+                end else if (pc == pc_end) begin
                     if (caa == 29'd0)
                         caa <= 29'd1;
                     walk_init <= 1'b1;
@@ -893,17 +977,38 @@ module mdt_engine (
 
             SOLVE: begin
                 solve_step <= solve_step + 1'b1;
-                if (solve_step == 4'd4) begin
+                if (solve_step == 4'd0) begin
+                    offset_held <= 1'b0;
+                    chi_held <= 1'b0;
+                    slope_taken <= 1'b0;
+                end
+                if (solve_step == (opens == 3'd0 ? 4'd1 : 4'd4)) begin
                     div_go <= 1'b1;
                     div_kind <= 2'd0;
                 end
+                if (solve_step == (opens == 3'd0 ? 4'd5 : 4'd7))
+                    offset_go <= 1'b1;
                 if (solve_step == 4'd8)
                     state <= DIVIDE;
             end
 
-            DIVIDE:
-                if (div_done && div_kind == 2'd2)
+            // chi2 follows the slope on the same divider without a gap
+            DIVIDE: begin
+                if (div_kind == 2'd0 && (div_last || slope_taken) && !div_go) begin
+                    div_go <= 1'b1;
+                    div_kind <= 2'd2;
+                end
+                // chi2 is read from the divider itself, so the result can
+                // go out with its last cycle when b' is already in
+                if (((div_last && slope_taken) || chi_held || (div_done && slope_taken))
+                    && (offset_held || offset_done)) begin
                     state <= DONE;
+                    if (final_seen) begin
+                        result_sent <= 1'b1;
+                        result_pulse <= 1'b1;
+                    end
+                end
+            end
 
             DONE:
                 if (final_seen && !result_sent) begin
@@ -914,7 +1019,7 @@ module mdt_engine (
         endcase
 
         // sum pass
-        r1_live <= state == SUM && sum_left != 16'd0;
+        r1_live <= (state == WIN3 || state == SUM) && sum_left != 16'd0;
         r1_open <= open_sign[sum_index];
         r1_plus <= in_plus[sum_index];
         r1_tube <= hit_word[66:58];
@@ -925,21 +1030,21 @@ module mdt_engine (
 
         r2_live <= r1_live;
         r2_open <= r1_open;
-        r2_plus <= r1_plus;
         r2_rank <= popcount16(open_sign & below);
-        r2_base <= r1_base;
-        r2_rs <= r1_rs;
-        r2_ru <= r1_ru;
-        r2_z <= r1_z;
+        r2_q <= r1_rs[6:0];
+        r2_lever_fixed <= lever_fixed[15:4];
+        r2_lever_open <= lever_open[15:4];
+        r2_x_fixed <= x_fixed[7:0];
+        r2_x_open <= x_open[7:0];
 
         r3_live <= r2_live;
         r3_enum <= r2_enum;
         r3_rank <= r2_rank[2:0];
-        r3_q <= r2_rs[6:0];
+        r3_q <= r2_q;
         r3_lever <= new_lever;
         r3_x <= new_x;
 
-        s3_live <= {s3_live[0], r3_live};
+        s3_live <= r3_live;
         if (r3_live) begin
             sum_a <= sum_a + {{4{r3_lever[11]}}, r3_lever};
             sum_x <= sum_x + {{4{r3_x[7]}}, r3_x};
@@ -951,7 +1056,7 @@ module mdt_engine (
                 init_a <= init_a + $signed({4'd0, r3_q});
             end
         end
-        if (s3_live[1]) begin
+        if (s3_live) begin
             sum_ax <= sum_ax + product[0][21:0];
             sum_aa <= sum_aa + product[1][24:0];
             sum_xx <= sum_xx + product[2][17:0];
@@ -959,13 +1064,13 @@ module mdt_engine (
 
         // coefficients, products of the step two cycles back
         case (tag_kind[1])
-            3'd1: begin
-                n_saa <= {product[2][13:0], 15'd0} + product[1][28:0];
+            3'd6: begin
                 sa_sx0 <= product[0][25:0];
+                sa_square <= product[2][28:0];
             end
-            3'd2: begin
-                caa <= n_saa - product[2][28:0];
-                cax0 <= $signed({product[0][10:0], 15'd0}) + product[1][25:0] - sa_sx0;
+            3'd1: begin
+                caa <= opens == 3'd0 && caa_formed == 29'd0 ? 29'd1 : caa_formed;
+                cax0 <= $signed({n_sax_high, 15'd0}) + product[0][25:0] - sa_sx0;
             end
             3'd3: begin
                 a_tilde[tag_open[1]] <= product[0][16:0] - {sum_a[15], sum_a};
@@ -995,9 +1100,9 @@ module mdt_engine (
         if (state == SOLVE)
             case (solve_step)
                 4'd0: begin
-                    sx <= sum_x + {best_a[10], best_a};
-                    sax <= sum_ax + {best_qa[20], best_qa};
-                    sxx <= sum_xx + $signed({2'd0, sum_qq}) + {best_pq, 1'b0};
+                    sx <= sum_x + {fit_a[10], fit_a};
+                    sax <= sum_ax + {fit_qa[20], fit_qa};
+                    sxx <= sum_xx + $signed({2'd0, sum_qq}) + {fit_pq, 1'b0};
                 end
                 4'd3: begin
                     cxx <= product[0][20:0] - product[1][20:0];
@@ -1005,40 +1110,45 @@ module mdt_engine (
                 end
                 4'd4: begin
                     cax <= $signed({product[1][10:0], 15'd0}) + product[0][25:0] - sa_sx;
+                    sa_cax <= $signed({product[1][25:0], 15'd0}) + {{5{product[0][35]}}, product[0]};
                     n_caa_low <= product[2][32:0];
                 end
                 4'd5: begin
                     caa_n <= {product[0][17:0], 15'd0} + n_caa_low;
                     sx_caa <= $signed({product[2][25:0], 15'd0}) + {{5{product[1][35]}}, product[1]};
+                    if (opens == 3'd0)
+                        offset_num <= $signed({product[2][25:0], 15'd0}) + {{5{product[1][35]}}, product[1]} - sa_cax;
                 end
                 4'd6:
                     chi_num <= $signed({product[0][21:0], 30'd0})
                              + $signed({{2{product[1][34]}}, product[1][34:0], 15'd0})
                              + $signed({{2{product[2][34]}}, product[2][34:0], 15'd0});
-                4'd7:
-                    chi_num <= chi_num + {{16{product[0][35]}}, product[0]}
+                4'd7: begin
+                    chi_num <= chi_num + {{16{product[0][35]}}, product[0]};
+                    if (opens != 3'd0)
+                        offset_num <= sx_caa - $signed({product[2][25:0], 15'd0}) - {{5{product[1][35]}}, product[1]};
+                end
+                4'd8:
+                    chi_num <= chi_num - {{16{product[0][35]}}, product[0]}
                              - $signed({product[1][21:0], 30'd0})
                              - $signed({{1{product[2][35]}}, product[2][34:0], 16'd0});
-                4'd8: begin
-                    chi_num <= chi_num - {{16{product[0][35]}}, product[0]};
-                    offset_num <= sx_caa - $signed({product[2][25:0], 15'd0}) - {{5{product[1][35]}}, product[1]};
-                end
                 default: ;
             endcase
 
-        // quotients in the order slope, b', chi2
+        // quotients
         if (div_done && (state == SOLVE || state == DIVIDE)) begin
-            case (div_kind)
-                2'd0: result_slope <= div_value[11:0];
-                2'd1: result_intercept <= intercept_full > 21'sd32767 ? 16'sd32767
-                                        : intercept_full < -21'sd32768 ? -16'sd32768
-                                        : intercept_full[15:0];
-                default: result_chi2 <= div_value[7:0];
-            endcase
-            if (div_kind != 2'd2) begin
-                div_go <= 1'b1;
-                div_kind <= div_kind + 1'b1;
+            if (!slope_taken) begin
+                result_slope <= div_value[11:0];
+                slope_taken <= 1'b1;
+            end else begin
+                chi_held <= 1'b1;
             end
+        end
+        if (offset_done && (state == SOLVE || state == DIVIDE)) begin
+            result_intercept <= intercept_full > 21'sd32767 ? 16'sd32767
+                              : intercept_full < -21'sd32768 ? -16'sd32768
+                              : intercept_full[15:0];
+            offset_held <= 1'b1;
         end
 
         if (rgn_final) begin
@@ -1055,8 +1165,9 @@ module mdt_engine (
             r1_live <= 1'b0;
             r2_live <= 1'b0;
             r3_live <= 1'b0;
-            s3_live <= 2'd0;
+            s3_live <= 1'b0;
             div_go <= 1'b0;
+            offset_go <= 1'b0;
             walk_init <= 1'b0;
             tag_kind[0] <= 3'd0;
             tag_kind[1] <= 3'd0;
@@ -1177,5 +1288,5 @@ module mdt_engine (
     assign res_hits = flagged_quality >= 3'd5 ? 5'd0 : result_hits;
     assign res_intercept = no_fields ? 16'd0 : result_intercept;
     assign res_slope = no_fields ? 12'd0 : result_slope;
-    assign res_chi2 = no_fields ? 8'd0 : result_chi2;
+    assign res_chi2 = no_fields ? 8'd0 : div_value[7:0];
 endmodule

@@ -6,12 +6,14 @@ one per cycle into their two tangent candidates and kept in a store of 16
 slots, and the peak search keeps pace with the arrivals. After the last hit
 the engine works serially on three shared 18 x 18 multipliers: one pass over
 the stored hits for the sums, the coefficients of the open hits, one sign
-combination per cycle for the score, and the exact solution with one shared
-divider. The arithmetic is that of the fit arithmetic section, bit for bit.
-Nothing is kept from one region to the next.
+combination per cycle for the score, and the exact solution with two
+dividers. With at most one open sign the walk over the sign combinations is
+left out, because the choice is then known from the coefficients. The
+arithmetic is that of the fit arithmetic section, bit for bit. Nothing is
+kept from one region to the next.
 
 The RTL is ``rtl/mdt_engine.v`` with two submodules, ``mdt_engine_ram`` (one
-table RAM) and ``mdt_engine_div`` (the rounding divider).
+table RAM) and ``mdt_engine_div`` (the rounding divider, used twice).
 
 Ports
 -----
@@ -139,45 +141,66 @@ equals the full search in every arrival order. With one hit every cycle the
 walk falls behind by up to 16 cycles, and with one hit every second cycle it
 keeps pace.
 
+When the walk has caught up, the b+ candidate of a hit is issued in the
+cycle the hit is stored, straight from the calibration pipeline. The peak is
+taken while the last pick is still being compared with the running best, so
+the comparators hold the peak six cycles after the last hit is stored.
+
 Selection
 ~~~~~~~~~
 
 The same comparators, loaded with the peak P, give the window test for all
 candidates in one cycle. A hit is kept when one of its candidates is in bins
 P or P + 1 and no kept-window hit on its tube beats it. It is open when both
-are. C is formed from P + 1 by shifts and adds over two cycles. Selection
-takes four cycles from the peak to the first cycle of the sum pass.
+are. The kept and open flags are registered in the cycle after the
+comparators, together with C, which is formed from P + 1 by shifts and adds.
+The sum pass reads its first hit in the next cycle, in which the quality
+codes 3 and 4 are also decided. A region that ends there leaves the sum pass
+running into sums that are never read.
 
 Sum pass
 ~~~~~~~~
 
 The kept hits are read one per cycle in slot order, and the others are
-skipped. For each kept hit, the open hits with a lower tube are counted (16 tube comparators) to give the rank of an open hit.
-An open hit of rank 6 or more becomes a fixed hit with α = +1. a', x0 (or p)
-are formed, and the three multipliers give a'·x0, a'² and x0², which are
-summed into Sax0, Saa and Sxx0. The open hits of rank 0 to 5 are written to a
-six-entry table of a', p and q, in rank order.
+skipped. For each kept hit, the open hits with a lower tube are counted (16
+tube comparators) to give the rank of an open hit. An open hit of rank 6 or
+more becomes a fixed hit with α = +1. In the same stage a' and x0 are formed
+twice, once with the sign of the hit's window candidate (α = +1 for an open
+hit) and once as for an enumerated hit (a' from z alone, p = base − C). The
+rank picks one of them as the operands go to the three multipliers, which
+give a'·x0, a'² and x0², summed into Sax0, Saa and Sxx0. The open hits of
+rank 0 to 5 are written to a six-entry table of a', p and q, in rank order.
+From the first read to the first coefficient step the pass takes n + 4
+cycles for n kept hits.
 
 Coefficients
 ~~~~~~~~~~~~
 
 The same three multipliers then work through a fixed schedule that depends
 only on the number o of enumerated open hits. A product is used two cycles
-after its operands are chosen.
+after its operands are chosen. Sa·Sx0 and Sa² are issued already in the
+last cycle of the sum pass, because Sa and Sx0 are complete one cycle
+before the sums of products. n times the bits above bit 15 of Saa and Sax0
+is formed by shifts and adds in LUTs, so that n·Saa and n·Sax0 need one
+step.
 
 =============  ========================================================
 Steps          Products and results
 =============  ========================================================
-0, 1           Sa·Sx0, n·Saa, Sa², n·Sax0, giving Caa and Cax0 (step 3)
-4 to 6         h, then Caa_h and Cax0 >>> h, then Ĉ
-2 to o + 1     n·a', n·p and q·a' per open hit, giving ã and p̃
-from 5         q·â, q·p̃ and q·p per open hit, giving ψ, π and p·q
-from 8         Caa_h·π, Ĉ·ψ and q² per open hit, giving L̂
+0              n·Saa and n·Sax0 (low parts), giving Caa and Cax0 (step 2)
+3 to 5         h, then Caa_h and Cax0 >>> h, then Ĉ
+1 to o         n·a', n·p and q·a' per open hit, giving ã and p̃
+from 4         q·â, q·p̃ and q·p per open hit, giving ψ, π and p·q
+from 7         Caa_h·π, Ĉ·ψ and q² per open hit, giving L̂
 =============  ========================================================
 
-The second group starts at max(5, o + 2) and the third three steps or o
-steps later, whichever is later. Without open hits the walk needs none of
-the per-hit terms, and the coefficients end after step 6.
+The second group starts at max(4, o + 1) and the third three steps or o
+steps later, whichever is later.
+
+Without open signs only step 0 is needed. The solution starts at step 1
+and takes Caa and Cax0 in the cycle they are formed, and a Caa of 0 is
+replaced by 1 as it is written. With one open sign the coefficients stop
+at step 10, the first step in which L̂ of that hit is known.
 
 Enumeration
 ~~~~~~~~~~~
@@ -195,10 +218,15 @@ Because α² = 1, the pair terms of J are −Caa_h (A² − Σ q²) / 2 −
 lowest J' and the lowest J are taken by the same combination, ties
 included. J' fits 42 bits.
 
-The walk visits the combinations in Gray order, starting at c = 0 with every
-open sign +1. Each step flips one sign and adds twice the open hit's terms
-to A, B, L and to two more sums, Σ α q a' and Σ α p q, which the solution
-needs. Each combination then goes through a six-stage pipeline: A² and the
+With one open sign the walk is skipped. A² and B² are then the same for
+both signs, so the two scores differ only by 4 L̂, and we keep c = 1 exactly
+when L̂ > 0 (a tie keeps c = 0, as the walk would). The three sums for the
+solution are those of c = 0, negated for c = 1.
+
+With two or more open signs the walk visits the combinations in Gray
+order, starting at c = 0 with every open sign +1. Each step flips one sign
+and adds twice the open hit's terms to A, B, L and to two more sums,
+Σ α q a' and Σ α p q, which the solution needs. Each combination then goes through a six-stage pipeline: A² and the
 low 17 bits of \|B\| squared on two multipliers, Caa_h times the low 16 bits
 of A² on the third (A² is below 2\ :sup:`18`, so its top bits are added by
 shifts), and the score. The lowest score is kept with its index c, ties
@@ -213,18 +241,37 @@ Sxx = Sxx0 + Σ q² + 2 Σ α p q. Six steps on the three multipliers form Cxx,
 Cax, n·Caa, Sx·Caa, Sa·Cax, Caa·Cxx and Cax², with wide operands split into
 15-bit low parts. The products are summed into K and the numerator of b'.
 
-One divider serves the three quotients in turn: slope (as soon as Cax is
-known), then b', then chi2. It forms 2 num + den and its magnitude in two
-cycles. The dividend bits above the quotient width are then compared once
-with the divisor, which saturates the quotient on a fit, and the remaining
-bits are brought down two per cycle against one, two and three times the
-divisor. The slope takes 10 cycles, b' 12 and chi2 8, and one more cycle
-each to start the next.
+Two dividers serve the three quotients. The slope starts as soon as Cax is
+known, and chi2 follows it on the same divider with no gap. b' has the
+second divider, because its numerator is ready while the slope is still
+running. A divider takes the magnitude of 2 num + den at its start, where a
+second adder forms den − 1 − 2 num in parallel for a negative dividend.
+It then brings the quotient bits down two per cycle against one, two and
+three times the divisor. The dividend bits above the quotient width are
+compared with the divisor in the last cycle, which saturates the quotient
+on a fit. From its start to the quotient a division takes 8 cycles for the
+slope, 10 for b' and 6 for chi2.
+
+=====================  ===================  ===================
+Division               Start, o ≥ 1         Start, no open sign
+=====================  ===================  ===================
+slope                  solution step 5      solution step 2
+b'                     solution step 8      solution step 6
+chi2                   slope done           slope done
+=====================  ===================  ===================
+
+Without open signs Cax equals Cax0, so the slope needs no solution products
+and Sa·Cax is multiplied in step 2 in place of n·Sax, which brings b'
+forward. chi2 is read from the divider's own quotient register, which
+holds it until the next region. ``res_valid`` is therefore asserted together
+with the chi2 quotient when b' is already done, and otherwise in the cycle
+after the b' quotient.
 
 When Caa is 0, every a' is equal, so Cax is 0 too. We then take Caa as 1
 for the solution, which gives exactly the slope 0, b' = round(Sx / n) and
 chi2 = min(255, round(Cxx / 64 n)) of the fit arithmetic, with no separate
-path. The enumeration has already kept c = 0, because every L̂ and ψ is 0.
+path. The enumeration, or with one open sign the tie rule, has already kept
+c = 0, because every L̂ and ψ is 0.
 
 Result
 ~~~~~~
@@ -238,33 +285,42 @@ Latency
 -------
 
 Measured in simulation (Verilator, ``tests/engine``) on a region of 16 hits,
-8 of them kept and six signs enumerated, hits on every second cycle,
-``rgn_final`` with the last ``hit_done``:
+6 of them kept and six signs enumerated, hits on every second cycle,
+``rgn_final`` with the last ``hit_done``. Each interval ends in the cycle in
+which the next one begins.
 
 =================================================  ======
 Interval                                           Cycles
 =================================================  ======
 hit_valid to hit stored                            7
-last hit stored to peak known                      8
-selection                                          4
-sum pass, 8 kept hits                              12
-coefficients, o = 6                                24
+last hit stored to peak in the comparators         6
+selection, to the first read of the sum pass       2
+sum pass, 6 kept hits                              10
+coefficients, o = 6                                23
 enumeration, o = 6                                 72
-solution to the first division                     5
-three divisions in turn                            33
-last division to res_valid                         1
-last hit_valid to res_valid, rgn_final early       166
+solution and divisions, to res_valid               19
+last hit_valid to res_valid, rgn_final early       139
 rgn_final to res_valid, fit already done           2
 =================================================  ======
 
 With o = 0 (the same hits 400 LU from their wires) the same measurement
-gives 86 cycles from the last hit to ``res_valid``, because the coefficients
-take 7 cycles and the enumeration 9. The coefficients take 13 cycles for o = 1 and 24 for o = 6, and the
-enumeration 2\ :sup:`o` + 8. The sum pass takes 12 cycles for 8 kept hits
-and 22 for 16. The longest case is 16 kept hits with six signs enumerated,
-measured in the unit testbench with a hit every second cycle (176). With
-hits on every cycle the peak search adds up to 15 more cycles behind the
-last hit, 191 in the same testbench.
+gives 43 cycles from the last hit to ``res_valid``, because the coefficients
+take 1 cycle, the enumeration none and the solution 17. With one open sign
+the coefficients take 11 cycles and the solution 19, again with no
+enumeration. With two or more the coefficients take 23 cycles for o = 6, and
+the enumeration 2\ :sup:`o` + 8.
+
+Every kept hit adds one cycle to the sum pass. We ran the 3,000 generator
+regions once more with a hit every second cycle and took the worst latency
+from the last hit for each number n of kept hits. It came to 37 + n cycles
+without open signs (45 for 8 kept hits), 49 + n with one, 63 + n with two
+and 68 + n with three. That run used a copy of the unit testbench with the
+measuring loop added, which is not committed.
+
+The longest case is 16 kept hits with six signs enumerated, measured in the
+unit testbench with a hit every second cycle (149). With hits on every cycle
+the peak search adds up to 15 more cycles behind the last hit, 164 in the
+same testbench.
 
 Resources
 ---------
@@ -276,47 +332,58 @@ the clock figures come from nextpnr-ecp5 0.11 out of context (``--85k
 ==================  ==============  ===========================================
 Resource            One engine      Note
 ==================  ==============  ===========================================
-LUT4                4,015
-CCU2C               1,438           two LUT4 each, carry chains
-TRELLIS_DPR16X4     80              distributed RAM, 16 x 4 each
-TRELLIS_FF          4,436
+LUT4                4,477
+CCU2C               1,682           two LUT4 each, carry chains
+TRELLIS_DPR16X4     89              distributed RAM, 16 x 4 each
+TRELLIS_FF          4,655
 DP16KD              5               tube_y 1, tube_zt 2, radius 2
 MULT18X18D          8               5 in calibration, 3 shared lanes
-clk_proc            116.2 MHz       seed 1 (118.3 seed 2, 122.7 seed 3)
-clk_sys             170.0 MHz       seed 1 (169.5 seed 2, 170.3 seed 3)
+clk_proc            121.1 MHz       seed 1 (116.5 seed 2, 113.2 seed 3)
+clk_sys             158.4 MHz       seed 1 (170.5 seed 2, 169.3 seed 3)
 ==================  ==============  ===========================================
 
-Counting a CCU2C as two LUT4, one engine takes 6,891 LUT4. After packing,
-nextpnr reports 8,107 TRELLIS_COMB cells and 80 TRELLIS_RAMW, because each
-distributed RAM takes two COMB cells and one RAMW. By the names of the LUTs
-in the synthesized netlist, the largest users are the operand multiplexers
-of the three shared multipliers (about 620 LUT4, more if the logic named
-after the small distributed RAMs is counted with them), the divider (about
-450 LUT4 and 158 CCU2C), the 32 comparators of the peak search (160 CCU2C)
-and the d comparators of the store (120 CCU2C). Twelve engines at 6,891
-come to 82,692 LUT4, which does not fit the 83,640 of the device next to
-the rest of the design.
+Counting a CCU2C as two LUT4, one engine takes 7,841 LUT4, 950 more than
+the single-divider version before the latency work (6,891). One divider
+synthesized alone takes 443 LUT4, 179 CCU2C and 277 flip-flops (801 LUT4),
+so the second divider is most of the growth. After packing, nextpnr reports
+9,183 TRELLIS_COMB cells and 89 TRELLIS_RAMW, because each distributed RAM
+takes two COMB cells and one RAMW. Twelve engines at 7,841 come to 94,092
+LUT4, more than the 83,640 of the device.
 
 Verification
 ------------
 
-The unit testbench (``tests/engine``) was run against this RTL with 3,000
-generator regions and its directed cases: 3,083 regions compared, none
-mismatched, and every other check passed, the latency figures above
-included. The generator and directed regions never reach the high parts of
-the score terms (\|B\| of 2\ :sup:`17` or more, A\ :sup:`2` of 2\ :sup:`16` or
-more), so a separate harness drives 400 regions of a made-up tube table
-with six open hits at the ends of the lever arm and ten fixed hits near its
-middle, and every fifth region with all wires at one z, so that Caa is 0.
-Those regions reach both high parts (214 and 1,884 of 25,536 scored
-combinations, counted with a copy of the RTL that prints them) and match
-the model. A wrong shift planted in the cross term of B\ :sup:`2` passed the
-unit testbench and was caught by this harness in 16 of 400 regions.
+The unit testbench (``make tb-engine``) was run against this RTL with 3,000
+generator regions, 2,000 lever regions and its directed cases: 5,089 regions
+compared, none mismatched, and all 5,119 checks passed, the latency figures
+above included. Regions with at most one open sign no longer go through the
+walk, so the generator regions now score 260 combinations (3,707 with the
+walk for every region). The walk and the high parts of the score are
+exercised by the lever regions and by the generator regions with two or
+more open signs.
+
+Three faults were planted in copies of the RTL and run through the same
+testbench:
+
+=========================================================  =================
+Planted fault                                              Mismatched
+=========================================================  =================
+one open sign, c = 1 taken when L̂ < 0 instead of L̂ > 0     452 regions
+divider saturation test removed                            3 lever regions
+n·Saa high part for n = 16 shifted by 3 instead of 4       1,728 regions
+=========================================================  =================
+
+A fourth copy, which takes c = 1 also on a tie (L̂ = 0), passed. No region
+of the testbench has one open sign with a tie that changes the result (a
+region with all wires at one z, where Caa = 0, would have one), so the tie
+rule of the single-sign choice is not checked.
 
 Known shortfalls
 ----------------
 
-* Area is 6,891 LUT4 per engine, against 3,500.
-* Worst-case latency is 176 cycles from the last hit, against 50, and the
-  latency budget of the board is not met.
-* The harness of made-up regions is not part of the committed tests.
+* Latency meets the 45 cycles of the board budget only without open signs
+  and with at most 8 kept hits. One open sign takes 49 + n cycles, and the
+  longest case 149.
+* Area is 7,841 LUT4 per engine, against 3,500, so twelve engines do not fit
+  the device.
+* The tie rule for one open sign is not covered by a test region.

@@ -39,11 +39,15 @@ def main():
         path = os.path.join(tree, row["file"])
         with open(path) as f:
             lines = f.read().split("\n")
+        # a line that moved is found again by its text, if that text is unique
         number = int(row["line"])
         if number > len(lines) or lines[number - 1] != row["original"]:
-            print("%s FAIL: line %s of %s no longer matches the table" % (row["id"], number, row["file"]))
-            missed += 1
-            continue
+            found = [i + 1 for i, line in enumerate(lines) if line == row["original"]]
+            if len(found) != 1:
+                print("%s FAIL: line %s of %s is gone or no longer unique" % (row["id"], number, row["file"]))
+                missed += 1
+                continue
+            number = found[0]
         lines[number - 1] = row["mutated"]
         with open(path, "w") as f:
             f.write("\n".join(lines))
