@@ -79,6 +79,7 @@ $(PACK)/pack.log: $(PACK)/inputs.sha256
 	python3 flow/pincheck.py $(LPF) rtl/mdt_top.v
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/mdt_top.json --lpf $(LPF) --pack-only -l $@.tmp
 	! grep 'ignoring clock constraint' $@.tmp
+	python3 flow/utilisation.py $@.tmp | tee $(PACK)/utilisation.txt
 	mv $@.tmp $@
 
 # Place and route
