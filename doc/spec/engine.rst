@@ -355,7 +355,7 @@ Verification
 
 The unit testbench (``make tb-engine``) was run against this RTL with 3,000
 generator regions, 2,000 lever regions and its directed cases: 5,089 regions
-compared, none mismatched, and all 5,119 checks passed, the latency figures
+compared, none mismatched, and all 5,125 checks passed, the latency figures
 above included. Regions with at most one open sign no longer go through the
 walk, so the generator regions now score 260 combinations (3,707 with the
 walk for every region). The walk and the high parts of the score are

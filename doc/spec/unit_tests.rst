@@ -80,6 +80,17 @@ Reset                       ``rst_proc`` for three cycles in mid-region, during
                             ``rgn_open`` in the first cycle after the reset. No
                             result may follow ``rgn_final``, and the next region
                             must match the model.
+Traffic in reset            ``rst_proc`` for 24 cycles, and a generator region
+                            (``rgn_open``, hits, ``hit_done``, ``rgn_final``)
+                            opened in the first, the twelfth or the last reset
+                            cycle. In the first case the whole region lies
+                            inside the reset (at most 20 hits), and in the last
+                            case everything after ``rgn_open`` follows the
+                            release. It must give no result. The next region
+                            must match the model, and in the first case it
+                            opens in the first cycle after the reset, just
+                            after a second ``rgn_open`` in the last reset
+                            cycle.
 Reopen                      ``rgn_open`` in mid-region drops the old region.
 Shadow bank                 Bank 1 is rewritten with other tables while bank 0
                             regions run (12 regions overlap the writes). Bank 0
@@ -160,9 +171,9 @@ build:
 =========================================  ========================================
 Check                                      Result
 =========================================  ========================================
-Regions compared with the model            5089, none mismatched
+Regions compared with the model            5092, none mismatched
 Score-limit regions                        2000, all keep 16 with six open
-Checks                                     5119 passed, 0 failed
+Checks                                     5125 passed, 0 failed
 Latency, 16 hits, 6 kept, six open         139 cycles, as documented
 Latency, 16 hits, none open                43 cycles, as documented
 Latency, 16 kept, six open                 149 cycles, as documented
@@ -202,6 +213,13 @@ The first change is equivalent. Its term is used only when \|B\| ≥
 2\ :sup:`18`, which the bound above rules out, so no input can show it.
 The harness without the score-limit regions passed the other two changes
 (3104 passed, 0 failed on each).
+
+A fault that lets ``rgn_open`` start a region during ``rst_proc`` shows
+only when ``rgn_open`` falls in the last reset cycle, because every later
+reset cycle sends the engine back to idle. We planted it in one more copy
+(``state <= rgn_open || !rst_proc ? WAIT : IDLE``). Without the
+traffic-in-reset case that copy passed all 5119 checks. With it, the case
+that opens the region in the last reset cycle fails (5124 passed, 1 failed).
 
 The model selects all six hits of a 3 + 3 track in 30 of the 32 lines. In the
 other two (slope ±0.3, intercept 118 mm), the track's candidates fall in bins

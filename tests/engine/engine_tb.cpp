@@ -1249,6 +1249,85 @@ int main(int argc, char** argv) {
         score.compare(next, got, expected(next, tables, model_road).segment);
     }
 
+    // Region traffic while rst_proc is asserted. The region opened inside the
+    // reset must never give a result, even when its rgn_open falls in the last
+    // reset cycle and its hits, hit_done and rgn_final follow after the release.
+    for (int where = 0; where < 3; ++where) {
+        const int reset_cycles = 24;
+        const int open_at[3] = {0, 11, reset_cycles - 1};
+        Region held = generator_region(seed * 6007 + uint64_t(where), 0);
+        Region next = generator_region(seed * 6007 + 100 + uint64_t(where), 0);
+        next.name += "_after_held_reset";
+        Vmdt_engine& top = bench->top;
+
+        // the first case keeps the whole region inside the reset
+        if (where == 0 && int(held.hits.size()) > reset_cycles - 4)
+            held.hits.resize(size_t(reset_cycles - 4));
+
+        // region stimulus, one entry per cycle from rgn_open on
+        struct Step {
+            bool open = false;
+            bool hit = false;
+            bool done = false;
+            bool closes = false;
+            MatchedHit value;
+        };
+        std::vector<Step> steps(1);
+        steps[0].open = true;
+        for (const MatchedHit& hit : held.hits) {
+            Step step;
+            step.hit = true;
+            step.value = hit;
+            steps.push_back(step);
+        }
+        steps.push_back(Step());
+        steps.back().done = true;
+        steps.push_back(Step());
+        steps.back().closes = true;
+
+        RegionSetup setup = region_setup(held.slope);
+        top.rgn_bank = 0;
+        top.rgn_slope = uint16_t(held.slope);
+        top.rgn_s = setup.S;
+        top.rgn_u = uint16_t(setup.U);
+        top.rgn_yref = uint32_t(held.yref) & 0x3FFFFu;
+
+        int pulses = 0;
+        int length = std::max(reset_cycles, open_at[where] + int(steps.size())) + 300;
+        for (int cycle = 0; cycle < length; ++cycle) {
+            top.rst_proc = cycle < reset_cycles;
+            int index = cycle - open_at[where];
+            const Step* step = index >= 0 && index < int(steps.size()) ? &steps[size_t(index)] : nullptr;
+
+            // a second rgn_open in the last reset cycle, right before the next region opens
+            bool reopen = where == 0 && cycle == reset_cycles - 1;
+            top.rgn_open = (step && step->open) || reopen;
+            top.hit_valid = step && step->hit;
+            top.hit_tube = step ? step->value.tube : 0;
+            top.hit_d = step ? step->value.d : 0;
+            top.hit_done = step && step->done;
+            top.rgn_final = step && step->closes;
+            top.rgn_late = 0;
+            top.rgn_lane_err = 0;
+            top.rgn_unsync = 0;
+            bench->proc_cycle();
+            pulses += top.res_valid;
+
+            // the first case opens the next region in the first cycle after the reset
+            if (where == 0 && cycle == reset_cycles - 1)
+                break;
+        }
+        top.rst_proc = 0;
+        top.rgn_open = 0;
+        top.hit_valid = 0;
+        top.hit_done = 0;
+        top.rgn_final = 0;
+
+        Outcome got = run(*bench, next);
+        score.check(pulses == 0, "held reset " + std::to_string(where) + ": no result from the region opened in reset");
+        score.compare(next, got, expected(next, tables, model_road).segment);
+    }
+
     {
         // rgn_open in mid-region drops the old region
         Region first = generator_region(seed * 31 + 1, 0);
