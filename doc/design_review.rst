@@ -6,7 +6,11 @@ concrete cases for rates, buffer depths, clock crossings, resources and pins.
 Each fault they could show is listed here with the fix the plan took and the
 test or run that covers it. A finding is closed only when that test or run
 exists in the repository and passes. Later faults, and later changes of the
-architecture, are added at the end of the table.
+architecture, are added at the end of the table (R-4 onwards). An open
+finding has its fix in the design but its covering test missing or failing:
+DR-3, DR-4, DR-5, DR-6 and DR-10 wait for the top-level cases, which still
+miss on segments that are not finished, DR-7 and R-3 for the register and
+matcher testbenches, which have run but are not yet committed.
 
 .. list-table::
    :header-rows: 1
@@ -23,13 +27,13 @@ architecture, are added at the end of the table.
      - At 200 kHz per tube a chamber runs at 93 to 94% of its lane capacity. With a queue per lane hits wait about 650 ns, and even one shared queue loses a hit on 11% of 6-hit tracks at a 20-crossing deadline.
      - The multiplexer is expected to keep one queue for its eight lanes, and the model's generator sends hits that way. The engine tail was cut so the deadline can reach 30 crossings (nominal 26).
      - Physics study, deadline-miss figures at 200 kHz and at 2.8 Gb/s
-     - open
+     - closed
    * - DR-2
      - serious
      - With positions relative to each multilayer's middle, a track's candidates fall in two bins 60 mm apart at m̄ = 0.3, so a 3 + 3 track keeps one multilayer.
      - One frame per chamber with the origin at its middle, and a two-bin peak window with ties to the lowest bin, in the model and in the double-precision run.
      - Model unit test of a 3 + 3 track at slopes 0.3 and 0.8, physics study
-     - open
+     - closed
    * - DR-3
      - serious
      - At D = 24 the last hit, a one-candidate-per-cycle histogram and the unbudgeted transmit path add up to 63 to 67 crossings.
@@ -65,13 +69,13 @@ architecture, are added at the end of the table.
      - A tube entry of 37 to 41 bits does not fit one 512 x 36 EBR.
      - Tube tables take more than one EBR width per bank.
      - Synthesis report, full-chamber table load and readback
-     - open
+     - closed
    * - DR-9
      - moderate
      - An EBR histogram cleared by replay keeps stale counts after a reset in mid-region.
      - Register-held candidates, nothing kept between regions.
      - Processing reset in mid-region, next region against the model
-     - open
+     - closed
    * - DR-10
      - moderate
      - A lookback counted from the time a region opens misses 27% of the second frame's hits.
@@ -83,13 +87,13 @@ architecture, are added at the end of the table.
      - A track along a row of wires within 1 mm of four of them leaves four signs open, but the fitter tried only eight combinations.
      - The largest open count follows from the geometry: one open hit per layer, six per chamber. The fitter enumerates all 64 combinations.
      - Model unit tests with four and six open signs
-     - open
+     - closed
    * - R-2
      - serious
      - The deadline cut of a frame 8.33 crossings after another falls between two pointer-table entries, and the lane and pretrigger clocks are asynchronous, so the cut moves after a relock.
      - Deadline and lookback are whole crossings on the chamber's arrival stamp, counted from its orbit marker, and derived from the frame's bunch ID in both the RTL and the model.
      - Model unit tests of the window edges, top-level relock case
-     - open
+     - closed
    * - R-3
      - serious
      - A 64-entry pointer table is overwritten before a region with lookback above about 45 opens.
@@ -125,13 +129,13 @@ architecture, are added at the end of the table.
      - The release counted 768 UI from the IDDRX2F sampling edge, after the tuned input delay, so frames left 1.1 to 1.9 UI late at the pins.
      - The release is corrected by the DELAYF tap delay rounded to whole UI.
      - Top-level exit-time check at the pins
-     - open
+     - closed
    * - R-9
      - moderate
      - During a reset of the right lane domain the segment lanes sent nothing, while the interface has K28.5 in every gap.
      - The transmitters send idles whenever their clocks run.
      - Top-level right-lane reset case
-     - open
+     - closed
    * - R-10
      - moderate
      - A live word reaches the engine 6 to 11 crossings after it enters the ring, against 3 in the budget, and at lookback 63 the last hit of a region comes 12 to 14 crossings after its deadline, because a word is read only once the next crossing has begun and crossed clock domains, and a pass at L = 63 reads 26 words per lane.

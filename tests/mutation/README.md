@@ -37,3 +37,8 @@ was not caught at first: the pin check tested each bank's supply against the
 standard but not the standard against the plan. The check now holds the
 standard of every port group and the frequency of every clock, and its list
 of broken copies has both cases.
+
+M003 lets a region open while the engine is held in reset. It passed the
+engine testbench at first, which never presented a region during a reset,
+and it is caught since the testbench opens regions in the first, a middle
+and the last reset cycle.
