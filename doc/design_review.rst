@@ -142,3 +142,15 @@ matcher testbenches, which have run but are not yet committed.
      - None in the matcher yet. The latency budget in the specification takes the measured figures.
      - Matcher testbench figures in the matcher section
      - open
+   * - R-11
+     - serious
+     - With four regions in one crossing, regions opened after the first history pass began wait for it, and the chamber's single merge, busy in 46 to 51 of 52 to 54 cycles, delivers their hits up to 58 crossings after the frame start.
+     - None yet. Overlapping passes or a wider merge are the candidates.
+     - Top-level case four_in_one_crossing
+     - open
+   * - R-12
+     - serious
+     - At D = 30 the eight matching words of the last used crossing (q = 29) never reached the merge, so the engines fitted 8 of 16 hits.
+     - Under investigation in the matcher.
+     - Top-level cases max_deadline and relock
+     - open

@@ -170,54 +170,53 @@ Every segment frame leaves its pin 768 UI after the first bit of its
 pretrigger frame reached the board's pins. The trigger unit counts the 768 UI
 in the right lane clock from the character position of the K27.7, corrected
 by the tuned input delay, so the exit time is within one UI of 768 for every
-delay tap. The steps in between, as measured in the units' own testbenches,
-are given below in crossings from the pretrigger frame start.
+delay tap. A processing cycle is half a crossing (80 MHz against 40 MHz).
+
+The chain in between was measured in the top-level testbench, case
+single_region (D = 26, L = 24), in crossings from the pretrigger frame start
+at the pins, for the three chambers of one region:
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 60 40
 
    * - Step
      - Crossings
-     - Measured in
-   * - Frame received and accepted (100 UI of frame and the receiver)
-     - about 11
-     - trigger unit
-   * - Region opens in the matchers and engines (frame, table, S and U)
-     - 17.8 to 22.2
-     - trigger unit
-   * - Hit deadline D at the pins (register, nominal 26, at most 30)
+   * - Frame received, CRC checked and accepted
+     - 11.5
+   * - Region opens in the matchers and engines (table, S and U)
+     - 18.5
+   * - History pass of the matchers
+     - 22.5 to 35.0
+   * - Hit deadline at the pins
      - 26
-     -
-   * - Lane receive path, last bit of a word at the pin to the ring
-     - 3.7 to 4.3
-     - lane unit
-   * - Matcher, start of the deadline crossing to the region's last hit (L = 24)
-     - 5.8 to 6.8
-     - matcher unit
-   * - Engine, last hit to result, no open sign, 6 kept hits (43 cycles)
-     - 17.2
-     - engine unit testbench
-   * - Engine, last hit to result, one open sign, n kept hits (49 + n cycles)
-     - 22 to 26
-     - engine testbench measurement
-   * - Engine, last hit to result, 16 kept hits, six open signs (149 cycles)
-     - 59.6
-     - engine unit testbench
-   * - Result to the release, which is 20 UI before the bit leaves the pin
-     - about 2
-     - trigger unit
+   * - Last matched hit reaches the engine
+     - 36.0 to 38.5
+   * - hit_done, the matcher has delivered every used hit
+     - 37.0 to 39.5
+   * - rgn_final, the late band is over
+     - 40.0 to 42.5
+   * - Engine result (39 to 49 cycles after hit_done)
+     - 58.5 to 61.5
+   * - Result in the right lane clock
+     - about 1.3 later
+   * - Release, 13.5 UI before the bit leaves the pin
+     - 62.9
 
-At the nominal deadline the steps add up to about 26 + 6.8 + 17.2 + 2 = 52
-crossings for a region without open signs and about 57 with one open sign,
-inside the 64. With two open signs the engine takes 63 + n cycles and with
-three 68 + n, which still fits at the nominal deadline for a few kept hits,
-but a region with six open signs (149 cycles) cannot finish and its segment
-leaves on time with quality 6 (not finished). Open signs need hits within
-about 1 mm of their wires, so regions with more than three are rare. The
-plan assumed 16 crossings for the fit, 10 for the opening of a region and 3
-for the matcher. The fixed latency itself holds in every case, because the
-frame always leaves at its release.
+A result therefore has to leave its engine by about 60.2 crossings, and in
+this case one chamber of three missed it by 1.3 crossings and sent quality 6
+(not finished). In the engine's own testbench the last hit to the result
+takes 43 cycles (21.5 crossings) with no open sign and six kept hits, 49 + n
+cycles with one open sign and n kept hits, and 149 cycles (74.5 crossings) in
+the longest case of 16 kept hits and six open signs. With several regions
+open at once the matchers' history passes run one after another through the
+chamber's single merge, which moves one word per cycle, and in the case of
+four regions in one crossing hits reached the engines up to 58 crossings
+after their frame start. The plan assumed 3 crossings for the matcher, 10
+for the opening of a region and 16 for the fit, and neither the matcher's
+merge nor the engine meets that yet. The fixed latency itself holds in every
+case, because the frame always leaves at its release, with quality 6 when the
+result is late.
 
 Resets and clock loss
 ---------------------

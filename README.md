@@ -91,11 +91,16 @@ are listed in tests/known_misses.txt.
    so no full-size timing, seed sweep or bitstream exists. The run without
    the engines met every clock on one seed.
 3. Most top-level cases still miss. Their frames leave on time, but many
-   segments carry quality 6 (not finished) where the model has a fit. The
-   engine now finishes a region with up to one open sign within the latency
-   budget in its own testbench; the remaining gap in the top level is being
-   measured. Regions with more than three open signs cannot finish within
-   the fixed latency (149 cycles in the longest case against about 45).
+   segments carry quality 6 (not finished) where the model has a fit. In the
+   single-region case the result must leave its engine by about 60.2
+   crossings after the frame start, and the chain measures 58.5 to 61.5 (the
+   specification's latency section gives every step). The engine takes 39 to
+   49 cycles after the matcher's last hit there, and 149 in the longest case
+   (six open signs). With several regions open, the matchers' history passes
+   queue at the chamber's single merge, so hits reach the engines up to 58
+   crossings after their frame. In the maximum-deadline case the words of
+   the last used crossing do not reach the engines (quality 3 instead of a
+   fit).
 4. Several units are larger than the statement of work's estimates: the 24
    lane receivers about 9,500 LUT4 equivalents (estimate 6,000), the three
    matchers about 13,100 (6,000), the trigger unit 3,187 (2,300), the
