@@ -150,7 +150,7 @@ matcher testbenches, which have run but are not yet committed.
      - open
    * - R-12
      - serious
-     - At D = 30 the eight matching words of the last used crossing (q = 29) never reached the merge, so the engines fitted 8 of 16 hits.
-     - Under investigation in the matcher.
-     - Top-level cases max_deadline and relock
-     - open
+     - At D = 30 the eight matching words of the last used crossing (q = 29) never reached the merge in the top-level testbench, so the engines fitted 8 of 16 hits. The cause was the testbench, whose bus master dropped a register write taken while the system reset was still asserted, so D stayed at its reset value of 26.
+     - The testbench puts an operation cut by the reset back at the front of its queue. The matcher's own regression gained cases at D = 30 with words in the last used crossing and in the late band.
+     - Top-level cases max_deadline and relock now see all 16 hits and miss only on quality 6 (R-6)
+     - closed

@@ -229,7 +229,7 @@ Results
 The results below come from a testbench that drives random stamped words on
 eight lanes (format errors and lane errors included) against a reference of
 the window rule, with lane clock 120 MHz and processing clock 80.2 MHz. Every
-region's hits are compared with the reference as a multiset. Runs of 2000 to
+region's hits are compared with the reference as a multiset. Runs of 1500 to
 3000 crossings each.
 
 ==========================================  ==========  ====================
@@ -252,6 +252,12 @@ Random regions, one in 20 over the whole    55 exact    pass 548 cycles
 chamber, 90 % rate
 Each domain reset alone in mid-traffic,     all pass    no phantom or stale
 region opened in the first cycle after                  hit
+D = 30, no other traffic, eight words at    8 exact     late flag in all 8
+q = −4, six at q = 29 and one each at
+q = 30 and 31, regions opened 8 to 29
+crossings after N + P
+Same at 60 % rate (planted words that       8 exact     late flag in 5
+find their lane busy are not sent)
 ==========================================  ==========  ====================
 
 ==========================================  ==================================

@@ -870,6 +870,9 @@ int Bench::run(Log &log) {
             log.note("  rst_sys released at %.3f us", now * 1e-6);
         }
         if (!sys_released || top_->rst_sys) {
+            // An operation cut by the reset goes back to the front of the queue
+            if (bus_.state != BusMaster::IDLE)
+                bus_.queue.push_front(bus_.current);
             top_->tb_bus_req = 0;
             bus_.state = BusMaster::IDLE;
             bus_.just_acked = false;

@@ -98,9 +98,7 @@ are listed in tests/known_misses.txt.
    49 cycles after the matcher's last hit there, and 149 in the longest case
    (six open signs). With several regions open, the matchers' history passes
    queue at the chamber's single merge, so hits reach the engines up to 58
-   crossings after their frame. In the maximum-deadline case the words of
-   the last used crossing do not reach the engines (quality 3 instead of a
-   fit).
+   crossings after their frame.
 4. Several units are larger than the statement of work's estimates: the 24
    lane receivers about 9,500 LUT4 equivalents (estimate 6,000), the three
    matchers about 13,100 (6,000), the trigger unit 3,187 (2,300), the
