@@ -57,7 +57,10 @@ Outside CI:
 
 ## Status
 
-Figures below come from commit d21a71b and the run records named with them.
+Figures below come from the run records and checks named with them. On a
+clean clone of this commit `make test` ends with 13 passed and 2 failed,
+and both failures are listed known misses (the pack check and the top-level
+cases), so CI passes.
 The design is complete at full width: every unit of the statement of work is
 built, but it does not yet fit the device with its twelve engines, so it has
 not been placed and routed whole.
