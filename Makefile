@@ -17,7 +17,7 @@ STAMP := python3 flow/stamp.py
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all test release lint models tb-clocks pincheck synth pack pnr bit mutants clean FORCE
+.PHONY: all test release lint models tb-clocks pincheck synth pack pnr hold-bad bit mutants clean FORCE
 .DELETE_ON_ERROR:
 
 all: lint models tb-clocks pincheck synth pack
@@ -86,19 +86,34 @@ $(PACK)/pack.log: $(PACK)/inputs.sha256
 pnr: $(PNR)/mdt_top.config
 
 $(PNR)/inputs.sha256: $(SYNTH)/mdt_top.json FORCE
-	@$(STAMP) $@ $(SYNTH)/mdt_top.json $(LPF) rtl/mdt_top.v -- "$$(nextpnr-ecp5 --version 2>&1)" "seed $(SEED)"
+	@$(STAMP) $@ $(SYNTH)/mdt_top.json $(LPF) rtl/mdt_top.v flow/hold.py flow/hold_exceptions.txt -- "$$(nextpnr-ecp5 --version 2>&1)" "seed $(SEED)"
 
 $(PNR)/mdt_top.config: $(PNR)/inputs.sha256 $(PACK)/pack.log
+	rm -f $(PNR)/hold.txt
+	HOLD_SPEED=8 HOLD_REPORT=$(PNR)/hold.txt HOLD_EXCEPTIONS=flow/hold_exceptions.txt \
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/mdt_top.json --lpf $(LPF) --placer static --seed $(SEED) \
 		--report $(PNR)/report.json --placed-svg $(PNR)/placed.svg --textcfg $@.tmp \
-		-l $(PNR)/nextpnr.log > /dev/null 2>&1; echo $$? > $(PNR)/nextpnr.rc
+		--post-route flow/hold.py -l $(PNR)/nextpnr.log > /dev/null 2>&1; echo $$? > $(PNR)/nextpnr.rc
 	python3 flow/placement_map.py $(PNR)/placed.svg $(PNR)/placed_map.svg
 	rsvg-convert $(PNR)/placed_map.svg -o $(PNR)/placed.png
 	test $$(stat -c %s $(PNR)/placed.png) -lt 300000
 	python3 flow/timing.py $(PNR)/nextpnr.log $(PNR)/report.json | tee $(PNR)/timing.txt
 	test "$$(cat $(PNR)/nextpnr.rc)" = 0
+	grep -q '^hold: PASS' $(PNR)/hold.txt
 	! grep 'ignoring clock constraint' $(PNR)/nextpnr.log
 	mv $@.tmp $@
+
+# Hold check seen failing on a register pair clocked through fabric delay
+hold-bad:
+	@mkdir -p build/hold/bad
+	rm -f build/hold/bad/hold.txt
+	yosys -q -p "read_verilog flow/hold_bad/hold_bad.v; synth_ecp5 -nowidelut -top hold_bad -json build/hold/bad/hold_bad.json"
+	HOLD_SPEED=8 HOLD_REPORT=build/hold/bad/hold.txt HOLD_EXCEPTIONS=flow/hold_bad/exceptions.txt \
+		nextpnr-ecp5 $(DEVICE) --json build/hold/bad/hold_bad.json --lpf flow/hold_bad/hold_bad.lpf \
+		--placer static --seed 1 --post-route flow/hold.py -l build/hold/bad/nextpnr.log > /dev/null 2>&1
+	grep -q '^hold: FAIL' build/hold/bad/hold.txt
+	grep -q '^fail: hold slack' build/hold/bad/hold.txt
+	! grep -q '^fail: untimed' build/hold/bad/hold.txt
 
 # Bitstream
 bit: $(BIT)/mdt_top.bit

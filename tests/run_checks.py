@@ -37,10 +37,12 @@ CI_CHECKS = [
     ("model-cases", "make -C model check-cases", 600),
     ("engine-unit", "make tb-engine", 1200),
     ("lane-unit", "make tb-lane", 1200),
+    ("unit-testbenches", "make tb-units", 900),
     ("top-cases", "make tb-top", 2400),
     ("four-state", "make tb-fourstate", 900),
     ("synth", "make synth", 2400),
     ("pack", "make pack", 1200),
+    ("hold-check-bad-case", "make hold-bad", 300),
     ("mutants", "make mutants", 2400),
 ]
 

@@ -88,6 +88,219 @@ nextpnr times every path between two constrained clocks, including the
 first flop of a synchronizer, because it has no false-path command. Those
 rows are listed, not waived.
 
+Hold and clock crossings
+------------------------
+
+nextpnr-ecp5 reports setup figures only, so hold is checked by
+``flow/hold.py``, which nextpnr runs after routing (``--post-route``). The
+script reads the routed design through nextpnr's Python API and computes,
+for every register input, the earliest time at which new data can arrive.
+It compares that time with the capture register's hold requirement and
+with the clock arrival at both registers as routed.
+
+For one path from a launch register to a capture register in the same
+clock domain the slack is::
+
+   slack = launch clock (earliest) + clock to output (min) + data path (min)
+           - capture clock (latest) - hold (max) + common clock pessimism
+
+The data path is the sum of the routed net delays and the delay through
+every LUT, carry, distributed-RAM or multiplier cell on the way. The clock
+arrival at a register is the routed delay from the clock's root through
+every buffer on the way (DCCA, ECLKSYNCB, ECLKBRIDGECS, the edge-clock
+buffers and any LUT). A root is a PLL output, a CLKDIVF output, an input
+pin or a register output. Two paths that share the start of their clock
+tree cannot be early and late on the same wires at once, so the difference
+between the latest and earliest delay up to the point where the two clock
+paths part is credited back (common clock pessimism removal). We work
+this credit out over every start point of an endpoint's fan-in only where
+the slack without it is below the spread of the capture clock's path.
+Elsewhere the slack without the credit is reported, which is the lower of
+the two. A clock that
+passes through a LUT keeps the root it came from, so a register on a
+fabric-delayed copy of a clock is checked against the undelayed one.
+
+Where the figures come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  =================================================
+Figure                      Source
+==========================  =================================================
+Routed net delay            ``ctx.getPipDelay`` for every pip of the route,
+                            the smaller of its two figures for the earliest
+                            arrival and the larger for the latest
+Clock to output, LUT,       Trellis timing database of the speed grade
+carry, RAM and multiplier   (``ECP5/timing/speed_N/cells.json``), minimum
+delays                      corner
+Hold requirement            same database, maximum corner
+DCCA, ECLKSYNCB,            no figure anywhere, taken as zero
+ECLKBRIDGECS, ECLKBUF
+==========================  =================================================
+
+The Python API gives pip delays but no cell delays, so the cell figures are
+read from the database that nextpnr's chip database is built from. On
+every run we check the route walk against nextpnr. The sum of the pip
+maxima to each sink must equal ``ctx.getNetinfoRouteDelay`` for that sink,
+or the check fails. On the board all 179,740 routed data sinks agree. nextpnr
+returns zero for the sinks of a clock buffer (26,440 on the board), so
+there the pips are summed without that comparison.
+
+The following figures have no minimum, or no figure at all, and the script
+prints each one as a note when it is used:
+
+* the global clock pips carry one 50 ps figure each in nextpnr's chip
+  database, the same for minimum and maximum, because the Trellis database
+  has no figures for them. The skew between two
+  registers on one global clock is therefore only the difference in pip
+  count, about 10 ps on the board. This is the weakest part of the check.
+* the I/O logic (IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F) and the distributed-RAM
+  write port (TRELLIS_RAMW) have one figure for all corners, used as the
+  minimum.
+* ODDRX1F has no setup or hold figure, so its data inputs take those of the
+  same output flops in OREG mode (hold 0 ps).
+* MULT18X18D takes the smallest minimum and the largest maximum over all of
+  its register modes. The EBR takes the figures of its own REGMODE, and at
+  36 bits the A outputs run on port B's clock and the B inputs on port A's
+  clock.
+* a register on the falling edge of a clock is checked as if on the rising
+  edge. This is pessimistic by half a period.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+For a path between two clock roots the script reports the smallest and
+the largest routed data delay, from the launch register's clock pin to the
+capture pin (clock to output, routing and logic, without clock arrival).
+There is one row for each ordered pair of clocks, with the endpoints of
+both extreme paths. The clock and reset plan can take the maximum as the
+bound of each synchronizer. Paths through a distributed RAM that is written
+in one clock and read in another start at the write clock (WCK to F).
+
+What is not timed
+~~~~~~~~~~~~~~~~~
+
+A path is not timed when it starts at an input pin, at a cell with no
+figures in the database (the PLL's LOCK output, for example), or at a
+clock used as data, or when a net on it is not routed. Every such path
+appears in the report grouped by its reason and clock, and it fails the
+check unless ``flow/hold_exceptions.txt`` names it. Each line of that file
+is a pattern on the reported reason (``fnmatch``), a ``|`` and the reason
+why the path may stay untimed. A line without a reason is an error.
+
+Paths from a register to an output pin are not timed, and the transfers
+between ECLK and SCLK inside IDDRX2F and ODDRX2F are not timed either,
+because they depend on the start-up order in the clock and reset plan and
+not on routing. The edge-clock domain (``clocks.pll_eclk``) has no
+register-to-register path in the fabric, so its only entries are the lane
+pins.
+
+Running it
+~~~~~~~~~~
+
+The script takes its settings from the environment:
+
+================  ========================================================
+Variable          Meaning
+================  ========================================================
+HOLD_SPEED        speed grade passed to nextpnr with ``--speed``, required
+HOLD_EXCEPTIONS   exception file, none if unset
+HOLD_REPORT       report file, ``hold.txt`` in the working folder if unset
+TRELLIS_DB        Trellis database folder, if it is not in
+                  ``/usr/local/share/trellis/database``
+================  ========================================================
+
+It writes one section per clock (worst hold slack, number of timed
+endpoints, the worst path with its terms, and the worst path that starts or
+ends in an I/O register), the crossing table, the untimed groups and the
+notes. The last line is ``hold: PASS`` or ``hold: FAIL``. It fails on any
+negative slack, on any untimed group without an exception, on a route
+delay that disagrees with nextpnr, when no register-to-register path is
+found, and on any error, including a missing database or ``HOLD_SPEED``.
+The script never stops nextpnr, so the other outputs of a failed run are
+still written, and ``make pnr`` reads the verdict from the report.
+An endpoint is one register input pin, timed on its earliest path, so the
+endpoint count is not a count of all paths.
+
+The same script runs on a routed JSON written by nextpnr's ``--write``,
+which takes about 3 minutes for the board instead of a new place and
+route::
+
+   HOLD_SPEED=8 HOLD_EXCEPTIONS=flow/hold_exceptions.txt HOLD_REPORT=hold.txt \
+       nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json routed.json \
+       --lpf constraints/mdt_top.lpf --run flow/hold.py
+
+Results on the board
+~~~~~~~~~~~~~~~~~~~~
+
+We ran the check on the board with the engines as black boxes, built as in
+the run record "Place and route without the engines, seed 1" but from a
+later tree, with the committed LPF, ``--placer static --seed 1`` and
+``--post-route flow/hold.py``. Place, route and check took 17 min 24 s on
+one core, of which the check took 178 s. The clocks met their targets as
+in that record (``clk_sys`` 102.83 MHz, ``clk_proc`` 110.24 MHz), and the
+check passed.
+
+================  ==============  =========  ====================  =========
+Clock             Worst hold      Endpoints  Worst I/O register    I/O
+                  slack (ns)                 slack (ns)            endpoints
+================  ==============  =========  ====================  =========
+clk_lane_left     0.347           22,527     0.565                 96
+clk_lane_right    0.347           6,256      0.520                 32
+clk_proc          0.347           26,362     none                  0
+clk_sys           0.347           9,065      1.140                 100
+clk_tx            0.347           552        1.808                 10
+eth_rxc           0.347           607        0.587                 10
+================  ==============  =========  ====================  =========
+
+Every worst path is a register feeding the M input of the next register
+directly: 0.328 ns clock to output, 0.261 ns of routing and 0.232 ns of
+hold, with about 10 ps of skew. The untimed groups were the 26 lane pins,
+the RGMII and SDRAM data pins, ``board_rst_n``, ``phy_int_n`` and the
+LOCK outputs of both PLLs, all 54 covered by exceptions.
+
+Routed data delay of the crossings, against nextpnr's own "Max delay"
+line for the same pair:
+
+==================  ==================  =====  ========  ========  =========
+From                To                  Paths  Min (ns)  Max (ns)  nextpnr
+                                                                   max (ns)
+==================  ==================  =====  ========  ========  =========
+clk_lane_left       clk_proc            39     0.636     4.371     4.66
+clk_lane_left       clk_sys             75     0.639     2.571     2.79
+clk_lane_right      clk_proc            52     0.634     1.448     1.18
+clk_lane_right      clk_sys             37     0.768     3.157     3.16
+clk_proc            clk_lane_left       6      1.734     2.189     2.48
+clk_proc            clk_lane_right      886    0.634     3.531     1.65
+clk_proc            clk_sys             68     0.632     2.619     2.62
+clk_sys             clk_lane_left       37     0.632     3.016     3.30
+clk_sys             clk_lane_right      12     0.736     2.411     2.69
+clk_sys             clk_proc            82     0.634     3.830     4.09
+clk_sys             clk_tx              12     0.636     2.021     2.31
+clk_sys             eth_rxc             12     0.632     2.693     2.95
+clk_tx              clk_sys             12     0.768     1.365     1.62
+eth_rxc             clk_sys             15     0.739     1.247     1.50
+==================  ==================  =====  ========  ========  =========
+
+Where the two differ by 0.22 to 0.29 ns, the longest path ends at an LSR
+pin, and nextpnr adds the LSR setup time, which our data delay leaves out.
+The two rows where our figure is larger start at the write clock of a
+distributed-RAM FIFO (``trigger.request_fifo`` and ``trigger.result_fifo``),
+whose write-to-read path nextpnr does not time. The longest crossing is
+4.37 ns, from the lane reset copy of chamber 1 into the matcher's
+``clk_proc`` side.
+
+Failing case
+~~~~~~~~~~~~
+
+``flow/hold_bad/`` holds a design that must fail: a register pair whose
+capture register is clocked through four LUTs from the launch register's
+clock. ``make hold-bad`` places and routes it with the check and passes
+only if the report fails on hold slack and on nothing else (its one input
+pin is listed in ``flow/hold_bad/exceptions.txt``). On seed 1 it fails
+with a slack of -1.642 ns. With the capture register moved onto the
+undelayed clock the same rule fails, because the check then passes with
+0.359 ns.
+
 Cell models
 -----------
 
@@ -195,5 +408,5 @@ This led to the reset copies described in the clock and reset plan. In run
 C the critical path of ``clk_lane_left`` is lane logic inside
 ``chamber[2].rx``. The longest crossing path in run A was 5.35 ns, from
 ``clk_lane_left`` to ``clk_proc``. nextpnr printed no hold analysis for
-this device, so hold is not checked by this flow, and seeds 3 and 4 were
+this device, so hold was not checked in these runs, and seeds 3 and 4 were
 not run.

@@ -205,21 +205,60 @@ Gate-level smoke test
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/top/gate.ys`` synthesizes ``rtl/`` with ``synth_ecp5 -nowidelut
--noflatten``, with the stubs handled as in the build flow, and writes the
-netlist to ``build/tb_top/gate/``. The hierarchy is kept so the wrapper can
-still reach the register bus. ``tests/top/gate_models.py`` then lists every
-cell type of the netlist that neither the yosys ECP5 simulation library
-(read from the yosys installation) nor ``sim/ecp5`` defines, and fails if
-there is one. Only then is the harness built on the netlist and run on
-``single_region``.
+-noflatten``, with the stubs handled as in the build flow, and make writes
+the netlist to ``build/tb_top/gate/``. The hierarchy is kept so the wrapper
+can still reach the register bus and the domain resets by name.
+
+The ECP5 library of the yosys installation (``yosys-config --datdir``,
+``lattice/``) has models of LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 and
+the I/O cells, but declares DP16KD only as a black box and has MULT18X18D
+only among the black boxes of ``cells_bb_ecp5.v``.
+``tests/top/gate_models.py`` therefore writes ``cells.v`` into the build
+folder. It includes the installed library files, copies the installed
+declarations of DP16KD and MULT18X18D with a behavioural body added to
+each, and copies ``$_TBUF_`` from the installed ``simcells.v`` for the
+SDRAM data bus. Nothing of the installation is copied into the repository.
+
+The bodies implement what the yosys mapping files of this installation
+produce, and the script fails on any other parameter value in the netlist:
+
+==========  ================================================================
+Cell        Modelled
+==========  ================================================================
+DP16KD      Widths 1 to 36 on either port, in one 1024 x 18 array (a 36-bit
+            row r is the 18-bit words 2r and 2r + 1, and address bit 3
+            selects the 9-bit half). NOREG outputs, chip selects tied off,
+            clock inversion. Write modes NORMAL, WRITETHROUGH and
+            READBEFOREWRITE. A synchronous reset clears the output
+            regardless of CE and blocks the write, as the yosys mapping
+            assumes. INITVAL must be zero.
+MULT18X18D  No input, pipeline or output register. SIGNEDA and SIGNEDB
+            select signed or unsigned operands.
+==========  ================================================================
+
+``make tb-cells``, one of the unit testbenches, checks both bodies against
+RTL of the same kinds (a 36-bit ring RAM on two clocks, table RAMs at 18
+and 9 bits with READBEFOREWRITE, and signed, unsigned and mixed products),
+which covers every DP16KD configuration of the whole design.
+
+Then the harness is built on the netlist and run on ``single_region``. The
+target also runs the RTL harness of ``make tb-top`` on the same case and
+requires the segment frame lines of both logs to be equal, bytes and
+offsets, so the netlist is compared with the RTL even while the case fails
+on the RTL. Both are built from ``rtl/`` as it is when the target runs, so
+``rtl/`` must not change between the synthesis and the RTL build. The
+target passes when the case passes on the netlist.
 
 Line coverage
 ~~~~~~~~~~~~~
 
 ``make tb-coverage`` builds the harness with ``--coverage-line``, runs every
 test, merges the coverage files with ``verilator_coverage`` and prints the
-line coverage per file of ``rtl/`` with ``tests/top/line_coverage.py``. It
-fails below the 90% release target.
+line coverage of ``rtl/`` with ``tests/top/line_coverage.py``, per file, per
+unit and in total, followed by the 15 largest uncovered blocks. A block is
+a run of uncovered lines, counting only lines that carry a coverage point.
+The target fails below the 90% release target, and on a coverage file that
+it cannot read or that holds no line of ``rtl/``.
 
 Results
 -------
@@ -276,28 +315,88 @@ outputs and the LEDs carry no X or Z, but every SDRAM output and the flash
 select and data out are Z for the whole window, because ``mdt_sdram`` and
 ``mdt_flash`` are still stubs.
 
-``make tb-gate`` fails at the model check, after about 4.5 min of synthesis:
+``make tb-gate`` was run on commit c282079 with uncommitted changes in
+progress in ten RTL files (the 8b10b decoder, the engine and its divider,
+the Ethernet protocol, the three monitor files, the register file, the
+SDRAM controller and the spy). The RTL harness was built from a copy of
+``rtl/`` taken when the synthesis started, because the tree kept changing.
 
-.. code-block:: text
+======================================  =========================================
+Step                                    Result
+======================================  =========================================
+Synthesis with ``gate.ys``              About 2 min, 15.6 MB netlist, 107 DP16KD
+                                        and 97 MULT18X18D in the whole design
+``gate_models.py``                      71 cell types, every one with a model
+Verilator front end                     about 17 min and 4.9 GB on one core
+C++ at -O0                              5 min 12 s on two cores
+``single_region`` on the netlist        16 min 45 s on one core
+``single_region`` on the RTL            32 s on one core
+======================================  =========================================
 
-   no simulation model for DP16KD (18 instances)
-   no simulation model for MULT18X18D (12 instances)
-   FAIL 2 cell types of the netlist cannot be simulated
+The netlist gave the same log as the RTL, line for line: receivers locked at
+595.369 µs, tables active at 154.893 µs, the same register reads, and the
+same three segment frames with the same bytes and offsets (+0.50 UI). Both
+fail the case on the same frame. Lane 0 carries quality 6 (not finished)
+where the model has a fit, the miss that the top-level cases list for this
+tree. So the smoke test does not pass yet, but the netlist matches the RTL
+on this case. The first C++ build at -O1 was stopped after gcc had spent
+5.5 min and 8.1 GB on the largest file, and the target now builds at -O0.
 
-The yosys ECP5 library defines DP16KD only as a black box and has no
-MULT18X18D, so the netlist cannot be simulated until behavioural models of
-these two cells exist. The netlist uses DP16KD at widths 9, 18 and 36 with
-``NOREG`` outputs and ``READBEFOREWRITE`` on six of them. The harness has not
-been run on a netlist, and its build step in ``tb-gate`` has never run.
+``make tb-coverage TB_TOP_JOBS=2`` was run on commit c282079 with a clean
+work tree. The build and the 15 tests took 10.5 min together, on a loaded
+machine. Two
+tests passed (``reset_lane_left`` and ``reset_lane_right``) and 13 failed,
+as in the table above, and the line coverage of ``rtl/`` came to 76.5%
+(3,403 of 4,448 lines), below the 90% release target.
 
-The steps of ``make tb-coverage``, on the tree of the +5.50 UI run (15 tests
-in 6 min 32 s with two jobs), gave 79.7% line coverage of ``rtl/`` (2,976 of 3,735 lines), below the
-90% release target. The lowest files are the Ethernet protocol and MAC
-(``mdt_eth_proto`` 23.7%, ``mdt_eth_rx`` 42.4%, ``mdt_eth_tx`` 40.4%), which
-the forced bus leaves idle, ``mdt_regs`` (51.9%, no monitor, spy or table
-read access) and ``mdt_monitor`` (62.8%). Verilator counts a line as covered
-when any of its statements ran, so a line can count without the engine ever
-producing a fit.
+======================  ======  ======  ======
+Unit                    Lines   Hit     Cover
+======================  ======  ======  ======
+Ethernet                791     273     34.5%
+Flash                   45      18      40.0%
+Spy                     436     234     53.7%
+SDRAM                   141     89      63.1%
+Registers               299     196     65.6%
+Monitors                424     334     78.8%
+Lane receiver           602     566     94.0%
+Trigger                 485     479     98.8%
+Engine                  695     687     98.8%
+Matcher                 459     456     99.3%
+Top, clocks, resets     71      71      100.0%
+Total                   4,448   3,403   76.5%
+======================  ======  ======  ======
+
+The largest uncovered blocks all lie on the paths that the harness does not
+drive:
+
+======  ==============================  ==================================================
+Lines   Where (commit c282079)          What
+======  ==============================  ==================================================
+368     ``mdt_eth_proto.v`` 417-913     Packet engine after the frame header, because no
+                                        frame is ever received
+85      ``mdt_spy.v`` 560-673           Record builder, because no capture is armed
+49      ``mdt_eth_rx.v`` 111-174        Receive MAC from the preamble on
+47      ``mdt_regs.v`` 370-433          Table reads and the monitor and spy slave accesses
+45      ``mdt_eth_tx.v`` 82-142         Transmit MAC from the frame header on
+42      ``mdt_sdram.v`` 189-236         READ and WRITE commands, because the spy never
+                                        writes
+34      ``mdt_spy.v`` 249-291           Hit queues of the record capture
+28      ``mdt_spy.v`` 502-536           Spy registers
+27      ``mdt_regs.v`` 314-350          TABLE_SWAP and the registers after it
+20      ``mdt_monitor.v`` 156-176       Read path of the left lane counters
+20      ``mdt_monitor.v`` 460-482       Request bridge to the domain sides
+19      ``mdt_flash.v`` 62-84           SPI shift, because no flash command is sent
+======  ==============================  ==================================================
+
+These are the same units whose own testbenches in ``tests/units/`` drive
+them at their ports, but line coverage is measured here only under the
+top-level testbench. The Ethernet path alone holds 518 of the 1,045
+uncovered lines, and the Ethernet, spy, SDRAM and flash units together
+hold 799. The total needs 601 more lines to reach 90%, so a register
+driver over RGMII in the harness and a test that arms a spy capture and
+reads it back are the changes that can close the gap. Verilator counts a line as
+covered when any of its statements ran, so a line can count without the
+engine ever producing a fit.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -311,9 +410,13 @@ Each check was run once on a bad input and failed as it should:
   file, line and text;
 * ``+plant_x`` forces an X onto segment lane 2 in the four-state run, which
   then reports the segment lanes;
-* ``line_coverage.py`` fails on a file without ``rtl/`` lines and on 50%
-  coverage;
-* ``gate_models.py`` fails on the netlist above.
+* ``line_coverage.py`` fails on a file without ``rtl/`` lines, on a line
+  it cannot read (``DA:2,zz``) and on 50% coverage;
+* ``gate_models.py`` failed on the first netlist of the whole design with
+  ``no simulation model for \$_TBUF_ (16 instances)``, before it copied
+  that cell from ``simcells.v``, and on the small test design with
+  ``DP16KD RESETMODE("ASYNC") is not modelled``, before the asynchronous
+  reset was modelled.
 
 Known gaps
 ~~~~~~~~~~
@@ -327,5 +430,7 @@ Known gaps
   tested here.
 * There is no case with a region opened before its chamber saw an orbit
   marker, other than ``reset_lane_left``.
-* Line coverage has not been measured on a passing design, and the stubs
-  (``mdt_flash``, ``mdt_sdram``, ``mdt_spy``) have no lines to count.
+* Line coverage has not been measured on a passing design.
+* The gate-level smoke test runs one case, with behavioural models of
+  DP16KD and MULT18X18D written in the project and not taken from the
+  device vendor. It has no timing, because the cell models have none.

@@ -1,13 +1,20 @@
 Unit testbenches
 ================
 
-Two testbenches check single units against references written from the
-documents, not from the RTL. ``make tb-engine`` runs the segment engine
+Nine testbenches check single units against references written from the
+documents, not from the RTL, and a tenth checks the cell models of the
+gate-level smoke test. ``make tb-engine`` runs the segment engine
 against the fixed-point model, and ``make tb-lane`` runs the chamber receiver
 on serial lanes against a reference computed from the character streams.
-Each prints a ``FAIL`` line for every miss, ends with ``N passed, N failed``
-and exits non-zero on any failure. Build and run outputs go to
+Both print a ``FAIL`` line for every miss, end with ``N passed, N failed``
+and exit non-zero on any failure. Build and run outputs go to
 ``build/tb_engine/`` and ``build/tb_lane/``.
+
+The other seven and the cell model check run in Icarus from
+``tests/units/`` and are listed under
+`Ethernet, register, matcher, monitor, spy, SDRAM and flash units`_. They
+drive and observe the units at their ports only, so they stay valid while
+the units are reworked behind the same ports.
 
 Segment engine
 --------------
@@ -332,6 +339,281 @@ Run time                                     about 60 s with the build
 The rejoin after the reset is within 4.4 µs of its limit, because the scan
 takes nearly its full length and then waits for the next marker.
 
+Ethernet, register, matcher, monitor, spy, SDRAM and flash units
+----------------------------------------------------------------
+
+Each of these testbenches is one Verilog file in ``tests/units/<unit>/``
+with its own reference, and ``tests/units/units.mk`` holds one target per
+unit. The testbench prints a ``FAIL`` line for every failed check and closes
+with ``PASS`` or ``FAILED``. ``tests/units/verdict.py`` then reads the logs
+and prints ``PASS tb-<unit>`` or ``FAIL tb-<unit>`` with the failed lines,
+and exits non-zero on a failed check, on a log without its closing line
+(a crash or a run that never finished) and on a missing log. A missing tool
+or source file stops the target with an error.
+
+.. code-block:: text
+
+   make tb-units                  # all eight, two at a time, about 3 minutes
+   make tb-spy                    # one unit
+   make tb-units-bad              # every unit with its planted fault, expected to fail
+
+Outputs go to ``build/tb_units/<unit>/``, which ``TB_UNITS`` can move.
+The testbenches touch no signal inside the unit. Where a unit needs a
+partner at its ports (the register file behind the Ethernet unit, the SDRAM
+controller behind the spy), the partner is the real RTL, and the memories,
+tables and slaves around it are behavioural models in the testbench.
+
+Ethernet unit
+~~~~~~~~~~~~~
+
+``tb-eth`` runs ``mdt_eth`` with ``mdt_regs`` behind it, so every request
+goes through the register protocol, the bus and the crossings as it does on
+the board. The engine and region tables, the monitor and spy slaves and
+the spy readout port are models in the testbench. The PHY clock runs at
+121.95 MHz against the board's 125 MHz, so the receive FIFO sees a real
+rate difference. ``tests/units/eth/frames.py`` writes the stimulus frames and
+afterwards checks every reply that the testbench captured on the RGMII
+transmit pins.
+
+The frames are ARP for the board and for another address, ICMP echo of 56,
+37 and 1472 bytes, the example of the protocol document byte for byte, reads
+and writes of the identification, configuration and table windows with
+clamping and bursts, bad addresses, a slave that never answers, an unknown
+opcode, a repeated sequence number (the cached reply must come back), a
+malformed length, an oversized reply, a spy readout and a readout that times
+out. Frames with a bad FCS, a receive error, another MAC address or another
+UDP port must get no reply. Four 1472-byte echo requests back to back
+overflow the receive buffer, and the next request must be answered.
+
+Each reply is checked for its FCS, addresses, IP header checksum, UDP ports
+and length, and its whole content. The testbench also checks that a reply
+comes for every frame that needs one and none for the others, that the
+in-band status raises ``link_up``, and that the event outputs count two FCS
+errors and six bad requests.
+
+====================================  =======================================
+Reset in mid-traffic                  Outcome checked
+====================================  =======================================
+``rst_rx`` in a frame                 The frame is dropped, the request right
+                                      after it is answered
+``rst_tx`` while a reply is sent      The reply is cut on the wire, the next
+                                      request is answered
+``rst_tx`` while a burst executes     The request is started again and
+                                      answered in full
+``rst_rx`` while a burst executes     No reply, the next request is answered
+``rst_sys`` while a burst executes    No reply, registers and the reply cache
+                                      are back at their reset values
+====================================  =======================================
+
+Register file
+~~~~~~~~~~~~~
+
+``tb-regs`` runs ``mdt_regs`` alone with a processing clock that can stop.
+The engine table model gives data only in the second cycle after the
+address and garbage otherwise, the monitor slave never answers, and the
+processing side is modelled at ``swap_req``, ``swap_ack`` and ``bank``,
+with swaps held off while the testbench keeps regions open.
+
+The testbench reads the identification in the first cycle after the system
+reset, and checks that the processing domain answers status 3 while it is in
+reset, the defaults, the clamping of every configuration register and its
+copy to the processing side, the table windows, status 1 for bad addresses,
+the monitor timeout (status 3 within 70 cycles) and the refusal of shadow
+writes (status 2) while a swap is pending. It then stops the processing clock
+(status 3, configuration still written), restarts it at another phase with no
+register write and checks the copy, and resets the processing side with a
+swap pending and just after a swap. Last comes a system reset alone with an
+access in the first cycle after it, and the road register (reset value 4000,
+copy and clamp to 65535).
+
+At the ports it checks in every cycle that no table write goes to a set
+with a pending swap and that every table write goes to the bank that the
+processing side does not use. After each swap and reset, TABLE_SWAP must
+read 0 and ACTIVE_BANK must equal the processing side's ``bank``.
+
+Hit matcher
+~~~~~~~~~~~
+
+``tb-matcher`` drives ``mdt_matcher`` with stamped words on its eight lane
+inputs at 120 MHz, with a character tick every 2.5 cycles and the orbit
+wrap of the stamps, and opens regions at 80.2 MHz. The testbench logs every
+word it offers and computes, for each region, the hits it expects (tube
+range, match window, q from −L to D − 1) and the late and lane-error flags.
+Every hit that comes out must be one of the expected hits, once, inside an
+open region. A region whose window does not reach back to a reset must get
+exactly the expected hits and flags. Every region must end with ``hit_done``
+and then ``rgn_final``.
+
+========================  ========================================================
+Run                       Stimulus
+========================  ========================================================
+rand_nominal              Random regions, L = 24, 90 % lane load, 3000 crossings
+rand_l63                  Same with L = 63
+rand_wrap                 Start 3500 characters into the orbit, 80 % load
+rand_wrap_skip            Start 21000 characters in, so the stamp skips at the wrap
+rand_low                  10 % load
+rand_d30_w2047            D = 30 and the widest window W = 2047
+four_l63, four_l63_d30    Four regions of one crossing, two opened 18 crossings
+                          later, hits planted in the first crossings of the window
+four_stress               Same with wide regions, up to 24 hits in one region
+resets, resets_b          ``rst_lane`` alone and ``rst_proc`` alone in mid-traffic,
+                          a region opened in the first cycle after each
+wide_overload             One region in 20 over the whole chamber
+edge_d30, edge_d30_busy   D = 30, words at q = D − 1, D and D + 1, with no other
+                          traffic and at 60 % load
+========================  ========================================================
+
+A word offered while only ``rst_proc`` is high is logged although the lane
+side ignores it. This is safe because a region whose window reaches back to
+a reset is checked only for phantom and duplicate hits. An earlier version
+of this testbench also checked, from inside the unit, how far the pointer
+table ran ahead of the loader, the ring read lag and the lane output
+register. Those checks were dropped with the move to the ports.
+
+Rate and error monitors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb-monitors`` runs ``mdt_monitor`` with a rate gate of 2000 cycles and
+reads it through ``mdt_regs``, with the left and right lane clocks, the
+processing clock and the system clock all at different rates. Random events
+arrive on every event input, and the testbench counts what it sent. Reads
+during traffic must never be ahead of the count. After a sparse phase every
+counter must equal its count and every spectrum bin must be exact with no
+lost hits. After a dense phase, the counted and lost hits of each chamber
+must add up to the delivered ones. Unmapped addresses must read zero, and
+eight lanes of chamber 1 at one word in ten cycles must read 3200 words per
+gate. With the processing clock stopped a read gives status 3 and the other
+domains still answer. The left lane reset and the processing reset are each
+applied alone in mid-traffic with a read in the first cycle after, and the
+counters of the other domains must survive.
+
+Spy capture
+~~~~~~~~~~~
+
+``tb-spy`` runs ``mdt_spy`` on the real ``mdt_sdram`` and the SDRAM model
+below. Seven records are captured from regions with hits on all three
+chambers (one hit reaches two slots) and read back through the readout port,
+and every word is compared with the record that the testbench built from the
+interface document. A processing reset in the middle of a region must leave
+that record incomplete and the next two records correct. A flood of hits
+must raise overflow. A 300-word raw burst of lane 11 is captured and
+checked, and a left lane reset in the middle of a raw burst must stop it
+with overflow. The testbench waits for FILL to reach the expected count
+(within 100 µs) instead of watching the unit's internal state.
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+``tb-sdram`` runs ``mdt_sdram`` against ``tests/units/sdram/sdram_model.v``,
+a behavioural SDR SDRAM that keeps rows 0 to 63 and 2048 to 2111 and checks
+the mode register, tRP, tRRD, tRCD, tRAS, write recovery, refresh with all
+banks closed, known write data and bus contention. Contention shows as a
+difference on ``dq`` while the model drives read data. The controller gets
+256 sequential writes and reads, 4096 random accesses and 2100 sequential
+accesses across rows and banks, and every read is compared with a reference
+memory. The refresh gap must stay within 15.6 µs.
+
+A system reset is then applied in a stream of writes, with the next write
+requested from the first cycle after the reset. No request may be taken
+while ``mem_ready`` is low, the two writes taken just before the reset may
+be lost, and everything else must read back. The model does not check write
+data or the refresh gap from the reset until ``mem_ready``, because the
+controller initializes again for 200 µs by design.
+
+Configuration flash
+~~~~~~~~~~~~~~~~~~~
+
+``tb-flash`` runs ``mdt_flash`` against a mode 0 SPI flash model that
+answers JEDEC ID (0x9F) and READ (0x03), with its own ``USRMCLK`` model that
+drives the testbench's clock pin. It checks the ID bytes EF 40 18, the
+release of the chip select, four data bytes of a read and the minimum clock
+low time. A reset in the middle of a read must release the chip select and
+give no response, and an ID command from the first cycle after the reset
+must be answered correctly.
+
+Cell models of the gate-level smoke test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb-cells`` synthesizes ``tests/units/cells/cells_dut.v`` with
+``synth_ecp5``. It holds a 36-bit ``mdt_matcher_ram`` on two clocks,
+``mdt_engine_ram`` at 18 and at 9 bits, and signed, unsigned and mixed
+18 x 18 products, which give the DP16KD configurations that the whole
+design uses (widths 9, 18 and 36, READBEFOREWRITE, asynchronous reset mode)
+and three MULT18X18D. ``tests/top/gate_models.py`` writes the cell library
+for this netlist as it does for the smoke test, and Icarus runs the netlist
+beside its RTL for 20,000 cycles of random writes and reads on two
+unrelated clocks. Every output must be equal in every cycle, except the
+36-bit read before its first read enable, where the RTL register is still
+unknown and the EBR output is zero.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Every testbench has one planted fault, compiled in with ``PLANT_FAULT``.
+The faults sit at the unit's ports, so they do not depend on the RTL
+behind them. ``make tb-units-bad`` runs all eight and fails when every
+one of them failed on a check line of its own testbench. It passes, which
+is the alarm, when a planted fault went through or a run did not finish.
+
+=========  ==============================================  ==============================================
+Unit       Planted fault                                   First failed check
+=========  ==============================================  ==============================================
+eth        One bit of reply 5 flipped on the RGMII pins    ``FAIL reply 5: FCS``
+regs       ``cfg_road`` seen as 1235 after writing 1234    ``FAIL cfg_road copy``
+matcher    The 20th hit of the run is lost                 ``FAIL hit count`` in rand_nominal
+monitors   The 30th code error of lane 5 is lost           ``FAIL addr 025 read 1693 ... expected 1694``
+spy        Bit 5 of the 22nd word written to the SDRAM     ``FAIL record 0 word 85``
+           flipped
+sdram      The 20th refresh command never reaches the      ``FAIL refresh gap`` (30.0 µs)
+           chip
+flash      Bit 0 of the second data byte of a read lost    ``FAIL data 1 56``
+cells      Bit 20 of the 36-bit EBR read stuck at zero     ``FAIL read 611148322 611048322``
+=========  ==============================================  ==============================================
+
+Results
+~~~~~~~
+
+The runs below were made on the tree of commit c282079 with uncommitted
+changes in progress in 13 RTL files (the 8b10b decoder, the engine and its
+divider, the Ethernet protocol and receive MAC, the three monitor files,
+the register file, the SDRAM controller, the spy, and the trigger region
+and setup), so they describe that tree and not a release. The times are
+for one core each, with the compile.
+
+============  ======  ============================================================
+Target        Time    Result
+============  ======  ============================================================
+tb-eth        35 s    42 frames, 32 replies, every reply and every missing reply
+                      as expected, 2 FCS and 6 bad-request events
+tb-regs       1 s     0 errors, PROC_STATUS in 7 cycles, DEADLINE reaches
+                      ``clk_proc`` 55 ns after the acknowledge
+tb-matcher    59 s    14 runs, 687 regions with 1696 hits, 679 checked exactly,
+                      three dropped by processing resets, no phantom,
+                      duplicate or missing hit
+tb-monitors   95 s    552 reads checked, 3200 words per gate
+tb-spy        11 s    9 records and a 300-word raw burst read back with no bad
+                      word
+tb-sdram      9 s     2567 reads correct, 2.01 and 2.04 cycles per sequential
+                      word, refresh gap at most 15.06 µs, write after the reset
+                      taken 200.65 µs after it
+tb-flash      1 s     ID and read correct before and after the reset
+tb-cells      7 s     27,027 read cycles of the netlist equal to the RTL, 6 DP16KD
+                      and 3 MULT18X18D
+============  ======  ============================================================
+
+The first seven passed in 3 min 29 s one after the other, and ``tb-cells``
+was added and run afterwards. ``make tb-units``, as CI runs it, then took
+2 min 47 s for all eight on two cores of a loaded machine and passed, with
+16 RTL files changed in the work tree. ``make tb-units-bad`` took 5 min 0 s
+for all eight, one after the other, and reported ``8 of 8 planted faults
+caught`` with the check lines of the table above.
+
+A read of the left lane counters in the first cycle after ``rst_lane_left``
+ends, and of a processing counter after ``rst_proc``, gives status 3 with
+data 0. The monitor document gives status 3 for a domain that is in reset
+or in the first round of a bank, and the testbench prints the status
+without checking it.
+
 Not covered
 -----------
 
@@ -344,3 +626,14 @@ Not covered
 * The spy tap of the chamber receiver.
 * The pretrigger use of ``mdt_lane_rx`` and its ``chr_start`` timing.
 * Jitter. Every bit edge is placed exactly, so the eye is a full UI wide.
+* The register protocol over UDP is exercised only with the register file
+  and table models of ``tb-eth``, never with the real tables, monitors or
+  spy behind it.
+* ``tb-regs`` models the processing side of a swap, so the hold-off while
+  regions are open is the model's, not the engines'.
+* ``tb-monitors`` and ``tb-spy`` drive the event and hit inputs with random
+  pulses, not with the traffic of real lanes and engines.
+* ``tb-sdram`` checks the timing rules above at the command level, with
+  no setup and hold at the pins and no CAS latency other than 3.
+* ``tb-flash`` covers two commands and no page program or erase.
+

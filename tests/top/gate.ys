@@ -8,5 +8,5 @@ select -set stubs =mdt_* =A:blackbox %i
 setattr -mod -unset blackbox @stubs
 setundef -undriven -zero @stubs
 
+# The netlist is written by the caller, so the output folder stays with the make target
 synth_ecp5 -nowidelut -noflatten -top mdt_top
-write_verilog -noattr build/tb_top/gate/mdt_top_gate.v

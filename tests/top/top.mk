@@ -41,18 +41,36 @@ tb-coverage: $(TB_TOP)/coverage/Vmdt_top_tb
 	python3 tests/top/line_coverage.py $(TB_TOP)/coverage/lines.info rtl 90 | tee $(TB_TOP)/coverage/summary.txt
 
 # Gate-level smoke test of the synthesized netlist on single_region, outside CI.
-# The cell library is read from the yosys installation.
+# The cell library is read from the yosys installation. DP16KD and MULT18X18D
+# are only black boxes there, so gate_models.py writes models of both for the
+# parameter values the netlist uses, and refuses any other value.
 TB_GATE := $(TB_TOP)/gate
 YOSYS_LATTICE = $(shell yosys-config --datdir)/lattice
 
 $(TB_GATE)/mdt_top_gate.v: tests/top/gate.ys $(RTL)
 	@mkdir -p $(TB_GATE)
-	yosys -q -l $(TB_GATE)/yosys.log -s tests/top/gate.ys
+	yosys -q -l $(TB_GATE)/yosys.log -p "script tests/top/gate.ys; write_verilog -noattr $@"
 
-tb-gate: $(TB_GATE)/mdt_top_gate.v
-	python3 tests/top/gate_models.py $< $(YOSYS_LATTICE)/cells_sim_ecp5.v $(MODELS)
-	$(TB_TOP_VERILATOR) -j $(TB_TOP_JOBS) -Mdir $(TB_GATE)/verilator -I$(YOSYS_LATTICE) \
-		tests/top/mdt_top_tb.v $(MODELS) $(YOSYS_LATTICE)/cells_sim_ecp5.v $< \
-		$(abspath $(TB_TOP_SOURCES)) > $(TB_GATE)/verilator_build.log
-	$(TB_GATE)/verilator/Vmdt_top_tb single_region | tee $(TB_GATE)/tb_gate.log
+$(TB_GATE)/cells.v: $(TB_GATE)/mdt_top_gate.v tests/top/gate_models.py
+	python3 tests/top/gate_models.py $< $(YOSYS_LATTICE) $@ $(MODELS)
+
+# The netlist model is compiled at -O0, which comes after the -O1 of the RTL
+# build and wins. At -O1 gcc had spent 5.5 minutes and 8 GB on the largest of
+# its files (18.7 MB) when it was stopped.
+TB_GATE_CFLAGS := -CFLAGS -O0
+
+tb-gate: $(TB_GATE)/cells.v
+	$(TB_TOP_VERILATOR) $(TB_GATE_CFLAGS) -j $(TB_TOP_JOBS) -Mdir $(TB_GATE)/verilator -I$(YOSYS_LATTICE) \
+		tests/top/mdt_top_tb.v $(MODELS) $(TB_GATE)/cells.v $(TB_GATE)/mdt_top_gate.v \
+		$(abspath $(TB_TOP_SOURCES)) > $(TB_GATE)/verilator_build.log 2>&1 \
+		|| { tail -30 $(TB_GATE)/verilator_build.log; exit 1; }
+	$(TB_GATE)/verilator/Vmdt_top_tb single_region | tee $(TB_GATE)/tb_gate.log || true
+
+# The netlist must also send the frames that the RTL sends, bit for bit and
+# at the same time, which holds while the case itself still fails on the RTL
+	$(MAKE) --no-print-directory $(TB_TOP)/verilator/Vmdt_top_tb
+	$(TB_TOP)/verilator/Vmdt_top_tb single_region > $(TB_GATE)/tb_rtl.log || true
+	grep -q '^  lane' $(TB_GATE)/tb_rtl.log
+	diff <(grep '^  lane' $(TB_GATE)/tb_rtl.log) <(grep '^  lane' $(TB_GATE)/tb_gate.log)
+	@echo "segment frames of the netlist equal to those of the RTL"
 	tail -1 $(TB_GATE)/tb_gate.log | grep -q ' 0 failed$$'

@@ -1,0 +1,622 @@
+`timescale 1ps/1ps
+// Hit matcher testbench with random stamped words, regions and resets
+module tb;
+
+// configuration
+reg  [11:0] cfg_p;
+reg  [5:0]  cfg_l;
+reg  [4:0]  cfg_d;
+reg  [4:0]  dut_d;         // deadline seen by the matcher, normally cfg_d
+reg  [10:0] cfg_w;
+integer     seed;
+integer     rate;          // percent chance per free tick that a lane sends
+integer     run_cross;     // crossings to run
+integer     scenario;
+integer     g0;            // start offset in characters (orbit phase)
+integer     wide;          // one region in this many covers the whole chamber, 0 for none
+integer     stress;        // scenario 2 with wide regions
+
+// clocks
+reg clk_lane = 0;
+reg clk_proc = 0;
+always #4167 clk_lane = ~clk_lane;
+always #6233 clk_proc = ~clk_proc;
+
+reg rst_lane, rst_proc;
+
+// lane side stimulus
+reg          chr_tick;
+reg  [7:0]   word_valid;
+reg  [255:0] word_data;
+reg  [11:0]  stamp;
+reg          synced;
+reg  [7:0]   lane_dead;
+reg  [7:0]   lane_err;
+
+// proc side stimulus
+reg          rgn_open;
+reg  [1:0]   rgn_slot;
+reg  [11:0]  rgn_bcid;
+reg  [8:0]   rgn_tube_lo, rgn_tube_hi;
+
+wire [3:0]   hit_valid;
+wire [35:0]  hit_tube;
+wire [67:0]  hit_d;
+wire [3:0]   hit_done, rgn_final, rgn_late, rgn_lane_err, rgn_unsync;
+wire         ev_late_hit, ev_format_err;
+
+mdt_matcher dut (
+    .clk_lane(clk_lane), .rst_lane(rst_lane), .chr_tick(chr_tick), .word_valid(word_valid),
+    .word_data(word_data), .stamp(stamp), .synced(synced), .lane_dead(lane_dead), .lane_err(lane_err),
+    .clk_proc(clk_proc), .rst_proc(rst_proc), .cfg_pt_latency(cfg_p), .cfg_lookback(cfg_l),
+    .cfg_deadline(dut_d), .cfg_window(cfg_w), .rgn_open(rgn_open), .rgn_slot(rgn_slot),
+    .rgn_bcid(rgn_bcid), .rgn_tube_lo(rgn_tube_lo), .rgn_tube_hi(rgn_tube_hi),
+    .hit_valid(hit_valid), .hit_tube(hit_tube), .hit_d(hit_d), .hit_done(hit_done),
+    .rgn_final(rgn_final), .rgn_late(rgn_late), .rgn_lane_err(rgn_lane_err), .rgn_unsync(rgn_unsync),
+    .ev_late_hit(ev_late_hit), .ev_format_err(ev_format_err));
+
+integer errors = 0;
+task fail(input [8*80-1:0] msg);
+    begin
+        errors = errors + 1;
+        if (errors < 30)
+            $display("FAIL %0s at %0t", msg, $time);
+    end
+endtask
+
+// ---------------------------------------------------------------------------
+// character grid and stamps
+integer g_abs;             // character count since the grid origin
+integer cross_abs;         // crossing count (absolute, never wraps)
+integer tick_gap;
+integer tick_cnt;
+integer last_word [0:7];
+
+function integer marker_of;   // first character of the orbit holding character c
+    input integer c;
+    integer k, m;
+    begin
+        k = (c * 10) / 42768;
+        m = (42768 * k + 9) / 10;
+        if (m > c) begin
+            k = k - 1;
+            m = (42768 * k + 9) / 10;
+        end
+        marker_of = m;
+    end
+endfunction
+
+function integer stamp_of;
+    input integer c;
+    begin
+        stamp_of = (5 * (c - marker_of(c))) / 6;
+    end
+endfunction
+
+// word log
+localparam MAXW = 200000;
+reg  [11:0] w_stamp [0:MAXW-1];
+reg  [8:0]  w_tube  [0:MAXW-1];
+reg  [16:0] w_t     [0:MAXW-1];
+integer     w_cross [0:MAXW-1];
+real        w_time  [0:MAXW-1];
+integer     w_count = 0;
+
+// error log
+localparam MAXE = 4000;
+integer     e_cross [0:MAXE-1];
+reg  [11:0] e_stamp [0:MAXE-1];
+integer     e_count = 0;
+
+// reset log, in crossings
+integer last_reset_cross = -100000;
+integer reset_active = 0;
+
+// planned extra words: forced hits at chosen crossings
+integer plan_n;
+integer plan_cross [0:63];
+integer plan_lane  [0:63];
+reg [31:0] plan_word [0:63];
+
+integer l, i;
+reg [8:0]  tube;
+reg [11:0] bc;
+reg [4:0]  fine;
+integer delta;
+integer r;
+
+function [11:0] mod3564;
+    input integer x;
+    integer y;
+    begin
+        y = x % 3564;
+        if (y < 0) y = y + 3564;
+        mod3564 = y[11:0];
+    end
+endfunction
+
+always @(posedge clk_lane) begin
+    chr_tick   <= 1'b0;
+    word_valid <= 8'd0;
+    lane_err   <= 8'd0;
+    tick_cnt = tick_cnt + 1;
+    if (tick_cnt >= tick_gap) begin
+        tick_cnt = 0;
+        tick_gap = (tick_gap == 2) ? 3 : 2;
+        g_abs = g_abs + 1;
+        if (stamp_of(g_abs) != stamp_of(g_abs - 1))
+            cross_abs = cross_abs + 1;
+        chr_tick <= 1'b1;
+        stamp    <= stamp_of(g_abs);
+        for (l = 0; l < 8; l = l + 1) begin
+            word_valid[l] <= 1'b0;
+            if (g_abs - last_word[l] >= 4) begin
+                r = $random(seed) % 100;
+                if (r < 0) r = -r;
+                if (r < rate) begin
+                    r = $random(seed) % 432; if (r < 0) r = -r;
+                    tube = r;
+                    r = $random(seed) % 200; if (r < 0) r = -r;
+                    if (r == 0) tube = 9'd480;      // format error
+                    r = $random(seed) % 80; if (r < 0) r = -r;
+                    delta = r - 10;
+                    bc = mod3564(stamp_of(g_abs) - cfg_p - delta);
+                    r = $random(seed) % 32; if (r < 0) r = -r;
+                    fine = r;
+                    r = $random(seed) % 300; if (r < 0) r = -r;
+                    if (r == 0) bc = 12'd4000;      // format error
+                    word_valid[l] <= 1'b1;
+                    word_data[32*l +: 32] <= {tube, 6'd0, bc, fine};
+                    last_word[l] = g_abs;
+                end
+            end
+        end
+        for (i = 0; i < plan_n; i = i + 1)
+            if (plan_cross[i] == cross_abs && plan_lane[i] >= 0 && g_abs - last_word[plan_lane[i]] >= 4) begin
+                word_valid[plan_lane[i]] <= 1'b1;
+                word_data[32*plan_lane[i] +: 32] <= plan_word[i];
+                last_word[plan_lane[i]] = g_abs;
+                plan_lane[i] = -1;
+            end
+    end else begin
+        r = $random(seed) % 3000; if (r < 0) r = -r;
+        if (r == 0 && scenario != 2) begin
+            r = $random(seed) % 8; if (r < 0) r = -r;
+            lane_err[r] <= 1'b1;
+        end
+    end
+end
+
+// Log what the matcher may take. A word offered while only rst_proc is high
+// is logged although the lane side ignores it, which is safe because a
+// region whose window reaches back to a reset is only checked for phantoms.
+always @(posedge clk_lane) begin
+    if (rst_lane || rst_proc)
+        reset_active = 1;
+    else if (reset_active) begin
+        reset_active = 0;
+        last_reset_cross = cross_abs;
+    end
+    if (chr_tick && !rst_lane)
+        for (l = 0; l < 8; l = l + 1)
+            if (word_valid[l] && w_count < MAXW) begin
+                w_stamp[w_count] = stamp;
+                w_tube[w_count]  = word_data[32*l+23 +: 9];
+                w_t[w_count]     = word_data[32*l +: 17];
+                w_cross[w_count] = cross_abs;
+                w_time[w_count]  = $realtime;
+                w_count = w_count + 1;
+            end
+    if (lane_err != 0 && !rst_lane && e_count < MAXE) begin
+        e_cross[e_count] = cross_abs;
+        e_stamp[e_count] = stamp;
+        e_count = e_count + 1;
+    end
+end
+
+// ---------------------------------------------------------------------------
+// regions
+localparam MAXR = 2000;
+localparam MAXH = 400;
+integer     rg_slot  [0:MAXR-1];
+integer     rg_n     [0:MAXR-1];
+integer     rg_lo    [0:MAXR-1];
+integer     rg_hi    [0:MAXR-1];
+integer     rg_cross [0:MAXR-1];   // absolute crossing of N + P
+integer     rg_open  [0:MAXR-1];   // absolute crossing when opened
+integer     rg_state [0:MAXR-1];   // 0 open, 1 done, 2 final, 3 dropped
+integer     rg_nh    [0:MAXR-1];
+reg [25:0]  rg_hit   [0:MAXR*MAXH-1];
+real        rg_htime [0:MAXR*MAXH-1];
+real        rg_otime [0:MAXR-1];
+real        lat, lat_min = 1.0e12, lat_max = 0.0;
+integer     rg_count = 0;
+integer     slot_rg  [0:3];
+integer     finals = 0;
+integer     exact_checked = 0;
+integer     unsync_seen = 0;
+integer     total_hits = 0;
+integer     late_seen = 0;
+integer     err_seen = 0;
+integer     max_hits = 0;
+
+task open_region(input integer slot, input integer n_abs_cross, input integer lo, input integer hi);
+    integer id;
+    begin
+        id = rg_count;
+        rg_count = rg_count + 1;
+        rg_slot[id]  = slot;
+        rg_n[id]     = mod3564(stamp_of(g_abs) - (cross_abs - n_abs_cross) - cfg_p);
+        rg_cross[id] = n_abs_cross;
+        rg_lo[id]    = lo;
+        rg_hi[id]    = hi;
+        rg_open[id]  = cross_abs;
+        rg_state[id] = 0;
+        rg_nh[id]    = 0;
+        rg_otime[id] = $realtime;
+        slot_rg[slot] = id;
+        @(posedge clk_proc);
+        rgn_open    <= 1'b1;
+        rgn_slot    <= slot;
+        rgn_bcid    <= rg_n[id];
+        rgn_tube_lo <= lo;
+        rgn_tube_hi <= hi;
+        @(posedge clk_proc);
+        rgn_open <= 1'b0;
+    end
+endtask
+
+// Note: the stamp of absolute crossing X is taken from the current stamp, which
+// holds as long as no orbit wrap lies between X and now. Scenarios keep it so
+// by opening within 100 crossings and the wrap check below.
+
+function integer qsigned;
+    input integer s_word, n, p;
+    integer q;
+    begin
+        q = (s_word - n - p) % 3564;
+        if (q < 0) q = q + 3564;
+        if (q > 1781) q = q - 3564;
+        qsigned = q;
+    end
+endfunction
+
+// expected hits and flags of one region
+reg [25:0]  exp_hit [0:MAXH*4-1];
+reg         exp_used [0:MAXH*4-1];
+integer     exp_w    [0:MAXH*4-1];
+integer     exp_q    [0:MAXH*4-1];
+integer     early_hits = 0;
+integer     exp_n;
+reg         exp_late;
+reg         exp_err;
+integer     ip, il, id_, iw;
+
+task expect_region(input integer id, input integer from_cross);
+    integer w, q, d, e;
+    begin
+        exp_n = 0;
+        exp_late = 0;
+        exp_err = 0;
+        ip = cfg_p; il = cfg_l; id_ = cfg_d; iw = cfg_w;
+        for (w = 0; w < w_count; w = w + 1)
+            if (w_cross[w] >= rg_cross[id] - 200 && w_cross[w] <= rg_cross[id] + 100 &&
+                w_cross[w] >= from_cross) begin
+                q = qsigned(w_stamp[w], rg_n[id], ip);
+                d = w_t[w];
+                d = d - 32 * rg_n[id];
+                if (d < 0) d = d + 114048;
+                if (w_tube[w] <= 431 && w_t[w] < 114048 && w_tube[w] >= rg_lo[id] &&
+                    w_tube[w] <= rg_hi[id] && d < iw) begin
+                    if (q >= -il && q < id_) begin
+                        if (exp_n < MAXH*4) begin
+                            exp_hit[exp_n] = {w_tube[w], d[16:0]};
+                            exp_used[exp_n] = 0;
+                            exp_w[exp_n] = w;
+                            exp_q[exp_n] = q;
+                        end
+                        exp_n = exp_n + 1;
+                    end else if (q >= id_ && q < id_ + 2)
+                        exp_late = 1;
+                end
+            end
+        for (e = 0; e < e_count; e = e + 1)
+            if (e_cross[e] >= rg_cross[id] - 200 && e_cross[e] <= rg_cross[id] + 100) begin
+                q = qsigned(e_stamp[e], rg_n[id], ip);
+                if (q >= -il && q < id_)
+                    exp_err = 1;
+            end
+    end
+endtask
+
+task check_region(input integer id, input integer late, input integer lerr, input integer uns);
+    integer h, x, found, exact;
+    begin
+        il = cfg_l;
+        exact = !reset_active && (last_reset_cross < rg_cross[id] - il - 2) && !uns;
+        expect_region(id, exact ? -1000000 : last_reset_cross);
+        if (uns) unsync_seen = unsync_seen + 1;
+        if (!reset_active && rg_cross[id] - il - 2 > last_reset_cross + 2 && rg_open[id] > last_reset_cross + 4 && uns) begin
+            $display("region %0d slot %0d: unexpected unsync (reset at %0d, window from %0d)", id, rg_slot[id], last_reset_cross, rg_cross[id] - cfg_l);
+            fail("unsync flag without reset");
+        end
+        // every received hit must be an expected one, once
+        for (h = 0; h < rg_nh[id]; h = h + 1) begin
+            found = 0;
+            for (x = 0; x < exp_n && !found; x = x + 1)
+                if (!exp_used[x] && exp_hit[x] == rg_hit[id*MAXH + h]) begin
+                    exp_used[x] = 1;
+                    found = 1;
+                    if (exp_q[x] < -il + 3) early_hits = early_hits + 1;
+                    // latency of words that arrived while the region was open
+                    if (w_time[exp_w[x]] > rg_otime[id] + 200000.0) begin
+                        lat = rg_htime[id*MAXH + h] - w_time[exp_w[x]];
+                        if (lat < lat_min) lat_min = lat;
+                        if (lat > lat_max) lat_max = lat;
+                    end
+                end
+            if (!found) begin
+                $display("region %0d slot %0d: unexpected hit tube %0d d %0d", id, rg_slot[id],
+                         rg_hit[id*MAXH + h][25:17], rg_hit[id*MAXH + h][16:0]);
+                fail("phantom or duplicated hit");
+            end
+        end
+        if (exact) begin
+            exact_checked = exact_checked + 1;
+            if (rg_nh[id] != exp_n) begin
+                $display("region %0d slot %0d N %0d: got %0d hits, expected %0d", id, rg_slot[id], rg_n[id], rg_nh[id], exp_n);
+                fail("hit count");
+            end
+            if (late != exp_late) begin
+                $display("region %0d: late %0d expected %0d", id, late, exp_late);
+                fail("late flag");
+            end
+            if (lerr != exp_err) begin
+                $display("region %0d: lane_err %0d expected %0d", id, lerr, exp_err);
+                fail("lane error flag");
+            end
+        end
+        total_hits = total_hits + rg_nh[id];
+        if (rg_nh[id] > max_hits) max_hits = rg_nh[id];
+        if (late) late_seen = late_seen + 1;
+        if (lerr) err_seen = err_seen + 1;
+    end
+endtask
+
+integer s, ms, hits_seen = 0;
+always @(posedge clk_proc) begin
+    for (ms = 0; ms < 4; ms = ms + 1) begin
+`ifdef PLANT_FAULT
+        // Planted fault: the 20th hit of the run is lost on its way out
+        if (hit_valid[ms]) hits_seen = hits_seen + 1;
+        if (hit_valid[ms] && hits_seen != 20) begin
+`else
+        if (hit_valid[ms]) begin
+`endif
+            if (slot_rg[ms] < 0 || rg_state[slot_rg[ms]] != 0)
+                fail("hit outside an open region");
+            else if (rg_nh[slot_rg[ms]] < MAXH) begin
+                rg_hit[slot_rg[ms]*MAXH + rg_nh[slot_rg[ms]]] = {hit_tube[9*ms +: 9], hit_d[17*ms +: 17]};
+                rg_htime[slot_rg[ms]*MAXH + rg_nh[slot_rg[ms]]] = $realtime;
+                rg_nh[slot_rg[ms]] = rg_nh[slot_rg[ms]] + 1;
+            end
+        end
+        if (hit_done[ms]) begin
+            if (slot_rg[ms] < 0 || rg_state[slot_rg[ms]] != 0)
+                fail("hit_done without open region");
+            else
+                rg_state[slot_rg[ms]] = 1;
+        end
+        if (rgn_final[ms]) begin
+            if (slot_rg[ms] < 0 || rg_state[slot_rg[ms]] != 1)
+                fail("rgn_final without hit_done");
+            else begin
+                rg_state[slot_rg[ms]] = 2;
+                finals = finals + 1;
+                check_region(slot_rg[ms], rgn_late[ms], rgn_lane_err[ms], rgn_unsync[ms]);
+                slot_rg[ms] = -1;
+            end
+        end
+    end
+end
+
+// ---------------------------------------------------------------------------
+// measurements
+// time at which the lane side entered each absolute crossing
+real cross_time [0:8191];
+always @(posedge clk_lane)
+    if (chr_tick && cross_abs < 8192 && cross_time[cross_abs] == 0.0)
+        cross_time[cross_abs] = $realtime;
+real done_delay, done_max = 0.0, done_sum = 0.0;
+integer done_n = 0, ds;
+always @(posedge clk_proc)
+    for (ds = 0; ds < 4; ds = ds + 1)
+        if (hit_done[ds] && slot_rg[ds] >= 0 && rg_cross[slot_rg[ds]] + cfg_d < 8192 &&
+            !rgn_unsync[ds] && rg_open[slot_rg[ds]] < rg_cross[slot_rg[ds]] + cfg_d) begin
+            done_delay = ($realtime - cross_time[rg_cross[slot_rg[ds]] + cfg_d]) / 25000.0;
+            done_sum = done_sum + done_delay;
+            done_n = done_n + 1;
+            if (done_delay > done_max) done_max = done_delay;
+        end
+
+// ---------------------------------------------------------------------------
+// scenario driver
+integer n_next, slot_free, k, busy_slots, t0, rs, sd, pi;
+integer c, lo, hi;
+
+task wait_cross(input integer x);
+    begin
+        while (cross_abs < x) @(posedge clk_proc);
+    end
+endtask
+
+task wait_slot_free(input integer slot);
+    begin
+        while (slot_rg[slot] >= 0) @(posedge clk_proc);
+    end
+endtask
+
+initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("rate=%d", rate)) rate = 60;
+    if (!$value$plusargs("cross=%d", run_cross)) run_cross = 2000;
+    if (!$value$plusargs("scenario=%d", scenario)) scenario = 0;
+    if (!$value$plusargs("g0=%d", g0)) g0 = 0;
+    if (!$value$plusargs("wide=%d", wide)) wide = 0;
+    if (!$value$plusargs("stress=%d", stress)) stress = 0;
+    cfg_p = 60; cfg_l = 63; cfg_d = 26; cfg_w = 1088;
+    if ($value$plusargs("P=%d", k)) cfg_p = k;
+    if ($value$plusargs("L=%d", k)) cfg_l = k;
+    if ($value$plusargs("D=%d", k)) cfg_d = k;
+    if ($value$plusargs("W=%d", k)) cfg_w = k;
+    dut_d = cfg_d;
+    if ($value$plusargs("dutD=%d", k)) dut_d = k;
+
+    g_abs = g0; cross_abs = 0; tick_gap = 2; tick_cnt = 0;
+    for (l = 0; l < 8; l = l + 1) last_word[l] = -10;
+    for (sd = 0; sd < 4; sd = sd + 1) slot_rg[sd] = -1;
+    plan_n = 0;
+    chr_tick = 0; word_valid = 0; word_data = 0; stamp = 0; synced = 1; lane_dead = 0; lane_err = 0;
+    rgn_open = 0; rgn_slot = 0; rgn_bcid = 0; rgn_tube_lo = 0; rgn_tube_hi = 0;
+    rst_lane = 1; rst_proc = 1;
+    #100000;
+    @(posedge clk_lane) rst_lane <= 0;
+    @(posedge clk_proc) rst_proc <= 0;
+    wait_cross(200);
+
+    if (scenario == 0 || scenario == 3) begin
+        // random regions, one every few crossings, random delays and sizes
+        n_next = cross_abs;
+        while (cross_abs < run_cross) begin
+            rs = $random(seed) % 60; if (rs < 0) rs = -rs;
+            wait_cross(cross_abs + 4 + rs);
+            slot_free = -1;
+            for (sd = 3; sd >= 0; sd = sd - 1)
+                if (slot_rg[sd] < 0) slot_free = sd;
+            if (slot_free >= 0) begin
+                rs = $random(seed) % 20; if (rs < 0) rs = -rs;
+                c = cross_abs - 8 - rs;                 // N + P of the region
+                rs = $random(seed) % 432; if (rs < 0) rs = -rs;
+                lo = rs;
+                rs = $random(seed) % 120; if (rs < 0) rs = -rs;
+                hi = lo + rs; if (hi > 431) hi = 431;
+                rs = $random(seed) % (wide > 0 ? wide : 1); if (rs < 0) rs = -rs;
+                if (wide > 0 && rs == 0) begin lo = 0; hi = 431; end
+                else if (hi > lo + 60) hi = lo + 60;
+                open_region(slot_free, c, lo, hi);
+            end
+            if (scenario == 3 && cross_abs > 600 && cross_abs < 700 && !rst_lane) begin
+                // lane-side reset alone, mid traffic
+                $display("lane reset at crossing %0d", cross_abs);
+                @(posedge clk_lane) rst_lane <= 1;
+                repeat (40) @(posedge clk_lane);
+                // release so that the first cycle out of reset carries a tick
+                @(negedge clk_lane);
+                while (tick_cnt + 1 < tick_gap) @(negedge clk_lane);
+                @(posedge clk_lane) rst_lane <= 0;
+                @(posedge clk_proc);
+                for (sd = 3; sd >= 0; sd = sd - 1)
+                    if (slot_rg[sd] < 0) slot_free = sd;
+                wait_cross(cross_abs + 300);
+            end
+            if (scenario == 3 && cross_abs > 1200 && cross_abs < 1300) begin
+                // processing-side reset alone, mid traffic; open regions are dropped
+                $display("processing reset at crossing %0d", cross_abs);
+                @(posedge clk_proc) rst_proc <= 1;
+                repeat (20) @(posedge clk_proc);
+                for (sd = 0; sd < 4; sd = sd + 1)
+                    if (slot_rg[sd] >= 0) begin
+                        rg_state[slot_rg[sd]] = 3;
+                        slot_rg[sd] = -1;
+                    end
+                // region open in the first cycle after the reset
+                rg_slot[rg_count] = 0; rg_n[rg_count] = mod3564(stamp_of(g_abs) - 10 - cfg_p);
+                rg_cross[rg_count] = cross_abs - 10; rg_lo[rg_count] = 0; rg_hi[rg_count] = 431;
+                rg_open[rg_count] = cross_abs; rg_state[rg_count] = 0; rg_nh[rg_count] = 0;
+                rg_otime[rg_count] = $realtime; slot_rg[0] = rg_count; rg_count = rg_count + 1;
+                rst_proc    <= 0;
+                rgn_open    <= 1'b1;
+                rgn_slot    <= 0;
+                rgn_bcid    <= rg_n[rg_count - 1];
+                rgn_tube_lo <= 0;
+                rgn_tube_hi <= 431;
+                @(posedge clk_proc);
+                rgn_open <= 1'b0;
+                wait_cross(cross_abs + 300);
+            end
+        end
+    end else if (scenario == 2) begin
+        // four regions of one crossing, two of them 18 crossings late, with
+        // hits planted at the earliest crossings of the window
+        for (k = 0; k < 6; k = k + 1) begin
+            for (sd = 0; sd < 4; sd = sd + 1) wait_slot_free(sd);
+            c = cross_abs + 70;          // N + P, window starts at c - L
+            plan_n = 0;
+            for (pi = 0; pi < 24; pi = pi + 1) begin
+                plan_cross[pi] = c - cfg_l + (pi % 3);
+                plan_lane[pi]  = pi % 8;
+                rs = $random(seed) % 30; if (rs < 0) rs = -rs;
+                plan_word[pi]  = {9'd100 + pi[8:0] * 9'd3, 6'd0,
+                                 mod3564(stamp_of(g_abs) + (c - cross_abs) - cfg_p + 1 + rs / 8), 5'd0 + rs[4:0]};
+                plan_n = plan_n + 1;
+            end
+            wait_cross(c + 10);
+            if (stress) begin
+                open_region(0, c, 90, 200);
+                open_region(1, c, 0, 431);
+                wait_cross(c + 28);
+                open_region(2, c, 100, 140);
+                open_region(3, c, 120, 431);
+            end else begin
+                open_region(0, c, 90, 150);
+                open_region(1, c, 100, 160);
+                wait_cross(c + 28);
+                open_region(2, c, 100, 140);
+                open_region(3, c, 120, 180);
+            end
+            wait_cross(c + 200);
+        end
+    end else if (scenario == 4) begin
+        // deadline edge: sparse traffic, words in the window, in the last used
+        // crossing q = D - 1 and in the late band q = D and D + 1
+        for (k = 0; k < 8; k = k + 1) begin
+            for (sd = 0; sd < 4; sd = sd + 1) wait_slot_free(sd);
+            c = cross_abs + 70;
+            plan_n = 0;
+            for (pi = 0; pi < 16; pi = pi + 1) begin
+                plan_lane[pi]  = pi % 8;
+                plan_cross[pi] = (pi < 8) ? c - 4 : (pi < 14) ? c + cfg_d - 1 : (pi == 14) ? c + cfg_d : c + cfg_d + 1;
+                plan_word[pi]  = {9'd100 + pi[8:0] * 9'd5, 6'd0,
+                                 mod3564(stamp_of(g_abs) + (c - cross_abs) - cfg_p + 2), 5'd0 + pi[4:0]};
+                plan_n = plan_n + 1;
+            end
+            wait_cross(c + 8 + 3 * k);
+            open_region(k % 4, c, 90, 200);
+            wait_cross(c + 120);
+        end
+    end
+
+    // drain
+    wait_cross(cross_abs + 150);
+    for (sd = 0; sd < 4; sd = sd + 1)
+        if (slot_rg[sd] >= 0) begin
+            $display("slot %0d region %0d N %0d cross %0d opened %0d now %0d state %0d", sd, slot_rg[sd],
+                     rg_n[slot_rg[sd]], rg_cross[slot_rg[sd]], rg_open[slot_rg[sd]], cross_abs, rg_state[slot_rg[sd]]);
+            fail("region never finished");
+        end
+    $display("words %0d, regions %0d, finals %0d, exact %0d, unsync %0d, hits %0d (max %0d in one region), late %0d, lane_err %0d",
+             w_count, rg_count, finals, exact_checked, unsync_seen, total_hits, max_hits, late_seen, err_seen);
+    $display("hits from the first three crossings of a window: %0d", early_hits);
+    $display("live word to hit: min %0.1f ns, max %0.1f ns", lat_min / 1000.0, lat_max / 1000.0);
+    $display("hit_done after the deadline crossing began: mean %0.2f, max %0.2f crossings (%0d regions)",
+             done_sum / (done_n > 0 ? done_n : 1), done_max, done_n);
+    if (finals == 0)
+        fail("no region finished");
+    if (errors == 0)
+        $display("PASS");
+    else
+        $display("FAILED %0d", errors);
+    $finish;
+end
+
+endmodule
