@@ -108,12 +108,13 @@ module mdt_engine (
     // Calibration pipeline
     reg               accept;
     reg        [6:0]  stage_valid;
-    reg        [8:0]  tube_1, tube_2, tube_3, tube_4, tube_5, tube_6, tube_7;
-    reg        [16:0] d_1, d_2, d_3, d_4, d_5, d_6, d_7;
+    reg        [8:0]  tube_7;
+    reg        [16:0] d_1, d_2, d_7;
     reg signed [17:0] y_2, y_3;
-    reg signed [14:0] z_2, z_3, z_4, z_5, z_6, z_7;
+    reg signed [14:0] z_2, z_7;
     reg        [10:0] t0_2;
-    reg signed [18:0] base_4, base_5, base_6, base_7;
+    reg signed [18:0] base_4;
+    reg        [7:0]  base_7;
     reg signed [22:0] fine_4;
     reg signed [25:0] fine_5;
     reg        [9:0]  r_4;
@@ -124,7 +125,11 @@ module mdt_engine (
     reg        [26:0] rs_product;
     reg signed [26:0] ru_product;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg        [11:0] rs_6, rs_7;
+    reg        [7:0]  rs_6, rs_7;
+    reg        [3:0]  calib_slot;
+    reg        [25:0] hit_delay [0:15];
+    reg        [14:0] z_delay [0:15];
+    reg        [7:0]  base_delay [0:15];
     reg signed [11:0] ru_6, ru_7;
     reg        [12:0] quarter_plus, quarter_minus;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -166,51 +171,38 @@ module mdt_engine (
         else
             stage_valid <= {stage_valid[5:0], hit_valid && accept};
 
-        tube_1 <= hit_tube;
+        // Tube, d, z and base wait in distributed RAM until the store. The
+        // address is reset only to keep a four-state simulation defined.
+        calib_slot <= rst_proc ? 4'd0 : calib_slot + 1'b1;
+        hit_delay[calib_slot] <= {hit_tube, hit_d};
+        z_delay[calib_slot] <= z_2;
+        base_delay[calib_slot] <= base_4[7:0];
+
         d_1 <= hit_d;
 
-        tube_2 <= tube_1;
         d_2 <= d_1;
         y_2 <= y_read;
         z_2 <= zt_read[14:0];
         t0_2 <= zt_read[25:15];
 
-        tube_3 <= tube_2;
-        d_3 <= d_2;
         y_3 <= y_2;
-        z_3 <= z_2;
         mz_product <= slope_m * z_2;
 
-        tube_4 <= tube_3;
-        d_4 <= d_3;
-        z_4 <= z_3;
-        r_4 <= rt_read;
         base_4 <= y_3 - mz;
         fine_4 <= ({{3{y_3[17]}}, y_3, 2'b00} - mz4) - {{3{yref[17]}}, yref, 2'b00};
 
-        tube_5 <= tube_4;
-        d_5 <= d_4;
-        z_5 <= z_4;
-        base_5 <= base_4;
         fine_5 <= {{3{fine_4[22]}}, fine_4} + {{2{fine_4[22]}}, fine_4, 1'b0} + 26'sd129600;
         road_5 <= road_offset >= -road_limit && road_offset <= road_limit;
-        rs_product <= r_4 * slope_s;
-        ru_product <= $signed({1'b0, r_4}) * slope_u;
 
-        tube_6 <= tube_5;
-        d_6 <= d_5;
-        z_6 <= z_5;
-        base_6 <= base_5;
         road_6 <= road_5;
-        rs_6 <= rs_round[12:1];
+        rs_6 <= rs_round[8:1];
         ru_6 <= ru_round[12:1];
         quarter_plus <= tripled_plus[17:5];
         quarter_minus <= tripled_minus[17:5];
 
-        tube_7 <= tube_6;
-        d_7 <= d_6;
-        z_7 <= z_6;
-        base_7 <= base_6;
+        {tube_7, d_7} <= hit_delay[calib_slot - 4'd6];
+        z_7 <= z_delay[calib_slot - 4'd4];
+        base_7 <= base_delay[calib_slot - 4'd2];
         road_7 <= road_6;
         rs_7 <= rs_6;
         ru_7 <= ru_6;
@@ -227,7 +219,10 @@ module mdt_engine (
     reg signed [8:0]  cand_bin [0:31];
     reg        [15:0] held_beats [0:15];  // bit j: earlier hit j beats this one on the same tube
     reg        [15:0] new_beats [0:15];   // bit j: this hit beats earlier hit j on the same tube
-    reg        [66:0] hit_mem [0:15];     // tube, base, rs, ru, z
+    // The sum pass needs x = base + rs - C and p = base - C, which lie within
+    // -70 to 71 for a kept hit, and q = rs below 71, so the low eight bits of
+    // base and rs are enough.
+    reg        [51:0] hit_mem [0:15];     // tube, base, rs, ru, z
     reg        [17:0] bin_mem [0:15];     // bins of b+ and b-, read by the peak search
 
     wire in_road = stage_valid[6] && road_7;
@@ -296,8 +291,9 @@ module mdt_engine (
     endfunction
 
     reg signed [8:0]  target;
+    reg signed [9:0]  target_low;              // target - 1
     reg               target_live;
-    reg        [31:0] match_below, match_same, match_above;
+    reg        [31:0] match_below, match_low, match_high;
     reg               match_live;
     reg signed [8:0]  match_bin;
     reg        [4:0]  low_count [0:1];
@@ -316,12 +312,13 @@ module mdt_engine (
     genvar g;
     generate
         for (g = 0; g < 32; g = g + 1) begin : candidate
-            wire signed [9:0] difference = {cand_bin[g][8], cand_bin[g]} - {target[8], target};
+            // The offset from target - 1 is 0, 1 or 2 for bins c - 1, c and c + 1
+            wire [9:0] offset = {cand_bin[g][8], cand_bin[g]} - target_low;
             assign cand_valid[g] = slot_valid[g / 2];
             always @(posedge clk_proc) begin
-                match_below[g] <= cand_valid[g] && difference == -10'sd1;
-                match_same[g] <= cand_valid[g] && difference == 10'sd0;
-                match_above[g] <= cand_valid[g] && difference == 10'sd1;
+                match_below[g] <= cand_valid[g] && offset == 10'd0;
+                match_low[g] <= cand_valid[g] && offset[9:1] == 9'd0;
+                match_high[g] <= cand_valid[g] && offset[9:2] == 8'd0 && (offset[1] ^ offset[0]);
             end
         end
     endgenerate
@@ -349,25 +346,23 @@ module mdt_engine (
     wire peak_busy = target_live || match_live || count_live;
     wire peak_final = state == WAIT && !accept && !calibrating && peak_index == {stored, 1'b0} && !peak_busy;
 
+    wire signed [8:0] target_next = peak_bypass ? new_bin_plus
+                                  : peak_issue ? (peak_index[0] ? peak_pair[8:0] : peak_pair[17:9]) : best_next;
+
     always @(posedge clk_proc) begin
-        target_live <= 1'b0;
-        if (peak_bypass) begin
-            target <= new_bin_plus;
-            target_live <= 1'b1;
-        end else if (peak_issue) begin
-            target <= peak_index[0] ? peak_pair[8:0] : peak_pair[17:9];
-            target_live <= 1'b1;
-        end else if (peak_final) begin
-            target <= best_next;
+        target_live <= peak_bypass || peak_issue;
+        if (peak_bypass || peak_issue || peak_final) begin
+            target <= target_next;
+            target_low <= {target_next[8], target_next} - 10'sd1;
         end
 
         match_live <= target_live;
         match_bin <= target;
 
-        low_count[0] <= popcount16(match_below[15:0] | match_same[15:0]);
-        low_count[1] <= popcount16(match_below[31:16] | match_same[31:16]);
-        high_count[0] <= popcount16(match_same[15:0] | match_above[15:0]);
-        high_count[1] <= popcount16(match_same[31:16] | match_above[31:16]);
+        low_count[0] <= popcount16(match_low[15:0]);
+        low_count[1] <= popcount16(match_low[31:16]);
+        high_count[0] <= popcount16(match_high[15:0]);
+        high_count[1] <= popcount16(match_high[31:16]);
         low_exists <= |match_below;
         count_live <= match_live;
         count_bin <= match_bin;
@@ -412,20 +407,16 @@ module mdt_engine (
     reg        [15:0] in_plus, keep, open_sign;
     reg        [15:0] window_plus, window_minus, keep_now, open_now;
     reg signed [9:0]  peak_next;
-    reg signed [23:0] peak_part [0:1];
-    reg signed [18:0] window_ref;              // C
-    wire signed [23:0] peak_wide = {{14{peak_next[9]}}, peak_next};
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [23:0] peak_scaled = peak_part[0] + peak_part[1];
-    /* verilator lint_on UNUSEDSIGNAL */
+    reg signed [16:0] window_offset;           // C - yref
+    reg        [7:0]  window_low;              // low bits of C, all that x needs
 
     // Sum pass over the stored hits
     reg        [15:0] sum_left;                // kept slots not yet read
     reg        [3:0]  sum_index;
     reg               r1_live, r1_open, r1_plus;
     reg        [8:0]  r1_tube;
-    reg signed [18:0] r1_base;
-    reg        [11:0] r1_rs;
+    reg        [7:0]  r1_base;
+    reg        [7:0]  r1_rs;
     reg signed [11:0] r1_ru;
     reg signed [14:0] r1_z;
     reg               r2_live, r2_open;
@@ -449,7 +440,6 @@ module mdt_engine (
     reg signed [11:0] open_a [0:5];
     reg signed [7:0]  open_p [0:5];
     reg        [6:0]  open_q [0:5];
-    reg signed [10:0] init_a;                  // sum of q, every open sign +1
 
     integer f;
     always @(*) begin
@@ -458,15 +448,15 @@ module mdt_engine (
             if (sum_left[f])
                 sum_index = f[3:0];
     end
-    wire [66:0] hit_word = hit_mem[sum_index];
+    wire [51:0] hit_word = hit_mem[sum_index];
 
     // Window test straight from the comparators, so that the sum pass can
     // start in the next cycle
     integer w;
     always @(*)
         for (w = 0; w < 16; w = w + 1) begin
-            window_plus[w] = match_same[2 * w] || match_above[2 * w];
-            window_minus[w] = match_same[2 * w + 1] || match_above[2 * w + 1];
+            window_plus[w] = match_high[2 * w];
+            window_minus[w] = match_high[2 * w + 1];
         end
 
     integer k;
@@ -489,10 +479,8 @@ module mdt_engine (
     wire signed [16:0] lever_fixed = (r1_up ? {{2{r1_z[14]}}, r1_z} - {{5{r1_ru[11]}}, r1_ru}
                                     : {{2{r1_z[14]}}, r1_z} + {{5{r1_ru[11]}}, r1_ru}) + 17'sd8;
     wire signed [16:0] lever_open = {{2{r1_z[14]}}, r1_z} + 17'sd8;
-    wire signed [20:0] x_fixed = (r1_up ? {{2{r1_base[18]}}, r1_base} + $signed({9'd0, r1_rs})
-                                 : {{2{r1_base[18]}}, r1_base} - $signed({9'd0, r1_rs}))
-                               - {{2{window_ref[18]}}, window_ref};
-    wire signed [20:0] x_open = {{2{r1_base[18]}}, r1_base} - {{2{window_ref[18]}}, window_ref};
+    wire        [7:0]  x_fixed = (r1_up ? r1_base + r1_rs : r1_base - r1_rs) - window_low;
+    wire        [7:0]  x_open = r1_base - window_low;
     /* verilator lint_on UNUSEDSIGNAL */
     wire               r2_enum = r2_open && r2_rank < 5'd6;
     wire signed [11:0] new_lever = r2_enum ? r2_lever_open : r2_lever_fixed;
@@ -500,27 +488,24 @@ module mdt_engine (
 
     wire sum_end = state == SUM && sum_left == 16'd0 && !r1_live && !r2_live && !r3_live;
 
-    // n times the high parts of Saa and Sax0 in LUTs, so that Caa and Cax0
-    // need only one step on the multipliers after the last sum. These must
-    // stay shift-and-add, since a product would take two more MULT18X18D.
-    // n is at most 16, so bit 4 set means n = 16 and no other bit set. Two
-    // register stages, and the sums are complete two cycles before
-    // coefficient step 2 reads them.
-    reg        [13:0] saa_pair [0:1];
-    reg signed [10:0] sax_pair [0:1];
-    reg        [13:0] n_saa_high;
-    reg signed [10:0] n_sax_high;
-    wire       [13:0] saa_high = {4'd0, sum_aa[24:15]};
-    wire       [10:0] sax_high = {{4{sum_ax[21]}}, sum_ax[21:15]};
+    // n times the high parts of Saa and Sax0 on the r S and r U multipliers
+    // of the calibration, which are idle once the peak search has ended, so
+    // that Caa and Cax0 need only one step on the shared multipliers after
+    // the last sum. The products follow the sums by one cycle. The switch is
+    // registered, since it sits in front of the multipliers, and it changes
+    // while no hit is in the calibration pipeline.
+    reg         fitting;
+    wire [13:0] n_saa_high = rs_product[13:0];
+    wire [10:0] n_sax_high = ru_product[10:0];
+
+    wire        [16:0] rs_factor = fitting ? {7'd0, sum_aa[24:15]} : slope_s;
+    wire signed [15:0] ru_factor = fitting ? {{9{sum_ax[21]}}, sum_ax[21:15]} : slope_u;
 
     always @(posedge clk_proc) begin
-        saa_pair[0] <= n[4] ? saa_high << 4 : (n[0] ? saa_high : 14'd0) + (n[1] ? saa_high << 1 : 14'd0);
-        saa_pair[1] <= (n[2] ? saa_high << 2 : 14'd0) + (n[3] ? saa_high << 3 : 14'd0);
-        sax_pair[0] <= n[4] ? sax_high << 4 : (n[0] ? sax_high : 11'd0) + (n[1] ? sax_high << 1 : 11'd0);
-        sax_pair[1] <= (n[2] ? sax_high << 2 : 11'd0) + (n[3] ? sax_high << 3 : 11'd0);
-
-        n_saa_high <= saa_pair[0] + saa_pair[1];
-        n_sax_high <= sax_pair[0] + sax_pair[1];
+        fitting <= state != WAIT;
+        r_4 <= fitting ? {5'd0, n} : rt_read;
+        rs_product <= r_4 * rs_factor;
+        ru_product <= $signed({1'b0, r_4}) * ru_factor;
     end
 
     // Shared multipliers. Operands are chosen one cycle, multiplied the
@@ -556,10 +541,6 @@ module mdt_engine (
     reg signed [17:0] pi_term [0:5];
     reg signed [14:0] pq [0:5];
     reg signed [35:0] lin [0:5];
-    reg signed [20:0] init_b;
-    reg signed [39:0] init_lin;
-    reg signed [20:0] init_qa;
-    reg signed [16:0] init_pq;
     reg        [15:0] sum_qq;
     reg        [2:0]  tag_kind [0:1];           // 1 cent0, 2 cent1, 3 A, 4 B, 5 C
     reg        [2:0]  tag_open [0:1];
@@ -603,11 +584,10 @@ module mdt_engine (
     reg signed [20:0] e0_qa;
     reg signed [16:0] e0_pq;
     reg        [6:1]  e_live;
-    reg        [5:0]  e_code [1:6];
-    reg signed [10:0] e_a [1:6];
-    reg signed [20:0] e_qa [1:6];
-    reg signed [16:0] e_pq [1:6];
-    reg signed [39:0] e_lin [1:4];
+    reg        [3:0]  walk_slot;
+    reg        [3:0]  walk_slot_sums, walk_slot_lin;  // walk_slot - 6 and - 4
+    reg        [54:0] walk_sums [0:15];     // code, A, sum of q a', sum of p q
+    reg        [39:0] walk_lin [0:15];
     reg        [1:0]  e_bh [1:2];
     reg        [16:0] e_bl1;
     reg        [18:0] e_bhbl2;
@@ -622,6 +602,12 @@ module mdt_engine (
     reg signed [10:0] best_a;
     reg signed [20:0] best_qa;
     reg signed [16:0] best_pq;
+
+    wire [54:0]        sums_delayed = walk_sums[walk_slot_sums];
+    wire [5:0]         code_delayed = sums_delayed[54:49];
+    wire signed [39:0] lin_delayed = walk_lin[walk_slot_lin];
+
+    wire walk_move = e0_live && walk_step != walk_last;
 
     function [2:0] trailing_zeros;
         input [5:0] v;
@@ -642,11 +628,18 @@ module mdt_engine (
     wire       [5:0]  walk_after = walk_step[5:0] + 6'd2;
     wire              flip_down = !e0_code[flip];
     /* verilator lint_off UNUSEDSIGNAL */
-    wire       [11:0] step_a = {e0_a, 1'b1} + {{3'd0, open_q[flip], 1'b0} ^ {11{flip_down}}, flip_down};
-    wire       [21:0] step_b = {e0_b, 1'b1} + {{{2{psi[flip][17]}}, psi[flip], 1'b0} ^ {21{flip_down}}, flip_down};
-    wire       [40:0] step_lin = {e0_lin, 1'b1} + {{{3{lin[flip][35]}}, lin[flip], 1'b0} ^ {40{flip_down}}, flip_down};
-    wire       [21:0] step_qa = {e0_qa, 1'b1} + {{qa[flip][18], qa[flip], 1'b0} ^ {21{flip_down}}, flip_down};
-    wire       [17:0] step_pq = {e0_pq, 1'b1} + {{pq[flip][14], pq[flip], 1'b0} ^ {17{flip_down}}, flip_down};
+    // Before the walk the same adders sum the terms of every open hit, which
+    // gives the sums of c = 0 (every open sign +1).
+    wire       [11:0] step_a = {e0_a, 1'b1} + (e0_live ? {{3'd0, open_q[flip], 1'b0} ^ {11{flip_down}}, flip_down}
+                                                        : {4'd0, r3_q, 1'b0});
+    wire       [21:0] step_b = {e0_b, 1'b1} + (e0_live ? {{{2{psi[flip][17]}}, psi[flip], 1'b0} ^ {21{flip_down}}, flip_down}
+                                                        : {{3{product[0][17]}}, product[0][17:0], 1'b0});
+    wire       [40:0] step_lin = {e0_lin, 1'b1} + (e0_live ? {{{3{lin[flip][35]}}, lin[flip], 1'b0} ^ {40{flip_down}}, flip_down}
+                                                            : {{4{lin[lin_open][35]}}, lin[lin_open], 1'b0});
+    wire       [21:0] step_qa = {e0_qa, 1'b1} + (e0_live ? {{qa[flip][18], qa[flip], 1'b0} ^ {21{flip_down}}, flip_down}
+                                                          : {{2{product[2][18]}}, product[2][18:0], 1'b0});
+    wire       [17:0] step_pq = {e0_pq, 1'b1} + (e0_live ? {{pq[flip][14], pq[flip], 1'b0} ^ {17{flip_down}}, flip_down}
+                                                          : {{2{product[2][14]}}, product[2][14:0], 1'b0});
 
     // |B| stays below 2^19, so the top bits of its magnitude are never set
     wire signed [20:0] b_magnitude = e0_b[20] ? -e0_b : e0_b;
@@ -663,9 +656,19 @@ module mdt_engine (
     // Solution. Sums of the kept combination, from the walk or, with at most
     // one open sign, from the sums with every sign +1.
     wire              walked = opens > 3'd1;
-    wire signed [10:0] fit_a = walked ? best_a : single_flip ? -init_a : init_a;
-    wire signed [20:0] fit_qa = walked ? best_qa : single_flip ? -init_qa : init_qa;
-    wire signed [16:0] fit_pq = walked ? best_pq : single_flip ? -init_pq : init_pq;
+    wire              negate = !walked && single_flip;
+    wire signed [10:0] fit_a = walked ? best_a : e0_a;
+    wire signed [20:0] fit_qa = walked ? best_qa : e0_qa;
+    wire signed [16:0] fit_pq = walked ? best_pq : e0_pq;
+    wire signed [17:0] sxx_part = sum_xx + $signed({2'd0, sum_qq});
+
+    // c = 1 of a single open sign negates the three sums, as a + ~b + 1
+    // through an extra low bit
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        [12:0] sx_sum = {sum_x, 1'b1} + {{fit_a[10], fit_a} ^ {12{negate}}, negate};
+    wire        [22:0] sax_sum = {sum_ax, 1'b1} + {{fit_qa[20], fit_qa} ^ {22{negate}}, negate};
+    wire        [18:0] sxx_sum = {sxx_part, 1'b1} + {{fit_pq, 1'b0} ^ {18{negate}}, negate};
+    /* verilator lint_on UNUSEDSIGNAL */
     reg        [3:0]  solve_step;
     reg signed [11:0] sx;
     reg signed [21:0] sax;
@@ -677,135 +680,93 @@ module mdt_engine (
     reg        [32:0] caa_n;
     reg signed [40:0] sx_caa;
     reg signed [51:0] chi_num;
+    reg signed [21:0] chi_high;
+    reg signed [31:0] chi_mid, chi_low;
     reg signed [40:0] offset_num;
     reg               div_go;
     reg               offset_held, chi_held, slope_taken;
     reg signed [40:0] sa_cax;
 
-    // Without open signs Cax equals Cax0 of the coefficients, so the slope
-    // and the products with Cax can start three steps earlier.
-    wire signed [25:0] cax_fit = opens == 3'd0 ? cax0 : cax;
-    wire       [24:0] cax_magnitude = cax_fit[25] ? -cax_fit[24:0] : cax_fit[24:0];
+    wire       [24:0] cax_magnitude = cax[25] ? -cax[24:0] : cax[24:0];
 
-    // Lane operands by phase
-    integer l;
+    // Lane operands by phase. The phases exclude each other, so every lane
+    // input is an OR of its sources, each gated by the phases that use it.
+    wire on_win1 = state == WIN1;
+    wire on_sum_last = sum_end;
+    wire on_sum_hit = state == SUM && !sum_end && r2_live;
+    wire on_centred = state == COEF && coef_kind == 3'd1;
+    wire on_tilde = state == COEF && coef_kind == 3'd3;
+    wire on_psi = state == COEF && coef_kind == 3'd4;
+    wire on_linear = state == COEF && coef_kind == 3'd5;
+    wire on_walk = state == ENUM;
+    wire on_solve = state == SOLVE;
+    wire on_solve_1 = on_solve && solve_step == 4'd1;
+    wire on_solve_2_none = on_solve && solve_step == 4'd2 && opens == 3'd0;
+    wire on_solve_2_open = on_solve && solve_step == 4'd2 && opens != 3'd0;
+    wire on_solve_3 = on_solve && solve_step == 4'd3;
+    wire on_solve_4 = on_solve && solve_step == 4'd4;
+    wire on_solve_5 = on_solve && solve_step == 4'd5;
+    wire on_solve_6 = on_solve && solve_step == 4'd6;
+
     always @(*) begin
-        for (l = 0; l < 3; l = l + 1) begin
-            next_a[l] = 18'sd0;
-            next_b[l] = 18'sd0;
-        end
-        case (state)
-            SUM:
-                if (sum_end) begin
-                    next_a[0] = {{2{sum_a[15]}}, sum_a};
-                    next_b[0] = {{6{sum_x[11]}}, sum_x};
-                    next_a[2] = {{2{sum_a[15]}}, sum_a};
-                    next_b[2] = {{2{sum_a[15]}}, sum_a};
-                end else if (r2_live) begin
-                    next_a[0] = {{6{new_lever[11]}}, new_lever};
-                    next_b[0] = {{10{new_x[7]}}, new_x};
-                    next_a[1] = {{6{new_lever[11]}}, new_lever};
-                    next_b[1] = {{6{new_lever[11]}}, new_lever};
-                    next_a[2] = {{10{new_x[7]}}, new_x};
-                    next_b[2] = {{10{new_x[7]}}, new_x};
-                end
-            COEF:
-                if (coef_kind == 3'd1) begin
-                    next_a[0] = {13'd0, n};
-                    next_b[0] = {3'd0, sum_ax[14:0]};
-                    next_a[1] = {13'd0, n};
-                    next_b[1] = {3'd0, sum_aa[14:0]};
-                end else if (coef_kind == 3'd3) begin
-                    next_a[0] = {13'd0, n};
-                    next_b[0] = {{6{open_a[coef_j][11]}}, open_a[coef_j]};
-                    next_a[1] = {13'd0, n};
-                    next_b[1] = {{10{open_p[coef_j][7]}}, open_p[coef_j]};
-                    next_a[2] = {11'd0, open_q[coef_j]};
-                    next_b[2] = {{6{open_a[coef_j][11]}}, open_a[coef_j]};
-                end else if (coef_kind == 3'd4) begin
-                    next_a[0] = {11'd0, open_q[coef_j]};
-                    next_b[0] = {a_hat_b[16], a_hat_b};
-                    next_a[1] = {11'd0, open_q[coef_j]};
-                    next_b[1] = {{5{p_tilde[coef_j][12]}}, p_tilde[coef_j]};
-                    next_a[2] = {11'd0, open_q[coef_j]};
-                    next_b[2] = {{10{open_p[coef_j][7]}}, open_p[coef_j]};
-                end else if (coef_kind == 3'd5) begin
-                    next_a[0] = {2'd0, caa_h};
-                    next_b[0] = pi_term[coef_j];
-                    next_a[1] = cax_hat;
-                    next_b[1] = psi[coef_j];
-                    next_a[2] = {11'd0, open_q[coef_j]};
-                    next_b[2] = {11'd0, open_q[coef_j]};
-                end
-            ENUM: begin
-                next_a[0] = {{7{e0_a[10]}}, e0_a};
-                next_b[0] = {{7{e0_a[10]}}, e0_a};
-                next_a[1] = {2'd0, caa_h};
-                next_b[1] = {2'd0, product[0][15:0]};
-                next_a[2] = {1'b0, b_magnitude[16:0]};
-                next_b[2] = {1'b0, b_magnitude[16:0]};
-            end
-            SOLVE:
-                case (solve_step)
-                    4'd1: begin
-                        next_a[0] = {13'd0, n};
-                        next_b[0] = sxx;
-                        next_a[1] = {{6{sx[11]}}, sx};
-                        next_b[1] = {{6{sx[11]}}, sx};
-                        next_a[2] = {{2{sum_a[15]}}, sum_a};
-                        next_b[2] = {{6{sx[11]}}, sx};
-                    end
-                    4'd2: begin
-                        if (opens == 3'd0) begin
-                            next_a[0] = {{2{sum_a[15]}}, sum_a};
-                            next_b[0] = {3'd0, cax0[14:0]};
-                            next_a[1] = {{2{sum_a[15]}}, sum_a};
-                            next_b[1] = {{7{cax0[25]}}, cax0[25:15]};
-                        end else begin
-                            next_a[0] = {13'd0, n};
-                            next_b[0] = {3'd0, sax[14:0]};
-                            next_a[1] = {13'd0, n};
-                            next_b[1] = {{11{sax[21]}}, sax[21:15]};
-                        end
-                        next_a[2] = {13'd0, n};
-                        next_b[2] = {3'd0, caa[14:0]};
-                    end
-                    4'd3: begin
-                        next_a[0] = {13'd0, n};
-                        next_b[0] = {4'd0, caa[28:15]};
-                        next_a[1] = {{6{sx[11]}}, sx};
-                        next_b[1] = {3'd0, caa[14:0]};
-                        next_a[2] = {{6{sx[11]}}, sx};
-                        next_b[2] = {4'd0, caa[28:15]};
-                    end
-                    4'd4: begin
-                        next_a[0] = {4'd0, caa[28:15]};
-                        next_b[0] = {12'd0, cxx[20:15]};
-                        next_a[1] = {4'd0, caa[28:15]};
-                        next_b[1] = {3'd0, cxx[14:0]};
-                        next_a[2] = {3'd0, caa[14:0]};
-                        next_b[2] = {12'd0, cxx[20:15]};
-                    end
-                    4'd5: begin
-                        next_a[0] = {3'd0, caa[14:0]};
-                        next_b[0] = {3'd0, cxx[14:0]};
-                        next_a[1] = {{2{sum_a[15]}}, sum_a};
-                        next_b[1] = {3'd0, cax_fit[14:0]};
-                        next_a[2] = {{2{sum_a[15]}}, sum_a};
-                        next_b[2] = {{7{cax_fit[25]}}, cax_fit[25:15]};
-                    end
-                    4'd6: begin
-                        next_a[0] = {3'd0, cax_magnitude[14:0]};
-                        next_b[0] = {3'd0, cax_magnitude[14:0]};
-                        next_a[1] = {8'd0, cax_magnitude[24:15]};
-                        next_b[1] = {8'd0, cax_magnitude[24:15]};
-                        next_a[2] = {8'd0, cax_magnitude[24:15]};
-                        next_b[2] = {3'd0, cax_magnitude[14:0]};
-                    end
-                    default: ;
-                endcase
-            default: ;
-        endcase
+        next_a[0] = ({{8{peak_next[9]}}, peak_next} & {18{on_win1}})
+                    | ({{2{sum_a[15]}}, sum_a} & {18{(on_sum_last || on_solve_2_none || on_solve_5)}})
+                    | ({{6{new_lever[11]}}, new_lever} & {18{on_sum_hit}})
+                    | ({13'd0, n} & {18{(on_centred || on_tilde || on_solve_1 || on_solve_2_open || on_solve_3)}})
+                    | ({11'd0, open_q[coef_j]} & {18{on_psi}})
+                    | ({2'd0, caa_h} & {18{on_linear}})
+                    | ({{7{e0_a[10]}}, e0_a} & {18{on_walk}})
+                    | ({12'd0, cxx[20:15]} & {18{on_solve_4}})
+                    | ({8'd0, cax_magnitude[24:15]} & {18{on_solve_6}});
+        next_b[0] = (18'd8533 & {18{on_win1}})
+                    | ({{6{sum_x[11]}}, sum_x} & {18{on_sum_last}})
+                    | ({{10{new_x[7]}}, new_x} & {18{on_sum_hit}})
+                    | ({3'd0, sum_ax[14:0]} & {18{on_centred}})
+                    | ({{6{open_a[coef_j][11]}}, open_a[coef_j]} & {18{on_tilde}})
+                    | ({a_hat_b[16], a_hat_b} & {18{on_psi}})
+                    | (pi_term[coef_j] & {18{on_linear}})
+                    | ({{7{e0_a[10]}}, e0_a} & {18{on_walk}})
+                    | (sxx & {18{on_solve_1}})
+                    | ({{7{cax[25]}}, cax[25:15]} & {18{(on_solve_2_none || on_solve_5)}})
+                    | ({3'd0, sax[14:0]} & {18{on_solve_2_open}})
+                    | ({4'd0, caa[28:15]} & {18{(on_solve_3 || on_solve_4)}})
+                    | ({3'd0, cax_magnitude[14:0]} & {18{on_solve_6}});
+        next_a[1] = ({{6{new_lever[11]}}, new_lever} & {18{on_sum_hit}})
+                    | ({13'd0, n} & {18{(on_centred || on_tilde || on_solve_2_none || on_solve_2_open)}})
+                    | ({11'd0, open_q[coef_j]} & {18{on_psi}})
+                    | (cax_hat & {18{on_linear}})
+                    | ({2'd0, caa_h} & {18{on_walk}})
+                    | ({{6{sx[11]}}, sx} & {18{(on_solve_1 || on_solve_3)}})
+                    | ({12'd0, cxx[20:15]} & {18{on_solve_4}})
+                    | ({3'd0, cxx[14:0]} & {18{on_solve_5}})
+                    | ({3'd0, cax_magnitude[14:0]} & {18{on_solve_6}});
+        next_b[1] = ({{6{new_lever[11]}}, new_lever} & {18{on_sum_hit}})
+                    | ({3'd0, sum_aa[14:0]} & {18{on_centred}})
+                    | ({{10{open_p[coef_j][7]}}, open_p[coef_j]} & {18{on_tilde}})
+                    | ({{5{p_tilde[coef_j][12]}}, p_tilde[coef_j]} & {18{on_psi}})
+                    | (psi[coef_j] & {18{on_linear}})
+                    | ({2'd0, product[0][15:0]} & {18{on_walk}})
+                    | ({{6{sx[11]}}, sx} & {18{on_solve_1}})
+                    | ({3'd0, caa[14:0]} & {18{(on_solve_2_none || on_solve_2_open || on_solve_3 || on_solve_4 || on_solve_5)}})
+                    | ({3'd0, cax_magnitude[14:0]} & {18{on_solve_6}});
+        next_a[2] = ({{2{sum_a[15]}}, sum_a} & {18{(on_sum_last || on_solve_2_none || on_solve_5)}})
+                    | ({{10{new_x[7]}}, new_x} & {18{on_sum_hit}})
+                    | ({11'd0, open_q[coef_j]} & {18{(on_tilde || on_psi || on_linear)}})
+                    | ({1'b0, b_magnitude[16:0]} & {18{on_walk}})
+                    | ({{6{sx[11]}}, sx} & {18{(on_solve_1 || on_solve_3)}})
+                    | ({13'd0, n} & {18{on_solve_2_open}})
+                    | ({3'd0, cxx[14:0]} & {18{on_solve_4}})
+                    | ({8'd0, cax_magnitude[24:15]} & {18{on_solve_6}});
+        next_b[2] = ({{2{sum_a[15]}}, sum_a} & {18{(on_sum_last || on_solve_1)}})
+                    | ({{10{new_x[7]}}, new_x} & {18{on_sum_hit}})
+                    | ({{6{open_a[coef_j][11]}}, open_a[coef_j]} & {18{on_tilde}})
+                    | ({{10{open_p[coef_j][7]}}, open_p[coef_j]} & {18{on_psi}})
+                    | ({11'd0, open_q[coef_j]} & {18{on_linear}})
+                    | ({1'b0, b_magnitude[16:0]} & {18{on_walk}})
+                    | ({3'd0, cax[14:0]} & {18{(on_solve_2_none || on_solve_5)}})
+                    | ({{11{sax[21]}}, sax[21:15]} & {18{on_solve_2_open}})
+                    | ({4'd0, caa[28:15]} & {18{(on_solve_3 || on_solve_4)}})
+                    | ({8'd0, cax_magnitude[24:15]} & {18{on_solve_6}});
     end
 
     // Dividers. The slope and then chi2 share one, and b' has its own
@@ -817,8 +778,8 @@ module mdt_engine (
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [15:0] div_value;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [51:0] div_num = div_kind == 2'd0 ? {{15{cax_fit[25]}}, cax_fit, 11'd0} : chi_num;
-    wire        [39:0] div_den = div_kind == 2'd0 ? {11'd0, caa} : {1'b0, caa_n, 6'd0};
+    wire signed [51:0] div_num = div_kind == 2'd0 ? {{26{cax[25]}}, cax} : chi_num;
+    wire        [39:0] div_den = div_kind == 2'd0 ? {11'd0, caa} : {7'd0, caa_n};
 
     mdt_engine_div divider (
         .clk(clk_proc), .clear(clear), .start(div_go), .kind(div_kind),
@@ -846,8 +807,7 @@ module mdt_engine (
     reg               result_sent;
     reg               result_pulse;
 
-    wire signed [20:0] intercept_full = {{2{window_ref[18]}}, window_ref} + {{5{offset_value[15]}}, offset_value}
-                                      - {{3{yref[17]}}, yref};
+    wire signed [17:0] intercept_full = {window_offset[16], window_offset} + {{2{offset_value[15]}}, offset_value};
 
     always @(posedge clk_proc) begin
         if (clear)
@@ -872,13 +832,9 @@ module mdt_engine (
                     peak_next <= {best_next[8], best_next} + 10'sd1;
                     state <= WIN1;
                 end
-            WIN1: begin
-                peak_part[0] <= (peak_wide <<< 13) + (peak_wide <<< 8) + (peak_wide <<< 6);
-                peak_part[1] <= (peak_wide <<< 4) + (peak_wide <<< 2) + peak_wide;
+            WIN1:
                 state <= WIN2;
-            end
             WIN2: begin
-                window_ref <= {yref[17], yref} + {{2{peak_scaled[23]}}, peak_scaled[23:7]};
                 in_plus <= window_plus;
                 keep <= keep_now;
                 open_sign <= open_now;
@@ -890,6 +846,8 @@ module mdt_engine (
             // with code 3 or 4 leaves the sum pass running into sums nobody
             // reads.
             WIN3: begin
+                window_offset <= product[0][23:7];
+                window_low <= yref[7:0] + product[0][14:7];
                 n <= popcount16(keep);
                 result_intercept <= 16'sd0;
                 result_slope <= 12'sd0;
@@ -900,7 +858,6 @@ module mdt_engine (
                 sum_ax <= 22'sd0;
                 sum_xx <= 18'sd0;
                 opens <= 3'd0;
-                init_a <= 11'sd0;
                 if (matched > 6'd16) begin
                     result_quality <= 3'd4;
                     result_hits <= matched > 6'd31 ? 5'd31 : matched[4:0];
@@ -927,10 +884,6 @@ module mdt_engine (
                     pc_end <= opens == 3'd0 ? 6'd6 : pc_c_start + opens_wide + 6'd3;
                     coef_kind <= 3'd1;
                     coef_j <= 3'd0;
-                    init_b <= 21'sd0;
-                    init_lin <= 40'sd0;
-                    init_qa <= 21'sd0;
-                    init_pq <= 17'sd0;
                     sum_qq <= 16'd0;
                     state <= COEF;
                 end
@@ -1022,9 +975,9 @@ module mdt_engine (
         r1_live <= (state == WIN3 || state == SUM) && sum_left != 16'd0;
         r1_open <= open_sign[sum_index];
         r1_plus <= in_plus[sum_index];
-        r1_tube <= hit_word[66:58];
-        r1_base <= hit_word[57:39];
-        r1_rs <= hit_word[38:27];
+        r1_tube <= hit_word[51:43];
+        r1_base <= hit_word[42:35];
+        r1_rs <= hit_word[34:27];
         r1_ru <= hit_word[26:15];
         r1_z <= hit_word[14:0];
 
@@ -1053,7 +1006,6 @@ module mdt_engine (
                 open_p[r3_rank] <= r3_x;
                 open_q[r3_rank] <= r3_q;
                 opens <= opens + 1'b1;
-                init_a <= init_a + $signed({4'd0, r3_q});
             end
         end
         if (s3_live) begin
@@ -1070,20 +1022,20 @@ module mdt_engine (
             end
             3'd1: begin
                 caa <= opens == 3'd0 && caa_formed == 29'd0 ? 29'd1 : caa_formed;
+                // Without open signs Cax equals Cax0, so the slope and the
+                // products with Cax can start three steps earlier
                 cax0 <= $signed({n_sax_high, 15'd0}) + product[0][25:0] - sa_sx0;
+                cax <= $signed({n_sax_high, 15'd0}) + product[0][25:0] - sa_sx0;
             end
             3'd3: begin
                 a_tilde[tag_open[1]] <= product[0][16:0] - {sum_a[15], sum_a};
                 p_tilde[tag_open[1]] <= product[1][12:0] - {sum_x[11], sum_x};
                 qa[tag_open[1]] <= product[2][18:0];
-                init_qa <= init_qa + {{2{product[2][18]}}, product[2][18:0]};
             end
             3'd4: begin
                 psi[tag_open[1]] <= product[0][17:0];
                 pi_term[tag_open[1]] <= product[1][17:0];
                 pq[tag_open[1]] <= product[2][14:0];
-                init_b <= init_b + {{3{product[0][17]}}, product[0][17:0]};
-                init_pq <= init_pq + {{2{product[2][14]}}, product[2][14:0]};
             end
             3'd5: begin
                 lin[tag_open[1]] <= product[0] - product[1];
@@ -1093,25 +1045,24 @@ module mdt_engine (
         endcase
         lin_add <= tag_kind[1] == 3'd5;
         lin_open <= tag_open[1];
-        if (lin_add)
-            init_lin <= init_lin + {{4{lin[lin_open][35]}}, lin[lin_open]};
 
         // solution
         if (state == SOLVE)
             case (solve_step)
                 4'd0: begin
-                    sx <= sum_x + {fit_a[10], fit_a};
-                    sax <= sum_ax + {fit_qa[20], fit_qa};
-                    sxx <= sum_xx + $signed({2'd0, sum_qq}) + {fit_pq, 1'b0};
+                    sx <= sx_sum[12:1];
+                    sax <= sax_sum[22:1];
+                    sxx <= sxx_sum[18:1];
                 end
                 4'd3: begin
                     cxx <= product[0][20:0] - product[1][20:0];
                     sa_sx <= product[2][25:0];
                 end
                 4'd4: begin
-                    cax <= $signed({product[1][10:0], 15'd0}) + product[0][25:0] - sa_sx;
-                    sa_cax <= $signed({product[1][25:0], 15'd0}) + {{5{product[0][35]}}, product[0]};
-                    n_caa_low <= product[2][32:0];
+                    if (opens != 3'd0)
+                        cax <= $signed({product[2][10:0], 15'd0}) + product[0][25:0] - sa_sx;
+                    sa_cax <= $signed({product[0][25:0], 15'd0}) + {{5{product[2][35]}}, product[2]};
+                    n_caa_low <= product[1][32:0];
                 end
                 4'd5: begin
                     caa_n <= {product[0][17:0], 15'd0} + n_caa_low;
@@ -1119,21 +1070,27 @@ module mdt_engine (
                     if (opens == 3'd0)
                         offset_num <= $signed({product[2][25:0], 15'd0}) + {{5{product[1][35]}}, product[1]} - sa_cax;
                 end
-                4'd6:
-                    chi_num <= $signed({product[0][21:0], 30'd0})
-                             + $signed({{2{product[1][34]}}, product[1][34:0], 15'd0})
-                             + $signed({{2{product[2][34]}}, product[2][34:0], 15'd0});
-                4'd7: begin
-                    chi_num <= chi_num + {{16{product[0][35]}}, product[0]};
-                    if (opens != 3'd0)
-                        offset_num <= sx_caa - $signed({product[2][25:0], 15'd0}) - {{5{product[1][35]}}, product[1]};
+                // K by the weight of its partial products, 2^30, 2^15 and 1
+                4'd6: begin
+                    chi_high <= $signed({2'd0, product[0][19:0]});
+                    chi_mid <= $signed({2'd0, product[1][28:0]}) + $signed({2'd0, product[2][28:0]});
                 end
-                4'd8:
-                    chi_num <= chi_num - {{16{product[0][35]}}, product[0]}
-                             - $signed({product[1][21:0], 30'd0})
-                             - $signed({{1{product[2][35]}}, product[2][34:0], 16'd0});
+                4'd7: begin
+                    chi_low <= $signed({2'd0, product[1][29:0]});
+                    if (opens != 3'd0)
+                        offset_num <= sx_caa - $signed({product[0][25:0], 15'd0}) - {{5{product[2][35]}}, product[2]};
+                end
+                4'd8: begin
+                    chi_high <= chi_high - $signed({2'd0, product[2][19:0]});
+                    chi_mid <= chi_mid - $signed({1'b0, product[0][29:0], 1'b0});
+                    chi_low <= chi_low - $signed({2'd0, product[1][29:0]});
+                end
                 default: ;
             endcase
+
+        // K is complete one cycle after step 8, before chi2 can start
+        chi_num <= $signed({chi_high, 30'd0}) + $signed({{5{chi_mid[31]}}, chi_mid, 15'd0})
+                 + $signed({{20{chi_low[31]}}, chi_low});
 
         // quotients
         if (div_done && (state == SOLVE || state == DIVIDE)) begin
@@ -1145,8 +1102,8 @@ module mdt_engine (
             end
         end
         if (offset_done && (state == SOLVE || state == DIVIDE)) begin
-            result_intercept <= intercept_full > 21'sd32767 ? 16'sd32767
-                              : intercept_full < -21'sd32768 ? -16'sd32768
+            result_intercept <= intercept_full > 18'sd32767 ? 16'sd32767
+                              : intercept_full < -18'sd32768 ? -16'sd32768
                               : intercept_full[15:0];
             offset_held <= 1'b1;
         end
@@ -1179,11 +1136,6 @@ module mdt_engine (
         if (walk_init) begin
             e0_live <= 1'b1;
             e0_code <= 6'd0;
-            e0_a <= init_a;
-            e0_b <= init_b;
-            e0_lin <= init_lin;
-            e0_qa <= init_qa;
-            e0_pq <= init_pq;
             walk_step <= 7'd0;
             flip <= 3'd0;
             walk_last <= (7'd1 << opens) - 7'd1;
@@ -1195,78 +1147,74 @@ module mdt_engine (
                 walk_step <= walk_step + 1'b1;
                 flip <= trailing_zeros(walk_after);
                 e0_code[flip] <= flip_down;
-                e0_a <= step_a[11:1];
-                e0_b <= step_b[21:1];
-                e0_lin <= step_lin[40:1];
-                e0_qa <= step_qa[21:1];
-                e0_pq <= step_pq[17:1];
             end
         end
 
+        // sums of the open hits, then one flip per walk step
+        if (state == WIN3)
+            e0_a <= 11'sd0;
+        else if (walk_move || (r3_live && r3_enum))
+            e0_a <= step_a[11:1];
+        if (sum_end) begin
+            e0_b <= 21'sd0;
+            e0_lin <= 40'sd0;
+            e0_qa <= 21'sd0;
+            e0_pq <= 17'sd0;
+        end else begin
+            if (walk_move || tag_kind[1] == 3'd4)
+                e0_b <= step_b[21:1];
+            if (walk_move || lin_add)
+                e0_lin <= step_lin[40:1];
+            if (walk_move || tag_kind[1] == 3'd3)
+                e0_qa <= step_qa[21:1];
+            if (walk_move || tag_kind[1] == 3'd4)
+                e0_pq <= step_pq[17:1];
+        end
+
+        // The walk values wait in distributed RAM for their score, L for
+        // four cycles and the kept sums for six
+        walk_slot <= rst_proc ? 4'd0 : walk_slot + 1'b1;
+        walk_slot_sums <= walk_slot - 4'd5;
+        walk_slot_lin <= walk_slot - 4'd3;
+        walk_sums[walk_slot] <= {e0_code, e0_a, e0_qa, e0_pq};
+        walk_lin[walk_slot] <= e0_lin;
+
         // stage 1: A squared and the low part of |B| squared on the lanes
         e_live[1] <= e0_live;
-        e_code[1] <= e0_code;
-        e_a[1] <= e0_a;
-        e_qa[1] <= e0_qa;
-        e_pq[1] <= e0_pq;
-        e_lin[1] <= e0_lin;
         e_bh[1] <= b_magnitude[18:17];
         e_bl1 <= b_magnitude[16:0];
 
         // stage 2: cross term of |B| squared
         e_live[2] <= e_live[1];
-        e_code[2] <= e_code[1];
-        e_a[2] <= e_a[1];
-        e_qa[2] <= e_qa[1];
-        e_pq[2] <= e_pq[1];
-        e_lin[2] <= e_lin[1];
         e_bh[2] <= e_bh[1];
         e_bhbl2 <= (e_bh[1][0] ? {2'd0, e_bl1} : 19'd0) + (e_bh[1][1] ? {1'b0, e_bl1, 1'b0} : 19'd0);
 
         // stage 3: Caa_h times the low 16 bits of A squared
         e_live[3] <= e_live[2];
-        e_code[3] <= e_code[2];
-        e_a[3] <= e_a[2];
-        e_qa[3] <= e_qa[2];
-        e_pq[3] <= e_pq[2];
-        e_lin[3] <= e_lin[2];
         e_a2h3 <= product[0][17:16];
         e_b2[3] <= $signed({8'd0, product[2][33:0]}) + $signed({5'd0, e_bhbl2, 18'd0})
                  + $signed({4'd0, bh_square, 34'd0});
 
         e_live[4] <= e_live[3];
-        e_code[4] <= e_code[3];
-        e_a[4] <= e_a[3];
-        e_qa[4] <= e_qa[3];
-        e_pq[4] <= e_pq[3];
-        e_lin[4] <= e_lin[3];
         e_b2[4] <= e_b2[3];
         e_ca2h4 <= (e_a2h3[0] ? {2'd0, caa_h} : 18'd0) + (e_a2h3[1] ? {1'b0, caa_h, 1'b0} : 18'd0);
 
         // stage 5 and 6: J' = 2 L - Caa_h A^2 - B^2
         e_live[5] <= e_live[4];
-        e_code[5] <= e_code[4];
-        e_a[5] <= e_a[4];
-        e_qa[5] <= e_qa[4];
-        e_pq[5] <= e_pq[4];
         e_s5 <= $signed({8'd0, product[1][33:0]}) + $signed({8'd0, e_ca2h4, 16'd0});
-        e_t5 <= {{1{e_lin[4][39]}}, e_lin[4], 1'b0} - e_b2[4];
+        e_t5 <= {{1{lin_delayed[39]}}, lin_delayed, 1'b0} - e_b2[4];
 
         e_live[6] <= e_live[5];
-        e_code[6] <= e_code[5];
-        e_a[6] <= e_a[5];
-        e_qa[6] <= e_qa[5];
-        e_pq[6] <= e_pq[5];
         e_score6 <= e_t5 - e_s5;
 
         // lowest score, ties to the lowest combination
-        if (e_live[6] && (!best_any || e_score6 < best_score || (e_score6 == best_score && e_code[6] < best_code))) begin
+        if (e_live[6] && (!best_any || e_score6 < best_score || (e_score6 == best_score && code_delayed < best_code))) begin
             best_any <= 1'b1;
             best_score <= e_score6;
-            best_code <= e_code[6];
-            best_a <= e_a[6];
-            best_qa <= e_qa[6];
-            best_pq <= e_pq[6];
+            best_code <= code_delayed;
+            best_a <= sums_delayed[48:38];
+            best_qa <= sums_delayed[37:17];
+            best_pq <= sums_delayed[16:0];
         end
 
         if (clear) begin
