@@ -46,7 +46,7 @@ module mdt_eth_proto #(
 
     localparam [5:0]
         IDLE        = 6'd0, HEAD        = 6'd1, HEAD_WAIT   = 6'd2, WAIT_FRAME  = 6'd3,
-        LOAD        = 6'd4, SUM_IN      = 6'd5, FOLD_IN1    = 6'd6, FOLD_IN2    = 6'd7,
+        LOAD        = 6'd4, FOLD_IN1    = 6'd6, FOLD_IN2    = 6'd7,
         CLASSIFY    = 6'd8, DECIDE      = 6'd9, COPY        = 6'd10, SEQ_READ    = 6'd11,
         SEQ_WAIT    = 6'd12, SEQ_TAKE    = 6'd13, CHECK_OP    = 6'd14, CHECK_RD1   = 6'd15,
         CHECK_WAIT  = 6'd16, CHECK_RD2   = 6'd17, CHECK_RD3   = 6'd18, CHECK_PREP  = 6'd19,
@@ -73,7 +73,16 @@ module mdt_eth_proto #(
     reg [8:0]  rd_word;
     reg [9:0]  frame_words;
     reg [10:0] frame_len;
-    reg [31:0] hdr [1:11];
+    // Request header, kept as flags and the fields that the reply needs. peer_mac and
+    // peer_ip take the sender of an ARP request, or the source of any other frame.
+    reg        dst_high_us, dst_high_all, dst_low_us, dst_low_all;
+    reg        type_arp, type_ip, arp_fixed_5, arp_fixed_6, ip_version, ip_whole, ip_to_us;
+    reg [15:0] ip_len;
+    reg [7:0]  ip_proto;
+    reg [47:0] peer_mac;
+    reg [31:0] peer_ip;
+    reg [31:0] ports;
+    reg [31:0] last_word;
     reg [3:0]  load_index [0:1];
     reg [1:0]  load_valid;
 
@@ -120,20 +129,12 @@ module mdt_eth_proto #(
     end
 
     // Request fields
-    wire [47:0] dst_mac   = {hdr[1][15:0], hdr[2]};
-    wire [47:0] src_mac   = {hdr[3], hdr[4][31:16]};
-    wire [15:0] eth_type  = hdr[4][15:0];
-    wire [15:0] ip_len    = hdr[5][15:0];
-    wire [7:0]  ip_proto  = hdr[7][23:16];
-    wire [31:0] src_ip    = hdr[8];
-    wire [15:0] src_port  = hdr[10][31:16];
-    wire [15:0] dst_port  = hdr[10][15:0];
-    wire [15:0] udp_len   = hdr[11][31:16];
-    wire [47:0] arp_sha   = {hdr[7], hdr[8][31:16]};
-    wire [31:0] arp_spa   = {hdr[8][15:0], hdr[9][31:16]};
+    wire [15:0] src_port  = ports[31:16];
+    wire [15:0] dst_port  = ports[15:0];
+    wire [15:0] udp_len   = last_word[31:16];
 
-    wire to_us     = dst_mac == cfg_mac;
-    wire broadcast = dst_mac == 48'hFFFFFFFFFFFF;
+    wire to_us     = dst_high_us && dst_low_us;
+    wire broadcast = dst_high_all && dst_low_all;
 
     // Checksums are summed one 16-bit half per cycle
     reg  [19:0] sum;
@@ -142,15 +143,14 @@ module mdt_eth_proto #(
     reg  [15:0] sum_operand_held;
     wire [16:0] sum_fold = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
 
-    wire is_arp = eth_type == 16'h0806 && (to_us || broadcast) && hdr[5] == 32'h00010800 &&
-                  hdr[6] == 32'h06040001 && hdr[11] == cfg_ip;
+    wire is_arp = type_arp && (to_us || broadcast) && arp_fixed_5 && arp_fixed_6 && last_word == cfg_ip;
 
-    wire is_ip = eth_type == 16'h0800 && to_us && hdr[5][31:24] == 8'h45 && hdr[6][13:0] == 14'd0 &&
-                 hdr[9] == cfg_ip && sum[15:0] == 16'hFFFF && ip_len >= 16'd20 && ip_len + 16'd14 <= {5'd0, frame_len};
+    wire is_ip = type_ip && to_us && ip_version && ip_whole && ip_to_us && sum[15:0] == 16'hFFFF &&
+                 ip_len >= 16'd20 && ip_len + 16'd14 <= {5'd0, frame_len};
 
-    wire is_ping = is_ip && ip_proto == 8'd1 && ip_len >= 16'd28 && hdr[10][31:16] == 16'h0800;
+    wire is_ping = is_ip && ip_proto == 8'd1 && ip_len >= 16'd28 && src_port == 16'h0800;
 
-    wire is_udp = is_ip && ip_proto == 8'd17 && udp_len >= 16'd8 && udp_len <= ip_len - 16'd20;
+    wire is_udp = is_ip && ip_proto == 8'd17 && |udp_len[15:3] && udp_len <= ip_len - 16'd20;
 
     wire [15:0] udp_data_len  = udp_len - 16'd8;
     wire [10:0] copy_end      = ip_len[10:0] + 11'd19;
@@ -171,66 +171,39 @@ module mdt_eth_proto #(
 
     always @* begin
         sum_operand = 16'd0;
-        if (state == SUM_IN)
-            case (sum_index)
-                4'd0: sum_operand = hdr[5][31:16];
-                4'd1: sum_operand = hdr[5][15:0];
-                4'd2: sum_operand = hdr[6][31:16];
-                4'd3: sum_operand = hdr[6][15:0];
-                4'd4: sum_operand = hdr[7][31:16];
-                4'd5: sum_operand = hdr[7][15:0];
-                4'd6: sum_operand = hdr[8][31:16];
-                4'd7: sum_operand = hdr[8][15:0];
-                4'd8: sum_operand = hdr[9][31:16];
-                default: sum_operand = hdr[9][15:0];
-            endcase
-        else
-            case (sum_index)
+        case (sum_index)
                 4'd0: sum_operand = 16'h4500;
                 4'd1: sum_operand = reply_ip_len;
                 4'd2: sum_operand = 16'h4000;
                 4'd3: sum_operand = {8'd64, reply_proto};
                 4'd4: sum_operand = cfg_ip[31:16];
                 4'd5: sum_operand = cfg_ip[15:0];
-                4'd6: sum_operand = src_ip[31:16];
-                default: sum_operand = src_ip[15:0];
-            endcase
+                4'd6: sum_operand = peer_ip[31:16];
+                default: sum_operand = peer_ip[15:0];
+        endcase
     end
 
     // Echo reply checksum by incremental update for type 8 to type 0
-    wire [16:0] icmp_partial = {1'b0, ~hdr[10][15:0]} + 17'h0F7FF;
+    wire [16:0] icmp_partial = {1'b0, ~ports[15:0]} + 17'h0F7FF;
 
     reg [31:0] header_word;
+    wire       arp = kind == KIND_ARP;
+    wire       icmp = kind == KIND_ICMP;
+
     always @* begin
-        header_word = 32'd0;
-        if (kind == KIND_ARP)
-            case (header_index)
-                4'd1:  header_word = {16'd0, arp_sha[47:32]};
-                4'd2:  header_word = arp_sha[31:0];
-                4'd3:  header_word = cfg_mac[47:16];
-                4'd4:  header_word = {cfg_mac[15:0], 16'h0806};
-                4'd5:  header_word = 32'h00010800;
-                4'd6:  header_word = 32'h06040002;
-                4'd7:  header_word = cfg_mac[47:16];
-                4'd8:  header_word = {cfg_mac[15:0], cfg_ip[31:16]};
-                4'd9:  header_word = {cfg_ip[15:0], arp_sha[47:32]};
-                4'd10: header_word = arp_sha[31:0];
-                default: header_word = arp_spa;
-            endcase
-        else
-            case (header_index)
-                4'd1:  header_word = {16'd0, src_mac[47:32]};
-                4'd2:  header_word = src_mac[31:0];
-                4'd3:  header_word = cfg_mac[47:16];
-                4'd4:  header_word = {cfg_mac[15:0], 16'h0800};
-                4'd5:  header_word = {16'h4500, reply_ip_len};
-                4'd6:  header_word = 32'h00004000;
-                4'd7:  header_word = {8'd64, reply_proto, ~out_sum};
-                4'd8:  header_word = cfg_ip;
-                4'd9:  header_word = src_ip;
-                4'd10: header_word = (kind == KIND_ICMP) ? {16'd0, ~icmp_sum} : {dst_port, src_port};
-                default: header_word = (kind == KIND_ICMP) ? hdr[11] : {reply_udp_len, 16'd0};
-            endcase
+        case (header_index)
+            4'd1:  header_word = {16'd0, peer_mac[47:32]};
+            4'd2:  header_word = peer_mac[31:0];
+            4'd3:  header_word = cfg_mac[47:16];
+            4'd4:  header_word = {cfg_mac[15:0], arp ? 16'h0806 : 16'h0800};
+            4'd5:  header_word = arp ? 32'h00010800 : {16'h4500, reply_ip_len};
+            4'd6:  header_word = arp ? 32'h06040002 : 32'h00004000;
+            4'd7:  header_word = arp ? cfg_mac[47:16] : {8'd64, reply_proto, ~out_sum};
+            4'd8:  header_word = arp ? {cfg_mac[15:0], cfg_ip[31:16]} : cfg_ip;
+            4'd9:  header_word = arp ? {cfg_ip[15:0], peer_mac[47:32]} : peer_ip;
+            4'd10: header_word = arp ? peer_mac[31:0] : icmp ? {16'd0, ~icmp_sum} : {dst_port, src_port};
+            default: header_word = arp ? peer_ip : icmp ? last_word : {reply_udp_len, 16'd0};
+        endcase
     end
 
     reg [31:0] header_word_held;
@@ -245,16 +218,23 @@ module mdt_eth_proto #(
     reg [31:0] op_head;
     reg [31:0] op_addr;
     reg [31:0] op_data;
+
+    // Write data and spy read fields are only sampled with their request pulse, and the
+    // registers behind them hold still until the request has been answered
+    always @* begin
+        bus_wdata = op_data;
+        spy_rd_addr = op_addr[23:0];
+        spy_rd_len = op_head[8:0];
+    end
     reg [8:0]  op_index;
     reg [8:0]  op_left;
-    reg [15:0] op_done;
+    reg [8:0]  op_done;             // at most 256 accesses
     reg [1:0]  op_status;
     reg        op_stopped;
-    reg [15:0] records;
+    reg [8:0]  records;             // at most 183 operations fit a reply
     reg [7:0]  bad_code;
     reg [9:0]  need_words;
     reg [9:0]  check_reply;
-    reg [8:0]  check_size;
     reg        check_opcode, check_count, check_address, check_length;
 
     wire [7:0]  opcode   = op_head[31:24];
@@ -323,7 +303,6 @@ module mdt_eth_proto #(
 
     wire reset = rx_reset | tx_reset;
 
-    integer i;
 
     always @(posedge clk_sys or posedge reset)
         if (reset) begin
@@ -331,7 +310,23 @@ module mdt_eth_proto #(
             rd_word <= 0;
             frame_words <= 0;
             frame_len <= 0;
-            for (i = 1; i <= 11; i = i + 1) hdr[i] <= 0;
+            dst_high_us <= 0;
+            dst_high_all <= 0;
+            dst_low_us <= 0;
+            dst_low_all <= 0;
+            type_arp <= 0;
+            type_ip <= 0;
+            arp_fixed_5 <= 0;
+            arp_fixed_6 <= 0;
+            ip_version <= 0;
+            ip_whole <= 0;
+            ip_to_us <= 0;
+            ip_len <= 0;
+            ip_proto <= 0;
+            peer_mac <= 0;
+            peer_ip <= 0;
+            ports <= 0;
+            last_word <= 0;
             load_index[0] <= 0;
             load_index[1] <= 0;
             load_valid <= 0;
@@ -378,7 +373,6 @@ module mdt_eth_proto #(
             bad_code <= 0;
             need_words <= 0;
             check_reply <= 0;
-            check_size <= 0;
             check_opcode <= 0;
             check_count <= 0;
             check_address <= 0;
@@ -392,10 +386,7 @@ module mdt_eth_proto #(
             bus_req <= 0;
             bus_we <= 0;
             bus_addr <= 0;
-            bus_wdata <= 0;
             spy_rd_req <= 0;
-            spy_rd_addr <= 0;
-            spy_rd_len <= 0;
             spy_count <= 0;
             spy_got <= 0;
             spy_timer <= 0;
@@ -428,6 +419,7 @@ module mdt_eth_proto #(
                         state <= LOAD;
                         rd_word <= 1;
                         load_valid <= 0;
+                        sum <= 0;
                         events[0] <= 1'b1;
                     end
                 end
@@ -437,20 +429,54 @@ module mdt_eth_proto #(
                     load_valid <= {load_valid[0], 1'b1};
                     load_index[0] <= rd_word[3:0];
                     load_index[1] <= load_index[0];
-                    if (load_valid[1]) hdr[load_index[1]] <= rx_data;
-                    if (load_valid[1] && load_index[1] == 4'd11) begin
-                        state <= SUM_IN;
-                        sum <= 0;
-                        sum_index <= 0;
-                    end
-                end
+                    if (load_valid[1])
+                        case (load_index[1])
+                            4'd1: begin
+                                dst_high_us <= rx_data[15:0] == cfg_mac[47:32];
+                                dst_high_all <= rx_data[15:0] == 16'hFFFF;
+                            end
+                            4'd2: begin
+                                dst_low_us <= rx_data == cfg_mac[31:0];
+                                dst_low_all <= rx_data == 32'hFFFFFFFF;
+                            end
+                            4'd3: peer_mac[47:16] <= rx_data;
+                            4'd4: begin
+                                peer_mac[15:0] <= rx_data[31:16];
+                                type_arp <= rx_data[15:0] == 16'h0806;
+                                type_ip <= rx_data[15:0] == 16'h0800;
+                            end
+                            4'd5: begin
+                                arp_fixed_5 <= rx_data == 32'h00010800;
+                                ip_version <= rx_data[31:24] == 8'h45;
+                                ip_len <= rx_data[15:0];
+                            end
+                            4'd6: begin
+                                arp_fixed_6 <= rx_data == 32'h06040001;
+                                ip_whole <= rx_data[13:0] == 14'd0;
+                            end
+                            4'd7: begin
+                                ip_proto <= rx_data[23:16];
+                                if (type_arp) peer_mac[47:16] <= rx_data;
+                            end
+                            4'd8:
+                                if (type_arp) begin
+                                    peer_mac[15:0] <= rx_data[31:16];
+                                    peer_ip[31:16] <= rx_data[15:0];
+                                end else
+                                    peer_ip <= rx_data;
+                            4'd9: begin
+                                ip_to_us <= rx_data == cfg_ip;
+                                if (type_arp) peer_ip[15:0] <= rx_data[31:16];
+                            end
+                            4'd10: ports <= rx_data;
+                            default: last_word <= rx_data;
+                        endcase
 
-                // The operand is registered, so the sum lags its index by one cycle
-                SUM_IN: begin
-                    sum_operand_held <= sum_operand;
-                    if (sum_index != 0) sum <= sum + {4'd0, sum_operand_held};
-                    sum_index <= sum_index + 1'b1;
-                    if (sum_index == 4'd10) state <= FOLD_IN1;
+                    // IPv4 header sum over words 5 to 9
+                    if (load_valid[1] && load_index[1] >= 4'd5 && load_index[1] <= 4'd9)
+                        sum <= sum + {4'd0, rx_data[31:16]} + {4'd0, rx_data[15:0]};
+                    if (load_valid[1] && load_index[1] == 4'd11)
+                        state <= FOLD_IN1;
                 end
 
                 FOLD_IN1: begin
@@ -532,7 +558,7 @@ module mdt_eth_proto #(
                     op_word <= 9'd13;
                     words_left <= payload_words - 9'd1;
                     need_words <= 10'd2;
-                    if (payload_len < 16'd4 || payload_len[1:0] != 2'd0 || payload_len > 16'd1472) begin
+                    if (payload_len[15:2] == 14'd0 || payload_len[1:0] != 2'd0 || payload_len > 16'd1472) begin
                         bad_code <= BAD_LENGTH;
                         state <= MALFORMED;
                     end else if (cache_valid && rx_data == cache_seq) begin
@@ -580,11 +606,10 @@ module mdt_eth_proto #(
 
                 CHECK_PREP: begin
                     check_opcode <= opcode < OP_READ || opcode > OP_BURST || op_head[23:16] != 8'd0;
-                    check_count <= (opcode == OP_BURST) ? (op_count == 16'd0 || op_count > 16'd256) : op_count != 16'd1;
+                    check_count <= (opcode == OP_BURST) ? (op_count == 16'd0 || |op_count[15:9] || op_count[8] && |op_count[7:0]) : op_count != 16'd1;
                     check_address <= op_addr[31:18] != 14'd0 || op_beyond;
                     check_length <= op_size > words_left;
                     check_reply <= op_reply;
-                    check_size <= op_size;
                     state <= CHECK_END;
                 end
 
@@ -606,8 +631,8 @@ module mdt_eth_proto #(
                         state <= MALFORMED;
                     end else begin
                         need_words <= need_words + check_reply;
-                        op_word <= op_word + check_size;
-                        words_left <= words_left - check_size;
+                        op_word <= op_word + op_size;
+                        words_left <= words_left - op_size;
                         state <= CHECK_OP;
                     end
                 end
@@ -666,7 +691,6 @@ module mdt_eth_proto #(
                         bus_req <= 1'b1;
                         bus_we <= opcode == OP_WRITE;
                         bus_addr <= op_addr[17:0] + {9'd0, op_index};
-                        bus_wdata <= op_data;
                         state <= ACCESS_WAIT;
                     end
                 end
@@ -694,7 +718,7 @@ module mdt_eth_proto #(
                 RECORD: begin
                     tx_we <= 1'b1;
                     tx_offset <= 9'd12 + reply_pos;
-                    tx_data <= {opcode, 6'd0, op_status, op_done};
+                    tx_data <= {opcode, 6'd0, op_status, 7'd0, op_done};
                     cache_we <= 1'b1;
                     reply_pos <= reply_pos + op_reply[8:0];
                     op_word <= op_word + op_size;
@@ -714,7 +738,7 @@ module mdt_eth_proto #(
                 FINISH2: begin
                     tx_we <= 1'b1;
                     tx_offset <= 9'd13;
-                    tx_data <= {16'd0, records};
+                    tx_data <= {23'd0, records};
                     cache_we <= 1'b1;
                     cache_valid <= 1'b1;
                     cache_seq <= seq;
@@ -795,7 +819,7 @@ module mdt_eth_proto #(
                     if (payload_len != 16'd12) begin
                         bad_code <= BAD_LENGTH;
                         state <= MALFORMED;
-                    end else if (op_head == 32'd0 || op_head > 32'd256) begin
+                    end else if (op_head[8:0] == 9'd0 || |op_head[31:9] || op_head[8] && |op_head[7:0]) begin
                         bad_code <= BAD_COUNT;
                         state <= MALFORMED;
                     end else if (op_addr[31:24] != 8'd0) begin
@@ -803,8 +827,6 @@ module mdt_eth_proto #(
                         state <= MALFORMED;
                     end else begin
                         spy_rd_req <= 1'b1;
-                        spy_rd_addr <= op_addr[23:0];
-                        spy_rd_len <= op_head[8:0];
                         state <= SPY_WAIT;
                     end
                 end

@@ -60,7 +60,7 @@ module mdt_eth_rx (
     reg [9:0]  word_ptr;
     reg [10:0] count;
     reg [1:0]  lane;
-    reg [31:0] word_buf;
+    reg [23:0] word_buf;
     reg        bad;
     reg        overflow;
 
@@ -78,7 +78,7 @@ module mdt_eth_rx (
     end
 
     wire [10:0] length = count - 11'd4;
-    wire        frame_good = !bad && !overflow && crc == 32'hDEBB20E3 && count >= 11'd64 && count <= 11'd1518;
+    wire        frame_good = !bad && !overflow && crc == 32'hDEBB20E3 && |count[10:6] && count <= 11'd1518;
 
     always @(posedge clk_rx or posedge reset)
         if (reset) begin
@@ -127,7 +127,7 @@ module mdt_eth_rx (
                         crc <= crc_next;
                         if (count != 11'd2047) count <= count + 1'b1;
                         if (count >= 11'd1518 || rx_err) bad <= 1'b1;
-                        word_buf <= {word_buf[23:0], rx_byte};
+                        word_buf <= {word_buf[15:0], rx_byte};
                         lane <= lane + 1'b1;
                         buf_addr <= word_ptr[8:0];
                         buf_data <= {word_buf[23:0], rx_byte};
@@ -142,17 +142,22 @@ module mdt_eth_rx (
                         state <= FLUSH;
                 end
 
+                // The last partial word is completed with zero bytes, one per cycle
                 FLUSH: begin
                     buf_addr <= word_ptr[8:0];
-                    buf_data <= word_buf << {3'd4 - {1'b0, lane}, 3'd0};
-                    if (lane != 2'd0) begin
+                    buf_data <= {word_buf[23:0], 8'h00};
+                    word_buf <= {word_buf[15:0], 8'h00};
+                    lane <= lane + 1'b1;
+                    if (lane == 2'd0)
+                        state <= CLOSE;
+                    else if (lane == 2'd3) begin
                         if (full) overflow <= 1'b1;
                         else begin
                             buf_we <= 1'b1;
                             word_ptr <= word_ptr + 1'b1;
                         end
+                        state <= CLOSE;
                     end
-                    state <= CLOSE;
                 end
 
                 CLOSE: begin

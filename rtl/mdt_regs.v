@@ -164,14 +164,30 @@ module mdt_regs (
     wire in_tube    = bus_addr[17:13] == 5'h04 && tube_chamber != 2'd3 && !bus_addr[10];
     wire in_rt      = bus_addr[17:12] == 6'h10 && rt_chamber != 2'd3;
 
-    // Written values clamped to the field range
-    wire [11:0] pt_latency_in = (bus_wdata > 32'd3563) ? 12'd3563 : bus_wdata[11:0];
-    wire [4:0]  deadline_in   = (bus_wdata > 32'd30) ? 5'd30 : bus_wdata[4:0];
-    wire [5:0]  lookback_in   = (bus_wdata > 32'd63) ? 6'd63 : bus_wdata[5:0];
-    wire [10:0] window_in     = (bus_wdata > 32'd2047) ? 11'd2047 : bus_wdata[10:0];
-    wire [15:0] road_in       = (bus_wdata > 32'd65535) ? 16'd65535 : bus_wdata[15:0];
+    // Written values clamped to the field range, with the upper bits tested on their own
+    wire        above_16 = |bus_wdata[31:16];
+    wire        above_12 = above_16 || |bus_wdata[15:12];
+    wire [11:0] pt_latency_in = (above_12 || bus_wdata[11:0] > 12'd3563) ? 12'd3563 : bus_wdata[11:0];
+    wire [4:0]  deadline_in   = (above_12 || |bus_wdata[11:5] || bus_wdata[4:0] > 5'd30) ? 5'd30 : bus_wdata[4:0];
+    wire [5:0]  lookback_in   = (above_12 || |bus_wdata[11:6]) ? 6'd63 : bus_wdata[5:0];
+    wire [10:0] window_in     = (above_12 || bus_wdata[11]) ? 11'd2047 : bus_wdata[10:0];
+    wire [15:0] road_in       = above_16 ? 16'd65535 : bus_wdata[15:0];
 
     wire unused = &{1'b0, status_sync[31]};
+
+    // Address and write data of every access, shared by the slaves, each of which
+    // samples them only with its own request or write enable
+    reg [11:0] access_addr;
+    reg [31:0] access_wdata;
+
+    always @* begin
+        mon_addr = access_addr;
+        spy_addr = access_addr[7:0];
+        spy_wdata = access_wdata;
+        rgn_tbl_addr = access_addr[10:0];
+        rgn_tbl_wdata = access_wdata;
+        eng_tbl_wdata = access_wdata;
+    end
 
     // Access sequencer
     localparam [2:0] IDLE = 3'd0, TABLE = 3'd1, MONITOR = 3'd2, SPY = 3'd3, STATUS = 3'd4;
@@ -184,7 +200,8 @@ module mdt_regs (
     reg        mon_stale;
     reg        spy_stale;
 
-    wire [31:0] eng_word = eng_tbl_rdata[32*table_chamber +: 32];
+    wire [31:0] eng_word = (table_chamber == 2'd0) ? eng_tbl_rdata[31:0] :
+                           (table_chamber == 2'd1) ? eng_tbl_rdata[63:32] : eng_tbl_rdata[95:64];
 
     always @(posedge clk_sys or posedge rst_sys)
         if (rst_sys) begin
@@ -206,17 +223,13 @@ module mdt_regs (
             eng_tbl_sel <= 0;
             eng_tbl_bank <= 0;
             eng_tbl_addr <= 0;
-            eng_tbl_wdata <= 0;
+            access_addr <= 0;
+            access_wdata <= 0;
             rgn_tbl_we <= 0;
             rgn_tbl_bank <= 0;
-            rgn_tbl_addr <= 0;
-            rgn_tbl_wdata <= 0;
             mon_req <= 0;
-            mon_addr <= 0;
             spy_req <= 0;
             spy_we <= 0;
-            spy_addr <= 0;
-            spy_wdata <= 0;
             state <= IDLE;
             table_delay <= 0;
             table_region <= 0;
@@ -241,6 +254,8 @@ module mdt_regs (
 
             case (state)
                 IDLE: if (bus_req) begin
+                    access_addr <= bus_addr[11:0];
+                    access_wdata <= bus_wdata;
                     bus_ack <= 1'b1;
                     bus_rdata <= 0;
                     bus_status <= OK;
@@ -332,7 +347,6 @@ module mdt_regs (
                         else begin
                             bus_ack <= 0;
                             mon_req <= 1'b1;
-                            mon_addr <= bus_addr[11:0];
                             timer <= 0;
                             state <= MONITOR;
                         end
@@ -344,8 +358,6 @@ module mdt_regs (
                             bus_ack <= 0;
                             spy_req <= 1'b1;
                             spy_we <= bus_we;
-                            spy_addr <= bus_addr[7:0];
-                            spy_wdata <= bus_wdata;
                             timer <= 0;
                             state <= SPY;
                         end
@@ -358,12 +370,9 @@ module mdt_regs (
                             bus_status <= BUSY;
                         else begin
                             rgn_tbl_bank <= ~active[3];
-                            rgn_tbl_addr <= bus_addr[10:0];
-                            rgn_tbl_wdata <= bus_wdata;
                             eng_tbl_bank <= ~active[in_tube ? tube_chamber : rt_chamber];
                             eng_tbl_sel <= in_tube ? {1'b0, bus_addr[0]} : 2'd2;
                             eng_tbl_addr <= in_tube ? {1'b0, bus_addr[9:1]} : bus_addr[9:0];
-                            eng_tbl_wdata <= bus_wdata;
                             if (bus_we) begin
                                 if (in_region) rgn_tbl_we <= 1'b1;
                                 else eng_tbl_we <= 3'd1 << (in_tube ? tube_chamber : rt_chamber);

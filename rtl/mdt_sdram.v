@@ -86,7 +86,15 @@ module mdt_sdram (
     reg [15:0] write_high;
 
     wire        row_open  = open_bank[req_bank];
-    wire [11:0] row_now   = open_row[12*req_bank +: 12];
+    reg  [11:0] row_now;
+
+    always @(*)
+        case (req_bank)
+            2'd0: row_now = open_row[11:0];
+            2'd1: row_now = open_row[23:12];
+            2'd2: row_now = open_row[35:24];
+            default: row_now = open_row[47:36];
+        endcase
     wire        row_hit   = row_open && row_now == req_row;
     wire        can_close = since_active >= T_RAS && since_write >= T_WR;
     wire        can_write = since_read >= T_RTW;
@@ -220,7 +228,12 @@ module mdt_sdram (
                             ba <= req_bank;
                             addr <= req_row;
                             open_bank[req_bank] <= 1'b1;
-                            open_row[12*req_bank +: 12] <= req_row;
+                            case (req_bank)
+                                2'd0: open_row[11:0] <= req_row;
+                                2'd1: open_row[23:12] <= req_row;
+                                2'd2: open_row[35:24] <= req_row;
+                                default: open_row[47:36] <= req_row;
+                            endcase
                             since_active <= 0;
                             wait_timer <= T_RCD;
                             after_wait <= S_IDLE;

@@ -58,7 +58,6 @@ module mdt_spy (
     input  wire [31:0]    mem_rdata
 );
 
-    localparam [21:0] RAW_BASE = 22'h200000;
     localparam        RECORD_SLOTS = 16384;
 
     // Control registers
@@ -70,7 +69,7 @@ module mdt_spy (
     reg        running;
     reg        done;
     reg [3:0]  restart;             // enables held low after a new arm
-    reg [31:0] fill;
+    reg [31:0] fill;                // a raw capture never takes it past LENGTH, so 23 bits are compared
     reg [31:0] records_started;
     reg        raw_go;
 
@@ -110,17 +109,22 @@ module mdt_spy (
     reg  [89:0] hit_word;
     integer c, s;
 
+    // The lowest slot of each chamber picks the tube and d
+    reg  [1:0]  hit_pick;
+
     always @(*) begin
         hit_arrive = 0;
         hit_word = 0;
         for (c = 0; c < 3; c = c + 1) begin
             hit_arrive[c] = |hit_valid[4*c +: 4];
+            hit_pick = hit_valid[4*c] ? 2'd0 : hit_valid[4*c + 1] ? 2'd1 : hit_valid[4*c + 2] ? 2'd2 : 2'd3;
             hit_word[30*c + 26 +: 4] = hit_valid[4*c +: 4];
-            for (s = 3; s >= 0; s = s - 1)
-                if (hit_valid[4*c + s]) begin
-                    hit_word[30*c + 17 +: 9] = hit_tube[9*(4*c + s) +: 9];
-                    hit_word[30*c +: 17] = hit_d[17*(4*c + s) +: 17];
-                end
+            case (hit_pick)
+                2'd0: hit_word[30*c +: 26] = {hit_tube[36*c +: 9], hit_d[68*c +: 17]};
+                2'd1: hit_word[30*c +: 26] = {hit_tube[36*c + 9 +: 9], hit_d[68*c + 17 +: 17]};
+                2'd2: hit_word[30*c +: 26] = {hit_tube[36*c + 18 +: 9], hit_d[68*c + 34 +: 17]};
+                default: hit_word[30*c +: 26] = {hit_tube[36*c + 27 +: 9], hit_d[68*c + 51 +: 17]};
+            endcase
         end
     end
 
@@ -133,14 +137,17 @@ module mdt_spy (
     reg  [2:0]  result_arrive;
     reg  [137:0] result_in;
 
+    // Results are combined with AND-OR. Two results of one chamber in one cycle give a
+    // mixed word, which is never queued because the capture overflows in that cycle.
     always @(*) begin
         result_arrive = 0;
         result_in = 0;
         for (c = 0; c < 3; c = c + 1)
-            for (s = 3; s >= 0; s = s - 1)
+            for (s = 0; s < 4; s = s + 1)
                 if (res_valid[4*c + s]) begin
                     result_arrive[c] = 1'b1;
-                    result_in[46*c +: 46] = {s[1:0], res_intercept[16*(4*c + s) +: 16], res_slope[12*(4*c + s) +: 12],
+                    result_in[46*c +: 46] = result_in[46*c +: 46] |
+                                            {s[1:0], res_intercept[16*(4*c + s) +: 16], res_slope[12*(4*c + s) +: 12],
                                              res_chi2[8*(4*c + s) +: 8], res_hits[5*(4*c + s) +: 5],
                                              res_quality[3*(4*c + s) +: 3]};
                 end
@@ -323,7 +330,8 @@ module mdt_spy (
 
     wire       raw_capture = raw_enable_sync[1];
     wire       raw_seen = raw_valid[lane_left[4:3]];
-    wire [8:0] raw_now = raw_char[9*lane_left[4:3] +: 9];
+    wire [8:0] raw_now = (lane_left[4:3] == 2'd0) ? raw_char[8:0] :
+                         (lane_left[4:3] == 2'd1) ? raw_char[17:9] : raw_char[26:18];
 
     always @(posedge clk_lane_left or posedge rst_lane_left)
         if (rst_lane_left) begin
@@ -395,9 +403,6 @@ module mdt_spy (
 
     // Record builder
     reg  [3:0]  slot_open;
-    reg  [13:0] slot_record [0:3];
-    reg  [11:0] slot_bcid [0:3];
-    reg  [7:0]  slot_count [0:15];  // slot, chamber
     reg  [2:0]  slot_results [0:3];
 
     reg         write_pending;
@@ -423,11 +428,8 @@ module mdt_spy (
     wire [1:0]  entry_kind = entry[35:34];
     wire [1:0]  entry_tag = entry[33:32];
     wire [1:0]  result_slot = entry[31:30];
-    wire [20:0] record_base = {slot_record[result_slot], 7'd0};
-    wire [20:0] target_base = {target_record, 7'd0};
     wire [12:0] bcid_step = {1'b0, bcid_low} - {1'b0, bcid_target};
-    wire [23:0] result_counts = {slot_count[{result_slot, 2'd2}], slot_count[{result_slot, 2'd1}],
-                                 slot_count[{result_slot, 2'd0}]};
+    reg  [23:0] result_counts;
     integer m;
 
     wire [1:0]  lowest = entry[26] ? 2'd0 : entry[27] ? 2'd1 : entry[28] ? 2'd2 : 2'd3;
@@ -443,6 +445,48 @@ module mdt_spy (
     end
 
     wire write_free = !write_pending || (mem_ack && mem_we);
+
+    // Slot state in LUT RAM, record number and bcid per slot, hit count per slot and
+    // chamber. It is not reset. Every entry is written at the open of its slot before it
+    // is read, except the bcid of a lowest slot that was never opened in this capture.
+    reg  [25:0] slot_info [0:3];
+    reg  [7:0]  slot_count [0:15];
+    reg  [1:0]  info_addr;
+    reg  [3:0]  count_addr;
+    reg         count_we;
+    reg  [3:0]  count_waddr;
+    wire        info_we = build == B_OPEN && write_free && entry_kind == 2'd1 && step == 3'd3;
+    wire [25:0] info = slot_info[info_addr];
+    wire [7:0]  count = slot_count[count_addr];
+    wire [13:0] slot_record = info[25:12];
+    wire [11:0] slot_bcid = info[11:0];
+
+    integer k;
+    initial begin
+        for (k = 0; k < 4; k = k + 1) slot_info[k] = 0;
+        for (k = 0; k < 16; k = k + 1) slot_count[k] = 0;
+    end
+
+    always @(*) begin
+        info_addr = result_slot;
+        count_addr = {result_slot, step[1:0]};
+        if (build == B_ADJUST) begin
+            info_addr = (step == 3'd0) ? low_slot : target;
+            count_addr = {target, entry_tag};
+        end
+        count_we = 0;
+        count_waddr = {target, entry_tag};
+        if (build == B_OPEN && write_free && entry_kind == 2'd1 && step < 3'd3) begin
+            count_we = 1'b1;
+            count_waddr = {entry_tag, step[1:0]};
+        end else if (build == B_ADJUST && mask_left != 0 && step >= 3'd5 && write_free && target_count != 8'd255)
+            count_we = 1'b1;
+    end
+
+    always @(posedge clk_sys) begin
+        if (info_we) slot_info[entry_tag] <= {records_started[13:0], entry[11:0]};
+        if (count_we) slot_count[count_waddr] <= (build == B_OPEN) ? 8'd0 : target_count + 1'b1;
+    end
 
     // Control and status
     wire control_write = spy_req && spy_we && spy_addr == 8'h00;
@@ -465,11 +509,9 @@ module mdt_spy (
             spy_rdata <= 0;
             slot_open <= 0;
             for (m = 0; m < 4; m = m + 1) begin
-                slot_record[m] <= 0;
-                slot_bcid[m] <= 0;
                 slot_results[m] <= 0;
             end
-            for (m = 0; m < 16; m = m + 1) slot_count[m] <= 0;
+            result_counts <= 0;
             bcid_low <= 0;
             bcid_target <= 0;
             bcid_delta <= 0;
@@ -514,7 +556,7 @@ module mdt_spy (
                     end
                     8'h02: begin
                         spy_rdata <= {10'd0, length};
-                        if (spy_we) length <= (spy_wdata > 32'h200000) ? 22'h200000 :
+                        if (spy_we) length <= (|spy_wdata[31:22] || spy_wdata[21] && |spy_wdata[20:0]) ? 22'h200000 :
                                               (spy_wdata == 0) ? 22'd1 : spy_wdata[21:0];
                     end
                     8'h03: if (spy_we && running && kind) raw_go <= 1'b1;
@@ -534,7 +576,7 @@ module mdt_spy (
                 raw_go <= 0;
                 restart <= 4'd15;
                 slot_open <= 0;
-            end else if (running && restart == 0 && (overflow || kind && raw_broken || kind && fill == {10'd0, length})) begin
+            end else if (running && restart == 0 && (overflow || kind && raw_broken || kind && fill[22:0] == {1'b0, length})) begin
                 // A lane reset empties the raw FIFO, so the burst would have a gap
                 running <= 0;
                 done <= !overflow && !(kind && raw_broken);
@@ -544,11 +586,11 @@ module mdt_spy (
             // Raw words, one every third cycle at most, which is twice the lane rate
             raw_fetch <= raw_pop;
             if (!control_write && !raw_empty && write_free && !raw_pop && !raw_fetch && build == B_IDLE &&
-                (raw_enable && fill < {10'd0, length} || restart != 0))
+                (raw_enable && fill[22:0] < {1'b0, length} || restart != 0))
                 raw_pop <= 1'b1;
             if (raw_fetch && restart == 0 && running && kind) begin
                 write_pending <= 1'b1;
-                write_addr <= RAW_BASE + fill[21:0];
+                write_addr <= {~fill[21], fill[20:0]};      // 0x200000 + fill
                 write_data <= {5'd0, raw_head[26:0]};
                 fill <= fill + 1'b1;
             end
@@ -596,39 +638,41 @@ module mdt_spy (
                         endcase
                         if (step == 3'd3) begin
                             slot_open[entry_tag] <= 1'b1;
-                            slot_record[entry_tag] <= records_started[13:0];
-                            slot_bcid[entry_tag] <= entry[11:0];
-                            slot_count[{entry_tag, 2'd0}] <= 0;
-                            slot_count[{entry_tag, 2'd1}] <= 0;
-                            slot_count[{entry_tag, 2'd2}] <= 0;
                             slot_results[entry_tag] <= 0;
                             records_started <= records_started + 1'b1;
                         end else
                             build <= B_OPEN;
                     end else if (slot_open[result_slot]) begin
                         if (entry_kind == 2'd2) begin
-                            write_addr <= {1'b0, record_base + {18'd0, entry_tag, 1'b0} + 21'd4};
+                            write_addr <= {1'b0, slot_record, 3'd0, {1'b0, entry_tag} + 3'd2, 1'b0};
                             write_data <= {entry[27:0], 4'd0};
                         end else if (step == 3'd0) begin
-                            write_addr <= {1'b0, record_base + {18'd0, entry_tag, 1'b0} + 21'd5};
+                            write_addr <= {1'b0, slot_record, 3'd0, {1'b0, entry_tag} + 3'd2, 1'b1};
                             write_data <= {16'd0, entry[15:0]};
                             slot_results[result_slot] <= slot_results[result_slot] | (3'd1 << entry_tag);
-                            if ((slot_results[result_slot] | (3'd1 << entry_tag)) == 3'b111)
+                            if ((slot_results[result_slot] | (3'd1 << entry_tag)) == 3'b111) begin
                                 build <= B_DONE;
+                                step <= 0;
+                            end
                         end
                     end else
                         write_pending <= 0;
                 end
 
                 // Last word of a record: complete flag and hit counts
-                B_DONE: if (write_free) begin
-                    write_pending <= 1'b1;
-                    write_addr <= {1'b0, record_base + 21'd3};
-                    write_data <= {1'b1, 7'd0, result_counts};
-                    slot_open[result_slot] <= 0;
-                    fill <= fill + 1'b1;
-                    build <= B_IDLE;
-                end
+                // Counts of chambers 0 to 2 first, one per cycle
+                B_DONE:
+                    if (step != 3'd3) begin
+                        result_counts <= {count, result_counts[23:8]};
+                        step <= step + 1'b1;
+                    end else if (write_free) begin
+                        write_pending <= 1'b1;
+                        write_addr <= {1'b0, slot_record, 7'd3};
+                        write_data <= {1'b1, 7'd0, result_counts};
+                        slot_open[result_slot] <= 0;
+                        fill <= fill + 1'b1;
+                        build <= B_IDLE;
+                    end
 
                 // Hits, once for every open slot in the mask
                 B_HIT: begin
@@ -644,12 +688,14 @@ module mdt_spy (
                     else begin
                         step <= step + 1'b1;
                         case (step)
-                            3'd0: target <= next_target;
+                            3'd0: begin
+                                target <= next_target;
+                                bcid_low <= slot_bcid;
+                            end
                             3'd1: begin
-                                bcid_low <= slot_bcid[low_slot];
-                                bcid_target <= slot_bcid[target];
-                                target_record <= slot_record[target];
-                                target_count <= slot_count[{target, entry_tag}];
+                                bcid_target <= slot_bcid;
+                                target_record <= slot_record;
+                                target_count <= count;
                             end
                             3'd2: bcid_delta <= bcid_step[12] ? bcid_step[11:0] + 12'd3564 : bcid_step[11:0];
                             3'd3: d_sum <= {1'b0, entry[16:0]} + {1'b0, bcid_delta, 5'd0};
@@ -658,11 +704,9 @@ module mdt_spy (
                                 if (write_free) begin
                                     if (target_count < 8'd32) begin
                                         write_pending <= 1'b1;
-                                        write_addr <= {1'b0, target_base + {14'd0, entry_tag, target_count[4:0]} + 21'd16};
+                                        write_addr <= {1'b0, target_record, {entry_tag, target_count[4:0]} + 7'd16};
                                         write_data <= {3'd0, entry[25:17], 3'd0, d_target};
                                     end
-                                    if (target_count != 8'd255)
-                                        slot_count[{target, entry_tag}] <= target_count + 1'b1;
                                     mask_left[target] <= 0;
                                     step <= 0;
                                 end else

@@ -89,6 +89,11 @@ remainder is 0xDEBB20E3, the length with FCS is 64 to 1518 bytes and RX_ER
 was never asserted. A good frame is committed to the receive buffer. A
 frame that fails any check is taken back and counted, and so is a frame that
 finds the buffer full. Frames are not filtered by address here.
+After RX_DV falls, the last partial word is filled up with zero bytes, one
+per cycle, and the header word follows, so a frame is committed at most
+five ``clk_rx`` cycles after its last byte. The inter-frame gap of 12
+bytes leaves room for that, and a frame whose preamble starts earlier is
+dropped without being counted.
 
 The buffer holds 32-bit words, most significant byte first. Each frame
 starts with a header word (data words in bits 25:16, length without FCS in
@@ -101,9 +106,15 @@ Packet engine
 
 The engine reads the header word and waits until the whole frame is in the
 buffer and the transmit buffer has room for the largest reply (381 words).
-It loads frame words 1 to 11, which hold every header field it needs, sums
-the IPv4 header one 16-bit half per cycle, and classifies the frame as
-described with the protocol. It then builds the reply in the transmit
+It reads frame words 1 to 11, which hold every header field it needs, one
+per cycle. As each word goes by, the engine compares it with the station
+and IPv4 address and the fixed ARP and IPv4 fields, keeps only the result
+of the compare, and adds words 5 to 9 into the IPv4 header sum. Besides
+these flags it keeps the peer's station and IPv4 address (the ARP sender
+for an ARP request, the frame's source otherwise), the IPv4 length and
+protocol, and words 10 and 11, which is about 180 bits instead of the 352
+of the words themselves. It then classifies the frame as described with
+the protocol and builds the reply in the transmit
 buffer. The payload comes first (register results, spy data or the copied
 echo data), then the headers in words 1 to 11, whose lengths and checksums
 are known by then, and last the header word, after which the frame is
@@ -128,10 +139,16 @@ count, and stores every ``spy_rd_valid`` word up to the count until
 side may deliver a word in any cycle, because the engine never holds it
 back, and words beyond ``spy_rd_len`` are dropped.
 
+``bus_wdata``, ``spy_rd_addr`` and ``spy_rd_len`` are wired to the
+operation registers of the engine rather than registered again, so they
+change whenever the engine loads a new operation. They are valid with
+their request pulse and stay still until the request has been answered,
+which is all that the register file and the spy sample.
+
 Measured from the end of a request frame on the RGMII pins to the first
-preamble byte of its reply, the testbench saw 1.0 µs for an ARP request,
-1.4 µs for a 56-byte echo request, 11.4 µs for a 1472-byte echo request,
-1.1 to 3.8 µs for register requests of up to ten operations, and 19.4 µs for
+preamble byte of its reply, the testbench saw 0.9 µs for an ARP request,
+1.3 µs for a 56-byte echo request, 11.3 µs for a 1472-byte echo request,
+1.0 to 3.7 µs for register requests of up to ten operations, and 19.3 µs for
 a burst read of 256 table words. A long echo request takes three passes
 over its words, each one word per cycle: the receive buffer publishes the
 frame to ``clk_sys``, the engine copies it, and the transmit buffer
@@ -209,25 +226,36 @@ the RGMII pins in bank 1 and its other ports fed from a shift register,
 rather than out of context. The resource figures are those of ``mdt_eth``
 alone.
 
-=====================  ==============================
-Resource               Used
-=====================  ==============================
-LUT4                   3,478 (2,490 logic, 988 carry)
-Flip-flops             1,845
-EBR                    3
-IDDRX1F, ODDRX1F       5, 6
-=====================  ==============================
+Logic cells count LUT4 plus two per CCU2C carry cell, as the unit is
+measured throughout the project.
+
+=====================  ==========  ==========
+Block                  Cells       Flip-flops
+=====================  ==========  ==========
+``mdt_eth_proto``      2,445       985
+``mdt_eth_rx``         307         180
+``mdt_eth_tx``         323         141
+``mdt_eth_fifo`` (x2)  76 each     136 each
+``mdt_eth``            3,244       1,607
+=====================  ==========  ==========
+
+``mdt_eth`` uses 2,312 LUT4 and 466 CCU2C, 3 EBR (the two buffers and the
+reply cache), and 5 IDDRX1F and 6 ODDRX1F.
 
 =============  ==========  ==========  ==========  ==========
 Clock          Target      Seed 1      Seed 2      Seed 3
 =============  ==========  ==========  ==========  ==========
-``clk_sys``    133 MHz     133.5 MHz   140.7 MHz   144.5 MHz
-``clk_tx``     166 MHz     180.4 MHz   180.1 MHz   192.6 MHz
-``clk_rx``     166 MHz     176.7 MHz   184.6 MHz   185.9 MHz
+``clk_sys``    133 MHz     138.9 MHz   139.6 MHz   148.1 MHz
+``clk_tx``     167 MHz     182.7 MHz   184.0 MHz   189.0 MHz
+``clk_rx``     167 MHz     177.2 MHz   185.5 MHz   171.0 MHz
 =============  ==========  ==========  ==========  ==========
 
-``clk_sys`` passes with almost no margin on seed 1. Its worst paths run
-through the state decode of the packet engine.
+On seed 1 the worst ``clk_sys`` path runs from the registered bus
+acknowledge into the write enable of the transmit buffer (7.2 ns, of which
+1.8 ns is logic), and the worst ``clk_rx`` path from the buffer-full logic
+of the receive MAC to its dropped-frame event. Both are mostly routing.
+A version that differed only in two comparators reached 133.6 MHz on
+``clk_sys`` with seed 2, so its margin is thin.
 
 The RGMII interface timing at the pins (setup and hold of RXD against RXC,
 and of TXD against TXC at the PHY) is not analysed by nextpnr and has not

@@ -89,6 +89,13 @@ codes are 0 and 1 for tube words 0 and 1 and 2 for r(t), with the tube or
 r(t) index in ``eng_tbl_addr``. The region table gets the word offset
 512 c + 2 region + word in ``rgn_tbl_addr``.
 
+The write data of every slave (``eng_tbl_wdata``, ``rgn_tbl_wdata`` and
+``spy_wdata``) and the addresses ``rgn_tbl_addr``, ``mon_addr`` and
+``spy_addr`` come from one address register and one data register, which
+take ``bus_addr`` and ``bus_wdata`` at every request. They therefore also
+change with accesses to other slaves. Every slave samples them only with
+its own request or write enable, which is all the slaves need.
+
 Configuration copy
 ------------------
 
@@ -217,6 +224,13 @@ Resources and timing
 --------------------
 
 Out of context with yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5
-(``--placer static``), the register file uses 709 LUT4 (595 logic and 114
-carry), 578 flip-flops and no EBR. Seed 1 reaches 208 MHz on ``clk_sys``
-against the 133 MHz target and 414 MHz on ``clk_proc`` against 107 MHz.
+(``--placer static``), the register file uses 634 logic cells (602 LUT4 and
+16 CCU2C, counted twice), 527 flip-flops and no EBR. ``mdt_regs_proc``
+accounts for 43 cells and 176 flip-flops of that.
+
+=============  ==========  ==========  ==========
+Clock          Target      Seed 1      Seed 2
+=============  ==========  ==========  ==========
+``clk_sys``    133 MHz     208.6 MHz   212.8 MHz
+``clk_proc``   107 MHz     403.2 MHz   438.8 MHz
+=============  ==========  ==========  ==========

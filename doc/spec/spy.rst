@@ -30,6 +30,11 @@ chamber deliver results in the same cycle, when a second open arrives
 before the first has been written, or when the FIFO is full and an entry
 waits.
 
+The results of the four engines of a chamber are combined into its holder
+with an AND-OR rather than a priority multiplexer. Two results in one cycle
+give a mixed word, but that cycle overflows the capture, so the mixed word
+is never queued.
+
 In ``clk_sys`` the record builder takes one entry at a time:
 
 * An open starts record n (the count of opens since the capture was
@@ -41,6 +46,19 @@ In ``clk_sys`` the record builder takes one entry at a time:
 * A result half is written into the record of its slot. When the second
   half of the third chamber has been written, word 3 is written with the
   complete flag and the hit counts, and the slot is closed.
+
+The builder keeps the state of each slot in two LUT RAMs: the record
+number and bcid of each slot (4 x 26 bits), and the hit count of each slot
+and chamber (16 x 8 bits). Each has one read port, so the builder reads the
+lowest slot's bcid and the target slot's entry in consecutive steps, and
+the three counts for word 3 one per cycle. An open clears the three counts
+of its slot in its first three write steps and writes the record number
+and bcid in the fourth. Neither RAM is reset. Every entry that the builder
+reads has been written by an open since the capture was armed, with one
+exception: the bcid of a hit's lowest slot when that slot was never opened
+in this capture. The d of the other slots is then computed from the bcid
+that the slot held last, or from zero after configuration, because a system
+reset does not clear it.
 
 The builder needs about a dozen cycles per hit and slot and four per other
 word, and every SDRAM write waits for its acknowledge. It keeps up with
@@ -253,39 +271,48 @@ Resources and timing
 Out of context with yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5
 (``--placer static``, each clock constrained to its target):
 
-=============  =========================================  ==========  ======================
-Unit           LUT4                                       Flip-flops  Other
-=============  =========================================  ==========  ======================
-``mdt_spy``    2,775 (2,291 logic, 322 carry, 108 RAM)    1,251       2 EBR
-``mdt_sdram``  361 (325 logic, 36 carry), synthesis only  217         36 ODDRX1F, 16 IDDRX1F
-=============  =========================================  ==========  ======================
+Logic cells count LUT4, two per CCU2C carry cell and three per
+TRELLIS_DPR16X4 LUT RAM cell.
+
+=============  ==========  ==========  ==============================================
+Unit           Cells       Flip-flops  Other
+=============  ==========  ==========  ==============================================
+``mdt_spy``    2,297       1,042       1,901 LUT4, 144 CCU2C, 36 DPR16X4, 2 EBR
+``mdt_sdram``  273         217         245 LUT4, 14 CCU2C, 36 ODDRX1F, 16 IDDRX1F
+``mdt_flash``  35          38          35 LUT4, USRMCLK
+=============  ==========  ==========  ==============================================
 
 ===================  ==========  ==========  ==========
 ``mdt_spy`` clock    Target      Seed 1      Seed 2
 ===================  ==========  ==========  ==========
-``clk_sys``          133 MHz     134.4 MHz   137.1 MHz
-``clk_proc``         107 MHz     130.2 MHz   125.5 MHz
-``clk_lane_left``    160 MHz     164.3 MHz   192.0 MHz
+``clk_sys``          133 MHz     150.4 MHz   138.5 MHz
+``clk_proc``         107 MHz     120.6 MHz   129.6 MHz
+``clk_lane_left``    160 MHz     175.2 MHz   179.1 MHz
 ===================  ==========  ==========  ==========
 
-``clk_sys`` passes with little margin. Its worst paths run from the FIFO
-and slot registers through the record builder's address arithmetic.
-``mdt_sdram`` was not placed out of context, because its ports are I/O
-cells, and ``mdt_flash`` was not synthesized alone.
+``mdt_sdram`` and ``mdt_flash`` were synthesized only. The controller's
+ports are I/O cells, which nextpnr places only with constrained pins.
 
-With the Ethernet unit (3,478 LUTs) and the register file (709), the
-group of Ethernet, registers, SDRAM and spy comes to about 7,320 LUTs
-against its budget of 6,000, and to 5 of its 8 EBRs. Most of the spy's
-logic is in the record path: the selection of the lowest slot's hit and
-of the results among the engines in ``clk_proc``, and the per-slot state
-and address arithmetic of the builder.
+Trial syntheses with one feature taken out show where the cells go. The
+record capture (queues, holders and the builder's record handling) accounts
+for about 1,300 of the 2,297 cells, the d conversion for other slots for
+about 110 and the raw capture for about 80 cells and 145 flip-flops. Of the
+record capture, the selection of the result among the four engines of each
+chamber (46 bits per chamber) and its holders take about 480 cells and 138
+flip-flops.
+
+With the Ethernet unit (3,244 cells) and the register file (634), the
+group of Ethernet, registers, SDRAM, flash and spy comes to 6,483 logic
+cells and 3,431 flip-flops, against an estimate of 6,000 LUTs in the
+statement of work, and uses 5 of its 8 EBRs and no multiplier.
 
 Verification
 ------------
 
-Testbenches in the build folder, not committed, run under Icarus Verilog
-with a behavioural SDRAM that checks the command timing, the mode and bus
-contention, and returns read data between t\ :sub:`AC` and t\ :sub:`OH`:
+The unit testbenches run under Icarus Verilog with a behavioural SDRAM that checks the command timing, the mode and bus
+contention, and returns read data between t\ :sub:`AC` and t\ :sub:`OH`.
+The model stores rows 0 to 63 and 2048 to 2111 of each bank, which covers
+the controller's random accesses and the spy's record and raw areas:
 
 * Controller: 256 sequential writes and reads, 4096 random accesses over
   banks and rows and 2100 sequential words across row and bank ends, about
@@ -301,7 +328,7 @@ contention, and returns read data between t\ :sub:`AC` and t\ :sub:`OH`:
   capture stopped), a re-arm, a raw burst of 300 words checked character
   by character, and a lane reset in the middle of a raw burst (overflow
   reported). The record check was seen to fail with the d conversion
-  removed.
+  removed, and with a wrong address for the result words.
 
 Not covered: a system reset during a capture, the flash erase and program
 commands, and the SDRAM I/O timing on the device.
