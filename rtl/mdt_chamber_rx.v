@@ -1,6 +1,7 @@
 // Eight lanes of one chamber: receive, align, deskew, decode, stamp
 //
-// Each lane writes its characters into a 16-entry buffer. The live lanes are
+// Each two lanes decode their code groups in one table in block RAM, and each
+// lane writes its characters into a 16-entry buffer. The live lanes are
 // read together, one character each per chr_tick, whenever all of them have
 // one, so the latest lane sets the pace and the others wait in their buffers.
 // Lanes join the live set only at an orbit marker: a lane with its marker at
@@ -39,16 +40,10 @@ module mdt_chamber_rx #(
 
 localparam [4:0]  HOLD_CYCLES = 5'd20;  // longest wait of the live set for a joining lane
 localparam [11:0] ORBIT       = 12'd3564;
-localparam [9:0]  IDLE        = {2'b01, 8'hBC};
 
 // Lane receivers and buffers
-wire [7:0] chr_valid;
-wire [7:0] chr_k;
-wire [7:0] chr_code_err;
-wire [7:0] chr_disp_err;
 wire [7:0] chr_aligned;
 wire [7:0] chr_realign;
-wire [63:0] chr_data;
 
 reg  [7:0] live;
 reg  [7:0] kill;
@@ -58,7 +53,13 @@ reg  [7:0] at_marker;
 reg  [7:0] head_marker;     // K28.1 at the head, before the register
 reg  [7:0] head_avail;
 reg  [7:0] nearly_full;
-reg  [79:0] head;           // {error, k, byte} per lane
+reg  [79:0] head;           // {class, byte} per lane, straight from the buffer
+
+// Classes of a buffered character
+localparam [1:0] CLASS_DATA   = 2'd0;
+localparam [1:0] CLASS_IDLE   = 2'd1;
+localparam [1:0] CLASS_MARKER = 2'd2;
+localparam [1:0] CLASS_ERROR  = 2'd3;
 
 // Shared tap scan
 wire        miss_tick;
@@ -89,58 +90,40 @@ mdt_lane_tuner #(.LANES(8), .DWELL_BITS(DWELL_BITS)) tuner (
     .restart      (restart)
 );
 
-wire [7:0]  char_valid;
-wire [79:0] char_code;
-wire [15:0] char_start;
-wire [7:0]  char_suspect;
-wire [7:0]  char_first;
+wire [7:0]   cut_valid;
+wire [79:0]  cut_code;
+wire [7:0]   cut_suspect;
+wire [7:0]   cut_first;
+wire [143:0] entry;
 
-// One decoder for each two lanes
+// One decode table in block RAM for each two lanes
 genvar p;
 generate
     for (p = 0; p < 4; p = p + 1) begin : pair
-        wire [7:0] data;
-        wire       k;
-        wire       code_err;
-        wire       disp_err;
-        wire [1:0] start;
-
-        // Deskew works on whole characters, so the bit offset is not needed.
-        /* verilator lint_off UNUSEDSIGNAL */
-        wire [1:0] unused_start = start;
-        /* verilator lint_on UNUSEDSIGNAL */
-
-        mdt_lane_decode #(.LANES(2)) decode (
-            .clk_lane     (clk_lane),
-            .rst_lane     (rst_lane),
-            .char_valid   (char_valid[2*p +: 2]),
-            .char_code    (char_code[20*p +: 20]),
-            .char_start   (char_start[4*p +: 4]),
-            .char_suspect (char_suspect[2*p +: 2]),
-            .char_first   (char_first[2*p +: 2]),
-            .chr_valid    (chr_valid[2*p +: 2]),
-            .chr_data     (data),
-            .chr_k        (k),
-            .chr_code_err (code_err),
-            .chr_disp_err (disp_err),
-            .chr_start    (start)
+        mdt_8b10b_table #(.BLOCK_RAM(1)) decode (
+            .clk     (clk_lane),
+            .code_a  (cut_code[20*p +: 10]),
+            .code_b  (cut_code[20*p + 10 +: 10]),
+            .entry_a (entry[36*p +: 18]),
+            .entry_b (entry[36*p + 18 +: 18])
         );
-
-        assign chr_data[16*p +: 16]  = {data, data};
-        assign chr_k[2*p +: 2]        = {k, k};
-        assign chr_code_err[2*p +: 2] = {code_err, code_err};
-        assign chr_disp_err[2*p +: 2] = {disp_err, disp_err};
     end
 endgenerate
+
+reg  [7:0] look_valid;
+reg  [8:0] look_char [0:7];     // {is_k, byte} for the spy
 
 genvar l;
 generate
     for (l = 0; l < 8; l = l + 1) begin : lane
         wire [6:0] tap;
+        wire [1:0] start;
 
-        // The tap only matters to the fixed latency of the right side.
+        // The tap only matters to the fixed latency of the right side, and
+        // deskew works on whole characters, so the bit offset is not needed.
         /* verilator lint_off UNUSEDSIGNAL */
-        wire [6:0] unused_tap = tap;
+        wire [6:0] unused_tap   = tap;
+        wire [1:0] unused_start = start;
         /* verilator lint_on UNUSEDSIGNAL */
 
         mdt_lane_path rx (
@@ -159,63 +142,102 @@ generate
             .park_load    (park_load[l]),
             .park_steps   (park_steps),
             .restart      (restart[l]),
-            .char_valid   (char_valid[l]),
-            .char_code    (char_code[10*l +: 10]),
-            .char_start   (char_start[2*l +: 2]),
-            .char_suspect (char_suspect[l]),
-            .char_first   (char_first[l]),
+            .cut_valid    (cut_valid[l]),
+            .cut_code     (cut_code[10*l +: 10]),
+            .cut_start    (start),
+            .cut_suspect  (cut_suspect[l]),
+            .cut_first    (cut_first[l]),
             .aligned      (chr_aligned[l]),
             .ev_realign   (chr_realign[l]),
             .tap          (tap)
         );
 
-        // K27.7 belongs to the pretrigger and segment lanes only
-        wire       wrong_k = chr_k[l] && chr_data[8*l +: 8] == 8'hFB;
-        wire       bad     = chr_code_err[l] || chr_disp_err[l] || wrong_k;
-        wire       flush   = rst_lane || !chr_aligned[l] || chr_realign[l];
+        // Table read, then one register stage, because the block RAM output
+        // arrives too late in the cycle for the checks behind it.
+        reg        read_valid;
+        reg        read_suspect;
+        reg        read_first;
+        reg        look_suspect;
+        reg        look_first;
+        reg  [6:0] look_check;      // entry bits 17 and 15 to 10
+        reg        rd;
 
-        // {marker, error, k, byte}
-        reg  [10:0] buffer [0:15];
-        reg  [4:0]  write_ptr;
-        reg  [4:0]  read_ptr;
+        // bits 9 and 16 are the plain decoder's
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire [17:0] table_entry = entry[18*l +: 18];
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        always @(posedge clk_lane) begin
+            read_valid   <= cut_valid[l] && !rst_lane;
+            read_suspect <= cut_suspect[l];
+            read_first   <= cut_first[l];
+
+            look_valid[l] <= read_valid && !rst_lane;
+            look_suspect  <= read_suspect;
+            look_first    <= read_first;
+            look_char[l]  <= table_entry[8:0];
+            look_check    <= {table_entry[17], table_entry[15:10]};
+        end
+
+        // Disparity and character checks. The running disparity is stale
+        // after a new boundary, so the first character behind one is not
+        // judged on it. K27.7 belongs to the pretrigger and segment lanes.
+        wire       code_err = look_check[6] || look_suspect;
+        wire       disp_err = (rd ? look_check[0] : look_check[1]) && !look_first;
+        wire       bad      = code_err || disp_err;
+        wire [1:0] kind     = bad           ? CLASS_ERROR :
+                              look_check[4] ? CLASS_IDLE :
+                              look_check[5] ? CLASS_MARKER : CLASS_DATA;
+
+        // a wrong code still sets the disparity it carries
+        always @(posedge clk_lane)
+            if (rst_lane)
+                rd <= 1'b0;
+            else if (look_valid[l] && (look_check[2] || look_check[3]))
+                rd <= look_check[2];
+
+        wire       flush = rst_lane || !chr_aligned[l] || chr_realign[l];
+
+        reg  [9:0] buffer [0:15];
+        reg  [4:0] write_ptr;
+        reg  [4:0] read_ptr;
         // fill never exceeds 16, and its lowest bit decides nothing
         /* verilator lint_off UNUSEDSIGNAL */
-        wire [4:0]  fill = write_ptr - read_ptr;
+        wire [4:0] fill = write_ptr - read_ptr;
         /* verilator lint_on UNUSEDSIGNAL */
-        wire [10:0] entry = buffer[read_ptr[3:0]];
-        wire        marker = !bad && chr_k[l] && chr_data[8*l +: 8] == 8'h3C;
+        wire [9:0] buffer_head = buffer[read_ptr[3:0]];
 
         always @(*) begin
-            head_avail[l]  = write_ptr != read_ptr && !flush;
-            head_marker[l] = write_ptr != read_ptr && !flush && entry[10];
+            head_avail[l]     = write_ptr != read_ptr && !flush;
+            head_marker[l]    = write_ptr != read_ptr && !flush && buffer_head[9:8] == CLASS_MARKER;
+            head[10*l +: 10]  = buffer_head;
         end
 
         always @(posedge clk_lane) begin
-            if (chr_valid[l] && !flush)
-                buffer[write_ptr[3:0]] <= {marker, bad, chr_k[l], chr_data[8*l +: 8]};
+            if (look_valid[l] && !flush)
+                buffer[write_ptr[3:0]] <= {kind, look_char[l][7:0]};
 
             if (flush) begin
                 write_ptr <= 5'd0;
                 read_ptr  <= 5'd0;
             end else begin
-                if (chr_valid[l] && !fill[4])
+                if (look_valid[l] && !fill[4])
                     write_ptr <= write_ptr + 5'd1;
                 if (pop[l])
                     read_ptr <= read_ptr + 5'd1;
             end
 
-            avail[l]           <= head_avail[l];
-            at_marker[l]       <= head_marker[l];
-            nearly_full[l]     <= fill[4] || fill[3:1] == 3'b111;
-            head[10*l +: 10]   <= entry[9:0];
+            avail[l]       <= head_avail[l];
+            at_marker[l]   <= head_marker[l];
+            nearly_full[l] <= fill[4] || fill[3:1] == 3'b111;
 
-            ev_code_err[l] <= chr_valid[l] && (chr_code_err[l] || wrong_k) && !rst_lane;
-            ev_disp_err[l] <= chr_valid[l] && chr_disp_err[l] && !rst_lane;
+            ev_code_err[l] <= look_valid[l] && code_err && !rst_lane;
+            ev_disp_err[l] <= look_valid[l] && disp_err && !rst_lane;
             ev_realign[l]  <= chr_realign[l] && !rst_lane;
         end
 
         // a full buffer on a live lane means lost characters
-        always @(*) kill[l] = flush || (chr_valid[l] && fill[4]);
+        always @(*) kill[l] = flush || (look_valid[l] && fill[4]);
     end
 endgenerate
 
@@ -397,10 +419,10 @@ always @(posedge clk_lane) begin
     end
 end
 
-// Word assembly
+// Word assembly. The bytes of a word are shifted straight into word_data,
+// which is only read with word_valid.
 reg  [15:0]  bytes;         // 2 bits per lane
 reg  [7:0]   hunting;       // wait for an idle before the next word
-reg  [191:0] partial;       // 24 bits per lane
 integer      m;
 
 always @(posedge clk_lane) begin
@@ -415,40 +437,45 @@ always @(posedge clk_lane) begin
             bytes[2*m +: 2] <= 2'd0;
             hunting[m]      <= 1'b1;
         end else if (word_pop[m]) begin
-            if (word_char[10*m + 9]) begin
+            case (word_char[10*m + 8 +: 2])
+            CLASS_ERROR: begin
                 bytes[2*m +: 2] <= 2'd0;
                 hunting[m]      <= 1'b1;
-            end else if (word_char[10*m +: 10] == IDLE) begin
+            end
+            CLASS_IDLE: begin
                 bytes[2*m +: 2] <= 2'd0;
                 hunting[m]      <= 1'b0;
-            end else if (word_char[10*m + 8] || hunting[m]) begin
-                hunting[m] <= hunting[m];
-            end else if (bytes[2*m +: 2] == 2'd3) begin
-                word_valid[m]         <= 1'b1;
-                word_data[32*m +: 32] <= {partial[24*m +: 24], word_char[10*m +: 8]};
-                bytes[2*m +: 2]       <= 2'd0;
-            end else begin
-                partial[24*m +: 24] <= {partial[24*m +: 16], word_char[10*m +: 8]};
-                bytes[2*m +: 2]     <= bytes[2*m +: 2] + 2'd1;
             end
+            CLASS_MARKER: ;
+            default:
+                if (!hunting[m]) begin
+                    word_valid[m]         <= bytes[2*m +: 2] == 2'd3;
+                    word_data[32*m +: 32] <= {word_data[32*m +: 24], word_char[10*m +: 8]};
+                    bytes[2*m +: 2]       <= bytes[2*m +: 2] + 2'd1;
+                end
+            endcase
         end
     end
 end
 
 assign ev_word = word_valid;
 
-// Spy tap
-// The two lanes of a pair share their character bus.
-wire [8:0] pair_char [0:3];
+// Spy tap. The lane select is decoded into a register first, because an
+// AND-OR over one-hot selects takes fewer LUTs than an 8:1 multiplexer.
+reg  [7:0] spy_pick;
+reg  [8:0] spy_or;
+integer    n;
 
-assign pair_char[0] = {chr_k[0], chr_data[7:0]};
-assign pair_char[1] = {chr_k[2], chr_data[23:16]};
-assign pair_char[2] = {chr_k[4], chr_data[39:32]};
-assign pair_char[3] = {chr_k[6], chr_data[55:48]};
+always @(*) begin
+    spy_or = 9'd0;
+    for (n = 0; n < 8; n = n + 1)
+        spy_or = spy_or | (look_char[n] & {9{spy_pick[n]}});
+end
 
 always @(posedge clk_lane) begin
-    spy_valid <= chr_valid[spy_sel] && !rst_lane;
-    spy_char  <= pair_char[spy_sel[2:1]];
+    spy_pick  <= 8'd1 << spy_sel;
+    spy_valid <= (look_valid & spy_pick) != 8'd0 && !rst_lane;
+    spy_char  <= spy_or;
 end
 
 endmodule

@@ -41,11 +41,11 @@ wire [3:0] judged_phase;
 wire       park_load;
 wire [6:0] park_steps;
 wire       restart;
-wire       char_valid;
-wire [9:0] char_code;
-wire [1:0] char_start;
-wire       char_suspect;
-wire       char_first;
+wire       cut_valid;
+wire [9:0] cut_code;
+wire [1:0] cut_start;
+wire       cut_suspect;
+wire       cut_first;
 
 mdt_lane_tuner #(.LANES(1), .DWELL_BITS(DWELL_BITS)) tuner (
     .clk_lane     (clk_lane),
@@ -79,17 +79,31 @@ mdt_lane_path path (
     .park_load    (park_load),
     .park_steps   (park_steps),
     .restart      (restart),
-    .char_valid   (char_valid),
-    .char_code    (char_code),
-    .char_start   (char_start),
-    .char_suspect (char_suspect),
-    .char_first   (char_first),
+    .cut_valid    (cut_valid),
+    .cut_code     (cut_code),
+    .cut_start    (cut_start),
+    .cut_suspect  (cut_suspect),
+    .cut_first    (cut_first),
     .aligned      (aligned),
     .ev_realign   (ev_realign),
     .tap          (tap)
 );
 
-mdt_lane_decode #(.LANES(1)) decode (
+reg        char_valid;
+reg  [9:0] char_code;
+reg  [1:0] char_start;
+reg        char_suspect;
+reg        char_first;
+
+always @(posedge clk_lane) begin
+    char_valid   <= cut_valid;
+    char_code    <= cut_code;
+    char_start   <= cut_start;
+    char_suspect <= cut_suspect;
+    char_first   <= cut_first;
+end
+
+mdt_lane_decode decode (
     .clk_lane     (clk_lane),
     .rst_lane     (rst_lane),
     .char_valid   (char_valid),
@@ -136,12 +150,12 @@ module mdt_lane_path (
     input  wire [6:0]   park_steps,
     input  wire         restart,
 
-    // cut characters, not yet decoded
-    output reg          char_valid,
-    output reg  [9:0]   char_code,
-    output reg  [1:0]   char_start,
-    output reg          char_suspect,
-    output reg          char_first,     // first one behind a new boundary
+    // cut characters, not yet decoded or registered
+    output wire         cut_valid,
+    output reg  [9:0]   cut_code,
+    output wire [1:0]   cut_start,
+    output wire         cut_suspect,
+    output wire         cut_first,      // first one behind a new boundary
 
     output wire         aligned,
     output wire         ev_realign,
@@ -431,8 +445,9 @@ always @(posedge clk_lane) begin
         if (moving) begin
             move_phase <= move_phase + 2'd1;
             delay_move <= move_phase == 2'd1 || move_phase == 2'd2;
+            // plus or minus one through a single carry chain
             if (move_phase == 2'd3)
-                tap_count <= delay_down ? tap_count - 7'd1 : tap_count + 7'd1;
+                tap_count <= tap_count + {{6{delay_down}}, 1'b1};
         end else begin
             move_phase <= 2'd0;
             delay_move <= 1'b0;
@@ -455,21 +470,22 @@ wire [1:0]  start_bit = {phase[2], phase[0]};
 wire        cut = tracking && phase >= 4'd2 && phase <= 4'd5 && !rst_lane;
 reg         armed;
 
+// Shifted in two steps of one and two bits, which maps to fewer LUTs than
+// a 4:1 multiplexer for each bit.
+wire [11:0] cut_half = start_bit[0] ? char_window[12:1] : char_window[11:0];
+
+always @(*)
+    cut_code = start_bit[1] ? cut_half[11:2] : cut_half[9:0];
+
 // Characters cut while a comma off the boundary waits for confirmation are
 // marked as code errors. A one-bit slip decodes into valid-looking bytes
 // often enough that whole words could otherwise get through.
-always @(posedge clk_lane) begin
-    char_valid   <= cut;
-    char_suspect <= pending;
-    char_first   <= cut && (armed || boundary_new);
-    case (start_bit)
-        2'd0: char_code <= char_window[9:0];
-        2'd1: char_code <= char_window[10:1];
-        2'd2: char_code <= char_window[11:2];
-        default: char_code <= char_window[12:3];
-    endcase
-    char_start <= start_bit;
+assign cut_valid   = cut;
+assign cut_start   = start_bit;
+assign cut_suspect = pending;
+assign cut_first   = cut && (armed || boundary_new);
 
+always @(posedge clk_lane) begin
     if (rst_lane)
         armed <= 1'b1;
     else if (armed || boundary_new)
@@ -656,6 +672,9 @@ reg        run_same;
 reg  [6:0] new_length;
 reg        new_bounded;
 
+// Half a UI above or below the edge in one adder, where 85 is -43 in seven bits
+wire [6:0] from_edge = new_length + ((new_length > HALF_UI) ? 7'd85 : HALF_UI - 7'd1);
+
 wire [3:0] pos_sum = now_phase + judge_frame;
 wire [3:0] pos     = (pos_sum >= 4'd10) ? pos_sum - 4'd10 : pos_sum;
 
@@ -664,6 +683,17 @@ localparam [31:0]          LAST_INDEX = LANES - 1;
 localparam [LANE_BITS-1:0] LAST_LANE  = LAST_INDEX[LANE_BITS-1:0];
 wire [LANES-1:0] lane_select = FIRST_LANE << eval_lane;
 wire       last_lane = eval_lane == LAST_LANE;
+
+// An AND-OR over the one-hot lane select maps to fewer LUTs than an indexed
+// multiplexer.
+reg  [3:0] pick_phase;
+integer    q;
+
+always @(*) begin
+    pick_phase = 4'd0;
+    for (q = 0; q < LANES; q = q + 1)
+        pick_phase = pick_phase | (judged_phase[4*q +: 4] & {4{lane_select[q]}});
+end
 
 always @(posedge clk_lane) begin
     park_load  <= {LANES{1'b0}};
@@ -683,8 +713,8 @@ always @(posedge clk_lane) begin
 
         case (eval_phase)
         2'd0: begin
-            now_good     <= judged_good[eval_lane];
-            now_phase    <= judged_phase[4*eval_lane +: 4];
+            now_good     <= (judged_good & lane_select) != {LANES{1'b0}};
+            now_phase    <= pick_phase;
             now_in_round <= (round & lane_select) != {LANES{1'b0}};
             {prev_good, prev_pos, prev_length, prev_bounded} <= run_read;
         end
@@ -728,10 +758,8 @@ always @(posedge clk_lane) begin
                 park_load  <= lane_select;
                 if (!new_bounded)
                     park_steps <= 7'd63;
-                else if (new_length > HALF_UI)
-                    park_steps <= new_length - HALF_UI - 7'd1;
                 else if (new_length != 7'd0)
-                    park_steps <= new_length + HALF_UI - 7'd1;
+                    park_steps <= from_edge;
                 else begin
                     park_load <= {LANES{1'b0}};
                     restart   <= lane_select;
@@ -750,120 +778,44 @@ end
 endmodule
 
 
-// Decoder for one lane, or shared by two lanes of a chamber
-//
-// A lane cuts at most one character every two cycles, except for one pair in
-// consecutive cycles when its boundary moves. Two lanes therefore fit one
-// decoder if each has a one-character hold: held characters go first (lane 0
-// before lane 1), then new ones, and whatever is not taken is held. Shared,
-// a character can leave up to two cycles later than it would alone. The
-// decoder keeps one running disparity per lane.
+// Decoder behind a single lane path, as in the pretrigger receivers
 /* verilator lint_off DECLFILENAME */
-module mdt_lane_decode #(
-    parameter LANES = 1             // 1 or 2
-) (
-    input  wire                 clk_lane,
-    input  wire                 rst_lane,
+module mdt_lane_decode (
+    input  wire         clk_lane,
+    input  wire         rst_lane,
 
-    input  wire [LANES-1:0]     char_valid,
-    input  wire [10*LANES-1:0]  char_code,
-    input  wire [2*LANES-1:0]   char_start,
-    input  wire [LANES-1:0]     char_suspect,
-    input  wire [LANES-1:0]     char_first,
+    input  wire         char_valid,
+    input  wire [9:0]   char_code,
+    input  wire [1:0]   char_start,
+    input  wire         char_suspect,
+    input  wire         char_first,
 
-    // lane l delivers when chr_valid[l] is high, the rest is shared
-    output wire [LANES-1:0]     chr_valid,
-    output wire [7:0]           chr_data,
-    output wire                 chr_k,
-    output wire                 chr_code_err,
-    output wire                 chr_disp_err,
-    output wire [1:0]           chr_start
+    output wire         chr_valid,
+    output wire [7:0]   chr_data,
+    output wire         chr_k,
+    output wire         chr_code_err,
+    output wire         chr_disp_err,
+    output wire [1:0]   chr_start
 );
 /* verilator lint_on DECLFILENAME */
 
-reg        pick_valid;
-reg        pick_lane;
-reg  [9:0] pick_code;
-reg  [1:0] pick_start;
-reg        pick_suspect;
-reg        pick_first;
-
-generate
-    if (LANES == 1) begin : single
-        always @(*) begin
-            pick_valid   = char_valid[0];
-            pick_lane    = 1'b0;
-            pick_code    = char_code[9:0];
-            pick_start   = char_start[1:0];
-            pick_suspect = char_suspect[0];
-            pick_first   = char_first[0];
-        end
-    end else begin : shared
-        // {first, suspect, start, code} per lane
-        reg  [1:0]  held;
-        reg  [13:0] hold0;
-        reg  [13:0] hold1;
-        reg  [1:0]  lost;       // a held character was overwritten
-        wire [13:0] arrive0 = {char_first[0], char_suspect[0], char_start[1:0], char_code[9:0]};
-        wire [13:0] arrive1 = {char_first[1], char_suspect[1], char_start[3:2], char_code[19:10]};
-        wire        take_held0 = held[0];
-        wire        take_held1 = !held[0] && held[1];
-        wire        take_new0  = held == 2'b00 && char_valid[0];
-        wire        take_new1  = held == 2'b00 && !char_valid[0] && char_valid[1];
-        reg  [13:0] pick;
-
-        always @(*) begin
-            if (held[0])
-                pick = hold0;
-            else if (held[1])
-                pick = hold1;
-            else if (char_valid[0])
-                pick = arrive0;
-            else
-                pick = arrive1;
-            pick_valid   = held != 2'b00 || char_valid != 2'b00;
-            pick_lane    = take_held1 || take_new1;
-            pick_code    = pick[9:0];
-            pick_start   = pick[11:10];
-            pick_suspect = pick[12] || (take_held0 && lost[0]) || (take_held1 && lost[1]);
-            pick_first   = pick[13];
-        end
-
-        // A third character of one lane within two cycles only comes from
-        // garbled input. The held one is then replaced, and the one that
-        // replaces it is marked as a code error.
-        always @(posedge clk_lane) begin
-            if (char_valid[0] && !take_new0) begin
-                hold0   <= arrive0;
-                lost[0] <= held[0] && !take_held0;
-            end
-            if (char_valid[1] && !take_new1) begin
-                hold1   <= arrive1;
-                lost[1] <= held[1] && !take_held1;
-            end
-
-            if (rst_lane)
-                held <= 2'b00;
-            else
-                held <= {(held[1] && !take_held1) || (char_valid[1] && !take_new1),
-                         (held[0] && !take_held0) || (char_valid[0] && !take_new0)};
-        end
-    end
-endgenerate
-
 wire       dec_valid;
-wire       dec_lane;
 wire [7:0] dec_data;
 wire       dec_k;
 wire       dec_code_err;
 wire       dec_disp_err;
 
+// only lane 0 of the decoder is used
+/* verilator lint_off UNUSEDSIGNAL */
+wire       dec_lane;
+/* verilator lint_on UNUSEDSIGNAL */
+
 mdt_8b10b_dec decoder (
     .clk          (clk_lane),
     .rst          (rst_lane),
-    .in_valid     (pick_valid),
-    .in_lane      (pick_lane),
-    .in_code      (pick_code),
+    .in_valid     (char_valid),
+    .in_lane      (1'b0),
+    .in_code      (char_code),
     .out_valid    (dec_valid),
     .out_lane     (dec_lane),
     .out_data     (dec_data),
@@ -878,9 +830,9 @@ reg  [2:0] suspect_pipe;
 reg  [2:0] first_pipe;
 
 always @(posedge clk_lane) begin
-    start_pipe   <= {start_pipe[3:0], pick_start};
-    suspect_pipe <= {suspect_pipe[1:0], pick_suspect};
-    first_pipe   <= {first_pipe[1:0], pick_first};
+    start_pipe   <= {start_pipe[3:0], char_start};
+    suspect_pipe <= {suspect_pipe[1:0], char_suspect};
+    first_pipe   <= {first_pipe[1:0], char_first};
 end
 
 // The running disparity is stale after a new boundary, so the first
@@ -893,16 +845,6 @@ assign chr_code_err = dec_code_err || (dec_k && !k_known) || suspect_pipe[2];
 assign chr_disp_err = dec_disp_err && !first_pipe[2];
 assign chr_start    = start_pipe[5:4];
 
-generate
-    if (LANES == 1) begin : single_out
-        // only lane 0 exists
-        /* verilator lint_off UNUSEDSIGNAL */
-        wire unused_lane = dec_lane;
-        /* verilator lint_on UNUSEDSIGNAL */
-        assign chr_valid = dec_valid;
-    end else begin : shared_out
-        assign chr_valid = {dec_valid && dec_lane, dec_valid && !dec_lane};
-    end
-endgenerate
+assign chr_valid    = dec_valid;
 
 endmodule

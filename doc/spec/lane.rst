@@ -10,14 +10,15 @@ and stamps them. The two pretrigger lanes use ``mdt_lane_rx`` directly. The
 8b/10b encoder for the segment lanes and the decoder used here are
 ``mdt_8b10b_enc`` and ``mdt_8b10b_dec``.
 
-A receiver is built from three modules in ``mdt_lane_rx.v``. The lane path
+A receiver is built from modules in ``mdt_lane_rx.v``. The lane path
 (``mdt_lane_path``) holds everything that must run at line rate for one lane:
 the DELAYF and IDDRX2F, the comma search, the boundary tracking, the tap
 mover and the character cut. The tuner (``mdt_lane_tuner``) runs the tap scan
-and its arithmetic for up to eight lanes, because tuning is slow and rare. The
-decode stage (``mdt_lane_decode``) runs the 8b/10b decoder for one lane or for
-two. ``mdt_lane_rx`` is one lane path with its own tuner and decoder, while
-``mdt_chamber_rx`` has eight lane paths, one tuner and four decoders.
+and its arithmetic for up to eight lanes, because tuning is slow and rare.
+``mdt_lane_rx`` is one lane path with its own tuner and a decoder in logic
+(``mdt_lane_decode`` around ``mdt_8b10b_dec``). ``mdt_chamber_rx`` has eight
+lane paths, one tuner and four decode tables in block RAM, each read by two
+lanes through its two ports.
 
 Bits on the wire are numbered in time order: bit 0 of an IDDRX2F word
 (``Q0``) and bit 0 of a 10-bit code group (``a`` of ``abcdei fghj``) are the
@@ -75,11 +76,11 @@ lane keeps two phase registers, the boundary and the pending boundary, and
 no adder or bit count, which is cheaper than absolute positions.
 
 A character whose boundary falls in the fifth word (boundary phase 2 to 5,
-first bit at phase - 2) is cut out of the last 13 bits, then decoded in three
-cycles. At most one character can start in a word, so the receiver keeps up
-with the line at every character, and a character is delivered 2.5 cycles
-after the previous one on average. Two characters come in consecutive cycles
-only when the boundary moves.
+first bit at phase - 2) is cut out of the last 13 bits. ``mdt_lane_rx``
+registers it and decodes it in three more cycles. At most one character can
+start in a word, so the receiver keeps up with the line at every character,
+and a character is delivered 2.5 cycles after the previous one on average.
+Two characters come in consecutive cycles only when the boundary moves.
 
 The output timing is fixed: the first bit of a character is bit
 ``chr_start`` of the IDDRX2F word captured exactly ``RX_LATENCY`` = 9
@@ -87,9 +88,8 @@ The output timing is fixed: the first bit of a character is bit
 the alignment. For example, if ``chr_valid`` is high in the cycle after edge
 109 and ``chr_start`` is 2, the character began with ``Q2`` of the word the
 IDDRX2F captured at edge 100. The pretrigger receiver uses this to place a
-frame start to one UI. The figure holds for ``mdt_lane_rx``, which has its
-own decoder. Inside ``mdt_chamber_rx`` a shared decoder can add up to two
-cycles, see below.
+frame start to one UI. The figure holds for ``mdt_lane_rx``. Inside
+``mdt_chamber_rx`` the decode takes two cycles less, see below.
 
 Delay tuning
 ~~~~~~~~~~~~
@@ -218,19 +218,40 @@ out_code[9:0]  out   Code group, bit 0 first on the wire. Valid from the edge th
 is three cycles (input register, lookup, check) and it takes one code per
 cycle. It keeps one running disparity for each of two lanes, chosen by
 ``in_lane`` and returned with the result on ``out_lane``. A single lane ties
-``in_lane`` low. It looks up both sub-blocks and checks the code at the
-disparity the sub-blocks require, so a code is accepted exactly when the
-encoder can produce it at the current disparity of its lane.
+``in_lane`` low. A code is accepted exactly when the encoder can produce it
+at the current disparity of its lane.
 
-``mdt_lane_decode`` puts the decoder behind one or two lane paths. With two
-lanes, each lane has a hold for one character. A held character goes first
-(lane 0 before lane 1), then a new one (lane 0 before lane 1), and a new
-character that is not taken is held. A lane cuts at most one character every
-two cycles, and two in a row only when its boundary moves, so with boundary
-moves at least four cycles apart no character is ever lost and none waits
-more than two cycles. Moves that close together need commas less than ten
-bits apart, which only garbled input gives. If it happens, the held
-character is replaced and the one that replaced it carries ``chr_code_err``.
+The lookup is ``mdt_8b10b_table``, an 18-bit entry for each of the 1024 code
+groups. Everything in the entry depends on the code group alone. A code that
+is valid at one disparity only is checked at that disparity, and every other
+code is valid at both or at neither, so the code error needs no disparity.
+The check stage then picks the disparity error for the running disparity of
+the lane and updates it. A wrong code still sets the disparity it carries.
+
+=====  ==========================================================
+Bits   Entry
+=====  ==========================================================
+7:0    Byte (HGF EDCBA)
+8      Control character
+9      Code error
+10     Disparity error when the running disparity is positive
+11     Disparity error when the running disparity is negative
+12     The code leaves the running disparity positive
+13     The code leaves the running disparity negative
+14     K28.5
+15     K28.1
+16     Control character other than K28.5, K28.1 and K27.7
+17     Code error, or control character other than K28.5 and K28.1
+=====  ==========================================================
+
+With the parameter ``BLOCK_RAM`` at 0 the table is logic (``mdt_8b10b_dec``
+uses it so). With 1 it is one DP16KD in 1024 x 18 mode with two read ports,
+as in the chamber receiver. Both forms register the entry once. The block RAM
+contents are the constant ``TABLE`` in ``mdt_8b10b_dec.v``, written by
+``flow/decode_table.py`` from the same rules as the function
+``table_entry``. We keep the constant because yosys needs about 16 minutes to
+evaluate the function for all 1024 codes. Every simulation compares the two
+at time zero and stops with an error if they differ.
 
 Chamber receiver
 ----------------
@@ -247,7 +268,8 @@ rst_lane           in    Synchronous reset. All lanes retune, the live set empti
 lane_in[7:0]       in    The chamber's eight lanes from the LVDS input buffers
 chr_tick           out   One character period of the chamber grid
 word_valid[7:0]    out   Lane l completed a hit word at this tick
-word_data[255:0]   out   Word of lane l in bits ``32 l + 31`` to ``32 l``
+word_data[255:0]   out   Word of lane l in bits ``32 l + 31`` to ``32 l``, valid with
+                         ``word_valid``
 stamp[11:0]        out   Arrival stamp of the words of this tick
 synced             out   At least one live lane, stamps valid
 lane_dead[7:0]     out   Lane outside the live set
@@ -257,7 +279,8 @@ ev_disp_err[7:0]   out   Lane delivered a character with a disparity error
 ev_realign[7:0]    out   ``ev_realign`` of the lane receiver
 ev_orbit           out   Marker tick, with ``chr_tick``
 spy_sel[2:0]       in    Lane for the spy tap
-spy_valid          out   Character of lane ``spy_sel``, one cycle after the receiver
+spy_valid          out   Character of lane ``spy_sel``, one cycle after its registered
+                         table entry. A new ``spy_sel`` applies one cycle later.
 spy_char[8:0]      out   ``{is_k, byte}``, taken before the deskew
 =================  ====  ===============================================================
 
@@ -269,11 +292,26 @@ receivers) and ``DEAD_CYCLES`` (default 24,576).
 Deskew and the character tick
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lanes 2p and 2p + 1 share decoder p, so the characters of a pair leave the
-decoder on one bus with a valid flag for each lane. A character can reach its
-buffer up to two cycles later than it would with a decoder of its own, which
-the deskew absorbs like any other skew. Each lane writes its decoded
-characters into its own 16-entry buffer in distributed RAM. The lanes that take part in the chamber form the live set.
+Lanes 2p and 2p + 1 read decode table p in block RAM, each through a port
+of its own. The cut code group goes straight to the address of the table, and
+the entry is registered once in the fabric, because the block RAM output
+comes about 4.1 ns after the clock and leaves too little of the cycle for the
+checks behind it. The next cycle checks the disparity and sorts the
+character into one of four classes:
+
+======  ===============================================================
+Class   Character
+======  ===============================================================
+error   Code or disparity error, control character other than K28.5 and
+        K28.1, or cut while a boundary move was pending
+idle    K28.5
+marker  K28.1
+data    Any data character
+======  ===============================================================
+
+Each lane writes the class and the byte of its characters into its own
+16-entry buffer in distributed RAM. The lanes that take part in the chamber
+form the live set.
 The read side decides every other cycle, because the head flags are
 registered and lag the read pointer by one cycle. A decision reads one
 character from every live lane (a chr_tick) when all live lanes have one
@@ -335,10 +373,11 @@ Word assembly and stamps
 
 Behind the deskew each live lane collects four data characters into a word,
 most significant byte first, and asserts ``word_valid`` at the tick of the
-fourth. K28.1 is skipped inside a word. K28.5 inside a word drops the partial
-word. A character with a code or disparity error, or K27.7, drops the partial
-word and stops assembly until the next K28.5, because the word boundary is
-lost. A lane also waits for a K28.5 after it joins.
+fourth. The bytes are shifted into ``word_data`` as they come, so
+``word_data`` holds the word only at that tick and until the next one. K28.1
+is skipped inside a word. K28.5 inside a word drops the partial word. A
+character of the error class drops the partial word and stops assembly until
+the next K28.5, because the word boundary is lost. A lane also waits for a K28.5 after it joins.
 
 The stamp follows the character index i from the last marker tick (the
 marker is i = 0) as ``floor(5 i / 6) mod 3564``, with a counter modulo 6 and
@@ -359,46 +398,43 @@ Measured figures
 Resources
 ~~~~~~~~~
 
-Yosys ``synth_ecp5 -nowidelut`` of each module alone (flattened), with the
-DELAYF replaced by a wire and the IDDRX2F by four fabric flops, as for the
-timing runs below. The earlier design is the one with a tuner and a decoder
-in every lane.
+Yosys ``synth_ecp5 -nowidelut`` of each module alone, flattened, with the
+DELAYF and IDDRX2F left as device cells. Logic cells count a CCU2C as two
+and a TRELLIS_DPR16X4 as three. The earlier design is the one with a shared
+decoder in logic for each pair of lanes.
 
-=====================  =========  =====  =======  =====  ========================
-Module                 LUT4       CCU2C  DPR16X4  FF     Earlier design
-=====================  =========  =====  =======  =====  ========================
-mdt_8b10b_dec          131        0      0        57     122 LUT4, 53 FF
-mdt_lane_path          155        12     0        92
-mdt_lane_tuner (8)     207        30     4        124
-mdt_lane_rx            403        42     0        257    384 LUT4, 42 CCU2C,
-                                                         225 FF
-mdt_chamber_rx         2,514      153    28       2,066  3,635 LUT4, 427 CCU2C,
-                                                         24 DPR16X4, 2,654 FF
-=====================  =========  =====  =======  =====  ========================
+==============  =======  =====  =======  ======  =====  ==================
+Module          LUT4     CCU2C  DPR16X4  Cells   FF     Earlier design
+==============  =======  =====  =======  ======  =====  ==================
+mdt_8b10b_dec   143      0      0        143     49     131 cells, 57 FF
+mdt_lane_rx     399      35     0        469     244    486 cells, 252 FF
+mdt_chamber_rx  1,894    182    28       2,342   1,539  3,210 cells,
+                                                        2,083 FF
+==============  =======  =====  =======  ======  =====  ==================
 
-After placement of one chamber, nextpnr counts 3,166 TRELLIS_COMB, 28
-TRELLIS_RAMW and 2,066 TRELLIS_FF, against 5,099 TRELLIS_COMB, 24
-TRELLIS_RAMW and 2,654 TRELLIS_FF before. The 24 chamber lanes therefore take
-about 9,500 TRELLIS_COMB instead of 15,300. That is still above the 8,000
-set for this work and the 6,000 that the requirements estimate. A standalone
-``mdt_lane_rx`` comes to 533 TRELLIS_COMB (608 before).
+The chamber receiver also takes 4 DP16KD (none before), so the three
+chambers take 12. The 24 chamber lanes come to 7,026 logic cells and 4,617
+FF, against 9,630 and 6,249 before. That is still above the 2,000 cells per
+chamber (250 per lane) set for this work and the 6,000 that the
+requirements estimate for all lanes. The flip-flops are within the 1,600 per
+chamber set for this work.
 
-The top-level flow maps units without flattening (``-noflatten``). There the
-chamber comes to 2,814 LUT4, 217 CCU2C, 28 DPR16X4 and 2,210 FF (3,759, 427,
-24 and 2,742 before), because unused outputs of the submodules are not
-trimmed. Its parts are then:
+Mapped without flattening (``-noflatten``), as the top-level flow does, the
+chamber comes to 1,889 LUT4, 182 CCU2C, 28 DPR16X4 and 1,546 FF. Its parts
+are then:
 
-==============================  =====  =====  =======  =====
-Part of one chamber             LUT4   CCU2C  DPR16X4  FF
-==============================  =====  =====  =======  =====
-Eight lane paths                1,296  96     0        696
-Four decode stages (pairs)      752    0      0        400
-Tuner                           207    30     4        124
-Deskew, live set, words, spy    551    91     24       926
-==============================  =====  =====  =======  =====
+==============================  ======  =====  ===============  =====
+Part of one chamber             Cells   FF     Earlier cells    FF
+==============================  ======  =====  ===============  =====
+Eight lane paths                1,256   576    1,488            696
+Four decode stages              0       0      752              400
+Tuner                           258     124    279              124
+Checks, deskew, words, spy      823     846    798              926
+==============================  ======  =====  ===============  =====
 
-A decode stage is the decoder (131 LUT4) and the hold and select of its pair
-(57 LUT4).
+The cells saved in the lane paths come from the tap counter, which now adds
+plus or minus one in a single carry chain where it had one chain for each
+direction, and from the character cut, which shifts in two steps.
 
 Timing
 ~~~~~~
@@ -409,112 +445,127 @@ nextpnr refuses a DELAYF that is not driven by a top-level pad, so for these
 runs the DELAYF was replaced by a wire and the IDDRX2F by four fabric flops.
 All logic in the ``clk_lane`` domain is the real RTL.
 
-==============  ====  ========================  ==================
-Module          Seed  clk_lane after routing    Earlier design
-==============  ====  ========================  ==================
-mdt_chamber_rx  1     166.0 MHz                 169.3 MHz
-mdt_chamber_rx  2     172.2 MHz                 169.1 MHz
-mdt_chamber_rx  3     167.4 MHz                 166.4 MHz
-mdt_lane_rx     1     203.0 MHz
-==============  ====  ========================  ==================
+==============  ====  ======================  ====================
+Module          Seed  clk_lane after routing  Earlier design
+==============  ====  ======================  ====================
+mdt_chamber_rx  1     172.7 MHz               166.0 MHz
+mdt_chamber_rx  2     170.5 MHz               172.2 MHz
+mdt_lane_rx     1     170.9 MHz               203.0 MHz
+==============  ====  ======================  ====================
 
-The earlier figures are from the previous version of this page. A rerun of
-seed 1 on the earlier design gave 167.1 MHz. The longest path is the read decision of the chamber (from
-``marker_checked`` through ``tick`` to ``live`` or a read pointer), mostly
-routing.
+The earlier figures are from the previous version of this page. The longest
+path of the chamber ends at the live set, from ``marker_checked`` through
+``tick`` with seed 1 and from a write pointer through the buffer fill with
+seed 2. That of ``mdt_lane_rx`` runs from the decoder input register through
+the table logic. Routing takes 63 to 72 % of each. After placement
+nextpnr counts 2,426 TRELLIS_COMB, 28 TRELLIS_RAMW, 1,522 TRELLIS_FF and 4
+DP16KD for one chamber, and 500 TRELLIS_COMB and 249 TRELLIS_FF for
+``mdt_lane_rx``.
+
+The block RAM output arrives 4.1 ns after the clock (the speed-8 figure of a
+DP16KD without output register), which is why the table entry is registered
+in the fabric before the checks.
 
 Latency
 ~~~~~~~
 
 ``RX_LATENCY`` is 9 cycles from the IDDRX2F word to ``chr_valid`` of
-``mdt_lane_rx``. In the chamber receiver the shared decoder adds 0 to 2
-cycles, and a character of the latest live lane reaches ``chr_tick`` 4 or 5
-cycles after its decoder output (write, head flag, decision, word stage), and
+``mdt_lane_rx``, as before. In the chamber receiver the cut code group
+addresses the table directly, so a character is written into its buffer 7
+cycles after the IDDRX2F word that carried its first bit, where the shared
+decoder took 9 to 11. A character of the latest live lane then reaches
+``chr_tick`` 4 or 5 cycles later (write, head flag, decision, word stage), and
 2 cycles more at a marker tick. Other lanes wait in their buffers for the
-latest one. From the last bit of a hit word at the pin to its ``word_valid``
-this comes to about 11 to 15 cycles (92 to 125 ns, 3.7 to 5.0 crossings) plus
-the lane-to-lane skew, before the ring write of the matcher. The architecture
-allows 3 crossings for this step, so the excess has to come out of its
-4-crossing margin. Sharing the decoders added up to 0.7 crossings of it.
+latest one.
+
+Measured in the ``lane_chamber`` case of ``make tb-lane`` before its reset
+(26,793 words), from the end of the last bit of a word on the latest lane of
+the chamber at its pin to the ``chr_tick`` of that word:
+
+==============  =====================  =====================
+Design          Time                   Cycles of clk_lane
+==============  =====================  =====================
+This design     83.2 to 108.3 ns       10.0 to 13.0
+Earlier design  104.0 to 129.1 ns      12.5 to 15.5
+==============  =====================  =====================
+
+That is 3.3 to 4.3 crossings before the ring write of the matcher. The
+architecture allows 3 crossings for this step, so the excess still has to
+come out of its 4-crossing margin. The matcher closes a region on the
+arrival stamps, so no constant downstream depends on this latency.
 
 Bench runs
 ~~~~~~~~~~
 
 The unit testbench (``make tb-lane``) drives a chamber receiver with eight
 serial lanes through the ECP5 cell models at the default dwell. Both of its
-cases pass with the shared tuner and decoders (100 checks, none failed).
+cases pass (100 checks, none failed).
 
 =============================================  ===============  ===============
-Result                                         Earlier design   Shared design
+Result                                         Earlier design   This design
 =============================================  ===============  ===============
-lane_chamber, words compared (before reset)    26,793, 0 wrong  26,793, 0 wrong
-lane_chamber, words compared (after reset)     9,949, 0 wrong   9,947, 0 wrong
+lane_chamber, words compared (before reset)    26,793, 0 wrong  26,795, 0 wrong
+lane_chamber, words compared (after reset)     9,947, 0 wrong   9,949, 0 wrong
 Every lane joined after the reset (limit       671.4 µs         671.4 µs
 675.8 µs)
-Stuck lane dead after it stopped (limit        2.02 µs          1.80 µs
+Stuck lane dead after it stopped (limit        1.80 µs          1.80 µs
 2.33 µs)
 lane_drift, words compared                     23,656, 0 wrong  23,656, 0 wrong
 lane_drift, realignments of the drifting lane  5                5
 Chamber timeout after the last marker tick     24,580 cycles    24,580 cycles
 =============================================  ===============  ===============
 
-The join time is set by the orbit marker, so the shorter scan step does not
-show. The stuck lane goes earlier because of the shorter miss time.
+Two more words fall inside the compared stretches because they arrive
+earlier.
 
-Two further benches compare the shared decoding with the one-lane form,
-character by character:
+A separate bench compares ``mdt_8b10b_dec`` with the decoder of the earlier
+design, output by output, on 2,000,000 random codes over both lanes with
+gaps and rare resets, followed by every code group on both lanes after a code
+that leaves each disparity. All 4,096 combinations of lane, disparity and
+code group were seen, and 1,737,209 outputs matched. With the two disparity
+error bits of the table swapped, the same bench gave 134,137 mismatches. The
+check of ``TABLE`` against ``table_entry`` was seen to stop a simulation with
+one entry changed.
 
-* ``mdt_8b10b_dec`` with two lanes against two copies of the one-lane
-  decoder, on 400,000 random codes over both lanes with gaps. All 2,048
-  pairs of disparity and code group were seen on lane 0, and 350,054 outputs
-  matched. A decoder that used the disparity of lane 0 for both lanes gave
-  33,315 mismatches.
-* ``mdt_lane_decode`` for a pair against one per lane, with cut times from
-  rotating phases and random boundary moves at least four cycles apart.
-  249,419 characters matched in content and order, none more than two cycles
-  late. With moves two cycles apart the bench fails, as expected.
+A single-lane bench drives one ``mdt_lane_rx`` with 200,000 characters
+(4.2 ms) at a 700 ps phase offset, K28.1 every 4277 characters, words in
+bursts of up to seven, a single-bit error about every 5,000 characters after
+the first 60,000, a 2.5 ns drift ramp at 2 ps/µs, and a reset at character
+120,000. For every character it checks the data and that its first bit lies
+in bit ``chr_start`` of the word captured ``RX_LATENCY`` cycles earlier. Its
+log on this design is identical line by line to the one on the earlier
+design:
 
-The lane bench of the earlier design (one ``mdt_lane_rx``) was rerun with
-its own tuner and decoder. It sends 200,000 characters (4.2 ms) with a
-700 ps phase offset, K28.1 every 4277 characters, words in bursts of up to
-seven, a single-bit error about every 5,000 characters after the first
-60,000, a 2.5 ns drift ramp at 2 ps/µs, and a reset at character 120,000. For
-every character it checks the data and that its first bit lies in bit
-``chr_start`` of the word captured ``RX_LATENCY`` cycles earlier.
+=============================================  ===============
+Result                                         Both designs
+=============================================  ===============
+Alignment after reset release                  587 µs, 588 µs
+Park tap, first and second lock                114, 98
+Characters delivered                           143,477
+Wrong characters without a bit error nearby    0
+Errors flagged near the injected bit errors    41
+Slips over an eye edge, realignments           3, 3
+Characters cut at the old boundary at slips    17
+Characters lost at the slips                   1, 3 and 12
+=============================================  ===============
 
-=============================================  ===============  ===============
-Result                                         Earlier design   Shared design
-=============================================  ===============  ===============
-Alignment after reset release                  588 µs, 589 µs   587 µs, 588 µs
-Park tap, first and second lock                114, 98          114, 98
-Characters delivered                           143,380          143,477
-Wrong characters without a bit error nearby    0                0
-Errors flagged near the injected bit errors    41               41
-Slips over an eye edge, realignments           3, 3             3, 3
-Characters cut at the old boundary at slips    17               17
-Characters lost at the slips                   1, 3 and 12      1, 3 and 12
-=============================================  ===============  ===============
-
-The earlier chamber bench, with ``DWELL_BITS`` = 7 and a lane that stops its
-markers, has not been rerun on this design.
+The bench is not part of the repository. The earlier chamber bench, with
+``DWELL_BITS`` = 7 and a lane that stops its markers, has not been rerun.
 
 Known limitations
 -----------------
 
-* The 24 chamber lanes take about 9,500 TRELLIS_COMB, above the 8,000 aimed
-  for and the 6,000 of the requirements. The four decoders of a chamber
-  (about 750 LUT4 with their holds) are the largest remaining block. We
-  estimate that decoding from a ROM in one EBR per pair of lanes (both ports,
-  16 bits for each code group with the error flags for either disparity)
-  would leave about 5 LUT4 per lane and bring the 24 lanes to about 7,400. It needs 12
-  EBRs that the plan does not give the lane receivers, so it is a change to
-  the plan and has not been built.
+* A chamber takes 2,342 logic cells, above the 2,000 set for this work, and
+  the 24 lanes take 7,026 against the 6,000 of the requirements. The lane
+  paths (157 cells each) are now the largest block. The tap mover (step
+  count, MOVE pulses and tap count) takes 38 cells of each, measured by
+  tying it off in a copy. In the chamber the tap count serves only to choose
+  the direction of a recentring move near the ends of the range.
+* The decode tables use 12 DP16KD that the architecture does not give the
+  lane receivers.
 * A lane that loses its boundary while its tuner runs a round waits for that
   round to end before its own scan starts, so its relock can take up to two
   scans (about 1.2 ms) instead of one.
-* Under garbled input that moves a boundary twice within four cycles, a
-  shared decoder can lose a character, which is then reported as a code
-  error on the character that replaced it.
 * Drift tracking is reactive, as described above. Each slip loses some
   characters, and a word whose bytes were cut at the old boundary before the
   first off-boundary comma can still pass as valid.
