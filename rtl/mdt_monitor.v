@@ -79,7 +79,7 @@ module mdt_monitor #(
     reg  [50:0] rate_sum;
     reg  [50:0] rate;
     reg  [11:0] words_now;
-    integer c, l, m;
+    integer c, l;
 
     always @(*)
         for (c = 0; c < 3; c = c + 1) begin
@@ -88,20 +88,37 @@ module mdt_monitor #(
                 words_now[4*c +: 4] = words_now[4*c +: 4] + {3'd0, ev_word[8*c + l]};
         end
 
-    always @(posedge clk_lane_left or posedge rst_lane_left)
-        if (rst_lane_left) begin
-            gate <= 0;
-            rate_sum <= 0;
-            rate <= 0;
-        end else begin
-            gate <= (gate == GATE_LAST) ? 17'd0 : gate + 1'b1;
-            for (m = 0; m < 3; m = m + 1)
-                if (gate == GATE_LAST) begin
-                    rate[17*m +: 17] <= rate_sum[17*m +: 17] + {13'd0, words_now[4*m +: 4]};
-                    rate_sum[17*m +: 17] <= 0;
-                end else
-                    rate_sum[17*m +: 17] <= rate_sum[17*m +: 17] + {13'd0, words_now[4*m +: 4]};
+    // The sums restart through the flip-flops' own reset input, so they take no
+    // asynchronous reset and see rst_lane_left as a synchronous clear.
+    wire        gate_end = gate == GATE_LAST;
+    wire [50:0] rate_next;
+
+    genvar r;
+    generate
+        for (r = 0; r < 3; r = r + 1) begin : chamber_rate
+            assign rate_next[17*r +: 17] = rate_sum[17*r +: 17] + {13'd0, words_now[4*r +: 4]};
         end
+    endgenerate
+
+    always @(posedge clk_lane_left or posedge rst_lane_left)
+        if (rst_lane_left)
+            gate <= 0;
+        else
+            gate <= gate_end ? 17'd0 : gate + 1'b1;
+
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk_lane_left) begin
+        if (rst_lane_left || gate_end)
+            rate_sum <= 0;
+        else
+            rate_sum <= rate_next;
+
+        if (rst_lane_left)
+            rate <= 0;
+        else if (gate_end)
+            rate <= rate_next;
+    end
+    /* verilator lint_on SYNCASYNCNET */
 
     // Left lanes: counter banks
     wire        errors_ready, lanes_ready;
@@ -133,11 +150,17 @@ module mdt_monitor #(
     );
 
     // Left lanes: read decode
+    // The banks answer straight into the bridge, which registers the data. Rates
+    // are answered from a register of our own, and unmapped offsets by a bank
+    // read above its last counter, which returns zero.
+    localparam [6:0] UNMAPPED = 7'd127;
     wire        left_req;
     wire [7:0]  left_addr;
-    reg         left_ack;
-    reg  [31:0] left_data;
+    reg         local_ack;
+    reg  [16:0] local_data;
     wire [4:0]  left_index = left_addr[4:0];
+    wire        left_ack = errors_ack | lanes_ack | local_ack;
+    wire [31:0] left_data = errors_ack ? errors_data : lanes_ack ? lanes_data : {15'd0, local_data};
 
     always @(posedge clk_lane_left or posedge rst_lane_left)
         if (rst_lane_left) begin
@@ -145,13 +168,12 @@ module mdt_monitor #(
             errors_addr <= 0;
             lanes_req <= 0;
             lanes_addr <= 0;
-            left_ack <= 0;
-            left_data <= 0;
+            local_ack <= 0;
+            local_data <= 0;
         end else begin
             errors_req <= 0;
             lanes_req <= 0;
-            left_ack <= errors_ack | lanes_ack;
-            left_data <= errors_ack ? errors_data : lanes_data;
+            local_ack <= 0;
             if (left_req)
                 case (left_addr[7:5])
                     3'd0: begin lanes_req <= 1'b1; lanes_addr <= {2'd0, left_index}; end
@@ -166,14 +188,16 @@ module mdt_monitor #(
                         end else if (left_index[4:2] == 3'd1 && left_index[1:0] != 2'd3) begin
                             lanes_req <= 1'b1;
                             lanes_addr <= 7'd75 + {5'd0, left_index[1:0]};
+                        end else if (left_index[4:2] == 3'd2 && left_index[1:0] != 2'd3) begin
+                            local_ack <= 1'b1;
+                            local_data <= rate[17*left_index[1:0] +: 17];
                         end else begin
-                            left_ack <= 1'b1;
-                            left_data <= (left_index[4:2] == 3'd2 && left_index[1:0] != 2'd3)
-                                       ? {15'd0, rate[17*left_index[1:0] +: 17]} : 32'd0;
+                            errors_req <= 1'b1;
+                            errors_addr <= UNMAPPED;
                         end
                     default: begin
-                        left_ack <= 1'b1;
-                        left_data <= 0;
+                        errors_req <= 1'b1;
+                        errors_addr <= UNMAPPED;
                     end
                 endcase
         end
@@ -229,9 +253,9 @@ module mdt_monitor #(
 
     wire        proc_req;
     wire [9:0]  proc_addr;
-    reg         proc_ack;
-    reg  [31:0] proc_data;
     wire [3:0]  proc_index = proc_addr[3:0];
+    wire        proc_ack = proc_bank_ack | spectrum_ack;
+    wire [31:0] proc_data = proc_bank_ack ? proc_bank_data : spectrum_data;
 
     always @(posedge clk_proc or posedge rst_proc)
         if (rst_proc) begin
@@ -239,13 +263,9 @@ module mdt_monitor #(
             proc_bank_addr <= 0;
             spectrum_req <= 0;
             spectrum_addr <= 0;
-            proc_ack <= 0;
-            proc_data <= 0;
         end else begin
             proc_bank_req <= 0;
             spectrum_req <= 0;
-            proc_ack <= proc_bank_ack | spectrum_ack;
-            proc_data <= proc_bank_ack ? proc_bank_data : spectrum_data;
             if (proc_req) begin
                 if (proc_addr[9]) begin
                     spectrum_req <= 1'b1;
@@ -260,8 +280,8 @@ module mdt_monitor #(
                     proc_bank_req <= 1'b1;
                     proc_bank_addr <= 6'd21 + {2'd0, proc_index};
                 end else begin
-                    proc_ack <= 1'b1;
-                    proc_data <= 0;
+                    proc_bank_req <= 1'b1;
+                    proc_bank_addr <= 6'd63;
                 end
             end
         end
@@ -288,8 +308,10 @@ module mdt_monitor #(
     wire [31:0] right_bank_data;
     reg         right_bank_req;
     reg  [3:0]  right_bank_addr;
-    reg         right_ack;
-    reg  [31:0] right_data;
+
+    // offsets 11 to 15 lie above the bank's last counter and read zero
+    wire        right_ack = right_bank_ack;
+    wire [31:0] right_data = right_bank_data;
 
     mdt_monitor_bank #(.COUNT(11), .WIDE(6), .WIDTH(4), .ADDR_BITS(4)) right_bank (
         .clk         (clk_lane_right),
@@ -306,13 +328,9 @@ module mdt_monitor #(
         if (rst_lane_right) begin
             right_bank_req <= 0;
             right_bank_addr <= 0;
-            right_ack <= 0;
-            right_data <= 0;
         end else begin
-            right_bank_req <= right_req && right_addr < 4'd11;
+            right_bank_req <= right_req;
             right_bank_addr <= right_addr;
-            right_ack <= right_bank_ack || (right_req && right_addr >= 4'd11);
-            right_data <= right_bank_ack ? right_bank_data : 32'd0;
         end
 
     // System domain
@@ -424,13 +442,28 @@ module mdt_monitor #(
     wire [3:0] page = mon_addr[11:8];
     wire       sys_hit = mon_addr[7:4] == 4'd0 && mon_addr[3:0] < 4'd11;
 
+    // Answer data, zero unless an answer arrives, so a time-out or an unmapped
+    // page answers zero
+    wire waiting  = !mon_req && sent && timer != 7'd95;
+    wire done_any = (target == TARGET_LEFT && left_done) || (target == TARGET_PROC && proc_done) ||
+                    (target == TARGET_RIGHT && right_done) || (target == TARGET_SYS && sys_bank_ack);
+
+    always @(posedge clk_sys)
+        if (!(waiting && done_any))
+            answer_data <= 0;
+        else if (target[2])
+            answer_data <= sys_bank_data;
+        else if (target[1])
+            answer_data <= target[0] ? right_result : proc_result;
+        else
+            answer_data <= left_result;
+
     always @(posedge clk_sys or posedge rst_sys)
         if (rst_sys) begin
             target <= TARGET_NONE;
             sent <= 0;
             timer <= 0;
             answer <= 0;
-            answer_data <= 0;
             request_addr <= 0;
             left_send <= 0;
             proc_send <= 0;
@@ -452,10 +485,8 @@ module mdt_monitor #(
                 else if (page == 4'h1 || page == 4'h4 || page == 4'h5) target <= TARGET_PROC;
                 else if (page == 4'h2) target <= TARGET_RIGHT;
                 else if (page == 4'h3 && sys_hit) target <= TARGET_SYS;
-                else begin
+                else
                     answer <= 1'b1;
-                    answer_data <= 0;
-                end
             end else if (target != TARGET_NONE) begin
                 timer <= timer + 1'b1;
                 if (!sent) begin
@@ -472,13 +503,10 @@ module mdt_monitor #(
                 end else if ((target == TARGET_LEFT && left_done) || (target == TARGET_PROC && proc_done) ||
                              (target == TARGET_RIGHT && right_done) || (target == TARGET_SYS && sys_bank_ack)) begin
                     answer <= 1'b1;
-                    answer_data <= (target == TARGET_LEFT) ? left_result : (target == TARGET_PROC) ? proc_result
-                                 : (target == TARGET_RIGHT) ? right_result : sys_bank_data;
                     target <= TARGET_NONE;
                 end
                 if (timer == 7'd95) begin
                     answer <= 1'b1;
-                    answer_data <= 0;
                     target <= TARGET_NONE;
                 end
             end

@@ -16,8 +16,8 @@ module mdt_monitor_bank #(
     output reg                   ready,         // low after reset until the first round is written
     input  wire                  read_req,      // pulse, only while ready and idle
     input  wire [ADDR_BITS-1:0]  read_addr,
-    output reg                   read_ack,
-    output reg  [31:0]           read_data
+    output wire                  read_ack,      // pulse, read_data valid in this cycle only
+    output wire [31:0]           read_data
 );
 
     localparam [ADDR_BITS-1:0] LAST = COUNT - 1;
@@ -47,19 +47,28 @@ module mdt_monitor_bank #(
         step = {state[WIDTH-2:0], ~(state[WIDTH-1] ^ state[TAP])};
     endfunction
 
-    function [WIDTH-1:0] decode;
-        input [WIDTH-1:0] state;
-        reg   [WIDTH-1:0] walk;
+    function [WIDTH-1:0] state_after;
+        input integer events;
         integer k;
         begin
-            decode = 0;
-            walk = 0;
-            for (k = 0; k < (1 << WIDTH) - 1; k = k + 1) begin
-                if (walk == state) decode = k[WIDTH-1:0];
-                walk = step(walk);
-            end
+            state_after = 0;
+            for (k = 0; k < events; k = k + 1)
+                state_after = step(state_after);
         end
     endfunction
+
+    // Decode table, one constant per reachable state. The all-ones state is never
+    // reached and reads as zero.
+    wire [WIDTH*(1 << WIDTH)-1:0] decode_table;
+
+    genvar t;
+    generate
+        for (t = 0; t < (1 << WIDTH) - 1; t = t + 1) begin : decode_entry
+            localparam [WIDTH-1:0] STATE = state_after(t);
+            assign decode_table[WIDTH*STATE +: WIDTH] = t;
+        end
+    endgenerate
+    assign decode_table[WIDTH*((1 << WIDTH) - 1) +: WIDTH] = 0;
 
     reg  [COUNT-1:0]          turn;
     reg  [WIDTH*WIDE-1:0]     pending;
@@ -120,14 +129,15 @@ module mdt_monitor_bank #(
     endgenerate
 
     // Sequencer
-    reg                   stage1_valid, stage2_valid, stage3_valid, stage4_valid;
+    reg                   stage1_valid, stage2_valid, stage3_valid;
     reg                   stage1_host, stage2_host, stage3_host;
-    reg                   stage1_fresh, stage2_fresh, stage3_fresh, stage4_fresh;
-    reg [ADDR_BITS-1:0]   stage1_addr, stage2_addr, stage3_addr, stage4_addr;
+    reg                   stage1_fresh, stage2_fresh, stage3_fresh;
+    reg                   stage1_zero, stage2_zero;
+    reg [ADDR_BITS-1:0]   stage1_addr, stage2_addr, stage3_addr;
     reg [WIDTH-1:0]       stage1_state;
     reg                   stage1_event;
-    reg [WIDTH:0]         stage2_count, stage3_count;
-    reg [31:0]            stage4_sum;
+    reg [WIDTH-1:0]       stage2_count, stage3_count;
+    reg                   stage2_event, stage3_event;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -140,14 +150,14 @@ module mdt_monitor_bank #(
             stage1_valid <= 0;
             stage1_fresh <= 0;
             stage1_host <= 0;
+            stage1_zero <= 0;
             stage1_addr <= 0;
-            stage1_state <= 0;
-            stage1_event <= 0;
         end else begin
             stage1_valid <= take;
             stage1_fresh <= take && clearing;
             stage1_host <= host_go;
-            ready <= !clearing && !stage1_fresh && !stage2_fresh && !stage3_fresh && !stage4_fresh;
+            stage1_zero <= host_go && host_addr > LAST;
+            ready <= !clearing && !stage1_fresh && !stage2_fresh && !stage3_fresh;
 
             // A read waits until the last visit has been written back
             if (read_req) begin
@@ -164,26 +174,36 @@ module mdt_monitor_bank #(
 
             if (take) begin
                 stage1_addr <= visit;
-                stage1_state <= pending_now;
-                stage1_event <= event_now;
-            end
-
-            if (take)
                 visit <= (visit == LAST) ? {ADDR_BITS{1'b0}} : visit + 1'b1;
+            end
             if (take && visit == LAST)
                 clearing <= 0;
         end
 
-    // Totals
-    (* ram_style = "block" *)
+    always @(posedge clk) begin
+        stage1_state <= pending_now;
+        stage1_event <= event_now;
+    end
+
+    // Totals. Reads and writes of one word never meet, because a word is written
+    // two cycles after its read and visited again only a round later, and a host
+    // read waits for the pipeline to drain. The RAM therefore needs no bypass.
+    (* ram_style = "block", no_rw_check *)
     reg [31:0] totals [0:(1<<ADDR_BITS)-1];
     reg [31:0] total_read;
     reg [31:0] total_held;
 
+    // The first round adds to zero, from the flip-flops' own reset input, and a read
+    // of an address above the last counter returns zero the same way. The event
+    // of the visited cycle enters as the carry, and bit 0 of the sum is dropped.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] sum_carry = {total_held, 1'b1} + {{(32-WIDTH){1'b0}}, stage3_count, stage3_event};
+    /* verilator lint_on UNUSEDSIGNAL */
+
     always @(posedge clk) begin
         total_read <= totals[stage1_addr];
-        if (stage4_valid)
-            totals[stage4_addr] <= stage4_sum;
+        if (stage3_valid)
+            totals[stage3_addr] <= sum_carry[32:1];
     end
 
     always @(posedge clk or posedge rst)
@@ -191,41 +211,35 @@ module mdt_monitor_bank #(
             stage2_valid <= 0;
             stage2_fresh <= 0;
             stage3_fresh <= 0;
-            stage4_fresh <= 0;
+            stage2_zero <= 0;
             stage2_host <= 0;
-            stage2_addr <= 0;
-            stage2_count <= 0;
             stage3_valid <= 0;
             stage3_host <= 0;
-            stage3_addr <= 0;
-            stage3_count <= 0;
-            stage4_valid <= 0;
-            stage4_addr <= 0;
-            stage4_sum <= 0;
-            total_held <= 0;
-            read_ack <= 0;
-            read_data <= 0;
         end else begin
             stage2_valid <= stage1_valid;
             stage2_fresh <= stage1_fresh;
             stage3_fresh <= stage2_fresh;
-            stage4_fresh <= stage3_fresh;
+            stage2_zero <= stage1_zero;
             stage2_host <= stage1_host;
-            stage2_addr <= stage1_addr;
-            stage2_count <= {1'b0, decode(stage1_state)} + {{WIDTH{1'b0}}, stage1_event};
-
-            total_held <= total_read;
             stage3_valid <= stage2_valid;
             stage3_host <= stage2_host;
-            stage3_addr <= stage2_addr;
-            stage3_count <= stage2_count;
-
-            stage4_valid <= stage3_valid;
-            stage4_addr <= stage3_addr;
-            stage4_sum <= (stage3_fresh ? 32'd0 : total_held) + {{(31-WIDTH){1'b0}}, stage3_count};
-
-            read_ack <= stage3_host;
-            if (stage3_host) read_data <= total_held;
         end
+
+    always @(posedge clk) begin
+        stage2_addr <= stage1_addr;
+        stage2_count <= decode_table[WIDTH*stage1_state +: WIDTH];
+        stage2_event <= stage1_event;
+
+        if (stage2_fresh || stage2_zero)
+            total_held <= 0;
+        else
+            total_held <= total_read;
+        stage3_addr <= stage2_addr;
+        stage3_count <= stage2_count;
+        stage3_event <= stage2_event;
+    end
+
+    assign read_ack = stage3_host;
+    assign read_data = total_held;
 
 endmodule

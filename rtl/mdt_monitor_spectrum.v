@@ -13,8 +13,8 @@ module mdt_monitor_spectrum (
     output reg           ready,
     input  wire          read_req,      // pulse, only while ready and idle
     input  wire [8:0]    read_addr,     // 128 c + bin
-    output reg           read_ack,
-    output reg  [31:0]   read_data
+    output wire          read_ack,      // pulse, read_data valid in this cycle only
+    output wire [31:0]   read_data
 );
 
     // First slot of each chamber with a hit
@@ -46,17 +46,18 @@ module mdt_monitor_spectrum (
     reg [8:0]  host_addr;
     reg [8:0]  sweep;
 
-    reg        stage1_valid, stage2_valid, stage3_valid, stage4_valid;
+    reg        stage1_valid, stage2_valid, stage3_valid;
     reg        stage1_host, stage2_host, stage3_host;
-    reg [8:0]  stage1_addr, stage2_addr, stage3_addr, stage4_addr;
-    reg [31:0] stage4_sum;
+    reg        stage1_clear, stage2_clear;
+    reg [8:0]  stage1_addr, stage2_addr, stage3_addr;
 
     wire       update_open = !clearing && !host_wait && !read_req;
     wire [8:0] candidate0 = {2'd0, held_bin[6:0]};
     wire [8:0] candidate1 = {2'd1, held_bin[13:7]};
     wire [8:0] candidate2 = {2'd2, held_bin[20:14]};
 
-    // A bin still on its way through the pipeline is not read again until it has been written
+    // A bin still on its way through the pipeline is not read again until it has
+    // been written. The write ends the third stage, in the edge before a new read.
     reg [2:0] eligible;
     integer j;
 
@@ -64,8 +65,7 @@ module mdt_monitor_spectrum (
         for (j = 0; j < 3; j = j + 1)
             eligible[j] = held[j] &&
                 !(stage1_valid && stage1_addr == {j[1:0], held_bin[7*j +: 7]}) &&
-                !(stage2_valid && stage2_addr == {j[1:0], held_bin[7*j +: 7]}) &&
-                !(stage3_valid && stage3_addr == {j[1:0], held_bin[7*j +: 7]});
+                !(stage2_valid && stage2_addr == {j[1:0], held_bin[7*j +: 7]});
 
     always @(*) begin
         grant = 0;
@@ -93,6 +93,7 @@ module mdt_monitor_spectrum (
             host_addr <= 0;
             stage1_valid <= 0;
             stage1_host <= 0;
+            stage1_clear <= 0;
             stage1_addr <= 0;
         end else begin
             for (k = 0; k < 3; k = k + 1) begin
@@ -104,8 +105,9 @@ module mdt_monitor_spectrum (
                 end
             end
 
-            stage1_valid <= grant != 0;
+            stage1_valid <= grant != 0 || clearing;
             stage1_host <= host_go;
+            stage1_clear <= clearing;
             if (grant[0]) begin stage1_addr <= candidate0; turn <= 2'd1; end
             if (grant[1]) begin stage1_addr <= candidate1; turn <= 2'd2; end
             if (grant[2]) begin stage1_addr <= candidate2; turn <= 2'd0; end
@@ -123,6 +125,7 @@ module mdt_monitor_spectrum (
             end
 
             if (clearing) begin
+                stage1_addr <= sweep;
                 sweep <= sweep + 1'b1;
                 if (&sweep) begin
                     clearing <= 0;
@@ -131,48 +134,45 @@ module mdt_monitor_spectrum (
             end
         end
 
-    // Bins
-    (* ram_style = "block" *)
+    // Bins. The zeroing after reset goes through the pipeline as an increment of
+    // all ones, set by the flip-flops' own set input. Reads and writes of one bin
+    // never meet, so the RAM needs no bypass.
+    (* ram_style = "block", no_rw_check *)
     reg [31:0] counts [0:511];
     reg [31:0] bin_read;
     reg [31:0] bin_held;
 
     always @(posedge clk) begin
         bin_read <= counts[stage1_addr];
-        if (stage4_valid || clearing)
-            counts[clearing ? sweep : stage4_addr] <= clearing ? 32'd0 : stage4_sum;
+        if (stage3_valid)
+            counts[stage3_addr] <= bin_held + 1'b1;
     end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             stage2_valid <= 0;
             stage2_host <= 0;
-            stage2_addr <= 0;
+            stage2_clear <= 0;
             stage3_valid <= 0;
             stage3_host <= 0;
-            stage3_addr <= 0;
-            stage4_valid <= 0;
-            stage4_addr <= 0;
-            stage4_sum <= 0;
-            bin_held <= 0;
-            read_ack <= 0;
-            read_data <= 0;
         end else begin
             stage2_valid <= stage1_valid;
             stage2_host <= stage1_host;
-            stage2_addr <= stage1_addr;
-
-            bin_held <= bin_read;
+            stage2_clear <= stage1_clear;
             stage3_valid <= stage2_valid;
             stage3_host <= stage2_host;
-            stage3_addr <= stage2_addr;
-
-            stage4_valid <= stage3_valid;
-            stage4_addr <= stage3_addr;
-            stage4_sum <= bin_held + 1'b1;
-
-            read_ack <= stage3_host;
-            if (stage3_host) read_data <= bin_held;
         end
+
+    always @(posedge clk) begin
+        stage2_addr <= stage1_addr;
+        stage3_addr <= stage2_addr;
+        if (stage2_clear)
+            bin_held <= 32'hFFFFFFFF;
+        else
+            bin_held <= bin_read;
+    end
+
+    assign read_ack = stage3_host;
+    assign read_data = bin_held;
 
 endmodule

@@ -1,10 +1,10 @@
 // Processing side of the scheduler: region table lookup, region open, bank swaps,
-// engine result collection. A request from the lane side is looked up in the
-// region table of the active bank (two words per chamber) and opened in its slot
-// four cycles after it left the crossing FIFO. Each engine is marked open from
-// rgn_open to its res_valid, and a chamber's bank swaps only while none of its
-// engines is open. Results are held per engine and sent one per cycle, lowest
-// engine first, to the lane side.
+// engine result collection. A request at the head of the crossing FIFO is looked
+// up in the region table of the active bank (two words per chamber) and opened
+// in its slot three cycles later, in the cycle that pops it. Each engine is
+// marked open from rgn_open to its res_valid, and a chamber's bank swaps only
+// while none of its engines is open. Results are held per engine and sent one
+// per cycle, lowest engine first, to the lane side.
 module mdt_trigger_region (
     input  wire         clk_proc,
     input  wire         rst_proc,
@@ -59,7 +59,7 @@ genvar c, s;
 reg loaded;
 
 // region table
-reg  [9:0]  lookup_addr;
+wire [9:0]  lookup_addr;
 wire [53:0] lookup_data;
 wire [53:0] sys_data;
 
@@ -106,48 +106,40 @@ end
 
 assign tbl_rdata = out_word ? {14'd0, sys_entry} : {7'd0, sys_entry[17:9], 7'd0, sys_entry[8:0]};
 
-// lookup
-localparam IDLE = 2'd0, ADDR1 = 2'd1, DATA0 = 2'd2, DATA1 = 2'd3;
+// Lookup. The request stays at the FIFO head until it is opened, so the FIFO
+// output serves as the request register. The table address comes straight from
+// it, and the bank cannot change meanwhile because set 3 counts as open.
+localparam IDLE = 2'd0, WORD0 = 2'd1, WORD1 = 2'd2;
 reg  [1:0]  state;
-/* verilator lint_off UNUSEDSIGNAL */
-// the region number is used from the FIFO output, for the table address
-reg  [74:0] request;
-/* verilator lint_on UNUSEDSIGNAL */
 reg  [3:0]  slot_tag [0:3];
+wire        lookup_start = state == IDLE && loaded && !req_empty;
 
-assign req_pop = state == IDLE && loaded && !req_empty;
+assign lookup_addr = {bank[3], req_data[56:49], state != IDLE};
+assign req_pop     = state == WORD1;
 
 always @(posedge clk_proc) begin
     rgn_open <= 1'b0;
 
     if (rst_proc || !link_ready) begin
-        state       <= IDLE;
-        lookup_addr <= 10'd0;
+        state <= IDLE;
     end else begin
         case (state)
-            IDLE: if (req_pop) begin
-                request     <= req_data;
-                lookup_addr <= {bank[3], req_data[56:49], 1'b0};
-                state       <= ADDR1;
-            end
-            ADDR1: begin
-                lookup_addr[0] <= 1'b1;
-                state          <= DATA0;
-            end
-            DATA0: begin
+            IDLE: if (lookup_start)
+                state <= WORD0;
+            WORD0: begin
                 rgn_tube_lo <= {lookup_data[44:36], lookup_data[26:18], lookup_data[8:0]};
                 rgn_tube_hi <= {lookup_data[53:45], lookup_data[35:27], lookup_data[17:9]};
-                state       <= DATA1;
+                state       <= WORD1;
             end
             default: begin
                 rgn_open  <= 1'b1;
-                rgn_slot  <= request[70:69];
-                rgn_bcid  <= request[68:57];
-                rgn_slope <= request[48:33];
-                rgn_s     <= request[32:16];
-                rgn_u     <= request[15:0];
+                rgn_slot  <= req_data[70:69];
+                rgn_bcid  <= req_data[68:57];
+                rgn_slope <= req_data[48:33];
+                rgn_s     <= req_data[32:16];
+                rgn_u     <= req_data[15:0];
                 rgn_yref  <= lookup_data;
-                slot_tag[request[70:69]] <= request[74:71];
+                slot_tag[req_data[70:69]] <= req_data[74:71];
                 state     <= IDLE;
             end
         endcase
@@ -196,7 +188,7 @@ wire [3:0] set_busy;
 assign set_busy[0] = |engine_open[3:0]  || rgn_open;
 assign set_busy[1] = |engine_open[7:4]  || rgn_open;
 assign set_busy[2] = |engine_open[11:8] || rgn_open;
-assign set_busy[3] = state != IDLE || req_pop;
+assign set_busy[3] = state != IDLE || lookup_start;
 
 assign swap_grant = loaded ? (swap_req & ~swap_done & ~set_busy) : 4'd0;
 

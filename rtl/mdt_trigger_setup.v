@@ -1,7 +1,8 @@
 // Region setup for both pretrigger lanes: S = isqrt(2^30 + 4 M^2), U = trunc(M 2^16 / S).
-// The square takes one cycle in a multiplier, the root produces two result bits
-// per cycle (nine cycles) and the divide three (six cycles), comparing against
-// all nonzero digits at once. A slope enters as soon as byte 4 of its frame is
+// The square takes one cycle in a multiplier, and the root and the divide each
+// produce two result bits per cycle (nine and eight cycles), comparing against
+// all nonzero digits at once. The first quotient digit is taken in the hand-over
+// from the root. A slope enters as soon as byte 4 of its frame is
 // in, lane 0 first, and leaves with the frame record that arrived meanwhile.
 // Items of frames that failed are dropped.
 module mdt_trigger_setup #(
@@ -26,21 +27,22 @@ module mdt_trigger_setup #(
 
 // Slopes waiting for the square stage, and frame records by lane and frame
 // parity. A record slot is reused two frames later, 50 cycles after its slope,
-// while an item leaves at most 35 cycles after its slope. The setup can be
+// while an item leaves at most 36 cycles after its slope. The setup can be
 // done before its frame ends, so the last divide digit waits for the frame end
 // of its lane and parity, and only then is the item sent or dropped.
 reg  [1:0]             waiting;
 reg  [31:0]            waiting_slope;
-reg  [31:0]            waiting_magnitude;
 reg  [1:0]             waiting_parity;
 reg  [1:0]             parity;
 reg  [3:0]             record_held;    // {lane, parity}
 reg  [3:0]             record_known;
 reg  [RECORD_BITS-1:0] records [0:3];
 
-// square; the operand is registered so that the multiplier has a full cycle
+// Square of the signed slope; the operand is registered so that the multiplier
+// has a full cycle, and the magnitude is formed on the way to the root, away
+// from the multiplier's input
 reg                    sq_load;
-reg  [15:0]            sq_m;
+reg  signed [15:0]     sq_m;
 reg                    sq_done;
 reg  [31:0]            sq_p;
 reg  [15:0]            sq_slope;
@@ -55,15 +57,16 @@ reg  [18:0]            rt_rem;
 reg  [17:0]            rt_root;
 reg  [22:0]            rt_trial3;      // 24 rt_root + 9
 reg  [15:0]            rt_slope;
+reg  [15:0]            rt_magnitude;
 reg  [1:0]             rt_tag;
 
-// divide, radix 8; multiple d is d S
+// divide, radix 4; 2 S is a shift, 3 S is held
 reg                    dv_busy;
 reg  [2:0]             dv_count;
 reg  [16:0]            dv_rem;
-reg  [14:0]            dv_quot;
+reg  [13:0]            dv_quot;
 reg  [16:0]            dv_s;
-reg  [19:0]            dv_multiple [1:7];
+reg  [17:0]            dv_triple;
 reg  [15:0]            dv_slope;
 reg  [1:0]             dv_tag;
 
@@ -71,11 +74,10 @@ reg  [1:0]             dv_tag;
 wire        take       = (waiting != 2'b00) && !sq_load && !sq_done;
 wire        take_lane  = !waiting[0];
 wire [15:0] take_slope = take_lane ? waiting_slope[31:16] : waiting_slope[15:0];
-wire [15:0] magnitude  = take_lane ? waiting_magnitude[31:16] : waiting_magnitude[15:0];
-wire [15:0] rt_magnitude = rt_slope[15] ? (~rt_slope + 16'd1) : rt_slope;
+wire [15:0] magnitude  = sq_slope[15] ? ~sq_slope + 16'd1 : sq_slope;
 
 // Root digit: R' = 16 R + x - (8 r d + d^2), largest d that leaves R' >= 0.
-// Quotient digit: largest multiple of S that fits in 8 rem. Remainders fit in
+// Quotient digit: largest multiple of S that fits in 4 rem. Remainders fit in
 // 19 bits (root) and 17 bits (divide), so the upper bits of the differences
 // only carry their sign.
 /* verilator lint_off UNUSEDSIGNAL */
@@ -83,8 +85,14 @@ wire [22:0] rt_shifted = {rt_rem, rt_x[35:32]};
 wire [22:0] rt_less1   = rt_shifted - {2'b00, rt_root, 3'b001};
 wire [22:0] rt_less2   = rt_shifted - {1'b0, rt_root, 4'b0100};
 wire [22:0] rt_less3   = rt_shifted - rt_trial3;
-wire [19:0] dv_shifted = {dv_rem, 3'b000};
-wire [20:0] dv_less [1:7];
+wire [18:0] dv_shifted = {dv_rem, 2'b00};
+wire [19:0] dv_less1   = {1'b0, dv_shifted} - {3'b000, dv_s};
+wire [19:0] dv_less2   = {1'b0, dv_shifted} - {2'b00, dv_s, 1'b0};
+wire [19:0] dv_less3   = {1'b0, dv_shifted} - {2'b00, dv_triple};
+
+// Because 4 |M| < 2 S, the first digit is 0 or 1 and needs only S, so it is
+// taken straight from the root while 3 S is formed.
+wire [18:0] dv_first   = {1'b0, rt_magnitude, 2'b00} - {2'b00, rt_root[16:0]};
 /* verilator lint_on UNUSEDSIGNAL */
 
 reg  [1:0]  rt_digit;
@@ -105,51 +113,44 @@ always @(*) begin
     end
 end
 
-// The multiples grow with d, so the ones that fit form a thermometer code and
-// the digit is their count.
-wire [7:1] dv_fits;
-
-genvar d;
-generate
-    for (d = 1; d < 8; d = d + 1) begin : divide_digit
-        assign dv_less[d] = {1'b0, dv_shifted} - {1'b0, dv_multiple[d]};
-        assign dv_fits[d] = !dv_less[d][20];
-    end
-endgenerate
-
-reg  [2:0]  dv_digit;
+reg  [1:0]  dv_digit;
 reg  [16:0] dv_next;
 always @(*) begin
-    casez (dv_fits)
-        7'b1??????: dv_digit = 3'd7;
-        7'b01?????: dv_digit = 3'd6;
-        7'b001????: dv_digit = 3'd5;
-        7'b0001???: dv_digit = 3'd4;
-        7'b00001??: dv_digit = 3'd3;
-        7'b000001?: dv_digit = 3'd2;
-        7'b0000001: dv_digit = 3'd1;
-        default:    dv_digit = 3'd0;
-    endcase
-end
-
-// The remainder is chosen by a tree on the fit bits, not on the digit, to keep
-// the digit encoding out of the path.
-always @(*) begin
-    if (dv_fits[4])
-        dv_next = dv_fits[6] ? (dv_fits[7] ? dv_less[7][16:0] : dv_less[6][16:0])
-                             : (dv_fits[5] ? dv_less[5][16:0] : dv_less[4][16:0]);
-    else
-        dv_next = dv_fits[2] ? (dv_fits[3] ? dv_less[3][16:0] : dv_less[2][16:0])
-                             : (dv_fits[1] ? dv_less[1][16:0] : dv_shifted[16:0]);
+    if (!dv_less3[19]) begin
+        dv_digit = 2'd3;
+        dv_next  = dv_less3[16:0];
+    end else if (!dv_less2[19]) begin
+        dv_digit = 2'd2;
+        dv_next  = dv_less2[16:0];
+    end else if (!dv_less1[19]) begin
+        dv_digit = 2'd1;
+        dv_next  = dv_less1[16:0];
+    end else begin
+        dv_digit = 2'd0;
+        dv_next  = dv_shifted[16:0];
+    end
 end
 
 wire sq_to_rt = sq_done && !rt_busy && !rt_done;
 wire rt_to_dv = rt_done && !dv_busy;
-wire dv_last  = dv_busy && dv_count == 3'd5;
+wire dv_last  = dv_busy && dv_count == 3'd7;
 wire dv_end   = dv_last && record_known[dv_tag];
 reg  finished;
 
-// records
+// Records. The frame end and record are registered first, to keep the slot
+// allocation that produces them out of the record write. The next slope of a
+// lane comes at least 12 cycles after its frame end, so the delay cannot
+// reorder them.
+reg  [1:0]               end_held;
+reg  [1:0]               record_valid_held;
+reg  [2*RECORD_BITS-1:0] record_in;
+
+always @(posedge clk) begin
+    end_held          <= rst ? 2'b00 : frame_end;
+    record_valid_held <= record_valid;
+    record_in         <= record;
+end
+
 integer p, q;
 always @(posedge clk) begin
     if (rst) begin
@@ -162,11 +163,11 @@ always @(posedge clk) begin
                 parity[p] <= ~parity[p];
                 record_held[{p[0], ~parity[p]}]  <= 1'b0;
                 record_known[{p[0], ~parity[p]}] <= 1'b0;
-            end else if (frame_end[p]) begin
+            end else if (end_held[p]) begin
                 record_known[{p[0], parity[p]}] <= 1'b1;
-                if (record_valid[p]) begin
+                if (record_valid_held[p]) begin
                     record_held[{p[0], parity[p]}] <= 1'b1;
-                    records[{p[0], parity[p]}]     <= record[RECORD_BITS*p +: RECORD_BITS];
+                    records[{p[0], parity[p]}]     <= record_in[RECORD_BITS*p +: RECORD_BITS];
                 end
             end
         end
@@ -194,8 +195,6 @@ always @(posedge clk) begin
             if (slope_valid[q]) begin
                 waiting[q]                     <= 1'b1;
                 waiting_slope[16*q +: 16]      <= slope[16*q +: 16];
-                waiting_magnitude[16*q +: 16]  <= slope[16*q + 15] ? ~slope[16*q +: 16] + 16'd1
-                                                                   : slope[16*q +: 16];
                 waiting_parity[q]              <= ~parity[q];
             end else if (take && take_lane == q[0]) begin
                 waiting[q] <= 1'b0;
@@ -205,7 +204,7 @@ always @(posedge clk) begin
         // square
         sq_load <= take;
         if (take) begin
-            sq_m     <= magnitude;
+            sq_m     <= take_slope;
             sq_slope <= take_slope;
             sq_tag   <= {take_lane, take_lane ? waiting_parity[1] : waiting_parity[0]};
         end
@@ -225,6 +224,7 @@ always @(posedge clk) begin
             rt_root   <= 18'd0;
             rt_trial3 <= 23'd9;
             rt_slope  <= sq_slope;
+            rt_magnitude <= magnitude;
             rt_tag    <= sq_tag;
         end else if (rt_busy) begin
             rt_x     <= {rt_x[31:0], 4'd0};
@@ -246,20 +246,14 @@ always @(posedge clk) begin
             rt_done <= 1'b0;
         end
 
-        // divide; |M| < S / 2, so |M| is already the first remainder
+        // divide, with the first digit taken on the way in
         if (rt_to_dv) begin
             dv_busy  <= 1'b1;
-            dv_count <= 3'd0;
-            dv_rem   <= {1'b0, rt_magnitude};
-            dv_quot  <= 15'd0;
+            dv_count <= 3'd1;
+            dv_rem   <= dv_first[18] ? {rt_magnitude[14:0], 2'b00} : dv_first[16:0];
+            dv_quot  <= {13'd0, !dv_first[18]};
             dv_s     <= rt_root[16:0];
-            dv_multiple[1] <= {3'b000, rt_root[16:0]};
-            dv_multiple[2] <= {2'b00, rt_root[16:0], 1'b0};
-            dv_multiple[3] <= {3'b000, rt_root[16:0]} + {2'b00, rt_root[16:0], 1'b0};
-            dv_multiple[4] <= {1'b0, rt_root[16:0], 2'b00};
-            dv_multiple[5] <= {3'b000, rt_root[16:0]} + {1'b0, rt_root[16:0], 2'b00};
-            dv_multiple[6] <= {2'b00, rt_root[16:0], 1'b0} + {1'b0, rt_root[16:0], 2'b00};
-            dv_multiple[7] <= {rt_root[16:0], 3'b000} - {3'b000, rt_root[16:0]};
+            dv_triple <= {1'b0, rt_root[16:0]} + {rt_root[16:0], 1'b0};
             dv_slope <= rt_slope;
             dv_tag   <= rt_tag;
         end else if (dv_busy && (!dv_last || dv_end)) begin
@@ -274,13 +268,12 @@ always @(posedge clk) begin
     end
 end
 
-// Result, held until the next item. The quotient has two bits below U, and U
-// takes its sign one cycle after the last digit, to keep the negation out of
-// the digit's path.
+// Result, held until the next item. U takes its sign one cycle after the last
+// digit, to keep the negation out of the digit's path.
 reg [15:0] quotient;
 always @(posedge clk) begin
     if (dv_end) begin
-        quotient   <= {dv_quot, dv_digit[2]};
+        quotient   <= {dv_quot, dv_digit};
         out_slope  <= dv_slope;
         out_s      <= dv_s;
         out_record <= records[dv_tag];

@@ -114,39 +114,54 @@ always @(posedge clk_lane) begin
     slot_position <= position_soon;
 end
 
-// results of the head frame
+// Frame bytes, one 64-bit shift register per chamber, byte 0 on top. Once the
+// last byte before the CRC has been taken, every fetch of the head frame's
+// results loads them, also right behind the CRC of the frame before, so a frame
+// starts from a load one or two cycles old. Only the tags and valid flags of
+// that fetch are kept apart, and in the start cycle they decide which chambers
+// get quality 5 or 6 in place of their result. Sending only shifts.
+reg  [3:0]   char_count;       // data characters still to send
+reg  [191:0] frame_bytes;
 reg  [2:0]   held_valid;
-reg  [143:0] held;
+reg  [11:0]  held_tag;
+reg  [23:0]  crc;
+reg  [23:0]  byte_value;
+reg  [23:0]  next_byte;
+reg  [2:0]   replace_start;
+wire [2:0]   replace_code = head_no_slot ? 3'd5 : 3'd6;
+reg          send_start = 1'b0;
+reg          send_data = 1'b0;
+wire         frame_load = fetch && char_count <= 4'd1 && !send_start;
+integer b, c, k;
 
 always @(posedge clk_lane) begin
     if (rst_lane) begin
         held_valid <= 3'd0;
     end else if (fetch) begin
         held_valid <= fetch_valid;
-        held       <= fetch_data;
+        for (k = 0; k < 3; k = k + 1)
+            held_tag[4*k +: 4] <= fetch_data[48*k + 44 +: 4];
     end
 end
 
-// quality 5 or 6 replaces a result that is missing or carries another tag
-reg [2:0] replace_start;
-integer c;
 always @(*) begin
     for (c = 0; c < 3; c = c + 1)
-        replace_start[c] = head_no_slot || !held_valid[c] || held[48*c + 44 +: 4] != head_seq;
-end
-
-// Frame bytes, one 64-bit shift register per chamber, byte 0 on top. A missing
-// result is replaced at load time, so sending only shifts.
-reg  [3:0]   char_count;       // data characters still to send
-reg  [191:0] frame_bytes;
-reg  [23:0]  crc;
-reg  [23:0]  byte_value;
-reg  [23:0]  next_byte;
-wire [2:0]   replace_code = head_no_slot ? 3'd5 : 3'd6;
-integer b, k;
-always @(*) begin
+        replace_start[c] = head_no_slot || !held_valid[c] || held_tag[4*c +: 4] != head_seq;
     for (b = 0; b < 3; b = b + 1)
         byte_value[8*b +: 8] = (char_count == 4'd1) ? crc[8*b +: 8] : frame_bytes[64*b + 56 +: 8];
+end
+
+always @(posedge clk_lane) begin
+    if (frame_load) begin
+        for (k = 0; k < 3; k = k + 1)
+            frame_bytes[64*k +: 64] <= {head_id, fetch_data[48*k +: 44]};
+    end else if (send_data) begin
+        frame_bytes <= {frame_bytes[183:128], 8'd0, frame_bytes[119:64], 8'd0, frame_bytes[55:0], 8'd0};
+    end else if (send_start) begin
+        for (k = 0; k < 3; k = k + 1)
+            if (replace_start[k])
+                frame_bytes[64*k +: 44] <= {41'd0, replace_code};
+    end
 end
 
 // Character slots are at least two cycles apart, so the byte for the next
@@ -161,8 +176,6 @@ reg          enc_valid = 1'b0;
 (* keep *) reg [23:0] enc_data = {3{K28_5}};
 (* keep *) reg        enc_k = 1'b1;
 reg  [1:0]   enc_position = 2'd0;
-reg          send_data = 1'b0;
-reg          send_start = 1'b0;
 reg          send_idle = 1'b0;
 
 // a frame cut by rst_lane is finished with idles
@@ -201,15 +214,11 @@ always @(posedge clk_lane) begin
             queue_wr <= queue_wr + 4'd1;
 
         if (send_data) begin
-            frame_bytes <= {frame_bytes[183:128], 8'd0, frame_bytes[119:64], 8'd0, frame_bytes[55:0], 8'd0};
             crc        <= {crc8_next(crc[23:16], next_byte[23:16]),
                            crc8_next(crc[15:8],  next_byte[15:8]),
                            crc8_next(crc[7:0],   next_byte[7:0])};
             char_count <= char_count - 4'd1;
         end else if (send_start) begin
-            for (k = 0; k < 3; k = k + 1)
-                frame_bytes[64*k +: 64] <= {head_id, replace_start[k] ? {41'd0, replace_code}
-                                                                       : held[48*k +: 44]};
             crc             <= 24'd0;
             char_count      <= 4'd9;
             queue_rd        <= queue_rd + 4'd1;

@@ -21,14 +21,28 @@ A bank keeps a 32-bit total per counter in an EBR and a small pending
 counter per event input in fabric. A sequencer visits the counters in turn,
 one per cycle. For the visited counter it takes the pending count, restarts
 the pending counter from zero and adds the count to the total with a
-four-stage read, add and write pipeline. An event in the cycle of the visit
-is added to the count taken, so no event is lost.
+three-stage pipeline: the address is registered, the EBR reads the total,
+and the sum is written back from the adder at the end of the third stage.
+An event in the cycle of the visit enters the adder as its carry, so no
+event is lost.
 
 The pending counters are XNOR shift registers instead of binary counters,
 because a step then needs one LUT for the feedback bit and nothing for the
 other bits. The sequencer turns the taken state back into a count with one
-table per bank. A pending counter of w bits holds 2\ :sup:`w` − 2 events.
+constant table per bank, built at elaboration by stepping the shift
+register. A pending counter of w bits holds 2\ :sup:`w` − 2 events.
 Inputs whose events are far apart get a single flag bit instead.
+
+A word is written two cycles after its read and read again a round later at
+the earliest, and a host read waits until the last visit is written, so a
+read never meets a write to the same word. The RAM is therefore declared
+without read-during-write bypass (``no_rw_check``), which saves 32 LUTs and
+about 70 flip-flops per bank. The register that holds the total read takes
+its zero for the first round after a reset from the flip-flops' own reset
+input, so the adder needs no multiplexer in front of it. A host read of an
+address above the last counter gets the same zero, which is how the
+unmapped offsets of a domain are answered. ``read_ack`` and ``read_data`` are
+valid in the acknowledge cycle only, and the bridge registers them.
 
 A read from the bridge stops the sequencer for four cycles so the last visit
 has been written back before the read. Reads of a bank come at least 12 of
@@ -94,13 +108,15 @@ clamp(d − t0, 0, 1023) internally and do not bring it out.
 
 Each chamber has a one-word holder in front of a read, add and write
 pipeline that takes one word per cycle from the three holders in turn. A
-word whose bin is still in the pipeline waits up to three cycles in its
+word whose bin is still in the pipeline waits up to two cycles in its
 holder. A word that finds its holder full is dropped and counted in
 SPECTRUM_LOST, so the counts of a chamber plus its SPECTRUM_LOST always
 equal the words delivered. Reads stop the pipeline as in the counter banks.
 After a processing reset the 512 words are zeroed, one per cycle, before
-reads are answered. Words that arrive meanwhile wait in the holders or are
-counted as lost.
+reads are answered. The zeroing runs through the same pipeline as an
+increment of a bin held at all ones (set by the flip-flops' own set input),
+so the write port has no multiplexer. Words that arrive meanwhile wait in
+the holders or are counted as lost.
 
 Reading
 -------
@@ -108,6 +124,9 @@ Reading
 A request from the register file goes to the bridge of the addressed
 domain. The bridge passes the address with a toggle, the domain side reads
 its bank, spectrum or rate register and returns the data with a toggle.
+Unmapped offsets of the left lane, processing and right lane domains are
+read from a bank address above its last counter (127, 63 and 11 to 15), which
+returns zero.
 Both toggles go through two flip-flops, and both halves of a bridge are
 reset when either clock domain is, as the configuration copy of the
 register file is. A domain side that is in reset, in the first round of a
@@ -209,44 +228,72 @@ Testbenches may shorten it.
 Resources and timing
 --------------------
 
-Out of context (yosys ``synth_ecp5 -nowidelut``, nextpnr-ecp5
-``--placer static``, seed 1, every clock constrained to 160 MHz):
+The unit was synthesized alone with yosys ``synth_ecp5 -nowidelut -top
+mdt_monitor``. Logic cells are LUT4 plus two per CCU2C. The unit has no
+distributed RAM and no multiplier.
 
-==================  ======================================================
-Resource            Used
-==================  ======================================================
-LUT4                2,732 (2,386 logic, 346 carry)
-Flip-flops          2,876
-EBR                 6 (five banks and the spectra)
-==================  ======================================================
+==============  ===========  ======  ======  =====  ===========
+Version         Logic cells  LUT4    CCU2C   FF     DP16KD
+==============  ===========  ======  ======  =====  ===========
+Before the cut  2,732        2,386   173     2,876  6
+Now             2,120        1,786   167     1,938  6
+==============  ===========  ======  ======  =====  ===========
+
+By part, from a synthesis with the hierarchy kept:
+
+====================  ======  =====
+Part                  Before  Now
+====================  ======  =====
+lanes bank            546     463
+errors bank           477     379
+processing bank       367     248
+system bank           221     130
+right bank            172     106
+spectra               348     275
+rates, edges, decode  567     492
+bridges               27      27
+====================  ======  =====
+
+Most of the cut is fixed cost per bank: the RAM bypass that synthesis adds
+without ``no_rw_check`` (32 LUTs), the multiplexers for the first round and
+the spectrum zeroing, the decode table, which synthesis had built as a chain
+of 31 comparators, and the output registers of the read path. A bank now
+costs about 83 logic cells plus about 6.2 per wide counter and 1.5 per
+single-bit counter. Of the 119 wide counters each takes one LUT for the
+feedback bit, one for its clear and about four for the one-hot selection.
+
+Place and route ran out of context with ``nextpnr-ecp5 --85k --package
+CABGA554 --speed 8 --out-of-context --placer static``, seed 1, with
+``clk_lane_left`` and ``clk_lane_right`` constrained to 160 MHz,
+``clk_proc`` to 107 MHz and ``clk_sys`` to 134 MHz. Other seeds were not
+run on this version.
 
 ==================  ==========  ==========
 Clock               Target      Seed 1
 ==================  ==========  ==========
-``clk_lane_left``   160 MHz     163.7 MHz
-``clk_lane_right``  160 MHz     186.1 MHz
-``clk_proc``        107 MHz     146.6 MHz
-``clk_sys``         133 MHz     175.7 MHz
+``clk_lane_left``   160 MHz     173.4 MHz
+``clk_lane_right``  160 MHz     195.9 MHz
+``clk_proc``        107 MHz     142.7 MHz
+``clk_sys``         134 MHz     194.8 MHz
 ==================  ==========  ==========
 
-By part, from the synthesis of the unit with its hierarchy kept, the banks
-take 1,773 LUTs (lanes 546, errors 477, processing 367, system 221, right
-172), the spectra 348, the rates, edge detectors and request decode 567
-and the bridges 27. Other seeds were not run.
-
-The unit is over its budget of 1,650 LUTs (1,500 plus a tenth for the
-spectra) by 1,082. The pending counters and the one-hot selection of the
-visited counter take most of it, about seven LUTs per counter for 181
-counters. Binary pending counters with a binary multiplexer took 4,430
-LUTs, the shift-register counters brought that to 2,572 before the first
-round after reset was added. Meeting the budget needs fewer counters, for
-example by dropping the per-lane realignment and dead-lane counts, which
-LANE_DEAD and the lane status partly cover.
+The unit is still 470 logic cells over its budget of 1,650 (1,500 plus a
+tenth for the spectra), and the spectra alone take 275 against the 150 of
+that tenth. The 181 counters of the register map set the floor. Every event
+input needs its own pending counter in its own clock, and one wide counter
+costs about six logic cells, so the counters alone take about 840 before
+the banks, the spectra, the rates and the read path. Merging counters in
+the register map would bring it closer. One error count per lane in place
+of CODE_ERR and DISP_ERR saves 24 wide counters (about 150 logic cells), and
+per-chamber REALIGN and DEAD counts save 21 wide and 21 single-bit counters
+(about 160). Together that gives about 1,810, still over the budget. Both
+change the register map and have not been done.
 
 Verification
 ------------
 
-Testbenches in the build folder, not committed, run under Icarus Verilog:
+The unit testbench (``make tb-monitors``, Icarus Verilog) reads every
+counter through the register file and checks:
 
 * Every counter against a count kept by the testbench, with all four
   clocks running at their nominal frequencies and events at the worst-case
@@ -261,5 +308,19 @@ Testbenches in the build folder, not committed, run under Icarus Verilog:
   domains alone in the middle of traffic with a read in the first cycle
   after each reset ends (status 3 until the first round is written).
 
-The spectrum testbench was seen to fail with a holder that is not freed
-when its word is taken.
+It also reads the unmapped offsets 0x0AB, 0x10B, 0x20B, 0x30B, 0x600 and
+0xFFF and expects zero. Two spectrum testbenches in the build folder check
+the spectra alone with sparse and dense hits. All of them passed on this
+version.
+
+Each planted fault below, made in a copy of the RTL, was caught by a
+failing run. The last two were run on this version.
+
+=================================================  ================================
+Fault                                              Caught by
+=================================================  ================================
+Spectrum holder not freed when its word is taken   Spectrum testbench
+Bank read above the last counter not zeroed        Unmapped reads (0x0AB, 0x10B,
+                                                   0x20B read unknown)
+Decode table gives 4 for the state of 3 events     27 counter mismatches
+=================================================  ================================

@@ -21,7 +21,7 @@ Submodule              Contents
 =====================  ==========================================================
 mdt_lane_rx            One per pretrigger lane, from the lane design
 mdt_trigger_frame_rx   Frame assembly, CRC-8, bcid check, frame stamp, grid phase
-mdt_trigger_setup      S and U for both lanes, multiplier square, radix-8 root and divide
+mdt_trigger_setup      S and U for both lanes, multiplier square, radix-4 root and divide
 mdt_trigger_fifo       Dual-clock FIFO, Gray pointers, reset from both sides
 mdt_trigger_region     Region table, lookup, ``rgn_open``, swaps, result hold
 mdt_trigger_table      One chamber's region table, both banks, one EBR
@@ -145,15 +145,22 @@ Stage       Cycles  Method
 ==========  ======  =======================================================
 Square      2       Operand register, then M² in one MULT18X18D
 Root        9       Restoring root, two result bits per cycle
-Divide      6       Restoring division, three quotient bits per cycle
+Divide      8       Restoring division, two quotient bits per cycle
 Sign        1       U = −quotient for negative M
 ==========  ======  =======================================================
 
 The root and the divide try all nonzero digits in parallel and keep the
-largest that leaves a nonnegative remainder. In the divide the multiples of
-S grow with the digit, so the ones that fit form a thermometer code and the
-digit is their count. Because S > 2 ``|M|``, the division starts with ``|M|``
-as its remainder. It takes 18 quotient bits, and U drops the lowest two.
+largest that leaves a nonnegative remainder. The divide holds 3 S in a
+register and takes 2 S as a shift, so it needs three subtractors. It takes
+exactly the 16 quotient bits of U. Because S > 2 ``|M|``, the first digit is
+0 or 1 and needs only S, so it is taken in the cycle that hands S over from
+the root, while 3 S is formed. The magnitude ``|M|`` is formed once, when an
+item enters the square stage, and travels with it.
+
+The divide was radix 8 (six cycles) before the area cut. Its seven
+subtractors and seven multiples of S cost about 190 logic cells and 80
+flip-flops more than the radix-4 divide, which adds one cycle net to the
+setup after the first digit moved into the hand-over.
 
 The root stays at two bits per cycle because it must also update its trial
 value (24 r + 9 for digit 3) from the digit it has just chosen. A radix-8
@@ -165,7 +172,8 @@ The slope is complete with byte 4 of the frame, five characters (12 or 13
 cycles) before the CRC, so the setup starts on byte 4 for every frame. Its
 last divide digit comes only a few cycles after the frame end, so rather
 than rely on that margin it waits until the frame of its lane and parity has
-been accepted or dropped (``frame_ok`` or ``frame_bad``). The item then leaves
+been accepted or dropped (``frame_ok`` or ``frame_bad``, which the setup
+registers once together with the record). The item then leaves
 with its frame record (slot, tag, bcid, region), or is dropped if the frame
 failed. Records are kept by lane and by the parity of the lane's frame
 count. When both lanes deliver a slope at once, lane 0 goes first and lane 1
@@ -174,17 +182,21 @@ waits for the root, up to seven cycles.
 All 65,536 slopes were run through the unit on lane 0, together with a
 second permutation on lane 1 at offsets of 0 to 12 cycles, against integer
 references of S and U. Every result matched. From the slope to the result
-the unit took 22 to 33 cycles in that run, in which lane 1's frames end up to
-23 cycles after their slope, later than a real frame can.
+the unit took 23 to 34 cycles in that run (22 to 33 with the radix-8
+divide), in which lane 1's frames end up to 23 cycles after their slope,
+later than a real frame can.
 
 Opening a region
 ----------------
 
 The region, its slope, S, U and the record cross to ``clk_proc`` in a 75-bit
-FIFO of eight entries. The lookup pops one entry when the banks are loaded,
-reads the two words of every chamber from the active region table bank, and
-raises ``rgn_open`` with all region outputs four processing cycles after the
-pop. The outputs hold until the next ``rgn_open``.
+FIFO of eight entries. When the banks are loaded, the lookup reads the two
+words of every chamber from the active region table bank, addressed straight
+from the entry at the FIFO head, and raises ``rgn_open`` with all region
+outputs three processing cycles after it started, in the cycle that pops the
+entry. The FIFO output serves as the request register meanwhile. The tube
+ranges are loaded one cycle before ``rgn_open`` and the other outputs with
+it, and they hold until the next lookup.
 
 The time from the pretrigger K27.7 to ``rgn_open`` is spent as follows.
 
@@ -193,19 +205,35 @@ Step                                          Time
 ============================================  =========================
 Frame up to the end of byte 4                 50 UI
 Receiver latency (``RX_LATENCY``)             9 clk_lane cycles
-Setup, alone or after the other lane          22 to 32 clk_lane cycles
+Setup, alone or after the other lane          23 to 33 clk_lane cycles
 FIFO write and pointer synchronizer           1 clk_lane, 2 to 3 clk_proc
-Lookup, and the wait behind earlier regions   4 clk_proc cycles each
+Lookup, and the wait behind earlier regions   3 clk_proc cycles each
 ============================================  =========================
 
-In simulation ``rgn_open`` came 214 to 266 UI (17.8 to 22.2 crossings)
-after the pretrigger K27.7, against 253 to 305 UI before the setup was
-shortened. The setup alone now takes 22 cycles from the slope instead of
-32. The architecture's budget assumes about 10 crossings. That figure
-cannot be reached, because the frame alone lasts 8.3 crossings, the
-receiver adds 3 more and the CRC must be checked before a region may open.
-The history pass of a region therefore starts about 8 to 12 crossings later
-than the budget assumed, which the matcher and engine budgets must absorb.
+In the unit testbench ``rgn_open`` came 212 to 261 UI (17.7 to 21.8
+crossings) after the pretrigger K27.7, against 214 to 262 UI with the
+radix-8 divide and the four-cycle lookup. The architecture's budget assumes
+about 10 crossings. For a frame alone the time goes as follows.
+
+============================================  ==========  =========
+Step                                          UI          Crossings
+============================================  ==========  =========
+K27.7 to the last bit of the CRC character    100         8.3
+Receiver latency, 9 clk_lane cycles           36          3.0
+Setup after the frame is accepted             about 40    3.3
+FIFO write and pointer synchronizer           about 20    1.5
+Lookup, 3 clk_proc cycles                     18          1.5
+============================================  ==========  =========
+
+The frame and the receiver cannot be shortened, and the CRC must be checked
+before a region may open. The setup finishes about ten cycles after the
+frame is accepted because the root and the divide take 17 cycles after the
+square, and only a faster and larger setup can hide them. The synchronizer
+is needed for the clock crossing. The lookup gave up one cycle when its
+address was taken straight from the FIFO head, which the radix-4 divide
+takes back. The history pass of a region therefore starts about 8 to 12
+crossings later than the budget assumed, which the matcher and engine
+budgets must absorb.
 
 About 3 more crossings could be gained by opening the region in the
 matchers as soon as the frame is accepted and giving S and U to the engines
@@ -431,52 +459,88 @@ one of these three in one cycle, the second pulse follows one cycle later.
 Resources and timing
 --------------------
 
-The unit was synthesized alone (``synth_ecp5 -nowidelut``) with fabric
-stand-ins for the two receivers and the six ODDRX2F cells, because I/O cells
-cannot be placed out of context. The stand-ins are not counted below.
+The unit was synthesized alone (``synth_ecp5 -nowidelut -top mdt_trigger``)
+with fabric stand-ins for the two receivers and the six ODDRX2F cells,
+because I/O cells cannot be placed out of context. The stand-ins take 36
+LUT4 and 86 flip-flops, which are subtracted below. Logic cells are LUT4
+plus two per CCU2C plus three per TRELLIS_DPR16X4.
 
-=====================  ======  ===========================================
-Cell                   Count   Notes
-=====================  ======  ===========================================
-LUT4                   2631
-CCU2C                  278     Mostly the setup's subtractors
-LUT4 total             3187    LUT4 plus two per CCU2C, budget 2300
-TRELLIS_FF             2961
-TRELLIS_DPR16X4        86      FIFOs, release queues, result store
-DP16KD                 3       Region table, budget 4
-MULT18X18D             1       M² in the setup, budget 0
-=====================  ======  ===========================================
+==============  ===========  =====  =====  =========  =====  ======  ==========
+Version         Logic cells  LUT4   CCU2C  DPR16X4    FF     DP16KD  MULT18X18D
+==============  ===========  =====  =====  =========  =====  ======  ==========
+Before the cut  3,409        2,595  278    86         2,875  3       1
+Now             3,183        2,507  209    86         2,518  3       1
+==============  ===========  =====  =====  =========  =====  ======  ==========
 
-The unit is 887 LUT4 over its budget. The largest single item in the
-processing side is the result hold of 12 x 48 bits and its 12-to-1
-selection. The multiplier is not in the unit's budget. It brings the
-board's multiplier estimate from at most 132 to at most 133 of 156. The
-two ``mdt_lane_rx`` instances are outside these figures.
+By submodule, from a synthesis with the hierarchy kept, per instance:
+
+======================  ======  ======  ======  ======
+Submodule               Logic cells     FF
+----------------------  --------------  --------------
+\                       Before  Now     Before  Now
+======================  ======  ======  ======  ======
+mdt_trigger_setup       992     775     587     571
+mdt_trigger_region      705     638     948     871
+mdt_trigger_tx, each    486     494     515     383
+mdt_8b10b_enc, six      56      56      11      11
+mdt_trigger_frame_rx    93      93      72      72
+FIFOs, request, result  85, 67  85, 67  34, 34  34, 34
+mdt_trigger itself      254     254     47      47
+======================  ======  ======  ======  ======
+
+The setup lost its radix-8 divide and one of its three negations, the region
+side lost its request register and one lookup cycle, and each release path
+keeps only the tags of the fetched results besides the frame shift register.
+The unit is still about 880 logic cells over its budget of 2,300. The parts
+that set the floor are these:
+
+* The result hold of 12 x 48 bits and its 12-to-1 selection into the result
+  FIFO take about 550 logic cells and 576 flip-flops. An engine's result is
+  valid only in its ``res_valid`` cycle and the engines of one chamber can
+  report in the same cycle, so every engine needs its own hold.
+* Each release path (two) has three encoders, three gearboxes, three CRCs
+  and three 64-bit frame registers, about 660 logic cells with the encoders.
+* The setup needs a root and a divide that keep up with one frame per lane
+  every 25 clk_lane cycles, about 780 logic cells. A table of S and U in the
+  spare EBR with interpolation and a check on the multiplier would be
+  smaller, but its multiplier steps do not fit one item per 12 cycles.
+
+The multiplier is not in the unit's budget. It brings the board's
+multiplier estimate from at most 132 to at most 133 of 156. The two
+``mdt_lane_rx`` instances are outside these figures.
 
 Place and route ran out of context with ``nextpnr-ecp5 --85k --package
-CABGA554 --speed 8 --out-of-context --freq 160 --placer static``. The
-targets are 160 MHz for clk_lane and 107 MHz for clk_proc, a third above
-the clocks, and 134 MHz for clk_sys.
+CABGA554 --speed 8 --out-of-context --placer static``, with clk_lane
+constrained to 160 MHz, clk_proc to 107 MHz and clk_sys to 134 MHz (a third
+above the clocks) through a pre-pack script.
 
-====  ===============  ===============  ===============
-Seed  clk_lane (MHz)   clk_proc (MHz)   clk_sys (MHz)
-====  ===============  ===============  ===============
-1     166.9            142.2            202.4
-2     163.9            138.1            198.0
-====  ===============  ===============  ===============
+====  ===========  ==========  ==========  ==========
+Seed  Version      clk_lane    clk_proc    clk_sys
+====  ===========  ==========  ==========  ==========
+1     before       166.9       142.2       202.4
+1     now          161.1       151.3       202.4
+2     before       163.9       138.1       198.0
+2     now          164.6       138.1       195.9
+3     before       171.4       145.2       202.4
+3     now          171.1       142.9       201.8
+4     before       155.9       140.1       202.4
+4     now          159.1       145.3       197.1
+====  ===========  ==========  ==========  ==========
 
-Every clock meets its target on both seeds. Seeds 3 and 4 were not run on
-this version. On both seeds the slowest clk_lane path runs from
-``frame_ok`` through the slot allocation into the sequence count or the
-release queue, with more than two thirds of its delay in routing. The
-operand of the multiplier gets its own register, and the divide picks its
-next remainder by a tree on the fit bits rather than on the encoded digit,
-because each path was slower than 6.25 ns without it (7.0 and 6.7 ns). The
-frame bytes are a shift register and the sign of U gets its own cycle for
-the same reason. The encoder input registers carry ``keep``, because
-without it synthesis merged the character selection into the encoder
-logic. Across clocks nextpnr reports only the Gray pointer paths into the
-first synchronizer flop, at most 1.13 ns routed.
+Figures are in MHz. On seed 4 clk_lane misses its target before and
+after the cut, by 0.04 ns now. That path runs from the multiplier's operand
+register through the MULT18X18D into the square register, with 2.8 ns of its
+6.3 ns in routing. On seed 1 the slowest clk_lane path runs from the fetch
+of the result store into the clear of the frame bytes at a frame start, and
+on seed 2 through the divide's three subtractors. The slope now enters the
+multiplier as a signed number and the magnitude is formed on the way to the
+root, and the setup registers the frame end and record before it writes
+them. Without these two the multiplier path and the path from the slot
+allocation into the record write came to 155.7 and 154.2 MHz on seeds 2
+and 3. The encoder input registers carry ``keep``, because without it
+synthesis merged the character selection into the encoder logic. Across
+clocks nextpnr reports only the Gray pointer paths into the first
+synchronizer flop, at most 0.62 ns routed on the four seeds.
 
 Verification
 ------------
@@ -511,7 +575,8 @@ input streams shifted by 0 to 2000 ps so that the tuning parks at different
 taps. The testbench also checks that ``tap`` equals the tap of the DELAYF
 model whenever a K27.7 arrives.
 
-Every run passed. Latency is given as the offset from 768 UI, pin to pin.
+Every run passed on the version before the area cut. Latency is given as
+the offset from 768 UI, pin to pin.
 
 ==========  ===========  ===========  ===============
 Shift (ps)  Tap          ``pin_ui``   Offset (UI)
@@ -538,8 +603,20 @@ In the top-level testbench (``make tb-top``) the latency offsets of all
 cases lie between −0.14 and +0.50 UI, against +1.10 to +1.86 UI in its
 last run before the correction. No case misses on latency there.
 
+After the area cut the testbench ran with the behavioural receiver at start
+offsets 0 to 3 and with ``mdt_lane_rx`` at shifts of 700 and 1400 ps, the
+setup sweep ran in full, and ``make tb-top`` ran with this unit and the
+monitors on the RTL they were cut from. Every unit run passed. In the
+top-level testbench every segment frame left at the same offset with the
+same bytes as before the cut, except one frame of ``fifth_region`` that now
+comes in time and matches the model where it had quality 6 before, because
+the region opens a little earlier.
+
 Each planted fault below, made in a copy of the RTL, was caught by a failing
-run. The stale-result case schedules its second region so that the old
+run. The last three rows were run on the version after the area cut, the
+others before it. An intermediate version of the cut that loaded the frame
+bytes only while no frame was being sent also failed, on the segment
+contents of back-to-back frames. The stale-result case schedules its second region so that the old
 result arrives in the guard window after ``rgn_open``. That timing depends
 on the time to ``rgn_open`` and was set again when the setup was shortened.
 
@@ -555,11 +632,11 @@ A fifth region given a busy slot                    Segment contents
 Chamber 0 swap ignores open engines                 Swap check
 Tag not compared at release                         Stale-result case
 Segment CRC starts at 1                             Segment CRC check
-``res_valid`` guard after ``rgn_open`` removed      Segment contents
 Root digit 1 trial off by one                       Setup sweep
-Divide multiple 7 S taken as 8 S                    Setup sweep
-Divide remainders of digits 4 and 5 swapped         Setup sweep
 Setup does not wait for the frame end               Setup sweep
+``res_valid`` guard after ``rgn_open`` removed      Segment contents
+3 S one too large                                   Setup sweep
+First quotient digit dropped                        Setup sweep
 ==================================================  ==============================
 
 Not covered: a pretrigger lane that loses alignment while frames are
