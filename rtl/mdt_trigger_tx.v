@@ -132,15 +132,15 @@ wire [2:0]   replace_code = head_no_slot ? 3'd5 : 3'd6;
 reg          send_start = 1'b0;
 reg          send_data = 1'b0;
 wire         frame_load = fetch && char_count <= 4'd1 && !send_start;
-integer b, c, k;
+integer b, c, h, k;
 
 always @(posedge clk_lane) begin
     if (rst_lane) begin
         held_valid <= 3'd0;
     end else if (fetch) begin
         held_valid <= fetch_valid;
-        for (k = 0; k < 3; k = k + 1)
-            held_tag[4*k +: 4] <= fetch_data[48*k + 44 +: 4];
+        for (h = 0; h < 3; h = h + 1)
+            held_tag[4*h +: 4] <= fetch_data[48*h + 44 +: 4];
     end
 end
 
