@@ -50,7 +50,7 @@ module mdt_matcher (
 
 localparam [11:0] ORBIT    = 12'd3564;
 localparam [6:0]  AGE_MAX  = 7'd100;     // oldest table entry a history pass may start from
-localparam        FAR      = 400;        // window offsets beyond this are not served
+localparam [13:0] FAR      = 14'd400;    // window offsets beyond this are not served
 
 
 // Ring addresses run through a 9-bit LFSR instead of a binary count. They
@@ -60,6 +60,33 @@ localparam [8:0] RING_FIRST = 9'h001;
 function [8:0] ring_next;
     input [8:0] addr;
     ring_next = {addr[7:0], addr[8] ^ addr[4]};
+endfunction
+
+// Compares against constants are written as gates, which map to a few LUTs
+// instead of a carry chain each.
+function above12;               // x > k
+    input [11:0] x;
+    input [11:0] k;
+    integer i;
+    begin
+        above12 = 1'b0;
+        for (i = 0; i < 12; i = i + 1)
+            above12 = k[i] ? (x[i] & above12) : (x[i] | above12);
+    end
+endfunction
+
+function above14;               // x > k, both two's complement
+    input [13:0] x;
+    input [13:0] k;
+    integer i;
+    reg [13:0] xu, ku;
+    begin
+        xu = x ^ 14'h2000;
+        ku = k ^ 14'h2000;
+        above14 = 1'b0;
+        for (i = 0; i < 14; i = i + 1)
+            above14 = ku[i] ? (xu[i] & above14) : (xu[i] | above14);
+    end
 endfunction
 
 // ---------------------------------------------------------------------------
@@ -92,124 +119,106 @@ wire prst      = rst_proc | lane_down;
 
 reg  [7:0]   in_valid;
 reg  [207:0] in_word;          // {tube, t} per lane
-reg  [11:0]  in_stamp;
-reg          in_changed;
-reg          in_step1;
-reg          in_step2;
-reg          in_err;
-reg          in_unsync;
+reg  [11:0]  in_stamp;         // stamp of the last tick
 
 reg  [9:0]   wr_c;
-reg  [9:0]   wr_c1;
-reg  [9:0]   wr_c2;
-reg  [11:0]  wr_stamp;
-reg  [11:0]  stamp_p1;
 reg  [11:0]  stamp_p2;
 reg          wr_first;
 reg  [71:0]  wp;
 reg          skip_pend;
-reg  [71:0]  skip_ptr;
+reg          brk_pend;
 reg          acc_err;
 reg          acc_unsync;
 
 reg          tab_we;
-reg  [6:0]   tab_waddr;
-reg  [86:0]  tab_wdata;          // {brk, unsync, err, stamp, pointers}
+reg  [86:0]  tab_wdata;        // {brk, unsync, err, stamp, pointers}
 reg  [9:0]   pub_c;
 reg  [9:0]   pub_gray;
 
-// input stage
-// Ticks are at least two lane cycles apart, so the stamp compares made here
-// always see the stamp of the previous tick already written back.
+// The words of a tick go to the rings one cycle later from the input
+// register, tagged with wr_c, which is stepped in the tick itself so that no
+// logic lies in front of the ring inputs. The table entry of a new crossing
+// is formed in the tick too. Ticks are at least two lane cycles apart, so
+// in_stamp, stamp_p2 (registered for the timing of tick_two) and a pending
+// skip entry are always settled by the next tick.
+wire [11:0] stamp_p1  = (in_stamp == ORBIT - 12'd1) ? 12'd0 : in_stamp + 12'd1;
+wire        tick_new  = chr_tick & (wr_first | (stamp != in_stamp));
+wire        tick_one  = ~wr_first & (stamp == stamp_p1);
+wire        tick_two  = ~wr_first & (stamp == stamp_p2);
+wire        ev_err    = |lane_err | |lane_dead;
+wire        ev_unsync = ~synced;
+
+// The first of the two entries of a skip is written while skip_pend is set,
+// one below wr_c. A break entry is written one cycle late, at wr_c.
+wire [6:0] tab_waddr = wr_c[6:0] - {6'd0, skip_pend};
+wire [9:0] pub_next  = pub_c + 10'd1;
+
 integer l1;
 always @(posedge clk_lane or posedge lrst) begin
     if (lrst) begin
         in_valid   <= 8'd0;
         in_word    <= 208'd0;
         in_stamp   <= 12'd0;
-        in_changed <= 1'b0;
-        in_step1   <= 1'b0;
-        in_step2   <= 1'b0;
-        in_err     <= 1'b0;
-        in_unsync  <= 1'b0;
-    end else begin
-        in_valid <= chr_tick ? word_valid : 8'd0;
-        for (l1 = 0; l1 < 8; l1 = l1 + 1)
-            in_word[26*l1 +: 26] <= {word_data[32*l1+23 +: 9], word_data[32*l1 +: 17]};
-        in_stamp   <= stamp;
-        in_changed <= chr_tick & (wr_first | (stamp != wr_stamp));
-        in_step1   <= ~wr_first & (stamp == stamp_p1);
-        in_step2   <= ~wr_first & (stamp == stamp_p2);
-        in_err     <= |lane_err | |lane_dead;
-        in_unsync  <= ~synced;
-    end
-end
-
-wire ev_err    = in_err;
-wire ev_unsync = in_unsync;
-wire changed   = in_changed;
-wire step1     = in_step1;
-wire step2     = in_step2;
-wire [9:0] c_new = ~changed ? wr_c : step2 ? wr_c2 : wr_c1;
-wire [9:0] pub_next = pub_c + 10'd1;
-
-integer l2;
-always @(posedge clk_lane or posedge lrst) begin
-    if (lrst) begin
         wr_c       <= 10'd0;
-        wr_c1      <= 10'd1;
-        wr_c2      <= 10'd2;
-        wr_stamp   <= 12'd0;
-        stamp_p1   <= 12'd0;
         stamp_p2   <= 12'd0;
         wr_first   <= 1'b1;
         wp         <= {8{RING_FIRST}};
         skip_pend  <= 1'b0;
-        skip_ptr   <= {8{RING_FIRST}};
+        brk_pend   <= 1'b0;
         acc_err    <= 1'b0;
         acc_unsync <= 1'b0;
         tab_we     <= 1'b0;
-        tab_waddr  <= 7'd0;
         tab_wdata  <= 87'd0;
         pub_c      <= 10'd0;
         pub_gray   <= 10'd0;
     end else begin
+        in_valid <= chr_tick ? word_valid : 8'd0;
+        for (l1 = 0; l1 < 8; l1 = l1 + 1)
+            in_word[26*l1 +: 26] <= {word_data[32*l1+23 +: 9], word_data[32*l1 +: 17]};
+        if (chr_tick)
+            in_stamp <= stamp;
+
+        stamp_p2   <= (stamp_p1 == ORBIT - 12'd1) ? 12'd0 : stamp_p1 + 12'd1;
         tab_we     <= 1'b0;
-        wr_c1      <= wr_c + 10'd1;
-        wr_c2      <= wr_c + 10'd2;
         acc_err    <= acc_err | ev_err;
         acc_unsync <= acc_unsync | ev_unsync;
 
         // A stamp step of two is the orbit wrap that skips 3563. The
-        // skipped crossing still gets its entry, one cycle later, so that
-        // crossing counts and stamps stay in step.
+        // skipped crossing still gets its entry, one cycle later and with
+        // the same pointers, so that crossing counts and stamps stay in step.
         if (skip_pend) begin
-            tab_we    <= 1'b1;
-            tab_waddr <= wr_c[6:0];
-            tab_wdata <= {3'b000, wr_stamp, skip_ptr};
-            skip_pend <= 1'b0;
+            tab_we           <= 1'b1;
+            tab_wdata[86:72] <= {3'b000, in_stamp};
+            skip_pend        <= 1'b0;
         end
 
-        if (changed) begin
-            tab_we     <= 1'b1;
-            tab_waddr  <= wr_c[6:0] + 7'd1;
-            tab_wdata  <= {~(step1 | step2), acc_unsync, acc_err, step2 ? stamp_p1 : in_stamp, wp};
+        // An entry is formed with the stamp that follows the previous one.
+        // A break entry takes the new stamp one cycle later and is written
+        // then, which keeps the stamp input out of the data path.
+        if (brk_pend) begin
+            tab_we           <= 1'b1;
+            tab_wdata[83:72] <= in_stamp;
+            brk_pend         <= 1'b0;
+        end
+
+        // The entry is loaded at every tick, to keep tick_new off the enable
+        // of its 87 flops, and written only when the stamp changed.
+        if (chr_tick)
+            tab_wdata  <= {~(tick_one | tick_two), acc_unsync, acc_err, stamp_p1, wp};
+
+        if (tick_new) begin
+            tab_we     <= tick_one | tick_two;
+            brk_pend   <= ~(tick_one | tick_two);
             acc_err    <= ev_err;
             acc_unsync <= ev_unsync;
-            wr_c       <= c_new;
-            wr_stamp   <= in_stamp;
-            stamp_p1   <= (in_stamp >= ORBIT - 12'd1) ? in_stamp - (ORBIT - 12'd1) : in_stamp + 12'd1;
-            stamp_p2   <= (in_stamp >= ORBIT - 12'd2) ? in_stamp - (ORBIT - 12'd2) : in_stamp + 12'd2;
+            wr_c       <= tick_two ? wr_c + 10'd2 : wr_c + 10'd1;
             wr_first   <= 1'b0;
-            if (step2) begin
-                skip_pend <= 1'b1;
-                skip_ptr  <= wp;
-            end
+            skip_pend  <= tick_two;
         end
 
-        for (l2 = 0; l2 < 8; l2 = l2 + 1)
-            if (in_valid[l2])
-                wp[9*l2 +: 9] <= ring_next(wp[9*l2 +: 9]);
+        for (l1 = 0; l1 < 8; l1 = l1 + 1)
+            if (in_valid[l1])
+                wp[9*l1 +: 9] <= ring_next(wp[9*l1 +: 9]);
 
         // publish each entry as it is written
         if (tab_we) begin
@@ -233,7 +242,7 @@ generate
             .wclk  (clk_lane),
             .we    (in_valid[g] & ~lrst),
             .waddr (wp[9*g +: 9]),
-            .wdata ({c_new, in_word[26*g +: 26]}),
+            .wdata ({wr_c, in_word[26*g +: 26]}),
             .rclk  (clk_proc),
             .re    (rd_re[g]),
             .raddr (rd_addr[9*g +: 9]),
@@ -288,14 +297,11 @@ end
 localparam [1:0] ST_IDLE = 2'd0, ST_COLLECT = 2'd1, ST_LATE = 2'd2;
 reg  [1:0]  state    [0:3];
 reg  [9:0]  c_s      [0:3];
-reg  [9:0]  c_b      [0:3];
+reg  [6:0]  b_rel    [0:3];     // live boundary minus window start, clamped to 0..127
 reg  [9:0]  c_end    [0:3];
-reg  [9:0]  c_late   [0:3];
 reg  [11:0] n_bcid   [0:3];
-reg  [12:0] n_wrap   [0:3];     // 3564 - N
 reg  [10:0] win      [0:3];
 reg  [6:0]  ld_lim   [0:3];     // L + D
-reg  [6:0]  ld_lim2  [0:3];     // L + D + 2
 reg  [35:0] tube_lo;
 reg  [35:0] tube_hi;
 reg  [3:0]  force_end;
@@ -331,10 +337,17 @@ wire        pass_go   = pass_take != 4'd0;
 // passed it, until the readers have caught up, so that hit_done and
 // rgn_final find a quiet moment even under full traffic. It never holds
 // while the region still waits for history, nor once it trails the lane
-// side by 16 entries, so the table can never be overrun.
+// side by 16 entries, so the table can never be overrun. That distance is
+// registered (far_behind), one cycle late, because the Gray decode and the
+// subtraction would otherwise sit in front of the read enable. The late
+// window ends two entries after the window, so ld_asked - 2 is compared
+// with c_end.
 /* verilator lint_off UNUSEDSIGNAL */
 wire [9:0] ld_ahead = pub_bin - ld_asked;
 /* verilator lint_on UNUSEDSIGNAL */
+wire [9:0] ld_gray  = ld_asked ^ (ld_asked >> 1);
+reg        far_behind;
+wire [9:0] ld_back2 = ld_asked - 10'd2;
 reg freeze;
 integer s1;
 always @* begin
@@ -342,28 +355,30 @@ always @* begin
     for (s1 = 0; s1 < 4; s1 = s1 + 1)
         if (!force_end[s1] && !hist_wait[s1] && !pass_now[s1] &&
             ((state[s1] == ST_COLLECT && (ld_asked == c_end[s1] || end_seen[s1])) ||
-             (state[s1] == ST_LATE && (ld_asked == c_late[s1] || late_seen[s1]))))
+             (state[s1] == ST_LATE && (ld_back2 == c_end[s1] || late_seen[s1]))))
             freeze = 1'b1;
-    if (ld_ahead[9:4] != 6'd0)
+    if (far_behind)
         freeze = 1'b0;
 end
 
 // The start pointers of a pass are read when a region asks for it, not when
 // the pass begins, so a pass that waits behind a long one still finds its
 // table entry in place.
-wire ld_read = (ld_asked != pub_bin) & ~freeze & ~start_req;
+wire ld_read = (ld_gray != pub_s2) & ~freeze & ~start_req;     // compared in Gray code
 assign tab_re   = ld_read | start_req;
 assign tab_raddr = start_req ? hist_first[6:0] : ld_asked[6:0] + 7'd1;
 
-wire        e_brk = tab_rdata[86];
+wire        e_brk    = tab_rdata[86];
 wire        e_unsync = tab_rdata[85] | e_brk;
-wire        e_err = tab_rdata[84];
-wire [11:0] e_stamp = tab_rdata[83:72];
-wire [9:0]  e_c   = c_live + 10'd1;
+wire        e_err    = tab_rdata[84];
+wire [11:0] e_stamp  = tab_rdata[83:72];
+wire [9:0]  e_c      = c_live + 10'd1;
+wire [9:0]  c_prev   = c_live - 10'd1;     // e_c - 2, for the late window end
 
 always @(posedge clk_proc or posedge prst) begin
     if (prst) begin
         ld_asked   <= 10'd0;
+        far_behind <= 1'b0;
         ld_land    <= 1'b0;
         c_live     <= 10'd0;
         s_live     <= 12'd0;
@@ -373,7 +388,8 @@ always @(posedge clk_proc or posedge prst) begin
         err_age    <= 7'd127;
         unsync_age <= 7'd127;
     end else begin
-        ld_land <= ld_read;
+        ld_land    <= ld_read;
+        far_behind <= ld_ahead[9:4] != 6'd0;
         if (ld_read)
             ld_asked <= ld_asked + 10'd1;
         if (ld_land) begin
@@ -391,29 +407,33 @@ end
 // ---------------------------------------------------------------------------
 // Region setup pipeline
 
-reg  [11:0] p_mod;
-always @(posedge clk_proc)
-    p_mod <= (cfg_pt_latency >= ORBIT) ? cfg_pt_latency - ORBIT : cfg_pt_latency;
-
+// The bcid and tube range go straight to the slot registers, which are free
+// from the slot's rgn_final on. The pipeline only carries the crossing
+// arithmetic.
 reg         o1_v, o2_v, o3_v, o4_v, o5_v;
 reg  [1:0]  o1_slot, o2_slot, o3_slot, o4_slot, o5_slot;
-reg  [11:0] o1_n, o2_n, o3_n, o4_n, o5_n;
-reg  [8:0]  o1_lo, o2_lo, o3_lo, o4_lo, o5_lo;
-reg  [8:0]  o1_hi, o2_hi, o3_hi, o4_hi, o5_hi;
 reg  [9:0]  o1_c, o2_c, o3_c;
 reg         o1_base, o2_base, o3_base, o4_base, o5_base;
-reg  [13:0] o1_a;
+reg         o1_bad, o2_bad, o3_bad;
+reg  [12:0] o1_a;
 reg  [13:0] o2_raw;
-reg  [13:0] o3_q;
+reg  [11:0] o3_q;
 reg  [9:0]  o4_ct;
 reg         o4_far, o5_far;
-reg  [9:0]  o5_cs, o5_cend, o5_clate;
+reg  [9:0]  o5_cs, o5_cend;
 
-// q = (S - N - P) mod 3564, taken between -1782 and 1781
-wire [13:0] o2_fix = ($signed(o2_raw) < -14'sd5346) ? 14'd7128 :
-                     ($signed(o2_raw) < -14'sd1782) ? 14'd3564 :
-                     ($signed(o2_raw) >  14'sd1781) ? -14'd3564 : 14'd0;
-wire        o3_far = ($signed(o3_q) > FAR) || ($signed(o3_q) < -FAR) || o3_n > 12'd3563;
+// q = (S - N - P) mod 3564, taken between -1782 and 1781. P is not reduced
+// modulo 3564 first, because S - N - P stays above -7128 - 1782 for every
+// 12-bit P and the fix below covers that range.
+wire [13:0] o2_fix = above14(-14'sd5346, o2_raw) ? 14'd7128 :
+                     above14(-14'sd1782, o2_raw) ? 14'd3564 :
+                     above14(o2_raw, 14'sd1781)  ? -14'd3564 : 14'd0;
+// After the fix q lies between -1782 and 1781, so 12 bits hold it.
+/* verilator lint_off UNUSEDSIGNAL */
+wire [13:0] o3_sum = o2_raw + o2_fix;
+/* verilator lint_on UNUSEDSIGNAL */
+wire [13:0] o3_qx  = {{2{o3_q[11]}}, o3_q};
+wire        o3_far = above14(o3_qx, FAR) || above14(-FAR, o3_qx) || o3_bad;
 
 always @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
@@ -421,87 +441,80 @@ always @(posedge clk_proc or posedge rst_proc) begin
     end else begin
         o1_v    <= rgn_open;
         o1_slot <= rgn_slot;
-        o1_n    <= rgn_bcid;
-        o1_lo   <= rgn_tube_lo;
-        o1_hi   <= rgn_tube_hi;
         o1_c    <= c_live;
         o1_base <= base_ok;
-        o1_a    <= {2'b00, s_live} - {2'b00, rgn_bcid};
+        o1_bad  <= above12(rgn_bcid, ORBIT - 12'd1);
+        o1_a    <= {1'b0, s_live} - {1'b0, rgn_bcid};
 
         o2_v    <= o1_v;
         o2_slot <= o1_slot;
-        o2_n    <= o1_n;
-        o2_lo   <= o1_lo;
-        o2_hi   <= o1_hi;
         o2_c    <= o1_c;
         o2_base <= o1_base;
-        o2_raw  <= o1_a - {2'b00, p_mod};
+        o2_bad  <= o1_bad;
+        o2_raw  <= {o1_a[12], o1_a} - {2'b00, cfg_pt_latency};
 
         o3_v    <= o2_v;
         o3_slot <= o2_slot;
-        o3_n    <= o2_n;
-        o3_lo   <= o2_lo;
-        o3_hi   <= o2_hi;
         o3_c    <= o2_c;
         o3_base <= o2_base;
-        o3_q    <= o2_raw + o2_fix;
+        o3_bad  <= o2_bad;
+        o3_q    <= o3_sum[11:0];
 
         o4_v    <= o3_v;
         o4_slot <= o3_slot;
-        o4_n    <= o3_n;
-        o4_lo   <= o3_lo;
-        o4_hi   <= o3_hi;
         o4_base <= o3_base;
         o4_ct   <= o3_c - o3_q[9:0];
         o4_far  <= o3_far;
 
         o5_v     <= o4_v;
         o5_slot  <= o4_slot;
-        o5_n     <= o4_n;
-        o5_lo    <= o4_lo;
-        o5_hi    <= o4_hi;
         o5_base  <= o4_base;
         o5_far   <= o4_far;
         o5_cs    <= o4_ct - {4'd0, cfg_lookback};
         o5_cend  <= o4_ct + {5'd0, cfg_deadline};
-        o5_clate <= o4_ct + {5'd0, cfg_deadline} + 10'd2;
     end
 end
 
 // activation
 wire [9:0] act_age   = c_live - o5_cs;
 wire       act_past  = (act_age != 10'd0) & ~act_age[9];
-wire [6:0] max_age   = (valid_age < AGE_MAX) ? valid_age : AGE_MAX;
+wire [6:0] max_age   = above12({5'd0, valid_age}, {5'd0, AGE_MAX}) ? AGE_MAX : valid_age;
 wire       act_clip  = act_age > {3'd0, max_age};
 wire [9:0] act_seff  = act_clip ? c_live - {3'd0, max_age} : o5_cs;
+wire [6:0] act_brel  = act_age[9] ? 7'd0 : (act_age[8:7] != 2'd0) ? 7'd127 : act_age[6:0];
 
 // Only the sign of these modular differences is used.
 /* verilator lint_off UNUSEDSIGNAL */
-wire [9:0] act_egap  = (ld_land ? e_c : c_live) - o5_cend;
-wire [9:0] act_lgap  = (ld_land ? e_c : c_live) - o5_clate;
 wire [9:0] first_gap = act_seff - hist_first;
 /* verilator lint_on UNUSEDSIGNAL */
 
-wire       act_ok    = o5_base & base_ok & ~o5_far & ~lane_down & synced_p;
-wire       act_hist  = act_ok & act_past;
 // Entry flags already loaded count if the entry lies after the window start
-// and not after the window end.
+// and not after the window end. The window end and the late window end have
+// been loaded once c_live, or the entry landing now, reaches them.
 wire [9:0] act_late0 = c_live - o5_cend;
 wire       act_open0 = act_late0[9];
+wire       act_end   = ~act_late0[9] | (ld_land & (act_late0 == 10'h3ff));
+wire       act_lend  = ~act_late0[9] & ((act_late0[8:1] != 8'd0) | (ld_land & act_late0[0]));
+wire       act_shut  = ~act_late0[9] & (act_late0[8:1] != 8'd0);
+
+wire       act_ok    = o5_base & base_ok & ~o5_far & ~lane_down & synced_p;
+wire       act_hist  = act_ok & act_past;
 wire       act_err   = (act_past & (err_age != 7'd127) & ({3'd0, err_age} < act_age) &
                         (act_open0 | ({3'd0, err_age} >= act_late0))) |
                        (ld_land & ~act_age[9] & act_open0 & e_err);
-wire       act_unsync   = ~o5_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) |
-                       (act_past & (unsync_age != 7'd127) & ({3'd0, unsync_age} < act_age) &
-                        (act_open0 | ({3'd0, unsync_age} >= act_late0))) |
-                       (ld_land & ~act_age[9] & act_open0 & e_unsync);
+wire       act_unsync = ~o5_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) |
+                        (act_past & (unsync_age != 7'd127) & ({3'd0, unsync_age} < act_age) &
+                         (act_open0 | ({3'd0, unsync_age} >= act_late0))) |
+                        (ld_land & ~act_age[9] & act_open0 & e_unsync);
 wire [3:0] act_pulse = o5_v ? (4'b0001 << o5_slot) : 4'b0000;
 
 // ---------------------------------------------------------------------------
 // Lane readers
 
 wire [3:0]   slot_act;
-reg  [3:0]   slot_close;
+reg  [3:0]   at_close;
+reg  [2:0]   f1_lane;
+reg  [3:0]   f2_beyond;
 wire [7:0]   caught;
 wire [7:0]   hist_busy;
 wire [31:0]  lane_busy;
@@ -525,12 +538,14 @@ generate
             .live_limit (limit[9*g +: 9]),
             .slot_act   (slot_act),
             .slot_open  (act_pulse),
-            .slot_close (slot_close),
+            .slot_cut   (f1_lane == g ? f2_beyond : 4'd0),
+            .slot_shut  (act_shut),
+            .slot_stop  (at_close),
             .tube_lo    (tube_lo),
             .tube_hi    (tube_hi),
             .pass_go    (pass_go),
             .pass_start (start_ptr[9*g +: 9]),
-            .pass_slots (pass_take),
+            .pass_slots (pass_now),
             .caught_up  (caught[g]),
             .hist_busy  (hist_busy[g]),
             .slot_busy  (lane_busy[4*g +: 4]),
@@ -546,19 +561,24 @@ endgenerate
 // ---------------------------------------------------------------------------
 // Merge and window filter
 
-reg  [7:0]  rr_above;         // lanes after the last winner
+reg  [2:0]  rr_last;          // last winner
 reg  [7:0]  req;
 reg  [3:0]  m_pend;
+reg  [2:0]  m_lane;
 reg         m_hist;
 reg  [35:0] m_word;
 reg  [36:0] pick_word;
 reg  [3:0]  pick_pend;
 
 // round robin, the last winner has the lowest priority
+wire [7:0] rr_above = 8'hfe << rr_last;
 wire [7:0] req_hi   = req & rr_above;
 wire [7:0] one_hi   = req_hi & (~req_hi + 8'd1);
 wire [7:0] one_all  = req & (~req + 8'd1);
 wire [7:0] pick_one = (req_hi != 8'd0) ? one_hi : one_all;
+wire [2:0] pick_lane = {pick_one[7] | pick_one[6] | pick_one[5] | pick_one[4],
+                        pick_one[7] | pick_one[6] | pick_one[3] | pick_one[2],
+                        pick_one[7] | pick_one[5] | pick_one[3] | pick_one[1]};
 
 integer l3;
 always @* begin
@@ -567,106 +587,139 @@ always @* begin
     out_take  = pick_one;
     pick_word = 37'd0;
     pick_pend = 4'd0;
-    for (l3 = 0; l3 < 8; l3 = l3 + 1)
-        if (out_take[l3]) begin
-            pick_word = pick_word | {out_hist[l3], out_word[36*l3 +: 36]};
-            pick_pend = pick_pend | out_pend[4*l3 +: 4];
-        end
+    for (l3 = 0; l3 < 8; l3 = l3 + 1) begin
+        pick_word = pick_word | ({37{out_take[l3]}} & {out_hist[l3], out_word[36*l3 +: 36]});
+        pick_pend = pick_pend | ({4{out_take[l3]}} & out_pend[4*l3 +: 4]);
+    end
 end
 
-// filter stage 1: bcid offsets with and without the orbit wrap, window
-// position of the arrival tag and which reader path the word came from
+// filter stage 1: crossing offset e = bcid - N with the orbit wrap folded
+// in, and the window position u of the arrival tag
 reg  [3:0]  f1_valid;
+reg  [3:0]  f1_beyond;
+reg  [3:0]  f1_sact;
+reg  [3:0]  f1_hist;
 reg  [3:0]  f1_fmt;
-reg  [3:0]  f1_src;
 reg  [8:0]  f1_tube;
 reg  [4:0]  f1_fine;
-reg  [12:0] f1_ea  [0:3];
-reg  [13:0] f1_eb  [0:3];
-reg  [9:0]  f1_u   [0:3];
+reg  [3:0]  f1_ein;
+reg  [5:0]  f1_e6  [0:3];
+reg  [3:0]  f1_uin;
+reg  [6:0]  f1_u   [0:3];
 
-// A live word belongs to a region from the region's live boundary on, a
-// history word only before it.
-reg  [9:0]  src_gap [0:3];
+// With e = bcid - N below zero the orbit wrap adds 3564, which is 44
+// modulo 64, and e + 3564 < 64 means e < -3500.
+reg  [12:0] m_ea   [0:3];
+reg  [9:0]  m_u    [0:3];
 integer s2;
 always @*
-    for (s2 = 0; s2 < 4; s2 = s2 + 1)
-        src_gap[s2] = m_word[35:26] - c_b[s2];
+    for (s2 = 0; s2 < 4; s2 = s2 + 1) begin
+        m_ea[s2] = {1'b0, m_word[16:5]} - {1'b0, n_bcid[s2]};
+        m_u[s2]  = m_word[35:26] - c_s[s2];
+    end
 
 integer s3;
 always @(posedge clk_proc or posedge prst) begin
     if (prst) begin
-        rr_above <= 8'hff;
+        rr_last  <= 3'd7;
         m_pend   <= 4'd0;
+        m_lane   <= 3'd0;
         m_hist   <= 1'b0;
         m_word   <= 36'd0;
-        f1_valid <= 4'd0;
-        f1_fmt   <= 4'd0;
-        f1_src   <= 4'd0;
-        f1_tube  <= 9'd0;
-        f1_fine  <= 5'd0;
+        f1_valid  <= 4'd0;
+        f1_lane   <= 3'd0;
+        f1_beyond <= 4'd0;
+        f1_sact   <= 4'd0;
+        f1_hist   <= 4'd0;
+        f1_fmt    <= 4'd0;
+        f1_tube   <= 9'd0;
+        f1_fine   <= 5'd0;
+        f1_ein    <= 4'd0;
+        f1_uin    <= 4'd0;
         for (s3 = 0; s3 < 4; s3 = s3 + 1) begin
-            f1_ea[s3] <= 13'd0;
-            f1_eb[s3] <= 14'd0;
-            f1_u[s3]  <= 10'd0;
+            f1_e6[s3] <= 6'd0;
+            f1_u[s3]  <= 7'd0;
         end
     end else begin
         if (req != 8'd0)
-            rr_above <= ~((pick_one << 1) - 8'd1);
+            rr_last <= pick_lane;
         m_pend <= pick_pend;
+        m_lane <= pick_lane;
         m_hist <= pick_word[36];
         m_word <= pick_word[35:0];
 
         f1_valid <= m_pend;
+        f1_lane  <= m_lane;
+        f1_sact  <= slot_act;
         f1_tube  <= m_word[25:17];
         f1_fine  <= m_word[4:0];
         for (s3 = 0; s3 < 4; s3 = s3 + 1) begin
-            f1_fmt[s3] <= (m_word[25:17] <= 9'd431) & (m_word[16:5] <= 12'd3563);
-            f1_src[s3] <= m_hist ? src_gap[s3][9] : ~src_gap[s3][9];
-            f1_ea[s3]  <= {1'b0, m_word[16:5]} - {1'b0, n_bcid[s3]};
-            f1_eb[s3]  <= {2'b00, m_word[16:5]} + {1'b0, n_wrap[s3]};
-            f1_u[s3]   <= m_word[35:26] - c_s[s3];
+            f1_hist[s3]   <= m_hist;
+            f1_fmt[s3]    <= ~above12({3'd0, m_word[25:17]}, 12'd431) &
+                             ~above12(m_word[16:5], ORBIT - 12'd1);
+            f1_e6[s3]     <= m_ea[s3][12] ? m_ea[s3][5:0] + 6'd44 : m_ea[s3][5:0];
+            f1_ein[s3]    <= m_ea[s3][12] ? above14(-14'sd3500, {m_ea[s3][12], m_ea[s3]})
+                                          : (m_ea[s3][11:6] == 6'd0);
+            f1_uin[s3]    <= m_u[s3][9:7] == 3'd0;
+            f1_beyond[s3] <= ~m_u[s3][9] & (m_u[s3][8:7] != 2'd0);    // u from 128 to 511
+            f1_u[s3]      <= m_u[s3][6:0];
         end
     end
 end
 
-// filter stage 2: d = 32 e + fine with e = (bcid - N) mod 3564, which must
-// lie below 64 crossings because W is at most 2047 bins
-reg  [5:0]  f2_e6  [0:3];
+// filter stage 2: d = 32 e + fine below W, the tag inside the window or the
+// late window, and a live word from the live boundary on, a history word
+// only before it
+reg  [7:0]  f2_lim [0:3];
 reg  [3:0]  f2_in;
 reg  [3:0]  f2_hit;
 reg  [3:0]  f2_late;
 integer s4;
 always @* begin
     for (s4 = 0; s4 < 4; s4 = s4 + 1) begin
-        if (f1_ea[s4][12]) begin
-            f2_e6[s4] = f1_eb[s4][5:0];
-            f2_in[s4] = f1_eb[s4][13:6] == 8'd0;
-        end else begin
-            f2_e6[s4] = f1_ea[s4][5:0];
-            f2_in[s4] = f1_ea[s4][12:6] == 7'd0;
-        end
-        f2_in[s4]   = f2_in[s4] & f1_valid[s4] & f1_fmt[s4] & f1_src[s4] &
-                     ({f2_e6[s4], f1_fine} < win[s4]) & (f1_u[s4][9:7] == 3'd0);
-        f2_hit[s4]  = f2_in[s4] & (f1_u[s4][6:0] < ld_lim[s4]);
-        f2_late[s4] = f2_in[s4] & ~(f1_u[s4][6:0] < ld_lim[s4]) & (f1_u[s4][6:0] < ld_lim2[s4]);
+        f2_lim[s4]  = {1'b0, f1_u[s4]} - {1'b0, ld_lim[s4]};
+        f2_in[s4]   = f1_valid[s4] & f1_fmt[s4] & f1_ein[s4] & f1_uin[s4] &
+                      ({f1_e6[s4], f1_fine} < win[s4]) &
+                      (f1_hist[s4] ? (f1_u[s4] < b_rel[s4]) : (f1_u[s4] >= b_rel[s4]));
+        f2_hit[s4]  = f2_in[s4] & f2_lim[s4][7];
+        f2_late[s4] = f2_in[s4] & ~f2_lim[s4][7] & (f2_lim[s4][6:1] == 6'd0);
     end
 end
 
-reg [3:0] late_hit;
+// Live reads of a slot stop at the end of its late window. Normally the
+// loader holds at that entry, and a lane that has caught up with the live
+// limit then stops there (at_close). Where the loader has moved on, any live
+// word of the lane that the filter finds beyond the late window stops the
+// lane, whether or not the word was meant for the slot. A region that opens
+// once its late window end has been loaded takes no live words at all
+// (act_shut), and one that opens while that entry lands stops at it.
+integer s9;
+always @*
+    for (s9 = 0; s9 < 4; s9 = s9 + 1)
+        f2_beyond[s9] = (f1_valid != 4'd0) & ~f1_hist[s9] & f1_sact[s9] &
+                        (f1_beyond[s9] | (f1_uin[s9] & ~f2_lim[s9][7] & (f2_lim[s9][6:1] != 6'd0)));
+
+integer s10;
+always @(posedge clk_proc or posedge prst)
+    if (prst)
+        at_close <= 4'd0;
+    else if (ld_land)
+        for (s10 = 0; s10 < 4; s10 = s10 + 1)
+            at_close[s10] <= (slot_act[s10] & (c_prev == c_end[s10])) |
+                             (act_pulse[s10] & (c_prev == o5_cend));
+
+wire [3:0] late_hit = f2_late & ~{4{lane_down}};
 integer s5;
 always @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
         hit_valid <= 4'd0;
         hit_tube  <= 36'd0;
         hit_d     <= 68'd0;
-        late_hit  <= 4'd0;
     end else begin
         hit_valid <= f2_hit & ~{4{lane_down}};
-        late_hit  <= f2_late & ~{4{lane_down}};
         for (s5 = 0; s5 < 4; s5 = s5 + 1) begin
             hit_tube[9*s5 +: 9] <= f1_tube;
-            hit_d[17*s5 +: 17]  <= {6'd0, f2_e6[s5], f1_fine};
+            hit_d[17*s5 +: 17]  <= {6'd0, f1_e6[s5], f1_fine};
         end
     end
 end
@@ -686,6 +739,7 @@ end
 
 wire       all_caught = &caught;
 wire       ld_idle    = ~ld_land & ~ld_read;
+wire [3:0] open_now   = (rgn_open & ~rst_proc) ? (4'b0001 << rgn_slot) : 4'b0000;
 
 integer s7;
 always @(posedge clk_proc or posedge rst_proc) begin
@@ -693,14 +747,11 @@ always @(posedge clk_proc or posedge rst_proc) begin
         for (s7 = 0; s7 < 4; s7 = s7 + 1) begin
             state[s7]   <= ST_IDLE;
             c_s[s7]     <= 10'd0;
-            c_b[s7]     <= 10'd0;
+            b_rel[s7]   <= 7'd0;
             c_end[s7]   <= 10'd0;
-            c_late[s7]  <= 10'd0;
             n_bcid[s7]  <= 12'd0;
-            n_wrap[s7]  <= 13'd0;
             win[s7]     <= 11'd0;
             ld_lim[s7]  <= 7'd0;
-            ld_lim2[s7] <= 7'd0;
         end
         tube_lo      <= 36'd0;
         tube_hi      <= 36'd0;
@@ -716,16 +767,12 @@ always @(posedge clk_proc or posedge rst_proc) begin
         start_req    <= 1'b0;
         start_fly    <= 1'b0;
         start_ptr    <= 72'd0;
-        slot_close   <= 4'd0;
         hit_done     <= 4'd0;
         rgn_final    <= 4'd0;
-        rgn_late     <= 4'd0;
-        rgn_lane_err <= 4'd0;
         rgn_unsync   <= 4'd0;
     end else begin
         hit_done   <= 4'd0;
         rgn_final  <= 4'd0;
-        slot_close <= 4'd0;
         hist_wait  <= hist_wait & ~pass_take;
 
         // the oldest start among the regions waiting for a pass
@@ -743,28 +790,27 @@ always @(posedge clk_proc or posedge rst_proc) begin
         end
 
         for (s7 = 0; s7 < 4; s7 = s7 + 1) begin
+            if (open_now[s7]) begin
+                n_bcid[s7]         <= rgn_bcid;
+                tube_lo[9*s7 +: 9] <= rgn_tube_lo;
+                tube_hi[9*s7 +: 9] <= rgn_tube_hi;
+            end
+
             if (act_pulse[s7]) begin
-                state[s7]          <= ST_COLLECT;
-                c_s[s7]            <= o5_cs;
-                c_b[s7]            <= c_live;
-                c_end[s7]          <= o5_cend;
-                c_late[s7]         <= o5_clate;
-                n_bcid[s7]         <= o5_n;
-                n_wrap[s7]         <= 13'd3564 - {1'b0, o5_n};
-                win[s7]            <= cfg_window;
-                ld_lim[s7]         <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline};
-                ld_lim2[s7]        <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline} + 7'd2;
-                tube_lo[9*s7 +: 9] <= o5_lo;
-                tube_hi[9*s7 +: 9] <= o5_hi;
-                force_end[s7]      <= ~act_ok;
-                win_open[s7]       <= ~act_age[9] | (ld_land & (e_c == o5_cs));
-                end_seen[s7]       <= ~act_egap[9];
-                late_seen[s7]      <= ~act_lgap[9];
-                slot_close[s7]     <= ~act_lgap[9];
-                flag_late[s7]      <= 1'b0;
-                flag_err[s7]       <= act_err;
-                flag_unsync[s7]    <= act_unsync & ~o5_far;
-                hist_wait[s7]      <= act_hist;
+                state[s7]       <= ST_COLLECT;
+                c_s[s7]         <= o5_cs;
+                b_rel[s7]       <= act_brel;
+                c_end[s7]       <= o5_cend;
+                win[s7]         <= cfg_window;
+                ld_lim[s7]      <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline};
+                force_end[s7]   <= ~act_ok;
+                win_open[s7]    <= ~act_age[9] | (ld_land & (e_c == o5_cs));
+                end_seen[s7]    <= act_end;
+                late_seen[s7]   <= act_lend;
+                flag_late[s7]   <= 1'b0;
+                flag_err[s7]    <= act_err;
+                flag_unsync[s7] <= act_unsync & ~o5_far;
+                hist_wait[s7]   <= act_hist;
             end else if (state[s7] != ST_IDLE) begin
                 if (lane_down | ~synced_p) begin
                     force_end[s7]   <= 1'b1;
@@ -775,10 +821,8 @@ always @(posedge clk_proc or posedge rst_proc) begin
                 if (ld_land) begin
                     if (e_c == c_end[s7])
                         end_seen[s7] <= 1'b1;
-                    if (e_c == c_late[s7]) begin
-                        late_seen[s7]  <= 1'b1;
-                        slot_close[s7] <= 1'b1;
-                    end
+                    if (c_prev == c_end[s7])
+                        late_seen[s7] <= 1'b1;
                 end
 
                 // entry flags inside the window
@@ -804,13 +848,18 @@ always @(posedge clk_proc or posedge rst_proc) begin
                     state[s7]        <= ST_IDLE;
                     force_end[s7]    <= 1'b0;
                     rgn_final[s7]    <= 1'b1;
-                    rgn_late[s7]     <= flag_late[s7];
-                    rgn_lane_err[s7] <= flag_err[s7];
                     rgn_unsync[s7]   <= flag_unsync[s7];
                 end
             end
         end
     end
+end
+
+// The late and lane error flags no longer change once a slot reaches its
+// final, so they are shown directly.
+always @* begin
+    rgn_late     = flag_late;
+    rgn_lane_err = flag_err;
 end
 
 // history passes
@@ -832,13 +881,14 @@ end
 
 reg [5:0] late_cnt;
 reg [6:0] fmt_cnt;
+reg [2:0] late_now;
 reg [2:0] late_new;
 reg [3:0] fmt_new;
 integer l5, s8;
 always @* begin
-    late_new = 3'd0;
+    late_now = 3'd0;
     for (s8 = 0; s8 < 4; s8 = s8 + 1)
-        late_new = late_new + {2'd0, late_hit[s8]};
+        late_now = late_now + {2'd0, late_hit[s8]};
     fmt_new = 4'd0;
     for (l5 = 0; l5 < 8; l5 = l5 + 1)
         fmt_new = fmt_new + {3'd0, fmt_err[l5]};
@@ -850,10 +900,12 @@ wire [7:0] fmt_sum  = {1'b0, fmt_cnt} + {4'd0, fmt_new};
 always @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
         late_cnt      <= 6'd0;
+        late_new      <= 3'd0;
         fmt_cnt       <= 7'd0;
         ev_late_hit   <= 1'b0;
         ev_format_err <= 1'b0;
     end else begin
+        late_new      <= late_now;
         ev_late_hit   <= late_sum != 7'd0;
         ev_format_err <= fmt_sum != 8'd0;
         if (late_sum != 7'd0)

@@ -1,7 +1,7 @@
 // One lane of the matcher: live and history reads of the lane ring and the
-// tube check against the open regions. A word that matches a tube range
-// waits in the output register until the chamber merge takes it, and no
-// new read starts while it would have nowhere to go.
+// tube check against the open regions, made on the ring output. A word that
+// matches a tube range waits in the output register until the chamber merge
+// takes it, and no new read starts while it would have nowhere to go.
 module mdt_matcher_reader (
     input  wire        clk,
     input  wire        rst,
@@ -16,13 +16,15 @@ module mdt_matcher_reader (
     // region control
     input  wire [3:0]  slot_act,
     input  wire [3:0]  slot_open,
-    input  wire [3:0]  slot_close,      // the live limit now ends the slot's late window
+    input  wire [3:0]  slot_cut,        // stop the slot's live reads now
+    input  wire [3:0]  slot_stop,       // stop them once the live limit is reached
+    input  wire        slot_shut,       // an opening slot takes no live words
     input  wire [35:0] tube_lo,
     input  wire [35:0] tube_hi,
 
     input  wire        pass_go,
     input  wire [8:0]  pass_start,
-    input  wire [3:0]  pass_slots,
+    input  wire [3:0]  pass_slots,      // slots of the running pass
 
     output wire        caught_up,
     output wire        hist_busy,
@@ -43,31 +45,35 @@ function [8:0] ring_step;
     ring_step = {addr[7:0], addr[8] ^ addr[4]};
 endfunction
 
+// x > k for a constant k, as gates rather than a carry chain
+function above;
+    input [11:0] x;
+    input [11:0] k;
+    integer i;
+    begin
+        above = 1'b0;
+        for (i = 0; i < 12; i = i + 1)
+            above = k[i] ? (x[i] & above) : (x[i] | above);
+    end
+endfunction
+
 reg  [8:0] live_ptr;
 reg  [8:0] hist_addr;
 reg  [8:0] hist_end;
-reg  [3:0] hist_slots;
 reg        prefer_hist;
 
 reg        s1_valid;
 reg        s1_hist;
 reg  [3:0] s1_mask;
 
-// live reads stop feeding a slot at its close address
-reg  [35:0] stop;
-reg  [3:0]  stop_armed;
-reg  [3:0]  live_off;
-reg  [3:0]  at_stop;
-integer s1;
-always @*
-    for (s1 = 0; s1 < 4; s1 = s1 + 1)
-        at_stop[s1] = stop_armed[s1] & (live_ptr == stop[9*s1 +: 9]);
-wire [3:0] live_mask = slot_act & ~live_off & ~at_stop;
+// live reads stop feeding a slot after its late window
+reg  [3:0] live_off;
+wire [3:0] live_mask = slot_act & ~live_off;
 
 // read select
 // The whole lane pipeline advances only while the output register is empty,
 // so neither the merge arbiter nor the tube check lies in the ring address
-// path. A lane then delivers a matching word every second cycle.
+// path. The ring output register holds the word under test meanwhile.
 wire advance  = out_pend == 4'd0;
 wire live_req = live_ptr != live_limit;
 wire hist_req = hist_addr != hist_end;
@@ -78,40 +84,22 @@ wire read_go  = use_live | use_hist;
 assign ram_re    = read_go;
 assign ram_raddr = use_live ? live_ptr : hist_addr;
 
-reg         s2_valid;
-reg         s2_hist;
-reg  [3:0]  s2_mask;
-reg  [35:0] s2_word;
-
-integer s2;
 always @(posedge clk or posedge rst) begin
     if (rst) begin
         live_ptr    <= RING_FIRST;
         hist_addr   <= RING_FIRST;
         hist_end    <= RING_FIRST;
-        hist_slots  <= 4'd0;
         prefer_hist <= 1'b0;
         s1_valid    <= 1'b0;
         s1_hist     <= 1'b0;
         s1_mask     <= 4'd0;
-        stop        <= 36'd0;
-        stop_armed  <= 4'd0;
         live_off    <= 4'd0;
     end else begin
-        if (use_live) begin
+        live_off <= ((live_off | slot_cut | (slot_stop & {4{~live_req}})) & ~slot_open) |
+                    (slot_open & {4{slot_shut}});
+
+        if (use_live)
             live_ptr <= ring_step(live_ptr);
-            live_off <= live_off | at_stop;
-        end
-        for (s2 = 0; s2 < 4; s2 = s2 + 1) begin
-            if (slot_close[s2]) begin
-                stop[9*s2 +: 9] <= live_limit;
-                stop_armed[s2]  <= 1'b1;
-            end
-            if (slot_open[s2]) begin
-                stop_armed[s2] <= 1'b0;
-                live_off[s2]   <= 1'b0;
-            end
-        end
         if (use_hist)
             hist_addr <= ring_step(hist_addr);
         if (live_req & hist_req & advance)
@@ -122,32 +110,35 @@ always @(posedge clk or posedge rst) begin
         if (pass_go) begin
             hist_addr  <= pass_start;
             hist_end   <= live_limit;
-            hist_slots <= pass_slots;
         end
 
         if (advance) begin
             s1_valid <= read_go;
             s1_hist  <= use_hist;
-            s1_mask  <= use_live ? live_mask : slot_act & hist_slots;
+            s1_mask  <= use_live ? live_mask : slot_act & pass_slots;
         end
     end
 end
 
 // tube check
-wire [16:0] s2_t    = s2_word[16:0];
-wire [8:0]  s2_tube = s2_word[25:17];
+wire [8:0]  word_tube = ram_rdata[25:17];
+wire [11:0] word_bcid = ram_rdata[16:5];
 reg  [3:0]  tube_ok;
+reg  [9:0]  tube_below [0:3];
+reg  [9:0]  tube_above [0:3];
 integer s3;
 always @*
-    for (s3 = 0; s3 < 4; s3 = s3 + 1)
-        tube_ok[s3] = s2_tube >= tube_lo[9*s3 +: 9] && s2_tube <= tube_hi[9*s3 +: 9];
+    for (s3 = 0; s3 < 4; s3 = s3 + 1) begin
+        tube_below[s3] = {1'b0, word_tube} - {1'b0, tube_lo[9*s3 +: 9]};
+        tube_above[s3] = {1'b0, tube_hi[9*s3 +: 9]} - {1'b0, word_tube};
+    end
+integer s4;
+always @*
+    for (s4 = 0; s4 < 4; s4 = s4 + 1)
+        tube_ok[s4] = ~tube_below[s4][9] & ~tube_above[s4][9];
 
 always @(posedge clk or posedge rst) begin
     if (rst) begin
-        s2_valid <= 1'b0;
-        s2_hist  <= 1'b0;
-        s2_mask  <= 4'd0;
-        s2_word  <= 36'd0;
         out_pend <= 4'd0;
         out_hist <= 1'b0;
         out_word <= 36'd0;
@@ -155,15 +146,12 @@ always @(posedge clk or posedge rst) begin
     end else begin
         fmt_err <= 1'b0;
         if (advance) begin
-            s2_valid <= s1_valid;
-            s2_hist  <= s1_hist;
-            s2_mask  <= s1_mask;
-            s2_word  <= ram_rdata;
-            out_pend <= s2_valid ? s2_mask & tube_ok : 4'd0;
-            out_hist <= s2_hist;
-            out_word <= s2_word;
+            out_pend <= s1_valid ? s1_mask & tube_ok : 4'd0;
+            out_hist <= s1_hist;
+            out_word <= ram_rdata;
             // Each word passes the live read exactly once, so it is counted there.
-            fmt_err <= s2_valid & ~s2_hist & (s2_tube > 9'd431 || s2_t > 17'd114047);
+            fmt_err <= s1_valid & ~s1_hist &
+                       (above({3'd0, word_tube}, 12'd431) | above(word_bcid, 12'd3563));
         end else if (out_take)
             out_pend <= 4'd0;
     end
@@ -171,6 +159,6 @@ end
 
 assign caught_up = ~live_req;
 assign hist_busy = hist_req;
-assign slot_busy = (s1_valid ? s1_mask : 4'd0) | (s2_valid ? s2_mask : 4'd0) | out_pend;
+assign slot_busy = (s1_valid ? s1_mask : 4'd0) | out_pend;
 
 endmodule

@@ -6,7 +6,9 @@ every hit word of the eight lanes in a ring per lane and keeps a pointer
 table with one entry per crossing. On the processing side it reads the rings,
 picks out the hits of the open regions and hands them to the engine of each
 region slot. The matching rule is the one of "Region and hit matching" in the
-specification. This section describes how the matcher applies it.
+specification. This section describes how the matcher applies it. The RTL is
+``rtl/mdt_matcher.v`` with two submodules, ``mdt_matcher_reader`` (one per
+lane) and ``mdt_matcher_ram`` (the rings and the table).
 
 Lane side
 ---------
@@ -14,7 +16,10 @@ Lane side
 A word is taken in a clk_lane cycle in which both ``chr_tick`` and
 ``word_valid[l]`` are high. The ``stamp`` input is sampled at every tick, and
 ticks must be at least two clk_lane cycles apart, as they are on the chamber
-character grid (two or three cycles).
+character grid (two or three cycles). The words pass one input register and
+are written to the ring in the next cycle, with the crossing count that was
+stepped in the tick itself. The table entry of a new crossing is formed in
+the tick and written in the next cycle too.
 
 Every lane writes its own ring, one EBR of 512 x 36 bits. The ring address
 steps through a 9-bit LFSR (x\ :sup:`9` + x\ :sup:`5` + 1, first address 1),
@@ -31,11 +36,14 @@ Bits       Field   Contents
 
 The crossing count C is a 10-bit counter that advances by one for every
 stamp value. When the stamp steps by one, one table entry is written. When it
-steps by two (the orbit wrap that skips stamp 3563), two entries are written
-in consecutive cycles, so C keeps in step with the stamp. Any other step, and
-the first tick after a reset, writes one entry marked as a break. The stamp
-arithmetic of the windows is then done on C, in which it is plain modulo-1024
-arithmetic.
+steps by two (the orbit wrap that skips stamp 3563), two entries with the
+same pointers are written in consecutive cycles, so C keeps in step with the
+stamp. Any other step, and the first tick after a reset, writes one entry
+marked as a break. The stamp arithmetic of the windows is then done on C, in
+which it is plain modulo-1024 arithmetic. An entry is formed with the stamp
+that follows the previous one. A break entry takes the new stamp and is
+written one cycle later, which keeps the stamp input out of the table data
+path.
 
 The pointer table has 128 entries of 87 bits in three EBRs, indexed by C
 modulo 128. Entry C is written when the stamp changes to the stamp of C, and
@@ -63,16 +71,19 @@ The loader reads the published entries in order, one per cycle. The entry it
 loaded last (C\ :sub:`live`) gives the live limit of every lane, the current
 stamp and the error flags. The readers read each ring live up to its limit,
 so a word becomes visible once the next crossing has begun on the lane side.
+The loader compares its read count with the published count in Gray code.
 
-When ``rgn_open`` arrives, a five-stage pipeline turns the bcid N into
-crossing counts. With q = (S\ :sub:`live` − N − P) mod 3564 taken between
-−1782 and 1781, the region's crossing is C\ :sub:`T` = C\ :sub:`live` − q, and
-its window starts at C\ :sub:`s` = C\ :sub:`T` − L, ends at
-C\ :sub:`T` + D and its late window ends at C\ :sub:`T` + D + 2. P, L, D and W
-are latched with the region, so a later change of the configuration does not
-affect an open region. The region becomes active in the sixth cycle. At that
-moment C\ :sub:`live` becomes the region's live boundary B, and the region
-asks for a history pass if C\ :sub:`s` < B.
+When ``rgn_open`` arrives, the bcid and the tube range go straight to the
+slot's registers, and a five-stage pipeline turns the bcid N into crossing
+counts. With q = (S\ :sub:`live` − N − P) mod 3564 taken between −1782 and
+1781, the region's crossing is C\ :sub:`T` = C\ :sub:`live` − q, and its
+window starts at C\ :sub:`s` = C\ :sub:`T` − L, ends at C\ :sub:`T` + D and
+its late window ends at C\ :sub:`T` + D + 2. P is used as it is, without
+reducing it modulo 3564 first, because the range fix of the pipeline covers
+every 12-bit P. P, L, D and W are latched with the region, so a later change
+of the configuration does not affect an open region. The region becomes
+active in the sixth cycle. At that moment C\ :sub:`live` becomes the region's
+live boundary B, and the region asks for a history pass if C\ :sub:`s` < B.
 
 A hit of slot s must meet all of the following after the merge:
 
@@ -90,13 +101,13 @@ not delivered.
 Lane readers
 ~~~~~~~~~~~~
 
-Each lane has a reader with a three-stage pipeline (ring read, data register,
-output register). Live reads and history reads alternate when both wait. The
-tube check against the four open regions is made between the data register
-and the output register, so the output register only holds words that match
-at least one tube range. The pipeline advances only while the output register
-is empty, so a lane delivers a matching word at most every second cycle and
-never loses one.
+Each lane has a reader with a two-stage pipeline: the ring read, whose output
+register holds the word under test, and the lane's output register. The tube
+check against the four open regions is made on the ring output, so the output
+register only holds words that match at least one tube range. The pipeline
+advances only while the output register is empty, so a lane delivers a
+matching word at most every second cycle and never loses one. Live reads and
+history reads alternate when both wait.
 
 A history pass serves every region that asked for one before it began. It
 starts at the table entry of the oldest C\ :sub:`s` among them and ends at
@@ -105,8 +116,21 @@ from the table when the region asks, not when the pass begins, so a pass that
 waits behind another still finds its entry. A pass never starts further back
 than 100 entries, nor before the last break entry.
 
-Live reads stop feeding a region at the ring address where its late window
-ends (the live limit when entry C\ :sub:`T` + D + 2 is loaded).
+Live reads stop feeding a region at the end of its late window, so that the
+words of later crossings neither load the merge nor keep the region busy.
+We do this without a stop address per lane and slot:
+
+* Normally the loader holds at the entry C\ :sub:`T` + D + 2 (see
+  Completion), so its live limit is exactly the stop. A lane that reaches
+  the live limit while the loader still holds there stops feeding the region.
+* Where the loader has moved on (it never holds more than 16 entries behind
+  the lane side), any live word of a lane that the window filter finds
+  beyond the late window stops that lane for the region. Live words arrive
+  in tag order, so every later word lies beyond it too. The two or three
+  words the lane reads before the stop arrives still carry the region and
+  are dropped by the filter.
+* A region whose late window end has already been loaded when it becomes
+  active takes no live words at all.
 
 Merge and window filter
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,7 +139,9 @@ One round-robin merge takes one word per cycle from the eight output
 registers, together with the slots it matched by tube. A filter per slot then
 applies the time, stamp and live/history rules, and the hit leaves on
 ``hit_valid``, ``hit_tube`` and ``hit_d`` three cycles after the merge. A word
-that matches several regions reaches all of them in the same cycle.
+that matches several regions reaches all of them in the same cycle. The live
+boundary is kept per slot as B − C\ :sub:`s`, clamped to 0 to 127, so the
+live/history rule is a 7-bit comparison with the window position of the tag.
 
 Completion
 ~~~~~~~~~~
@@ -127,7 +153,8 @@ under the same conditions for entry C\ :sub:`T` + D + 2, at least one cycle
 after ``hit_done``. To find such a quiet cycle under full traffic, the loader
 holds at the region's last entry until the readers have caught up. It does
 not hold while the region waits for history, nor when the lane side is 16 or
-more entries ahead, so the table is never overrun.
+more entries ahead, so the table is never overrun. That distance is taken
+from a register, one cycle late.
 
 ================  ============================================================
 Flag              Set when
@@ -142,10 +169,14 @@ Flag              Set when
                   reset while the region was open
 ================  ============================================================
 
+``rgn_late`` and ``rgn_lane_err`` show the slot's flag registers directly.
+They are valid with ``rgn_final`` and keep their value until the slot opens
+again.
+
 A slot must not be opened again before its ``rgn_final``. A region whose
 window offset q lies outside ±400 crossings at open is closed at once without
-hits or flags. The scheduler releases a slot 64 crossings
-after the frame, so such a region could never be served.
+hits or flags. The scheduler releases a slot 64 crossings after the frame, so
+such a region could never be served.
 
 Ports
 -----
@@ -216,7 +247,7 @@ it matches a tube range, and the live reads (at most 0.15 per cycle) take
 every other cycle while both wait. On top of that the merge takes one
 candidate per cycle for the whole chamber. For four regions of 60 tubes in
 one crossing, L = 63 and 90 % of the full rate, the longest pass measured was
-60 cycles (0.75 µs, 30 crossings).
+58 cycles (0.73 µs, 29 crossings).
 
 The rings absorb the queueing. A reader falls behind only while the merge is
 saturated, and at most by the candidates of the four open regions. The
@@ -226,29 +257,29 @@ words, and this held in every run, the overload runs included.
 Results
 -------
 
-The results below come from a testbench that drives random stamped words on
-eight lanes (format errors and lane errors included) against a reference of
-the window rule, with lane clock 120 MHz and processing clock 80.2 MHz. Every
-region's hits are compared with the reference as a multiset. Runs of 1500 to
-3000 crossings each.
+The results below come from the matcher's unit testbench, which drives random
+stamped words on eight lanes (format errors and lane errors included) against
+a reference of the window rule, with lane clock 120 MHz and processing clock
+80.2 MHz. Every region's hits are compared with the reference as a multiset.
+Runs of 1500 to 3000 crossings each. The testbench is kept outside the
+repository for now.
 
 ==========================================  ==========  ====================
 Case                                        Result      Worst measured
 ==========================================  ==========  ====================
-Random regions, L = 24, 90 % rate           84 exact    pass 37 cycles
-Random regions, L = 63, 90 % rate           75 exact    pass 51 cycles
+Random regions, L = 24, 90 % rate           84 exact    pass 42 cycles
+Random regions, L = 63, 90 % rate           75 exact    pass 52 cycles
 Orbit wrap with and without skipped stamp   149 exact
 10 % rate                                   80 exact
-D = 30, W = 2047                            82 exact    pass 65 cycles
-Four regions in one crossing, two of them   24 exact    pass 32 cycles
-opened 18 crossings later, L = 24
-Same with L = 63, hits planted at the       24 exact    pass 60 cycles
-earliest crossings of the window (12 of
-the delivered hits arrived in the first
-three crossings of their window)
-Same with one region over the whole         24 exact    pass 358 cycles
+D = 30, W = 2047                            82 exact    pass 72 cycles
+Four regions in one crossing, two of them   24 exact    pass 58 cycles
+opened 18 crossings later, L = 63, hits
+planted at the earliest crossings of the
+window
+Same with D = 30                            24 exact    pass 67 cycles
+Same with one region over the whole         24 exact    pass 356 cycles
 chamber and one over 312 tubes
-Random regions, one in 20 over the whole    55 exact    pass 548 cycles
+Random regions, one in 20 over the whole    73 exact    pass 443 cycles
 chamber, 90 % rate
 Each domain reset alone in mid-traffic,     all pass    no phantom or stale
 region opened in the first cycle after                  hit
@@ -263,41 +294,61 @@ find their lane busy are not sent)
 ==========================================  ==================================
 Latency                                     Measured
 ==========================================  ==================================
-Word at the matcher input to ``hit_valid``  158 to 287 ns (6.3 to 11.5
+Word at the matcher input to ``hit_valid``  138 to 352 ns (5.5 to 14.1
 (live read, no region over the whole        crossings)
 chamber)
-Deadline crossing begins at the input to    4.4 mean, 5.1 max at 10 % rate;
-``hit_done``, four regions opened ten       5.8 mean, 6.8 max at 90 % rate
-crossings after N + P, L = 24               (crossings)
-Same with L = 63, 90 % rate                 11.9 mean, 14.0 max, the history
-                                            pass ends after the deadline
+Deadline crossing begins at the input to    6.6 mean and 19.1 max at 10 %
+``hit_done``, random regions opened 8 to    rate and L = 63, 9.9 mean and 37.2
+27 crossings after N + P                    max at 90 % rate and L = 24
+                                            (crossings)
+Four regions in one crossing, two opened    13.0 mean, 18.0 max, the history
+18 crossings later, L = 63, 90 % rate       pass of the late pair ends after
+                                            the deadline
 ==========================================  ==================================
 
 Out of context on the LFE5U-85F, speed grade 8, placed and routed with the
-static placer and seeds 1 to 4, clk_proc reaches 111.0, 115.0, 117.0 and
-117.5 MHz (107 MHz required) and clk_lane 216, 253, 256 and 246 MHz (160 MHz
-required).
+static placer, clk_proc and clk_lane reach the frequencies below (107 MHz and
+160 MHz required). Seed 1 misses on clk_proc. Its critical path runs from the
+table EBR output (4.1 ns clock to output) through the flags of an entry that
+lands in the cycle a region becomes active, into the slot's unsync flag.
 
-=================  ==============  ===============
-Resource           One matcher     Three matchers
-=================  ==============  ===============
-LUT4               2214            6642
-CCU2C              752             2256
-TRELLIS_COMB       4364            13092
-TRELLIS_FF         3137            9411
-EBR                11              33
-=================  ==============  ===============
+=========  ===============  ===============
+Seed       clk_proc (MHz)   clk_lane (MHz)
+=========  ===============  ===============
+1          101.9            164.3
+2          110.0            173.9
+3          109.0            171.1
+4          107.2            172.3
+=========  ===============  ===============
+
+Resources of one matcher, from ``synth_ecp5 -nowidelut`` on the unit alone.
+Logic cells count a CCU2C as two.
+
+===============  =======  ===========  ==============
+Resource         Matcher  Of it, one   Three matchers
+                          reader
+===============  =======  ===========  ==============
+LUT4             1628     80           4884
+CCU2C            594      40           1782
+Logic cells      2816     160          8448
+TRELLIS_FF       1995     80           5985
+DP16KD           11       0            33
+===============  =======  ===========  ==============
 
 Limits
 ------
 
-* The unit estimate is 6,000 LUTs for three matchers. The matcher uses more
-  than twice that. The largest parts are the 32 tube-range compares of the
-  readers (about 640 LUT4 sites), the window filters and the region setup.
+* The unit estimate is 6,000 LUTs for three matchers, and the area target is
+  2,000 logic cells per chamber. The matcher uses 2,816. The largest parts
+  are the 64 tube-range compares of the readers (80 logic cells per lane,
+  640 in all), the eight-to-one merge of 37 bits, the four window filters and
+  the region setup and activation.
 * The merge takes one candidate per cycle for the whole chamber, and time and
   stamp windows are checked after it. A region over most of the chamber at
   the worst chamber rate therefore saturates it, and its results come late
-  (the engine then reports quality 6), but no hit is lost.
+  (the engine then reports quality 6), but no hit is lost. Most words that
+  pass the merge in a history pass are dropped by the time window (for four
+  regions of 60 tubes, 88 % of them).
 * The live latency above exceeds the three crossings that the latency budget
   allows for pointer crossing, ring read, compare and merge. A history pass
   at L = 63 cannot end within six crossings, since it reads 26 words per lane.
