@@ -7,9 +7,9 @@
 // Lanes join the live set only at an orbit marker: a lane with its marker at
 // the head stops and is released with the marker of the live set, which waits
 // a few cycles for it. Hit words are assembled behind the deskew and stamped
-// on the chamber's character grid.
+// on the chamber's character grid. The lanes share one tuner and one tap mover.
 module mdt_chamber_rx #(
-    parameter DWELL_BITS  = 9,          // lane scan dwell, see mdt_lane_tuner
+    parameter DWELL_BITS  = 9,          // lane scan dwell, see mdt_lane_scan
     parameter DEAD_CYCLES = 24576       // live set without a marker tick this long is dropped
 ) (
     input  wire         clk_eclk,       // 240 MHz edge clock of the left banks
@@ -55,6 +55,14 @@ reg  [7:0] head_avail;
 reg  [7:0] nearly_full;
 reg  [79:0] head;           // {class, byte} per lane, straight from the buffer
 
+// Buffer pointers step through all 16 addresses as a shift register with one
+// feedback LUT. The two pointers of a buffer only have to agree, and a binary
+// count would take four LUTs each.
+function [3:0] next_ptr;
+    input [3:0] ptr;
+    next_ptr = {ptr[2:0], ptr[3] ^ ptr[2] ^ (ptr[2:0] == 3'd0)};
+endfunction
+
 // Classes of a buffered character
 localparam [1:0] CLASS_DATA   = 2'd0;
 localparam [1:0] CLASS_IDLE   = 2'd1;
@@ -72,9 +80,10 @@ wire [7:0]  judged_good;
 wire [31:0] judged_phase;
 wire [7:0]  park_load;
 wire [6:0]  park_steps;
+wire [2:0]  park_zone;
 wire [7:0]  restart;
 
-mdt_lane_tuner #(.LANES(8), .DWELL_BITS(DWELL_BITS)) tuner (
+mdt_lane_scan #(.LANES(8), .DWELL_BITS(DWELL_BITS)) tuner (
     .clk_lane     (clk_lane),
     .rst_lane     (rst_lane),
     .miss_tick    (miss_tick),
@@ -87,8 +96,75 @@ mdt_lane_tuner #(.LANES(8), .DWELL_BITS(DWELL_BITS)) tuner (
     .judged_phase (judged_phase),
     .park_load    (park_load),
     .park_steps   (park_steps),
+    .park_zone    (park_zone),
     .restart      (restart)
 );
+
+// Shared tap mover. Park and recentre moves wait per lane and are made one
+// lane at a time, one step every four cycles, while the scan steps reach all
+// lanes of the round at once. A lane that gives up during its recentre asks
+// for a new scan only once the move is done, so a move is never cut short.
+localparam [6:0] HALF_UI = 7'd42;
+
+wire [7:0]  recentre_move;
+reg  [7:0]  move_wanted;        // move waiting or running
+reg  [7:0]  move_half;          // the move is a recentre by HALF_UI
+reg         move_busy;
+reg  [2:0]  move_index;
+reg  [6:0]  move_count;
+reg  [1:0]  move_phase;
+reg  [2:0]  step_delay;
+reg  [6:0]  park_store [0:7];
+wire [2:0]  park_index;
+wire [2:0]  next_index;
+integer     i;
+
+// Lowest waiting lane first, written out as an encoder. Lane 7 is what is
+// left when no other lane waits.
+function [2:0] first_set;
+    /* verilator lint_off UNUSEDSIGNAL */
+    input [7:0] bits;
+    /* verilator lint_on UNUSEDSIGNAL */
+    begin
+        first_set[2] = bits[3:0] == 4'd0;
+        first_set[1] = (bits[3:0] != 4'd0) ? bits[1:0] == 2'd0 : bits[5:4] == 2'd0;
+        first_set[0] = (bits[3:0] != 4'd0) ? !bits[0] && (bits[1] || !bits[2]) :
+                                              !bits[4] && (bits[5] || !bits[6]);
+    end
+endfunction
+
+assign park_index = first_set(park_load);
+assign next_index = first_set(move_wanted);
+
+wire        move_done = move_busy && move_phase == 2'd3 && move_count == 7'd1;
+wire        move_now  = move_busy && (move_phase == 2'd1 || move_phase == 2'd2);
+
+// a scan step moves two and three cycles after the step pulse, as a lane's own mover would
+wire        scan_move = step_delay[1] || step_delay[2];
+
+always @(posedge clk_lane) begin
+    if (park_load != 8'd0)
+        park_store[park_index] <= park_steps;
+    step_delay <= {step_delay[1:0], step && !rst_lane};
+    move_half  <= (move_half & ~park_load) | recentre_move;
+
+    for (i = 0; i < 8; i = i + 1)
+        move_wanted[i] <= !rst_lane && (park_load[i] || recentre_move[i] ||
+                          (move_wanted[i] && !(move_done && move_index == i[2:0])));
+
+    if (rst_lane || move_done) begin
+        move_busy <= 1'b0;
+    end else if (!move_busy) begin
+        move_busy  <= move_wanted != 8'd0;
+        move_index <= next_index;
+        move_count <= move_half[next_index] ? HALF_UI : park_store[next_index];
+        move_phase <= 2'd0;
+    end else begin
+        move_phase <= move_phase + 2'd1;
+        if (move_phase == 2'd3)
+            move_count <= move_count - 7'd1;
+    end
+end
 
 wire [7:0]   cut_valid;
 wire [79:0]  cut_code;
@@ -126,7 +202,7 @@ generate
         wire [1:0] unused_start = start;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        mdt_lane_path rx (
+        mdt_lane_core #(.SHARED_MOVER(1)) rx (
             .clk_eclk     (clk_eclk),
             .clk_lane     (clk_lane),
             .rst_lane     (rst_lane),
@@ -141,7 +217,12 @@ generate
             .judged_phase (judged_phase[4*l +: 4]),
             .park_load    (park_load[l]),
             .park_steps   (park_steps),
+            .park_zone    (park_zone),
             .restart      (restart[l]),
+            .scan_move    (scan_move),
+            .mover_move   (move_now && move_index == l),
+            .mover_busy   (move_wanted[l]),
+            .recentre_move(recentre_move[l]),
             .cut_valid    (cut_valid[l]),
             .cut_code     (cut_code[10*l +: 10]),
             .cut_start    (start),
@@ -198,33 +279,35 @@ generate
 
         wire       flush = rst_lane || !chr_aligned[l] || chr_realign[l];
 
+        // The fill level is counted on its own, which is cheaper than a
+        // difference of two pointers with a wrap bit each.
         reg  [9:0] buffer [0:15];
-        reg  [4:0] write_ptr;
-        reg  [4:0] read_ptr;
-        // fill never exceeds 16, and its lowest bit decides nothing
-        /* verilator lint_off UNUSEDSIGNAL */
-        wire [4:0] fill = write_ptr - read_ptr;
-        /* verilator lint_on UNUSEDSIGNAL */
-        wire [9:0] buffer_head = buffer[read_ptr[3:0]];
+        reg  [3:0] write_ptr;
+        reg  [3:0] read_ptr;
+        reg  [4:0] fill;
+        wire       write = look_valid[l] && !fill[4];
+        wire [9:0] buffer_head = buffer[read_ptr];
 
         always @(*) begin
-            head_avail[l]     = write_ptr != read_ptr && !flush;
-            head_marker[l]    = write_ptr != read_ptr && !flush && buffer_head[9:8] == CLASS_MARKER;
+            head_avail[l]     = fill != 5'd0 && !flush;
+            head_marker[l]    = fill != 5'd0 && !flush && buffer_head[9:8] == CLASS_MARKER;
             head[10*l +: 10]  = buffer_head;
         end
 
         always @(posedge clk_lane) begin
             if (look_valid[l] && !flush)
-                buffer[write_ptr[3:0]] <= {kind, look_char[l][7:0]};
+                buffer[write_ptr] <= {kind, look_char[l][7:0]};
 
             if (flush) begin
-                write_ptr <= 5'd0;
-                read_ptr  <= 5'd0;
+                write_ptr <= 4'd0;
+                read_ptr  <= 4'd0;
+                fill      <= 5'd0;
             end else begin
-                if (look_valid[l] && !fill[4])
-                    write_ptr <= write_ptr + 5'd1;
+                if (write)
+                    write_ptr <= next_ptr(write_ptr);
                 if (pop[l])
-                    read_ptr <= read_ptr + 5'd1;
+                    read_ptr <= next_ptr(read_ptr);
+                fill <= fill + {{4{pop[l] && !write}}, pop[l] != write};
             end
 
             avail[l]       <= head_avail[l];
@@ -347,17 +430,16 @@ end
 reg        word_tick;
 reg        word_orbit;
 reg  [7:0] word_pop;
-reg  [7:0] word_fresh;
 reg  [79:0] word_char;
 reg  [2:0] grid_phase;      // character index mod 6
 reg  [11:0] grid_stamp;
 
 // Live set. A live lane leaves it after missing two marker ticks in a row,
 // and the whole set when no marker tick comes for DEAD_CYCLES.
-reg  [15:0] missed;         // 2 bits per lane
-reg  [14:0] since_marker;
+reg  [7:0]  missed;         // live lane without K28.1 at the last marker tick
+reg  [15:0] marker_left;    // cycles to the timeout, less one
 wire        marker_tick = tick && group_marker;
-wire        timeout = since_marker == DEAD_CYCLES[14:0];
+wire        timeout = marker_left[15];
 integer     j;
 
 always @(posedge clk_lane) begin
@@ -373,27 +455,23 @@ always @(posedge clk_lane) begin
             hold <= hold + 5'd1;
         for (j = 0; j < 8; j = j + 1)
             live[j] <= (live[j] || joining[j]) && !kill[j] && !stray[j] && !timeout &&
-                       !(marker_tick && live[j] && !at_marker[j] && missed[2*j +: 2] == 2'd1);
+                       !(marker_tick && live[j] && !at_marker[j] && missed[j]);
     end
 
-    for (j = 0; j < 8; j = j + 1) begin
-        if (!live[j] || (marker_tick && at_marker[j]))
-            missed[2*j +: 2] <= 2'd0;
-        else if (marker_tick)
-            missed[2*j +: 2] <= missed[2*j +: 2] + 2'd1;
-    end
+    for (j = 0; j < 8; j = j + 1)
+        missed[j] <= live[j] && !(marker_tick && at_marker[j]) && (missed[j] || marker_tick);
 
     if (live == 8'd0 || word_orbit)
-        since_marker <= 15'd0;
+        marker_left <= DEAD_CYCLES[15:0] - 16'd1;
     else if (!timeout)
-        since_marker <= since_marker + 15'd1;
+        marker_left <= marker_left - 16'd1;
 
     // No tick in the last two cycles before the timeout, because it would
     // leave the tick stage after the set is gone. The flag is registered into
     // the decision a cycle ahead to keep it off the tick path.
     if (live == 8'd0 || word_orbit)
         expiring <= 1'b0;
-    else if (since_marker == DEAD_CYCLES[14:0] - 15'd3)
+    else if (marker_left == 16'd2)
         expiring <= 1'b1;
     decide_tick <= !decide && !expiring && !rst_lane;
 end
@@ -405,7 +483,6 @@ always @(posedge clk_lane) begin
     word_tick  <= tick && !rst_lane;
     word_orbit <= tick && group_marker && !rst_lane;
     word_pop   <= tick ? live | joining : 8'd0;
-    word_fresh <= joining;
     word_char  <= head;
 
     // floor(5 i / 6): every character but the one after a multiple of six adds one
@@ -433,7 +510,9 @@ always @(posedge clk_lane) begin
 
     for (m = 0; m < 8; m = m + 1) begin
         word_valid[m] <= 1'b0;
-        if (rst_lane || word_fresh[m] || !live[m]) begin
+        // A joining lane was not live in the tick cycle, so it starts
+        // from an empty word and hunts for an idle.
+        if (rst_lane || !live[m]) begin
             bytes[2*m +: 2] <= 2'd0;
             hunting[m]      <= 1'b1;
         end else if (word_pop[m]) begin

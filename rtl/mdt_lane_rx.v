@@ -1,9 +1,9 @@
 // One 480 Mb/s 8b/10b lane: delay tuning, word alignment, decode
 //
-// The lane data path (mdt_lane_path) and the tap scan (mdt_lane_tuner) are
+// The lane data path (mdt_lane_core) and the tap scan (mdt_lane_scan) are
 // separate modules, so that the chamber receiver can run the scans of its
-// eight lanes from one tuner. This wrapper gives a single lane its own tuner
-// and decoder.
+// eight lanes from one tuner. This wrapper gives a single lane its own tuner,
+// tap mover and decoder through mdt_lane_path and mdt_lane_tuner.
 module mdt_lane_rx #(
     parameter DWELL_BITS = 9        // scan dwell per tap is 2**DWELL_BITS cycles
 ) (
@@ -130,8 +130,12 @@ endmodule
 // when the boundary slips by one bit. Boundaries are kept as phases that
 // rotate with the words, so the lane needs no bit count of its own.
 // Several modules share this file because the scan is split from the path.
+// With SHARED_MOVER set, the lane leaves its tap moves to a mover shared by
+// the lanes of a chamber and keeps only the zone of its tap.
 /* verilator lint_off DECLFILENAME */
-module mdt_lane_path (
+module mdt_lane_core #(
+    parameter SHARED_MOVER = 0
+) (
     input  wire         clk_eclk,
     input  wire         clk_lane,
     input  wire         rst_lane,
@@ -148,7 +152,14 @@ module mdt_lane_path (
     output reg  [3:0]   judged_phase,
     input  wire         park_load,
     input  wire [6:0]   park_steps,
+    input  wire [2:0]   park_zone,
     input  wire         restart,
+
+    // shared mover
+    input  wire         scan_move,      // MOVE of a scan step, for lanes in the round
+    input  wire         mover_move,     // MOVE of this lane's park or recentre
+    input  wire         mover_busy,     // park or recentre of this lane waiting or running
+    output wire         recentre_move,  // half-UI move wanted, direction on DIRECTION
 
     // cut characters, not yet decoded or registered
     output wire         cut_valid,
@@ -172,9 +183,6 @@ localparam [2:0] ST_TRACK    = 3'd3;
 localparam [2:0] ST_RECENTRE = 3'd4;
 
 reg  [2:0] state;
-reg  [6:0] tap_count;
-reg  [6:0] steps;           // tap moves still to go
-reg  [1:0] move_phase;
 
 // Input delay and gearbox
 reg        delay_loadn;
@@ -183,7 +191,7 @@ reg        delay_down;
 wire       delayed;
 wire       q0, q1, q2, q3;
 
-// The tap count is kept in fabric, so the end flag is not needed.
+// The tap is tracked in fabric, so the end flag is not needed.
 /* verilator lint_off UNUSEDSIGNAL */
 wire       delay_end;
 /* verilator lint_on UNUSEDSIGNAL */
@@ -319,12 +327,10 @@ wire       scan_first = state == ST_SCAN && dwell && comma_valid && comma_count 
 wire       hunt_found = state == ST_HUNT && comma_valid;
 wire       moved      = tracking && !on_phase && pending && on_pending;
 
-// Tap above 85 (127 - HALF_UI) and from 42 (HALF_UI) on, written out
-// because a compare with a constant would take a carry chain.
-wire       above_85 = tap_count[6] && (tap_count[5] || (tap_count[4] && (tap_count[3] || (tap_count[2] && tap_count[1]))));
-wire       from_42  = tap_count[6] || (tap_count[5] && (tap_count[4] || (tap_count[3] && (tap_count[2] || tap_count[1]))));
+wire       above_85;        // tap above 127 - HALF_UI
+wire       from_42;         // tap from HALF_UI on
 
-assign scan_request = state == ST_SCAN && !in_round;
+assign scan_request = state == ST_SCAN && !in_round && !moving;
 
 always @(posedge clk_lane) begin
     if (scan_first || hunt_found || moved)
@@ -418,42 +424,87 @@ always @(posedge clk_lane) begin
         delay_down <= 1'b1;
 end
 
-// Tap mover, one step every four cycles
-wire       give_up = state != ST_SCAN && missed;
+assign recentre_move = recentre;
 
-assign moving = steps != 7'd0;
-
-always @(posedge clk_lane) begin
+always @(posedge clk_lane)
     delay_loadn <= !(rst_lane || scan_start);
-    if (rst_lane || scan_start) begin
-        tap_count  <= 7'd0;
-        steps      <= 7'd0;
-        move_phase <= 2'd0;
-        delay_move <= 1'b0;
-    end else begin
-        if (step && in_round)
-            steps <= 7'd1;
-        else if (park_load)
-            steps <= park_steps;
-        else if (recentre)
-            steps <= HALF_UI;
-        else if (give_up)
-            steps <= 7'd0;
-        else if (moving && move_phase == 2'd3)
-            steps <= steps - 7'd1;
 
-        if (moving) begin
-            move_phase <= move_phase + 2'd1;
-            delay_move <= move_phase == 2'd1 || move_phase == 2'd2;
-            // plus or minus one through a single carry chain
-            if (move_phase == 2'd3)
-                tap_count <= tap_count + {{6{delay_down}}, 1'b1};
-        end else begin
+generate
+if (SHARED_MOVER) begin : shared
+    // Moves are whole half UIs once the lane is parked, so the tap is known
+    // from its park zone and the count of half UIs moved since.
+    reg  [1:0] tap_halves;      // tap / HALF_UI
+    reg        tap_past_two;    // tap mod HALF_UI is 2 or more
+
+    assign above_85 = tap_halves == 2'd3 || (tap_halves == 2'd2 && tap_past_two);
+    assign from_42  = tap_halves != 2'd0;
+    assign moving   = mover_busy;
+    assign tap      = 7'd0;
+
+    always @(posedge clk_lane) begin
+        if (park_load)
+            {tap_halves, tap_past_two} <= park_zone;
+        else if (recentre)
+            tap_halves <= tap_halves + {delay_down, 1'b1};
+
+        delay_move <= !(rst_lane || scan_start) && ((scan_move && in_round) || mover_move);
+    end
+
+    // the park steps come through the shared mover
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [6:0] unused_steps = park_steps;
+    /* verilator lint_on UNUSEDSIGNAL */
+end else begin : own
+    // Tap mover, one step every four cycles
+    wire       give_up = state != ST_SCAN && missed;
+    reg  [6:0] tap_count;
+    reg  [6:0] steps;           // tap moves still to go
+    reg  [1:0] move_phase;
+
+    // Tap above 85 and from 42 on, written out because a compare with a
+    // constant would take a carry chain.
+    assign above_85 = tap_count[6] && (tap_count[5] || (tap_count[4] && (tap_count[3] || (tap_count[2] && tap_count[1]))));
+    assign from_42  = tap_count[6] || (tap_count[5] && (tap_count[4] || (tap_count[3] && (tap_count[2] || tap_count[1]))));
+    assign moving   = steps != 7'd0;
+    assign tap      = tap_count;
+
+    always @(posedge clk_lane) begin
+        if (rst_lane || scan_start) begin
+            tap_count  <= 7'd0;
+            steps      <= 7'd0;
             move_phase <= 2'd0;
             delay_move <= 1'b0;
+        end else begin
+            if (step && in_round)
+                steps <= 7'd1;
+            else if (park_load)
+                steps <= park_steps;
+            else if (recentre)
+                steps <= HALF_UI;
+            else if (give_up)
+                steps <= 7'd0;
+            else if (moving && move_phase == 2'd3)
+                steps <= steps - 7'd1;
+
+            if (moving) begin
+                move_phase <= move_phase + 2'd1;
+                delay_move <= move_phase == 2'd1 || move_phase == 2'd2;
+                // plus or minus one through a single carry chain
+                if (move_phase == 2'd3)
+                    tap_count <= tap_count + {{6{delay_down}}, 1'b1};
+            end else begin
+                move_phase <= 2'd0;
+                delay_move <= 1'b0;
+            end
         end
     end
+
+    // the lane moves its own taps
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] unused_shared = {park_zone, scan_move, mover_move, mover_busy};
+    /* verilator lint_on UNUSEDSIGNAL */
 end
+endgenerate
 
 reg        aligned_out;
 
@@ -492,7 +543,6 @@ always @(posedge clk_lane) begin
         armed <= !cut;
 end
 
-assign tap          = tap_count;
 
 endmodule
 
@@ -506,7 +556,7 @@ endmodule
 // each from a small RAM and, once a lane has an eye or the round reaches
 // tap 127, hands that lane its park move and drops it from the round.
 /* verilator lint_off DECLFILENAME */
-module mdt_lane_tuner #(
+module mdt_lane_scan #(
     parameter LANES      = 8,
     parameter DWELL_BITS = 9
 ) (
@@ -524,34 +574,31 @@ module mdt_lane_tuner #(
     input  wire [4*LANES-1:0]   judged_phase,
     output reg  [LANES-1:0]     park_load,
     output reg  [6:0]           park_steps,
+    output wire [2:0]           park_zone,      // {tap / 42, tap mod 42 >= 2} of the park tap
     output reg  [LANES-1:0]     restart
 );
 /* verilator lint_on DECLFILENAME */
 
 localparam [6:0] LAST_TAP = 7'd127;
 localparam [6:0] HALF_UI  = 7'd42;
-localparam [6:0] MIN_EYE  = 7'd16;
 localparam [4:0] SETTLE   = 5'd31;
 
 localparam TIMER_BITS = (DWELL_BITS > 5) ? DWELL_BITS : 5;
 
-// The lanes report comma phases against a count that falls by 4 mod 10 per
-// cycle. This bit count rises by 4 mod 10, so a phase plus the count at the
-// judge gives a comma position that can be compared from tap to tap.
-reg  [3:0] frame;
-reg  [3:0] judge_frame;
+// The lanes report comma phases that fall by 4 mod 10 every cycle. The step
+// state is stretched so that one tap takes a multiple of five cycles, so the
+// phases of a lane can be compared from tap to tap as they are.
+localparam integer TAP_CYCLES = 6 + 32 + (1 << DWELL_BITS);
+localparam integer STEP_PAD   = (5 - TAP_CYCLES % 5) % 5;
+localparam [3:0]   STEP_LAST  = 4'd5 + STEP_PAD[3:0];
+
 reg  [4:0] prescale;
 
 always @(posedge clk_lane) begin
-    if (rst_lane) begin
-        frame    <= 4'd0;
+    if (rst_lane)
         prescale <= 5'd0;
-    end else begin
-        frame    <= (frame >= 4'd6) ? frame - 4'd6 : frame + 4'd4;
+    else
         prescale <= prescale + 5'd1;
-    end
-    if (judge)
-        judge_frame <= frame;
     miss_tick <= prescale == 5'd31 && !rst_lane;
 end
 
@@ -630,7 +677,7 @@ always @(posedge clk_lane) begin
         // The lanes load their one-step move the cycle after step and are
         // done four cycles later, before the evaluation can park any of them.
         ST_STEP: begin
-            if (timer[2:0] == 3'd5) begin
+            if (timer[3:0] == STEP_LAST) begin
                 timer      <= {TIMER_BITS{1'b0}};
                 scan_tap   <= scan_tap + 7'd1;
                 eval_start <= 1'b1;
@@ -662,7 +709,6 @@ wire [12:0] run_read = run_state[eval_lane];
 
 reg        now_good;
 reg  [3:0] now_phase;
-reg  [3:0] now_pos;
 reg        now_in_round;
 reg        prev_good;
 reg  [3:0] prev_pos;
@@ -672,17 +718,36 @@ reg        run_same;
 reg  [6:0] new_length;
 reg        new_bounded;
 
-// Half a UI above or below the edge in one adder, where 85 is -43 in seven bits
-wire [6:0] from_edge = new_length + ((new_length > HALF_UI) ? 7'd85 : HALF_UI - 7'd1);
-
-wire [3:0] pos_sum = now_phase + judge_frame;
-wire [3:0] pos     = (pos_sum >= 4'd10) ? pos_sum - 4'd10 : pos_sum;
+// Half a UI above or below the edge in one adder, where 85 is -43 in seven
+// bits. The compares are written out, because a compare with a constant
+// would take a carry chain.
+wire       above_42  = new_length[6] || (new_length[5] && (new_length[4] || (new_length[3] &&
+                       (new_length[2] || (new_length[1] && new_length[0])))));
+wire       long_run  = prev_length[6:4] != 3'd0;       // at least 16 taps
+wire [6:0] from_edge = new_length + (above_42 ? 7'd85 : HALF_UI - 7'd1);
 
 localparam [LANES-1:0] FIRST_LANE = 1;
 localparam [31:0]          LAST_INDEX = LANES - 1;
 localparam [LANE_BITS-1:0] LAST_LANE  = LAST_INDEX[LANE_BITS-1:0];
 wire [LANES-1:0] lane_select = FIRST_LANE << eval_lane;
 wire       last_lane = eval_lane == LAST_LANE;
+
+// A parked lane stands at scan_tap less its park steps. Its zone is decoded
+// as a table, because compares with constants would take carry chains.
+function [2:0] zone_of;
+    input [6:0] tap_value;
+    integer     k;
+    begin
+        zone_of = 3'd0;
+        for (k = 0; k < 128; k = k + 1)
+            if (tap_value == k[6:0])
+                zone_of = {k >= 84, (k >= 42 && k < 84) || k >= 126, k % 42 >= 2};
+    end
+endfunction
+
+wire [6:0] park_tap = scan_tap - park_steps;
+
+assign park_zone = zone_of(park_tap);
 
 // An AND-OR over the one-hot lane select maps to fewer LUTs than an indexed
 // multiplexer.
@@ -720,8 +785,7 @@ always @(posedge clk_lane) begin
         end
 
         2'd1: begin
-            now_pos  <= pos;
-            run_same <= now_good && prev_good && pos == prev_pos;
+            run_same <= now_good && prev_good && now_phase == prev_pos;
         end
 
         2'd2: begin
@@ -735,7 +799,7 @@ always @(posedge clk_lane) begin
                 new_length  <= {6'd0, now_good};
                 new_bounded <= 1'b1;
             end
-            if (now_in_round && !run_same && prev_bounded && prev_length >= MIN_EYE && !eval_first) begin
+            if (now_in_round && !run_same && prev_bounded && long_run && !eval_first) begin
                 // Both edges seen, back to the middle of the run. The lane
                 // has already made the step to the next tap unless this was
                 // the last one.
@@ -748,7 +812,7 @@ always @(posedge clk_lane) begin
 
         default: begin
             if (now_in_round)
-                run_state[eval_lane] <= {now_good, now_pos, new_length, new_bounded};
+                run_state[eval_lane] <= {now_good, now_phase, new_length, new_bounded};
 
             // One edge in range only: park half a UI from it. A run from the
             // lower edge up to the last tap holds that point if it is long
@@ -774,6 +838,121 @@ always @(posedge clk_lane) begin
         endcase
     end
 end
+
+endmodule
+
+
+// Lane path with its own tap mover, ports as used by single lanes
+/* verilator lint_off DECLFILENAME */
+module mdt_lane_path (
+    input  wire         clk_eclk,
+    input  wire         clk_lane,
+    input  wire         rst_lane,
+    input  wire         pad_in,
+    input  wire         miss_tick,
+    output wire         scan_request,
+    input  wire         scan_start,
+    input  wire         dwell,
+    input  wire         judge,
+    input  wire         step,
+    output wire         judged_good,
+    output wire [3:0]   judged_phase,
+    input  wire         park_load,
+    input  wire [6:0]   park_steps,
+    input  wire         restart,
+    output wire         cut_valid,
+    output wire [9:0]   cut_code,
+    output wire [1:0]   cut_start,
+    output wire         cut_suspect,
+    output wire         cut_first,
+    output wire         aligned,
+    output wire         ev_realign,
+    output wire [6:0]   tap
+);
+/* verilator lint_on DECLFILENAME */
+
+// the lane moves its own taps
+/* verilator lint_off UNUSEDSIGNAL */
+wire       recentre_move;
+/* verilator lint_on UNUSEDSIGNAL */
+
+mdt_lane_core #(.SHARED_MOVER(0)) core (
+    .clk_eclk     (clk_eclk),
+    .clk_lane     (clk_lane),
+    .rst_lane     (rst_lane),
+    .pad_in       (pad_in),
+    .miss_tick    (miss_tick),
+    .scan_request (scan_request),
+    .scan_start   (scan_start),
+    .dwell        (dwell),
+    .judge        (judge),
+    .step         (step),
+    .judged_good  (judged_good),
+    .judged_phase (judged_phase),
+    .park_load    (park_load),
+    .park_steps   (park_steps),
+    .park_zone    (3'd0),
+    .restart      (restart),
+    .scan_move    (1'b0),
+    .mover_move   (1'b0),
+    .mover_busy   (1'b0),
+    .recentre_move(recentre_move),
+    .cut_valid    (cut_valid),
+    .cut_code     (cut_code),
+    .cut_start    (cut_start),
+    .cut_suspect  (cut_suspect),
+    .cut_first    (cut_first),
+    .aligned      (aligned),
+    .ev_realign   (ev_realign),
+    .tap          (tap)
+);
+
+endmodule
+
+
+// Tap scan without the park zone, ports as used by single lanes
+/* verilator lint_off DECLFILENAME */
+module mdt_lane_tuner #(
+    parameter LANES      = 8,
+    parameter DWELL_BITS = 9
+) (
+    input  wire                 clk_lane,
+    input  wire                 rst_lane,
+    output wire                 miss_tick,
+    input  wire [LANES-1:0]     scan_request,
+    output wire [LANES-1:0]     scan_start,
+    output wire                 dwell,
+    output wire                 judge,
+    output wire                 step,
+    input  wire [LANES-1:0]     judged_good,
+    input  wire [4*LANES-1:0]   judged_phase,
+    output wire [LANES-1:0]     park_load,
+    output wire [6:0]           park_steps,
+    output wire [LANES-1:0]     restart
+);
+/* verilator lint_on DECLFILENAME */
+
+// only lanes that share a mover need the zone
+/* verilator lint_off UNUSEDSIGNAL */
+wire [2:0] park_zone;
+/* verilator lint_on UNUSEDSIGNAL */
+
+mdt_lane_scan #(.LANES(LANES), .DWELL_BITS(DWELL_BITS)) scan (
+    .clk_lane     (clk_lane),
+    .rst_lane     (rst_lane),
+    .miss_tick    (miss_tick),
+    .scan_request (scan_request),
+    .scan_start   (scan_start),
+    .dwell        (dwell),
+    .judge        (judge),
+    .step         (step),
+    .judged_good  (judged_good),
+    .judged_phase (judged_phase),
+    .park_load    (park_load),
+    .park_steps   (park_steps),
+    .park_zone    (park_zone),
+    .restart      (restart)
+);
 
 endmodule
 

@@ -10,15 +10,17 @@ and stamps them. The two pretrigger lanes use ``mdt_lane_rx`` directly. The
 8b/10b encoder for the segment lanes and the decoder used here are
 ``mdt_8b10b_enc`` and ``mdt_8b10b_dec``.
 
-A receiver is built from modules in ``mdt_lane_rx.v``. The lane path
-(``mdt_lane_path``) holds everything that must run at line rate for one lane:
-the DELAYF and IDDRX2F, the comma search, the boundary tracking, the tap
-mover and the character cut. The tuner (``mdt_lane_tuner``) runs the tap scan
-and its arithmetic for up to eight lanes, because tuning is slow and rare.
-``mdt_lane_rx`` is one lane path with its own tuner and a decoder in logic
+A receiver is built from modules in ``mdt_lane_rx.v``. The lane core
+(``mdt_lane_core``) holds everything that must run at line rate for one lane:
+the DELAYF and IDDRX2F, the comma search, the boundary tracking and the
+character cut. The scan (``mdt_lane_scan``) runs the tap scan and its
+arithmetic for up to eight lanes, because tuning is slow and rare. A single
+lane moves its taps itself. ``mdt_lane_path`` and ``mdt_lane_tuner`` wrap the
+two for single lanes, with the tap mover in the lane. ``mdt_lane_rx`` is one
+such lane path with its own tuner and a decoder in logic
 (``mdt_lane_decode`` around ``mdt_8b10b_dec``). ``mdt_chamber_rx`` has eight
-lane paths, one tuner and four decode tables in block RAM, each read by two
-lanes through its two ports.
+lane cores, one scan, one tap mover shared by its lanes and four decode tables
+in block RAM, each read by two lanes through its two ports.
 
 Bits on the wire are numbered in time order: bit 0 of an IDDRX2F word
 (``Q0``) and bit 0 of a 10-bit code group (``a`` of ``abcdei fghj``) are the
@@ -107,14 +109,16 @@ for a scan joins a new round. Its DELAYF is loaded to tap 0 and all lanes of
 the round are stepped together, so they share the settle and dwell timers.
 During the dwell each lane collects its own statistics (comma count, the
 phase of the first comma, and whether a later one fell elsewhere). At the end
-of the dwell each lane latches them, the tuner notes its bit count and the
-lanes take the next step. While that tap settles, the tuner goes through the
-lanes of the round one by one, four cycles each, turns each phase into a
-position with the bit count, and updates the run of that lane, which is held
-in distributed RAM (13 bits a lane). A lane that has found its eye, or reaches tap
-127, gets its park move from the tuner and leaves the round. The round ends
-when no lane is left in it. A lane that asks for a scan during a round waits
-for the next one.
+of the dwell each lane latches them and the lanes take the next step. While
+that tap settles, the tuner goes through the lanes of the round one by one,
+four cycles each, and updates the run of that lane, which is held in
+distributed RAM (13 bits a lane). A phase falls by 4 (mod 10) every cycle, so
+the phases of one lane can be compared from tap to tap as they are when a tap
+takes a multiple of five cycles. The step is stretched by up to four cycles
+to make it so (not at all for ``DWELL_BITS`` = 9). A lane that has found its
+eye, or reaches tap 127, gets its park move from the tuner and leaves the
+round. The round ends when no lane is left in it. A lane that asks for a scan
+during a round waits for the next one.
 
 ==========================  =================================================
 Step                        Time
@@ -124,8 +128,11 @@ Dwell per tap               512 cycles (``DWELL_BITS`` = 9)
 One tap, step included      550 cycles, 4.58 µs
 Full scan of 128 taps       70,394 cycles to the last dwell, 586.6 µs
 Evaluation after a tap      1 + 4 cycles per lane of the tuner (33 for eight)
-Park move                   4 cycles per tap, at most 84 taps, all lanes at once
+Park move                   4 cycles per tap, at most 84 taps
 ==========================  =================================================
+
+A single lane makes its park move at once. In the chamber the moves wait for
+the shared tap mover, see below.
 
 A run is a stretch of good taps with the same position. A run that starts
 after a bad tap or a position change has a lower edge. When such a run ends
@@ -168,10 +175,10 @@ stream has a comma at least every 73 cycles. A comma at another position is only
 that same new position moves the boundary there and pulses ``ev_realign``. If the
 move is by exactly one bit, slow drift has carried the sampling point over an
 eye edge, so the lane moves its delay by 42 taps, onwards in the direction
-of the slip when the taps allow it and back otherwise. The lane does this
-with its own tap mover, without the tuner. Realignments during
-this move do not start another one. When the miss timer runs out, ``aligned``
-falls, ``ev_realign`` pulses and the scan restarts.
+of the slip when the taps allow it and back otherwise. Onwards up is allowed
+from tap 85 down, onwards down from tap 42 up. The tuner is not involved.
+Realignments during this move do not start another one. When the miss timer
+runs out, ``aligned`` falls, ``ev_realign`` pulses and the scan restarts.
 
 A single sampling point cannot see an edge coming, so tracking is reactive.
 Between the slip and the second comma the characters are cut at the old
@@ -289,6 +296,40 @@ one-cycle pulse. Error and realignment events are counted on every aligned
 lane, live or not. The parameters are ``DWELL_BITS`` (passed to the lane
 receivers) and ``DEAD_CYCLES`` (default 24,576).
 
+Shared tap mover
+~~~~~~~~~~~~~~~~
+
+The eight lanes of a chamber share one tap mover. Scan steps do not wait for
+it: every lane of the round gets the MOVE pulse of a step two and three
+cycles after the tuner's step, as from a mover of its own. Park and recentre
+moves are queued. A lane asks for its move with a flag that its park load or
+its recentre sets and the end of its move clears. The mover takes the lowest
+lane that asks, steps it one tap every four cycles in the direction that the
+lane has set, and then takes the next. The park steps of each lane are kept
+in distributed RAM until its turn, and a recentre is always 42 taps. A lane
+stays in its park or recentre state until its move ends. A lane that gives
+up during a recentre asks for a new scan only after the move, so a move is
+never cut short.
+
+With the mover free, a move starts one cycle later than with a mover of the
+lane's own. Otherwise it waits for the moves ahead of it. Several lanes can
+park at the end of a round, and the last of eight then waits up to
+7 × (84 × 4 + 1) = 2,359 cycles (19.7 µs) for its turn. A recentre that
+comes during a park waits the same way, with its sampling point still near
+the edge it has crossed. Both add little to a lock that takes one scan of
+587 µs. Lower lanes go first, so a lane can wait longer if a lower lane asks
+again before its turn, which takes a second slip of that lane.
+
+The lanes keep no tap count. A parked lane stands at a tap the tuner knows
+(the tap of the round less the park steps), and after that it moves only by
+whole half UIs of 42 taps. So the tuner hands over two numbers with the park,
+the half UIs below the tap (tap / 42, 0 to 3) and whether the rest
+(tap mod 42) is 2 or more, and the lane counts its recentres into the first.
+The recentre direction follows from them exactly as from a count: the tap is
+above 85 when the half UIs are 3, or 2 with a rest of 2 or more, and it is
+42 or more when they are not 0. The ``tap`` output of a lane core is 0 in the
+chamber, which never used it.
+
 Deskew and the character tick
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -310,8 +351,10 @@ data    Any data character
 ======  ===============================================================
 
 Each lane writes the class and the byte of its characters into its own
-16-entry buffer in distributed RAM. The lanes that take part in the chamber
-form the live set.
+16-entry buffer in distributed RAM. We count the fill of a buffer in a
+register of its own, so the two pointers only have to agree with each other.
+They step through the 16 addresses as a 4-bit shift register with one
+feedback LUT. The lanes that take part in the chamber form the live set.
 The read side decides every other cycle, because the head flags are
 registered and lag the read pointer by one cycle. A decision reads one
 character from every live lane (a chr_tick) when all live lanes have one
@@ -400,41 +443,44 @@ Resources
 
 Yosys ``synth_ecp5 -nowidelut`` of each module alone, flattened, with the
 DELAYF and IDDRX2F left as device cells. Logic cells count a CCU2C as two
-and a TRELLIS_DPR16X4 as three. The earlier design is the one with a shared
-decoder in logic for each pair of lanes.
+and a TRELLIS_DPR16X4 as six, because packing puts a distributed RAM cell
+into six logic cells. The earlier design is the one with a tap mover and a
+tap count in every lane, and its figures are counted the same way.
 
 ==============  =======  =====  =======  ======  =====  ==================
 Module          LUT4     CCU2C  DPR16X4  Cells   FF     Earlier design
 ==============  =======  =====  =======  ======  =====  ==================
-mdt_8b10b_dec   143      0      0        143     49     131 cells, 57 FF
-mdt_lane_rx     399      35     0        469     244    486 cells, 252 FF
-mdt_chamber_rx  1,894    182    28       2,342   1,539  3,210 cells,
-                                                        2,083 FF
+mdt_8b10b_dec   143      0      0        143     49     143 cells, 49 FF
+mdt_lane_rx     398      32     0        462     234    469 cells, 244 FF
+mdt_chamber_rx  1,759    75     30       2,089   1,482  2,426 cells,
+                                                        1,539 FF
 ==============  =======  =====  =======  ======  =====  ==================
 
-The chamber receiver also takes 4 DP16KD (none before), so the three
-chambers take 12. The 24 chamber lanes come to 7,026 logic cells and 4,617
-FF, against 9,630 and 6,249 before. That is still above the 2,000 cells per
-chamber (250 per lane) set for this work and the 6,000 that the
-requirements estimate for all lanes. The flip-flops are within the 1,600 per
-chamber set for this work.
+The chamber receiver also takes 4 DP16KD, as before, so the three chambers
+take 12. The 24 chamber lanes come to 6,267 logic cells and 4,446 FF,
+against 7,278 and 4,617 before. That is still above the 1,900 cells per
+chamber set for this work and the 6,000 that the requirements estimate for
+all lanes.
 
 Mapped without flattening (``-noflatten``), as the top-level flow does, the
-chamber comes to 1,889 LUT4, 182 CCU2C, 28 DPR16X4 and 1,546 FF. Its parts
-are then:
+chamber comes to 2,141 cells and 1,489 FF, against 2,421 and 1,546 before.
+Its parts are then:
 
 ==============================  ======  =====  ===============  =====
 Part of one chamber             Cells   FF     Earlier cells    FF
 ==============================  ======  =====  ===============  =====
-Eight lane paths                1,256   576    1,488            696
-Four decode stages              0       0      752              400
-Tuner                           258     124    279              124
-Checks, deskew, words, spy      823     846    798              926
+Eight lane cores                1,008   488    1,256            576
+Tuner                           275     114    270              124
+Checks, deskew, words, spy,     858     887    895              846
+shared tap mover
 ==============================  ======  =====  ===============  =====
 
-The cells saved in the lane paths come from the tap counter, which now adds
-plus or minus one in a single carry chain where it had one chain for each
-direction, and from the character cut, which shifts in two steps.
+The lane cores lost their tap movers and tap counts, 31 cells each, and the
+shared mover costs 103 cells in their place (a copy of it alone maps to 83
+LUT4, 4 CCU2C, 2 DPR16X4 and 32 FF). The rest comes from the buffers,
+whose fill is counted in one carry chain instead of two pointers and a
+difference with three, from the marker timeout, which counts down to its
+sign bit, and from the missed-marker flag, which is one bit per lane.
 
 Timing
 ~~~~~~
@@ -448,18 +494,19 @@ All logic in the ``clk_lane`` domain is the real RTL.
 ==============  ====  ======================  ====================
 Module          Seed  clk_lane after routing  Earlier design
 ==============  ====  ======================  ====================
-mdt_chamber_rx  1     172.7 MHz               166.0 MHz
-mdt_chamber_rx  2     170.5 MHz               172.2 MHz
-mdt_lane_rx     1     170.9 MHz               203.0 MHz
+mdt_chamber_rx  1     168.6 MHz               172.7 MHz
+mdt_chamber_rx  2     181.5 MHz               170.5 MHz
+mdt_lane_rx     1     168.0 MHz               170.9 MHz
 ==============  ====  ======================  ====================
 
-The earlier figures are from the previous version of this page. The longest
-path of the chamber ends at the live set, from ``marker_checked`` through
-``tick`` with seed 1 and from a write pointer through the buffer fill with
-seed 2. That of ``mdt_lane_rx`` runs from the decoder input register through
-the table logic. Routing takes 63 to 72 % of each. After placement
-nextpnr counts 2,426 TRELLIS_COMB, 28 TRELLIS_RAMW, 1,522 TRELLIS_FF and 4
-DP16KD for one chamber, and 500 TRELLIS_COMB and 249 TRELLIS_FF for
+Every run leaves at least 5 % over the 160 MHz target. The longest path of
+the chamber starts at ``marker_checked`` in both seeds, and runs through the
+majority and the marker tick into the live set with seed 1 and through the
+buffer write into a fill counter with seed 2. Routing takes 63 to 70 % of
+it. That of ``mdt_lane_rx`` runs from the decoder input register into the
+table, as before. After placement nextpnr counts 2,046 TRELLIS_COMB, 30
+TRELLIS_RAMW, 1,493 TRELLIS_FF and 4 DP16KD for one chamber (2,426, 28,
+1,522 and 4 before), and 483 TRELLIS_COMB and 239 TRELLIS_FF for
 ``mdt_lane_rx``.
 
 The block RAM output arrives 4.1 ns after the clock (the speed-8 figure of a
@@ -470,62 +517,62 @@ Latency
 ~~~~~~~
 
 ``RX_LATENCY`` is 9 cycles from the IDDRX2F word to ``chr_valid`` of
-``mdt_lane_rx``, as before. In the chamber receiver the cut code group
-addresses the table directly, so a character is written into its buffer 7
-cycles after the IDDRX2F word that carried its first bit, where the shared
-decoder took 9 to 11. A character of the latest live lane then reaches
-``chr_tick`` 4 or 5 cycles later (write, head flag, decision, word stage), and
-2 cycles more at a marker tick. Other lanes wait in their buffers for the
-latest one.
+``mdt_lane_rx``. In the chamber receiver the cut code group addresses the
+table directly, so a character is written into its buffer 7 cycles after the
+IDDRX2F word that carried its first bit. A character of the latest live lane
+then reaches ``chr_tick`` 4 or 5 cycles later (write, head flag, decision,
+word stage), and 2 cycles more at a marker tick. Other lanes wait in their
+buffers for the latest one. None of this changed with the shared mover.
 
 Measured in the ``lane_chamber`` case of ``make tb-lane`` before its reset
 (26,793 words), from the end of the last bit of a word on the latest lane of
-the chamber at its pin to the ``chr_tick`` of that word:
-
-==============  =====================  =====================
-Design          Time                   Cycles of clk_lane
-==============  =====================  =====================
-This design     83.2 to 108.3 ns       10.0 to 13.0
-Earlier design  104.0 to 129.1 ns      12.5 to 15.5
-==============  =====================  =====================
-
-That is 3.3 to 4.3 crossings before the ring write of the matcher. The
-architecture allows 3 crossings for this step, so the excess still has to
-come out of its 4-crossing margin. The matcher closes a region on the
-arrival stamps, so no constant downstream depends on this latency.
+the chamber at its pin to the ``chr_tick`` of that word, the latency is
+83.2 to 108.3 ns (10.0 to 13.0 cycles of ``clk_lane``), the same as for the
+earlier design. That is 3.3 to 4.3 crossings before the ring write of the
+matcher. The architecture allows 3 crossings for this step, so the excess
+still has to come out of its 4-crossing margin. The matcher closes a region
+on the arrival stamps, so no constant downstream depends on this latency.
 
 Bench runs
 ~~~~~~~~~~
 
 The unit testbench (``make tb-lane``) drives a chamber receiver with eight
 serial lanes through the ECP5 cell models at the default dwell. Both of its
-cases pass (100 checks, none failed).
+cases pass (100 checks, none failed), with the same figures as for the
+earlier design:
 
-=============================================  ===============  ===============
-Result                                         Earlier design   This design
-=============================================  ===============  ===============
-lane_chamber, words compared (before reset)    26,793, 0 wrong  26,795, 0 wrong
-lane_chamber, words compared (after reset)     9,947, 0 wrong   9,949, 0 wrong
-Every lane joined after the reset (limit       671.4 µs         671.4 µs
+=============================================  ===============
+Result                                         Both designs
+=============================================  ===============
+lane_chamber, words compared (before reset)    26,795, 0 wrong
+lane_chamber, words compared (after reset)     9,949, 0 wrong
+Every lane joined after the reset (limit       671.4 µs
 675.8 µs)
-Stuck lane dead after it stopped (limit        1.80 µs          1.80 µs
+Stuck lane dead after it stopped (limit        1.80 µs
 2.33 µs)
-lane_drift, words compared                     23,656, 0 wrong  23,656, 0 wrong
-lane_drift, realignments of the drifting lane  5                5
-Chamber timeout after the last marker tick     24,580 cycles    24,580 cycles
-=============================================  ===============  ===============
+lane_drift, words compared                     23,656, 0 wrong
+lane_drift, realignments of the drifting lane  5
+Chamber timeout after the last marker tick     24,580 cycles
+=============================================  ===============
 
-Two more words fall inside the compared stretches because they arrive
-earlier.
+A copy of the chamber that prints every move of the shared mover was run on
+both cases. In ``lane_chamber`` the lanes made 16 park moves, 6 of which
+waited for the move of another lane, at most 1.36 µs. In ``lane_drift`` they
+made 8 park moves, 2 of which waited (at most 0.65 µs), and the drifting
+lane made 4 recentres, none of which waited. With the park steps of every
+lane stored for lane 0, the testbench failed 6 checks. With the half UIs of
+a recentre counted the wrong way, it passed all 100, because no case
+recentres near either end of the tap range, so the direction rule at the
+ends is not covered.
 
-A separate bench compares ``mdt_8b10b_dec`` with the decoder of the earlier
-design, output by output, on 2,000,000 random codes over both lanes with
-gaps and rare resets, followed by every code group on both lanes after a code
-that leaves each disparity. All 4,096 combinations of lane, disparity and
-code group were seen, and 1,737,209 outputs matched. With the two disparity
-error bits of the table swapped, the same bench gave 134,137 mismatches. The
-check of ``TABLE`` against ``table_entry`` was seen to stop a simulation with
-one entry changed.
+``mdt_8b10b_dec`` is unchanged. A separate bench compared it with the
+decoder in logic that came before the block RAM table, output by output, on
+2,000,000 random codes over both lanes with gaps and rare resets, followed by
+every code group on both lanes after a code that leaves each disparity. All
+4,096 combinations of lane, disparity and code group were seen, and
+1,737,209 outputs matched. With the two disparity error bits of the table
+swapped, the same bench gave 134,137 mismatches. The check of ``TABLE``
+against ``table_entry`` was seen to stop a simulation with one entry changed.
 
 A single-lane bench drives one ``mdt_lane_rx`` with 200,000 characters
 (4.2 ms) at a 700 ps phase offset, K28.1 every 4277 characters, words in
@@ -549,23 +596,27 @@ Characters cut at the old boundary at slips    17
 Characters lost at the slips                   1, 3 and 12
 =============================================  ===============
 
-The bench is not part of the repository. The earlier chamber bench, with
-``DWELL_BITS`` = 7 and a lane that stops its markers, has not been rerun.
+The bench is not part of the repository.
+
+The top-level testbench was run on the committed design with only these
+three files replaced, and on the committed design itself. The two logs are
+the same line by line: 2 of 15 cases pass (``reset_lane_left`` and
+``reset_lane_right``), and the other 13 miss on the same segments as before.
 
 Known limitations
 -----------------
 
-* A chamber takes 2,342 logic cells, above the 2,000 set for this work, and
-  the 24 lanes take 7,026 against the 6,000 of the requirements. The lane
-  paths (157 cells each) are now the largest block. The tap mover (step
-  count, MOVE pulses and tap count) takes 38 cells of each, measured by
-  tying it off in a copy. In the chamber the tap count serves only to choose
-  the direction of a recentring move near the ends of the range.
+* A chamber takes 2,089 logic cells, above the 1,900 set for this work, and
+  the 24 lanes take 6,267 against the 6,000 of the requirements. The lane
+  cores (126 cells each) are the largest block. Of these, the character cut
+  takes about 21 cells, the comma search and the boundary and pending phases
+  most of the rest.
 * The decode tables use 12 DP16KD that the architecture does not give the
   lane receivers.
 * A lane that loses its boundary while its tuner runs a round waits for that
   round to end before its own scan starts, so its relock can take up to two
-  scans (about 1.2 ms) instead of one.
+  scans (about 1.2 ms) instead of one. In the chamber a park or recentre can
+  also wait for the shared mover, 19.7 µs behind seven parks.
 * Drift tracking is reactive, as described above. Each slip loses some
   characters, and a word whose bytes were cut at the old boundary before the
   first off-boundary comma can still pass as valid.
@@ -581,5 +632,7 @@ Known limitations
   full-chip run.
 * Not exercised by the benches so far: the stray-marker rule, the buffer
   give-up at 14 entries, the spy tap, a scan round that a lane joins while
-  other lanes of the chamber are tracking, and the restart from a bad last
-  tap.
+  other lanes of the chamber are tracking, the restart from a bad last tap,
+  a lane that gives up while its recentre waits for the shared mover, a
+  recentre near either end of the tap range, and a ``DWELL_BITS`` other than
+  9, for which the tuner stretches its step.
