@@ -82,17 +82,19 @@ $(PACK)/pack.log: $(PACK)/inputs.sha256
 	python3 flow/utilisation.py $@.tmp | tee $(PACK)/utilisation.txt
 	mv $@.tmp $@
 
-# Place and route
+# Place and route. router2 routes its partitions on several threads.
+PNR_THREADS ?= 3
+
 pnr: $(PNR)/mdt_top.config
 
 $(PNR)/inputs.sha256: $(SYNTH)/mdt_top.json FORCE
-	@$(STAMP) $@ $(SYNTH)/mdt_top.json $(LPF) rtl/mdt_top.v flow/hold.py flow/hold_exceptions.txt -- "$$(nextpnr-ecp5 --version 2>&1)" "seed $(SEED)"
+	@$(STAMP) $@ $(SYNTH)/mdt_top.json $(LPF) rtl/mdt_top.v flow/hold.py flow/hold_exceptions.txt -- "$$(nextpnr-ecp5 --version 2>&1)" "seed $(SEED)" "threads $(PNR_THREADS)"
 
 $(PNR)/mdt_top.config: $(PNR)/inputs.sha256 $(PACK)/pack.log
 	rm -f $(PNR)/hold.txt
 	HOLD_SPEED=8 HOLD_REPORT=$(PNR)/hold.txt HOLD_EXCEPTIONS=flow/hold_exceptions.txt \
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/mdt_top.json --lpf $(LPF) --placer static --seed $(SEED) \
-		--report $(PNR)/report.json --placed-svg $(PNR)/placed.svg --textcfg $@.tmp \
+		--router router2 --threads $(PNR_THREADS) --report $(PNR)/report.json --placed-svg $(PNR)/placed.svg --textcfg $@.tmp \
 		--post-route flow/hold.py -l $(PNR)/nextpnr.log > /dev/null 2>&1; echo $$? > $(PNR)/nextpnr.rc
 	python3 flow/placement_map.py $(PNR)/placed.svg $(PNR)/placed_map.svg
 	rsvg-convert $(PNR)/placed_map.svg -o $(PNR)/placed.png
