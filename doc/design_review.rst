@@ -154,3 +154,9 @@ matcher testbenches, which have run but are not yet committed.
      - The testbench puts an operation cut by the reset back at the front of its queue. The matcher's own regression gained cases at D = 30 with words in the last used crossing and in the late band.
      - Top-level cases max_deadline and relock now see all 16 hits and miss only on quality 6 (R-6)
      - closed
+   * - R-13
+     - minor
+     - The spy record format gave its hits in arrival order, but the first spy readback over Ethernet found the lookback hits of every chamber after one or two hits that reached the pins later, because the spy records the matcher's delivery order and history passes run after live reads.
+     - The interface now leaves the order free and the host treats the hits as a set. Recording in arrival order would need a sort per record, which no user of the spy asked for.
+     - Top-level case eth_single_region checks every recorded hit against the hits sent in the region's tubes and window
+     - closed

@@ -109,9 +109,16 @@ Word           Contents
 4 + 2 c        Segment of chamber c: intercept in bits 31:16, slope correction in
                bits 15:4
 5 + 2 c        chi2 in bits 15:8, hits in bits 7:3, quality in bits 2:0
-16 + 32 c + k  Hit k of chamber c in arrival order, k < 32: tube in bits 28:20, d in
-               bits 16:0
+16 + 32 c + k  Hit k of chamber c in the order the matcher delivered it, k < 32: tube
+               in bits 28:20, d in bits 16:0
 =============  ========================================================================
+
+The order of the hits is free. The matcher delivers live words as they
+arrive and the words of a history pass when the pass reaches them, so the
+hits of the lookback often follow hits that reached the pins later. A host
+must treat a record's hits as a set. The segment words hold the engine's
+result whenever the engine finishes, so a segment sent with quality 6 (not
+finished) can have its late fit in the record.
 
 Words 10 to 15 are not written. A record with 16 hits in each chamber
 fills 58 words (232 bytes). The host takes a record as valid when word 3

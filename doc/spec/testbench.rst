@@ -11,14 +11,17 @@ with the case's ``expected.txt``. The harness follows the interface
 document, the register file's section and the case format in the
 generator's section. The RTL was read only to locate failures.
 
-A thin wrapper, ``tests/top/mdt_top_tb.v``, instantiates ``mdt_top``, hands
-the register bus of ``mdt_regs`` to the harness and exposes the domain
-clocks and resets. The harness has no RGMII and UDP driver yet, so the
-wrapper forces ``bus_req``, ``bus_we``, ``bus_addr`` and ``bus_wdata`` of
-``mdt_top`` for the whole run, and ``mdt_eth`` never reaches the bus. Every
-register access therefore goes through the same decoder, refusal rules and
-crossings as a host access, but the register protocol over UDP is not
-exercised here.
+A thin wrapper, ``tests/top/mdt_top_tb.v``, instantiates ``mdt_top`` with
+the behavioural SDRAM of the spy's unit testbench
+(``tests/units/sdram/sdram_model.v``) on its SDRAM pins, and exposes the
+domain clocks and resets. Most tests load the registers through the
+register bus: the wrapper forces ``bus_req``, ``bus_we``, ``bus_addr`` and
+``bus_wdata`` of ``mdt_top`` for the whole run while ``tb_bus_forced`` is
+high, so ``mdt_eth`` never reaches the bus, and every access still goes
+through the decoder, refusal rules and crossings of a host access. The
+Ethernet tests leave the bus to ``mdt_eth`` and reach the board only at its
+RGMII pins, through a PHY model and a host written in the harness
+(``tests/top/rgmii_phy.h`` and ``tests/top/register_client.h``).
 
 Timeline
 --------
@@ -109,6 +112,123 @@ A test passes when it has no miss. The harness prints a line for every
 frame, a ``PASS`` or ``FAIL`` line per test, and closes with
 ``N passed, N failed``. It exits with 1 if any test failed.
 
+Ethernet host
+-------------
+
+The PHY model drives ``eth_rxc`` at 125 MHz (23 ppm slow) and changes
+``eth_rxd`` and ``eth_rx_ctl`` a quarter period after every RXC edge, as a
+PHY with its internal receive delay does. A byte goes out as its low nibble
+before the rising edge and its high nibble before the falling edge, with
+RX_CTL high on both. Each frame gets seven 0x55, 0xD5 and its FCS, and at
+least 12 idle bytes follow. Between frames RX_CTL is low and RXD carries the
+in-band status of a 1000 Mb/s full-duplex link that is up (0xD). The model
+ignores ``eth_rst_n``, because the PHY reset of 10 ms is longer than any
+test. The transmit pins are sampled at both edges of ``eth_txc``.
+
+The host is 02:00:00:00:00:10 at 192.168.1.1, UDP port 40000, and sends the
+next frame only after the previous reply has been checked or has timed out
+(300 µs). Every frame from the board must have exactly seven preamble bytes
+and a start delimiter, no transmit error, 64 to 1518 bytes with a correct
+FCS, the host as destination and the board's station address as source.
+Replies over IPv4 must have a 20-byte header with a correct checksum,
+identification 0, the don't-fragment flag, TTL 64, the board as source and
+zero padding. A UDP reply must come from the port the request went to, with
+matching lengths and a zero checksum. A register reply must echo the
+sequence number, give result 0 and one record per operation, each with the
+opcode, zero reserved bits, a completion count that agrees with its status,
+and zero data from the first access that failed. A spy reply must echo the
+request, report all words read and have exactly the length asked for. A
+frame from the board that no request asked for is a miss.
+
+In an Ethernet test the bus operations of the case (the table load, the
+STATUS polls, the swap and its poll) are packed into register requests in
+their original order. A request holds up to 122 writes, the most that fit in
+one 1472-byte payload, and ends after its first read, because a read that
+has to be repeated may gate the operations after it. Each record is handed
+back to the operation as if it had come from the bus.
+
+``eth_single_region`` runs as follows.
+
+#. An ARP request for 192.168.1.10 at 20 µs, and an ICMP echo request with
+   37 bytes of data. The ARP reply and the echo reply are checked field by
+   field, and the echo data and identifier must come back unchanged.
+#. The table load of ``single_region`` over UDP, then a write of 1 to the
+   spy CONTROL register, which arms a record capture.
+#. The case itself, with the segment frames checked as in every test.
+#. After the case, the spy FILL register is polled until it counts the
+   case's records, and STATUS must read running, no overflow and SDRAM
+   ready. Each record is read over the spy port and checked word by word
+   (below). Four words of the next row in the same bank are read at once
+   after it, so the controller must close the open row, and only the reply
+   is checked.
+#. A burst of the seven configuration registers against the case's values,
+   and a burst of 12 from address 0, which must stop with status 1 after
+   nine words and give ID, VERSION and the three address registers.
+#. An unmapped address, a write to ID and a tube index above 511, each with
+   status 1.
+#. Ten malformed register requests, one for each cause and code of the
+   protocol (odd length, short payload, a payload ending inside an
+   operation, opcode, reserved byte, count of a read, count of a burst,
+   address, burst past 0x3FFFF, reply size), and a spy request of 8 bytes.
+   Each must be answered with its code and no records.
+#. A write to SCRATCH, then a request with the same sequence number that
+   writes another value and reads SCRATCH. Its reply must be the kept reply
+   of the write, and a new read must still give the first value.
+#. A write to MAC_LOW, whose reply must already come from the new station
+   address, and a write back to the old one.
+#. One request that writes 1 to TABLE_SWAP and then a tube entry of chamber
+   0. The write must be refused with status 2.
+#. ``rst_proc`` forced, then one request that reads PROC_STATUS (status 3),
+   requests a swap of chamber 1 (status 3), writes an r(t) entry of chamber
+   1 (status 0) and reads STATUS (bit 2 clear). The reset is released at
+   the next ``clk_proc`` edge, and PROC_STATUS is polled until it gives
+   status 0 with no swap request recorded.
+#. A request with a bad FCS, one to 192.168.1.11, one with RX_ER on its
+   21st byte and a runt of 56 bytes with a good FCS. None of them may be
+   answered within 30 µs.
+#. The first 16 words of the tube and r(t) shadow tables of chamber 0,
+   which after its swap must hold the case's tables again, and every block
+   of the monitor map once, for the log.
+#. A raw capture of 48 words of lane 0, polled until done. Every character
+   must be K28.5 or K28.1, because the case has ended.
+#. The monitor counters: WORDS of every live lane must equal the hit words
+   the case sent on it, PT_FRAMES the good pretrigger frames of each lane,
+   and the eleven Ethernet counters (0x300 to 0x30A) exactly what the host
+   sent: good frames, bad frames, register requests, malformed requests, ARP
+   and echo replies and spy requests, with no overflow, bunch-clock loss,
+   link loss or PHY interrupt.
+
+At the end the SDRAM model must have counted no timing or protocol error,
+and every exchange must be finished within 600 µs after the case.
+
+A spy record is checked against the case and the model:
+
+=========  ==================================================================
+Word       Must equal
+=========  ==================================================================
+0          0x5C, the slot that the record gives and the bcid of the
+           pretrigger frame. Bits 23:18 and 15:12 zero.
+1          The pretrigger frame's slope, upper half zero
+2          The record number, in the order the regions open (arrival at
+           the pins, lane 0 first)
+3          Complete flag set, bits 30:24 zero
+4 + 2 c    Intercept and slope correction of the model's segment, and of
+           the segment frame sent on the lane
+5 + 2 c    chi2, hits and quality of the model's segment and of the frame
+           on the lane
+16 + ...   Each recorded hit (the count of word 3, at most 32) must be a hit
+           word that the case sent on the chamber's lanes, with a tube of
+           the region's table entry, a bcid up to 3563 and
+           d = (t − 32 N) mod 114048 below W, and with that d. Bits 31:29
+           and 19:17 must be zero, and no sent hit may be used twice. The
+           order is free, and the count must be at least the hits of the
+           model's fit.
+=========  ==================================================================
+
+When the lane carries quality 6 and the model a fit, the segment words are
+compared with the model only, because the engine's late result still
+reaches the record.
+
 Tests
 -----
 
@@ -148,6 +268,9 @@ relock                max_deadline           Bunch clock stopped at 600 µs for 
                                              restarted 7 ns later in phase. No register
                                              write after the loss, D = 30 and bank 1 active.
                                              Frames must match the case within ±2 UI.
+eth_single_region     single_region          Everything over RGMII, as above. Case time 0 at
+                                             2,800 µs, because the table load over UDP ends
+                                             at about 2,545 µs.
 ====================  =====================  =================================================
 
 The domain resets are forced on the outputs of the reset synchronizers in
@@ -186,8 +309,8 @@ and control character through both disparities) and of the CRC-8 against
 the check value 0xF4.
 
 The Verilator build took 1 min 20 s to 1 min 32 s on two cores at ``-O1``. A test takes
-33 s of one core (800 µs of start-up and about 15 µs of case), and
-``relock`` about 60 s. All 15 tests took 5 min 15 s with two jobs.
+33 s of one core (800 µs of start-up and about 15 µs of case),
+``relock`` about 60 s and ``eth_single_region`` 2 min 16 s. All 15 tests took 5 min 15 s with two jobs.
 ``make tb-top`` with four jobs, the CI setting, has not been timed.
 
 Four-state run
@@ -398,6 +521,88 @@ reads it back are the changes that can close the gap. Verilator counts a line as
 covered when any of its statements ran, so a line can count without the
 engine ever producing a fit.
 
+Ethernet test and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made on a copy of commit 5a2c2f7 with the testbench of this
+section, because ``rtl/`` of the work tree was changing at the time.
+``eth_single_region`` took 2 min 16 s of one core, and ``make tb-top
+TB_TOP_JOBS=2`` took 9 min 55 s with the build, on a machine busy with
+other runs.
+
+The ARP reply was taken at 22.0 µs and the echo reply at 24.7 µs, for
+requests sent from 20 µs. The 7,211 writes ahead of TABLE_SWAP went out in
+60 register requests, and a request of 122 writes took 42.4 µs from its
+first byte to the next request. Of that, about 12.2 µs is the request on the wire and 4.4 µs the
+reply, which leaves about 21 ``clk_sys`` cycles per write in the packet
+engine and the register file. The tables were active at 2,545 µs (155 µs
+with the forced bus) and every receiver was locked and synchronized at
+2,548 µs. After the case, 103 frames had been answered and four left
+without a reply, as intended, and the last exchange ended at 3,103 µs.
+
+Every reply passed its checks: the ARP and echo replies, the configuration
+and identification bursts, the refused accesses, the ten malformed requests
+and the malformed spy request, the kept reply of a repeated sequence
+number, the reply from the new station address, the busy write against a
+pending swap, the time-outs with ``rst_proc`` held, the raw capture and the
+shadow tables. The Ethernet counters read 104, 3, 97, 11, 0, 1, 1 and 4,
+exactly what the host had sent, and WORDS and PT_FRAMES matched the case.
+The SDRAM model counted no error.
+
+The first run failed with four misses. Lane 0 carried quality 6 where the
+model has a fit, the known miss of ``single_region``, and the spy record of
+chamber 0 held the fitted result, equal to the model, because the engine's
+late result still reaches the spy. In all three chambers the recorded hits
+were not in arrival order (14 of 17, 12 of 17 and 11 of 14 hits followed a
+hit that arrived later), while the record format then asked for arrival
+order: the first one or two hits of each record arrived after the
+pretrigger frame, and hits of the lookback window, which arrived earlier,
+followed them. Every recorded hit was one the case sent, with the right d,
+and the counts (17, 17, 14) equalled the hits sent in the region's tubes and
+window. The record format now leaves the order free and says that a late
+fit reaches the record (review finding R-13), and the order check was
+dropped, so the test misses only on the quality 6 of lane 0.
+
+``make tb-coverage TB_TOP_JOBS=2`` on the same copy took 10 min 33 s, build
+included. The line coverage of ``rtl/`` came to 96.7% (4,234 of 4,377
+lines). A run of the same target on the work tree, without the read of a
+second SDRAM row, when it held uncommitted
+changes to eight RTL files of the lane receiver, matcher and trigger units,
+gave 96.4% (4,385 of 4,548 lines), and ``eth_single_region`` failed there
+on the same four misses.
+
+======================  ======  ======  ======
+Unit                    Lines   Hit     Cover
+======================  ======  ======  ======
+Flash                   45      18      40.0%
+Lane receiver           637     605     95.0%
+Registers               300     286     95.3%
+SDRAM                   151     144     95.4%
+Spy                     454     439     96.7%
+Monitors                403     391     97.0%
+Ethernet                809     790     97.7%
+Engine                  569     561     98.6%
+Trigger                 479     473     98.7%
+Matcher                 459     456     99.3%
+Top, clocks, resets     71      71      100.0%
+Total                   4,377   4,234   96.7%
+======================  ======  ======  ======
+
+======  =======================  ==================================================
+Lines   Where (commit 5a2c2f7)   What
+======  =======================  ==================================================
+27      ``mdt_flash.v`` 53-84    SPI shift and chip select, because the flash has
+                                 no path from the register map
+13      ``mdt_lane_rx.v``        Realignment on a new comma boundary while
+        390-411                  tracking, never needed without a phase step
+7       ``mdt_eth_proto.v``      Spy read time-out after 65,536 cycles without
+        847-858                  a word, which would cost 655 µs of simulation
+8       ``mdt_regs.v`` 410-428   Time-outs of the monitor and spy slaves, which
+                                 always answer
+6       ``mdt_monitor_bank.v``   A function that runs only at elaboration
+        50-56
+======  =======================  ==================================================
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -412,6 +617,19 @@ Each check was run once on a bad input and failed as it should:
   then reports the segment lanes;
 * ``line_coverage.py`` fails on a file without ``rtl/`` lines, on a line
   it cannot read (``DA:2,zz``) and on 50% coverage;
+* the Ethernet checks, in three copies of the harness built in the build
+  folder and run on ``eth_single_region``. One bit flipped in the last byte
+  of every frame from the board gave an FCS miss on every reply, from the
+  ARP reply on. One bit flipped in the IPv4 header of the echo reply, with
+  the FCS computed again, gave a header checksum miss on that reply only.
+  The bad-FCS request sent with a good FCS was answered, which gave an
+  unexpected-frame miss, and the Ethernet counters 0x301 and 0x302 then
+  differed by one from what the host had counted. An expected slope off by
+  one gave a miss on word 1 of the spy record, a bit flipped in the first
+  hit word of the spy reply gave a miss on that hit (tube 167 not sent)
+  and on the raw capture, and a wrong expected ARP target address, a
+  changed echo data byte and a wrong expected sequence number on the
+  malformed requests each gave their miss;
 * ``gate_models.py`` failed on the first netlist of the whole design with
   ``no simulation model for \$_TBUF_ (16 instances)``, before it copied
   that cell from ``simcells.v``, and on the small test design with
@@ -421,13 +639,18 @@ Each check was run once on a bad input and failed as it should:
 Known gaps
 ~~~~~~~~~~
 
-* The Ethernet path is cut off the register bus, so neither the register
-  protocol nor the RGMII receive and transmit domains are exercised, and
-  ``rst_tx`` and ``rst_rx`` are not reset alone.
+* Only ``eth_single_region`` goes through the Ethernet unit, and
+  ``rst_tx`` and ``rst_rx`` are not reset alone. A full receive buffer, a
+  frame above 1518 bytes and a spy read that times out are not tried, and
+  the record capture is checked on one region only.
+* The PHY model ignores ``eth_rst_n`` and the RGMII pin timing, because the
+  cell models have no delays.
+* The flash has no path from the register map, so ``mdt_flash`` is not
+  exercised at the top level.
 * A reset falls before the first region opens, never with a region open, and
   the two lane resets are checked against derived frames, not model frames.
-* The table swap with regions open and a write during a pending swap are not
-  tested here.
+* The table swap with regions open is not tested here. A write during a
+  pending swap is, after the case, with no region open.
 * There is no case with a region opened before its chamber saw an orbit
   marker, other than ``reset_lane_left``.
 * Line coverage has not been measured on a passing design.

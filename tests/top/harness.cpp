@@ -7,6 +7,7 @@
 
 #include "case_files.h"
 #include "line_code.h"
+#include "register_client.h"
 
 #include <sys/wait.h>
 #include <unistd.h>
@@ -19,6 +20,7 @@
 #include <deque>
 #include <functional>
 #include <limits>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
@@ -48,6 +50,7 @@ struct Test {
     Domain reset = NO_DOMAIN;
     bool relock = false;
     double start_us = 800.0;
+    bool ethernet = false;
 };
 
 const std::vector<Test> all_tests = {
@@ -66,6 +69,7 @@ const std::vector<Test> all_tests = {
     {"reset_lane_left", "single_region", 0.0, LANE_LEFT},
     {"reset_lane_right", "single_region", 0.0, LANE_RIGHT},
     {"relock", "max_deadline", 0.0, NO_DOMAIN, true, 1400.0},
+    {"eth_single_region", "single_region", 0.0, NO_DOMAIN, false, 2800.0, true},
 };
 
 // Log of one test, printed by the parent in one piece
@@ -436,6 +440,53 @@ class Bench {
     double first_frame_ps_ = 0.0;
     uint64_t bus_ops_at_loss_ = 0;
 
+    // Host over RGMII
+    ethernet::Client client_;
+    double rx_data_next_ = 1e30;
+    bool rx_data_rising_ = true;
+    uint8_t last_txc_ = 0;
+    uint32_t next_sequence_ = 1;
+    uint64_t ethernet_start_ps_ = 20000000;
+    bool ethernet_started_ = false;
+    bool after_case_queued_ = false;
+    bool proc_release_ = false;
+    uint64_t request_mac_ = ethernet::BOARD_MAC;
+
+    struct PretriggerFrame {
+        int lane;
+        int64_t start_ui;
+        double arrival_ui;
+        uint8_t bytes[9];
+    };
+
+    struct Operation {
+        uint8_t opcode;
+        uint32_t address;
+        uint32_t data;
+        uint16_t count;
+    };
+    struct Record {
+        int status;
+        uint32_t completed;
+        std::vector<uint32_t> data;
+    };
+    using Records = std::vector<Record>;
+
+    ethernet::Exchange register_exchange(const std::string &label, const std::vector<Operation> &operations,
+                                         std::function<void(const Records &)> check);
+    ethernet::Exchange raw_register_exchange(const std::string &label, const ethernet::Bytes &payload,
+                                             uint32_t sequence, int result);
+    ethernet::Exchange spy_exchange(const std::string &label, uint32_t address, uint32_t count,
+                                    std::function<void(const std::vector<uint32_t> &)> check);
+    void start_ethernet();
+    void pump_bus_queue(uint64_t now);
+    void queue_after_case();
+    void check_record(uint32_t number, const std::vector<uint32_t> &words);
+    void step_ethernet(uint64_t now);
+    std::vector<PretriggerFrame> pretrigger_frames() const;
+    uint32_t case_register(uint32_t address, uint32_t reset_value) const;
+    void queue_poll(const std::string &label, uint32_t address, std::function<bool(int, uint32_t)> accept, int tries);
+
     void queue_case_writes(bool configuration_only);
     void queue_swap();
     void setup_lanes();
@@ -603,6 +654,15 @@ void Bench::step_clocks(uint64_t now) {
     if (now == static_cast<uint64_t>(std::llround(rx_next_))) {
         top_->eth_rxc = !top_->eth_rxc;
         rx_next_ += rx_half_;
+        rx_data_next_ = now + rx_half_ / 2.0;
+        rx_data_rising_ = !top_->eth_rxc;
+    }
+    if (now == static_cast<uint64_t>(std::llround(rx_data_next_))) {
+        uint8_t rxd = 0, ctl = 0;
+        client_.phy.next_half(rx_data_rising_, rxd, ctl);
+        top_->eth_rxd = rxd;
+        top_->eth_rx_ctl = ctl;
+        rx_data_next_ = 1e30;
     }
     for (int number = 0; number < 26; number++) {
         LaneDriver &lane = lanes_[number];
@@ -636,9 +696,21 @@ void Bench::observe(uint64_t now) {
     // Bus, ahead of the reset release so that an access started at this
     // instant is not taken as sampled by this edge
     const uint8_t sys = top_->clk_sys;
-    if (sys && !last_sys_)
+    if (sys && !last_sys_ && !test_.ethernet)
         bus_.clock_edge(*top_, now, 10.0e6);
     last_sys_ = sys;
+
+    // RGMII transmit pins at each TXC edge, and the end of a held rst_proc
+    if (top_->eth_txc != last_txc_) {
+        last_txc_ = top_->eth_txc;
+        client_.phy.transmit_edge(last_txc_, top_->eth_txd, top_->eth_tx_ctl, now);
+    }
+    if (proc_release_ && top_->clk_proc && !last_domain_clock_[PROC]) {
+        proc_release_ = false;
+        top_->tb_reset_force = 0;
+        top_->eval();
+        log_->note("  rst_proc released at %.3f us", now * 1e-6);
+    }
 
     // Release of a forced reset just after its own clock edge. The reset net
     // keeps its forced value until its synchronizer flop next writes it, so
@@ -775,6 +847,681 @@ void Bench::check_frames() {
                    expected_.size(), equal, lowest, highest);
 }
 
+// Register requests over UDP. Every reply is checked against its request
+// before the caller sees its records.
+ethernet::Exchange Bench::register_exchange(const std::string &label, const std::vector<Operation> &operations,
+                                            std::function<void(const Records &)> check) {
+    using namespace ethernet;
+    const uint32_t sequence = next_sequence_++;
+    Bytes payload;
+    put32(payload, sequence);
+    for (const Operation &operation : operations) {
+        put32(payload, static_cast<uint32_t>(operation.opcode) << 24 | operation.count);
+        put32(payload, operation.address);
+        if (operation.opcode == 2)
+            put32(payload, operation.data);
+    }
+    Exchange exchange;
+    exchange.label = label + " (sequence " + std::to_string(sequence) + ")";
+    exchange.frame = udp_frame(request_mac_, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, REGISTER_PORT, payload);
+    exchange.before = [this]() {
+        client_.good_frames++;
+        client_.register_requests++;
+    };
+    const std::string name = exchange.label;
+    exchange.check = [this, sequence, operations, check, name](const Bytes &reply) {
+        if (reply.size() < 8 || get32(reply, 0) != sequence || reply[4] != 0
+                || (get32(reply, 4) & 0xffffff) != operations.size()) {
+            log_->miss("%s: reply of %zu bytes starts %08x %08x, expected sequence %u, result 0, %zu records",
+                       name.c_str(), reply.size(), reply.size() >= 4 ? get32(reply, 0) : 0,
+                       reply.size() >= 8 ? get32(reply, 4) : 0, sequence, operations.size());
+            return;
+        }
+        Records records;
+        size_t at = 8;
+        for (const Operation &operation : operations) {
+            const uint32_t words = operation.opcode == 2 ? 0 : operation.count;
+            if (at + 4 + 4 * words > reply.size()) {
+                log_->miss("%s: reply ends inside the record of 0x%05x", name.c_str(), operation.address);
+                return;
+            }
+            const uint32_t status = get32(reply, at);
+            Record record;
+            record.status = static_cast<int>(status >> 16 & 3);
+            record.completed = status & 0xffff;
+            const uint32_t full = operation.opcode == 3 ? operation.count : 1;
+            if (status >> 24 != operation.opcode || (status >> 18 & 0x3f) != 0
+                    || (record.status == 0 ? record.completed != full : record.completed >= full))
+                log_->miss("%s: status word 0x%08x for opcode %u, count %u at 0x%05x", name.c_str(), status,
+                           operation.opcode, operation.count, operation.address);
+            for (uint32_t k = 0; k < words; k++) {
+                const uint32_t data = get32(reply, at + 4 + 4 * k);
+                if (k >= record.completed && data != 0)
+                    log_->miss("%s: data word %u of 0x%05x is 0x%08x after the burst stopped", name.c_str(), k,
+                               operation.address, data);
+                record.data.push_back(data);
+            }
+            records.push_back(record);
+            at += 4 + 4 * words;
+        }
+        if (at != reply.size())
+            log_->miss("%s: %zu bytes after the last record", name.c_str(), reply.size() - at);
+        if (check)
+            check(records);
+    };
+    return exchange;
+}
+
+// A request that the board must refuse whole, with its result code and no records
+ethernet::Exchange Bench::raw_register_exchange(const std::string &label, const ethernet::Bytes &payload,
+                                                uint32_t sequence, int result) {
+    using namespace ethernet;
+    Exchange exchange;
+    exchange.label = label;
+    exchange.frame = udp_frame(request_mac_, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, REGISTER_PORT, payload);
+    exchange.before = [this]() {
+        client_.good_frames++;
+        client_.register_requests++;
+        client_.malformed++;
+    };
+    exchange.check = [this, label, sequence, result](const Bytes &reply) {
+        if (reply.size() != 8 || get32(reply, 0) != sequence || get32(reply, 4) != static_cast<uint32_t>(result) << 24)
+            log_->miss("%s: reply of %zu bytes starts %08x %08x, expected %08x %08x", label.c_str(), reply.size(),
+                       reply.size() >= 4 ? get32(reply, 0) : 0, reply.size() >= 8 ? get32(reply, 4) : 0, sequence,
+                       static_cast<uint32_t>(result) << 24);
+    };
+    return exchange;
+}
+
+ethernet::Exchange Bench::spy_exchange(const std::string &label, uint32_t address, uint32_t count,
+                                       std::function<void(const std::vector<uint32_t> &)> check) {
+    using namespace ethernet;
+    const uint32_t sequence = next_sequence_++;
+    Bytes payload;
+    put32(payload, sequence);
+    put32(payload, address);
+    put32(payload, count);
+    Exchange exchange;
+    exchange.label = label;
+    exchange.port = SPY_PORT;
+    exchange.frame = udp_frame(request_mac_, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, SPY_PORT, payload);
+    exchange.before = [this]() {
+        client_.good_frames++;
+        client_.spy_requests++;
+    };
+    exchange.check = [this, label, sequence, address, count, check](const Bytes &reply) {
+        if (reply.size() != 12 + 4 * count || get32(reply, 0) != sequence || get32(reply, 4) != count
+                || get32(reply, 8) != address) {
+            log_->miss("%s: reply of %zu bytes starts %08x %08x %08x, expected %08x %08x %08x", label.c_str(),
+                       reply.size(), reply.size() >= 4 ? get32(reply, 0) : 0, reply.size() >= 8 ? get32(reply, 4) : 0,
+                       reply.size() >= 12 ? get32(reply, 8) : 0, sequence, count, address);
+            return;
+        }
+        std::vector<uint32_t> words;
+        for (uint32_t k = 0; k < count; k++)
+            words.push_back(get32(reply, 12 + 4 * k));
+        check(words);
+    };
+    return exchange;
+}
+
+// ARP and one ICMP echo, ahead of the register traffic
+void Bench::start_ethernet() {
+    using namespace ethernet;
+    Exchange arp;
+    arp.label = "ARP request";
+    arp.reply = Kind::arp;
+    arp.frame = arp_request(HOST_MAC, HOST_IP, BOARD_IP);
+    arp.before = [this]() {
+        client_.good_frames++;
+        client_.arp_replies++;
+    };
+    arp.check = [this](const Bytes &) { log_->note("  ARP reply at %.3f us", context_->time() * 1e-6); };
+    client_.queue.push_back(arp);
+
+    Exchange echo;
+    echo.label = "ICMP echo request";
+    echo.reply = Kind::echo;
+    echo.echo_identifier = 0x3a7c;
+    echo.echo_sequence = 5;
+    for (int k = 0; k < 37; k++)
+        echo.echo_data.push_back(static_cast<uint8_t>(0xa5 ^ (k * 29)));
+    echo.frame = echo_request(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, echo.echo_identifier, echo.echo_sequence,
+                              echo.echo_data);
+    echo.before = [this]() {
+        client_.good_frames++;
+        client_.echo_replies++;
+    };
+    echo.check = [this](const Bytes &) { log_->note("  ICMP echo reply at %.3f us", context_->time() * 1e-6); };
+    client_.queue.push_back(echo);
+}
+
+// Takes the bus operations of the case into register requests. A read closes
+// its request, because a read that must be repeated may gate what follows.
+void Bench::pump_bus_queue(uint64_t now) {
+    if (!client_.idle() || bus_.queue.empty() || now < bus_.not_before)
+        return;
+    std::vector<BusOperation> batch;
+    std::vector<Operation> operations;
+    size_t request_bytes = 4, reply_words = 2;
+    while (!bus_.queue.empty()) {
+        const BusOperation &next = bus_.queue.front();
+        const size_t bytes = next.write ? 12 : 8;
+        const size_t words = next.write ? 1 : 2;
+        if (request_bytes + bytes > 1472 || reply_words + words > 368)
+            break;
+        request_bytes += bytes;
+        reply_words += words;
+        batch.push_back(next);
+        operations.push_back({static_cast<uint8_t>(next.write ? 2 : 1), next.address, next.data, 1});
+        bus_.queue.pop_front();
+        if (next.write)
+            bus_.writes++;
+        else
+            break;
+    }
+    const std::string label = batch.size() == 1 ? batch[0].label : std::to_string(batch.size()) + " bus operations";
+    client_.queue.push_back(register_exchange(label, operations, [this, batch](const Records &records) {
+        for (size_t k = 0; k < batch.size(); k++) {
+            const BusOperation &operation = batch[k];
+            const bool finished = operation.done
+                ? operation.done(records[k].status, records[k].data.empty() ? 0 : records[k].data[0]) : true;
+            if (!finished) {
+                bus_.queue.push_front(operation);
+                bus_.not_before = context_->time() + 10000000;
+            }
+        }
+    }));
+}
+
+void Bench::step_ethernet(uint64_t now) {
+    if (!ethernet_started_ && !top_->rst_sys && now >= ethernet_start_ps_) {
+        ethernet_started_ = true;
+        start_ethernet();
+    }
+    client_.step(now);
+    if (ethernet_started_)
+        pump_bus_queue(now);
+}
+
+// Pretrigger frames of the case in the order the board opens their regions
+std::vector<Bench::PretriggerFrame> Bench::pretrigger_frames() const {
+    std::vector<PretriggerFrame> frames;
+    for (int lane = 0; lane < 2; lane++) {
+        const LaneStream &stream = case_.lanes[24 + lane];
+        for (size_t k = 0; k + 9 < stream.characters.size(); k++) {
+            if (stream.characters[k] != line_code::K27_7)
+                continue;
+            PretriggerFrame frame{};
+            frame.lane = lane;
+            frame.start_ui = stream.start_ui + 10 * static_cast<int64_t>(k);
+            frame.arrival_ui = frame.start_ui + stream.skew_ui;
+            for (int b = 0; b < 9; b++)
+                frame.bytes[b] = static_cast<uint8_t>(stream.characters[k + 1 + b]);
+            const uint32_t bcid = static_cast<uint32_t>(frame.bytes[0]) << 4 | frame.bytes[1] >> 4;
+            if (crc8(frame.bytes, 8) == frame.bytes[8] && bcid <= 3563)
+                frames.push_back(frame);
+        }
+    }
+    std::stable_sort(frames.begin(), frames.end(), [](const PretriggerFrame &a, const PretriggerFrame &b) {
+        return a.arrival_ui < b.arrival_ui || (a.arrival_ui == b.arrival_ui && a.lane < b.lane);
+    });
+    return frames;
+}
+
+uint32_t Bench::case_register(uint32_t address, uint32_t reset_value) const {
+    uint32_t value = reset_value;
+    for (const RegisterWrite &write : case_.writes)
+        if (address >= write.address && address < write.address + write.data.size())
+            value = write.data[address - write.address];
+    return value;
+}
+
+// Record n of the spy against the pretrigger frame, the hits the case sent,
+// the model's segments and the segment frames that left the board
+void Bench::check_record(uint32_t number, const std::vector<uint32_t> &words) {
+    const std::vector<PretriggerFrame> frames = pretrigger_frames();
+    if (number >= frames.size()) {
+        log_->miss("spy record %u: the case has only %zu pretrigger frames", number, frames.size());
+        return;
+    }
+    const PretriggerFrame &frame = frames[number];
+    uint64_t field = 0;
+    for (int b = 0; b < 8; b++)
+        field = field << 8 | frame.bytes[b];
+    const uint32_t bcid = static_cast<uint32_t>(field >> 52 & 0xfff);
+    const uint32_t region = static_cast<uint32_t>(field >> 44 & 0xff);
+    const uint32_t slope = static_cast<uint32_t>(field >> 28 & 0xffff);
+    const uint32_t slot = words[0] >> 16 & 3;
+    int errors = 0;
+    auto compare = [&](const char *what, uint32_t word, uint32_t seen, uint32_t wanted) {
+        if (seen != wanted) {
+            errors++;
+            log_->miss("spy record %u word %u (%s): 0x%08x, expected 0x%08x", number, word, what, seen, wanted);
+        }
+    };
+    compare("marker, slot and bcid", 0, words[0], 0x5c000000u | slot << 16 | bcid);
+    compare("slope", 1, words[1], slope);
+    compare("record number", 2, words[2], number);
+    compare("complete flag", 3, words[3] & 0xff000000u, 0x80000000u);
+
+    const uint32_t window = case_register(0x00103, 1088);
+    for (int chamber = 0; chamber < 3; chamber++) {
+        const int lane = 3 * frame.lane + chamber;
+
+        // Segment words against the model and against the frame on the lane
+        int index = -1, counted = 0;
+        const ExpectedFrame *model = nullptr;
+        for (const ExpectedFrame &expected : expected_) {
+            if (expected.lane != lane)
+                continue;
+            if (expected.start_ui == frame.start_ui + 768) {
+                model = &expected;
+                index = counted;
+            }
+            counted++;
+        }
+        auto segment_words = [](const uint8_t *bytes, uint32_t &first, uint32_t &second) {
+            uint64_t value = 0;
+            for (int b = 0; b < 8; b++)
+                value = value << 8 | bytes[b];
+            first = static_cast<uint32_t>((value >> 28 & 0xffff) << 16 | (value >> 16 & 0xfff) << 4);
+            second = static_cast<uint32_t>(value & 0xffff);
+        };
+        uint32_t first = 0, second = 0;
+        if (model == nullptr) {
+            log_->miss("spy record %u chamber %d: no model segment for this frame", number, chamber);
+        } else {
+            segment_words(model->bytes, first, second);
+            compare("segment against the model", 4 + 2 * chamber, words[4 + 2 * chamber], first);
+            compare("segment against the model", 5 + 2 * chamber, words[5 + 2 * chamber], second);
+        }
+        // A late engine sends quality 6 on the lane, while its result still reaches the record
+        const bool late = index >= 0 && index < static_cast<int>(monitors_[lane].frames.size())
+            && (monitors_[lane].frames[index].bytes[7] & 7) == 6 && model != nullptr && (model->bytes[7] & 7) != 6;
+        if (late) {
+            log_->note("  spy record %u chamber %d: the lane sent quality 6, the record holds the engine's result",
+                       number, chamber);
+        } else if (index >= 0 && index < static_cast<int>(monitors_[lane].frames.size())) {
+            segment_words(monitors_[lane].frames[index].bytes, first, second);
+            compare("segment against the lane", 4 + 2 * chamber, words[4 + 2 * chamber], first);
+            compare("segment against the lane", 5 + 2 * chamber, words[5 + 2 * chamber], second);
+        } else {
+            log_->miss("spy record %u chamber %d: no segment frame on lane %d to compare", number, chamber, lane);
+        }
+
+        // Hit words of the chamber that fall into the region's tubes and window
+        const uint32_t entry = case_register(0x04000 + 512 * chamber + 2 * region, 0);
+        const uint32_t lowest = entry & 0x1ff, highest = entry >> 16 & 0x1ff;
+        struct Hit {
+            double arrival_ui;
+            uint32_t tube, d;
+            bool used;
+        };
+        std::vector<Hit> candidates;
+        for (int number_in_chamber = 0; number_in_chamber < 8; number_in_chamber++) {
+            const LaneStream &stream = case_.lanes[8 * chamber + number_in_chamber];
+            if (stream.dead)
+                continue;
+            uint32_t word = 0;
+            int bytes = 0;
+            for (size_t k = 0; k < stream.characters.size(); k++) {
+                if (stream.characters[k] & 0x100)
+                    continue;
+                word = word << 8 | stream.characters[k];
+                if (++bytes < 4)
+                    continue;
+                bytes = 0;
+                const uint32_t tube = word >> 23, hit_bcid = word >> 5 & 0xfff, time = word & 0x1ffff;
+                const uint32_t d = (time + 114048 - 32 * bcid) % 114048;
+                if (tube >= lowest && tube <= highest && tube < 432 && hit_bcid <= 3563 && d < window)
+                    candidates.push_back({stream.start_ui + stream.skew_ui + 10.0 * k, tube, d, false});
+            }
+        }
+        const uint32_t count = words[3] >> (8 * chamber) & 0xff;
+        const uint32_t recorded = std::min<uint32_t>(count, 32);
+        for (uint32_t k = 0; k < recorded; k++) {
+            const uint32_t word = words[16 + 32 * chamber + k];
+            const uint32_t tube = word >> 20 & 0x1ff, d = word & 0x1ffff;
+            if ((word & 0xe00e0000u) != 0)
+                compare("hit, unused bits", 16 + 32 * chamber + k, word & 0xe00e0000u, 0);
+            Hit *found = nullptr;
+            for (Hit &hit : candidates)
+                if (!hit.used && hit.tube == tube && hit.d == d) {
+                    found = &hit;
+                    break;
+                }
+            if (found == nullptr) {
+                errors++;
+                log_->miss("spy record %u chamber %d hit %u: tube %u d %u was not sent in the region's window",
+                           number, chamber, k, tube, d);
+                continue;
+            }
+            found->used = true;
+        }
+        if (model != nullptr && (model->bytes[7] & 7) <= 2 && count < static_cast<uint32_t>(model->bytes[7] >> 3)) {
+            errors++;
+            log_->miss("spy record %u chamber %d: %u hits recorded, the model fitted %u", number, chamber, count,
+                       model->bytes[7] >> 3);
+        }
+        log_->note("  spy record %u chamber %d: %u hits recorded, %zu sent in its tubes and window", number, chamber,
+                   count, candidates.size());
+    }
+    log_->note("  spy record %u: slot %u bcid %u region %u, %d word errors", number, slot, bcid, region, errors);
+}
+
+// A read repeated until it is accepted, at most tries times
+void Bench::queue_poll(const std::string &label, uint32_t address, std::function<bool(int, uint32_t)> accept,
+                       int tries) {
+    client_.queue.push_front(register_exchange(label, {{1, address, 0, 1}}, [=](const Records &records) {
+        if (accept(records[0].status, records[0].data[0]))
+            return;
+        if (tries > 1)
+            queue_poll(label, address, accept, tries - 1);
+        else
+            log_->miss("%s: status %d data 0x%08x after the last try", label.c_str(), records[0].status,
+                       records[0].data[0]);
+    }));
+}
+
+// Everything after the segment frames: counters, the spy, refused requests,
+// a swap with a write against it and an access to a domain in reset
+void Bench::queue_after_case() {
+    using namespace ethernet;
+    const std::vector<PretriggerFrame> frames = pretrigger_frames();
+    std::deque<Exchange> steps;
+
+    // Spy status and records, once every record has been completed
+    const uint32_t records_wanted = static_cast<uint32_t>(frames.size());
+    steps.push_back(register_exchange("spy FILL", {{1, 0x02005, 0, 1}}, [this, records_wanted](const Records &records) {
+        if (records[0].data[0] != records_wanted)
+            queue_poll("spy FILL", 0x02005, [records_wanted](int status, uint32_t data) {
+                return status == 0 && data == records_wanted;
+            }, 50);
+    }));
+    steps.push_back(register_exchange("spy status", {{3, 0x02004, 0, 3}}, [this, frames](const Records &records) {
+        const std::vector<uint32_t> &data = records[0].data;
+        log_->note("  spy STATUS 0x%x FILL %u STARTED %u", data[0], data[1], data[2]);
+        if ((data[0] & 0xd) != 0x9 || data[1] != frames.size() || data[2] != frames.size())
+            log_->miss("spy STATUS 0x%x FILL %u STARTED %u, expected running, no overflow, SDRAM ready and %zu records",
+                       data[0], data[1], data[2], frames.size());
+    }));
+    for (uint32_t number = 0; number < frames.size(); number++)
+        steps.push_back(spy_exchange("spy record " + std::to_string(number), 128 * number, 128,
+                                     [this, number](const std::vector<uint32_t> &words) { check_record(number, words); }));
+
+    // The next row of the same bank, while the first is still open. Only the
+    // reply is checked, because the words of record 8 are older data here.
+    steps.push_back(spy_exchange("spy read of another row", 0x400, 4, [](const std::vector<uint32_t> &) {}));
+
+    // Trigger path configuration in one burst
+    steps.push_back(register_exchange("configuration burst", {{3, 0x00100, 0, 7}}, [this](const Records &records) {
+        const uint32_t wanted[7] = {case_register(0x00100, 60), case_register(0x00101, 26), case_register(0x00102, 24),
+                                    case_register(0x00103, 1088), 0, 0xf, case_register(0x00106, 4000)};
+        for (int k = 0; k < 7; k++)
+            if (records[0].data[k] != wanted[k])
+                log_->miss("configuration 0x%05x reads 0x%x, expected 0x%x", 0x100 + k, records[0].data[k], wanted[k]);
+    }));
+
+    // Identification block, a burst that stops at the first unmapped address
+    steps.push_back(register_exchange("identification burst", {{3, 0x00000, 0, 12}}, [this](const Records &records) {
+        const Record &record = records[0];
+        if (record.status != 1 || record.completed != 9)
+            log_->miss("identification burst: status %d after %u words, expected 1 after 9", record.status,
+                       record.completed);
+        const uint32_t wanted[8] = {0x4d445442, 0x00010000, 0, 0, 0, 0x0200, 0x4d445401, 0xc0a8010a};
+        for (int k : {0, 1, 5, 6, 7})
+            if (record.data[k] != wanted[k])
+                log_->miss("register 0x%05x reads 0x%08x, expected 0x%08x", k, record.data[k], wanted[k]);
+    }));
+
+    // Refused accesses: an unmapped address, a read-only register, a tube index above 511
+    steps.push_back(register_exchange("refused accesses", {{1, 0x00050, 0, 1}, {2, 0x00000, 5, 1}, {1, 0x08400, 0, 1}},
+                                      [this](const Records &records) {
+        for (int k = 0; k < 3; k++)
+            if (records[k].status != 1)
+                log_->miss("refused access %d: status %d, expected 1", k, records[k].status);
+    }));
+
+    // Malformed requests, each refused whole with its code
+    auto payload = [](std::initializer_list<uint32_t> words) {
+        Bytes bytes;
+        for (uint32_t word : words)
+            put32(bytes, word);
+        return bytes;
+    };
+    {
+        Bytes odd = payload({0x7000, 0x01000001});
+        odd.resize(6);
+        steps.push_back(raw_register_exchange("malformed: length", odd, 0x7000, 1));
+        steps.push_back(raw_register_exchange("malformed: short", Bytes{0x12, 0x34}, 0, 1));
+        steps.push_back(raw_register_exchange("malformed: inside an operation", payload({0x7001, 0x02000001, 2}), 0x7001, 1));
+        steps.push_back(raw_register_exchange("malformed: opcode", payload({0x7002, 0x04000001, 2}), 0x7002, 2));
+        steps.push_back(raw_register_exchange("malformed: reserved byte", payload({0x7003, 0x01010001, 2}), 0x7003, 2));
+        steps.push_back(raw_register_exchange("malformed: count", payload({0x7004, 0x01000002, 2}), 0x7004, 3));
+        steps.push_back(raw_register_exchange("malformed: burst count", payload({0x7005, 0x03000101, 2}), 0x7005, 3));
+        steps.push_back(raw_register_exchange("malformed: address", payload({0x7006, 0x01000001, 0x40000}), 0x7006, 4));
+        steps.push_back(raw_register_exchange("malformed: burst end", payload({0x7007, 0x03000002, 0x3ffff}), 0x7007, 4));
+        steps.push_back(raw_register_exchange("malformed: reply size",
+                                              payload({0x7008, 0x03000100, 0x04000, 0x03000100, 0x04000}), 0x7008, 5));
+    }
+    {
+        Exchange spy_short;
+        spy_short.label = "malformed spy request";
+        spy_short.port = SPY_PORT;
+        spy_short.frame = udp_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, SPY_PORT, payload({0x7100, 0}));
+        spy_short.before = [this]() {
+            client_.good_frames++;
+            client_.spy_requests++;
+            client_.malformed++;
+        };
+        spy_short.check = [this](const Bytes &reply) {
+            if (reply.size() != 8 || get32(reply, 0) != 0x7100 || reply[4] == 0 || (get32(reply, 4) & 0xffffff) != 0)
+                log_->miss("malformed spy request: reply of %zu bytes, result %d", reply.size(),
+                           reply.size() > 4 ? reply[4] : -1);
+        };
+        steps.push_back(spy_short);
+    }
+
+    // A repeated sequence number gets the kept reply and changes nothing
+    {
+        const uint32_t sequence = next_sequence_;
+        steps.push_back(register_exchange("SCRATCH write", {{2, 0x00002, 0x5a5a0001, 1}}, nullptr));
+        Exchange repeat;
+        repeat.label = "repeated sequence number";
+        repeat.frame = udp_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, REGISTER_PORT,
+                                 payload({sequence, 0x02000001, 0x00002, 0x0bad0002, 0x01000001, 0x00002}));
+        repeat.before = [this]() {
+            client_.good_frames++;
+            client_.register_requests++;
+        };
+        repeat.check = [this, sequence](const Bytes &reply) {
+            if (reply.size() != 12 || get32(reply, 0) != sequence || get32(reply, 4) != 1 || get32(reply, 8) != 0x02000001)
+                log_->miss("repeated sequence number: reply of %zu bytes is not the kept reply", reply.size());
+        };
+        steps.push_back(repeat);
+        steps.push_back(register_exchange("SCRATCH after the repeat", {{1, 0x00002, 0, 1}}, [this](const Records &records) {
+            if (records[0].data[0] != 0x5a5a0001)
+                log_->miss("SCRATCH reads 0x%08x after a repeated request, expected 0x5a5a0001", records[0].data[0]);
+        }));
+    }
+
+    // A new station address holds for the reply of the write that sets it
+    {
+        Exchange change = register_exchange("MAC_LOW change", {{2, 0x00006, 0x4d445477, 1}}, nullptr);
+        auto before = change.before;
+        change.before = [this, before]() {
+            before();
+            client_.board_mac = 0x02004d445477ull;
+        };
+        steps.push_back(change);
+        request_mac_ = 0x02004d445477ull;
+        Exchange restore = register_exchange("MAC_LOW restore", {{2, 0x00006, 0x4d445401, 1}}, nullptr);
+        request_mac_ = BOARD_MAC;
+        auto restore_before = restore.before;
+        restore.before = [this, restore_before]() {
+            restore_before();
+            client_.board_mac = BOARD_MAC;
+        };
+        steps.push_back(restore);
+    }
+
+    // Swap of chamber 0 with a tube write against it in the same request
+    steps.push_back(register_exchange("swap with a write against it",
+                                      {{2, 0x00104, 1, 1}, {2, 0x08000, 0x155, 1}, {1, 0x00104, 0, 1}},
+                                      [this](const Records &records) {
+        log_->note("  swap request: statuses %d %d, TABLE_SWAP 0x%x", records[0].status, records[1].status,
+                   records[2].data[0]);
+        if (records[0].status != 0 || records[1].status != 2)
+            log_->miss("swap with a write against it: statuses %d and %d, expected 0 and 2", records[0].status,
+                       records[1].status);
+    }));
+
+    // Accesses while the processing domain is held in reset
+    {
+        Exchange held = register_exchange("processing domain in reset",
+                                          {{1, 0x00008, 0, 1}, {2, 0x00104, 2, 1}, {2, 0x10400, 5, 1}, {1, 0x00003, 0, 1}},
+                                          [this](const Records &records) {
+            log_->note("  with rst_proc held: statuses %d %d %d %d, STATUS 0x%x", records[0].status, records[1].status,
+                       records[2].status, records[3].status, records[3].data[0]);
+            if (records[0].status != 3 || records[1].status != 3 || records[2].status != 0 || records[3].status != 0
+                    || (records[3].data[0] & 4))
+                log_->miss("with rst_proc held: statuses %d %d %d %d and STATUS 0x%x, expected 3 3 0 0 and bit 2 clear",
+                           records[0].status, records[1].status, records[2].status, records[3].status,
+                           records[3].data[0]);
+            proc_release_ = true;
+            queue_poll("PROC_STATUS after rst_proc", 0x00008, [this](int status, uint32_t data) {
+                if (status != 0)
+                    return false;
+                if ((data & 0xf0) != 0)
+                    log_->miss("PROC_STATUS 0x%x after rst_proc: a swap request was recorded", data);
+                return true;
+            }, 200);
+        });
+        auto before = held.before;
+        held.before = [this, before]() {
+            before();
+            top_->tb_reset_force = 1u << PROC;
+            log_->note("  rst_proc forced at %.3f us", context_->time() * 1e-6);
+        };
+        steps.push_back(held);
+    }
+
+    // Frames the board must not answer
+    {
+        Exchange bad = register_exchange("request with a bad FCS", {{1, 0x00000, 0, 1}}, nullptr);
+        bad.frame[bad.frame.size() - 1] ^= 0x40;
+        bad.reply = Kind::none;
+        bad.wait_ps = 30.0e6;
+        bad.before = [this]() { client_.bad_frames++; };
+        steps.push_back(bad);
+        Exchange other = register_exchange("request to another address", {{1, 0x00000, 0, 1}}, nullptr);
+        other.frame = udp_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP + 1, HOST_PORT, REGISTER_PORT,
+                                payload({0x7200, 0x01000001, 0}));
+        other.reply = Kind::none;
+        other.wait_ps = 30.0e6;
+        other.before = [this]() { client_.good_frames++; };
+        steps.push_back(other);
+        Exchange error = register_exchange("request with a receive error", {{1, 0x00000, 0, 1}}, nullptr);
+        error.receive_error_at = 20;
+        error.reply = Kind::none;
+        error.wait_ps = 30.0e6;
+        error.before = [this]() { client_.bad_frames++; };
+        steps.push_back(error);
+        Exchange runt = register_exchange("runt request", {{1, 0x00000, 0, 1}}, nullptr);
+        runt.frame.resize(52);
+        const uint32_t fcs = crc32(runt.frame.data(), runt.frame.size());
+        for (int k = 0; k < 4; k++)
+            runt.frame.push_back(static_cast<uint8_t>(fcs >> (8 * k)));
+        runt.reply = Kind::none;
+        runt.wait_ps = 30.0e6;
+        runt.before = [this]() { client_.bad_frames++; };
+        steps.push_back(runt);
+    }
+
+    // Shadow tables of chamber 0 after its swap hold the case's tables again
+    steps.push_back(register_exchange("shadow tables of chamber 0", {{3, 0x08000, 0, 16}, {3, 0x10000, 0, 16}},
+                                      [this](const Records &records) {
+        for (int set = 0; set < 2; set++)
+            for (uint32_t k = 0; k < 16; k++) {
+                const uint32_t address = (set ? 0x10000 : 0x08000) + k;
+                if (records[set].data[k] != case_register(address, 0))
+                    log_->miss("shadow table 0x%05x reads 0x%x, the case wrote 0x%x", address, records[set].data[k],
+                               case_register(address, 0));
+            }
+    }));
+
+    // Every monitor block once, for the log
+    steps.push_back(register_exchange("monitor blocks", {{3, 0x01020, 0, 24}, {3, 0x01040, 0, 24}, {3, 0x01060, 0, 24},
+                                                         {3, 0x01080, 0, 24}, {3, 0x010a0, 0, 11}, {3, 0x01100, 0, 48},
+                                                         {3, 0x01204, 0, 7}, {3, 0x01400, 0, 64}},
+                                      [this](const Records &records) {
+        std::string line;
+        for (const Record &record : records)
+            line += " " + std::to_string(record.status) + "/" + std::to_string(record.completed);
+        log_->note("  monitor blocks, status and words:%s", line.c_str());
+    }));
+
+    // Raw capture of lane 0 after the case, where it carries only commas and markers
+    steps.push_back(register_exchange("raw capture arm", {{2, 0x02000, 0, 1}, {2, 0x02001, 0, 1}, {2, 0x02002, 48, 1},
+                                                          {2, 0x02000, 3, 1}}, nullptr));
+    steps.push_back(register_exchange("raw capture trigger", {{2, 0x02003, 1, 1}}, [this](const Records &) {
+        queue_poll("raw capture done", 0x02004, [](int status, uint32_t data) { return status == 0 && (data & 2); }, 50);
+    }));
+    steps.push_back(register_exchange("raw capture status", {{3, 0x02004, 0, 2}}, [this](const Records &records) {
+        if ((records[0].data[0] & 7) != 2 || records[0].data[1] != 48)
+            log_->miss("raw capture: STATUS 0x%x FILL %u, expected done and 48 words", records[0].data[0],
+                       records[0].data[1]);
+    }));
+    steps.push_back(spy_exchange("raw words", 0x200000, 48, [this](const std::vector<uint32_t> &words) {
+        int bad = 0;
+        for (uint32_t word : words)
+            for (int k = 0; k < 3; k++) {
+                const uint32_t character = word >> (9 * k) & 0x1ff;
+                if ((word >> 27) != 0 || (character != line_code::K28_5 && character != line_code::K28_1))
+                    bad++;
+            }
+        if (bad)
+            log_->miss("raw capture: %d characters other than K28.5 and K28.1, first word 0x%08x", bad, words[0]);
+    }));
+
+    // Counters last, against what this test sent
+    steps.push_back(register_exchange("monitor counters",
+                                      {{3, 0x01000, 0, 24}, {3, 0x01200, 0, 4}, {3, 0x01300, 0, 11}},
+                                      [this, frames](const Records &records) {
+        for (int lane = 0; lane < 24; lane++) {
+            const LaneStream &stream = case_.lanes[lane];
+            uint32_t data = 0;
+            for (uint16_t character : stream.characters)
+                if (!(character & 0x100))
+                    data++;
+            if (!stream.dead && records[0].data[lane] != data / 4)
+                log_->miss("WORDS of lane %d: %u, the case sent %u", lane, records[0].data[lane], data / 4);
+        }
+        uint32_t accepted[2] = {0, 0};
+        for (const PretriggerFrame &frame : frames)
+            accepted[frame.lane]++;
+        for (int lane = 0; lane < 2; lane++)
+            if (records[1].data[lane] != accepted[lane])
+                log_->miss("PT_FRAMES of lane %d: %u, the case sent %u good frames", lane, records[1].data[lane],
+                           accepted[lane]);
+        const uint64_t wanted[11] = {client_.good_frames, client_.bad_frames, client_.register_requests,
+                                     client_.malformed, 0, client_.arp_replies, client_.echo_replies,
+                                     client_.spy_requests, 0, 0, 0};
+        std::string line;
+        for (int k = 0; k < 11; k++) {
+            line += " " + std::to_string(records[2].data[k]);
+            if (records[2].data[k] != wanted[k])
+                log_->miss("ETH_EVENT counter 0x%03x: %u, this test caused %llu", 0x300 + k, records[2].data[k],
+                           static_cast<unsigned long long>(wanted[k]));
+        }
+        log_->note("  Ethernet counters:%s", line.c_str());
+    }));
+
+    for (auto step = steps.rbegin(); step != steps.rend(); ++step)
+        client_.queue.push_front(*step);
+}
+
 int Bench::run(Log &log) {
     log_ = &log;
     bus_.log = &log;
@@ -829,20 +1576,44 @@ int Bench::run(Log &log) {
     top_->chamber_lane = 0;
     top_->pt_lane = 0;
     top_->tb_bus_req = 0;
+    top_->tb_bus_forced = !test_.ethernet;
+    top_->eth_rx_ctl = 0;
+    top_->eth_rxd = 0xd;
     top_->tb_reset_force = 0;
     top_->eval();
+    client_.miss = [this](const std::string &text) { log_->miss("%s", text.c_str()); };
 
     queue_case_writes(false);
+    if (test_.ethernet) {
+        // Record capture armed once the tables are loaded
+        BusOperation arm;
+        arm.write = true;
+        arm.address = 0x02000;
+        arm.data = 1;
+        arm.label = "spy arm";
+        arm.done = [this](int status, uint32_t) {
+            if (status != 0)
+                log_->miss("spy arm: status %d", status);
+            return true;
+        };
+        bus_.queue.push_back(arm);
+    }
     bool board_released = false;
     bool sys_released = false;
     bool swap_checked = false;
     bool loss_checked = false;
 
+    // An Ethernet test goes on after the case until its host has finished
+    const uint64_t last_ps = test_.ethernet ? end_ps + 600000000ull : end_ps;
     uint64_t now = 0;
-    while (now < end_ps && !context_->gotFinish()) {
+    while (now < last_ps && !context_->gotFinish()) {
+        if (now >= end_ps && (!test_.ethernet || (after_case_queued_ && client_.idle() && bus_.queue.empty())))
+            break;
         uint64_t next = bunch_next_;
         next = std::min<uint64_t>(next, std::llround(osc_next_));
         next = std::min<uint64_t>(next, std::llround(rx_next_));
+        if (rx_data_next_ < 1e29)
+            next = std::min<uint64_t>(next, std::llround(rx_data_next_));
         for (const LaneDriver &lane : lanes_)
             next = std::min(next, lane.next_edge);
         if (reset_assert_ps_ > now)
@@ -863,6 +1634,14 @@ int Bench::run(Log &log) {
         step_clocks(now);
         top_->eval();
         observe(now);
+        if (test_.ethernet) {
+            step_ethernet(now);
+            if (!after_case_queued_ && now >= end_ps) {
+                after_case_queued_ = true;
+                log.note("  case ended at %.3f us", now * 1e-6);
+                queue_after_case();
+            }
+        }
 
         // The bus starts once the system domain is out of reset
         if (!sys_released && !top_->rst_sys) {
@@ -897,6 +1676,15 @@ int Bench::run(Log &log) {
     }
     for (int lane = 0; lane < 6; lane++)
         monitors_[lane].edge(now, monitors_[lane].level);
+    if (test_.ethernet) {
+        if (!after_case_queued_ || !client_.idle() || !bus_.queue.empty())
+            log.miss("Ethernet exchanges not finished at %.3f us", now * 1e-6);
+        if (top_->sdram_errors != 0)
+            log.miss("SDRAM model: %u timing or protocol errors", top_->sdram_errors);
+        log.note("  %llu frames to the board, %llu replies, last at %.3f us",
+                 static_cast<unsigned long long>(client_.phy.frames_sent_to_board),
+                 static_cast<unsigned long long>(client_.replies), now * 1e-6);
+    }
 
     if (test_.relock && bus_.writes != bus_ops_at_loss_)
         log.miss("relock: %llu register writes after the loss",

@@ -3,7 +3,7 @@
 TB_TOP := build/tb_top
 TB_TOP_JOBS ?= 4
 TB_TOP_SOURCES := tests/top/harness.cpp tests/top/line_code.cpp tests/top/case_files.cpp
-TB_TOP_DEPENDS := tests/top/mdt_top_tb.v $(TB_TOP_SOURCES) $(wildcard tests/top/*.h) $(RTL) $(MODELS)
+TB_TOP_DEPENDS := tests/top/mdt_top_tb.v tests/units/sdram/sdram_model.v $(TB_TOP_SOURCES) $(wildcard tests/top/*.h) $(RTL) $(MODELS)
 TB_TOP_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps \
 	-Wno-fatal -Wno-lint -Wno-style --top-module mdt_top_tb -CFLAGS -O1
 
