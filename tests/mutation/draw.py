@@ -10,6 +10,7 @@ from operators import applicable, apply
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "mutants.csv")
+RETIRED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "retired.txt")
 FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "state"]
 
 # file, check that must catch a fault in it
@@ -45,7 +46,10 @@ def main():
     candidates = [i for i, line in enumerate(lines)
                   if applicable(args.file, line) and (args.file, str(i + 1)) not in taken]
     rng.shuffle(candidates)
-    next_id = 1 + max([int(r["id"][1:]) for r in rows] or [0])
+    # identifiers of rows that left the table are never given again
+    with open(RETIRED) as f:
+        retired = [line.split()[0] for line in f if line.strip() and not line.startswith("#")]
+    next_id = 1 + max([int(r["id"][1:]) for r in rows] + [int(name[1:]) for name in retired] or [0])
     for index in candidates[:args.count]:
         op = rng.choice(applicable(args.file, lines[index]))
         rows.append({

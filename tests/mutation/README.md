@@ -4,7 +4,8 @@
 one fault from the fixed operator list in `operators.py`, and appends the row
 to `mutants.csv`. The table is committed before the fault is ever run. A row
 leaves the table only if its fault does not build or its line is gone, and
-later draws only add rows. `run.py` (`make mutants`) copies the tree for each
+later draws only add rows. A row that left is listed in `retired.txt` with
+its reason, and its identifier is never drawn again. `run.py` (`make mutants`) copies the tree for each
 row, plants the fault and requires the row's check to fail.
 
 | Target | Check that must catch it |
@@ -26,11 +27,6 @@ extreme regions reach |B| = 149,859 and did not see it. Faults of the same
 kind one bit lower (bit 17 of |B|, and bit 17 of A² in the Caa_h · A² term),
 run in scratch copies, made 28 and 38 of those regions mismatch, where the
 testbench before those regions passed them.
-
-M004 lets a loop over the eight lanes of a chamber run to index 8. The ninth
-pass reads `live[8]`, which is outside the vector, so its condition is never
-true, and its only write goes to `missed[17:16]`, which is outside the vector
-too and is dropped, so the fault changes nothing.
 
 M001, the LVDS standard of a chamber lane swapped for LVCMOS25 in the LPF,
 was not caught at first: the pin check tested each bank's supply against the
