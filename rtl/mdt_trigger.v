@@ -91,6 +91,21 @@ wire [1:0]  slope_valid;
 wire [31:0] slope;
 wire [7:0]  grid_phase;
 
+// Both receivers share one 8b/10b table in block RAM, one port each. Each
+// receiver is built here from the lane path and tuner of the lane design, with
+// the decode stage of mdt_lane_rx retimed around the block RAM read, so that a
+// character still comes out PT_RX_LATENCY cycles after its word was captured.
+wire [19:0] table_code;
+wire [35:0] table_entry;
+
+mdt_8b10b_table #(.BLOCK_RAM(1)) decode_table (
+    .clk     (clk_lane),
+    .code_a  (table_code[9:0]),
+    .code_b  (table_code[19:10]),
+    .entry_a (table_entry[17:0]),
+    .entry_b (table_entry[35:18])
+);
+
 genvar p;
 generate
     for (p = 0; p < 2; p = p + 1) begin : pt
@@ -114,32 +129,127 @@ generate
         always @(posedge clk_lane)
             pin_ui <= (tap >= 7'd84) ? 2'd2 : 2'd1;
 
-        mdt_lane_rx rx (
+        // lane path and its own tuner, connected as in mdt_lane_rx
+        wire       miss_tick;
+        wire       scan_request;
+        wire       scan_start;
+        wire       dwell;
+        wire       judge;
+        wire       step;
+        wire       judged_good;
+        wire [3:0] judged_phase;
+        wire       park_load;
+        wire [6:0] park_steps;
+        wire       restart;
+        wire       cut_valid;
+        wire [9:0] cut_code;
+        wire [1:0] cut_start;
+        wire       cut_suspect;
+        wire       cut_first;
+
+        mdt_lane_tuner #(.LANES(1)) tuner (
+            .clk_lane     (clk_lane),
+            .rst_lane     (rst_lane),
+            .miss_tick    (miss_tick),
+            .scan_request (scan_request),
+            .scan_start   (scan_start),
+            .dwell        (dwell),
+            .judge        (judge),
+            .step         (step),
+            .judged_good  (judged_good),
+            .judged_phase (judged_phase),
+            .park_load    (park_load),
+            .park_steps   (park_steps),
+            .restart      (restart)
+        );
+
+        mdt_lane_path path (
             .clk_eclk     (clk_eclk),
             .clk_lane     (clk_lane),
             .rst_lane     (rst_lane),
             .pad_in       (pt_in[p]),
-            .chr_valid    (chr_valid),
-            .chr_data     (chr_data),
-            .chr_k        (chr_k),
-            .chr_code_err (chr_code_err),
-            .chr_disp_err (chr_disp_err),
-            .chr_start    (chr_start),
+            .miss_tick    (miss_tick),
+            .scan_request (scan_request),
+            .scan_start   (scan_start),
+            .dwell        (dwell),
+            .judge        (judge),
+            .step         (step),
+            .judged_good  (judged_good),
+            .judged_phase (judged_phase),
+            .park_load    (park_load),
+            .park_steps   (park_steps),
+            .restart      (restart),
+            .cut_valid    (cut_valid),
+            .cut_code     (cut_code),
+            .cut_start    (cut_start),
+            .cut_suspect  (cut_suspect),
+            .cut_first    (cut_first),
             .aligned      (aligned),
             .ev_realign   (ev_realign),
             .tap          (tap)
         );
 
-`ifndef SYNTHESIS
-        // the frame stamp counts back by the receiver's own latency
-        initial begin
-            if (rx.RX_LATENCY != PT_RX_LATENCY) begin
-                $display("ERROR mdt_trigger: PT_RX_LATENCY %0d differs from mdt_lane_rx RX_LATENCY %0d",
-                         PT_RX_LATENCY, rx.RX_LATENCY);
-                $finish;
-            end
+        // Decode, four cycles from the cut as in mdt_lane_rx. The block RAM
+        // takes the place of the table register, and its entry is registered
+        // once more because it comes late in the cycle.
+        reg        char_valid;
+        reg  [9:0] char_code;
+        reg        read_valid;
+        reg        look_valid;
+        reg        out_valid;
+        reg  [13:0] look_entry;
+        reg  [7:0] out_data;
+        reg        out_k;
+        reg        out_code_err;
+        reg        out_disp_err;
+        reg        rd;
+        reg  [7:0] start_pipe;
+        reg  [2:0] suspect_pipe;
+        reg  [2:0] first_pipe;
+
+        assign table_code[10*p +: 10] = char_code;
+
+        // bits 14 and up are the chamber receiver's
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire [17:0] entry = table_entry[18*p +: 18];
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        always @(posedge clk_lane) begin
+            char_valid     <= cut_valid;
+            char_code      <= cut_code;
+            read_valid     <= char_valid && !rst_lane;
+            look_valid     <= read_valid && !rst_lane;
+            out_valid      <= look_valid && !rst_lane;
+            look_entry     <= entry[13:0];
+            start_pipe     <= {start_pipe[5:0], cut_start};
+            suspect_pipe   <= {suspect_pipe[1:0], cut_suspect};
+            first_pipe     <= {first_pipe[1:0], cut_first};
         end
-`endif
+
+        // The checks of mdt_lane_decode are made before the output register,
+        // so the frame receiver starts from flip-flops. The running disparity
+        // is stale after a new boundary, so the first character behind one is
+        // not judged on it, and a wrong code still sets the disparity it carries.
+        wire k_known = look_entry[7:0] == 8'hBC || look_entry[7:0] == 8'h3C || look_entry[7:0] == 8'hFB;
+
+        always @(posedge clk_lane) begin
+            if (rst_lane)
+                rd <= 1'b0;
+            else if (look_valid && (look_entry[12] || look_entry[13]))
+                rd <= look_entry[12];
+
+            out_data     <= look_entry[7:0];
+            out_k        <= look_entry[8];
+            out_code_err <= look_entry[9] || (look_entry[8] && !k_known) || suspect_pipe[2];
+            out_disp_err <= (rd ? look_entry[10] : look_entry[11]) && !first_pipe[2];
+        end
+
+        assign chr_valid    = out_valid;
+        assign chr_data     = out_data;
+        assign chr_k        = out_k;
+        assign chr_code_err = out_code_err;
+        assign chr_disp_err = out_disp_err;
+        assign chr_start    = start_pipe[7:6];
 
         mdt_trigger_frame_rx #(.RX_LATENCY(PT_RX_LATENCY)) frame (
             .clk_lane     (clk_lane),
@@ -166,6 +276,57 @@ generate
         );
 
         assign pt_locked[p] = aligned;
+
+`ifndef SYNTHESIS
+        // The stamp counts back by PT_RX_LATENCY, so every simulation runs
+        // mdt_lane_rx beside this receiver on the same pin and stops on the
+        // first cycle where the two differ.
+        wire       check_valid;
+        wire [7:0] check_data;
+        wire       check_k;
+        wire       check_code_err;
+        wire       check_disp_err;
+        wire [1:0] check_start;
+        wire       check_aligned;
+        wire [6:0] check_tap;
+        /* verilator lint_off UNUSEDSIGNAL */
+        wire       check_realign;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        mdt_lane_rx reference (
+            .clk_eclk     (clk_eclk),
+            .clk_lane     (clk_lane),
+            .rst_lane     (rst_lane),
+            .pad_in       (pt_in[p]),
+            .chr_valid    (check_valid),
+            .chr_data     (check_data),
+            .chr_k        (check_k),
+            .chr_code_err (check_code_err),
+            .chr_disp_err (check_disp_err),
+            .chr_start    (check_start),
+            .aligned      (check_aligned),
+            .ev_realign   (check_realign),
+            .tap          (check_tap)
+        );
+
+        initial begin
+            if (reference.RX_LATENCY != PT_RX_LATENCY) begin
+                $display("ERROR mdt_trigger: PT_RX_LATENCY %0d differs from mdt_lane_rx RX_LATENCY %0d",
+                         PT_RX_LATENCY, reference.RX_LATENCY);
+                $finish;
+            end
+        end
+
+        always @(posedge clk_lane) begin
+            if (check_valid !== chr_valid || check_aligned !== aligned || check_tap !== tap ||
+                (chr_valid && {check_data, check_k, check_code_err, check_disp_err, check_start} !==
+                              {chr_data, chr_k, chr_code_err, chr_disp_err, chr_start})) begin
+                $display("ERROR mdt_trigger: pretrigger lane %0d receiver differs from mdt_lane_rx at %0t",
+                         p, $time);
+                $finish;
+            end
+        end
+`endif
     end
 endgenerate
 
@@ -257,7 +418,7 @@ wire        request_full;
 wire        request_wr_ready;
 /* verilator lint_on UNUSEDSIGNAL */
 
-mdt_trigger_fifo #(.WIDTH(75), .ADDR_BITS(3)) request_fifo (
+mdt_trigger_fifo #(.WIDTH(75), .ADDR_BITS(3), .BLOCK_RAM(1)) request_fifo (
     .wr_clk   (clk_lane),
     .wr_rst   (rst_lane),
     .wr_en    (request_push),

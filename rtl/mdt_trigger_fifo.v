@@ -1,7 +1,8 @@
 // Dual-clock FIFO with Gray pointers, held in reset while either side is
 module mdt_trigger_fifo #(
     parameter WIDTH     = 8,
-    parameter ADDR_BITS = 2
+    parameter ADDR_BITS = 2,
+    parameter BLOCK_RAM = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -40,9 +41,7 @@ end
 wire wr_hold = wr_rst || wr_peer_rst[1];
 wire rd_hold = rd_rst || rd_peer_rst[1];
 
-// storage and pointers
-reg [WIDTH-1:0] mem [0:(1<<ADDR_BITS)-1];
-
+// pointers
 reg  [ADDR_BITS:0] wr_bin;
 reg  [ADDR_BITS:0] wr_gray;
 (* async_reg = "true" *) reg [ADDR_BITS:0] wr_rd_gray_meta;
@@ -60,10 +59,7 @@ wire [ADDR_BITS:0] full_gray   = {~wr_rd_gray[ADDR_BITS:ADDR_BITS-1], wr_rd_gray
 assign wr_full  = wr_gray == full_gray;
 assign wr_ready = !wr_hold;
 
-always @(posedge wr_clk) begin
-    if (wr_en && !wr_hold && !wr_full)
-        mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
-end
+wire wr_write = wr_en && !wr_hold && !wr_full;
 
 always @(posedge wr_clk) begin
     if (wr_hold) begin
@@ -86,7 +82,37 @@ wire [ADDR_BITS:0] rd_bin_next = rd_bin + 1'b1;
 
 assign rd_empty = rd_hold || rd_gray == rd_wr_gray;
 assign rd_ready = !rd_hold;
-assign rd_data  = mem[rd_bin[ADDR_BITS-1:0]];
+
+// Storage. In block RAM the head is read every cycle, from the next entry in
+// the cycle of a pop, so rd_data follows the pointer with no extra cycle. An
+// entry shows up in rd_wr_gray two read edges after it was written, so the
+// word read then is clear of the write.
+generate
+    if (BLOCK_RAM != 0) begin : ram
+        (* ram_style = "block" *)
+        reg  [WIDTH-1:0]     mem [0:(1<<ADDR_BITS)-1];
+        reg  [WIDTH-1:0]     rd_word;
+        wire [ADDR_BITS-1:0] rd_addr = (rd_en && !rd_empty) ? rd_bin_next[ADDR_BITS-1:0]
+                                                            : rd_bin[ADDR_BITS-1:0];
+
+        always @(posedge wr_clk)
+            if (wr_write)
+                mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+
+        always @(posedge rd_clk)
+            rd_word <= mem[rd_addr];
+
+        assign rd_data = rd_word;
+    end else begin : lut
+        reg  [WIDTH-1:0]     mem [0:(1<<ADDR_BITS)-1];
+
+        always @(posedge wr_clk)
+            if (wr_write)
+                mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+
+        assign rd_data = mem[rd_bin[ADDR_BITS-1:0]];
+    end
+endgenerate
 
 always @(posedge rd_clk) begin
     if (rd_hold) begin

@@ -19,13 +19,15 @@ results back.
 =====================  ==========================================================
 Submodule              Contents
 =====================  ==========================================================
-mdt_lane_rx            One per pretrigger lane, from the lane design
+mdt_lane_path          One per pretrigger lane, from the lane design
+mdt_lane_tuner         One per pretrigger lane, from the lane design
+mdt_8b10b_table        One EBR, the decode table of both pretrigger lanes
 mdt_trigger_frame_rx   Frame assembly, CRC-8, bcid check, frame stamp, grid phase
 mdt_trigger_setup      S and U for both lanes, multiplier square, radix-4 root and divide
 mdt_trigger_fifo       Dual-clock FIFO, Gray pointers, reset from both sides
 mdt_trigger_region     Region table, lookup, ``rgn_open``, swaps, result hold
 mdt_trigger_table      One chamber's region table, both banks, one EBR
-mdt_trigger_tx         Release queue, frame builder, encoders, gearboxes, ODDRX2F
+mdt_trigger_tx         Release queue, frame builder, encode table, gearboxes, ODDRX2F
 =====================  ==========================================================
 
 Ports
@@ -76,12 +78,39 @@ ev_sent            1      out     clk_lane    Segment frames released
 pt_locked          2      out     clk_lane    Pretrigger receiver aligned
 =================  =====  ======  ==========  =============================================
 
+Pretrigger receivers
+--------------------
+
+Each pretrigger lane has the lane path and tap-scan tuner of the lane design,
+connected as in ``mdt_lane_rx``. We do not instantiate ``mdt_lane_rx``
+itself, because its decoder holds the 8b/10b table in logic (about 296 logic
+cells a lane). The two lanes instead read one ``mdt_8b10b_table`` in block
+RAM, one port each, and the decode stage of ``mdt_lane_rx`` is rebuilt around
+it with the same four cycles from the cut to the character.
+
+=====  ==========================================================================
+Cycle  Stage
+=====  ==========================================================================
+0      Character cut by the lane path
+1      Code register, which addresses the block RAM
+2      Table entry at the block RAM output
+3      Entry registered, because the block RAM output comes 4.3 ns into the cycle
+4      Character, control flag and checks registered, running disparity updated
+=====  ==========================================================================
+
+The checks of ``mdt_lane_decode`` (a control character other than K28.5,
+K28.1 and K27.7 is a code error, the first character behind a new boundary is
+not judged on disparity) are made before the last register, so the frame
+receiver starts from flip-flops. In ``mdt_lane_rx`` they came after it, and
+that path limited clk_lane to 152.8 MHz out of context.
+
 The parameter ``PT_RX_LATENCY`` must equal ``RX_LATENCY`` of ``mdt_lane_rx``
-(9 at present), because the frame stamp is counted back from it. The lane
-receiver keeps its figure as a local parameter, so ``mdt_trigger`` compares
-the two at time zero of every simulation and stops it with an error message
-if they differ. Synthesis skips the check (``ifndef SYNTHESIS``), so a change
-of either figure shows up in the first simulation run.
+(9 at present), because the frame stamp is counted back from it. Every
+simulation of ``mdt_trigger`` therefore runs an ``mdt_lane_rx`` beside each
+receiver on the same pin. It stops with an error message if the two latency
+figures differ at time zero, or in the first cycle in which the two receivers
+differ in a character, its flags, ``chr_start``, ``aligned`` or ``tap``.
+Synthesis skips the check (``ifndef SYNTHESIS``).
 
 Pretrigger frames
 -----------------
@@ -166,7 +195,11 @@ The root stays at two bits per cycle because it must also update its trial
 value (24 r + 9 for digit 3) from the digit it has just chosen. A radix-8
 root (six cycles) was built and matched every slope, but its path from
 the subtraction through the digit to the trial update came to 8.3 ns,
-against the 6.25 ns of the unit's clk_lane target.
+against the 6.25 ns of the unit's clk_lane target. The trial update is one
+adder, 4 (24 r + 9) plus a constant that the digit selects (−27, −3, 21 or
+45). With one adder for each digit and a selection behind them it took
+about 160 logic cells more, and the single adder still leaves the root's
+path within the target (see Resources and timing).
 
 The slope is complete with byte 4 of the frame, five characters (12 or 13
 cycles) before the CRC, so the setup starts on byte 4 for every frame. Its
@@ -190,7 +223,11 @@ Opening a region
 ----------------
 
 The region, its slope, S, U and the record cross to ``clk_proc`` in a 75-bit
-FIFO of eight entries. When the banks are loaded, the lookup reads the two
+FIFO of eight entries, held in three EBRs. Its read port reads the head
+entry in every cycle, and the next entry in the cycle of a pop, so the data
+follow the read pointer with no extra cycle as from LUT RAM. An entry is
+counted in the FIFO only two read edges after its write, so the word read
+then is clear of the write. When the banks are loaded, the lookup reads the two
 words of every chamber from the active region table bank, addressed straight
 from the entry at the FIFO head, and raises ``rgn_open`` with all region
 outputs three processing cycles after it started, in the cycle that pops the
@@ -297,7 +334,10 @@ On the lane side each result is written into a store of four entries per
 chamber, and a slot's entries are marked empty when the slot is allocated.
 The store's read port serves the two lanes' queued frames on alternate
 cycles, so a result must be in the store three clk_lane cycles before the
-release to be used.
+release to be used. The result FIFO and the store stay in LUT RAM. A block
+RAM output comes 4.3 ns into the cycle, which leaves too little of the
+6.25 ns for the store write behind it, and a register behind the block RAM
+would make every result one cycle later.
 
 Release
 -------
@@ -316,6 +356,22 @@ disparity go on without a break. The character slots and the choice of
 data, K27.7 or K28.5 are worked out one cycle ahead of the slot, which is
 safe because slots are at least two cycles apart.
 
+The release time and slot of each queued frame are kept in LUT RAM, because
+the due flag is formed from the time before the clock edge and the slot
+addresses the result store. The rest of the entry (no-slot flag, tag, bcid,
+region) is kept in one EBR and registered once more behind it, so the head
+lags the queue by two cycles there. That is safe because the head is never
+used within three cycles of a push or a release. A frame is released at
+least 600 UI after it was queued, and the next frame starts ten characters
+after a release at the earliest.
+
+The frame builder keeps bcid and region once and the 44 result bits of each
+chamber, loaded from the store at every fetch once the last data byte of
+the frame before has been taken. At the K27.7 it notes which chambers get
+quality 5 or 6, and the data characters are then picked from these
+registers by the character count, with zero in place of the result fields
+of a replaced chamber.
+
 At release each chamber's segment is taken from the store. It is sent with
 quality 5 if the frame had no slot, and with quality 6 if the chamber's entry
 is empty or carries a different tag. Quality 5 and 6 frames carry bcid,
@@ -325,9 +381,23 @@ characters follow the K27.7 back to back, CRC last.
 Idle stream
 -----------
 
-The character slots, the choice of character, the encoders and the gearboxes
-take no reset. They start from their power-up values, the encoders get a
-one-cycle reset after configuration, and from then on every character slot
+Each segment lane encodes from a table of the 8b/10b code in block RAM,
+addressed by the running disparity, the control flag and the byte. The table
+is built at elaboration from the same 5b/6b and 3b/4b tables as
+``mdt_8b10b_enc``, and two EBRs serve the three lanes of one pretrigger lane.
+The read is made in the cycle that loads the character register, and the
+code is registered behind the block RAM, so it reaches the gearbox in the
+same cycle as from the logic encoder. Whether a character flips the running
+disparity does not depend on the disparity before it, so the disparity is
+kept in logic from the unbalance flags of the two sub-blocks and updated
+with every read. Two characters can then follow one cycle apart, which
+happens once when a segment lane moves to a new grid. Every simulation of
+``mdt_trigger_tx`` runs an ``mdt_8b10b_enc`` on the same characters and stops
+with an error message on the first code that differs.
+
+The character slots, the choice of character, the encode tables and the
+gearboxes take no reset. They start from their power-up values, the running
+disparity gets a one-cycle reset after configuration, and from then on every character slot
 of a segment lane carries K28.5 with the running disparity kept, unless a
 frame is being sent. This holds while ``rst_lane`` is asserted and while the
 pretrigger receivers are tuning. In simulation the first K28.5 began at the
@@ -405,9 +475,10 @@ Clock crossings
 =====================================  ==================  =========================================
 Signal                                 From, to            Method
 =====================================  ==================  =========================================
-Region requests (75 bits)              clk_lane, clk_proc  Eight-entry LUT RAM FIFO, Gray pointers,
-                                                           two-flop synchronizers
-Engine results (52 bits)               clk_proc, clk_lane  Same
+Region requests (75 bits)              clk_lane, clk_proc  Eight-entry FIFO in three EBRs, Gray
+                                                           pointers, two-flop synchronizers
+Engine results (52 bits)               clk_proc, clk_lane  Eight-entry FIFO in LUT RAM, Gray
+                                                           pointers, two-flop synchronizers
 FIFO resets                            each side, other    Two-flop synchronizer of the other reset
 Region table                           clk_sys, clk_proc   Dual-clock EBR. The two ports never use
                                                            the same bank while a swap is pending.
@@ -459,95 +530,110 @@ one of these three in one cycle, the second pulse follows one cycle later.
 Resources and timing
 --------------------
 
-The unit was synthesized alone (``synth_ecp5 -nowidelut -top mdt_trigger``)
-with fabric stand-ins for the two receivers and the six ODDRX2F cells,
-because I/O cells cannot be placed out of context. The stand-ins take 36
-LUT4 and 86 flip-flops, which are subtracted below. Logic cells are LUT4
-plus two per CCU2C plus three per TRELLIS_DPR16X4.
+Area is counted as in the synthesis of the whole design, with
+``synth_ecp5 -nowidelut -noflatten -top mdt_trigger`` on the unit with its
+receivers, 8b/10b tables and segment transmitters. Logic cells are LUT4 plus
+two per CCU2C plus six per TRELLIS_DPR16X4, since packing gives a
+distributed RAM cell six logic cells.
 
 ==============  ===========  =====  =====  =========  =====  ======  ==========
 Version         Logic cells  LUT4   CCU2C  DPR16X4    FF     DP16KD  MULT18X18D
 ==============  ===========  =====  =====  =========  =====  ======  ==========
-Before the cut  3,409        2,595  278    86         2,875  3       1
-Now             3,183        2,507  209    86         2,518  3       1
+Before          4,863        3,787  280    86         3,061  3       1
+Now             3,578        2,750  249    55         2,865  13      1
 ==============  ===========  =====  =====  =========  =====  ======  ==========
 
-By submodule, from a synthesis with the hierarchy kept, per instance:
+Flattened (``synth_ecp5 -nowidelut -top mdt_trigger``) the unit takes 3,510
+logic cells and 2,853 flip-flops, against 4,340 and 3,009 before. These
+figures use the lane receiver as it was before its own second cut. With the
+lane path and tuner that share one tap mover in the chamber receiver, the
+unit takes 3,574 logic cells and 2,845 flip-flops with the hierarchy kept.
 
-======================  ======  ======  ======  ======
-Submodule               Logic cells     FF
-----------------------  --------------  --------------
-\                       Before  Now     Before  Now
-======================  ======  ======  ======  ======
-mdt_trigger_setup       992     775     587     571
-mdt_trigger_region      705     638     948     871
-mdt_trigger_tx, each    486     494     515     383
-mdt_8b10b_enc, six      56      56      11      11
-mdt_trigger_frame_rx    93      93      72      72
-FIFOs, request, result  85, 67  85, 67  34, 34  34, 34
-mdt_trigger itself      254     254     47      47
-======================  ======  ======  ======  ======
+By part, per instance:
 
-The setup lost its radix-8 divide and one of its three negations, the region
-side lost its request register and one lookup cycle, and each release path
-keeps only the tags of the fetched results besides the frame shift register.
-The unit is still about 880 logic cells over its budget of 2,300. The parts
-that set the floor are these:
+================================  ======  ======  ======  ======
+Part                              Logic cells     FF
+--------------------------------  --------------  --------------
+\                                 Before  Now     Before  Now
+================================  ======  ======  ======  ======
+Pretrigger receiver, each         639     329     264     172
+mdt_trigger_frame_rx, each        93      93      72      72
+mdt_trigger_setup                 775     615     571     569
+Request FIFO                      142     31      34      34
+Result FIFO                       106     106     34      34
+mdt_trigger_region                638     638     871     871
+Segment transmitter, each         688     480     416     357
+mdt_trigger itself                362     384     47      155
+================================  ======  ======  ======  ======
 
-* The result hold of 12 x 48 bits and its 12-to-1 selection into the result
-  FIFO take about 550 logic cells and 576 flip-flops. An engine's result is
-  valid only in its ``res_valid`` cycle and the engines of one chamber can
-  report in the same cycle, so every engine needs its own hold.
-* Each release path (two) has three encoders, three gearboxes, three CRCs
-  and three 64-bit frame registers, about 660 logic cells with the encoders.
-* The setup needs a root and a divide that keep up with one frame per lane
-  every 25 clk_lane cycles, about 780 logic cells. A table of S and U in the
-  spare EBR with interpolation and a check on the multiplier would be
-  smaller, but its multiplier steps do not fit one item per 12 cycles.
+A receiver is the lane path and tuner. Its 8b/10b table (296 logic cells
+each before) is now one EBR for both, and its decode stage is counted in
+``mdt_trigger`` itself. A segment transmitter is ``mdt_trigger_tx`` with its
+three encoders (56 logic cells each before). The ten new EBRs are the decode
+table (1), the request FIFO (3), and per transmitter the encode tables (2)
+and the release queue (1).
 
-The multiplier is not in the unit's budget. It brings the board's
-multiplier estimate from at most 132 to at most 133 of 156. The two
-``mdt_lane_rx`` instances are outside these figures.
+The unit now uses 13 EBRs, against the four of its estimate in the
+statement of work, and the board has EBRs to spare (107 of 208 in the last
+synthesis of the whole design). The multiplier is not in the unit's
+estimate either, and brings the board's multiplier estimate from at most
+132 to at most 133 of 156.
+
+The result hold sets the floor of what is left. It holds 12 x 48 bits with a
+12-to-1 selection into the result FIFO, about 550 logic cells and 576
+flip-flops, because an engine's result is valid only in its ``res_valid``
+cycle and all twelve engines can report in the same cycle. An AND-OR over a
+one-hot selection came to 13 logic cells more. If the engine interface
+kept each result on the engine outputs until that engine's next
+``rgn_open``, the hold could keep only a flag per engine and select straight
+from the engine outputs, which would save about 576 flip-flops. That is a
+change of the engine interface and has not been made.
 
 Place and route ran out of context with ``nextpnr-ecp5 --85k --package
 CABGA554 --speed 8 --out-of-context --placer static``, with clk_lane
-constrained to 160 MHz, clk_proc to 107 MHz and clk_sys to 134 MHz (a third
-above the clocks) through a pre-pack script.
+constrained to 160 MHz, clk_proc to 107 MHz, clk_sys to 134 MHz and clk_eclk
+to 320 MHz through a pre-pack script. DELAYF, IDDRX2F and ODDRX2F were
+replaced by fabric stand-ins of a few flip-flops each, because I/O cells
+cannot be placed out of context. Unlike in the first area cut, the receivers
+are placed as they are, without stand-ins.
 
-====  ===========  ==========  ==========  ==========
-Seed  Version      clk_lane    clk_proc    clk_sys
-====  ===========  ==========  ==========  ==========
-1     before       166.9       142.2       202.4
-1     now          161.1       151.3       202.4
-2     before       163.9       138.1       198.0
-2     now          164.6       138.1       195.9
-3     before       171.4       145.2       202.4
-3     now          171.1       142.9       201.8
-4     before       155.9       140.1       202.4
-4     now          159.1       145.3       197.1
-====  ===========  ==========  ==========  ==========
+====  ==========  ==========  ==========
+Seed  clk_lane    clk_proc    clk_sys
+====  ==========  ==========  ==========
+1     161.3       142.5       200.5
+2     150.5       139.5       201.9
+3     165.8       148.4       197.4
+4     161.9       148.3       202.4
+====  ==========  ==========  ==========
 
-Figures are in MHz. On seed 4 clk_lane misses its target before and
-after the cut, by 0.04 ns now. That path runs from the multiplier's operand
-register through the MULT18X18D into the square register, with 2.8 ns of its
-6.3 ns in routing. On seed 1 the slowest clk_lane path runs from the fetch
-of the result store into the clear of the frame bytes at a frame start, and
-on seed 2 through the divide's three subtractors. The slope now enters the
-multiplier as a signed number and the magnitude is formed on the way to the
-root, and the setup registers the frame end and record before it writes
-them. Without these two the multiplier path and the path from the slot
-allocation into the record write came to 155.7 and 154.2 MHz on seeds 2
-and 3. The encoder input registers carry ``keep``, because without it
-synthesis merged the character selection into the encoder logic. Across
-clocks nextpnr reports only the Gray pointer paths into the first
-synchronizer flop, at most 0.62 ns routed on the four seeds.
+Figures are in MHz, after routing. The same flow on the unit before the second
+cut gave 159.3, 141.3 and 202.4 MHz on seed 1, where the slowest clk_lane
+path ran through the 8b/10b decode table in logic. On seed 2 clk_lane now
+misses its target by 0.4 ns. That path runs from the replace flags of the
+frame builder through the selection of the frame byte into the byte
+register, with 5.0 ns of its 6.6 ns in routing and seven LUT levels.
+Selecting the byte by the character count saved 44 logic cells per
+transmitter over the shift register of the first cut, but the shift
+register fed this path straight from its top byte. On seeds 1, 3 and 4 the
+slowest clk_lane path runs through the root's subtraction, digit and trial
+adder (6.0 to 6.2 ns).
+
+The block RAM output comes 4.26 ns into the clk_lane cycle, so every block
+RAM read on clk_lane is registered in fabric before any logic. The first
+version read the encode table straight into the gearbox (130.2 MHz on seed
+1). With the checks of the decode stage behind the output register, as in
+``mdt_lane_rx``, the path from the character into the frame receiver came to
+152.8 MHz. Across clocks nextpnr reports only the Gray pointer paths into the
+first synchronizer flop.
 
 Verification
 ------------
 
-The testbench drives both pretrigger pins bit by bit through the
-``sim/ecp5`` cell models and a behavioural receiver with the same
-``RX_LATENCY``, models the engines and decodes all six segment lanes. It
+The unit testbench described here is not part of the repository, so its
+runs cannot be repeated from a checkout. It drives both pretrigger pins bit
+by bit through the ``sim/ecp5`` cell models and a behavioural receiver with
+the same ``RX_LATENCY``, models the engines and decodes all six segment
+lanes. It
 runs once for each start offset of 0 to 3 UI, and the K27.7 of the frames
 lands on every bit of the IDDRX2F word. Each run checks:
 
@@ -612,10 +698,45 @@ same bytes as before the cut, except one frame of ``fifth_region`` that now
 comes in time and matches the model where it had quality 6 before, because
 the region opens a little earlier.
 
+Since the second area cut ``mdt_trigger`` builds its receivers itself, so
+the behavioural receiver no longer stands in and every run uses the lane
+path and tuner of the lane design. The unit testbench ran at start offset 0
+with shifts of 700 and 1400 ps (taps 55 and 112) and passed, and its output equals that of the
+same runs after the first cut line for line, including the times from the
+K27.7 to ``rgn_open`` (214 to 265 UI at 700 ps). Both simulation checks, the
+receiver against ``mdt_lane_rx`` and the encode table against
+``mdt_8b10b_enc``, ran in every run. The setup sweep ran in full (126,391
+items, no error, 23 to 34 cycles from the slope to the result, as before).
+
+``make tb-top`` ran on the committed RTL of the other units with this unit
+before and after the second cut. Every segment frame of every case left at the
+same offset with the same bytes, except three frames that had quality 6
+before and now carry the model's segment (``fifth_region`` segment lane 1,
+``arrival_orders`` segment lanes 0 and 1, all at S = 5572). The pass and
+fail verdicts of the cases did not change. We traced every output of the
+unit in ``fifth_region`` in both runs: the regions open at the same times
+with the same parameters, and the frames, events, banks and readback are
+the same, but the engine results come up to 125 ns earlier, so the result of
+chamber 1 is in the store before the release instead of 21 ns after it.
+Copies of an intermediate version that took back the new transmitter, the
+new setup or the block RAM request FIFO one at a time, or left out the
+simulation-only ``mdt_lane_rx``, still gave the earlier results. The old
+design with only the new receivers, and the old design with a second,
+unused ``mdt_lane_rx``, did not. Since the engines see the same regions at
+the same times, we suspect an ordering of simultaneous events elsewhere in
+the simulation that the netlist of this unit changes, but this was not
+shown. The three frames are therefore a known difference, not a verified
+one.
+
 Each planted fault below, made in a copy of the RTL, was caught by a failing
-run. The last three rows were run on the version after the area cut, the
-others before it. An intermediate version of the cut that loaded the frame
-bytes only while no frame was being sent also failed, on the segment
+run. The last two rows were run after the second area cut, the three before
+them after the first, the others before it. An intermediate version of the
+second cut took the running disparity from the code as the
+gearbox loaded it. Two characters one cycle apart, which occur once when a
+segment lane moves to a new grid, then read the table with the old
+disparity, and the encoder check stopped every case of ``make tb-top``. The
+unit testbench had not shown it. An intermediate version of the first cut
+that loaded the frame bytes only while no frame was being sent failed, on the segment
 contents of back-to-back frames. The stale-result case schedules its second region so that the old
 result arrives in the guard window after ``rgn_open``. That timing depends
 on the time to ``rgn_open`` and was set again when the setup was shortened.
@@ -637,6 +758,8 @@ Setup does not wait for the frame end               Setup sweep
 ``res_valid`` guard after ``rgn_open`` removed      Segment contents
 3 S one too large                                   Setup sweep
 First quotient digit dropped                        Setup sweep
+``chr_start`` taken one stage early                 Receiver check
+3b/4b sub-block left out of the disparity flip      Encoder check
 ==================================================  ==============================
 
 Not covered: a pretrigger lane that loses alignment while frames are
