@@ -38,10 +38,12 @@ command
 
 which lints the RTL, checks the pin plan against the device's package data,
 runs the cell models and the clock and reset testbench, the model's unit
-tests, the reduced physics study and the case check, the engine and lane
-unit testbenches, the top-level testbench and the four-state run,
-synthesizes the whole design and packs it for the device, and plants faults
-in copies of the design. It ends with one `N passed, N failed` line. A check
+tests, the reduced physics study and the case check, the unit testbenches
+(engine, lane receiver, Ethernet, register file, matcher, monitors, spy,
+SDRAM, flash and the cell models), the top-level testbench and the
+four-state run, synthesizes the whole design and packs it for the device,
+shows the hold check failing on its bad case, and plants faults in copies
+of the design. It ends with one `N passed, N failed` line. A check
 that fails passes CI only when it stands in tests/known_misses.txt with its
 cause.
 
@@ -50,81 +52,75 @@ Outside CI:
 | Command | Result |
 |---|---|
 | `make -C model study-full` | Physics study at 2,000,000 tracks (about 6 minutes) |
-| `make pnr SEED=n` | Place and route with the committed LPF, timing report and placement picture |
+| `make release` | Every full-size run below, with place and route on seeds 1 to 4 |
+| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement picture |
 | `make bit SEED=n` | Bitstream |
 | `make tb-coverage` | Line coverage of the RTL under the top-level testbench |
 | `make tb-gate` | Smoke test of the synthesized netlist |
 
 ## Status
 
-Figures below come from the run records and checks named with them. On a
-clean clone of this commit `make test` ends with 13 passed and 2 failed,
-and both failures are listed known misses (the pack check and the top-level
-cases), so CI passes.
+STATUS_CI_LINE
 The design is complete at full width: every unit of the statement of work is
-built, but it does not yet fit the device with its twelve engines, so it has
-not been placed and routed whole.
+built and simulates under the top-level testbench, but it does not fit the
+device with its twelve engines, so it has not been placed and routed whole.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
 | Same hits as the double-precision fit on tracks of six or more hits, intercept within 30 µm, at 200 kHz per tube | 99.07% (target 98%) | runs/2026-12-20-physics-study-full.md |
-| RTL's fitted values bit-exact with the model | 5,089 engine regions, none mismatched | `make tb-engine` |
-| Segment exit time 768 UI after the pretrigger frame at the pins | −0.14 to +0.50 UI in the top-level cases | `make tb-top`, doc/spec/trigger.rst |
-| Every clock met with real I/O on the frozen pins, without the engines | all pass on seed 1, clk_sys by 1% | runs/pnr-b69a633-seed1 |
+| RTL's fitted values bit-exact with the model | every engine region of the unit testbench | `make tb-engine` |
+| Segment exit time 768 UI after the pretrigger frame at the pins | −0.14 to +0.50 UI in every top-level case | `make tb-top`, doc/spec/trigger.rst |
 | Every port with its pin and I/O standard | 96 ports on 129 pins | `make pincheck` |
 | No unknown on a control output after reset | four-state run clean | `make tb-fourstate` |
 | Ethernet stays up without the bunch clock, relock restores the configuration without register writes | clock and reset testbench | `make tb-clocks` |
+| Line coverage of the RTL under the top-level testbench at least 90% | COVERAGE_LINE | `make tb-coverage` |
+| Netlist smoke test | the synthesized netlist sends the same frames as the RTL in single_region (a case that misses on the RTL too, item 3) | `make tb-gate` |
 
 ### Known issues
 
 These are open, each with its cause. The checks that fail because of them
 are listed in tests/known_misses.txt.
 
-1. The design does not fit. Each segment engine takes about 7,800 LUT4
-   equivalents (4,477 LUT4 and 1,682 carry cells), and the packed design
-   needs 154,380 logic cells of 83,640 (185%). Three engine architectures
-   were built over the same arithmetic (runs/2026-12-20-engine-area.md): the
-   first took about 23,000 per engine, the compact one 6,891, and the third
-   traded 950 of those back for latency. The statement of work estimates
-   2,600 per engine including calibration. The next step is a fourth
-   architecture with the multiplier operands in distributed RAM.
-2. Without a fitted engine the design has not been placed and routed whole,
-   so no full-size timing, seed sweep or bitstream exists. The run without
-   the engines met every clock on one seed.
-3. Most top-level cases still miss. Their frames leave on time, but many
-   segments carry quality 6 (not finished) where the model has a fit. In the
-   single-region case the result must leave its engine by about 60.2
-   crossings after the frame start, and the chain measures 58.5 to 61.5 (the
-   specification's latency section gives every step). The engine takes 39 to
-   49 cycles after the matcher's last hit there, and 149 in the longest case
-   (six open signs). With several regions open, the matchers' history passes
-   queue at the chamber's single merge, so hits reach the engines up to 58
-   crossings after their frame.
-4. Several units are larger than the statement of work's estimates: the 24
-   lane receivers about 9,500 LUT4 equivalents (estimate 6,000), the three
-   matchers about 13,100 (6,000), the trigger unit 3,187 (2,300), the
-   monitors 2,732 (1,650 with the spectra), Ethernet, registers, SDRAM and
-   spy about 7,300 (6,000).
-5. The latency chain is longer than the plan's: a region opens 18 to 22
-   crossings after its frame start (plan 10), and the matcher delivers a
-   region's last hit 6 to 7 crossings after the deadline crossing starts at
-   lookback 24, and 12 to 14 at lookback 63 (plan 3).
-6. Hold timing is not checked, because nextpnr-ecp5 prints no hold analysis.
-   Clock crossings are bounded only by nextpnr's largest routed delay per
-   pair of clocks. The RGMII and SDRAM timing budgets use assumed device
-   figures.
-7. Line coverage of the RTL under the top-level testbench was 79.7% on an
-   earlier tree (target 90%) and has not been rerun. The gate-level smoke
-   test (`make tb-gate`) has never run, for lack of simulation models of the
-   block RAM and multiplier cells.
-8. The top-level testbench loads registers by forcing the register bus, so
-   the Ethernet path is tested only in its own testbenches, which are not
-   yet committed, and neither are those of the monitors, spy, SDRAM and
-   flash. The flash has no register window yet, the drift-time spectra
-   histogram d rather than d − t0, and the SDRAM controller moves one word
-   per request.
-9. The clock-domain resets in the top-level cases are forced at the reset
-   synchronizers, before the first region opens; the two Ethernet clock
-   domains are not reset alone there.
+1. The design does not fit. At commit 521bb52 it needs 115,056 logic cells
+   before packing and 125,626 after (150% of 83,640), and twelve engines
+   take 87,468 of them (runs/2026-12-20-area-cuts.md). Four engine
+   architectures over the same arithmetic were built and are bit-exact with
+   the model (runs/2026-12-20-engine-area.md and the area-cut record). The
+   third, in rtl/, takes 7,289 cells per engine after this round's cut; the
+   fourth halves the fit's area (4,856 cells) at twice its latency, and with
+   the latency partly bought back it takes 5,359 cells and is 10 to 63
+   cycles slower than the third, which halves the frames that finish in the
+   top-level cases (23 of 135 good against 48). The statement of work
+   estimates 2,600 per engine. A fit needs an engine near 3,500 cells at the
+   third architecture's latency and the other units near their estimates.
+2. Without a fit the design has not been placed and routed whole, so no
+   full-size timing, hold report, seed sweep or bitstream exists. The run
+   without the engines (runs/pnr-b69a633-seed1) met every clock on one seed,
+   clk_sys by 1%, and the hold check on the same netlist passed with a worst
+   slack of 0.347 ns.
+3. Most top-level cases miss. Every frame leaves on time, but many segments
+   carry quality 6 (not finished) where the model has a fit (48 of 135
+   frames good at commit 521bb52). In the single-region case the result must
+   leave its engine by about 60.2 crossings after the frame start, and the
+   engine needs 43 cycles after the last hit with no open sign, up to 149
+   with six. MATCHER_LATENCY_LINE
+4. Units above the statement of work's estimates, in logic cells at commit
+   521bb52: the lane receivers 6,429 (estimate 6,000), the matchers 8,652
+   (6,000), the trigger unit with its lanes and encoders 3,589 (2,300), the
+   monitors 2,126 (1,650 with the spectra), Ethernet, registers, SDRAM and
+   spy 6,656 (6,000).
+5. A region opens about 17.7 crossings after its frame start (plan 10): the
+   frame itself takes 8.3, the receiver 3.0, the setup 3.3, the crossing to
+   the processing clock 1.5 and the table lookup 1.5.
+6. The hold check (flow/hold.py) has run only on the netlist without the
+   engines. Global clock skew in it comes from the flat pip delays of
+   nextpnr's database, not from measured figures. The RGMII and SDRAM timing
+   budgets use assumed device figures.
+7. The flash has no path from the register map (its coverage is 40%), the
+   drift-time spectra histogram d rather than d − t0, the SDRAM controller
+   moves one word per request, and the Ethernet clock domains are never
+   reset alone in the top-level cases.
+8. The testbenches of the trigger unit and its setup sweep ran during
+   development but are not committed.

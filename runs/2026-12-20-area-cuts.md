@@ -38,6 +38,12 @@ three.
 | DP16KD | 107 | 119 (57%) | 208 |
 | MULT18X18D | 98 | 97 (62%) | 156 |
 
+A second round on the lane receivers (one tap mover shared by a chamber's
+eight lanes) and the trigger unit (8b/10b tables of its receivers and
+encoders in block RAM) brought commit 521bb52 to 115,056 cells, packed into
+125,626 logic cells (150%), with the lane receivers at 6,429, the trigger
+unit at 3,589 and 129 DP16KD.
+
 The lane receivers moved their 8b/10b decoding into block RAM (one DP16KD
 per pair of lanes, twelve in all), which accounts for the higher EBR count.
 The trigger unit's own logic shrank by 226 cells, but its count at the top
@@ -72,6 +78,24 @@ removing one block at a time, are the peak search (about 740 cells), the
 divider with the result fields (480), the combination walk (450) and the
 multiplier operand selection (400).
 
+Two further steps were built on the fourth architecture in scratch copies,
+each bit-exact on every region of the engine testbench. The first bought
+latency back with a radix-4 divider started by the step that completes its
+dividend, Cax0 taken as Cax without open signs, a direct choice with one
+open sign and the second multiplier lane working beside the program: 5,359
+cells, 2,442 flip-flops, 114.3 to 115.2 MHz, and 53 / 63 cycles with no
+open sign (6 / 16 kept hits), 74 / 84 with one, 113 / 123 with three and
+202 / 212 with six. Run in the top-level testbench in place of the third
+architecture, it left 23 of 135 frames good against 48, so it was not
+taken. The second replaced the peak search by window counts chained through
+two block RAMs (even and odd windows), with a region tag per entry and a
+running best that only grows, so the result does not depend on arrival
+order and no old entry survives a reset: 502 cells for the peak search
+against about 740, 4,539 for the engine with it, peak known 4 cycles after
+the last candidate. Its own testbench checks 3,000 candidate sets in eight
+orders each and 4,484 resets at random points, and catches each of three
+planted faults.
+
 ## What did not work
 
 Moving the spy's per-engine result and hit selection into the top level
@@ -82,10 +106,11 @@ kept.
 
 ## Still open
 
-The design needs 153% of the device. The same tree with the engine files
-of the fourth architecture's second round synthesizes to 88,916 cells and
-packs into 97,002 logic cells (116%), so even the smaller engine leaves the
-design above the device. Reaching a fit needs an engine near 3,500 cells with the third
-architecture's latency, and the other units near the statement of work's
-estimates (together about 25,000 cells against 29,700 now). Not run: place
-and route of the whole design, which cannot start while it does not fit.
+The design needs 150% of the device at commit 521bb52. Commit dd30abf with
+the engine files of the fourth architecture's second round synthesizes to
+88,916 cells and packs into 97,002 logic cells (116%), so even the smaller
+engine leaves the design above the device. Reaching a fit needs an engine
+near 3,500 cells with the third architecture's latency, and the other units
+near the statement of work's estimates (together about 25,000 cells against
+27,588 at 521bb52). Not run: place and route of the whole design, which
+cannot start while it does not fit.
