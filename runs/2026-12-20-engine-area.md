@@ -56,3 +56,10 @@ the large score terms (|B| at or above 2^17, A² at or above 2^16), and a
 planted wrong shift in the B² term passed all 3,083 regions. A directed
 harness with made-up tables reached them and caught the fault in 16 of 400
 regions; it is not yet part of the committed tests.
+
+Later in the day the third architecture was cut to 7,289 cells per engine
+at unchanged latency, and a fourth architecture with the fit as a program
+on one multiplier lane was built in three steps (4,956, 4,856 and, with
+latency bought back, 5,359 cells). Those figures count a distributed RAM
+cell as six logic cells, as packing shows, where the table above counts it
+as three. The record "Area cuts across the design" has them.
