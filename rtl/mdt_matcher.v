@@ -122,6 +122,7 @@ reg  [207:0] in_word;          // {tube, t} per lane
 reg  [11:0]  in_stamp;         // stamp of the last tick
 
 reg  [9:0]   wr_c;
+reg  [11:0]  stamp_p1r;
 reg  [11:0]  stamp_p2;
 reg          wr_first;
 reg  [71:0]  wp;
@@ -139,11 +140,12 @@ reg  [9:0]   pub_gray;
 // register, tagged with wr_c, which is stepped in the tick itself so that no
 // logic lies in front of the ring inputs. The table entry of a new crossing
 // is formed in the tick too. Ticks are at least two lane cycles apart, so
-// in_stamp, stamp_p2 (registered for the timing of tick_two) and a pending
-// skip entry are always settled by the next tick.
+// in_stamp, stamp_p1r and stamp_p2 (registered for the timing of tick_one
+// and tick_two) and a pending skip entry are always settled by the next
+// tick.
 wire [11:0] stamp_p1  = (in_stamp == ORBIT - 12'd1) ? 12'd0 : in_stamp + 12'd1;
 wire        tick_new  = chr_tick & (wr_first | (stamp != in_stamp));
-wire        tick_one  = ~wr_first & (stamp == stamp_p1);
+wire        tick_one  = ~wr_first & (stamp == stamp_p1r);
 wire        tick_two  = ~wr_first & (stamp == stamp_p2);
 wire        ev_err    = |lane_err | |lane_dead;
 wire        ev_unsync = ~synced;
@@ -160,6 +162,7 @@ always @(posedge clk_lane or posedge lrst) begin
         in_word    <= 208'd0;
         in_stamp   <= 12'd0;
         wr_c       <= 10'd0;
+        stamp_p1r  <= 12'd1;
         stamp_p2   <= 12'd0;
         wr_first   <= 1'b1;
         wp         <= {8{RING_FIRST}};
@@ -178,6 +181,7 @@ always @(posedge clk_lane or posedge lrst) begin
         if (chr_tick)
             in_stamp <= stamp;
 
+        stamp_p1r  <= stamp_p1;
         stamp_p2   <= (stamp_p1 == ORBIT - 12'd1) ? 12'd0 : stamp_p1 + 12'd1;
         tab_we     <= 1'b0;
         acc_err    <= acc_err | ev_err;
@@ -204,7 +208,7 @@ always @(posedge clk_lane or posedge lrst) begin
         // The entry is loaded at every tick, to keep tick_new off the enable
         // of its 87 flops, and written only when the stamp changed.
         if (chr_tick)
-            tab_wdata  <= {~(tick_one | tick_two), acc_unsync, acc_err, stamp_p1, wp};
+            tab_wdata  <= {~(tick_one | tick_two), acc_unsync, acc_err, stamp_p1r, wp};
 
         if (tick_new) begin
             tab_we     <= tick_one | tick_two;
@@ -330,6 +334,8 @@ reg         start_fly;
 reg  [71:0] start_ptr;
 reg  [3:0]  pass_now;
 reg         pass_run;
+reg         pass_filt;
+reg  [9:0]  pass_block;
 wire [3:0]  pass_take = (!pass_run && !start_req && !start_fly) ? hist_wait : 4'd0;
 wire        pass_go   = pass_take != 4'd0;
 
@@ -410,77 +416,65 @@ end
 // The bcid and tube range go straight to the slot registers, which are free
 // from the slot's rgn_final on. The pipeline only carries the crossing
 // arithmetic.
-reg         o1_v, o2_v, o3_v, o4_v, o5_v;
-reg  [1:0]  o1_slot, o2_slot, o3_slot, o4_slot, o5_slot;
-reg  [9:0]  o1_c, o2_c, o3_c;
-reg         o1_base, o2_base, o3_base, o4_base, o5_base;
-reg         o1_bad, o2_bad, o3_bad;
-reg  [12:0] o1_a;
-reg  [13:0] o2_raw;
-reg  [11:0] o3_q;
-reg  [9:0]  o4_ct;
-reg         o4_far, o5_far;
-reg  [9:0]  o5_cs, o5_cend;
+reg         o1_v, o2_v, o3_v;
+reg  [1:0]  o1_slot, o2_slot, o3_slot;
+reg  [9:0]  o1_c, o2_c;
+reg         o1_base, o2_base, o3_base;
+reg         o1_bad, o2_bad;
+reg  [13:0] o1_raw;
+reg  [11:0] o2_q;
+reg         o3_far;
+reg  [9:0]  o3_cs, o3_cend;
 
 // q = (S - N - P) mod 3564, taken between -1782 and 1781. P is not reduced
 // modulo 3564 first, because S - N - P stays above -7128 - 1782 for every
 // 12-bit P and the fix below covers that range.
-wire [13:0] o2_fix = above14(-14'sd5346, o2_raw) ? 14'd7128 :
-                     above14(-14'sd1782, o2_raw) ? 14'd3564 :
-                     above14(o2_raw, 14'sd1781)  ? -14'd3564 : 14'd0;
+wire [13:0] o1_fix = above14(-14'sd5346, o1_raw) ? 14'd7128 :
+                     above14(-14'sd1782, o1_raw) ? 14'd3564 :
+                     above14(o1_raw, 14'sd1781)  ? -14'd3564 : 14'd0;
 // After the fix q lies between -1782 and 1781, so 12 bits hold it.
 /* verilator lint_off UNUSEDSIGNAL */
-wire [13:0] o3_sum = o2_raw + o2_fix;
+wire [13:0] o2_sum = o1_raw + o1_fix;
 /* verilator lint_on UNUSEDSIGNAL */
-wire [13:0] o3_qx  = {{2{o3_q[11]}}, o3_q};
-wire        o3_far = above14(o3_qx, FAR) || above14(-FAR, o3_qx) || o3_bad;
+wire [13:0] o2_qx  = {{2{o2_q[11]}}, o2_q};
+wire        o2_far = above14(o2_qx, FAR) || above14(-FAR, o2_qx) || o2_bad;
+wire [9:0]  o2_ct  = o2_c - o2_q[9:0];
 
+// The region's crossing counts take three cycles from rgn_open, and the
+// slot becomes active in the fourth (the o3 registers).
 always @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
-        {o1_v, o2_v, o3_v, o4_v, o5_v} <= 5'd0;
+        {o1_v, o2_v, o3_v} <= 3'd0;
     end else begin
         o1_v    <= rgn_open;
         o1_slot <= rgn_slot;
         o1_c    <= c_live;
         o1_base <= base_ok;
         o1_bad  <= above12(rgn_bcid, ORBIT - 12'd1);
-        o1_a    <= {1'b0, s_live} - {1'b0, rgn_bcid};
+        o1_raw  <= {2'b00, s_live} - {2'b00, rgn_bcid} - {2'b00, cfg_pt_latency};
 
         o2_v    <= o1_v;
         o2_slot <= o1_slot;
         o2_c    <= o1_c;
         o2_base <= o1_base;
         o2_bad  <= o1_bad;
-        o2_raw  <= {o1_a[12], o1_a} - {2'b00, cfg_pt_latency};
+        o2_q    <= o2_sum[11:0];
 
-        o3_v    <= o2_v;
-        o3_slot <= o2_slot;
-        o3_c    <= o2_c;
-        o3_base <= o2_base;
-        o3_bad  <= o2_bad;
-        o3_q    <= o3_sum[11:0];
-
-        o4_v    <= o3_v;
-        o4_slot <= o3_slot;
-        o4_base <= o3_base;
-        o4_ct   <= o3_c - o3_q[9:0];
-        o4_far  <= o3_far;
-
-        o5_v     <= o4_v;
-        o5_slot  <= o4_slot;
-        o5_base  <= o4_base;
-        o5_far   <= o4_far;
-        o5_cs    <= o4_ct - {4'd0, cfg_lookback};
-        o5_cend  <= o4_ct + {5'd0, cfg_deadline};
+        o3_v     <= o2_v;
+        o3_slot  <= o2_slot;
+        o3_base  <= o2_base;
+        o3_far   <= o2_far;
+        o3_cs    <= o2_ct - {4'd0, cfg_lookback};
+        o3_cend  <= o2_ct + {5'd0, cfg_deadline};
     end
 end
 
 // activation
-wire [9:0] act_age   = c_live - o5_cs;
+wire [9:0] act_age   = c_live - o3_cs;
 wire       act_past  = (act_age != 10'd0) & ~act_age[9];
 wire [6:0] max_age   = above12({5'd0, valid_age}, {5'd0, AGE_MAX}) ? AGE_MAX : valid_age;
 wire       act_clip  = act_age > {3'd0, max_age};
-wire [9:0] act_seff  = act_clip ? c_live - {3'd0, max_age} : o5_cs;
+wire [9:0] act_seff  = act_clip ? c_live - {3'd0, max_age} : o3_cs;
 wire [6:0] act_brel  = act_age[9] ? 7'd0 : (act_age[8:7] != 2'd0) ? 7'd127 : act_age[6:0];
 
 // Only the sign of these modular differences is used.
@@ -491,22 +485,22 @@ wire [9:0] first_gap = act_seff - hist_first;
 // Entry flags already loaded count if the entry lies after the window start
 // and not after the window end. The window end and the late window end have
 // been loaded once c_live, or the entry landing now, reaches them.
-wire [9:0] act_late0 = c_live - o5_cend;
+wire [9:0] act_late0 = c_live - o3_cend;
 wire       act_open0 = act_late0[9];
 wire       act_end   = ~act_late0[9] | (ld_land & (act_late0 == 10'h3ff));
 wire       act_lend  = ~act_late0[9] & ((act_late0[8:1] != 8'd0) | (ld_land & act_late0[0]));
 wire       act_shut  = ~act_late0[9] & (act_late0[8:1] != 8'd0);
 
-wire       act_ok    = o5_base & base_ok & ~o5_far & ~lane_down & synced_p;
+wire       act_ok    = o3_base & base_ok & ~o3_far & ~lane_down & synced_p;
 wire       act_hist  = act_ok & act_past;
 wire       act_err   = (act_past & (err_age != 7'd127) & ({3'd0, err_age} < act_age) &
                         (act_open0 | ({3'd0, err_age} >= act_late0))) |
                        (ld_land & ~act_age[9] & act_open0 & e_err);
-wire       act_unsync = ~o5_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) |
+wire       act_unsync = ~o3_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) |
                         (act_past & (unsync_age != 7'd127) & ({3'd0, unsync_age} < act_age) &
                          (act_open0 | ({3'd0, unsync_age} >= act_late0))) |
                         (ld_land & ~act_age[9] & act_open0 & e_unsync);
-wire [3:0] act_pulse = o5_v ? (4'b0001 << o5_slot) : 4'b0000;
+wire [3:0] act_pulse = o3_v ? (4'b0001 << o3_slot) : 4'b0000;
 
 // ---------------------------------------------------------------------------
 // Lane readers
@@ -546,6 +540,8 @@ generate
             .pass_go    (pass_go),
             .pass_start (start_ptr[9*g +: 9]),
             .pass_slots (pass_now),
+            .pass_filt  (pass_filt),
+            .pass_block (pass_block),
             .caught_up  (caught[g]),
             .hist_busy  (hist_busy[g]),
             .slot_busy  (lane_busy[4*g +: 4]),
@@ -706,7 +702,7 @@ always @(posedge clk_proc or posedge prst)
     else if (ld_land)
         for (s10 = 0; s10 < 4; s10 = s10 + 1)
             at_close[s10] <= (slot_act[s10] & (c_prev == c_end[s10])) |
-                             (act_pulse[s10] & (c_prev == o5_cend));
+                             (act_pulse[s10] & (c_prev == o3_cend));
 
 wire [3:0] late_hit = f2_late & ~{4{lane_down}};
 integer s5;
@@ -780,7 +776,7 @@ always @(posedge clk_proc or posedge rst_proc) begin
         if (start_fly)
             start_ptr <= tab_rdata[71:0];
         start_req <= 1'b0;
-        if (o5_v && act_hist && ((hist_wait & ~pass_take) == 4'd0 || first_gap[9])) begin
+        if (o3_v && act_hist && ((hist_wait & ~pass_take) == 4'd0 || first_gap[9])) begin
             hist_first <= act_seff;
             start_req  <= 1'b1;
         end
@@ -798,18 +794,18 @@ always @(posedge clk_proc or posedge rst_proc) begin
 
             if (act_pulse[s7]) begin
                 state[s7]       <= ST_COLLECT;
-                c_s[s7]         <= o5_cs;
+                c_s[s7]         <= o3_cs;
                 b_rel[s7]       <= act_brel;
-                c_end[s7]       <= o5_cend;
+                c_end[s7]       <= o3_cend;
                 win[s7]         <= cfg_window;
                 ld_lim[s7]      <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline};
                 force_end[s7]   <= ~act_ok;
-                win_open[s7]    <= ~act_age[9] | (ld_land & (e_c == o5_cs));
+                win_open[s7]    <= ~act_age[9] | (ld_land & (e_c == o3_cs));
                 end_seen[s7]    <= act_end;
                 late_seen[s7]   <= act_lend;
                 flag_late[s7]   <= 1'b0;
                 flag_err[s7]    <= act_err;
-                flag_unsync[s7] <= act_unsync & ~o5_far;
+                flag_unsync[s7] <= act_unsync & ~o3_far;
                 hist_wait[s7]   <= act_hist;
             end else if (state[s7] != ST_IDLE) begin
                 if (lane_down | ~synced_p) begin
@@ -861,6 +857,33 @@ always @* begin
     rgn_late     = flag_late;
     rgn_lane_err = flag_err;
 end
+
+// The coarse bcid check of a pass is set up in the cycle after pass_go,
+// before its first word leaves the ring. It is used only where every region
+// of the pass lies in the same bcid block and no window can wrap the orbit
+// (block 858 ends at bcid 3435, and block 858 + 31 ends at 3559).
+reg  [9:0] pass_ref;
+reg        pass_same;
+integer s12;
+always @* begin
+    pass_ref = n_bcid[3][11:2];
+    for (s12 = 3; s12 >= 0; s12 = s12 - 1)
+        if (pass_now[s12])
+            pass_ref = n_bcid[s12][11:2];
+    pass_same = 1'b1;
+    for (s12 = 0; s12 < 4; s12 = s12 + 1)
+        if (pass_now[s12] && n_bcid[s12][11:2] != pass_ref)
+            pass_same = 1'b0;
+end
+
+always @(posedge clk_proc or posedge prst)
+    if (prst) begin
+        pass_filt  <= 1'b0;
+        pass_block <= 10'd0;
+    end else begin
+        pass_filt  <= pass_same & ~above12({2'd0, pass_ref}, 12'd858);
+        pass_block <= pass_ref;
+    end
 
 // history passes
 always @(posedge clk_proc or posedge prst) begin

@@ -1,7 +1,8 @@
-// One lane of the matcher: live and history reads of the lane ring and the
-// tube check against the open regions, made on the ring output. A word that
-// matches a tube range waits in the output register until the chamber merge
-// takes it, and no new read starts while it would have nowhere to go.
+// One lane of the matcher: live and history reads of the lane ring, and the
+// tube check against the open regions and the coarse bcid check of history
+// words, made on the ring output. A word that passes waits in the output
+// register until the chamber merge takes it, and no new read starts while it
+// would have nowhere to go.
 module mdt_matcher_reader (
     input  wire        clk,
     input  wire        rst,
@@ -25,6 +26,8 @@ module mdt_matcher_reader (
     input  wire        pass_go,
     input  wire [8:0]  pass_start,
     input  wire [3:0]  pass_slots,      // slots of the running pass
+    input  wire        pass_filt,       // drop history words outside the bcid blocks below
+    input  wire [9:0]  pass_block,      // bcid block (bcid / 4) of the pass
 
     output wire        caught_up,
     output wire        hist_busy,
@@ -32,7 +35,7 @@ module mdt_matcher_reader (
     output reg         fmt_err,
 
     // towards the merge
-    output reg  [3:0]  out_pend,
+    output wire [3:0]  out_pend,
     output reg         out_hist,
     output reg  [35:0] out_word,
     input  wire        out_take
@@ -137,28 +140,48 @@ always @*
     for (s4 = 0; s4 < 4; s4 = s4 + 1)
         tube_ok[s4] = ~tube_below[s4][9] & ~tube_above[s4][9];
 
+// Coarse bcid check of history words. A pass reads every word since its
+// oldest window start, and most of them lie outside the time window, so we
+// keep them out of the merge here. The regions of a filtered pass share
+// their bcid block (bcid / 4), and blocks pass_block to pass_block + 31 hold
+// every bcid from N to N + 124, which covers d < 2048 with room to spare.
+/* verilator lint_off UNUSEDSIGNAL */
+wire [9:0] block_diff = word_bcid[11:2] - pass_block;
+/* verilator lint_on UNUSEDSIGNAL */
+wire       block_ok   = ~pass_filt | ~s1_hist | (block_diff[9:5] == 5'd0);
+
+// The two checks are registered apart and combined behind the register,
+// which keeps the ring output to a single compare before a flop.
+reg  [3:0] out_tube;
+reg        out_block;
+assign out_pend = out_block ? out_tube : 4'd0;
+
 always @(posedge clk or posedge rst) begin
     if (rst) begin
-        out_pend <= 4'd0;
+        out_tube <= 4'd0;
+        out_block <= 1'b0;
         out_hist <= 1'b0;
         out_word <= 36'd0;
         fmt_err  <= 1'b0;
     end else begin
         fmt_err <= 1'b0;
         if (advance) begin
-            out_pend <= s1_valid ? s1_mask & tube_ok : 4'd0;
+            out_tube  <= s1_valid ? s1_mask & tube_ok : 4'd0;
+            out_block <= block_ok;
             out_hist <= s1_hist;
             out_word <= ram_rdata;
             // Each word passes the live read exactly once, so it is counted there.
             fmt_err <= s1_valid & ~s1_hist &
                        (above({3'd0, word_tube}, 12'd431) | above(word_bcid, 12'd3563));
         end else if (out_take)
-            out_pend <= 4'd0;
+            out_tube <= 4'd0;
     end
 end
 
 assign caught_up = ~live_req;
-assign hist_busy = hist_req;
+// A pass is busy until its last word has had its bcid check, so that the
+// next pass cannot change pass_block under it.
+assign hist_busy = hist_req | (s1_valid & s1_hist);
 assign slot_busy = (s1_valid ? s1_mask : 4'd0) | out_pend;
 
 endmodule

@@ -74,7 +74,7 @@ so a word becomes visible once the next crossing has begun on the lane side.
 The loader compares its read count with the published count in Gray code.
 
 When ``rgn_open`` arrives, the bcid and the tube range go straight to the
-slot's registers, and a five-stage pipeline turns the bcid N into crossing
+slot's registers, and a three-stage pipeline turns the bcid N into crossing
 counts. With q = (S\ :sub:`live` − N − P) mod 3564 taken between −1782 and
 1781, the region's crossing is C\ :sub:`T` = C\ :sub:`live` − q, and its
 window starts at C\ :sub:`s` = C\ :sub:`T` − L, ends at C\ :sub:`T` + D and
@@ -82,7 +82,7 @@ its late window ends at C\ :sub:`T` + D + 2. P is used as it is, without
 reducing it modulo 3564 first, because the range fix of the pipeline covers
 every 12-bit P. P, L, D and W are latched with the region, so a later change
 of the configuration does not affect an open region. The region becomes
-active in the sixth cycle. At that moment C\ :sub:`live` becomes the region's
+active in the fourth cycle. At that moment C\ :sub:`live` becomes the region's
 live boundary B, and the region asks for a history pass if C\ :sub:`s` < B.
 
 A hit of slot s must meet all of the following after the merge:
@@ -108,6 +108,19 @@ register only holds words that match at least one tube range. The pipeline
 advances only while the output register is empty, so a lane delivers a
 matching word at most every second cycle and never loses one. Live reads and
 history reads alternate when both wait.
+
+History words get a second check on the ring output, against the bcid. A
+pass reads every word since its oldest window start, and in a pass most of
+the words that match a tube range lie outside the time window, so we keep
+them out of the merge. Where every region of the pass has the same bcid
+block N / 4 and that block is at most 858, a history word passes only if
+bcid / 4 lies between N / 4 and N / 4 + 31, which holds every bcid from N
+to N + 124. A word of the window has d < 2048, so bcid − N ≤ 63, and no
+window of a block up to 858 reaches past bcid 3563, so the check never drops
+a word that the filter would take. Otherwise every history word passes, as
+before. The two checks are registered apart in the output register and
+combined behind it. A pass counts as running until its last word has had
+this check, so the next pass cannot change the block under it.
 
 A history pass serves every region that asked for one before it began. It
 starts at the table entry of the oldest C\ :sub:`s` among them and ends at
@@ -257,69 +270,136 @@ words, and this held in every run, the overload runs included.
 Results
 -------
 
-The results below come from the matcher's unit testbench, which drives random
-stamped words on eight lanes (format errors and lane errors included) against
-a reference of the window rule, with lane clock 120 MHz and processing clock
-80.2 MHz. Every region's hits are compared with the reference as a multiset.
-Runs of 1500 to 3000 crossings each. The testbench is kept outside the
-repository for now.
+The results below come from the matcher's unit testbench (``make
+tb-matcher``), which drives random stamped words on eight lanes (format
+errors and lane errors included) against a reference of the window rule,
+with lane clock 120 MHz and processing clock 80.2 MHz. Every region's hits
+are compared with the reference as a multiset. Runs of 1500 to 3000
+crossings each.
 
-==========================================  ==========  ====================
-Case                                        Result      Worst measured
-==========================================  ==========  ====================
-Random regions, L = 24, 90 % rate           84 exact    pass 42 cycles
-Random regions, L = 63, 90 % rate           75 exact    pass 52 cycles
-Orbit wrap with and without skipped stamp   149 exact
-10 % rate                                   80 exact
-D = 30, W = 2047                            82 exact    pass 72 cycles
-Four regions in one crossing, two of them   24 exact    pass 58 cycles
-opened 18 crossings later, L = 63, hits
-planted at the earliest crossings of the
-window
-Same with D = 30                            24 exact    pass 67 cycles
-Same with one region over the whole         24 exact    pass 356 cycles
-chamber and one over 312 tubes
-Random regions, one in 20 over the whole    73 exact    pass 443 cycles
-chamber, 90 % rate
-Each domain reset alone in mid-traffic,     all pass    no phantom or stale
-region opened in the first cycle after                  hit
-D = 30, no other traffic, eight words at    8 exact     late flag in all 8
-q = −4, six at q = 29 and one each at
-q = 30 and 31, regions opened 8 to 29
-crossings after N + P
-Same at 60 % rate (planted words that       8 exact     late flag in 5
-find their lane busy are not sent)
-==========================================  ==========  ====================
+==========================================  ==========  =========================
+Run (``TB_MATCHER_RUNS``)                   Result      ``hit_done`` after the
+                                                        deadline crossing,
+                                                        mean / max (crossings)
+==========================================  ==========  =========================
+rand_nominal: L = 24, 90 % rate             84 exact    7.2 / 17.3
+rand_l63: L = 63, 90 % rate                 75 exact    13.4 / 30.1
+rand_wrap, rand_wrap_skip: orbit wrap       149 exact   12.4 / 27.8, 14.3 / 30.5
+with and without the skipped stamp
+rand_low: 10 % rate                         80 exact    5.7 / 13.2
+rand_d30_w2047: D = 30, W = 2047            82 exact    15.2 / 43.3
+four_l63: four regions in one crossing,     24 exact    5.7 / 7.1
+two of them opened 18 crossings later,
+L = 63, hits planted at the earliest
+crossings of the window
+four_l63_d30: same with D = 30              24 exact    13.8 / 23.7
+four_stress: same with one region over      24 exact    22.0 / 24.8
+the whole chamber and one over 312 tubes
+wide_overload: random regions, one in 20    84 exact    16.2 / 61.7
+over the whole chamber, 90 % rate
+resets, resets_b: each domain reset alone   66 exact,   no phantom or stale hit
+in mid-traffic, region opened in the first  all pass
+cycle after
+edge_d30: D = 30, no other traffic, eight   8 exact     late flag in all 8
+words at q = −4, six at q = 29 and one
+each at q = 30 and 31, regions opened 8
+to 29 crossings after N + P
+edge_d30_busy: same at 60 % rate (planted   8 exact     late flag in 5
+words that find their lane busy are not
+sent)
+==========================================  ==========  =========================
 
-==========================================  ==================================
-Latency                                     Measured
-==========================================  ==================================
-Word at the matcher input to ``hit_valid``  138 to 352 ns (5.5 to 14.1
-(live read, no region over the whole        crossings)
-chamber)
-Deadline crossing begins at the input to    6.6 mean and 19.1 max at 10 %
-``hit_done``, random regions opened 8 to    rate and L = 63, 9.9 mean and 37.2
-27 crossings after N + P                    max at 90 % rate and L = 24
-                                            (crossings)
-Four regions in one crossing, two opened    13.0 mean, 18.0 max, the history
-18 crossings later, L = 63, 90 % rate       pass of the late pair ends after
-                                            the deadline
-==========================================  ==================================
+The deadline figures count regions that open before their deadline crossing,
+from the moment that crossing begins at the matcher input. Regions opened
+late in their window wait for their history pass, which sets the maximum.
+A live word takes 137 to 310 ns (5.5 to 12.4 crossings) from the matcher
+input to ``hit_valid``. The longest times come from words that wait for the
+merge behind a history pass.
+
+We also copied a narrowed bcid check (blocks pass_block to pass_block + 3
+only) into a build folder and ran four_l63 on it. The testbench failed with
+``FAIL hit count``, so the runs above do check that the coarse check keeps
+every word of the window.
+
+Latency in the top-level testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured the chain in the top-level testbench (``make tb-top``) with the
+matcher's ports and pass state printed from a copy of the testbench top.
+Times are in crossings from the first pretrigger frame start at the pins,
+for the three chambers, before and after the changes of this section
+(three-stage setup pipeline, coarse bcid check of history words, registered
+stamp successor on the lane side).
+
+===========================================  ===============  ===============
+single_region (D = 26, L = 24)               Before           After
+===========================================  ===============  ===============
+Region active in the matcher                 20.6             19.6
+History pass starts                          22.1             21.1
+History pass ends                            33.1 to 34.6     31.1 to 33.1
+Last matched hit                             34.6 to 36.1     33.1 to 36.1
+``hit_done``                                 36.6 to 38.1     34.6 to 36.6
+``rgn_final``                                37.1 to 40.1     38.1 to 39.6
+Segment frames equal to the model            2 of 3           3 of 3
+===========================================  ===============  ===============
+
+===========================================  ===============  ===============
+four_in_one_crossing                         Before           After
+===========================================  ===============  ===============
+Regions active                               20.6, 24.6,      19.6, 23.6,
+                                             29.1, 32.6       28.1, 31.6
+Last history pass ends                       61.6 to 63.1     56.1 to 65.6
+``hit_done`` of the three later regions      63.1 to 64.6     50.6 to 67.6
+Segment frames equal to the model            3 of 12          3 of 12
+===========================================  ===============  ===============
+
+The single-region pass reads 10 or 11 words per lane and moves 14 to 19
+words through the merge in 20 to 24 cycles. With the window of this case
+(bcid 40, W = 1088) 14 to 17 of them are hits of the region, so the merge is
+close to its floor there and the coarse check removes little. In
+four_in_one_crossing the second pass starts at 31 to 34 crossings and
+moves 30 to 45 words through the merge in 36 to 50 cycles. A region that
+opens just after a pass began waits for a third pass, which ends at up to
+65.6 crossings.
+
+Across all tests of ``make tb-top``, on the same tree with only the matcher
+changed, the misses went down as below. All 74 remaining misses are frames
+with quality 6, so those results still come too late.
+
+====================  ===============  ===============
+Test                  Misses before    Misses after
+====================  ===============  ===============
+single_region         1                0
+dead_lane             3                0
+reset_sys             1                0
+reset_proc            1                0
+eth_single_region     1                0
+bad_crc               3                2
+late_hits             3                2
+arrival_orders        10               6
+====================  ===============  ===============
+
+The other tests did not change (four_in_one_crossing 9, back_to_back 20,
+fifth_region 9, max_deadline 3, phase_drift 20, relock 3, and both lane
+resets pass).
 
 Out of context on the LFE5U-85F, speed grade 8, placed and routed with the
 static placer, clk_proc and clk_lane reach the frequencies below (107 MHz and
-160 MHz required). Seed 1 misses on clk_proc. Its critical path runs from the
+160 MHz required). The critical path of seeds 1, 2 and 4 still runs from the
 table EBR output (4.1 ns clock to output) through the flags of an entry that
 lands in the cycle a region becomes active, into the slot's unsync flag.
 
 =========  ===============  ===============
 Seed       clk_proc (MHz)   clk_lane (MHz)
 =========  ===============  ===============
-1          101.9            164.3
-2          110.0            173.9
-3          109.0            171.1
-4          107.2            172.3
+1          115.2            193.9
+2          108.2            178.3
+3          110.4            184.0
+4          106.3            186.4
 =========  ===============  ===============
+
+Seed 4 misses clk_proc by 0.7 MHz on the same path. Before the changes the
+four seeds reached 101.9, 110.0, 109.0 and 107.2 MHz on clk_proc.
 
 Resources of one matcher, from ``synth_ecp5 -nowidelut`` on the unit alone.
 Logic cells count a CCU2C as two.
@@ -328,10 +408,10 @@ Logic cells count a CCU2C as two.
 Resource         Matcher  Of it, one   Three matchers
                           reader
 ===============  =======  ===========  ==============
-LUT4             1628     80           4884
-CCU2C            594      40           1782
-Logic cells      2816     160          8448
-TRELLIS_FF       1995     80           5985
+LUT4             1723     80           5169
+CCU2C            630      45           1890
+Logic cells      2983     170          8949
+TRELLIS_FF       1983     81           5949
 DP16KD           11       0            33
 ===============  =======  ===========  ==============
 
@@ -339,19 +419,33 @@ Limits
 ------
 
 * The unit estimate is 6,000 LUTs for three matchers, and the area target is
-  2,000 logic cells per chamber. The matcher uses 2,816. The largest parts
+  2,000 logic cells per chamber. The matcher uses 2,983. The largest parts
   are the 64 tube-range compares of the readers (80 logic cells per lane,
   640 in all), the eight-to-one merge of 37 bits, the four window filters and
-  the region setup and activation.
+  the region setup and activation. The coarse bcid check adds about 20 logic
+  cells per lane.
 * The merge takes one candidate per cycle for the whole chamber, and time and
   stamp windows are checked after it. A region over most of the chamber at
   the worst chamber rate therefore saturates it, and its results come late
-  (the engine then reports quality 6), but no hit is lost. Most words that
-  pass the merge in a history pass are dropped by the time window (for four
-  regions of 60 tubes, 88 % of them).
-* The live latency above exceeds the three crossings that the latency budget
-  allows for pointer crossing, ring read, compare and merge. A history pass
-  at L = 63 cannot end within six crossings, since it reads 26 words per lane.
+  (the engine then reports quality 6), but no hit is lost. The coarse bcid
+  check keeps history words of other crossings out of the merge, but only
+  where all regions of a pass share a bcid block of four.
+* History passes still run one after another. With four regions in one
+  crossing the regions that open while a pass runs wait for it, and their
+  hits reach the engines up to 40 crossings after the deadline in
+  four_in_one_crossing. Overlapping passes or a wider merge are still the
+  candidates for this.
+* The latency budget allows 3 crossings for the lane receive path and 3 for
+  pointer crossing, ring read, compare and merge. In single_region
+  ``hit_done`` comes 8.6 to 10.6 crossings after the deadline at the pins,
+  because the history pass of a region that opens 19.6 crossings after its
+  frame start reads 37 crossings of ring and passes 14 to 19 words through
+  the merge. The lane receive path alone takes 3.3 to 4.3 crossings, so a
+  region cannot end within 4 crossings of its deadline at the pins, even
+  with no history pass.
+* ``rgn_final`` comes 1.5 to 4.5 crossings after ``hit_done`` in
+  single_region. The loader holds at the window end until ``hit_done``, so
+  the two entries of the late band are loaded only after it.
 * The stamp must advance while the chamber is not synchronized. If it
   stalls, no entry is written, and open regions end only through the
   ``synced`` input.
