@@ -145,8 +145,8 @@ matcher testbenches, which have run but are not yet committed.
    * - R-11
      - serious
      - With four regions in one crossing, regions opened after the first history pass began wait for it, and the chamber's single merge, busy in 46 to 51 of 52 to 54 cycles, delivers their hits up to 58 crossings after the frame start.
-     - None yet. Overlapping passes or a wider merge are the candidates.
-     - Top-level case four_in_one_crossing
+     - Partly fixed: history words get a coarse bcid-block check per lane before the merge, so a pass is bound by the readers rather than the merge where every region of the pass shares one bcid block, and a region becomes active one crossing earlier. Passes still run one after another, so a hit of the last of four regions can reach its engine up to 39.6 crossings after its deadline. Overlapping passes, or letting a region join a running pass, remain the candidates.
+     - Top-level case four_in_one_crossing, matcher testbench run four_l63 (hit_done at most 7.1 crossings after the deadline, was 18.0)
      - open
    * - R-12
      - serious

@@ -174,7 +174,8 @@ delay tap. A processing cycle is half a crossing (80 MHz against 40 MHz).
 
 The chain in between was measured in the top-level testbench, case
 single_region (D = 26, L = 24), in crossings from the pretrigger frame start
-at the pins, for the three chambers of one region:
+at the pins, for the three chambers of one region, with a probe on the
+matcher's and engines' ports:
 
 .. list-table::
    :header-rows: 1
@@ -185,38 +186,39 @@ at the pins, for the three chambers of one region:
    * - Frame received, CRC checked and accepted
      - 11.5
    * - Region opens in the matchers and engines (table, S and U)
-     - 18.5
-   * - History pass of the matchers
-     - 22.5 to 35.0
+     - about 17.7
+   * - History pass of the matchers ends
+     - 31.1 to 33.1
    * - Hit deadline at the pins
      - 26
    * - Last matched hit reaches the engine
-     - 36.0 to 38.5
+     - 33.1 to 36.1
    * - hit_done, the matcher has delivered every used hit
-     - 37.0 to 39.5
+     - 34.6 to 36.6
    * - rgn_final, the late band is over
-     - 40.0 to 42.5
-   * - Engine result (39 to 49 cycles after hit_done)
-     - 58.5 to 61.5
+     - 38.1 to 39.6
+   * - Engine result, 43 cycles after the last hit with no open sign
+     - about 55 to 58
    * - Result in the right lane clock
      - about 1.3 later
    * - Release, 13.5 UI before the bit leaves the pin
      - 62.9
 
-A result therefore has to leave its engine by about 60.2 crossings, and in
-this case one chamber of three missed it by 1.3 crossings and sent quality 6
-(not finished). In the engine's own testbench the last hit to the result
-takes 43 cycles (21.5 crossings) with no open sign and six kept hits, 49 + n
-cycles with one open sign and n kept hits, and 149 cycles (74.5 crossings) in
-the longest case of 16 kept hits and six open signs. With several regions
-open at once the matchers' history passes run one after another through the
-chamber's single merge, which moves one word per cycle, and in the case of
-four regions in one crossing hits reached the engines up to 58 crossings
-after their frame start. The plan assumed 3 crossings for the matcher, 10
-for the opening of a region and 16 for the fit, and neither the matcher's
-merge nor the engine meets that yet. The fixed latency itself holds in every
-case, because the frame always leaves at its release, with quality 6 when the
-result is late.
+A result therefore has to leave its engine by about 60.2 crossings. All
+three chambers of single_region now make it; before the matcher's setup was
+shortened, hit_done came two crossings later and one chamber missed. The
+engine's own testbench measures 43 cycles (21.5 crossings) from the last hit
+to the result with no open sign and six kept hits, 49 + n cycles with one
+open sign and n kept hits, and 149 cycles (74.5 crossings) in the longest
+case of 16 kept hits and six open signs, so regions with several open signs
+still miss. With several regions open at once the matchers' history passes
+run one after another through the chamber's single merge, and in the case
+of four regions in one crossing a hit can still reach its engine up to 39.6
+crossings after its deadline. The plan assumed 3 crossings for the matcher,
+10 for the opening of a region and 16 for the fit, and neither the matcher
+nor the engine meets that yet. The fixed latency itself holds in every
+case, because the frame always leaves at its release, with quality 6 when
+the result is late.
 
 Resets and clock loss
 ---------------------

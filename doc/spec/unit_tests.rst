@@ -587,9 +587,9 @@ tb-eth        35 s    42 frames, 32 replies, every reply and every missing reply
                       as expected, 2 FCS and 6 bad-request events
 tb-regs       1 s     0 errors, PROC_STATUS in 7 cycles, DEADLINE reaches
                       ``clk_proc`` 55 ns after the acknowledge
-tb-matcher    59 s    14 runs, 687 regions with 1696 hits, 679 checked exactly,
-                      three dropped by processing resets, no phantom,
-                      duplicate or missing hit
+tb-matcher    59 s    14 runs, 716 regions with 1736 hits, 708 checked exactly
+                      (commit 7dc7d21), the rest opened near a reset, no
+                      phantom, duplicate or missing hit
 tb-monitors   95 s    552 reads checked, 3200 words per gate
 tb-spy        11 s    9 records and a 300-word raw burst read back with no bad
                       word
