@@ -60,7 +60,10 @@ Outside CI:
 
 ## Status
 
-STATUS_CI_LINE
+Figures below come from the run records and checks named with them. On a
+clean clone of this commit `.ci/run` ends with 15 passed and 2 failed, and
+both failures are listed known misses (the pack check and the top-level
+cases), so CI passes.
 The design is complete at full width: every unit of the statement of work is
 built and simulates under the top-level testbench, but it does not fit the
 device with its twelve engines, so it has not been placed and routed whole.
@@ -75,7 +78,7 @@ device with its twelve engines, so it has not been placed and routed whole.
 | Every port with its pin and I/O standard | 96 ports on 129 pins | `make pincheck` |
 | No unknown on a control output after reset | four-state run clean | `make tb-fourstate` |
 | Ethernet stays up without the bunch clock, relock restores the configuration without register writes | clock and reset testbench | `make tb-clocks` |
-| Line coverage of the RTL under the top-level testbench at least 90% | COVERAGE_LINE | `make tb-coverage` |
+| Line coverage of the RTL under the top-level testbench at least 90% | 96.6% of the lines at commit 521bb52 (target 90%), the flash 40% | `make tb-coverage` |
 | Netlist smoke test | the synthesized netlist sends the same frames as the RTL in single_region (a case that misses on the RTL too, item 3) | `make tb-gate` |
 
 ### Known issues
@@ -83,31 +86,37 @@ device with its twelve engines, so it has not been placed and routed whole.
 These are open, each with its cause. The checks that fail because of them
 are listed in tests/known_misses.txt.
 
-1. The design does not fit. At commit 521bb52 it needs 115,056 logic cells
-   before packing and 125,626 after (150% of 83,640), and twelve engines
+1. The design does not fit. At commit 7dc7d21 it needs 115,479 logic cells
+   before packing and 126,145 after (151% of 83,640), and twelve engines
    take 87,468 of them (runs/2026-12-20-area-cuts.md). Four engine
    architectures over the same arithmetic were built and are bit-exact with
    the model (runs/2026-12-20-engine-area.md and the area-cut record). The
    third, in rtl/, takes 7,289 cells per engine after this round's cut; the
    fourth halves the fit's area (4,856 cells) at twice its latency, and with
    the latency partly bought back it takes 5,359 cells and is 10 to 63
-   cycles slower than the third, which halves the frames that finish in the
-   top-level cases (23 of 135 good against 48). The statement of work
-   estimates 2,600 per engine. A fit needs an engine near 3,500 cells at the
-   third architecture's latency and the other units near their estimates.
+   cycles slower than the third, which halved the frames that finish in the
+   top-level cases (23 of 135 good against 48 at commit 521bb52). The
+   statement of work estimates 2,600 per engine. A fit needs an engine near
+   3,500 cells at the third architecture's latency and the other units near
+   their estimates.
 2. Without a fit the design has not been placed and routed whole, so no
    full-size timing, hold report, seed sweep or bitstream exists. The run
    without the engines (runs/pnr-b69a633-seed1) met every clock on one seed,
    clk_sys by 1%, and the hold check on the same netlist passed with a worst
    slack of 0.347 ns.
-3. Most top-level cases miss. Every frame leaves on time, but many segments
-   carry quality 6 (not finished) where the model has a fit (48 of 135
-   frames good at commit 521bb52). In the single-region case the result must
-   leave its engine by about 60.2 crossings after the frame start, and the
-   engine needs 43 cycles after the last hit with no open sign, up to 149
-   with six. MATCHER_LATENCY_LINE
+3. Nine of the sixteen top-level tests miss (7 pass at commit 7dc7d21,
+   61 of 135 frames good). Every frame leaves on time, and every miss is a
+   segment with quality 6 (not finished) where the model has a fit. A result
+   must leave its engine by about 60.2 crossings after the frame start; the
+   matcher's hit_done comes at 34.6 to 36.6 in single_region, and the engine
+   needs 43 cycles (21.5 crossings) after the last hit with no open sign,
+   49 + n with one and up to 149 with six, so regions with open signs miss.
+   With several regions open, the matchers' history passes still run one
+   after another (review finding R-11), and a hit of the last of four
+   regions in one crossing can reach its engine 39.6 crossings after its
+   deadline.
 4. Units above the statement of work's estimates, in logic cells at commit
-   521bb52: the lane receivers 6,429 (estimate 6,000), the matchers 8,652
+   7dc7d21: the lane receivers 6,429 (estimate 6,000), the matchers 9,075
    (6,000), the trigger unit with its lanes and encoders 3,589 (2,300), the
    monitors 2,126 (1,650 with the spectra), Ethernet, registers, SDRAM and
    spy 6,656 (6,000).
