@@ -100,10 +100,14 @@ are listed in tests/known_misses.txt.
    3,500 cells at the third architecture's latency and the other units near
    their estimates.
 2. Without a fit the design has not been placed and routed whole, so no
-   full-size timing, hold report, seed sweep or bitstream exists. The run
-   without the engines (runs/pnr-b69a633-seed1) met every clock on one seed,
-   clk_sys by 1%, and the hold check on the same netlist passed with a worst
-   slack of 0.347 ns.
+   full-size timing, hold report, seed sweep or bitstream exists. The place
+   and route without the engines at commit d33a029
+   (runs/pnr-d33a029-no-engines) fails clk_proc at 71.2 and 76.7 MHz on
+   seeds 1 and 2, in the matchers' merge, whose round-robin pick and word
+   select lost a register stage in this round's area cut; clk_lane_left
+   misses by 0.4% on seed 1 (one reset copy for the whole left lane domain)
+   and clk_sys by 1.4% on seed 2. The hold check passed on both seeds with
+   a worst slack of 0.347 ns.
 3. Nine of the sixteen top-level tests miss (7 pass at commit 7dc7d21,
    61 of 135 frames good). Every frame leaves on time, and every miss is a
    segment with quality 6 (not finished) where the model has a fit. A result
