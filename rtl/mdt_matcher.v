@@ -317,12 +317,16 @@ reg  [3:0]  flag_err;
 reg  [3:0]  flag_unsync;
 
 reg  [9:0]  ld_asked;
+reg  [9:0]  ld_up;            // ld_asked + 1
+reg  [9:0]  ld_back2;         // ld_asked - 2
+reg  [9:0]  ld_gray;
 reg         ld_land;
 reg  [9:0]  c_live;
 reg  [11:0] s_live;
 reg  [71:0] limit;
 reg         base_ok;
-reg  [6:0]  valid_age;
+reg  [6:0]  valid_age;        // saturates at AGE_MAX
+reg  [9:0]  oldest;           // c_live - valid_age
 reg  [6:0]  err_age;
 reg  [6:0]  unsync_age;
 
@@ -347,13 +351,13 @@ wire        pass_go   = pass_take != 4'd0;
 // registered (far_behind), one cycle late, because the Gray decode and the
 // subtraction would otherwise sit in front of the read enable. The late
 // window ends two entries after the window, so ld_asked - 2 is compared
-// with c_end.
+// with c_end. ld_asked - 2, ld_asked + 1 and the Gray code of ld_asked are
+// kept in registers of their own to keep adders out of the read enable and
+// the table address.
 /* verilator lint_off UNUSEDSIGNAL */
 wire [9:0] ld_ahead = pub_bin - ld_asked;
 /* verilator lint_on UNUSEDSIGNAL */
-wire [9:0] ld_gray  = ld_asked ^ (ld_asked >> 1);
 reg        far_behind;
-wire [9:0] ld_back2 = ld_asked - 10'd2;
 reg freeze;
 integer s1;
 always @* begin
@@ -372,7 +376,7 @@ end
 // table entry in place.
 wire ld_read = (ld_gray != pub_s2) & ~freeze & ~start_req;     // compared in Gray code
 assign tab_re   = ld_read | start_req;
-assign tab_raddr = start_req ? hist_first[6:0] : ld_asked[6:0] + 7'd1;
+assign tab_raddr = start_req ? hist_first[6:0] : ld_up[6:0];
 
 wire        e_brk    = tab_rdata[86];
 wire        e_unsync = tab_rdata[85] | e_brk;
@@ -384,6 +388,9 @@ wire [9:0]  c_prev   = c_live - 10'd1;     // e_c - 2, for the late window end
 always @(posedge clk_proc or posedge prst) begin
     if (prst) begin
         ld_asked   <= 10'd0;
+        ld_up      <= 10'd1;
+        ld_back2   <= 10'h3fe;
+        ld_gray    <= 10'd0;
         far_behind <= 1'b0;
         ld_land    <= 1'b0;
         c_live     <= 10'd0;
@@ -391,19 +398,25 @@ always @(posedge clk_proc or posedge prst) begin
         limit      <= {8{RING_FIRST}};
         base_ok    <= 1'b0;
         valid_age  <= 7'd0;
+        oldest     <= 10'd0;
         err_age    <= 7'd127;
         unsync_age <= 7'd127;
     end else begin
         ld_land    <= ld_read;
         far_behind <= ld_ahead[9:4] != 6'd0;
-        if (ld_read)
-            ld_asked <= ld_asked + 10'd1;
+        if (ld_read) begin
+            ld_asked <= ld_up;
+            ld_up    <= ld_up + 10'd1;
+            ld_back2 <= ld_back2 + 10'd1;
+            ld_gray  <= ld_up ^ (ld_up >> 1);
+        end
         if (ld_land) begin
             c_live     <= e_c;
             s_live     <= e_stamp;
             limit      <= tab_rdata[71:0];
             base_ok    <= 1'b1;
-            valid_age  <= e_brk ? 7'd0 : valid_age + {6'd0, valid_age != 7'd127};
+            valid_age  <= e_brk ? 7'd0 : valid_age + {6'd0, valid_age != AGE_MAX};
+            oldest     <= e_brk ? e_c : oldest + {9'd0, valid_age == AGE_MAX};
             err_age    <= e_err ? 7'd0 : err_age + {6'd0, err_age != 7'd127};
             unsync_age <= e_unsync ? 7'd0 : unsync_age + {6'd0, unsync_age != 7'd127};
         end
@@ -472,9 +485,8 @@ end
 // activation
 wire [9:0] act_age   = c_live - o3_cs;
 wire       act_past  = (act_age != 10'd0) & ~act_age[9];
-wire [6:0] max_age   = above12({5'd0, valid_age}, {5'd0, AGE_MAX}) ? AGE_MAX : valid_age;
-wire       act_clip  = act_age > {3'd0, max_age};
-wire [9:0] act_seff  = act_clip ? c_live - {3'd0, max_age} : o3_cs;
+wire       act_clip  = act_age > {3'd0, valid_age};
+wire [9:0] act_seff  = act_clip ? oldest : o3_cs;
 wire [6:0] act_brel  = act_age[9] ? 7'd0 : (act_age[8:7] != 2'd0) ? 7'd127 : act_age[6:0];
 
 // Only the sign of these modular differences is used.
@@ -493,13 +505,12 @@ wire       act_shut  = ~act_late0[9] & (act_late0[8:1] != 8'd0);
 
 wire       act_ok    = o3_base & base_ok & ~o3_far & ~lane_down & synced_p;
 wire       act_hist  = act_ok & act_past;
-wire       act_err   = (act_past & (err_age != 7'd127) & ({3'd0, err_age} < act_age) &
-                        (act_open0 | ({3'd0, err_age} >= act_late0))) |
-                       (ld_land & ~act_age[9] & act_open0 & e_err);
+wire       act_err   = act_past & (err_age != 7'd127) & ({3'd0, err_age} < act_age) &
+                       (act_open0 | ({3'd0, err_age} >= act_late0));
 wire       act_unsync = ~o3_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) |
                         (act_past & (unsync_age != 7'd127) & ({3'd0, unsync_age} < act_age) &
-                         (act_open0 | ({3'd0, unsync_age} >= act_late0))) |
-                        (ld_land & ~act_age[9] & act_open0 & e_unsync);
+                         (act_open0 | ({3'd0, unsync_age} >= act_late0)));
+wire       act_entry = ld_land & ~act_age[9] & act_open0;
 wire [3:0] act_pulse = o3_v ? (4'b0001 << o3_slot) : 4'b0000;
 
 // ---------------------------------------------------------------------------
@@ -559,12 +570,10 @@ endgenerate
 
 reg  [2:0]  rr_last;          // last winner
 reg  [7:0]  req;
+reg  [7:0]  m_one;
 reg  [3:0]  m_pend;
-reg  [2:0]  m_lane;
-reg         m_hist;
-reg  [35:0] m_word;
-reg  [36:0] pick_word;
 reg  [3:0]  pick_pend;
+reg  [36:0] m_pick;
 
 // round robin, the last winner has the lowest priority
 wire [7:0] rr_above = 8'hfe << rr_last;
@@ -576,18 +585,26 @@ wire [2:0] pick_lane = {pick_one[7] | pick_one[6] | pick_one[5] | pick_one[4],
                         pick_one[7] | pick_one[6] | pick_one[3] | pick_one[2],
                         pick_one[7] | pick_one[5] | pick_one[3] | pick_one[1]};
 
+// The pick is registered (m_one) and the word is selected one cycle after
+// the take, straight into the first filter stage. The reader loads its next
+// word only in that cycle, so its output register still holds the taken
+// word. This keeps the 37-bit select off the arbiter path without adding a
+// cycle.
 integer l3;
 always @* begin
     for (l3 = 0; l3 < 8; l3 = l3 + 1)
         req[l3] = out_pend[4*l3 +: 4] != 4'd0;
     out_take  = pick_one;
-    pick_word = 37'd0;
     pick_pend = 4'd0;
+    m_pick    = 37'd0;
     for (l3 = 0; l3 < 8; l3 = l3 + 1) begin
-        pick_word = pick_word | ({37{out_take[l3]}} & {out_hist[l3], out_word[36*l3 +: 36]});
         pick_pend = pick_pend | ({4{out_take[l3]}} & out_pend[4*l3 +: 4]);
+        m_pick    = m_pick | ({37{m_one[l3]}} & {out_hist[l3], out_word[36*l3 +: 36]});
     end
 end
+
+wire        m_hist = m_pick[36];
+wire [35:0] m_word = m_pick[35:0];
 
 // filter stage 1: crossing offset e = bcid - N with the orbit wrap folded
 // in, and the window position u of the arrival tag
@@ -618,10 +635,8 @@ integer s3;
 always @(posedge clk_proc or posedge prst) begin
     if (prst) begin
         rr_last  <= 3'd7;
+        m_one    <= 8'd0;
         m_pend   <= 4'd0;
-        m_lane   <= 3'd0;
-        m_hist   <= 1'b0;
-        m_word   <= 36'd0;
         f1_valid  <= 4'd0;
         f1_lane   <= 3'd0;
         f1_beyond <= 4'd0;
@@ -639,13 +654,11 @@ always @(posedge clk_proc or posedge prst) begin
     end else begin
         if (req != 8'd0)
             rr_last <= pick_lane;
+        m_one  <= pick_one;
         m_pend <= pick_pend;
-        m_lane <= pick_lane;
-        m_hist <= pick_word[36];
-        m_word <= pick_word[35:0];
 
         f1_valid <= m_pend;
-        f1_lane  <= m_lane;
+        f1_lane  <= rr_last;
         f1_sact  <= slot_act;
         f1_tube  <= m_word[25:17];
         f1_fine  <= m_word[4:0];
@@ -733,6 +746,34 @@ always @* begin
     end
 end
 
+// Entry flags of the table reach flag_err and flag_unsync through one gate.
+// The table EBR has a 4.1 ns clock to output, so everything else is
+// prepared beside it (keep and take terms).
+reg [3:0] err_keep;
+reg [3:0] unsync_keep;
+reg [3:0] err_take;
+reg [3:0] unsync_take;
+integer s11;
+always @* begin
+    for (s11 = 0; s11 < 4; s11 = s11 + 1) begin
+        err_keep[s11]    = flag_err[s11];
+        unsync_keep[s11] = flag_unsync[s11];
+        err_take[s11]    = 1'b0;
+        unsync_take[s11] = 1'b0;
+        if (act_pulse[s11]) begin
+            err_keep[s11]    = act_err;
+            unsync_keep[s11] = act_unsync & ~o3_far;
+            err_take[s11]    = act_entry;
+            unsync_take[s11] = act_entry & ~o3_far;
+        end else if (state[s11] != ST_IDLE) begin
+            err_take[s11]    = ld_land & (state[s11] == ST_COLLECT) & ~end_seen[s11] & win_open[s11];
+            unsync_take[s11] = err_take[s11];
+            if (!err_take[s11] && (lane_down || !synced_p))
+                unsync_keep[s11] = 1'b1;
+        end
+    end
+end
+
 wire       all_caught = &caught;
 wire       ld_idle    = ~ld_land & ~ld_read;
 wire [3:0] open_now   = (rgn_open & ~rst_proc) ? (4'b0001 << rgn_slot) : 4'b0000;
@@ -786,6 +827,9 @@ always @(posedge clk_proc or posedge rst_proc) begin
         end
 
         for (s7 = 0; s7 < 4; s7 = s7 + 1) begin
+            flag_err[s7]    <= err_keep[s7] | (err_take[s7] & e_err);
+            flag_unsync[s7] <= unsync_keep[s7] | (unsync_take[s7] & e_unsync);
+
             if (open_now[s7]) begin
                 n_bcid[s7]         <= rgn_bcid;
                 tube_lo[9*s7 +: 9] <= rgn_tube_lo;
@@ -804,13 +848,10 @@ always @(posedge clk_proc or posedge rst_proc) begin
                 end_seen[s7]    <= act_end;
                 late_seen[s7]   <= act_lend;
                 flag_late[s7]   <= 1'b0;
-                flag_err[s7]    <= act_err;
-                flag_unsync[s7] <= act_unsync & ~o3_far;
                 hist_wait[s7]   <= act_hist;
             end else if (state[s7] != ST_IDLE) begin
                 if (lane_down | ~synced_p) begin
                     force_end[s7]   <= 1'b1;
-                    flag_unsync[s7] <= 1'b1;
                     hist_wait[s7]   <= 1'b0;
                 end
 
@@ -823,10 +864,7 @@ always @(posedge clk_proc or posedge rst_proc) begin
 
                 // entry flags inside the window
                 if (ld_land && state[s7] == ST_COLLECT && !end_seen[s7]) begin
-                    if (win_open[s7]) begin
-                        flag_err[s7]    <= flag_err[s7] | e_err;
-                        flag_unsync[s7] <= flag_unsync[s7] | e_unsync;
-                    end else if (e_c == c_s[s7])
+                    if (!win_open[s7] && e_c == c_s[s7])
                         win_open[s7] <= 1'b1;
                 end
 

@@ -145,10 +145,18 @@ always @*
 // keep them out of the merge here. The regions of a filtered pass share
 // their bcid block (bcid / 4), and blocks pass_block to pass_block + 31 hold
 // every bcid from N to N + 124, which covers d < 2048 with room to spare.
-/* verilator lint_off UNUSEDSIGNAL */
-wire [9:0] block_diff = word_bcid[11:2] - pass_block;
-/* verilator lint_on UNUSEDSIGNAL */
-wire       block_ok   = ~pass_filt | ~s1_hist | (block_diff[9:5] == 5'd0);
+// The test (word block - pass_block) mod 1024 < 32 is split at bit 5 into
+// two 5-bit equalities and one 5-bit compare, which keeps a 10-bit
+// subtraction off the ring output. The three parts are kept apart (keep) so
+// that only a 3-input select follows the compare chain.
+wire [4:0] word_hi    = word_bcid[11:7];
+wire [4:0] word_lo    = word_bcid[6:2];
+wire [4:0] pass_hi1   = pass_block[9:5] + 5'd1;
+wire       block_use  = pass_filt & s1_hist;
+(* keep *) wire block_ge  = word_lo >= pass_block[4:0];
+(* keep *) wire block_eq  = ~block_use | (word_hi == pass_block[9:5]);
+(* keep *) wire block_eq1 = ~block_use | (word_hi == pass_hi1);
+wire       block_ok   = block_ge ? block_eq : block_eq1;
 
 // The two checks are registered apart and combined behind the register,
 // which keeps the ring output to a single compare before a flop.

@@ -118,8 +118,10 @@ bcid / 4 lies between N / 4 and N / 4 + 31, which holds every bcid from N
 to N + 124. A word of the window has d < 2048, so bcid − N ≤ 63, and no
 window of a block up to 858 reaches past bcid 3563, so the check never drops
 a word that the filter would take. Otherwise every history word passes, as
-before. The two checks are registered apart in the output register and
-combined behind it. A pass counts as running until its last word has had
+before. The bcid test is split at bit 5 of the block into two 5-bit
+equalities and one 5-bit compare, so no 10-bit subtraction follows the ring
+output. The tube and bcid checks are registered apart in the output register
+and combined behind it. A pass counts as running until its last word has had
 this check, so the next pass cannot change the block under it.
 
 A history pass serves every region that asked for one before it began. It
@@ -149,12 +151,17 @@ Merge and window filter
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 One round-robin merge takes one word per cycle from the eight output
-registers, together with the slots it matched by tube. A filter per slot then
-applies the time, stamp and live/history rules, and the hit leaves on
-``hit_valid``, ``hit_tube`` and ``hit_d`` three cycles after the merge. A word
-that matches several regions reaches all of them in the same cycle. The live
-boundary is kept per slot as B − C\ :sub:`s`, clamped to 0 to 127, so the
-live/history rule is a 7-bit comparison with the window position of the tag.
+registers, together with the slots it matched by tube. The arbiter registers
+its one-hot pick, and the word is selected from the winning reader in the
+next cycle, straight into the first filter stage. A reader loads its next
+word only in the cycle after the take, so its output register still holds
+the taken word then. This keeps the 37-bit word select off the arbiter path
+without adding a cycle. A filter per slot then applies the time, stamp and
+live/history rules, and the hit leaves on ``hit_valid``, ``hit_tube`` and
+``hit_d`` three cycles after the take. A word that matches several regions
+reaches all of them in the same cycle. The live boundary is kept per slot as
+B − C\ :sub:`s`, clamped to 0 to 127, so the live/history rule is a 7-bit
+comparison with the window position of the tag.
 
 Completion
 ~~~~~~~~~~
@@ -384,22 +391,56 @@ fifth_region 9, max_deadline 3, phase_drift 20, relock 3, and both lane
 resets pass).
 
 Out of context on the LFE5U-85F, speed grade 8, placed and routed with the
-static placer, clk_proc and clk_lane reach the frequencies below (107 MHz and
-160 MHz required). The critical path of seeds 1, 2 and 4 still runs from the
-table EBR output (4.1 ns clock to output) through the flags of an entry that
-lands in the cycle a region becomes active, into the slot's unsync flag.
+static placer at a 107 MHz target, clk_proc and clk_lane reach the
+frequencies below (107 MHz and 160 MHz required). Before these changes the
+four seeds reached 115.2, 108.2, 110.4 and 106.3 MHz on clk_proc (seeds 1
+and 2 were run again and gave the same figures).
 
 =========  ===============  ===============
 Seed       clk_proc (MHz)   clk_lane (MHz)
 =========  ===============  ===============
-1          115.2            193.9
-2          108.2            178.3
-3          110.4            184.0
-4          106.3            186.4
+1          110.9            181.4
+2          111.0            188.8
+3          114.3            179.6
+4          114.7            174.1
 =========  ===============  ===============
 
-Seed 4 misses clk_proc by 0.7 MHz on the same path. Before the changes the
-four seeds reached 101.9, 110.0, 109.0 and 107.2 MHz on clk_proc.
+In a place and route of the whole design, with the engines synthesized
+empty, clk_proc failed at 71.2 and 76.7 MHz (seeds 1 and 2) on the merge of
+chamber 0. The path ran from the reader's bcid check register through the
+round-robin pick into the 37-bit word select, with two nets of about 4 ns
+(the pick drove its reader and all 37 select gates). We changed four things
+to shorten the paths of the matcher:
+
+* The arbiter registers its pick, and the word select follows that
+  register (see Merge and window filter). Latency and throughput are
+  unchanged.
+* The bcid check of the readers is split at bit 5 of the block, which
+  removes a 10-bit subtraction behind the ring EBR (4.1 ns clock to output).
+* The entry flags of the table reach ``flag_err`` and ``flag_unsync``
+  through one gate. Everything else in those flags is prepared beside the
+  table read.
+* ld_asked + 1, ld_asked − 2 and the Gray code of ld_asked have their own
+  registers, and the valid age saturates at 100 with its oldest crossing
+  kept in a register, which removes adders from the loader's read enable and
+  from the activation.
+
+None of these changes moves a hit or a flag by a cycle. The logs of all 14
+unit testbench runs are byte for byte the same as before, and so are the 209
+frame lines of ``make tb-top`` (7 passed, 9 failed, as before). A first try
+that selected the word into an extra merge register, one cycle later, missed
+six more frames in tb-top (one in late_hits, one in dead_lane, four in
+arrival_orders) because their results came too late, so the select now feeds
+the filter directly.
+
+The unit now passes 107 MHz on every seed above but stays short of 125 MHz.
+The remaining critical paths start at a ring EBR output (tube and bcid
+checks into the reader's output register) or run through the activation
+(window start against the oldest usable entry into the history pass
+request). Both need a pipeline stage to go further. A ring EBR output
+register would add a stage to the reader, whose pipeline stalls as a whole,
+and we have not tried it. The whole design has not been placed again with
+these changes.
 
 Resources of one matcher, from ``synth_ecp5 -nowidelut`` on the unit alone.
 Logic cells count a CCU2C as two.
@@ -408,10 +449,10 @@ Logic cells count a CCU2C as two.
 Resource         Matcher  Of it, one   Three matchers
                           reader
 ===============  =======  ===========  ==============
-LUT4             1723     80           5169
-CCU2C            630      45           1890
-Logic cells      2983     170          8949
-TRELLIS_FF       1983     81           5949
+LUT4             1849     84           5547
+CCU2C            609      45           1827
+Logic cells      3067     174          9201
+TRELLIS_FF       1990     81           5970
 DP16KD           11       0            33
 ===============  =======  ===========  ==============
 
@@ -419,7 +460,7 @@ Limits
 ------
 
 * The unit estimate is 6,000 LUTs for three matchers, and the area target is
-  2,000 logic cells per chamber. The matcher uses 2,983. The largest parts
+  2,000 logic cells per chamber. The matcher uses 3,067. The largest parts
   are the 64 tube-range compares of the readers (80 logic cells per lane,
   640 in all), the eight-to-one merge of 37 bits, the four window filters and
   the region setup and activation. The coarse bcid check adds about 20 logic
