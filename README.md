@@ -61,9 +61,11 @@ Outside CI:
 ## Status
 
 Figures below come from the run records and checks named with them. On a
-clean clone of this commit `.ci/run` ends with 15 passed and 2 failed, and
-both failures are listed known misses (the pack check and the top-level
-cases), so CI passes.
+clean clone of commit bdd1527, with an empty HOME, `.ci/run` ended with 15
+passed and 2 failed after about 29 minutes on a machine shared with other
+runs, and both failures are listed known misses (the pack check and the
+top-level cases), so CI passes. Later commits change only documents and run
+records.
 The design is complete at full width: every unit of the statement of work is
 built and simulates under the top-level testbench, but it does not fit the
 device with its twelve engines, so it has not been placed and routed whole.
@@ -86,8 +88,8 @@ device with its twelve engines, so it has not been placed and routed whole.
 These are open, each with its cause. The checks that fail because of them
 are listed in tests/known_misses.txt.
 
-1. The design does not fit. At commit 7dc7d21 it needs 115,479 logic cells
-   before packing and 126,145 after (151% of 83,640), and twelve engines
+1. The design does not fit. At commit bdd1527 it needs 115,767 logic cells
+   before packing and 126,517 after (151% of 83,640), and twelve engines
    take 87,468 of them (runs/2026-12-20-area-cuts.md). Four engine
    architectures over the same arithmetic were built and are bit-exact with
    the model (runs/2026-12-20-engine-area.md and the area-cut record). The
@@ -100,15 +102,13 @@ are listed in tests/known_misses.txt.
    3,500 cells at the third architecture's latency and the other units near
    their estimates.
 2. Without a fit the design has not been placed and routed whole, so no
-   full-size timing, hold report, seed sweep or bitstream exists. The place
-   and route without the engines at commit d33a029
-   (runs/pnr-d33a029-no-engines) fails clk_proc at 71.2 and 76.7 MHz on
-   seeds 1 and 2, in the matchers' merge, whose round-robin pick and word
-   select lost a register stage in this round's area cut; clk_lane_left
-   misses by 0.4% on seed 1 (one reset copy for the whole left lane domain)
-   and clk_sys by 1.4% on seed 2. The hold check passed on both seeds with
-   a worst slack of 0.347 ns.
-3. Nine of the sixteen top-level tests miss (7 pass at commit 7dc7d21,
+   full-size timing, hold report, seed sweep or bitstream exists. Without
+   the engines, commit bdd1527 meets every clock on seed 1 and misses
+   clk_lane_left by 1.3% on seed 2, on the single reset copy of the left
+   lane domain (runs/pnr-bdd1527-no-engines); the hold check passed on both
+   seeds with a worst slack of 0.347 ns. At d33a029 clk_proc had failed in
+   the matchers' merge (runs/pnr-d33a029-no-engines), which is now fixed.
+3. Nine of the sixteen top-level tests miss (7 pass at commit bdd1527,
    61 of 135 frames good). Every frame leaves on time, and every miss is a
    segment with quality 6 (not finished) where the model has a fit. A result
    must leave its engine by about 60.2 crossings after the frame start; the
@@ -120,7 +120,7 @@ are listed in tests/known_misses.txt.
    regions in one crossing can reach its engine 39.6 crossings after its
    deadline.
 4. Units above the statement of work's estimates, in logic cells at commit
-   7dc7d21: the lane receivers 6,429 (estimate 6,000), the matchers 9,075
+   bdd1527: the lane receivers 6,429 (estimate 6,000), the matchers 9,363
    (6,000), the trigger unit with its lanes and encoders 3,589 (2,300), the
    monitors 2,126 (1,650 with the spectra), Ethernet, registers, SDRAM and
    spy 6,656 (6,000).
