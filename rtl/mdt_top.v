@@ -105,23 +105,25 @@ module mdt_top (
     // A single rst_lane_left flop spent 5.9 ns of the 8.3 ns lane cycle in
     // routing to the far lanes. Every unit therefore takes its own registered
     // copy of the bunch resets (one per chamber for the receivers, matchers
-    // and engines), so all of them leave reset in the same cycle.
+    // and engines, the receivers' and matchers' apart), so all of them leave
+    // reset in the same cycle.
     localparam PROC_TRIGGER = 3;
     localparam PROC_REGS = 4;
     localparam PROC_MONITOR = 5;
     localparam PROC_SPY = 6;
     localparam LANE_MONITOR = 3;
     localparam LANE_SPY = 4;
+    localparam LANE_MATCHER = 5;
     localparam RIGHT_TRIGGER = 0;
     localparam RIGHT_MONITOR = 1;
 
-    wire [4:0] rst_lane_copy;
+    wire [7:0] rst_lane_copy;
     wire [6:0] rst_proc_copy;
     wire [1:0] rst_right_copy;
 
     genvar r;
     generate
-        for (r = 0; r < 5; r = r + 1) begin : lane_copy
+        for (r = 0; r < 8; r = r + 1) begin : lane_copy
             mdt_reset_copy copy (.clk(clk_lane_left), .rst_async(bunch_hold), .rst_sync(rst_lane_left),
                                  .rst_out(rst_lane_copy[r]));
         end
@@ -224,7 +226,7 @@ module mdt_top (
 
             mdt_matcher matcher (
                 .clk_lane(clk_lane_left),
-                .rst_lane(rst_lane_copy[c]),
+                .rst_lane(rst_lane_copy[LANE_MATCHER + c]),
                 .chr_tick(chr_tick),
                 .word_valid(word_valid),
                 .word_data(word_data),
