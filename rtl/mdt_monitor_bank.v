@@ -22,6 +22,17 @@ module mdt_monitor_bank #(
 
     localparam [ADDR_BITS-1:0] LAST = COUNT - 1;
 
+    // Address above the last counter, as gates rather than a carry chain
+    function above_last;
+        input [ADDR_BITS-1:0] address;
+        integer i;
+        begin
+            above_last = 1'b0;
+            for (i = 0; i < ADDR_BITS; i = i + 1)
+                above_last = LAST[i] ? (address[i] & above_last) : (address[i] | above_last);
+        end
+    endfunction
+
     reg                   clearing;
     reg                   host_wait;
     reg [1:0]             drain;
@@ -156,7 +167,7 @@ module mdt_monitor_bank #(
             stage1_valid <= take;
             stage1_fresh <= take && clearing;
             stage1_host <= host_go;
-            stage1_zero <= host_go && host_addr > LAST;
+            stage1_zero <= host_go && above_last(host_addr);
             ready <= !clearing && !stage1_fresh && !stage2_fresh && !stage3_fresh;
 
             // A read waits until the last visit has been written back

@@ -1,9 +1,9 @@
 // Spy capture into SDRAM and its readout.
-// Record capture queues the region opens, the matched hits of each chamber and the
-// engine results in clk_proc, sends them through a dual-clock FIFO, and builds one
-// 128-word record per region in SDRAM from clk_sys. Raw capture packs three characters
-// of one lane per word in the left lane clock and streams them through a second FIFO.
-// Nothing here ever holds up the trigger path: a full queue stops the capture instead.
+// Record capture writes one FIFO row per clk_proc cycle with the region open or an
+// engine result and the matched words of all three chambers, and builds one 128-word
+// record per region in SDRAM from clk_sys. Raw capture packs three characters of one
+// lane per word in the left lane clock and streams them through a second FIFO.
+// Nothing here ever holds up the trigger path. A full FIFO stops the capture instead.
 module mdt_spy (
     // control slave of mdt_regs, clk_sys, word address 0x02000 + spy_addr
     input  wire           clk_sys,
@@ -100,215 +100,78 @@ module mdt_spy (
 
     wire capture = records_enable_sync[1];
 
-    // Per chamber queues of 16 entries, a tag and 32 bits: hits (tag 0) with the slot mask,
-    // tube and d of the lowest slot, and results in two halves (tags 2 and 3). Results
-    // share the queue with the hits so they never overtake the hits of their region.
-    reg  [4:0]  queue_write [0:2];
-    reg  [4:0]  queue_read [0:2];
-    reg  [2:0]  hit_arrive;
-    reg  [89:0] hit_word;
-    integer c, s;
+    // Rows
+    // A row holds what one clk_proc cycle brings: for each chamber the slot mask of its
+    // matched word with the tube and d of the lowest slot, and in its side field either
+    // the region open or one engine result.
+    wire [89:0] chamber_fields;
 
-    // The lowest slot of each chamber picks the tube and d
-    reg  [1:0]  hit_pick;
-
-    always @(*) begin
-        hit_arrive = 0;
-        hit_word = 0;
-        for (c = 0; c < 3; c = c + 1) begin
-            hit_arrive[c] = |hit_valid[4*c +: 4];
-            hit_pick = hit_valid[4*c] ? 2'd0 : hit_valid[4*c + 1] ? 2'd1 : hit_valid[4*c + 2] ? 2'd2 : 2'd3;
-            hit_word[30*c + 26 +: 4] = hit_valid[4*c +: 4];
-            case (hit_pick)
-                2'd0: hit_word[30*c +: 26] = {hit_tube[36*c +: 9], hit_d[68*c +: 17]};
-                2'd1: hit_word[30*c +: 26] = {hit_tube[36*c + 9 +: 9], hit_d[68*c + 17 +: 17]};
-                2'd2: hit_word[30*c +: 26] = {hit_tube[36*c + 18 +: 9], hit_d[68*c + 34 +: 17]};
-                default: hit_word[30*c +: 26] = {hit_tube[36*c + 27 +: 9], hit_d[68*c + 51 +: 17]};
-            endcase
-        end
-    end
-
-    // Holders for region opens and for one result per chamber
-    reg         open_held;
-    reg  [29:0] open_word;
-    reg  [2:0]  result_held;
-    reg  [2:0]  result_half;
-    reg  [137:0] result_word;       // per chamber: slot, intercept, slope, chi2, hits, quality
-    reg  [2:0]  result_arrive;
-    reg  [137:0] result_in;
-
-    // Results are combined with AND-OR. Two results of one chamber in one cycle give a
-    // mixed word, which is never queued because the capture overflows in that cycle.
-    always @(*) begin
-        result_arrive = 0;
-        result_in = 0;
-        for (c = 0; c < 3; c = c + 1)
-            for (s = 0; s < 4; s = s + 1)
-                if (res_valid[4*c + s]) begin
-                    result_arrive[c] = 1'b1;
-                    result_in[46*c +: 46] = result_in[46*c +: 46] |
-                                            {s[1:0], res_intercept[16*(4*c + s) +: 16], res_slope[12*(4*c + s) +: 12],
-                                             res_chi2[8*(4*c + s) +: 8], res_hits[5*(4*c + s) +: 5],
-                                             res_quality[3*(4*c + s) +: 3]};
-                end
-    end
-
-    // Two results of one chamber in one cycle cannot both be held
-    reg  [2:0] result_clash;
-
-    always @(*)
-        for (c = 0; c < 3; c = c + 1)
-            result_clash[c] = (res_valid[4*c +: 4] & (res_valid[4*c +: 4] - 1'b1)) != 0;
-
-    // FIFO entries: kind (0 hit, 1 open, 2 and 3 result halves), chamber or slot, 32 bits
-    wire        records_full;
-    reg         records_write;
-    reg  [35:0] records_entry;
-    reg         records_overflow;
-    reg  [1:0]  turn;
-    reg  [14:0] queue_level;            // registered, so the choice below starts from flip-flops
-    integer q;
-
-    // A held result goes into its queue in cycles without a hit of that chamber
-    reg  [2:0]   queue_push;
-    reg  [101:0] queue_word;
-
-    always @(*)
-        for (c = 0; c < 3; c = c + 1) begin
-            queue_push[c] = hit_arrive[c] || result_held[c];
-            if (hit_arrive[c])
-                queue_word[34*c +: 34] = {2'd0, 2'd0, hit_word[30*c +: 30]};
-            else if (!result_half[c])
-                queue_word[34*c +: 34] = {2'd2, result_word[46*c + 44 +: 2], 2'd0, result_word[46*c + 16 +: 28]};
-            else
-                queue_word[34*c +: 34] = {2'd3, result_word[46*c + 44 +: 2], 14'd0, result_word[46*c +: 16]};
-        end
-
-    // One LUT RAM per chamber
-    wire [101:0] queue_head;
     genvar g;
     generate
-        for (g = 0; g < 3; g = g + 1) begin : chamber_queue
-            reg [33:0] words [0:15];
-            always @(posedge clk_proc)
-                if (capture && !records_overflow && queue_push[g])
-                    words[queue_write[g][3:0]] <= queue_word[34*g +: 34];
-            assign queue_head[34*g +: 34] = words[queue_read[g][3:0]];
+        for (g = 0; g < 3; g = g + 1) begin : chamber_row
+            wire [3:0] mask = hit_valid[4*g +: 4];
+            assign chamber_fields[30*g +: 30] =
+                mask[0] ? {mask, hit_tube[36*g +: 9], hit_d[68*g +: 17]} :
+                mask[1] ? {mask, hit_tube[36*g + 9 +: 9], hit_d[68*g + 17 +: 17]} :
+                mask[2] ? {mask, hit_tube[36*g + 18 +: 9], hit_d[68*g + 34 +: 17]} :
+                          {mask, hit_tube[36*g + 27 +: 9], hit_d[68*g + 51 +: 17]};
         end
     endgenerate
 
-    // First chamber with a waiting hit, starting at the one after the last served
-    reg [1:0] serve;
-    reg       serve_any;
+    // Results wait as one pending bit per engine and are read from the engine outputs
+    // when the side field is free. The engine holds its result until the next open of
+    // its slot, so an open that finds a result of its slot still pending stops the
+    // capture with overflow.
+    reg  [11:0] pending;
+    wire [11:0] pick = rgn_open ? 12'd0 : pending & (~pending + 1'b1);
+    wire [48*13-1:0] result_chain;
 
-    wire [4:0] level_turn  = (turn == 2'd0) ? queue_level[4:0] : (turn == 2'd1) ? queue_level[9:5] : queue_level[14:10];
-    wire [4:0] level_next  = (turn == 2'd0) ? queue_level[9:5] : (turn == 2'd1) ? queue_level[14:10] : queue_level[4:0];
-    wire [4:0] level_after = (turn == 2'd0) ? queue_level[14:10] : (turn == 2'd1) ? queue_level[4:0] : queue_level[9:5];
+    assign result_chain[47:0] = 48'd0;
+    generate
+        for (g = 0; g < 12; g = g + 1) begin : engine_pick
+            localparam [3:0] ENGINE = g;
+            assign result_chain[48*(g + 1) +: 48] = result_chain[48*g +: 48] |
+                ({48{pick[g]}} & {ENGINE, res_intercept[16*g +: 16], res_slope[12*g +: 12],
+                                  res_chi2[8*g +: 8], res_hits[5*g +: 5], res_quality[3*g +: 3]});
+        end
+    endgenerate
 
-    always @(*) begin
-        serve = turn;
-        serve_any = 1'b1;
-        if (level_turn != 0) serve = turn;
-        else if (level_next != 0) serve = (turn == 2'd2) ? 2'd0 : turn + 1'b1;
-        else if (level_after != 0) serve = (turn == 2'd0) ? 2'd2 : turn - 1'b1;
-        else serve_any = 0;
-    end
+    wire [47:0] result_now = result_chain[48*12 +: 48];
+    wire [47:0] side = result_now | (rgn_open ? {2'd0, rgn_slot, rgn_slope, 16'd0, rgn_bcid} : 48'd0);
+    wire [139:0] row_in = {rgn_open, pick != 0, side, chamber_fields};
 
-    reg [33:0] served;
-    wire [2:0] queue_pop = (!records_full && !open_held && serve_any) ? (3'd1 << serve) : 3'd0;
-
-    always @(*)
-        case (serve)
-            2'd0: served = queue_head[33:0];
-            2'd1: served = queue_head[67:34];
-            default: served = queue_head[101:68];
-        endcase
+    wire         records_full;
+    reg          records_overflow;
+    wire         row_any = rgn_open || hit_valid != 0 || pending != 0;
+    wire         row_write = capture && !records_overflow && row_any;
+    wire [3:0]   pending_slots = pending[3:0] | pending[7:4] | pending[11:8];
+    wire         result_lost = rgn_open && pending_slots[rgn_slot];
 
     always @(posedge clk_proc or posedge rst_proc)
         if (rst_proc) begin
-            for (q = 0; q < 3; q = q + 1) begin
-                queue_write[q] <= 0;
-                queue_read[q] <= 0;
-                queue_level[5*q +: 5] <= 0;
-            end
-            open_held <= 0;
-            open_word <= 0;
-            result_held <= 0;
-            result_half <= 0;
-            result_word <= 0;
-            records_write <= 0;
-            records_entry <= 0;
+            pending <= 0;
             records_overflow <= 0;
-            turn <= 0;
+        end else if (!capture) begin
+            pending <= 0;
+            records_overflow <= 0;
         end else begin
-            records_write <= 0;
-
-            if (!capture) begin
-                for (q = 0; q < 3; q = q + 1) begin
-                    queue_write[q] <= 0;
-                    queue_read[q] <= 0;
-                    queue_level[5*q +: 5] <= 0;
-                end
-                open_held <= 0;
-                result_held <= 0;
-                result_half <= 0;
-                records_overflow <= 0;
-            end else if (!records_overflow) begin
-                // Arrivals
-                for (q = 0; q < 3; q = q + 1) begin
-                    if (queue_push[q] && !queue_pop[q])
-                        queue_level[5*q +: 5] <= queue_level[5*q +: 5] + 1'b1;
-                    else if (queue_pop[q] && !queue_push[q])
-                        queue_level[5*q +: 5] <= queue_level[5*q +: 5] - 1'b1;
-                    if (queue_push[q]) begin
-                        queue_write[q] <= queue_write[q] + 1'b1;
-                        if (queue_level[5*q +: 5] == 5'd16) records_overflow <= 1'b1;
-                    end
-                    if (result_held[q] && !hit_arrive[q]) begin
-                        result_half[q] <= ~result_half[q];
-                        if (result_half[q]) result_held[q] <= 0;
-                    end
-                    if (result_arrive[q]) begin
-                        result_held[q] <= 1'b1;
-                        result_half[q] <= 0;
-                        result_word[46*q +: 46] <= result_in[46*q +: 46];
-                        if (result_held[q] && !(result_half[q] && !hit_arrive[q]) || result_clash[q])
-                            records_overflow <= 1'b1;
-                    end
-                end
-                if (rgn_open) begin
-                    open_held <= 1'b1;
-                    open_word <= {rgn_slot, rgn_slope, rgn_bcid};
-                    if (open_held) records_overflow <= 1'b1;
-                end
-
-                // One entry per cycle: opens first, then results, then the hit queues in turn
-                if (!records_full) begin
-                    if (open_held) begin
-                        records_write <= 1'b1;
-                        records_entry <= {2'd1, open_word[29:28], 4'd0, open_word[27:0]};
-                        open_held <= rgn_open;
-                    end else if (serve_any) begin
-                        records_write <= 1'b1;
-                        records_entry <= {served[33:32], serve, served[31:0]};
-                        queue_read[serve] <= queue_read[serve] + 1'b1;
-                        turn <= (serve == 2'd2) ? 2'd0 : serve + 1'b1;
-                    end
-                end else if (open_held || queue_level != 0)
-                    records_overflow <= 1'b1;
-            end
+            pending <= (pending & ~(row_write && !records_full ? pick : 12'd0)) | res_valid;
+            if (row_write && (records_full || result_lost))
+                records_overflow <= 1'b1;
         end
 
-    wire        records_empty;
-    wire        records_broken;         // unused, a cut record shows itself as incomplete
-    wire [35:0] records_head;
-    reg         records_pop;
+    wire         records_empty;
+    wire         records_broken;        // unused, a cut record shows itself as incomplete
+    wire [139:0] records_head;
+    reg          records_pop;
 
-    mdt_spy_fifo #(.WIDTH(36)) records_fifo (
+    // Only 128 of the 512 rows are used, so that a flood of matched words stops the
+    // capture soon after the SDRAM falls behind
+    mdt_spy_fifo #(.WIDTH(140), .DEPTH_BITS(9)) records_fifo (
         .clk_write  (clk_proc),
         .rst_write  (rst_proc),
-        .write      (records_write),
-        .write_data (records_entry),
+        .write      (row_write),
+        .write_data (row_in),
         .full       (records_full),
         .clk_read   (clk_sys),
         .rst_read   (rst_sys),
@@ -409,42 +272,73 @@ module mdt_spy (
     reg  [21:0] write_addr;
     reg  [31:0] write_data;
 
-    localparam [3:0] B_IDLE = 4'd0, B_FETCH = 4'd1, B_DECODE = 4'd2, B_OPEN = 4'd3, B_HIT = 4'd4,
-                     B_ADJUST = 4'd5, B_DONE = 4'd6, B_CHECK = 4'd7;
+    localparam [2:0] B_IDLE = 3'd0, B_FETCH = 3'd1, B_LOAD = 3'd2, B_OPEN = 3'd3, B_PLAN = 3'd4,
+                     B_HIT = 3'd5, B_RESULT = 3'd6, B_DONE = 3'd7;
 
-    reg  [3:0]  build;
-    reg  [35:0] entry;
+    reg  [2:0]  build;
     reg  [2:0]  step;
+    reg  [11:0] work;
+    reg  [1:0]  chamber;
+    reg  [1:0]  target;
     reg  [11:0] bcid_low, bcid_target;
     reg  [11:0] bcid_delta;
     reg  [17:0] d_sum;
     reg  [13:0] target_record;
     reg  [7:0]  target_count;
-    reg  [3:0]  mask_left;
-    reg  [1:0]  low_slot;
-    reg  [1:0]  target;
     reg  [16:0] d_target;
-
-    wire [1:0]  entry_kind = entry[35:34];
-    wire [1:0]  entry_tag = entry[33:32];
-    wire [1:0]  result_slot = entry[31:30];
-    wire [12:0] bcid_step = {1'b0, bcid_low} - {1'b0, bcid_target};
+    reg  [8:0]  tube;
+    reg         popped;
     reg  [23:0] result_counts;
     integer m;
 
-    wire [1:0]  lowest = entry[26] ? 2'd0 : entry[27] ? 2'd1 : entry[28] ? 2'd2 : 2'd3;
+    // The FIFO output holds the row until the next pop. It comes late from the EBR,
+    // so the result flag and the side field are registered when the row is loaded.
+    wire        row_open = records_head[139];
+    reg  [48:0] row_held;
+    wire        row_result = row_held[48];
+    wire [1:0]  side_chamber = row_held[47:46];
+    wire [1:0]  side_slot = row_held[45:44];
+    wire [15:0] side_high = row_held[43:28];
+    wire [27:0] result_high = row_held[43:16];
+    wire [15:0] result_low = row_held[15:0];
+    wire [11:0] open_bcid = row_held[11:0];
 
-    reg [1:0] next_target;
+    // Lowest slot of each chamber's mask, registered with the chamber it belongs to
+    function [1:0] lowest;
+        input [2:0] mask;
+        lowest = mask[0] ? 2'd0 : mask[1] ? 2'd1 : mask[2] ? 2'd2 : 2'd3;
+    endfunction
 
-    always @(*) begin
-        next_target = 0;
-        if (mask_left[0]) next_target = 2'd0;
-        else if (mask_left[1]) next_target = 2'd1;
-        else if (mask_left[2]) next_target = 2'd2;
-        else next_target = 2'd3;
-    end
+    wire [5:0]  row_lowest = {lowest(records_head[88:86]), lowest(records_head[58:56]), lowest(records_head[28:26])};
+    reg  [5:0]  lowest_held;
+    reg  [1:0]  low_slot;
 
-    wire write_free = !write_pending || (mem_ack && mem_we);
+    // Next chamber and slot to write a hit for
+    function [3:0] first_of;
+        input [11:0] bits;
+        integer w;
+        begin
+            first_of = 0;
+            for (w = 11; w >= 0; w = w - 1)
+                if (bits[w]) first_of = w[3:0];
+        end
+    endfunction
+
+    wire [11:0] row_work = {records_head[89:86] & slot_open, records_head[59:56] & slot_open,
+                            records_head[29:26] & slot_open};
+    wire [3:0]  work_next = first_of(work);
+    wire [1:0]  work_low = lowest_held[2*work_next[3:2] +: 2];
+    wire        work_single = (work & ~(12'd1 << work_next)) == 0;
+    wire        work_last = work == (12'd1 << {chamber, target});
+
+    // Fields of the chosen chamber
+    wire [25:0] fields = (work_next[3:2] == 2'd0) ? records_head[25:0] :
+                         (work_next[3:2] == 2'd1) ? records_head[55:30] : records_head[85:60];
+    wire [16:0] field_d = fields[16:0];
+    wire [8:0]  field_tube = fields[25:17];
+
+    wire [12:0] bcid_step = {1'b0, bcid_low} - {1'b0, bcid_target};
+    wire        write_free = !write_pending || (mem_ack && mem_we);
 
     // Slot state in LUT RAM, record number and bcid per slot, hit count per slot and
     // chamber. It is not reset. Every entry is written at the open of its slot before it
@@ -455,7 +349,7 @@ module mdt_spy (
     reg  [3:0]  count_addr;
     reg         count_we;
     reg  [3:0]  count_waddr;
-    wire        info_we = build == B_OPEN && write_free && entry_kind == 2'd1 && step == 3'd3;
+    wire        info_we = build == B_OPEN && write_free && step == 3'd3;
     wire [25:0] info = slot_info[info_addr];
     wire [7:0]  count = slot_count[count_addr];
     wire [13:0] slot_record = info[25:12];
@@ -468,23 +362,23 @@ module mdt_spy (
     end
 
     always @(*) begin
-        info_addr = result_slot;
-        count_addr = {result_slot, step[1:0]};
-        if (build == B_ADJUST) begin
-            info_addr = (step == 3'd0) ? low_slot : target;
-            count_addr = {target, entry_tag};
+        info_addr = target;
+        count_addr = {target, step[1:0]};
+        if (build == B_HIT) begin
+            info_addr = (step == 3'd0) ? work_next[1:0] : low_slot;
+            count_addr = {work_next[1:0], work_next[3:2]};
         end
         count_we = 0;
-        count_waddr = {target, entry_tag};
-        if (build == B_OPEN && write_free && entry_kind == 2'd1 && step < 3'd3) begin
+        count_waddr = {target, chamber};
+        if (build == B_OPEN && write_free && step < 3'd3) begin
             count_we = 1'b1;
-            count_waddr = {entry_tag, step[1:0]};
-        end else if (build == B_ADJUST && mask_left != 0 && step >= 3'd5 && write_free && target_count != 8'd255)
+            count_waddr = {side_slot, step[1:0]};
+        end else if (build == B_HIT && step == 3'd6 && write_free && target_count != 8'd255)
             count_we = 1'b1;
     end
 
     always @(posedge clk_sys) begin
-        if (info_we) slot_info[entry_tag] <= {records_started[13:0], entry[11:0]};
+        if (info_we) slot_info[side_slot] <= {records_started[13:0], open_bcid};
         if (count_we) slot_count[count_waddr] <= (build == B_OPEN) ? 8'd0 : target_count + 1'b1;
     end
 
@@ -508,9 +402,8 @@ module mdt_spy (
             spy_ack <= 0;
             spy_rdata <= 0;
             slot_open <= 0;
-            for (m = 0; m < 4; m = m + 1) begin
+            for (m = 0; m < 4; m = m + 1)
                 slot_results[m] <= 0;
-            end
             result_counts <= 0;
             bcid_low <= 0;
             bcid_target <= 0;
@@ -522,12 +415,16 @@ module mdt_spy (
             write_addr <= 0;
             write_data <= 0;
             build <= B_IDLE;
-            entry <= 0;
             step <= 0;
-            mask_left <= 0;
-            low_slot <= 0;
+            work <= 0;
+            chamber <= 0;
             target <= 0;
+            low_slot <= 0;
+            lowest_held <= 0;
+            row_held <= 0;
             d_target <= 0;
+            tube <= 0;
+            popped <= 0;
             records_pop <= 0;
             raw_pop <= 0;
             raw_fetch <= 0;
@@ -595,7 +492,7 @@ module mdt_spy (
                 fill <= fill + 1'b1;
             end
 
-            // Records
+            // Records, one row at a time: the open, the hits, then the result
             case (build)
                 B_IDLE:
                     if (!control_write && !records_empty && (!kind || restart != 0) && write_free && !raw_pop && !raw_fetch) begin
@@ -603,61 +500,121 @@ module mdt_spy (
                         build <= B_FETCH;
                     end
 
-                B_FETCH: build <= B_DECODE;
+                B_FETCH: build <= B_LOAD;
 
-                // The FIFO output comes straight from the EBR, so it is registered first
-                B_DECODE: begin
-                    entry <= records_head;
+                B_LOAD: begin
                     step <= 0;
-                    build <= B_CHECK;
+                    work <= row_work;
+                    lowest_held <= row_lowest;
+                    row_held <= records_head[138:90];
+                    if (!running || restart != 0)
+                        build <= B_IDLE;
+                    else
+                        build <= row_open ? B_OPEN : B_HIT;
                 end
 
-                B_CHECK: begin
-                    build <= (entry_kind == 2'd0) ? B_HIT : B_OPEN;
-                    if (entry_kind == 2'd1 && !ring && records_started == RECORD_SLOTS) begin
-                        build <= B_IDLE;
-                        running <= 0;
-                        done <= 1'b1;
-                    end
-                    if (!running || restart != 0 || entry_kind == 2'd0 && entry[29:26] == 0)
-                        build <= B_IDLE;
-                end
-
-                // Opens and result halves, one SDRAM word per step
-                B_OPEN: if (write_free) begin
-                    write_pending <= 1'b1;
-                    step <= step + 1'b1;
+                // Words 0 to 3 of a new record, unless the record area is full
+                B_OPEN: if (step == 3'd0 && !ring && records_started == RECORD_SLOTS) begin
                     build <= B_IDLE;
-                    if (entry_kind == 2'd1) begin
-                        write_addr <= {1'b0, records_started[13:0], 5'd0, step[1:0]};
-                        case (step[1:0])
-                            2'd0: write_data <= {8'h5C, 6'd0, entry_tag, 4'd0, entry[11:0]};
-                            2'd1: write_data <= {16'd0, entry[27:12]};
-                            2'd2: write_data <= records_started;
-                            default: write_data <= 0;
-                        endcase
-                        if (step == 3'd3) begin
-                            slot_open[entry_tag] <= 1'b1;
-                            slot_results[entry_tag] <= 0;
-                            records_started <= records_started + 1'b1;
-                        end else
-                            build <= B_OPEN;
-                    end else if (slot_open[result_slot]) begin
-                        if (entry_kind == 2'd2) begin
-                            write_addr <= {1'b0, slot_record, 3'd0, {1'b0, entry_tag} + 3'd2, 1'b0};
-                            write_data <= {entry[27:0], 4'd0};
-                        end else if (step == 3'd0) begin
-                            write_addr <= {1'b0, slot_record, 3'd0, {1'b0, entry_tag} + 3'd2, 1'b1};
-                            write_data <= {16'd0, entry[15:0]};
-                            slot_results[result_slot] <= slot_results[result_slot] | (3'd1 << entry_tag);
-                            if ((slot_results[result_slot] | (3'd1 << entry_tag)) == 3'b111) begin
-                                build <= B_DONE;
-                                step <= 0;
-                            end
-                        end
-                    end else
-                        write_pending <= 0;
+                    running <= 0;
+                    done <= 1'b1;
+                end else if (write_free) begin
+                    write_pending <= 1'b1;
+                    write_addr <= {1'b0, records_started[13:0], 5'd0, step[1:0]};
+                    step <= step + 1'b1;
+                    case (step[1:0])
+                        2'd0: write_data <= {8'h5C, 6'd0, side_slot, 4'd0, open_bcid};
+                        2'd1: write_data <= {16'd0, side_high};
+                        2'd2: write_data <= records_started;
+                        default: write_data <= 0;
+                    endcase
+                    if (step == 3'd3) begin
+                        slot_open[side_slot] <= 1'b1;
+                        slot_results[side_slot] <= 0;
+                        records_started <= records_started + 1'b1;
+                        build <= B_PLAN;
+                    end
                 end
+
+                // Every open slot in the mask of each chamber gets the hit
+                B_PLAN: begin
+                    work <= row_work;
+                    lowest_held <= row_lowest;
+                    step <= 0;
+                    build <= B_HIT;
+                end
+
+                // d of the lowest slot moved to the target slot's crossing, modulo one orbit.
+                // The lowest slot itself takes d as it is.
+                B_HIT:
+                    if (work == 0) begin
+                        step <= 0;
+                        build <= row_result ? B_RESULT : B_IDLE;
+                    end else begin
+                        step <= step + 1'b1;
+                        case (step)
+                            // Target chosen and its slot state read in one step
+                            3'd0: begin
+                                chamber <= work_next[3:2];
+                                target <= work_next[1:0];
+                                low_slot <= work_low;
+                                bcid_target <= slot_bcid;
+                                target_record <= slot_record;
+                                target_count <= count;
+                                d_target <= field_d;
+                                tube <= field_tube;
+                                step <= (work_low == work_next[1:0]) ? 3'd6 : 3'd2;
+
+                                // A row that ends with this write lets the next one be fetched now
+                                if (work_low == work_next[1:0] && work_single && !row_result && !records_empty &&
+                                    !control_write && !kind) begin
+                                    records_pop <= 1'b1;
+                                    popped <= 1'b1;
+                                end
+                            end
+                            3'd2: bcid_low <= slot_bcid;
+                            3'd3: bcid_delta <= bcid_step[12] ? bcid_step[11:0] + 12'd3564 : bcid_step[11:0];
+                            3'd4: d_sum <= {1'b0, d_target} + {1'b0, bcid_delta, 5'd0};
+                            3'd5: d_target <= (d_sum >= 18'd114048) ? d_sum[16:0] - 17'd114048 : d_sum[16:0];
+                            default:
+                                if (write_free) begin
+                                    if (target_count < 8'd32) begin
+                                        write_pending <= 1'b1;
+                                        write_addr <= {1'b0, target_record, {chamber, target_count[4:0]} + 7'd16};
+                                        write_data <= {3'd0, tube, 3'd0, d_target};
+                                    end
+                                    work[{chamber, target}] <= 0;
+                                    step <= 0;
+                                    popped <= 0;
+                                    if (work_last)
+                                        build <= popped ? B_LOAD : row_result ? B_RESULT : B_IDLE;
+                                end else
+                                    step <= step;
+                        endcase
+                    end
+
+                // Segment words of the result, if its slot is open
+                B_RESULT:
+                    if (step == 3'd0) begin
+                        chamber <= side_chamber;
+                        target <= side_slot;
+                        step <= 3'd1;
+                        if (!slot_open[side_slot])
+                            build <= B_IDLE;
+                    end else if (write_free) begin
+                        write_pending <= 1'b1;
+                        step <= step + 1'b1;
+                        if (step == 3'd1) begin
+                            write_addr <= {1'b0, slot_record, 3'd0, {1'b0, chamber} + 3'd2, 1'b0};
+                            write_data <= {result_high, 4'd0};
+                        end else begin
+                            write_addr <= {1'b0, slot_record, 3'd0, {1'b0, chamber} + 3'd2, 1'b1};
+                            write_data <= {16'd0, result_low};
+                            slot_results[target] <= slot_results[target] | (3'd1 << chamber);
+                            step <= 0;
+                            build <= ((slot_results[target] | (3'd1 << chamber)) == 3'b111) ? B_DONE : B_IDLE;
+                        end
+                    end
 
                 // Last word of a record: complete flag and hit counts
                 // Counts of chambers 0 to 2 first, one per cycle
@@ -669,49 +626,10 @@ module mdt_spy (
                         write_pending <= 1'b1;
                         write_addr <= {1'b0, slot_record, 7'd3};
                         write_data <= {1'b1, 7'd0, result_counts};
-                        slot_open[result_slot] <= 0;
+                        slot_open[target] <= 0;
                         fill <= fill + 1'b1;
+                        step <= 0;
                         build <= B_IDLE;
-                    end
-
-                // Hits, once for every open slot in the mask
-                B_HIT: begin
-                    mask_left <= entry[29:26] & slot_open;
-                    low_slot <= lowest;
-                    build <= B_ADJUST;
-                end
-
-                // d of the lowest slot moved to the target slot's crossing, modulo one orbit
-                B_ADJUST:
-                    if (mask_left == 0)
-                        build <= B_IDLE;
-                    else begin
-                        step <= step + 1'b1;
-                        case (step)
-                            3'd0: begin
-                                target <= next_target;
-                                bcid_low <= slot_bcid;
-                            end
-                            3'd1: begin
-                                bcid_target <= slot_bcid;
-                                target_record <= slot_record;
-                                target_count <= count;
-                            end
-                            3'd2: bcid_delta <= bcid_step[12] ? bcid_step[11:0] + 12'd3564 : bcid_step[11:0];
-                            3'd3: d_sum <= {1'b0, entry[16:0]} + {1'b0, bcid_delta, 5'd0};
-                            3'd4: d_target <= (d_sum >= 18'd114048) ? d_sum[16:0] - 17'd114048 : d_sum[16:0];
-                            default:
-                                if (write_free) begin
-                                    if (target_count < 8'd32) begin
-                                        write_pending <= 1'b1;
-                                        write_addr <= {1'b0, target_record, {entry_tag, target_count[4:0]} + 7'd16};
-                                        write_data <= {3'd0, entry[25:17], 3'd0, d_target};
-                                    end
-                                    mask_left[target] <= 0;
-                                    step <= 0;
-                                end else
-                                    step <= step;
-                        endcase
                     end
 
                 default: build <= B_IDLE;
@@ -783,6 +701,6 @@ module mdt_spy (
             end
         end
 
-    wire unused = &{1'b0, rd_addr[23:22], records_head[25:0] == 0, raw_head[35:27], records_broken};
+    wire unused = &{1'b0, rd_addr[23:22], raw_head[35:27], records_broken};
 
 endmodule

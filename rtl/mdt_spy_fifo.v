@@ -1,6 +1,7 @@
-// Dual-clock FIFO of 512 entries in one EBR, Gray pointers, reset from both sides
+// Dual-clock FIFO in block RAM, Gray pointers, reset from both sides
 module mdt_spy_fifo #(
-    parameter WIDTH = 36
+    parameter WIDTH = 36,
+    parameter DEPTH_BITS = 9        // 2**DEPTH_BITS entries
 ) (
     input  wire              clk_write,
     input  wire              rst_write,
@@ -36,39 +37,41 @@ module mdt_spy_fifo #(
         if (reset_any) read_resetting <= 1'b1;
         else read_resetting <= read_reset_pipe[0];
 
-    function [9:0] to_gray;
-        input [9:0] value;
+    localparam TOP = DEPTH_BITS;
+
+    function [TOP:0] to_gray;
+        input [TOP:0] value;
         to_gray = value ^ (value >> 1);
     endfunction
 
-    function [9:0] from_gray;
-        input [9:0] gray;
+    function [TOP:0] from_gray;
+        input [TOP:0] gray;
         integer k;
         begin
-            from_gray[9] = gray[9];
-            for (k = 8; k >= 0; k = k - 1)
+            from_gray[TOP] = gray[TOP];
+            for (k = TOP - 1; k >= 0; k = k - 1)
                 from_gray[k] = from_gray[k + 1] ^ gray[k];
         end
     endfunction
 
     (* ram_style = "block" *)
-    reg [WIDTH-1:0] entries [0:511];
+    reg [WIDTH-1:0] entries [0:(1 << DEPTH_BITS) - 1];
 
-    reg [9:0] write_pointer, write_gray;
-    reg [9:0] read_pointer, read_gray;
-    reg [9:0] read_gray_meta, read_gray_sync;
-    reg [9:0] write_gray_meta, write_gray_sync;
+    reg [TOP:0] write_pointer, write_gray;
+    reg [TOP:0] read_pointer, read_gray;
+    reg [TOP:0] read_gray_meta, read_gray_sync;
+    reg [TOP:0] write_gray_meta, write_gray_sync;
 
     // The far pointer is turned back into binary in a register of its own to keep the
     // XOR chain off the full and empty paths. The flags are one cycle late, which is safe.
-    reg [9:0] read_seen, write_seen;
+    reg [TOP:0] read_seen, write_seen;
 
     // Write side
 
-    assign full = write_reset || (write_pointer[8:0] == read_seen[8:0] && write_pointer[9] != read_seen[9]);
+    assign full = write_reset || (write_pointer[TOP-1:0] == read_seen[TOP-1:0] && write_pointer[TOP] != read_seen[TOP]);
 
     always @(posedge clk_write)
-        if (write && !full) entries[write_pointer[8:0]] <= write_data;
+        if (write && !full) entries[write_pointer[TOP-1:0]] <= write_data;
 
     always @(posedge clk_write or posedge write_reset)
         if (write_reset) begin
@@ -91,7 +94,7 @@ module mdt_spy_fifo #(
     assign empty = read_reset || read_pointer == write_seen;
 
     always @(posedge clk_read)
-        if (read && !empty) read_data <= entries[read_pointer[8:0]];
+        if (read && !empty) read_data <= entries[read_pointer[TOP-1:0]];
 
     always @(posedge clk_read or posedge read_reset)
         if (read_reset) begin

@@ -230,20 +230,25 @@ Resources and timing
 
 The unit was synthesized alone with yosys ``synth_ecp5 -nowidelut -top
 mdt_monitor``. Logic cells are LUT4 plus two per CCU2C. The unit has no
-distributed RAM and no multiplier.
+distributed RAM and no multiplier. Packed cells are the TRELLIS_COMB count
+of ``nextpnr-ecp5 --out-of-context --pack-only``, which decides the fit.
 
-==============  ===========  ======  ======  =====  ===========
-Version         Logic cells  LUT4    CCU2C   FF     DP16KD
-==============  ===========  ======  ======  =====  ===========
-Before the cut  2,732        2,386   173     2,876  6
-Now             2,120        1,786   167     1,938  6
-==============  ===========  ======  ======  =====  ===========
+==============  ===========  ===========  ======  ======  =====  ======
+Version         Packed COMB  Logic cells  LUT4    CCU2C   FF     DP16KD
+==============  ===========  ===========  ======  ======  =====  ======
+Before the cut               2,732        2,386   173     2,876  6
+First cut       2,198        2,120        1,786   167     1,938  6
+Now             2,189        2,115        1,787   164     1,938  6
+==============  ===========  ===========  ======  ======  =====  ======
 
-By part, from a synthesis with the hierarchy kept:
+The last step writes the bank's test for an address above its last
+counter as gates instead of a carry chain, which saves three CCU2C.
 
-====================  ======  =====
-Part                  Before  Now
-====================  ======  =====
+By part, from a synthesis of the first cut with the hierarchy kept:
+
+====================  ======  =========
+Part                  Before  First cut
+====================  ======  =========
 lanes bank            546     463
 errors bank           477     379
 processing bank       367     248
@@ -252,7 +257,7 @@ right bank            172     106
 spectra               348     275
 rates, edges, decode  567     492
 bridges               27      27
-====================  ======  =====
+====================  ======  =========
 
 Most of the cut is fixed cost per bank: the RAM bypass that synthesis adds
 without ``no_rw_check`` (32 LUTs), the multiplexers for the first round and
@@ -263,31 +268,51 @@ single-bit counter. Of the 119 wide counters each takes one LUT for the
 feedback bit, one for its clear and about four for the one-hot selection.
 
 Place and route ran out of context with ``nextpnr-ecp5 --85k --package
-CABGA554 --speed 8 --out-of-context --placer static``, seed 1, with
-``clk_lane_left`` and ``clk_lane_right`` constrained to 160 MHz,
-``clk_proc`` to 107 MHz and ``clk_sys`` to 134 MHz. Other seeds were not
-run on this version.
+CABGA554 --speed 8 --out-of-context --placer static``, seeds 1 and 2, each
+clock constrained to its target in a pre-pack script.
 
-==================  ==========  ==========
-Clock               Target      Seed 1
-==================  ==========  ==========
-``clk_lane_left``   160 MHz     173.4 MHz
-``clk_lane_right``  160 MHz     195.9 MHz
-``clk_proc``        107 MHz     142.7 MHz
-``clk_sys``         134 MHz     194.8 MHz
-==================  ==========  ==========
+==================  ==========  ==========  ==========
+Clock               Target      Seed 1      Seed 2
+==================  ==========  ==========  ==========
+``clk_lane_left``   160 MHz     181.0 MHz   183.4 MHz
+``clk_lane_right``  160 MHz     192.0 MHz   183.6 MHz
+``clk_proc``        107 MHz     167.6 MHz   158.0 MHz
+``clk_sys``         133 MHz     194.1 MHz   194.3 MHz
+==================  ==========  ==========  ==========
 
-The unit is still 470 logic cells over its budget of 1,650 (1,500 plus a
-tenth for the spectra), and the spectra alone take 275 against the 150 of
-that tenth. The 181 counters of the register map set the floor. Every event
-input needs its own pending counter in its own clock, and one wide counter
-costs about six logic cells, so the counters alone take about 840 before
-the banks, the spectra, the rates and the read path. Merging counters in
-the register map would bring it closer. One error count per lane in place
-of CODE_ERR and DISP_ERR saves 24 wide counters (about 150 logic cells), and
-per-chamber REALIGN and DEAD counts save 21 wide and 21 single-bit counters
-(about 160). Together that gives about 1,810, still over the budget. Both
-change the register map and have not been done.
+The unit is 539 packed cells over its budget of 1,650 (1,500 plus a tenth
+for the spectra), and the spectra alone take 275 logic cells against the 150
+of that tenth. The 181 counters of the register map set the floor. Every
+event input needs its own pending counter in its own clock, and one wide
+counter costs about six logic cells, so the counters alone take about 840
+before the banks, the spectra, the rates and the read path. Of the six
+logic cells, the clear takes one and the selection of the taken count about
+four. The clear cannot go into the flip-flops' own reset input, because a
+host read stalls the sequencer and the counter under the turn must then
+keep counting. Reading by waiting for the sequencer to pass the addressed
+counter would avoid the stall, but a round of the lanes bank is longer than
+the 64 cycles in which the register file expects the answer. Free-running
+pending counters, with the state last taken kept in the four spare bits of
+each EBR word, would save the clear as well, but four bits hold at most 14
+events of one round, and the error and realignment counters need 15 to 30.
+
+Merging counters in the register map would bring the unit closer. One
+error count per lane in place of CODE_ERR and DISP_ERR saves 24 wide
+counters (about 150 logic cells), and per-chamber REALIGN and DEAD counts
+save 21 wide and 21 single-bit counters (about 160). Together that gives
+about 1,810, still over the budget. Both change the register map and have
+not been done.
+
+The spectra are of d, and the specification asks for drift-time spectra of
+d − t\ :sub:`0`. The monitors do not see t\ :sub:`0`. The cheapest way is
+an engine output with the r(t) index clamp(d − t\ :sub:`0`, 0, 1023) that
+each engine already computes, about 10 bits per engine, which the spectra
+would take in place of d. That changes the ports of ``mdt_engine`` and
+``mdt_monitor``, and in the monitors a 6-bit bin of the index would
+replace the 7-bit bin of d and its saturation, at no extra cost. A copy of the t\ :sub:`0` tables in the
+monitors instead would need the tube of each hit, about two EBRs for 1,296
+tubes, the table writes of the register file, and a 12-bit subtraction per
+chamber. Neither has been built.
 
 Verification
 ------------

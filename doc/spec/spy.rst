@@ -7,65 +7,100 @@ characters of one chamber lane. The host arms a capture through the spy
 registers and reads the SDRAM back over the spy port of the Ethernet unit.
 Data cross from ``clk_proc`` and ``clk_lane_left`` into ``clk_sys`` through
 dual-clock FIFOs, and the SDRAM controller serves both the capture writes
-and the readout. The spy never holds up the trigger path. When a queue or a
-FIFO is full, the capture stops and reports an overflow.
+and the readout. The spy never holds up the trigger path. When a FIFO is
+full, the capture stops and reports an overflow.
 
-The RTL is ``rtl/mdt_spy.v`` with ``mdt_spy_fifo`` (512-entry dual-clock
-FIFO in one EBR), ``rtl/mdt_sdram.v`` and ``rtl/mdt_flash.v``.
+The RTL is ``rtl/mdt_spy.v`` with ``mdt_spy_fifo`` (dual-clock FIFO in
+block RAM with Gray pointers), ``rtl/mdt_sdram.v`` and ``rtl/mdt_flash.v``.
 
 Record capture
 --------------
 
-In ``clk_proc`` each chamber has a queue of 16 entries in LUT RAM. A
-matched word enters the queue of its chamber with the mask of the slots it
-reached and the tube and d of its lowest slot. An engine result waits in a
-holder of its chamber and enters the same queue in the next cycles without
-a hit, in two halves, so a result never overtakes the hits of its region.
-Region opens have a holder of their own. One entry per cycle goes into the
-records FIFO, the open first, then the chamber queues in turn.
+In ``clk_proc`` the spy writes one row into the records FIFO in every cycle
+that brings a region open, a matched word or a waiting result. A chamber
+delivers at most one matched word per cycle, so one row carries the words
+of all three chambers and no chamber needs a queue of its own.
 
-The capture overflows when a queue is full, when a second result of a
-chamber arrives before the first has been queued, when two engines of one
-chamber deliver results in the same cycle, when a second open arrives
-before the first has been written, or when the FIFO is full and an entry
-waits.
+==========================  ==========================================================
+Row bits                    Contents
+==========================  ==========================================================
+139                         Region open in the side field
+138                         Engine result in the side field
+137 to 90                   Side field. An open has its slot in 135:134, its slope in
+                            133:118 and its bcid in 101:90. A result has its engine
+                            4 c + slot in 137:134, then intercept, slope correction,
+                            chi2, hits and quality in 133:90.
+30 c + 29 to 30 c           Chamber c: the mask of the slots its word reached in the
+                            top four bits, then the tube and d of the lowest of them
+==========================  ==========================================================
 
-The results of the four engines of a chamber are combined into its holder
-with an AND-OR rather than a priority multiplexer. Two results in one cycle
-give a mixed word, but that cycle overflows the capture, so the mixed word
-is never queued.
+The spy keeps no copy of a result. An engine holds its result fields from
+``res_valid`` until the next open of its slot or a processing reset, so at
+``res_valid`` we only set a pending bit for the engine. A result goes into
+the side field of a later row straight from the engine outputs. An open
+takes the side field first, and then the pending engine with the lowest
+number, one per cycle. A result therefore leaves one cycle after its
+``res_valid`` plus one cycle for each open and each lower pending result
+ahead of it. That is at most 16 cycles, with four opens and all twelve
+results in one burst.
 
-In ``clk_sys`` the record builder takes one entry at a time:
+What bounds this wait is the next open of the same slot, which can only
+follow the slot's release, 64 crossings after the frame. A result normally
+leaves in the cycle after ``res_valid``, long before that. It can meet the
+next open of its slot when it comes late, close to or after the release (a
+fit sent with quality 6), or when a burst of opens and other results keeps
+it waiting. An open that finds a result of its own slot still pending
+stops the capture with overflow, because the engine may change the fields
+after the open, so a changed result is never recorded. A result in the
+same cycle as the open of its slot belongs to the region that the open
+replaces. It follows the open into the FIFO and is written into the new
+record, as it was when results were copied at ``res_valid``.
+
+The records FIFO has 512 rows of 140 bits in four EBRs. The capture
+overflows when the FIFO is full as a row is written, or when an open finds
+a pending result of its slot as above. A flood of matched words on every
+chamber in every cycle fills it after about 550 cycles, and the unit
+testbench floods for 1000 cycles to see the overflow.
+
+In ``clk_sys`` the record builder takes one row at a time:
 
 * An open starts record n (the count of opens since the capture was
   armed) for its slot and writes words 0 to 3 of the record.
-* A hit is written into the record of every open slot in its mask. For a
-  slot other than the lowest, d is moved to that slot's crossing with
-  d + 32 ((N\ :sub:`low` − N) mod 3564), modulo 114048, so every record
-  holds the d of its own region.
-* A result half is written into the record of its slot. When the second
-  half of the third chamber has been written, word 3 is written with the
-  complete flag and the hit counts, and the slot is closed.
+* The hits follow, chamber by chamber. A hit is written into the record of
+  every open slot in its mask. For the lowest slot of the mask, d is
+  written as it came. For another slot, d is moved to that slot's crossing
+  with d + 32 ((N\ :sub:`low` − N) mod 3564), modulo 114048, so every
+  record holds the d of its own region.
+* A result is written into the record of its slot, if that slot is open.
+  When the third chamber's result has been written, word 3 is written with
+  the complete flag and the hit counts, and the slot is closed.
+
+A row with one hit, for the lowest slot of its mask, takes about four
+cycles, and the next row is fetched during its SDRAM write. A hit for
+another slot takes four more cycles for the conversion of d, and an open
+or a result one cycle per SDRAM word. The FIFO output comes from the EBR
+late in the cycle (4.3 ns after the clock), so it reaches the builder's
+registers through at most two LUT levels. When a row is loaded, its flags,
+its side field, the 12 slot and chamber bits of its hits and the lowest
+slot of each mask are registered.
+
+In the unit testbench the last of seven records was complete 4.4 µs after
+the last result, where the version with chamber queues took 31.1 µs. Six
+regions with 12 to 17 words per chamber, at one word every two cycles,
+filled at most 91 rows.
 
 The builder keeps the state of each slot in two LUT RAMs: the record
 number and bcid of each slot (4 x 26 bits), and the hit count of each slot
 and chamber (16 x 8 bits). Each has one read port, so the builder reads the
-lowest slot's bcid and the target slot's entry in consecutive steps, and
-the three counts for word 3 one per cycle. An open clears the three counts
-of its slot in its first three write steps and writes the record number
-and bcid in the fourth. Neither RAM is reset. Every entry that the builder
+target slot's entry and the lowest slot's bcid in separate steps, and the
+three counts for word 3 one per cycle. An open clears the three counts of
+its slot in its first three write steps and writes the record number and
+bcid in the fourth. Neither RAM is reset. Every entry that the builder
 reads has been written by an open since the capture was armed, with one
 exception: the bcid of a hit's lowest slot when that slot was never opened
 in this capture. The d of the other slots is then computed from the bcid
 that the slot held last, or from zero after configuration, because a system
 reset does not clear it.
-
-The builder needs about a dozen cycles per hit and slot and four per other
-word, and every SDRAM write waits for its acknowledge. It keeps up with
-about 8 M entries/s, against about 0.3 M/s for 3 kHz of pretriggers with
-30 hits in each chamber. A slot must not be reused by a new region before the result
-of its previous region has left the queues, which the slot release of the
-trigger unit, 64 crossings after the frame, guarantees by far.
 
 Raw capture
 -----------
@@ -155,8 +190,8 @@ Offset  Name        Access  Reset     Contents
 0x06    STARTED     R       0         Records started
 ======  ==========  ======  ========  ============================================================
 
-For 15 cycles after a CONTROL write the capture side is held, so queues and
-FIFO entries of the previous capture are dropped. A capture ends with done
+For 15 cycles after a CONTROL write the capture side is held, so pending
+results and FIFO rows of the previous capture are dropped. A capture ends with done
 when the raw burst is complete or when 16384 records have been started
 without ring, and with overflow as listed above. Both flags stay until the
 next CONTROL write.
@@ -171,7 +206,7 @@ entries behind.
 ====================  ==================================================================
 Reset                 Outcome
 ====================  ==================================================================
-``rst_proc``          The hit queues and the records FIFO are emptied. The regions open
+``rst_proc``          The pending results and the records FIFO are emptied. The regions open
                       at the reset keep incomplete records, and the capture goes on with
                       the regions opened after it.
 ``rst_lane_left``     The raw FIFO is emptied. A running raw capture stops with
@@ -275,43 +310,54 @@ The command port is not yet connected to the register map.
 Resources and timing
 --------------------
 
-Out of context with yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5
-(``--placer static``, each clock constrained to its target):
+Each unit was synthesized alone with yosys ``synth_ecp5 -nowidelut`` and
+packed with ``nextpnr-ecp5 --out-of-context --pack-only``. Packed cells
+are the TRELLIS_COMB count of nextpnr, which decides the fit.
 
-Logic cells count LUT4, two per CCU2C carry cell and three per
-TRELLIS_DPR16X4 LUT RAM cell.
+=====================  ===========  =====  ======  =====  ========  ======
+``mdt_spy``            Packed COMB  FF     LUT4    CCU2C  DPR16X4   DP16KD
+=====================  ===========  =====  ======  =====  ========  ======
+With chamber queues    2,534        1,042  1,910   145    36        2
+Rows and no copies     2,169        820    1,799   121    9         5
+=====================  ===========  =====  ======  =====  ========  ======
 
 =============  ==========  ==========  ==============================================
 Unit           Cells       Flip-flops  Other
 =============  ==========  ==========  ==============================================
-``mdt_spy``    2,297       1,042       1,901 LUT4, 144 CCU2C, 36 DPR16X4, 2 EBR
 ``mdt_sdram``  273         217         245 LUT4, 14 CCU2C, 36 ODDRX1F, 16 IDDRX1F
 ``mdt_flash``  35          38          35 LUT4, USRMCLK
 =============  ==========  ==========  ==============================================
 
+The cells of ``mdt_sdram`` and ``mdt_flash`` are LUT4 plus two per CCU2C,
+from an earlier synthesis, and were not measured again with the spy.
+
+Most of the saving comes from the chamber queues (27 DPR16X4 and their
+pointers), the result holders and the queue multiplexers. Two selections
+that the port list forces remain, and together they take about 600 LUTs.
+Tying the data inputs to zero in a trial synthesis takes out about 370
+LUTs for the result of one of twelve engines (44 bits) and about 230 for
+the tube and d of the lowest slot of each chamber (26 bits). The records
+FIFO takes three more EBRs than the old one, for its 140-bit rows.
+
+The unit is 469 packed cells over its budget of 1,700.
+
+Place and route ran out of context with ``nextpnr-ecp5 --85k --package
+CABGA554 --speed 8 --out-of-context --placer static``, each clock
+constrained to its target in a pre-pack script.
+
 ===================  ==========  ==========  ==========
 ``mdt_spy`` clock    Target      Seed 1      Seed 2
 ===================  ==========  ==========  ==========
-``clk_sys``          133 MHz     150.4 MHz   138.5 MHz
-``clk_proc``         107 MHz     120.6 MHz   129.6 MHz
-``clk_lane_left``    160 MHz     175.2 MHz   179.1 MHz
+``clk_sys``          133 MHz     134.1 MHz   135.0 MHz
+``clk_proc``         107 MHz     129.2 MHz   125.1 MHz
+``clk_lane_left``    160 MHz     202.3 MHz   201.2 MHz
 ===================  ==========  ==========  ==========
 
-``mdt_sdram`` and ``mdt_flash`` were synthesized only. The controller's
-ports are I/O cells, which nextpnr places only with constrained pins.
-
-Trial syntheses with one feature taken out show where the cells go. The
-record capture (queues, holders and the builder's record handling) accounts
-for about 1,300 of the 2,297 cells, the d conversion for other slots for
-about 110 and the raw capture for about 80 cells and 145 flip-flops. Of the
-record capture, the selection of the result among the four engines of each
-chamber (46 bits per chamber) and its holders take about 480 cells and 138
-flip-flops.
-
-With the Ethernet unit (3,244 cells) and the register file (634), the
-group of Ethernet, registers, SDRAM, flash and spy comes to 6,483 logic
-cells and 3,431 flip-flops, against an estimate of 6,000 LUTs in the
-statement of work, and uses 5 of its 8 EBRs and no multiplier.
+The margin of ``clk_sys`` is thin. Its critical paths start at the records
+FIFO, whose EBR output comes 4.3 ns after the clock, and at the slot state
+LUT RAMs. ``mdt_sdram`` and ``mdt_flash`` were synthesized only. The
+controller's ports are I/O cells, which nextpnr places only with
+constrained pins.
 
 Verification
 ------------
@@ -334,8 +380,14 @@ the controller's random accesses and the spy's record and raw areas:
   incomplete. Then a flood of hits on all chambers (overflow reported,
   capture stopped), a re-arm, a raw burst of 300 words checked character
   by character, and a lane reset in the middle of a raw burst (overflow
-  reported). The record check was seen to fail with the d conversion
-  removed, and with a wrong address for the result words.
+  reported). On the present version the record check was seen to fail
+  with the d conversion removed (3 failed checks) and with the result
+  words written one word too high (27 failed checks).
+* A probe in the spy testbench compares every result that enters the
+  records FIFO with the fields its engine gave in the ``res_valid`` cycle.
+  It checked 27 results. Built with ``-DSTABLE_BAD``, the testbench changes
+  the intercept right after ``res_valid``, and the probe failed on all 27.
 
-Not covered: a system reset during a capture, the flash erase and program
-commands, and the SDRAM I/O timing on the device.
+Not covered: a system reset during a capture, an open that meets a
+pending result of its slot (the overflow rule of the record capture), the
+flash erase and program commands, and the SDRAM I/O timing on the device.

@@ -145,6 +145,10 @@ module tb;
             res_chi2[8*(4*ch + slot) +: 8] <= chi; res_hits[5*(4*ch + slot) +: 5] <= nh;
             res_quality[3*(4*ch + slot) +: 3] <= qu;
             @(posedge clk_proc); res_valid <= 0;
+`ifdef STABLE_BAD
+            // Bad input for the probe below: the engine changes its result right after res_valid
+            res_intercept[16*(4*ch + slot) +: 16] <= ~ic;
+`endif
             put(rec_of_slot[slot], 4 + 2*ch, {ic, sl, 4'd0});
             put(rec_of_slot[slot], 5 + 2*ch, {16'd0, chi, nh, qu});
         end
@@ -167,6 +171,25 @@ module tb;
             raw_char[9 +: 9] <= {raw_lane == 3'd3, raw_counter};
             raw_char[0 +: 9] <= 9'h1FF; raw_char[18 +: 9] <= 9'h1FF;
             raw_counter <= raw_counter + 1;
+        end
+    end
+
+    // Probe: the spy reads each result from the engine outputs after res_valid, and what
+    // it takes into the records FIFO must equal what the engine gave in the res_valid cycle
+    reg [43:0] result_given [0:11];
+    integer results_taken = 0, pe;
+    always @(posedge clk_proc) begin
+        for (pe = 0; pe < 12; pe = pe + 1)
+            if (res_valid[pe])
+                result_given[pe] <= {res_intercept[16*pe +: 16], res_slope[12*pe +: 12], res_chi2[8*pe +: 8],
+                                     res_hits[5*pe +: 5], res_quality[3*pe +: 3]};
+        if (dut.row_write && !dut.records_full && dut.row_in[138]) begin
+            results_taken = results_taken + 1;
+            if (dut.row_in[133:90] !== result_given[dut.row_in[137:134]]) begin
+                errors = errors + 1;
+                $display("FAIL result of engine %0d taken as %h, given %h at res_valid", dut.row_in[137:134],
+                         dut.row_in[133:90], result_given[dut.row_in[137:134]]);
+            end
         end
     end
 
@@ -248,7 +271,7 @@ module tb;
         $display("records after the reset checked, %0d bad words", bad);
 
         // overflow: hits on all chambers every cycle
-        for (k = 0; k < 200; k = k + 1) begin
+        for (k = 0; k < 1000; k = k + 1) begin
             @(posedge clk_proc);
             hit_valid <= 12'hFFF;
         end
@@ -300,6 +323,7 @@ module tb;
         regr(8'h04, r); $display("status after the lane reset %h", r);
         if (r[0] || !r[2] || r[1]) begin errors = errors + 1; $display("FAIL lane reset not reported"); end
 
+        $display("results taken from the engine outputs %0d", results_taken);
         $display("SDRAM model errors %0d", chip.errors);
         errors = errors + chip.errors;
         if (errors == 0) $display("PASS"); else $display("FAILED %0d", errors);
