@@ -38,7 +38,7 @@ module mdt_chamber_rx #(
     output reg  [8:0]   spy_char        // {is_k, byte}
 );
 
-localparam [4:0]  HOLD_CYCLES = 5'd20;  // longest wait of the live set for a joining lane
+localparam integer HOLD_CYCLES = 20;    // longest wait of the live set for a joining lane
 localparam [11:0] ORBIT       = 12'd3564;
 
 // Lane receivers and buffers
@@ -63,7 +63,8 @@ function [3:0] next_ptr;
     next_ptr = {ptr[2:0], ptr[3] ^ ptr[2] ^ (ptr[2:0] == 3'd0)};
 endfunction
 
-// Classes of a buffered character
+// Classes of a buffered character. The word assembly decodes single bits of
+// these codes.
 localparam [1:0] CLASS_DATA   = 2'd0;
 localparam [1:0] CLASS_IDLE   = 2'd1;
 localparam [1:0] CLASS_MARKER = 2'd2;
@@ -79,6 +80,7 @@ wire        step;
 wire [7:0]  judged_good;
 wire [31:0] judged_phase;
 wire [7:0]  park_load;
+wire [2:0]  park_index;
 wire [6:0]  park_steps;
 wire [2:0]  park_zone;
 wire [7:0]  restart;
@@ -95,6 +97,7 @@ mdt_lane_scan #(.LANES(8), .DWELL_BITS(DWELL_BITS)) tuner (
     .judged_good  (judged_good),
     .judged_phase (judged_phase),
     .park_load    (park_load),
+    .park_lane    (park_index),
     .park_steps   (park_steps),
     .park_zone    (park_zone),
     .restart      (restart)
@@ -107,15 +110,19 @@ mdt_lane_scan #(.LANES(8), .DWELL_BITS(DWELL_BITS)) tuner (
 localparam [6:0] HALF_UI = 7'd42;
 
 wire [7:0]  recentre_move;
+wire [7:0]  recentre_up;
+wire [7:0]  parking;            // the lane waits for a park, else for a recentre
 reg  [7:0]  move_wanted;        // move waiting or running
-reg  [7:0]  move_half;          // the move is a recentre by HALF_UI
 reg         move_busy;
+reg         move_start;
 reg  [2:0]  move_index;
 reg  [6:0]  move_count;
 reg  [1:0]  move_phase;
+reg         move_is_half;
+reg         move_up;
+reg         move_down;
 reg  [2:0]  step_delay;
 reg  [6:0]  park_store [0:7];
-wire [2:0]  park_index;
 wire [2:0]  next_index;
 integer     i;
 
@@ -133,7 +140,6 @@ function [2:0] first_set;
     end
 endfunction
 
-assign park_index = first_set(park_load);
 assign next_index = first_set(move_wanted);
 
 wire        move_done = move_busy && move_phase == 2'd3 && move_count == 7'd1;
@@ -146,24 +152,57 @@ always @(posedge clk_lane) begin
     if (park_load != 8'd0)
         park_store[park_index] <= park_steps;
     step_delay <= {step_delay[1:0], step && !rst_lane};
-    move_half  <= (move_half & ~park_load) | recentre_move;
 
     for (i = 0; i < 8; i = i + 1)
         move_wanted[i] <= !rst_lane && (park_load[i] || recentre_move[i] ||
                           (move_wanted[i] && !(move_done && move_index == i[2:0])));
 
+    move_start <= !move_busy && move_wanted != 8'd0 && !rst_lane;
     if (rst_lane || move_done) begin
         move_busy <= 1'b0;
     end else if (!move_busy) begin
-        move_busy  <= move_wanted != 8'd0;
-        move_index <= next_index;
-        move_count <= move_half[next_index] ? HALF_UI : park_store[next_index];
-        move_phase <= 2'd0;
+        move_busy    <= move_wanted != 8'd0;
+        move_index   <= next_index;
+        move_count   <= parking[next_index] ? park_store[next_index] : HALF_UI;
+        move_is_half <= !parking[next_index];
+        move_up      <= recentre_up[next_index];
+        move_phase   <= 2'd0;
     end else begin
         move_phase <= move_phase + 2'd1;
         if (move_phase == 2'd3)
             move_count <= move_count - 7'd1;
     end
+end
+
+// Tap zone of every lane, {tap / HALF_UI, tap mod HALF_UI >= 2}, from the
+// tuner at the park and one half UI on after each recentre. A parked lane
+// moves by whole half UIs only, so the zone gives the recentre direction
+// exactly as a tap count would: onwards up from tap 85 down, onwards down
+// from tap 42 up, and back otherwise.
+reg  [2:0]  zone_store [0:7];
+reg         zone_due;           // zone of the recentre still to be written
+wire [2:0]  zone = zone_store[move_index];
+wire        above_85 = zone[2:1] == 2'd3 || (zone[2:1] == 2'd2 && zone[0]);
+wire        from_42  = zone[2:1] != 2'd0;
+
+// The direction is set in the first cycle of a move, a cycle before the
+// first MOVE. A park has priority on the write port, and the recentre's
+// zone goes in a cycle later, long before the move ends.
+always @(posedge clk_lane) begin
+    if (move_start)
+        move_down <= !move_is_half || (move_up ? above_85 : from_42);
+
+    if (park_load != 8'd0)
+        zone_store[park_index] <= park_zone;
+    else if (zone_due)
+        zone_store[move_index] <= {zone[2:1] + {move_down, 1'b1}, zone[0]};
+
+    if (rst_lane)
+        zone_due <= 1'b0;
+    else if (move_start)
+        zone_due <= move_is_half;
+    else if (park_load == 8'd0)
+        zone_due <= 1'b0;
 end
 
 wire [7:0]   cut_valid;
@@ -217,12 +256,14 @@ generate
             .judged_phase (judged_phase[4*l +: 4]),
             .park_load    (park_load[l]),
             .park_steps   (park_steps),
-            .park_zone    (park_zone),
             .restart      (restart[l]),
             .scan_move    (scan_move),
             .mover_move   (move_now && move_index == l),
+            .mover_down   (move_down),
             .mover_busy   (move_wanted[l]),
             .recentre_move(recentre_move[l]),
+            .recentre_up  (recentre_up[l]),
+            .parking      (parking[l]),
             .cut_valid    (cut_valid[l]),
             .cut_code     (cut_code[10*l +: 10]),
             .cut_start    (start),
@@ -331,7 +372,27 @@ endgenerate
 // The round starts only once every live lane has a character, because a
 // late lane's marker would otherwise reach the majority too late.
 reg        decide;
-reg  [4:0] hold;
+reg  [4:0] hold;            // cycles of the wait, as a shift register sequence
+
+// The wait is counted by a 5-bit maximal-length shift register, which needs
+// one LUT for its step where a binary count takes a carry chain.
+function [4:0] hold_step;
+    input [4:0] state;
+    hold_step = {state[3:0], state[4] ^ state[2]};
+endfunction
+
+function [4:0] hold_after;
+    input integer steps;
+    integer k;
+    begin
+        hold_after = 5'd1;
+        for (k = 0; k < steps; k = k + 1)
+            hold_after = hold_step(hold_after);
+    end
+endfunction
+
+localparam [4:0] HOLD_START = 5'd1;
+localparam [4:0] HOLD_END   = hold_after(HOLD_CYCLES);
 reg  [3:0] count_live;
 reg  [3:0] count_markers;
 reg  [3:0] live_count;
@@ -381,7 +442,7 @@ always @(posedge clk_lane) begin
     live_ready  <= &(head_avail | ~live);
     live_marker <= |(head_marker & live);
     lane_marker <= |head_marker;
-    hold_done   <= hold == HOLD_CYCLES;
+    hold_done   <= hold == HOLD_END;
 end
 
 // The majority takes two register stages, which fit in the round that a
@@ -445,14 +506,14 @@ integer     j;
 always @(posedge clk_lane) begin
     if (rst_lane) begin
         decide <= 1'b0;
-        hold   <= 5'd0;
+        hold   <= HOLD_START;
         live   <= 8'd0;
     end else begin
         decide <= !decide;
         if (tick || !group_ready || !group_marker)
-            hold <= 5'd0;
-        else if (hold != HOLD_CYCLES)
-            hold <= hold + 5'd1;
+            hold <= HOLD_START;
+        else if (hold != HOLD_END)
+            hold <= hold_step(hold);
         for (j = 0; j < 8; j = j + 1)
             live[j] <= (live[j] || joining[j]) && !kill[j] && !stray[j] && !timeout &&
                        !(marker_tick && live[j] && !at_marker[j] && missed[j]);
@@ -497,10 +558,19 @@ always @(posedge clk_lane) begin
 end
 
 // Word assembly. The bytes of a word are shifted straight into word_data,
-// which is only read with word_valid.
+// which is only read with word_valid. With the class codes above, bit 8 of
+// a buffered character marks an idle or an error, which end the hunt or
+// start it, and bit 9 clear marks data or an idle, which count bytes.
 reg  [15:0]  bytes;         // 2 bits per lane
 reg  [7:0]   hunting;       // wait for an idle before the next word
+reg  [7:0]   word_take;     // data byte of a live lane that is not hunting
 integer      m;
+integer      w;
+
+always @(*)
+    for (w = 0; w < 8; w = w + 1)
+        word_take[w] = !rst_lane && live[w] && word_pop[w] && !hunting[w] &&
+                       word_char[10*w + 8 +: 2] == CLASS_DATA;
 
 always @(posedge clk_lane) begin
     chr_tick <= word_tick;
@@ -508,32 +578,21 @@ always @(posedge clk_lane) begin
     stamp    <= grid_stamp;
     synced   <= live != 8'd0;
 
+    // While a lane hunts for an idle its byte count is not used, and the
+    // idle that ends the hunt clears it. A joining lane was not live in the
+    // tick cycle, so it starts from an empty word and hunts.
     for (m = 0; m < 8; m = m + 1) begin
-        word_valid[m] <= 1'b0;
-        // A joining lane was not live in the tick cycle, so it starts
-        // from an empty word and hunts for an idle.
-        if (rst_lane || !live[m]) begin
-            bytes[2*m +: 2] <= 2'd0;
-            hunting[m]      <= 1'b1;
-        end else if (word_pop[m]) begin
-            case (word_char[10*m + 8 +: 2])
-            CLASS_ERROR: begin
-                bytes[2*m +: 2] <= 2'd0;
-                hunting[m]      <= 1'b1;
-            end
-            CLASS_IDLE: begin
-                bytes[2*m +: 2] <= 2'd0;
-                hunting[m]      <= 1'b0;
-            end
-            CLASS_MARKER: ;
-            default:
-                if (!hunting[m]) begin
-                    word_valid[m]         <= bytes[2*m +: 2] == 2'd3;
-                    word_data[32*m +: 32] <= {word_data[32*m +: 24], word_char[10*m +: 8]};
-                    bytes[2*m +: 2]       <= bytes[2*m +: 2] + 2'd1;
-                end
-            endcase
-        end
+        if (rst_lane || !live[m])
+            hunting[m] <= 1'b1;
+        else if (word_pop[m] && word_char[10*m + 8])
+            hunting[m] <= word_char[10*m + 9];
+
+        if (word_pop[m] && !word_char[10*m + 9])
+            bytes[2*m +: 2] <= word_char[10*m + 8] ? 2'd0 : bytes[2*m +: 2] + 2'd1;
+
+        word_valid[m] <= word_take[m] && bytes[2*m +: 2] == 2'd3;
+        if (word_take[m])
+            word_data[32*m +: 32] <= {word_data[32*m +: 24], word_char[10*m +: 8]};
     end
 end
 

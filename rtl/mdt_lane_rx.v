@@ -130,8 +130,9 @@ endmodule
 // when the boundary slips by one bit. Boundaries are kept as phases that
 // rotate with the words, so the lane needs no bit count of its own.
 // Several modules share this file because the scan is split from the path.
-// With SHARED_MOVER set, the lane leaves its tap moves to a mover shared by
-// the lanes of a chamber and keeps only the zone of its tap.
+// With SHARED_MOVER set, the lane leaves its tap moves, and the zone of its
+// tap that sets the direction of a recentre, to a mover shared by the lanes
+// of a chamber.
 /* verilator lint_off DECLFILENAME */
 module mdt_lane_core #(
     parameter SHARED_MOVER = 0
@@ -152,14 +153,16 @@ module mdt_lane_core #(
     output reg  [3:0]   judged_phase,
     input  wire         park_load,
     input  wire [6:0]   park_steps,
-    input  wire [2:0]   park_zone,
     input  wire         restart,
 
     // shared mover
     input  wire         scan_move,      // MOVE of a scan step, for lanes in the round
     input  wire         mover_move,     // MOVE of this lane's park or recentre
+    input  wire         mover_down,     // DIRECTION of the mover's move
     input  wire         mover_busy,     // park or recentre of this lane waiting or running
-    output wire         recentre_move,  // half-UI move wanted, direction on DIRECTION
+    output wire         recentre_move,  // half-UI move wanted
+    output wire         recentre_up,    // the boundary slipped up, held until the next slip
+    output wire         parking,        // the move this lane waits for is a park
 
     // cut characters, not yet decoded or registered
     output wire         cut_valid,
@@ -176,18 +179,10 @@ module mdt_lane_core #(
 
 localparam [6:0] HALF_UI = 7'd42;       // 2083 ps / 2 at 25 ps a tap
 
-localparam [2:0] ST_SCAN     = 3'd0;
-localparam [2:0] ST_PARK     = 3'd1;
-localparam [2:0] ST_HUNT     = 3'd2;
-localparam [2:0] ST_TRACK    = 3'd3;
-localparam [2:0] ST_RECENTRE = 3'd4;
-
-reg  [2:0] state;
-
 // Input delay and gearbox
 reg        delay_loadn;
 reg        delay_move;
-reg        delay_down;
+wire       delay_down;
 wire       delayed;
 wire       q0, q1, q2, q3;
 
@@ -238,28 +233,31 @@ always @(posedge clk_lane) begin
     word5 <= word4;
 end
 
-// Comma search in word3
-wire [15:0] comma_window = {word1, word2, word3, word4};
-reg  [3:0]  comma_at;
-reg  [1:0]  comma_offset;
-integer     s;
+// Comma search in word3. A comma is two equal bits, then five of the other
+// value, and two commas never lie within four bits of each other, so at
+// most one offset matches.
+wire [9:0] comma_bits = {word1[1:0], word2, word3};
+wire [6:2] run4;            // bits p to p + 3 equal
+wire [3:0] comma_head;      // bits s and s + 1 equal, s + 2 different
+wire [3:0] comma_at;
+genvar     s;
 
-always @(*) begin
-    comma_offset = 2'd0;
-    for (s = 0; s < 4; s = s + 1) begin
-        comma_at[s] = comma_window[4 + s +: 7] == 7'b1111100 ||
-                      comma_window[4 + s +: 7] == 7'b0000011;
-        if (comma_at[s])
-            comma_offset = s[1:0];
+generate
+    for (s = 2; s <= 6; s = s + 1) begin : run
+        assign run4[s] = comma_bits[s +: 4] == 4'b0000 || comma_bits[s +: 4] == 4'b1111;
     end
-end
+    for (s = 0; s < 4; s = s + 1) begin : at
+        assign comma_head[s] = comma_bits[s] == comma_bits[s + 1] && comma_bits[s + 1] != comma_bits[s + 2];
+        assign comma_at[s]   = comma_head[s] && run4[s + 2] && run4[s + 3];
+    end
+endgenerate
 
 reg        comma_valid;
 reg  [1:0] comma_offset_reg;
 
 always @(posedge clk_lane) begin
     comma_valid      <= |comma_at && !rst_lane;
-    comma_offset_reg <= comma_offset;
+    comma_offset_reg <= {comma_at[3] || comma_at[2], comma_at[3] || comma_at[1]};
 end
 
 // Boundary phase. Positions are kept relative to a bit count that advances
@@ -267,9 +265,25 @@ end
 // lies. So each phase register counts down by 4 mod 10 every cycle, and a
 // comma registered from offset s lies on the boundary when the phase is
 // s + 6 (mod 10). Loaded from that comma, the phase is s + 2 a cycle later.
+//
+// A phase p is held as {p mod 2, k} with k = p / 2 in a 3-bit code chosen so
+// that the step of k by -2 mod 5 is a shift with one NAND as feedback
+// (k = 0 to 4 as 001, 111, 100, 011, 110). Only equality of phases matters
+// outside this module.
+function [3:0] phase_code;
+    input [3:0] p;
+    case (p[3:1])
+        3'd1:    phase_code = {p[0], 3'b111};
+        3'd2:    phase_code = {p[0], 3'b100};
+        3'd3:    phase_code = {p[0], 3'b011};
+        3'd4:    phase_code = {p[0], 3'b110};
+        default: phase_code = {p[0], 3'b001};
+    endcase
+endfunction
+
 function [3:0] rotate;
     input [3:0] phase;
-    rotate = (phase >= 4'd4) ? phase - 4'd4 : phase + 4'd6;
+    rotate = {phase[3], phase[1:0], !(phase[2] && phase[1])};
 endfunction
 
 function comma_at_phase;
@@ -279,149 +293,105 @@ function comma_at_phase;
     reg   [3:0] key;
     begin
         key = {2'd0, offset} + distance;
-        comma_at_phase = phase == ((key >= 4'd10) ? key - 4'd10 : key);
+        comma_at_phase = phase == phase_code((key >= 4'd10) ? key - 4'd10 : key);
     end
 endfunction
 
-wire [3:0] comma_phase = {1'b0, comma_offset_reg[1], !comma_offset_reg[1], comma_offset_reg[0]};
+wire [3:0] comma_phase = {comma_offset_reg[0], 1'b1, !comma_offset_reg[1], !comma_offset_reg[1]};
 
-reg  [3:0] phase;           // boundary, or the first comma of a scan tap
+reg  [3:0] phase;           // boundary, or the last comma of a scan tap
 reg  [3:0] pending_phase;
 wire       on_phase   = comma_valid && comma_at_phase(phase, comma_offset_reg, 4'd6);
 wire       on_pending = comma_valid && comma_at_phase(pending_phase, comma_offset_reg, 4'd6);
 wire       slip_up    = comma_at_phase(phase, comma_offset_reg, 4'd5);
 wire       slip_down  = comma_at_phase(phase, comma_offset_reg, 4'd7);
 
-// Comma statistics of the current scan tap
-reg  [1:0] comma_count;
+// Comma statistics of the current scan tap. A tap is good with two commas
+// or more, all at one position.
+reg        comma_seen;
+reg        comma_twice;
 reg        tap_mixed;
 
 always @(posedge clk_lane) begin
-    if (!dwell) begin
-        comma_count <= 2'd0;
-        tap_mixed   <= 1'b0;
-    end else if (comma_valid) begin
-        if (comma_count != 2'd0 && !on_phase)
-            tap_mixed <= 1'b1;
-        if (comma_count != 2'd3)
-            comma_count <= comma_count + 2'd1;
-    end
+    comma_seen  <= dwell && (comma_seen || comma_valid);
+    comma_twice <= dwell && (comma_twice || (comma_valid && comma_seen));
+    tap_mixed   <= dwell && (tap_mixed || (comma_valid && comma_seen && !on_phase));
 
     if (judge) begin
-        judged_good  <= comma_count >= 2'd2 && !tap_mixed;
+        judged_good  <= comma_twice && !tap_mixed;
         judged_phase <= phase;
     end
 end
 
-// Alignment
+// Alignment. The states are kept one-hot: scan, park, hunt and track, with
+// a recentre flag inside track.
+reg        in_scan;
+reg        in_park;
+reg        in_hunt;
+reg        tracking;
+reg        recentring;
 reg        in_round;
 reg        pending;
 reg        realign_pulse;
 reg        boundary_new;
 reg  [2:0] miss_count;
 reg        recentre;
-wire       tracking = state == ST_TRACK || state == ST_RECENTRE;
 wire       missed = miss_tick && miss_count == 3'd7;
 wire       moving;
-wire       scan_first = state == ST_SCAN && dwell && comma_valid && comma_count == 2'd0;
-wire       hunt_found = state == ST_HUNT && comma_valid;
-wire       moved      = tracking && !on_phase && pending && on_pending;
+wire       confirm    = pending && on_pending;
+wire       moved      = tracking && !on_phase && confirm;
+wire       slipped    = moved && !recentring && (slip_up || slip_down);
+wire       lost       = tracking && !comma_valid && missed;
 
-wire       above_85;        // tap above 127 - HALF_UI
-wire       from_42;         // tap from HALF_UI on
-
-assign scan_request = state == ST_SCAN && !in_round && !moving;
+assign scan_request = in_scan && !in_round && !moving;
+assign parking      = in_park;
 
 always @(posedge clk_lane) begin
-    if (scan_first || hunt_found || moved)
+    // A comma on the boundary loads the value the phase rotates to anyway.
+    if ((comma_valid && !tracking) || on_phase || moved)
         phase <= comma_phase;
     else
         phase <= rotate(phase);
 
-    if (tracking && comma_valid && !on_phase && !(pending && on_pending))
+    // The pending phase only counts while pending is set, and every comma that
+    // sets pending loads it. Other commas may load it as well.
+    if (comma_valid)
         pending_phase <= comma_phase;
     else
         pending_phase <= rotate(pending_phase);
 end
 
 always @(posedge clk_lane) begin
-    realign_pulse <= 1'b0;
-    boundary_new  <= 1'b0;
-    recentre      <= 1'b0;
-    if (miss_tick)
+    if (!rst_lane && (in_park || (in_hunt && comma_valid) || (tracking && on_phase) || moved))
+        miss_count <= 3'd0;
+    else if (miss_tick)
         miss_count <= miss_count + 3'd1;
 
     if (rst_lane) begin
-        state    <= ST_SCAN;
-        in_round <= 1'b0;
-        pending  <= 1'b0;
+        in_scan    <= 1'b1;
+        in_park    <= 1'b0;
+        in_hunt    <= 1'b0;
+        tracking   <= 1'b0;
+        recentring <= 1'b0;
     end else begin
-        case (state)
-        ST_SCAN: begin
-            if (scan_start)
-                in_round <= 1'b1;
-            if (park_load) begin
-                in_round <= 1'b0;
-                state    <= ST_PARK;
-            end
-            if (restart)
-                in_round <= 1'b0;
-        end
-
-        ST_PARK: begin
-            miss_count <= 3'd0;
-            if (!moving)
-                state <= ST_HUNT;
-        end
-
-        ST_HUNT: begin
-            pending <= 1'b0;
-            if (comma_valid) begin
-                boundary_new <= 1'b1;
-                miss_count   <= 3'd0;
-                state        <= ST_TRACK;
-            end else if (missed) begin
-                state <= ST_SCAN;
-            end
-        end
-
-        ST_TRACK, ST_RECENTRE: begin
-            // the move is loaded a cycle after the slip, so wait for it
-            if (state == ST_RECENTRE && !moving && !recentre)
-                state <= ST_TRACK;
-
-            if (on_phase) begin
-                miss_count <= 3'd0;
-                pending    <= 1'b0;
-            end else if (pending && on_pending) begin
-                // second comma on a new boundary
-                pending       <= 1'b0;
-                miss_count    <= 3'd0;
-                realign_pulse <= 1'b1;
-                boundary_new  <= 1'b1;
-                if (state == ST_TRACK && (slip_up || slip_down)) begin
-                    // slip over an eye edge: half a UI on, or back if out of taps
-                    recentre   <= 1'b1;
-                    delay_down <= slip_up ? above_85 : from_42;
-                    state      <= ST_RECENTRE;
-                end
-            end else if (comma_valid) begin
-                pending <= 1'b1;
-            end else if (missed) begin
-                realign_pulse <= 1'b1;
-                state         <= ST_SCAN;
-            end
-        end
-
-        default:
-            state <= ST_SCAN;
-        endcase
+        in_scan    <= (in_scan && !park_load) || (in_hunt && !comma_valid && missed) || lost;
+        in_park    <= (in_scan && park_load) || (in_park && moving);
+        in_hunt    <= (in_park && !moving) || (in_hunt && !comma_valid && !missed);
+        tracking   <= (in_hunt && comma_valid) || (tracking && !lost);
+        // the move is loaded a cycle after the slip, so wait for it
+        recentring <= !lost && (slipped || (recentring && (moving || recentre)));
     end
 
-    if (step && in_round)
-        delay_down <= 1'b0;
-    if (park_load)
-        delay_down <= 1'b1;
+    // Only lanes of a round get these, and they are all scanning.
+    in_round <= !rst_lane && !park_load && !restart && (scan_start || in_round);
+
+    // Pending is only read while tracking.
+    pending       <= tracking && !on_phase && (comma_valid ? !confirm : pending);
+    realign_pulse <= !rst_lane && (moved || lost);
+    boundary_new  <= !rst_lane && ((in_hunt && comma_valid) || moved);
+
+    // slip over an eye edge, the lane moves by half a UI
+    recentre <= !rst_lane && slipped;
 end
 
 assign recentre_move = recentre;
@@ -431,32 +401,46 @@ always @(posedge clk_lane)
 
 generate
 if (SHARED_MOVER) begin : shared
-    // Moves are whole half UIs once the lane is parked, so the tap is known
-    // from its park zone and the count of half UIs moved since.
-    reg  [1:0] tap_halves;      // tap / HALF_UI
-    reg        tap_past_two;    // tap mod HALF_UI is 2 or more
+    // The mover keeps the tap zone of the lane and sets the direction of its
+    // moves. Scan steps go up.
+    reg        slip_up_held;
 
-    assign above_85 = tap_halves == 2'd3 || (tap_halves == 2'd2 && tap_past_two);
-    assign from_42  = tap_halves != 2'd0;
-    assign moving   = mover_busy;
-    assign tap      = 7'd0;
+    assign moving      = mover_busy;
+    assign tap         = 7'd0;
+    assign delay_down  = mover_down && !in_round;
+    assign recentre_up = slip_up_held;
 
     always @(posedge clk_lane) begin
-        if (park_load)
-            {tap_halves, tap_past_two} <= park_zone;
-        else if (recentre)
-            tap_halves <= tap_halves + {delay_down, 1'b1};
+        if (slipped)
+            slip_up_held <= slip_up;
 
         delay_move <= !(rst_lane || scan_start) && ((scan_move && in_round) || mover_move);
     end
 
-    // the park steps come through the shared mover
+    // the park steps come through the shared mover, and scan steps go up
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [6:0] unused_steps = park_steps;
+    wire [7:0] unused_steps = {park_steps, step};
     /* verilator lint_on UNUSEDSIGNAL */
 end else begin : own
-    // Tap mover, one step every four cycles
-    wire       give_up = state != ST_SCAN && missed;
+    // Tap mover, one step every four cycles. A slip over an eye edge moves
+    // half a UI on, or back if out of taps.
+    wire       give_up = !in_scan && missed;
+    wire       above_85;
+    wire       from_42;
+    reg        direction;
+
+    assign delay_down  = direction;
+    assign recentre_up = 1'b0;
+
+    always @(posedge clk_lane) begin
+        if (slipped)
+            direction <= slip_up ? above_85 : from_42;
+        if (step && in_round)
+            direction <= 1'b0;
+        if (park_load)
+            direction <= 1'b1;
+    end
+
     reg  [6:0] tap_count;
     reg  [6:0] steps;           // tap moves still to go
     reg  [1:0] move_phase;
@@ -501,7 +485,7 @@ end else begin : own
 
     // the lane moves its own taps
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [5:0] unused_shared = {park_zone, scan_move, mover_move, mover_busy};
+    wire [3:0] unused_shared = {scan_move, mover_move, mover_down, mover_busy};
     /* verilator lint_on UNUSEDSIGNAL */
 end
 endgenerate
@@ -517,9 +501,8 @@ assign ev_realign = realign_pulse;
 // Character extraction from word5. Word5 is two cycles behind word3, so
 // the boundary lies at bit phase - 2 of word5.
 wire [12:0] char_window = {word2[0], word3, word4, word5};
-wire [1:0]  start_bit = {phase[2], phase[0]};
-wire        cut = tracking && phase >= 4'd2 && phase <= 4'd5 && !rst_lane;
-reg         armed;
+wire [1:0]  start_bit = {!phase[1], phase[3]};     // phase - 2, when cut is set
+wire        cut = tracking && phase[2] && phase[1] == phase[0] && !rst_lane;
 
 // Shifted in two steps of one and two bits, which maps to fewer LUTs than
 // a 4:1 multiplexer for each bit.
@@ -534,15 +517,10 @@ always @(*)
 assign cut_valid   = cut;
 assign cut_start   = start_bit;
 assign cut_suspect = pending;
-assign cut_first   = cut && (armed || boundary_new);
 
-always @(posedge clk_lane) begin
-    if (rst_lane)
-        armed <= 1'b1;
-    else if (armed || boundary_new)
-        armed <= !cut;
-end
-
+// Tracking starts at a new boundary, and the comma that set it is cut in
+// the cycle after, so every first character comes with boundary_new.
+assign cut_first   = cut && boundary_new;
 
 endmodule
 
@@ -573,6 +551,7 @@ module mdt_lane_scan #(
     input  wire [LANES-1:0]     judged_good,
     input  wire [4*LANES-1:0]   judged_phase,
     output reg  [LANES-1:0]     park_load,
+    output reg  [2:0]           park_lane,      // index of the lane in park_load
     output reg  [6:0]           park_steps,
     output wire [2:0]           park_zone,      // {tap / 42, tap mod 42 >= 2} of the park tap
     output reg  [LANES-1:0]     restart
@@ -613,10 +592,10 @@ reg  [2:0]            state;
 reg  [TIMER_BITS-1:0] timer;
 reg  [6:0]            scan_tap;
 reg  [LANES-1:0]      round;
-reg  [LANES-1:0]      round_done;   // dropped by the evaluation
 reg                   eval_start;
 reg                   eval_busy;
 reg                   eval_last;    // evaluating tap 127, no step was made
+wire [LANES-1:0]      round_done = park_load | restart;    // dropped by the evaluation
 wire                  round_empty = !eval_busy && !eval_start && (round & ~round_done) == {LANES{1'b0}};
 
 always @(posedge clk_lane) begin
@@ -730,6 +709,12 @@ localparam [LANES-1:0] FIRST_LANE = 1;
 localparam [31:0]          LAST_INDEX = LANES - 1;
 localparam [LANE_BITS-1:0] LAST_LANE  = LAST_INDEX[LANE_BITS-1:0];
 wire [LANES-1:0] lane_select = FIRST_LANE << eval_lane;
+reg  [2:0]       eval_index;
+
+always @(*) begin
+    eval_index = 3'd0;
+    eval_index[LANE_BITS-1:0] = eval_lane;
+end
 wire       last_lane = eval_lane == LAST_LANE;
 
 // A parked lane stands at scan_tap less its park steps. Its zone is decoded
@@ -762,8 +747,8 @@ end
 
 always @(posedge clk_lane) begin
     park_load  <= {LANES{1'b0}};
+    park_lane  <= eval_index;
     restart    <= {LANES{1'b0}};
-    round_done <= {LANES{1'b0}};
 
     if (rst_lane) begin
         eval_busy <= 1'b0;
@@ -804,7 +789,6 @@ always @(posedge clk_lane) begin
                 // has already made the step to the next tap unless this was
                 // the last one.
                 park_load    <= lane_select;
-                round_done   <= lane_select;
                 park_steps   <= {1'b0, prev_length[6:1]} + (eval_last ? 7'd1 : 7'd2);
                 now_in_round <= 1'b0;
             end
@@ -818,7 +802,6 @@ always @(posedge clk_lane) begin
             // lower edge up to the last tap holds that point if it is long
             // enough, otherwise the point lies below the lower edge.
             if (now_in_round && eval_last) begin
-                round_done <= lane_select;
                 park_load  <= lane_select;
                 if (!new_bounded)
                     park_steps <= 7'd63;
@@ -874,6 +857,8 @@ module mdt_lane_path (
 // the lane moves its own taps
 /* verilator lint_off UNUSEDSIGNAL */
 wire       recentre_move;
+wire       recentre_up;
+wire       parking;
 /* verilator lint_on UNUSEDSIGNAL */
 
 mdt_lane_core #(.SHARED_MOVER(0)) core (
@@ -891,12 +876,14 @@ mdt_lane_core #(.SHARED_MOVER(0)) core (
     .judged_phase (judged_phase),
     .park_load    (park_load),
     .park_steps   (park_steps),
-    .park_zone    (3'd0),
     .restart      (restart),
     .scan_move    (1'b0),
     .mover_move   (1'b0),
+    .mover_down   (1'b0),
     .mover_busy   (1'b0),
     .recentre_move(recentre_move),
+    .recentre_up  (recentre_up),
+    .parking      (parking),
     .cut_valid    (cut_valid),
     .cut_code     (cut_code),
     .cut_start    (cut_start),
@@ -932,9 +919,10 @@ module mdt_lane_tuner #(
 );
 /* verilator lint_on DECLFILENAME */
 
-// only lanes that share a mover need the zone
+// only lanes that share a mover need the zone and the lane index
 /* verilator lint_off UNUSEDSIGNAL */
 wire [2:0] park_zone;
+wire [2:0] park_lane;
 /* verilator lint_on UNUSEDSIGNAL */
 
 mdt_lane_scan #(.LANES(LANES), .DWELL_BITS(DWELL_BITS)) scan (
@@ -949,6 +937,7 @@ mdt_lane_scan #(.LANES(LANES), .DWELL_BITS(DWELL_BITS)) scan (
     .judged_good  (judged_good),
     .judged_phase (judged_phase),
     .park_load    (park_load),
+    .park_lane    (park_lane),
     .park_steps   (park_steps),
     .park_zone    (park_zone),
     .restart      (restart)

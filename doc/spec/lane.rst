@@ -59,6 +59,9 @@ step, and holds between steps. It therefore counts up through the scan, down
 during the park move, and by 42 taps in either direction when tracking
 recentres the delay. Each tap adds about 25 ps to the input path.
 
+The character outputs (``chr_data``, ``chr_k``, the two error flags and
+``chr_start``) are defined only in cycles with ``chr_valid`` high.
+
 The module has one parameter, ``DWELL_BITS`` (default 9), which sets the scan
 dwell per tap to 2\ :sup:`DWELL_BITS` cycles. Testbenches may lower it to
 shorten the scan. The local parameter ``RX_LATENCY`` is 9.
@@ -76,6 +79,23 @@ boundary phase is s + 6 one cycle later (the comma is registered first), and
 loading the boundary from that comma gives phase s + 2 the cycle after. The
 lane keeps two phase registers, the boundary and the pending boundary, and
 no adder or bit count, which is cheaper than absolute positions.
+
+A phase p is held in four bits as its parity and a code of p / 2. The codes
+of p / 2 = 0 to 4 are 001, 111, 100, 011 and 110, chosen so that the step by
+4 bits, which takes p / 2 down by 2 (mod 5), is a shift with a NAND of the
+two upper bits as the new low bit. The parity never changes between loads.
+Nothing outside the lane looks at a phase except for equality, so the tuner
+compares the codes as they are. With this code the cut happens when the
+upper code bit is set and the two lower bits are equal (p = 2 to 5), and the
+start bit p - 2 has the parity as its low bit and the inverted middle code
+bit as its high bit.
+
+Two rules keep the loads simple. A comma that arrives on the boundary loads
+the value the phase would rotate to anyway, so the boundary is loaded from
+every comma outside tracking and from every comma on or confirming the
+boundary while tracking. The pending boundary is loaded from every comma,
+because it only counts while a pending comma waits and every comma that sets
+pending also loads it.
 
 A character whose boundary falls in the fifth word (boundary phase 2 to 5,
 first bit at phase - 2) is cut out of the last 13 bits. ``mdt_lane_rx``
@@ -104,21 +124,21 @@ tap, whether the lane saw at least two commas and all of them at one position
 (a good tap) and which position. Taps are stepped with one MOVE pulse every
 four cycles and DIRECTION set two cycles before the pulse.
 
-The tuner scans its lanes in rounds. When it is idle, every lane that asks
-for a scan joins a new round. Its DELAYF is loaded to tap 0 and all lanes of
-the round are stepped together, so they share the settle and dwell timers.
-During the dwell each lane collects its own statistics (comma count, the
-phase of the first comma, and whether a later one fell elsewhere). At the end
-of the dwell each lane latches them and the lanes take the next step. While
-that tap settles, the tuner goes through the lanes of the round one by one,
-four cycles each, and updates the run of that lane, which is held in
+The tuner scans its lanes in rounds. When it is idle, every lane that asks for
+a scan joins a new round. Its DELAYF is loaded to tap 0 and all lanes of the
+round are stepped together, so they share the settle and dwell timers. During
+the dwell each lane collects its own statistics (comma count, the phase of the
+latest comma, and whether a comma fell elsewhere than the one before it). At
+the end of the dwell each lane latches them and the lanes take the next step.
+While that tap settles, the tuner goes through the lanes of the round one by
+one, four cycles each, and updates the run of that lane, which is held in
 distributed RAM (13 bits a lane). A phase falls by 4 (mod 10) every cycle, so
 the phases of one lane can be compared from tap to tap as they are when a tap
-takes a multiple of five cycles. The step is stretched by up to four cycles
-to make it so (not at all for ``DWELL_BITS`` = 9). A lane that has found its
-eye, or reaches tap 127, gets its park move from the tuner and leaves the
-round. The round ends when no lane is left in it. A lane that asks for a scan
-during a round waits for the next one.
+takes a multiple of five cycles. The step is stretched by up to four cycles to
+make it so (not at all for ``DWELL_BITS`` = 9). A lane that has found its eye,
+or reaches tap 127, gets its park move from the tuner and leaves the round.
+The round ends when no lane is left in it. A lane that asks for a scan during
+a round waits for the next one.
 
 ==========================  =================================================
 Step                        Time
@@ -304,8 +324,8 @@ it: every lane of the round gets the MOVE pulse of a step two and three
 cycles after the tuner's step, as from a mover of its own. Park and recentre
 moves are queued. A lane asks for its move with a flag that its park load or
 its recentre sets and the end of its move clears. The mover takes the lowest
-lane that asks, steps it one tap every four cycles in the direction that the
-lane has set, and then takes the next. The park steps of each lane are kept
+lane that asks, steps it one tap every four cycles in the direction it sets
+itself (see below), and then takes the next. The park steps of each lane are kept
 in distributed RAM until its turn, and a recentre is always 42 taps. A lane
 stays in its park or recentre state until its move ends. A lane that gives
 up during a recentre asks for a new scan only after the move, so a move is
@@ -322,13 +342,21 @@ again before its turn, which takes a second slip of that lane.
 
 The lanes keep no tap count. A parked lane stands at a tap the tuner knows
 (the tap of the round less the park steps), and after that it moves only by
-whole half UIs of 42 taps. So the tuner hands over two numbers with the park,
-the half UIs below the tap (tap / 42, 0 to 3) and whether the rest
-(tap mod 42) is 2 or more, and the lane counts its recentres into the first.
-The recentre direction follows from them exactly as from a count: the tap is
-above 85 when the half UIs are 3, or 2 with a rest of 2 or more, and it is
-42 or more when they are not 0. The ``tap`` output of a lane core is 0 in the
-chamber, which never used it.
+whole half UIs of 42 taps. So the tuner hands the mover two numbers with the
+park, the half UIs below the tap (tap / 42, 0 to 3) and whether the rest
+(tap mod 42) is 2 or more. The mover keeps this zone for each lane in
+distributed RAM and sets the direction of every move itself. A park moves
+down. For a recentre the lane reports only whether the boundary slipped up.
+The mover then goes onwards in that direction when the taps allow it, that is
+up from a tap of 85 or less and down from a tap of 42 or more, and back
+otherwise. The tap is above 85 when the half UIs are 3, or 2 with a rest of 2
+or more, and it is 42 or more when they are not 0. This is exactly the rule
+of a lane with a tap count. The direction is registered in the first cycle of the move,
+one cycle before its first MOVE pulse, and the zone moved by one half UI is
+written back a cycle later (two if a park is written in that cycle, which has
+the write port first). A lane drives DIRECTION from the mover's direction
+while it is outside a scan round, and low in a round, so scan steps go up.
+The ``tap`` output of a lane core is 0 in the chamber, which never used it.
 
 Deskew and the character tick
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,73 +469,92 @@ Measured figures
 Resources
 ~~~~~~~~~
 
-Yosys ``synth_ecp5 -nowidelut`` of each module alone, flattened, with the
-DELAYF and IDDRX2F left as device cells. Logic cells count a CCU2C as two
-and a TRELLIS_DPR16X4 as six, because packing puts a distributed RAM cell
-into six logic cells. The earlier design is the one with a tap mover and a
-tap count in every lane, and its figures are counted the same way.
+Each module was mapped alone with yosys ``synth_ecp5 -nowidelut``
+(flattened, DELAYF and IDDRX2F as device cells) and packed with
+``nextpnr-ecp5 --out-of-context --pack-only``. nextpnr refuses a DELAYF that
+is not driven by a top-level pad, so the packed runs use stand-ins. The
+DELAYF becomes a wire whose LOADN, MOVE and DIRECTION inputs are kept, so
+the logic behind them stays, and the IDDRX2F becomes four fabric flops on
+each clock (64 of the chamber's packed FF). Cells count a CCU2C as two and a
+TRELLIS_DPR16X4 as six. The earlier design is that of the previous round.
 
-==============  =======  =====  =======  ======  =====  ==================
-Module          LUT4     CCU2C  DPR16X4  Cells   FF     Earlier design
-==============  =======  =====  =======  ======  =====  ==================
-mdt_8b10b_dec   143      0      0        143     49     143 cells, 49 FF
-mdt_lane_rx     398      32     0        462     234    469 cells, 244 FF
-mdt_chamber_rx  1,759    75     30       2,089   1,482  2,426 cells,
-                                                        1,539 FF
-==============  =======  =====  =======  ======  =====  ==================
+==============  ======  =====  =======  ======  =====  =====  ===============
+Module          LUT4    CCU2C  DPR16X4  DP16KD  FF     Cells  Earlier cells,
+                                                              FF
+==============  ======  =====  =======  ======  =====  =====  ===============
+mdt_8b10b_dec   143     0      0        0       49     143    143, 49
+mdt_lane_rx     366     32     0        0       234    430    462, 234
+mdt_chamber_rx  1,498   72     31       4       1,445  1,828  2,102, 1,482
+==============  ======  =====  =======  ======  =====  =====  ===============
 
-The chamber receiver also takes 4 DP16KD, as before, so the three chambers
-take 12. The 24 chamber lanes come to 6,267 logic cells and 4,446 FF,
-against 7,278 and 4,617 before. That is still above the 1,900 cells per
-chamber set for this work and the 6,000 that the requirements estimate for
-all lanes.
+==============  ============  ==========  ============  ==================
+Module          TRELLIS_COMB  TRELLIS_FF  TRELLIS_RAMW  Earlier COMB, FF
+==============  ============  ==========  ============  ==================
+mdt_lane_rx     460           241         0             490, 241
+mdt_chamber_rx  1,905         1,508       31            2,168, 1,545
+==============  ============  ==========  ============  ==================
+
+Packed, a chamber takes 263 TRELLIS_COMB (12 %) less than before, but still
+15 % more than the 1,650 set for this work. The flip-flops went down by 37
+only, because most of them hold data that the ports and the deskew need
+(256 for ``word_data``, 80 for the buffer heads, 128 for the registered
+table entries).
 
 Mapped without flattening (``-noflatten``), as the top-level flow does, the
-chamber comes to 2,141 cells and 1,489 FF, against 2,421 and 1,546 before.
-Its parts are then:
+chamber comes to 1,880 cells and 1,452 FF, against 2,144 and 1,489 before,
+so the 24 chamber lanes take 5,640 cells against the 6,000 of the
+requirements. The parts are:
 
 ==============================  ======  =====  ===============  =====
 Part of one chamber             Cells   FF     Earlier cells    FF
 ==============================  ======  =====  ===============  =====
-Eight lane cores                1,008   488    1,256            576
-Tuner                           275     114    270              124
-Checks, deskew, words, spy,     858     887    895              846
+Eight lane cores                768     456    1,008            488
+Tuner                           257     109    275              114
+Checks, deskew, words, spy,     855     887    861              887
 shared tap mover
 ==============================  ======  =====  ===============  =====
 
-The lane cores lost their tap movers and tap counts, 31 cells each, and the
-shared mover costs 103 cells in their place (a copy of it alone maps to 83
-LUT4, 4 CCU2C, 2 DPR16X4 and 32 FF). The rest comes from the buffers,
-whose fill is counted in one carry chain instead of two pointers and a
-difference with three, from the marker timeout, which counts down to its
-sign bit, and from the missed-marker flag, which is one bit per lane.
+Most of the cut is in the lane core, from 126 to 96 LUT4. Its states are
+one-hot flags with the transitions written out, the phases use the code
+described under the data path, the boundary and pending phases load under
+the two simpler rules given there, and the first-character flag comes from
+``boundary_new`` alone. The tap zone and the recentre direction moved from
+the lanes into the mover, which keeps the zones in one more DPR16X4. The
+tuner hands the index of the lane it parks, which the mover used to encode
+from ``park_load``, and the lane's own park state tells the mover whether a
+move is a park, which replaced a flag per lane. The word assembly lets the
+byte count run while a lane hunts for an idle, because the idle that ends
+the hunt clears it, and the 20-cycle wait for joining lanes is counted by a
+5-bit shift-register sequence instead of a binary counter.
+
+The largest parts left in a chamber are the character cut (22 LUT4 a
+lane), the comma search (about 16 LUT4 a lane), the deskew buffers (three
+DPR16X4 and a 5-bit fill count a lane), the tuner and the spy tap, which
+takes 43 TRELLIS_COMB and 26 FF (measured by tying its outputs low).
 
 Timing
 ~~~~~~
 
 ``mdt_chamber_rx`` and ``mdt_lane_rx`` were placed and routed out of context
-with nextpnr-ecp5 (LFE5U-85F, speed 8, ``--freq 160``, static placer).
-nextpnr refuses a DELAYF that is not driven by a top-level pad, so for these
-runs the DELAYF was replaced by a wire and the IDDRX2F by four fabric flops.
-All logic in the ``clk_lane`` domain is the real RTL.
+with nextpnr-ecp5 (LFE5U-85F, speed 8, ``--freq 160``, static placer), with
+the stand-ins for DELAYF and IDDRX2F described above. All logic in the
+``clk_lane`` domain is the real RTL.
 
 ==============  ====  ======================  ====================
 Module          Seed  clk_lane after routing  Earlier design
 ==============  ====  ======================  ====================
-mdt_chamber_rx  1     168.6 MHz               172.7 MHz
-mdt_chamber_rx  2     181.5 MHz               170.5 MHz
-mdt_lane_rx     1     168.0 MHz               170.9 MHz
+mdt_chamber_rx  1     178.5 MHz               168.6 MHz
+mdt_chamber_rx  2     180.5 MHz               181.5 MHz
+mdt_chamber_rx  3     166.1 MHz               not run
+mdt_lane_rx     1     175.9 MHz               168.0 MHz
 ==============  ====  ======================  ====================
 
-Every run leaves at least 5 % over the 160 MHz target. The longest path of
-the chamber starts at ``marker_checked`` in both seeds, and runs through the
-majority and the marker tick into the live set with seed 1 and through the
-buffer write into a fill counter with seed 2. Routing takes 63 to 70 % of
-it. That of ``mdt_lane_rx`` runs from the decoder input register into the
-table, as before. After placement nextpnr counts 2,046 TRELLIS_COMB, 30
-TRELLIS_RAMW, 1,493 TRELLIS_FF and 4 DP16KD for one chamber (2,426, 28,
-1,522 and 4 before), and 483 TRELLIS_COMB and 239 TRELLIS_FF for
-``mdt_lane_rx``.
+Every run passes 160 MHz, the lowest by 4 %. The longest paths of the
+chamber are the mover's pick of the next lane into its step count with
+seed 1, ``marker_checked`` through the decision into a fill counter with
+seed 2, and the park zone from the tuner into the mover's zone RAM with
+seed 3. Routing takes 63 to 74 % of them. That of ``mdt_lane_rx`` runs from
+the decoder input register into the table, as before.
 
 The block RAM output arrives 4.1 ns after the clock (the speed-8 figure of a
 DP16KD without output register), which is why the table entry is registered
@@ -522,13 +569,13 @@ table directly, so a character is written into its buffer 7 cycles after the
 IDDRX2F word that carried its first bit. A character of the latest live lane
 then reaches ``chr_tick`` 4 or 5 cycles later (write, head flag, decision,
 word stage), and 2 cycles more at a marker tick. Other lanes wait in their
-buffers for the latest one. None of this changed with the shared mover.
+buffers for the latest one. None of this changed in this round, see the
+bench runs below.
 
 Measured in the ``lane_chamber`` case of ``make tb-lane`` before its reset
 (26,793 words), from the end of the last bit of a word on the latest lane of
 the chamber at its pin to the ``chr_tick`` of that word, the latency is
-83.2 to 108.3 ns (10.0 to 13.0 cycles of ``clk_lane``), the same as for the
-earlier design. That is 3.3 to 4.3 crossings before the ring write of the
+83.2 to 108.3 ns (10.0 to 13.0 cycles of ``clk_lane``). That is 3.3 to 4.3 crossings before the ring write of the
 matcher. The architecture allows 3 crossings for this step, so the excess
 still has to come out of its 4-crossing margin. The matcher closes a region
 on the arrival stamps, so no constant downstream depends on this latency.
@@ -538,8 +585,10 @@ Bench runs
 
 The unit testbench (``make tb-lane``) drives a chamber receiver with eight
 serial lanes through the ECP5 cell models at the default dwell. Both of its
-cases pass (100 checks, none failed), with the same figures as for the
-earlier design:
+cases pass (100 checks, none failed). Its log of every tick, word, stamp,
+event and change of the live set, each with its time in ps, is identical
+byte for byte to that of the earlier design in both cases (115,438 lines in
+``lane_chamber``), so every figure below holds for both:
 
 =============================================  ===============
 Result                                         Both designs
@@ -555,15 +604,13 @@ lane_drift, realignments of the drifting lane  5
 Chamber timeout after the last marker tick     24,580 cycles
 =============================================  ===============
 
-A copy of the chamber that prints every move of the shared mover was run on
-both cases. In ``lane_chamber`` the lanes made 16 park moves, 6 of which
-waited for the move of another lane, at most 1.36 µs. In ``lane_drift`` they
-made 8 park moves, 2 of which waited (at most 0.65 µs), and the drifting
-lane made 4 recentres, none of which waited. With the park steps of every
-lane stored for lane 0, the testbench failed 6 checks. With the half UIs of
-a recentre counted the wrong way, it passed all 100, because no case
-recentres near either end of the tap range, so the direction rule at the
-ends is not covered.
+Two faults were planted in copies of the new mover to see what catches
+them. With the recentre direction inverted, the drifting lane of
+``lane_drift`` realigns 2 times instead of 5, and with the zone moved the
+wrong way after a recentre its log differs in 209 lines. In both cases
+every check of the testbench still passes, because none of them looks at
+the direction of a recentre. Only the comparison of the logs with those of
+the earlier design caught the two faults.
 
 ``mdt_8b10b_dec`` is unchanged. A separate bench compared it with the
 decoder in logic that came before the block RAM table, output by output, on
@@ -581,7 +628,9 @@ the first 60,000, a 2.5 ns drift ramp at 2 ps/µs, and a reset at character
 120,000. For every character it checks the data and that its first bit lies
 in bit ``chr_start`` of the word captured ``RX_LATENCY`` cycles earlier. Its
 log on this design is identical line by line to the one on the earlier
-design:
+design, and so is every delivered character with its flags, start bit and
+tap. Only cycles without a character differ, in which ``chr_data`` and
+``chr_start`` are not defined:
 
 =============================================  ===============
 Result                                         Both designs
@@ -598,25 +647,30 @@ Characters lost at the slips                   1, 3 and 12
 
 The bench is not part of the repository.
 
-The top-level testbench was run on the committed design with only these
-three files replaced, and on the committed design itself. The two logs are
-the same line by line: 2 of 15 cases pass (``reset_lane_left`` and
-``reset_lane_right``), and the other 13 miss on the same segments as before.
+The top-level testbench (``make tb-top``) was run on the design of the
+previous round and on this one, with nothing else changed. The harness
+output is identical line by line (366 lines). 7 of the 16 cases pass, and
+the other 9 miss on the same segments as before. The four-state run
+(``make tb-fourstate``) passes on both.
 
 Known limitations
 -----------------
 
-* A chamber takes 2,089 logic cells, above the 1,900 set for this work, and
-  the 24 lanes take 6,267 against the 6,000 of the requirements. The lane
-  cores (126 cells each) are the largest block. Of these, the character cut
-  takes about 21 cells, the comma search and the boundary and pending phases
-  most of the rest.
+* A chamber packs into 1,905 TRELLIS_COMB, above the 1,650 set for this
+  work, although the 24 lanes map to 5,640 cells in the top-level flow,
+  under the 6,000 of the requirements. The lane cores (96 LUT4 each) are
+  the largest block, and the character cut and the comma search take about
+  38 of those.
 * The decode tables use 12 DP16KD that the architecture does not give the
   lane receivers.
 * A lane that loses its boundary while its tuner runs a round waits for that
   round to end before its own scan starts, so its relock can take up to two
   scans (about 1.2 ms) instead of one. In the chamber a park or recentre can
   also wait for the shared mover, 19.7 µs behind seven parks.
+* The mover sets DIRECTION one cycle (8.3 ns) before the first MOVE pulse
+  of a park or recentre. During a scan round it stays low. The cell model
+  samples DIRECTION at the MOVE edge. The setup time of the DELAYF has not
+  been looked up.
 * Drift tracking is reactive, as described above. Each slip loses some
   characters, and a word whose bytes were cut at the old boundary before the
   first off-boundary comma can still pass as valid.
