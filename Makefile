@@ -17,7 +17,7 @@ STAMP := python3 flow/stamp.py
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all test release lint models tb-clocks pincheck synth pack pnr hold-bad bit mutants clean FORCE
+.PHONY: all test release lint models tb-clocks pincheck synth pack arith-check pnr hold-bad bit mutants clean FORCE
 .DELETE_ON_ERROR:
 
 all: lint models tb-clocks pincheck synth pack
@@ -61,10 +61,13 @@ pincheck:
 synth: $(SYNTH)/resources.txt
 
 $(SYNTH)/inputs.sha256: FORCE
-	@$(STAMP) $@ $(RTL) flow/synth.ys -- "$$(yosys -V)"
+	@$(STAMP) $@ $(RTL) flow/synth.ys flow/arith_map.v flow/carry_ends.py -- "$$(yosys -V)"
 
+# Unused carry-outs and don't-care carry-ins are disconnected after mapping,
+# or nextpnr gives each a CCU2C of its own
 $(SYNTH)/mdt_top.json: $(SYNTH)/inputs.sha256
 	yosys -q -l $(SYNTH)/yosys.log -s flow/synth.ys
+	python3 flow/carry_ends.py $(SYNTH)/mapped.json $@ | tee $(SYNTH)/carry_ends.txt
 
 $(SYNTH)/resources.txt: $(SYNTH)/mdt_top.json
 	python3 flow/resources.py $(SYNTH)/stat.json $(SYNTH)/stubs.txt | tee $@
@@ -81,6 +84,25 @@ $(PACK)/pack.log: $(PACK)/inputs.sha256
 	! grep 'ignoring clock constraint' $@.tmp
 	python3 flow/utilisation.py $@.tmp | tee $(PACK)/utilisation.txt
 	mv $@.tmp $@
+
+# Equivalence of the carry-chain map with the operators it replaces, and a
+# map with a wrong generated carry that must fail it
+arith-check:
+	@mkdir -p build/arith
+	yosys -q -l build/arith/gate.log -p "read_verilog tests/flow/arith_ops.v; synth_ecp5 -nowidelut -top arith_ops -run :map_gates; \
+		techmap -map +/techmap.v -map flow/arith_map.v; opt -fast; synth_ecp5 -nowidelut -top arith_ops -run map_ffs:; \
+		rename arith_ops gate; write_verilog -noattr build/arith/gate.v"
+	yosys -q -l build/arith/equiv.log -p "read_verilog tests/flow/arith_ops.v; rename arith_ops gold; read_verilog build/arith/gate.v; \
+		script tests/flow/arith_equiv.ys"
+	sed "s/16'h000F : 16'h0000/16'h0000 : 16'h0000/" flow/arith_map.v > build/arith/bad_map.v
+	yosys -q -l build/arith/gate_bad.log -p "read_verilog tests/flow/arith_ops.v; synth_ecp5 -nowidelut -top arith_ops -run :map_gates; \
+		techmap -map +/techmap.v -map build/arith/bad_map.v; opt -fast; synth_ecp5 -nowidelut -top arith_ops -run map_ffs:; \
+		rename arith_ops gate; write_verilog -noattr build/arith/gate_bad.v"
+	! yosys -q -l build/arith/equiv_bad.log -p "read_verilog tests/flow/arith_ops.v; rename arith_ops gold; read_verilog build/arith/gate_bad.v; \
+		script tests/flow/arith_equiv.ys" > /dev/null 2>&1
+	grep -q "unproven \$$equiv cells in 'equiv_status -assert'" build/arith/equiv_bad.log
+	grep -q "Equivalence successfully proven" build/arith/equiv.log
+	@echo "arith-check: map proven equal to the operators, planted wrong carry caught"
 
 # Place and route. router2 routes its partitions on several threads.
 PNR_THREADS ?= 3

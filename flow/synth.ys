@@ -16,10 +16,15 @@ setundef -undriven -zero @stubs
 
 # Units are mapped one by one and flattened afterwards, because the share
 # pass on the flattened top level had not finished after 13 minutes. No
-# -purge after the flatten, or the clk_* names of the LPF are lost.
-synth_ecp5 -nowidelut -noflatten -top mdt_top
+# -purge after the flatten, or the clk_* names of the LPF are lost. Adders
+# and compares go onto carry chains through the project's own map, which
+# starts a chain with a constant carry-in without a feed-in cell.
+synth_ecp5 -nowidelut -noflatten -top mdt_top -run :map_gates
+techmap -map +/techmap.v -map flow/arith_map.v
+opt -fast
+synth_ecp5 -nowidelut -noflatten -top mdt_top -run map_ffs:
 flatten
 opt_clean
-write_json build/synth/mdt_top.json
+write_json build/synth/mapped.json
 tee -q -o build/synth/stat.json stat -json
 tee -q -o build/synth/check.txt check -assert

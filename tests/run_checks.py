@@ -40,6 +40,7 @@ CI_CHECKS = [
     ("unit-testbenches", "make tb-units", 900),
     ("top-cases", "make tb-top", 2400),
     ("four-state", "make tb-fourstate", 900),
+    ("arith-map", "make arith-check", 300),
     ("synth", "make synth", 2400),
     ("pack", "make pack", 1200),
     ("hold-check-bad-case", "make hold-bad", 300),

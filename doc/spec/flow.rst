@@ -76,6 +76,37 @@ them on its last line, so a partial build is never taken for a full one.
 ``flow/resources.py`` prints the cell counts against the device (83,640
 LUT4s, 208 EBRs, 156 multipliers). Carry cells count as two LUT4s each.
 
+Carry chains
+~~~~~~~~~~~~
+
+nextpnr-ecp5 (0.11) gives a carry chain a CCU2C of its own at each end
+where the end has a net: a feed-in where the first CIN is driven, even by a
+constant, and a feed-out where the last COUT has a net, even one without a
+load. Yosys leaves a net on every unused carry-out and starts every chain
+with a constant carry-in, so each chain paid four logic cells more than its
+bits. At commit aa7a005 that was 11,246 of 126,178 packed logic cells.
+
+Two steps of the flow remove most of it. ``flow/arith_map.v`` replaces the
+stock ``$alu`` map: where the carry-in is a constant, the low half of the
+first CCU2C generates it (LUT4 0, so the cell ignores its CIN, and the LUT2
+gives the constant) and the bits start in the high half. Where that leaves
+the high half of the last CCU2C free, the final carry comes out as its sum,
+so a compare needs no feed-out. A chain of odd width or a compare then costs
+one CCU2C less, and a chain of even width the same. After synthesis,
+``flow/carry_ends.py`` sets every unused COUT and the CIN of every generated
+chain start to no connection in the JSON netlist, which nextpnr then leaves
+without feed cells. The CIN of a generated start is never read, so what the
+carry wiring of the placed slice brings there does not matter.
+
+On the design of commit aa7a005 the packed count went from 126,178 to
+120,348 logic cells (121,816 with the unused carry-outs disconnected alone).
+``make arith-check`` proves with Yosys's equivalence passes
+(``equiv_simple``, ``equiv_induct``) that the map gives the same function
+as the operators of ``tests/flow/arith_ops.v`` (every signedness, odd and
+even widths, compares, a variable carry-in, widths of four bits and less),
+and that a copy of the map with a wrong generated carry fails. The
+gate-level smoke test synthesizes with the same map.
+
 Place and route
 ---------------
 

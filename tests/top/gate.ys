@@ -9,4 +9,7 @@ setattr -mod -unset blackbox @stubs
 setundef -undriven -zero @stubs
 
 # The netlist is written by the caller, so the output folder stays with the make target
-synth_ecp5 -nowidelut -noflatten -top mdt_top
+synth_ecp5 -nowidelut -noflatten -top mdt_top -run :map_gates
+techmap -map +/techmap.v -map flow/arith_map.v
+opt -fast
+synth_ecp5 -nowidelut -noflatten -top mdt_top -run map_ffs:

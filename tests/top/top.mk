@@ -47,7 +47,7 @@ tb-coverage: $(TB_TOP)/coverage/Vmdt_top_tb
 TB_GATE := $(TB_TOP)/gate
 YOSYS_LATTICE = $(shell yosys-config --datdir)/lattice
 
-$(TB_GATE)/mdt_top_gate.v: tests/top/gate.ys $(RTL)
+$(TB_GATE)/mdt_top_gate.v: tests/top/gate.ys flow/arith_map.v $(RTL)
 	@mkdir -p $(TB_GATE)
 	yosys -q -l $(TB_GATE)/yosys.log -p "script tests/top/gate.ys; write_verilog -noattr $@"
 
