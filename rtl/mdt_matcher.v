@@ -89,6 +89,35 @@ function above14;               // x > k, both two's complement
     end
 endfunction
 
+// Bits 5:2 of e, plus 44 where the orbit wrap is folded in, as a table
+// rather than a carry chain
+function [3:0] plus44;
+    input       wrap;
+    input [3:0] e;
+    begin
+        case (e)
+            4'd0:    plus44 = 4'd11;
+            4'd1:    plus44 = 4'd12;
+            4'd2:    plus44 = 4'd13;
+            4'd3:    plus44 = 4'd14;
+            4'd4:    plus44 = 4'd15;
+            4'd5:    plus44 = 4'd0;
+            4'd6:    plus44 = 4'd1;
+            4'd7:    plus44 = 4'd2;
+            4'd8:    plus44 = 4'd3;
+            4'd9:    plus44 = 4'd4;
+            4'd10:   plus44 = 4'd5;
+            4'd11:   plus44 = 4'd6;
+            4'd12:   plus44 = 4'd7;
+            4'd13:   plus44 = 4'd8;
+            4'd14:   plus44 = 4'd9;
+            default: plus44 = 4'd10;
+        endcase
+        if (!wrap)
+            plus44 = e;
+    end
+endfunction
+
 // ---------------------------------------------------------------------------
 // Reset crossing
 
@@ -118,7 +147,6 @@ wire prst      = rst_proc | lane_down;
 // Lane side: ring and table writes
 
 reg  [7:0]   in_valid;
-reg  [207:0] in_word;          // {tube, t} per lane
 reg  [11:0]  in_stamp;         // stamp of the last tick
 
 reg  [9:0]   wr_c;
@@ -136,13 +164,14 @@ reg  [86:0]  tab_wdata;        // {brk, unsync, err, stamp, pointers}
 reg  [9:0]   pub_c;
 reg  [9:0]   pub_gray;
 
-// The words of a tick go to the rings one cycle later from the input
-// register, tagged with wr_c, which is stepped in the tick itself so that no
-// logic lies in front of the ring inputs. The table entry of a new crossing
-// is formed in the tick too. Ticks are at least two lane cycles apart, so
-// in_stamp, stamp_p1r and stamp_p2 (registered for the timing of tick_one
-// and tick_two) and a pending skip entry are always settled by the next
-// tick.
+// The words of a tick go to the rings one cycle later, tagged with wr_c,
+// which is stepped in the tick itself so that no logic lies in front of the
+// ring inputs. The ring data is taken straight from word_data, which the
+// chamber receiver holds from a tick until the next one (checked below in
+// simulation). The table entry of a new crossing is formed in the tick too.
+// Ticks are at least two lane cycles apart, so in_stamp, stamp_p1r and
+// stamp_p2 (registered for the timing of tick_one and tick_two) and a
+// pending skip entry are always settled by the next tick.
 wire [11:0] stamp_p1  = (in_stamp == ORBIT - 12'd1) ? 12'd0 : in_stamp + 12'd1;
 wire        tick_new  = chr_tick & (wr_first | (stamp != in_stamp));
 wire        tick_one  = ~wr_first & (stamp == stamp_p1r);
@@ -159,7 +188,6 @@ integer l1;
 always @(posedge clk_lane or posedge lrst) begin
     if (lrst) begin
         in_valid   <= 8'd0;
-        in_word    <= 208'd0;
         in_stamp   <= 12'd0;
         wr_c       <= 10'd0;
         stamp_p1r  <= 12'd1;
@@ -176,8 +204,6 @@ always @(posedge clk_lane or posedge lrst) begin
         pub_gray   <= 10'd0;
     end else begin
         in_valid <= chr_tick ? word_valid : 8'd0;
-        for (l1 = 0; l1 < 8; l1 = l1 + 1)
-            in_word[26*l1 +: 26] <= {word_data[32*l1+23 +: 9], word_data[32*l1 +: 17]};
         if (chr_tick)
             in_stamp <= stamp;
 
@@ -215,7 +241,7 @@ always @(posedge clk_lane or posedge lrst) begin
             brk_pend   <= ~(tick_one | tick_two);
             acc_err    <= ev_err;
             acc_unsync <= ev_unsync;
-            wr_c       <= tick_two ? wr_c + 10'd2 : wr_c + 10'd1;
+            wr_c       <= wr_c + {8'd0, tick_two, ~tick_two};
             wr_first   <= 1'b0;
             skip_pend  <= tick_two;
         end
@@ -232,6 +258,19 @@ always @(posedge clk_lane or posedge lrst) begin
     end
 end
 
+`ifndef SYNTHESIS
+// The ring write of a word comes one cycle after its tick
+reg [255:0] tick_data;
+integer l2;
+always @(posedge clk_lane) begin
+    tick_data <= word_data;
+    for (l2 = 0; l2 < 8; l2 = l2 + 1)
+        if (in_valid[l2] && word_data[32*l2 +: 32] !== tick_data[32*l2 +: 32])
+            $display("ERROR mdt_matcher: word_data of lane %0d changed in the cycle after its tick at %0t",
+                     l2, $time);
+end
+`endif
+
 // ---------------------------------------------------------------------------
 // Rings and pointer table
 
@@ -246,7 +285,7 @@ generate
             .wclk  (clk_lane),
             .we    (in_valid[g] & ~lrst),
             .waddr (wp[9*g +: 9]),
-            .wdata ({wr_c, in_word[26*g +: 26]}),
+            .wdata ({wr_c, word_data[32*g+23 +: 9], word_data[32*g +: 17]}),
             .rclk  (clk_proc),
             .re    (rd_re[g]),
             .raddr (rd_addr[9*g +: 9]),
@@ -382,8 +421,6 @@ wire        e_brk    = tab_rdata[86];
 wire        e_unsync = tab_rdata[85] | e_brk;
 wire        e_err    = tab_rdata[84];
 wire [11:0] e_stamp  = tab_rdata[83:72];
-wire [9:0]  e_c      = c_live + 10'd1;
-wire [9:0]  c_prev   = c_live - 10'd1;     // e_c - 2, for the late window end
 
 always @(posedge clk_proc or posedge prst) begin
     if (prst) begin
@@ -410,13 +447,15 @@ always @(posedge clk_proc or posedge prst) begin
             ld_back2 <= ld_back2 + 10'd1;
             ld_gray  <= ld_up ^ (ld_up >> 1);
         end
+        // In the landing cycle ld_asked is the entry that lands, so the
+        // slots compare their crossings with ld_asked and ld_back2 there.
         if (ld_land) begin
-            c_live     <= e_c;
+            c_live     <= ld_asked;
             s_live     <= e_stamp;
             limit      <= tab_rdata[71:0];
             base_ok    <= 1'b1;
             valid_age  <= e_brk ? 7'd0 : valid_age + {6'd0, valid_age != AGE_MAX};
-            oldest     <= e_brk ? e_c : oldest + {9'd0, valid_age == AGE_MAX};
+            oldest     <= e_brk ? ld_asked : oldest + {9'd0, valid_age == AGE_MAX};
             err_age    <= e_err ? 7'd0 : err_age + {6'd0, err_age != 7'd127};
             unsync_age <= e_unsync ? 7'd0 : unsync_age + {6'd0, unsync_age != 7'd127};
         end
@@ -485,7 +524,10 @@ end
 // activation
 wire [9:0] act_age   = c_live - o3_cs;
 wire       act_past  = (act_age != 10'd0) & ~act_age[9];
-wire       act_clip  = act_age > {3'd0, valid_age};
+// act_clip, act_err and act_unsync count only where the region has a past
+// (act_age from 1 to 511), so their compares take 7 bits and a range bit.
+wire       act_far   = act_age[8:7] != 2'd0;
+wire       act_clip  = act_far | above12({5'd0, act_age[6:0]}, {5'd0, valid_age});
 wire [9:0] act_seff  = act_clip ? oldest : o3_cs;
 wire [6:0] act_brel  = act_age[9] ? 7'd0 : (act_age[8:7] != 2'd0) ? 7'd127 : act_age[6:0];
 
@@ -499,17 +541,20 @@ wire [9:0] first_gap = act_seff - hist_first;
 // been loaded once c_live, or the entry landing now, reaches them.
 wire [9:0] act_late0 = c_live - o3_cend;
 wire       act_open0 = act_late0[9];
-wire       act_end   = ~act_late0[9] | (ld_land & (act_late0 == 10'h3ff));
+wire       late_far  = act_late0[8:7] != 2'd0;
+wire       act_end   = ~act_late0[9] | (ld_land & (ld_asked == o3_cend));
 wire       act_lend  = ~act_late0[9] & ((act_late0[8:1] != 8'd0) | (ld_land & act_late0[0]));
 wire       act_shut  = ~act_late0[9] & (act_late0[8:1] != 8'd0);
 
 wire       act_ok    = o3_base & base_ok & ~o3_far & ~lane_down & synced_p;
 wire       act_hist  = act_ok & act_past;
-wire       act_err   = act_past & (err_age != 7'd127) & ({3'd0, err_age} < act_age) &
-                       (act_open0 | ({3'd0, err_age} >= act_late0));
+wire       act_err   = act_past & (err_age != 7'd127) &
+                       (act_far | above12({5'd0, act_age[6:0]}, {5'd0, err_age})) &
+                       (act_open0 | (~late_far & ~above12({5'd0, act_late0[6:0]}, {5'd0, err_age})));
 wire       act_unsync = ~o3_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) |
-                        (act_past & (unsync_age != 7'd127) & ({3'd0, unsync_age} < act_age) &
-                         (act_open0 | ({3'd0, unsync_age} >= act_late0)));
+                        (act_past & (unsync_age != 7'd127) &
+                         (act_far | above12({5'd0, act_age[6:0]}, {5'd0, unsync_age})) &
+                         (act_open0 | (~late_far & ~above12({5'd0, act_late0[6:0]}, {5'd0, unsync_age}))));
 wire       act_entry = ld_land & ~act_age[9] & act_open0;
 wire [3:0] act_pulse = o3_v ? (4'b0001 << o3_slot) : 4'b0000;
 
@@ -578,8 +623,17 @@ reg  [36:0] m_pick;
 // round robin, the last winner has the lowest priority
 wire [7:0] rr_above = 8'hfe << rr_last;
 wire [7:0] req_hi   = req & rr_above;
-wire [7:0] one_hi   = req_hi & (~req_hi + 8'd1);
-wire [7:0] one_all  = req & (~req + 8'd1);
+reg  [7:0] one_hi;
+reg  [7:0] one_all;
+integer l6;
+always @* begin
+    one_hi[0]  = req_hi[0];
+    one_all[0] = req[0];
+    for (l6 = 1; l6 < 8; l6 = l6 + 1) begin
+        one_hi[l6]  = req_hi[l6] & ~|(req_hi & ~(8'hff << l6));
+        one_all[l6] = req[l6] & ~|(req & ~(8'hff << l6));
+    end
+end
 wire [7:0] pick_one = (req_hi != 8'd0) ? one_hi : one_all;
 wire [2:0] pick_lane = {pick_one[7] | pick_one[6] | pick_one[5] | pick_one[4],
                         pick_one[7] | pick_one[6] | pick_one[3] | pick_one[2],
@@ -666,7 +720,7 @@ always @(posedge clk_proc or posedge prst) begin
             f1_hist[s3]   <= m_hist;
             f1_fmt[s3]    <= ~above12({3'd0, m_word[25:17]}, 12'd431) &
                              ~above12(m_word[16:5], ORBIT - 12'd1);
-            f1_e6[s3]     <= m_ea[s3][12] ? m_ea[s3][5:0] + 6'd44 : m_ea[s3][5:0];
+            f1_e6[s3]     <= {plus44(m_ea[s3][12], m_ea[s3][5:2]), m_ea[s3][1:0]};
             f1_ein[s3]    <= m_ea[s3][12] ? above14(-14'sd3500, {m_ea[s3][12], m_ea[s3]})
                                           : (m_ea[s3][11:6] == 6'd0);
             f1_uin[s3]    <= m_u[s3][9:7] == 3'd0;
@@ -689,7 +743,7 @@ always @* begin
         f2_lim[s4]  = {1'b0, f1_u[s4]} - {1'b0, ld_lim[s4]};
         f2_in[s4]   = f1_valid[s4] & f1_fmt[s4] & f1_ein[s4] & f1_uin[s4] &
                       ({f1_e6[s4], f1_fine} < win[s4]) &
-                      (f1_hist[s4] ? (f1_u[s4] < b_rel[s4]) : (f1_u[s4] >= b_rel[s4]));
+                      (f1_hist[s4] ^ ~above12({5'd0, b_rel[s4]}, {5'd0, f1_u[s4]}));
         f2_hit[s4]  = f2_in[s4] & f2_lim[s4][7];
         f2_late[s4] = f2_in[s4] & ~f2_lim[s4][7] & (f2_lim[s4][6:1] == 6'd0);
     end
@@ -714,8 +768,8 @@ always @(posedge clk_proc or posedge prst)
         at_close <= 4'd0;
     else if (ld_land)
         for (s10 = 0; s10 < 4; s10 = s10 + 1)
-            at_close[s10] <= (slot_act[s10] & (c_prev == c_end[s10])) |
-                             (act_pulse[s10] & (c_prev == o3_cend));
+            at_close[s10] <= (slot_act[s10] & (ld_back2 == c_end[s10])) |
+                             (act_pulse[s10] & (ld_back2 == o3_cend));
 
 wire [3:0] late_hit = f2_late & ~{4{lane_down}};
 integer s5;
@@ -844,7 +898,7 @@ always @(posedge clk_proc or posedge rst_proc) begin
                 win[s7]         <= cfg_window;
                 ld_lim[s7]      <= {1'b0, cfg_lookback} + {2'd0, cfg_deadline};
                 force_end[s7]   <= ~act_ok;
-                win_open[s7]    <= ~act_age[9] | (ld_land & (e_c == o3_cs));
+                win_open[s7]    <= ~act_age[9] | (ld_land & (ld_asked == o3_cs));
                 end_seen[s7]    <= act_end;
                 late_seen[s7]   <= act_lend;
                 flag_late[s7]   <= 1'b0;
@@ -856,15 +910,15 @@ always @(posedge clk_proc or posedge rst_proc) begin
                 end
 
                 if (ld_land) begin
-                    if (e_c == c_end[s7])
+                    if (ld_asked == c_end[s7])
                         end_seen[s7] <= 1'b1;
-                    if (c_prev == c_end[s7])
+                    if (ld_back2 == c_end[s7])
                         late_seen[s7] <= 1'b1;
                 end
 
                 // entry flags inside the window
                 if (ld_land && state[s7] == ST_COLLECT && !end_seen[s7]) begin
-                    if (!win_open[s7] && e_c == c_s[s7])
+                    if (!win_open[s7] && ld_asked == c_s[s7])
                         win_open[s7] <= 1'b1;
                 end
 
@@ -900,14 +954,15 @@ end
 // before its first word leaves the ring. It is used only where every region
 // of the pass lies in the same bcid block and no window can wrap the orbit
 // (block 858 ends at bcid 3435, and block 858 + 31 ends at 3559).
+// The blocks of the pass slots are ORed together. Where they differ, the OR
+// differs from at least one of them, which clears pass_same.
 reg  [9:0] pass_ref;
 reg        pass_same;
 integer s12;
 always @* begin
-    pass_ref = n_bcid[3][11:2];
-    for (s12 = 3; s12 >= 0; s12 = s12 - 1)
-        if (pass_now[s12])
-            pass_ref = n_bcid[s12][11:2];
+    pass_ref = 10'd0;
+    for (s12 = 0; s12 < 4; s12 = s12 + 1)
+        pass_ref = pass_ref | ({10{pass_now[s12]}} & n_bcid[s12][11:2]);
     pass_same = 1'b1;
     for (s12 = 0; s12 < 4; s12 = s12 + 1)
         if (pass_now[s12] && n_bcid[s12][11:2] != pass_ref)
@@ -940,39 +995,57 @@ end
 // ---------------------------------------------------------------------------
 // Monitor pulses
 
-reg [5:0] late_cnt;
-reg [6:0] fmt_cnt;
-reg [2:0] late_now;
-reg [2:0] late_new;
-reg [3:0] fmt_new;
-integer l5, s8;
-always @* begin
-    late_now = 3'd0;
-    for (s8 = 0; s8 < 4; s8 = s8 + 1)
-        late_now = late_now + {2'd0, late_hit[s8]};
-    fmt_new = 4'd0;
-    for (l5 = 0; l5 < 8; l5 = l5 + 1)
-        fmt_new = fmt_new + {3'd0, fmt_err[l5]};
-end
+// Each counter holds the pulses still owed. The new events go in less the
+// pulse sent now, which gives one adder per counter, and the event counts
+// are formed as gates.
+function [4:0] count_less1;     // set bits of x minus one, -1 for none
+    input [7:0] x;
+    reg a, b, c, ac, bc, cc, k0, odd, two, four;
+    reg [3:0] n;
+    begin
+        a   = x[0] ^ x[1] ^ x[2];
+        ac  = (x[0] & x[1]) | (x[0] & x[2]) | (x[1] & x[2]);
+        b   = x[3] ^ x[4] ^ x[5];
+        bc  = (x[3] & x[4]) | (x[3] & x[5]) | (x[4] & x[5]);
+        c   = x[6] ^ x[7];
+        cc  = x[6] & x[7];
+        k0  = (a & b) | (a & c) | (b & c);
+        odd = ac ^ bc ^ cc ^ k0;
+        four = ac & bc & cc & k0;
+        two  = ~four & ((ac & bc) | (ac & cc) | (ac & k0) | (bc & cc) | (bc & k0) | (cc & k0));
+        n = {four, two, odd, a ^ b ^ c};
+        count_less1 = {n == 4'd0, n[3] ^ (n[2:0] == 3'd0), n[2] ^ (n[1:0] == 2'd0), n[1] ^ ~n[0], ~n[0]};
+    end
+endfunction
 
-wire [6:0] late_sum = {1'b0, late_cnt} + {4'd0, late_new};
-wire [7:0] fmt_sum  = {1'b0, fmt_cnt} + {4'd0, fmt_new};
+reg  [5:0] late_cnt;
+reg  [6:0] fmt_cnt;
+reg  [4:0] late_new;          // late hits of the cycle before, minus one
+reg        late_any;
+wire [4:0] fmt_new = count_less1(fmt_err);
+
+wire [6:0] late_next = {1'b0, late_cnt} + {{2{late_new[4]}}, late_new};
+wire [7:0] fmt_next  = {1'b0, fmt_cnt} + {{3{fmt_new[4]}}, fmt_new};
+wire       late_send = late_any | (late_cnt != 6'd0);
+wire       fmt_send  = (fmt_err != 8'd0) | (fmt_cnt != 7'd0);
 
 always @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
         late_cnt      <= 6'd0;
-        late_new      <= 3'd0;
+        late_new      <= 5'h1f;
+        late_any      <= 1'b0;
         fmt_cnt       <= 7'd0;
         ev_late_hit   <= 1'b0;
         ev_format_err <= 1'b0;
     end else begin
-        late_new      <= late_now;
-        ev_late_hit   <= late_sum != 7'd0;
-        ev_format_err <= fmt_sum != 8'd0;
-        if (late_sum != 7'd0)
-            late_cnt <= (late_sum > 7'd64) ? 6'd63 : late_sum[5:0] - 6'd1;
-        if (fmt_sum != 8'd0)
-            fmt_cnt <= (fmt_sum > 8'd128) ? 7'd127 : fmt_sum[6:0] - 7'd1;
+        late_new      <= count_less1({4'd0, late_hit});
+        late_any      <= late_hit != 4'd0;
+        ev_late_hit   <= late_send;
+        ev_format_err <= fmt_send;
+        if (late_send)
+            late_cnt <= late_next[6] ? 6'd63 : late_next[5:0];
+        if (fmt_send)
+            fmt_cnt <= fmt_next[7] ? 7'd127 : fmt_next[6:0];
     end
 end
 

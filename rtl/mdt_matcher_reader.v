@@ -126,19 +126,18 @@ end
 // tube check
 wire [8:0]  word_tube = ram_rdata[25:17];
 wire [11:0] word_bcid = ram_rdata[16:5];
+// Both bounds of a slot are checked in one carry chain. The borrow of the
+// lower check runs into the upper one, which is harmless because a word
+// below the range fails anyway, and it saves a chain end per slot.
 reg  [3:0]  tube_ok;
-reg  [9:0]  tube_below [0:3];
-reg  [9:0]  tube_above [0:3];
+reg  [19:0] tube_diff [0:3];
 integer s3;
 always @*
     for (s3 = 0; s3 < 4; s3 = s3 + 1) begin
-        tube_below[s3] = {1'b0, word_tube} - {1'b0, tube_lo[9*s3 +: 9]};
-        tube_above[s3] = {1'b0, tube_hi[9*s3 +: 9]} - {1'b0, word_tube};
+        tube_diff[s3] = {1'b0, tube_hi[9*s3 +: 9], 1'b0, word_tube} -
+                        {1'b0, word_tube, 1'b0, tube_lo[9*s3 +: 9]};
+        tube_ok[s3]   = ~tube_diff[s3][9] & ~tube_diff[s3][19];
     end
-integer s4;
-always @*
-    for (s4 = 0; s4 < 4; s4 = s4 + 1)
-        tube_ok[s4] = ~tube_below[s4][9] & ~tube_above[s4][9];
 
 // Coarse bcid check of history words. A pass reads every word since its
 // oldest window start, and most of them lie outside the time window, so we

@@ -16,10 +16,13 @@ Lane side
 A word is taken in a clk_lane cycle in which both ``chr_tick`` and
 ``word_valid[l]`` are high. The ``stamp`` input is sampled at every tick, and
 ticks must be at least two clk_lane cycles apart, as they are on the chamber
-character grid (two or three cycles). The words pass one input register and
-are written to the ring in the next cycle, with the crossing count that was
-stepped in the tick itself. The table entry of a new crossing is formed in
-the tick and written in the next cycle too.
+character grid (two or three cycles). The words are written to the ring in
+the next cycle, with the crossing count that was stepped in the tick itself.
+The ring data is taken straight from ``word_data``, so ``word_data`` must hold
+a word from its tick until the next tick, as the chamber receiver does. In
+simulation the matcher prints an ``ERROR`` line when the word of a lane
+changes in the cycle after its tick. The table entry of a new crossing is
+formed in the tick and written in the next cycle too.
 
 Every lane writes its own ring, one EBR of 512 x 36 bits. The ring address
 steps through a 9-bit LFSR (x\ :sup:`9` + x\ :sup:`5` + 1, first address 1),
@@ -104,7 +107,11 @@ Lane readers
 Each lane has a reader with a two-stage pipeline: the ring read, whose output
 register holds the word under test, and the lane's output register. The tube
 check against the four open regions is made on the ring output, so the output
-register only holds words that match at least one tube range. The pipeline
+register only holds words that match at least one tube range. Both bounds of
+a slot are checked in one 20-bit carry chain, tube − lo below and hi − tube
+above it. The borrow of the lower check runs on into the upper one, which is
+harmless because a word below the range fails anyway, and one chain per slot
+costs fewer logic cells than two. The pipeline
 advances only while the output register is empty, so a lane delivers a
 matching word at most every second cycle and never loses one. Live reads and
 history reads alternate when both wait.
@@ -390,21 +397,6 @@ The other tests did not change (four_in_one_crossing 9, back_to_back 20,
 fifth_region 9, max_deadline 3, phase_drift 20, relock 3, and both lane
 resets pass).
 
-Out of context on the LFE5U-85F, speed grade 8, placed and routed with the
-static placer at a 107 MHz target, clk_proc and clk_lane reach the
-frequencies below (107 MHz and 160 MHz required). Before these changes the
-four seeds reached 115.2, 108.2, 110.4 and 106.3 MHz on clk_proc (seeds 1
-and 2 were run again and gave the same figures).
-
-=========  ===============  ===============
-Seed       clk_proc (MHz)   clk_lane (MHz)
-=========  ===============  ===============
-1          110.9            181.4
-2          111.0            188.8
-3          114.3            179.6
-4          114.7            174.1
-=========  ===============  ===============
-
 In a place and route of the whole design, with the engines synthesized
 empty, clk_proc failed at 71.2 and 76.7 MHz (seeds 1 and 2) on the merge of
 chamber 0. The path ran from the reader's bcid check register through the
@@ -425,46 +417,99 @@ to shorten the paths of the matcher:
   kept in a register, which removes adders from the loader's read enable and
   from the activation.
 
-None of these changes moves a hit or a flag by a cycle. The logs of all 14
-unit testbench runs are byte for byte the same as before, and so are the 209
-frame lines of ``make tb-top`` (7 passed, 9 failed, as before). A first try
-that selected the word into an extra merge register, one cycle later, missed
-six more frames in tb-top (one in late_hits, one in dead_lane, four in
+None of these changes moves a hit or a flag by a cycle. A first try that
+selected the word into an extra merge register, one cycle later, missed six
+more frames in tb-top (one in late_hits, one in dead_lane, four in
 arrival_orders) because their results came too late, so the select now feeds
 the filter directly.
 
-The unit now passes 107 MHz on every seed above but stays short of 125 MHz.
-The remaining critical paths start at a ring EBR output (tube and bcid
-checks into the reader's output register) or run through the activation
-(window start against the oldest usable entry into the history pass
-request). Both need a pipeline stage to go further. A ring EBR output
-register would add a stage to the reader, whose pipeline stalls as a whole,
-and we have not tried it. The whole design has not been placed again with
-these changes.
+Area
+~~~~
 
-Resources of one matcher, from ``synth_ecp5 -nowidelut`` on the unit alone.
-Logic cells count a CCU2C as two.
+The matcher was then cut for area without a change at its ports:
 
-===============  =======  ===========  ==============
-Resource         Matcher  Of it, one   Three matchers
-                          reader
-===============  =======  ===========  ==============
-LUT4             1849     84           5547
-CCU2C            609      45           1827
-Logic cells      3067     174          9201
-TRELLIS_FF       1990     81           5970
-DP16KD           11       0            33
-===============  =======  ===========  ==============
+* The two bounds of a tube range share one carry chain (see Lane readers),
+  16 logic cells less per reader.
+* The ring data comes straight from ``word_data`` (see Lane side), which
+  removes 208 flip-flops.
+* During a table read the loader's ld_asked equals the landing entry, so
+  C\ :sub:`live` is loaded from it, and the window start and end compares of
+  the slots share the loader's compares with ld_asked and ld_asked − 2. This
+  removes the adders for C\ :sub:`live` + 1 and C\ :sub:`live` − 1 and eight
+  10-bit compares.
+* Short compares and sums that had a carry chain each are written as gates:
+  the age compares of the activation (7 bits and a range bit, which holds
+  because they count only for an act_age from 1 to 511), the arbiter's
+  one-hot pick, the orbit wrap term + 44 of the filter and the bcid block of
+  a pass, which is the OR of the blocks of its slots.
+* Each monitor counter has one adder. The new events go in less the pulse
+  sent now.
+
+Every carry chain costs about four packed logic cells beyond its own bits,
+so short compares are cheaper as gates. This does not hold behind the ring
+EBRs. The tube checks as gates took 89 logic cells per reader instead of 102,
+but eight LUTs deep, and clk_proc fell to 98.6 and 96.7 MHz (seeds 1 and 2).
+Writing the rings in the tick itself, with the new crossing count, put the
+stamp compare in front of the ring inputs and clk_lane fell to 155.9 and
+144.3 MHz. Both were dropped.
+
+We ran the 14 unit testbench runs with the previous matcher (commit 6aceaac)
+beside this one in a copy of the testbench and compared every output in every
+clk_proc cycle. There was no difference, nor in eight longer runs with other
+seeds, rates and settings. A copy with a fault planted in the upper tube
+bound differed in 12 of the 14 runs (51 to 426 differences). The unit
+testbench logs and the 366 lines of ``make tb-top`` are byte for byte the
+same as with the previous matcher (7 passed, 9 failed, 61 of 135 frames
+good).
+
+Out of context on the LFE5U-85F, speed grade 8, placed and routed with the
+static placer at a 107 MHz target, clk_proc and clk_lane reach the
+frequencies below (107 MHz and 160 MHz required). Before the area round the
+four seeds gave 110.9, 111.0, 114.3 and 114.7 MHz on clk_proc and 174.1 to
+188.8 MHz on clk_lane.
+
+=========  ===============  ===============
+Seed       clk_proc (MHz)   clk_lane (MHz)
+=========  ===============  ===============
+1          115.4            192.3
+2          110.7            182.0
+3          114.0            177.1
+=========  ===============  ===============
+
+On seed 1 the critical path runs from a ring EBR output through the tube
+and bcid checks into the reader's pipeline registers (8.7 ns), on seed 2
+from C\ :sub:`live` through the activation into the history pass request
+(9.0 ns). Both need a pipeline stage to go further. The whole design
+has not been placed again with these changes.
+
+Resources of one matcher, from ``synth_ecp5 -nowidelut`` on the unit alone
+and packed by ``nextpnr-ecp5 --pack-only``. The packed logic cells
+(TRELLIS_COMB) decide the fit. The matcher uses no distributed RAM and no
+multiplier.
+
+===============  =======  ===========  ==============  ===============
+Resource         Matcher  Of it, one   Three matchers  Before the area
+                          reader                       round (matcher)
+===============  =======  ===========  ==============  ===============
+TRELLIS_COMB     3297     202          9891            3605
+LUT4             1887     86           5661            1869
+CCU2C            542      45           1626            609
+TRELLIS_FF       1784     81           5352            1990
+DP16KD           11       0            33              11
+===============  =======  ===========  ==============  ===============
 
 Limits
 ------
 
-* The unit estimate is 6,000 LUTs for three matchers, and the area target is
-  2,000 logic cells per chamber. The matcher uses 3,067. The largest parts
-  are the 64 tube-range compares of the readers (80 logic cells per lane,
-  640 in all), the eight-to-one merge of 37 bits, the four window filters and
-  the region setup and activation. The coarse bcid check adds about 20 logic
-  cells per lane.
+* The area target is 2,200 packed logic cells per matcher, and the matcher
+  uses 3,297. The eight readers take about 1,600 of them, about 820 for the
+  tube-range checks alone. A reader must check every word it reads, at up
+  to one word per cycle, and the history passes depend on that rate, so the
+  checks cannot be shared between lanes without making the passes longer. The merge
+  select of 37 bits (about 180 logic cells), the four window filters, the
+  region setup and activation and the loader make up most of the rest.
+  Flip-flops went down to 1,784, against about 1,200 in proportion to the
+  target.
 * The merge takes one candidate per cycle for the whole chamber, and time and
   stamp windows are checked after it. A region over most of the chamber at
   the worst chamber rate therefore saturates it, and its results come late
@@ -474,8 +519,13 @@ Limits
 * History passes still run one after another. With four regions in one
   crossing the regions that open while a pass runs wait for it, and their
   hits reach the engines up to 40 crossings after the deadline in
-  four_in_one_crossing. Overlapping passes or a wider merge are still the
-  candidates for this.
+  four_in_one_crossing. Overlapping passes would take a second history
+  address pair in every reader and a second pass control, which we estimate
+  (not built) at about 250 logic cells and 250 flip-flops per matcher. They
+  would gain little, because two passes share the one read port of each ring
+  and the one merge, and the second pass of four_in_one_crossing is already
+  bound by the merge (30 to 45 words in 36 to 50 cycles). A wider merge, or
+  fewer words per pass, are the better candidates.
 * The latency budget allows 3 crossings for the lane receive path and 3 for
   pointer crossing, ring read, compare and merge. In single_region
   ``hit_done`` comes 8.6 to 10.6 crossings after the deadline at the pins,
