@@ -47,20 +47,15 @@ module mdt_eth #(
     assign eth_mdc = 1'b0;
     assign eth_mdio = 1'bz;
 
-    // PHY reset, held after the system reset ends
-    reg [19:0] phy_timer;
-    reg        phy_release;
+    // PHY reset, held after the system reset ends. The timer starts PHY_RESET_CYCLES
+    // below 2^20 and releases on its carry, so it needs no compare.
+    reg [20:0] phy_timer;
 
     always @(posedge clk_sys or posedge rst_sys)
-        if (rst_sys) begin
-            phy_timer <= 0;
-            phy_release <= 0;
-        end else if (!phy_release) begin
-            phy_timer <= phy_timer + 1'b1;
-            if (phy_timer == PHY_RESET_CYCLES - 1) phy_release <= 1'b1;
-        end
+        if (rst_sys) phy_timer <= 21'h100000 - PHY_RESET_CYCLES;
+        else if (!phy_timer[20]) phy_timer <= phy_timer + 1'b1;
 
-    assign eth_rst_n = phy_release;
+    assign eth_rst_n = phy_timer[20];
 
     // Receive path
     wire        rx_reset, rx_sys_reset;

@@ -1,8 +1,8 @@
 // Packet engine in clk_sys: ARP, ICMP echo, UDP register protocol and spy readout.
-// It takes one received frame at a time from the receive buffer, reads its first
-// eleven words, and builds the reply directly in the transmit buffer, payload first
-// and headers last, so lengths and checksums are known when the headers are written.
-// Register replies are also kept in a cache, which answers a repeated sequence number.
+// It takes one received frame at a time and builds the reply in the transmit buffer,
+// payload first and headers last. Headers are checked and built 16 bits at a time by
+// walks over a program in the unused top of the reply cache EBR, so one selector and
+// one checksum adder serve every frame kind. The cache answers a repeated sequence number.
 module mdt_eth_proto #(
     parameter [15:0] REG_PORT = 16'd50000,
     parameter [15:0] SPY_PORT = 16'd50001
@@ -45,27 +45,186 @@ module mdt_eth_proto #(
 );
 
     localparam [5:0]
-        IDLE        = 6'd0, HEAD        = 6'd1, HEAD_WAIT   = 6'd2, WAIT_FRAME  = 6'd3,
-        LOAD        = 6'd4, FOLD_IN1    = 6'd6, FOLD_IN2    = 6'd7,
-        CLASSIFY    = 6'd8, DECIDE      = 6'd9, COPY        = 6'd10, SEQ_READ    = 6'd11,
-        SEQ_WAIT    = 6'd12, SEQ_TAKE    = 6'd13, CHECK_OP    = 6'd14, CHECK_RD1   = 6'd15,
-        CHECK_WAIT  = 6'd16, CHECK_RD2   = 6'd17, CHECK_RD3   = 6'd18, CHECK_PREP  = 6'd19,
-        CHECK_END   = 6'd20, RUN_OP      = 6'd21, RUN_RD1     = 6'd22, RUN_WAIT    = 6'd23,
-        RUN_RD2     = 6'd24, RUN_RD3     = 6'd25, RUN_RD4     = 6'd26, ACCESS      = 6'd27,
-        ACCESS_WAIT = 6'd28, RECORD      = 6'd29, FINISH      = 6'd30, FINISH2     = 6'd31,
-        MALFORMED   = 6'd32, MALFORMED2  = 6'd33, REPLAY      = 6'd34, SPY_RD1     = 6'd35,
-        SPY_RD_WAIT = 6'd36, SPY_RD2     = 6'd37, SPY_RD3     = 6'd38, SPY_RD4     = 6'd39,
-        SPY_CHECK   = 6'd40, SPY_WAIT    = 6'd41, SPY_FILL    = 6'd42, SPY_END1    = 6'd43,
-        SPY_END2    = 6'd44, SPY_END3    = 6'd45, PREP_LEN    = 6'd46, SUM_OUT     = 6'd47,
-        FOLD_OUT1   = 6'd48, FOLD_OUT2   = 6'd49, HEADERS     = 6'd50, COMMIT      = 6'd51,
-        RELEASE     = 6'd52;
+        IDLE        = 6'd0,  HEAD        = 6'd1,  HEAD_WAIT   = 6'd2,  WAIT_FRAME  = 6'd3,
+        PARSE       = 6'd4,  CLASSIFY    = 6'd5,  DECIDE      = 6'd6,  COPY        = 6'd7,
+        SEQ_READ    = 6'd8,  SEQ_WAIT    = 6'd9,  SEQ_TAKE    = 6'd10, CHECK_OP    = 6'd11,
+        CHECK_RD1   = 6'd12, CHECK_WAIT  = 6'd13, CHECK_HEAD  = 6'd14, CHECK_ADDR  = 6'd15,
+        CHECK_PREP  = 6'd16, CHECK_END   = 6'd17, RUN_OP      = 6'd18, RUN_RD1     = 6'd19,
+        RUN_WAIT    = 6'd20, RUN_HEAD    = 6'd21, RUN_ADDR    = 6'd22, RUN_DATA    = 6'd23,
+        ACCESS      = 6'd24, ACCESS_WAIT = 6'd25, RECORD      = 6'd26, FINISH      = 6'd27,
+        FINISH2     = 6'd28, MALFORMED   = 6'd29, MALFORMED2  = 6'd30, SPY_RD1     = 6'd31,
+        SPY_RD_WAIT = 6'd32, SPY_SEQ     = 6'd33, SPY_ADDR    = 6'd34, SPY_COUNT   = 6'd35,
+        SPY_CHECK   = 6'd36, SPY_WAIT    = 6'd37, SPY_FILL    = 6'd38, SPY_END1    = 6'd39,
+        SPY_END2    = 6'd40, PREP_LEN    = 6'd42, WALK_START  = 6'd43,
+        WALK        = 6'd44, COMMIT      = 6'd45, ECHO1       = 6'd46, ECHO2       = 6'd47,
+        ECHO3       = 6'd48, RELEASE     = 6'd49;
 
     localparam [1:0] KIND_ARP = 2'd0, KIND_ICMP = 2'd1, KIND_UDP = 2'd2;
 
-    localparam [7:0] OP_READ = 8'd1, OP_WRITE = 8'd2, OP_BURST = 8'd3;
+    localparam [1:0] OP_READ = 2'd1, OP_WRITE = 2'd2, OP_BURST = 2'd3;
 
-    localparam [7:0] BAD_LENGTH = 8'd1, BAD_OPCODE = 8'd2, BAD_COUNT = 8'd3, BAD_ADDRESS = 8'd4, BAD_SIZE = 8'd5;
+    localparam [2:0] BAD_LENGTH = 3'd1, BAD_OPCODE = 3'd2, BAD_COUNT = 3'd3, BAD_ADDRESS = 3'd4, BAD_SIZE = 3'd5;
 
+    // Walk program. A step is one 32-bit word: a 16-bit constant, a source, a frame word
+    // index, the receive word that the step three places on will see, and four flags.
+    // Each step's half is the constant ORed with its source. The program sits at cache
+    // addresses 384 to 511, above the longest cached reply (words 12 to 379).
+    localparam [3:0] SRC_NONE = 4'd0, SRC_MAC_HIGH = 4'd1, SRC_MAC_MID = 4'd2, SRC_MAC_LOW = 4'd3,
+                     SRC_IP_HIGH = 4'd4, SRC_IP_LOW = 4'd5, SRC_RX_HIGH = 4'd6, SRC_RX_LOW = 4'd7,
+                     SRC_LEN = 4'd8, SRC_SUM = 4'd9, SRC_NOT_SUM = 4'd10, SRC_NOT_RX_LOW = 4'd11;
+
+    localparam [3:0] F_ADD = 4'b0001, F_HIGH = 4'b0010, F_WRITE = 4'b0100, F_LAST = 4'b1000;
+
+    localparam [8:0] WALK_PARSE = 9'd384, WALK_ARP = 9'd402, WALK_ICMP = 9'd427, WALK_UDP = 9'd468;
+
+    // flags, receive word this step sees, frame word, source, constant
+    function [31:0] step(input [3:0] flags, input [3:0] rx_word, input [3:0] word, input [3:0] source,
+                         input [15:0] value);
+        step = {flags, rx_word, word, source, value};
+    endfunction
+
+    function [31:0] walk_step(input integer index);
+        begin
+            walk_step = 32'd0;
+            case (index)
+                // Received header: flags of words 1 to 11, IPv4 header sum of words 5 to 9
+                3:   walk_step = step(0, 1, 1, SRC_NONE, 16'h0000);
+                4:   walk_step = step(0, 2, 2, SRC_NONE, 16'h0000);
+                5:   walk_step = step(0, 4, 4, SRC_NONE, 16'h0000);
+                6:   walk_step = step(F_ADD, 5, 5, SRC_RX_HIGH, 16'h0000);
+                7:   walk_step = step(F_ADD, 5, 5, SRC_RX_LOW, 16'h0000);
+                8:   walk_step = step(F_ADD, 6, 6, SRC_RX_HIGH, 16'h0000);
+                9:   walk_step = step(F_ADD, 6, 6, SRC_RX_LOW, 16'h0000);
+                10:  walk_step = step(F_ADD, 7, 7, SRC_RX_HIGH, 16'h0000);
+                11:  walk_step = step(F_ADD, 7, 7, SRC_RX_LOW, 16'h0000);
+                12:  walk_step = step(F_ADD, 8, 8, SRC_RX_HIGH, 16'h0000);
+                13:  walk_step = step(F_ADD, 8, 8, SRC_RX_LOW, 16'h0000);
+                14:  walk_step = step(F_ADD, 9, 9, SRC_RX_HIGH, 16'h0000);
+                15:  walk_step = step(F_ADD, 9, 9, SRC_RX_LOW, 16'h0000);
+                16:  walk_step = step(F_ADD, 10, 10, SRC_NONE, 16'h0000);
+                17:  walk_step = step(F_LAST, 11, 11, SRC_NONE, 16'h0000);
+
+                // ARP reply
+                21:  walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h0000);
+                22:  walk_step = step(F_WRITE, 7, 1, SRC_RX_HIGH, 16'h0000);
+                23:  walk_step = step(F_HIGH, 7, 0, SRC_RX_LOW, 16'h0000);
+                24:  walk_step = step(F_WRITE, 8, 2, SRC_RX_HIGH, 16'h0000);
+                25:  walk_step = step(F_HIGH, 0, 0, SRC_MAC_HIGH, 16'h0000);
+                26:  walk_step = step(F_WRITE, 0, 3, SRC_MAC_MID, 16'h0000);
+                27:  walk_step = step(F_HIGH, 0, 0, SRC_MAC_LOW, 16'h0000);
+                28:  walk_step = step(F_WRITE, 0, 4, SRC_NONE, 16'h0806);
+                29:  walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h0001);
+                30:  walk_step = step(F_WRITE, 0, 5, SRC_NONE, 16'h0800);
+                31:  walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h0604);
+                32:  walk_step = step(F_WRITE, 0, 6, SRC_NONE, 16'h0002);
+                33:  walk_step = step(F_HIGH, 0, 0, SRC_MAC_HIGH, 16'h0000);
+                34:  walk_step = step(F_WRITE, 0, 7, SRC_MAC_MID, 16'h0000);
+                35:  walk_step = step(F_HIGH, 0, 0, SRC_MAC_LOW, 16'h0000);
+                36:  walk_step = step(F_WRITE, 0, 8, SRC_IP_HIGH, 16'h0000);
+                37:  walk_step = step(F_HIGH, 0, 0, SRC_IP_LOW, 16'h0000);
+                38:  walk_step = step(F_WRITE, 7, 9, SRC_RX_HIGH, 16'h0000);
+                39:  walk_step = step(F_HIGH, 7, 0, SRC_RX_LOW, 16'h0000);
+                40:  walk_step = step(F_WRITE, 8, 10, SRC_RX_HIGH, 16'h0000);
+                41:  walk_step = step(F_HIGH, 8, 0, SRC_RX_LOW, 16'h0000);
+                42:  walk_step = step(F_WRITE | F_LAST, 9, 11, SRC_RX_HIGH, 16'h0000);
+
+                // ICMP echo reply: echo checksum by incremental update from type 8 to 0,
+                // then the IPv4 length and header sum, then the other headers. The
+                // lengths are reply_len less 14 or 34, added as ones' complements.
+                46:  walk_step = step(F_ADD, 10, 0, SRC_NOT_RX_LOW, 16'h0000);
+                47:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'hF7FF);
+                48:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h0000);
+                49:  walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h0000);
+                50:  walk_step = step(F_WRITE, 0, 10, SRC_NOT_SUM, 16'h0000);
+                51:  walk_step = step(F_ADD, 0, 0, SRC_LEN, 16'h0000);
+                52:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'hFFF1);
+                53:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h0000);
+                54:  walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h4500);
+                55:  walk_step = step(F_WRITE, 0, 5, SRC_SUM, 16'h0000);
+                56:  walk_step = step(F_ADD, 0, 0, SRC_LEN, 16'h0000);
+                57:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'hFFF1);
+                58:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h4500);
+                59:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h4000);
+                60:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h4001);
+                61:  walk_step = step(F_ADD, 0, 0, SRC_IP_HIGH, 16'h0000);
+                62:  walk_step = step(F_ADD, 0, 0, SRC_IP_LOW, 16'h0000);
+                63:  walk_step = step(F_ADD, 8, 0, SRC_RX_HIGH, 16'h0000);
+                64:  walk_step = step(F_ADD, 8, 0, SRC_RX_LOW, 16'h0000);
+                65:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h0000);
+                66:  walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h4001);
+                67:  walk_step = step(F_WRITE, 0, 7, SRC_NOT_SUM, 16'h0000);
+                68:  walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h0000);
+                69:  walk_step = step(F_WRITE, 3, 1, SRC_RX_HIGH, 16'h0000);
+                70:  walk_step = step(F_HIGH, 3, 0, SRC_RX_LOW, 16'h0000);
+                71:  walk_step = step(F_WRITE, 4, 2, SRC_RX_HIGH, 16'h0000);
+                72:  walk_step = step(F_HIGH, 0, 0, SRC_MAC_HIGH, 16'h0000);
+                73:  walk_step = step(F_WRITE, 0, 3, SRC_MAC_MID, 16'h0000);
+                74:  walk_step = step(F_HIGH, 0, 0, SRC_MAC_LOW, 16'h0000);
+                75:  walk_step = step(F_WRITE, 0, 4, SRC_NONE, 16'h0800);
+                76:  walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h0000);
+                77:  walk_step = step(F_WRITE, 0, 6, SRC_NONE, 16'h4000);
+                78:  walk_step = step(F_HIGH, 0, 0, SRC_IP_HIGH, 16'h0000);
+                79:  walk_step = step(F_WRITE, 0, 8, SRC_IP_LOW, 16'h0000);
+                80:  walk_step = step(F_HIGH, 8, 0, SRC_RX_HIGH, 16'h0000);
+                81:  walk_step = step(F_WRITE, 8, 9, SRC_RX_LOW, 16'h0000);
+                82:  walk_step = step(F_HIGH, 11, 0, SRC_RX_HIGH, 16'h0000);
+                83:  walk_step = step(F_WRITE | F_LAST, 11, 11, SRC_RX_LOW, 16'h0000);
+
+                // UDP reply: IPv4 and UDP lengths, IPv4 header sum, then the headers with
+                // the ports swapped
+                87:  walk_step = step(F_ADD, 0, 0, SRC_LEN, 16'h0000);
+                88:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'hFFF1);
+                89:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h0000);
+                90:  walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h4500);
+                91:  walk_step = step(F_WRITE, 0, 5, SRC_SUM, 16'h0000);
+                92:  walk_step = step(F_ADD, 0, 0, SRC_LEN, 16'h0000);
+                93:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'hFFDD);
+                94:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h0000);
+                95:  walk_step = step(F_HIGH, 0, 0, SRC_SUM, 16'h0000);
+                96:  walk_step = step(F_WRITE, 0, 11, SRC_NONE, 16'h0000);
+                97:  walk_step = step(F_ADD, 0, 0, SRC_LEN, 16'h0000);
+                98:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'hFFF1);
+                99:  walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h4500);
+                100: walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h4000);
+                101: walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h4011);
+                102: walk_step = step(F_ADD, 0, 0, SRC_IP_HIGH, 16'h0000);
+                103: walk_step = step(F_ADD, 0, 0, SRC_IP_LOW, 16'h0000);
+                104: walk_step = step(F_ADD, 8, 0, SRC_RX_HIGH, 16'h0000);
+                105: walk_step = step(F_ADD, 8, 0, SRC_RX_LOW, 16'h0000);
+                106: walk_step = step(F_ADD, 0, 0, SRC_NONE, 16'h0000);
+                107: walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h4011);
+                108: walk_step = step(F_WRITE, 0, 7, SRC_NOT_SUM, 16'h0000);
+                109: walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h0000);
+                110: walk_step = step(F_WRITE, 3, 1, SRC_RX_HIGH, 16'h0000);
+                111: walk_step = step(F_HIGH, 3, 0, SRC_RX_LOW, 16'h0000);
+                112: walk_step = step(F_WRITE, 4, 2, SRC_RX_HIGH, 16'h0000);
+                113: walk_step = step(F_HIGH, 0, 0, SRC_MAC_HIGH, 16'h0000);
+                114: walk_step = step(F_WRITE, 0, 3, SRC_MAC_MID, 16'h0000);
+                115: walk_step = step(F_HIGH, 0, 0, SRC_MAC_LOW, 16'h0000);
+                116: walk_step = step(F_WRITE, 0, 4, SRC_NONE, 16'h0800);
+                117: walk_step = step(F_HIGH, 0, 0, SRC_NONE, 16'h0000);
+                118: walk_step = step(F_WRITE, 0, 6, SRC_NONE, 16'h4000);
+                119: walk_step = step(F_HIGH, 0, 0, SRC_IP_HIGH, 16'h0000);
+                120: walk_step = step(F_WRITE, 0, 8, SRC_IP_LOW, 16'h0000);
+                121: walk_step = step(F_HIGH, 8, 0, SRC_RX_HIGH, 16'h0000);
+                122: walk_step = step(F_WRITE, 8, 9, SRC_RX_LOW, 16'h0000);
+                123: walk_step = step(F_HIGH, 10, 0, SRC_RX_LOW, 16'h0000);
+                124: walk_step = step(F_WRITE | F_LAST, 10, 10, SRC_RX_HIGH, 16'h0000);
+                default: walk_step = 32'd0;
+            endcase
+        end
+    endfunction
+
+    // Receive buffer reads take three cycles from rd_word, so each step carries the
+    // receive word of the step three places after it
+    function [31:0] walk_word(input integer index);
+        begin
+            walk_word = (walk_step(index) & 32'hF0FFFFFF) | (walk_step(index + 3) & 32'h0F000000);
+        end
+    endfunction
+
+    // One-hot, so the many state decodes cost no logic
+    (* fsm_encoding = "one-hot" *)
     reg [5:0]  state;
 
     // Receive side
@@ -73,194 +232,179 @@ module mdt_eth_proto #(
     reg [8:0]  rd_word;
     reg [9:0]  frame_words;
     reg [10:0] frame_len;
-    // Request header, kept as flags and the fields that the reply needs. peer_mac and
-    // peer_ip take the sender of an ARP request, or the source of any other frame.
-    reg        dst_high_us, dst_high_all, dst_low_us, dst_low_all;
-    reg        type_arp, type_ip, arp_fixed_5, arp_fixed_6, ip_version, ip_whole, ip_to_us;
-    reg [15:0] ip_len;
-    reg [7:0]  ip_proto;
-    reg [47:0] peer_mac;
-    reg [31:0] peer_ip;
-    reg [31:0] ports;
-    reg [31:0] last_word;
-    reg [3:0]  load_index [0:1];
-    reg [1:0]  load_valid;
 
     assign rx_addr = rx_base[8:0] + rd_word;
 
+    // Received header, kept as flags and the few fields the reply needs
+    reg        dst_high_us, dst_high_all, dst_low_us, dst_low_all;
+    reg        type_arp, type_ip, arp_fixed_5, arp_fixed_6, arp_to_us;
+    reg        ip_version, ip_whole, ip_to_us, proto_icmp, proto_udp;
+    reg        echo_request, port_reg, port_spy;
+    reg [10:0] ip_len;              // lengths of 2048 or more only set a flag,
+    reg [10:0] udp_len;             // because no good frame carries them
+    reg        ip_big, udp_big;
+
     // Transmit side
     reg [9:0]  tx_base;
+    reg [8:0]  tx_offset;
     reg [1:0]  kind;
-    reg [8:0]  reply_words;         // payload words of a UDP reply
-    reg [3:0]  header_index;
     reg        reply_ready;
-
-    // Room for the largest reply, and received words published, one cycle old
-    reg        tx_room;
-    reg  [9:0] rx_ready_words;
-
-    always @(posedge clk_sys) begin
-        tx_room <= tx_base - tx_read_ptr <= 10'd131;
-        rx_ready_words <= rx_write_ptr - rx_base;
-    end
-
-    reg  [8:0] tx_offset;
+    reg [8:0]  reply_last;          // last frame word of the reply
+    reg [10:0] reply_len;
 
     assign tx_addr = tx_base[8:0] + tx_offset;
 
-    // Reply cache
+    // Room for the largest reply (381 words) when at most 127 words are in use, and
+    // received words published, one cycle old
+    reg        tx_room;
+    reg [9:0]  rx_ready_words;
+    wire [9:0] tx_used = tx_base - tx_read_ptr;
+
+    always @(posedge clk_sys) begin
+        tx_room <= tx_used[9:7] == 3'd0;
+        rx_ready_words <= rx_write_ptr - rx_base;
+    end
+
+    // Reply cache and walk program. Payload word n of a cached reply is kept at
+    // address n, so replies use addresses 12 to 379.
     reg [31:0] cache [0:511];
     reg [31:0] cache_word;
     reg [31:0] cache_rdata;
     reg [8:0]  cache_raddr;
     reg        cache_we;
     reg        cache_valid;
-    reg [31:0] cache_seq;
-    reg [8:0]  cache_len;
+    reg [8:0]  cache_last;
 
-    // The cache is written along with frame words 12 onward, the UDP payload
-    wire [8:0]  cache_waddr = tx_offset - 9'd12;
-    wire [31:0] cache_wdata = tx_data;
+    integer rom_index;
+
+    initial
+        for (rom_index = 0; rom_index < 128; rom_index = rom_index + 1)
+            cache[384 + rom_index] = walk_word(rom_index);
 
     always @(posedge clk_sys) begin
-        if (cache_we) cache[cache_waddr] <= cache_wdata;
+        if (cache_we) cache[tx_offset] <= tx_data;
         cache_word <= cache[cache_raddr];
         cache_rdata <= cache_word;
     end
 
-    // Request fields
-    wire [15:0] src_port  = ports[31:16];
-    wire [15:0] dst_port  = ports[15:0];
-    wire [15:0] udp_len   = last_word[31:16];
+    // Walk step decode
+    wire [15:0] step_value  = cache_rdata[15:0];
+    wire [3:0]  step_source = cache_rdata[19:16];
+    wire [3:0]  step_word   = cache_rdata[23:20];
+    wire [3:0]  step_rx     = cache_rdata[27:24];
+    wire        step_add    = cache_rdata[28];
+    wire        step_high   = cache_rdata[29];
+    wire        step_write  = cache_rdata[30];
+    wire        step_last   = cache_rdata[31];
 
+    reg  [1:0]  walk_valid;
+    reg  [16:0] sum;                // ones' complement sum, carry added one step later
+    reg  [15:0] word_high;
+    reg  [15:0] half;
+
+    always @* begin
+        case (step_source)
+            SRC_MAC_HIGH:   half = cfg_mac[47:32];
+            SRC_MAC_MID:    half = cfg_mac[31:16];
+            SRC_MAC_LOW:    half = cfg_mac[15:0];
+            SRC_IP_HIGH:    half = cfg_ip[31:16];
+            SRC_IP_LOW:     half = cfg_ip[15:0];
+            SRC_RX_HIGH:    half = rx_data[31:16];
+            SRC_RX_LOW:     half = rx_data[15:0];
+            SRC_LEN:        half = {5'd0, reply_len};
+            SRC_SUM:        half = sum[15:0];
+            SRC_NOT_SUM:    half = ~sum[15:0];
+            SRC_NOT_RX_LOW: half = ~rx_data[15:0];
+            default:        half = 16'd0;
+        endcase
+        half = half | step_value;
+    end
+
+    wire [16:0] sum_next = {1'b0, sum[15:0]} + {1'b0, half} + {16'd0, sum[16]};
+    wire        step_on  = walk_valid[1];
+
+    // Classification
+    wire ip_match  = rx_data == cfg_ip;
     wire to_us     = dst_high_us && dst_low_us;
     wire broadcast = dst_high_all && dst_low_all;
 
-    // Checksums are summed one 16-bit half per cycle
-    reg  [19:0] sum;
-    reg  [3:0]  sum_index;
-    reg  [15:0] sum_operand;
-    reg  [15:0] sum_operand_held;
-    wire [16:0] sum_fold = {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
+    wire is_arp  = type_arp && (to_us || broadcast) && arp_fixed_5 && arp_fixed_6 && arp_to_us;
+    // Compares against constants as gates: ip_len >= 20, ip_len >= 28, udp_len >= 12
+    wire ip_20   = |ip_len[10:5] || ip_len[4] && (ip_len[3] || ip_len[2]);
+    wire ip_28   = |ip_len[10:5] || ip_len[4] && ip_len[3] && ip_len[2];
+    wire udp_12  = |udp_len[10:4] || udp_len[3] && udp_len[2];
 
-    wire is_arp = type_arp && (to_us || broadcast) && arp_fixed_5 && arp_fixed_6 && last_word == cfg_ip;
+    wire [11:0] ip_end  = {1'b0, ip_len} + 12'd14;
+    wire [11:0] udp_end = {1'b0, udp_len} + 12'd20;
 
-    wire is_ip = type_ip && to_us && ip_version && ip_whole && ip_to_us && sum[15:0] == 16'hFFFF &&
-                 ip_len >= 16'd20 && ip_len + 16'd14 <= {5'd0, frame_len};
+    wire is_ip   = type_ip && to_us && ip_version && ip_whole && ip_to_us && sum[15:0] == 16'hFFFF &&
+                   !ip_big && ip_20 && ip_end <= {1'b0, frame_len};
+    wire is_ping = is_ip && proto_icmp && ip_28 && echo_request;
+    wire is_udp  = is_ip && proto_udp && !udp_big && |udp_len[10:3] && udp_end <= {1'b0, ip_len};
 
-    wire is_ping = is_ip && ip_proto == 8'd1 && ip_len >= 16'd28 && src_port == 16'h0800;
-
-    wire is_udp = is_ip && ip_proto == 8'd17 && |udp_len[15:3] && udp_len <= ip_len - 16'd20;
-
-    wire [15:0] udp_data_len  = udp_len - 16'd8;
-    wire [10:0] copy_end      = ip_len[10:0] + 11'd19;
+    // An echo reply copies frame words 12 to (ip_len + 19) / 4
+    wire [10:0] echo_words = ip_len - 11'd25;
 
     reg         flag_arp, flag_ping, flag_reg, flag_spy;
-    reg  [15:0] payload_len;
-    reg  [8:0]  payload_words;
+    reg         seq_ok;
+    reg  [8:0]  request_words;      // request words after the sequence number
+    reg         length_bad;
+    reg         spy_length_bad;
 
-    // Reply lengths and checksums
-    reg  [10:0] reply_len;
-    reg  [15:0] out_sum;
-    reg  [15:0] icmp_sum;
-    wire [10:0] reply_frame_sum = reply_len + 11'd5;
-    wire [9:0]  reply_frame_words = {1'b0, reply_frame_sum[10:2]};
-    reg  [15:0] reply_ip_len;
-    reg  [15:0] reply_udp_len;
-    wire [7:0]  reply_proto = (kind == KIND_ICMP) ? 8'd1 : 8'd17;
-
-    always @* begin
-        sum_operand = 16'd0;
-        case (sum_index)
-                4'd0: sum_operand = 16'h4500;
-                4'd1: sum_operand = reply_ip_len;
-                4'd2: sum_operand = 16'h4000;
-                4'd3: sum_operand = {8'd64, reply_proto};
-                4'd4: sum_operand = cfg_ip[31:16];
-                4'd5: sum_operand = cfg_ip[15:0];
-                4'd6: sum_operand = peer_ip[31:16];
-                default: sum_operand = peer_ip[15:0];
-        endcase
-    end
-
-    // Echo reply checksum by incremental update for type 8 to type 0
-    wire [16:0] icmp_partial = {1'b0, ~ports[15:0]} + 17'h0F7FF;
-
-    reg [31:0] header_word;
-    wire       arp = kind == KIND_ARP;
-    wire       icmp = kind == KIND_ICMP;
-
-    always @* begin
-        case (header_index)
-            4'd1:  header_word = {16'd0, peer_mac[47:32]};
-            4'd2:  header_word = peer_mac[31:0];
-            4'd3:  header_word = cfg_mac[47:16];
-            4'd4:  header_word = {cfg_mac[15:0], arp ? 16'h0806 : 16'h0800};
-            4'd5:  header_word = arp ? 32'h00010800 : {16'h4500, reply_ip_len};
-            4'd6:  header_word = arp ? 32'h06040002 : 32'h00004000;
-            4'd7:  header_word = arp ? cfg_mac[47:16] : {8'd64, reply_proto, ~out_sum};
-            4'd8:  header_word = arp ? {cfg_mac[15:0], cfg_ip[31:16]} : cfg_ip;
-            4'd9:  header_word = arp ? {cfg_ip[15:0], peer_mac[47:32]} : peer_ip;
-            4'd10: header_word = arp ? peer_mac[31:0] : icmp ? {16'd0, ~icmp_sum} : {dst_port, src_port};
-            default: header_word = arp ? peer_ip : icmp ? last_word : {reply_udp_len, 16'd0};
-        endcase
-    end
-
-    reg [31:0] header_word_held;
-
-    always @(posedge clk_sys) header_word_held <= header_word;
+    // Reply length and header word
+    wire [9:0]  reply_frame_words = {1'b0, reply_last};
 
     // Operation under test or execution
     reg [8:0]  op_word;             // frame word of the next operation
     reg [8:0]  words_left;          // request words from op_word to the end
-    reg [8:0]  reply_pos;           // payload word of the next record
-    reg [31:0] seq;
-    reg [31:0] op_head;
-    reg [31:0] op_addr;
+    reg [8:0]  record_word;         // frame word of the next record
+    reg [1:0]  echo_next;           // FINISH2, MALFORMED2, SPY_END2 or PREP_LEN after the echo
+    reg [1:0]  opcode;
+    reg [8:0]  op_count;            // 1 to 256
+    reg        op_code_bad, op_count_bad, op_high_bad, spy_high_bad;
+    reg [23:0] op_addr;
     reg [31:0] op_data;
-
-    // Write data and spy read fields are only sampled with their request pulse, and the
-    // registers behind them hold still until the request has been answered
-    always @* begin
-        bus_wdata = op_data;
-        spy_rd_addr = op_addr[23:0];
-        spy_rd_len = op_head[8:0];
-    end
-    reg [8:0]  op_index;
-    reg [8:0]  op_left;
-    reg [8:0]  op_done;             // at most 256 accesses
+    reg [8:0]  op_left;             // accesses, or words of a copy
+    reg [8:0]  op_done;
     reg [1:0]  op_status;
     reg        op_stopped;
     reg [8:0]  records;             // at most 183 operations fit a reply
-    reg [7:0]  bad_code;
+    reg [2:0]  bad_code;
     reg [9:0]  need_words;
     reg [9:0]  check_reply;
-    reg        check_opcode, check_count, check_address, check_length;
+    reg        check_address, check_length;
 
-    wire [7:0]  opcode   = op_head[31:24];
-    wire [15:0] op_count = op_head[15:0];
-    wire [8:0]  op_size  = (opcode == OP_WRITE) ? 9'd3 : 9'd2;
-    wire [9:0]  op_reply = 10'd1 + ((opcode == OP_READ) ? 10'd1 : (opcode == OP_BURST) ? op_count[9:0] : 10'd0);
-    wire [18:0] op_last  = {1'b0, op_addr[17:0]} + {3'd0, op_count} - 19'd1;
-    wire        op_beyond = op_last[18];
+    // Write data, bus address and spy read fields are only sampled with their request
+    // pulse, and the registers behind them hold still until the request is answered
+    always @* begin
+        bus_wdata = op_data;
+        bus_addr = op_addr[17:0];
+        spy_rd_addr = op_addr;
+        spy_rd_len = op_count;
+    end
 
-    wire unused = &{1'b0, copy_end[1:0], reply_frame_sum[1:0], op_last[17:0], udp_data_len[15:11]};
-    wire [8:0]  op_length = (opcode == OP_BURST) ? op_count[8:0] : 9'd1;
+    wire [8:0]  op_size   = (opcode == OP_WRITE) ? 9'd3 : 9'd2;
+    wire [9:0]  op_reply  = 10'd1 + ((opcode == OP_READ) ? 10'd1 : (opcode == OP_BURST) ? {1'b0, op_count} : 10'd0);
+    wire [9:0]  op_end    = {1'b0, op_addr[8:0]} + {1'b0, op_count};
+    wire        op_beyond = &op_addr[17:9] && op_end[9] && |op_end[8:0];
 
-    // Copy pipeline from the receive buffer or the cache into the transmit buffer
-    reg [8:0]  copy_next;
-    reg [8:0]  copy_last;
-    reg [8:0]  copy_left;
+    // A count field of 1 to 256, as a burst and a spy read need it
+    wire count_bad = rx_data[15:0] == 16'd0 || |rx_data[15:9] || rx_data[8] && |rx_data[7:0];
+
+    wire unused = &{1'b0, echo_words[1:0], tx_used[6:0]};
+
+    // Copy from the receive buffer or the cache into the transmit buffer
+    reg        copy_cache;
     reg [2:0]  copy_valid;
-    reg [8:0]  copy_index [0:2];
 
     // Bus master
     reg        bus_busy;
     reg [9:0]  bus_timer;
 
     // Spy readout
-    reg [8:0]  spy_count;
     reg [8:0]  spy_got;
+    wire       spy_take = spy_rd_valid && spy_got != op_count;
+    wire [8:0] spy_got_next = spy_got + {8'd0, spy_take};
     reg [15:0] spy_timer;
     reg        spy_timeout;
 
@@ -303,7 +447,6 @@ module mdt_eth_proto #(
 
     wire reset = rx_reset | tx_reset;
 
-
     always @(posedge clk_sys or posedge reset)
         if (reset) begin
             state <= IDLE;
@@ -318,53 +461,53 @@ module mdt_eth_proto #(
             type_ip <= 0;
             arp_fixed_5 <= 0;
             arp_fixed_6 <= 0;
+            arp_to_us <= 0;
             ip_version <= 0;
             ip_whole <= 0;
             ip_to_us <= 0;
+            proto_icmp <= 0;
+            proto_udp <= 0;
+            echo_request <= 0;
+            port_reg <= 0;
+            port_spy <= 0;
             ip_len <= 0;
-            ip_proto <= 0;
-            peer_mac <= 0;
-            peer_ip <= 0;
-            ports <= 0;
-            last_word <= 0;
-            load_index[0] <= 0;
-            load_index[1] <= 0;
-            load_valid <= 0;
+            udp_len <= 0;
+            ip_big <= 0;
+            udp_big <= 0;
             tx_we <= 0;
             tx_offset <= 0;
             tx_data <= 0;
             kind <= KIND_ARP;
-            reply_words <= 0;
-            header_index <= 0;
             reply_ready <= 0;
+            reply_last <= 0;
             reply_len <= 0;
-            reply_ip_len <= 0;
-            reply_udp_len <= 0;
-            out_sum <= 0;
-            icmp_sum <= 0;
+            cache_raddr <= 0;
+            cache_we <= 0;
+            cache_valid <= 0;
+            cache_last <= 0;
+            walk_valid <= 0;
             sum <= 0;
-            sum_index <= 0;
-            sum_operand_held <= 0;
+            word_high <= 0;
             flag_arp <= 0;
             flag_ping <= 0;
             flag_reg <= 0;
             flag_spy <= 0;
-            payload_len <= 0;
-            payload_words <= 0;
-            copy_last <= 0;
-            cache_raddr <= 0;
-            cache_we <= 0;
-            cache_valid <= 0;
-            cache_seq <= 0;
-            cache_len <= 0;
+            seq_ok <= 0;
+            request_words <= 0;
+            length_bad <= 0;
+            spy_length_bad <= 0;
             op_word <= 0;
             words_left <= 0;
-            reply_pos <= 0;
-            seq <= 0;
-            op_head <= 0;
+            record_word <= 0;
+            echo_next <= 0;
+            opcode <= 0;
+            op_count <= 0;
+            op_code_bad <= 0;
+            op_count_bad <= 0;
+            op_high_bad <= 0;
+            spy_high_bad <= 0;
             op_addr <= 0;
             op_data <= 0;
-            op_index <= 0;
             op_left <= 0;
             op_done <= 0;
             op_status <= 0;
@@ -373,21 +516,13 @@ module mdt_eth_proto #(
             bad_code <= 0;
             need_words <= 0;
             check_reply <= 0;
-            check_opcode <= 0;
-            check_count <= 0;
             check_address <= 0;
             check_length <= 0;
-            copy_next <= 0;
-            copy_left <= 0;
+            copy_cache <= 0;
             copy_valid <= 0;
-            copy_index[0] <= 0;
-            copy_index[1] <= 0;
-            copy_index[2] <= 0;
             bus_req <= 0;
             bus_we <= 0;
-            bus_addr <= 0;
             spy_rd_req <= 0;
-            spy_count <= 0;
             spy_got <= 0;
             spy_timer <= 0;
             spy_timeout <= 0;
@@ -416,21 +551,22 @@ module mdt_eth_proto #(
                 // Whole frame visible and room for the largest reply
                 WAIT_FRAME: begin
                     if (rx_ready_words > frame_words && tx_room) begin
-                        state <= LOAD;
-                        rd_word <= 1;
-                        load_valid <= 0;
+                        cache_raddr <= WALK_PARSE;
+                        walk_valid <= 0;
                         sum <= 0;
                         events[0] <= 1'b1;
+                        state <= PARSE;
                     end
                 end
 
-                LOAD: begin
-                    if (rd_word != 9'd12) rd_word <= rd_word + 1'b1;
-                    load_valid <= {load_valid[0], 1'b1};
-                    load_index[0] <= rd_word[3:0];
-                    load_index[1] <= load_index[0];
-                    if (load_valid[1])
-                        case (load_index[1])
+                // Header walk: each step sees the receive word that its own step asked for
+                PARSE: begin
+                    cache_raddr <= cache_raddr + 1'b1;
+                    walk_valid <= {walk_valid[0], 1'b1};
+                    if (step_on) begin
+                        rd_word <= {5'd0, step_rx};
+                        if (step_add) sum <= sum_next;
+                        case (step_word)
                             4'd1: begin
                                 dst_high_us <= rx_data[15:0] == cfg_mac[47:32];
                                 dst_high_all <= rx_data[15:0] == 16'hFFFF;
@@ -439,111 +575,99 @@ module mdt_eth_proto #(
                                 dst_low_us <= rx_data == cfg_mac[31:0];
                                 dst_low_all <= rx_data == 32'hFFFFFFFF;
                             end
-                            4'd3: peer_mac[47:16] <= rx_data;
                             4'd4: begin
-                                peer_mac[15:0] <= rx_data[31:16];
                                 type_arp <= rx_data[15:0] == 16'h0806;
                                 type_ip <= rx_data[15:0] == 16'h0800;
                             end
                             4'd5: begin
                                 arp_fixed_5 <= rx_data == 32'h00010800;
                                 ip_version <= rx_data[31:24] == 8'h45;
-                                ip_len <= rx_data[15:0];
+                                ip_len <= rx_data[10:0];
+                                ip_big <= |rx_data[15:11];
                             end
                             4'd6: begin
                                 arp_fixed_6 <= rx_data == 32'h06040001;
                                 ip_whole <= rx_data[13:0] == 14'd0;
                             end
                             4'd7: begin
-                                ip_proto <= rx_data[23:16];
-                                if (type_arp) peer_mac[47:16] <= rx_data;
+                                proto_icmp <= rx_data[23:16] == 8'd1;
+                                proto_udp <= rx_data[23:16] == 8'd17;
                             end
-                            4'd8:
-                                if (type_arp) begin
-                                    peer_mac[15:0] <= rx_data[31:16];
-                                    peer_ip[31:16] <= rx_data[15:0];
-                                end else
-                                    peer_ip <= rx_data;
-                            4'd9: begin
-                                ip_to_us <= rx_data == cfg_ip;
-                                if (type_arp) peer_ip[15:0] <= rx_data[31:16];
+                            4'd9: ip_to_us <= ip_match;
+                            4'd10: begin
+                                echo_request <= rx_data[31:16] == 16'h0800;
+                                port_reg <= rx_data[15:0] == REG_PORT;
+                                port_spy <= rx_data[15:0] == SPY_PORT;
                             end
-                            4'd10: ports <= rx_data;
-                            default: last_word <= rx_data;
+                            4'd11: begin
+                                arp_to_us <= ip_match;
+                                udp_len <= rx_data[26:16];
+                                udp_big <= |rx_data[31:27];
+                            end
+                            default: ;
                         endcase
-
-                    // IPv4 header sum over words 5 to 9
-                    if (load_valid[1] && load_index[1] >= 4'd5 && load_index[1] <= 4'd9)
-                        sum <= sum + {4'd0, rx_data[31:16]} + {4'd0, rx_data[15:0]};
-                    if (load_valid[1] && load_index[1] == 4'd11)
-                        state <= FOLD_IN1;
-                end
-
-                FOLD_IN1: begin
-                    sum <= {3'd0, sum_fold};
-                    state <= FOLD_IN2;
-                end
-
-                FOLD_IN2: begin
-                    sum <= {4'd0, sum[15:0] + {15'd0, sum[16]}};
-                    state <= CLASSIFY;
+                        if (step_last) state <= CLASSIFY;
+                    end
                 end
 
                 CLASSIFY: begin
                     flag_arp <= is_arp;
                     flag_ping <= is_ping;
-                    flag_reg <= is_udp && dst_port == REG_PORT;
-                    flag_spy <= is_udp && dst_port == SPY_PORT;
-                    payload_len <= udp_data_len;
-                    payload_words <= udp_data_len[10:2];
-                    copy_last <= copy_end[10:2];
-                    icmp_sum <= icmp_partial[15:0] + {15'd0, icmp_partial[16]};
+                    flag_reg <= is_udp && port_reg;
+                    flag_spy <= is_udp && port_spy;
+                    // A UDP length of at most ip_len - 20 keeps the payload under 1473 bytes
+                    seq_ok <= udp_12;
+                    length_bad <= !udp_12 || udp_len[1:0] != 2'd0;
+                    spy_length_bad <= udp_len != 11'd20;
+                    request_words <= udp_len[10:2] - 9'd3;
                     state <= DECIDE;
                 end
 
+                // The copy below moves its read pointer before each read, so it starts
+                // one word early
                 DECIDE: begin
+                    reply_last <= 9'd11;
+                    rd_word <= flag_ping ? 9'd11 : 9'd12;
+                    cache_raddr <= 9'd12;
+                    tx_offset <= 9'd11;
                     if (flag_arp) begin
                         kind <= KIND_ARP;
                         state <= PREP_LEN;
                         events[5] <= 1'b1;
                     end else if (flag_ping) begin
                         kind <= KIND_ICMP;
-                        state <= COPY;
-                        copy_next <= 9'd12;
-                        copy_left <= (copy_last > 9'd11) ? copy_last - 9'd11 : 9'd0;
+                        copy_cache <= 0;
+                        op_left <= echo_words[10:2];
                         copy_valid <= 0;
+                        state <= COPY;
                         events[6] <= 1'b1;
                     end else if (flag_reg) begin
                         kind <= KIND_UDP;
                         state <= SEQ_READ;
-                        rd_word <= 9'd12;
                         events[2] <= 1'b1;
                     end else if (flag_spy) begin
                         kind <= KIND_UDP;
                         state <= SPY_RD1;
-                        rd_word <= 9'd12;
                         events[7] <= 1'b1;
                     end else
                         state <= RELEASE;
                 end
 
-                // Echo payload, frame words 12 onward, unchanged
+                // Echo payload from frame word 12 on, or a cached reply, word by word
                 COPY: begin
-                    if (copy_left != 0) begin
-                        rd_word <= copy_next;
-                        copy_next <= copy_next + 1'b1;
-                        copy_left <= copy_left - 1'b1;
+                    if (op_left != 0) begin
+                        rd_word <= rd_word + 1'b1;
+                        cache_raddr <= cache_raddr + 1'b1;
+                        op_left <= op_left - 1'b1;
                     end
-                    copy_valid <= {copy_valid[1:0], copy_left != 0};
-                    copy_index[0] <= copy_next;
-                    copy_index[1] <= copy_index[0];
-                    copy_index[2] <= copy_index[1];
+                    copy_valid <= {copy_valid[1:0], op_left != 0};
                     if (copy_valid[2]) begin
                         tx_we <= 1'b1;
-                        tx_offset <= copy_index[2];
-                        tx_data <= rx_data;
+                        tx_offset <= tx_offset + 1'b1;
+                        tx_data <= copy_cache ? cache_rdata : rx_data;
                     end
-                    if (copy_left == 0 && copy_valid == 3'b000) begin
+                    if (op_left == 0 && copy_valid == 3'b000) begin
+                        reply_last <= tx_offset;
                         state <= PREP_LEN;
                     end
                 end
@@ -554,18 +678,18 @@ module mdt_eth_proto #(
                 SEQ_WAIT: state <= SEQ_TAKE;
 
                 SEQ_TAKE: begin
-                    seq <= (payload_len >= 16'd4) ? rx_data : 32'd0;
                     op_word <= 9'd13;
-                    words_left <= payload_words - 9'd1;
+                    words_left <= request_words;
                     need_words <= 10'd2;
-                    if (payload_len[15:2] == 14'd0 || payload_len[1:0] != 2'd0 || payload_len > 16'd1472) begin
+                    if (length_bad) begin
                         bad_code <= BAD_LENGTH;
                         state <= MALFORMED;
-                    end else if (cache_valid && rx_data == cache_seq) begin
-                        state <= REPLAY;
-                        copy_next <= 0;
-                        copy_left <= cache_len;
+                    end else if (cache_valid && rx_data == cache_rdata) begin
+                        copy_cache <= 1'b1;
+                        cache_raddr <= 9'd11;
+                        op_left <= cache_last - 9'd11;
                         copy_valid <= 0;
+                        state <= COPY;
                     end else
                         state <= CHECK_OP;
                 end
@@ -574,8 +698,9 @@ module mdt_eth_proto #(
                     if (words_left == 0) begin
                         state <= RUN_OP;
                         op_word <= 9'd13;
-                        words_left <= payload_words - 9'd1;
-                        reply_pos <= 9'd2;
+                        words_left <= request_words;
+                        record_word <= 9'd14;
+                        reply_last <= 9'd13;
                         records <= 0;
                         cache_valid <= 0;
                     end else if (words_left == 9'd1) begin
@@ -588,36 +713,38 @@ module mdt_eth_proto #(
                 end
 
                 CHECK_RD1: begin
-                    rd_word <= op_word + 1'b1;
+                    rd_word <= rd_word + 1'b1;
                     state <= CHECK_WAIT;
                 end
 
-                CHECK_WAIT: state <= CHECK_RD2;
+                CHECK_WAIT: state <= CHECK_HEAD;
 
-                CHECK_RD2: begin
-                    op_head <= rx_data;
-                    state <= CHECK_RD3;
+                CHECK_HEAD: begin
+                    opcode <= rx_data[25:24];
+                    op_count <= rx_data[8:0];
+                    op_code_bad <= rx_data[31:24] == 8'd0 || |rx_data[31:26] || rx_data[23:16] != 8'd0;
+                    op_count_bad <= (rx_data[25:24] == OP_BURST) ? count_bad : rx_data[15:0] != 16'd1;
+                    state <= CHECK_ADDR;
                 end
 
-                CHECK_RD3: begin
-                    op_addr <= rx_data;
+                CHECK_ADDR: begin
+                    op_addr <= rx_data[23:0];
+                    op_high_bad <= |rx_data[31:18];
                     state <= CHECK_PREP;
                 end
 
                 CHECK_PREP: begin
-                    check_opcode <= opcode < OP_READ || opcode > OP_BURST || op_head[23:16] != 8'd0;
-                    check_count <= (opcode == OP_BURST) ? (op_count == 16'd0 || |op_count[15:9] || op_count[8] && |op_count[7:0]) : op_count != 16'd1;
-                    check_address <= op_addr[31:18] != 14'd0 || op_beyond;
-                    check_length <= op_size > words_left;
+                    check_address <= op_high_bad || op_beyond;
+                    check_length <= opcode == OP_WRITE && words_left == 9'd2;
                     check_reply <= op_reply;
                     state <= CHECK_END;
                 end
 
                 CHECK_END: begin
-                    if (check_opcode) begin
+                    if (op_code_bad) begin
                         bad_code <= BAD_OPCODE;
                         state <= MALFORMED;
-                    end else if (check_count) begin
+                    end else if (op_count_bad) begin
                         bad_code <= BAD_COUNT;
                         state <= MALFORMED;
                     end else if (check_address) begin
@@ -648,49 +775,53 @@ module mdt_eth_proto #(
                 end
 
                 RUN_RD1: begin
-                    rd_word <= op_word + 9'd1;
+                    rd_word <= rd_word + 1'b1;
                     state <= RUN_WAIT;
                 end
 
                 RUN_WAIT: begin
-                    rd_word <= op_word + 9'd2;
-                    state <= RUN_RD2;
+                    rd_word <= rd_word + 1'b1;
+                    state <= RUN_HEAD;
                 end
 
-                RUN_RD2: begin
-                    op_head <= rx_data;
-                    state <= RUN_RD3;
+                RUN_HEAD: begin
+                    opcode <= rx_data[25:24];
+                    op_count <= rx_data[8:0];
+                    state <= RUN_ADDR;
                 end
 
-                RUN_RD3: begin
-                    op_addr <= rx_data;
-                    state <= RUN_RD4;
+                RUN_ADDR: begin
+                    op_addr <= rx_data[23:0];
+                    state <= RUN_DATA;
                 end
 
-                RUN_RD4: begin
+                RUN_DATA: begin
                     op_data <= rx_data;
-                    op_index <= 0;
-                    op_left <= op_length;
+                    op_left <= (opcode == OP_BURST) ? op_count : 9'd1;
                     op_done <= 0;
                     op_status <= 0;
                     op_stopped <= 0;
-                    state <= ACCESS;
+                    tx_offset <= record_word;
+                    if (!bus_busy) begin
+                        bus_req <= 1'b1;
+                        bus_we <= opcode == OP_WRITE;
+                        state <= ACCESS_WAIT;
+                    end else
+                        state <= ACCESS;
                 end
 
                 ACCESS: begin
                     if (op_stopped) begin
                         // Words after a failed burst access read as zero
                         tx_we <= 1'b1;
-                        tx_offset <= 9'd13 + reply_pos + op_index;
+                        tx_offset <= tx_offset + 1'b1;
                         tx_data <= 32'd0;
                         cache_we <= 1'b1;
-                        op_index <= op_index + 1'b1;
                         op_left <= op_left - 1'b1;
                         if (op_left == 9'd1) state <= RECORD;
                     end else if (!bus_busy) begin
                         bus_req <= 1'b1;
                         bus_we <= opcode == OP_WRITE;
-                        bus_addr <= op_addr[17:0] + {9'd0, op_index};
                         state <= ACCESS_WAIT;
                     end
                 end
@@ -699,7 +830,7 @@ module mdt_eth_proto #(
                     if (bus_ack || (bus_busy && bus_timer == 10'd1023)) begin
                         if (opcode != OP_WRITE) begin
                             tx_we <= 1'b1;
-                            tx_offset <= 9'd13 + reply_pos + op_index;
+                            tx_offset <= tx_offset + 1'b1;
                             tx_data <= (bus_ack && bus_status == 2'd0) ? bus_rdata : 32'd0;
                             cache_we <= 1'b1;
                         end
@@ -709,7 +840,7 @@ module mdt_eth_proto #(
                             op_status <= bus_ack ? bus_status : 2'd3;
                             op_stopped <= 1'b1;
                         end
-                        op_index <= op_index + 1'b1;
+                        op_addr[17:0] <= op_addr[17:0] + 1'b1;
                         op_left <= op_left - 1'b1;
                         state <= (op_left == 9'd1) ? RECORD : ACCESS;
                     end
@@ -717,22 +848,37 @@ module mdt_eth_proto #(
 
                 RECORD: begin
                     tx_we <= 1'b1;
-                    tx_offset <= 9'd12 + reply_pos;
-                    tx_data <= {opcode, 6'd0, op_status, 7'd0, op_done};
+                    tx_offset <= record_word;
+                    tx_data <= {6'd0, opcode, 6'd0, op_status, 7'd0, op_done};
                     cache_we <= 1'b1;
-                    reply_pos <= reply_pos + op_reply[8:0];
+                    record_word <= tx_offset + 1'b1;
+                    reply_last <= tx_offset;
                     op_word <= op_word + op_size;
                     words_left <= words_left - op_size;
                     records <= records + 1'b1;
-                    state <= RUN_OP;
+                    rd_word <= op_word + op_size;
+                    state <= (words_left == {7'd0, op_size[1:0]}) ? FINISH : RUN_RD1;
                 end
 
+                // The sequence number is read again from the request and written to
+                // payload word 0, with the cache for an executed request
                 FINISH: begin
+                    rd_word <= 9'd12;
+                    echo_next <= 2'd0;
+                    state <= ECHO1;
+                end
+
+                ECHO1: state <= ECHO2;
+
+                ECHO2: state <= ECHO3;
+
+                ECHO3: begin
                     tx_we <= 1'b1;
-                    tx_offset <= 9'd12;
-                    tx_data <= seq;
-                    cache_we <= 1'b1;
-                    state <= FINISH2;
+                    tx_offset <= (echo_next == 2'd3) ? 9'd14 : 9'd12;
+                    tx_data <= seq_ok ? rx_data : 32'd0;
+                    cache_we <= echo_next == 2'd0;
+                    state <= (echo_next == 2'd0) ? FINISH2 : (echo_next == 2'd1) ? MALFORMED2 :
+                             (echo_next == 2'd2) ? SPY_END2 : PREP_LEN;
                 end
 
                 FINISH2: begin
@@ -741,48 +887,23 @@ module mdt_eth_proto #(
                     tx_data <= {23'd0, records};
                     cache_we <= 1'b1;
                     cache_valid <= 1'b1;
-                    cache_seq <= seq;
-                    cache_len <= reply_pos;
-                    reply_words <= reply_pos;
+                    cache_last <= reply_last;
                     state <= PREP_LEN;
                 end
 
                 MALFORMED: begin
-                    tx_we <= 1'b1;
-                    tx_offset <= 9'd12;
-                    tx_data <= seq;
+                    rd_word <= 9'd12;
+                    echo_next <= 2'd1;
                     events[3] <= 1'b1;
-                    state <= MALFORMED2;
+                    state <= ECHO1;
                 end
 
                 MALFORMED2: begin
                     tx_we <= 1'b1;
                     tx_offset <= 9'd13;
-                    tx_data <= {bad_code, 24'd0};
-                    reply_words <= 9'd2;
+                    tx_data <= {5'd0, bad_code, 24'd0};
+                    reply_last <= 9'd13;
                     state <= PREP_LEN;
-                end
-
-                // Cached reply for a repeated sequence number
-                REPLAY: begin
-                    if (copy_left != 0) begin
-                        cache_raddr <= copy_next;
-                        copy_next <= copy_next + 1'b1;
-                        copy_left <= copy_left - 1'b1;
-                    end
-                    copy_valid <= {copy_valid[1:0], copy_left != 0};
-                    copy_index[0] <= copy_next;
-                    copy_index[1] <= copy_index[0];
-                    copy_index[2] <= copy_index[1];
-                    if (copy_valid[2]) begin
-                        tx_we <= 1'b1;
-                        tx_offset <= 9'd12 + copy_index[2];
-                        tx_data <= cache_rdata;
-                    end
-                    if (copy_left == 0 && copy_valid == 3'b000) begin
-                        reply_words <= cache_len;
-                        state <= PREP_LEN;
-                    end
                 end
 
                 // Spy readout request: sequence, word address, word count
@@ -793,21 +914,20 @@ module mdt_eth_proto #(
 
                 SPY_RD_WAIT: begin
                     rd_word <= 9'd14;
-                    state <= SPY_RD2;
+                    state <= SPY_SEQ;
                 end
 
-                SPY_RD2: begin
-                    seq <= (payload_len >= 16'd4) ? rx_data : 32'd0;
-                    state <= SPY_RD3;
+                SPY_SEQ: state <= SPY_ADDR;
+
+                SPY_ADDR: begin
+                    op_addr <= rx_data[23:0];
+                    spy_high_bad <= |rx_data[31:24];
+                    state <= SPY_COUNT;
                 end
 
-                SPY_RD3: begin
-                    op_addr <= rx_data;
-                    state <= SPY_RD4;
-                end
-
-                SPY_RD4: begin
-                    op_head <= rx_data;
+                SPY_COUNT: begin
+                    op_count <= rx_data[8:0];
+                    op_count_bad <= count_bad || |rx_data[31:16];
                     state <= SPY_CHECK;
                 end
 
@@ -815,14 +935,14 @@ module mdt_eth_proto #(
                     spy_got <= 0;
                     spy_timer <= 0;
                     spy_timeout <= 0;
-                    spy_count <= op_head[8:0];
-                    if (payload_len != 16'd12) begin
+                    tx_offset <= 9'd14;
+                    if (spy_length_bad) begin
                         bad_code <= BAD_LENGTH;
                         state <= MALFORMED;
-                    end else if (op_head[8:0] == 9'd0 || |op_head[31:9] || op_head[8] && |op_head[7:0]) begin
+                    end else if (op_count_bad) begin
                         bad_code <= BAD_COUNT;
                         state <= MALFORMED;
-                    end else if (op_addr[31:24] != 8'd0) begin
+                    end else if (spy_high_bad) begin
                         bad_code <= BAD_ADDRESS;
                         state <= MALFORMED;
                     end else begin
@@ -833,92 +953,77 @@ module mdt_eth_proto #(
 
                 SPY_WAIT: begin
                     spy_timer <= spy_timer + 1'b1;
-                    if (spy_rd_valid && spy_got != spy_count) begin
+                    spy_got <= spy_got_next;
+                    if (spy_take) begin
                         tx_we <= 1'b1;
-                        tx_offset <= 9'd15 + spy_got;
+                        tx_offset <= tx_offset + 1'b1;
                         tx_data <= spy_rd_data;
-                        spy_got <= spy_got + 1'b1;
                         spy_timer <= 0;
                     end
-                    if (spy_rd_done) begin
-                        op_index <= spy_got + (spy_rd_valid && spy_got != spy_count);
-                        state <= SPY_FILL;
-                    end else if (spy_timer == 16'hFFFF) begin
-                        spy_timeout <= 1'b1;
-                        op_index <= spy_got;
+                    if (spy_rd_done || spy_timer == 16'hFFFF) begin
+                        spy_timeout <= !spy_rd_done;
+                        op_done <= spy_got_next;
                         state <= SPY_FILL;
                     end
                 end
 
                 SPY_FILL: begin
-                    if (op_index != spy_count) begin
+                    if (op_done != op_count) begin
                         tx_we <= 1'b1;
-                        tx_offset <= 9'd15 + op_index;
+                        tx_offset <= tx_offset + 1'b1;
                         tx_data <= 32'd0;
-                        op_index <= op_index + 1'b1;
+                        op_done <= op_done + 1'b1;
                     end else
                         state <= SPY_END1;
                 end
 
                 SPY_END1: begin
-                    tx_we <= 1'b1;
-                    tx_offset <= 9'd12;
-                    tx_data <= seq;
-                    state <= SPY_END2;
+                    rd_word <= 9'd12;
+                    echo_next <= 2'd2;
+                    reply_last <= tx_offset;
+                    state <= ECHO1;
                 end
 
+                // The word address is echoed from frame word 13 in the same way
                 SPY_END2: begin
                     tx_we <= 1'b1;
                     tx_offset <= 9'd13;
-                    tx_data <= {14'd0, (spy_timeout || spy_got != spy_count) ? 2'd3 : 2'd0, 7'd0, spy_got};
-                    state <= SPY_END3;
+                    tx_data <= {14'd0, (spy_timeout || spy_got != op_count) ? 2'd3 : 2'd0, 7'd0, spy_got};
+                    rd_word <= 9'd13;
+                    echo_next <= 2'd3;
+                    state <= ECHO1;
                 end
 
-                SPY_END3: begin
-                    tx_we <= 1'b1;
-                    tx_offset <= 9'd14;
-                    tx_data <= op_addr;
-                    reply_words <= spy_count + 9'd3;
-                    state <= PREP_LEN;
-                end
-
-                // Headers last, then the length word, then publish
+                // Reply lengths, then the header walk, then the length word, then publish
                 PREP_LEN: begin
                     reply_len <= (kind == KIND_ARP)  ? 11'd42 :
-                                 (kind == KIND_ICMP) ? ip_len[10:0] + 11'd14 :
-                                 11'd42 + {reply_words, 2'b00};
-                    reply_ip_len <= (kind == KIND_ICMP) ? ip_len : 16'd28 + {5'd0, reply_words, 2'b00};
-                    reply_udp_len <= 16'd8 + {5'd0, reply_words, 2'b00};
+                                 (kind == KIND_ICMP) ? ip_end[10:0] :
+                                 {reply_last - 9'd1, 2'b10};
+                    state <= WALK_START;
+                end
+
+                WALK_START: begin
+                    cache_raddr <= (kind == KIND_ARP) ? WALK_ARP : (kind == KIND_ICMP) ? WALK_ICMP : WALK_UDP;
+                    walk_valid <= 0;
                     sum <= 0;
-                    sum_index <= 0;
-                    state <= SUM_OUT;
+                    state <= WALK;
                 end
 
-                SUM_OUT: begin
-                    sum_operand_held <= sum_operand;
-                    if (sum_index != 0) sum <= sum + {4'd0, sum_operand_held};
-                    sum_index <= sum_index + 1'b1;
-                    if (sum_index == 4'd8) state <= FOLD_OUT1;
-                end
-
-                FOLD_OUT1: begin
-                    sum <= {3'd0, sum_fold};
-                    state <= FOLD_OUT2;
-                end
-
-                FOLD_OUT2: begin
-                    out_sum <= sum[15:0] + {15'd0, sum[16]};
-                    header_index <= 4'd1;
-                    state <= HEADERS;
-                end
-
-                // header_word is registered, so each word is written one cycle after its index
-                HEADERS: begin
-                    tx_we <= header_index != 4'd1;
-                    tx_offset <= {5'd0, header_index} - 9'd1;
-                    tx_data <= header_word_held;
-                    if (header_index == 4'd12) state <= COMMIT;
-                    header_index <= header_index + 1'b1;
+                WALK: begin
+                    cache_raddr <= cache_raddr + 1'b1;
+                    walk_valid <= {walk_valid[0], 1'b1};
+                    if (step_on) begin
+                        rd_word <= {5'd0, step_rx};
+                        if (step_high) word_high <= half;
+                        if (step_write) begin
+                            tx_we <= 1'b1;
+                            tx_offset <= {5'd0, step_word};
+                            tx_data <= {word_high, half};
+                            sum <= 0;
+                        end else if (step_add)
+                            sum <= sum_next;
+                        if (step_last) state <= COMMIT;
+                    end
                 end
 
                 COMMIT: begin

@@ -60,25 +60,27 @@ module mdt_eth_rx (
     reg [9:0]  word_ptr;
     reg [10:0] count;
     reg [1:0]  lane;
-    reg [23:0] word_buf;
     reg        bad;
     reg        overflow;
 
-    // Room is judged from registered distances two cycles old, kept four words short
+    // Room is judged from a registered distance two cycles old, kept four words short.
+    // Between frames word_ptr equals base, so the same distance tells whether a header fits.
     reg [9:0] used;
-    reg [9:0] header_used;
     reg       full;
-    reg       no_header_room;
 
     always @(posedge clk_rx) begin
         used <= word_ptr - buf_read_ptr;
-        header_used <= base - buf_read_ptr;
-        full <= used >= 10'd508;
-        no_header_room <= header_used >= 10'd508;
+        full <= used[9] || &used[8:2];
     end
 
+    wire unused = &{1'b0, used[1:0]};
+
+    // Byte count against 1518 as gates
+    wire count_1518 = count[10] && count[8:5] == 4'b1111 && count[3:1] == 3'b111;
+    wire count_above = count[10] && (count[9] || &count[8:5] && (count[4] || &count[3:1] && count[0]));
+
     wire [10:0] length = count - 11'd4;
-    wire        frame_good = !bad && !overflow && crc == 32'hDEBB20E3 && |count[10:6] && count <= 11'd1518;
+    wire        frame_good = !bad && !overflow && crc == 32'hDEBB20E3 && |count[10:6] && !count_above;
 
     always @(posedge clk_rx or posedge reset)
         if (reset) begin
@@ -87,7 +89,6 @@ module mdt_eth_rx (
             word_ptr <= 0;
             count <= 0;
             lane <= 0;
-            word_buf <= 0;
             bad <= 0;
             overflow <= 0;
             crc <= 0;
@@ -115,10 +116,10 @@ module mdt_eth_rx (
                         crc <= 32'hFFFFFFFF;
                         count <= 0;
                         lane <= 2'd2;
-                        word_buf <= 0;
+                        buf_data <= 0;
                         word_ptr <= base + 1'b1;
                         bad <= 0;
-                        overflow <= no_header_room;
+                        overflow <= full;
                     end else if (rx_byte != 8'h55) state <= DISCARD;
                 end
 
@@ -126,11 +127,10 @@ module mdt_eth_rx (
                     if (rx_dv) begin
                         crc <= crc_next;
                         if (count != 11'd2047) count <= count + 1'b1;
-                        if (count >= 11'd1518 || rx_err) bad <= 1'b1;
-                        word_buf <= {word_buf[15:0], rx_byte};
+                        if (count_1518 || count_above || rx_err) bad <= 1'b1;
                         lane <= lane + 1'b1;
                         buf_addr <= word_ptr[8:0];
-                        buf_data <= {word_buf[23:0], rx_byte};
+                        buf_data <= {buf_data[23:0], rx_byte};
                         if (lane == 2'd3) begin
                             if (full) overflow <= 1'b1;
                             else if (!overflow && !bad) begin
@@ -145,8 +145,7 @@ module mdt_eth_rx (
                 // The last partial word is completed with zero bytes, one per cycle
                 FLUSH: begin
                     buf_addr <= word_ptr[8:0];
-                    buf_data <= {word_buf[23:0], 8'h00};
-                    word_buf <= {word_buf[15:0], 8'h00};
+                    buf_data <= {buf_data[23:0], 8'h00};
                     lane <= lane + 1'b1;
                     if (lane == 2'd0)
                         state <= CLOSE;
@@ -168,10 +167,11 @@ module mdt_eth_rx (
                         buf_we <= 1'b1;
                         buf_commit <= word_ptr;
                         base <= word_ptr;
-                    end else if (overflow)
-                        overflow_toggle <= ~overflow_toggle;
-                    else
-                        bad_toggle <= ~bad_toggle;
+                    end else begin
+                        word_ptr <= base;
+                        if (overflow) overflow_toggle <= ~overflow_toggle;
+                        else bad_toggle <= ~bad_toggle;
+                    end
                     state <= rx_dv ? DISCARD : IDLE;
                 end
 

@@ -23,7 +23,7 @@ module mdt_eth_tx (
     reg [9:0]  base;
     reg [9:0]  words;
     reg [10:0] length;
-    reg [10:0] position;
+    reg [8:0]  word_addr;
     reg [10:0] data_left;
     reg [10:0] total_left;
     reg [3:0]  count;
@@ -41,14 +41,11 @@ module mdt_eth_tx (
         else available <= buf_write_ptr - base;
 
     // The buffer holds two pad bytes ahead of the frame, so payloads are word aligned.
-    // Addresses run two bytes ahead of the byte sent because the buffer reads in two cycles.
-    wire [10:0] next_offset = position + 11'd4;
-    wire [8:0]  next_word = next_offset[10:2];
-    wire        unused = &{1'b0, next_offset[1:0]};
+    // Addresses run two bytes ahead of the byte sent because the buffer reads in two
+    // cycles, so word_addr steps after the byte in lane 1 rather than lane 3.
+    assign buf_addr = (state == DATA || state == PREAMBLE) ? word_addr : base[8:0];
 
-    assign buf_addr = (state == DATA) ? base[8:0] + 9'd1 + next_word :
-                      (state == PREAMBLE) ? base[8:0] + 9'd1 :
-                      base[8:0];
+    wire short = length[10:6] == 5'd0 && !(&length[5:2]);
 
     wire [7:0] data_byte = pad ? 8'h00 :
                            (lane == 2'd0) ? buf_data[31:24] :
@@ -62,7 +59,7 @@ module mdt_eth_tx (
             base <= 0;
             words <= 0;
             length <= 0;
-            position <= 0;
+            word_addr <= 0;
             data_left <= 0;
             total_left <= 0;
             count <= 0;
@@ -90,7 +87,8 @@ module mdt_eth_tx (
                 // Whole frame published, short frames padded to 60 bytes
                 CHECK: begin
                     data_left <= length;
-                    total_left <= (length < 11'd60) ? 11'd60 : length;
+                    total_left <= short ? 11'd60 : length;
+                    word_addr <= base[8:0] + 9'd1;
                     if (available > words) begin
                         state <= PREAMBLE;
                         count <= 0;
@@ -103,7 +101,7 @@ module mdt_eth_tx (
                     count <= count + 1'b1;
                     if (count == 4'd7) begin
                         state <= DATA;
-                        position <= 0;
+                        word_addr <= word_addr + 1'b1;
                         lane <= 2'd2;
                         pad <= 0;
                         last <= 0;
@@ -113,7 +111,7 @@ module mdt_eth_tx (
                 DATA: begin
                     kind <= KIND_DATA;
                     next_byte <= data_byte;
-                    position <= position + 1'b1;
+                    if (lane == 2'd1) word_addr <= word_addr + 1'b1;
                     lane <= lane + 1'b1;
                     if (data_left != 11'd0) data_left <= data_left - 1'b1;
                     if (data_left == 11'd1) pad <= 1'b1;

@@ -175,18 +175,44 @@ module mdt_regs (
 
     wire unused = &{1'b0, status_sync[31]};
 
-    // Address and write data of every access, shared by the slaves, each of which
-    // samples them only with its own request or write enable
+    // Local read data, one flat selector over the address
+    reg [31:0] local_word;
+
+    always @* begin
+        local_word = 32'd0;
+        case ({in_config, bus_addr[3:0]})
+            5'h00: local_word = BOARD_ID;
+            5'h01: local_word = VERSION;
+            5'h02: local_word = scratch;
+            5'h03: local_word = {22'd0, pt_locked_sync, 1'b0, chamber_synced_sync,
+                                 proc_cfg_valid, proc_alive, bunch_locked_sync, local_locked_sync};
+            5'h04: local_word = {8'd0, lane_dead_sync};
+            5'h05: local_word = {16'd0, mac[47:32]};
+            5'h06: local_word = mac[31:0];
+            5'h07: local_word = ip;
+            5'h10: local_word = {20'd0, pt_latency};
+            5'h11: local_word = {27'd0, deadline};
+            5'h12: local_word = {26'd0, lookback};
+            5'h13: local_word = {21'd0, window};
+            5'h14: local_word = {28'd0, pending};
+            5'h15: local_word = {28'd0, active};
+            5'h16: local_word = {16'd0, road};
+            default: local_word = 32'd0;
+        endcase
+    end
+
+    // Address of every access, shared by the slaves, each of which samples it only
+    // with its own request or write enable. Write data is taken straight from the bus,
+    // which the master holds until the acknowledge.
     reg [11:0] access_addr;
-    reg [31:0] access_wdata;
 
     always @* begin
         mon_addr = access_addr;
         spy_addr = access_addr[7:0];
-        spy_wdata = access_wdata;
+        spy_wdata = bus_wdata;
         rgn_tbl_addr = access_addr[10:0];
-        rgn_tbl_wdata = access_wdata;
-        eng_tbl_wdata = access_wdata;
+        rgn_tbl_wdata = bus_wdata;
+        eng_tbl_wdata = bus_wdata;
     end
 
     // Access sequencer
@@ -203,10 +229,23 @@ module mdt_regs (
     wire [31:0] eng_word = (table_chamber == 2'd0) ? eng_tbl_rdata[31:0] :
                            (table_chamber == 2'd1) ? eng_tbl_rdata[63:32] : eng_tbl_rdata[95:64];
 
+    // Read data follows the source of the current state in every cycle, and is taken
+    // by the master only with bus_ack
+    always @(posedge clk_sys or posedge rst_sys)
+        if (rst_sys)
+            bus_rdata <= 0;
+        else
+            case (state)
+                IDLE:    bus_rdata <= local_word;
+                TABLE:   bus_rdata <= table_region ? rgn_tbl_rdata : eng_word;
+                MONITOR: bus_rdata <= mon_rdata;
+                SPY:     bus_rdata <= spy_rdata;
+                default: bus_rdata <= status_data;
+            endcase
+
     always @(posedge clk_sys or posedge rst_sys)
         if (rst_sys) begin
             bus_ack <= 0;
-            bus_rdata <= 0;
             bus_status <= 0;
             scratch <= 0;
             mac <= 48'h02004D445401;
@@ -224,7 +263,6 @@ module mdt_regs (
             eng_tbl_bank <= 0;
             eng_tbl_addr <= 0;
             access_addr <= 0;
-            access_wdata <= 0;
             rgn_tbl_we <= 0;
             rgn_tbl_bank <= 0;
             mon_req <= 0;
@@ -255,34 +293,16 @@ module mdt_regs (
             case (state)
                 IDLE: if (bus_req) begin
                     access_addr <= bus_addr[11:0];
-                    access_wdata <= bus_wdata;
                     bus_ack <= 1'b1;
-                    bus_rdata <= 0;
                     bus_status <= OK;
 
                     if (in_ident) begin
                         case (bus_addr[7:0])
-                            8'h00: bus_rdata <= BOARD_ID;
-                            8'h01: bus_rdata <= VERSION;
-                            8'h02: begin
-                                bus_rdata <= scratch;
-                                if (bus_we) scratch <= bus_wdata;
-                            end
-                            8'h03: bus_rdata <= {22'd0, pt_locked_sync, 1'b0, chamber_synced_sync,
-                                                 proc_cfg_valid, proc_alive, bunch_locked_sync, local_locked_sync};
-                            8'h04: bus_rdata <= {8'd0, lane_dead_sync};
-                            8'h05: begin
-                                bus_rdata <= {16'd0, mac[47:32]};
-                                if (bus_we) mac[47:32] <= bus_wdata[15:0];
-                            end
-                            8'h06: begin
-                                bus_rdata <= mac[31:0];
-                                if (bus_we) mac[31:0] <= bus_wdata;
-                            end
-                            8'h07: begin
-                                bus_rdata <= ip;
-                                if (bus_we) ip <= bus_wdata;
-                            end
+                            8'h00, 8'h01, 8'h03, 8'h04: ;
+                            8'h02: if (bus_we) scratch <= bus_wdata;
+                            8'h05: if (bus_we) mac[47:32] <= bus_wdata[15:0];
+                            8'h06: if (bus_we) mac[31:0] <= bus_wdata;
+                            8'h07: if (bus_we) ip <= bus_wdata;
                             8'h08: begin
                                 if (!status_idle || !proc_alive)
                                     bus_status <= TIMEOUT;
@@ -306,37 +326,18 @@ module mdt_regs (
 
                     else if (in_config) begin
                         case (bus_addr[7:0])
-                            8'h00: begin
-                                bus_rdata <= {20'd0, pt_latency};
-                                if (bus_we) pt_latency <= pt_latency_in;
-                            end
-                            8'h01: begin
-                                bus_rdata <= {27'd0, deadline};
-                                if (bus_we) deadline <= deadline_in;
-                            end
-                            8'h02: begin
-                                bus_rdata <= {26'd0, lookback};
-                                if (bus_we) lookback <= lookback_in;
-                            end
-                            8'h03: begin
-                                bus_rdata <= {21'd0, window};
-                                if (bus_we) window <= window_in;
-                            end
+                            8'h00: if (bus_we) pt_latency <= pt_latency_in;
+                            8'h01: if (bus_we) deadline <= deadline_in;
+                            8'h02: if (bus_we) lookback <= lookback_in;
+                            8'h03: if (bus_we) window <= window_in;
                             8'h04: begin
-                                bus_rdata <= {28'd0, pending};
                                 if (bus_we && (bus_wdata[3:0] & ~pending) != 4'd0) begin
                                     if (proc_alive) pending <= (pending & ~swap_done) | bus_wdata[3:0];
                                     else bus_status <= TIMEOUT;
                                 end
                             end
-                            8'h05: begin
-                                bus_rdata <= {28'd0, active};
-                                if (bus_we) bus_status <= BAD_ADDRESS;
-                            end
-                            8'h06: begin
-                                bus_rdata <= {16'd0, road};
-                                if (bus_we) road <= road_in;
-                            end
+                            8'h05: if (bus_we) bus_status <= BAD_ADDRESS;
+                            8'h06: if (bus_we) road <= road_in;
                             default: bus_status <= BAD_ADDRESS;
                         endcase
                     end
@@ -394,7 +395,6 @@ module mdt_regs (
                     if (table_delay == 2'd2) begin
                         bus_ack <= 1'b1;
                         bus_status <= OK;
-                        bus_rdata <= table_region ? rgn_tbl_rdata : eng_word;
                         state <= IDLE;
                     end
                 end
@@ -404,7 +404,6 @@ module mdt_regs (
                     if (mon_ack) begin
                         bus_ack <= 1'b1;
                         bus_status <= OK;
-                        bus_rdata <= mon_rdata;
                         state <= IDLE;
                     end else if (timer == 6'd63) begin
                         bus_ack <= 1'b1;
@@ -419,7 +418,6 @@ module mdt_regs (
                     if (spy_ack) begin
                         bus_ack <= 1'b1;
                         bus_status <= OK;
-                        bus_rdata <= spy_rdata;
                         state <= IDLE;
                     end else if (timer == 6'd63) begin
                         bus_ack <= 1'b1;
@@ -434,7 +432,6 @@ module mdt_regs (
                     if (status_ack) begin
                         bus_ack <= 1'b1;
                         bus_status <= OK;
-                        bus_rdata <= status_data;
                         state <= IDLE;
                     end else if (timer == 6'd63 || !proc_alive) begin
                         bus_ack <= 1'b1;

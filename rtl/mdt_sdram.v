@@ -33,7 +33,7 @@ module mdt_sdram (
 
     // Timing in cycles of 10 ns
     localparam INIT_WAIT   = 15'd20000;    // 200 us with NOP after power-up
-    localparam REFRESH_GAP = 11'd1500;     // 4096 rows in 64 ms needs one every 15.6 us
+    localparam REFRESH_GAP = 15'd1500;     // 4096 rows in 64 ms needs one every 15.6 us
     localparam T_RP  = 4'd2;
     localparam T_RCD = 4'd2;
     localparam T_RFC = 4'd7;
@@ -73,28 +73,27 @@ module mdt_sdram (
 
     reg [3:0]  state;
     reg [3:0]  after_wait;
-    reg [14:0] init_timer;
+    reg [14:0] timer;                  // power-up wait, then the refresh interval
     reg [3:0]  wait_timer;
     reg [3:0]  refresh_count;
-    reg [10:0] refresh_timer;
     reg        refresh_due;
     reg [3:0]  open_bank;
-    reg [47:0] open_row;
     reg [3:0]  since_active;
     reg [3:0]  since_write;
     reg [3:0]  since_read;
     reg [15:0] write_high;
 
     wire        row_open  = open_bank[req_bank];
-    reg  [11:0] row_now;
 
-    always @(*)
-        case (req_bank)
-            2'd0: row_now = open_row[11:0];
-            2'd1: row_now = open_row[23:12];
-            2'd2: row_now = open_row[35:24];
-            default: row_now = open_row[47:36];
-        endcase
+    // Open row of each bank, in distributed RAM, written the cycle after the ACTIVE
+    // command while the request is still held. Only banks marked in open_bank are
+    // compared, so the RAM needs no reset.
+    reg  [11:0] open_row [0:3];
+    reg         row_write;
+    wire [11:0] row_now = open_row[req_bank];
+
+    always @(posedge clk_sys)
+        if (row_write) open_row[req_bank] <= req_row;
     wire        row_hit   = row_open && row_now == req_row;
     wire        can_close = since_active >= T_RAS && since_write >= T_WR;
     wire        can_write = since_read >= T_RTW;
@@ -106,13 +105,12 @@ module mdt_sdram (
         if (rst_sys) begin
             state <= S_INIT;
             after_wait <= S_IDLE;
-            init_timer <= 0;
+            timer <= 0;
             wait_timer <= 0;
             refresh_count <= 0;
-            refresh_timer <= 0;
             refresh_due <= 0;
             open_bank <= 0;
-            open_row <= 0;
+            row_write <= 0;
             since_active <= 4'd15;
             since_write <= 4'd15;
             since_read <= 4'd15;
@@ -130,24 +128,27 @@ module mdt_sdram (
             cmd <= CMD_NOP;
             dq_drive <= 0;
             mem_ack <= 0;
+            row_write <= 0;
             read_pipe <= {read_pipe[READ_DELAY-1:0], 1'b0};
 
             if (since_active != 4'd15) since_active <= since_active + 1'b1;
             if (since_write != 4'd15) since_write <= since_write + 1'b1;
             if (since_read != 4'd15) since_read <= since_read + 1'b1;
 
-            if (refresh_timer == REFRESH_GAP) begin
-                refresh_timer <= 0;
+            if (state != S_INIT && timer == REFRESH_GAP) begin
+                timer <= 0;
                 refresh_due <= 1'b1;
             end else
-                refresh_timer <= refresh_timer + 1'b1;
+                timer <= timer + 1'b1;
 
             case (state)
                 // Power-up: wait, precharge all, eight refreshes, mode register
                 S_INIT: begin
-                    init_timer <= init_timer + 1'b1;
-                    if (init_timer == 15'd10) cke <= 1'b1;
-                    if (init_timer == INIT_WAIT) state <= S_INIT_PRECHARGE;
+                    if (timer == 15'd10) cke <= 1'b1;
+                    if (timer == INIT_WAIT) begin
+                        timer <= 0;
+                        state <= S_INIT_PRECHARGE;
+                    end
                 end
 
                 S_INIT_PRECHARGE: begin
@@ -228,12 +229,7 @@ module mdt_sdram (
                             ba <= req_bank;
                             addr <= req_row;
                             open_bank[req_bank] <= 1'b1;
-                            case (req_bank)
-                                2'd0: open_row[11:0] <= req_row;
-                                2'd1: open_row[23:12] <= req_row;
-                                2'd2: open_row[35:24] <= req_row;
-                                default: open_row[47:36] <= req_row;
-                            endcase
+                            row_write <= 1'b1;
                             since_active <= 0;
                             wait_timer <= T_RCD;
                             after_wait <= S_IDLE;

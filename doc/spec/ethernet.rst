@@ -88,7 +88,11 @@ CRC-32 of all of them, FCS included, and the frame is good when the
 remainder is 0xDEBB20E3, the length with FCS is 64 to 1518 bytes and RX_ER
 was never asserted. A good frame is committed to the receive buffer. A
 frame that fails any check is taken back and counted, and so is a frame that
-finds the buffer full. Frames are not filtered by address here.
+finds the buffer full, which is judged from the distance between the
+MAC's write pointer and the engine's read pointer, two cycles old and kept
+four words short. Between frames the write pointer rests on the next
+header slot, so the same distance tells whether a new frame may start.
+Frames are not filtered by address here.
 After RX_DV falls, the last partial word is filled up with zero bytes, one
 per cycle, and the header word follows, so a frame is committed at most
 five ``clk_rx`` cycles after its last byte. The inter-frame gap of 12
@@ -105,29 +109,81 @@ Packet engine
 -------------
 
 The engine reads the header word and waits until the whole frame is in the
-buffer and the transmit buffer has room for the largest reply (381 words).
-It reads frame words 1 to 11, which hold every header field it needs, one
-per cycle. As each word goes by, the engine compares it with the station
-and IPv4 address and the fixed ARP and IPv4 fields, keeps only the result
-of the compare, and adds words 5 to 9 into the IPv4 header sum. Besides
-these flags it keeps the peer's station and IPv4 address (the ARP sender
-for an ARP request, the frame's source otherwise), the IPv4 length and
-protocol, and words 10 and 11, which is about 180 bits instead of the 352
-of the words themselves. It then classifies the frame as described with
-the protocol and builds the reply in the transmit
-buffer. The payload comes first (register results, spy data or the copied
-echo data), then the headers in words 1 to 11, whose lengths and checksums
-are known by then, and last the header word, after which the frame is
-committed. The received frame is released after that.
+buffer and at most 127 words of the transmit buffer are in use, which leaves
+room for the largest reply (381 words). It then classifies the frame, builds
+the reply payload, builds the reply headers, writes the header word last and
+commits the reply. The received frame stays in the receive buffer until then
+and is released after the commit, so the engine reads fields of the request
+again where it needs them instead of keeping them in registers.
 
-A register request is passed over twice. The first pass checks every
+Header walks
+~~~~~~~~~~~~
+
+Received and reply headers are handled 16 bits at a time by one selector and
+one ones' complement adder, driven by a small program. The program sits in
+the top quarter of the reply cache EBR (addresses 384 to 511), is loaded with
+the configuration and is never written. A cached reply uses addresses 12 to
+379 at most, and a reset leaves the program intact. Each step is one 32-bit
+word.
+
+==========  ====================================================================
+Bits        Field
+==========  ====================================================================
+15:0        Constant, ORed with the source
+19:16       Source: none, one of the three station address halves, one of the
+            two IPv4 address halves, high or low half of the receive word,
+            ``reply_len``, the sum, the inverted sum, the inverted low half
+23:20       Frame word that a write goes to, or that a received-header step checks
+27:24       Receive word to read for the step three places on
+31:28       Flags: add into the sum, hold as high half, write the word, last step
+==========  ====================================================================
+
+The receive buffer delivers a word three cycles after its index, so each step
+names the word that the step three places after it will see, and each
+program starts with three steps that only fetch. The sum adds the carry out
+of one step into the next and is folded by a step that adds zero. A write
+clears the sum.
+
+=============================  =====  ===============================================
+Program                        Steps  Work
+=============================  =====  ===============================================
+Received header                18     Flags of words 1 to 11, sum of words 5 to 9
+ARP reply                      25     Words 1 to 11
+ICMP echo reply                41     Echo checksum, IPv4 length and header sum,
+                                      words 1 to 11
+UDP reply                      41     IPv4 and UDP lengths, header sum, words 1 to 11
+=============================  =====  ===============================================
+
+The received-header walk compares words 1 to 11 with the station and IPv4
+address and the fixed ARP and IPv4 fields as they go by and keeps only the
+results, the IPv4 and UDP lengths and the flags of the ICMP type and the two
+UDP ports. The IPv4 and UDP lengths keep 11 bits and a flag for 2048 or more,
+which no good frame carries. The frame is then classified as described with
+the protocol.
+
+A reply walk reads the peer's station and IPv4 address from the request,
+from words 7 to 9 (the sender) for an ARP request and from words 3, 4 and 8
+(the source) for any other frame, and the ports from word 10. The IPv4 total length and the UDP length
+are formed in the adder as ``reply_len`` plus 0xFFF1 or 0xFFDD, the ones'
+complements of 14 and 34, which is exact because ``reply_len`` is at least
+42. The echo checksum is updated from the request's as the complement of
+the request's inverted checksum plus 0xF7FF, the change from type 8 to 0.
+
+Register and spy requests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register request is passed over twice, and both passes read each
+operation's header and address in the same way. The first pass checks every
 operation and adds up the reply size, and any fault ends it with a malformed
 reply before anything has been executed. The second pass executes the
 operations one by one on the register bus and writes each record and data
-word both to the transmit buffer and to the reply cache (one EBR, 512
-words). The cache keeps the last executed reply with its sequence number
-and answers a repeated sequence number, as specified with the protocol. It
-is marked empty when an execution starts and filled when it ends.
+word both to the transmit buffer and to the reply cache (one EBR). Payload
+word n of a reply is kept at cache address n, so the sequence number of the
+cached reply is cache word 12 and is compared there. The sequence number of
+a new reply, and the word address of a spy reply, are read from the request
+again when the reply is finished. The cache keeps the last executed reply and
+answers a repeated sequence number, as specified with the protocol. It is
+marked empty when an execution starts and filled when it ends.
 
 The bus master waits for ``bus_ack`` for at most 1023 cycles and then
 records status 3, as a guard against a register file that never answers.
@@ -135,24 +191,28 @@ It never issues a request while one is outstanding, even after the engine
 has been reset, so a late acknowledge cannot be taken for the next
 request. The spy master pulses ``spy_rd_req`` with the word address and
 count, and stores every ``spy_rd_valid`` word up to the count until
-``spy_rd_done``. It gives up after 65536 cycles without a word. The spy
-side may deliver a word in any cycle, because the engine never holds it
-back, and words beyond ``spy_rd_len`` are dropped.
+``spy_rd_done``. It gives up after 65536 cycles without a word, and keeps a
+word that arrives in that last cycle. The spy side may deliver a word in any
+cycle, because the engine never holds it back, and words beyond
+``spy_rd_len`` are dropped.
 
-``bus_wdata``, ``spy_rd_addr`` and ``spy_rd_len`` are wired to the
-operation registers of the engine rather than registered again, so they
-change whenever the engine loads a new operation. They are valid with
-their request pulse and stay still until the request has been answered,
-which is all that the register file and the spy sample.
+``bus_addr``, ``bus_wdata``, ``spy_rd_addr`` and ``spy_rd_len`` are wired to
+the operation registers of the engine rather than registered again. They
+change whenever the engine loads a new operation, and ``bus_addr`` counts up
+after each access of a burst. They are valid with their request pulse and
+stay still until the request has been answered, which is all that the
+register file and the spy sample.
 
 Measured from the end of a request frame on the RGMII pins to the first
-preamble byte of its reply, the testbench saw 0.9 µs for an ARP request,
-1.3 µs for a 56-byte echo request, 11.3 µs for a 1472-byte echo request,
-1.0 to 3.7 µs for register requests of up to ten operations, and 19.3 µs for
-a burst read of 256 table words. A long echo request takes three passes
-over its words, each one word per cycle: the receive buffer publishes the
-frame to ``clk_sys``, the engine copies it, and the transmit buffer
-publishes the reply to ``clk_tx``.
+preamble byte of its reply, the testbench saw 1.0 µs for an ARP request,
+1.5 µs for a 56-byte echo request, 11.5 µs for a 1472-byte echo request,
+1.2 to 3.8 µs for register requests of up to ten operations, and 19.5 µs for
+a burst read of 256 table words. With a register file that answers in one
+cycle, the accesses of consecutive operations start 8 cycles apart and those
+of one burst 3 cycles apart. A long echo request takes three passes over its
+words, each one word per cycle: the receive buffer publishes the frame to
+``clk_sys``, the engine copies it, and the transmit buffer publishes the
+reply to ``clk_tx``.
 
 Transmit MAC
 ------------
@@ -162,7 +222,9 @@ buffer, then sends seven 0x55, 0xD5, the frame, zero padding up to 60
 bytes and the FCS, and keeps TX_EN low for 12 byte times before the next
 frame. A sequencer picks each byte from the buffer, and an output stage one
 byte behind it keeps the CRC and inserts the FCS, so the CRC logic is not in
-the path from the buffer.
+the path from the buffer. The buffer address is a word counter that steps
+after the byte in lane 1, two bytes early, because the buffer reads in two
+cycles.
 
 Clock crossings
 ---------------
@@ -219,43 +281,43 @@ because the cache is empty.
 Resources and timing
 --------------------
 
-The figures come from yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5 with
-``--placer static``. The RGMII pins need IOLOGIC sites, which nextpnr gives
-only to constrained pins, so the unit was placed inside a small harness with
-the RGMII pins in bank 1 and its other ports fed from a shift register,
-rather than out of context. The resource figures are those of ``mdt_eth``
-alone.
+The resource figures are those of each block synthesized alone with yosys
+``synth_ecp5 -nowidelut`` and packed by nextpnr-ecp5 (``--pack-only``).
+nextpnr gives IOLOGIC sites only to constrained pins, so the RGMII pins were
+constrained to their sites of the board's pin plan and the other ports left
+unconstrained, rather than packing out of context. Packed cells
+(TRELLIS_COMB) are what the device fit depends on. They count one per LUT4,
+two per CCU2C carry cell and one more at the end of each chain whose carry
+out is used.
 
-Logic cells count LUT4 plus two per CCU2C carry cell, as the unit is
-measured throughout the project.
+=====================  ============  ==========  ======  ======  ====
+Block                  Packed cells  Flip-flops  LUT4    CCU2C   EBR
+=====================  ============  ==========  ======  ======  ====
+``mdt_eth_proto``      1,541         601         1,065   173     1
+``mdt_eth_rx``         305           157         217     31      0
+``mdt_eth_tx``         315           139         211     37      0
+``mdt_eth_fifo`` (x2)  86 each       136 each    56      10      1
+``mdt_eth``            2,347         1,198       1,601   272     3
+=====================  ============  ==========  ======  ======  ====
 
-=====================  ==========  ==========
-Block                  Cells       Flip-flops
-=====================  ==========  ==========
-``mdt_eth_proto``      2,445       985
-``mdt_eth_rx``         307         180
-``mdt_eth_tx``         323         141
-``mdt_eth_fifo`` (x2)  76 each     136 each
-``mdt_eth``            3,244       1,607
-=====================  ==========  ==========
+The blocks are synthesized one at a time, so their sum differs a little from
+``mdt_eth``. The unit also uses 5 IDDRX1F and 6 ODDRX1F. Its three EBRs are
+the two buffers and the reply cache, which also holds the walk programs.
 
-``mdt_eth`` uses 2,312 LUT4 and 466 CCU2C, 3 EBR (the two buffers and the
-reply cache), and 5 IDDRX1F and 6 ODDRX1F.
+For timing the unit was placed with nextpnr-ecp5 (``--placer static``)
+inside a small harness, with the RGMII pins in bank 1 and its other ports fed
+from a shift register, for the same reason.
 
 =============  ==========  ==========  ==========  ==========
 Clock          Target      Seed 1      Seed 2      Seed 3
 =============  ==========  ==========  ==========  ==========
-``clk_sys``    133 MHz     138.9 MHz   139.6 MHz   148.1 MHz
-``clk_tx``     167 MHz     182.7 MHz   184.0 MHz   189.0 MHz
-``clk_rx``     167 MHz     177.2 MHz   185.5 MHz   171.0 MHz
+``clk_sys``    133 MHz     148.3 MHz   145.5 MHz   143.7 MHz
+``clk_tx``     166 MHz     189.5 MHz   193.0 MHz   180.6 MHz
+``clk_rx``     166 MHz     176.4 MHz   181.8 MHz   176.9 MHz
 =============  ==========  ==========  ==========  ==========
 
-On seed 1 the worst ``clk_sys`` path runs from the registered bus
-acknowledge into the write enable of the transmit buffer (7.2 ns, of which
-1.8 ns is logic), and the worst ``clk_rx`` path from the buffer-full logic
-of the receive MAC to its dropped-frame event. Both are mostly routing.
-A version that differed only in two comparators reached 133.6 MHz on
-``clk_sys`` with seed 2, so its margin is thin.
+On seed 2 the worst ``clk_sys`` path runs from a field of the current walk
+step through the 16-bit selector into the checksum adder.
 
 The RGMII interface timing at the pins (setup and hold of RXD against RXC,
 and of TXD against TXC at the PHY) is not analysed by nextpnr and has not

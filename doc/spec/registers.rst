@@ -18,11 +18,12 @@ Bus
 ---
 
 The Ethernet unit is the only master. It raises ``bus_req`` for one cycle
-with the address, direction and write data, and waits for ``bus_ack``. The
-register file answers every request with exactly one ``bus_ack`` pulse,
-which carries ``bus_rdata`` and ``bus_status`` in the same cycle. A new
-request is accepted only in the cycle after the previous acknowledge or
-later.
+with the address, direction and write data, holds the address and write data
+until ``bus_ack`` and waits for it. The register file answers every request
+with exactly one ``bus_ack`` pulse, which carries ``bus_rdata`` and
+``bus_status`` in the same cycle. A new request is accepted only in the cycle
+after the previous acknowledge or later. ``bus_rdata`` follows its source in
+every cycle and is meaningful only with ``bus_ack``.
 
 ========================  ==========================================
 Access                    Cycles from ``bus_req`` to ``bus_ack``
@@ -89,12 +90,14 @@ codes are 0 and 1 for tube words 0 and 1 and 2 for r(t), with the tube or
 r(t) index in ``eng_tbl_addr``. The region table gets the word offset
 512 c + 2 region + word in ``rgn_tbl_addr``.
 
-The write data of every slave (``eng_tbl_wdata``, ``rgn_tbl_wdata`` and
-``spy_wdata``) and the addresses ``rgn_tbl_addr``, ``mon_addr`` and
-``spy_addr`` come from one address register and one data register, which
-take ``bus_addr`` and ``bus_wdata`` at every request. They therefore also
-change with accesses to other slaves. Every slave samples them only with
-its own request or write enable, which is all the slaves need.
+The addresses ``rgn_tbl_addr``, ``mon_addr`` and ``spy_addr`` come from one
+address register, which takes ``bus_addr`` at every request. The write data
+of every slave (``eng_tbl_wdata``, ``rgn_tbl_wdata`` and ``spy_wdata``) is
+``bus_wdata`` itself, which the master holds until the acknowledge, and a
+slave's write enable or request comes at most one cycle after ``bus_req``.
+Both therefore also change with accesses to other slaves. Every slave samples
+them only with its own request or write enable, which is all the slaves
+need.
 
 Configuration copy
 ------------------
@@ -142,6 +145,13 @@ from ``bank``. Each ``swap_ack`` pulse toggles a flop whose value reaches
 the system side through two flops, and the edge flips the set's active bank
 and clears its pending flag. An acknowledge for a set that is not pending is
 ignored.
+
+With no region open, a swap takes at least one round of the copy handshake
+and the way back, and the unit testbench saw the pending flag clear 130 ns
+after the TABLE_SWAP write. A table write that follows closely can therefore
+meet either state, and the host must expect status 0 or 2 for it. In one
+request the Ethernet unit starts the next operation's access 80 ns after the
+previous one.
 
 The processing side (the scheduler) must keep to these rules:
 
@@ -223,14 +233,19 @@ from sampling.
 Resources and timing
 --------------------
 
-Out of context with yosys ``synth_ecp5 -nowidelut`` and nextpnr-ecp5
-(``--placer static``), the register file uses 634 logic cells (602 LUT4 and
-16 CCU2C, counted twice), 527 flip-flops and no EBR. ``mdt_regs_proc``
-accounts for 43 cells and 176 flip-flops of that.
+Synthesized alone with yosys ``synth_ecp5 -nowidelut`` and packed out of
+context by nextpnr-ecp5, the register file takes 651 packed cells (601 LUT4
+and 16 CCU2C), 495 flip-flops and no EBR. ``mdt_regs_proc`` accounts for 49
+cells and 176 flip-flops of that. Most of the logic is the read selection,
+about 200 cells for the registers of this unit and 170 for the table,
+monitor, spy and status words.
+
+Placed and routed out of context with nextpnr-ecp5 (``--placer static``), the
+unit reaches these clock rates.
 
 =============  ==========  ==========  ==========
 Clock          Target      Seed 1      Seed 2
 =============  ==========  ==========  ==========
-``clk_sys``    133 MHz     208.6 MHz   212.8 MHz
-``clk_proc``   107 MHz     403.2 MHz   438.8 MHz
+``clk_sys``    133 MHz     227.5 MHz   213.6 MHz
+``clk_proc``   107 MHz     401.9 MHz   345.8 MHz
 =============  ==========  ==========  ==========

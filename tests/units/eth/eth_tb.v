@@ -165,6 +165,20 @@ module tb_eth;
         end
     endtask
 
+    // PHY reset: released exactly PHY_RESET_CYCLES clk_sys cycles after every system reset
+    integer phy_cycles = 0, phy_releases = 0;
+    reg phy_seen = 0;
+    always @(posedge clk_sys or posedge rst_sys)
+        if (rst_sys) phy_cycles <= 0;
+        else if (!eth_rst_n) phy_cycles <= phy_cycles + 1;
+    always @(negedge clk_sys)
+        if (rst_sys) phy_seen <= 0;
+        else if (eth_rst_n && !phy_seen) begin
+            phy_seen <= 1;
+            phy_releases = phy_releases + 1;
+            if (phy_cycles != 100) begin $display("PHY reset held %0d cycles", phy_cycles); fail("PHY reset length"); end
+        end
+
     integer i, wait_cycles, before, idle_status, action, byte_count;
     event rx_reset_now, tx_reset_now, sys_reset_now;
     always @(rx_reset_now) begin #3; rst_rx = 1; #40; rst_rx = 0; end
@@ -223,6 +237,8 @@ module tb_eth;
         if (frame_events + overflow_events != frames_sent - 2) fail("frames not accounted for");
         if (crc_events != 2) fail("FCS error events");
         if (bad_events != 6) fail("bad request events");
+        $display("PHY reset released %0d times", phy_releases);
+        if (phy_releases != 2) fail("PHY reset releases");
         $fclose(out_file);
         if (errors == 0) $display("PASS"); else $display("FAILED %0d", errors);
         $finish;
