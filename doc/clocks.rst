@@ -172,8 +172,11 @@ No.   From              To                Signals                               
 6     phy_int_n pin     clk_sys           PHY interrupt                           two flops, mdt_top
 7     clk_lane_left     clk_proc          hit words, pointer table                dual-clock EBR and Gray
                                                                                   pointers, mdt_matcher
-8     clk_proc          clk_lane_right    engine results                          mdt_trigger
-9     clk_lane_right    clk_proc          accepted regions                        mdt_trigger
+8     clk_proc          clk_lane_right    engine done flags; result fields and    two flops per flag; the
+                                          slot tags, taken only with a flag seen  fields are stable data,
+                                                                                  mdt_trigger
+9     clk_lane_right    clk_proc          accepted regions                        FIFO with Gray pointers,
+                                                                                  mdt_trigger
 10    clk_sys           clk_proc          configuration, swap requests and        handshake, mdt_regs
                                           acknowledges
 11    clk_sys           clk_proc          engine tables                           second EBR port,

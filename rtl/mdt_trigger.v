@@ -67,8 +67,6 @@ module mdt_trigger #(
 localparam integer TX_CYCLES  = 3;
 localparam integer IO_UI      = -8;
 localparam integer RELEASE_UI = 768 - 4 * TX_CYCLES + IO_UI;
-localparam [31:0]  RELEASE_WORD = RELEASE_UI;
-localparam [31:0]  GRID_WORD    = RELEASE_UI % 10;
 
 // Lane time runs from configuration on, through rst_lane, because the idle
 // stream of the segment lanes is placed by it.
@@ -86,7 +84,7 @@ wire [1:0]  frame_ok;
 wire [1:0]  frame_bad;
 wire [23:0] frame_bcid;
 wire [15:0] frame_region;
-wire [21:0] frame_stamp;
+wire [17:0] frame_release;
 wire [1:0]  slope_valid;
 wire [31:0] slope;
 wire [7:0]  grid_phase;
@@ -104,6 +102,38 @@ mdt_8b10b_table #(.BLOCK_RAM(1)) decode_table (
     .code_b  (table_code[19:10]),
     .entry_a (table_entry[17:0]),
     .entry_b (table_entry[35:18])
+);
+
+// One tap-scan tuner serves both lanes, as in the chamber receivers. Both
+// lanes leave rst_lane together and scan in one round. The second lane's park
+// move is evaluated four cycles after the first lane's, and a lane that asks
+// for a scan while the other is in a round waits for the round to end.
+wire       miss_tick;
+wire [1:0] scan_request_all;
+wire [1:0] scan_start_all;
+wire       dwell;
+wire       judge;
+wire       step;
+wire [1:0] judged_good_all;
+wire [7:0] judged_phase_all;
+wire [1:0] park_load_all;
+wire [6:0] park_steps;
+wire [1:0] restart_all;
+
+mdt_lane_tuner #(.LANES(2)) tuner (
+    .clk_lane     (clk_lane),
+    .rst_lane     (rst_lane),
+    .miss_tick    (miss_tick),
+    .scan_request (scan_request_all),
+    .scan_start   (scan_start_all),
+    .dwell        (dwell),
+    .judge        (judge),
+    .step         (step),
+    .judged_good  (judged_good_all),
+    .judged_phase (judged_phase_all),
+    .park_load    (park_load_all),
+    .park_steps   (park_steps),
+    .restart      (restart_all)
 );
 
 genvar p;
@@ -126,20 +156,16 @@ generate
         // The IDDRX2F samples a bit tap x 25 ps after it reaches the pin plus
         // about half a UI, since the tuning parks in the middle of the eye.
         // Rounded to whole UI that is 1 below tap 84 (2100 ps) and 2 from there.
+        // The compare is written out in gates, so that it needs no carry chain.
         always @(posedge clk_lane)
-            pin_ui <= (tap >= 7'd84) ? 2'd2 : 2'd1;
+            pin_ui <= (tap[6] && (tap[5] || (tap[4] && (tap[3] || tap[2])))) ? 2'd2 : 2'd1;
 
-        // lane path and its own tuner, connected as in mdt_lane_rx
-        wire       miss_tick;
+        // lane path, connected to the shared tuner as in mdt_lane_rx
         wire       scan_request;
         wire       scan_start;
-        wire       dwell;
-        wire       judge;
-        wire       step;
         wire       judged_good;
         wire [3:0] judged_phase;
         wire       park_load;
-        wire [6:0] park_steps;
         wire       restart;
         wire       cut_valid;
         wire [9:0] cut_code;
@@ -147,21 +173,12 @@ generate
         wire       cut_suspect;
         wire       cut_first;
 
-        mdt_lane_tuner #(.LANES(1)) tuner (
-            .clk_lane     (clk_lane),
-            .rst_lane     (rst_lane),
-            .miss_tick    (miss_tick),
-            .scan_request (scan_request),
-            .scan_start   (scan_start),
-            .dwell        (dwell),
-            .judge        (judge),
-            .step         (step),
-            .judged_good  (judged_good),
-            .judged_phase (judged_phase),
-            .park_load    (park_load),
-            .park_steps   (park_steps),
-            .restart      (restart)
-        );
+        assign scan_request_all[p]     = scan_request;
+        assign scan_start              = scan_start_all[p];
+        assign judged_good_all[p]      = judged_good;
+        assign judged_phase_all[4*p +: 4] = judged_phase;
+        assign park_load               = park_load_all[p];
+        assign restart                 = restart_all[p];
 
         mdt_lane_path path (
             .clk_eclk     (clk_eclk),
@@ -251,7 +268,11 @@ generate
         assign chr_disp_err = out_disp_err;
         assign chr_start    = start_pipe[7:6];
 
-        mdt_trigger_frame_rx #(.RX_LATENCY(PT_RX_LATENCY)) frame (
+        mdt_trigger_frame_rx #(
+            .RX_LATENCY (PT_RX_LATENCY),
+            .RELEASE_UI (RELEASE_UI - 8),       // two cycles ahead, for the due flag
+            .GRID_UI    (RELEASE_UI % 10)
+        ) frame (
             .clk_lane     (clk_lane),
             .rst_lane     (rst_lane),
             .lane_time    (lane_time),
@@ -271,7 +292,7 @@ generate
             .frame_bad    (frame_bad[p]),
             .frame_bcid   (frame_bcid[12*p +: 12]),
             .frame_region (frame_region[8*p +: 8]),
-            .frame_stamp  (frame_stamp[11*p +: 11]),
+            .frame_release(frame_release[9*p +: 9]),
             .code_err     (ev_code_err[p])
         );
 
@@ -279,8 +300,11 @@ generate
 
 `ifndef SYNTHESIS
         // The stamp counts back by PT_RX_LATENCY, so every simulation runs
-        // mdt_lane_rx beside this receiver on the same pin and stops on the
-        // first cycle where the two differ.
+        // mdt_lane_rx beside this receiver on the same pin and stops when the
+        // two differ in a character. The shared tuner can park the second lane
+        // a few cycles after its reference, so characters are compared once
+        // both have been aligned on the same tap for 31 cycles, and a
+        // difference in alignment or tap may last 4096 cycles at most.
         wire       check_valid;
         wire [7:0] check_data;
         wire       check_k;
@@ -317,10 +341,20 @@ generate
             end
         end
 
+        /* verilator lint_off PROCASSINIT */
+        reg [4:0]  together = 5'd0;
+        reg [11:0] apart = 12'd0;
+        /* verilator lint_on PROCASSINIT */
+        wire       same = aligned && check_aligned === 1'b1 && check_tap === tap;
+
         always @(posedge clk_lane) begin
-            if (check_valid !== chr_valid || check_aligned !== aligned || check_tap !== tap ||
-                (chr_valid && {check_data, check_k, check_code_err, check_disp_err, check_start} !==
-                              {chr_data, chr_k, chr_code_err, chr_disp_err, chr_start})) begin
+            together <= !same ? 5'd0 : together + {4'd0, together != 5'd31};
+            apart    <= (check_aligned === aligned && check_tap === tap) ? 12'd0 : apart + 12'd1;
+
+            if (apart == 12'd4095 ||
+                (together == 5'd31 && (check_valid !== chr_valid ||
+                 (chr_valid && {check_data, check_k, check_code_err, check_disp_err, check_start} !==
+                               {chr_data, chr_k, chr_code_err, chr_disp_err, chr_start})))) begin
                 $display("ERROR mdt_trigger: pretrigger lane %0d receiver differs from mdt_lane_rx at %0t",
                          p, $time);
                 $finish;
@@ -434,15 +468,8 @@ mdt_trigger_fifo #(.WIDTH(75), .ADDR_BITS(3), .BLOCK_RAM(1)) request_fifo (
 );
 
 // processing side
-wire        result_push;
-wire [51:0] result_in;
-wire        result_full;
-wire        result_wr_ready;
-wire        result_empty;
-wire [51:0] result_out;
-/* verilator lint_off UNUSEDSIGNAL */
-wire        result_rd_ready;
-/* verilator lint_on UNUSEDSIGNAL */
+wire [11:0] res_done;
+wire [15:0] res_tag;
 
 mdt_trigger_region region (
     .clk_proc      (clk_proc),
@@ -470,10 +497,9 @@ mdt_trigger_region region (
     .res_chi2      (res_chi2),
     .res_hits      (res_hits),
     .res_quality   (res_quality),
-    .out_push      (result_push),
-    .out_data      (result_in),
-    .out_full      (result_full),
-    .link_ready    (request_ready && result_wr_ready),
+    .res_done      (res_done),
+    .res_tag       (res_tag),
+    .link_ready    (request_ready),
     .clk_sys       (clk_sys),
     .tbl_we        (tbl_we),
     .tbl_bank      (tbl_bank),
@@ -482,63 +508,56 @@ mdt_trigger_region region (
     .tbl_rdata     (tbl_rdata)
 );
 
-mdt_trigger_fifo #(.WIDTH(52), .ADDR_BITS(3)) result_fifo (
-    .wr_clk   (clk_proc),
-    .wr_rst   (rst_proc),
-    .wr_en    (result_push),
-    .wr_data  (result_in),
-    .wr_full  (result_full),
-    .wr_ready (result_wr_ready),
-    .rd_clk   (clk_lane),
-    .rd_rst   (rst_lane),
-    .rd_en    (1'b1),
-    .rd_data  (result_out),
-    .rd_empty (result_empty),
-    .rd_ready (result_rd_ready)
-);
-
-// Result store, engine 4 c + slot, one LUT RAM per chamber. A new allocation
-// clears its slot one cycle later, long before its own results can come. The
-// read port serves the two lanes' head frames in turn.
-reg  [11:0] store_valid;
-reg  [11:0] store_clear;
-wire [11:0] store_write = result_empty ? 12'd0 : (12'd1 << result_out[51:48]);
-wire [3:0]  head_slot;
-wire        fetch_lane  = lane_time[0];
-wire [1:0]  fetch_slot  = fetch_lane ? head_slot[3:2] : head_slot[1:0];
-wire [143:0] fetch_data;
-wire [2:0]  fetch_valid;
+// Results are read straight from the engine outputs, which hold still from
+// res_valid until the engine's next rgn_open. Only the done flags are
+// synchronized. A flag seen here rose at least two clk_lane and one clk_proc
+// cycle after the data settled, and the slot's next rgn_open comes only after
+// the release that reads it, so the tag and data taken with a flag are stable.
+(* async_reg = "true" *) reg [11:0] done_meta;
+(* async_reg = "true" *) reg [11:0] done_sync;
 
 always @(posedge clk_lane) begin
-    store_clear <= {3{taken & ~taken0}};
-    if (rst_lane)
-        store_valid <= 12'd0;
-    else
-        store_valid <= (store_valid | store_write) & ~store_clear;
+    done_meta <= res_done;
+    done_sync <= done_meta;
 end
 
-genvar e;
+// The two lanes' head frames are served in turn.
+wire [3:0]   head_slot;
+wire         fetch_lane = lane_time[0];
+wire [1:0]   fetch_slot = fetch_lane ? head_slot[3:2] : head_slot[1:0];
+wire [131:0] fetch_data;
+wire [2:0]   fetch_valid;
+wire [3:0]   fetch_tag  = res_tag[4*fetch_slot +: 4];
+
+// slot selection in two LUT4 levels per bit, see mdt_trigger_pick
+genvar c, s;
 generate
-    for (e = 0; e < 3; e = e + 1) begin : store
-        reg [47:0] results [0:3];
-        always @(posedge clk_lane)
-            if (!result_empty && result_out[51:50] == e)
-                results[result_out[49:48]] <= result_out[47:0];
-        assign fetch_data[48*e +: 48] = results[fetch_slot];
-        assign fetch_valid[e] = store_valid[4*e + fetch_slot];
+    for (c = 0; c < 3; c = c + 1) begin : fetch
+        wire [45*4-1:0] engine_word;
+        wire [44:0]     half;
+
+        for (s = 0; s < 4; s = s + 1) begin : slot
+            localparam integer E = 4 * c + s;
+            assign engine_word[45*s +: 45] = {done_sync[E], res_intercept[16*E +: 16], res_slope[12*E +: 12],
+                                              res_chi2[8*E +: 8], res_hits[5*E +: 5], res_quality[3*E +: 3]};
+        end
+
+        mdt_trigger_pick #(.WIDTH(45)) pick (
+            .select (fetch_slot),
+            .in0    (engine_word[44:0]),
+            .in1    (engine_word[89:45]),
+            .out    (half)
+        );
+
+        wire [44:0] word = fetch_slot[1] ? ((half & engine_word[179:135]) | (~half & engine_word[134:90])) : half;
+        assign fetch_valid[c]         = word[44];
+        assign fetch_data[44*c +: 44] = word[43:0];
     end
 endgenerate
 
 // segment lanes
 generate
     for (p = 0; p < 2; p = p + 1) begin : out
-        wire [4:0]  grid_sum   = {1'b0, grid_phase[4*p +: 4]} + GRID_WORD[4:0];
-        wire [3:0]  grid_wrap  = grid_sum[3:0] - 4'd10;
-        wire [3:0]  shifted    = (grid_sum >= 5'd10) ? grid_wrap : grid_sum[3:0];
-        // the position within the cycle follows from the grid
-        /* verilator lint_off UNUSEDSIGNAL */
-        wire [10:0] release_ui = frame_stamp[11*p +: 11] + RELEASE_WORD[10:0];
-        /* verilator lint_on UNUSEDSIGNAL */
         wire [2:0]  pick       = p ? pick1 : pick0;
         wire [3:0]  seq        = p ? seq1 : seq0;
 
@@ -548,9 +567,9 @@ generate
             .rst_lane        (rst_lane),
             .lane_time       (lane_time),
             .lane_phase      (lane_phase),
-            .grid_phase      (shifted),
+            .grid_phase      (grid_phase[4*p +: 4]),
             .push            (frame_ok[p]),
-            .push_time       (release_ui[10:2]),
+            .push_time       (frame_release[9*p +: 9]),
             .push_no_slot    (!pick[2]),
             .push_slot       (pick[1:0]),
             .push_seq        (seq),
@@ -559,6 +578,7 @@ generate
             .head_slot       (head_slot[2*p +: 2]),
             .fetch           (fetch_lane == p),
             .fetch_valid     (fetch_valid),
+            .fetch_tag       (fetch_tag),
             .fetch_data      (fetch_data),
             .release_valid   (release_valid[p]),
             .release_no_slot (release_no_slot[p]),
@@ -566,6 +586,25 @@ generate
             .release_late    (release_late[p]),
             .seg_out         (seg_out[3*p +: 3])
         );
+
+`ifndef SYNTHESIS
+        // Every result sent at a release must be the one its engine reported,
+        // which checks the crossing of the result data in every simulation.
+        integer    chamber;
+        wire [1:0] released = release_slot[2*p +: 2];
+        always @(posedge clk_lane) begin
+            if (release_valid[p]) begin
+                for (chamber = 0; chamber < 3; chamber = chamber + 1) begin
+                    if (tx.frame_result[44*chamber +: 44] !== {41'd0, 1'b1, !release_no_slot[p], release_no_slot[p]} &&
+                        tx.frame_result[44*chamber +: 44] !== region.result_copy[4*chamber + {30'd0, released}]) begin
+                        $display("ERROR mdt_trigger: segment lane %0d sent a result that engine %0d did not report at %0t",
+                                 3*p + chamber, 4*chamber + {30'd0, released}, $time);
+                        $finish;
+                    end
+                end
+            end
+        end
+`endif
     end
 endgenerate
 
@@ -589,5 +628,40 @@ assign ev_sent         = |release_valid || event_second[0];
 // region table entries use bits 24:0 only
 wire [6:0] tbl_wdata_unused = tbl_wdata[31:25];
 /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
+
+// First level of a 4-to-1 selection. It passes input 0 or 1, or select[0]
+// itself while select[1] is set, so the second level needs only this output,
+// select[1] and inputs 2 and 3, and each level is one LUT4 per bit. abc does
+// not find this split by itself and takes three LUT4 per bit, so yosys gets
+// the LUT4 cells directly.
+/* verilator lint_off DECLFILENAME */
+module mdt_trigger_pick #(
+    parameter WIDTH = 1
+) (
+    input  wire [1:0]       select,
+    input  wire [WIDTH-1:0] in0,
+    input  wire [WIDTH-1:0] in1,
+    output wire [WIDTH-1:0] out
+);
+/* verilator lint_on DECLFILENAME */
+
+genvar i;
+generate
+    for (i = 0; i < WIDTH; i = i + 1) begin : bits
+`ifdef YOSYS
+        LUT4 #(.INIT(16'hF0CA)) first (
+            .A (in0[i]),
+            .B (in1[i]),
+            .C (select[0]),
+            .D (select[1]),
+            .Z (out[i])
+        );
+`else
+        assign out[i] = select[1] ? select[0] : (select[0] ? in1[i] : in0[i]);
+`endif
+    end
+endgenerate
 
 endmodule

@@ -1,10 +1,10 @@
-// Processing side of the scheduler: region table lookup, region open, bank swaps,
-// engine result collection. A request at the head of the crossing FIFO is looked
-// up in the region table of the active bank (two words per chamber) and opened
-// in its slot three cycles later, in the cycle that pops it. Each engine is
-// marked open from rgn_open to its res_valid, and a chamber's bank swaps only
-// while none of its engines is open. Results are held per engine and sent one
-// per cycle, lowest engine first, to the lane side.
+// Processing side of the scheduler: region table lookup, region open, bank swaps
+// and result flags. A request at the head of the crossing FIFO is looked up in
+// the region table of the active bank (two words per chamber) and opened in its
+// slot three cycles later, in the cycle that pops it. Each engine is marked open
+// from rgn_open to its res_valid, and a chamber's bank swaps only while none of
+// its engines is open. An engine keeps its result on its outputs until its next
+// rgn_open, so only a done flag per engine and a tag per slot are kept.
 module mdt_trigger_region (
     input  wire         clk_proc,
     input  wire         rst_proc,
@@ -36,12 +36,12 @@ module mdt_trigger_region (
     input  wire [59:0]  res_hits,
     input  wire [35:0]  res_quality,
 
-    // results to the lane side
-    output wire         out_push,
-    output wire [51:0]  out_data,
-    input  wire         out_full,
+    // result flags to the lane side, engine e in bit e, and the tag of each
+    // slot's results, slot s in [4s +: 4]
+    output reg  [11:0]  res_done,
+    output reg  [15:0]  res_tag,
 
-    // both crossing FIFOs out of reset on both sides
+    // the crossing FIFO out of reset on both sides
     input  wire         link_ready,
 
     // region table, system clock
@@ -53,7 +53,7 @@ module mdt_trigger_region (
     output wire [31:0]  tbl_rdata
 );
 
-genvar c, s;
+genvar c;
 
 // configuration after reset
 reg loaded;
@@ -78,33 +78,29 @@ generate
     end
 endgenerate
 
-// readback two clk_sys cycles after the address, chamber 3 reads zero
-reg [1:0]  sys_chamber;
-reg        sys_word;
-reg [1:0]  out_chamber;
-reg        out_word;
-reg [53:0] sys_out;
-reg [17:0] sys_entry;
+// Readback two clk_sys cycles after the address, chamber 3 reads zero. Word 0
+// returns the tube range as {7'b0, high, 7'b0, low}, word 1 y_ref.
+reg  [1:0]  sys_chamber;
+reg         sys_word;
+reg  [17:0] sys_entry;
+reg  [24:0] sys_out;
+
 always @(*) begin
-    case (out_chamber)
-        2'd0: sys_entry = sys_out[17:0];
-        2'd1: sys_entry = sys_out[35:18];
-        2'd2: sys_entry = sys_out[53:36];
+    case (sys_chamber)
+        2'd0:    sys_entry = sys_data[17:0];
+        2'd1:    sys_entry = sys_data[35:18];
+        2'd2:    sys_entry = sys_data[53:36];
         default: sys_entry = 18'd0;
     endcase
 end
 
-// The EBR output is registered once more, so the packing below stays out of
-// the EBR's long clock-to-output path.
 always @(posedge clk_sys) begin
     sys_chamber <= tbl_addr[10:9];
     sys_word    <= tbl_addr[0];
-    out_chamber <= sys_chamber;
-    out_word    <= sys_word;
-    sys_out     <= sys_data;
+    sys_out     <= sys_word ? {7'd0, sys_entry} : {sys_entry[17:9], 7'd0, sys_entry[8:0]};
 end
 
-assign tbl_rdata = out_word ? {14'd0, sys_entry} : {7'd0, sys_entry[17:9], 7'd0, sys_entry[8:0]};
+assign tbl_rdata = {7'd0, sys_out};
 
 // Lookup. The request stays at the FIFO head until it is opened, so the FIFO
 // output serves as the request register. The table address comes straight from
@@ -182,12 +178,15 @@ end
 
 // bank swaps; a region being looked up or opened this cycle counts as open.
 // A request is granted once and must fall before it can be granted again.
+// The cycle that raises rgn_open counts too, or bank would flip in the cycle
+// the engines take it with the region.
 reg  [3:0] swap_done;
 wire [3:0] swap_grant;
 wire [3:0] set_busy;
-assign set_busy[0] = |engine_open[3:0]  || rgn_open;
-assign set_busy[1] = |engine_open[7:4]  || rgn_open;
-assign set_busy[2] = |engine_open[11:8] || rgn_open;
+wire       opening_next = state == WORD1;
+assign set_busy[0] = |engine_open[3:0]  || rgn_open || opening_next;
+assign set_busy[1] = |engine_open[7:4]  || rgn_open || opening_next;
+assign set_busy[2] = |engine_open[11:8] || rgn_open || opening_next;
 assign set_busy[3] = state != IDLE || lookup_start;
 
 assign swap_grant = loaded ? (swap_req & ~swap_done & ~set_busy) : 4'd0;
@@ -213,45 +212,43 @@ always @(posedge clk_proc) begin
     end
 end
 
-// result hold, one per engine; results of engines that are not open are dropped
-reg  [11:0]  held;
-reg  [575:0] held_data;
-reg  [3:0]  pick;
-reg         pick_valid;
+// Result flags. A flag rises the cycle after an accepted res_valid and falls at
+// the engine's next rgn_open. The slot's tag is loaded with the first result
+// of a region, at least four cycles after the flags of the slot fell at its
+// rgn_open, so the lane side never sees a tag change while a flag of that
+// slot is up.
+wire [3:0] slot_result = result_valid[3:0] | result_valid[7:4] | result_valid[11:8];
 integer e;
+always @(posedge clk_proc) begin
+    for (e = 0; e < 4; e = e + 1)
+        if (slot_result[e])
+            res_tag[4*e +: 4] <= slot_tag[e];
 
-always @(*) begin
-    pick       = 4'd0;
-    pick_valid = 1'b0;
-    for (e = 11; e >= 0; e = e - 1)
-        if (held[e]) begin
-            pick       = e[3:0];
-            pick_valid = 1'b1;
-        end
+    if (rst_proc || !link_ready)
+        res_done <= 12'd0;
+    else
+        res_done <= (res_done & ~opening) | result_valid;
 end
 
-assign out_push = pick_valid && !out_full && link_ready;
-assign out_data = {pick, held_data[48*pick +: 48]};
-
-generate
-    for (c = 0; c < 3; c = c + 1) begin : hold_chamber
-        for (s = 0; s < 4; s = s + 1) begin : hold_slot
-            localparam integer E = 4 * c + s;
-            always @(posedge clk_proc) begin
-                if (result_valid[E])
-                    held_data[48*E +: 48] <= {slot_tag[s],
-                                     res_intercept[16*E +: 16], res_slope[12*E +: 12],
-                                     res_chi2[8*E +: 8], res_hits[5*E +: 5], res_quality[3*E +: 3]};
-            end
+`ifndef SYNTHESIS
+// The lane side reads the results straight from the engine outputs while the
+// flag is up, so every simulation checks that they hold still meanwhile.
+reg [43:0] result_copy [0:11];
+integer v;
+always @(posedge clk_proc) begin
+    for (v = 0; v < 12; v = v + 1) begin
+        if (result_valid[v])
+            result_copy[v] <= {res_intercept[16*v +: 16], res_slope[12*v +: 12],
+                               res_chi2[8*v +: 8], res_hits[5*v +: 5], res_quality[3*v +: 3]};
+        if (res_done[v] && !opening[v] && !rst_proc &&
+            result_copy[v] !== {res_intercept[16*v +: 16], res_slope[12*v +: 12],
+                                res_chi2[8*v +: 8], res_hits[5*v +: 5], res_quality[3*v +: 3]}) begin
+            $display("ERROR mdt_trigger_region: engine %0d changed its result before its next rgn_open at %0t",
+                     v, $time);
+            $finish;
         end
     end
-endgenerate
-
-always @(posedge clk_proc) begin
-    if (rst_proc || !link_ready)
-        held <= 12'd0;
-    else
-        held <= (held & ~((out_push ? 12'd1 : 12'd0) << pick)) | result_valid;
 end
+`endif
 
 endmodule

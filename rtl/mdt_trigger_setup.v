@@ -60,13 +60,13 @@ reg  [15:0]            rt_slope;
 reg  [15:0]            rt_magnitude;
 reg  [1:0]             rt_tag;
 
-// divide, radix 4; 2 S is a shift, 3 S is held
+// divide, radix 4; 2 S is a shift, 3 S + 1 is held
 reg                    dv_busy;
 reg  [2:0]             dv_count;
 reg  [16:0]            dv_rem;
 reg  [13:0]            dv_quot;
 reg  [16:0]            dv_s;
-reg  [17:0]            dv_triple;
+reg  [17:0]            dv_triple;      // 3 S + 1
 reg  [15:0]            dv_slope;
 reg  [1:0]             dv_tag;
 
@@ -74,7 +74,9 @@ reg  [1:0]             dv_tag;
 wire        take       = (waiting != 2'b00) && !sq_load && !sq_done;
 wire        take_lane  = !waiting[0];
 wire [15:0] take_slope = take_lane ? waiting_slope[31:16] : waiting_slope[15:0];
-wire [15:0] magnitude  = sq_slope[15] ? ~sq_slope + 16'd1 : sq_slope;
+// The negations are written as XOR and add, which takes about 16 LUT4 fewer
+// each than a selection between the value and its negative.
+wire [15:0] magnitude  = (sq_slope ^ {16{sq_slope[15]}}) + {15'd0, sq_slope[15]};
 
 // Root digit: R' = 16 R + x - (8 r d + d^2), largest d that leaves R' >= 0.
 // Quotient digit: largest multiple of S that fits in 4 rem. Remainders fit in
@@ -88,10 +90,12 @@ wire [22:0] rt_less3   = rt_shifted - rt_trial3;
 wire [18:0] dv_shifted = {dv_rem, 2'b00};
 wire [19:0] dv_less1   = {1'b0, dv_shifted} - {3'b000, dv_s};
 wire [19:0] dv_less2   = {1'b0, dv_shifted} - {2'b00, dv_s, 1'b0};
-wire [19:0] dv_less3   = {1'b0, dv_shifted} - {2'b00, dv_triple};
+// 4 rem - 3 S taken as (4 rem + 1) - (3 S + 1), see the hand-over
+wire [19:0] dv_less3   = {1'b0, dv_rem, 2'b01} - {2'b00, dv_triple};
 
 // Because 4 |M| < 2 S, the first digit is 0 or 1 and needs only S, so it is
-// taken straight from the root while 3 S is formed.
+// taken straight from the root. The root's last trial value is 24 S + 9, so
+// 3 S + 1 is its top bits and needs no adder.
 wire [18:0] dv_first   = {1'b0, rt_magnitude, 2'b00} - {2'b00, rt_root[16:0]};
 /* verilator lint_on UNUSEDSIGNAL */
 
@@ -257,7 +261,7 @@ always @(posedge clk) begin
             dv_rem   <= dv_first[18] ? {rt_magnitude[14:0], 2'b00} : dv_first[16:0];
             dv_quot  <= {13'd0, !dv_first[18]};
             dv_s     <= rt_root[16:0];
-            dv_triple <= {1'b0, rt_root[16:0]} + {rt_root[16:0], 1'b0};
+            dv_triple <= rt_trial3[20:3];
             dv_slope <= rt_slope;
             dv_tag   <= rt_tag;
         end else if (dv_busy && (!dv_last || dv_end)) begin
@@ -272,6 +276,19 @@ always @(posedge clk) begin
     end
 end
 
+// record of the finished item, a 4-to-1 selection in two LUT4 levels
+wire [RECORD_BITS-1:0] record_half;
+
+mdt_trigger_pick #(.WIDTH(RECORD_BITS)) record_pick (
+    .select (dv_tag),
+    .in0    (records[0]),
+    .in1    (records[1]),
+    .out    (record_half)
+);
+
+wire [RECORD_BITS-1:0] record_out = dv_tag[1] ? ((record_half & records[3]) | (~record_half & records[2]))
+                                              : record_half;
+
 // Result, held until the next item. U takes its sign one cycle after the last
 // digit, to keep the negation out of the digit's path.
 reg [15:0] quotient;
@@ -280,10 +297,10 @@ always @(posedge clk) begin
         quotient   <= {dv_quot, dv_digit};
         out_slope  <= dv_slope;
         out_s      <= dv_s;
-        out_record <= records[dv_tag];
+        out_record <= record_out;
     end
     if (finished)
-        out_u <= out_slope[15] ? ~quotient + 16'd1 : quotient;
+        out_u <= (quotient ^ {16{out_slope[15]}}) + {15'd0, out_slope[15]};
 end
 
 endmodule

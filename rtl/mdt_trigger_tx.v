@@ -16,19 +16,20 @@ module mdt_trigger_tx (
 
     // frames to send, in order of release
     input  wire         push,
-    input  wire [8:0]   push_time,      // selection cycle of the K27.7
+    input  wire [8:0]   push_time,      // selection cycle of the K27.7, less two
     input  wire         push_no_slot,
     input  wire [1:0]   push_slot,
     input  wire [3:0]   push_seq,
     input  wire [11:0]  push_bcid,
     input  wire [7:0]   push_region,
 
-    // results of the head frame's slot, chamber c in [48*c +: 48] as
-    // {tag, intercept, slope, chi2, hits, quality}, offered every other cycle
+    // results of the head frame's slot, chamber c in [44*c +: 44] as
+    // {intercept, slope, chi2, hits, quality}, offered every other cycle
     output wire [1:0]   head_slot,
     input  wire         fetch,
     input  wire [2:0]   fetch_valid,
-    input  wire [143:0] fetch_data,
+    input  wire [3:0]   fetch_tag,
+    input  wire [131:0] fetch_data,
 
     output reg          release_valid,
     output reg          release_no_slot,
@@ -67,15 +68,15 @@ wire        queue_full  = queue_wr == {~queue_rd[3], queue_rd[2:0]};
 wire [10:0] head_entry = queue_time[queue_rd[2:0]];
 
 // The head lags the queue by one cycle (slot) or two (the rest), and its due
-// flag is worked out two cycles ahead. That is safe because a head is never
-// used within three cycles of a push or a release: a frame is released 600 UI
-// after its push at the earliest, and the next frame starts ten characters
-// after a release.
+// flag is worked out two cycles ahead, which push_time already allows for.
+// That is safe because a head is never used within three cycles of a push or
+// a release: a frame is released 600 UI after its push at the earliest, and
+// the next frame starts ten characters after a release.
 reg  [1:0]  head_slot_held;
 reg  [24:0] head_read;
 reg  [24:0] head;
 reg         due_soon;
-wire [8:0]  head_wait = lane_time + 9'd2 - head_entry[10:2];
+wire [8:0]  head_wait = lane_time - head_entry[10:2];
 
 always @(posedge clk_lane) begin
     head_slot_held <= head_entry[1:0];
@@ -119,7 +120,7 @@ always @(*) begin
 end
 
 always @(posedge clk_lane) begin
-    slot_soon     <= slot_distance < 4'd4;
+    slot_soon     <= slot_distance[3:2] == 2'b00;
     position_soon <= slot_distance[1:0];
     slot_now      <= slot_soon;
     slot_position <= position_soon;
@@ -128,58 +129,67 @@ end
 // Frame contents: bcid and region once, and the 44 result bits of each
 // chamber. Once the last byte before the CRC has been taken, every fetch of the
 // head frame's results loads them, also right behind the CRC of the frame
-// before, so a frame starts from a load one or two cycles old. Only the tags
+// before, so a frame starts from a load one or two cycles old. Only the tag
 // and valid flags of that fetch are kept apart, and in the start cycle they
-// decide which chambers get quality 5 or 6 in place of their result. The
-// bytes are then picked by the character count.
+// decide which chambers get quality 5 or 6, whose result bits are then
+// overwritten with the code. The bytes are picked by the character count.
 reg  [3:0]   char_count;       // data characters still to send
 reg  [19:0]  frame_id;
 reg  [131:0] frame_result;
-reg  [2:0]   frame_replace;
-reg          frame_no_slot;
 reg  [2:0]   held_valid;
-reg  [11:0]  held_tag;
+reg  [3:0]   held_tag;
 reg  [23:0]  crc;
+reg  [7:0]   id_byte;
 reg  [23:0]  byte_value;
 reg  [23:0]  next_byte;
 reg  [2:0]   replace_start;
-reg  [63:0]  frame_word;
 reg          send_start = 1'b0;
 reg          send_data = 1'b0;
-wire         frame_load = fetch && char_count <= 4'd1 && !send_start;
-wire [2:0]   byte_index = char_count[2:0] - 3'd2;
-integer b, c, h, k;
+wire         frame_load = fetch && char_count[3:1] == 3'd0 && !send_start;
+integer b, c, k;
 
 always @(posedge clk_lane) begin
     if (rst_lane) begin
         held_valid <= 3'd0;
     end else if (fetch) begin
         held_valid <= fetch_valid;
-        for (h = 0; h < 3; h = h + 1)
-            held_tag[4*h +: 4] <= fetch_data[48*h + 44 +: 4];
+        held_tag   <= fetch_tag;
     end
 end
 
+// byte 0 goes with a count of 9, byte 7 with 2, the CRC with 1
 always @(*) begin
     for (c = 0; c < 3; c = c + 1)
-        replace_start[c] = head_no_slot || !held_valid[c] || held_tag[4*c +: 4] != head_seq;
-    // byte 0 goes with a count of 9, byte 7 with 2, the CRC with 1
+        replace_start[c] = head_no_slot || !held_valid[c] || held_tag != head_seq;
+
+    case (char_count)
+        4'd9:    id_byte = frame_id[19:12];
+        4'd8:    id_byte = frame_id[11:4];
+        default: id_byte = {frame_id[3:0], 4'd0};
+    endcase
+
     for (b = 0; b < 3; b = b + 1) begin
-        frame_word = frame_replace[b] ? {frame_id, 41'd0, 1'b1, !frame_no_slot, frame_no_slot}
-                                      : {frame_id, frame_result[44*b +: 44]};
-        byte_value[8*b +: 8] = (char_count == 4'd1) ? crc[8*b +: 8] : frame_word[8*byte_index +: 8];
+        case (char_count)
+            4'd1:       byte_value[8*b +: 8] = crc[8*b +: 8];
+            4'd9, 4'd8: byte_value[8*b +: 8] = id_byte;
+            4'd7:       byte_value[8*b +: 8] = {frame_id[3:0], frame_result[44*b + 40 +: 4]};
+            4'd6:       byte_value[8*b +: 8] = frame_result[44*b + 32 +: 8];
+            4'd5:       byte_value[8*b +: 8] = frame_result[44*b + 24 +: 8];
+            4'd4:       byte_value[8*b +: 8] = frame_result[44*b + 16 +: 8];
+            4'd3:       byte_value[8*b +: 8] = frame_result[44*b + 8 +: 8];
+            default:    byte_value[8*b +: 8] = frame_result[44*b +: 8];
+        endcase
     end
 end
 
 always @(posedge clk_lane) begin
-    if (frame_load) begin
+    if (frame_load)
         frame_id <= head_id;
-        for (k = 0; k < 3; k = k + 1)
-            frame_result[44*k +: 44] <= fetch_data[48*k +: 44];
-    end
-    if (send_start) begin
-        frame_replace <= replace_start;
-        frame_no_slot <= head_no_slot;
+    for (k = 0; k < 3; k = k + 1) begin
+        if (send_start && replace_start[k])
+            frame_result[44*k +: 44] <= {41'd0, 1'b1, !head_no_slot, head_no_slot};
+        else if (frame_load)
+            frame_result[44*k +: 44] <= fetch_data[44*k +: 44];
     end
 end
 

@@ -9,24 +9,28 @@ checks produces three segment frames whose K27.7 leaves the pins 768 UI
 (64 crossings) after the pretrigger K27.7 reached the pins, to within one UI,
 with a result or with a quality code that says why there is none.
 
-The receivers, slot allocation, region setup arithmetic, result store and
-segment lanes run on the right lane clock ``clk_lane``, the table lookup,
-region open, bank swaps and result collection on ``clk_proc``, and the
-region table's host port on ``clk_sys``. ``clk_eclk`` is used only inside the
-DDR cells. Two dual-clock FIFOs carry regions to the processing side and
-results back.
+The receivers, slot allocation, region setup arithmetic and segment lanes
+run on the right lane clock ``clk_lane``, the table lookup, region open,
+bank swaps and result flags on ``clk_proc``, and the region table's host
+port on ``clk_sys``. ``clk_eclk`` is used only inside the DDR cells. A
+dual-clock FIFO carries regions to the processing side. Results come back
+without a copy: every engine keeps its result on its outputs until its next
+``rgn_open``, so only a done flag per engine and a tag per slot are kept,
+and the segment lanes read the result fields straight from the engine
+outputs once the flag has crossed.
 
 =====================  ==========================================================
 Submodule              Contents
 =====================  ==========================================================
 mdt_lane_path          One per pretrigger lane, from the lane design
-mdt_lane_tuner         One per pretrigger lane, from the lane design
+mdt_lane_tuner         One for both pretrigger lanes, from the lane design
 mdt_8b10b_table        One EBR, the decode table of both pretrigger lanes
-mdt_trigger_frame_rx   Frame assembly, CRC-8, bcid check, frame stamp, grid phase
+mdt_trigger_frame_rx   Frame assembly, CRC-8, bcid check, release time, grid phase
 mdt_trigger_setup      S and U for both lanes, multiplier square, radix-4 root and divide
 mdt_trigger_fifo       Dual-clock FIFO, Gray pointers, reset from both sides
-mdt_trigger_region     Region table, lookup, ``rgn_open``, swaps, result hold
+mdt_trigger_region     Region table, lookup, ``rgn_open``, swaps, result flags and tags
 mdt_trigger_table      One chamber's region table, both banks, one EBR
+mdt_trigger_pick       First LUT4 level of a 4-to-1 selection, LUT4 cells under yosys
 mdt_trigger_tx         Release queue, frame builder, encode table, gearboxes, ODDRX2F
 =====================  ==========================================================
 
@@ -81,12 +85,13 @@ pt_locked          2      out     clk_lane    Pretrigger receiver aligned
 Pretrigger receivers
 --------------------
 
-Each pretrigger lane has the lane path and tap-scan tuner of the lane design,
-connected as in ``mdt_lane_rx``. We do not instantiate ``mdt_lane_rx``
-itself, because its decoder holds the 8b/10b table in logic (about 296 logic
-cells a lane). The two lanes instead read one ``mdt_8b10b_table`` in block
-RAM, one port each, and the decode stage of ``mdt_lane_rx`` is rebuilt around
-it with the same four cycles from the cut to the character.
+Each pretrigger lane has the lane path of the lane design, and one tap-scan
+tuner serves both lanes, as in the chamber receivers (``mdt_lane_tuner``
+with ``LANES`` = 2). We do not instantiate ``mdt_lane_rx`` itself, because
+its decoder holds the 8b/10b table in logic (about 296 logic cells a lane).
+The two lanes instead read one ``mdt_8b10b_table`` in block RAM, one port
+each, and the decode stage of ``mdt_lane_rx`` is rebuilt around it with the
+same four cycles from the cut to the character.
 
 =====  ==========================================================================
 Cycle  Stage
@@ -104,13 +109,25 @@ not judged on disparity) are made before the last register, so the frame
 receiver starts from flip-flops. In ``mdt_lane_rx`` they came after it, and
 that path limited clk_lane to 152.8 MHz out of context.
 
+Both lanes leave ``rst_lane`` in the same cycle and ask for their scan
+together, so they are stepped through the taps in one round. The shared
+tuner evaluates the lanes of a round one after the other, four cycles each,
+so the second lane gets its park move four cycles after the first. A lane
+that asks for a scan while the other lane is in a round waits until that
+round ends, which takes up to 128 taps of the dwell. That happens only when
+one lane loses its alignment alone while the other is still scanning. A
+shared tuner takes 202 logic cells against 170 for each of two.
+
 The parameter ``PT_RX_LATENCY`` must equal ``RX_LATENCY`` of ``mdt_lane_rx``
-(9 at present), because the frame stamp is counted back from it. Every
+(9 at present), because the release time is counted back from it. Every
 simulation of ``mdt_trigger`` therefore runs an ``mdt_lane_rx`` beside each
 receiver on the same pin. It stops with an error message if the two latency
-figures differ at time zero, or in the first cycle in which the two receivers
-differ in a character, its flags, ``chr_start``, ``aligned`` or ``tap``.
-Synthesis skips the check (``ifndef SYNTHESIS``).
+figures differ at time zero. Because the second lane can park a few cycles
+after its reference, the characters are compared once both receivers have
+been aligned on the same tap for 31 cycles, and then every character, its
+flags and ``chr_start`` must agree. A difference in ``aligned`` or ``tap``
+that lasts 4096 cycles stops the simulation as well. Synthesis skips the
+check (``ifndef SYNTHESIS``).
 
 Pretrigger frames
 -----------------
@@ -120,18 +137,27 @@ IDDRX2F word in which the character began, and ``tap``, the DELAYF tap in
 use. The frame receiver counts the IDDRX2F word of a character as
 ``lane_time − PT_RX_LATENCY`` and moves the result back by ``pin_ui``, the
 delay from the pin to the sampling edge in whole UI (see Fixed latency), so a
-character gets the stamp
+character starts at the pins at
 
 .. code-block:: text
 
    stamp = 4 (lane_time − PT_RX_LATENCY) + chr_start − pin_ui    (UI, mod 2048)
 
 where ``lane_time`` is a clk_lane count that runs from configuration on and
-ignores ``rst_lane``. Stamps therefore count at the pins. The stamp of the
-K27.7 is the frame's stamp. The same arithmetic modulo 10 gives the lane's
-character grid phase at the pins, which the segment lanes copy. The grid
-phase starts at 0 after configuration and is kept through a loss of
-alignment and through ``rst_lane``.
+ignores ``rst_lane``. The frame needs only the clk_lane cycle in which its
+transmitter must decide on the K27.7, two cycles before the release, so the
+receiver adds the release offset to the stamp of every character at once:
+
+.. code-block:: text
+
+   due = (4 lane_time + chr_start + 740 − 4 PT_RX_LATENCY − pin_ui) >> 2    (mod 512)
+
+The constant parts and ``pin_ui`` (1 or 2) form one operand, so one 11-bit
+adder remains. The value at the K27.7 is kept for the frame. The same
+arithmetic modulo 10, shifted by 8 UI (748 mod 10), gives the character grid
+of the segment lanes at the pins. The grid starts at 8 after configuration,
+as if the pretrigger grid were 0, and is kept through a loss of alignment and
+through ``rst_lane``.
 
 A K27.7 starts a frame. Nine data characters follow, and the CRC-8 of the
 first eight (polynomial 0x07, initial value 0, most significant bit first)
@@ -160,7 +186,7 @@ specification requires.
 
 Every allocation also takes the next value of a 4-bit sequence count, the
 region's tag. The tag goes with the region to the processing side and comes
-back with each of its results.
+back as the tag of its slot's results.
 
 Region setup
 ------------
@@ -179,12 +205,22 @@ Sign        1       U = −quotient for negative M
 ==========  ======  =======================================================
 
 The root and the divide try all nonzero digits in parallel and keep the
-largest that leaves a nonnegative remainder. The divide holds 3 S in a
-register and takes 2 S as a shift, so it needs three subtractors. It takes
-exactly the 16 quotient bits of U. Because S > 2 ``|M|``, the first digit is
-0 or 1 and needs only S, so it is taken in the cycle that hands S over from
-the root, while 3 S is formed. The magnitude ``|M|`` is formed once, when an
-item enters the square stage, and travels with it.
+largest that leaves a nonnegative remainder. The divide takes 2 S as a shift
+and compares 4 rem + 1 against 3 S + 1, which is the top bits of the root's
+last trial value 24 S + 9 and so needs no adder. It takes exactly the 16
+quotient bits of U. Because S > 2 ``|M|``, the first digit is 0 or 1 and
+needs only S, so it is taken in the cycle that hands S over from the root.
+The magnitude ``|M|`` is formed once, when an item enters the square stage,
+and travels with it. Both negations, of M and of the quotient, are written
+as an XOR with the sign and an add of the sign, which maps to the carry
+chain alone and takes about 16 LUT4 fewer than a selection between a value
+and its negative.
+
+A root and a divide that make two restoring steps in series per cycle need
+two subtractors each instead of three and no trial update. That version
+matched every slope and took about 118 logic cells fewer, but after routing
+the divide's two steps came to 7.0 ns and the root's to 6.6 ns, against the
+6.25 ns of the clk_lane target, so the parallel form stays.
 
 The divide was radix 8 (six cycles) before the area cut. Its seven
 subtractors and seven multiples of S cost about 190 logic cells and 80
@@ -247,9 +283,10 @@ FIFO write and pointer synchronizer           1 clk_lane, 2 to 3 clk_proc
 Lookup, and the wait behind earlier regions   3 clk_proc cycles each
 ============================================  =========================
 
-In the unit testbench ``rgn_open`` came 212 to 261 UI (17.7 to 21.8
-crossings) after the pretrigger K27.7, against 214 to 262 UI with the
-radix-8 divide and the four-cycle lookup. The architecture's budget assumes
+In the unit testbench ``rgn_open`` came 214 to 262 UI (17.8 to 21.8
+crossings) after the pretrigger K27.7, against 214 to 265 UI before the third
+area cut, which changed neither the setup's cycles nor the lookup (see
+Verification). The architecture's budget assumes
 about 10 crossings. For a frame alone the time goes as follows.
 
 ============================================  ==========  =========
@@ -313,8 +350,9 @@ in the FIFO.
 A chamber's engines are open from ``rgn_open`` until their ``res_valid``.
 The region table set (bit 3) is open from the pop of a request until its
 ``rgn_open``. A swap request of set c is granted in the first processing
-cycle in which none of its engines is open, no ``rgn_open`` is being raised
-and (for bit 3) no lookup is running or starting. On grant ``bank[c]`` flips
+cycle in which none of its engines is open, no ``rgn_open`` is high or is
+being raised for the next cycle, and (for bit 3) no lookup is running or
+starting. On grant ``bank[c]`` flips
 and ``swap_ack[c]`` pulses, both from registers in the same cycle. A request
 is granted once and must fall before it can be granted again, which the
 register file does as soon as ``bank`` flips.
@@ -322,22 +360,68 @@ register file does as soon as ``bank`` flips.
 Results
 -------
 
-``res_valid`` of an engine that is open is held in a 48-bit register per
-engine with its slot's tag, and the held results go one per cycle, lowest
-engine first, into a 52-bit result FIFO to ``clk_lane``. An engine may still
+An engine that is open takes its next ``res_valid`` as its result. The
+engine keeps ``res_intercept``, ``res_slope``, ``res_chi2``, ``res_hits`` and
+``res_quality`` at the values of that cycle until its next ``rgn_open`` or
+``rst_proc``, so the unit keeps no copy of them. Per engine it keeps a done
+flag, which rises in the cycle after an accepted ``res_valid`` and falls in
+the cycle after the next ``rgn_open`` of its slot, on ``rst_proc`` and while
+the request FIFO is held in reset. Per slot it keeps the tag of its results,
+loaded with the first accepted result of each region. An engine may still
 report the region it drops at ``rgn_open``. A ``res_valid`` in the cycle of
 ``rgn_open`` for its slot or in the three cycles after it is ignored and
-does not close the engine, so an old result cannot take the new region's tag.
-Engines are expected never to report a new region that early.
+does not close the engine, so an old result cannot take the new region's
+tag. Engines are expected never to report a new region that early.
 
-On the lane side each result is written into a store of four entries per
-chamber, and a slot's entries are marked empty when the slot is allocated.
-The store's read port serves the two lanes' queued frames on alternate
-cycles, so a result must be in the store three clk_lane cycles before the
-release to be used. The result FIFO and the store stay in LUT RAM. A block
-RAM output comes 4.3 ns into the cycle, which leaves too little of the
-6.25 ns for the store write behind it, and a register behind the block RAM
-would make every result one cycle later.
+The twelve done flags cross to ``clk_lane`` through two flip-flops each. The
+segment lanes fetch the result of their head frame's slot on alternate
+cycles, lane 0 on even ``lane_time``: the three flags, the slot's tag and the
+44 result bits of each chamber, selected straight from the engine outputs.
+The 4-to-1 selection by slot takes two LUT4 per bit. The first level,
+``mdt_trigger_pick``, passes slot 0 or 1, or the low select bit while the
+high one is set, so the second level needs only its output, the high select
+bit and slots 2 and 3. abc does not find that split and maps the selection
+to three LUT4 per bit, so under yosys (``ifdef YOSYS``) the first level
+instantiates LUT4 cells, and simulation and lint use the same function as
+an expression.
+
+The result fields and tags are a stable-data crossing, bounded as follows.
+
+* The fields settle at the clk_proc edge that ends the ``res_valid`` cycle,
+  and the flag and tag are loaded one edge later. The flag reaches the
+  second synchronizer flip-flop at least two clk_lane edges after that, so a
+  fetch that sees the flag takes fields that have been still for at least
+  one clk_proc and two clk_lane cycles (29.2 ns). The routed delay from the
+  engine outputs to the frame builder's registers must stay below that.
+* The fields stay still until the slot's next ``rgn_open``, which can only
+  follow the slot's release. The next frame is accepted two clk_lane cycles
+  after the release at the earliest, and its request then passes the setup,
+  the FIFO write, the pointer synchronizer and the three-cycle lookup, at
+  least 14 clk_lane cycles in all. The fetches that a frame uses come before
+  its release.
+* After ``rgn_open`` a flag can still be seen for up to three clk_lane
+  cycles while the engine may already change its outputs. The slot's tag
+  then still belongs to the old region, because it changes only with the
+  first result of the new one, at least four clk_proc cycles after the
+  flags fell. A frame of the old region has been released by then, and the
+  new region's frame carries another tag, so it replaces that chamber's
+  result with quality 6 and never sends the data taken then.
+* ``rst_proc`` clears the flags, and the engine may change its outputs in the
+  same cycle. A fetch in the next three clk_lane cycles can still see a flag
+  and take changed fields with a matching tag. The engine as built keeps its
+  outputs through ``rst_proc``, but its interface does not promise it.
+
+Every simulation checks the crossing. ``mdt_trigger_region`` stops with an
+error message if an engine's result fields change while its flag is up,
+and ``mdt_trigger`` stops if a segment frame is released with result fields
+that the engine of that chamber and slot did not report with its last
+accepted ``res_valid``.
+
+A result is sent if the clk_proc edge that ends its ``res_valid`` cycle
+comes at least three clk_lane cycles before the release cycle, and never if
+it comes less than two cycles before. In between it depends on which of the
+two lanes' fetches came last. The result hold, result FIFO and result store
+that this replaces needed about one clk_proc and three clk_lane cycles more.
 
 Release
 -------
@@ -348,6 +432,9 @@ Each lane keeps a queue of eight accepted frames with their release cycle
 
    4 A + q = stamp + 748        (mod 2048)
 
+and forms its due flag two cycles ahead from the ``due`` value that the frame
+receiver hands over, which is A − 2.
+
 The segment lanes of pretrigger lane p place characters on p's own grid,
 shifted by the same 748 UI, and send K28.5 in every character slot that
 carries no frame. The queue's head is released in the character slot of
@@ -356,9 +443,9 @@ disparity go on without a break. The character slots and the choice of
 data, K27.7 or K28.5 are worked out one cycle ahead of the slot, which is
 safe because slots are at least two cycles apart.
 
-The release time and slot of each queued frame are kept in LUT RAM, because
-the due flag is formed from the time before the clock edge and the slot
-addresses the result store. The rest of the entry (no-slot flag, tag, bcid,
+The due time and slot of each queued frame are kept in LUT RAM, because the
+due flag is formed from the time before the clock edge and the slot selects
+the results to fetch. The rest of the entry (no-slot flag, tag, bcid,
 region) is kept in one EBR and registered once more behind it, so the head
 lags the queue by two cycles there. That is safe because the head is never
 used within three cycles of a push or a release. A frame is released at
@@ -366,15 +453,14 @@ least 600 UI after it was queued, and the next frame starts ten characters
 after a release at the earliest.
 
 The frame builder keeps bcid and region once and the 44 result bits of each
-chamber, loaded from the store at every fetch once the last data byte of
-the frame before has been taken. At the K27.7 it notes which chambers get
-quality 5 or 6, and the data characters are then picked from these
-registers by the character count, with zero in place of the result fields
-of a replaced chamber.
+chamber, loaded at every fetch once the last data byte of the frame before
+has been taken. At the K27.7 it decides which chambers get quality 5 or 6
+and overwrites their 44 bits with the code, and the data characters are then
+picked from these registers by the character count.
 
-At release each chamber's segment is taken from the store. It is sent with
-quality 5 if the frame had no slot, and with quality 6 if the chamber's entry
-is empty or carries a different tag. Quality 5 and 6 frames carry bcid,
+A chamber's segment is sent with quality 5 if the frame had no slot, and
+with quality 6 if the last fetch before the K27.7 did not see its flag or
+saw a different tag. Quality 5 and 6 frames carry bcid,
 region and the quality code, and zero in every other field. The nine data
 characters follow the K27.7 back to back, CRC last.
 
@@ -477,8 +563,9 @@ Signal                                 From, to            Method
 =====================================  ==================  =========================================
 Region requests (75 bits)              clk_lane, clk_proc  Eight-entry FIFO in three EBRs, Gray
                                                            pointers, two-flop synchronizers
-Engine results (52 bits)               clk_proc, clk_lane  Eight-entry FIFO in LUT RAM, Gray
-                                                           pointers, two-flop synchronizers
+Engine done flags (12 bits)            clk_proc, clk_lane  Two-flop synchronizer per flag
+Engine result fields and slot tags     clk_proc, clk_lane  Stable data, taken with a synchronized
+(48 bits per slot and chamber)                             flag, see Results
 FIFO resets                            each side, other    Two-flop synchronizer of the other reset
 Region table                           clk_sys, clk_proc   Dual-clock EBR. The two ports never use
                                                            the same bank while a swap is pending.
@@ -486,12 +573,13 @@ IDDRX2F and ODDRX2F words              clk_eclk, clk_lane  Inside the cells, SCL
 =====================================  ==================  =========================================
 
 Every other signal of the unit stays in its own clock. ``cfg_valid``,
-``cfg_bank`` and ``swap_req`` already arrive in clk_proc. A FIFO entry is
-written on the same write-clock edge that advances the pointer, and the
-read side acts on the pointer only after two of its own clock edges, so the
-LUT RAM read has more than one read cycle to settle. nextpnr does not
-report the paths from a LUT RAM write to the read-side registers, so their
-routed delays are not bounded yet.
+``cfg_bank`` and ``swap_req`` already arrive in clk_proc. The request FIFO
+is written on the same write-clock edge that advances the pointer, and the
+read side acts on the pointer only after two of its own clock edges. The
+result fields must reach the frame builder within 29.2 ns of settling (see
+Results). nextpnr times paths between unrelated clocks only where they meet
+a synchronizer flip-flop, so the routed delays of the result fields are not
+bounded by a run yet.
 
 Resets
 ------
@@ -499,21 +587,22 @@ Resets
 =================  ==============================================================
 Reset              Outcome
 =================  ==============================================================
-``rst_lane``       Frames in reception, slots, tags, release queues and the
-                   result store are cleared. Segment lanes go on sending idles
-                   on the grid they had. Frames accepted before the reset
-                   produce no segment frames. Both
-                   FIFOs are held in reset on both sides, and the processing
-                   side drops its lookup, open engines and held results.
-``rst_proc``       Lookup, open engines, held results and banks are cleared.
+``rst_lane``       Frames in reception, slots, tags and release queues are
+                   cleared. Segment lanes go on sending idles on the grid
+                   they had. Frames accepted before the reset produce no
+                   segment frames. The request FIFO is held in reset on both
+                   sides, and the processing side drops its lookup, open
+                   engines and done flags.
+``rst_proc``       Lookup, open engines, done flags and banks are cleared.
                    Banks reload from ``cfg_bank`` when ``cfg_valid`` rises.
-                   Regions still in the FIFO are lost with it. Their segment
-                   frames leave on time with quality 6 unless their results
-                   were already in the store.
+                   Regions still in the FIFO are lost with it. Every frame
+                   not yet released leaves on time with quality 6 in the
+                   chambers whose flags were cleared, also where the engine
+                   had finished before the reset.
 ``cfg_valid`` low  Lookups wait and the banks reload when it rises again.
 =================  ==============================================================
 
-Each FIFO side holds its pointers in reset while its own reset is asserted
+The FIFO side holds its pointers in reset while its own reset is asserted
 and for two of its own cycles after the other side's reset has been seen
 released, so neither side can take a stale entry or a reset for a transfer.
 The system port of the region table has no reset.
@@ -530,100 +619,102 @@ one of these three in one cycle, the second pulse follows one cycle later.
 Resources and timing
 --------------------
 
-Area is counted as in the synthesis of the whole design, with
-``synth_ecp5 -nowidelut -noflatten -top mdt_trigger`` on the unit with its
-receivers, 8b/10b tables and segment transmitters. Logic cells are LUT4 plus
-two per CCU2C plus six per TRELLIS_DPR16X4, since packing gives a
-distributed RAM cell six logic cells.
+Area is measured on the unit alone with its receivers, 8b/10b tables and
+segment transmitters, with ``synth_ecp5 -nowidelut -top mdt_trigger`` and
+``nextpnr-ecp5 --out-of-context --pack-only``. DELAYF, IDDRX2F and ODDRX2F
+are replaced by fabric stand-ins of a few flip-flops each, because I/O cells
+cannot be packed out of context, so the figures below hold about 24 LUT4 and
+46 flip-flops of stand-ins. Packed COMB is what decides the fit. It comes to
+about 5% more than LUT4 plus two per CCU2C plus six per TRELLIS_DPR16X4,
+because a carry chain whose carry-out is used gets one more cell, so
+compares against constants are written out in gates throughout the unit.
+Both rows use the lane design of the receivers as it was before this cut.
 
-==============  ===========  =====  =====  =========  =====  ======  ==========
-Version         Logic cells  LUT4   CCU2C  DPR16X4    FF     DP16KD  MULT18X18D
-==============  ===========  =====  =====  =========  =====  ======  ==========
-Before          4,863        3,787  280    86         3,061  3       1
-Now             3,578        2,750  249    55         2,865  13      1
-==============  ===========  =====  =====  =========  =====  ======  ==========
+===========  ============  =====  =====  =======  =====  ======  ==========
+Version      Packed COMB   LUT4   CCU2C  DPR16X4  FF     DP16KD  MULT18X18D
+===========  ============  =====  =====  =======  =====  ======  ==========
+Before       3,690         2,702  242    55       2,875  13      1
+Now          2,695         2,173  174    10       2,140  13      1
+===========  ============  =====  =====  =======  =====  ======  ==========
 
-Flattened (``synth_ecp5 -nowidelut -top mdt_trigger``) the unit takes 3,510
-logic cells and 2,853 flip-flops, against 4,340 and 3,009 before. These
-figures use the lane receiver as it was before its own second cut. With the
-lane path and tuner that share one tap mover in the chamber receiver, the
-unit takes 3,574 logic cells and 2,845 flip-flops with the hierarchy kept.
-
-By part, per instance:
+By part, per instance, with the hierarchy kept (``-noflatten``), in logic
+cells (LUT4 + 2 CCU2C + 6 DPR16X4):
 
 ================================  ======  ======  ======  ======
 Part                              Logic cells     FF
 --------------------------------  --------------  --------------
 \                                 Before  Now     Before  Now
 ================================  ======  ======  ======  ======
-Pretrigger receiver, each         639     329     264     172
-mdt_trigger_frame_rx, each        93      93      72      72
-mdt_trigger_setup                 775     615     571     569
-Request FIFO                      142     31      34      34
-Result FIFO                       106     106     34      34
-mdt_trigger_region                638     638     871     871
-Segment transmitter, each         688     480     416     357
-mdt_trigger itself                362     384     47      155
+Lane path, each                   157     157     72      72
+Tap-scan tuner                    170     202     90      82
+                                  each    shared  each    shared
+mdt_trigger_frame_rx, each        93      74      72      70
+mdt_trigger_setup                 615     542     569     570
+Request FIFO                      31      31      34      34
+Result FIFO                       106     0       34      0
+mdt_trigger_region                638     140     871     279
+Segment transmitter, each         480     419     357     345
+Slot selection of the results     0       135     0       0
+mdt_trigger itself                384     244     155     163
+Total                             3,574   2,594   2,845   2,102
 ================================  ======  ======  ======  ======
 
-A receiver is the lane path and tuner. Its 8b/10b table (296 logic cells
-each before) is now one EBR for both, and its decode stage is counted in
-``mdt_trigger`` itself. A segment transmitter is ``mdt_trigger_tx`` with its
-three encoders (56 logic cells each before). The ten new EBRs are the decode
-table (1), the request FIFO (3), and per transmitter the encode tables (2)
-and the release queue (1).
+The setup row includes its record selection in ``mdt_trigger_pick`` (26),
+and ``mdt_trigger`` itself includes the second LUT4 level of the result
+selection (135). The cut went in these steps, each measured on the whole
+unit as above. The third step also took the records of the setup through
+a selection in two LUT4 levels.
 
-The unit now uses 13 EBRs, against the four of its estimate in the
-statement of work, and the board has EBRs to spare (107 of 208 in the last
-synthesis of the whole design). The multiplier is not in the unit's
-estimate either, and brings the board's multiplier estimate from at most
-132 to at most 133 of 156.
+===================================================================  ===========
+Step                                                                 Packed COMB
+===================================================================  ===========
+Before                                                               3,690
+Results read from the engine outputs, no hold, result FIFO or store  3,294
+Slot selection of the results in two LUT4 levels                     3,141
+Setup in two steps a cycle, quality codes in the result registers    2,921
+Release offset added at the K27.7, grid shift in the receiver        2,855
+One tuner for both lanes                                             2,700
+Tag per slot instead of per engine                                   2,656
+Due time two cycles early, readback selected before its register     2,652
+XOR form of the two negations in the setup                           2,630
+Readback formatted before its register                               2,608
+Compares against constants in gates                                  2,573
+Setup back to parallel radix-4 digits, 3 S + 1 from the trial        2,692
+First selection level as LUT4 cells instead of a kept module         2,695
+===================================================================  ===========
 
-The result hold sets the floor of what is left. It holds 12 x 48 bits with a
-12-to-1 selection into the result FIFO, about 550 logic cells and 576
-flip-flops, because an engine's result is valid only in its ``res_valid``
-cycle and all twelve engines can report in the same cycle. An AND-OR over a
-one-hot selection came to 13 logic cells more. If the engine interface
-kept each result on the engine outputs until that engine's next
-``rgn_open``, the hold could keep only a flag per engine and select straight
-from the engine outputs, which would save about 576 flip-flops. That is a
-change of the engine interface and has not been made.
+The unit uses 13 EBRs, against the four of its estimate in the statement of
+work, and one multiplier, which is not in the estimate. The target of this
+cut was 2,600 packed cells, and 2,695 misses it by 95.
 
 Place and route ran out of context with ``nextpnr-ecp5 --85k --package
 CABGA554 --speed 8 --out-of-context --placer static``, with clk_lane
 constrained to 160 MHz, clk_proc to 107 MHz, clk_sys to 134 MHz and clk_eclk
-to 320 MHz through a pre-pack script. DELAYF, IDDRX2F and ODDRX2F were
-replaced by fabric stand-ins of a few flip-flops each, because I/O cells
-cannot be placed out of context. Unlike in the first area cut, the receivers
-are placed as they are, without stand-ins.
+to 320 MHz through a pre-pack script, and the same stand-ins.
 
 ====  ==========  ==========  ==========
 Seed  clk_lane    clk_proc    clk_sys
 ====  ==========  ==========  ==========
-1     161.3       142.5       200.5
-2     150.5       139.5       201.9
-3     165.8       148.4       197.4
-4     161.9       148.3       202.4
+1     157.5       152.3       141.8
+2     162.4       157.7       141.0
+3     163.8       151.6       143.5
+4     163.3       161.7       144.4
 ====  ==========  ==========  ==========
 
-Figures are in MHz, after routing. The same flow on the unit before the second
-cut gave 159.3, 141.3 and 202.4 MHz on seed 1, where the slowest clk_lane
-path ran through the 8b/10b decode table in logic. On seed 2 clk_lane now
-misses its target by 0.4 ns. That path runs from the replace flags of the
-frame builder through the selection of the frame byte into the byte
-register, with 5.0 ns of its 6.6 ns in routing and seven LUT levels.
-Selecting the byte by the character count saved 44 logic cells per
-transmitter over the shift register of the first cut, but the shift
-register fed this path straight from its top byte. On seeds 1, 3 and 4 the
-slowest clk_lane path runs through the root's subtraction, digit and trial
-adder (6.0 to 6.2 ns).
+Figures are in MHz, after routing. On seeds 2 and 3 the slowest clk_lane
+path runs from the root's radicand through the subtraction and the digit
+into the trial update (6.16 and 6.11 ns), and seed 4 passes as well. On seed 1 clk_lane misses its
+target by 0.1 ns on the path from the character count of a transmitter
+through the byte selection into its byte register, with 4.9 ns of its
+6.35 ns in routing, the path that also missed on seed 2 of the second cut.
+clk_sys came down from about 200 MHz because the readback now selects and
+formats the chamber's word between the EBR output and its register. The
+same flow with a result selection kept as a module instead of LUT4 cells
+gave 160.4, 154.5 and 140.9 MHz on seed 1.
 
 The block RAM output comes 4.26 ns into the clk_lane cycle, so every block
-RAM read on clk_lane is registered in fabric before any logic. The first
-version read the encode table straight into the gearbox (130.2 MHz on seed
-1). With the checks of the decode stage behind the output register, as in
-``mdt_lane_rx``, the path from the character into the frame receiver came to
-152.8 MHz. Across clocks nextpnr reports only the Gray pointer paths into the
+RAM read on clk_lane is registered in fabric before any logic. Across
+clocks nextpnr reports only the Gray pointer and done flag paths into the
 first synchronizer flop.
 
 Verification
@@ -762,10 +853,55 @@ First quotient digit dropped                        Setup sweep
 3b/4b sub-block left out of the disparity flip      Encoder check
 ==================================================  ==============================
 
+After the third area cut the unit testbench ran at start offset 0 with a
+shift of 700 ps, with its tuner parameter moved to the shared tuner, and
+passed. Its output equals that of the run before the cut line for line
+except the times from the K27.7 to ``rgn_open`` (214 to 262 UI against 214
+to 265 UI). The testbench starts its frames once both lanes are aligned, and
+with the shared tuner the second lane aligns a few cycles later, so every
+frame meets the clocks at another phase. The setup sweep ran in full on the
+final setup (126,391 items, no error, 23 to 34 cycles). All checks in the
+unit, the new result checks among them, ran in every run.
+
+``make tb-top`` ran on the RTL of commit 6aceaac with this unit's files
+before and after the cut. Every segment frame of every case left at the same
+offset with the same bytes, except eight frames that had quality 6 before
+and now carry the model's segment (``bad_crc`` segment lane 1, ``late_hits``
+segment lane 1, ``arrival_orders`` segment lanes 1 and 2 at S = 6052, 6532
+and 7012), because a result now reaches the frame builder about one
+clk_proc and three clk_lane cycles sooner. Eight of sixteen cases pass
+(seven before), and 69 of 135 frames are good (61 before).
+
+Each planted fault below, made in a copy of the RTL or of the testbench's
+engine model, was run once against the checks added in this cut.
+
+==================================================  ==============================
+Fault                                               Caught by
+==================================================  ==============================
+Engine model changes ``res_hits`` 40 ns after       Result hold check in
+``res_valid``                                       ``mdt_trigger_region``
+Slots 0 and 1 swapped in the result selection       Release check in
+                                                    ``mdt_trigger``
+Data byte 0x00 taken as a code error in the         Receiver check
+decode stage
+Decoded character valid one cycle early             Segment code-error check of
+                                                    the testbench, before the
+                                                    receiver check had seen 31
+                                                    aligned cycles
+``chr_start`` taken one stage early                 Nothing, see below
+==================================================  ==============================
+
+The lane path now holds ``cut_start`` from one character to the next, and
+characters are at least two cycles apart, so ``chr_start`` taken one stage
+early is the same value. That fault, caught in the second cut, is
+equivalent now.
+
 Not covered: a pretrigger lane that loses alignment while frames are
 queued, a change of ``pin_ui`` while frames are queued, the register file's
 handshake together with this unit, the four-state run and the gate-level
-netlist. The tuning parked at taps 43 to 120 only, so the ends of the tap
+netlist. The routed delays of the result fields from the engines to the
+frame builder are not bounded by a run, and no run puts ``rst_proc`` within
+three clk_lane cycles of a release. The tuning parked at taps 43 to 120 only, so the ends of the tap
 range are covered by the arithmetic above, not by a run. A lane that loses
 alignment keeps its segment lanes on the last grid, so queued frames still
 leave. If it then locks onto a different character boundary, the grid moves
