@@ -614,6 +614,323 @@ data 0. The monitor document gives status 3 for a domain that is in reset
 or in the first round of a bank, and the testbench prints the status
 without checking it.
 
+Trigger unit
+------------
+
+``tb-trigger`` runs ``mdt_trigger`` alone from
+``tests/units/trigger/trigger_tb.v``. Both pretrigger lanes are driven as bit
+streams at 480 Mb/s into the unit's own DELAYF and IDDRX2F, and the six
+segment lanes are decoded at the ODDRX2F outputs, all through the cell models
+of ``sim/ecp5``. Stand-in engines answer at the result ports, the region
+table is written and read at its system port, and ``cfg_valid``,
+``cfg_bank`` and ``swap_req`` are driven as the register file drives them.
+Every check is taken from the interface document and the trigger section of
+this specification, and the testbench reads no signal inside the unit.
+
+The edge clock runs with a half period of one UI (2084 ps) and the lane
+clock comes from it through the CLKDIVF model, as on the board. The
+processing clock has a half period of 6247 ps and the system clock 5000 ps,
+so both drift against the lane clock. The pretrigger streams carry K28.5
+between frames. A frame is a K27.7 and nine data bytes with the CRC-8 of the
+interface document, and every frame has its own bcid, so that a region or a
+segment frame can be traced back to the frame that caused it. The streams
+start half a UI after the first edge-clock edge plus a whole-UI phase, and
+both pass through a pin delay in ps, which is changed while ``rst_lane`` is
+asserted. The tuner then parks on another tap, so each run covers two input
+delays.
+
+The testbench sets ``DWELL_BITS`` of the tuners and of the two
+simulation-only ``mdt_lane_rx`` copies to 3 with ``defparam``, so a tap scan
+takes 53 µs instead of 587 µs. This is the one place where the testbench
+names the unit's hierarchy: ``tuner`` (one tuner for both lanes) or
+``pt[p].tuner`` (one per lane), and ``pt[p].reference``. Icarus only warns
+about a defparam whose instance is missing, so both lanes must align within
+12,000 lane cycles (100 µs) of the start and of the lane reset, which only
+the short dwell allows.
+
+Stand-in engines
+~~~~~~~~~~~~~~~~
+
+Each of the twelve engines takes its region at ``rgn_open`` and answers
+according to a mode that the testbench gives per frame and chamber.
+
+========  ==============================================================
+Mode      ``res_valid``
+========  ==============================================================
+normal    30 + 6 c + (frame mod 7) processing cycles after ``rgn_open``
+early     In the fourth cycle after ``rgn_open``, the first one the unit
+          must take
+edge      Two processing cycles before 59 crossings after the frame start
+late      790 UI after the frame start, after the release
+never     No result
+hold      When the scenario lets it go
+========  ==============================================================
+
+The result fields are a function of the frame and chamber. The quality codes
+0, 1, 2, 3, 4 and 7 all occur, with the fields that the interface document
+gives them (zero intercept, slope and χ² for 3, 4 and 7, zero hits for 7).
+Like the engines, the stand-ins keep ``res_*`` at their values from
+``res_valid`` until the next ``rgn_open`` of their slot, and a processing
+reset clears them.
+
+Scenario
+~~~~~~~~
+
+=============================  ===================================================
+Case                           Stimulus
+=============================  ===================================================
+Start-up                       ``rst_lane`` released first, the region table
+                               written (64 regions, three chambers, both banks)
+                               and read back while the lanes tune, then
+                               ``cfg_valid``
+Single frames                  Four frames on both lanes, slopes 0x7FFF, 0x8000,
+                               0 and 0xFFFF
+Four in one crossing           Two frames back to back on each lane, the lanes
+                               tied, then a fifth. Four more frames near the
+                               release of the first two probe the slot boundary.
+Dropped frames                 A bad CRC, a bcid of 3564 or more with a good
+                               CRC, and two frames cut by a K28.5 after four
+                               bytes, the first two each followed back to back by
+                               a good frame
+Stale result                   Frame A holds its chamber 0 result. Frame B takes
+                               A's slot after A's release, and three processing
+                               cycles after B's acceptance, before B opens, A's
+                               result is given. B's chamber 0 never answers.
+Chamber swaps                  Chamber 0 swap requested with two regions open and
+                               held ten cycles after the grant, then chambers 1
+                               and 2 together with nothing open
+Region table swap              Requested in the cycle after a frame is accepted,
+                               and a frame after the grant
+System reset                   ``cfg_valid`` low for about 17 processing cycles
+                               while a region waits, ``cfg_bank`` back to 0, and
+                               a table write and read from the first ``clk_sys``
+                               edge after ``cfg_valid`` falls
+Swap against a waiting region  Four times a frame waits for ``cfg_valid``, which
+                               rises 60 lane cycles after the acceptance, and a
+                               chamber 1 swap is requested 3, 4, 5 or 6 cycles
+                               later, the earliest the register file asks
+Processing reset               ``rst_proc`` for ten cycles with frames in every
+                               state, results with no open region on all twelve
+                               engines in the first cycle after it, a frame that
+                               waits for ``cfg_valid``, and a chamber 2 swap
+                               three cycles after ``cfg_valid`` returns
+Lane reset                     Fillers until the next allocation takes tag 0,
+                               then a victim frame in slot 0 with every chamber
+                               on hold, and a second frame. ``rst_lane`` for 30
+                               cycles with a frame arriving during it, the pin
+                               delay changed, and the victim's chamber 0 and 2
+                               results in the first processing cycle after the
+                               reset. The first frame after the relock takes
+                               slot 0 and tag 0, and its chambers 0 and 1 never
+                               answer. The victim's chamber 1 result comes three
+                               to four cycles after that frame is accepted,
+                               before it opens.
+Second delay                   The four-in-one-crossing case and a bad CRC
+                               again
+=============================  ===================================================
+
+Checks
+~~~~~~
+
+* Acceptance. Every ``ev_frame`` pulse must belong to a frame that started
+  100 to 200 UI earlier, and every ``ev_crc_err`` to one that started 40 to
+  200 UI earlier. A good frame sent while its lane was aligned must be
+  accepted, and every bad one dropped.
+* Latency. The first bit of every segment K27.7 must leave its pin more than
+  767 and less than 769 UI after the first bit of its pretrigger K27.7
+  reached the pin.
+* Segment frames. Every accepted frame gives exactly one frame on each of the
+  lanes 3p + c, and a dropped frame, a frame in flight at a lane reset or an
+  unknown bcid gives none. Every segment CRC is checked.
+* Contents. A frame that found no slot sends quality 5 on all three lanes. A
+  chamber whose result came at most 59 crossings after the frame start sends
+  the result, and one whose result came 748 UI or more after the frame start,
+  or never, sends quality 6. In between either is accepted. Frames in flight
+  at the processing reset may send their result or quality 6. Quality 5 and 6
+  frames carry only bcid, region and the code.
+* Slots. A reference allocates slots in the order of acceptance, lane 0 first
+  within a cycle, and frees a slot for frames accepted two or more lane
+  cycles after its release. The release cycle is found from the segment
+  frame. It starts on the lane clock edge 17 to 20 UI before the segment
+  K27.7 leaves the pin (12 UI of selection, encoder and gearbox, 5 UI of the
+  ODDRX2F and the K27.7's place in its 4-bit word). A lane reset frees every
+  slot. The slot at ``rgn_open`` must be the reference's, and a frame with a
+  reference slot must open unless a reset intervened.
+* Regions. Every ``rgn_open`` must carry the bcid of an accepted frame that
+  has not opened before, its slope, S and U against an integer square root
+  and division, and for each chamber the tube range and y\ :sub:`ref` of the
+  region table entry in the bank that ``bank[3]`` shows in that cycle. No
+  ``rgn_open`` may come during ``rst_proc``, after ``cfg_valid`` has been low
+  for more than four cycles (a running lookup may finish), or for a frame
+  accepted before a lane reset later than 20 processing cycles after it.
+* Swaps. A ``swap_ack`` needs its request, and must not come in a cycle with
+  ``rgn_open`` or while an engine of the chamber is open, from its
+  ``rgn_open`` to its ``res_valid`` (with one cycle for the grant register).
+  A request with nothing open must be granted within four cycles (twelve for
+  the region table, whose lookups do not show at the ports), and a granted
+  request that stays up must not be granted again. Two cycles after
+  ``cfg_valid`` rises, ``bank`` must equal ``cfg_bank``.
+* Table port. Read data must be there in the second ``clk_sys`` cycle after
+  the address. Addresses 1536 to 2047 read 0 and ignore writes.
+* Events. The counts of ``ev_frame``, ``ev_no_slot``, ``ev_not_finished``
+  and ``ev_sent`` must equal the accepted frames, the frames without a slot,
+  the frames with a quality 6 chamber and the frames sent. ``ev_code_err``
+  must stay low while both lanes are aligned.
+* Idle stream. Every segment lane must carry a K28.5 within 100 UI of the
+  start. A code error must never fall inside a frame, and each lane may show
+  at most one per lock of its pretrigger lane. Outside frames only K28.5 may
+  appear.
+* After each reset the next frame must open and leave on time.
+* Coverage. Every run must have frames accepted from two cycles before to
+  one cycle after a release and frames accepted two to five cycles after
+  one, and a run whose lanes start together must have frames accepted on
+  both lanes in one cycle.
+* Every wait of the scenario is bounded and fails when it runs out, and a
+  run that has not ended after 400 µs of simulated time fails. The CRC-8
+  function must give 0xF4 for ``123456789``, and the encoder the codes of
+  K28.5 and D21.5.
+
+Runs
+~~~~
+
+==================  ====================================================  ======
+Run                 Options                                               Build
+==================  ====================================================  ======
+``delay_0_1400``    Phase 0, pin delay 0 ps, then 1400 ps                 full
+``delay_700_2000``  Phase 1, lane 1 a further 3 UI late, pin delay        fast
+                    700 ps, then 2000 ps, ``cfg_valid`` back in the
+                    first cycle after the processing reset
+``unstable``        The single frames, then two frames whose engines      fast
+                    invert their result fields one cycle after
+                    ``res_valid`` and one more (reported, not judged)
+==================  ====================================================  ======
+
+The full build keeps the unit's simulation checks (its receivers against
+``mdt_lane_rx``, its encode table against ``mdt_8b10b_enc`` and, in the work
+tree, its check that engine results hold still). The fast build defines
+``SYNTHESIS``, which leaves them out and halves the run time. Lane 1 is
+offset in the second run so that one frame is accepted exactly two cycles
+after a release, the first cycle in which the slot is free.
+
+The unstable run is the start of the scenario (``+short=1``) and breaks the
+engine property on purpose, so what the unit sends there says which copy of
+the result it uses. The make target prints the count of segments that
+carried the value at ``res_valid`` and of those that carried the changed
+value.
+
+Results
+~~~~~~~
+
+The runs below were made with the trigger RTL of commit 7741d70, copied out of the
+repository, and took 55 s, 18 s and 9 s on one core each, the first two side
+by side.
+
+===========================================  ===============  ===============
+Figure                                       delay_0_1400     delay_700_2000
+===========================================  ===============  ===============
+Frames sent, accepted, dropped               56, 50, 5        55, 49, 5
+Segment frames, latency, CRC and contents    144              141
+Latency, offset from 768 UI                  −0.17 to +0.50   −0.46 to +0.16
+Results, quality 5, quality 6, either        105, 18, 9, 12   105, 15, 9, 12
+Slots checked at ``rgn_open``                42               42
+Frames near a release, busy and free         12 and 4         10 and 5
+Accepted exactly two cycles after a release  none             one
+Frames accepted on both lanes in one cycle   5                2
+Acceptance after the frame start             135 to 138 UI    135 to 138 UI
+``rgn_open`` after the frame start           215 to 263 UI    213 to 263 UI
+Failed checks                                2                1
+===========================================  ===============  ===============
+
+The ``rgn_open`` figures leave out the frames that waited for ``cfg_valid``.
+In both runs the first frame after each reset opened and left on time, every
+segment lane showed one code error against two locks of its pretrigger lane,
+and all event counts matched. The unstable run sent the value at
+``res_valid`` on all six segments.
+
+The failed checks are a fault of the unit. In both runs one of the four
+chamber 1 swaps against a waiting region is granted in the cycle that raises
+``rgn_open`` for that region, and in ``delay_0_1400`` so is the chamber 2
+swap after the processing reset:
+
+.. code-block:: text
+
+   FAIL swap granted while a region is open: set 1, rgn_open 1, at 77481541 ps
+   FAIL swap granted while a region is open: set 2, rgn_open 1, at 87451753 ps
+
+``swap_ack``, the new ``bank`` and ``rgn_open`` are high in the same cycle,
+so the engine of that region takes the new bank. The trigger section allows a
+grant only when no ``rgn_open`` is being raised, and the interface document
+gives a region opened in the cycle of a swap the bank that was active before
+it. The unit counts ``rgn_open`` as busy only in the cycle after it rises, so
+the grant can fall in the same edge. This happens whenever the register file
+asks for a pending swap as soon as it may, three cycles after ``cfg_valid``
+rises, while a region waits in the FIFO, which is the case after a
+processing or system reset.
+
+``make tb-trigger`` on the work tree with the trigger's area work in
+progress (one tuner for both lanes, results read from the engine outputs at
+release) took 88 s and failed the same checks. Its unstable run sent the
+changed value on all six segments, since the fast build leaves out the
+unit's own check of the engine property.
+
+We also found that a release cycle starts 17 or 19 UI before the segment
+K27.7 leaves the pin in these runs (K27.7 in bit 0 or 2 of its word), not the
+20 UI that the trigger section gives, so the slot reference takes the range
+of 17 to 20 UI from the fixed-latency table instead.
+
+Planted fault and changed copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``PLANT_FAULT`` the testbench sees segment lane 2 one lane cycle late
+from its twelfth frame on. ``make tb-trigger-bad`` failed as expected, first
+on
+
+.. code-block:: text
+
+   FAIL latency: frame 26 lane 2 left 1609890 ps after its pretrigger frame, 4.50 UI off 768
+
+Each change below, made in a copy of the committed RTL, was run with
+``delay_700_2000`` in the fast build and failed checks that the unchanged RTL
+passes. The table gives the first of them.
+
+===========================================  ================================================
+Change                                       First new failed check
+===========================================  ================================================
+``IO_UI`` −7 in place of −8                  Latency, 1.16 UI late
+CRC match ignored in the frame receiver      Bad frame accepted
+Lane 0 leaves slot 0 to lane 1 in a tie      Slot, frame 43 got slot 1, expected 0
+A released slot frees one cycle later        No ``rgn_open`` for the frame two cycles after
+                                             the release
+Chamber 0 swap ignores its open engines      Swap granted while a region is open
+Region table looked up in bank 0 always      Region table entry
+Result tag not compared at release           Segment contents of the stale-result case
+Engines kept open through a lane reset       Segment contents of the first frame after the
+                                             lane reset
+FIFO read side blind to the write reset      Phantom region, frame opened a second time
+Segment disparity reset by ``rst_lane``      Idle stream, 13 code errors against 2 locks
+Low tube read back in place of the high one  Table readback
+===========================================  ================================================
+
+Not checked
+~~~~~~~~~~~
+
+* The tap that the tuner chose is not visible at the ports. Four pin delays
+  and two phases were run, and the latency offsets above show that the taps
+  differed, but the taps themselves are not checked or reported.
+* Only one frame is accepted exactly in the first free cycle after a
+  release, and only in ``delay_700_2000``.
+* The swap of set 3 is checked for its outcome at ``rgn_open`` and for a
+  grant within twelve quiet cycles, because a running lookup is not visible.
+* The unit has no system reset. ``cfg_valid`` and ``cfg_bank`` stand in for
+  it, and the region table is neither cleared nor expected to be.
+* The first processing cycle after ``rst_lane`` is taken from the lane
+  clock, while the unit learns of that reset through its synchronizers.
+* A lane reset while a segment frame is on the wire, a pretrigger lane that
+  loses alignment with frames queued, code or disparity errors on a
+  pretrigger lane, and jitter.
+* ``delay_700_2000`` and the unstable run are built without the unit's own
+  simulation checks, and every run tunes with 8 cycles a tap instead of 512.
+
 Not covered
 -----------
 

@@ -1,8 +1,8 @@
-# Unit testbenches of the Ethernet, register, matcher, monitor, spy, SDRAM and flash units, and a check
-# of the cell models of the gate-level smoke test, in Icarus
+# Unit testbenches of the Ethernet, register, matcher, monitor, spy, SDRAM, flash and trigger units, and
+# a check of the cell models of the gate-level smoke test, in Icarus
 
 TB_UNITS ?= build/tb_units
-TB_UNITS_LIST := eth regs matcher monitors spy sdram flash cells
+TB_UNITS_LIST := eth regs matcher monitors spy sdram flash cells trigger
 TB_UNITS_VERDICT = python3 tests/units/verdict.py $@ $(TB_UNITS_EXPECT)
 
 .PHONY: tb-units tb-units-bad $(foreach unit,$(TB_UNITS_LIST),tb-$(unit) tb-$(unit)-bad)
@@ -120,3 +120,23 @@ tb-cells tb-cells-bad:
 		$(TB_CELLS_RTL) $(TB_UNIT_DIR)/gate.v $(TB_UNIT_DIR)/cells.v 2> $(TB_UNIT_DIR)/build.log
 	vvp -n $(TB_UNIT_DIR)/tb.vvp > $(TB_UNIT_DIR)/sim.log || true
 	$(TB_UNITS_VERDICT) $(TB_UNIT_DIR)/sim.log | tee $(TB_UNIT_DIR)/verdict.txt
+
+# Pretrigger decoder, scheduler and segment output, on bit streams through the
+# ECP5 cell models. The first run keeps the unit's own simulation checks, the
+# second is built without them (SYNTHESIS) and takes half the time. The run
+# with engines that change their outputs after res_valid is reported, not judged.
+TB_TRIGGER_SOURCES := tests/units/trigger/trigger_tb.v $(sort $(wildcard rtl/mdt_trigger*.v)) rtl/mdt_lane_rx.v \
+	rtl/mdt_8b10b_dec.v rtl/mdt_8b10b_enc.v sim/ecp5/CLKDIVF.v sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ODDRX2F.v
+
+tb-trigger tb-trigger-bad:
+	rm -rf $(TB_UNIT_DIR) && mkdir -p $(TB_UNIT_DIR)
+	iverilog -g2005 $(TB_UNITS_FAULT) -o $(TB_UNIT_DIR)/tb.vvp $(TB_TRIGGER_SOURCES) 2> $(TB_UNIT_DIR)/build.log \
+		|| { cat $(TB_UNIT_DIR)/build.log; exit 1; }
+	iverilog -g2005 -DSYNTHESIS $(TB_UNITS_FAULT) -o $(TB_UNIT_DIR)/tb_fast.vvp $(TB_TRIGGER_SOURCES) \
+		2> $(TB_UNIT_DIR)/build_fast.log || { cat $(TB_UNIT_DIR)/build_fast.log; exit 1; }
+	vvp -n $(TB_UNIT_DIR)/tb.vvp +phase=0 +skew=0 +skew_after=1400 > $(TB_UNIT_DIR)/delay_0_1400.log || true
+	vvp -n $(TB_UNIT_DIR)/tb_fast.vvp +phase=1 +lane1=3 +skew=700 +skew_after=2000 +cfg_first=1 \
+		> $(TB_UNIT_DIR)/delay_700_2000.log || true
+	vvp -n $(TB_UNIT_DIR)/tb_fast.vvp +short=1 +unstable=1 > $(TB_UNIT_DIR)/unstable.log || true
+	grep -h '^unstable engine outputs' $(TB_UNIT_DIR)/unstable.log || echo "unstable engine outputs: run did not finish"
+	$(TB_UNITS_VERDICT) $(TB_UNIT_DIR)/delay_0_1400.log $(TB_UNIT_DIR)/delay_700_2000.log | tee $(TB_UNIT_DIR)/verdict.txt
