@@ -36,6 +36,7 @@ CI_CHECKS = [
     ("physics-study-reduced", "make -C model study", 900),
     ("model-cases", "make -C model check-cases", 600),
     ("engine-unit", "make tb-engine", 1200),
+    ("engine-parts", "make tb-engine-parts", 600),
     ("lane-unit", "make tb-lane", 1200),
     ("unit-testbenches", "make tb-units", 900),
     ("top-cases", "make tb-top", 2400),

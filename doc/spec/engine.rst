@@ -3,19 +3,26 @@ Segment engine
 
 An engine serves one region of one chamber at a time. Hits are calibrated
 one per cycle into their two tangent candidates and kept in a store of 16
-slots, and the peak search keeps pace with the arrivals. After the last hit
-the engine works serially on three shared 18 x 18 multipliers: one pass over
-the stored hits for the sums, the coefficients of the open hits, one sign
-combination per cycle for the score, and the exact solution with two
-dividers. With at most one open sign the walk over the sign combinations is
-left out, because the choice is then known from the coefficients. Values
-that only wait for a later pipeline stage are held in small distributed RAMs
-rather than in chains of registers. The arithmetic is that of the fit
-arithmetic section, bit for bit. Nothing is kept from one region to the
+slots. The peak search counts every two-bin window in block RAM as the
+candidates arrive, and a scan behind the store keeps the window flags of
+every stored candidate for the running best, so the selection can start as
+soon as the peak is final. After the last hit the fit runs as a short
+program on one multiplier and one accumulator, whose operands and results
+sit in small distributed RAMs. The program forms the sums, the coefficients
+of the open hits and the exact solution, a dedicated loop walks the sign
+combinations, and one divider, two non-restoring steps per cycle, gives the
+three quotients in turn. A division starts as soon as the program step that
+completes its dividend has added its product, so the program goes on
+forming the next dividend meanwhile. Lane 1, which the sum pass and the
+walk use, forms a second product for some steps of the program, so that a
+wide product or a difference takes one step. The arithmetic is that of the
+fit arithmetic section, bit for bit. Nothing is kept from one region to the
 next.
 
-The RTL is ``rtl/mdt_engine.v`` with two submodules, ``mdt_engine_ram`` (one
-table RAM) and ``mdt_engine_div`` (the rounding divider, used twice).
+The RTL is ``rtl/mdt_engine.v`` with four submodules: ``mdt_engine_ram``
+(one table RAM), ``mdt_engine_peak`` (peak search and window flags),
+``mdt_engine_peak_bank`` (one block RAM of window chains) and
+``mdt_engine_div`` (the rounding divider).
 
 Ports
 -----
@@ -38,7 +45,7 @@ rgn_yref        18     in   y\ :sub:`ref`, signed, LU.
 cfg_road        13     in   R, LU, latched with ``rgn_open``.
 hit_valid       1      in   One matched hit, at most one per cycle.
 hit_tube        9      in   Tube number.
-hit_d           17     in   d = (t − 32 N) mod 114048.
+hit_d           17     in   d = (t − 32 N) mod 114048. Only bits 10:0 are used.
 hit_done        1      in   Pulse. No more hits for this region.
 rgn_final       1      in   Pulse. The three flags below are valid in this cycle.
 rgn_late        1      in   Quality 1 flag.
@@ -46,7 +53,9 @@ rgn_lane_err    1      in   Quality 2 flag.
 rgn_unsync      1      in   Quality 7 flag.
 res_valid       1      out  Pulse, exactly once per region that saw ``rgn_final``
                             before the next ``rgn_open`` or ``rst_proc``.
-res_intercept   16     out  Segment field intercept, valid with ``res_valid``.
+res_intercept   16     out  Segment field intercept. Valid from ``res_valid`` and held
+                            until the next ``rgn_open`` or ``rst_proc``, as are the four
+                            fields below.
 res_slope       12     out  Segment field slope_corr.
 res_chi2        8      out  Segment field chi2.
 res_hits        5      out  Segment field hits.
@@ -59,6 +68,10 @@ tbl_addr        10     in   Tube (bits 8:0, bit 9 ignored) or r(t) index.
 tbl_wdata       32     in   Table word in the layout of the interface document.
 tbl_rdata       32     out  Readback, two ``clk_sys`` cycles after the address.
 ==============  =====  ===  ============================================================
+
+The engine uses only the low 11 bits of ``hit_d``. The matcher delivers a hit
+only when d < W, and W is an 11-bit register, so its bits 16:11 are always
+zero (the matcher RTL drives them with constant zeros).
 
 Hits are taken from the cycle after ``rgn_open`` up to and including the
 cycle of ``hit_done`` or ``rgn_final``, whichever comes first. Hits outside
@@ -102,8 +115,8 @@ kept.
 =====  ===================================================================
 Cycle  Work
 =====  ===================================================================
-0      tube_y and tube_zt are read at (bank, tube)
-1      RAM outputs are registered
+0      tube_zt is read at (bank, tube)
+1      tube_zt output is registered, tube_y is read at (bank, tube)
 2      k = clamp(d − t0, 0, 1023) addresses r(t), M z is multiplied
 3      r is read, base = y − mz and e4 = 4 y − mz4 − 4 y\ :sub:`ref`
 4      r S and r U are multiplied, 3 e4 + 129600 is formed, the road test
@@ -112,119 +125,286 @@ Cycle  Work
 7      bins, and the hit is stored if it lies inside the road
 =====  ===================================================================
 
-Tube and d are written to a 16-word distributed RAM in cycle 0, z in cycle
-2 and base in cycle 4, each at a write address that advances every cycle.
-They are read back a fixed number of addresses behind it into the stage 7
-registers, so only the values computed in a stage are registered there.
-Once the peak search is over no hit is in the pipeline, and the r S and r U
-multipliers serve the coefficients (see below).
-
 Every hit inside the road is counted. The first 16 are stored, and a region
 with more hits gets quality 4 whatever is stored.
+
+The road test, base − y\ :sub:`ref` between −R and R, is taken as 0 ≤
+base − y\ :sub:`ref` + R ≤ 2 R, one sum and one compare.
+
+To keep flip-flops down, tube, d and z wait for the store in a 16-word
+ring in block RAM, one 35-bit word per hit, written at stage 2 and read
+two cycles before the store. The word passes a register after the RAM.
+While hits arrive, the tube comparators take the tube straight from the
+RAM into a register of their own, because the RAM's clock-to-output delay
+(4.3 ns) in front of them failed timing. The low 8 bits of base wait in
+distributed RAM from stage 4 and are read at the store without a
+register.
 
 Hit store
 ~~~~~~~~~
 
-The store keeps tube, d and the two bins of each hit in registers, because
-the comparators need them all at once. Tube, ru, z and the low eight bits
-of base and rs go to a 16-word distributed RAM that the sum pass reads one
-slot per cycle. Eight bits are enough there, because the sum pass only forms
-x = base ± rs − C and p = base − C, which lie within −70 to 71 for a kept
-hit, and q = rs, which is below 71 for an open hit.
+The store keeps the tube of each hit in registers, because the tube
+comparators need all of them at once. The low 8 bits of base and rs, ru, z
+and tube go to a 16-word distributed RAM that the sum pass reads one slot
+per cycle, and d goes to another that the tube rule reads.
 
-When a hit is stored, it is compared with every held hit once by tube and
-once by d. Two rows of bits are written for the new slot only: which earlier
-hits beat it (same tube, d lower or equal) and which earlier hits it beats
-(same tube, d lower). The pair (i, j) with j stored later is read from row j,
-so the duplicate rule needs no other comparison and no bit is ever written
-from another slot's store.
+When a hit is stored, 16 tube comparators mark the held hits on the same
+tube. This row is kept in a third distributed RAM, and a 16-bit register
+marks the slots whose row is not empty, that is the hits with an earlier
+hit on their tube. Nothing else is done for repeated tubes at store time.
+
+The same 16 comparators give the tube order in the sum pass, where they are
+compared with the tube of the hit being read. The store and the sum pass
+never overlap.
 
 Peak search
 ~~~~~~~~~~~
 
-The peak search walks the stored candidates in storage order, one per
-cycle. For candidate bin c, 32 subtractors form the offset of every held
-candidate from c − 1. An offset of 0 or 1 puts the candidate in the window
-of bin c − 1 and an offset of 1 or 2 in that of bin c, which gives the
-window counts of bins c − 1 and c over all candidates stored so far. The
-pair with the higher count (ties to the lower bin, and bin c − 1 only if it
-holds a candidate) is compared with the running best. Counts only grow, and
-the last evaluation of every bin happens after the last candidate that can
-change its count, so the running best equals the full search in every
-arrival order. With one hit every cycle the walk falls behind by up to 16
-cycles, and with one hit every second cycle it keeps pace.
+We number bins as x = bin + 162 (0 to 327) and windows by their lower bin,
+so window w holds bins w and w + 1. A candidate at x touches windows x − 1
+and x, one even and one odd. Even windows live in one DP16KD and odd
+windows in the other, at address w / 2 for an even window and (w + 1) / 2
+for an odd one, so a candidate touches one entry in each. Port A of both
+banks serves b+ and port B serves b−, which gives the four entries of a hit
+in one cycle. When b+ and b− touch the same window, port A counts both and
+port B stays idle, so no word is written twice in a cycle.
 
-When the walk has caught up, the b+ candidate of a hit is issued in the
-cycle the hit is stored, straight from the calibration pipeline. The peak is
-taken while the last pick is still being compared with the running best, so
-the comparators hold the peak six cycles after the last hit is stored.
+An entry is 14 bits: valid, an 8-bit region tag, slot and kind (0 for b+).
+Every write is a read-before-write, so in the cycle after a store each port
+hands back the entry it replaced, which names the candidate that touched
+the window last. The entry counts only when it is valid and carries this
+region's tag. Each candidate keeps a record per bank, the count of the
+window after it and whether a candidate sits in the window's lower bin, in
+16-word distributed RAMs. The new record is the record of the previous
+candidate plus one (two when b+ and b− share the window). It is written
+two cycles after the store, in time for a candidate of the next cycle that
+finds it in the same window, so every count is exact when it is formed.
+
+Each candidate offers the better of its two windows. The lower window
+x − 1 takes part only with its flag set, and on equal counts the lower
+window wins. The key of a window is its count followed by the inverted
+place {x, upper}, so one 16-bit compare picks the better of b+ and b−, and
+one more decides against the running best. Counts only grow and the last
+candidate that touches a window forms its final count, so the best after
+the last store is the best of the final counts in any order. A clear sets
+the best to count 0 at P = 0.
+
+=====  ==================================================================
+Cycle  Work
+=====  ==================================================================
+0      store: both banks written at the four window addresses
+1      previous entries back, region tag compared
+2      records read, counts and flags formed, records written
+3      better of b+ and b−, compared with the best and taken
+4      the peak is final
+=====  ==================================================================
+
+The tag register is never reset and moves on with every clear cycle, so
+every entry written before a clear carries an older tag. Because the tag
+repeats every 256 clears, each clear cycle also writes an invalid word
+through port B of both banks at the address given by the tag, and the 256
+clears before a tag value returns rewrite every address. The records and
+the stored bins are not cleared, because they are only read through an
+entry or a slot of the current region.
+
+Window flags
+~~~~~~~~~~~~
+
+The bins of every stored hit also go to a 16 by 18 distributed RAM. A scan
+runs behind the store, one slot per cycle, and gives each candidate a
+2-bit code, its bin less the lower bin of a reference window plus one,
+with a near flag when that lies within 0 to 3. The flags of the running
+best are then a function of the codes and of one 2-bit shift (the best's
+lower bin less the reference, plus one): a candidate is in the window when
+its code is the shift or the shift plus one. As long as the best stays
+within one bin of the reference, which is the usual case while a track
+builds up its peak, no slot is scanned again. When the best moves farther,
+the reference moves to it and the scan starts again from slot 0, so a
+move in the last cycles of a region costs up to one cycle per stored hit.
+
+For example, with the reference window at x = 200, a candidate at 201 gets
+code 2. If the best then moves to the window at 199, the shift is 0 and
+the candidate is out of the window, and at 201 the shift is 2 and the
+candidate is in it.
+
+The shift and the need for a new scan are registered from the best, one
+cycle behind it. That only matters when the last update of the best moved
+it to another window, so in the other cases, and with no new scan at the
+end, the flags are valid in the cycle in which the peak is final.
 
 Selection
 ~~~~~~~~~
 
-The same comparators, loaded with the peak P, give the window test for all
-candidates in one cycle. A hit is kept when one of its candidates is in bins
-P or P + 1 and no kept-window hit on its tube beats it. It is open when both
-are. The kept and open flags are registered in the cycle after the
-comparators. The sum pass reads its first hit in the next cycle, in which
-the quality codes 3 and 4 are also decided. A region that ends there leaves
-the sum pass running into sums that are never read.
+A hit is in the window when one of its candidates is in bins P or P + 1,
+and open when both are. The flags are loaded into the kept and open
+registers in the cycle in which the peak is final, and again in every
+cycle of a wait state that follows only when the window flags are not yet
+valid there. C = y\ :sub:`ref` + ((P + 1) · 8533) >> 7 is formed on the
+multiplier of lane 0, which takes P + 1 of the running best while hits
+arrive, and it is taken from the lane in the cycle after the selection.
+C − y\ :sub:`ref` is kept for the intercept field.
 
-C − y\ :sub:`ref` = ((P + 1)·8533) >>> 7 is registered in the cycle of the
-first read, because (P + 1)·8533 is multiplied on shared lane 0, which is
-free from the cycle after the peak is known. The sum pass takes only the low
-eight bits of C, and the intercept field is formed from C − y\ :sub:`ref`
-and b'.
+The tube rule keeps, among the window hits on one tube, the one with the
+lowest d, and the earliest stored of equals. It runs only when a window hit
+has an earlier hit on its tube, in a resolve state that takes such hits
+from the last slot down, after one cycle that picks the first of them. The
+row of the hit, masked by the window flags, gives the earlier window hits
+on its tube. Without any, the hit costs one cycle. Otherwise the hit and
+those earlier window hits form a group, whose d are read in slot order one
+per cycle while the lowest is kept, and one cycle later every member but
+the lowest is dropped and the whole group leaves the list. The next hit and
+the next member are chosen a cycle ahead into registers, to keep the
+priority encoders away from the RAM reads, so a group of k hits takes
+k + 3 cycles. The C product holds during this state.
+
+The sum pass reads its first hit in the next cycle, in which the quality
+codes 3 and 4 are also decided. A region that ends there leaves the sum pass
+running into sums that are never read.
 
 Sum pass
 ~~~~~~~~
 
 The kept hits are read one per cycle in slot order, and the others are
-skipped. For each kept hit, the open hits with a lower tube are counted (16
-tube comparators) to give the rank of an open hit. An open hit of rank 6 or
-more becomes a fixed hit with α = +1. In the same stage a' and x0 are formed
-twice, once with the sign of the hit's window candidate (α = +1 for an open
-hit) and once as for an enumerated hit (a' from z alone, p = base − C). The
-rank picks one of them as the operands go to the three multipliers, which
-give a'·x0, a'² and x0², summed into Sax0, Saa and Sxx0. The open hits of
-rank 0 to 5 are written to a six-entry table of a', p and q, in rank order.
-From the first read to the first coefficient step the pass takes n + 4
-cycles for n kept hits.
+skipped. For each kept hit, the open hits with a lower tube are counted to
+give the rank of an open hit. An open hit of rank 6 or more becomes a fixed
+hit with α = +1. In the same stage a' and x0 are formed twice, once with the
+sign of the hit's window candidate (α = +1 for an open hit) and once as for
+an enumerated hit (a' from z alone, p = base − C). x0 and p lie within −70
+to 71, so they are formed modulo 256 from the low 8 bits of base, rs and C,
+one stage later than a' because C is taken from lane 0 only in the cycle
+after the selection.
+The rank picks one form as the operands go to three multipliers, which give
+a'·x0, a'² and x0², summed into Sax0, Saa and Sxx0. The open hits of rank 0
+to 5 are written to three 8-word tables of a', p and q, in rank order. From
+the first read to the start of the program the pass takes n + 4 cycles for n
+kept hits.
 
-Coefficients
-~~~~~~~~~~~~
-
-The same three multipliers then work through a fixed schedule that depends
-only on the number o of enumerated open hits. A product is used two cycles
-after its operands are chosen. Sa·Sx0 and Sa² are issued already in the
-last cycle of the sum pass, because Sa and Sx0 are complete one cycle
-before the sums of products. n times the bits above bit 15 of Saa and Sax0
-is multiplied on the r S and r U multipliers of the calibration, which are
-idle by then, so that n·Saa and n·Sax0 need one step on the shared lanes.
-These products follow the sums by one cycle. The multiplier inputs are
-switched by a register that follows the state one cycle late, which is
-harmless because no hit is in the calibration pipeline at either switch.
-
-=============  ========================================================
-Steps          Products and results
-=============  ========================================================
-0              n·Saa and n·Sax0 (low parts), giving Caa and Cax0 (step 2)
-3 to 5         h, then Caa_h and Cax0 >>> h, then Ĉ
-1 to o         n·a', n·p and q·a' per open hit, giving ã and p̃
-from 4         q·â, q·p̃ and q·p per open hit, giving ψ, π and p·q
-from 7         Caa_h·π, Ĉ·ψ and q² per open hit, giving L̂
-=============  ========================================================
-
-The second group starts at max(4, o + 1) and the third three steps or o
-steps later, whichever is later.
-
-Without open signs only step 0 is needed. The solution starts at step 1
-and takes Caa and Cax0 in the cycle they are formed, and a Caa of 0 is
-replaced by 1 as it is written. With one open sign the coefficients stop
-at step 10, the first step in which L̂ of that hit is known.
-
-Enumeration
+Fit program
 ~~~~~~~~~~~
+
+The rest of the fit is a program of 53 steps. The step word has 36 bits
+and is registered from the next program counter. The program is marked to
+stay in logic (``rom_style``), because Yosys would otherwise place a 36-bit
+ROM in a block RAM, whose 4.1 ns clock-to-output delay in front of the
+register file read and the next-step decision failed timing on an earlier
+version of this engine (85.9 MHz), and the gate-level smoke test models no
+initial contents of a DP16KD.
+
+A step issues one product on lane 0 and says how it enters the 52-bit
+accumulator (cleared or added, negated or not, or negated when the open hit
+of the step has α = −1) and where the accumulator goes when its sum is
+complete. Values wider than 18 bits are multiplied in 15-bit parts, and such
+a sum is formed from the top level down, with a step moving the accumulator
+up 15 bits before it adds the next level. Operands come from the sums of
+the sum pass, a few constants, the open-hit tables, and a 16-word register
+file of 33 bits, from which a step takes the low 15 bits, twice the low 15
+bits, the bits above them, or the low 18 bits. Results go to the register
+file, to a 16-word table X and Y of the open hits (X holds ã, then â, then
+ψ, and Y holds p̃, then π, each written over the one it came from), to the
+8-word table of L̂, or back to the sum registers Sx, Sax and Sxx. The
+register file is kept in two copies of distributed RAM, one for each
+operand port.
+
+While the program runs, lane 1 multiplies operands that follow the step on
+lane 0, and a step that clears the accumulator can start it from that
+product instead of from 0. Three kinds of step use this:
+
+=====================  ============================  ======================
+Step on lane 0         Lane 1                        Accumulator starts at
+=====================  ============================  ======================
+low part of Saa or     n times the bits above 15     lane 1 product, 15
+Sax, times n           of the same sum               bits up
+operand a times the    operand a times the bits      lane 1 product, 15
+low 15 bits of a       above 15 of the same word     bits up
+register file word
+n a' or n p            −1 times Sa or Sx0            lane 1 product
+=====================  ============================  ======================
+
+So n Saa, n Sax, Caa_h, Ĉ and n Caa take one step each, and ã and p̃ one
+step per open hit. Lane 1 takes its operands in the cycle in which the step
+issues, like lane 0, so the same read-after-write rules hold.
+
+A product issued in cycle t is accumulated at the end of t + 2, and the
+register file is written from the accumulator register at the end of t + 3,
+so a step may read a result four cycles after the step that completes it.
+The program is ordered so that no step waits. For this, the rounds over the
+open hits run over at least three of them, the steps of a padded hit write
+nothing, and a few empty steps wait for a result or for the divider. The
+shift h comes from Caa as it is written, and Caa_h, â and Ĉ are formed by
+scaling with 2\ :sup:`14−2h` or 2\ :sup:`14−h` and taking the sum >>> 14,
+saturated to 18 bits, which gives the floors and the saturation of the fit
+arithmetic.
+
+Caa is written to the register file as 1 when it is 0, which is what the
+solution needs, and Caa_h is then written as 0 (register file word and the
+copy that the walk uses), which is what the coefficients need. No step of
+the program reads Caa itself before the solution except the one that forms
+Caa_h.
+
+========  ====================================================  =========
+Steps     Work                                                  Products
+========  ====================================================  =========
+0 to 1    Caa = n Saa − Sa²                                     2
+2 to 3    Cax0 = n Sax0 − Sa Sx0, or Cax of the kept            2
+          combination, which starts the slope division
+4         wait for Caa                                          0
+5         Caa_h                                                 1
+6 to 7    ã = n a' − Sa and p̃ = n p − Sx0, each open hit        2 per hit
+8 to 9    â = ã >>> h and π = q p̃, each open hit                2 per hit
+10        Ĉ                                                     1
+11 to 13  ψ = q â and L̂ = Caa_h π − Ĉ ψ, each open hit          3 per hit
+14        wait, then the walk
+15 to 22  Sx, Sax and Sxx of the kept combination, written      5 + 4 o
+          back to the sum registers, then steps 2 to 3
+23 to 24  Cxx = n Sxx − Sx²                                     2
+25        n Caa                                                 1
+26 to 29  numerator of b', which starts the b' division         4
+30 to 31  wait for the divider                                  0
+32 to 38  K = Caa Cxx − Cax², which starts the chi2 division    7
+39 to 49  one open sign, see below                              7
+50 to 52  n Caa and Cxx after the walk or the choice            3
+========  ====================================================  =========
+
+Without open signs the program runs steps 0 to 3 and goes on at step 23,
+because Cax0 is then the Cax of the only combination. With two or more open
+signs it runs steps 0 to 14, the walk, steps 15 to 22, steps 2 to 3 once
+more, steps 50 to 52 and then steps 26 to 38. Steps 50 to 52 are steps 23
+to 25 in another order, because Sxx has just been written at that point.
+With one open sign the program runs steps 0 to 3, 39 to 49, 15 to 22, 2 to
+3, 50 to 52 and 26 to 38. The three divisions follow each other on one
+divider, and from the start of the slope to the chi2 quotient the chain is
+22 cycles (8 for the slope, 10 for b' and 6 for chi2, each of the last two
+starting in the last cycle of the one before). The steps after the slope
+fill it with Cxx, n Caa and the two other dividends. The two empty steps at
+30 and 31 hold the chi2 dividend back until the divider has reached the
+last cycle of b'.
+
+A step that completes a dividend carries the kind of the division. The
+division starts three cycles after the step issues, when the step has added
+its product, with the dividend taken from the accumulator and the divisor
+from one of two registers (Caa and n Caa) that take a copy of the register
+file word as it is written. Nothing after the start changes the divisor, so
+the divider does not hold one of its own. The only step that waits for the
+lane pipeline is step 14, before the walk, so the cycle of every start is
+fixed by the number of open signs, and the program is laid out so that the
+divider is idle or in its last cycle at each start. The testbench checks
+both (see Verification).
+
+One open sign
+~~~~~~~~~~~~~
+
+With one open sign A² and B² are the same for both signs, so the two scores
+differ only by 4 L̂ = 4 q (Caa_h p̃ − Ĉ â), and we keep c = 1 exactly when
+q > 0 and Caa_h p̃ − Ĉ â > 0 (a tie keeps c = 0, as the walk would). Steps
+39 to 47 form ã, Caa_h, p̃, Ĉ and â of the one open hit and then the sum in
+brackets, without the rounds over three padded hits and without ψ, π and
+L̂. The sign is taken when step 47 has added its product, three cycles
+after it issues, and two empty steps keep the first step that needs the
+sign (step 16) until then. The program then goes on at step 15 as for more
+open signs.
+
+Walk
+~~~~
 
 The score of a combination is built from three sums over the open hits
 that change by one term per sign flip:
@@ -239,51 +419,28 @@ Because α² = 1, the pair terms of J are −Caa_h (A² − Σ q²) / 2 −
 lowest J' and the lowest J are taken by the same combination, ties
 included. J' fits 42 bits.
 
-With one open sign the walk is skipped. A² and B² are then the same for
-both signs, so the two scores differ only by 4 L̂, and we keep c = 1 exactly
-when L̂ > 0 (a tie keeps c = 0, as the walk would). The three sums for the
-solution are those of c = 0, negated for c = 1.
+The walk starts at c = 0 with every open sign +1. A comes from the sum pass,
+and B and L are summed by the walk adders while the program writes ψ and L̂.
+Each step flips one sign in Gray order and adds twice the open hit's terms
+to A, B and L, read from the tables at the flipped index. Each combination
+then goes through a four-stage pipeline: A² and the low 17 bits of \|B\|
+squared on two multipliers, Caa_h times A² >> 2 on the third, and the score.
+A square is 0 or 1 modulo 4, so Caa_h A² is four times that product, plus
+Caa_h when A is odd, and A² >> 2 fits the 16 unsigned bits of an operand.
+The odd term is added to B² as it is formed. L is updated three steps behind
+A and B, from the same flips delayed, so it meets B² in stage 3 without a
+delay line. The lowest score is kept with its index c, ties going to the
+lower c, in one comparison of score and index together. The index is the
+Gray code of the count of scores, so it is not carried through the
+pipeline. The score is compared in the stage that forms it. The walk takes
+2\ :sup:`o` + 6 cycles. The sums of the kept combination are formed
+afterwards by the program from the index, which keeps them out of the walk
+pipeline.
 
-The sums of c = 0 (every open sign +1) are collected on the walk's own
-adders and registers as the terms come out: A in the sum pass, Σ q a' with
-ã, B and Σ p q with ψ, and L one cycle after L̂. With one open sign the
-solution takes them from there.
+Divider
+~~~~~~~
 
-With two or more open signs the walk visits the combinations in Gray
-order, starting at c = 0. Each step flips one sign and adds twice the open
-hit's terms to A, B, L and to two more sums, Σ α q a' and Σ α p q, which
-the solution needs. Each combination then goes through a six-stage
-pipeline: A² and the low 17 bits of \|B\| squared on two multipliers, Caa_h
-times the low 16 bits of A² on the third (A² is below 2\ :sup:`18`, so its
-top bits are added by shifts), and the score.
-
-Every walk step writes its index c with A, Σ α q a' and Σ α p q to a
-16-word distributed RAM, and L to a second one, at an address that advances
-every cycle. The score stage reads L four addresses behind and the choice
-reads the rest six addresses behind, so only the squares and the score
-travel through pipeline registers. The lowest score is kept with its index
-c, ties going to the lower c, together with the three sums read for it. The
-enumeration takes 2\ :sup:`o` + 8 cycles.
-
-Solution
-~~~~~~~~
-
-For the kept combination, Sx = Sx0 + A, Sax = Sax0 + Σ α q a' and
-Sxx = Sxx0 + Σ q² + 2 Σ α p q. With one open sign and c = 1 the three sums
-are subtracted instead of added, as a + ~b + 1 on the same adders. Six steps
-on the three multipliers form Cxx, Cax, n·Caa, Sx·Caa, Sa·Cax, Caa·Cxx and
-Cax², with wide operands split into 15-bit low parts. The operands are
-placed on the lanes so that each lane input sees as few different sources
-as the schedule allows. K is collected as three partial sums, one for the
-products of each weight (2\ :sup:`30`, 2\ :sup:`15` and 1), and these are
-added in the cycle after the last step, which is before chi2 can start.
-
-Two dividers serve the three quotients. The slope starts as soon as Cax is
-known, and chi2 follows it on the same divider with no gap. b' has the
-second divider, because its numerator is ready while the slope is still
-running.
-
-A divider forms round(num / den) with halves up. For num ≥ 0 this is
+The divider forms round(num / den) with halves up. For num ≥ 0 this is
 (t + 1) >> 1 with t = floor(2 num / den), and for num < 0 it is the
 negative of (t + 1) >> 1 with t = floor((2 \|num\| − 1) / den). Both
 dividends are num with its bits inverted by its sign and the sign appended
@@ -300,181 +457,303 @@ chi2        K >> 5              n Caa     9           0, 255
 ==========  ==================  ========  ==========  ==============
 
 For chi2, K >> 5 over n Caa gives the same t as 2 K over 64 n Caa, so the
-divisor is never wider than 33 bits. The divisor is not copied into the
-divider. It is read from the engine's Caa and n Caa registers, which do not
-change during a division.
+divisor is never wider than 33 bits.
 
-In the start cycle the dividend bits above the width of t, with the next bit
-appended, are compared with one and two times the divisor. The second
-comparison tells an overflow, and the first gives the top bit of t. Every
-further cycle brings two bits down against one, two and three times the
-divisor, and three times the divisor is the only value formed at the start.
-In the last cycle the quotient is h + b, or ~h + !b for a negative num, with
-h = t >> 1 and b the low bit of t, which is one adder with a carry in. In
-parallel t is compared with twice the limit, because the rounded magnitude
-exceeds a limit L exactly when t > 2 L. From its start to the quotient a
-division takes 8 cycles for the slope, 10 for b' and 6 for chi2.
+Every cycle takes two non-restoring steps on two adders in a row. The
+remainder may be negative, and a step adds the divisor to a negative
+remainder and subtracts it from any other. The trial value that a step
+forms is then the one a restoring step would test, so the sign of each
+result is the restoring quotient bit, and no multiple of the divisor and
+no restoring multiplexer is needed. In the start cycle the first step
+takes the dividend bits above the width of t alone, and a result that is
+not negative tells an overflow. The second step brings the next bit down
+and gives the top bit of t. The quotient bits are held inverted, so that
+the sign of each step reaches its register without a gate.
 
-=====================  ===================  ===================
-Division               Start, o ≥ 1         Start, no open sign
-=====================  ===================  ===================
-slope                  solution step 5      solution step 2
-b'                     solution step 8      solution step 6
-chi2                   slope done           slope done
-=====================  ===================  ===================
+In the last cycle the quotient is h + b, or ~h + !b for a negative num,
+with h = t >> 1 and b the low bit of t, which is one adder with a carry in.
+In parallel t is compared with the limits as gates, because the rounded
+magnitude exceeds a limit L exactly when t > 2 L (t at or above 4095 or
+4097 for the slope, 65535 or 65537 for b' and 511 for chi2). From its start
+to the quotient a division takes 8 cycles for the slope, 10 for b' and 6
+for chi2. A new division may start in the last cycle of the one before,
+because the quotient is formed from registers that the start only
+overwrites at the end of that cycle.
 
-Without open signs Cax equals Cax0, which is written to Cax when it is
-formed, so the slope needs no solution products
-and Sa·Cax is multiplied in step 2 in place of n·Sax, which brings b'
-forward. chi2 is read from the divider's own quotient register, which
-holds it until the next region. ``res_valid`` is therefore asserted together
-with the chi2 quotient when b' is already done, and otherwise in the cycle
-after the b' quotient.
+The divisor is chosen between the Caa and n Caa registers by a register
+that takes the kind of a division one cycle before its start, because the
+choice sits in front of both steps of the start cycle.
 
-When Caa is 0, every a' is equal, so Cax is 0 too. We then take Caa as 1
+chi2 is read from the divider's own quotient register, which holds it until
+the next region, and ``res_valid`` is asserted together with it.
+
+When Caa is 0, every a' is equal, so Cax is 0 too. Caa is then taken as 1
 for the solution, which gives exactly the slope 0, b' = round(Sx / n) and
 chi2 = min(255, round(Cxx / 64 n)) of the fit arithmetic, with no separate
-path. The enumeration, or with one open sign the tie rule, has already kept
-c = 0, because every L̂ and ψ is 0.
+path. The walk, or with one open sign the tie rule, has already kept c = 0,
+because every L̂ and ψ is 0.
 
 Result
 ~~~~~~
 
-The intercept field is sat(C + b' − y\ :sub:`ref`). The flags are latched
+The intercept field is sat(C − y\ :sub:`ref` + b'). The flags are latched
 at ``rgn_final``, and the quality is the highest of 7 (unsynchronized), the
 fit's own code (3 or 4), 2 (lane error) and 1 (late hit). Fields are zero
 for codes 3 and above, and hits is zero for code 7.
 
+The five result fields keep the values they have in the cycle of
+``res_valid`` until the next ``rgn_open`` or ``rst_proc``, so the trigger
+unit may read them later. Nothing writes the result registers, the flags or
+the divider's quotient after the pulse, because the program has ended and
+a second ``rgn_final`` of the same region is not part of the protocol.
+
 Latency
 -------
 
-Measured in simulation (Verilator, ``tests/engine``) on a region of 16 hits,
-6 of them kept and six signs enumerated, hits on every second cycle,
-``rgn_final`` with the last ``hit_done``. Each interval ends in the cycle in
-which the next one begins.
+Measured in simulation (Verilator, the engine unit testbench) on a region of
+16 hits, 6 of them kept and six signs enumerated, hits on every second
+cycle, ``rgn_final`` with the last ``hit_done``. Each interval ends in the
+cycle in which the next one begins. Tubes repeat in this region, but no
+window hit has an earlier hit on its tube, so the resolve state does not
+run, and the last update of the best keeps its window, so the window flags
+are valid in the cycle in which the peak is final.
 
 =================================================  ======
 Interval                                           Cycles
 =================================================  ======
 hit_valid to hit stored                            7
-last hit stored to peak in the comparators         6
-selection, to the first read of the sum pass       2
-sum pass, 6 kept hits                              10
-coefficients, o = 6                                23
-enumeration, o = 6                                 72
-solution and divisions, to res_valid               19
-last hit_valid to res_valid, rgn_final early       139
+last hit stored to the peak final                  4
+selection, to the sum pass state                   2
+sum pass, 6 kept hits, to the first program step   9
+coefficients, o = 6                                53
+walk, o = 6                                        70
+solution and divisions, to res_valid               54
+last hit_valid to res_valid, rgn_final early       199
 rgn_final to res_valid, fit already done           2
 =================================================  ======
 
 With o = 0 (the same hits 400 LU from their wires) the same measurement
-gives 43 cycles from the last hit to ``res_valid``, because the coefficients
-take 1 cycle, the enumeration none and the solution 17. With one open sign
-the coefficients take 11 cycles and the solution 19, again with no
-enumeration. With two or more the coefficients take 23 cycles for o = 6, and
-the enumeration 2\ :sup:`o` + 8.
+gives 50 cycles from the last hit to ``res_valid``. Of the 28 cycles after
+the sum pass, 4 issue the products of Caa and Cax, 2 more pass until the
+slope starts, and 22 run from the start of the slope to the chi2 quotient,
+with the three divisions one after the other.
 
-Every kept hit adds one cycle to the sum pass. We ran the 3,000 generator
-regions once more with a hit every second cycle and took the worst latency
-from the last hit for each number n of kept hits. It came to 37 + n cycles
-without open signs (45 for 8 kept hits), 49 + n with one, 63 + n with two
-and 68 + n with three. That run used a copy of the unit testbench with the
-measuring loop added, which is not committed.
+The testbench also measures regions on made-up tubes with distinct tubes,
+hits on every second cycle and a chosen number of kept hits and open signs,
+and prints each change of the engine state after the last hit. A region
+whose last update of the best moves it to another window waits one cycle
+for the window flags, so regions of one row can differ by a cycle (16 kept
+hits with six open signs took 209 cycles in the table and 210 in the
+longest-case region below). The table gives the same regions on the
+previous version of this architecture, as measured with the same
+testbench, and the third architecture's figures from its own document.
 
-These per-n figures were taken on an earlier version of the RTL, before the
-divider, the delay RAMs and the operand placement described above. A copy of
-the unit testbench that prints the latency of every generator region was run
-on that version and on the present one, and each of the 3,000 regions took
-the same number of cycles from the last hit to ``res_valid`` in both, for
-every number of open signs and kept hits. The three figures that the
-testbench checks were measured on the present RTL.
+=========  ==========  ================  ================  ==================
+Kept hits  Open signs  Cycles, this RTL  Previous version  Third architecture
+=========  ==========  ================  ================  ==================
+6          0           51                53                43
+6          1           71                74                55
+6          3           111               113               74
+6          5           156               159
+6          6           199               202               139
+16         0           61                63                53
+16         1           82                84                65
+16         3           121               123               84
+16         5           167               169
+16         6           209               212               149
+=========  ==========  ================  ================  ==================
 
-The longest case is 16 kept hits with six signs enumerated, measured in the
-unit testbench with a hit every second cycle (149). With hits on every cycle
-the peak search adds up to 15 more cycles behind the last hit, 164 in the
-same testbench.
+The third-architecture figures are 37 + n cycles for n kept hits without
+open signs, 49 + n with one, 68 + n with three and 149 for 16 kept hits
+with six, and the figure for 6 kept hits with six open signs is 149 less
+one cycle for each of the ten fewer kept hits. None of them was measured on
+the regions of this table.
+
+Every kept hit adds one cycle to the sum pass, and every open sign beyond
+two adds seven steps to the coefficients (three open hits are always
+scheduled), doubles the walk and adds four steps to the solution. The
+longest case is 16 kept hits with six signs enumerated, measured in the
+unit testbench with a hit every second cycle (210). With hits on every
+cycle it is the same, because the peak search keeps pace with the store.
+
+Some regions take cycles more before the selection. A region waits one
+cycle for the window flags when the last update of the best moved it to
+another window, and when the best moves more than one bin away from the
+reference of the flags after the last store, the scan starts again and
+takes one cycle per stored hit, at most 16 (in the unit testbench 2,179 of
+5,101 regions waited for the flags, 745 of them more than one cycle, the
+longest 15 cycles). When a window hit has an earlier hit on its tube, the
+resolve state takes one cycle to start and one for each such hit, and
+k + 3 cycles for a group of k window hits on one tube. No region of the
+latency table has a new scan or the resolve state.
 
 Resources
 ---------
 
-Synthesis is ``synth_ecp5 -nowidelut -top mdt_engine`` (Yosys 0.69), and
-the clock figures come from nextpnr-ecp5 0.11 out of context (``--85k
---package CABGA554 --speed 8 --freq 107 --placer static``). Logic cells
-are LUT4 + 2 CCU2C + 3 TRELLIS_DPR16X4, because a distributed RAM cell packs
-into three logic cells.
+Synthesis is ``synth_ecp5 -nowidelut -top mdt_engine`` (Yosys 0.69) with the
+device cell library read first, packing is ``nextpnr-ecp5 --85k --package
+CABGA554 --speed 8 --out-of-context --pack-only``, and the clock figures
+come from nextpnr-ecp5 0.11 out of context with ``--freq 107 --placer
+static``. Logic cells count a CCU2C as two and a TRELLIS_DPR16X4 as six.
+Packed TRELLIS_COMB is the figure that decides the fit, and it is higher
+than the logic cells because every carry chain whose carry-out is used gets
+one more cell.
 
-==================  ==============  ===========================================
-Resource            One engine      Note
-==================  ==============  ===========================================
-LUT4                3,492
-CCU2C               1,381           two logic cells each, carry chains
-TRELLIS_DPR16X4     115             distributed RAM, 16 x 4 each
-Logic cells         6,599
-TRELLIS_FF          3,693
-DP16KD              5               tube_y 1, tube_zt 2, radius 2
-MULT18X18D          8               5 in calibration, 3 shared lanes
-clk_proc            123.8 MHz       seed 1 (117.7 seed 2, 119.4 seed 3)
-clk_sys             167.3 MHz       seed 1 (170.7 seed 2, 170.7 seed 3)
-==================  ==============  ===========================================
+==================  =====================  ===================  ============================
+Resource            This RTL               Previous version     Note
+==================  =====================  ===================  ============================
+TRELLIS_COMB        5,093                  5,863                packed
+TRELLIS_FF          2,183                  2,442
+LUT4                2,985                  3,191
+CCU2C               628                    838                  carry chains
+TRELLIS_DPR16X4     84                     82                   distributed RAM, 16 x 4 each
+Logic cells         4,745                  5,359
+DP16KD              8                      5                    tables 5, window chains 2,
+                                                                hit ring 1
+MULT18X18D          8                      8                    5 in calibration, 3 lanes
+clk_proc (MHz)      110.1, 117.2, 111.8    114.3, 114.8, 115.2  seeds 1, 2 and 3
+clk_sys (MHz)       172.2, 171.6, 165.2    171.2, 172.0, 167.3  seeds 1, 2 and 3
+==================  =====================  ===================  ============================
 
-After packing, nextpnr reports 7,668 TRELLIS_COMB cells and 115
-TRELLIS_RAMW. Synthesized on its own with all three quotient kinds, one
-divider takes 374 LUT4, 89 CCU2C and 128 flip-flops (552 logic cells). In
-the engine the b' divider has a constant kind, so part of that goes away.
+The previous version's clock figures are those of its own record, and its
+area was measured again here in the same way. Each change below was
+measured after it was made, and the latency is that of 6 and 16 kept hits
+without open signs.
 
-Measured by replacing one block at a time with a trivial one in a scratch
-copy of an earlier version of this RTL, the largest parts are the 32 bin
-subtractors of the peak search (about 420 logic cells and the 288
-flip-flops of the bins), the 16 drift-time comparators of the duplicate rule
-(about 240 logic cells and 255 flip-flops), the keep and open logic of the
-duplicate rule (about 190 logic cells and 240 flip-flops of beat rows) and
-the operand selection of the three shared lanes. Twelve engines at 6,599
-logic cells come to 79,188, so they still do not fit the device beside the
-other units.
+==========================================================  ============  ==========  =======
+Change                                                      TRELLIS_COMB  Flip-flops  Latency
+==========================================================  ============  ==========  =======
+previous version                                            5,863         2,442       53, 63
+peak search and window chains in block RAM, two-slot        5,447         2,132       55, 70
+window test after the peak
+window flags by a scan behind the store, started again on   5,467         2,133       57, 77
+every move of the best
+the same with codes, so that a move of one bin needs no     5,718         2,210       52, 62
+new scan
+codes with one enable per slot, and a divider with two      5,298         2,176       52, 62
+non-restoring steps per cycle
+constant compares as gates, one d compare, disjoint         5,237         2,175       52, 62
+operands of the score joined
+divisor chosen by a register a cycle ahead                  5,246         2,174       52, 62
+tube rule at the selection instead of at the store          5,158         2,170       52, 62
+C from the wait state, one selection state less             5,141         2,159       51, 61
+quotient bits held inverted                                 5,152         2,159       51, 61
+next resolve hit and group member chosen into registers,    5,163         2,161       51, 61
+flags of the first rgn_final kept
+tube, d and z ring in block RAM                             5,072         2,187       51, 61
+window flags taken in the cycle in which the peak is        5,093         2,183       50, 60
+final unless the best has just moved, C a cycle later
+==========================================================  ============  ==========  =======
+
+With one enable per slot instead of indexed part-selects the peak block
+alone went from 492 to 339 LUT4. Changes of under 30 cells are within the
+noise of synthesis here (writing two loop-end compares as equalities added
+26 cells).
+
+Some changes were tried and not kept. Taking the selection in the cycle of
+the window flags gave 5,287 cells and 74.3 MHz, because the flags, the
+priority encoder and the hit read formed one path. An overflow compare of
+its own in the divider gave 5,241 and 106.9 MHz, the critical path having
+moved to the tube rule, and a divider on the signed dividend without the
+sign flip gave 5,158 and 100.1 MHz, with one more gate level in front of
+the first step. The hit ring in block RAM first fed the tube comparators
+from the RAM output (75.8 MHz) and then from the register after it through
+a multiplexer (107.1 MHz on seed 1, with the multiplexer on the critical
+path). Taking the window flags in the cycle in which the peak is final in
+every region, with the shift formed without a register, came to 110.3,
+101.3 and 106.1 MHz on seeds 1 to 3, and with the shift registered from
+the best as it is written to 89.7 MHz, because the shift then follows the
+compare of the best in the same cycle. The RTL takes them at once only
+when the last update of the best kept its window.
+
+Twelve engines at 5,093 packed cells come to 61,116.
 
 Verification
 ------------
 
-The unit testbench (``make tb-engine``) was run against this RTL with 3,000
-generator regions, 2,000 lever regions and its directed cases: 5,092 regions
-compared, none mismatched, and all 5,125 checks passed, the latency figures
-above included. The walk and the high parts of the score are exercised by
-the lever regions and by the generator regions with two or more open signs.
-The four-state run of the top level (``make tb-fourstate``) passes with this
-RTL. The write addresses of the delay RAMs are reset by ``rst_proc`` for
-that run only, because uninitialized addresses would stay unknown there.
+The unit testbench was run against this RTL with 3,000 generator regions,
+2,000 lever regions, its directed cases and ten latency regions: 5,101
+regions compared, none mismatched, and all 5,147 checks passed, the latency
+figures above included. The lever regions reach the saturation and score
+limits (C-hat saturated in 31,168 of 128,208 scored combinations, \|B\| at
+or above 2\ :sup:`17` in 1,002, A² at or above 2\ :sup:`16` in 3,014, Caa
+= 0 in 32,000). Every region of the testbench has d below 2,048.
 
-Ten faults were planted in copies of this RTL and run through the same
-testbench:
+The fit-program check of the testbench (reads of the register file, the
+open-hit tables, the sum registers and the shift against the writes still
+in the lane pipeline, and at every division start a busy divider or a
+divisor still being written) counted 312,136 reads and 15,221 division
+starts and no conflict, with the program run for every number of open
+signs from 0 to 6.
 
-============================================================  =================
-Planted fault                                                 Mismatched
-============================================================  =================
-rounding carry of a negative quotient left out                3,375 regions
-chi2 dividend taken as K >> 6 in place of K >> 5              85 regions
-walk sums read five addresses behind in place of six          2,027 regions
-base read three addresses behind in place of two              4,993 regions
-window test accepting an offset of 3                          466 regions
-overflow of the quotient ignored                              7 regions
-n·Saa high part from bits 23:14 of Saa                        4,700 regions
-Σ q a' of c = 0 summed from the q·p products                  2,478 regions
-low bits of C from bits 15:8 of (P + 1)·8533                  4,900 regions
-positive b' limit taken at t ≥ 65536 in place of 65535        none
-============================================================  =================
+The testbench checks that the five result fields keep their values in
+every cycle from ``res_valid`` until the next ``rgn_open`` or ``rst_proc``
+(107,246 cycles checked, none changed).
 
-The last one passed: no test region has a b' quotient at exactly t = 65535,
-where the rounded value 32768 must saturate to 32767, so that boundary of
-the divider is not checked.
+The peak search has its own testbench (3,000 crowded hit sets in eight
+orders each, 24,000 runs, and 1,825 regions after random clears over more
+than two turns of the region tag, 24,003 checks passed). It now waits for
+the window flags after the peak instead of starting a test, and reports
+that 12,514 of its 24,000 runs needed more than one cycle for them, at most
+18. A four-state run of the block in Icarus passes, and fails with the bank
+contents left unknown. The divider has a testbench of its own, which
+compares 300,000 divisions of all three kinds (136,478 saturated, 36,109
+exact halves) with round-half-up division and checks the cycle counts.
+
+Faults planted in copies of this RTL and run through the testbench that
+must catch them:
+
+============================================  ==================  =======================================
+Planted fault                                 Testbench           Result
+============================================  ==================  =======================================
+result fields driven only with ``res_valid``  engine              103,104 of 107,246 hold cycles changed,
+                                                                  no region mismatched
+tube rule groups the hits on a tube whether   engine              641 regions mismatched
+or not they are in the window
+window scan never starts again when the best  peak search         23,840 of 24,000 runs mismatched
+moves
+candidate in the window only at code shift    peak search         19,968 of 24,000 runs mismatched
+flags taken while the shift still follows a   peak search         3,107 of 24,000 runs mismatched
+best that has just moved
+chi2 saturates only from t = 512              divider             153 of 300,000 divisions wrong
+every non-restoring step subtracts            divider             154,754 of 300,000 divisions wrong
+coefficient rounds over two open hits         engine              16 regions mismatched, and the
+                                                                  fit-program check fails
+ties of the walk go to the higher c           engine              504 regions mismatched
+lower-bin flag not carried along a chain      engine              431 regions mismatched
+the same flag fault, a chain head taken       peak search         6,398, 13,774 and 16 checks failed
+whatever its tag, no scrub at a clear
+bank contents left unknown                    four-state, Icarus  fails
+============================================  ==================  =======================================
+
+The last three rows repeat the faults of the peak study on this RTL, the
+last two in the peak search's own testbench and four-state run.
 
 Known shortfalls
 ----------------
 
-* Latency meets the 45 cycles of the board budget only without open signs
-  and with at most 8 kept hits. One open sign takes 49 + n cycles, and the
-  longest case 149.
-* Area is 6,599 logic cells and 3,693 flip-flops per engine, against the
-  goal of 3,300 and 2,400, so twelve engines do not fit the device.
-* The tie rule for one open sign is not covered by a test region. No region
-  of the testbench has one open sign with a tie that changes the result (a
-  region with all wires at one z, where Caa = 0, would have one).
-* The positive saturation boundary of b' is not reached by a test region.
+* Area is 5,093 packed TRELLIS_COMB per engine against the 4,300 set for
+  one engine. The largest parts are the operand multiplexers of the three
+  multiplier lanes (removing the program's operand selection altogether
+  saves 348 cells, which bounds what a new encoding can gain), the walk and
+  its score pipeline, the divider, the peak search, the sum pass and the
+  calibration. None of them can go, and the figure is not met.
+* Latency is above that of the third architecture in every row of the
+  latency table, by 8 cycles without open signs, 16 with one, 37 with three
+  and 60 with six. The single multiplier lane of the program and the one
+  divider set the floor.
+* A move of the best by more than one bin after the last store costs up
+  to one cycle per stored hit, and a window hit with an earlier hit on its
+  tube costs two cycles or more in the resolve state. The latency table has
+  neither.
+* The engine relies on d < 2,048 from the matcher. A hit with a larger d
+  would be calibrated and compared with its low 11 bits.
+* With two open signs the coefficient rounds still run over three open
+  hits, so such a region takes seven steps more than its own products.
+* No test region is known to reach the tie rule for one open sign or its
+  case q = 0, because the testbench does not count them.
+* A port of a DP16KD that reads a word the other port writes in the same
+  cycle gets undefined data on the device. The window chains never use such
+  a word, and the hit ring reads three words behind its write. The
+  simulation model returns the old word, so no testbench can show it.
+  Nothing was run on a board.

@@ -27,3 +27,28 @@ tb-engine: $(TB_ENGINE)/verilator/Vmdt_engine
 # Runs the region that failed first again, from its replay file
 tb-engine-replay: $(TB_ENGINE)/verilator/Vmdt_engine
 	$< --road $(TB_ENGINE_ROAD) --replay $(TB_ENGINE)/first_mismatch.txt --out $(TB_ENGINE)
+
+# Peak search and divider alone: arrival orders, resets in mid-region and
+# latency of the peak; every quotient kind against round-half-up division
+TB_ENGINE_PARTS ?= build/tb_engine_parts
+TB_PEAK_SOURCES := rtl/mdt_engine_peak.v rtl/mdt_engine_peak_bank.v
+
+.PHONY: tb-engine-parts
+
+$(TB_ENGINE_PARTS)/peak/Vmdt_engine_peak: tests/engine/peak_tb.cpp $(TB_PEAK_SOURCES)
+	@mkdir -p $(TB_ENGINE_PARTS)
+	verilator --cc --exe --build -j 2 -Wno-fatal --top-module mdt_engine_peak -Mdir $(TB_ENGINE_PARTS)/peak \
+		-CFLAGS "-O1 -std=c++17" $(TB_PEAK_SOURCES) $(abspath tests/engine/peak_tb.cpp) > $(TB_ENGINE_PARTS)/peak_build.log 2>&1 \
+		|| { tail -30 $(TB_ENGINE_PARTS)/peak_build.log; exit 1; }
+
+$(TB_ENGINE_PARTS)/div/Vmdt_engine_div: tests/engine/div_tb.cpp rtl/mdt_engine_div.v
+	@mkdir -p $(TB_ENGINE_PARTS)
+	verilator --cc --exe --build -j 2 -Wno-fatal --top-module mdt_engine_div -Mdir $(TB_ENGINE_PARTS)/div \
+		-CFLAGS "-O1 -std=c++17" rtl/mdt_engine_div.v $(abspath tests/engine/div_tb.cpp) > $(TB_ENGINE_PARTS)/div_build.log 2>&1 \
+		|| { tail -30 $(TB_ENGINE_PARTS)/div_build.log; exit 1; }
+
+tb-engine-parts: $(TB_ENGINE_PARTS)/peak/Vmdt_engine_peak $(TB_ENGINE_PARTS)/div/Vmdt_engine_div
+	$(TB_ENGINE_PARTS)/peak/Vmdt_engine_peak --sets 3000 --orders 8 --reset-regions 3000 | tee $(TB_ENGINE_PARTS)/tb_peak.log
+	tail -1 $(TB_ENGINE_PARTS)/tb_peak.log | grep -q ' 0 failed$$'
+	$(TB_ENGINE_PARTS)/div/Vmdt_engine_div --runs 300000 | tee $(TB_ENGINE_PARTS)/tb_div.log
+	tail -1 $(TB_ENGINE_PARTS)/tb_div.log | grep -q ' 0 failed$$'

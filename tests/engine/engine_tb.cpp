@@ -144,6 +144,90 @@ struct Reach {
     }
 };
 
+// Read-after-write check of the fit program. A step that reads a register
+// file word, an open-hit table word, a sum register or the score shift while
+// an earlier step still has its write of that location in the lane pipeline
+// would read the old value. A division must also find the divider free and
+// its divisor written. Positions of the step fields and the source codes are
+// those of the RTL.
+struct Hazard {
+    long reads = 0;
+    long conflicts = 0;
+    std::string first;
+    long programs[8] = {};      // steps issued, by number of open signs
+
+    long divisions = 0;
+
+    void sample(const Vmdt_engine___024root& root, long cycle) {
+        struct Pending { bool live; int put, address, j; bool set_h; };
+        const Pending pending[3] = {
+            {bool(root.mdt_engine__DOT__c1_live), root.mdt_engine__DOT__c1_put, root.mdt_engine__DOT__c1_address,
+             root.mdt_engine__DOT__c1_j, bool(root.mdt_engine__DOT__c1_set_h)},
+            {bool(root.mdt_engine__DOT__c2_live), root.mdt_engine__DOT__c2_put, root.mdt_engine__DOT__c2_address,
+             root.mdt_engine__DOT__c2_j, bool(root.mdt_engine__DOT__c2_set_h)},
+            {bool(root.mdt_engine__DOT__c3_live), root.mdt_engine__DOT__c3_put, root.mdt_engine__DOT__c3_address,
+             root.mdt_engine__DOT__c3_j, bool(root.mdt_engine__DOT__c3_set_h)}};
+        auto note = [&](const std::string& what) {
+            if (conflicts++ == 0)
+                first = "cycle " + std::to_string(cycle) + ", pc " + std::to_string(root.mdt_engine__DOT__pc) +
+                        ", " + what;
+        };
+
+        // A division reads its divisor register (Caa, register file word 0,
+        // or n Caa, word 4) when it starts, and the divider must be idle or
+        // in its last cycle (phase 0 or 3).
+        if (root.mdt_engine__DOT__div_start) {
+            ++divisions;
+            int divisor = root.mdt_engine__DOT__c3_kind == 0 ? 0 : 4;
+            int phase = root.mdt_engine__DOT__divider__DOT__phase;
+            if (phase != 0 && phase != 3)
+                note("division started while the divider is busy");
+            for (const Pending& write : pending)
+                if (write.live && write.put == 1 && write.address == divisor)
+                    note("divisor " + std::to_string(divisor) + " read before its write");
+        }
+
+        if (!root.mdt_engine__DOT__mac_issue)
+            return;
+        ++programs[root.mdt_engine__DOT__opens & 7];
+        uint64_t step = root.mdt_engine__DOT__step;
+        int a = int(step & 15), b = int((step >> 4) & 15);
+        int ra = int((step >> 8) & 15), rb = int((step >> 12) & 15);
+        int j = root.mdt_engine__DOT__j;
+        // 0..15 register file, 16..31 table X/Y, 32..34 the sum registers Sx,
+        // Sax and Sxx, 64 the shift
+        std::vector<int> wanted;
+        if (a >= 12 && a <= 14)
+            wanted.push_back(ra);
+        if ((b >= 10 && b <= 12) || b == 14)
+            wanted.push_back(rb);
+        if (a == 15 || b == 4 || (a == 8 && b == 6))
+            wanted.push_back(32);
+        if (a == 9 || a == 10)
+            wanted.push_back(33);
+        if (a == 11)
+            wanted.push_back(34);
+        if (b == 7 || b == 8)
+            wanted.push_back(16 + (b == 8 ? 8 : 0) + j);
+        if (a == 5 || a == 6)
+            wanted.push_back(64);
+        for (int location : wanted) {
+            ++reads;
+            for (const Pending& write : pending) {
+                if (!write.live)
+                    continue;
+                bool hit = (location < 16 && write.put == 1 && write.address == location)
+                        || (location >= 16 && location < 32 && (write.put == 2 || write.put == 3 || write.put == 5)
+                            && 16 + (write.put == 3 ? 8 : 0) + write.j == location)
+                        || (location >= 32 && location < 35 && write.put == 6 && 32 + write.address == location)
+                        || (location == 64 && write.set_h);
+                if (hit)
+                    note("location " + std::to_string(location));
+            }
+        }
+    }
+};
+
 struct TableOp {
     bool write = false;
     int sel = 0;
@@ -170,6 +254,7 @@ public:
     bool road_port = false;
     long cycle = 0;
     Reach reach;
+    Hazard hazard;
     std::vector<std::pair<long, int>> states;  // cycle and new engine state, while traced
     bool trace_states = false;
     long readback_errors = 0;
@@ -178,8 +263,28 @@ public:
 
     std::deque<TableOp> ops;
 
+    // The result fields keep their values from res_valid until the next
+    // rgn_open or rst_proc, so the trigger unit can read them later
+    long selection_run = 0;
+    long selection_regions = 0;
+    long selection_waits = 0;
+    long selection_longest = 0;
+
+    bool holding = false;
+    uint64_t held = 0;
+    long hold_cycles = 0;
+    long hold_errors = 0;
+    std::string first_hold_error;
+
+    uint64_t result_fields() const {
+        return uint64_t(top.res_intercept) | uint64_t(top.res_slope) << 16 | uint64_t(top.res_chi2) << 28 |
+               uint64_t(top.res_hits) << 36 | uint64_t(top.res_quality) << 41;
+    }
+
     // One clk_proc period. clk_sys edges in between serve the table queue.
     void proc_cycle() {
+        if (top.rgn_open || top.rst_proc)
+            holding = false;
         for (;;) {
             uint64_t next = std::min(proc_edge, sys_edge);
             if (sys_edge == next) {
@@ -195,8 +300,31 @@ public:
                 top.eval();
                 if (top.clk_proc) {
                     ++cycle;
+                    if (holding) {
+                        ++hold_cycles;
+                        if (result_fields() != held && hold_errors++ == 0) {
+                            std::ostringstream text;
+                            text << "cycle " << cycle << ": fields 0x" << std::hex << result_fields()
+                                 << " after 0x" << held;
+                            first_hold_error = text.str();
+                        }
+                    }
+                    if (top.res_valid) {
+                        holding = true;
+                        held = result_fields();
+                    }
                     reach.sample(*top.rootp);
+                    hazard.sample(*top.rootp, cycle);
                     int state = top.rootp->mdt_engine__DOT__state;
+                    // cycles in the first selection state, which waits for the window flags
+                    if (state == 3) {
+                        if (selection_run++ == 0)
+                            ++selection_regions;
+                    } else if (selection_run > 0) {
+                        selection_longest = std::max(selection_longest, selection_run);
+                        selection_waits += selection_run > 1;
+                        selection_run = 0;
+                    }
                     if (trace_states && (states.empty() || states.back().second != state))
                         states.push_back({cycle, state});
                     return;
@@ -776,6 +904,79 @@ Region lever_region(Random& random, int kind, int index) {
     return region;
 }
 
+// A lever region with a chosen number of kept hits and open signs, hits
+// on every second cycle, for the latency table
+Region latency_region(Random& random, int kept, int opens) {
+    const int kind = kLeverBoth;
+    auto uniform_int = [&](int lo, int hi) { return lo + int(random.next() % uint64_t(hi - lo + 1)); };
+    auto random_sign = [&]() { return random.next() % 2 ? 1 : -1; };
+
+    Region region;
+    region.name = "latency_" + std::to_string(kept) + "_kept_" + std::to_string(opens) + "_open";
+    region.table_set = kMadeUpSet;
+    region.slope = int16_t(kind == kFlat ? 0 : uniform_int(-8000, 8000));
+    region.yref = uniform_int(-100000, 100000);
+    region.ending = uniform_int(0, 2);
+    RegionSetup setup = region_setup(region.slope);
+
+    std::vector<MatchedHit> hits;
+    int flat_z = uniform_int(-15000, 15000);
+    int end = random_sign();
+    for (int i = 0; i < kept; ++i) {
+        bool open = i < opens;
+
+        int z = kind == kLeverBoth ? uniform_int(-300, 300) : uniform_int(-1500, 1500);
+        if (kind == kFlat)
+            z = flat_z;
+        else if (kind == kWideCorrelated)
+            z = random_sign() * uniform_int(14000, 16000);
+        else if (open && kind == kLeverOneEnd)
+            z = end * uniform_int(10500, 11500);
+        else if (open)
+            z = (i % 2 ? 1 : -1) * uniform_int(12800, 13300);
+        int side = z >= 0 ? 1 : -1;
+
+        // x correlated with z in the wide kind, spread at random otherwise
+        int rs_target, offset;
+        if (open) {
+            rs_target = kind == kWideCorrelated ? uniform_int(2, 30) : uniform_int(kind == kLeverBoth ? 56 : 40, 62);
+            int room = 62 - rs_target;
+            offset = 66 + (kind == kWideCorrelated ? side * (room - uniform_int(0, 3)) : uniform_int(-room, room));
+        } else {
+            rs_target = uniform_int(150, 1000);
+            offset = kind == kWideCorrelated ? 66 + side * uniform_int(50, 62) : uniform_int(4, 129);
+        }
+        int r = int((int64_t(rs_target) << 15) / setup.S);
+        int rs = int((int64_t(r) * setup.S + (1 << 14)) >> 15);
+        int sign = open ? 0 : random_sign();
+        int base = region.yref + offset - sign * rs;
+        int mz = int(shift_floor(int64_t(region.slope) * z + (1 << 13), 14));
+
+        TubeEntry entry;
+        entry.y = base + mz;
+        entry.z = z;
+        entry.t0 = uint16_t(uniform_int(0, 1000));
+        hits.push_back({0, uint32_t(entry.t0 + r)});
+        region.tubes.push_back({0, entry});
+    }
+
+    // distinct tubes, so tube order and z are unrelated
+    std::vector<int> tubes(kTubes);
+    for (int t = 0; t < kTubes; ++t)
+        tubes[size_t(t)] = t;
+    for (int i = 0; i < kept; ++i) {
+        std::swap(tubes[size_t(i)], tubes[size_t(i + int(random.next() % uint64_t(kTubes - i)))]);
+        hits[size_t(i)].tube = uint16_t(tubes[size_t(i)]);
+        region.tubes[size_t(i)].first = tubes[size_t(i)];
+    }
+    for (int i = kept; i > 1; --i)
+        std::swap(hits[size_t(i - 1)], hits[size_t(random.next() % uint64_t(i))]);
+    region.hits = hits;
+    for (int i = 0; i < kept; ++i)
+        region.gaps.push_back(i == 0 ? 0 : 1);
+    return region;
+}
+
 int column_yref(int column) {
     return lu((column - 35.5) * kTubePitchMm);
 }
@@ -906,6 +1107,33 @@ int main(int argc, char** argv) {
             ++lever_mismatch;
     }
     std::printf("lever regions: %d compared, %d mismatched\n", lever_regions, lever_mismatch);
+
+    // Latency by open signs and kept hits, hits every second cycle
+    {
+        Random random(seed * 7919);
+        for (int kept : {6, 16}) {
+            for (int opens : {0, 1, 3, 5, 6}) {
+                Region region = latency_region(random, kept, opens);
+                region.ending = 1;
+                EngineOutput model = expected(region, tables, model_road);
+                int open = int(std::count(model.open.begin(), model.open.end(), true));
+                bench->write_tubes(0, region.tubes);
+                bench->drain_ops();
+                bench->states.clear();
+                bench->trace_states = true;
+                Outcome got = run(*bench, region);
+                bench->trace_states = false;
+                score.compare(region, got, model.segment);
+                print_states(*bench, got);
+                long latency = got.valid ? cycles_between(got.last_hit_cycle, got.result_cycle) : -1;
+                std::printf("latency, %d kept, %d open: %ld cycles from last hit_valid to res_valid\n",
+                            int(model.segment.hits), open, latency);
+                score.check(open == opens && int(model.segment.hits) == kept && latency > 0,
+                            region.name + ": model keeps " + std::to_string(model.segment.hits) + " hits with " +
+                                std::to_string(open) + " open");
+            }
+        }
+    }
     bench->reach.print("lever regions");
     score.check(lever_off_target == 0, "lever regions: every one keeps 16 hits with six open, " +
                                            std::to_string(lever_off_target) + " do not" +
@@ -1386,6 +1614,30 @@ int main(int argc, char** argv) {
         other.table_set = kChamber1;
         score.compare(other, run(*bench, other), expected(other, tables, model_road).segment);
     }
+
+    std::printf("fit program: %ld operand reads and %ld division starts checked, %ld conflicts%s\n",
+                bench->hazard.reads, bench->hazard.divisions, bench->hazard.conflicts,
+                bench->hazard.first.empty() ? "" : (", first at " + bench->hazard.first).c_str());
+    score.check(bench->hazard.reads > 0 && bench->hazard.divisions > 0 && bench->hazard.conflicts == 0,
+                "no step of the fit program reads a value before it is written");
+    // The order of the steps depends only on the number of open signs, so
+    // the check is complete once every number from 0 to 6 has run
+    bool every_count = true;
+    std::printf("fit program steps by open signs:");
+    for (int opens = 0; opens <= 6; ++opens) {
+        std::printf(" %d:%ld", opens, bench->hazard.programs[opens]);
+        every_count = every_count && bench->hazard.programs[opens] > 0;
+    }
+    std::printf("\n");
+    score.check(every_count, "the fit program ran with every number of open signs from 0 to 6");
+
+    std::printf("window flags: %ld regions waited for them, %ld more than one cycle, longest %ld cycles\n",
+                bench->selection_regions, bench->selection_waits, bench->selection_longest);
+
+    std::printf("result hold: %ld cycles checked after res_valid, %ld changed%s\n", bench->hold_cycles,
+                bench->hold_errors, bench->first_hold_error.empty() ? "" : (", first at " + bench->first_hold_error).c_str());
+    score.check(bench->hold_cycles > 0 && bench->hold_errors == 0,
+                "the result fields hold from res_valid until the next rgn_open or rst_proc");
 
     std::printf("regions compared: %d, mismatched: %d\n", score.regions, score.region_mismatches);
     std::printf("%d passed, %d failed\n", score.passed, score.failed);
