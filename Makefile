@@ -104,7 +104,8 @@ arith-check:
 	grep -q "Equivalence successfully proven" build/arith/equiv.log
 	@echo "arith-check: map proven equal to the operators, planted wrong carry caught"
 
-# Place and route. router2 routes its partitions on several threads.
+# Place and route. router1: on 84% of the device router2's overuse grew
+# after its 19th pass while router1 routed the same placement.
 PNR_THREADS ?= 3
 
 pnr: $(PNR)/mdt_top.config
@@ -116,11 +117,14 @@ $(PNR)/mdt_top.config: $(PNR)/inputs.sha256 $(PACK)/pack.log
 	rm -f $(PNR)/hold.txt
 	HOLD_SPEED=8 HOLD_REPORT=$(PNR)/hold.txt HOLD_EXCEPTIONS=flow/hold_exceptions.txt \
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/mdt_top.json --lpf $(LPF) --placer static --seed $(SEED) \
-		--router router2 --threads $(PNR_THREADS) --report $(PNR)/report.json --placed-svg $(PNR)/placed.svg --textcfg $@.tmp \
+		--router router1 --threads $(PNR_THREADS) --report $(PNR)/report.json --placed-svg $(PNR)/placed.svg --textcfg $@.tmp --write $(PNR)/routed.json \
 		--post-route flow/hold.py -l $(PNR)/nextpnr.log > /dev/null 2>&1; echo $$? > $(PNR)/nextpnr.rc
 	python3 flow/placement_map.py $(PNR)/placed.svg $(PNR)/placed_map.svg
 	rsvg-convert $(PNR)/placed_map.svg -o $(PNR)/placed.png
 	test $$(stat -c %s $(PNR)/placed.png) -lt 300000
+	if test -f $(PNR)/routed.json; then \
+		python3 flow/placement_units.py $(PNR)/routed.json $(PNR)/units.svg $(PNR)/units.txt && \
+		rsvg-convert $(PNR)/units.svg -o $(PNR)/units.png && test $$(stat -c %s $(PNR)/units.png) -lt 300000; fi
 	python3 flow/timing.py $(PNR)/nextpnr.log $(PNR)/report.json | tee $(PNR)/timing.txt
 	test "$$(cat $(PNR)/nextpnr.rc)" = 0
 	grep -q '^hold: PASS' $(PNR)/hold.txt

@@ -110,6 +110,14 @@ gate-level smoke test synthesizes with the same map.
 Place and route
 ---------------
 
+``make pnr`` places with ``--placer static`` and routes with ``router1``.
+With five of the twelve engines in place (84% of the logic cells),
+router2's overuse fell for 19 passes and then grew, while router1 routed the
+same placement in 29 minutes with every clock met
+(runs/pnr-7741d70-five-engines). nextpnr also writes the routed netlist,
+from which ``flow/placement_units.py`` draws ``units.png``, each tile in the
+colour of the unit with most cells in it.
+
 ``flow/timing.py`` reads the last block of ``Max frequency`` lines in the
 nextpnr log (the post-route one) and the report JSON, and prints one row per
 clock with its target, its Fmax and the margin. It fails when a clock
