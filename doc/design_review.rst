@@ -115,7 +115,7 @@ matcher testbenches, which have run but are not yet committed.
    * - R-6
      - serious
      - One engine takes about 23,000 LUT4 equivalents and 82 to 101 processing cycles from its last hit to the result, so twelve do not fit the device and no segment is finished at its release time.
-     - A compact engine architecture over the same arithmetic.
+     - A compact engine architecture over the same arithmetic, then the third (43 / 53 cycles with no open sign, 7,680 logic cells) and the fourth (51 / 61 cycles, 4,872 logic cells, in rtl/ for its area, R-15). With the fourth, regions with an open sign finish after their release.
      - Engine unit testbench, synthesis report, top-level cases
      - open
    * - R-7
@@ -160,3 +160,15 @@ matcher testbenches, which have run but are not yet committed.
      - The interface now leaves the order free and the host treats the hits as a set. Recording in arrival order would need a sort per record, which no user of the spy asked for.
      - Top-level case eth_single_region checks every recorded hit against the hits sent in the region's tubes and window
      - closed
+   * - R-14
+     - moderate
+     - A chamber's table swap could be granted in the cycle before ``rgn_open``, so the bank flipped in the same edge as the engines took it with the region, and the region computed with the new bank against the rule that a region opened with a swap uses the bank active before it. The trigger unit testbench hit it with a swap requested three cycles after ``cfg_valid`` while a region waited for the configuration.
+     - The cycle that raises ``rgn_open`` counts as busy for the swap.
+     - Trigger unit testbench, swap checks in both delay runs
+     - closed
+   * - R-15
+     - serious
+     - Twelve engines of the third architecture with the other units packed into 116,825 logic cells (140% of the device) after the second area round. The packer also added two CCU2C to nearly every carry chain (11,246 logic cells at commit aa7a005).
+     - The project's carry map and carry-end step in the flow, and the fourth engine architecture (4,872 logic cells, 8 MULT18X18D, 8 DP16KD), which is slower: 51 / 61 cycles from the last hit with no open sign against 43 / 53, so every region with an open sign now finishes after its release (R-6).
+     - ``make pack`` (84,161 logic cells at commit 309922e, still 0.6% over), ``make arith-check``
+     - open

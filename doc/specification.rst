@@ -197,28 +197,30 @@ matcher's and engines' ports:
      - 34.6 to 36.6
    * - rgn_final, the late band is over
      - 38.1 to 39.6
-   * - Engine result, 43 cycles after the last hit with no open sign
-     - about 55 to 58
-   * - Result in the right lane clock
-     - about 1.3 later
+   * - Engine result, 51 cycles after the last hit with no open sign
+     - about 59 to 62
+   * - Result at the frame builder
+     - about 0.5 later
    * - Release, 13.5 UI before the bit leaves the pin
      - 62.9
 
-A result therefore has to leave its engine by about 60.2 crossings. All
-three chambers of single_region now make it; before the matcher's setup was
-shortened, hit_done came two crossings later and one chamber missed. The
-engine's own testbench measures 43 cycles (21.5 crossings) from the last hit
-to the result with no open sign and six kept hits, 49 + n cycles with one
-open sign and n kept hits, and 149 cycles (74.5 crossings) in the longest
-case of 16 kept hits and six open signs, so regions with several open signs
-still miss. With several regions open at once the matchers' history passes
-run one after another through the chamber's single merge, and in the case
-of four regions in one crossing a hit can still reach its engine up to 39.6
-crossings after its deadline. The plan assumed 3 crossings for the matcher,
-10 for the opening of a region and 16 for the fit, and neither the matcher
-nor the engine meets that yet. The fixed latency itself holds in every
-case, because the frame always leaves at its release, with quality 6 when
-the result is late.
+A result therefore has to leave its engine by about 62 crossings. The
+chain up to hit_done was measured with the third engine architecture, and
+the result path since the trigger reads the held engine outputs is about 1.5
+crossings shorter than when it was measured (one processing and three lane
+cycles). The engine in rtl/ now is the fourth architecture, which its own
+testbench measures at 51 cycles (25.5 crossings) from the last hit to the
+result with no open sign and six kept hits, 61 with sixteen, 71 and 82 with
+one open sign, and 209 cycles in the longest case of 16 kept hits and six
+open signs. In single_region two of the three chambers now make their
+release, and every region with an open sign misses. With several regions
+open at once the matchers' history passes run one after another through the
+chamber's single merge, and in the case of four regions in one crossing a
+hit can still reach its engine up to 39.6 crossings after its deadline. The
+plan assumed 3 crossings for the matcher, 10 for the opening of a region and
+16 for the fit, and neither the matcher nor the engine meets that yet. The
+fixed latency itself holds in every case, because the frame always leaves
+at its release, with quality 6 when the result is late.
 
 Resets and clock loss
 ---------------------
