@@ -81,33 +81,25 @@ module mdt_engine (
     // y is needed a stage later than t0 and z, so it is read a stage later
     mdt_engine_ram #(.WIDTH(18), .ADDR_BITS(10)) tube_y (
         .clk_read(clk_proc), .read_addr({bank, tube_1}), .read_data(y_read),
-        .clk_host(clk_sys), .host_we(tbl_we && tbl_sel == 2'd0),
+        .clk_host(clk_sys), .host_select(tbl_sel == 2'd0), .host_we(tbl_we && tbl_sel == 2'd0),
         .host_addr({tbl_bank, tbl_addr[8:0]}), .host_wdata(tbl_wdata[17:0]), .host_rdata(y_host));
 
     mdt_engine_ram #(.WIDTH(26), .ADDR_BITS(10)) tube_zt (
         .clk_read(clk_proc), .read_addr({bank, hit_tube}), .read_data(zt_read),
-        .clk_host(clk_sys), .host_we(tbl_we && tbl_sel == 2'd1),
+        .clk_host(clk_sys), .host_select(tbl_sel == 2'd1), .host_we(tbl_we && tbl_sel == 2'd1),
         .host_addr({tbl_bank, tbl_addr[8:0]}), .host_wdata({tbl_wdata[26:16], tbl_wdata[14:0]}),
         .host_rdata(zt_host));
 
     mdt_engine_ram #(.WIDTH(10), .ADDR_BITS(11)) radius (
         .clk_read(clk_proc), .read_addr(rt_addr), .read_data(rt_read),
-        .clk_host(clk_sys), .host_we(tbl_we && tbl_sel == 2'd2),
+        .clk_host(clk_sys), .host_select(tbl_sel == 2'd2), .host_we(tbl_we && tbl_sel == 2'd2),
         .host_addr({tbl_bank, tbl_addr}), .host_wdata(tbl_wdata[9:0]), .host_rdata(rt_host));
 
-    // Host readback
-    reg [1:0]  host_sel;
+    // Host readback, the unselected tables read as zero
     reg [31:0] host_rdata;
 
-    always @(posedge clk_sys) begin
-        host_sel <= tbl_sel;
-        case (host_sel)
-            2'd0:    host_rdata <= {14'd0, y_host};
-            2'd1:    host_rdata <= {5'd0, zt_host[25:15], 1'b0, zt_host[14:0]};
-            2'd2:    host_rdata <= {22'd0, rt_host};
-            default: host_rdata <= 32'd0;
-        endcase
-    end
+    always @(posedge clk_sys)
+        host_rdata <= {14'd0, y_host} | {5'd0, zt_host[25:15], 1'b0, zt_host[14:0]} | {22'd0, rt_host};
     assign tbl_rdata = host_rdata;
 
     // Calibration pipeline
@@ -115,12 +107,13 @@ module mdt_engine (
     reg        [6:0]  stage_valid;
     reg        [8:0]  tube_2;
     reg        [10:0] d_1, d_2;
-    reg signed [17:0] y_3;
+    reg signed [18:0] y_3;                   // y - yref
     reg signed [14:0] z_2;
     reg        [10:0] t0_2;
-    reg signed [18:0] base_4;
-    reg signed [22:0] fine_4;
-    reg signed [25:0] fine_5;
+    reg signed [19:0] base_4;                // base - yref
+    // Only bits 17:5 of u reach the bin, so e4 and u are formed modulo 2^18
+    reg        [17:0] fine_4;                // e4 + 43200
+    reg        [17:0] fine_5;                // 3 e4 + 129600
     reg        [9:0]  r_4;
     reg               road_5, road_6, road_7;
     // Products stay full width, their low bits only reach the rounding
@@ -144,23 +137,29 @@ module mdt_engine (
     // Rounded shifts, (p + 2^(s-1)) >> s taken as ((p >> (s-1)) + 1) >> 1
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [18:0] mz_round = {mz_product[30], mz_product[30:13]} + 19'sd1;
-    wire signed [20:0] mz4_round = {mz_product[30], mz_product[30:11]} + 21'sd1;
+    // The rounding constant also takes 2 x 43200 off, which moves the
+    // constant of u into e4, so the spare multiplier triples e4 alone
+    wire signed [20:0] mz4_round = {mz_product[30], mz_product[30:11]} - 21'sd86399;
     wire        [13:0] rs_round = {1'b0, rs_product[26:14]} + 14'd1;
     wire        [15:0] rs4_round = {1'b0, rs_product[26:12]} + 16'd1;
     wire signed [13:0] ru_round = {ru_product[26], ru_product[26:14]} + 14'sd1;
     /* verilator lint_on UNUSEDSIGNAL */
     wire signed [18:0] mz = {mz_round[18], mz_round[18:1]};
-    wire signed [22:0] mz4 = {{3{mz4_round[20]}}, mz4_round[20:1]};
+    wire        [17:0] mz4 = mz4_round[18:1];
     wire        [15:0] rs4_triple = {1'b0, rs4_round[14:1]} + {rs4_round[14:1], 1'b0};
     // |base - yref| <= R taken as 0 <= base - yref + R <= 2 R
-    wire signed [20:0] road_offset = {{2{base_4[18]}}, base_4} - {{3{yref[17]}}, yref} + {8'd0, road};
+    wire signed [20:0] road_offset = {base_4[19], base_4} + {8'd0, road};
 
     // u = 3 e4 + 129600 +- 3 rs4, then u >> 5 for the bin multiplier
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [25:0] tripled_plus = fine_5 + $signed({10'd0, rs4_triple});
-    wire signed [25:0] tripled_minus = fine_5 - $signed({10'd0, rs4_triple});
+    wire        [17:0] tripled_plus = fine_5 + {2'd0, rs4_triple};
+    wire        [17:0] tripled_minus = fine_5 - {2'd0, rs4_triple};
     wire        [8:0]  bin_high_plus = bin_product_plus[26:18];
     wire        [8:0]  bin_high_minus = bin_product_minus[26:18];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [19:0] triple_product = fine_4 * 2'd3;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk_proc) begin
@@ -177,14 +176,14 @@ module mdt_engine (
         z_2 <= zt_read[14:0];
         t0_2 <= zt_read[25:15];
 
-        y_3 <= y_read;
+        y_3 <= $signed({y_read[17], y_read}) - $signed({yref[17], yref});
         mz_product <= slope_m * z_2;
 
         r_4 <= rt_read;
-        base_4 <= y_3 - mz;
-        fine_4 <= ({{3{y_3[17]}}, y_3, 2'b00} - mz4) - {{3{yref[17]}}, yref, 2'b00};
+        base_4 <= {y_3[18], y_3} - {mz[18], mz};
+        fine_4 <= {y_3[15:0], 2'b00} - mz4;
 
-        fine_5 <= {{3{fine_4[22]}}, fine_4} + {{2{fine_4[22]}}, fine_4, 1'b0} + 26'sd129600;
+        fine_5 <= triple_product[17:0];
         road_5 <= !road_offset[20] && road_offset[19:0] <= {6'd0, road, 1'b0};
         rs_product <= r_4 * slope_s;
         ru_product <= $signed({1'b0, r_4}) * slope_u;
@@ -203,42 +202,46 @@ module mdt_engine (
     end
 
     // Hit store
-    reg        [4:0]  stored;
     reg        [5:0]  matched;
     reg        [15:0] slot_valid;
     reg        [8:0]  slot_tube [0:15];
     reg        [10:0] slot_d [0:15];      // read one slot at a time by the tube rule
     reg        [15:0] same_row [0:15];    // bit j: earlier hit j is on the same tube
     reg        [15:0] has_earlier;        // the row is not empty
-    reg        [51:0] hit_mem [0:15];     // tube, base and rs low bits, ru, z
+    reg        [15:0] hit_mem [0:15];     // tube, base bits 6:0
+    (* ram_style = "block", no_rw_check *)
+    reg        [35:0] hit_block [0:15];   // base bit 7, rs low bits, ru, z
 
     // Tube, d and z wait for the store in a ring in block RAM, written at
     // stage 2 and read two cycles before the store. The word passes a
     // register after the RAM, and the tube comparators take the tube from
     // the RAM into a register of their own, because the RAM's
     // clock-to-output delay in front of them failed timing. Base waits in
-    // distributed RAM from stage 4.
+    // three registers from stage 4.
     reg  [3:0]  ring_in;
-    (* ram_style = "block" *)
+    (* ram_style = "block", no_rw_check *)
     reg  [34:0] ring [0:15];
     reg  [34:0] ring_read, ring_out;
-    reg  [7:0]  base_ring [0:15];
+    reg  [7:0]  base_5, base_6, base_7;
     wire [8:0]  tube_7 = ring_out[34:26];
     wire [10:0] d_7 = ring_out[25:15];
     wire signed [14:0] z_7 = ring_out[14:0];
-    wire [7:0]  base_7 = base_ring[ring_in - 4'd3];
 
     always @(posedge clk_proc) begin
         ring_in <= rst_proc ? 4'd0 : ring_in + 1'b1;
         ring[ring_in] <= {tube_2, d_2, z_2};
         ring_read <= ring[ring_in - 4'd3];
         ring_out <= ring_read;
-        base_ring[ring_in] <= base_4[7:0];
+        base_5 <= base_4[7:0];
+        base_6 <= base_5;
+        base_7 <= base_6;
     end
 
     wire in_road = stage_valid[6] && road_7;
-    wire store = in_road && !stored[4];
-    wire [3:0] new_slot = stored[3:0];
+    // The first 16 hits in the road are stored, so the count of hits in the
+    // road is also the next slot
+    wire store = in_road && matched[5:4] == 2'd0;
+    wire [3:0] new_slot = matched[3:0];
 
     reg [15:0] same_tube;
 
@@ -246,15 +249,12 @@ module mdt_engine (
     always @(posedge clk_proc) begin
         if (clear) begin
             slot_valid <= 16'd0;
-            stored <= 5'd0;
             matched <= 6'd0;
         end else begin
             if (in_road && matched != 6'd63)
                 matched <= matched + 1'b1;
-            if (store) begin
-                slot_valid[new_slot] <= 1'b1;
-                stored <= stored + 1'b1;
-            end
+            if (store)
+                slot_valid <= {slot_valid[14:0], 1'b1};
         end
 
         if (store)
@@ -297,7 +297,11 @@ module mdt_engine (
 
     always @(posedge clk_proc)
         if (store)
-            hit_mem[new_slot] <= {tube_7, base_7, rs_7, ru_7, z_7};
+            hit_mem[new_slot] <= {tube_7, base_7[6:0]};
+
+    always @(posedge clk_proc)
+        if (store)
+            hit_block[new_slot] <= {base_7[7], rs_7, ru_7, z_7};
 
     function [4:0] popcount16;
         input [15:0] bits;
@@ -329,11 +333,15 @@ module mdt_engine (
         .test_busy(window_busy),
         .window_plus(window_plus), .window_minus(window_minus));
 
-    reg        [15:0] in_plus, keep, open_sign;
+    reg        [15:0] in_plus, open_sign;
     // P + 1 of the running best. Lane 0 takes it from the wait state on, so
     // C is ready two cycles after the peak is final.
-    wire signed [9:0] peak_next = $signed({1'b0, peak_bin}) - 10'sd162 + {9'd0, !peak_lower};
-    reg        [7:0]  window_ref;              // C, low bits
+    // one adder, the lower-bin flag entering as its carry
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire       [10:0] peak_sum = {1'b0, peak_bin, 1'b1} + {10'h35e, !peak_lower};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [9:0] peak_next = peak_sum[10:1];
+    reg        [7:0]  window_ref;              // C - yref, low bits
     reg               c_take;
     reg signed [16:0] window_offset;           // C - yref
 
@@ -368,6 +376,7 @@ module mdt_engine (
     reg signed [7:0]  open_p [0:7];
     reg        [6:0]  open_q [0:7];
     reg signed [10:0] init_a;                  // sum of q, every open sign +1
+    reg               first_q_zero;            // q of the open hit of rank 0
 
     integer f;
     always @(*) begin
@@ -376,7 +385,14 @@ module mdt_engine (
             if (sum_left[f])
                 sum_index = f[3:0];
     end
-    wire [51:0] hit_word = hit_mem[sum_index];
+    wire [15:0] hit_word = hit_mem[sum_index];
+
+    // rs, ru and z of the sum pass come straight from block RAM, whose
+    // output register stands in for the first stage of the pass. The top
+    // bit of base fills the RAM's last bit, which keeps the distributed
+    // RAM at four of its 4-bit columns.
+    always @(posedge clk_proc)
+        {r1_base[7], r1_rs, r1_ru, r1_z} <= hit_block[sum_index];
 
     wire [15:0] window = window_plus | window_minus;
 
@@ -428,7 +444,8 @@ module mdt_engine (
     wire        [7:0]  x_fixed = r2_up ? x_open + r2_rs : x_open - r2_rs;
     wire signed [7:0]  new_x = r2_enum ? x_open : x_fixed;
 
-    wire [4:0] kept_count = popcount16(keep);
+    // sum_left holds the kept hits until the sum pass starts
+    wire [4:0] kept_count = popcount16(sum_left);
     wire sum_end = state == SUM && sum_left == 16'd0 && !r1_live && !r2_live && !r3_live;
 
     // Walk state
@@ -443,18 +460,17 @@ module mdt_engine (
     reg        [4:1]  e_live;
     reg        [2:0]  lin_flip [1:3];
     reg        [3:1]  lin_down, lin_step;
-    reg        [1:0]  e_bh1;
+    reg signed [2:0]  e_bh1;
     reg        [16:0] e_bl1;
-    reg        [19:0] e_bhigh2;
+    reg signed [20:0] e_bhigh2;
     reg signed [41:0] e_b3;
     reg signed [41:0] e_t4;
     reg        [5:0]  score_step;
     reg               best_any;
     reg signed [41:0] best_score;
-    // |B| stays below 2^19, so the top bits of its magnitude are never set
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [20:0] b_magnitude;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // |B| stays below 2^19, so B is squared as B[19:17] 2^17 + B[16:0]
+    // with a signed high part, and bits 20 and 19 are never needed
+    wire        [16:0] b_low = e0_b[16:0];
 
     // Score shift, Caa_h and C-hat
     reg         [2:0]  shift;
@@ -472,13 +488,6 @@ module mdt_engine (
     reg signed [17:0] next_a [0:2];
     reg signed [17:0] next_b [0:2];
     reg signed [35:0] product [0:2];
-
-    always @(posedge clk_proc)
-        for (i = 0; i < 3; i = i + 1) begin
-            lane_a[i] <= next_a[i];
-            lane_b[i] <= next_b[i];
-            product[i] <= lane_a[i] * lane_b[i];
-        end
 
     // Program of the fit on lane 0
     localparam [3:0] A_ZERO = 4'd0, A_ONE = 4'd1, A_N = 4'd2, A_SA = 4'd3, A_Q = 4'd4, A_POW = 4'd5,
@@ -657,7 +666,7 @@ module mdt_engine (
     reg               c1_acc_b, c2_acc_b, c3_acc_b, c1_acc_l, c2_acc_l, c3_acc_l;
     reg               c1_divide, c2_divide, c3_divide;
     reg               c1_choice, c2_choice, c3_choice;
-    reg               c1_load, c2_load, c1_low, c2_low;
+    reg               c1_low, c2_low;
     reg        [1:0]  c1_kind, c2_kind, c3_kind;
 
     reg        [1:0]  div_kind;                // 0 slope, 1 intercept, 2 chi2
@@ -677,8 +686,7 @@ module mdt_engine (
     // wide operand beside the step that takes the low part (Saa or Sax times
     // n, or a register file word on port b times operand a), or -Sa or -Sx
     // beside n a' or n p.
-    wire [51:0] acc_start = !c2_load ? 52'd0 : c2_low ? {{16{product[1][35]}}, product[1]}
-                          : {product[1][35], product[1], 15'd0};
+    wire [51:0] acc_start = c2_low ? {{16{product[1][35]}}, product[1]} : {product[1][35], product[1], 15'd0};
     wire [51:0] acc_base = c2_clr ? acc_start : c2_up ? acc << 15 : acc;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [52:0] acc_sum = {acc_base, 1'b1} + {addend ^ {52{c2_neg}}, c2_neg};
@@ -691,17 +699,20 @@ module mdt_engine (
     wire        acc_fits = &acc[51:31] || ~|acc[51:31];
     wire [17:0] acc_scaled = acc_fits ? acc[31:14] : {acc[51], {17{!acc[51]}}};
     // Caa is written as 1 when it is 0, which the solution needs, and Caa_h
-    // as 0 in that case, which the coefficients need.
+    // as 0 in that case, which the coefficients need. Caa_h comes out as 0
+    // because its power of two is 0 then.
     wire        caa_flat = c3_set_h && acc[28:0] == 29'd0;
-    wire        caah_zero = caa_zero && c3_put == W_RF && c3_address == R_CAAH;
-    wire [32:0] put_data = caah_zero ? 33'd0 : c3_sat ? {{15{acc_scaled[17]}}, acc_scaled}
-                         : {acc[32:1], acc[0] || caa_flat};
+    wire [32:0] put_data = c3_sat ? {{15{acc_scaled[17]}}, acc_scaled} : {acc[32:1], acc[0] || caa_flat};
 
     // Register file, one copy per read port, and the tables of the open hits
     reg [32:0] regs_a [0:15];
     reg [32:0] regs_b [0:15];
     reg [17:0] xy [0:15];                      // X: a-tilde, a-hat, psi; Y: p-tilde, pi
+    // L is written in the program and read only in the walk, so block RAM
+    // takes it without a collision
+    (* ram_style = "block", no_rw_check *)
     reg [35:0] lhat [0:7];
+    reg [35:0] read_lhat;
     reg [32:0] caa_hold, ncaa_hold;           // divisors, kept in registers while divided
 
     always @(posedge clk_proc)
@@ -732,14 +743,16 @@ module mdt_engine (
     wire [32:0] read_a = regs_a[step_ra];
     wire [32:0] read_b = regs_b[step_rb];
     wire [17:0] read_xy = xy[{!walking && step_b == B_Y, open_index}];
-    wire [35:0] read_lhat = lhat[lin_flip[3]];
+    always @(posedge clk_proc)
+        read_lhat <= lhat[lin_flip[2]];
     wire signed [11:0] read_lever = open_a[open_index];
     wire signed [7:0]  read_p = open_p[open_index];
     wire        [6:0]  read_q = open_q[open_index];
 
     // Shift of the score and its powers of two
     wire        [17:0] pow = 18'd16384 >> shift;
-    wire        [17:0] pow2 = 18'd16384 >> {shift, 1'b0};
+    // pow2 is read only by the steps that form Caa_h
+    wire        [17:0] pow2 = caa_zero ? 18'd0 : 18'd16384 >> {shift, 1'b0};
     wire        [28:0] caa_new = acc[28:0];
     wire        [2:0]  new_shift = caa_new[28] ? 3'd7 : |caa_new[27:26] ? 3'd6 : |caa_new[25:24] ? 3'd5
                                  : |caa_new[23:22] ? 3'd4 : |caa_new[21:20] ? 3'd3 : |caa_new[19:18] ? 3'd2
@@ -804,7 +817,6 @@ module mdt_engine (
         c1_acc_b <= step_put == W_XB && hit_real;
         c1_acc_l <= step_put == W_L && hit_real;
         c1_choice <= pc == CHOICE_PC;
-        c1_load <= step_b == B_NL || (step[16] && step_b == B_LO) || step_a == A_NM;
         c1_low <= step_a == A_NM;
 
         c2_live <= c1_live;
@@ -821,7 +833,6 @@ module mdt_engine (
         c2_acc_b <= c1_acc_b;
         c2_acc_l <= c1_acc_l;
         c2_choice <= c1_live && c1_choice;
-        c2_load <= c1_load;
         c2_low <= c1_low;
 
         c3_live <= c2_live;
@@ -829,7 +840,7 @@ module mdt_engine (
         c3_acc_l <= c2_live && c2_acc_l;
         c3_choice <= c2_live && c2_choice;
         if (c3_choice)
-            single_flip <= !acc[40] && acc[39:0] != 40'd0 && open_q[0] != 7'd0;
+            single_flip <= !acc[40] && acc[39:0] != 40'd0 && !first_q_zero;
         c3_put <= c2_put;
         c3_address <= c2_address;
         c3_j <= c2_j;
@@ -862,6 +873,26 @@ module mdt_engine (
         end
     end
 
+    // Lane registers. A program step that starts no sum from lane 1 zeroes
+    // its operand there, so the accumulator takes lane 1's product without
+    // a gate. The constant operands -1 and 8533 are the reset values of
+    // their registers, which keeps them out of the multiplexers.
+    wire lane1_load = step_b == B_NL || (step[16] && step_b == B_LO) || step_a == A_NM;
+
+    always @(posedge clk_proc) begin
+        for (i = 0; i < 3; i = i + 1) begin
+            lane_a[i] <= next_a[i];
+            lane_b[i] <= next_b[i];
+            product[i] <= lane_a[i] * lane_b[i];
+        end
+        if (state == PROG && !lane1_load)
+            lane_b[1] <= 18'sd0;
+        if (state == PROG && step_a == A_NM)
+            lane_a[1] <= -18'sd1;
+        if (state == WAIT || state == WIN1 || state == RESOLVE)
+            lane_b[0] <= 18'sd8533;
+    end
+
     // Divider, slope, b' and chi2 in turn. A division starts when its step
     // has added its product, with the dividend in the accumulator and the
     // divisor in its own register. The program leaves room for each
@@ -884,46 +915,52 @@ module mdt_engine (
             den_slope <= c2_kind == 2'd0;
 
     mdt_engine_div divider (
-        .clk(clk_proc), .clear(clear), .start(div_start), .kind(c3_kind),
+        .clk(clk_proc), .clear(clear), .zero(state == WIN3 || (final_seen && flag_unsync)),
+        .start(div_start), .kind(c3_kind),
         .num(acc), .den(div_den), .last(div_last), .done(div_done), .quotient(div_value));
 
     wire walk_end = state == WALK && !walk_init && !e0_live && e_live == 4'd0;
 
+    // The restart is applied after the step table, so that it becomes the
+    // synchronous reset of the step register
+    wire       restart = sum_end || clear;
+    reg  [5:0] pc_run;
     always @(*) begin
-        pc_next = pc;
+        pc_run = pc;
         j_next = j;
-        if (sum_end || clear) begin
-            pc_next = 6'd0;
+        if (restart) begin
             j_next = 3'd0;
         end else if (walk_end) begin
-            pc_next = SOLVE_PC;
+            pc_run = SOLVE_PC;
             j_next = 3'd0;
         end else if (issue) begin
             if ((step_coef || step_solve) && step[31]) begin
                 if (step_coef ? !coef_last : !solve_last) begin
                     j_next = j + 1'b1;
-                    pc_next = pc - {4'd0, step_back};
+                    pc_run = pc - {4'd0, step_back};
                 end else begin
                     j_next = 3'd0;
-                    pc_next = pc == SOLVE_END ? CAX_PC : pc + 1'b1;
+                    pc_run = pc == SOLVE_END ? CAX_PC : pc + 1'b1;
                 end
             end else if (step_kind == K_DIV && step_divide == 2'd0 && cax_final)
-                pc_next = solving ? SOLVED_PC : TAIL_PC;
+                pc_run = solving ? SOLVED_PC : TAIL_PC;
             else if (pc == SOLVED_END)
-                pc_next = NUMERATOR_PC;
+                pc_run = NUMERATOR_PC;
             else if (step_kind == K_DIV && step_divide == 2'd0 && opens == 3'd1)
-                pc_next = SINGLE_PC;
+                pc_run = SINGLE_PC;
             else if (pc == SINGLE_END)
-                pc_next = SOLVE_PC;
+                pc_run = SOLVE_PC;
             else
-                pc_next = pc + 1'b1;
+                pc_run = pc + 1'b1;
         end
     end
+    always @(*)
+        pc_next = restart ? 6'd0 : pc_run;
 
     always @(posedge clk_proc)
         if (sum_end || clear)
             solving <= 1'b0;
-        else if (pc_next == SOLVE_PC && pc != SOLVE_PC)
+        else if (pc_run == SOLVE_PC && pc != SOLVE_PC)
             solving <= 1'b1;
 
     // The program is kept in logic. As a block RAM it would need initial
@@ -941,7 +978,7 @@ module mdt_engine (
         j <= j_next;
         coef_last <= {1'b0, j_next} + 4'd1 >= {1'b0, coef_count};
         solve_last <= {1'b0, j_next} + 4'd1 >= {1'b0, opens};
-        step <= steps[pc_next];
+        step <= restart ? fit_step(6'd0) : steps[pc_run];
     end
 
     // Operands by phase. A product is only used in the phase that issued it,
@@ -952,7 +989,7 @@ module mdt_engine (
         case (state)
             WAIT, WIN1, RESOLVE: begin
                 next_a[0] = {{8{peak_next[9]}}, peak_next};
-                next_b[0] = 18'sd8533;
+                next_b[0] = operand_b;             // 8533, by the lane register's reset
             end
             SUM: begin
                 next_a[0] = {{6{new_lever[11]}}, new_lever};
@@ -974,17 +1011,17 @@ module mdt_engine (
             next_a[2] = {{10{new_x[7]}}, new_x};
             next_b[2] = {{10{new_x[7]}}, new_x};
         end else if (state == PROG) begin
-            next_a[1] = step_a == A_NM ? -18'sd1 : step_b == B_NL ? {13'd0, n} : operand_a;
+            next_a[1] = step_b == B_NL ? {13'd0, n} : operand_a;    // -1 for A_NM by the set
             next_b[1] = step_a == A_NM ? (step_b == B_P ? {{6{sum_x[11]}}, sum_x} : {{2{sum_a[15]}}, sum_a})
                       : step_b != B_NL ? read_b[32:15]
                       : step_a == A_SAX_LO ? {{11{sum_ax[21]}}, sum_ax[21:15]} : {8'd0, sum_aa[24:15]};
-            next_a[2] = {1'b0, b_magnitude[16:0]};
-            next_b[2] = {1'b0, b_magnitude[16:0]};
+            next_a[2] = {1'b0, b_low};
+            next_b[2] = {1'b0, b_low};
         end else begin
             next_a[1] = {2'd0, caa_h};
             next_b[1] = {2'd0, product[0][17:2]};
-            next_a[2] = {1'b0, b_magnitude[16:0]};
-            next_b[2] = {1'b0, b_magnitude[16:0]};
+            next_a[2] = {1'b0, b_low};
+            next_b[2] = {1'b0, b_low};
         end
     end
 
@@ -1018,7 +1055,6 @@ module mdt_engine (
             WAIT, WIN1:
                 if (state == WIN1 || peak_final) begin
                     in_plus <= window_plus;
-                    keep <= window;
                     open_sign <= window_plus & window_minus;
                     sum_left <= window;
                     resolve_left <= window & has_earlier;
@@ -1041,7 +1077,6 @@ module mdt_engine (
                     resolve_index <= highest(resolve_left);
                 end else begin
                     if (group_done) begin
-                        keep <= keep & ~group_losers;
                         open_sign <= open_sign & ~group_losers;
                         sum_left <= sum_left & ~group_losers;
                     end
@@ -1080,16 +1115,7 @@ module mdt_engine (
             // reads.
             WIN3: begin
                 n <= kept_count;
-                result_intercept <= 16'sd0;
-                result_slope <= 12'sd0;
                 sum_left <= sum_left & ~(16'd1 << sum_index);
-                sum_a <= 16'sd0;
-                sum_x <= 12'sd0;
-                sum_aa <= 25'sd0;
-                sum_ax <= 22'sd0;
-                sum_xx <= 18'sd0;
-                opens <= 3'd0;
-                init_a <= 11'sd0;
                 if (matched[5] || (matched[4] && |matched[3:0])) begin
                     result_quality <= 3'd4;
                     result_hits <= matched[5] ? 5'd31 : matched[4:0];
@@ -1136,7 +1162,7 @@ module mdt_engine (
         // stage later.
         c_take <= state == WIN3;
         if (c_take) begin
-            window_ref <= yref[7:0] + product[0][14:7];
+            window_ref <= product[0][14:7];
             window_offset <= product[0][23:7];
         end
 
@@ -1167,11 +1193,8 @@ module mdt_engine (
         r1_live <= (state == WIN3 || state == SUM) && sum_left != 16'd0;
         r1_open <= open_sign[sum_index];
         r1_plus <= in_plus[sum_index];
-        tube_target <= state == WIN3 || state == SUM ? hit_word[51:43] : ring_read[34:26];
-        r1_base <= hit_word[42:35];
-        r1_rs <= hit_word[34:27];
-        r1_ru <= hit_word[26:15];
-        r1_z <= hit_word[14:0];
+        tube_target <= state == WIN3 || state == SUM ? hit_word[15:7] : ring_read[34:26];
+        r1_base[6:0] <= hit_word[6:0];
 
         r2_live <= r1_live;
         r2_open <= r1_open;
@@ -1198,6 +1221,8 @@ module mdt_engine (
                 open_a[r3_rank] <= r3_lever;
                 open_p[r3_rank] <= r3_x;
                 open_q[r3_rank] <= r3_q;
+                if (r3_rank == 3'd0)
+                    first_q_zero <= r3_q == 7'd0;
                 opens <= opens + 1'b1;
                 init_a <= init_a + $signed({4'd0, r3_q});
             end
@@ -1214,6 +1239,26 @@ module mdt_engine (
                 sum_ax <= put_data[21:0];
             if (c3_address == S_XX)
                 sum_xx <= put_data[17:0];
+        end
+
+        // Sums and results start from zero. The clear comes last, so that it
+        // maps to the flip-flops' own synchronous reset. An unsynchronized
+        // region keeps its intercept and slope at zero from its first
+        // rgn_final on, so the outputs need no gate of their own.
+        if (state == WIN3 || (final_seen && flag_unsync)) begin
+            result_intercept <= 16'sd0;
+            result_slope <= 12'sd0;
+        end
+        if (final_seen && flag_unsync)
+            result_hits <= 5'd0;
+        if (state == WIN3) begin
+            sum_a <= 16'sd0;
+            sum_x <= 12'sd0;
+            sum_aa <= 25'sd0;
+            sum_ax <= 22'sd0;
+            sum_xx <= 18'sd0;
+            opens <= 3'd0;
+            init_a <= 11'sd0;
         end
 
         // The flags of the first rgn_final are kept, so the result fields
@@ -1269,23 +1314,24 @@ module mdt_engine (
     wire        [40:0] walk_lin = {e0_lin, 1'b1} + {l_term, lin_step[3] && lin_down[3]};
 
     /* verilator lint_on UNUSEDSIGNAL */
-    assign b_magnitude = e0_b[20] ? -e0_b : e0_b;
-    reg         [3:0]  bh_square;
+    reg         [4:0]  bh_square;
     always @(*)
         case (e_bh1)
-            2'd0:    bh_square = 4'd0;
-            2'd1:    bh_square = 4'd1;
-            2'd2:    bh_square = 4'd4;
-            default: bh_square = 4'd9;
+            3'd0:    bh_square = 5'd0;
+            3'd1:    bh_square = 5'd1;
+            3'd2:    bh_square = 5'd4;
+            3'd3:    bh_square = 5'd9;
+            3'd4:    bh_square = 5'd16;
+            3'd5:    bh_square = 5'd9;
+            3'd6:    bh_square = 5'd4;
+            default: bh_square = 5'd1;
         endcase
+    // The cross term of |B| squared is a spare multiplier's, not two adders
+    wire signed [20:0] bh_cross = e_bh1 * $signed({1'b0, e_bl1});
     wire        [5:0]  score_code = score_step ^ (score_step >> 1);
     wire signed [41:0] e_score4 = e_t4 - $signed({6'd0, product[1][33:0], 2'd0});
 
     always @(posedge clk_proc) begin
-        if (sum_end) begin
-            e0_b <= 21'sd0;
-            e0_lin <= 40'sd0;
-        end
         if (c3_acc_b)
             e0_b <= walk_b[21:1];
         if (c3_acc_l)
@@ -1320,23 +1366,27 @@ module mdt_engine (
         lin_down <= {lin_down[2:1], flip_down};
         if (lin_step[3])
             e0_lin <= walk_lin[40:1];
+        if (sum_end) begin
+            e0_b <= 21'sd0;
+            e0_lin <= 40'sd0;
+        end
 
-        // stage 1: A squared and the low part of |B| squared on the lanes
+        // stage 1: A squared and the low part of B squared on the lanes
         e_live[1] <= e0_live;
-        e_bh1 <= b_magnitude[18:17];
-        e_bl1 <= b_magnitude[16:0];
+        e_bh1 <= e0_b[19:17];
+        e_bl1 <= b_low;
 
-        // stage 2: high part of |B| squared, over 2^18
+        // stage 2: the rest of B squared, over 2^18, which lies within
+        // -65535 and 2^20 - 4
         e_live[2] <= e_live[1];
-        e_bhigh2 <= (e_bh1[0] ? {3'd0, e_bl1} : 20'd0) + (e_bh1[1] ? {2'd0, e_bl1, 1'b0} : 20'd0)
-                  + {bh_square, 16'd0};
+        e_bhigh2 <= bh_cross + $signed({bh_square, 16'd0});
 
         // stage 3: Caa_h times A squared >> 2 on the lanes. A square is 0 or
         // 1 modulo 4, so Caa_h A^2 is four times that product plus Caa_h for
         // an odd A, and A^2 >> 2 fits the unsigned 16 bits of an operand.
         // The odd term joins B squared here.
         e_live[3] <= e_live[2];
-        e_b3 <= $signed({8'd0, product[2][33:0]}) + $signed({4'd0, e_bhigh2, 2'd0, product[0][0] ? caa_h : 16'd0});
+        e_b3 <= $signed({8'd0, product[2][33:0]}) + $signed({{3{e_bhigh2[20]}}, e_bhigh2, 2'd0, product[0][0] ? caa_h : 16'd0});
 
         // stage 4: J' = 2 L - Caa_h A^2 - B^2, compared as it is formed
         e_live[4] <= e_live[3];
@@ -1368,12 +1418,11 @@ module mdt_engine (
                                : flag_lane ? 3'd2
                                : flag_late ? 3'd1
                                : result_quality;
-    wire       no_fields = flagged_quality >= 3'd3;
 
     assign res_valid = result_pulse;
     assign res_quality = flagged_quality;
-    assign res_hits = flagged_quality >= 3'd5 ? 5'd0 : result_hits;
-    assign res_intercept = no_fields ? 16'd0 : result_intercept;
-    assign res_slope = no_fields ? 12'd0 : result_slope;
-    assign res_chi2 = no_fields ? 8'd0 : div_value[7:0];
+    assign res_hits = result_hits;
+    assign res_intercept = result_intercept;
+    assign res_slope = result_slope;
+    assign res_chi2 = div_value[7:0];
 endmodule

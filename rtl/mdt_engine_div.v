@@ -9,6 +9,7 @@
 module mdt_engine_div (
     input  wire               clk,
     input  wire               clear,
+    input  wire               zero,         // hold the quotient at zero
     input  wire               start,
     input  wire [1:0]         kind,         // 0 slope, 1 intercept, 2 chi2
     /* verilator lint_off UNUSEDSIGNAL */
@@ -132,6 +133,8 @@ module mdt_engine_div (
             count <= kind == 2'd0 ? 4'd6 : kind == 2'd1 ? 4'd8 : 4'd4;
             phase <= STEP;
         end
+        if (zero)
+            quotient <= 16'sd0;
         if (clear) begin
             phase <= IDLE;
             done <= 1'b0;

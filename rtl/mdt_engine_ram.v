@@ -1,4 +1,6 @@
-// Table RAM with a processing-clock read port and a system-clock read/write port
+// Table RAM with a processing-clock read port and a system-clock read/write port.
+// The host read returns zero unless the table is selected, which lets the
+// readback OR the tables together.
 module mdt_engine_ram #(
     parameter WIDTH = 18,
     parameter ADDR_BITS = 10
@@ -8,6 +10,7 @@ module mdt_engine_ram #(
     output reg  [WIDTH-1:0]     read_data,
 
     input  wire                 clk_host,
+    input  wire                 host_select,
     input  wire                 host_we,
     input  wire [ADDR_BITS-1:0] host_addr,
     input  wire [WIDTH-1:0]     host_wdata,
@@ -21,6 +24,6 @@ module mdt_engine_ram #(
     always @(posedge clk_host) begin
         if (host_we)
             mem[host_addr] <= host_wdata;
-        host_rdata <= mem[host_addr];
+        host_rdata <= host_select ? mem[host_addr] : {WIDTH{1'b0}};
     end
 endmodule

@@ -8,7 +8,7 @@ candidates arrive, and a scan behind the store keeps the window flags of
 every stored candidate for the running best, so the selection can start as
 soon as the peak is final. After the last hit the fit runs as a short
 program on one multiplier and one accumulator, whose operands and results
-sit in small distributed RAMs. The program forms the sums, the coefficients
+sit in small distributed RAMs and one block RAM. The program forms the sums, the coefficients
 of the open hits and the exact solution, a dedicated loop walks the sign
 combinations, and one divider, two non-restoring steps per cycle, gives the
 three quotients in turn. A division starts as soon as the program step that
@@ -99,7 +99,9 @@ The tube table is split into y and (t0, z) because the host writes the two
 tube words separately, and a split by word needs no byte enables. Yosys maps
 the three RAMs onto five DP16KD. Readback words carry the fields in their
 interface positions and zero elsewhere, so word 1 reads back t0 in bits 26:16
-and z in bits 14:0 with bit 15 zero.
+and z in bits 14:0 with bit 15 zero. The host port of a RAM that ``tbl_sel``
+does not select reads zero (the DP16KD output reset), so the readback is the
+OR of the three RAM outputs.
 
 Operation
 ---------
@@ -118,9 +120,11 @@ Cycle  Work
 0      tube_zt is read at (bank, tube)
 1      tube_zt output is registered, tube_y is read at (bank, tube)
 2      k = clamp(d − t0, 0, 1023) addresses r(t), M z is multiplied
-3      r is read, base = y − mz and e4 = 4 y − mz4 − 4 y\ :sub:`ref`
-4      r S and r U are multiplied, 3 e4 + 129600 is formed, the road test
-5      rs, ru, rs4, and u = 3 e4 + 129600 ± 3 rs4, then u >> 5
+3      r is read, y − y\ :sub:`ref` is registered
+4      base − y\ :sub:`ref` = (y − y\ :sub:`ref`) − mz and e4 + 43200, r S and r U
+       are multiplied, the road test
+5      3 e4 + 129600 on a multiplier, rs, ru, rs4, and u = 3 e4 + 129600 ± 3
+       rs4, then u >> 5
 6      (u >> 5) · 10486 on one multiplier for each candidate
 7      bins, and the hit is stored if it lies inside the road
 =====  ===================================================================
@@ -129,7 +133,15 @@ Every hit inside the road is counted. The first 16 are stored, and a region
 with more hits gets quality 4 whatever is stored.
 
 The road test, base − y\ :sub:`ref` between −R and R, is taken as 0 ≤
-base − y\ :sub:`ref` + R ≤ 2 R, one sum and one compare.
+base − y\ :sub:`ref` + R ≤ 2 R, one sum and one compare. Because y\ :sub:`ref`
+is taken off y at stage 3, base and e4 need no third operand, and the
+stored base is base − y\ :sub:`ref`, whose low 8 bits give x0 − C with
+C − y\ :sub:`ref` alone.
+
+Only bits 17:5 of u reach the bin, so e4 and u are formed modulo
+2\ :sup:`18`. The constant 129600 is 3 × 43200, and 2 × 43200 is taken off
+in the rounding of mz4 (the rounding adds 1 − 86400 instead of 1), so the
+stage 4 register holds e4 + 43200 and a multiplier triples it at stage 5.
 
 To keep flip-flops down, tube, d and z wait for the store in a 16-word
 ring in block RAM, one 35-bit word per hit, written at stage 2 and read
@@ -137,16 +149,19 @@ two cycles before the store. The word passes a register after the RAM.
 While hits arrive, the tube comparators take the tube straight from the
 RAM into a register of their own, because the RAM's clock-to-output delay
 (4.3 ns) in front of them failed timing. The low 8 bits of base wait in
-distributed RAM from stage 4 and are read at the store without a
-register.
+three registers from stage 4.
 
 Hit store
 ~~~~~~~~~
 
 The store keeps the tube of each hit in registers, because the tube
-comparators need all of them at once. The low 8 bits of base and rs, ru, z
-and tube go to a 16-word distributed RAM that the sum pass reads one slot
-per cycle, and d goes to another that the tube rule reads.
+comparators need all of them at once. The sum pass reads one slot per cycle
+from two RAMs written at the store: rs, ru, z and bit 7 of base go to a
+DP16KD (36 bits), whose output register is the first stage of the sum pass,
+and tube and bits 6:0 of base go to a 16-word distributed RAM read without a
+register. d goes to a third RAM, which the tube rule reads. The block RAM is
+written only while hits are stored and read only after the selection, so its
+ports never collide.
 
 When a hit is stored, 16 tube comparators mark the held hits on the same
 tube. This row is kept in a third distributed RAM, and a 16-bit register
@@ -303,7 +318,9 @@ file, to a 16-word table X and Y of the open hits (X holds ã, then â, then
 ψ, and Y holds p̃, then π, each written over the one it came from), to the
 8-word table of L̂, or back to the sum registers Sx, Sax and Sxx. The
 register file is kept in two copies of distributed RAM, one for each
-operand port.
+operand port. The L̂ table is a DP16KD, because the program writes it and
+only the walk reads it, through the RAM's output register at the flip index
+delayed by two steps.
 
 While the program runs, lane 1 multiplies operands that follow the step on
 lane 0, and a step that clears the accumulator can start it from that
@@ -423,8 +440,12 @@ The walk starts at c = 0 with every open sign +1. A comes from the sum pass,
 and B and L are summed by the walk adders while the program writes ψ and L̂.
 Each step flips one sign in Gray order and adds twice the open hit's terms
 to A, B and L, read from the tables at the flipped index. Each combination
-then goes through a four-stage pipeline: A² and the low 17 bits of \|B\|
+then goes through a four-stage pipeline: A² and the low 17 bits of B
 squared on two multipliers, Caa_h times A² >> 2 on the third, and the score.
+\|B\| stays below 2\ :sup:`19`, so B is split as h 2\ :sup:`17` + l with h =
+B[19:17] signed (−4 to 3) and l = B[16:0], and B² = l² + 2\ :sup:`18` (h l +
+2\ :sup:`16` h²). The cross term h l takes a multiplier of its own, and B
+needs no magnitude.
 A square is 0 or 1 modulo 4, so Caa_h A² is four times that product, plus
 Caa_h when A is odd, and A² >> 2 fits the 16 unsigned bits of an operand.
 The odd term is added to B² as it is formed. L is updated three steps behind
@@ -501,9 +522,16 @@ at ``rgn_final``, and the quality is the highest of 7 (unsynchronized), the
 fit's own code (3 or 4), 2 (lane error) and 1 (late hit). Fields are zero
 for codes 3 and above, and hits is zero for code 7.
 
+The fields are zero because their registers are, and the outputs have no
+gates. Intercept, slope and the divider's quotient are reset when the
+selection ends (codes 3 and 4 never divide), and from the first
+``rgn_final`` of an unsynchronized region on, intercept, slope, hits and
+the quotient are held at zero. That reset is a cycle after the flag is
+latched and ahead of ``res_valid``, which needs the latched flag too.
+
 The five result fields keep the values they have in the cycle of
 ``res_valid`` until the next ``rgn_open`` or ``rst_proc``, so the trigger
-unit may read them later. Nothing writes the result registers, the flags or
+unit may read them later. Nothing changes the result registers, the flags or
 the divider's quotient after the pulse, because the program has ended and
 a second ``rgn_final`` of the same region is not part of the protocol.
 
@@ -551,16 +579,16 @@ testbench, and the third architecture's figures from its own document.
 =========  ==========  ================  ================  ==================
 Kept hits  Open signs  Cycles, this RTL  Previous version  Third architecture
 =========  ==========  ================  ================  ==================
-6          0           51                53                43
-6          1           71                74                55
-6          3           111               113               74
-6          5           156               159
-6          6           199               202               139
-16         0           61                63                53
-16         1           82                84                65
-16         3           121               123               84
-16         5           167               169
-16         6           209               212               149
+6          0           51                51                43
+6          1           71                71                55
+6          3           111               111               74
+6          5           156               156
+6          6           199               199               139
+16         0           61                61                53
+16         1           82                82                65
+16         3           121               121               84
+16         5           167               167
+16         6           209               209               149
 =========  ==========  ================  ================  ==================
 
 The third-architecture figures are 37 + n cycles for n kept hits without
@@ -590,83 +618,74 @@ latency table has a new scan or the resolve state.
 Resources
 ---------
 
-Synthesis is ``synth_ecp5 -nowidelut -top mdt_engine`` (Yosys 0.69) with the
-device cell library read first, packing is ``nextpnr-ecp5 --85k --package
-CABGA554 --speed 8 --out-of-context --pack-only``, and the clock figures
-come from nextpnr-ecp5 0.11 out of context with ``--freq 107 --placer
-static``. Logic cells count a CCU2C as two and a TRELLIS_DPR16X4 as six.
-Packed TRELLIS_COMB is the figure that decides the fit, and it is higher
-than the logic cells because every carry chain whose carry-out is used gets
-one more cell.
+Synthesis follows the project's flow (``doc/spec/flow.rst``, "Carry
+chains"): ``synth_ecp5 -nowidelut -top mdt_engine`` (Yosys 0.69) up to
+``map_gates``, the carry map of ``flow/arith_map.v``, the rest of
+``synth_ecp5``, and ``flow/carry_ends.py`` on the netlist. Packing is
+``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
+--pack-only``, and the clock figures come from nextpnr-ecp5 0.11 out of
+context with ``--freq 107 --placer static``. Packed TRELLIS_COMB is the
+figure that decides the fit.
 
-==================  =====================  ===================  ============================
-Resource            This RTL               Previous version     Note
-==================  =====================  ===================  ============================
-TRELLIS_COMB        5,093                  5,863                packed
-TRELLIS_FF          2,183                  2,442
-LUT4                2,985                  3,191
-CCU2C               628                    838                  carry chains
-TRELLIS_DPR16X4     84                     82                   distributed RAM, 16 x 4 each
-Logic cells         4,745                  5,359
-DP16KD              8                      5                    tables 5, window chains 2,
-                                                                hit ring 1
-MULT18X18D          8                      8                    5 in calibration, 3 lanes
-clk_proc (MHz)      110.1, 117.2, 111.8    114.3, 114.8, 115.2  seeds 1, 2 and 3
-clk_sys (MHz)       172.2, 171.6, 165.2    171.2, 172.0, 167.3  seeds 1, 2 and 3
-==================  =====================  ===================  ============================
+==================  =====================  =====================  ===========================
+Resource            This RTL               Previous version       Note
+==================  =====================  =====================  ===========================
+TRELLIS_COMB        4,273                  4,872                  packed
+TRELLIS_FF          2,140                  2,183
+LUT4                2,565                  2,984
+CCU2C               660                    684                    carry chains
+TRELLIS_DPR16X4     62                     84                     distributed RAM, 16 x 4 each
+DP16KD              10                     8                      tables 5, window chains 2,
+                                                                  hit ring 1, sum pass 1, L̂ 1
+MULT18X18D          10                     8                      6 in calibration, 3 lanes,
+                                                                  1 for the cross term of B²
+clk_proc (MHz)      111.7, 109.9, 109.4    110.1, 117.2, 111.8    seeds 1, 2 and 3
+clk_sys (MHz)       187.3, 185.9, 188.3    172.2, 171.6, 165.2    seeds 1, 2 and 3
+==================  =====================  =====================  ===========================
 
-The previous version's clock figures are those of its own record, and its
-area was measured again here in the same way. Each change below was
-measured after it was made, and the latency is that of 6 and 16 kept hits
-without open signs.
+The previous version's area was measured again with this flow, and its
+clock figures are those of its own record, taken with the stock carry map.
+Each change below was measured after it was made, and the engine
+testbench passed after each. The latency of every row of the latency table
+is the same as the previous version's.
 
-==========================================================  ============  ==========  =======
-Change                                                      TRELLIS_COMB  Flip-flops  Latency
-==========================================================  ============  ==========  =======
-previous version                                            5,863         2,442       53, 63
-peak search and window chains in block RAM, two-slot        5,447         2,132       55, 70
-window test after the peak
-window flags by a scan behind the store, started again on   5,467         2,133       57, 77
-every move of the best
-the same with codes, so that a move of one bin needs no     5,718         2,210       52, 62
-new scan
-codes with one enable per slot, and a divider with two      5,298         2,176       52, 62
-non-restoring steps per cycle
-constant compares as gates, one d compare, disjoint         5,237         2,175       52, 62
-operands of the score joined
-divisor chosen by a register a cycle ahead                  5,246         2,174       52, 62
-tube rule at the selection instead of at the store          5,158         2,170       52, 62
-C from the wait state, one selection state less             5,141         2,159       51, 61
-quotient bits held inverted                                 5,152         2,159       51, 61
-next resolve hit and group member chosen into registers,    5,163         2,161       51, 61
-flags of the first rgn_final kept
-tube, d and z ring in block RAM                             5,072         2,187       51, 61
-window flags taken in the cycle in which the peak is        5,093         2,183       50, 60
-final unless the best has just moved, C a cycle later
-==========================================================  ============  ==========  =======
+==========================================================  ============  ==========
+Change                                                      TRELLIS_COMB  Flip-flops
+==========================================================  ============  ==========
+previous version                                            4,872         2,183
+rs, ru and z of the sum pass and the L̂ table in block RAM   4,761         2,145
+y − y\ :sub:`ref` at stage 3, open q of rank 0 as a flag     4,704         2,140
+cross term of B² on a multiplier                            4,657         2,140
+clears of sums and results as synchronous resets            4,570         2,140
+readback as the OR of RAM outputs reset when not selected   4,544         2,138
+base delayed in registers                                   4,528         2,162
+43200 in the rounding of mz4, 3 e4 on a multiplier          4,495         2,162
+zeroed fields in registers, kept-hit register dropped       4,392         2,146
+B² from a signed high part                                  4,376         2,148
+step restart, P + 1 and chi2 zero as resets or carries      4,351         2,148
+bit 7 of base in the block RAM, Caa_h by its power of two   4,328         2,147
+store slot from the road count, lane 1 zeroed by reset      4,311         2,140
+constant operands as reset values of the lane registers     4,273         2,140
+==========================================================  ============  ==========
 
-With one enable per slot instead of indexed part-selects the peak block
-alone went from 492 to 339 LUT4. Changes of under 30 cells are within the
-noise of synthesis here (writing two loop-end compares as equalities added
-26 cells).
+Most of the gain comes from flip-flop features that the previous version
+left unused. A register whose value is cleared or set to a constant in
+some state, with that assignment last in its block, maps to the
+synchronous reset or set of its flip-flops and takes no LUT. The lane
+registers use this for the constants 8533 (the C product), −1 (lane 1
+beside n a' and n p) and 0 (lane 1 in the steps that start no sum from
+it, so the accumulator takes lane 1's product without a gate). Block
+RAMs declared with ``no_rw_check`` avoid the collision logic that Yosys
+otherwise adds (the first step gave 4,844 cells without it).
 
-Some changes were tried and not kept. Taking the selection in the cycle of
-the window flags gave 5,287 cells and 74.3 MHz, because the flags, the
-priority encoder and the hit read formed one path. An overflow compare of
-its own in the divider gave 5,241 and 106.9 MHz, the critical path having
-moved to the tube rule, and a divider on the signed dividend without the
-sign flip gave 5,158 and 100.1 MHz, with one more gate level in front of
-the first step. The hit ring in block RAM first fed the tube comparators
-from the RAM output (75.8 MHz) and then from the register after it through
-a multiplexer (107.1 MHz on seed 1, with the multiplexer on the critical
-path). Taking the window flags in the cycle in which the peak is final in
-every region, with the shift formed without a register, came to 110.3,
-101.3 and 106.1 MHz on seeds 1 to 3, and with the shift registered from
-the best as it is written to 89.7 MHz, because the shift then follows the
-compare of the best in the same cycle. The RTL takes them at once only
-when the last update of the best kept its window.
+Some changes were tried and not kept: the road compare narrowed to 14
+bits (+9 cells), one priority encoder for both choices of the group member
+(no change), the A_ZERO operand merged with A_FULL (+32) and the odd term
+of Caa_h A² as a register reset (+13). Changes of under about 15 cells are
+within the noise of synthesis here.
 
-Twelve engines at 5,093 packed cells come to 61,116.
+Twelve engines at 4,273 packed cells come to 51,276, 7,188 fewer than the
+previous version.
 
 Verification
 ------------
@@ -708,6 +727,12 @@ Planted fault                                 Testbench           Result
 ============================================  ==================  =======================================
 result fields driven only with ``res_valid``  engine              103,104 of 107,246 hold cycles changed,
                                                                   no region mismatched
+intercept and slope not held at zero in an    engine              53 regions mismatched
+unsynchronized region
+Caa_h not forced to zero when Caa is zero     engine              238 regions mismatched
+high part of B taken unsigned in B²           engine              1,517 regions mismatched
+lane 1 operand kept in steps that start no    engine              4,519 regions mismatched
+sum from it
 tube rule groups the hits on a tube whether   engine              641 regions mismatched
 or not they are in the window
 window scan never starts again when the best  peak search         23,840 of 24,000 runs mismatched
@@ -732,12 +757,18 @@ last two in the peak search's own testbench and four-state run.
 Known shortfalls
 ----------------
 
-* Area is 5,093 packed TRELLIS_COMB per engine against the 4,300 set for
-  one engine. The largest parts are the operand multiplexers of the three
-  multiplier lanes (removing the program's operand selection altogether
-  saves 348 cells, which bounds what a new encoding can gain), the walk and
-  its score pipeline, the divider, the peak search, the sum pass and the
-  calibration. None of them can go, and the figure is not met.
+* Area is 4,273 packed TRELLIS_COMB per engine, within the 4,300 set for
+  one engine by 27 cells, which is about the noise of one synthesis
+  change. The engine now takes 10 MULT18X18D and 10 DP16KD, the most
+  allowed per engine.
+* The rows of the B² split for a high part of −4, −3, 2 and 3 are never
+  reached in the testbench (the largest \|B\| is 149,859, below
+  2\ :sup:`18`), so only −2 to 1 are exercised. The others rest on the
+  range of B. The previous version's magnitude form had the same gap.
+* The zeroing of an unsynchronized region's fields starts a cycle after
+  the flag is latched. A variant that also zeroes them in the latching
+  cycle gave the same results in the engine testbench, as expected,
+  because ``res_valid`` follows the latched flag.
 * Latency is above that of the third architecture in every row of the
   latency table, by 8 cycles without open signs, 16 with one, 37 with three
   and 60 with six. The single multiplier lane of the program and the one
@@ -754,6 +785,9 @@ Known shortfalls
   case q = 0, because the testbench does not count them.
 * A port of a DP16KD that reads a word the other port writes in the same
   cycle gets undefined data on the device. The window chains never use such
-  a word, and the hit ring reads three words behind its write. The
-  simulation model returns the old word, so no testbench can show it.
-  Nothing was run on a board.
+  a word, the hit ring reads three words behind its write, and the sum-pass
+  and L̂ RAMs are written and read in separate phases (the store before the
+  selection, the program before the walk). The simulation model returns the
+  old word, so no testbench can show it. Nothing was run on a board.
+* No top-level testbench and no place and route of the whole design were
+  run with this engine.
