@@ -63,10 +63,76 @@ DP16KD_BODY = f"""
     reg [17:0] mem [0:1023];
     reg [35:0] doa_latch, dob_latch;
     reg [35:0] old_a, old_b;
+    // Initial contents: word 16 r + i of the array in bits 20 i + 17 to 20 i of
+    // INITVAL_r, as the installed block RAM map writes them
     integer index;
     initial begin
-        for (index = 0; index < 1024; index = index + 1)
-            mem[index] = 18'd0;
+        for (index = 0; index < 16; index = index + 1) begin
+            mem[0 + index] = INITVAL_00[index * 20 +: 18];
+            mem[16 + index] = INITVAL_01[index * 20 +: 18];
+            mem[32 + index] = INITVAL_02[index * 20 +: 18];
+            mem[48 + index] = INITVAL_03[index * 20 +: 18];
+            mem[64 + index] = INITVAL_04[index * 20 +: 18];
+            mem[80 + index] = INITVAL_05[index * 20 +: 18];
+            mem[96 + index] = INITVAL_06[index * 20 +: 18];
+            mem[112 + index] = INITVAL_07[index * 20 +: 18];
+            mem[128 + index] = INITVAL_08[index * 20 +: 18];
+            mem[144 + index] = INITVAL_09[index * 20 +: 18];
+            mem[160 + index] = INITVAL_0A[index * 20 +: 18];
+            mem[176 + index] = INITVAL_0B[index * 20 +: 18];
+            mem[192 + index] = INITVAL_0C[index * 20 +: 18];
+            mem[208 + index] = INITVAL_0D[index * 20 +: 18];
+            mem[224 + index] = INITVAL_0E[index * 20 +: 18];
+            mem[240 + index] = INITVAL_0F[index * 20 +: 18];
+            mem[256 + index] = INITVAL_10[index * 20 +: 18];
+            mem[272 + index] = INITVAL_11[index * 20 +: 18];
+            mem[288 + index] = INITVAL_12[index * 20 +: 18];
+            mem[304 + index] = INITVAL_13[index * 20 +: 18];
+            mem[320 + index] = INITVAL_14[index * 20 +: 18];
+            mem[336 + index] = INITVAL_15[index * 20 +: 18];
+            mem[352 + index] = INITVAL_16[index * 20 +: 18];
+            mem[368 + index] = INITVAL_17[index * 20 +: 18];
+            mem[384 + index] = INITVAL_18[index * 20 +: 18];
+            mem[400 + index] = INITVAL_19[index * 20 +: 18];
+            mem[416 + index] = INITVAL_1A[index * 20 +: 18];
+            mem[432 + index] = INITVAL_1B[index * 20 +: 18];
+            mem[448 + index] = INITVAL_1C[index * 20 +: 18];
+            mem[464 + index] = INITVAL_1D[index * 20 +: 18];
+            mem[480 + index] = INITVAL_1E[index * 20 +: 18];
+            mem[496 + index] = INITVAL_1F[index * 20 +: 18];
+            mem[512 + index] = INITVAL_20[index * 20 +: 18];
+            mem[528 + index] = INITVAL_21[index * 20 +: 18];
+            mem[544 + index] = INITVAL_22[index * 20 +: 18];
+            mem[560 + index] = INITVAL_23[index * 20 +: 18];
+            mem[576 + index] = INITVAL_24[index * 20 +: 18];
+            mem[592 + index] = INITVAL_25[index * 20 +: 18];
+            mem[608 + index] = INITVAL_26[index * 20 +: 18];
+            mem[624 + index] = INITVAL_27[index * 20 +: 18];
+            mem[640 + index] = INITVAL_28[index * 20 +: 18];
+            mem[656 + index] = INITVAL_29[index * 20 +: 18];
+            mem[672 + index] = INITVAL_2A[index * 20 +: 18];
+            mem[688 + index] = INITVAL_2B[index * 20 +: 18];
+            mem[704 + index] = INITVAL_2C[index * 20 +: 18];
+            mem[720 + index] = INITVAL_2D[index * 20 +: 18];
+            mem[736 + index] = INITVAL_2E[index * 20 +: 18];
+            mem[752 + index] = INITVAL_2F[index * 20 +: 18];
+            mem[768 + index] = INITVAL_30[index * 20 +: 18];
+            mem[784 + index] = INITVAL_31[index * 20 +: 18];
+            mem[800 + index] = INITVAL_32[index * 20 +: 18];
+            mem[816 + index] = INITVAL_33[index * 20 +: 18];
+            mem[832 + index] = INITVAL_34[index * 20 +: 18];
+            mem[848 + index] = INITVAL_35[index * 20 +: 18];
+            mem[864 + index] = INITVAL_36[index * 20 +: 18];
+            mem[880 + index] = INITVAL_37[index * 20 +: 18];
+            mem[896 + index] = INITVAL_38[index * 20 +: 18];
+            mem[912 + index] = INITVAL_39[index * 20 +: 18];
+            mem[928 + index] = INITVAL_3A[index * 20 +: 18];
+            mem[944 + index] = INITVAL_3B[index * 20 +: 18];
+            mem[960 + index] = INITVAL_3C[index * 20 +: 18];
+            mem[976 + index] = INITVAL_3D[index * 20 +: 18];
+            mem[992 + index] = INITVAL_3E[index * 20 +: 18];
+            mem[1008 + index] = INITVAL_3F[index * 20 +: 18];
+        end
         doa_latch = 36'd0;
         dob_latch = 36'd0;
     end
@@ -250,8 +316,8 @@ def check_values(cell, found, allowed):
     problems = []
     for number, name, value in found.get(cell, []):
         if name.startswith("INITVAL_"):
-            if re.sub(r"^\d+'h", "", value).strip("0") != "":
-                problems.append(f"line {number}: {cell} {name} is not zero, initial contents are not modelled")
+            if not re.match(r"^320'h[0-9a-fA-F]{80}$", value):
+                problems.append(f"line {number}: {cell} {name}({value}) is not a 320-bit constant")
         elif name in allowed:
             if allowed[name] is not None and value not in allowed[name]:
                 problems.append(f"line {number}: {cell} {name}({value}) is not modelled")
