@@ -86,10 +86,25 @@ the synthesis log:
     DP16KD:           168/    208    80%
     MULT18X18D:        97/    156    62%
 
+## The fit
+
+At 309922e the design was 521 logic cells over the device. A further round
+on the fourth architecture (commit f53c087) turned clears into flip-flop
+resets and constants into reset values, and moved the sum pass's rs, ru and
+z, the L table, the cross term of B² and the tripling of e4 into two more
+block RAMs and two more multipliers per engine: 4,273 logic cells per engine
+instead of 4,872, with the same latency in every cell of the table and the
+engine, peak and divider testbenches bit-exact. The whole design then packs
+into the device (`make pack` at f53c087):
+
+    TRELLIS_COMB:   77435/  83640    92%
+    TRELLIS_FF:     42001/  83640    50%
+    DP16KD:           192/    208    92%
+    MULT18X18D:       121/    156    77%
+
 ## Still open
 
-The design is 521 logic cells over the device, so it still cannot be
-placed. The fourth architecture's latency leaves every region with an open
-sign unfinished at its release. Not run in this round: the gate-level smoke
-test with the new engine and carry map, line coverage, and place and route
-of the whole design.
+The fourth architecture's latency leaves every region with an open sign
+unfinished at its release. The gate-level smoke test ran on the netlist of
+309922e (same frames as the RTL in single_region); line coverage was not run
+in this round.
