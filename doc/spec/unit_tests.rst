@@ -1,18 +1,19 @@
 Unit testbenches
 ================
 
-Nine testbenches check single units against references written from the
-documents, not from the RTL, and a tenth checks the cell models of the
-gate-level smoke test. ``make tb-engine`` runs the segment engine
+Ten testbenches check single units against references written from the
+documents, not from the RTL, and an eleventh checks the cell models of the
+gate-level smoke test. The engine's peak search and divider also have
+testbenches of their own (``make tb-engine-parts``). ``make tb-engine`` runs the segment engine
 against the fixed-point model, and ``make tb-lane`` runs the chamber receiver
 on serial lanes against a reference computed from the character streams.
 Both print a ``FAIL`` line for every miss, end with ``N passed, N failed``
 and exit non-zero on any failure. Build and run outputs go to
 ``build/tb_engine/`` and ``build/tb_lane/``.
 
-The other seven and the cell model check run in Icarus from
+The other eight and the cell model check run in Icarus from
 ``tests/units/`` and are listed under
-`Ethernet, register, matcher, monitor, spy, SDRAM and flash units`_. They
+`Ethernet, register, matcher, monitor, spy, SDRAM, flash and trigger units`_. They
 drive and observe the units at their ports only, so they stay valid while
 the units are reworked behind the same ports.
 
@@ -339,8 +340,8 @@ Run time                                     about 60 s with the build
 The rejoin after the reset is within 4.4 µs of its limit, because the scan
 takes nearly its full length and then waits for the next marker.
 
-Ethernet, register, matcher, monitor, spy, SDRAM and flash units
-----------------------------------------------------------------
+Ethernet, register, matcher, monitor, spy, SDRAM, flash and trigger units
+-------------------------------------------------------------------------
 
 Each of these testbenches is one Verilog file in ``tests/units/<unit>/``
 with its own reference, and ``tests/units/units.mk`` holds one target per
@@ -353,7 +354,7 @@ or source file stops the target with an error.
 
 .. code-block:: text
 
-   make tb-units                  # all eight, two at a time, about 3 minutes
+   make tb-units                  # all nine, two at a time, about 4 minutes
    make tb-spy                    # one unit
    make tb-units-bad              # every unit with its planted fault, expected to fail
 
@@ -551,7 +552,7 @@ Planted faults
 
 Every testbench has one planted fault, compiled in with ``PLANT_FAULT``.
 The faults sit at the unit's ports, so they do not depend on the RTL
-behind them. ``make tb-units-bad`` runs all eight and fails when every
+behind them. ``make tb-units-bad`` runs all nine and fails when every
 one of them failed on a check line of its own testbench. It passes, which
 is the alarm, when a planted fault went through or a run did not finish.
 
