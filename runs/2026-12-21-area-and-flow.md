@@ -102,6 +102,21 @@ into the device (`make pack` at f53c087):
     DP16KD:           192/    208    92%
     MULT18X18D:       121/    156    77%
 
+## Latency buy-back, not taken
+
+A round on the engine of f53c087 for latency (sums of the kept combination
+straight from the sum pass with one open sign, the program started in the
+cycle of the last sum, the sign looked up a cycle after its step) brought one
+open sign from 71 / 82 to 63 / 74 cycles (6 / 16 kept hits) and no open sign
+from 51 / 61 to 50 / 60, for 109 more logic cells per engine (4,382), bit-exact
+on every engine check. A second divider beside the slope gave 64 / 75 and
+49 / 59 for 217 cells more. Regions with an open sign still miss their
+release either way, since the top-level cases leave about 50 to 54 cycles
+after the last hit, so neither went into rtl/: 1,300 more logic cells in a
+design at 92.6% would cost routing, and by the engine's own figures no
+frame of the top-level cases would change (the top-level cases were not run
+with it).
+
 ## Still open
 
 The fourth architecture's latency leaves every region with an open sign
