@@ -175,8 +175,8 @@ No.   From              To                Signals                               
 8     clk_proc          clk_lane_right    engine done flags; result fields and    two flops per flag; the
                                           slot tags, taken only with a flag seen  fields are stable data,
                                                                                   mdt_trigger
-9     clk_lane_right    clk_proc          accepted regions                        FIFO with Gray pointers,
-                                                                                  mdt_trigger
+9     clk_lane_right    clk_proc          accepted regions, and their records     two FIFOs with Gray
+                                          ahead of S and U                        pointers, mdt_trigger
 10    clk_sys           clk_proc          configuration, swap requests and        handshake, mdt_regs
                                           acknowledges
 11    clk_sys           clk_proc          engine tables                           second EBR port,

@@ -121,7 +121,7 @@ matcher testbenches, which have run but are not yet committed.
    * - R-7
      - moderate
      - Regions open 21 to 25 crossings after the frame start, not about 10, because the frame, the receiver and the serial root and divider come first.
-     - The region opens in the matchers before S and U are ready.
+     - Partly fixed: the region table is read from a record that crosses to the processing clock at acceptance, while S and U are still computed, and the root starts from the top bits of M², so a region opens 177 to 219 UI (14.8 to 18.3 crossings) after its frame start, 3 to 3.8 crossings sooner. Opening in the matchers before S and U are ready would need the engine to take S and U after ``rgn_open``.
      - Trigger unit testbench, top-level cases
      - open
    * - R-8

@@ -2,8 +2,8 @@
 // Each pretrigger frame is stamped in UI at its K27.7, given the lowest free slot
 // when its CRC checks, and queued for release on output lanes 3p + c exactly
 // 768 UI later. Its slope goes through the region setup (S, U) and then with the
-// slot across to the processing clock, where the region table is read and the
-// region opened. Engine results come back with a sequence tag, and whatever is
+// slot across to the processing clock, where the region table has been read
+// meanwhile from the frame's record, and the region is opened. Engine results come back with a sequence tag, and whatever is
 // there at the release time goes out, with quality 5 or 6 standing in.
 module mdt_trigger #(
     // must equal RX_LATENCY of mdt_lane_rx
@@ -418,7 +418,7 @@ end
 wire        setup_valid;
 wire [15:0] setup_slope;
 wire [16:0] setup_s;
-wire [15:0] setup_u;
+wire [15:0] setup_quotient;
 wire [25:0] setup_record;       // {seq, slot, bcid, region}
 
 mdt_trigger_setup #(.RECORD_BITS(26)) setup (
@@ -433,17 +433,19 @@ mdt_trigger_setup #(.RECORD_BITS(26)) setup (
     .out_valid    (setup_valid),
     .out_slope    (setup_slope),
     .out_s        (setup_s),
-    .out_u        (setup_u),
+    .out_quotient (setup_quotient),
     .out_record   (setup_record)
 );
 
 wire        request_push = setup_valid;
-wire [74:0] request_data = {setup_record, setup_slope, setup_s, setup_u};
+// U is written as its magnitude and takes the sign of M as the region opens
+wire [74:0] request_data = {setup_record, setup_slope, setup_s, setup_quotient};
 
 wire        request_empty;
 wire        request_pop;
 wire [74:0] request_out;
 wire        request_ready;
+wire [5:0]  request_key;
 /* verilator lint_off UNUSEDSIGNAL */
 // Only frames with a slot send a request, at most four per 64 crossings. The
 // FIFO fills only while lookups wait for cfg_valid, and a request it drops then
@@ -452,7 +454,7 @@ wire        request_full;
 wire        request_wr_ready;
 /* verilator lint_on UNUSEDSIGNAL */
 
-mdt_trigger_fifo #(.WIDTH(75), .ADDR_BITS(3), .BLOCK_RAM(1)) request_fifo (
+mdt_trigger_fifo #(.WIDTH(75), .ADDR_BITS(3), .BLOCK_RAM(1), .FAST_BITS(6)) request_fifo (
     .wr_clk   (clk_lane),
     .wr_rst   (rst_lane),
     .wr_en    (request_push),
@@ -463,8 +465,56 @@ mdt_trigger_fifo #(.WIDTH(75), .ADDR_BITS(3), .BLOCK_RAM(1)) request_fifo (
     .rd_rst   (rst_proc),
     .rd_en    (request_pop),
     .rd_data  (request_out),
+    .rd_fast  (request_key),
     .rd_empty (request_empty),
     .rd_ready (request_ready)
+);
+
+// Records of accepted frames with a slot, {tag, slot, region}, go across as
+// soon as the frame is accepted, so that the processing side reads the region
+// table while the setup runs. Lane 1 waits a cycle when both lanes accept at once.
+reg  [1:0]  early_held;
+reg  [27:0] early_word;
+
+always @(posedge clk_lane) begin
+    if (rst_lane)
+        early_held <= 2'b00;
+    else
+        early_held <= {pick1[2] || (early_held[1] && early_held[0]), pick0[2]};
+    if (pick0[2])
+        early_word[13:0]  <= {seq0, pick0[1:0], frame_region[7:0]};
+    if (pick1[2])
+        early_word[27:14] <= {seq1, pick1[1:0], frame_region[15:8]};
+end
+
+wire        early_push = |early_held;
+wire [13:0] early_data = early_held[0] ? early_word[13:0] : early_word[27:14];
+
+wire        early_empty;
+wire        early_pop;
+wire [13:0] early_out;
+/* verilator lint_off UNUSEDSIGNAL */
+// A record dropped while the FIFO is full only costs its region the early lookup.
+wire        early_full;
+wire        early_wr_ready;
+wire        early_rd_ready;
+wire        early_fast;
+/* verilator lint_on UNUSEDSIGNAL */
+
+mdt_trigger_fifo #(.WIDTH(14), .ADDR_BITS(2), .BLOCK_RAM(0)) early_fifo (
+    .wr_clk   (clk_lane),
+    .wr_rst   (rst_lane),
+    .wr_en    (early_push),
+    .wr_data  (early_data),
+    .wr_full  (early_full),
+    .wr_ready (early_wr_ready),
+    .rd_clk   (clk_proc),
+    .rd_rst   (rst_proc),
+    .rd_en    (early_pop),
+    .rd_data  (early_out),
+    .rd_fast  (early_fast),
+    .rd_empty (early_empty),
+    .rd_ready (early_rd_ready)
 );
 
 // processing side
@@ -480,8 +530,12 @@ mdt_trigger_region region (
     .swap_ack      (swap_ack),
     .bank          (bank),
     .req_data      (request_out),
+    .req_key       (request_key),
     .req_empty     (request_empty),
     .req_pop       (request_pop),
+    .early_data    (early_out),
+    .early_empty   (early_empty),
+    .early_pop     (early_pop),
     .rgn_open      (rgn_open),
     .rgn_slot      (rgn_slot),
     .rgn_bcid      (rgn_bcid),

@@ -2,7 +2,8 @@
 module mdt_trigger_fifo #(
     parameter WIDTH     = 8,
     parameter ADDR_BITS = 2,
-    parameter BLOCK_RAM = 0
+    parameter BLOCK_RAM = 0,
+    parameter FAST_BITS = 1         // top bits of the word also read from LUT RAM
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -15,6 +16,7 @@ module mdt_trigger_fifo #(
     input  wire             rd_rst,
     input  wire             rd_en,
     output wire [WIDTH-1:0] rd_data,
+    output wire [FAST_BITS-1:0] rd_fast,
     output wire             rd_empty,
     output wire             rd_ready
 );
@@ -103,6 +105,16 @@ generate
             rd_word <= mem[rd_addr];
 
         assign rd_data = rd_word;
+
+        // The block RAM output comes late in the cycle, so bits that decide
+        // within the cycle are kept once more in LUT RAM, read at the pointer.
+        reg  [FAST_BITS-1:0] fast [0:(1<<ADDR_BITS)-1];
+
+        always @(posedge wr_clk)
+            if (wr_write)
+                fast[wr_bin[ADDR_BITS-1:0]] <= wr_data[WIDTH-1 -: FAST_BITS];
+
+        assign rd_fast = fast[rd_bin[ADDR_BITS-1:0]];
     end else begin : lut
         reg  [WIDTH-1:0]     mem [0:(1<<ADDR_BITS)-1];
 
@@ -111,6 +123,7 @@ generate
                 mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
 
         assign rd_data = mem[rd_bin[ADDR_BITS-1:0]];
+        assign rd_fast = rd_data[WIDTH-1 -: FAST_BITS];
     end
 endgenerate
 

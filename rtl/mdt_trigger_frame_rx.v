@@ -21,8 +21,8 @@ module mdt_trigger_frame_rx #(
     // segment grid, UI mod 10 of the latest character start at the pins plus GRID_UI
     output reg  [3:0]   grid_phase,
 
-    // slope known after byte 4, before the CRC is checked
-    output reg          slope_valid,
+    // slope known with byte 4, before the CRC is checked
+    output wire         slope_valid,
     output wire [15:0]  slope,
 
     // frame end, one pulse each
@@ -127,12 +127,17 @@ wire [39:0] head_next = {head[31:0], chr_data};
 
 assign frame_bcid   = head[39:28];
 assign frame_region = head[27:20];
-assign slope        = head[19:4];
+
+// The slope goes to the setup in the cycle its last byte is in, and stays in
+// the head until byte 0 of the lane's next frame. The character is not judged
+// here, to keep the checks out of the setup's take. A bad one ends the frame
+// with frame_bad, which drops the setup's item, and rst_lane resets the setup.
+assign slope_valid = in_frame && chr_valid && byte_count == 4'd4;
+assign slope       = slope_valid ? head_next[19:4] : head[19:4];
 
 always @(posedge clk_lane) begin
     frame_ok    <= 1'b0;
     frame_bad   <= 1'b0;
-    slope_valid <= 1'b0;
     code_err    <= chr_valid && aligned && (chr_code_err || chr_disp_err);
 
     if (rst_lane) begin
@@ -163,8 +168,6 @@ always @(posedge clk_lane) begin
             crc        <= crc8_next(crc, chr_data);
             if (!byte_count[3] && !(byte_count[2] && (byte_count[1] || byte_count[0])))
                 head <= head_next;
-            if (byte_count == 4'd4)
-                slope_valid <= 1'b1;
         end
     end else if (!aligned) begin
         in_frame  <= 1'b0;

@@ -1,10 +1,12 @@
 // Processing side of the scheduler: region table lookup, region open, bank swaps
-// and result flags. A request at the head of the crossing FIFO is looked up in
-// the region table of the active bank (two words per chamber) and opened in its
-// slot three cycles later, in the cycle that pops it. Each engine is marked open
-// from rgn_open to its res_valid, and a chamber's bank swaps only while none of
-// its engines is open. An engine keeps its result on its outputs until its next
-// rgn_open, so only a done flag per engine and a tag per slot are kept.
+// and result flags. The record of an accepted frame arrives ahead of its S and U,
+// and its two region table words per chamber are read into the region outputs
+// while the setup runs, so the region opens in the cycle after its request shows
+// up. A request without such a prepared lookup is looked up itself and opened
+// three cycles later. Each engine is marked open from rgn_open to its res_valid,
+// and a chamber's bank swaps only while none of its engines is open. An engine
+// keeps its result on its outputs until its next rgn_open, so only a done flag
+// per engine and a tag per slot are kept.
 module mdt_trigger_region (
     input  wire         clk_proc,
     input  wire         rst_proc,
@@ -14,10 +16,15 @@ module mdt_trigger_region (
     output reg  [3:0]   swap_ack,
     output reg  [3:0]   bank,
 
-    // requests from the lane side
+    // requests from the lane side, and the records of accepted frames ahead of
+    // them, {tag, slot, region}
     input  wire [74:0]  req_data,
+    input  wire [5:0]   req_key,        // req_data[74:69], early in the cycle
     input  wire         req_empty,
     output wire         req_pop,
+    input  wire [13:0]  early_data,
+    input  wire         early_empty,
+    output wire         early_pop,
 
     output reg          rgn_open,
     output reg  [1:0]   rgn_slot,
@@ -55,8 +62,11 @@ module mdt_trigger_region (
 
 genvar c;
 
-// configuration after reset
-reg loaded;
+// configuration after reset, and bank swaps
+reg        loaded;
+reg  [3:0] swap_done;
+wire [3:0] swap_grant;
+wire [3:0] set_busy;
 
 // region table
 wire [9:0]  lookup_addr;
@@ -102,43 +112,79 @@ end
 
 assign tbl_rdata = {7'd0, sys_out};
 
-// Lookup. The request stays at the FIFO head until it is opened, so the FIFO
-// output serves as the request register. The table address comes straight from
-// it, and the bank cannot change meanwhile because set 3 counts as open.
+// Lookup. Requests and records stay at their FIFO heads until they are used,
+// so the FIFO outputs serve as the request registers and the table address
+// comes straight from them. A request goes first, and a record is read ahead
+// only while no request waits and no earlier record is prepared. The lookup
+// loads the region outputs, tube ranges first, and they hold until the next
+// lookup, so a prepared record keeps them until its request opens the region.
+// The bank cannot change during a lookup or an opening because set 3 counts as
+// open. A swap of set 3 between them drops the prepared record instead, and its
+// request is then looked up again in the new bank.
 localparam IDLE = 2'd0, WORD0 = 2'd1, WORD1 = 2'd2;
 reg  [1:0]  state;
+reg         from_early;
+reg         prepared;
+reg  [5:0]  prepared_key;   // {tag, slot}
 reg  [3:0]  slot_tag [0:3];
-wire        lookup_start = state == IDLE && loaded && !req_empty;
+reg         pop_late;
+wire [5:0]  early_key      = early_data[13:8];
+wire        request_here   = state == IDLE && loaded && !req_empty && !pop_late;
+wire        open_fast      = request_here && prepared && prepared_key == req_key;
+wire        lookup_request = request_here && !open_fast;
+wire        lookup_early   = state == IDLE && loaded && req_empty && !early_empty && !prepared;
+wire        lookup_start   = lookup_request || lookup_early;
+wire        early_source   = state == IDLE ? req_empty : from_early;
+wire        open_slow      = state == WORD1 && !from_early;
 
-assign lookup_addr = {bank[3], req_data[56:49], state != IDLE};
-assign req_pop     = state == WORD1;
+assign lookup_addr = {bank[3], early_source ? early_data[7:0] : req_data[56:49], state != IDLE};
+// A fast opening pops its request one cycle later, which keeps the match out
+// of the FIFO's read address.
+assign req_pop     = open_slow || pop_late;
+// A record left behind by a request that was looked up itself is dropped with it.
+assign early_pop   = state == WORD1 && (from_early || (!early_empty && early_key == req_key));
 
 always @(posedge clk_proc) begin
     rgn_open <= 1'b0;
+    pop_late <= open_fast && !rst_proc && link_ready;
 
     if (rst_proc || !link_ready) begin
-        state <= IDLE;
+        state    <= IDLE;
+        prepared <= 1'b0;
     end else begin
         case (state)
-            IDLE: if (lookup_start)
-                state <= WORD0;
+            IDLE: begin
+                if (lookup_start)
+                    state <= WORD0;
+                from_early <= lookup_early;
+            end
             WORD0: begin
                 rgn_tube_lo <= {lookup_data[44:36], lookup_data[26:18], lookup_data[8:0]};
                 rgn_tube_hi <= {lookup_data[53:45], lookup_data[35:27], lookup_data[17:9]};
                 state       <= WORD1;
             end
             default: begin
-                rgn_open  <= 1'b1;
-                rgn_slot  <= req_data[70:69];
-                rgn_bcid  <= req_data[68:57];
-                rgn_slope <= req_data[48:33];
-                rgn_s     <= req_data[32:16];
-                rgn_u     <= req_data[15:0];
-                rgn_yref  <= lookup_data;
-                slot_tag[req_data[70:69]] <= req_data[74:71];
-                state     <= IDLE;
+                rgn_yref <= lookup_data;
+                state    <= IDLE;
             end
         endcase
+
+        if (open_slow || open_fast) begin
+            rgn_open  <= 1'b1;
+            rgn_slot  <= req_data[70:69];
+            rgn_bcid  <= req_data[68:57];
+            rgn_slope <= req_data[48:33];
+            rgn_s     <= req_data[32:16];
+            rgn_u     <= (req_data[15:0] ^ {16{req_data[48]}}) + {15'd0, req_data[48]};
+            slot_tag[req_data[70:69]] <= req_data[74:71];
+        end
+
+        if (state == WORD1 && from_early) begin
+            prepared     <= 1'b1;
+            prepared_key <= early_key;
+        end else if (lookup_request || open_fast || !loaded || swap_grant[3]) begin
+            prepared <= 1'b0;
+        end
     end
 end
 
@@ -180,14 +226,11 @@ end
 // A request is granted once and must fall before it can be granted again.
 // The cycle that raises rgn_open counts too, or bank would flip in the cycle
 // the engines take it with the region.
-reg  [3:0] swap_done;
-wire [3:0] swap_grant;
-wire [3:0] set_busy;
-wire       opening_next = state == WORD1;
+wire       opening_next = open_slow || open_fast;
 assign set_busy[0] = |engine_open[3:0]  || rgn_open || opening_next;
 assign set_busy[1] = |engine_open[7:4]  || rgn_open || opening_next;
 assign set_busy[2] = |engine_open[11:8] || rgn_open || opening_next;
-assign set_busy[3] = state != IDLE || lookup_start;
+assign set_busy[3] = state != IDLE || lookup_start || open_fast;
 
 assign swap_grant = loaded ? (swap_req & ~swap_done & ~set_busy) : 4'd0;
 

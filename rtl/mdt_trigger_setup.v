@@ -1,10 +1,10 @@
 // Region setup for both pretrigger lanes: S = isqrt(2^30 + 4 M^2), U = trunc(M 2^16 / S).
 // The square takes one cycle in a multiplier, and the root and the divide each
-// produce two result bits per cycle (nine and eight cycles), comparing against
-// all nonzero digits at once. The first quotient digit is taken in the hand-over
-// from the root. A slope enters as soon as byte 4 of its frame is
-// in, lane 0 first, and leaves with the frame record that arrived meanwhile.
-// Items of frames that failed are dropped.
+// produce two result bits per cycle, comparing against all nonzero digits at once.
+// The first two root digits come from the top bits of the square as the root is
+// loaded, and the first quotient digit is taken in the hand-over from the root.
+// A slope enters in the cycle its byte 4 is in, lane 0 first, and leaves with the
+// frame record that arrived meanwhile. Items of frames that failed are dropped.
 module mdt_trigger_setup #(
     parameter RECORD_BITS = 8
 ) (
@@ -18,20 +18,22 @@ module mdt_trigger_setup #(
     input  wire [2*RECORD_BITS-1:0] record,
     input  wire [1:0]               frame_end,      // frame accepted or dropped, per lane
 
-    output reg                      out_valid,
-    output reg  [15:0]              out_slope,
-    output reg  [16:0]              out_s,
-    output reg  [15:0]              out_u,
-    output reg  [RECORD_BITS-1:0]   out_record
+    // U = -quotient for negative M, the sign is left to the reader
+    output wire                     out_valid,
+    output wire [15:0]              out_slope,
+    output wire [16:0]              out_s,
+    output wire [15:0]              out_quotient,
+    output wire [RECORD_BITS-1:0]   out_record
 );
 
 // Slopes waiting for the square stage, and frame records by lane and frame
 // parity. A record slot is reused two frames later, 50 cycles after its slope,
-// while an item leaves at most 36 cycles after its slope. The setup can be
+// while an item leaves at most 27 cycles after its slope. The setup can be
 // done before its frame ends, so the last divide digit waits for the frame end
-// of its lane and parity, and only then is the item sent or dropped.
+// of its lane and parity, and only then is the item sent or dropped. A waiting
+// slope is read from the frame receiver, which holds it until byte 0 of the
+// lane's next frame, at least 15 cycles later, and lane 1 waits at most 9.
 reg  [1:0]             waiting;
-reg  [31:0]            waiting_slope;
 reg  [1:0]             waiting_parity;
 reg  [1:0]             parity;
 reg  [3:0]             record_held;    // {lane, parity}
@@ -44,7 +46,10 @@ reg  [RECORD_BITS-1:0] records [0:3];
 reg                    sq_load;
 reg  signed [15:0]     sq_m;
 reg                    sq_done;
+// M^2 is at most 2^30, so bit 31 of the product stays 0
+/* verilator lint_off UNUSEDSIGNAL */
 reg  [31:0]            sq_p;
+/* verilator lint_on UNUSEDSIGNAL */
 reg  [15:0]            sq_slope;
 reg  [1:0]             sq_tag;         // {lane, parity}
 
@@ -71,9 +76,12 @@ reg  [15:0]            dv_slope;
 reg  [1:0]             dv_tag;
 
 // square stage input, lane 0 first
-wire        take       = (waiting != 2'b00) && !sq_load && !sq_done;
-wire        take_lane  = !waiting[0];
-wire [15:0] take_slope = take_lane ? waiting_slope[31:16] : waiting_slope[15:0];
+wire [1:0]  pending    = waiting | slope_valid;
+wire        take       = (pending != 2'b00) && !sq_load && !sq_done;
+wire        take_lane  = !pending[0];
+wire [15:0] take_slope = take_lane ? slope[31:16] : slope[15:0];
+wire        take_parity = take_lane ? (slope_valid[1] ? ~parity[1] : waiting_parity[1])
+                                    : (slope_valid[0] ? ~parity[0] : waiting_parity[0]);
 // The negations are written as XOR and add, which takes about 16 LUT4 fewer
 // each than a selection between the value and its negative.
 wire [15:0] magnitude  = (sq_slope ^ {16{sq_slope[15]}}) + {15'd0, sq_slope[15]};
@@ -126,6 +134,24 @@ always @(*) begin
     endcase
 end
 
+// First two root digits from the top byte of the radicand, 4 + (M^2 >> 26),
+// which lies between 4 and 20: root 2, 3 or 4 and the rest below it.
+wire [4:0]  top = sq_p[30:26];
+reg  [2:0]  first_root;
+reg  [3:0]  first_rem;
+always @(*) begin
+    if (top[4] || (top[3] && top[2])) begin
+        first_root = 3'd4;
+        first_rem  = top[3:0] - 4'd12;
+    end else if (top[3] || (top[2] && (top[1] || top[0]))) begin
+        first_root = 3'd3;
+        first_rem  = top[3:0] - 4'd5;
+    end else begin
+        first_root = 3'd2;
+        first_rem  = top[3:0];
+    end
+end
+
 reg  [1:0]  dv_digit;
 reg  [16:0] dv_next;
 always @(*) begin
@@ -148,7 +174,6 @@ wire sq_to_rt = sq_done && !rt_busy && !rt_done;
 wire rt_to_dv = rt_done && !dv_busy;
 wire dv_last  = dv_busy && dv_count == 3'd7;
 wire dv_end   = dv_last && record_known[dv_tag];
-reg  finished;
 
 // Records. The frame end and record are registered first, to keep the slot
 // allocation that produces them out of the record write. The next slope of a
@@ -192,8 +217,6 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    out_valid <= finished && !rst;
-    finished  <= 1'b0;
 
     if (rst) begin
         waiting <= 2'b00;
@@ -205,13 +228,12 @@ always @(posedge clk) begin
     end else begin
         // waiting slopes; a newer slope of the same lane replaces an older one
         for (q = 0; q < 2; q = q + 1) begin
-            if (slope_valid[q]) begin
-                waiting[q]                     <= 1'b1;
-                waiting_slope[16*q +: 16]      <= slope[16*q +: 16];
-                waiting_parity[q]              <= ~parity[q];
-            end else if (take && take_lane == q[0]) begin
+            if (take && take_lane == q[0])
                 waiting[q] <= 1'b0;
-            end
+            else if (slope_valid[q])
+                waiting[q] <= 1'b1;
+            if (slope_valid[q])
+                waiting_parity[q] <= ~parity[q];
         end
 
         // square
@@ -219,7 +241,7 @@ always @(posedge clk) begin
         if (take) begin
             sq_m     <= take_slope;
             sq_slope <= take_slope;
-            sq_tag   <= {take_lane, take_lane ? waiting_parity[1] : waiting_parity[0]};
+            sq_tag   <= {take_lane, take_parity};
         end
         if (sq_load) begin
             sq_done <= 1'b1;
@@ -228,14 +250,15 @@ always @(posedge clk) begin
             sq_done <= 1'b0;
         end
 
-        // root, nine digits of the radicand padded to 36 bits
+        // root, seven digits after the first two; the radicand is 2^30 + 4 M^2
         if (sq_to_rt) begin
             rt_busy   <= 1'b1;
             rt_count  <= 4'd0;
-            rt_x      <= {2'b00, 34'h040000000 + {sq_p, 2'b00}};
-            rt_rem    <= 19'd0;
-            rt_root   <= 18'd0;
-            rt_trial3 <= 23'd9;
+            rt_x      <= {sq_p[25:0], 10'd0};
+            rt_rem    <= {15'd0, first_rem};
+            rt_root   <= {15'd0, first_root};
+            // 24 r + 9 for r = 2, 3, 4
+            rt_trial3 <= first_root[2] ? 23'd105 : first_root[0] ? 23'd81 : 23'd57;
             rt_slope  <= sq_slope;
             rt_magnitude <= magnitude;
             rt_tag    <= sq_tag;
@@ -246,7 +269,7 @@ always @(posedge clk) begin
             // 24 (4 r + d) + 9 = 4 (24 r + 9) + 24 d - 27
             rt_trial3 <= {rt_trial3[20:0], 2'b00} + trial_step;
             rt_count <= rt_count + 4'd1;
-            if (rt_count == 4'd8) begin
+            if (rt_count == 4'd6) begin
                 rt_busy <= 1'b0;
                 rt_done <= 1'b1;
             end
@@ -268,10 +291,8 @@ always @(posedge clk) begin
             dv_rem   <= dv_next;
             dv_quot  <= {dv_quot[11:0], dv_digit};
             dv_count <= dv_count + 3'd1;
-            if (dv_end) begin
-                dv_busy   <= 1'b0;
-                finished  <= record_held[dv_tag];
-            end
+            if (dv_end)
+                dv_busy <= 1'b0;
         end
     end
 end
@@ -289,18 +310,11 @@ mdt_trigger_pick #(.WIDTH(RECORD_BITS)) record_pick (
 wire [RECORD_BITS-1:0] record_out = dv_tag[1] ? ((record_half & records[3]) | (~record_half & records[2]))
                                               : record_half;
 
-// Result, held until the next item. U takes its sign one cycle after the last
-// digit, to keep the negation out of the digit's path.
-reg [15:0] quotient;
-always @(posedge clk) begin
-    if (dv_end) begin
-        quotient   <= {dv_quot, dv_digit};
-        out_slope  <= dv_slope;
-        out_s      <= dv_s;
-        out_record <= record_out;
-    end
-    if (finished)
-        out_u <= (quotient ^ {16{out_slope[15]}}) + {15'd0, out_slope[15]};
-end
+// The result leaves with its last digit, straight into the request FIFO.
+assign out_valid    = dv_end && record_held[dv_tag] && !rst;
+assign out_quotient = {dv_quot, dv_digit};
+assign out_slope    = dv_slope;
+assign out_s        = dv_s;
+assign out_record   = record_out;
 
 endmodule

@@ -12,8 +12,9 @@ with a result or with a quality code that says why there is none.
 The receivers, slot allocation, region setup arithmetic and segment lanes
 run on the right lane clock ``clk_lane``, the table lookup, region open,
 bank swaps and result flags on ``clk_proc``, and the region table's host
-port on ``clk_sys``. ``clk_eclk`` is used only inside the DDR cells. A
-dual-clock FIFO carries regions to the processing side. Results come back
+port on ``clk_sys``. ``clk_eclk`` is used only inside the DDR cells. Two
+dual-clock FIFOs carry regions to the processing side, the record of each
+accepted frame first and its S and U when the setup has finished. Results come back
 without a copy: every engine keeps its result on its outputs until its next
 ``rgn_open``, so only a done flag per engine and a tag per slot are kept,
 and the segment lanes read the result fields straight from the engine
@@ -27,8 +28,8 @@ mdt_lane_tuner         One for both pretrigger lanes, from the lane design
 mdt_8b10b_table        One EBR, the decode table of both pretrigger lanes
 mdt_trigger_frame_rx   Frame assembly, CRC-8, bcid check, release time, grid phase
 mdt_trigger_setup      S and U for both lanes, multiplier square, radix-4 root and divide
-mdt_trigger_fifo       Dual-clock FIFO, Gray pointers, reset from both sides
-mdt_trigger_region     Region table, lookup, ``rgn_open``, swaps, result flags and tags
+mdt_trigger_fifo       Dual-clock FIFO, Gray pointers, reset from both sides (two)
+mdt_trigger_region     Region table, early lookup, ``rgn_open``, swaps, result flags and tags
 mdt_trigger_table      One chamber's region table, both banks, one EBR
 mdt_trigger_pick       First LUT4 level of a 4-to-1 selection, LUT4 cells under yosys
 mdt_trigger_tx         Release queue, frame builder, encode table, gearboxes, ODDRX2F
@@ -198,118 +199,139 @@ work as a pipeline:
 ==========  ======  =======================================================
 Stage       Cycles  Method
 ==========  ======  =======================================================
-Square      2       Operand register, then M² in one MULT18X18D
-Root        9       Restoring root, two result bits per cycle
-Divide      8       Restoring division, two quotient bits per cycle
-Sign        1       U = −quotient for negative M
+Square      2       Operand register, loaded in the cycle of the slope,
+                    then M² in one MULT18X18D
+Root        7       First two digits from the square, then a restoring
+                    root, two result bits per cycle
+Divide      7       Restoring division, two quotient bits per cycle, first
+                    digit in the hand-over from the root
+Sign        0       U = −quotient for negative M, on the processing side
 ==========  ======  =======================================================
 
-The root and the divide try all nonzero digits in parallel and keep the
-largest that leaves a nonnegative remainder. The divide takes 2 S as a shift
-and compares 4 rem + 1 against 3 S + 1, which is the top bits of the root's
-last trial value 24 S + 9 and so needs no adder. It takes exactly the 16
-quotient bits of U. Because S > 2 ``|M|``, the first digit is 0 or 1 and
-needs only S, so it is taken in the cycle that hands S over from the root.
-The magnitude ``|M|`` is formed once, when an item enters the square stage,
-and travels with it. Both negations, of M and of the quotient, are written
-as an XOR with the sign and an add of the sign, which maps to the carry
-chain alone and takes about 16 LUT4 fewer than a selection between a value
-and its negative.
+The radicand is 2\ :sup:`30` + 4 M², so its top byte is 4 + (M² >> 26),
+which lies between 4 and 20. The root of that byte is 2, 3 or 4 and its
+remainder at most 8, so the first two root digits, the remainder and the
+trial value 24 r + 9 are loaded from bits 30 to 26 of the square with a
+few gates, and the root makes the other seven digits. Each root and divide
+step tries all nonzero digits in parallel and keeps the largest that leaves
+a nonnegative remainder. The divide takes 2 S as a shift and compares
+4 rem + 1 against 3 S + 1, which is the top bits of the root's last trial
+value 24 S + 9 and so needs no adder. It takes exactly the 16 quotient bits
+of U. Because S > 2 ``|M|``, the first digit is 0 or 1 and needs only S, so
+it is taken in the cycle that hands S over from the root. The magnitude
+``|M|`` is formed once, when an item enters the square stage, and travels
+with it. Both negations, of M and of the quotient, are written as an XOR
+with the sign and an add of the sign, which maps to the carry chain alone.
+The quotient goes into the request FIFO in the cycle of its last digit,
+and U takes the sign of M on the processing side (see Opening a region).
 
-A root and a divide that make two restoring steps in series per cycle need
-two subtractors each instead of three and no trial update. That version
-matched every slope and took about 118 logic cells fewer, but after routing
-the divide's two steps came to 7.0 ns and the root's to 6.6 ns, against the
-6.25 ns of the clk_lane target, so the parallel form stays.
+The slope is complete with byte 4 of the frame, eleven cycles before the
+frame is accepted, and the setup takes it in the cycle that byte is
+decoded. The frame receiver does not judge that character for the setup,
+to keep its checks out of the take. A bad one ends the frame with
+``frame_bad``, which drops the item. The receiver holds the slope until
+byte 0 of the lane's next frame, so the setup keeps only a flag for a
+slope that waits. When both lanes deliver a slope at once, lane 0
+goes first and lane 1 waits for the root, up to nine cycles. An item leaves
+when its last divide digit is known and the frame of its lane and parity
+has been accepted or dropped (``frame_ok`` or ``frame_bad``, which the
+setup registers once together with the record). It then leaves with its
+frame record (slot, tag, bcid, region), or is dropped if the frame failed.
+Records are kept by lane and by the parity of the lane's frame count.
 
-The divide was radix 8 (six cycles) before the area cut. Its seven
-subtractors and seven multiples of S cost about 190 logic cells and 80
-flip-flops more than the radix-4 divide, which adds one cycle net to the
-setup after the first digit moved into the hand-over.
+We tried two other forms of the steps before. Two restoring steps in series
+per cycle need two subtractors each instead of three and took about 118
+logic cells fewer, but came to 7.0 ns (divide) and 6.6 ns (root) after
+routing, against the 6.25 ns of the clk_lane target. A radix-8 divide (one
+cycle fewer) cost about 190 logic cells and 80 flip-flops more, and a
+radix-8 root (two cycles fewer) had an 8.3 ns path from the subtraction
+through the digit to the trial update.
 
-The root stays at two bits per cycle because it must also update its trial
-value (24 r + 9 for digit 3) from the digit it has just chosen. A radix-8
-root (six cycles) was built and matched every slope, but its path from
-the subtraction through the digit to the trial update came to 8.3 ns,
-against the 6.25 ns of the unit's clk_lane target. The trial update is one
-adder, 4 (24 r + 9) plus a constant that the digit selects (−27, −3, 21 or
-45). With one adder for each digit and a selection behind them it took
-about 160 logic cells more, and the single adder still leaves the root's
-path within the target (see Resources and timing).
-
-The slope is complete with byte 4 of the frame, five characters (12 or 13
-cycles) before the CRC, so the setup starts on byte 4 for every frame. Its
-last divide digit comes only a few cycles after the frame end, so rather
-than rely on that margin it waits until the frame of its lane and parity has
-been accepted or dropped (``frame_ok`` or ``frame_bad``, which the setup
-registers once together with the record). The item then leaves
-with its frame record (slot, tag, bcid, region), or is dropped if the frame
-failed. Records are kept by lane and by the parity of the lane's frame
-count. When both lanes deliver a slope at once, lane 0 goes first and lane 1
-waits for the root, up to seven cycles.
-
-All 65,536 slopes were run through the unit on lane 0, together with a
-second permutation on lane 1 at offsets of 0 to 12 cycles, against integer
-references of S and U. Every result matched. From the slope to the result
-the unit took 23 to 34 cycles in that run (22 to 33 with the radix-8
-divide), in which lane 1's frames end up to 23 cycles after their slope,
-later than a real frame can.
+The setup sweep runs all 65,536 slopes through the unit on lane 0, together
+with a second permutation on lane 1 at offsets of 0 to 12 cycles, and
+compares S and U with integer references. Every seventh lane 0 frame fails
+and must be dropped. In its last run every one of the 126,391 results
+matched, and the unit took 18 to 27 cycles from the slope to the request
+(23 to 34 before the root took its first two digits from the square and the
+request was written with the last digit). The sweep is a
+testbench of the setup alone and is not part of the repository.
 
 Opening a region
 ----------------
 
-The region, its slope, S, U and the record cross to ``clk_proc`` in a 75-bit
-FIFO of eight entries, held in three EBRs. Its read port reads the head
-entry in every cycle, and the next entry in the cycle of a pop, so the data
-follow the read pointer with no extra cycle as from LUT RAM. An entry is
-counted in the FIFO only two read edges after its write, so the word read
-then is clear of the write. When the banks are loaded, the lookup reads the two
-words of every chamber from the active region table bank, addressed straight
-from the entry at the FIFO head, and raises ``rgn_open`` with all region
-outputs three processing cycles after it started, in the cycle that pops the
-entry. The FIFO output serves as the request register meanwhile. The tube
-ranges are loaded one cycle before ``rgn_open`` and the other outputs with
-it, and they hold until the next lookup.
+Two FIFOs cross to ``clk_proc``. The record FIFO takes the record of every
+frame that is accepted with a slot (tag, slot and region, 14 bits) in the
+cycle after the acceptance, and lane 1 waits one more cycle when both lanes
+accept at once. It has four entries in LUT RAM. The request FIFO takes the
+region, its slope, S, the magnitude of U and the record when the setup
+finishes, 75 bits in eight entries held in three EBRs. Its read port reads
+the head entry in every cycle, and the next entry in the cycle of a pop, so
+the data follow the read pointer with no extra cycle as from LUT RAM. In
+both FIFOs an entry is counted only two read edges after its write, so the
+word read then is clear of the write.
 
-The time from the pretrigger K27.7 to ``rgn_open`` is spent as follows.
+The processing side has one lookup, which reads the two words of every
+chamber from the active region table bank in three cycles and loads the
+tube ranges and y\ :sub:`ref` outputs, the tube ranges first. These
+outputs hold until the next lookup. When no request waits and no record is
+prepared, the lookup reads the table for the record at the head of the
+record FIFO, pops it and keeps its tag and slot as the prepared record. A
+request whose tag and slot equal the prepared record raises ``rgn_open``
+with the other region outputs in the next cycle, and it is popped in the
+cycle of ``rgn_open``. U takes the sign of M on the way into ``rgn_u``.
+Any other request is looked up itself and opened three cycles after the
+lookup started. That lookup drops the prepared record, whose outputs it
+overwrites, and also pops a record at the head of the record FIFO that
+carries its own tag and slot.
 
-============================================  =========================
-Step                                          Time
-============================================  =========================
-Frame up to the end of byte 4                 50 UI
-Receiver latency (``RX_LATENCY``)             9 clk_lane cycles
-Setup, alone or after the other lane          23 to 33 clk_lane cycles
-FIFO write and pointer synchronizer           1 clk_lane, 2 to 3 clk_proc
-Lookup, and the wait behind earlier regions   3 clk_proc cycles each
-============================================  =========================
+The request FIFO keeps the tag and slot once more in LUT RAM beside the
+block RAM. The block RAM output comes 4.3 ns into the clk_proc cycle, and
+the match from it into the load of the region outputs came to 9.8 ns after
+routing, against the 9.35 ns of the clk_proc target. The pop follows
+``rgn_open`` by one cycle for the same reason, so the match stays out of
+the FIFO's read address.
 
-In the unit testbench ``rgn_open`` came 214 to 262 UI (17.8 to 21.8
-crossings) after the pretrigger K27.7, against 214 to 265 UI before the third
-area cut, which changed neither the setup's cycles nor the lookup (see
-Verification). The architecture's budget assumes
-about 10 crossings. For a frame alone the time goes as follows.
+A record is written to its FIFO about six clk_lane cycles before its
+request, which covers the three-cycle lookup, so in normal operation every
+region takes the fast path and the lookup is hidden behind the setup. The
+slow path is taken after a swap of the region table between the early
+lookup and the opening (see Banks and swaps), when ``cfg_valid`` falls or
+the processing side resets meanwhile, and when one of the FIFOs dropped an
+entry while full. The two FIFOs leave reset through synchronizers of their
+own, which can resolve one cycle apart, so a record or a request may be
+dropped at a reset edge. Each of these cases costs the region a few
+processing cycles and never opens it with the table words of another
+region, because a request only matches the record of its own allocation.
+
+The time from the pretrigger K27.7 to ``rgn_open`` for a frame alone goes
+as follows.
 
 ============================================  ==========  =========
 Step                                          UI          Crossings
 ============================================  ==========  =========
 K27.7 to the last bit of the CRC character    100         8.3
 Receiver latency, 9 clk_lane cycles           36          3.0
-Setup after the frame is accepted             about 40    3.3
-FIFO write and pointer synchronizer           about 20    1.5
-Lookup, 3 clk_proc cycles                     18          1.5
+Setup after the frame is accepted, 7 cycles   28          2.3
+Request FIFO write, synchronizer and open     about 13    1.1
 ============================================  ==========  =========
 
-The frame and the receiver cannot be shortened, and the CRC must be checked
-before a region may open. The setup finishes about ten cycles after the
-frame is accepted because the root and the divide take 17 cycles after the
-square, and only a faster and larger setup can hide them. The synchronizer
-is needed for the clock crossing. The lookup gave up one cycle when its
-address was taken straight from the FIFO head, which the radix-4 divide
-takes back. The history pass of a region therefore starts about 8 to 12
-crossings later than the budget assumed, which the matcher and engine
-budgets must absorb.
+When both lanes deliver a slope in the same cycle, lane 1 adds up to nine
+clk_lane cycles of waiting for the root. In the unit testbench
+``rgn_open`` came 177 to 219 UI (14.8 to 18.3 crossings) after the
+pretrigger K27.7, against 213 to 265 UI (17.8 to 22.1 crossings) for the
+design before the record FIFO and the shorter setup, on the same
+testbench. The architecture's budget assumes about 10 crossings.
 
-About 3 more crossings could be gained by opening the region in the
+The frame and the receiver cannot be shortened, and the CRC must be checked
+before a region may open. The setup still finishes seven cycles after the
+frame is accepted, because the root and the divide take 14 cycles after
+the square. A radix-8 divide would take one of them for about 190 logic
+cells. With a setup that finished before the acceptance, the record would
+have to cross earlier too, with the lookup started from byte 2 of the
+frame and dropped if the frame fails, to gain more than the three cycles
+the lookup takes.
+
+About 2 more crossings could be gained by opening the region in the
 matchers as soon as the frame is accepted and giving S and U to the engines
 when they are ready. The engine takes S and U only at ``rgn_open`` and
 drops its state there, so this needs a separate load of S and U in
@@ -344,15 +366,19 @@ Banks and swaps
 ``bank`` is loaded from ``cfg_bank`` in the first processing cycle in which
 ``cfg_valid`` is seen high after it was low, which covers a processing reset
 and a system reset alike. No lookup starts while the banks are not loaded,
-so no region opens before ``cfg_valid``. Regions that arrive meanwhile wait
-in the FIFO.
+so no region opens before ``cfg_valid``. Regions and records that arrive
+meanwhile wait in the FIFOs, and a prepared record is dropped while the
+banks are not loaded.
 
 A chamber's engines are open from ``rgn_open`` until their ``res_valid``.
-The region table set (bit 3) is open from the pop of a request until its
-``rgn_open``. A swap request of set c is granted in the first processing
-cycle in which none of its engines is open, no ``rgn_open`` is high or is
-being raised for the next cycle, and (for bit 3) no lookup is running or
-starting. On grant ``bank[c]`` flips
+The region table set (bit 3) is open while a lookup runs and in the cycle
+that raises ``rgn_open``. A swap request of set c is granted in the first
+processing cycle in which none of its engines is open, no ``rgn_open`` is
+high or is being raised for the next cycle, and (for bit 3) no lookup is
+running or starting. A prepared record does not hold back a swap of set 3.
+The grant drops it instead, and its request is looked up again in the new
+bank, so the table words at ``rgn_open`` always come from the bank that
+``bank[3]`` shows in that cycle. On grant ``bank[c]`` flips
 and ``swap_ack[c]`` pulses, both from registers in the same cycle. A request
 is granted once and must fall before it can be granted again, which the
 register file does as soon as ``bank`` flips.
@@ -563,6 +589,8 @@ Signal                                 From, to            Method
 =====================================  ==================  =========================================
 Region requests (75 bits)              clk_lane, clk_proc  Eight-entry FIFO in three EBRs, Gray
                                                            pointers, two-flop synchronizers
+Region records (14 bits)               clk_lane, clk_proc  Four-entry FIFO in LUT RAM, Gray
+                                                           pointers, two-flop synchronizers
 Engine done flags (12 bits)            clk_proc, clk_lane  Two-flop synchronizer per flag
 Engine result fields and slot tags     clk_proc, clk_lane  Stable data, taken with a synchronized
 (48 bits per slot and chamber)                             flag, see Results
@@ -590,19 +618,21 @@ Reset              Outcome
 ``rst_lane``       Frames in reception, slots, tags and release queues are
                    cleared. Segment lanes go on sending idles on the grid
                    they had. Frames accepted before the reset produce no
-                   segment frames. The request FIFO is held in reset on both
-                   sides, and the processing side drops its lookup, open
-                   engines and done flags.
-``rst_proc``       Lookup, open engines, done flags and banks are cleared.
-                   Banks reload from ``cfg_bank`` when ``cfg_valid`` rises.
-                   Regions still in the FIFO are lost with it. Every frame
+                   segment frames. Both FIFOs are held in reset on both
+                   sides, and the processing side drops its lookup, prepared
+                   record, open engines and done flags.
+``rst_proc``       Lookup, prepared record, open engines, done flags and
+                   banks are cleared. Banks reload from ``cfg_bank`` when
+                   ``cfg_valid`` rises. Regions and records still in the
+                   FIFOs are lost with them. Every frame
                    not yet released leaves on time with quality 6 in the
                    chambers whose flags were cleared, also where the engine
                    had finished before the reset.
-``cfg_valid`` low  Lookups wait and the banks reload when it rises again.
+``cfg_valid`` low  Lookups wait, the prepared record is dropped, and the
+                   banks reload when it rises again.
 =================  ==============================================================
 
-The FIFO side holds its pointers in reset while its own reset is asserted
+Each side of a FIFO holds its pointers in reset while its own reset is asserted
 and for two of its own cycles after the other side's reset has been seen
 released, so neither side can take a stale entry or a reset for a transfer.
 The system port of the region table has no reset.
@@ -716,6 +746,51 @@ The block RAM output comes 4.26 ns into the clk_lane cycle, so every block
 RAM read on clk_lane is registered in fabric before any logic. Across
 clocks nextpnr reports only the Gray pointer and done flag paths into the
 first synchronizer flop.
+
+The record FIFO, the early lookup and the shorter setup (see Opening a
+region) were measured the same way on the current lane design, before and
+after the change.
+
+=================  ============  =====  =====  =======  =====  ======  ==========
+Version            Packed COMB   LUT4   CCU2C  DPR16X4  FF     DP16KD  MULT18X18D
+=================  ============  =====  =====  =======  =====  ======  ==========
+Late opening       2,640         2,118  174    10       2,140  13      1
+Early opening      2,778         2,220  174    16       2,065  13      1
+=================  ============  =====  =====  =======  =====  ======  ==========
+
+The change costs 138 packed cells. The record FIFO and the LUT RAM copy of
+the request key take six DPR16X4, the slope selection in front of the
+square about 32 LUT4 and the sign of U on the processing side one carry
+chain. The flip-flops went down because the setup no longer keeps the
+waiting slopes or a result register.
+
+====  ========  =========  ========  =========  ========  =========
+Seed  clk_lane             clk_proc             clk_sys
+----  -------------------  -------------------  -------------------
+\     Late      Early      Late      Early      Late      Early
+====  ========  =========  ========  =========  ========  =========
+1     158.7     151.2      155.7     137.3      150.8     144.0
+2     159.8     165.4      164.5     135.3      147.3     153.8
+3     160.3     156.4      166.2     138.3      139.9     147.6
+====  ========  =========  ========  =========  ========  =========
+
+clk_lane meets its 160 MHz on one of the three seeds (seed 2), against the
+two of three that the unit must reach, so this is an open miss. The design
+before the change met it on one seed as well (seed 3). On seed 1
+the slowest path is the root's trial update, from the radicand through the
+subtraction and the digit (6.6 ns), and on seed 3 the transmitter's byte
+selection from the character count into ``sub6_flags`` (6.4 ns, 4.9 ns of
+it routing). Both paths are unchanged by the early opening. Before it, the
+slowest paths were the slot allocation into the sequence count (seed 1,
+6.30 ns), a divide step (seed 2, 6.26 ns) and the root's trial update
+(seed 3, 6.24 ns). The new clk_lane path, from the character of byte 4
+through ``slope_valid`` into the square stage, is not the slowest on any
+seed. Figures are in MHz, after routing.
+clk_proc came down to about 137 MHz, still well above its 107 MHz target.
+Its slowest path now runs from the request FIFO's block RAM output through
+the sign of U into ``rgn_u`` (7.3 ns, seeds 1 and 3) or from the read
+pointer through the LUT RAM key into the load of the region outputs
+(7.4 ns, seed 2).
 
 Verification
 ------------
@@ -895,6 +970,52 @@ The lane path now holds ``cut_start`` from one character to the next, and
 characters are at least two cycles apart, so ``chr_start`` taken one stage
 early is the same value. That fault, caught in the second cut, is
 equivalent now.
+
+The earlier opening (record FIFO, early lookup, two root digits from the
+square, the slope taken with byte 4 and the request written with the last
+digit) was run as follows. ``make tb-trigger`` passed, with ``rgn_open``
+177 to 219 UI after the K27.7 against 213 to 265 UI before the change.
+Every other figure that its runs print (acceptance times, slot, content and
+table checks, swaps, events) is the same as before. The setup sweep ran in
+full on the final setup (126,391 items, no error, 18 to 27 cycles from the
+slope to the request).
+
+``make tb-top`` ran on the same tree with the trigger files before and
+after the change, and the harness output was compared line by line. Every
+segment frame left at the same offset, and every frame kept its bytes
+except twelve. Eleven had quality 6 before and now carry the model's
+segment: ``bad_crc`` segment lane 5 at S = 5817, ``dead_lane`` segment
+lane 1 at S = 5812, and ``arrival_orders`` segment lanes 0 to 2 at
+S = 5572, 6532 and 7012. One went the other way: in
+``four_in_one_crossing`` segment lane 1 at S = 5572 carried the model's
+segment before and now has quality 6. The pass and fail verdicts of the
+cases did not change (2 of 16 pass), and 52 frames are good against 42.
+The frame that got worse was not traced. The second region on the same
+pretrigger lane now opens about three crossings sooner, so its history
+pass may overlap the last live reads of the first region, which the
+matcher alternates with it. That is a guess that no run has shown.
+
+The unit testbench always delivers a record before its request and never
+swaps the region table between the two, so it runs only the fast path of
+the early lookup. We therefore ran ``mdt_trigger_region`` alone in a short
+directed testbench (not in the repository) with FIFO heads driven by hand:
+a record followed by its request, a swap of set 3 between a record's early
+lookup and its request, and a request whose record was lost ahead of a
+record of the next region. It checks the tube ranges and y\ :sub:`ref` at
+every ``rgn_open`` against the table bank that ``bank[3]`` shows, and
+passes on the final RTL. Each planted fault below was made in a copy of the
+RTL and run once.
+
+==================================================  ==============================
+Fault                                               Caught by
+==================================================  ==============================
+Trial value 24 r + 9 of a first root of 3 off by    Setup sweep (34,091 errors)
+one
+Prepared record kept through a swap of set 3        Directed region test; the unit
+                                                    testbench passes
+Request matched to the prepared record without      Directed region test; the unit
+comparing tag and slot                              testbench passes
+==================================================  ==============================
 
 Not covered: a pretrigger lane that loses alignment while frames are
 queued, a change of ``pin_ui`` while frames are queued, the register file's

@@ -60,12 +60,12 @@ round with each engine in turn, packed with the project's carry map.
 |---|---|---|---|---|---|
 | Third architecture (was in rtl/) | 7,680 (stock map) | 116,825 (139.7%) | 43 / 53 | 55 / 65 | 69 of 135 |
 | Third architecture, area round | 6,650 (stock map) | 104,299 (124.7%) | 43 / 53 | 55 / 65 | 61 of 135 (before the trigger change) |
-| Fourth architecture with block-RAM peak search | 4,872 | 84,161 (100.6%) | 51 / 61 | 71 / 82 | 45 of 135 |
+| Fourth architecture with block-RAM peak search | 4,872 | 84,161 (100.6%) | 51 / 61 | 71 / 82 | 42 of 135 |
 
 Only the fourth architecture comes near the device, so it went into rtl/
 (commit 309922e). It costs latency: every region with an open sign, about a
 fifth of the fitted regions in the physics study, now finishes after its
-release, and the top-level cases went from 69 to 45 good frames of 135
+release, and the top-level cases went from 69 to 42 good frames of 135
 (`make tb-top` at 309922e, 2 of 16 cases pass).
 
 Whole design at 309922e, cells (LUT4 + 2 CCU2C + 6 DPR16X4) per unit from
