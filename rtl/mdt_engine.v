@@ -910,6 +910,10 @@ module mdt_engine (
     reg                den_slope;
     wire        [32:0] div_den = den_slope ? caa_hold : ncaa_hold;
 
+    // Region end flags, also read by the divider
+    reg       final_seen;
+    reg       flag_late, flag_lane, flag_unsync;
+
     always @(posedge clk_proc)
         if (c2_live && c2_divide)
             den_slope <= c2_kind == 2'd0;
@@ -1026,8 +1030,6 @@ module mdt_engine (
     end
 
     // Region end, result
-    reg       final_seen;
-    reg       flag_late, flag_lane, flag_unsync;
     reg [2:0] result_quality;
     reg [4:0] result_hits;
     reg signed [15:0] result_intercept;
