@@ -25,6 +25,7 @@ point in fabric, and a C++ model computes the same numbers bit for bit.
 | doc/interface.rst | Frames, hit word, CRC, quality codes, registers and tables, protocol and spy records |
 | doc/pins.rst | Pin and bank plan |
 | doc/clocks.rst | Clock and reset plan, every clock crossing |
+| doc/floorplan.rst | Where the placer puts each unit, and the crowded parts of the die |
 | doc/design_review.rst | Faults found in the plan and later, their fixes and the tests that cover them |
 | runs/ | Records of the runs that decided something, with report excerpts |
 
@@ -39,11 +40,12 @@ command
 which lints the RTL, checks the pin plan against the device's package data,
 runs the cell models and the clock and reset testbench, the model's unit
 tests, the reduced physics study and the case check, the unit testbenches
-(engine, lane receiver, Ethernet, register file, matcher, monitors, spy,
-SDRAM, flash and the cell models), the top-level testbench and the
-four-state run, synthesizes the whole design and packs it for the device,
-shows the hold check failing on its bad case, and plants faults in copies
-of the design. It ends with one `N passed, N failed` line. A check
+(engine with its peak search and divider, lane receiver, Ethernet, register
+file, matcher, monitors, spy, SDRAM, flash, trigger and the cell models),
+the top-level testbench and the four-state run, proves the carry-chain map
+equal to the operators it replaces, synthesizes the whole design and packs
+it for the device, shows the hold check failing on its bad case, and plants
+faults in copies of the design. It ends with one `N passed, N failed` line. A check
 that fails passes CI only when it stands in tests/known_misses.txt with its
 cause.
 
@@ -53,7 +55,7 @@ Outside CI:
 |---|---|
 | `make -C model study-full` | Physics study at 2,000,000 tracks (about 6 minutes) |
 | `make release` | Every full-size run below, with place and route on seeds 1 to 4 |
-| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement picture |
+| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement pictures (about 2 hours at 92% of the device) |
 | `make bit SEED=n` | Bitstream |
 | `make tb-coverage` | Line coverage of the RTL under the top-level testbench |
 | `make tb-gate` | Smoke test of the synthesized netlist |
