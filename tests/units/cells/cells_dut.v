@@ -25,12 +25,12 @@ module cells_dut (
 
     mdt_engine_ram #(.WIDTH(18), .ADDR_BITS(10)) table18 (
         .clk_read(clk_b), .read_addr(read_address), .read_data(table_data),
-        .clk_host(clk_a), .host_we(we), .host_addr(write_address), .host_wdata(write_data[17:0]),
+        .clk_host(clk_a), .host_select(1'b1), .host_we(we), .host_addr(write_address), .host_wdata(write_data[17:0]),
         .host_rdata(table_host_data));
 
     mdt_engine_ram #(.WIDTH(9), .ADDR_BITS(11)) table9 (
         .clk_read(clk_b), .read_addr({read_address, write_address[0]}), .read_data(narrow_data),
-        .clk_host(clk_a), .host_we(we), .host_addr({write_address, read_address[0]}),
+        .clk_host(clk_a), .host_select(1'b1), .host_we(we), .host_addr({write_address, read_address[0]}),
         .host_wdata(write_data[8:0]), .host_rdata(narrow_host_data));
 
     assign product_signed = $signed(x) * $signed(y);
