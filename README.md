@@ -62,80 +62,87 @@ Outside CI:
 
 ## Status
 
-Figures below come from the run records and checks named with them. On a
-clean clone of commit bdd1527, with an empty HOME, `.ci/run` ended with 15
-passed and 2 failed after about 29 minutes on a machine shared with other
-runs, and both failures are listed known misses (the pack check and the
-top-level cases), so CI passes. Later commits change only documents and run
-records.
+Figures below come from the run records and checks named with them, at the
+commits they name. On a clean clone of commit e32c59d, with an empty HOME,
+`.ci/run` ended with 17 passed and 2 failed after about 29 minutes on a
+machine shared with place-and-route runs, and both failures are listed known
+misses (the top-level cases and one planted fault), so CI passes. Later
+commits change only documents and run records.
+
 The design is complete at full width: every unit of the statement of work is
-built and simulates under the top-level testbench, but it does not fit the
-device with its twelve engines, so it has not been placed and routed whole.
+built and simulates under the top-level testbench, and since commit f53c087
+the twelve engines and every other unit fit the device together (77,435 of
+83,640 logic cells, 92.6%).
+
+The first place and route of the whole design (commit f53c087, seeds 1 to
+4 side by side, runs/pnr-f53c087) routed seed 3 after 2 h 7 min of routing:
+every clock meets its target except clk_proc, which reaches 76.98 MHz
+against 80 (3.8% short) on a path inside one engine whose cells are spread
+over the die, and the hold check passes on every clock (worst slack 0.291
+ns). Seeds 1, 2 and 4 were still routing when the session ended, so no
+bitstream has been packed.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
 | Same hits as the double-precision fit on tracks of six or more hits, intercept within 30 µm, at 200 kHz per tube | 99.07% (target 98%) | runs/2026-12-20-physics-study-full.md |
-| RTL's fitted values bit-exact with the model | every engine region of the unit testbench | `make tb-engine` |
+| RTL's fitted values bit-exact with the model | every engine region of the unit testbench, 5,101 regions | `make tb-engine` |
 | Segment exit time 768 UI after the pretrigger frame at the pins | −0.14 to +0.50 UI in every top-level case | `make tb-top`, doc/spec/trigger.rst |
+| The design fits the device | 77,435 of 83,640 logic cells (92.6%), 192 of 208 DP16KD, 121 of 156 MULT18X18D at commit f53c087 | `make pack`, runs/2026-12-21-area-and-flow.md |
 | Every port with its pin and I/O standard | 96 ports on 129 pins | `make pincheck` |
 | No unknown on a control output after reset | four-state run clean | `make tb-fourstate` |
 | Ethernet stays up without the bunch clock, relock restores the configuration without register writes | clock and reset testbench | `make tb-clocks` |
-| Line coverage of the RTL under the top-level testbench at least 90% | 96.6% of the lines at commit 521bb52 (target 90%), the flash 40% | `make tb-coverage` |
-| Netlist smoke test | the synthesized netlist sends the same frames as the RTL in single_region (a case that misses on the RTL too, item 3) | `make tb-gate` |
+| Line coverage of the RTL under the top-level testbench at least 90% | 96.6% of the lines at commit f53c087 (target 90%), the flash 40% | `make tb-coverage` |
+| Netlist smoke test | the synthesized netlist of commit 309922e (carry map, fourth engine architecture) sends the same frames as the RTL in single_region, a case that misses on the RTL too (item 2) | `make tb-gate` |
 
 ### Known issues
 
 These are open, each with its cause. The checks that fail because of them
 are listed in tests/known_misses.txt.
 
-1. The design does not fit. At commit bdd1527 it needs 115,767 logic cells
-   before packing and 126,517 after (151% of 83,640), and twelve engines
-   take 87,468 of them (runs/2026-12-20-area-cuts.md). Four engine
-   architectures over the same arithmetic were built and are bit-exact with
-   the model (runs/2026-12-20-engine-area.md and the area-cut record). The
-   third, in rtl/, takes 7,289 cells per engine after this round's cut; the
-   fourth halves the fit's area (4,856 cells) at twice its latency, and with
-   the latency partly bought back it takes 5,359 cells and is 10 to 63
-   cycles slower than the third, which halved the frames that finish in the
-   top-level cases (23 of 135 good against 48 at commit 521bb52). The
-   statement of work estimates 2,600 per engine. A fit needs an engine near
-   3,500 cells at the third architecture's latency and the other units near
-   their estimates.
-2. Without a fit the design has not been placed and routed whole, so no
-   full-size timing, hold report, seed sweep or bitstream exists. Without
-   the engines, commit bdd1527 meets every clock on seed 1 and misses
-   clk_lane_left by 1.3% on seed 2, on the single reset copy of the left
-   lane domain (runs/pnr-bdd1527-no-engines); the hold check passed on both
-   seeds with a worst slack of 0.347 ns. At d33a029 clk_proc had failed in
-   the matchers' merge (runs/pnr-d33a029-no-engines), which is now fixed.
-3. Nine of the sixteen top-level tests miss (7 pass at commit bdd1527,
-   61 of 135 frames good). Every frame leaves on time, and every miss is a
-   segment with quality 6 (not finished) where the model has a fit. A result
-   must leave its engine by about 60.2 crossings after the frame start; the
-   matcher's hit_done comes at 34.6 to 36.6 in single_region, and the engine
-   needs 43 cycles (21.5 crossings) after the last hit with no open sign,
-   49 + n with one and up to 149 with six, so regions with open signs miss.
-   With several regions open, the matchers' history passes still run one
-   after another (review finding R-11), and a hit of the last of four
-   regions in one crossing can reach its engine 39.6 crossings after its
-   deadline.
-4. Units above the statement of work's estimates, in logic cells at commit
-   bdd1527: the lane receivers 6,429 (estimate 6,000), the matchers 9,363
-   (6,000), the trigger unit with its lanes and encoders 3,589 (2,300), the
-   monitors 2,126 (1,650 with the spectra), Ethernet, registers, SDRAM and
-   spy 6,656 (6,000).
-5. A region opens about 17.7 crossings after its frame start (plan 10): the
-   frame itself takes 8.3, the receiver 3.0, the setup 3.3, the crossing to
-   the processing clock 1.5 and the table lookup 1.5.
-6. The hold check (flow/hold.py) has run only on the netlist without the
-   engines. Global clock skew in it comes from the flat pip delays of
-   nextpnr's database, not from measured figures. The RGMII and SDRAM timing
-   budgets use assumed device figures.
-7. The flash has no path from the register map (its coverage is 40%), the
+1. Timing closure is open. On seed 3 of commit f53c087 clk_proc reaches
+   76.98 MHz against 80: the path runs from an engine's sum pass to its
+   step register, and 11.2 ns of its 13.0 ns are routing between cells of
+   one engine that the placer spread over the die at 92.6% of the logic
+   cells (runs/pnr-f53c087). Every other clock meets its target there
+   (clk_lane_left 137.6, clk_lane_right 145.2, clk_sys 109.3 MHz), and hold
+   passes. Routing took 2 h 7 min on seed 3, where the design with five
+   engines at 84% routed in half an hour, and seeds 1, 2 and 4 had not
+   finished after about 2 h 10 min, so the release's four seeds and the
+   bitstream are still to come. The most crowded part of the die is the
+   strip of lanes and matchers on the left (doc/floorplan.rst).
+2. Latency. Two of the sixteen top-level tests pass and 52 of 135 frames
+   carry the model's fit (`make tb-top` on the RTL of commit 41ccdae);
+   every other frame leaves on time with quality 6 (not finished). The engine in rtl/ is the fourth architecture, taken for
+   its area: 51 / 61 cycles from the last hit to the result with no open
+   sign (6 / 16 kept hits), 71 / 82 with one open sign and up to 209 with
+   six, where a result must leave about 50 to 54 cycles after the last hit.
+   So every region with an open sign, about a fifth of the fitted regions of
+   the physics study, misses its release. The third architecture took 43 /
+   53 and 55 / 65 but does not fit twelve times (runs/2026-12-21-area-and-flow.md);
+   a round for latency on the fourth reached 63 / 74 with one open sign and
+   was not taken. With several regions open the matchers' history passes
+   still run one after another (review finding R-11). Regions open 14.8 to
+   18.3 crossings after their frame start (plan 10, R-7).
+3. Units above the statement of work's estimates, in packed logic cells:
+   one engine 4,273 (estimate 2,600), one matcher 3,297 (2,000), the trigger
+   unit with its lanes about 2,800 (2,300), the monitors 2,189 (1,650 with
+   the spectra). The lane receivers (1,905 a chamber) and Ethernet,
+   registers, SDRAM and spy together are within their estimates.
+4. Planted fault M010 (one spurious cycle of the fit pipeline after
+   rgn_open) is not caught by the engine testbench, which does not check the
+   result time of a region that ends within a cycle of opening. The lane
+   testbench does not check the direction of a delay recentre (a planted
+   wrong direction changed the lane log but no check). The trigger unit
+   testbench takes only the fast region-opening path.
+5. The hold check (flow/hold.py) computes global clock skew from the flat
+   pip delays of nextpnr's database, not from measured figures. The RGMII
+   and SDRAM timing budgets use assumed device figures. The crossing of
+   engine results into the trigger's lane clock has a documented bound of
+   29.2 ns that nextpnr does not time.
+6. The flash has no path from the register map (its coverage is 40%), the
    drift-time spectra histogram d rather than d − t0, the SDRAM controller
    moves one word per request, and the Ethernet clock domains are never
    reset alone in the top-level cases.
-8. The testbenches of the trigger unit and its setup sweep ran during
-   development but are not committed.
+
