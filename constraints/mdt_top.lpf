@@ -13,7 +13,7 @@ BANK 8 VCCIO 3.3 V;
 # Bunch clock, upper-right PLL input
 LOCATE COMP "bunch_clk" SITE "C25";
 IOBUF PORT "bunch_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
-FREQUENCY PORT "bunch_clk" 40.000000 MHZ;
+FREQUENCY PORT "bunch_clk" 40.079000 MHZ;
 
 # Local oscillator, upper-left PLL input
 LOCATE COMP "osc_25m" SITE "A2";
@@ -227,11 +227,11 @@ LOCATE COMP "phy_int_n" SITE "AA25";
 IOBUF PORT "phy_int_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 
 # Internal clocks
-FREQUENCY NET "clk_eclk_right" 240.000000 MHZ;
-FREQUENCY NET "clk_eclk_left" 240.000000 MHZ;
-FREQUENCY NET "clk_lane_right" 120.000000 MHZ;
-FREQUENCY NET "clk_lane_left" 120.000000 MHZ;
-FREQUENCY NET "clk_proc" 80.000000 MHZ;
+FREQUENCY NET "clk_eclk_right" 240.474000 MHZ;
+FREQUENCY NET "clk_eclk_left" 240.474000 MHZ;
+FREQUENCY NET "clk_lane_right" 120.237000 MHZ;
+FREQUENCY NET "clk_lane_left" 120.237000 MHZ;
+FREQUENCY NET "clk_proc" 80.158000 MHZ;
 FREQUENCY NET "clk_sys" 100.000000 MHZ;
 FREQUENCY NET "clk_tx" 125.000000 MHZ;
 FREQUENCY NET "clk_tx90" 125.000000 MHZ;

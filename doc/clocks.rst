@@ -1,9 +1,9 @@
 Clock and reset plan
 ====================
 
-The board has two clock sources. The 40 MHz bunch clock drives the bunch
-PLL, which makes everything that touches the chamber, pretrigger and
-segment lanes and the engines. The 25 MHz local oscillator drives the local
+The board has two clock sources. The bunch clock drives the bunch PLL,
+which makes everything that touches the chamber, pretrigger and segment
+lanes and the engines. The 25 MHz local oscillator drives the local
 PLL, which makes the system and Ethernet clocks. The two halves never share
 a clock, so the register map and Ethernet keep running when the bunch clock
 is lost. All of it is in ``rtl/mdt_clocks.v``, and the resets are built in
@@ -15,13 +15,13 @@ Clocks
 ==============  =======  ==========================================  ================================
 Net             MHz      Source                                      Used by
 ==============  =======  ==========================================  ================================
-bunch_clk       40       LVDS pin C25/C26 (URC_GPLL0T_IN)            bunch PLL reference
-clk_eclk_right  240      bunch PLL CLKOP, ECLKSYNCB, banks 2 and 3   ODDRX2F, IDDRX2F of mdt_trigger
-clk_lane_right  120      CLKDIVF /2 of clk_eclk_right                pretrigger and segment lanes
-clk_eclk_left   240      bunch PLL CLKOP, ECLKBRIDGECS, ECLKSYNCB,   IDDRX2F of the chamber lanes
+bunch_clk       40.079   LVDS pin C25/C26 (URC_GPLL0T_IN)            bunch PLL reference
+clk_eclk_right  240.474  bunch PLL CLKOP, ECLKSYNCB, banks 2 and 3   ODDRX2F, IDDRX2F of mdt_trigger
+clk_lane_right  120.237  CLKDIVF /2 of clk_eclk_right                pretrigger and segment lanes
+clk_eclk_left   240.474  bunch PLL CLKOP, ECLKBRIDGECS, ECLKSYNCB,   IDDRX2F of the chamber lanes
                          banks 6 and 7
-clk_lane_left   120      CLKDIVF /2 of clk_eclk_left                 chamber receivers, ring writes
-clk_proc        80       bunch PLL CLKOS                             matcher readers, engines,
+clk_lane_left   120.237  CLKDIVF /2 of clk_eclk_left                 chamber receivers, ring writes
+clk_proc        80.158   bunch PLL CLKOS                             matcher readers, engines,
                                                                      scheduler
 osc_25m         25       pin A2 (ULC_GPLL1T_IN)                      local PLL reference
 clk_sys         100      local PLL CLKOS2                            registers, tables, monitors,
@@ -32,19 +32,21 @@ eth_rxc         125      PHY, pin D13 (PCLKT1_0)                     RGMII recei
 ==============  =======  ==========================================  ================================
 
 Every net in this table has a FREQUENCY constraint in the LPF, at the
-frequency shown.
+frequency shown. ``bunch_clk`` is the LHC bunch clock, 40.079 MHz, and the
+trigger path is specified and constrained at that frequency. The ±6 % window
+of the bunch-clock supervision only detects a lost or runaway clock.
 
 =============  ==========  ==========  =========  ==========  ==============================
 PLL            Site        Reference   CLKI_DIV   CLKFB_DIV   Outputs (divider, CPHASE)
 =============  ==========  ==========  =========  ==========  ==============================
-bunch_pll      EHXPLL_UR   40 MHz      1          6           CLKOP 240 MHz (3, 2),
-                                                              CLKOS 80 MHz (9, 8)
+bunch_pll      EHXPLL_UR   40.079 MHz  1          6           CLKOP 240.474 MHz (3, 2),
+                                                              CLKOS 80.158 MHz (9, 8)
 local_pll      EHXPLL_UL   25 MHz      1          5           CLKOP 125 MHz (4, 3),
                                                               CLKOS 125 MHz 90° (4, 4),
                                                               CLKOS2 100 MHz (5, 4)
 =============  ==========  ==========  =========  ==========  ==============================
 
-Both PLLs feed back from CLKOP. The bunch VCO runs at 720 MHz and the local
+Both PLLs feed back from CLKOP. The bunch VCO runs at 721.4 MHz and the local
 VCO at 500 MHz. A CPHASE of divider minus one is zero phase, so the one
 extra VCO cycle on CLKOS of the local PLL (2 ns) gives the 90° of
 ``clk_tx90``.

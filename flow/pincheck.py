@@ -28,10 +28,10 @@ GROUP_BANKS = [
 
 # Frequency of every constrained clock, MHz, from the clock and reset plan
 CLOCK_MHZ = {
-    "bunch_clk": 40.0, "osc_25m": 25.0, "eth_rxc": 125.0,
-    "clk_eclk_right": 240.0, "clk_eclk_left": 240.0,
-    "clk_lane_right": 120.0, "clk_lane_left": 120.0,
-    "clk_proc": 80.0, "clk_sys": 100.0, "clk_tx": 125.0, "clk_tx90": 125.0,
+    "bunch_clk": 40.079, "osc_25m": 25.0, "eth_rxc": 125.0,
+    "clk_eclk_right": 240.474, "clk_eclk_left": 240.474,
+    "clk_lane_right": 120.237, "clk_lane_left": 120.237,
+    "clk_proc": 80.158, "clk_sys": 100.0, "clk_tx": 125.0, "clk_tx90": 125.0,
 }
 
 # Function the site must have, by port

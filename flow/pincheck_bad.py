@@ -51,8 +51,8 @@ CASES = [
      lambda text: text.replace('"chamber_lane[22]" IO_TYPE=LVDS', '"chamber_lane[22]" IO_TYPE=LVCMOS25'),
      "plan has LVDS"),
     ("clock_frequency_wrong",
-     lambda text: text.replace('FREQUENCY NET "clk_proc" 80.000000 MHZ', 'FREQUENCY NET "clk_proc" 40.000000 MHZ'),
-     "plan has 80.0 MHz"),
+     lambda text: text.replace('FREQUENCY NET "clk_proc" 80.158000 MHZ', 'FREQUENCY NET "clk_proc" 80.000000 MHZ'),
+     "plan has 80.158 MHz"),
 ]
 
 
