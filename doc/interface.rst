@@ -130,7 +130,8 @@ Quality  Meaning
 =======  ==========================================================================
 0        Segment fitted.
 1        Segment fitted. A hit that matched the region arrived within two
-         crossings after the deadline and was not used.
+         crossings after the deadline and was not used. Such a word sets the
+         flag when its tube is in range and d < W; the road is not applied.
 2        Segment fitted. A lane of the chamber was dead or showed a code error
          while the region was collecting hits.
 3        Fewer than three hits selected. No fit.
@@ -141,8 +142,10 @@ Quality  Meaning
 7        The chamber was not synchronized to its orbit marker.
 =======  ==========================================================================
 
-Where several apply, the highest code is sent. For codes 3 to 7 the intercept,
-slope_corr and chi2 fields are zero, and hits is zero for codes 5 to 7.
+Where several apply, the highest code is sent, except that a frame accepted
+without a slot carries 5 in all three chambers, whatever else applies. For
+codes 3 to 7 the intercept, slope_corr and chi2 fields are zero, and hits is
+zero for codes 5 to 7.
 
 CRC
 ~~~

@@ -74,7 +74,8 @@ P, the lookback L and the deadline D. With q = (s − N − P) mod 3564 taken in
 the range −1782 to 1781:
 
 * −L ≤ q < D: the word is used.
-* D ≤ q < D + 2: a matching word is not used and sets the late flag.
+* D ≤ q < D + 2: the word is not used. It sets the late flag when its tube
+  is in range and d < W; the road is not applied to it.
 * otherwise the word is not looked at.
 
 The tube range is a band across all six layers, so for a steep track it

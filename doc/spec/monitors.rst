@@ -177,7 +177,8 @@ Offset          Name               Counts
                                    in the Ethernet section)
 0x308           BUNCH_LOSS         Falls of ``bunch_ready``
 0x309           LINK_LOSS          Falls of the RGMII link bit
-0x30A           PHY_INT            Rises of the PHY interrupt
+0x30A           PHY_INT            Assertions of the PHY interrupt (falls of
+                                   ``phy_int_n``)
 0x400 + 128 c   SPECTRUM           Bin k of chamber c at 0x400 + 128 c + k,
 + k                                k = d / 16
 ==============  =================  ==================================================

@@ -134,6 +134,12 @@ Code  Name              Cause
 5     reply size        The reply would exceed 1472 bytes (368 words)
 ====  ================  ===========================================================
 
+A request with several faults gets code 1 for a fault of the payload length
+first. Otherwise the operations are checked in order and the request is
+answered with the code of the first operation that fails, where one
+operation is checked for its opcode, count, address, payload ending inside
+it and reply size, in that order.
+
 When the payload is shorter than 4 bytes the reply carries sequence number
 zero.
 
