@@ -35,11 +35,11 @@ module mdt_matcher (
     input  wire [8:0]   rgn_tube_lo,
     input  wire [8:0]   rgn_tube_hi,
 
-    output reg  [3:0]   hit_valid,      // per slot, at most one hit per cycle
+    output wire [3:0]   hit_valid,      // per slot, at most one hit per cycle
     output reg  [35:0]  hit_tube,       // slot s in [9*s +: 9]
     output reg  [67:0]  hit_d,          // slot s in [17*s +: 17], d = (t - 32 N) mod 114048
-    output reg  [3:0]   hit_done,       // pulse: no more hits for the slot's region
-    output reg  [3:0]   rgn_final,      // pulse: late window over, flags below valid
+    output wire [3:0]   hit_done,       // pulse: no more hits for the slot's region
+    output wire [3:0]   rgn_final,      // pulse: late window over, flags below valid
     output reg  [3:0]   rgn_late,
     output reg  [3:0]   rgn_lane_err,
     output reg  [3:0]   rgn_unsync,
@@ -158,6 +158,8 @@ reg          skip_pend;
 reg          brk_pend;
 reg          acc_err;
 reg          acc_unsync;
+reg  [6:0]   wr_err_age;       // entries since the latest err entry, as of the entry written last
+reg  [6:0]   wr_unsync_age;
 
 reg          tab_we;
 reg  [86:0]  tab_wdata;        // {brk, unsync, err, stamp, pointers}
@@ -184,6 +186,10 @@ wire        ev_unsync = ~synced;
 wire [6:0] tab_waddr = wr_c[6:0] - {6'd0, skip_pend};
 wire [9:0] pub_next  = pub_c + 10'd1;
 
+wire       tick_brk        = ~(tick_one | tick_two);
+wire [6:0] wr_err_next    = wr_err_age + {6'd0, wr_err_age != 7'd127};
+wire [6:0] wr_unsync_next = wr_unsync_age + {6'd0, wr_unsync_age != 7'd127};
+
 integer l1;
 always @(posedge clk_lane or posedge lrst) begin
     if (lrst) begin
@@ -198,6 +204,8 @@ always @(posedge clk_lane or posedge lrst) begin
         brk_pend   <= 1'b0;
         acc_err    <= 1'b0;
         acc_unsync <= 1'b0;
+        wr_err_age    <= 7'd127;
+        wr_unsync_age <= 7'd127;
         tab_we     <= 1'b0;
         tab_wdata  <= 87'd0;
         pub_c      <= 10'd0;
@@ -220,6 +228,8 @@ always @(posedge clk_lane or posedge lrst) begin
             tab_we           <= 1'b1;
             tab_wdata[86:72] <= {3'b000, in_stamp};
             skip_pend        <= 1'b0;
+            wr_err_age       <= wr_err_next;
+            wr_unsync_age    <= wr_unsync_next;
         end
 
         // An entry is formed with the stamp that follows the previous one.
@@ -234,13 +244,15 @@ always @(posedge clk_lane or posedge lrst) begin
         // The entry is loaded at every tick, to keep tick_new off the enable
         // of its 87 flops, and written only when the stamp changed.
         if (chr_tick)
-            tab_wdata  <= {~(tick_one | tick_two), acc_unsync, acc_err, stamp_p1r, wp};
+            tab_wdata  <= {tick_brk, acc_unsync, acc_err, stamp_p1r, wp};
 
         if (tick_new) begin
             tab_we     <= tick_one | tick_two;
             brk_pend   <= ~(tick_one | tick_two);
             acc_err    <= ev_err;
             acc_unsync <= ev_unsync;
+            wr_err_age    <= acc_err ? 7'd0 : wr_err_next;
+            wr_unsync_age <= (acc_unsync | tick_brk) ? 7'd0 : wr_unsync_next;
             wr_c       <= wr_c + {8'd0, tick_two, ~tick_two};
             wr_first   <= 1'b0;
             skip_pend  <= tick_two;
@@ -296,13 +308,15 @@ endgenerate
 
 wire        tab_re;
 wire [6:0]  tab_raddr;
-wire [86:0] tab_rdata;
+wire [100:0] tab_rdata;
 
-mdt_matcher_ram #(.AW(7), .DW(87)) table_ram (
+// The ages are written straight from their registers, which hold the
+// entry's values from its tick until it is written.
+mdt_matcher_ram #(.AW(7), .DW(101)) table_ram (
     .wclk  (clk_lane),
     .we    (tab_we),
     .waddr (tab_waddr),
-    .wdata (tab_wdata),
+    .wdata ({wr_unsync_age, wr_err_age, tab_wdata}),
     .rclk  (clk_proc),
     .re    (tab_re),
     .raddr (tab_raddr),
@@ -368,6 +382,11 @@ reg  [6:0]  valid_age;        // saturates at AGE_MAX
 reg  [9:0]  oldest;           // c_live - valid_age
 reg  [6:0]  err_age;
 reg  [6:0]  unsync_age;
+reg  [3:0]  end_wait;         // window end entry still to be read
+reg  [3:0]  end_fly;
+reg  [3:0]  end_back;
+reg         end_err;
+reg         end_unsync;
 
 // pass control
 reg  [3:0]  hist_wait;
@@ -413,14 +432,24 @@ end
 // The start pointers of a pass are read when a region asks for it, not when
 // the pass begins, so a pass that waits behind a long one still finds its
 // table entry in place.
-wire ld_read = (ld_gray != pub_s2) & ~freeze & ~start_req;     // compared in Gray code
-assign tab_re   = ld_read | start_req;
-assign tab_raddr = start_req ? hist_first[6:0] : ld_up[6:0];
+// Window end reads, lowest slot first
+wire       end_any  = end_wait != 4'd0;
+wire [1:0] end_slot = end_wait[0] ? 2'd0 : end_wait[1] ? 2'd1 : end_wait[2] ? 2'd2 : 2'd3;
+wire [3:0] end_pick = end_any ? (4'b0001 << end_slot) : 4'd0;
+wire [6:0] end_addr = c_end[end_slot][6:0];
+reg  [1:0] end_fly_slot;
+wire [6:0] end_lim  = ld_lim[end_fly_slot];
 
-wire        e_brk    = tab_rdata[86];
-wire        e_unsync = tab_rdata[85] | e_brk;
-wire        e_err    = tab_rdata[84];
-wire [11:0] e_stamp  = tab_rdata[83:72];
+wire ld_read = (ld_gray != pub_s2) & ~freeze & ~start_req & ~end_any;     // compared in Gray code
+assign tab_re   = ld_read | start_req | end_any;
+assign tab_raddr = start_req ? hist_first[6:0] : end_any ? end_addr : ld_up[6:0];
+
+wire [6:0]  e_unsync_age = tab_rdata[100:94];
+wire [6:0]  e_err_age    = tab_rdata[93:87];
+wire        e_brk        = tab_rdata[86];
+wire        e_unsync     = tab_rdata[85] | e_brk;
+wire        e_err        = tab_rdata[84];
+wire [11:0] e_stamp      = tab_rdata[83:72];
 
 always @(posedge clk_proc or posedge prst) begin
     if (prst) begin
@@ -456,8 +485,8 @@ always @(posedge clk_proc or posedge prst) begin
             base_ok    <= 1'b1;
             valid_age  <= e_brk ? 7'd0 : valid_age + {6'd0, valid_age != AGE_MAX};
             oldest     <= e_brk ? ld_asked : oldest + {9'd0, valid_age == AGE_MAX};
-            err_age    <= e_err ? 7'd0 : err_age + {6'd0, err_age != 7'd127};
-            unsync_age <= e_unsync ? 7'd0 : unsync_age + {6'd0, unsync_age != 7'd127};
+            err_age    <= e_err_age;
+            unsync_age <= e_unsync_age;
         end
     end
 end
@@ -465,9 +494,8 @@ end
 // ---------------------------------------------------------------------------
 // Region setup pipeline
 
-// The bcid and tube range go straight to the slot registers, which are free
-// from the slot's rgn_final on. The pipeline only carries the crossing
-// arithmetic.
+// The bcid and tube range go straight to the slot registers. The pipeline
+// only carries the crossing arithmetic.
 reg         o1_v, o2_v, o3_v;
 reg  [1:0]  o1_slot, o2_slot, o3_slot;
 reg  [9:0]  o1_c, o2_c;
@@ -521,6 +549,13 @@ always @(posedge clk_proc or posedge rst_proc) begin
     end
 end
 
+// A slot may be opened while it still serves its previous region. The open
+// ends that region at once, and from the open until the new region is
+// active every word of the slot still in the readers, the merge or the
+// filter is dropped (slot_keep low).
+wire [3:0] open_now = rgn_open ? (4'b0001 << rgn_slot) : 4'b0000;
+wire [3:0] slot_keep;
+
 // activation
 wire [9:0] act_age   = c_live - o3_cs;
 wire       act_past  = (act_age != 10'd0) & ~act_age[9];
@@ -539,6 +574,10 @@ wire [9:0] first_gap = act_seff - hist_first;
 // Entry flags already loaded count if the entry lies after the window start
 // and not after the window end. The window end and the late window end have
 // been loaded once c_live, or the entry landing now, reaches them.
+// Where the latest err or unsync entry lies beyond a window end that has been
+// loaded, the ages alone cannot tell whether an earlier entry of the window
+// had the flag. The entry of the window end is read again then, and its own
+// ages decide (act_reread).
 wire [9:0] act_late0 = c_live - o3_cend;
 wire       act_open0 = act_late0[9];
 wire       late_far  = act_late0[8:7] != 2'd0;
@@ -548,13 +587,17 @@ wire       act_shut  = ~act_late0[9] & (act_late0[8:1] != 8'd0);
 
 wire       act_ok    = o3_base & base_ok & ~o3_far & ~lane_down & synced_p;
 wire       act_hist  = act_ok & act_past;
+wire       err_ended    = ~late_far & ~above12({5'd0, act_late0[6:0]}, {5'd0, err_age});
+wire       unsync_ended = ~late_far & ~above12({5'd0, act_late0[6:0]}, {5'd0, unsync_age});
 wire       act_err   = act_past & (err_age != 7'd127) &
                        (act_far | above12({5'd0, act_age[6:0]}, {5'd0, err_age})) &
-                       (act_open0 | (~late_far & ~above12({5'd0, act_late0[6:0]}, {5'd0, err_age})));
+                       (act_open0 | err_ended);
 wire       act_unsync = ~o3_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) |
                         (act_past & (unsync_age != 7'd127) &
                          (act_far | above12({5'd0, act_age[6:0]}, {5'd0, unsync_age})) &
-                         (act_open0 | (~late_far & ~above12({5'd0, act_late0[6:0]}, {5'd0, unsync_age}))));
+                         (act_open0 | unsync_ended));
+wire       act_reread = act_ok & ~act_open0 & ~late_far & (~err_ended | ~unsync_ended) &
+                        ~above12({5'd0, act_late0[6:0]}, {5'd0, valid_age});
 wire       act_entry = ld_land & ~act_age[9] & act_open0;
 wire [3:0] act_pulse = o3_v ? (4'b0001 << o3_slot) : 4'b0000;
 
@@ -576,7 +619,8 @@ reg  [7:0]   out_take;
 
 generate
     for (g = 0; g < 4; g = g + 1) begin : act
-        assign slot_act[g] = (state[g] != ST_IDLE) & ~force_end[g];
+        assign slot_act[g]  = (state[g] != ST_IDLE) & ~force_end[g];
+        assign slot_keep[g] = (state[g] != ST_IDLE) & ~open_now[g];
     end
     for (g = 0; g < 8; g = g + 1) begin : lane
         mdt_matcher_reader reader (
@@ -588,6 +632,7 @@ generate
             .live_limit (limit[9*g +: 9]),
             .slot_act   (slot_act),
             .slot_open  (act_pulse),
+            .slot_keep  (slot_keep),
             .slot_cut   (f1_lane == g ? f2_beyond : 4'd0),
             .slot_shut  (act_shut),
             .slot_stop  (at_close),
@@ -709,7 +754,7 @@ always @(posedge clk_proc or posedge prst) begin
         if (req != 8'd0)
             rr_last <= pick_lane;
         m_one  <= pick_one;
-        m_pend <= pick_pend;
+        m_pend <= pick_pend & slot_keep;
 
         f1_valid <= m_pend;
         f1_lane  <= rr_last;
@@ -766,20 +811,26 @@ integer s10;
 always @(posedge clk_proc or posedge prst)
     if (prst)
         at_close <= 4'd0;
-    else if (ld_land)
+    else
         for (s10 = 0; s10 < 4; s10 = s10 + 1)
-            at_close[s10] <= (slot_act[s10] & (ld_back2 == c_end[s10])) |
-                             (act_pulse[s10] & (ld_back2 == o3_cend));
+            if (open_now[s10])
+                at_close[s10] <= 1'b0;
+            else if (ld_land)
+                at_close[s10] <= (slot_act[s10] & (ld_back2 == c_end[s10])) |
+                                 (act_pulse[s10] & (ld_back2 == o3_cend));
 
 wire [3:0] late_hit = f2_late & ~{4{lane_down}};
+reg  [3:0] hit_reg;
+reg  [3:0] done_reg;
+reg  [3:0] final_reg;
 integer s5;
 always @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
-        hit_valid <= 4'd0;
-        hit_tube  <= 36'd0;
-        hit_d     <= 68'd0;
+        hit_reg  <= 4'd0;
+        hit_tube <= 36'd0;
+        hit_d    <= 68'd0;
     end else begin
-        hit_valid <= f2_hit & ~{4{lane_down}};
+        hit_reg <= f2_hit & ~{4{lane_down}} & slot_keep;
         for (s5 = 0; s5 < 4; s5 = s5 + 1) begin
             hit_tube[9*s5 +: 9] <= f1_tube;
             hit_d[17*s5 +: 17]  <= {6'd0, f1_e6[s5], f1_fine};
@@ -794,7 +845,7 @@ reg [3:0] busy;
 integer l4, s6;
 always @* begin
     for (s6 = 0; s6 < 4; s6 = s6 + 1) begin
-        busy[s6] = m_pend[s6] | f1_valid[s6];
+        busy[s6] = m_pend[s6] | f1_valid[s6] | end_wait[s6] | end_fly[s6] | end_back[s6];
         for (l4 = 0; l4 < 8; l4 = l4 + 1)
             busy[s6] = busy[s6] | lane_busy[4*l4 + s6];
     end
@@ -830,7 +881,6 @@ end
 
 wire       all_caught = &caught;
 wire       ld_idle    = ~ld_land & ~ld_read;
-wire [3:0] open_now   = (rgn_open & ~rst_proc) ? (4'b0001 << rgn_slot) : 4'b0000;
 
 integer s7;
 always @(posedge clk_proc or posedge rst_proc) begin
@@ -854,17 +904,34 @@ always @(posedge clk_proc or posedge rst_proc) begin
         flag_err     <= 4'd0;
         flag_unsync  <= 4'd0;
         hist_wait    <= 4'd0;
+        end_wait     <= 4'd0;
+        end_fly      <= 4'd0;
+        end_fly_slot <= 2'd0;
+        end_back     <= 4'd0;
+        end_err      <= 1'b0;
+        end_unsync   <= 1'b0;
         hist_first   <= 10'd0;
         start_req    <= 1'b0;
         start_fly    <= 1'b0;
         start_ptr    <= 72'd0;
-        hit_done     <= 4'd0;
-        rgn_final    <= 4'd0;
+        done_reg     <= 4'd0;
+        final_reg    <= 4'd0;
         rgn_unsync   <= 4'd0;
     end else begin
-        hit_done   <= 4'd0;
-        rgn_final  <= 4'd0;
+        done_reg   <= 4'd0;
+        final_reg  <= 4'd0;
         hist_wait  <= hist_wait & ~pass_take;
+
+        // The window end entry is read after any pass start read. Its ages
+        // count from the window end, so an err or unsync entry of the window
+        // shows as an age below L + D.
+        // A slot opened again drops the window end read of its old region.
+        end_fly    <= (start_req ? 4'd0 : end_pick) & ~open_now;
+        end_fly_slot <= end_slot;
+        end_wait   <= ((end_wait & ~(start_req ? 4'd0 : end_pick)) | (act_reread ? act_pulse : 4'd0)) & ~open_now;
+        end_back   <= end_fly & ~open_now;
+        end_err    <= above12({5'd0, end_lim}, {5'd0, e_err_age});
+        end_unsync <= above12({5'd0, end_lim}, {5'd0, e_unsync_age});
 
         // the oldest start among the regions waiting for a pass
         start_fly <= start_req;
@@ -881,8 +948,9 @@ always @(posedge clk_proc or posedge rst_proc) begin
         end
 
         for (s7 = 0; s7 < 4; s7 = s7 + 1) begin
-            flag_err[s7]    <= err_keep[s7] | (err_take[s7] & e_err);
-            flag_unsync[s7] <= unsync_keep[s7] | (unsync_take[s7] & e_unsync);
+            flag_err[s7]    <= err_keep[s7] | (err_take[s7] & e_err) | (end_back[s7] & end_err);
+            flag_unsync[s7] <= unsync_keep[s7] | (unsync_take[s7] & e_unsync) |
+                               (end_back[s7] & end_unsync);
 
             if (open_now[s7]) begin
                 n_bcid[s7]         <= rgn_bcid;
@@ -928,20 +996,33 @@ always @(posedge clk_proc or posedge rst_proc) begin
                 if (state[s7] == ST_COLLECT && !busy[s7] && !hist_wait[s7] && !pass_now[s7] &&
                     (force_end[s7] || (end_seen[s7] && all_caught && ld_idle))) begin
                     state[s7]    <= ST_LATE;
-                    hit_done[s7] <= 1'b1;
+                    done_reg[s7] <= 1'b1;
                 end
 
                 if (state[s7] == ST_LATE && !busy[s7] && !late_hit[s7] &&
                     (force_end[s7] || (late_seen[s7] && all_caught && ld_idle))) begin
                     state[s7]        <= ST_IDLE;
                     force_end[s7]    <= 1'b0;
-                    rgn_final[s7]    <= 1'b1;
+                    final_reg[s7]    <= 1'b1;
                     rgn_unsync[s7]   <= flag_unsync[s7];
                 end
+            end
+
+            // an open ends the slot's previous region, whatever its state
+            if (open_now[s7]) begin
+                state[s7]     <= ST_IDLE;
+                hist_wait[s7] <= 1'b0;
+                done_reg[s7]  <= 1'b0;
+                final_reg[s7] <= 1'b0;
             end
         end
     end
 end
+
+// Outputs of the previous region are held back in the open cycle too
+assign hit_valid = hit_reg & ~open_now;
+assign hit_done  = done_reg & ~open_now;
+assign rgn_final = final_reg & ~open_now;
 
 // The late and lane error flags no longer change once a slot reaches its
 // final, so they are shown directly.
@@ -984,11 +1065,13 @@ always @(posedge clk_proc or posedge prst) begin
         pass_now <= 4'd0;
         pass_run <= 1'b0;
     end else if (pass_go) begin
-        pass_now <= pass_take;
+        pass_now <= pass_take & ~open_now;
         pass_run <= 1'b1;
     end else if (pass_run && hist_busy == 8'd0) begin
         pass_now <= 4'd0;
         pass_run <= 1'b0;
+    end else begin
+        pass_now <= pass_now & ~open_now;
     end
 end
 

@@ -17,6 +17,7 @@ module mdt_matcher_reader (
     // region control
     input  wire [3:0]  slot_act,
     input  wire [3:0]  slot_open,
+    input  wire [3:0]  slot_keep,       // low drops the slot's words held here
     input  wire [3:0]  slot_cut,        // stop the slot's live reads now
     input  wire [3:0]  slot_stop,       // stop them once the live limit is reached
     input  wire        slot_shut,       // an opening slot takes no live words
@@ -68,6 +69,7 @@ reg        prefer_hist;
 reg        s1_valid;
 reg        s1_hist;
 reg  [3:0] s1_mask;
+integer    s0;
 
 // live reads stop feeding a slot after its late window
 reg  [3:0] live_off;
@@ -79,7 +81,8 @@ wire [3:0] live_mask = slot_act & ~live_off;
 // path. The ring output register holds the word under test meanwhile.
 wire advance  = out_pend == 4'd0;
 wire live_req = live_ptr != live_limit;
-wire hist_req = hist_addr != hist_end;
+// a pass whose regions have all been dropped stops where it is
+wire hist_req = (hist_addr != hist_end) & (pass_slots != 4'd0);
 wire use_live = advance & live_req & (~hist_req | ~prefer_hist);
 wire use_hist = advance & hist_req & ~use_live;
 wire read_go  = use_live | use_hist;
@@ -118,8 +121,12 @@ always @(posedge clk or posedge rst) begin
         if (advance) begin
             s1_valid <= read_go;
             s1_hist  <= use_hist;
-            s1_mask  <= use_live ? live_mask : slot_act & pass_slots;
         end
+        // The mask of a dropped slot is reloaded even while the stage holds,
+        // which clears it one cycle after the open at the latest.
+        for (s0 = 0; s0 < 4; s0 = s0 + 1)
+            if (advance | ~slot_keep[s0])
+                s1_mask[s0] <= use_live ? live_mask[s0] : slot_act[s0] & pass_slots[s0];
     end
 end
 
@@ -160,6 +167,7 @@ wire       block_ok   = block_ge ? block_eq : block_eq1;
 // The two checks are registered apart and combined behind the register,
 // which keeps the ring output to a single compare before a flop.
 reg  [3:0] out_tube;
+integer    s4;
 reg        out_block;
 assign out_pend = out_block ? out_tube : 4'd0;
 
@@ -172,16 +180,17 @@ always @(posedge clk or posedge rst) begin
         fmt_err  <= 1'b0;
     end else begin
         fmt_err <= 1'b0;
+        for (s4 = 0; s4 < 4; s4 = s4 + 1)
+            if (advance | out_take | ~slot_keep[s4])
+                out_tube[s4] <= advance & s1_valid & s1_mask[s4] & tube_ok[s4];
         if (advance) begin
-            out_tube  <= s1_valid ? s1_mask & tube_ok : 4'd0;
             out_block <= block_ok;
             out_hist <= s1_hist;
             out_word <= ram_rdata;
             // Each word passes the live read exactly once, so it is counted there.
             fmt_err <= s1_valid & ~s1_hist &
                        (above({3'd0, word_tube}, 12'd431) | above(word_bcid, 12'd3563));
-        end else if (out_take)
-            out_tube <= 4'd0;
+        end
     end
 end
 

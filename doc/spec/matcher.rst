@@ -48,7 +48,7 @@ that follows the previous one. A break entry takes the new stamp and is
 written one cycle later, which keeps the stamp input out of the table data
 path.
 
-The pointer table has 128 entries of 87 bits in three EBRs, indexed by C
+The pointer table has 128 entries of 101 bits in three EBRs, indexed by C
 modulo 128. Entry C is written when the stamp changes to the stamp of C, and
 C is published to the processing side, Gray coded, in the same clk_lane
 cycle. The processing side cannot read the entry before two clk_proc cycles
@@ -57,6 +57,10 @@ have passed.
 =========  ==========  ===================================================
 Bits       Field       Contents
 =========  ==========  ===================================================
+100:94     unsync age  Entries back from C to the latest entry with unsync
+                       or brk, saturated at 127
+93:87      err age     Entries back from C to the latest entry with err,
+                       saturated at 127
 86         brk         Stamp did not follow the previous one (resync or
                        first entry after a reset)
 85         unsync      ``synced`` was low during crossing C - 1
@@ -196,14 +200,53 @@ Flag              Set when
                   reset while the region was open
 ================  ============================================================
 
+The loader keeps the two ages of the entry it loaded last, and a region
+decides at activation from them whether an entry of its window had err or
+unsync. Where the latest such entry lies after the window end of a region
+that becomes active after that end (a region that opens late, with a dead
+lane, say), the ages at activation cannot tell. The matcher then reads the
+window end entry C\ :sub:`T` + D once more, after any pass start read, and
+an age there below L + D sets the flag. ``hit_done`` and ``rgn_final`` of
+the slot wait for that read.
+
 ``rgn_late`` and ``rgn_lane_err`` show the slot's flag registers directly.
 They are valid with ``rgn_final`` and keep their value until the slot opens
 again.
 
-A slot must not be opened again before its ``rgn_final``. A region whose
-window offset q lies outside ±400 crossings at open is closed at once without
-hits or flags. The scheduler releases a slot 64 crossings after the frame, so
-such a region could never be served.
+A region whose window offset q lies outside ±400 crossings at open is closed
+at once without hits or flags. The scheduler releases a slot 64 crossings
+after the frame, so such a region could never be served.
+
+Opening a busy slot
+~~~~~~~~~~~~~~~~~~~
+
+The scheduler frees a slot at its release, whether or not the matcher has
+finished with the slot's region. Under load a region can still be in its
+history pass or waiting for its last words then, so a slot may be opened
+again at any time. ``rgn_open`` ends the slot's previous region at once,
+whatever its state:
+
+* From the cycle of ``rgn_open`` on, the slot shows no ``hit_valid``,
+  ``hit_done`` or ``rgn_final`` of the previous region, and that region never
+  gets its ``rgn_final``.
+* Its words in the readers, the merge and the filter are dropped before the
+  new region becomes active, so none of them reaches the new region.
+* It leaves the running history pass. A pass that is left without a region
+  stops at once, so the next pass does not wait for it.
+* The loader no longer holds for it.
+
+The new region is then served exactly as on an idle slot, with a history
+pass of its own where it needs one. Its flags start afresh when it becomes
+active, so the flag outputs mean nothing between the open and the new
+region's ``rgn_final``. Two opens of one slot must be at least three cycles
+apart, which the release interval of the scheduler far exceeds.
+
+For example, with D = 6 and L = 63, take a region A whose tube range
+receives 400 words at the full rate of all eight lanes, starting 55
+crossings before its frame, and which opens 16 crossings after its frame.
+Its history pass is still running 66 crossings later, when region B of the
+next frame on that slot opens. The open stops A's pass within a crossing, B
+starts a pass of its own in the next crossing, and B gets none of A's words.
 
 Ports
 -----
@@ -491,24 +534,28 @@ multiplier.
 Resource         Matcher  Of it, one   Three matchers  Before the area
                           reader                       round (matcher)
 ===============  =======  ===========  ==============  ===============
-TRELLIS_COMB     3297     202          9891            3605
-LUT4             1887     86           5661            1869
+TRELLIS_COMB     3526     214          10578           3605
+LUT4             2116     98           6348            1869
 CCU2C            542      45           1626            609
-TRELLIS_FF       1784     81           5352            1990
+TRELLIS_FF       1815     81           5445            1990
 DP16KD           11       0            33              11
 ===============  =======  ===========  ==============  ===============
+
+Opening a busy slot (see that section) takes 102 of these logic cells and no
+flip-flop, most of them to drop the held words of a slot in the readers. The
+window end read of the flags takes 127 logic cells and 31 flip-flops.
 
 Limits
 ------
 
 * The area target is 2,200 packed logic cells per matcher, and the matcher
-  uses 3,297. The eight readers take about 1,600 of them, about 820 for the
+  uses 3,526. The eight readers take about 1,700 of them, about 820 for the
   tube-range checks alone. A reader must check every word it reads, at up
   to one word per cycle, and the history passes depend on that rate, so the
   checks cannot be shared between lanes without making the passes longer. The merge
   select of 37 bits (about 180 logic cells), the four window filters, the
   region setup and activation and the loader make up most of the rest.
-  Flip-flops went down to 1,784, against about 1,200 in proportion to the
+  Flip-flops went down to 1,815, against about 1,200 in proportion to the
   target.
 * The merge takes one candidate per cycle for the whole chamber, and time and
   stamp windows are checked after it. A region over most of the chamber at

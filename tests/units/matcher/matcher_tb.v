@@ -15,6 +15,8 @@ integer     scenario;
 integer     g0;            // start offset in characters (orbit phase)
 integer     wide;          // one region in this many covers the whole chamber, 0 for none
 integer     stress;        // scenario 2 with wide regions
+reg  [7:0]  dead_lanes;    // lanes held dead, scenario 5
+integer     err_burst;     // scenario 5: a run of lane errors across the window end of every other region
 
 // clocks
 reg clk_lane = 0;
@@ -103,7 +105,7 @@ real        w_time  [0:MAXW-1];
 integer     w_count = 0;
 
 // error log
-localparam MAXE = 4000;
+localparam MAXE = 8000;
 integer     e_cross [0:MAXE-1];
 reg  [11:0] e_stamp [0:MAXE-1];
 integer     e_count = 0;
@@ -111,6 +113,11 @@ integer     e_count = 0;
 // reset log, in crossings
 integer last_reset_cross = -100000;
 integer reset_active = 0;
+
+// full-rate burst of words in one tube range and bcid range
+integer burst_from = -1, burst_to = -1;
+integer err_from = -1, err_to = -1;     // lane 6 shows an error in every crossing of this range
+integer burst_lo, burst_hi, burst_bcid;
 
 // planned extra words: forced hits at chosen crossings
 integer plan_n;
@@ -144,13 +151,26 @@ always @(posedge clk_lane) begin
         tick_cnt = 0;
         tick_gap = (tick_gap == 2) ? 3 : 2;
         g_abs = g_abs + 1;
-        if (stamp_of(g_abs) != stamp_of(g_abs - 1))
+        if (stamp_of(g_abs) != stamp_of(g_abs - 1)) begin
             cross_abs = cross_abs + 1;
+            if (cross_abs >= err_from && cross_abs < err_to)
+                lane_err[6] <= 1'b1;
+        end
         chr_tick <= 1'b1;
         stamp    <= stamp_of(g_abs);
         for (l = 0; l < 8; l = l + 1) begin
             word_valid[l] <= 1'b0;
-            if (g_abs - last_word[l] >= 4) begin
+            if (g_abs - last_word[l] >= 4 && !dead_lanes[l] && cross_abs >= burst_from && cross_abs < burst_to) begin
+                r = $random(seed) % (burst_hi - burst_lo + 1); if (r < 0) r = -r;
+                tube = burst_lo + r;
+                r = $random(seed) % 31; if (r < 0) r = -r;
+                bc = mod3564(burst_bcid + r);
+                r = $random(seed) % 32; if (r < 0) r = -r;
+                fine = r;
+                word_valid[l] <= 1'b1;
+                word_data[32*l +: 32] <= {tube, 6'd0, bc, fine};
+                last_word[l] = g_abs;
+            end else if (g_abs - last_word[l] >= 4 && !dead_lanes[l]) begin
                 r = $random(seed) % 100;
                 if (r < 0) r = -r;
                 if (r < rate) begin
@@ -180,7 +200,7 @@ always @(posedge clk_lane) begin
             end
     end else begin
         r = $random(seed) % 3000; if (r < 0) r = -r;
-        if (r == 0 && scenario != 2) begin
+        if (r == 0 && scenario != 2 && scenario != 6) begin
             r = $random(seed) % 8; if (r < 0) r = -r;
             lane_err[r] <= 1'b1;
         end
@@ -207,7 +227,7 @@ always @(posedge clk_lane) begin
                 w_time[w_count]  = $realtime;
                 w_count = w_count + 1;
             end
-    if (lane_err != 0 && !rst_lane && e_count < MAXE) begin
+    if ((lane_err != 0 || (chr_tick && lane_dead != 0)) && !rst_lane && e_count < MAXE) begin
         e_cross[e_count] = cross_abs;
         e_stamp[e_count] = stamp;
         e_count = e_count + 1;
@@ -224,7 +244,7 @@ integer     rg_lo    [0:MAXR-1];
 integer     rg_hi    [0:MAXR-1];
 integer     rg_cross [0:MAXR-1];   // absolute crossing of N + P
 integer     rg_open  [0:MAXR-1];   // absolute crossing when opened
-integer     rg_state [0:MAXR-1];   // 0 open, 1 done, 2 final, 3 dropped
+integer     rg_state [0:MAXR-1];   // 0 open, 1 done, 2 final, 3 dropped, 4 cut by a reopen
 integer     rg_nh    [0:MAXR-1];
 reg [25:0]  rg_hit   [0:MAXR*MAXH-1];
 real        rg_htime [0:MAXR*MAXH-1];
@@ -232,6 +252,8 @@ real        rg_otime [0:MAXR-1];
 real        lat, lat_min = 1.0e12, lat_max = 0.0;
 integer     rg_count = 0;
 integer     slot_rg  [0:3];
+integer     slot_next [0:3];       // region of a rgn_open on its way to the slot
+integer     cuts = 0;
 integer     finals = 0;
 integer     exact_checked = 0;
 integer     unsync_seen = 0;
@@ -254,7 +276,7 @@ task open_region(input integer slot, input integer n_abs_cross, input integer lo
         rg_state[id] = 0;
         rg_nh[id]    = 0;
         rg_otime[id] = $realtime;
-        slot_rg[slot] = id;
+        slot_next[slot] = id;
         @(posedge clk_proc);
         rgn_open    <= 1'b1;
         rgn_slot    <= slot;
@@ -329,14 +351,14 @@ task expect_region(input integer id, input integer from_cross);
     end
 endtask
 
-task check_region(input integer id, input integer late, input integer lerr, input integer uns);
+task check_region(input integer id, input integer late, input integer lerr, input integer uns, input integer cut);
     integer h, x, found, exact;
     begin
         il = cfg_l;
-        exact = !reset_active && (last_reset_cross < rg_cross[id] - il - 2) && !uns;
+        exact = !reset_active && (last_reset_cross < rg_cross[id] - il - 2) && !uns && !cut;
         expect_region(id, exact ? -1000000 : last_reset_cross);
         if (uns) unsync_seen = unsync_seen + 1;
-        if (!reset_active && rg_cross[id] - il - 2 > last_reset_cross + 2 && rg_open[id] > last_reset_cross + 4 && uns) begin
+        if (!reset_active && rg_cross[id] - il - 2 > last_reset_cross + 2 && rg_open[id] > last_reset_cross + 4 && uns && !cut) begin
             $display("region %0d slot %0d: unexpected unsync (reset at %0d, window from %0d)", id, rg_slot[id], last_reset_cross, rg_cross[id] - cfg_l);
             fail("unsync flag without reset");
         end
@@ -378,8 +400,8 @@ task check_region(input integer id, input integer late, input integer lerr, inpu
         end
         total_hits = total_hits + rg_nh[id];
         if (rg_nh[id] > max_hits) max_hits = rg_nh[id];
-        if (late) late_seen = late_seen + 1;
-        if (lerr) err_seen = err_seen + 1;
+        if (late && !cut) late_seen = late_seen + 1;
+        if (lerr && !cut) err_seen = err_seen + 1;
     end
 endtask
 
@@ -413,10 +435,23 @@ always @(posedge clk_proc) begin
             else begin
                 rg_state[slot_rg[ms]] = 2;
                 finals = finals + 1;
-                check_region(slot_rg[ms], rgn_late[ms], rgn_lane_err[ms], rgn_unsync[ms]);
+                check_region(slot_rg[ms], rgn_late[ms], rgn_lane_err[ms], rgn_unsync[ms], 0);
                 slot_rg[ms] = -1;
             end
         end
+    end
+
+    // What the slot gives up to the cycle of rgn_open belongs to its old
+    // region, everything after it to the new one. A region still open at
+    // the reopen is cut, and only the hits it got so far are checked.
+    if (rgn_open && slot_next[rgn_slot] >= 0) begin
+        if (slot_rg[rgn_slot] >= 0) begin
+            rg_state[slot_rg[rgn_slot]] = 4;
+            cuts = cuts + 1;
+            check_region(slot_rg[rgn_slot], 0, 0, 0, 1);
+        end
+        slot_rg[rgn_slot] = slot_next[rgn_slot];
+        slot_next[rgn_slot] = -1;
     end
 end
 
@@ -442,6 +477,7 @@ always @(posedge clk_proc)
 // ---------------------------------------------------------------------------
 // scenario driver
 integer n_next, slot_free, k, busy_slots, t0, rs, sd, pi;
+integer slot_frame [0:3];
 integer c, lo, hi;
 
 task wait_cross(input integer x);
@@ -471,12 +507,18 @@ initial begin
     if ($value$plusargs("W=%d", k)) cfg_w = k;
     dut_d = cfg_d;
     if ($value$plusargs("dutD=%d", k)) dut_d = k;
+    dead_lanes = 8'd0;
+    if ($value$plusargs("dead=%d", k)) dead_lanes = k;
+    if (!$value$plusargs("errburst=%d", err_burst)) err_burst = 0;
 
     g_abs = g0; cross_abs = 0; tick_gap = 2; tick_cnt = 0;
     for (l = 0; l < 8; l = l + 1) last_word[l] = -10;
-    for (sd = 0; sd < 4; sd = sd + 1) slot_rg[sd] = -1;
+    for (sd = 0; sd < 4; sd = sd + 1) begin
+        slot_rg[sd] = -1;
+        slot_next[sd] = -1;
+    end
     plan_n = 0;
-    chr_tick = 0; word_valid = 0; word_data = 0; stamp = 0; synced = 1; lane_dead = 0; lane_err = 0;
+    chr_tick = 0; word_valid = 0; word_data = 0; stamp = 0; synced = 1; lane_dead = dead_lanes; lane_err = 0;
     rgn_open = 0; rgn_slot = 0; rgn_bcid = 0; rgn_tube_lo = 0; rgn_tube_hi = 0;
     rst_lane = 1; rst_proc = 1;
     #100000;
@@ -576,6 +618,71 @@ initial begin
             end
             wait_cross(c + 200);
         end
+    end else if (scenario == 5) begin
+        // Regions every 80 crossings that open after C_T + D, with a dead lane
+        // or a run of lane errors that starts in the window and goes on past
+        // its end. Every such region must carry the lane error flag.
+        k = 0;
+        c = cross_abs + 40;
+        while (cross_abs < run_cross) begin
+            wait_slot_free(k % 4);
+            if (err_burst && k % 2 == 1) begin
+                err_from = c + cfg_d - 2;
+                err_to   = c + cfg_d + 12;
+            end
+            rs = $random(seed) % 372; if (rs < 0) rs = -rs;
+            wait_cross(c + 18);
+            open_region(k % 4, c, rs, rs + 59);
+            c = c + 80;
+            k = k + 1;
+        end
+    end else if (scenario == 6) begin
+        // Slot reopened while its region still runs a long history pass.
+        // Region A has every lane at full rate through its lookback and
+        // opens 18 crossings after N + P. Region B opens on A's slot 68
+        // crossings after A's N + P, at A's release, with N + P 52 crossings
+        // after A's, the same tube range and no word in its window.
+        for (k = 0; k < 4; k = k + 1) begin
+            for (sd = 0; sd < 4; sd = sd + 1) wait_slot_free(sd);
+            c = cross_abs + 80;
+            rs = $random(seed) % 372; if (rs < 0) rs = -rs;
+            burst_lo   = rs;
+            burst_hi   = rs + 59;
+            burst_bcid = mod3564(stamp_of(g_abs) + (c - cross_abs) - cfg_p);
+            burst_from = c - cfg_l;
+            burst_to   = c - 11;
+            wait_cross(c + 18);
+            open_region(k % 4, c, burst_lo, burst_hi);
+            wait_cross(c + 68);
+            open_region(k % 4, c + 52, burst_lo, burst_hi);
+            wait_cross(c + 200);
+        end
+    end else if (scenario == 7) begin
+        // Frames every 3 to 22 crossings, each opened 18 crossings after its
+        // N + P in the lowest slot whose previous frame was released, as the
+        // trigger frees a slot 62.3 crossings after the frame and accepts a
+        // frame 11.5 crossings after its start. Frames that find no slot are
+        // left out.
+        for (sd = 0; sd < 4; sd = sd + 1) slot_frame[sd] = -1000;
+        c = cross_abs;
+        while (cross_abs < run_cross) begin
+            rs = $random(seed) % 20; if (rs < 0) rs = -rs;
+            c = c + 3 + rs;
+            wait_cross(c + 18);
+            slot_free = -1;
+            for (sd = 3; sd >= 0; sd = sd - 1)
+                if (c - slot_frame[sd] >= 51) slot_free = sd;
+            if (slot_free >= 0) begin
+                rs = $random(seed) % 432; if (rs < 0) rs = -rs;
+                lo = rs;
+                rs = $random(seed) % 120; if (rs < 0) rs = -rs;
+                hi = lo + rs; if (hi > 431) hi = 431;
+                rs = $random(seed) % (wide > 0 ? wide : 1); if (rs < 0) rs = -rs;
+                if (wide > 0 && rs == 0) begin lo = 0; hi = 431; end
+                slot_frame[slot_free] = c;
+                open_region(slot_free, c, lo, hi);
+            end
+        end
     end else if (scenario == 4) begin
         // deadline edge: sparse traffic, words in the window, in the last used
         // crossing q = D - 1 and in the late band q = D and D + 1
@@ -604,8 +711,8 @@ initial begin
                      rg_n[slot_rg[sd]], rg_cross[slot_rg[sd]], rg_open[slot_rg[sd]], cross_abs, rg_state[slot_rg[sd]]);
             fail("region never finished");
         end
-    $display("words %0d, regions %0d, finals %0d, exact %0d, unsync %0d, hits %0d (max %0d in one region), late %0d, lane_err %0d",
-             w_count, rg_count, finals, exact_checked, unsync_seen, total_hits, max_hits, late_seen, err_seen);
+    $display("words %0d, regions %0d, finals %0d, exact %0d, unsync %0d, hits %0d (max %0d in one region), late %0d, lane_err %0d, cut %0d",
+             w_count, rg_count, finals, exact_checked, unsync_seen, total_hits, max_hits, late_seen, err_seen, cuts);
     $display("hits from the first three crossings of a window: %0d", early_hits);
     $display("live word to hit: min %0.1f ns, max %0.1f ns", lat_min / 1000.0, lat_max / 1000.0);
     $display("hit_done after the deadline crossing began: mean %0.2f, max %0.2f crossings (%0d regions)",
