@@ -361,8 +361,11 @@ always @(posedge clk_lane) begin
         pending_phase <= rotate(pending_phase);
 end
 
+// The miss count runs only in hunt and tracking. Held at zero through the
+// scan and the park, it cannot reach a miss in the cycle after park_load,
+// where the give-up of a lane's own mover would cancel the park move.
 always @(posedge clk_lane) begin
-    if (!rst_lane && (in_park || (in_hunt && comma_valid) || (tracking && on_phase) || moved))
+    if (!rst_lane && (!(in_hunt || tracking) || (in_hunt && comma_valid) || (tracking && on_phase) || moved))
         miss_count <= 3'd0;
     else if (miss_tick)
         miss_count <= miss_count + 3'd1;

@@ -244,10 +244,11 @@ generate
         end
 
         // The checks of mdt_lane_decode are made before the output register,
-        // so the frame receiver starts from flip-flops. The running disparity
+        // so the frame receiver starts from flip-flops. K28.1 belongs to the
+        // chamber lanes and is a code error here. The running disparity
         // is stale after a new boundary, so the first character behind one is
         // not judged on it, and a wrong code still sets the disparity it carries.
-        wire k_known = look_entry[7:0] == 8'hBC || look_entry[7:0] == 8'h3C || look_entry[7:0] == 8'hFB;
+        wire k_known = look_entry[7:0] == 8'hBC || look_entry[7:0] == 8'hFB;
 
         always @(posedge clk_lane) begin
             if (rst_lane)
@@ -353,7 +354,8 @@ generate
 
             if (apart == 12'd4095 ||
                 (together == 5'd31 && (check_valid !== chr_valid ||
-                 (chr_valid && {check_data, check_k, check_code_err, check_disp_err, check_start} !==
+                 // the reference accepts the K28.1 of a chamber lane
+                 (chr_valid && {check_data, check_k, check_code_err || (check_k && check_data == 8'h3C), check_disp_err, check_start} !==
                                {chr_data, chr_k, chr_code_err, chr_disp_err, chr_start})))) begin
                 $display("ERROR mdt_trigger: pretrigger lane %0d receiver differs from mdt_lane_rx at %0t",
                          p, $time);

@@ -104,11 +104,12 @@ Cycle  Stage
 4      Character, control flag and checks registered, running disparity updated
 =====  ==========================================================================
 
-The checks of ``mdt_lane_decode`` (a control character other than K28.5,
-K28.1 and K27.7 is a code error, the first character behind a new boundary is
-not judged on disparity) are made before the last register, so the frame
-receiver starts from flip-flops. In ``mdt_lane_rx`` they came after it, and
-that path limited clk_lane to 152.8 MHz out of context.
+The character checks are those of ``mdt_lane_decode`` for a pretrigger lane:
+a control character other than K28.5 and K27.7 is a code error (K28.1
+belongs to the chamber lanes), and the first character behind a new boundary
+is not judged on disparity. They are made before the last register, so the
+frame receiver starts from flip-flops. In ``mdt_lane_rx`` they came after
+it, and that path limited clk_lane to 152.8 MHz out of context.
 
 Both lanes leave ``rst_lane`` in the same cycle and ask for their scan
 together, so they are stepped through the taps in one round. The shared
@@ -126,7 +127,8 @@ receiver on the same pin. It stops with an error message if the two latency
 figures differ at time zero. Because the second lane can park a few cycles
 after its reference, the characters are compared once both receivers have
 been aligned on the same tap for 31 cycles, and then every character, its
-flags and ``chr_start`` must agree. A difference in ``aligned`` or ``tap``
+flags and ``chr_start`` must agree, where a K28.1 that the reference accepts
+counts as its code error. A difference in ``aligned`` or ``tap``
 that lasts 4096 cycles stops the simulation as well. Synthesis skips the
 check (``ifndef SYNTHESIS``).
 

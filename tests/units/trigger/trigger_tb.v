@@ -25,9 +25,10 @@ localparam integer CROSSING = 12 * UI;
 localparam integer FRAMES   = 256;
 localparam [7:0]   K28_5    = 8'hBC;
 localparam [7:0]   K27_7    = 8'hFB;
+localparam [7:0]   K28_1    = 8'h3C;
 
-// frame kinds
-localparam [1:0] GOOD = 2'd0, BAD_CRC = 2'd1, BAD_BCID = 2'd2, CUT = 2'd3;
+// frame kinds, MARKER with a K28.1 in place of one data character
+localparam [2:0] GOOD = 3'd0, BAD_CRC = 3'd1, BAD_BCID = 3'd2, CUT = 3'd3, MARKER = 3'd4;
 
 // engine modes, per chamber
 localparam [2:0] NORMAL = 3'd0;     // 30 to 48 cycles after rgn_open
@@ -278,7 +279,7 @@ endfunction
 // frames
 
 integer    frame_count = 0;
-reg [1:0]  f_kind    [0:FRAMES-1];
+reg [2:0]  f_kind    [0:FRAMES-1];
 reg        f_lane    [0:FRAMES-1];
 reg [11:0] f_bcid    [0:FRAMES-1];
 reg [7:0]  f_region  [0:FRAMES-1];
@@ -318,7 +319,7 @@ integer queue_tail [0:1];
 integer new_frame;
 task send;
     input       lane;
-    input [1:0] kind;
+    input [2:0] kind;
     input integer start;
     input [8:0] modes;
     begin
@@ -375,8 +376,13 @@ generate
                         data = K28_5;
                         k = 1'b1;
                         position = 0;
-                    end else
+                    end else begin
+                        if (f_kind[id] == MARKER && position == 1 + id % 9) begin
+                            data = K28_1;
+                            k = 1'b1;
+                        end
                         position = position == 9 ? 0 : position + 1;
+                    end
                 end else if (queue_head[lane_index] != queue_tail[lane_index] &&
                              lane_chars[lane_index] >= f_start[queue_frame[lane_index][queue_head[lane_index]]]) begin
                     id = queue_frame[lane_index][queue_head[lane_index]];
@@ -411,6 +417,7 @@ integer lane_edge = -1;          // one clk_lane rising edge, ps
 integer ev_frame_count = 0;
 integer ev_crc_count = 0;
 integer ev_code_count = 0;
+integer ev_code_lane [0:1];         // while that lane is aligned
 integer ev_no_slot_count = 0;
 integer ev_late_count = 0;
 integer ev_sent_count = 0;
@@ -463,6 +470,9 @@ always @(posedge clk_lane) begin
     end
     if (pt_locked == 2'b11 && !rst_lane)
         ev_code_count = ev_code_count + (ev_code_err[0] === 1'b1) + (ev_code_err[1] === 1'b1);
+    for (event_lane = 0; event_lane < 2; event_lane = event_lane + 1)
+        if (pt_locked[event_lane] === 1'b1 && !rst_lane && ev_code_err[event_lane] === 1'b1)
+            ev_code_lane[event_lane] = ev_code_lane[event_lane] + 1;
     ev_no_slot_count = ev_no_slot_count + (ev_no_slot === 1'b1);
     ev_late_count = ev_late_count + (ev_not_finished === 1'b1);
     ev_sent_count = ev_sent_count + (ev_sent === 1'b1);
@@ -1072,6 +1082,8 @@ initial begin
     queue_tail[1] = 0;
     lock_events[0] = 0;
     lock_events[1] = 0;
+    ev_code_lane[0] = 0;
+    ev_code_lane[1] = 0;
 
     // checks of the checkers
     if (crc_byte(crc8("12345678"), "9") !== 8'hF4) begin
@@ -1156,6 +1168,18 @@ initial begin
     send(0, CUT, now + 30, {NORMAL, NORMAL, NORMAL});
     send(1, CUT, now + 40, {NORMAL, NORMAL, NORMAL});
     send(1, GOOD, now + 50, {NORMAL, NORMAL, NORMAL});
+    drain;
+
+    // A K28.1 in place of a data character is a code error on a pretrigger
+    // lane, and its frame is dropped. Four on each lane, each followed by a
+    // good frame.
+    now = lane_chars[0] + 4;
+    for (i = 0; i < 4; i = i + 1) begin
+        send(0, MARKER, now + 40 * i, {NORMAL, NORMAL, NORMAL});
+        send(0, GOOD, now + 40 * i, {NORMAL, NORMAL, NORMAL});
+        send(1, MARKER, now + 40 * i + 20, {NORMAL, NORMAL, NORMAL});
+        send(1, GOOD, now + 40 * i + 20, {NORMAL, NORMAL, NORMAL});
+    end
     drain;
 
     // A late region's result reaches the unit after its slot went to the next
@@ -1474,6 +1498,7 @@ reg [71:0] want_q6;
 reg [71:0] want_result;
 reg [71:0] want_changed;
 reg        has_q6;
+integer    marker_frames [0:1];
 reg        in_time;
 reg        too_late;
 
@@ -1627,13 +1652,24 @@ task report;
         end
 
         // events
+        marker_frames[0] = 0;
+        marker_frames[1] = 0;
+        for (f = 0; f < frame_count; f = f + 1)
+            if (f_kind[f] == MARKER && f_tin[f] >= 0 && !f_maybe[f])
+                marker_frames[f_lane[f]] = marker_frames[f_lane[f]] + 1;
         if (ev_no_slot_count != no_slot_frames || ev_late_count != late_frames || ev_sent_count != sent_frames ||
-            ev_frame_count != accept_count || ev_code_count != 0) begin
+            ev_frame_count != accept_count || ev_code_count != marker_frames[0] + marker_frames[1]) begin
             errors = errors + 1;
-            $display("FAIL monitor events: no slot %0d/%0d, not finished %0d/%0d, sent %0d/%0d, frames %0d/%0d, code errors %0d/0",
+            $display("FAIL monitor events: no slot %0d/%0d, not finished %0d/%0d, sent %0d/%0d, frames %0d/%0d, code errors %0d/%0d",
                      ev_no_slot_count, no_slot_frames, ev_late_count, late_frames, ev_sent_count, sent_frames,
-                     ev_frame_count, accept_count, ev_code_count);
+                     ev_frame_count, accept_count, ev_code_count, marker_frames[0] + marker_frames[1]);
         end
+        for (a = 0; a < 2; a = a + 1)
+            if (ev_code_lane[a] != marker_frames[a] || (short_run == 0 && marker_frames[a] != 4)) begin
+                errors = errors + 1;
+                $display("FAIL code errors of pretrigger lane %0d: %0d, expected %0d, one per K28.1 in a frame",
+                         a, ev_code_lane[a], marker_frames[a]);
+            end
 
         // idle stream
         for (a = 0; a < 6; a = a + 1) begin
@@ -1666,8 +1702,9 @@ task report;
                  slot_checked, boundary_busy, boundary_free, boundary_first, open_checked, table_checks);
         $display("swaps %0d %0d %0d %0d granted, bank loads checked %0d",
                  swap_acks[0], swap_acks[1], swap_acks[2], swap_acks[3], bank_checks);
-        $display("events: frames %0d, CRC errors %0d, no slot %0d, not finished %0d, sent %0d, code errors %0d",
-                 ev_frame_count, ev_crc_count, ev_no_slot_count, ev_late_count, ev_sent_count, ev_code_count);
+        $display("events: frames %0d, CRC errors %0d, no slot %0d, not finished %0d, sent %0d, code errors %0d (lanes %0d and %0d)",
+                 ev_frame_count, ev_crc_count, ev_no_slot_count, ev_late_count, ev_sent_count, ev_code_count,
+                 ev_code_lane[0], ev_code_lane[1]);
         for (a = 0; a < 6; a = a + 1)
             $display("segment lane %0d: first K28.5 at %0d UI, %0d code errors, %0d locks of its pretrigger lane",
                      a, first_idle[a] / UI, code_errors[a], lock_events[a / 3]);
