@@ -227,7 +227,7 @@ module mdt_monitor #(
     wire        spectrum_ack, proc_bank_ack;
     wire [31:0] spectrum_data, proc_bank_data;
 
-    mdt_monitor_bank #(.COUNT(33), .WIDE(9), .WIDTH(6), .ADDR_BITS(6)) proc_bank (
+    mdt_monitor_bank #(.COUNT(33), .WIDE(9), .WIDTH(6), .DOUBLE(24), .ADDR_BITS(6)) proc_bank (
         .clk         (clk_proc),
         .rst         (rst_proc),
         .event_pulse ({results_flagged, results, spectrum_lost, ev_format_err, ev_late_hit}),
@@ -313,7 +313,7 @@ module mdt_monitor #(
     wire        right_ack = right_bank_ack;
     wire [31:0] right_data = right_bank_data;
 
-    mdt_monitor_bank #(.COUNT(11), .WIDE(6), .WIDTH(4), .ADDR_BITS(4)) right_bank (
+    mdt_monitor_bank #(.COUNT(11), .WIDE(6), .WIDTH(4), .DOUBLE(3), .ADDR_BITS(4)) right_bank (
         .clk         (clk_lane_right),
         .rst         (rst_lane_right),
         .event_pulse ({ev_sent, ev_not_finished, ev_no_slot, lock_loss, ev_pt_code_err, ev_crc_err, ev_frame}),

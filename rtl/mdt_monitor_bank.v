@@ -7,6 +7,7 @@ module mdt_monitor_bank #(
     parameter COUNT = 16,           // counters, fewer than 2**ADDR_BITS
     parameter WIDE = 16,            // counters 0 to WIDE-1 have WIDTH pending bits, the rest one
     parameter WIDTH = 4,            // 3 to 7, holds 2**WIDTH - 2 events of one round
+    parameter DOUBLE = 0,           // the last DOUBLE counters have two pending bits instead of one
     parameter ADDR_BITS = 7
 ) (
     input  wire                  clk,
@@ -83,7 +84,7 @@ module mdt_monitor_bank #(
 
     reg  [COUNT-1:0]          turn;
     reg  [WIDTH*WIDE-1:0]     pending;
-    wire [COUNT-1:0]          flag_all;
+    wire [2*COUNT-1:0]        flag_all;
     reg  [WIDTH-1:0]          pending_now;
     reg                       event_now;
     integer n;
@@ -97,7 +98,7 @@ module mdt_monitor_bank #(
             if (n < WIDE)
                 pending_now = pending_now | (pending[WIDTH*n +: WIDTH] & {WIDTH{turn[n]}});
             else
-                pending_now[0] = pending_now[0] | (flag_all[n] & turn[n]);
+                pending_now[1:0] = pending_now[1:0] | (flag_all[2*n +: 2] & {2{turn[n]}});
             event_now = event_now | (event_pulse[n] & turn[n]);
         end
     end
@@ -117,6 +118,9 @@ module mdt_monitor_bank #(
         else if (take)
             turn <= {turn[COUNT-2:0], turn[COUNT-1]};
 
+    // A narrow counter shifts in ones, so its states are the first states of the
+    // shift register above and the common table decodes them. Two bits serve inputs
+    // whose events can come in pairs, such as two of one cycle sent one after the other.
     genvar g;
     generate
         for (g = 0; g < COUNT; g = g + 1) begin : counter
@@ -126,15 +130,23 @@ module mdt_monitor_bank #(
                         pending[WIDTH*g +: WIDTH] <= 0;
                     else if (event_pulse[g])
                         pending[WIDTH*g +: WIDTH] <= step(pending[WIDTH*g +: WIDTH]);
-                assign flag_all[g] = 1'b0;
-            end else if (g < COUNT) begin : narrow
+                assign flag_all[2*g +: 2] = 2'b00;
+            end else if (g >= COUNT - DOUBLE) begin : double
+                reg [1:0] flag;
+                always @(posedge clk)
+                    if (in_reset || (take && turn[g]))
+                        flag <= 0;
+                    else if (event_pulse[g])
+                        flag <= {flag[0], 1'b1};
+                assign flag_all[2*g +: 2] = flag;
+            end else begin : narrow
                 reg flag;
                 always @(posedge clk)
                     if (in_reset || (take && turn[g]))
                         flag <= 0;
                     else if (event_pulse[g])
                         flag <= 1'b1;
-                assign flag_all[g] = flag;
+                assign flag_all[2*g +: 2] = {1'b0, flag};
             end
         end
     endgenerate

@@ -102,7 +102,7 @@ module mdt_regs (
     reg [4:0]  deadline;
     reg [5:0]  lookback;
     reg [10:0] window;
-    reg [15:0] road;
+    reg [12:0] road;
     reg [3:0]  active;
     reg [3:0]  pending;
 
@@ -110,6 +110,7 @@ module mdt_regs (
     assign cfg_ip = ip;
 
     // Processing domain
+    wire [12:0] proc_road;
     wire [3:0]  swap_done;
     wire        proc_alive;
     wire        proc_cfg_valid;
@@ -142,12 +143,14 @@ module mdt_regs (
         .cfg_lookback    (cfg_lookback),
         .cfg_deadline    (cfg_deadline),
         .cfg_window      (cfg_window),
-        .cfg_road        (cfg_road),
+        .cfg_road        (proc_road),
         .cfg_bank        (cfg_bank),
         .swap_req        (swap_req),
         .swap_ack        (swap_ack),
         .bank            (bank)
     );
+
+    assign cfg_road = {3'd0, proc_road};
 
     assign led = {&chamber_synced_sync, proc_cfg_valid, bunch_locked_sync, local_locked_sync};
 
@@ -171,7 +174,7 @@ module mdt_regs (
     wire [4:0]  deadline_in   = (above_12 || |bus_wdata[11:5] || bus_wdata[4:0] > 5'd30) ? 5'd30 : bus_wdata[4:0];
     wire [5:0]  lookback_in   = (above_12 || |bus_wdata[11:6]) ? 6'd63 : bus_wdata[5:0];
     wire [10:0] window_in     = (above_12 || bus_wdata[11]) ? 11'd2047 : bus_wdata[10:0];
-    wire [15:0] road_in       = above_16 ? 16'd65535 : bus_wdata[15:0];
+    wire [12:0] road_in       = (above_16 || |bus_wdata[15:13]) ? 13'd8191 : bus_wdata[12:0];
 
     wire unused = &{1'b0, status_sync[31]};
 
@@ -196,7 +199,7 @@ module mdt_regs (
             5'h13: local_word = {21'd0, window};
             5'h14: local_word = {28'd0, pending};
             5'h15: local_word = {28'd0, active};
-            5'h16: local_word = {16'd0, road};
+            5'h16: local_word = {19'd0, road};
             default: local_word = 32'd0;
         endcase
     end
@@ -254,7 +257,7 @@ module mdt_regs (
             deadline <= 5'd26;
             lookback <= 6'd24;
             window <= 11'd1088;
-            road <= 16'd4000;
+            road <= 13'd4000;
             active <= 0;
             pending <= 0;
             status_req <= 0;

@@ -14,7 +14,7 @@ module mdt_regs_proc (
     input  wire [5:0]   sys_lookback,
     input  wire [4:0]   sys_deadline,
     input  wire [10:0]  sys_window,
-    input  wire [15:0]  sys_road,
+    input  wire [12:0]  sys_road,
     input  wire [3:0]   sys_active,
     input  wire [3:0]   sys_pending,
     output wire [3:0]   sys_swap_done,      // pulse per set, clk_sys
@@ -31,7 +31,7 @@ module mdt_regs_proc (
     output reg  [5:0]   cfg_lookback,
     output reg  [4:0]   cfg_deadline,
     output reg  [10:0]  cfg_window,
-    output reg  [15:0]  cfg_road,
+    output reg  [12:0]  cfg_road,
     output reg  [3:0]   cfg_bank,
     output wire [3:0]   swap_req,
     input  wire [3:0]   swap_ack,
@@ -59,7 +59,7 @@ module mdt_regs_proc (
     reg [1:0]  copy_req_sync;
     reg        copy_ack;
     reg [1:0]  copy_ack_sync;
-    reg [57:0] snapshot;
+    reg [54:0] snapshot;
 
     always @(posedge clk_sys or posedge sys_reset)
         if (sys_reset) begin
@@ -89,7 +89,7 @@ module mdt_regs_proc (
             cfg_lookback <= 6'd24;
             cfg_deadline <= 5'd26;
             cfg_window <= 11'd1088;
-            cfg_road <= 16'd4000;
+            cfg_road <= 13'd4000;
             cfg_bank <= 0;
             pending <= 0;
             valid_age <= 0;

@@ -31,7 +31,8 @@ because a step then needs one LUT for the feedback bit and nothing for the
 other bits. The sequencer turns the taken state back into a count with one
 constant table per bank, built at elaboration by stepping the shift
 register. A pending counter of w bits holds 2\ :sup:`w` − 2 events.
-Inputs whose events are far apart get a single flag bit instead.
+Inputs whose events are far apart get a single flag bit instead, and inputs
+that can see two events in one round get two bits, which hold two.
 
 A word is written two cycles after its read and read again a round later at
 the earliest, and a host read waits until the last visit is written, so a
@@ -58,15 +59,22 @@ Bank         Clock           Counters  Pending bits    Round   Most events in   
 ===========  ==============  ========  ==============  ======  ===============  ========
 errors       clk_lane_left   48        5               72      29 (errors)      30
 lanes        clk_lane_left   78        5 (48), 1 (30)  117     24 (realign)     30
-processing   clk_proc        33        6 (9), 1 (24)   50      50 (late hits)   62
-right        clk_lane_right  11        4 (6), 1 (5)    17      7 (code errors)  14
+processing   clk_proc        33        6 (9), 2 (24)   50      50 (late hits)   62
+right        clk_lane_right  11        4 (6), 2 (3),   17      7 (code errors)  14
+                                       1 (2)
 system       clk_sys         11        5 (8), 1 (3)    17      17               30
 ===========  ==============  ========  ==============  ======  ===============  ========
 
-The single-bit inputs are edges of levels and one-per-region or
-one-per-frame events, which come at least an orbit, a region or a
-pretrigger frame (25 cycles) apart. The system bank has no bridge, and its
-reads are answered in ``clk_sys``.
+The single-bit inputs are edges of levels, which come at least an orbit or
+a pretrigger frame (25 cycles) apart. The two-bit inputs are the engine
+results (RESULTS, RESULTS_FLAGGED) and the trigger's NO_SLOT, NOT_FINISHED
+and SENT. An engine can give two results 7 cycles apart, when a slot is
+opened again right after its release and the matcher closes the new region
+at once, and a third only after the next release. The trigger sends two
+events of one cycle, one per pretrigger lane, as pulses in consecutive
+cycles, and the events of one lane come at least 25 cycles apart, more than
+a round of the right bank. The system bank has no bridge, and its reads are
+answered in ``clk_sys``.
 
 Totals are 32 bits and wrap. They are never cleared by the host, so several
 readers do not disturb each other. The host takes the difference of two

@@ -105,7 +105,7 @@ Configuration copy
 ``mdt_regs_proc`` copies the configuration with a two-phase toggle handshake
 that runs all the time. The processing side toggles its request, the system
 side sees it through two flops, captures PT_LATENCY, DEADLINE, LOOKBACK,
-MATCH_WINDOW, ROAD, ACTIVE_BANK and the pending swaps into a 58-bit snapshot, and
+MATCH_WINDOW, ROAD, ACTIVE_BANK and the pending swaps into a 55-bit snapshot, and
 toggles its acknowledge. When the acknowledge has come back through two
 flops, the processing side loads the snapshot into the ``cfg_*`` outputs
 and asks again. The snapshot does not change between capture and load, so

@@ -22,6 +22,7 @@ module tb;
 
     wire mon_req, mon_ack; wire [11:0] mon_addr; wire [31:0] mon_rdata;
 
+    reg pair_no_slot = 0, pair_not_fin = 0, pair_sent = 0;
     wire [23:0] ev_code_in;
 `ifdef PLANT_FAULT
     // Planted fault: the 30th code error of lane 5 never reaches the monitor
@@ -37,8 +38,8 @@ module tb;
         .chamber_synced(synced), .clk_proc(clk_proc), .rst_proc(rst_proc), .ev_late_hit(late),
         .ev_format_err(fmt), .hit_valid(hit_valid), .hit_d(hit_d), .res_valid(res_valid),
         .res_quality(res_quality), .clk_lane_right(clk_right), .rst_lane_right(rst_right),
-        .ev_frame(ev_frame), .ev_crc_err(ev_crc), .ev_pt_code_err(ev_ptc), .ev_no_slot(no_slot),
-        .ev_not_finished(not_fin), .ev_sent(sent), .pt_locked(pt_locked), .clk_sys(clk_sys),
+        .ev_frame(ev_frame), .ev_crc_err(ev_crc), .ev_pt_code_err(ev_ptc), .ev_no_slot(no_slot | pair_no_slot),
+        .ev_not_finished(not_fin | pair_not_fin), .ev_sent(sent | pair_sent), .pt_locked(pt_locked), .clk_sys(clk_sys),
         .rst_sys(rst_sys), .bunch_ready(bunch_ready), .ev_rx_frame(ev_rx), .link_up(link_up),
         .phy_int(phy_int), .mon_req(mon_req), .mon_addr(mon_addr), .mon_ack(mon_ack), .mon_rdata(mon_rdata));
 
@@ -244,7 +245,44 @@ module tb;
         end
     endtask
 
+    // Events of both pretrigger lanes in one cycle come as pulses in consecutive
+    // cycles. Groups of one or two pulses of SENT, NO_SLOT and NOT_FINISHED until
+    // each has its count, a pretrigger frame (25 cycles) or more apart.
+    task right_pairs(input integer sent_left, input integer no_slot_left, input integer not_fin_left, input integer gap);
+        integer sent_now, no_slot_now, not_fin_now, step;
+        begin
+            while (sent_left + no_slot_left + not_fin_left > 0) begin
+                sent_now = 0; no_slot_now = 0; not_fin_now = 0;
+                if (sent_left > 0) sent_now = (sent_left > 1 && $random & 1 || gap > 0) ? 2 : 1;
+                if (no_slot_left > 0 && ($random & 3) == 0) no_slot_now = (no_slot_left > 1 && $random & 1) ? 2 : 1;
+                if (not_fin_left > 0 && ($random & 3) == 0) not_fin_now = (not_fin_left > 1 && $random & 1) ? 2 : 1;
+                for (step = 0; step < 2; step = step + 1) begin
+                    @(posedge clk_right);
+                    pair_sent <= step < sent_now;
+                    pair_no_slot <= step < no_slot_now;
+                    pair_not_fin <= step < not_fin_now;
+                end
+                @(posedge clk_right);
+                pair_sent <= 0; pair_no_slot <= 0; pair_not_fin <= 0;
+                sent_left = sent_left - sent_now; exp_right[10] = exp_right[10] + sent_now;
+                no_slot_left = no_slot_left - no_slot_now; exp_right[8] = exp_right[8] + no_slot_now;
+                not_fin_left = not_fin_left - not_fin_now; exp_right[9] = exp_right[9] + not_fin_now;
+                repeat (gap > 0 ? gap : 22 + {$random} % 40) @(posedge clk_right);
+            end
+        end
+    endtask
+    task check_pairs(input integer sent_base, input integer no_slot_base, input integer not_fin_base);
+        begin
+            #3000;
+            read(12'h20A, r, st); $display("SENT %0d of %0d", r - sent_base, exp_right[10] - sent_base);
+            read(12'h208, r, st); $display("NO_SLOT %0d of %0d", r - no_slot_base, exp_right[8] - no_slot_base);
+            read(12'h209, r, st); $display("NOT_FINISHED %0d of %0d", r - not_fin_base, exp_right[9] - not_fin_base);
+            check(12'h20A, exp_right[10]); check(12'h208, exp_right[8]); check(12'h209, exp_right[9]);
+        end
+    endtask
+
     integer lost_total, spec_sum, c;
+    integer sent_base, no_slot_base, not_fin_base;
     task check_spectra(input exact);
         begin
             for (c = 0; c < 3; c = c + 1) begin
@@ -291,6 +329,14 @@ module tb;
         check_all;
         check_spectra(1);
         $display("phase sparse done, checks %0d errors %0d", checks, errors);
+
+        // Eight pairs of releases 70 crossings apart, then a mixed sequence
+        sent_base = exp_right[10]; no_slot_base = exp_right[8]; not_fin_base = exp_right[9];
+        right_pairs(16, 0, 0, 210);
+        check_pairs(sent_base, no_slot_base, not_fin_base);
+        sent_base = exp_right[10]; no_slot_base = exp_right[8]; not_fin_base = exp_right[9];
+        right_pairs(173, 36, 36, 0);
+        check_pairs(sent_base, no_slot_base, not_fin_base);
 
         // dense hits, losses expected
         phase = 0; traffic = 1;

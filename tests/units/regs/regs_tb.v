@@ -15,7 +15,8 @@ module tb_regs;
     wire mon_req; wire [11:0] mon_addr; reg mon_ack = 0; reg [31:0] mon_rdata = 0;
     wire spy_req, spy_we; wire [7:0] spy_addr; wire [31:0] spy_wdata; reg spy_ack = 0; reg [31:0] spy_rdata = 0;
     wire [3:0] led;
-    wire [15:0] cfg_road;
+    // A port narrower than 16 bits reads zero above its width
+    tri0 [15:0] cfg_road;
 
     mdt_regs dut (
         .clk_sys(clk_sys), .rst_sys(rst_sys), .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr),
@@ -125,6 +126,26 @@ module tb_regs;
         seen_latency = cfg_pt_latency; seen_deadline = cfg_deadline; seen_lookback = cfg_lookback;
         seen_window = cfg_window; seen_bank = cfg_bank;
     end
+
+    task clamp(input [17:0] addr, input [31:0] value, input [31:0] limit);
+        reg [31:0] copy;
+        begin
+            expect(1, addr, value, 0, 0);
+            expect(0, addr, 0, 0, limit);
+            wait_sys(40);
+            case (addr[2:0])
+                3'd0: copy = cfg_pt_latency;
+                3'd1: copy = cfg_deadline;
+                3'd2: copy = cfg_lookback;
+                3'd3: copy = cfg_window;
+                default: copy = cfg_road;
+            endcase
+            if (copy !== limit) begin
+                $display("FAIL copy of 0x%05x written %08x: %0d, want %0d at %0t", addr, value, copy, limit, $time);
+                errors = errors + 1;
+            end
+        end
+    endtask
 
     integer cycles;
     initial begin
@@ -271,11 +292,34 @@ module tb_regs;
         force cfg_road = 16'd1235;
 `endif
         if (cfg_road !== 16'd1234) fail("cfg_road copy");
-        expect(1, 18'h00106, 32'h12345, 0, 0);
-        expect(0, 18'h00106, 0, 0, 65535);
-        wait_sys(40);
-        if (cfg_road !== 16'hFFFF) fail("cfg_road clamp");
         expect(0, 18'h00107, 0, 1, 0);
+
+        // Every configuration field written above its range reads back at its
+        // limit, and the processing side gets the clamped value
+        clamp(18'h00106, 8192, 8191);
+        clamp(18'h00106, 20000, 8191);
+        clamp(18'h00106, 32'hFFFF, 8191);
+        clamp(18'h00106, 32'h12345, 8191);
+        clamp(18'h00106, 32'hFFFFFFFF, 8191);
+        clamp(18'h00106, 8191, 8191);
+        clamp(18'h00100, 3564, 3563);
+        clamp(18'h00100, 4096, 3563);
+        clamp(18'h00100, 32'hFFFF, 3563);
+        clamp(18'h00100, 32'hFFFFFFFF, 3563);
+        clamp(18'h00100, 3563, 3563);
+        clamp(18'h00101, 31, 30);
+        clamp(18'h00101, 32, 30);
+        clamp(18'h00101, 32'h10000, 30);
+        clamp(18'h00101, 32'hFFFFFFFF, 30);
+        clamp(18'h00101, 30, 30);
+        clamp(18'h00102, 64, 63);
+        clamp(18'h00102, 32'h1000, 63);
+        clamp(18'h00102, 32'hFFFFFFFF, 63);
+        clamp(18'h00102, 63, 63);
+        clamp(18'h00103, 2048, 2047);
+        clamp(18'h00103, 32'h10000, 2047);
+        clamp(18'h00103, 32'hFFFFFFFF, 2047);
+        clamp(18'h00103, 2047, 2047);
 
         $display("%0d errors", errors);
         if (errors == 0) $display("PASS"); else $display("FAILED %0d", errors);
