@@ -86,7 +86,8 @@ Single-ended pins
 
 All single-ended pins are LVCMOS33. Outputs to the SDRAM and the PHY use
 8 mA drive and fast slew. MDIO, the board reset and the PHY interrupt have
-the internal pull-up.
+the internal pull-up. The SDRAM timing budget (spy section) allows any board
+trace from 0 to 150 mm on every SDRAM signal, with no length matching.
 
 ==================  ====  ==========================================  ====
 Port                Dir   Pins                                        Bank

@@ -3,7 +3,7 @@
 // request needs another row of the same bank or a refresh falls due, so requests
 // that run along a row go out every second cycle, at the full 200 MB/s of the bus.
 // Commands, address and write data leave through ODDRX1F output registers and read
-// data comes back through IDDRX1F, sampled at the falling edge of clk_sys.
+// data comes back through IDDRX1F, sampled at the rising edge of clk_sys.
 module mdt_sdram (
     input  wire           clk_sys,              // 100 MHz, also the SDRAM clock
     input  wire           rst_sys,
@@ -41,7 +41,8 @@ module mdt_sdram (
     localparam T_RAS = 4'd5;
     localparam T_WR  = 4'd4;               // last write data to precharge, with margin
     localparam T_RTW = 4'd6;               // read to write, until the read burst has left DQ
-    localparam READ_DELAY = 6;             // read command to IDDRX1F output, see below
+    localparam T_RTP = 4'd1;               // READ + 2 to precharge, see can_close
+    localparam READ_DELAY = 7;             // read command to IDDRX1F output, see below
 
     // Commands {cs_n, ras_n, cas_n, we_n}
     localparam [3:0] CMD_NOP       = 4'b0111;
@@ -66,6 +67,7 @@ module mdt_sdram (
     reg [11:0] addr;
     reg [15:0] dq_out;
     reg        dq_drive;
+    reg        drive_pin;
     reg        cke;
 
     localparam [3:0] S_INIT = 4'd0, S_INIT_PRECHARGE = 4'd1, S_INIT_REFRESH = 4'd2, S_INIT_MODE = 4'd3,
@@ -95,7 +97,9 @@ module mdt_sdram (
     always @(posedge clk_sys)
         if (row_write) open_row[req_bank] <= req_row;
     wire        row_hit   = row_open && row_now == req_row;
-    wire        can_close = since_active >= T_RAS && since_write >= T_WR;
+    // A precharge ends a read burst CAS latency after it, so it waits until READ + 2
+    // to let the second column out. The counters read 0 in the cycle after their command.
+    wire        can_close = since_active >= T_RAS && since_write >= T_WR && since_read >= T_RTP;
     wire        can_write = since_read >= T_RTW;
 
     // Read return pipeline
@@ -120,6 +124,7 @@ module mdt_sdram (
             addr <= 0;
             dq_out <= 0;
             dq_drive <= 0;
+            drive_pin <= 0;
             cke <= 0;
             mem_ready <= 0;
             mem_ack <= 0;
@@ -127,6 +132,7 @@ module mdt_sdram (
         end else begin
             cmd <= CMD_NOP;
             dq_drive <= 0;
+            drive_pin <= dq_drive;
             mem_ack <= 0;
             row_write <= 0;
             read_pipe <= {read_pipe[READ_DELAY-1:0], 1'b0};
@@ -209,6 +215,7 @@ module mdt_sdram (
                                 addr <= {3'b000, req_column, 1'b0};
                                 dq_out <= mem_wdata[15:0];
                                 dq_drive <= 1'b1;
+                                drive_pin <= 1'b1;
                                 write_high <= mem_wdata[31:16];
                                 mem_ack <= 1'b1;
                                 since_write <= 0;
@@ -274,16 +281,12 @@ module mdt_sdram (
     wire unused = control_pin[0];
 
     // Data pins
-    // The output enable is a fabric register one cycle later than the ODDRX1F data,
-    // so it is taken from a copy delayed by one cycle to line up with the data.
-    reg         drive_pin;
+    // The output enable leaves a fabric register, and its turn-on through the pad is
+    // slower than the data's. It rises with the WRITE, a cycle before the first column
+    // leaves its ODDRX1F, and falls a cycle after dq_drive, with the last column.
     wire [15:0] dq_pin;
     wire [15:0] dq_rise;
     wire [15:0] dq_fall;
-
-    always @(posedge clk_sys or posedge rst_sys)
-        if (rst_sys) drive_pin <= 0;
-        else drive_pin <= dq_drive;
 
     generate
         for (i = 0; i < 16; i = i + 1) begin : data_io
@@ -295,9 +298,10 @@ module mdt_sdram (
     assign sdram_dq = drive_pin ? dq_pin : 16'bz;
 
     // Read data
-    // The falling-edge sample of the low column reaches Q1 six cycles after the read
-    // command left the fabric register: one cycle through ODDRX1F, three of CAS
-    // latency, half a cycle to the falling edge and the rest through IDDRX1F.
+    // The low column is sampled at the rising edge five cycles after the read command
+    // left the fabric register and reaches Q0 one cycle later. The falling edge half a
+    // cycle earlier has no setup margin once the clock's way out and the data's way back
+    // are counted.
     reg [15:0] read_low;
     reg        read_second;
 
@@ -310,13 +314,13 @@ module mdt_sdram (
         end else begin
             mem_rvalid <= 0;
             read_second <= read_pipe[READ_DELAY - 1];
-            if (read_pipe[READ_DELAY - 1]) read_low <= dq_fall;
+            if (read_pipe[READ_DELAY - 1]) read_low <= dq_rise;
             if (read_second) begin
                 mem_rvalid <= 1'b1;
-                mem_rdata <= {dq_fall, read_low};
+                mem_rdata <= {dq_rise, read_low};
             end
         end
 
-    wire unused_rise = ^dq_rise;
+    wire unused_fall = ^dq_fall;
 
 endmodule

@@ -119,9 +119,10 @@ module mdt_spy (
     endgenerate
 
     // Results wait as one pending bit per engine and are read from the engine outputs
-    // when the side field is free. The engine holds its result until the next open of
-    // its slot, so an open that finds a result of its slot still pending stops the
-    // capture with overflow.
+    // when the side field is free. The engine holds its result only until the next open
+    // of its slot, so a result still waiting then is dropped and its record stays
+    // incomplete. An engine may still report the region it drops in the cycle of the
+    // open or the three after it. Such a result is ignored, as in the trigger.
     reg  [11:0] pending;
     wire [11:0] pick = rgn_open ? 12'd0 : pending & (~pending + 1'b1);
     wire [48*13-1:0] result_chain;
@@ -144,8 +145,15 @@ module mdt_spy (
     reg          records_overflow;
     wire         row_any = rgn_open || hit_valid != 0 || pending != 0;
     wire         row_write = capture && !records_overflow && row_any;
-    wire [3:0]   pending_slots = pending[3:0] | pending[7:4] | pending[11:8];
-    wire         result_lost = rgn_open && pending_slots[rgn_slot];
+
+    // Slot guard, the open cycle and the three after it
+    wire [3:0]  opening = rgn_open ? 4'd1 << rgn_slot : 4'd0;
+    reg  [11:0] guard_history;
+    wire [3:0]  guard = opening | guard_history[3:0] | guard_history[7:4] | guard_history[11:8];
+
+    always @(posedge clk_proc or posedge rst_proc)
+        if (rst_proc) guard_history <= 0;
+        else guard_history <= {guard_history[7:0], opening};
 
     always @(posedge clk_proc or posedge rst_proc)
         if (rst_proc) begin
@@ -155,8 +163,9 @@ module mdt_spy (
             pending <= 0;
             records_overflow <= 0;
         end else begin
-            pending <= (pending & ~(row_write && !records_full ? pick : 12'd0)) | res_valid;
-            if (row_write && (records_full || result_lost))
+            pending <= (pending & ~(row_write && !records_full ? pick : 12'd0) & ~{3{opening}}) |
+                       (res_valid & ~{3{guard}});
+            if (row_write && records_full)
                 records_overflow <= 1'b1;
         end
 
@@ -449,7 +458,7 @@ module mdt_spy (
                     end
                     8'h01: begin
                         spy_rdata <= {27'd0, lane};
-                        if (spy_we && !running) lane <= (spy_wdata[4:0] > 5'd23) ? 5'd23 : spy_wdata[4:0];
+                        if (spy_we && !running) lane <= (spy_wdata > 32'd23) ? 5'd23 : spy_wdata[4:0];
                     end
                     8'h02: begin
                         spy_rdata <= {10'd0, length};

@@ -44,23 +44,32 @@ number, one per cycle. A result therefore leaves one cycle after its
 ahead of it. That is at most 16 cycles, with four opens and all twelve
 results in one burst.
 
-What bounds this wait is the next open of the same slot, which can only
-follow the slot's release, 64 crossings after the frame. A result normally
-leaves in the cycle after ``res_valid``, long before that. It can meet the
-next open of its slot when it comes late, close to or after the release (a
-fit sent with quality 6), or when a burst of opens and other results keeps
-it waiting. An open that finds a result of its own slot still pending
-stops the capture with overflow, because the engine may change the fields
-after the open, so a changed result is never recorded. A result in the
-same cycle as the open of its slot belongs to the region that the open
-replaces. It follows the open into the FIFO and is written into the new
-record, as it was when results were copied at ``res_valid``.
+A record takes the results of its region until the next open of its slot,
+because the engine holds its fields only until then. That open can only
+follow the slot's release, 64 crossings after the frame, so a result
+normally leaves long before it. A late fit (a segment sent with quality 6)
+can come close to that open or meet it, and the following rule then
+applies:
+
+* A result that enters the records FIFO before the next open of its slot is
+  written into its own record. This holds for every result whose
+  ``res_valid`` comes 17 cycles or more before that open.
+* A result that is still pending at that open is dropped.
+* A ``res_valid`` in the cycle of an open of its slot or in the three cycles
+  after it belongs to the region that the open replaces, because an engine
+  can still report that region then. It is ignored, as in the trigger unit.
+
+A record that lost a result this way keeps word 3 at 0, so the host sees
+it as incomplete. The capture goes on, and no record ever holds a segment
+of another region. For example, a fit whose ``res_valid`` comes three
+cycles before the next open of its slot is in its record when at most one
+other result or open is ahead of it, and its record stays incomplete when
+two or more are.
 
 The records FIFO has 512 rows of 140 bits in four EBRs. The capture
-overflows when the FIFO is full as a row is written, or when an open finds
-a pending result of its slot as above. A flood of matched words on every
-chamber in every cycle fills it after about 550 cycles, and the unit
-testbench floods for 1000 cycles to see the overflow.
+overflows when the FIFO is full as a row is written. A flood of matched
+words on every chamber in every cycle fills it after about 550 cycles, and
+the unit testbench floods for 1000 cycles to see the overflow.
 
 In ``clk_sys`` the record builder takes one row at a time:
 
@@ -72,8 +81,10 @@ In ``clk_sys`` the record builder takes one row at a time:
   with d + 32 ((N\ :sub:`low` − N) mod 3564), modulo 114048, so every
   record holds the d of its own region.
 * A result is written into the record of its slot, if that slot is open.
-  When the third chamber's result has been written, word 3 is written with
-  the complete flag and the hit counts, and the slot is closed.
+  Rows leave the FIFO in order, so a result that entered it before the next
+  open of its slot finds its own record there. When the third chamber's
+  result has been written, word 3 is written with the complete flag and the
+  hit counts, and the slot is closed.
 
 A row with one hit, for the lowest slot of its mask, takes about four
 cycles, and the next row is fetched during its SDRAM write. A hit for
@@ -152,14 +163,15 @@ The order of the hits is free. The matcher delivers live words as they
 arrive and the words of a history pass when the pass reaches them, so the
 hits of the lookback often follow hits that reached the pins later. A host
 must treat a record's hits as a set. The segment words hold the engine's
-result whenever the engine finishes, so a segment sent with quality 6 (not
-finished) can have its late fit in the record.
+result whenever it reaches the spy in time (see Record capture), so a
+segment sent with quality 6 (not finished) can have its late fit in the
+record.
 
 Words 10 to 15 are not written. A record with 16 hits in each chamber
 fills 58 words (232 bytes). The host takes a record as valid when word 3
 has bit 31 set and word 2 equals the record number it expects. A record
-whose region never delivered all three results (after a processing reset,
-for example) stays incomplete.
+whose region never delivered all three results in time (after a processing
+reset, or with a fit at the next open of its slot) stays incomplete.
 
 Raw format
 ~~~~~~~~~~
@@ -194,7 +206,7 @@ For 15 cycles after a CONTROL write the capture side is held, so pending
 results and FIFO rows of the previous capture are dropped. A capture ends with done
 when the raw burst is complete or when 16384 records have been started
 without ring, and with overflow as listed above. Both flags stay until the
-next CONTROL write.
+next CONTROL write. A CONTROL write also clears FILL and STARTED.
 
 Resets
 ------
@@ -253,44 +265,110 @@ tRC                        7       Activate to activate in one bank (tRAS + tRP)
 tRRD                       2       Activate to activate in different banks
 tRFC                       7       Refresh to the next command
 Write recovery             4       Last write data to precharge
+Read to precharge          2       READ to the earliest PRECHARGE of any bank, so
+                                   the device drives both columns
 Read to write              6       Until the read burst has left DQ
 =========================  ======  ====================================================
+
+The controller takes one request at a time. ``mem_ack`` marks the cycle in
+which a request was taken, and a request that is still held in the next
+cycle is not taken twice. Read data return on ``mem_rvalid`` eight cycles
+after the acknowledge, in request order. ``sdram_dqm`` is held low.
 
 Command, address and write data leave through ODDRX1F with both data
 inputs equal, so every output is registered in its I/O cell. The SDRAM
 clock comes from an ODDRX1F with D0 = 0 and D1 = 1, so it rises at the
-falling edge of ``clk_sys``, in the middle of each command. DQ is captured
-by IDDRX1F, and the falling-edge sample (Q1) is used. With a READ leaving
-its register at edge t, the SDRAM sees it at t + 1.5 cycles, and with CAS
-latency 3 the low column is valid from t + 3.5 cycles plus t\ :sub:`AC`
-until t + 4.5 cycles plus t\ :sub:`OH`. The falling edge at t + 4.5 cycles
-lies in that window, and the data reach the fabric at edge t + 6.
+falling edge of ``clk_sys``, in the middle of each command. The output
+enable of DQ comes from a fabric register. It turns on at the edge of the
+WRITE, a cycle before the first column leaves the ODDRX1F cells, and off
+after the second column, so its slower path through the pad never delays
+the first column. DQ is captured by IDDRX1F, and the rising-edge sample
+(Q0) is used.
 
-Timing budget at 100 MHz, with device figures assumed for a CL3 part of
-the 143 MHz grade (marked A) and board delays assumed equal on clock and
-data:
+Take a READ that leaves its fabric register at the ``clk_sys`` edge at
+0 ns. The ODDRX1F cells send it at 10 ns and the SDRAM clock rises at
+15 ns. With CAS latency 3 the device drives the low column from
+t\ :sub:`AC` after its clock edge at 35 ns until t\ :sub:`OH` after the
+edge at 45 ns, and the high column one cycle later. The IDDRX1F samples the
+low column at the rising edge at 50 ns (READ + 5) and shows it on Q0 after
+the edge at 60 ns. ``mem_rvalid`` carries the word after the edge at
+80 ns.
 
-==============================  ===========================  ==================
-Path                            Assumed device figures       Margin
-==============================  ===========================  ==================
-Command and data at the SDRAM   setup 1.5 ns, hold 0.8 ns    3.5 ns, 4.2 ns
-Read data at the falling edge   t\ :sub:`AC` 5.4 ns,         4.6 ns, 2.7 ns
-                                t\ :sub:`OH` 2.7 ns
-==============================  ===========================  ==================
+Timing budget
+~~~~~~~~~~~~~
 
-The command and the write data change at the rising edge of ``clk_sys``
-and are sampled 5 ns later. The read data are valid from t\ :sub:`AC`
-after one SDRAM clock edge to t\ :sub:`OH` after the next, and the falling
-edge of ``clk_sys`` samples them 10 ns after the first of these edges.
+The budget follows every path from a ``clk_sys`` edge at the I/O cells to
+the register that samples it. The speed grade 8 figures come from the
+Trellis timing database, as the smallest and largest of its three values.
+Figures marked A are assumed. The database gives the LVCMOS33 pad without
+drive strength or slew rate, and we take its figures for our 8 mA fast
+outputs (A). It also gives a single corner for the grade, so a part faster
+than its smallest figures takes the difference off the read hold margin.
 
-The read hold margin of 2.7 ns is the smallest and depends on the input
-delay of the I/O cell, which has not been checked against the device
-timing.
+==========================================  ==================  ======
+Figure                                      Value               Source
+==========================================  ==================  ======
+ODDRX1F clock to output                     0.739 to 0.743 ns   Trellis
+LVCMOS33 output pad                         1.819 to 2.193 ns   Trellis
+LVCMOS33 output enable to pad               2.113 to 2.542 ns   Trellis
+LVCMOS33 input pad                          0.921 to 0.970 ns   Trellis
+IDDRX1F setup and hold                      0.305 ns, 0.197 ns  Trellis
+Fabric flip-flop clock to output            0.33 to 0.40 ns     Trellis
+Route to the DQ output enables              0 to 2 ns           A
+``clk_sys`` skew between SDRAM I/O cells    0.2 ns              A
+SDRAM t\ :sub:`AC` (CL 3), t\ :sub:`OH`     5.4 ns, 2.7 ns      A
+SDRAM input setup and hold                  1.5 ns, 0.8 ns      A
+SDRAM t\ :sub:`HZ`                          5.4 ns              A
+Board flight                                6.7 ps/mm           A
+Board trace of any SDRAM signal             0 to 150 mm         A
+==========================================  ==================  ======
 
-The controller takes one request at a time. ``mem_ack`` marks the cycle in
-which a request was taken, and a request that is still held in the next
-cycle is not taken twice. Read data return on ``mem_rvalid`` seven cycles
-after the acknowledge, in request order. ``sdram_dqm`` is held low.
+The SDRAM figures are those of a CL3 part of the 143 MHz grade. The pin
+plan puts every SDRAM pin on the top edge of the package, in banks 0 and 1,
+so the part sits beside that edge. We allow any trace from 0 to 150 mm on
+every SDRAM signal, with no length matching. That is several times the
+route to a part placed there, and it gives up to 1.0 ns of flight each way.
+The read margins depend on the sum R of the clock and DQ flights (0 to
+2.0 ns), the command and write margins on the difference between the clock
+flight and that of the signal (at most 1.0 ns either way).
+
+On the read path the clock leaves the ODDRX1F and its pad 2.56 to 2.94 ns
+after the edge at 15 ns. The low column is therefore valid at the SDRAM
+pins from 43.34 ns to 50.26 ns plus the clock flight, and at the IDDRX1F
+from 44.31 + R to 51.18 + R ns. With the setup, the hold and the skew
+taken off, the three edges near that window give:
+
+==================  ================  ================
+Sampling edge       Setup margin      Hold margin
+==================  ================  ================
+45 ns, falling, Q1  0.19 − R ns       5.78 + R ns
+50 ns, rising, Q0   5.19 − R ns       0.78 + R ns
+55 ns, falling, Q1  10.19 − R ns      −4.22 + R ns
+==================  ================  ================
+
+The falling edge at 45 ns loses its setup margin once the clock and DQ
+traces add up to 28 mm, and the one at 55 ns has no hold margin on any
+board we allow, so the controller samples at 50 ns. Over 0 to 150 mm per
+trace its setup margin runs from 5.19 to 3.18 ns and its hold margin from
+0.78 to 2.79 ns. The high column is sampled at 60 ns with the same margins.
+
+Commands and write data reach the SDRAM pins 12.56 to 12.94 ns after the
+edge that loads them into their fabric registers, plus their own flight,
+and stay until 22.56 ns. The clock edge that samples them arrives at 17.56
+to 17.94 ns plus the clock flight. The setup margin is 2.92 ns and the hold
+margin 3.62 ns with equal flights, and a flight difference of up to 1.0 ns
+leaves at least 1.92 and 2.62 ns. The output enable reaches the pads 2.44
+to 4.94 ns after the edge of the WRITE, a cycle before the first column. It turns off 32.44 ns after
+that edge at the earliest, while the second column needs to stay until
+28.74 ns plus the clock flight, a margin of 3.5 ns with equal flights and
+at least 2.5 ns otherwise.
+
+The bus turns around in both directions with time to spare. After a READ
+the device lets DQ go at 63.34 ns plus the clock flight at the latest, and
+the earliest WRITE (READ + 7) drives the pads from 72.44 ns. After a WRITE
+the output enable is off by 34.94 ns, and a READ issued right behind it
+has the device drive DQ no earlier than its clock edge at 55 ns (57.56 ns
+plus the clock flight).
 
 Configuration flash
 -------------------
@@ -387,7 +465,10 @@ the controller's random accesses and the spy's record and raw areas:
   records FIFO with the fields its engine gave in the ``res_valid`` cycle.
   It checked 27 results. Built with ``-DSTABLE_BAD``, the testbench changes
   the intercept right after ``res_valid``, and the probe failed on all 27.
+* Late fits and reopened slots (see Unit testbenches): 24 regions 15 to 17
+  crossings apart with every fit after the release, and four runs of 40
+  regions 20 to 60 crossings apart. No overflow, a record started for every
+  region, and no record holds another region's segment.
 
-Not covered: a system reset during a capture, an open that meets a
-pending result of its slot (the overflow rule of the record capture), the
-flash erase and program commands, and the SDRAM I/O timing on the device.
+Not covered: a system reset during a capture, the flash erase and program
+commands, and the SDRAM I/O timing on the device.

@@ -340,6 +340,23 @@ Run time                                     about 60 s with the build
 The rejoin after the reset is within 4.4 µs of its limit, because the scan
 takes nearly its full length and then waits for the next marker.
 
+Park point of a single lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/lane/lane_park_tb.v`` runs eight ``mdt_lane_rx`` on one pad, each
+with its own tuner and tap mover, and ``make tb-lane`` runs it after the
+chamber cases as ``lane_park``. The pad carries K28.5 idles with a pin delay
+of 984 ps, which gives a run of 83 good taps from tap 44 and a position
+change at tap 127, so the scan ends on a run with both edges and the lane
+must park ``floor(83 / 2) + 1`` = 42 taps below tap 127, at tap 85. The
+miss count of the lane core has no reset, so the testbench deposits the
+values 0 to 7 into ``rx.path.core.miss_count`` of the eight receivers at
+time zero, the one place where this bench names the unit's hierarchy.
+Every receiver must align within 800 µs, and at the tap that the rule gives
+from the pin delay. The edge clock and the stream use a UI of exactly
+2083 ps here, because a half period of 2083.33 ps rounds in the simulator
+and the eye would drift by about 90 ps over one scan.
+
 Ethernet, register, matcher, monitor, spy, SDRAM, flash and trigger units
 -------------------------------------------------------------------------
 
@@ -424,8 +441,13 @@ writes (status 2) while a swap is pending. It then stops the processing clock
 (status 3, configuration still written), restarts it at another phase with no
 register write and checks the copy, and resets the processing side with a
 swap pending and just after a swap. Last comes a system reset alone with an
-access in the first cycle after it, and the road register (reset value 4000,
-copy and clamp to 65535).
+access in the first cycle after it, and the road register (reset value 4000
+and its copy). Then every configuration field is written above its range and
+must read back at its limit, with the same value on its ``cfg_*`` output:
+ROAD with 8192, 20000, 0xFFFF, 0x12345 and 0xFFFFFFFF (8191 each time),
+PT_LATENCY from 3564 (3563), DEADLINE from 31 (30), LOOKBACK from 64 (63)
+and MATCH_WINDOW from 2048 (2047), each also with 0xFFFFFFFF and with its
+limit itself. ``cfg_road`` is read as zero above the width of the port.
 
 At the ports it checks in every cycle that no table write goes to a set
 with a pending swap and that every table write goes to the bank that the
@@ -462,7 +484,35 @@ resets, resets_b          ``rst_lane`` alone and ``rst_proc`` alone in mid-traff
 wide_overload             One region in 20 over the whole chamber
 edge_d30, edge_d30_busy   D = 30, words at q = D − 1, D and D + 1, with no other
                           traffic and at 60 % load
+dead_d8                   D = 8, L = 8, lane 3 dead throughout, a region every 80
+                          crossings opened 18 crossings after N + P, so after
+                          C\ :sub:`T` + D. Every region must carry the lane
+                          error flag.
+err_run_d8                Same with no dead lane and, for every other region, a
+                          lane error in every crossing from q = D − 2 to D + 11
+reopen_history            D = 6, L = 63, no random traffic. Region A has all
+                          eight lanes at full rate in its tube range from q = −63
+                          to −12 (about 125 words) and opens 18 crossings after
+                          its N + P. Region B opens on A's slot 68 crossings
+                          after A's N + P, with its own N + P 52 crossings after
+                          A's and the same tube range, while A's history pass
+                          still runs. B must get no hit, and its own
+                          ``hit_done``, ``rgn_final`` and flags.
+reopen_l24, reopen_l40    Full lane rate, frames every 3 to 22 crossings, each
+                          opened 18 crossings after its N + P in the lowest slot
+                          whose previous frame is at least 51 crossings older,
+                          which is when the trigger frees it. L = 24 with one
+                          region in 20 over the whole chamber, and L = 40.
 ========================  ========================================================
+
+A ``rgn_open`` on a slot whose region has not given ``rgn_final`` ends that
+region. Everything the slot gives up to the cycle in which ``rgn_open`` is
+high belongs to the old region, and everything after it to the new one,
+which must get exactly its own hits and flags. The old region is checked
+only for phantom and duplicate hits among those it got before the open.
+With L = 63 at the full lane rate the history passes fall so far behind
+that most regions are ended by the next open of their slot, which leaves
+little to compare, so the random reopen runs use L = 24 and 40.
 
 A word offered while only ``rst_proc`` is high is logged although the lane
 side ignores it. This is safe because a region whose window reaches back to
@@ -488,6 +538,12 @@ domains still answer. The left lane reset and the processing reset are each
 applied alone in mid-traffic with a read in the first cycle after, and the
 counters of the other domains must survive.
 
+The trigger unit reports an event of both pretrigger lanes in one cycle as
+two pulses in consecutive cycles. After the sparse phase, eight such pairs of
+``ev_sent`` 70 crossings apart must count 16, and then a mixed sequence of
+single pulses and pairs must count 173 on SENT, 36 on NO_SLOT and 36 on
+NOT_FINISHED.
+
 Spy capture
 ~~~~~~~~~~~
 
@@ -502,6 +558,39 @@ checked, and a left lane reset in the middle of a raw burst must stop it
 with overflow. The testbench waits for FILL to reach the expected count
 (within 100 µs) instead of watching the unit's internal state.
 
+Before that, the first run reads 16 blocks of 256 words over the readout
+port, with gaps that move the 15 µs refresh through them, from an area that
+the testbench wrote into the SDRAM model, and every word must come back as
+written. LANE written with 24, 32, 0x100 and 0xFFFFFFFF must read 23, and
+LENGTH must read 1 after 0 and 0x200000 after 0x200001, 0x400000 and
+0xFFFFFFFF.
+
+The other runs play regions at the ports cycle by cycle, as the trigger
+unit makes them. A frame takes the lowest free slot 11.3 crossings after
+it starts, its slot frees at the release 62.3 crossings after it, and the
+region opens 15 to 18 crossings after it with three to eight hits per
+chamber. An engine changes its result fields in the cycle after its slot is
+opened again. Before the capture is armed, the record area is filled with a
+pattern, so a word that the capture never wrote is recognized.
+
+==========  ==================================================================
+Run         Regions
+==========  ==================================================================
+late_fits   24 regions 15 to 17 crossings apart, so each slot is taken again
+            right after its release. Every fit comes after the release and at
+            the latest in the cycle of the slot's next open (a quarter in that
+            cycle and a quarter one cycle before it).
+load_1 to   40 regions 20 to 60 crossings apart, one seed each. Three in four
+load_4      fits come after the region's last hit and before the release, the
+            others as in late_fits.
+==========  ==================================================================
+
+The capture must not overflow and must start a record for every region.
+Record n must hold the header and the hits of region n. Each of its
+segments must be region n's result or still the pattern, and a record marked
+complete must hold all three of its own segments and the right hit counts.
+FILL must equal the number of complete records.
+
 SDRAM controller
 ~~~~~~~~~~~~~~~~
 
@@ -509,10 +598,23 @@ SDRAM controller
 a behavioural SDR SDRAM that keeps rows 0 to 63 and 2048 to 2111 and checks
 the mode register, tRP, tRRD, tRCD, tRAS, write recovery, refresh with all
 banks closed, known write data and bus contention. Contention shows as a
-difference on ``dq`` while the model drives read data. The controller gets
-256 sequential writes and reads, 4096 random accesses and 2100 sequential
-accesses across rows and banks, and every read is compared with a reference
-memory. The refresh gap must stay within 15.6 µs.
+difference on ``dq`` while the model drives read data. With CAS latency 3
+and a burst of two, a PRECHARGE of a bank (or of all banks) must come at
+least two cycles after a READ of it. An earlier one is an error of the
+model, and the model then leaves the second column of that burst undriven,
+as the device does. The controller gets 256 sequential writes and reads, 16
+readouts of 256 words with a READ every third cycle as the spy port makes
+them, 4096 random accesses and 2100 sequential accesses across rows and
+banks, and every read is compared with a reference memory. The refresh gap
+must stay within 15.6 µs.
+
+Two more runs (``+trace_mm=0`` and ``+trace_mm=150``) repeat the sequential
+accesses and the readouts with the delays of the read path. The model's data
+turn invalid at tOH and become valid at tAC after its clock edge, later by
+the clock's way out (ODDRX1F 0.74 ns and output pad 1.8 to 2.2 ns), the
+board trace both ways and the input pad (0.97 ns), and widened by the setup
+(0.305 ns) and hold of the IDDRX1F. The hold of 0.3 ns is assumed. The pin
+plan gives no trace length, so the runs take 0 and 150 mm at 6.7 ps/mm.
 
 A system reset is then applied in a stream of writes, with the next write
 requested from the first cycle after the reset. No request may be taken
@@ -693,6 +795,9 @@ Dropped frames                 A bad CRC, a bcid of 3564 or more with a good
                                CRC, and two frames cut by a K28.5 after four
                                bytes, the first two each followed back to back by
                                a good frame
+K28.1 in a frame               Four frames on each lane with a K28.1 in place of
+                               data character 1 + (frame mod 9), each followed
+                               back to back by a good frame
 Stale result                   Frame A holds its chamber 0 result. Frame B takes
                                A's slot after A's release, and three processing
                                cycles after B's acceptance, before B opens, A's
@@ -775,8 +880,11 @@ Checks
   the address. Addresses 1536 to 2047 read 0 and ignore writes.
 * Events. The counts of ``ev_frame``, ``ev_no_slot``, ``ev_not_finished``
   and ``ev_sent`` must equal the accepted frames, the frames without a slot,
-  the frames with a quality 6 chamber and the frames sent. ``ev_code_err``
-  must stay low while both lanes are aligned.
+  the frames with a quality 6 chamber and the frames sent. While a lane is
+  aligned, ``ev_code_err`` must pulse exactly once for every K28.1 sent in a
+  frame on it, four times on each lane in the full runs, and never
+  otherwise. These pulses and those of ``ev_crc_err`` are what PT_CODE_ERR
+  and PT_CRC_ERR count, so the counts stand for the registers.
 * Idle stream. Every segment lane must carry a K28.5 within 100 UI of the
   start. A code error must never fall inside a frame, and each lane may show
   at most one per lock of its pretrigger lane. Outside frames only K28.5 may
@@ -888,7 +996,7 @@ on
 
 .. code-block:: text
 
-   FAIL latency: frame 26 lane 2 left 1609890 ps after its pretrigger frame, 4.50 UI off 768
+   FAIL latency: frame 33 lane 2 left 1609890 ps after its pretrigger frame, 4.50 UI off 768
 
 Each change below, made in a copy of the committed RTL, was run with
 ``delay_700_2000`` in the fast build and failed checks that the unchanged RTL
@@ -927,8 +1035,8 @@ Not checked
 * The first processing cycle after ``rst_lane`` is taken from the lane
   clock, while the unit learns of that reset through its synchronizers.
 * A lane reset while a segment frame is on the wire, a pretrigger lane that
-  loses alignment with frames queued, code or disparity errors on a
-  pretrigger lane, and jitter.
+  loses alignment with frames queued, code errors on a pretrigger lane other
+  than the K28.1 in a frame, disparity errors, and jitter.
 * ``delay_700_2000`` and the unstable run are built without the unit's own
   simulation checks, and every run tunes with 8 cycles a tap instead of 512.
 
@@ -952,6 +1060,7 @@ Not covered
 * ``tb-monitors`` and ``tb-spy`` drive the event and hit inputs with random
   pulses, not with the traffic of real lanes and engines.
 * ``tb-sdram`` checks the timing rules above at the command level, with
-  no setup and hold at the pins and no CAS latency other than 3.
+  setup and hold at the pins for the read data only and no CAS latency
+  other than 3.
 * ``tb-flash`` covers two commands and no page program or erase.
 

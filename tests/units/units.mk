@@ -63,7 +63,12 @@ TB_MATCHER_RUNS := \
 	resets_b:+scenario=3:+seed=30:+rate=60:+cross=2000 \
 	wide_overload:+seed=31:+rate=90:+wide=20:+cross=3000 \
 	edge_d30:+scenario=4:+seed=40:+rate=0:+L=24:+D=30:+cross=1500 \
-	edge_d30_busy:+scenario=4:+seed=41:+rate=60:+D=30:+cross=1500
+	edge_d30_busy:+scenario=4:+seed=41:+rate=60:+D=30:+cross=1500 \
+	dead_d8:+scenario=5:+seed=42:+rate=90:+L=8:+D=8:+dead=8:+cross=1000 \
+	err_run_d8:+scenario=5:+seed=43:+rate=90:+L=8:+D=8:+errburst=1:+cross=1000 \
+	reopen_history:+scenario=6:+seed=44:+rate=0:+D=6:+cross=1000 \
+	reopen_l24:+scenario=7:+seed=45:+rate=100:+L=24:+wide=20:+cross=2000 \
+	reopen_l40:+scenario=7:+seed=45:+rate=100:+L=40:+cross=2000
 
 tb-matcher tb-matcher-bad:
 	rm -rf $(TB_UNIT_DIR) && mkdir -p $(TB_UNIT_DIR)
@@ -86,19 +91,26 @@ tb-monitors tb-monitors-bad:
 # Spy capture on the SDRAM controller and the SDRAM model
 TB_SDRAM_SOURCES := tests/units/sdram/sdram_model.v rtl/mdt_sdram.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v
 
+# Spy runs, name and plusargs
+TB_SPY_RUNS := sim late_fits:+late load_1:+load=1 load_2:+load=2 load_3:+load=3 load_4:+load=4
+
 tb-spy tb-spy-bad:
 	rm -rf $(TB_UNIT_DIR) && mkdir -p $(TB_UNIT_DIR)
 	iverilog -g2012 $(TB_UNITS_FAULT) -o $(TB_UNIT_DIR)/tb.vvp tests/units/spy/spy_tb.v \
 		$(sort $(wildcard rtl/mdt_spy*.v)) $(TB_SDRAM_SOURCES)
-	vvp -n $(TB_UNIT_DIR)/tb.vvp > $(TB_UNIT_DIR)/sim.log || true
-	$(TB_UNITS_VERDICT) $(TB_UNIT_DIR)/sim.log | tee $(TB_UNIT_DIR)/verdict.txt
+	for run in $(TB_SPY_RUNS); do \
+		vvp -n $(TB_UNIT_DIR)/tb.vvp $$(echo $$run: | cut -d: -f2- | tr : ' ') > $(TB_UNIT_DIR)/$${run%%:*}.log || true; \
+	done
+	$(TB_UNITS_VERDICT) $(foreach run,$(TB_SPY_RUNS),$(TB_UNIT_DIR)/$(firstword $(subst :, ,$(run))).log) \
+		| tee $(TB_UNIT_DIR)/verdict.txt
 
-# SDRAM controller
+# SDRAM controller, then its reads with the delays of the longest board trace
 tb-sdram tb-sdram-bad:
 	rm -rf $(TB_UNIT_DIR) && mkdir -p $(TB_UNIT_DIR)
 	iverilog -g2012 $(TB_UNITS_FAULT) -o $(TB_UNIT_DIR)/tb.vvp tests/units/sdram/sdram_tb.v $(TB_SDRAM_SOURCES)
 	vvp -n $(TB_UNIT_DIR)/tb.vvp > $(TB_UNIT_DIR)/sim.log || true
-	$(TB_UNITS_VERDICT) $(TB_UNIT_DIR)/sim.log | tee $(TB_UNIT_DIR)/verdict.txt
+	vvp -n $(TB_UNIT_DIR)/tb.vvp +trace_mm=150 > $(TB_UNIT_DIR)/trace_150mm.log || true
+	$(TB_UNITS_VERDICT) $(TB_UNIT_DIR)/sim.log $(TB_UNIT_DIR)/trace_150mm.log | tee $(TB_UNIT_DIR)/verdict.txt
 
 # Configuration flash access, with its own USRMCLK model in the testbench
 tb-flash tb-flash-bad:

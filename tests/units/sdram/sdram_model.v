@@ -14,30 +14,58 @@ module sdram_model (
     // Set by the testbench while the controller is reset and initializes again,
     // when a write burst may be cut and refreshes pause by design
     reg reset_window = 0;
+
+    // Read data are driven as the controller's IDDRX1F sees them, so they turn
+    // invalid tOH and are valid tAC after this model's clock edge plus the clock's
+    // way out (ODDRX1F and output pad), the board trace both ways and the input
+    // pad, widened by the register's hold and setup. Speed 8 figures in ps, the
+    // hold assumed. The testbench sets the trace delay, 0 by default.
+    parameter CLOCK_OUT_MIN = 740 + 1800, CLOCK_OUT_MAX = 740 + 2200, INPUT_PAD = 970;
+    parameter CAPTURE_SETUP = 305, CAPTURE_HOLD = 300;
+    integer flight = 0;
+    wire [31:0] dq_early = CLOCK_OUT_MIN + 2 * flight + INPUT_PAD - CAPTURE_HOLD;
+    wire [31:0] dq_late = CLOCK_OUT_MAX + 2 * flight + INPUT_PAD + CAPTURE_SETUP;
+
     assign dq = dq_oe ? dq_out : 16'bz;
     reg write_second; reg [17:0] write_index;
-    time max_refresh_gap; time last_edge;
+    time max_refresh_gap;
+
+    // Clock edges, and the edge of the last READ of each bank
+    integer edge_count = 0;
+    integer read_edge [0:3];
+    integer cut_edge [0:3];
+    always @(posedge clk) edge_count <= edge_count + 1;
+
     initial begin
         active = 0; mode_set = 0; dq_oe = 0; write_second = 0; t_ref = 0; max_refresh_gap = 0; t_last_act = 0;
-        for (i = 0; i < 4; i = i + 1) begin t_act[i] = 0; t_pre[i] = 0; t_wr[i] = 0; end
+        for (i = 0; i < 4; i = i + 1) begin t_act[i] = 0; t_pre[i] = 0; t_wr[i] = 0; read_edge[i] = -8; cut_edge[i] = -8; end
     end
     function [17:0] index(input [1:0] b, input [11:0] r, input [8:0] c);
         index = {b, r[11], r[5:0], c};
     endfunction
     task fail(input [8*40-1:0] what);
-        begin errors = errors + 1; if (errors < 20) $display("SDRAM model: %0s at %0t", what, $time); end
+        begin errors = errors + 1; if (errors < 20) $display("ERROR SDRAM model: %0s at %0t", what, $time); end
     endtask
     wire [3:0] command = {cs_n, ras_n, cas_n, we_n};
-    task automatic read_burst(input [17:0] base);
+
+    // The columns of a burst turn invalid tOH and are valid tAC after their
+    // clock edges, and a late column can be valid only after the next edge, so
+    // the steps are timed from the measured clock period.
+    time period = 10000, last_edge = 0;
+    always @(posedge clk) begin
+        if (last_edge != 0) period = $time - last_edge;
+        last_edge = $time;
+    end
+    task automatic read_burst(input [17:0] base, input [1:0] b, input integer issued);
         begin
             repeat (cl - 1) @(posedge clk);
-            #(T_OH) bursts = bursts + 1; dq_oe = 1; dq_out = 16'hxxxx;
-            #(T_AC - T_OH) dq_out = mem[base];
-            @(posedge clk);
-            #(T_OH) dq_out = 16'hxxxx;
-            #(T_AC - T_OH) dq_out = mem[base + 1];
-            @(posedge clk);
-            #(T_OH) bursts = bursts - 1; if (bursts == 0) dq_oe = 0;
+            #(T_OH + dq_early) bursts = bursts + 1; dq_oe = 1; dq_out = 16'hxxxx;
+            #(T_AC + dq_late - T_OH - dq_early) dq_out = mem[base];
+            #(period + T_OH + dq_early - T_AC - dq_late) dq_out = 16'hxxxx;
+            // A PRECHARGE of the bank one cycle after the READ stops the burst
+            // before its second column
+            #(T_AC + dq_late - T_OH - dq_early) dq_out = cut_edge[b] == issued ? 16'hzzzz : mem[base + 1];
+            #(period + T_OH + dq_early - T_AC - dq_late) bursts = bursts - 1; if (bursts == 0) dq_oe = 0;
         end
     endtask
     always @(posedge clk) begin
@@ -61,8 +89,9 @@ module sdram_model (
                     if ($time - t_act[ba] < 20000) fail("tRCD");
                     if (a[10]) fail("auto precharge not expected");
                     if (we_n) begin
+                        read_edge[ba] = edge_count;
                         fork
-                            read_burst(index(ba, row[ba], {a[8:1], 1'b0}));
+                            read_burst(index(ba, row[ba], {a[8:1], 1'b0}), ba, edge_count);
                         join_none
                     end else begin
                         if (^dq === 1'bx && !reset_window) fail("write data unknown");
@@ -77,6 +106,11 @@ module sdram_model (
                         if (a[10] || ba == i) begin
                             if (active[i] && $time - t_act[i] < 42000) fail("tRAS");
                             if (active[i] && $time - t_wr[i] < 15000) fail("tWR");
+                            // With CL 3 and a burst of two, READ + 2 is the earliest precharge
+                            if (active[i] && edge_count - read_edge[i] < 2) begin
+                                fail("precharge cuts a read burst");
+                                cut_edge[i] = read_edge[i];
+                            end
                             active[i] = 0; t_pre[i] = $time;
                         end
                 end

@@ -26,7 +26,7 @@ module tb;
     // reference memory of the test addresses
     reg [31:0] ref_mem [0:65535];
     reg [31:0] expect_q [0:4095];
-    integer head = 0, tail = 0, errors = 0, reads = 0, n;
+    integer head = 0, tail = 0, errors = 0, reads = 0, n, k;
     always @(posedge clk) if (mem_rvalid) begin
         if (tail == head) begin errors = errors + 1; $display("FAIL unexpected read data"); end
         else begin
@@ -58,10 +58,21 @@ module tb;
     always @(posedge clk)
         if (mem_ack && (rst || !mem_ready)) begin errors = errors + 1; $display("FAIL request taken while not ready"); end
 
+    // Board trace of the read path at 6.7 ps/mm
+    integer trace_mm;
+    reg board = 0;
+
     integer t_start, t_end;
     reg [15:0] r;
     initial begin
         for (n = 0; n < 65536; n = n + 1) ref_mem[n] = 32'hxxxxxxxx;
+        if ($value$plusargs("trace_mm=%d", trace_mm)) begin
+            board = 1;
+            chip.flight = trace_mm * 67 / 10;
+        end
+        #1;
+        $display("board trace %0d ps, read data turn %0d ps and are valid %0d ps after the SDRAM clock edge",
+                 chip.flight, chip.T_OH + chip.dq_early, chip.T_AC + chip.dq_late);
         #100 rst = 0;
         wait (mem_ready);
         $display("ready at %0t ns", $time);
@@ -74,32 +85,46 @@ module tb;
         for (n = 0; n < 256; n = n + 1) access(0, n, 0);
         t_end = $time;
         $display("256 sequential reads: %0d ns, %0.2f cycles per word", t_end - t_start, (t_end - t_start) / 2560.0);
-        // random mix over rows and banks, long enough for many refreshes
-        for (n = 0; n < 4096; n = n + 1) begin
-            r = $random;
-            if (ref_mem[r] === 32'hxxxxxxxx || ($random & 1)) access(1, r, $random);
-            else access(0, r, 0);
+        // Readouts of 256 words as the spy port makes them, a READ every third
+        // cycle, with gaps that move the refresh through them
+        for (n = 0; n < 256; n = n + 1) access(1, 16'h2000 + n, $random);
+        for (k = 0; k < 16; k = k + 1) begin
+            for (n = 0; n < 256; n = n + 1) begin
+                access(0, 16'h2000 + n, 0);
+                @(posedge clk);
+            end
+            repeat (37 * k) @(posedge clk);
         end
-        // sequential stream across row and bank ends
-        for (n = 1000; n < 3100; n = n + 1) access(1, n, n * 7);
-        for (n = 1000; n < 3100; n = n + 1) access(0, n, 0);
-        // Reset alone in mid-traffic. The two writes taken just before it may be
-        // lost, and the write after it is requested from the first cycle after
-        // the reset ends and must wait for mem_ready. The chip keeps its data.
-        for (n = 0; n < 20; n = n + 1) access(1, 4000 + n, 32'h5EED0000 + n);
-        ref_mem[4018] = 32'hxxxxxxxx;
-        ref_mem[4019] = 32'hxxxxxxxx;
-        rst <= 1;
-        chip.reset_window = 1;
-        repeat (5) @(posedge clk);
-        rst <= 0;
-        t_end = $time;
-        access(1, 4020, 32'h5EED0014);
-        chip.reset_window = 0;
-        $display("write after the reset taken %0d ns after the reset", $time - t_end);
-        for (n = 21; n < 40; n = n + 1) access(1, 4000 + n, 32'h5EED0000 + n);
-        for (n = 4000; n < 4040; n = n + 1) if (ref_mem[n] !== 32'hxxxxxxxx) access(0, n, 0);
-        for (n = 1000; n < 1100; n = n + 1) access(0, n, 0);
+        $display("readouts done, %0d reads, %0d refreshes", head, chip.refreshes);
+        // The runs with board delays end here
+        if (!board) begin
+            // random mix over rows and banks, long enough for many refreshes
+            for (n = 0; n < 4096; n = n + 1) begin
+                r = $random;
+                if (ref_mem[r] === 32'hxxxxxxxx || ($random & 1)) access(1, r, $random);
+                else access(0, r, 0);
+            end
+            // sequential stream across row and bank ends
+            for (n = 1000; n < 3100; n = n + 1) access(1, n, n * 7);
+            for (n = 1000; n < 3100; n = n + 1) access(0, n, 0);
+            // Reset alone in mid-traffic. The two writes taken just before it may be
+            // lost, and the write after it is requested from the first cycle after
+            // the reset ends and must wait for mem_ready. The chip keeps its data.
+            for (n = 0; n < 20; n = n + 1) access(1, 4000 + n, 32'h5EED0000 + n);
+            ref_mem[4018] = 32'hxxxxxxxx;
+            ref_mem[4019] = 32'hxxxxxxxx;
+            rst <= 1;
+            chip.reset_window = 1;
+            repeat (5) @(posedge clk);
+            rst <= 0;
+            t_end = $time;
+            access(1, 4020, 32'h5EED0014);
+            chip.reset_window = 0;
+            $display("write after the reset taken %0d ns after the reset", $time - t_end);
+            for (n = 21; n < 40; n = n + 1) access(1, 4000 + n, 32'h5EED0000 + n);
+            for (n = 4000; n < 4040; n = n + 1) if (ref_mem[n] !== 32'hxxxxxxxx) access(0, n, 0);
+            for (n = 1000; n < 1100; n = n + 1) access(0, n, 0);
+        end
 
         repeat (20) @(posedge clk);
         $display("reads %0d, model errors %0d, refreshes %0d, longest refresh gap %0d ns", reads, chip.errors, chip.refreshes, chip.max_refresh_gap / 1000);

@@ -193,12 +193,302 @@ module tb;
         end
     end
 
+    // SDRAM contents set through the model, word address w below 0x10000
+    function [31:0] pattern(input [21:0] w);
+        pattern = {w[15:0], 16'd0} ^ (w * 32'h9E3779B1);
+    endfunction
+    function [31:0] filler(input [21:0] w);
+        filler = 32'h71110000 | w[15:0];
+    endfunction
+    task preload(input [21:0] first, input integer words, input fill);
+        integer pw;
+        reg [21:0] wa;
+        reg [31:0] value;
+        begin
+            for (pw = 0; pw < words; pw = pw + 1) begin
+                wa = first + pw;
+                value = fill ? filler(wa) : pattern(wa);
+                chip.mem[{wa[9:8], 1'b0, wa[15:10], wa[7:0], 1'b0}] = value[15:0];
+                chip.mem[{wa[9:8], 1'b0, wa[15:10], wa[7:0], 1'b1}] = value[31:16];
+            end
+        end
+    endtask
+
+    // Readouts of 256 words, spaced so that refreshes fall at many points of them
+    task readouts;
+        integer ro, rw, wrong;
+        begin
+            preload(22'h00C000, 4096, 0);
+            wrong = 0;
+            for (ro = 0; ro < 16; ro = ro + 1) begin
+                host_read(22'h00C000 + 256 * ro, 256);
+                for (rw = 0; rw < 256; rw = rw + 1)
+                    if (block[rw] !== pattern(22'h00C000 + 256 * ro + rw)) begin
+                        wrong = wrong + 1;
+                        if (wrong < 10) $display("FAIL readout %0d word %0d read %h expected %h", ro, rw, block[rw],
+                                                 pattern(22'h00C000 + 256 * ro + rw));
+                    end
+                repeat (41 * ro) @(posedge clk_sys);
+            end
+            $display("16 readouts of 256 words, %0d wrong, %0d refreshes so far", wrong, chip.refreshes);
+            errors = errors + wrong;
+        end
+    endtask
+
+    // Registers written above their range read back clamped
+    task clamp(input [7:0] ad, input [31:0] value, input [31:0] want);
+        begin
+            regw(ad, value);
+            regr(ad, r);
+            if (r !== want) begin
+                errors = errors + 1;
+                $display("FAIL register %0d written %h reads %h, expected %h", ad, value, r, want);
+            end
+        end
+    endtask
+
+    // Region traffic played cycle by cycle in clk_proc from a schedule
+    localparam CYCLES = 8192;
+    integer seed = 1;
+    function integer draw(input integer range);
+        draw = {$random(seed)} % range;
+    endfunction
+    integer open_at [0:CYCLES-1];
+    reg [3:0] hit_at [0:2][0:CYCLES-1];
+    reg [25:0] hit_word_at [0:2][0:CYCLES-1];
+    reg [11:0] res_at [0:CYCLES-1];
+    integer res_region_at [0:CYCLES-1][0:11];
+    reg [3:0] reopened_at [0:CYCLES-1];
+    integer play_cycle = 0;
+    reg playing = 0;
+
+    localparam REGIONS = 64;
+    integer regions;
+    integer frame_of [0:REGIONS-1], open_of [0:REGIONS-1], slot_of [0:REGIONS-1], release_of [0:REGIONS-1];
+    integer last_hit_of [0:REGIONS-1];
+    reg [11:0] bcid_of [0:REGIONS-1];
+    reg [15:0] slope_of [0:REGIONS-1];
+    reg [43:0] result_of [0:REGIONS-1][0:2];
+    integer hits_of [0:REGIONS-1][0:2];
+    reg [25:0] hit_of [0:REGIONS-1][0:2][0:31];
+    integer late_same = 0, late_before = 0, late_other = 0, on_time = 0;
+
+    integer pc, pk;
+    always @(posedge clk_proc) if (playing) begin
+        rgn_open <= 0;
+        hit_valid <= 0;
+        res_valid <= 0;
+        if (open_at[play_cycle] >= 0) begin
+            rgn_open <= 1;
+            rgn_slot <= slot_of[open_at[play_cycle]];
+            rgn_bcid <= bcid_of[open_at[play_cycle]];
+            rgn_slope <= slope_of[open_at[play_cycle]];
+        end
+        for (pc = 0; pc < 3; pc = pc + 1)
+            for (pk = 0; pk < 4; pk = pk + 1)
+                if (hit_at[pc][play_cycle][pk]) begin
+                    hit_valid[4*pc + pk] <= 1;
+                    hit_tube[9*(4*pc + pk) +: 9] <= hit_word_at[pc][play_cycle][25:17];
+                    hit_d[17*(4*pc + pk) +: 17] <= hit_word_at[pc][play_cycle][16:0];
+                end
+        for (pk = 0; pk < 12; pk = pk + 1) begin
+            // An engine may change its result fields once its slot is opened again
+            if (reopened_at[play_cycle][pk % 4])
+                {res_intercept[16*pk +: 16], res_slope[12*pk +: 12], res_chi2[8*pk +: 8], res_hits[5*pk +: 5],
+                 res_quality[3*pk +: 3]} <= {$random(seed), $random(seed)};
+            if (res_at[play_cycle][pk]) begin
+                res_valid[pk] <= 1;
+                {res_intercept[16*pk +: 16], res_slope[12*pk +: 12], res_chi2[8*pk +: 8], res_hits[5*pk +: 5],
+                 res_quality[3*pk +: 3]} <= result_of[res_region_at[play_cycle][pk]][pk / 4];
+            end
+        end
+        play_cycle <= play_cycle + 1;
+        if (play_cycle == CYCLES - 1) playing <= 0;
+    end
+
+    // Regions on one slot sequence. A frame takes the lowest free slot when it is
+    // accepted 11.3 crossings after its start, a slot frees at its release 62.3
+    // crossings after its frame, and a region opens 15 to 18 crossings after its
+    // frame. In proc cycles, two to a crossing. Every fit is late when late_fits
+    // is set, and a quarter of them otherwise.
+    task schedule(input integer count, input integer gap_min, input integer gap_max, input late_fits);
+        integer rg, ch, k, s, at, busy, next_open, earliest, latest, kind;
+        begin
+            regions = count;
+            for (k = 0; k < CYCLES; k = k + 1) begin
+                open_at[k] = -1; res_at[k] = 0; reopened_at[k] = 0;
+                for (ch = 0; ch < 3; ch = ch + 1) hit_at[ch][k] = 0;
+            end
+            for (rg = 0; rg < count; rg = rg + 1) begin
+                frame_of[rg] = (rg == 0) ? 20 : frame_of[rg - 1] + 2 * (gap_min + draw(gap_max - gap_min + 1));
+                slot_of[rg] = -1;
+                for (s = 3; s >= 0; s = s - 1) begin
+                    busy = 0;
+                    for (k = 0; k < rg; k = k + 1)
+                        if (slot_of[k] == s && release_of[k] + 2 > frame_of[rg] + 23) busy = 1;
+                    if (!busy) slot_of[rg] = s;
+                end
+                if (slot_of[rg] < 0) begin errors = errors + 1; $display("FAIL schedule: region %0d without a slot", rg); end
+                release_of[rg] = frame_of[rg] + 125;
+                open_of[rg] = frame_of[rg] + 30 + draw(7);
+                open_at[open_of[rg]] = rg;
+                bcid_of[rg] = frame_of[rg] / 2 % 3564;
+                slope_of[rg] = $random(seed);
+                last_hit_of[rg] = 0;
+                for (ch = 0; ch < 3; ch = ch + 1) begin
+                    result_of[rg][ch] = {$random(seed), $random(seed)};
+                    hits_of[rg][ch] = 3 + draw(6);
+                    at = open_of[rg] + 1 + draw(6);
+                    for (k = 0; k < hits_of[rg][ch]; k = k + 1) begin
+                        while (hit_at[ch][at] != 0) at = at + 1;
+                        hit_at[ch][at] = 4'b0001 << slot_of[rg];
+                        hit_of[rg][ch][k] = {draw(432), 17'd0} | draw(1088);
+                        hit_word_at[ch][at] = hit_of[rg][ch][k];
+                        if (at > last_hit_of[rg]) last_hit_of[rg] = at;
+                        at = at + 1 + draw(5);
+                    end
+                end
+            end
+            for (rg = 0; rg < count; rg = rg + 1) begin
+                next_open = -1;
+                for (k = count - 1; k > rg; k = k - 1) if (slot_of[k] == slot_of[rg]) next_open = open_of[k];
+                if (next_open >= 0) reopened_at[next_open + 1][slot_of[rg]] = 1;
+                for (ch = 0; ch < 3; ch = ch + 1) begin
+                    kind = draw(4);
+                    latest = next_open >= 0 ? next_open : release_of[rg] + 80;
+                    if (!late_fits && kind != 0) begin
+                        earliest = last_hit_of[rg] + 4;
+                        at = earliest + draw(release_of[rg] - 8 - earliest);
+                        on_time = on_time + 1;
+                    end else if (next_open >= 0 && kind == 1) begin
+                        at = next_open;
+                        late_same = late_same + 1;
+                    end else if (next_open >= 0 && kind == 2) begin
+                        at = next_open - 1;
+                        late_before = late_before + 1;
+                    end else begin
+                        at = release_of[rg] + draw(latest - release_of[rg] + 1);
+                        late_other = late_other + 1;
+                    end
+                    res_at[at][4*ch + slot_of[rg]] = 1;
+                    res_region_at[at][4*ch + slot_of[rg]] = rg;
+                end
+            end
+        end
+    endtask
+
+    // Every region must have its record. A record holds its own header and hits,
+    // and each segment is its own region's or still the filler. A complete record
+    // holds all three of its own.
+    task check_regions;
+        integer rg, ch, k, own, complete, wrong;
+        begin
+            complete = 0;
+            wrong = 0;
+            regr(8'h04, r);
+            if (r[2]) begin errors = errors + 1; $display("FAIL overflow, STATUS %h", r); end
+            regr(8'h06, r);
+            if (r != regions) begin errors = errors + 1; $display("FAIL %0d records started for %0d regions", r, regions); end
+            for (rg = 0; rg < regions; rg = rg + 1) begin
+                host_read(128 * rg, 128);
+                own = 0;
+                if (block[0] !== {8'h5C, 6'd0, slot_of[rg][1:0], 4'd0, bcid_of[rg]} || block[1] !== {16'd0, slope_of[rg]} ||
+                    block[2] !== rg) begin
+                    wrong = wrong + 1;
+                    $display("FAIL record %0d header %h %h %h", rg, block[0], block[1], block[2]);
+                end
+                for (ch = 0; ch < 3; ch = ch + 1) begin
+                    if ({block[4 + 2*ch], block[5 + 2*ch]} === {result_of[rg][ch][43:16], 4'd0, 16'd0, result_of[rg][ch][15:0]})
+                        own = own + 1;
+                    else if (block[4 + 2*ch] !== filler(128 * rg + 4 + 2*ch) || block[5 + 2*ch] !== filler(128 * rg + 5 + 2*ch)) begin
+                        wrong = wrong + 1;
+                        if (wrong < 10) $display("FAIL record %0d chamber %0d segment %h %h, own %h", rg, ch, block[4 + 2*ch],
+                                                 block[5 + 2*ch], result_of[rg][ch]);
+                    end
+                    for (k = 0; k < hits_of[rg][ch]; k = k + 1)
+                        if (block[16 + 32*ch + k] !== {3'd0, hit_of[rg][ch][k][25:17], 3'd0, hit_of[rg][ch][k][16:0]}) begin
+                            wrong = wrong + 1;
+                            if (wrong < 10) $display("FAIL record %0d chamber %0d hit %0d read %h", rg, ch, k, block[16 + 32*ch + k]);
+                        end
+                end
+                if (block[3][31]) begin
+                    complete = complete + 1;
+                    if (own != 3 || block[3] !== {1'b1, 7'd0, hits_of[rg][2][7:0], hits_of[rg][1][7:0], hits_of[rg][0][7:0]}) begin
+                        wrong = wrong + 1;
+                        if (wrong < 10) $display("FAIL record %0d complete with word 3 %h and %0d own segments", rg, block[3], own);
+                    end
+                end else if (block[3] !== 0) begin
+                    wrong = wrong + 1;
+                    $display("FAIL record %0d incomplete with word 3 %h", rg, block[3]);
+                end
+            end
+            regr(8'h05, r);
+            if (r != complete) begin errors = errors + 1; $display("FAIL FILL %0d, %0d records complete", r, complete); end
+            $display("%0d regions, %0d records complete, %0d wrong words", regions, complete, wrong);
+            errors = errors + wrong;
+        end
+    endtask
+
+    task finish_run;
+        begin
+            $display("results taken from the engine outputs %0d", results_taken);
+            $display("SDRAM model errors %0d", chip.errors);
+            errors = errors + chip.errors;
+            if (errors == 0) $display("PASS"); else $display("FAILED %0d", errors);
+            $finish;
+        end
+    endtask
+
+    task play_regions(input integer count, input integer gap_min, input integer gap_max, input late_fits);
+        begin
+            schedule(count, gap_min, gap_max, late_fits);
+            $display("results on time %0d, late in the cycle of the next open %0d, one cycle before it %0d, other late %0d",
+                     on_time, late_same, late_before, late_other);
+            preload(0, 128 * count, 1);
+            regw(8'h00, 32'h1);
+            repeat (30) @(posedge clk_sys);
+            @(posedge clk_proc);
+            play_cycle = 0;
+            playing = 1;
+            wait (!playing);
+            repeat (2000) @(posedge clk_sys);
+            check_regions;
+        end
+    endtask
+
     integer t0, w, bad, first_after;
     initial begin
         for (i = 0; i < 64; i = i + 1) for (j = 0; j < 128; j = j + 1) expect_set[i][j] = 0;
         #200 rst_sys = 0; rst_proc = 0; rst_left = 0;
         wait (mem_ready);
         regr(8'h04, r); $display("status after init %h", r);
+
+        // 24 regions on one slot sequence, each slot taken again right after its
+        // release, every fit late
+        if ($test$plusargs("late")) begin
+            play_regions(24, 15, 17, 1);
+            finish_run;
+        end
+
+        // Ordinary load, a region every 20 to 60 crossings
+        if ($value$plusargs("load=%d", seed)) begin
+            play_regions(40, 20, 60, 0);
+            finish_run;
+        end
+
+        readouts;
+
+        // LANE and LENGTH clamped on write
+        clamp(8'h01, 24, 23);
+        clamp(8'h01, 32, 23);
+        clamp(8'h01, 32'h100, 23);
+        clamp(8'h01, 32'hFFFFFFFF, 23);
+        clamp(8'h01, 23, 23);
+        clamp(8'h02, 0, 1);
+        clamp(8'h02, 32'h200001, 32'h200000);
+        clamp(8'h02, 32'h400000, 32'h200000);
+        clamp(8'h02, 32'hFFFFFFFF, 32'h200000);
+        clamp(8'h02, 32'h1FFFFF, 32'h1FFFFF);
 
         // record capture
         regw(8'h00, 32'h1);
@@ -323,10 +613,6 @@ module tb;
         regr(8'h04, r); $display("status after the lane reset %h", r);
         if (r[0] || !r[2] || r[1]) begin errors = errors + 1; $display("FAIL lane reset not reported"); end
 
-        $display("results taken from the engine outputs %0d", results_taken);
-        $display("SDRAM model errors %0d", chip.errors);
-        errors = errors + chip.errors;
-        if (errors == 0) $display("PASS"); else $display("FAILED %0d", errors);
-        $finish;
+        finish_run;
     end
 endmodule
