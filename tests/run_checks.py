@@ -12,7 +12,12 @@ MISSES = os.path.join(ROOT, "tests", "known_misses.txt")
 
 
 def known_misses():
-    """Checks that are known to fail, with the reason, from the committed list."""
+    """Items of checks that are known to fail, with the reason, from the committed list.
+
+    An item is one planted fault or one group of top-level frames, never a
+    whole check: the check itself reads its items, passes with exactly those
+    failing and fails on any other failure, also when a listed item passes.
+    """
     misses = {}
     with open(MISSES) as f:
         for number, line in enumerate(f, 1):
@@ -20,9 +25,13 @@ def known_misses():
             if not line or line.startswith("#"):
                 continue
             name, _, reason = line.partition(" ")
+            check, _, item = name.partition(":")
+            if not item:
+                raise SystemExit("%s:%d: a listed miss names an item of a check (check:item), not a whole check"
+                                 % (MISSES, number))
             if not reason.strip():
                 raise SystemExit("%s:%d: a listed miss needs its reason" % (MISSES, number))
-            misses[name] = reason.strip()
+            misses.setdefault(check, []).append((item, reason.strip()))
     return misses
 
 # name, command, time limit in seconds
@@ -82,27 +91,20 @@ def main():
         return 1
     selected = [c for c in CI_CHECKS if not args.only or c[0] in args.only]
     misses = known_misses()
-    stale = [name for name in misses if name not in names]
-    passed = failed = listed = 0
-    unlisted = []
+    stale = [check for check in misses if check not in names]
+    passed = failed = 0
     for name, command, limit in selected:
         if run(name, command, limit):
             passed += 1
-            if name in misses:
-                print("    listed miss %s now passes: take it off %s" % (name, os.path.relpath(MISSES, ROOT)))
-                unlisted.append(name)
-        elif name in misses:
-            failed += 1
-            listed += 1
-            print("    listed miss: " + misses[name])
         else:
             failed += 1
-            unlisted.append(name)
-    for name in stale:
-        print("listed miss %s names no check" % name)
-    print("failures listed as known misses: %d, not listed: %d" % (listed, len(unlisted) + len(stale)))
+        for item, reason in misses.get(name, []):
+            print("    listed miss %s: %s" % (item, reason))
+    for check in stale:
+        print("listed misses name no check: %s" % check)
+        failed += 1
     print("%d passed, %d failed" % (passed, failed))
-    return 0 if not unlisted and not stale else 1
+    return 0 if failed == 0 else 1
 
 
 if __name__ == "__main__":

@@ -8,6 +8,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "mutants.csv")
+MISSES = os.path.join(ROOT, "tests", "known_misses.txt")
 WORK = os.path.join(ROOT, "build", "mutants")
 LIMIT = 1500
 
@@ -23,13 +24,29 @@ def copy_tree(destination):
         shutil.copy2(os.path.join(ROOT, name), target)
 
 
+def listed_rows():
+    """Rows listed in the known misses as not caught, with the reason."""
+    listed = {}
+    with open(MISSES) as f:
+        for line in f:
+            name, _, reason = line.strip().partition(" ")
+            if name.startswith("mutants:"):
+                listed[name.split(":", 1)[1]] = reason.strip()
+    return listed
+
+
 def main():
     with open(TABLE) as f:
         rows = list(csv.DictReader(f))
+    listed = listed_rows()
+    unknown = sorted(set(listed) - {row["id"] for row in rows})
+    if unknown:
+        print("listed misses name no row of the table: " + ", ".join(unknown))
+        return 1
     if len(rows) < 3:
         print("fewer than three planted faults in the table")
         return 1
-    caught = missed = 0
+    caught = missed = known = 0
     for row in rows:
         if row["state"] == "equivalent":
             print("%s equivalent, kept in the table and not run" % row["id"])
@@ -65,11 +82,17 @@ def main():
         elif code != 0:
             print("%s caught by %s (%s:%s %s)" % (row["id"], row["check"], row["file"], number, row["operator"]))
             caught += 1
+            if row["id"] in listed:
+                print("%s FAIL: listed as not caught, but caught now: take it off the known misses" % row["id"])
+                missed += 1
+        elif row["id"] in listed:
+            print("%s not caught by %s, listed miss: %s" % (row["id"], row["check"], listed[row["id"]]))
+            known += 1
         else:
             print("%s FAIL: not caught by %s (%s:%s %s)" % (row["id"], row["check"], row["file"], number, row["operator"]))
             print(tail)
             missed += 1
-    print("planted faults: %d caught, %d missed" % (caught, missed))
+    print("planted faults: %d caught, %d listed as not caught, %d missed" % (caught, known, missed))
     return 0 if missed == 0 and caught >= 3 else 1
 
 

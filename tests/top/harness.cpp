@@ -22,6 +22,8 @@
 #include <limits>
 #include <map>
 #include <memory>
+#include <set>
+#include <stdexcept>
 #include <string>
 #include <vector>
 
@@ -360,6 +362,40 @@ uint8_t crc8(const uint8_t *bytes, int count) {
             crc = static_cast<uint8_t>(crc & 0x80 ? (crc << 1) ^ 0x07 : crc << 1);
     }
     return crc;
+}
+
+// Frames known to leave with quality 6 where the model has a result, as
+// "test lane S" lines. Such a frame passes only in exactly that form: its
+// bcid and region, every other field zero, quality 6 and a good CRC.
+std::set<std::string> late_listed;
+
+void read_late_list(const std::string &path) {
+    FILE *file = fopen(path.c_str(), "r");
+    if (!file)
+        throw std::runtime_error("cannot read " + path);
+    char line[256];
+    while (fgets(line, sizeof line, file)) {
+        char name[128];
+        int lane;
+        long long start;
+        if (line[0] == '#' || line[0] == '\n')
+            continue;
+        if (sscanf(line, "%127s %d %lld", name, &lane, &start) != 3) {
+            fclose(file);
+            throw std::runtime_error(path + ": unparsed line: " + line);
+        }
+        late_listed.insert(std::string(name) + " " + std::to_string(lane) + " " + std::to_string(start));
+    }
+    fclose(file);
+}
+
+void late_form(const uint8_t *want, uint8_t *late) {
+    std::memset(late, 0, 9);
+    late[0] = want[0];
+    late[1] = want[1];
+    late[2] = want[2] & 0xf0;
+    late[7] = 6;
+    late[8] = crc8(late, 8);
 }
 
 // A reset of the left lane domain in front of the first region leaves the
@@ -778,7 +814,8 @@ void Bench::check_frames() {
 
     const double tolerance_ui = test_.relock ? 2.0 : 1.0;
     double lowest = 1e9, highest = -1e9;
-    int good = 0, equal = 0;
+    int good = 0, equal = 0, late = 0;
+    std::set<std::string> late_seen;
     for (int lane = 0; lane < 6; lane++) {
         const LaneMonitor &monitor = monitors_[lane];
         if (!monitor.aligned && monitor.frames.empty())
@@ -823,6 +860,22 @@ void Bench::check_frames() {
 
             const bool same = std::memcmp(seen.bytes, want.bytes, 9) == 0;
             const bool on_time = std::fabs(offset_ui) < tolerance_ui;
+            const std::string key = test_.name + " " + std::to_string(lane) + " " + std::to_string(want.start_ui);
+            if (late_listed.count(key)) {
+                late_seen.insert(key);
+                uint8_t late_bytes[9];
+                late_form(want.bytes, late_bytes);
+                if (on_time && std::memcmp(seen.bytes, late_bytes, 9) == 0) {
+                    log_->note("  lane %d S=%-6lld offset %+6.2f UI (%+6.2f from S)  %s late|%s", lane,
+                               static_cast<long long>(want.start_ui), offset_ui, seen_ui - want.start_ui, bytes,
+                               want.fields.c_str());
+                    late++;
+                    continue;
+                }
+                if (same && on_time)
+                    log_->miss("lane %d S=%lld is listed as late but leaves good: take it off the list", lane,
+                               static_cast<long long>(want.start_ui));
+            }
             log_->note("  lane %d S=%-6lld offset %+6.2f UI (%+6.2f from S)  %s %s|%s", lane,
                        static_cast<long long>(want.start_ui), offset_ui, seen_ui - want.start_ui, bytes,
                        same && on_time ? "ok  " : "MISS", want.fields.c_str());
@@ -842,9 +895,12 @@ void Bench::check_frames() {
                 equal++;
         }
     }
+    for (const std::string &key : late_listed)
+        if (key.compare(0, test_.name.size() + 1, test_.name + " ") == 0 && !late_seen.count(key))
+            log_->miss("listed late frame %s not seen", key.c_str());
     if (lowest <= highest)
-        log_->note("  %d of %zu frames good, %d with equal bytes, latency offset %+.2f to %+.2f UI", good,
-                   expected_.size(), equal, lowest, highest);
+        log_->note("  %d of %zu frames good, %d listed late, %d with equal bytes, latency offset %+.2f to %+.2f UI",
+                   good, expected_.size(), late, equal, lowest, highest);
 }
 
 // Register requests over UDP. Every reply is checked against its request
@@ -1762,7 +1818,7 @@ int self_test() {
 }
 
 void usage() {
-    fprintf(stderr, "usage: Vmdt_top_tb [--cases DIR] [--jobs N] [--coverage DIR] [--list] [TEST...]\n");
+    fprintf(stderr, "usage: Vmdt_top_tb [--cases DIR] [--jobs N] [--coverage DIR] [--late FILE] [--list] [TEST...]\n");
 }
 
 }  // namespace
@@ -1782,6 +1838,14 @@ int main(int argc, char **argv) {
             jobs = std::max(1, atoi(argv[++k]));
         } else if (argument == "--coverage" && k + 1 < argc) {
             coverage_folder = argv[++k];
+        } else if (argument == "--late" && k + 1 < argc) {
+            try {
+                read_late_list(argv[++k]);
+            } catch (const std::exception &error) {
+                fprintf(stderr, "%s\n", error.what());
+                printf("0 passed, 1 failed\n");
+                return 2;
+            }
         } else if (argument == "--list") {
             list = true;
         } else if (!argument.empty() && argument[0] == '+') {

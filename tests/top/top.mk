@@ -16,7 +16,7 @@ $(TB_TOP)/verilator/Vmdt_top_tb: $(TB_TOP_DEPENDS)
 		tests/top/mdt_top_tb.v $(MODELS) $(RTL) $(abspath $(TB_TOP_SOURCES)) > $(TB_TOP)/verilator_build.log
 
 tb-top: $(TB_TOP)/verilator/Vmdt_top_tb
-	$< --jobs $(TB_TOP_JOBS) --cases tests/cases | tee $(TB_TOP)/tb_top.log
+	$< --jobs $(TB_TOP_JOBS) --cases tests/cases --late tests/top/late_frames.txt | tee $(TB_TOP)/tb_top.log
 	tail -1 $(TB_TOP)/tb_top.log | grep -q ' 0 failed$$'
 
 # Four-state run in Icarus
