@@ -1742,6 +1742,9 @@ int Bench::run(Log &log) {
                  static_cast<unsigned long long>(client_.replies), now * 1e-6);
     }
 
+    // A check of the RTL's own ends the simulation with $finish
+    if (context_->gotFinish())
+        log.miss("simulation stopped by $finish at %.3f us", now * 1e-6);
     if (test_.relock && bus_.writes != bus_ops_at_loss_)
         log.miss("relock: %llu register writes after the loss",
                  static_cast<unsigned long long>(bus_.writes - bus_ops_at_loss_));
@@ -1907,6 +1910,7 @@ int main(int argc, char **argv) {
                         break;
                     written += static_cast<size_t>(count);
                 }
+                fflush(stdout);
                 _exit(misses ? 1 : 0);
             }
             close(pipes[1]);
