@@ -170,5 +170,65 @@ matcher testbenches, which have run but are not yet committed.
      - serious
      - Twelve engines of the third architecture with the other units packed into 116,825 logic cells (140% of the device) after the second area round. The packer also added two CCU2C to nearly every carry chain (11,246 logic cells at commit aa7a005).
      - The project's carry map and carry-end step in the flow, and the fourth engine architecture (4,872 logic cells, 8 MULT18X18D, 8 DP16KD), which is slower: 51 / 61 cycles from the last hit with no open sign against 43 / 53, so every region with an open sign now finishes after its release (R-6).
-     - ``make pack`` (84,161 logic cells at commit 309922e, still 0.6% over), ``make arith-check``
-     - open
+     - ``make pack`` (78,222 logic cells, 93.5%, at commit 85c6b07), ``make arith-check``
+     - closed
+   * - R-16
+     - serious
+     - The scheduler frees a slot at its release, and under load the matcher still serves the slot's region then (a history pass at L = 63 with many words). The next region of the slot got words of the old one: a region with no word in its window left with one hit.
+     - An ``rgn_open`` on a busy slot ends the old region at once, drops its words in the readers, merge and filter and takes it out of the history pass. Holding the slot past its release is not allowed, because four regions in 64 crossings must still be served.
+     - Matcher testbench runs reopen_history, reopen_l24, reopen_l40
+     - closed
+   * - R-17
+     - serious
+     - A refresh that fell due one cycle after a READ gave PRECHARGE ALL at READ + 1, which cut the burst: the second column of the word was not driven.
+     - Every path that closes a row waits until READ + 2.
+     - SDRAM testbench, 16 readouts of 256 words with the model's precharge check
+     - closed
+   * - R-18
+     - serious
+     - The read budget took the board delays as equal on clock and data, which does not hold for reads. Counting the forwarded clock's way out and the data's way back, the falling-edge sample had 0.19 ns of setup less twice the flight.
+     - Reads are sampled by the rising edge at READ + 5, with a budget of the round trip (setup 3.18 ns, hold 0.78 ns at the worst ends of 0 to 150 mm traces, device figures of the Trellis database, SDRAM figures assumed).
+     - SDRAM testbench at 0 and 150 mm with the delayed read window of the model
+     - closed
+   * - R-19
+     - moderate
+     - A pretrigger lane with its own tap mover could lose its park move when a miss tick came in the cycle after park_load, because the miss count kept its power-up value through the scan, and then aligned at the last tap of the scan.
+     - The miss count is held at zero outside hunting and tracking. The chamber lanes' shared mover has no give-up.
+     - Lane testbench lane_park, power-up miss counts 0 to 7
+     - closed
+   * - R-20
+     - serious
+     - A region opening after C\ :sub:`T` + D, while errors went on past its window end (a dead lane), lost quality 2, because the loader kept only the age of the latest err entry.
+     - Table entries carry the ages of the latest err and unsync entries, and such a region reads its window end entry again. The window end entry is not read again across a break entry, so a sync loss that begins inside the window of a late-opening region and ends with a resync after the window end is still not flagged as unsync.
+     - Matcher testbench runs dead_d8, err_run_d8
+     - closed
+   * - R-21
+     - moderate
+     - The spy stopped a capture with overflow when an open met a pending result of its slot, and a result in the cycle of the open went into the new region's record.
+     - A pending result is dropped at the next open of its slot and its record left incomplete, and results in the open cycle and the three after it are ignored.
+     - Spy testbench runs late_fits and load_1 to load_4
+     - closed
+   * - R-22
+     - moderate
+     - SENT, NO_SLOT and NOT_FINISHED lost the second of two events of one cycle, which the trigger sends as pulses in consecutive cycles, and the engine result counters lost a result 7 cycles after the previous one.
+     - Two-bit pending counts for these inputs.
+     - Monitor testbench, pairs and mixed sequence
+     - closed
+   * - R-23
+     - moderate
+     - ROAD was clamped only above 16 bits, and the engines took its low 13 bits, so 8192 gave a road of 0. The spy's LANE compared only bits 4:0, so 32 selected lane 0.
+     - ROAD is a 13-bit field clamped to 8191, LANE is clamped for any value above 23.
+     - Register testbench sweep of every configuration field, spy testbench LANE and LENGTH
+     - closed
+   * - R-24
+     - minor
+     - The pretrigger receiver accepted K28.1, which belongs to the chamber lanes, so PT_CODE_ERR missed it.
+     - K28.1 is a code error on a pretrigger lane.
+     - Trigger unit testbench, four K28.1 frames on each lane
+     - closed
+   * - R-25
+     - moderate
+     - The bunch clock was constrained at 40.000 MHz while the board runs at 40.079 MHz, so a clk_proc path between 12.476 and 12.500 ns passed the constraint.
+     - Every clock of the bunch PLL is constrained at 40.079 MHz or its multiple.
+     - Pin check, place and route of commit 85c6b07
+     - closed

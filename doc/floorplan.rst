@@ -6,8 +6,8 @@ what its static placer makes of the pin plan, the block RAM and multiplier
 rows and the connectivity. We keep it that way while every unit still
 moves: a region constraint would have to be redrawn at each area round, and
 the placer has so far put each unit next to its pins and its hard blocks on
-its own. The picture in runs/pnr-f53c087 (``placement-seed3.png``) shows the
-placement of the whole design at commit f53c087, seed 3, each tile in the
+its own. The picture in runs/pnr-85c6b07 (``placement-seed4.png``) shows the
+placement of the whole design at commit 85c6b07, seed 4, each tile in the
 colour of the unit with most cells in it (``flow/placement_units.py``).
 
 The die is 128 tiles wide and 96 high in nextpnr's grid. Block RAM and
@@ -19,19 +19,19 @@ of both, spread over the die.
 Where the units land
 --------------------
 
-Tile coordinates of seed 3 at commit f53c087, x from the left edge and y
+Tile coordinates of seed 4 at commit 85c6b07, x from the left edge and y
 from the top, weighted by the cells of each unit:
 
 =============================  ======  ======  ======  ===============
 Unit                           Cells   x mean  y mean  x range
 =============================  ======  ======  ======  ===============
-Lane receivers                 10,134  11      59      2 to 71
-Matchers                       15,033  23      54      2 to 86
-Engines                        78,196  77      50      4 to 124
-Trigger unit                   4,659   87      21      18 to 124
-Ethernet, registers, SDRAM     5,058   50      14      2 to 115
-Spy                            3,004   55      29      11 to 84
-Monitors                       4,063   30      35      2 to 101
+Lane receivers                 10,110  11      68      2 to 67
+Matchers                       15,546  31      66      2 to 69
+Engines                        78,412  76      46      2 to 124
+Trigger unit                   4,750   89      24      39 to 124
+Ethernet, registers, SDRAM     5,033   49      18      9 to 124
+Spy                            3,035   49      36      6 to 85
+Monitors                       4,113   27      47      2 to 84
 =============================  ======  ======  ======  ===============
 
 Cells here are placed cells of every kind (logic, flip-flops, distributed
@@ -61,3 +61,7 @@ reset copy and spent 2.8 ns in routing to the far lanes. Each chamber's
 receiver and matcher now have their own reset copies. The engines' paths
 run between the multiplier and block RAM rows, and the placement estimate of
 ``clk_proc`` is the lowest of all clocks on every seed of the whole design.
+On the routed seed 4 of commit 85c6b07 the two tightest clocks show both
+places: ``clk_lane_left`` (3.6% margin) inside a chamber's matcher in the
+left strip, and ``clk_proc`` (2.6%) on ``rgn_open``, which crosses the die
+from the trigger unit to the engines of the lower right.
