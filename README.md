@@ -81,8 +81,9 @@ The place and route of commit 85c6b07 at the board's clock (bunch clock
 40.079 MHz, clk_proc 80.158 MHz), with the pins of the committed LPF,
 routed seed 4 with every clock met and hold passing (runs/pnr-85c6b07), and
 its bitstream packed. clk_proc reaches 82.27 MHz (2.6% margin) and
-clk_lane_left 124.53 MHz against 120.237 (3.6%). Seeds 1, 2 and 3 were still
-routing when this was written.
+clk_lane_left 124.53 MHz against 120.237 (3.6%). Seed 2 routed with
+clk_lane_left at 102.55 and clk_proc at 78.58 MHz, and seeds 1 and 3 were
+still routing when this was written.
 
 ### Met
 
@@ -104,15 +105,19 @@ routing when this was written.
 These are open, each with its cause. The failures they cause in CI are
 listed by item in tests/known_misses.txt.
 
-1. Timing closure holds on one seed of four so far, with thin margins. Seed 4
-   of commit 85c6b07 meets every clock (clk_proc by 2.6%, clk_lane_left by
-   3.6%), and seeds 1, 2 and 3 were still routing after about 2 h 20 min
-   (runs/pnr-85c6b07), so the release's four seeds are not all in. The
-   critical clk_proc path is ``rgn_open`` crossing the die from the trigger
-   unit to an engine (10.1 of its 12.2 ns are routing), and the critical
-   clk_lane_left path ends in the matcher's new unsync age register in the
-   crowded strip of lanes and matchers on the left (doc/floorplan.rst).
-   Routing takes about 2 h 8 min per seed at 93.5% of the logic cells.
+1. Timing closure holds on one seed of four, with thin margins. Seed 4 of
+   commit 85c6b07 meets every clock (clk_proc by 2.6%, clk_lane_left by
+   3.6%). Seed 2 misses clk_lane_left (102.55 MHz, a lane's decode block
+   RAM placed far from its lane) and clk_proc (78.58 MHz, an engine spread
+   over the die), and seeds 1 and 3 had not finished routing after 3 h 30
+   min (runs/pnr-85c6b07), so the release's four seeds do not pass. On
+   seed 4 the critical clk_proc path is ``rgn_open`` crossing the die from
+   the trigger unit to an engine (10.1 of its 12.2 ns are routing), and the
+   critical clk_lane_left path ends in the matcher's new unsync age
+   register in the crowded strip of lanes and matchers on the left
+   (doc/floorplan.rst). Routing takes 2 h 8 min to 3 h 38 min per seed at
+   93.5% of the logic cells. Keeping each engine and each lane's decode
+   table together is the next step.
 2. Latency. 52 of the 135 frames of the top-level cases carry the model's
    fit and 83 leave on time with quality 6 (not finished) where the model
    has a fit (`make tb-top` on commit 85c6b07, the same frames as before

@@ -30,8 +30,9 @@ The synthesized RTL of 85c6b07 was placed and routed on seeds 1 to 4 side
 by side, against clocks derived from the 40.079 MHz bunch clock
 (runs/pnr-85c6b07). Seed 4 routed after 7,653 s with every clock met
 (clk_proc 82.27 MHz against 80.158, clk_lane_left 124.53 against 120.237)
-and hold passing, and its bitstream was packed. Seeds 1, 2 and 3 were still
-routing when the round was committed. The whole-design figures of
+and hold passing, and its bitstream was packed. Seed 2 routed after
+13,092 s with clk_lane_left at 102.55 and clk_proc at 78.58 MHz, and seeds
+1 and 3 were still routing when the round was committed. The whole-design figures of
 f53c087 (seed 3, clk_proc 76.98 MHz against 80) came from another
 placement, so the gain is not a consequence of the mends. The matcher's new
 unsync age register now ends the critical clk_lane_left path.
