@@ -232,3 +232,9 @@ matcher testbenches, which have run but are not yet committed.
      - Every clock of the bunch PLL is constrained at 40.079 MHz or its multiple.
      - Pin check, place and route of commit 85c6b07
      - closed
+   * - R-26
+     - moderate
+     - The unsync age of R-20 is reset on a break entry, so the matcher's stamp compare (``tick_new``) now feeds a register of its own. That path is the critical ``clk_lane_left`` path on seeds 3 and 4 of commit 85c6b07, and seed 3 reaches 112.32 MHz against 120.237.
+     - None yet. Taking the break of an entry one cycle earlier for the age, or the age from the registered entry, removes the compare from that input.
+     - Place and route, runs/pnr-85c6b07
+     - open

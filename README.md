@@ -82,8 +82,9 @@ The place and route of commit 85c6b07 at the board's clock (bunch clock
 routed seed 4 with every clock met and hold passing (runs/pnr-85c6b07), and
 its bitstream packed. clk_proc reaches 82.27 MHz (2.6% margin) and
 clk_lane_left 124.53 MHz against 120.237 (3.6%). Seed 2 routed with
-clk_lane_left at 102.55 and clk_proc at 78.58 MHz, and seeds 1 and 3 were
-still routing when this was written.
+clk_lane_left at 102.55 and clk_proc at 78.58 MHz, seed 3 with
+clk_lane_left at 112.32 MHz and every other clock met, and seed 1 was still
+routing when this was written.
 
 ### Met
 
@@ -109,15 +110,16 @@ listed by item in tests/known_misses.txt.
    commit 85c6b07 meets every clock (clk_proc by 2.6%, clk_lane_left by
    3.6%). Seed 2 misses clk_lane_left (102.55 MHz, a lane's decode block
    RAM placed far from its lane) and clk_proc (78.58 MHz, an engine spread
-   over the die), and seeds 1 and 3 had not finished routing after 3 h 30
-   min (runs/pnr-85c6b07), so the release's four seeds do not pass. On
-   seed 4 the critical clk_proc path is ``rgn_open`` crossing the die from
-   the trigger unit to an engine (10.1 of its 12.2 ns are routing), and the
-   critical clk_lane_left path ends in the matcher's new unsync age
-   register in the crowded strip of lanes and matchers on the left
-   (doc/floorplan.rst). Routing takes 2 h 8 min to 3 h 38 min per seed at
-   93.5% of the logic cells. Keeping each engine and each lane's decode
-   table together is the next step.
+   over the die). Seed 3 misses clk_lane_left (112.32 MHz): the matcher's
+   new unsync age register, reset on a break entry, takes the stamp
+   compare into its input, and that path is critical on seeds 3 and 4.
+   Seed 1 had not finished routing after nearly 4 hours
+   (runs/pnr-85c6b07), so the release's four seeds do not pass. On seed 4
+   the critical clk_proc path is ``rgn_open`` crossing the die from the
+   trigger unit to an engine (10.1 of its 12.2 ns are routing). Routing
+   takes 2 h 8 min to 4 h per seed at 93.5% of the logic cells. Taking
+   the break of an entry one cycle earlier for the age, and keeping each
+   engine and each lane's decode table together, are the next steps.
 2. Latency. 52 of the 135 frames of the top-level cases carry the model's
    fit and 83 leave on time with quality 6 (not finished) where the model
    has a fit (`make tb-top` on commit 85c6b07, the same frames as before

@@ -31,11 +31,14 @@ by side, against clocks derived from the 40.079 MHz bunch clock
 (runs/pnr-85c6b07). Seed 4 routed after 7,653 s with every clock met
 (clk_proc 82.27 MHz against 80.158, clk_lane_left 124.53 against 120.237)
 and hold passing, and its bitstream was packed. Seed 2 routed after
-13,092 s with clk_lane_left at 102.55 and clk_proc at 78.58 MHz, and seeds
-1 and 3 were still routing when the round was committed. The whole-design figures of
+13,092 s with clk_lane_left at 102.55 and clk_proc at 78.58 MHz, seed 3
+after 14,256 s with clk_lane_left at 112.32 MHz, and seed 1 was still
+routing when the round was committed. The whole-design figures of
 f53c087 (seed 3, clk_proc 76.98 MHz against 80) came from another
-placement, so the gain is not a consequence of the mends. The matcher's new
-unsync age register now ends the critical clk_lane_left path.
+placement, so the gain is not a consequence of the mends. The quality 2
+mend cost timing: its unsync age register, reset on a break entry, takes
+the matcher's stamp compare into its input, and it ends the critical
+clk_lane_left path on seeds 3 and 4 (112.32 MHz on seed 3, 6.6% short).
 
 ## Checks
 
