@@ -85,8 +85,11 @@ Pretrigger frame
 
 A pretrigger frame carries one region on one of the two pretrigger lanes.
 It is always 10 characters long: K27.7 and nine data bytes. Four regions in one
-crossing therefore come as two frames on each lane, back to back. The nine
-bytes hold a 72-bit field, most significant bit first.
+crossing therefore come as two frames on each lane, back to back. At most two
+frames are sent back to back, and a K28.5 comes before the next, so the lane
+carries a comma at least every 21 characters, inside the limit of one comma
+every 32 characters that the receiver needs. The nine bytes hold a 72-bit
+field, most significant bit first.
 
 =======  =========  ==============================================================
 Bits     Field      Meaning
@@ -139,7 +142,9 @@ Quality  Meaning
          at 31.
 5        No engine slot was free when the frame arrived.
 6        The engine had not finished at the release time.
-7        The chamber was not synchronized to its orbit marker.
+7        The chamber was not synchronized to its orbit marker at some time
+         from the start of the region's window until the board had collected
+         the region's hits.
 =======  ==========================================================================
 
 Where several apply, the highest code is sent, except that a frame accepted

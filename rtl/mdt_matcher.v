@@ -235,10 +235,13 @@ always @(posedge clk_lane or posedge lrst) begin
         // An entry is formed with the stamp that follows the previous one.
         // A break entry takes the new stamp one cycle later and is written
         // then, which keeps the stamp input out of the data path.
+        // The unsync age of a break entry is cleared here too, so the stamp
+        // compare that decides the break stays out of the age register.
         if (brk_pend) begin
             tab_we           <= 1'b1;
             tab_wdata[83:72] <= in_stamp;
             brk_pend         <= 1'b0;
+            wr_unsync_age    <= 7'd0;
         end
 
         // The entry is loaded at every tick, to keep tick_new off the enable
@@ -252,7 +255,7 @@ always @(posedge clk_lane or posedge lrst) begin
             acc_err    <= ev_err;
             acc_unsync <= ev_unsync;
             wr_err_age    <= acc_err ? 7'd0 : wr_err_next;
-            wr_unsync_age <= (acc_unsync | tick_brk) ? 7'd0 : wr_unsync_next;
+            wr_unsync_age <= acc_unsync ? 7'd0 : wr_unsync_next;
             wr_c       <= wr_c + {8'd0, tick_two, ~tick_two};
             wr_first   <= 1'b0;
             skip_pend  <= tick_two;
@@ -592,7 +595,11 @@ wire       unsync_ended = ~late_far & ~above12({5'd0, act_late0[6:0]}, {5'd0, un
 wire       act_err   = act_past & (err_age != 7'd127) &
                        (act_far | above12({5'd0, act_age[6:0]}, {5'd0, err_age})) &
                        (act_open0 | err_ended);
-wire       act_unsync = ~o3_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) |
+// A window that starts before the last break entry reaches back over the
+// break, whose entry carries brk: either the break lies in the window, or
+// the whole window lies before it, where C no longer follows the stamp.
+wire       act_overbrk = act_past & act_clip & (valid_age != AGE_MAX);
+wire       act_unsync = ~o3_base | ~base_ok | ~synced_p | lane_down | (unsync_age == 7'd0) | act_overbrk |
                         (act_past & (unsync_age != 7'd127) &
                          (act_far | above12({5'd0, act_age[6:0]}, {5'd0, unsync_age})) &
                          (act_open0 | unsync_ended));

@@ -196,8 +196,10 @@ Flag              Set when
                   window
 ``rgn_unsync``    No entry was loaded yet at open, the latest entry at open
                   carries unsync, an entry of the window carries unsync or
-                  brk, or the chamber lost ``synced`` or the lane side was
-                  reset while the region was open
+                  brk, C\ :sub:`s` lies before the last break entry within
+                  100 entries of C\ :sub:`live`, or the chamber lost
+                  ``synced`` or the lane side was reset while the region was
+                  open
 ================  ============================================================
 
 The loader keeps the two ages of the entry it loaded last, and a region
@@ -208,6 +210,18 @@ lane, say), the ages at activation cannot tell. The matcher then reads the
 window end entry C\ :sub:`T` + D once more, after any pass start read, and
 an age there below L + D sets the flag. ``hit_done`` and ``rgn_final`` of
 the slot wait for that read.
+
+No entry is written while the chamber is out of sync, and C advances by one
+only over the whole gap, so a window computed from the stamp after the
+rejoin can lie before the break entry in C even though its crossings fell
+inside the gap. Its entries belong to the stamps of before the loss, which C
+no longer follows, and the window end entry cannot be read again either.
+Every window that starts before the last break entry therefore carries the
+unsync flag, whether the break lies inside it or after its end. For
+example, with D = 6 and L = 8, a chamber that drops out one crossing into a
+window and joins again at the next orbit marker, 6.7 crossings after the
+frame start, gives its break entry after the window end, and the region,
+which opens some 15 crossings after the frame, sends quality 7.
 
 ``rgn_late`` and ``rgn_lane_err`` show the slot's flag registers directly.
 They are valid with ``rgn_final`` and keep their value until the slot opens
