@@ -341,6 +341,9 @@ bunch clock's rising edge is at the start of every crossing.
    data byte 0xA3), and ``v*n`` stands for n copies of v. Each character lasts
    10 UI. Outside its listed characters a lane sends K28.5. ``lane N dead``
    marks a lane that never carries a signal and is held at a constant level.
+   A header may end with ``step J U``, and then character J of the block and
+   every later one arrive U UI later (1 to 9), as after a slip of the
+   multiplexer. The line holds its level over the gap.
 
 ``expected.txt``
    ``frame L S b0 ... b8`` for every segment frame, in order of S and then
@@ -357,7 +360,10 @@ with the slot rules of the specification: a good frame takes the lowest
 slot that is free when the frame ends, and a slot is busy until 768 UI after
 its frame started. A frame with a bad CRC produces nothing, a frame without
 a slot produces quality 5, and a chamber with a dead lane sends quality 2
-on every fitted segment. No case has a frame end within 100 UI of a slot's
+on every fitted segment. A chamber whose lanes step is out of sync from the
+first stepped character to the next orbit marker. Its words that end in that
+time are lost, and a region whose window or late band overlaps it sends
+quality 7 in that chamber. No case has a frame end within 100 UI of a slot's
 release, so the cases hold whether a slot frees when its segment frames
 start or when they end.
 
@@ -386,6 +392,13 @@ arrival_orders         One hit set (a track, a second hit in one of its tubes an
                        parallel three-hit tracks 40 mm apart whose windows tie, so the
                        lower one is fitted. The segments of each set are the same apart
                        from bcid.
+rejoin_after_window    D = 6 and L = 8, no background, one region on pretrigger lane 0 whose
+                       frame starts 7 crossings before bunch 0. The track hits of chamber 2
+                       arrive at q = −8 and those of chambers 0 and 1 at q = −4. One crossing
+                       into the window all eight lanes of chamber 2 step by 3 UI, so the
+                       chamber realigns and rejoins at the marker of bunch 0, 6.7 crossings
+                       after the frame start and after the window end. Chamber 2 sends
+                       quality 7.
 =====================  =====================================================================
 
 The writer draws each case again with the next seed until the expected

@@ -51,7 +51,9 @@ Stimulus
 --------
 
 Character ``j`` of lane ``N`` starts at ``800 µs + (S + K + 10 j) UI`` plus the
-drift, with S and K from the lane's header. Characters outside the listed
+drift, with S and K from the lane's header. A lane whose header has a step
+J U sends character J and everything after it U UI later, and the line
+holds its last bit over the gap. Characters outside the listed
 ones are K28.5. One running disparity is kept from power-up, starting at
 RD−. A dead lane is held low. A code group is sent with bit ``a`` first
 (``abcdei fghj``), the usual 8b/10b order, which the interface leaves open.
@@ -271,6 +273,9 @@ relock                max_deadline           Bunch clock stopped at 600 µs for 
 eth_single_region     single_region          Everything over RGMII, as above. Case time 0 at
                                              2,800 µs, because the table load over UDP ends
                                              at about 2,545 µs.
+rejoin_after_window   rejoin_after_window    After the case, SYNC_LOSS of chambers 0 to 2 is
+                                             read over the register bus and must give 0, 0
+                                             and 1 with status 0.
 ====================  =====================  =================================================
 
 The domain resets are forced on the outputs of the reset synchronizers in

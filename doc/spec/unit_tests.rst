@@ -503,6 +503,34 @@ reopen_l24, reopen_l40    Full lane rate, frames every 3 to 22 crossings, each
                           whose previous frame is at least 51 crossings older,
                           which is when the trigger frees it. L = 24 with one
                           region in 20 over the whole chamber, and L = 40.
+sync_after_end            D = 6, L = 8, 30 % load, words planted at q = −8, −1
+                          and 5. The chamber is out of sync from q = −7 until the
+                          orbit marker at q = 7, after the window end. Three
+                          regions of the frame open 14.8, 16.5 and 18.3
+                          crossings after N + P and must carry ``rgn_unsync``. A
+                          frame 50 crossings later must be exact.
+sync_in_window            Same with the marker at q = 3, inside the window
+sync_d14                  Same as sync_after_end with D = 14, so the break entry
+                          lies inside the window
+sync_before               Out of sync from q = −40 to the marker at q = −20, before
+                          the window. No flag, and every region exact.
+sync_at_start             Out of sync from q = −30 to the marker at q = −8, so the
+                          break entry is C\ :sub:`s` itself. No flag, and every
+                          region exact.
+sync_twice                Out of sync from q = −5 to a marker off the orbit at
+                          q = 2, and again from q = 7 to the orbit marker at
+                          q = 10. The latest unsync entry lies after the window
+                          end, and the break inside the window must still set
+                          the flag.
+sync_lost_after           Out of sync from q = 7, after the window end, to the
+                          marker at q = 11, before the open. The window then lies
+                          before the break entry in C.
+sync_rand                 Two orbits, each with a loss of 1 to 60 crossings
+                          before its marker. Frames come every 4 to 6 crossings
+                          from 70 before the marker to 30 after it and every 30
+                          to 49 crossings elsewhere, and each opens 14.8 to 18.3
+                          crossings after N + P in a free slot. D = 6 and L = 8
+                          in the first orbit, D = 14 and L = 24 in the second.
 ========================  ========================================================
 
 A ``rgn_open`` on a slot whose region has not given ``rgn_final`` ends that
@@ -513,6 +541,30 @@ only for phantom and duplicate hits among those it got before the open.
 With L = 63 at the full lane rate the history passes fall so far behind
 that most regions are ended by the next open of their slot, which leaves
 little to compare, so the random reopen runs use L = 24 and 40.
+
+In the sync runs the chamber drops out as its receiver does. ``lane_dead``
+rises on every lane and ``synced`` falls, and no ``chr_tick`` and no word
+comes until the chamber joins at a marker. There ``lane_dead`` falls one
+cycle before the marker tick, ``synced`` rises with it and the stamp starts
+again at 0, so the first entry after the gap is a break entry. q counts
+crossings from N + P here. The testbench keeps its own copy of the pointer
+table (C, stamp, brk and unsync of every entry) from what it drives, and
+takes C\ :sub:`T` of a region from the latest entry at its open. It expects
+``rgn_unsync`` where the chamber was out of sync at any time from the open
+to ``rgn_final``, where the latest entry at the open or an entry in
+(C\ :sub:`s`, C\ :sub:`T` + D] carries unsync or brk, and where
+C\ :sub:`s` lies before the last break entry and that entry is less than 100
+entries old at the open. Every region is checked against this, and every
+region without the flag must get exactly its hits and flags. A region is not
+judged where a loss begins less than 80 ns before its ``rgn_final``, or where
+the chamber joins or the entry after a break is written less than 50 ns from
+its open, because the outcome then depends on the cycle. This left one region
+of sync_rand unjudged, and the random frames never open within two crossings
+of a marker. Two markers within one window cannot both lie on the orbit, so
+the first marker of sync_twice comes out of step and the stamps after it stay
+off until the orbit marker. The first marker of every sync run comes at
+crossing 397 (``+g0=3800``), and the orbits before the markers do not skip
+stamp 3563.
 
 A word offered while only ``rst_proc`` is high is logged although the lane
 side ignores it. This is safe because a region whose window reaches back to

@@ -23,6 +23,7 @@ struct Lane {
     bool present = false;
     bool dead = false;
     long start = 0;
+    long step_at = -1;
     std::vector<uint16_t> characters;
 };
 
@@ -138,6 +139,10 @@ void read_lanes(const std::string& path, std::vector<Lane>& lanes, Problem& prob
                 fields >> current->start >> skew_word >> skew;
                 if (kind != "start" || skew_word != "skew" || fields.fail())
                     problem("bad lane header: " + line);
+                std::string step_word;
+                int step_ui = 0;
+                if (fields >> step_word && (step_word != "step" || !(fields >> current->step_at >> step_ui)))
+                    problem("bad lane header: " + line);
             }
             continue;
         }
@@ -189,8 +194,25 @@ std::vector<Expected> read_expected(const std::string& path, Problem& problem) {
     return frames;
 }
 
+long read_bunch0(const std::string& path, Problem& problem) {
+    std::ifstream file(path);
+    std::string line;
+    while (std::getline(file, line)) {
+        if (!content_line(line))
+            continue;
+        std::istringstream fields(line);
+        std::string key;
+        long value = 0;
+        if (fields >> key >> value && key == "bunch0_ui")
+            return value;
+    }
+    problem("no bunch0_ui in " + path);
+    return 0;
+}
+
 int check_case(const std::string& folder) {
     Problem problem{folder};
+    long bunch0_ui = read_bunch0(folder + "/case.txt", problem);
     Config config;
     static ChamberTables tables[kChambers];
     static RegionEntry regions[kChambers][256];
@@ -201,12 +223,18 @@ int check_case(const std::string& folder) {
     if (problem.errors)
         return problem.errors;
 
-    // Hit words and stamps, counted from each lane's own orbit marker
+    // Hit words and stamps, counted from each lane's own orbit marker. The
+    // testbench sends the markers of the earlier orbits before the case, so
+    // words ahead of the first listed marker count from the one before it.
+    // A lane step takes the chamber out of sync until the next marker.
     std::vector<StampedWord> words[kChambers];
     long marker_ui[kChambers];
+    long slip_ui[kChambers];
+    long rejoin_ui[kChambers];
     bool lane_dead[kChambers] = {false, false, false};
     for (int chamber = 0; chamber < kChambers; ++chamber) {
         marker_ui[chamber] = -1;
+        slip_ui[chamber] = -1;
         for (int lane = 0; lane < kLanes; ++lane) {
             const Lane& source = lanes[size_t(kLanes * chamber + lane)];
             if (source.dead) {
@@ -223,6 +251,15 @@ int check_case(const std::string& folder) {
             if (marker_ui[chamber] >= 0 && this_marker_ui != marker_ui[chamber])
                 problem("orbit markers of chamber " + std::to_string(chamber) + " not aligned");
             marker_ui[chamber] = this_marker_ui;
+            long previous_index = -((source.start - bunch0_ui + long(kOrbit) * 12) / 10);
+            long rejoin_index = long(source.characters.size());
+            if (source.step_at >= 0) {
+                slip_ui[chamber] = source.start + 10 * source.step_at;
+                auto rejoin = std::find(source.characters.begin() + std::min(source.step_at, rejoin_index),
+                                        source.characters.end(), 0x13C);
+                rejoin_index = long(rejoin - source.characters.begin());
+                rejoin_ui[chamber] = source.start + 10 * rejoin_index;
+            }
 
             uint32_t word = 0;
             int bytes = 0;
@@ -240,9 +277,11 @@ int check_case(const std::string& folder) {
                 if (++bytes < 4)
                     continue;
                 bytes = 0;
+                if (source.step_at >= 0 && long(i) >= source.step_at && long(i) < rejoin_index)
+                    continue;
                 long index = long(i) - marker_index;
                 if (index < 0)
-                    continue;
+                    index = long(i) - previous_index;
                 words[chamber].push_back({word, lane, uint16_t((5 * index / 6) % kOrbit)});
             }
         }
@@ -309,7 +348,10 @@ int check_case(const std::string& folder) {
                 input.hits = match.hits;
                 input.late = match.late;
                 input.lane_error = lane_dead[chamber];
-                input.unsynced = marker_ui[chamber] < 0 || marker_ui[chamber] > frame.start;
+                input.unsynced = marker_ui[chamber] < 0 ||
+                                 (slip_ui[chamber] >= 0 &&
+                                  slip_ui[chamber] < frame.start + 12 * (config.deadline + 2) &&
+                                  rejoin_ui[chamber] > frame.start - 12 * (config.lookback + 1));
                 segment = engine_fixed(input).segment;
             }
             computed.push_back({3 * frame.lane + chamber, frame.start + kLatencyUi, pack_segment(segment)});

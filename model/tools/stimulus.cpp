@@ -45,6 +45,9 @@ struct Case {
     std::vector<Region> regions;
     int dead_chamber = -1;
     int dead_lane = -1;
+    int slip_chamber = -1;       // every lane of this chamber slips at slip_ui
+    int64_t slip_ui = 0;
+    int slip_step_ui = 0;
 };
 
 struct Frame {
@@ -199,11 +202,28 @@ bool write_case(Case& test, const std::string& root, uint64_t seed, const Accept
     // Chamber lanes
     std::vector<ChamberMux> muxes;
     std::vector<StampedWord> words[kChambers];
-    for (int chamber = 0; chamber < kChambers; ++chamber) {
+    for (int chamber = 0; chamber < kChambers; ++chamber)
         muxes.emplace_back(kChamberPhase[chamber], true);
+
+    // A slip realigns every lane of the chamber, which then rejoins at the next marker
+    int64_t slip_character = INT64_MAX;
+    int64_t rejoin_character = INT64_MAX;
+    int64_t rejoin_ui = INT64_MAX;
+    if (test.slip_chamber >= 0) {
+        const ChamberMux& mux = muxes[size_t(test.slip_chamber)];
+        slip_character = mux.character_at(double(test.slip_ui));
+        rejoin_character = slip_character + 1;
+        while (!mux.is_marker(rejoin_character))
+            ++rejoin_character;
+        rejoin_ui = kUiPerCharacter * rejoin_character + mux.phase() + test.slip_step_ui;
+    }
+
+    for (int chamber = 0; chamber < kChambers; ++chamber) {
         for (const GenHit& hit : test.hits[chamber]) {
             SentWord sent = muxes[size_t(chamber)].send(hit.ready_ns, hit.word());
             if (chamber == test.dead_chamber && sent.lane == test.dead_lane)
+                continue;
+            if (chamber == test.slip_chamber && sent.last >= slip_character && sent.last < rejoin_character)
                 continue;
             words[chamber].push_back({sent.word, sent.lane, muxes[size_t(chamber)].stamp(sent.last)});
         }
@@ -270,6 +290,12 @@ bool write_case(Case& test, const std::string& root, uint64_t seed, const Accept
                 input.hits = match.hits;
                 input.late = match.late;
                 input.lane_error = chamber == test.dead_chamber;
+
+                // Out of sync from the slip to the rejoin, against the window and late band
+                int64_t window_ui = (region.crossing + test.config.pt_latency - test.config.lookback) * kUiPerCrossing;
+                int64_t late_end_ui = (region.crossing + test.config.pt_latency + test.config.deadline + 2) *
+                                      kUiPerCrossing;
+                input.unsynced = chamber == test.slip_chamber && test.slip_ui < late_end_ui && rejoin_ui > window_ui;
                 EngineOutput output = engine_fixed(input);
                 segment = output.segment;
                 matched = int(match.hits.size());
@@ -324,8 +350,11 @@ bool write_case(Case& test, const std::string& root, uint64_t seed, const Accept
                 std::fprintf(file, "lane %d dead\n", index);
                 continue;
             }
-            std::fprintf(file, "lane %d start %lld skew %.2f\n", index,
+            std::fprintf(file, "lane %d start %lld skew %.2f", index,
                          (long long)(kUiPerCharacter * first + mux.phase() + kOffsetUi), lane_skew(index));
+            if (chamber == test.slip_chamber)
+                std::fprintf(file, " step %lld %d", (long long)(slip_character - first), test.slip_step_ui);
+            std::fprintf(file, "\n");
             write_characters(file, mux.render(lane, first, last - first));
         }
     }
@@ -577,6 +606,46 @@ bool build_order_cases(const std::string& root, uint64_t seed) {
     return false;
 }
 
+// Chamber 2 slips by 3 UI one crossing into the window of a region whose frame
+// starts 7 crossings before bunch 0, and rejoins at the marker after the window end
+bool build_rejoin_case(const std::string& root, uint64_t seed) {
+    for (uint64_t attempt = 0; attempt < 200; ++attempt) {
+        Case test;
+        test.name = "rejoin_after_window";
+        test.title = "Chamber 2 slips 3 UI one crossing into the window and rejoins after the window end";
+        test.config.deadline = 6;
+        test.config.lookback = 8;
+        test.length = 20;
+        uint64_t case_seed = seed + 10000 + attempt;
+        Random random(case_seed ^ 0xA5A5A5A5ull);
+
+        int64_t crossing = -7 - test.config.pt_latency;
+        size_t region = add_random_region(test, random, crossing, 0);
+        move_arrivals(test, 0, region, -4);
+        move_arrivals(test, 1, region, -4);
+        move_arrivals(test, 2, region, -test.config.lookback);
+        test.slip_chamber = 2;
+        test.slip_ui = (crossing + test.config.pt_latency - test.config.lookback + 1) * kUiPerCrossing;
+        test.slip_step_ui = 3;
+
+        size_t sent = test.hits[2].size();
+        Accept accept = [sent](const std::vector<Frame>& frames) {
+            if (frames.size() != 3)
+                return false;
+            for (const Frame& frame : frames) {
+                if (frame.lane == 2 ? frame.segment.quality != kUnsynced || size_t(frame.matched) != sent
+                                    : frame.segment.quality != kFit)
+                    return false;
+            }
+            return true;
+        };
+        if (write_case(test, root, case_seed, accept))
+            return true;
+    }
+    std::fprintf(stderr, "stimulus: no acceptable draw for case rejoin_after_window\n");
+    return false;
+}
+
 bool build_cases(const std::string& root, uint64_t seed) {
     struct Builder {
         const char* name;
@@ -713,7 +782,7 @@ bool build_cases(const std::string& root, uint64_t seed) {
         }
         ++written;
     }
-    return build_order_cases(root, seed);
+    return build_order_cases(root, seed) && build_rejoin_case(root, seed);
 }
 
 }  // namespace

@@ -115,8 +115,10 @@ void read_lanes(Case &result, const std::string &folder) {
                         || skew_key != "skew" || lane->skew_ui < 0.0 || lane->skew_ui > 2.5)
                     reader.fail("bad lane header");
             }
-            if (words >> word)
-                reader.fail("trailing text after lane header");
+            std::string rest;
+            if (words >> rest && (lane->dead || rest != "step" || !(words >> lane->step_at >> lane->step_ui)
+                                  || lane->step_at < 0 || lane->step_ui < 1 || lane->step_ui > 9 || words >> rest))
+                reader.fail("trailing text after lane header, or a bad step");
             continue;
         }
         if (lane == nullptr || lane->dead)

@@ -15,6 +15,9 @@ struct LaneStream {
     bool dead = false;
     int start_ui = 0;
     double skew_ui = 0.0;
+    // From character step_at on, the stream arrives step_ui later
+    int64_t step_at = -1;
+    int step_ui = 0;
     std::vector<uint16_t> characters;
 };
 

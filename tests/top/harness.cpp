@@ -45,6 +45,13 @@ constexpr uint32_t TABLE_WINDOWS = 0x04000;
 enum Domain { SYS = 0, PROC = 1, LANE_LEFT = 2, LANE_RIGHT = 3, NO_DOMAIN = -1 };
 const char *const domain_names[] = {"rst_sys", "rst_proc", "rst_lane_left", "rst_lane_right"};
 
+// Monitor counter read over the bus after the case
+struct CounterCheck {
+    uint32_t address;
+    uint32_t value;
+    const char *name;
+};
+
 struct Test {
     std::string name;
     std::string case_name;
@@ -53,6 +60,7 @@ struct Test {
     bool relock = false;
     double start_us = 800.0;
     bool ethernet = false;
+    std::vector<CounterCheck> counters;
 };
 
 const std::vector<Test> all_tests = {
@@ -72,6 +80,9 @@ const std::vector<Test> all_tests = {
     {"reset_lane_right", "single_region", 0.0, LANE_RIGHT},
     {"relock", "max_deadline", 0.0, NO_DOMAIN, true, 1400.0},
     {"eth_single_region", "single_region", 0.0, NO_DOMAIN, false, 2800.0, true},
+    {"rejoin_after_window", "rejoin_after_window", 0.0, NO_DOMAIN, false, 800.0, false,
+     {{0x010a4, 0, "SYNC_LOSS of chamber 0"}, {0x010a5, 0, "SYNC_LOSS of chamber 1"},
+      {0x010a6, 1, "SYNC_LOSS of chamber 2"}}},
 };
 
 // Log of one test, printed by the parent in one piece
@@ -111,6 +122,8 @@ struct Log {
 struct LaneDriver {
     bool dead = false;
     double base_ui = 0.0;
+    int64_t step_at = -1;
+    int step_ui = 0;
     const std::vector<uint16_t> *characters = nullptr;
     const std::function<double(double)> *drift = nullptr;
     std::vector<int64_t> markers;
@@ -153,7 +166,8 @@ struct LaneDriver {
         for (;;) {
             const int value = group >> (9 - bit) & 1;
             if (value != level) {
-                const double ui = base_ui + 10.0 * character + bit;
+                const double step = step_at >= 0 && character >= step_at ? step_ui : 0;
+                const double ui = base_ui + 10.0 * character + bit + step;
                 next_edge = static_cast<uint64_t>(std::llround(pin_time(ui)));
                 return;
             }
@@ -471,6 +485,7 @@ class Bench {
     bool reset_releasing_ = false;
     bool post_reset_access_done_ = false;
 
+    size_t counters_read_ = 0;
     bool tables_ready_ = false;
     double tables_ready_ps_ = -1.0;
     double first_frame_ps_ = 0.0;
@@ -528,6 +543,7 @@ class Bench {
     void setup_lanes();
     void queue_status_read();
     void queue_lock_watch();
+    void queue_counter_reads();
     uint8_t domain_clock(int domain) const;
     uint8_t domain_reset(int domain) const;
     void step_clocks(uint64_t now);
@@ -609,6 +625,23 @@ void Bench::queue_lock_watch() {
     bus_.queue.push_back(watch);
 }
 
+void Bench::queue_counter_reads() {
+    for (const CounterCheck &counter : test_.counters) {
+        BusOperation read;
+        read.address = counter.address;
+        read.label = counter.name;
+        read.done = [this, counter](int status, uint32_t data) {
+            log_->note("  %s status %d data %u at %.3f us", counter.name, status, data, context_->time() * 1e-6);
+            if (status != 0 || data != counter.value)
+                log_->miss("%s: status %d data %u, expected status 0 and %u", counter.name, status, data,
+                           counter.value);
+            counters_read_++;
+            return true;
+        };
+        bus_.queue.push_back(read);
+    }
+}
+
 // STATUS and LANE_DEAD for the log
 void Bench::queue_status_read() {
     for (const uint32_t address : {REG_STATUS, REG_LANE_DEAD}) {
@@ -635,6 +668,8 @@ void Bench::setup_lanes() {
         LaneDriver &lane = lanes_[number];
         lane.dead = stream.dead;
         lane.base_ui = start_ui_ + stream.start_ui + stream.skew_ui;
+        lane.step_at = stream.step_at;
+        lane.step_ui = stream.step_ui;
         lane.characters = &stream.characters;
         lane.drift = &drift_;
 
@@ -1659,11 +1694,19 @@ int Bench::run(Log &log) {
     bool swap_checked = false;
     bool loss_checked = false;
 
-    // An Ethernet test goes on after the case until its host has finished
-    const uint64_t last_ps = test_.ethernet ? end_ps + 600000000ull : end_ps;
+    // An Ethernet test goes on after the case until its host has finished,
+    // and a test with counters until they are read
+    const uint64_t last_ps = test_.ethernet ? end_ps + 600000000ull
+        : test_.counters.empty() ? end_ps : end_ps + 100000000ull;
+    bool counters_queued = false;
     uint64_t now = 0;
     while (now < last_ps && !context_->gotFinish()) {
-        if (now >= end_ps && (!test_.ethernet || (after_case_queued_ && client_.idle() && bus_.queue.empty())))
+        if (now >= end_ps && !test_.counters.empty() && !counters_queued) {
+            counters_queued = true;
+            queue_counter_reads();
+        }
+        if (now >= end_ps && (!test_.ethernet || (after_case_queued_ && client_.idle() && bus_.queue.empty()))
+                && counters_read_ == test_.counters.size())
             break;
         uint64_t next = bunch_next_;
         next = std::min<uint64_t>(next, std::llround(osc_next_));
@@ -1741,6 +1784,9 @@ int Bench::run(Log &log) {
                  static_cast<unsigned long long>(client_.phy.frames_sent_to_board),
                  static_cast<unsigned long long>(client_.replies), now * 1e-6);
     }
+
+    if (counters_read_ != test_.counters.size())
+        log.miss("%zu of %zu counters read by %.3f us", counters_read_, test_.counters.size(), now * 1e-6);
 
     // A check of the RTL's own ends the simulation with $finish
     if (context_->gotFinish())

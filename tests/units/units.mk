@@ -68,7 +68,15 @@ TB_MATCHER_RUNS := \
 	err_run_d8:+scenario=5:+seed=43:+rate=90:+L=8:+D=8:+errburst=1:+cross=1000 \
 	reopen_history:+scenario=6:+seed=44:+rate=0:+D=6:+cross=1000 \
 	reopen_l24:+scenario=7:+seed=45:+rate=100:+L=24:+wide=20:+cross=2000 \
-	reopen_l40:+scenario=7:+seed=45:+rate=100:+L=40:+cross=2000
+	reopen_l40:+scenario=7:+seed=45:+rate=100:+L=40:+cross=2000 \
+	sync_after_end:+scenario=8:+seed=50:+rate=30:+L=8:+D=6:+g0=3800:+loss=-7:+join=7 \
+	sync_in_window:+scenario=8:+seed=51:+rate=30:+L=8:+D=6:+g0=3800:+loss=-7:+join=3 \
+	sync_d14:+scenario=8:+seed=52:+rate=30:+L=8:+D=14:+g0=3800:+loss=-7:+join=7 \
+	sync_before:+scenario=8:+seed=53:+rate=30:+L=8:+D=6:+g0=3800:+loss=-40:+join=-20 \
+	sync_at_start:+scenario=8:+seed=54:+rate=30:+L=8:+D=6:+g0=3800:+loss=-30:+join=-8 \
+	sync_twice:+scenario=8:+seed=55:+rate=30:+L=8:+D=6:+g0=3800:+loss1=-5:+join1=2:+loss=7:+join=10 \
+	sync_lost_after:+scenario=8:+seed=56:+rate=30:+L=8:+D=6:+g0=3800:+loss=7:+join=11 \
+	sync_rand:+scenario=8:+seed=57:+rate=60:+L=8:+D=6:+L2=24:+D2=14:+g0=3800:+lossrand=1:+cross=4100
 
 tb-matcher tb-matcher-bad:
 	rm -rf $(TB_UNIT_DIR) && mkdir -p $(TB_UNIT_DIR)

@@ -1,5 +1,5 @@
 `timescale 1ps/1ps
-// Hit matcher testbench with random stamped words, regions and resets
+// Hit matcher testbench with random stamped words, regions, resets and sync losses
 module tb;
 
 // configuration
@@ -125,6 +125,21 @@ integer plan_cross [0:63];
 integer plan_lane  [0:63];
 reg [31:0] plan_word [0:63];
 
+// Sync losses, scenario 8. Loss n takes the chamber out of sync from
+// crossing sl_from[n] on, with no tick, and it joins again at the next
+// orbit marker. With sl_restart[n] set it joins at that crossing instead,
+// at a marker that does not follow the orbit, and its stamps stay off by
+// chamber_off until it joins at a true marker.
+localparam MAXL = 16;
+integer sl_from    [0:MAXL-1];
+integer sl_restart [0:MAXL-1];
+real    gp_start   [0:MAXL-1];
+real    gp_end     [0:MAXL-1];
+integer sl_n = 0, sl_next = 0;
+integer gap_on = 0;
+integer rejoin_next = 0;
+integer chamber_off = 0;
+
 integer l, i;
 reg [8:0]  tube;
 reg [11:0] bc;
@@ -156,8 +171,29 @@ always @(posedge clk_lane) begin
             if (cross_abs >= err_from && cross_abs < err_to)
                 lane_err[6] <= 1'b1;
         end
+
+        // sync loss and rejoin
+        if (!gap_on && sl_next < sl_n && cross_abs >= sl_from[sl_next]) begin
+            gap_on = 1;
+            synced    <= 1'b0;
+            lane_dead <= 8'hff;
+            gp_start[sl_next] = $realtime;
+            $display("chamber out of sync at crossing %0d", cross_abs);
+        end
+        if (rejoin_next) begin
+            gap_on = 0;
+            rejoin_next = 0;
+            chamber_off = stamp_of(g_abs);
+            synced <= 1'b1;
+            gp_end[sl_next] = $realtime;
+            sl_next = sl_next + 1;
+            for (l = 0; l < 8; l = l + 1) last_word[l] = g_abs;
+            $display("chamber joins at crossing %0d, stamp %0d", cross_abs, stamp_of(g_abs));
+        end
+    end
+    if (tick_cnt == 0 && !gap_on) begin
         chr_tick <= 1'b1;
-        stamp    <= stamp_of(g_abs);
+        stamp    <= mod3564(stamp_of(g_abs) - chamber_off);
         for (l = 0; l < 8; l = l + 1) begin
             word_valid[l] <= 1'b0;
             if (g_abs - last_word[l] >= 4 && !dead_lanes[l] && cross_abs >= burst_from && cross_abs < burst_to) begin
@@ -198,9 +234,16 @@ always @(posedge clk_lane) begin
                 last_word[plan_lane[i]] = g_abs;
                 plan_lane[i] = -1;
             end
-    end else begin
+    end else if (tick_cnt != 0) begin
+        // The live set is rebuilt one cycle before the marker tick, so
+        // lane_dead falls first and synced rises with chr_tick.
+        if (gap_on && tick_cnt + 1 >= tick_gap &&
+            (sl_restart[sl_next] >= 0 ? cross_abs >= sl_restart[sl_next] : marker_of(g_abs + 1) == g_abs + 1)) begin
+            rejoin_next = 1;
+            lane_dead <= dead_lanes;
+        end
         r = $random(seed) % 3000; if (r < 0) r = -r;
-        if (r == 0 && scenario != 2 && scenario != 6) begin
+        if (r == 0 && scenario != 2 && scenario != 6 && !gap_on) begin
             r = $random(seed) % 8; if (r < 0) r = -r;
             lane_err[r] <= 1'b1;
         end
@@ -234,6 +277,51 @@ always @(posedge clk_lane) begin
     end
 end
 
+// Pointer table as the lane side writes it: crossing count C (absolute
+// here), stamp, break and unsync flag of every entry, and the last break.
+// An entry carries unsync when synced was low in the crossing before it.
+localparam MAXC = 16384;
+reg         m_brk   [0:MAXC-1];
+reg         m_uns   [0:MAXC-1];
+reg  [11:0] m_stamp [0:MAXC-1];
+real        m_time  [0:MAXC-1];
+integer     m_c = 0, m_brk_c = 0;
+reg  [11:0] m_last = 0;
+reg         m_first = 1, m_acc = 0;
+
+task table_entry(input integer x, input brk, input uns, input [11:0] st);
+    begin
+        m_brk[x % MAXC]   = brk;
+        m_uns[x % MAXC]   = uns;
+        m_stamp[x % MAXC] = st;
+        m_time[x % MAXC]  = $realtime;
+        if (brk) m_brk_c = x;
+    end
+endtask
+
+always @(posedge clk_lane) begin
+    if (rst_lane || rst_proc) begin
+        m_first = 1;
+        m_acc = 0;
+    end else if (chr_tick && (m_first || stamp != m_last)) begin
+        if (!m_first && stamp == mod3564(m_last + 1)) begin
+            m_c = m_c + 1;
+            table_entry(m_c, 0, m_acc, stamp);
+        end else if (!m_first && stamp == mod3564(m_last + 2)) begin
+            m_c = m_c + 2;
+            table_entry(m_c - 1, 0, m_acc, mod3564(m_last + 1));
+            table_entry(m_c, 0, 0, stamp);
+        end else begin
+            m_c = m_c + 1;
+            table_entry(m_c, 1, m_acc, stamp);
+        end
+        m_first = 0;
+        m_acc = !synced;
+        m_last = stamp;
+    end else
+        m_acc = m_acc | !synced;
+end
+
 // ---------------------------------------------------------------------------
 // regions
 localparam MAXR = 2000;
@@ -246,6 +334,9 @@ integer     rg_cross [0:MAXR-1];   // absolute crossing of N + P
 integer     rg_open  [0:MAXR-1];   // absolute crossing when opened
 integer     rg_state [0:MAXR-1];   // 0 open, 1 done, 2 final, 3 dropped, 4 cut by a reopen
 integer     rg_nh    [0:MAXR-1];
+integer     rg_ct    [0:MAXR-1];   // C_T, C of the latest entry and of the last break at open
+integer     rg_live  [0:MAXR-1];
+integer     rg_brk   [0:MAXR-1];
 reg [25:0]  rg_hit   [0:MAXR*MAXH-1];
 real        rg_htime [0:MAXR*MAXH-1];
 real        rg_otime [0:MAXR-1];
@@ -262,6 +353,17 @@ integer     late_seen = 0;
 integer     err_seen = 0;
 integer     max_hits = 0;
 
+function integer qsigned;
+    input integer s_word, n, p;
+    integer q;
+    begin
+        q = (s_word - n - p) % 3564;
+        if (q < 0) q = q + 3564;
+        if (q > 1781) q = q - 3564;
+        qsigned = q;
+    end
+endfunction
+
 task open_region(input integer slot, input integer n_abs_cross, input integer lo, input integer hi);
     integer id;
     begin
@@ -276,6 +378,9 @@ task open_region(input integer slot, input integer n_abs_cross, input integer lo
         rg_state[id] = 0;
         rg_nh[id]    = 0;
         rg_otime[id] = $realtime;
+        rg_live[id]  = m_c;
+        rg_brk[id]   = m_brk_c;
+        rg_ct[id]    = m_c - qsigned(m_stamp[m_c % MAXC], rg_n[id], cfg_p);
         slot_next[slot] = id;
         @(posedge clk_proc);
         rgn_open    <= 1'b1;
@@ -289,19 +394,9 @@ task open_region(input integer slot, input integer n_abs_cross, input integer lo
 endtask
 
 // Note: the stamp of absolute crossing X is taken from the current stamp, which
-// holds as long as no orbit wrap lies between X and now. Scenarios keep it so
-// by opening within 100 crossings and the wrap check below.
-
-function integer qsigned;
-    input integer s_word, n, p;
-    integer q;
-    begin
-        q = (s_word - n - p) % 3564;
-        if (q < 0) q = q + 3564;
-        if (q > 1781) q = q - 3564;
-        qsigned = q;
-    end
-endfunction
+// holds as long as no orbit wrap that skips stamp 3563 lies between X and
+// now. Scenarios keep it so by opening within 100 crossings, and scenario 8
+// checks the orbits of its markers.
 
 // expected hits and flags of one region
 reg [25:0]  exp_hit [0:MAXH*4-1];
@@ -351,19 +446,88 @@ task expect_region(input integer id, input integer from_cross);
     end
 endtask
 
+// Expected rgn_unsync of a region, from the table entries and the sync
+// losses, in C: no sync at open or a loss while open, an unsync or break
+// entry at open or in (C_s, C_T + D], or C_s before the last break entry
+// within 100 entries. A region whose window offset lies beyond 400 crossings
+// is closed without flags. Where a loss begins within 80 ns before
+// rgn_final, or the chamber joins or an entry after a break is written
+// within 50 ns of the open, the outcome depends on the cycle and the region
+// is not judged.
+integer exp_uns, uns_unsure;
+integer unsure_seen = 0, sync_flagged = 0, sync_clear = 0;
+task expect_unsync(input integer id);
+    integer x, cs, ce, n;
+    real    t_open, t_final, t_end;
+    begin
+        cs = rg_ct[id] - cfg_l;
+        ce = rg_ct[id] + cfg_d;
+        t_open = rg_otime[id];
+        t_final = $realtime;
+        exp_uns = 0;
+        uns_unsure = 0;
+        if (m_brk[rg_live[id] % MAXC] || m_uns[rg_live[id] % MAXC])
+            exp_uns = 1;
+        for (x = cs + 1; x <= ce && x <= m_c; x = x + 1)
+            if (m_brk[x % MAXC] || m_uns[x % MAXC])
+                exp_uns = 1;
+        if (cs < rg_brk[id] && rg_live[id] - rg_brk[id] < 100)
+            exp_uns = 1;
+        for (n = 0; n < sl_next + gap_on; n = n + 1) begin
+            t_end = (n == sl_next) ? 1.0e18 : gp_end[n];
+            if (gp_start[n] < t_final && t_end > t_open)
+                exp_uns = 1;
+            if (gp_start[n] > t_final - 80000.0 && gp_start[n] <= t_final)
+                uns_unsure = 1;
+            if (t_end > t_open - 50000.0 && t_end < t_open + 50000.0)
+                uns_unsure = 1;
+        end
+        for (x = rg_live[id] - 3; x <= rg_live[id] + 3 && x <= m_c; x = x + 1)
+            if ((m_brk[x % MAXC] || m_uns[x % MAXC] || m_brk[(x - 1) % MAXC] || m_uns[(x - 1) % MAXC]) &&
+                m_time[x % MAXC] > t_open - 50000.0 && m_time[x % MAXC] < t_open + 50000.0)
+                uns_unsure = 1;
+        if (rg_live[id] - rg_ct[id] > 400 || rg_ct[id] - rg_live[id] > 400)
+            exp_uns = 0;
+    end
+endtask
+
 task check_region(input integer id, input integer late, input integer lerr, input integer uns, input integer cut);
-    integer h, x, found, exact;
+    integer h, x, found, exact, judge;
     begin
         il = cfg_l;
-        exact = !reset_active && (last_reset_cross < rg_cross[id] - il - 2) && !uns && !cut;
+        judge = 1;
+        if (scenario == 8 && !cut) begin
+            expect_unsync(id);
+            if (uns_unsure) begin
+                unsure_seen = unsure_seen + 1;
+                judge = 0;
+            end else if (uns != exp_uns) begin
+                $display("region %0d slot %0d N %0d: unsync %0d expected %0d (C_s %0d, C_T + D %0d, break %0d, latest entry %0d at open)",
+                         id, rg_slot[id], rg_n[id], uns, exp_uns, rg_ct[id] - cfg_l, rg_ct[id] + cfg_d,
+                         rg_brk[id], rg_live[id]);
+                fail("unsync flag");
+            end
+            if (exp_uns) begin
+                judge = 0;
+                sync_flagged = sync_flagged + 1;
+            end else if (judge)
+                sync_clear = sync_clear + 1;
+            if (rg_ct[id] + cfg_d + 40 > rg_brk[id] && rg_ct[id] - cfg_l < rg_brk[id] + 40)
+                $display("region %0d N %0d: C_s %0d, C_T + D %0d, open at C %0d, break at C %0d, unsync %0d%0s",
+                         id, rg_n[id], rg_ct[id] - cfg_l, rg_ct[id] + cfg_d, rg_live[id], rg_brk[id], uns,
+                         uns_unsure ? " (not judged)" : "");
+        end
+        exact = !reset_active && (last_reset_cross < rg_cross[id] - il - 2) && !uns && !cut && judge;
         expect_region(id, exact ? -1000000 : last_reset_cross);
         if (uns) unsync_seen = unsync_seen + 1;
-        if (!reset_active && rg_cross[id] - il - 2 > last_reset_cross + 2 && rg_open[id] > last_reset_cross + 4 && uns && !cut) begin
+        if (scenario != 8 && !reset_active && rg_cross[id] - il - 2 > last_reset_cross + 2 && rg_open[id] > last_reset_cross + 4 && uns && !cut) begin
             $display("region %0d slot %0d: unexpected unsync (reset at %0d, window from %0d)", id, rg_slot[id], last_reset_cross, rg_cross[id] - cfg_l);
             fail("unsync flag without reset");
         end
-        // every received hit must be an expected one, once
-        for (h = 0; h < rg_nh[id]; h = h + 1) begin
+        // every received hit must be an expected one, once, except in a
+        // region that has lost sync, whose window in C no longer follows
+        // the stamps
+        for (h = 0; h < rg_nh[id] && judge; h = h + 1) begin
             found = 0;
             for (x = 0; x < exp_n && !found; x = x + 1)
                 if (!exp_used[x] && exp_hit[x] == rg_hit[id*MAXH + h]) begin
@@ -467,6 +631,7 @@ integer done_n = 0, ds;
 always @(posedge clk_proc)
     for (ds = 0; ds < 4; ds = ds + 1)
         if (hit_done[ds] && slot_rg[ds] >= 0 && rg_cross[slot_rg[ds]] + cfg_d < 8192 &&
+            cross_time[rg_cross[slot_rg[ds]] + cfg_d] != 0.0 &&
             !rgn_unsync[ds] && rg_open[slot_rg[ds]] < rg_cross[slot_rg[ds]] + cfg_d) begin
             done_delay = ($realtime - cross_time[rg_cross[slot_rg[ds]] + cfg_d]) / 25000.0;
             done_sum = done_sum + done_delay;
@@ -477,12 +642,55 @@ always @(posedge clk_proc)
 // ---------------------------------------------------------------------------
 // scenario driver
 integer n_next, slot_free, k, busy_slots, t0, rs, sd, pi;
+integer mk_g, mk_cross, sync_join, sync_loss, loss1, join1, loss_rand, c2, t_open, d_next, l_next;
 integer slot_frame [0:3];
 integer c, lo, hi;
 
 task wait_cross(input integer x);
     begin
         while (cross_abs < x) @(posedge clk_proc);
+    end
+endtask
+
+// Character and crossing of the next orbit marker
+task find_marker;
+    integer gg, s0, s1;
+    begin
+        gg = g_abs + 1;
+        mk_cross = cross_abs;
+        s0 = stamp_of(g_abs);
+        s1 = stamp_of(gg);
+        while (marker_of(gg) != gg) begin
+            if (s1 != s0) mk_cross = mk_cross + 1;
+            s0 = s1;
+            gg = gg + 1;
+            s1 = stamp_of(gg);
+        end
+        mk_cross = mk_cross + 1;
+        mk_g = gg;
+        if (stamp_of(mk_g - 1) != 3563)
+            fail("orbit before the marker skips stamp 3563");
+    end
+endtask
+
+// open time in tenths of a crossing
+task wait_tenths(input integer t);
+    begin
+        wait_cross(t / 10);
+        #((t % 10) * 2500);
+    end
+endtask
+
+task plan_frame(input integer frame, input integer first_lane);
+    integer j;
+    begin
+        for (j = 0; j < 12; j = j + 1) begin
+            plan_lane[plan_n]  = (first_lane + j) % 8;
+            plan_cross[plan_n] = (j < 4) ? frame - cfg_l : (j < 8) ? frame - 1 : frame + cfg_d - 1;
+            plan_word[plan_n]  = {9'd100 + j[8:0] * 9'd5, 6'd0,
+                                  mod3564(stamp_of(g_abs) + (frame - cross_abs) - cfg_p + 1), 5'd0 + j[4:0]};
+            plan_n = plan_n + 1;
+        end
     end
 endtask
 
@@ -683,6 +891,89 @@ initial begin
                 open_region(slot_free, c, lo, hi);
             end
         end
+    end else if (scenario == 8) begin
+        // Chamber sync losses. A loss ends at the next orbit marker, join
+        // crossings after N + P of the frame under test, and the frame's
+        // regions open 14.8, 16.5 and 18.3 crossings after N + P, with a
+        // frame 50 crossings later as a control. An earlier loss (loss1 to
+        // join1) ends at a marker off the orbit. With lossrand set, every
+        // orbit has a loss of 1 to 60 crossings before its marker, and
+        // frames come every 4 to 6 crossings around it and every 30 to 49
+        // elsewhere, each opened 14.8 to 18.3 crossings after N + P. D2 and
+        // L2 take over after the first marker, once every slot is free.
+        if (!$value$plusargs("join=%d", sync_join)) sync_join = 7;
+        if (!$value$plusargs("loss=%d", sync_loss)) sync_loss = -7;
+        if (!$value$plusargs("loss1=%d", loss1)) loss1 = 1000;
+        if (!$value$plusargs("join1=%d", join1)) join1 = 1000;
+        if (!$value$plusargs("lossrand=%d", loss_rand)) loss_rand = 0;
+        if (!$value$plusargs("D2=%d", d_next)) d_next = 0;
+        if (!$value$plusargs("L2=%d", l_next)) l_next = cfg_l;
+        find_marker;
+        if (!loss_rand) begin
+            c = mk_cross - sync_join;
+            c2 = c + 50;
+            if (c - cfg_l - 2 < cross_abs || c + sync_loss < cross_abs || (loss1 != 1000 && c + loss1 < cross_abs))
+                fail("orbit marker too early, raise g0");
+            plan_n = 0;
+            plan_frame(c, 0);
+            plan_frame(c2, 4);
+            if (loss1 != 1000) begin
+                sl_from[sl_n] = c + loss1;
+                sl_restart[sl_n] = c + join1;
+                sl_n = sl_n + 1;
+            end
+            sl_from[sl_n] = c + sync_loss;
+            sl_restart[sl_n] = -1;
+            sl_n = sl_n + 1;
+            wait_tenths(10 * c + 148);
+            open_region(0, c, 90, 200);
+            wait_tenths(10 * c + 165);
+            open_region(1, c, 90, 200);
+            wait_tenths(10 * c + 183);
+            open_region(2, c, 90, 200);
+            wait_tenths(10 * c2 + 160);
+            open_region(3, c2, 90, 200);
+        end else begin
+            rs = $random(seed) % 60; if (rs < 0) rs = -rs;
+            sl_from[sl_n] = mk_cross - 1 - rs;
+            sl_restart[sl_n] = -1;
+            sl_n = sl_n + 1;
+            c = cross_abs + 5;
+            while (c < run_cross - 100) begin
+                if (c > mk_cross + 30) begin
+                    if (d_next > 0) begin
+                        for (sd = 0; sd < 4; sd = sd + 1) wait_slot_free(sd);
+                        cfg_d = d_next;
+                        dut_d = d_next;
+                        cfg_l = l_next;
+                        d_next = 0;
+                        if (c < cross_abs + 5) c = cross_abs + 5;
+                    end
+                    find_marker;
+                    rs = $random(seed) % 60; if (rs < 0) rs = -rs;
+                    sl_from[sl_n] = mk_cross - 1 - rs;
+                    sl_restart[sl_n] = -1;
+                    sl_n = sl_n + 1;
+                end
+                rs = $random(seed) % 36; if (rs < 0) rs = -rs;
+                t_open = 10 * c + 148 + rs;
+                // no open within two crossings of a rejoin
+                if (t_open < 10 * mk_cross - 20 || t_open > 10 * mk_cross + 20) begin
+                    wait_tenths(t_open);
+                    slot_free = -1;
+                    for (sd = 3; sd >= 0; sd = sd - 1)
+                        if (slot_rg[sd] < 0) slot_free = sd;
+                    if (slot_free >= 0) begin
+                        rs = $random(seed) % 432; if (rs < 0) rs = -rs;
+                        lo = rs;
+                        rs = $random(seed) % 200; if (rs < 0) rs = -rs;
+                        open_region(slot_free, c, lo, lo + rs > 431 ? 431 : lo + rs);
+                    end
+                end
+                rs = $random(seed) % (c >= mk_cross - 70 && c < mk_cross + 30 ? 3 : 20); if (rs < 0) rs = -rs;
+                c = c + ((c >= mk_cross - 70 && c < mk_cross + 30) ? 4 : 30) + rs;
+            end
+        end
     end else if (scenario == 4) begin
         // deadline edge: sparse traffic, words in the window, in the last used
         // crossing q = D - 1 and in the late band q = D and D + 1
@@ -713,6 +1004,9 @@ initial begin
         end
     $display("words %0d, regions %0d, finals %0d, exact %0d, unsync %0d, hits %0d (max %0d in one region), late %0d, lane_err %0d, cut %0d",
              w_count, rg_count, finals, exact_checked, unsync_seen, total_hits, max_hits, late_seen, err_seen, cuts);
+    if (scenario == 8)
+        $display("sync losses %0d, regions flagged %0d, clear and checked %0d, not judged %0d",
+                 sl_next, sync_flagged, sync_clear, unsure_seen);
     $display("hits from the first three crossings of a window: %0d", early_hits);
     $display("live word to hit: min %0.1f ns, max %0.1f ns", lat_min / 1000.0, lat_max / 1000.0);
     $display("hit_done after the deadline crossing began: mean %0.2f, max %0.2f crossings (%0d regions)",
