@@ -199,8 +199,8 @@ matcher testbenches, which have run but are not yet committed.
    * - R-20
      - serious
      - A region opening after C\ :sub:`T` + D, while errors went on past its window end (a dead lane), lost quality 2, because the loader kept only the age of the latest err entry.
-     - Table entries carry the ages of the latest err and unsync entries, and such a region reads its window end entry again. The window end entry is not read again across a break entry, so a sync loss that begins inside the window of a late-opening region and ends with a resync after the window end is still not flagged as unsync.
-     - Matcher testbench runs dead_d8, err_run_d8
+     - Table entries carry the ages of the latest err and unsync entries, and such a region reads its window end entry again. A window that starts before the last break entry carries the unsync flag, so a sync loss that begins inside the window and ends with a rejoin after the window end gives quality 7.
+     - Matcher testbench runs dead_d8, err_run_d8 and sync_after_end to sync_rand, top-level test rejoin_after_window
      - closed
    * - R-21
      - moderate

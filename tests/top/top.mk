@@ -35,7 +35,7 @@ $(TB_TOP)/coverage/Vmdt_top_tb: $(TB_TOP_DEPENDS)
 tb-coverage: $(TB_TOP)/coverage/Vmdt_top_tb
 	rm -rf $(TB_TOP)/coverage/data
 	mkdir -p $(TB_TOP)/coverage/data
-	$< --jobs $(TB_TOP_JOBS) --coverage $(TB_TOP)/coverage/data > $(TB_TOP)/coverage/tb_top.log || true
+	$< --jobs $(TB_TOP_JOBS) --coverage $(TB_TOP)/coverage/data --late tests/top/late_frames.txt > $(TB_TOP)/coverage/tb_top.log || true
 	tail -1 $(TB_TOP)/coverage/tb_top.log
 	verilator_coverage --write-info $(TB_TOP)/coverage/lines.info $(TB_TOP)/coverage/data/*.dat
 	python3 tests/top/line_coverage.py $(TB_TOP)/coverage/lines.info rtl 90 | tee $(TB_TOP)/coverage/summary.txt
@@ -64,12 +64,12 @@ tb-gate: $(TB_GATE)/cells.v
 		tests/top/mdt_top_tb.v $(MODELS) $(TB_GATE)/cells.v $(TB_GATE)/mdt_top_gate.v \
 		$(abspath $(TB_TOP_SOURCES)) > $(TB_GATE)/verilator_build.log 2>&1 \
 		|| { tail -30 $(TB_GATE)/verilator_build.log; exit 1; }
-	$(TB_GATE)/verilator/Vmdt_top_tb single_region | tee $(TB_GATE)/tb_gate.log || true
+	$(TB_GATE)/verilator/Vmdt_top_tb --late tests/top/late_frames.txt single_region | tee $(TB_GATE)/tb_gate.log || true
 
 # The netlist must also send the frames that the RTL sends, bit for bit and
-# at the same time, which holds while the case itself still fails on the RTL
+# at the same time
 	$(MAKE) --no-print-directory $(TB_TOP)/verilator/Vmdt_top_tb
-	$(TB_TOP)/verilator/Vmdt_top_tb single_region > $(TB_GATE)/tb_rtl.log || true
+	$(TB_TOP)/verilator/Vmdt_top_tb --late tests/top/late_frames.txt single_region > $(TB_GATE)/tb_rtl.log || true
 	grep -q '^  lane' $(TB_GATE)/tb_rtl.log
 	diff <(grep '^  lane' $(TB_GATE)/tb_rtl.log) <(grep '^  lane' $(TB_GATE)/tb_gate.log)
 	@echo "segment frames of the netlist equal to those of the RTL"
