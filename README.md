@@ -57,7 +57,7 @@ Outside CI:
 |---|---|
 | `make -C model study-full` | Physics study at 2,000,000 tracks (about 6 minutes) |
 | `make release` | Every full-size run below, with place and route on seeds 1 to 4 |
-| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement pictures (2 to 3 hours at 93% of the device) |
+| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement pictures (2 to 4 hours at 93% of the device) |
 | `make bit SEED=n` | Bitstream |
 | `make tb-coverage` | Line coverage of the RTL under the top-level testbench |
 | `make tb-gate` | Smoke test of the synthesized netlist |
@@ -65,66 +65,65 @@ Outside CI:
 ## Status
 
 Figures below come from the run records and checks named with them, at the
-commits they name. On a clean clone of commit e8ba69f, with an empty HOME,
-`.ci/run` ended with 19 passed and 0 failed after 25 minutes on a machine
-shared with place-and-route runs. The top-level cases pass with 83 frames
-listed late and the planted-fault run with fault M010 listed as not caught
-(tests/known_misses.txt). Later commits change only documents and run
-records.
+commits they name. On a clean clone of commit d21d621, with an empty HOME,
+`.ci/run` ended with 19 passed and 0 failed after 22 minutes on a machine
+shared with place-and-route runs. The top-level cases pass with 83 of 138
+frames listed late and the planted-fault run with fault M010 listed as not
+caught (tests/known_misses.txt). Later commits change no RTL or CI check;
+they change documents, run records and the gate-level and coverage targets.
 
 The design is complete at full width: every unit of the statement of work is
 built and simulates under the top-level testbench, and the twelve engines
-and every other unit fit the device together (78,222 of 83,640 logic cells,
-93.5%, at commit 85c6b07).
+and every other unit fit the device together (78,249 of 83,640 logic cells,
+93.6%, at commit 220a487).
 
-The place and route of commit 85c6b07 at the board's clock (bunch clock
-40.079 MHz, clk_proc 80.158 MHz), with the pins of the committed LPF,
-routed seed 4 with every clock met and hold passing (runs/pnr-85c6b07), and
-its bitstream packed. clk_proc reaches 82.27 MHz (2.6% margin) and
-clk_lane_left 124.53 MHz against 120.237 (3.6%). Seed 2 routed with
-clk_lane_left at 102.55 and clk_proc at 78.58 MHz, seed 3 with
-clk_lane_left at 112.32 MHz and every other clock met, and seed 1 was still
-routing when this was written.
+Timing closure is open. The place and route of commit 220a487 at the
+board's clock (bunch clock 40.079 MHz, clk_proc 80.158 MHz), with the pins
+of the committed LPF, routed the committed seed 1 with every clock but
+clk_proc met (76.85 MHz, 4.1% short) and hold passing (runs/pnr-220a487).
+Seeds 2 to 4 were still routing when this was written. The previous RTL,
+commit 85c6b07, met every clock on seed 4 alone (runs/pnr-85c6b07).
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
 | Same hits as the double-precision fit on tracks of six or more hits, intercept within 30 µm, at 200 kHz per tube | 99.07% (target 98%) | runs/2026-12-20-physics-study-full.md |
-| Every clock met with the real I/O at the board's clock, hold met | seed 4 of commit 85c6b07: clk_proc 82.27 MHz (target 80.158), clk_lane_left 124.53, clk_lane_right 140.59 (120.237), clk_sys 124.29 (100), clk_tx 188.93, eth_rxc 151.01 (125); worst hold slack 0.291 ns | `make pnr SEED=4`, runs/pnr-85c6b07 |
 | RTL's fitted values bit-exact with the model | every engine region of the unit testbench, 5,101 regions | `make tb-engine` |
 | Segment exit time 768 UI after the pretrigger frame at the pins | −0.14 to +0.50 UI in every top-level case | `make tb-top`, doc/spec/trigger.rst |
-| The design fits the device | 78,222 of 83,640 logic cells (93.5%), 192 of 208 DP16KD, 121 of 156 MULT18X18D at commit 85c6b07 | `make pack`, runs/2026-12-21-pin-defects.md |
+| The design fits the device | 78,249 of 83,640 logic cells (93.6%), 192 of 208 DP16KD, 121 of 156 MULT18X18D at commit 220a487 | `make pack`, runs/pnr-220a487 |
 | Every port with its pin and I/O standard | 96 ports on 129 pins | `make pincheck` |
 | No unknown on a control output after reset | four-state run clean | `make tb-fourstate` |
 | Ethernet stays up without the bunch clock, relock restores the configuration without register writes | clock and reset testbench | `make tb-clocks` |
-| Line coverage of the RTL under the top-level testbench at least 90% | 96.6% of the lines at commit 85c6b07 (target 90%), the flash 40% | `make tb-coverage`, runs/coverage-85c6b07 |
-| Netlist smoke test | the synthesized netlist of commit 309922e (carry map, fourth engine architecture) sends the same frames as the RTL in single_region, a case that misses on the RTL too (item 2) | `make tb-gate` |
+| Line coverage of the RTL under the top-level testbench at least 90% | 96.6% of the lines at commit ce01e3e (target 90%), the flash 40% | `make tb-coverage`, runs/coverage-ce01e3e |
+| Netlist smoke test | the synthesized netlist of the RTL of commit ce01e3e sends the same frames as the RTL in single_region and passes it, with the listed late frame of lane 2 | `make tb-gate`, doc/spec/testbench.rst |
 
 ### Known issues
 
 These are open, each with its cause. The failures they cause in CI are
 listed by item in tests/known_misses.txt.
 
-1. Timing closure holds on one seed of four, with thin margins. Seed 4 of
-   commit 85c6b07 meets every clock (clk_proc by 2.6%, clk_lane_left by
-   3.6%). Seed 2 misses clk_lane_left (102.55 MHz, a lane's decode block
-   RAM placed far from its lane) and clk_proc (78.58 MHz, an engine spread
-   over the die). Seed 3 misses clk_lane_left (112.32 MHz): the matcher's
-   new unsync age register, reset on a break entry, takes the stamp
-   compare into its input, and that path is critical on seeds 3 and 4.
-   Seed 1 had not finished routing after nearly 4 hours
-   (runs/pnr-85c6b07), so the release's four seeds do not pass. On seed 4
-   the critical clk_proc path is ``rgn_open`` crossing the die from the
-   trigger unit to an engine (10.1 of its 12.2 ns are routing). Routing
-   takes 2 h 8 min to 4 h per seed at 93.5% of the logic cells. Taking
-   the break of an entry one cycle earlier for the age, and keeping each
-   engine and each lane's decode table together, are the next steps.
-2. Latency. 52 of the 135 frames of the top-level cases carry the model's
-   fit and 83 leave on time with quality 6 (not finished) where the model
-   has a fit (`make tb-top` on commit 85c6b07, the same frames as before
-   this round's mends). Those 83 are listed in tests/top/late_frames.txt,
-   and the sixteen tests pass with exactly those late. The engine in rtl/
+1. Timing closure. The release asks for every clock met on the committed
+   seed (seed 1) and on one of three others. On commit 220a487 seed 1
+   misses clk_proc by 4.1% (76.85 MHz against 80.158) and meets every
+   other clock, clk_lane_left by 2.1% (122.79 MHz), with hold passing;
+   seeds 2 to 4 were still routing after 4 hours (runs/pnr-220a487). On
+   commit 85c6b07 seed 4 met every clock, seed 2 missed clk_lane_left by
+   14.7% and clk_proc by 2.0%, seed 3 missed clk_lane_left by 6.6%, and
+   seed 1 did not finish (runs/pnr-85c6b07). The clk_proc path of seed 1 is
+   ``rgn_open`` from the trigger through the slot decode that synthesis
+   shares between the engines of one slot, crossing the die to an engine
+   spread over 66 columns (11.4 of its 13.0 ns are routing). The
+   clk_lane_left path runs from a chamber receiver's stamp through the
+   matcher's stamp-follow compare into the clock enable of the table entry
+   registers (R-26). Routing takes 2 to 4 hours per seed at 93.6% of the
+   logic cells. A register copy of the slot decode per engine, keeping each
+   engine together, and a stamp-step flag from the chamber receiver are
+   the next steps.
+2. Latency. 55 of the 138 frames of the top-level cases carry the model's
+   bytes and 83 leave on time with quality 6 (not finished) where the model
+   has a fit (`make tb-top` on commit d21d621, the same 83 as on 85c6b07). Those 83 are listed in tests/top/late_frames.txt,
+   and the seventeen tests pass with exactly those late. The engine in rtl/
    is the fourth architecture, taken for its area: 51 / 61 cycles from the last hit to the result with no open
    sign (6 / 16 kept hits), 71 / 82 with one open sign and up to 209 with
    six, where a result must leave about 50 to 54 cycles after the last hit.
@@ -160,9 +159,7 @@ listed by item in tests/known_misses.txt.
 7. Weaknesses found while mending the pin-level faults (runs/2026-12-21-pin-defects.md):
    with L = 63 at the full lane rate the history passes fall so far behind
    that most regions of the matcher testbench's random runs are ended by
-   the next open of their slot (part of R-11). The unsync flag misses a
-   sync loss that begins inside the window of a late-opening region and
-   ends with a resync after the window end (R-20). A late fit that reaches
+   the next open of their slot (part of R-11). A late fit that reaches
    the spy within 16 cycles of its slot's next open can be dropped, and its
    record stays incomplete (6 of 24 records complete in the spy
    testbench's run of late fits). The SDRAM model checks bus contention
