@@ -57,7 +57,7 @@ Outside CI:
 |---|---|
 | `make -C model study-full` | Physics study at 2,000,000 tracks (about 6 minutes) |
 | `make release` | Every full-size run below, with place and route on seeds 1 to 4 |
-| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement pictures (2 to 4 hours at 93% of the device) |
+| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement pictures (4 to 4.5 hours at 93.6% of the device) |
 | `make bit SEED=n` | Bitstream |
 | `make tb-coverage` | Line coverage of the RTL under the top-level testbench |
 | `make tb-gate` | Smoke test of the synthesized netlist |
@@ -81,8 +81,9 @@ Timing closure is open. The place and route of commit 220a487 at the
 board's clock (bunch clock 40.079 MHz, clk_proc 80.158 MHz), with the pins
 of the committed LPF, routed the committed seed 1 with every clock but
 clk_proc met (76.85 MHz, 4.1% short) and hold passing (runs/pnr-220a487).
-Seeds 2 to 4 were still routing when this was written. The previous RTL,
-commit 85c6b07, met every clock on seed 4 alone (runs/pnr-85c6b07).
+Seed 2 met every clock with hold passing, by 0.9% on clk_proc and 1.1% on
+clk_lane_left, seed 4 missed clk_proc by 5.7%, and seed 3 was still routing
+when this was written.
 
 ### Met
 
@@ -104,22 +105,23 @@ These are open, each with its cause. The failures they cause in CI are
 listed by item in tests/known_misses.txt.
 
 1. Timing closure. The release asks for every clock met on the committed
-   seed (seed 1) and on one of three others. On commit 220a487 seed 1
-   misses clk_proc by 4.1% (76.85 MHz against 80.158) and meets every
-   other clock, clk_lane_left by 2.1% (122.79 MHz), with hold passing;
-   seeds 2 to 4 were still routing after 4 hours (runs/pnr-220a487). On
-   commit 85c6b07 seed 4 met every clock, seed 2 missed clk_lane_left by
-   14.7% and clk_proc by 2.0%, seed 3 missed clk_lane_left by 6.6%, and
-   seed 1 did not finish (runs/pnr-85c6b07). The clk_proc path of seed 1 is
-   ``rgn_open`` from the trigger through the slot decode that synthesis
-   shares between the engines of one slot, crossing the die to an engine
-   spread over 66 columns (11.4 of its 13.0 ns are routing). The
-   clk_lane_left path runs from a chamber receiver's stamp through the
-   matcher's stamp-follow compare into the clock enable of the table entry
-   registers (R-26). Routing takes 2 to 4 hours per seed at 93.6% of the
-   logic cells. A register copy of the slot decode per engine, keeping each
-   engine together, and a stamp-step flag from the chamber receiver are
-   the next steps.
+   seed (seed 1) and on one of three others. On commit 220a487
+   (runs/pnr-220a487) seed 1 misses clk_proc by 4.1% (76.85 MHz against
+   80.158), seed 2 meets every clock (clk_proc 80.90, clk_lane_left
+   121.58 MHz), seed 4 misses clk_proc by 5.7% (75.60 MHz), and seed 3 had
+   not finished routing after 4 h 35 min. Hold passes on every routed
+   seed. On commit 85c6b07 seed 4 met every clock, seed 2 missed
+   clk_lane_left by 14.7% and clk_proc by 2.0%, seed 3 missed clk_lane_left
+   by 6.6%, and seed 1 did not finish (runs/pnr-85c6b07). Two clk_proc
+   paths cross the die: ``rgn_open`` through the slot decode that
+   synthesis shares between the engines of one slot (seed 1, 11.4 of 13.0
+   ns routing), and ``rgn_slot`` into the write address of the spy's
+   record FIFO (seeds 2 and 4). clk_lane_left meets on every routed seed,
+   by 1.1 to 6.7%, on the matcher's stamp-follow compare into the table
+   write and the tick enable (R-26). Routing takes 4 to 4.5 hours per seed
+   at 93.6% of the logic cells. A register copy of the slot decode per
+   engine, a registered slot for the spy, and a stamp-step flag from the
+   chamber receiver are the next steps.
 2. Latency. 55 of the 138 frames of the top-level cases carry the model's
    bytes and 83 leave on time with quality 6 (not finished) where the model
    has a fit (`make tb-top` on commit d21d621, the same 83 as on 85c6b07). Those 83 are listed in tests/top/late_frames.txt,
