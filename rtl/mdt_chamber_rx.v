@@ -22,6 +22,7 @@ module mdt_chamber_rx #(
     output reg  [7:0]   word_valid,     // lane l completed a hit word at this tick
     output reg  [255:0] word_data,      // lane l word in [32*l +: 32]
     output reg  [11:0]  stamp,          // arrival stamp of words completed at this tick
+    output reg  [1:0]   stamp_step,     // step of stamp from the previous tick, see STEP_*
     output reg          synced,         // orbit marker seen, stamps valid
     output wire [7:0]   lane_dead,      // lane excluded (no marker, lost alignment)
 
@@ -40,6 +41,12 @@ module mdt_chamber_rx #(
 
 localparam integer HOLD_CYCLES = 20;    // longest wait of the live set for a joining lane
 localparam [11:0] ORBIT       = 12'd3564;
+
+// Steps of the stamp from one tick to the next
+localparam [1:0] STEP_SAME  = 2'd0;     // same stamp, same crossing
+localparam [1:0] STEP_NEXT  = 2'd1;     // one on, modulo 3564
+localparam [1:0] STEP_SKIP  = 2'd2;     // two on: the orbit wrap that skips 3563
+localparam [1:0] STEP_BREAK = 2'd3;     // any other step
 
 // Lane receivers and buffers
 wire [7:0] chr_aligned;
@@ -494,6 +501,10 @@ reg  [7:0] word_pop;
 reg  [79:0] word_char;
 reg  [2:0] grid_phase;      // character index mod 6
 reg  [11:0] grid_stamp;
+reg  [1:0] grid_step;       // step of grid_stamp at its last tick
+reg        grid_at_zero;    // grid_stamp is 0, one cycle late
+reg        grid_at_last;    // grid_stamp is 3563, one cycle late
+reg        grid_at_skip;    // grid_stamp is 3562, one cycle late
 
 // Live set. A live lane leaves it after missing two marker ticks in a row,
 // and the whole set when no marker tick comes for DEAD_CYCLES.
@@ -555,6 +566,21 @@ always @(posedge clk_lane) begin
         if (grid_phase != 3'd0)
             grid_stamp <= (grid_stamp == ORBIT - 12'd1) ? 12'd0 : grid_stamp + 12'd1;
     end
+
+    // The step of the stamp is known here, a cycle before the stamp leaves
+    // with chr_tick, so the matcher needs no stamp compare of its own. The
+    // compares for a marker tick lag grid_stamp by one cycle and have settled
+    // by the next tick, since ticks are at least two cycles apart. The
+    // matcher checks the step against the stamps in simulation.
+    grid_at_zero <= grid_stamp == 12'd0;
+    grid_at_last <= grid_stamp == ORBIT - 12'd1;
+    grid_at_skip <= grid_stamp == ORBIT - 12'd2;
+    if (tick && group_marker)
+        grid_step <= grid_at_zero ? STEP_SAME :
+                     grid_at_last ? STEP_NEXT :
+                     grid_at_skip ? STEP_SKIP : STEP_BREAK;
+    else if (tick)
+        grid_step <= (grid_phase != 3'd0) ? STEP_NEXT : STEP_SAME;
 end
 
 // Word assembly. The bytes of a word are shifted straight into word_data,
@@ -576,6 +602,7 @@ always @(posedge clk_lane) begin
     chr_tick <= word_tick;
     ev_orbit <= word_orbit;
     stamp    <= grid_stamp;
+    stamp_step <= grid_step;
     synced   <= live != 8'd0;
 
     // While a lane hunts for an idle its byte count is not used, and the

@@ -446,7 +446,23 @@ module mdt_engine (
 
     // sum_left holds the kept hits until the sum pass starts
     wire [4:0] kept_count = popcount16(sum_left);
-    wire sum_end = state == SUM && sum_left == 16'd0 && !r1_live && !r2_live && !r3_live;
+
+    // The pass ends in the cycle after its last hit left the third stage.
+    // The end is registered from the cycle before, with no hit left and only
+    // the third stage live, to keep the end test off the program start. The
+    // pass never starts empty, because fewer than three kept hits end the
+    // region in WIN3.
+    reg  sum_end;
+    always @(posedge clk_proc)
+        sum_end <= !clear && state == SUM && sum_left == 16'd0 && !r1_live && !r2_live && r3_live;
+
+`ifndef SYNTHESIS
+    always @(posedge clk_proc)
+        if (!rst_proc && sum_end !== (state == SUM && sum_left == 16'd0 && !r1_live && !r2_live && !r3_live)) begin
+            $display("ERROR mdt_engine: registered sum pass end differs at %0t", $time);
+            $finish;
+        end
+`endif
 
     // Walk state
     reg        [6:0]  walk_step;

@@ -17,6 +17,7 @@ module mdt_matcher (
     input  wire [255:0] word_data,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [11:0]  stamp,
+    input  wire [1:0]   stamp_step,     // step from the previous tick's stamp: same, next, skip, break
     input  wire         synced,
     input  wire [7:0]   lane_dead,
     input  wire [7:0]   lane_err,       // code or disparity error pulse per lane
@@ -151,7 +152,6 @@ reg  [11:0]  in_stamp;         // stamp of the last tick
 
 reg  [9:0]   wr_c;
 reg  [11:0]  stamp_p1r;
-reg  [11:0]  stamp_p2;
 reg          wr_first;
 reg  [71:0]  wp;
 reg          skip_pend;
@@ -171,13 +171,18 @@ reg  [9:0]   pub_gray;
 // ring inputs. The ring data is taken straight from word_data, which the
 // chamber receiver holds from a tick until the next one (checked below in
 // simulation). The table entry of a new crossing is formed in the tick too.
-// Ticks are at least two lane cycles apart, so in_stamp, stamp_p1r and
-// stamp_p2 (registered for the timing of tick_one and tick_two) and a
-// pending skip entry are always settled by the next tick.
+// Ticks are at least two lane cycles apart, so in_stamp, stamp_p1r and a
+// pending skip entry are always settled by the next tick. The chamber
+// receiver sends the step of the stamp from the previous tick with it, so
+// the stamp itself is only stored here, never compared.
+localparam [1:0] STEP_SAME = 2'd0;
+localparam [1:0] STEP_NEXT = 2'd1;
+localparam [1:0] STEP_SKIP = 2'd2;
+
 wire [11:0] stamp_p1  = (in_stamp == ORBIT - 12'd1) ? 12'd0 : in_stamp + 12'd1;
-wire        tick_new  = chr_tick & (wr_first | (stamp != in_stamp));
-wire        tick_one  = ~wr_first & (stamp == stamp_p1r);
-wire        tick_two  = ~wr_first & (stamp == stamp_p2);
+wire        tick_new  = chr_tick & (wr_first | (stamp_step != STEP_SAME));
+wire        tick_one  = ~wr_first & (stamp_step == STEP_NEXT);
+wire        tick_two  = ~wr_first & (stamp_step == STEP_SKIP);
 wire        ev_err    = |lane_err | |lane_dead;
 wire        ev_unsync = ~synced;
 
@@ -197,7 +202,6 @@ always @(posedge clk_lane or posedge lrst) begin
         in_stamp   <= 12'd0;
         wr_c       <= 10'd0;
         stamp_p1r  <= 12'd1;
-        stamp_p2   <= 12'd0;
         wr_first   <= 1'b1;
         wp         <= {8{RING_FIRST}};
         skip_pend  <= 1'b0;
@@ -216,7 +220,6 @@ always @(posedge clk_lane or posedge lrst) begin
             in_stamp <= stamp;
 
         stamp_p1r  <= stamp_p1;
-        stamp_p2   <= (stamp_p1 == ORBIT - 12'd1) ? 12'd0 : stamp_p1 + 12'd1;
         tab_we     <= 1'b0;
         acc_err    <= acc_err | ev_err;
         acc_unsync <= acc_unsync | ev_unsync;
@@ -235,8 +238,8 @@ always @(posedge clk_lane or posedge lrst) begin
         // An entry is formed with the stamp that follows the previous one.
         // A break entry takes the new stamp one cycle later and is written
         // then, which keeps the stamp input out of the data path.
-        // The unsync age of a break entry is cleared here too, so the stamp
-        // compare that decides the break stays out of the age register.
+        // The unsync age of a break entry is cleared here too, which keeps
+        // the step input off the age's data input.
         if (brk_pend) begin
             tab_we           <= 1'b1;
             tab_wdata[83:72] <= in_stamp;
@@ -274,6 +277,18 @@ always @(posedge clk_lane or posedge lrst) begin
 end
 
 `ifndef SYNTHESIS
+// The step sent with a tick is the step from the stamp of the previous tick
+wire [11:0] check_p2 = (stamp_p1r == ORBIT - 12'd1) ? 12'd0 : stamp_p1r + 12'd1;
+wire [1:0]  check_step = (stamp == in_stamp)  ? STEP_SAME :
+                         (stamp == stamp_p1r) ? STEP_NEXT :
+                         (stamp == check_p2)  ? STEP_SKIP : 2'd3;
+always @(posedge clk_lane)
+    if (chr_tick && !wr_first && stamp_step !== check_step) begin
+        $display("ERROR mdt_matcher: stamp step %0d from stamp %0d to %0d, expected %0d, at %0t",
+                 stamp_step, in_stamp, stamp, check_step, $time);
+        $finish;
+    end
+
 // The ring write of a word comes one cycle after its tick
 reg [255:0] tick_data;
 integer l2;

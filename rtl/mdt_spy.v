@@ -176,7 +176,7 @@ module mdt_spy (
 
     // Only 128 of the 512 rows are used, so that a flood of matched words stops the
     // capture soon after the SDRAM falls behind
-    mdt_spy_fifo #(.WIDTH(140), .DEPTH_BITS(9)) records_fifo (
+    mdt_spy_fifo #(.WIDTH(140), .DEPTH_BITS(9), .WRITE_STAGE(1)) records_fifo (
         .clk_write  (clk_proc),
         .rst_write  (rst_proc),
         .write      (row_write),

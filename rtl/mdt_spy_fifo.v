@@ -1,7 +1,8 @@
 // Dual-clock FIFO in block RAM, Gray pointers, reset from both sides
 module mdt_spy_fifo #(
     parameter WIDTH = 36,
-    parameter DEPTH_BITS = 9        // 2**DEPTH_BITS entries
+    parameter DEPTH_BITS = 9,       // 2**DEPTH_BITS entries
+    parameter WRITE_STAGE = 0       // 1: the RAM write is registered once more
 ) (
     input  wire              clk_write,
     input  wire              rst_write,
@@ -70,8 +71,37 @@ module mdt_spy_fifo #(
 
     assign full = write_reset || (write_pointer[TOP-1:0] == read_seen[TOP-1:0] && write_pointer[TOP] != read_seen[TOP]);
 
-    always @(posedge clk_write)
-        if (write && !full) entries[write_pointer[TOP-1:0]] <= write_data;
+    // With WRITE_STAGE the address, data and enable of a write reach the RAM
+    // one clk_write cycle after the pointer has stepped. The read side sees
+    // the new pointer only through two synchronizer stages and write_seen,
+    // so it reads the entry no sooner than its fourth clk_read edge after
+    // the step, well after the entry was written at the board's clocks.
+    generate
+        if (WRITE_STAGE) begin : staged
+            reg              stage_write;
+            reg [TOP-1:0]    stage_address;
+            reg [WIDTH-1:0]  stage_data;
+
+            always @(posedge clk_write) begin
+                stage_write <= write && !full;
+                stage_address <= write_pointer[TOP-1:0];
+                stage_data <= write_data;
+                if (stage_write) entries[stage_address] <= stage_data;
+            end
+
+`ifndef SYNTHESIS
+            always @(posedge clk_read)
+                if (read && !empty && stage_write && read_pointer[TOP-1:0] == stage_address) begin
+                    $display("ERROR mdt_spy_fifo: entry %0d read before its staged write at %0t",
+                             stage_address, $time);
+                    $finish;
+                end
+`endif
+        end else begin : direct
+            always @(posedge clk_write)
+                if (write && !full) entries[write_pointer[TOP-1:0]] <= write_data;
+        end
+    endgenerate
 
     always @(posedge clk_write or posedge write_reset)
         if (write_reset) begin

@@ -144,6 +144,7 @@ module mdt_top (
     // Region and configuration signals
     wire         rgn_open;
     wire [1:0]   rgn_slot;
+    wire [3:0]   rgn_open_next;
     wire [11:0]  rgn_bcid;
     wire [15:0]  rgn_slope;
     wire [16:0]  rgn_s;
@@ -202,6 +203,7 @@ module mdt_top (
             wire [7:0]   word_valid;
             wire [255:0] word_data;
             wire [11:0]  stamp;
+            wire [1:0]   stamp_step;
 
             mdt_chamber_rx rx (
                 .clk_eclk(clk_eclk_left),
@@ -212,6 +214,7 @@ module mdt_top (
                 .word_valid(word_valid),
                 .word_data(word_data),
                 .stamp(stamp),
+                .stamp_step(stamp_step),
                 .synced(chamber_synced[c]),
                 .lane_dead(lane_dead[8*c +: 8]),
                 .ev_word(ev_word[8*c +: 8]),
@@ -231,6 +234,7 @@ module mdt_top (
                 .word_valid(word_valid),
                 .word_data(word_data),
                 .stamp(stamp),
+                .stamp_step(stamp_step),
                 .synced(chamber_synced[c]),
                 .lane_dead(lane_dead[8*c +: 8]),
                 .lane_err(ev_code_err[8*c +: 8] | ev_disp_err[8*c +: 8]),
@@ -275,11 +279,29 @@ module mdt_top (
             localparam CHAMBER = e / 4;
             localparam [1:0] SLOT = e[1:0];
             wire [31:0] table_rdata;
+            wire        open_copy;
+
+            // The engine's rgn_open is a register of its own, loaded from the
+            // trigger's decode ahead of rgn_open, so that it can sit with
+            // the engine (checked against rgn_open and rgn_slot below)
+            mdt_reg_copy open_reg (
+                .clk(clk_proc),
+                .d(rgn_open_next[SLOT]),
+                .q(open_copy)
+            );
+
+`ifndef SYNTHESIS
+            always @(posedge clk_proc)
+                if (open_copy !== (rgn_open && rgn_slot == SLOT)) begin
+                    $display("ERROR mdt_top: open of engine %0d differs from rgn_open at %0t", e, $time);
+                    $finish;
+                end
+`endif
 
             mdt_engine core (
                 .clk_proc(clk_proc),
                 .rst_proc(rst_proc_copy[CHAMBER]),
-                .rgn_open(rgn_open && rgn_slot == SLOT),
+                .rgn_open(open_copy),
                 .rgn_bank(bank[CHAMBER]),
                 .rgn_slope(rgn_slope),
                 .rgn_s(rgn_s),
@@ -347,6 +369,7 @@ module mdt_top (
         .bank(bank),
         .rgn_open(rgn_open),
         .rgn_slot(rgn_slot),
+        .rgn_open_next(rgn_open_next),
         .rgn_bcid(rgn_bcid),
         .rgn_slope(rgn_slope),
         .rgn_s(rgn_s),

@@ -26,6 +26,7 @@ module mdt_trigger #(
     // region to matchers and engines
     output wire         rgn_open,
     output wire [1:0]   rgn_slot,
+    output wire [3:0]   rgn_open_next,  // rgn_open of slot s in the next cycle, in bit s
     output wire [11:0]  rgn_bcid,
     output wire [15:0]  rgn_slope,
     output wire [16:0]  rgn_s,
@@ -540,6 +541,7 @@ mdt_trigger_region region (
     .early_pop     (early_pop),
     .rgn_open      (rgn_open),
     .rgn_slot      (rgn_slot),
+    .rgn_open_next (rgn_open_next),
     .rgn_bcid      (rgn_bcid),
     .rgn_slope     (rgn_slope),
     .rgn_s         (rgn_s),

@@ -28,6 +28,7 @@ module mdt_trigger_region (
 
     output reg          rgn_open,
     output reg  [1:0]   rgn_slot,
+    output wire [3:0]   rgn_open_next,  // rgn_open of slot s in the next cycle, in bit s
     output reg  [11:0]  rgn_bcid,
     output reg  [15:0]  rgn_slope,
     output reg  [16:0]  rgn_s,
@@ -143,6 +144,12 @@ assign lookup_addr = {bank[3], early_source ? early_data[7:0] : req_data[56:49],
 assign req_pop     = open_slow || pop_late;
 // A record left behind by a request that was looked up itself is dropped with it.
 assign early_pop   = state == WORD1 && (from_early || (!early_empty && early_key == req_key));
+
+// The open decoded by slot ahead of the register, for the registered copies
+// at each engine (mdt_top), which keep the decode and its fanout off the
+// path into the engines.
+wire open_here = (open_slow || open_fast) && !rst_proc && link_ready;
+assign rgn_open_next = open_here ? 4'd1 << req_data[70:69] : 4'd0;
 
 always @(posedge clk_proc) begin
     rgn_open <= 1'b0;

@@ -298,6 +298,8 @@ word_valid[7:0]    out   Lane l completed a hit word at this tick
 word_data[255:0]   out   Word of lane l in bits ``32 l + 31`` to ``32 l``, valid with
                          ``word_valid``
 stamp[11:0]        out   Arrival stamp of the words of this tick
+stamp_step[1:0]    out   Step of ``stamp`` from the previous tick's stamp, with
+                         ``chr_tick``: 0 same, 1 one on, 2 two on (3562 to 0), 3 other
 synced             out   At least one live lane, stamps valid
 lane_dead[7:0]     out   Lane outside the live set
 ev_word[7:0]       out   Same as ``word_valid``
@@ -454,6 +456,16 @@ The stamp follows the character index i from the last marker tick (the
 marker is i = 0) as ``floor(5 i / 6) mod 3564``, with a counter modulo 6 and
 a stamp that advances on every tick except the one after a multiple of six.
 The stamp output belongs to the words of the same tick.
+
+The receiver also sends the step of the stamp from the stamp of the previous
+tick (``stamp_step``), so the matcher does not compare stamps in the tick.
+A tick that is not a marker tick steps by one or repeats the stamp, as the
+grid says. A marker tick sets the stamp to 0, which is the same stamp from
+0, one on from 3563, two on from 3562 (the orbit wrap that skips 3563, the
+normal case) and a break from any other stamp. The step is decided in the
+tick stage, a cycle before the stamp leaves, from compares of the stamp that
+are one cycle late. They have settled by the next tick, since ticks are at
+least two cycles apart.
 
 Reset
 ~~~~~

@@ -14,7 +14,7 @@ Lane side
 ---------
 
 A word is taken in a clk_lane cycle in which both ``chr_tick`` and
-``word_valid[l]`` are high. The ``stamp`` input is sampled at every tick, and
+``word_valid[l]`` are high. The ``stamp`` and ``stamp_step`` inputs are sampled at every tick, and
 ticks must be at least two clk_lane cycles apart, as they are on the chamber
 character grid (two or three cycles). The words are written to the ring in
 the next cycle, with the crossing count that was stepped in the tick itself.
@@ -43,10 +43,13 @@ steps by two (the orbit wrap that skips stamp 3563), two entries with the
 same pointers are written in consecutive cycles, so C keeps in step with the
 stamp. Any other step, and the first tick after a reset, writes one entry
 marked as a break. The stamp arithmetic of the windows is then done on C, in
-which it is plain modulo-1024 arithmetic. An entry is formed with the stamp
-that follows the previous one. A break entry takes the new stamp and is
-written one cycle later, which keeps the stamp input out of the table data
-path.
+which it is plain modulo-1024 arithmetic. The step comes from the chamber
+receiver with the stamp (``stamp_step``), so the matcher never compares
+stamps on the lane side. In simulation it checks the step against the
+stamps of the two ticks and stops with an ``ERROR`` line when they differ.
+An entry is formed with the stamp that follows the previous one. A break
+entry takes the new stamp and is written one cycle later, which keeps the
+stamp input out of the table data path.
 
 The pointer table has 128 entries of 101 bits in three EBRs, indexed by C
 modulo 128. Entry C is written when the stamp changes to the stamp of C, and
@@ -272,6 +275,8 @@ Port               Width  Clock       Use
 ``word_valid``     8      clk_lane    Lane l completed a word, with ``chr_tick``
 ``word_data``      256    clk_lane    Word of lane l in bits 32l+31 to 32l
 ``stamp``          12     clk_lane    Arrival stamp of the words of this tick
+``stamp_step``     2      clk_lane    Step from the previous tick's stamp: 0 same,
+                                      1 one on, 2 two on, 3 any other
 ``synced``         1      clk_lane    Level, chamber synchronized
 ``lane_dead``      8      clk_lane    Level per lane
 ``lane_err``       8      clk_lane    Pulse per lane, code or disparity error
