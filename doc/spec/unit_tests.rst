@@ -1,8 +1,8 @@
 Unit testbenches
 ================
 
-Ten testbenches check single units against references written from the
-documents, not from the RTL, and an eleventh checks the cell models of the
+Eleven testbenches check single units against references written from the
+documents, not from the RTL, and a twelfth checks the cell models of the
 gate-level smoke test. The engine's peak search and divider also have
 testbenches of their own (``make tb-engine-parts``). ``make tb-engine`` runs the segment engine
 against the fixed-point model, and ``make tb-lane`` runs the chamber receiver
@@ -11,7 +11,7 @@ Both print a ``FAIL`` line for every miss, end with ``N passed, N failed``
 and exit non-zero on any failure. Build and run outputs go to
 ``build/tb_engine/`` and ``build/tb_lane/``.
 
-The other eight and the cell model check run in Icarus from
+The other nine and the cell model check run in Icarus from
 ``tests/units/`` and are listed under
 `Ethernet, register, matcher, monitor, spy, SDRAM, flash and trigger units`_. They
 drive and observe the units at their ports only, so they stay valid while
@@ -371,7 +371,7 @@ or source file stops the target with an error.
 
 .. code-block:: text
 
-   make tb-units                  # all nine, two at a time, about 4 minutes
+   make tb-units                  # all ten, two at a time, about 4 minutes
    make tb-spy                    # one unit
    make tb-units-bad              # every unit with its planted fault, expected to fail
 
@@ -459,7 +459,11 @@ Hit matcher
 
 ``tb-matcher`` drives ``mdt_matcher`` with stamped words on its eight lane
 inputs at 120 MHz, with a character tick every 2.5 cycles and the orbit
-wrap of the stamps, and opens regions at 80.2 MHz. The testbench logs every
+wrap of the stamps, and opens regions at 80.2 MHz. With each tick it sends
+the step from the stamp of its previous tick, as the chamber receiver does,
+and the matcher's own check of the step stops a run on any difference. In
+rand_wrap_skip one tick steps by two, and the sync runs have the breaks.
+The testbench logs every
 word it offers and computes, for each region, the hits it expects (tube
 range, match window, q from −L to D − 1) and the late and lane-error flags.
 Every hit that comes out must be one of the expected hits, once, inside an
@@ -643,6 +647,25 @@ segments must be region n's result or still the pattern, and a record marked
 complete must hold all three of its own segments and the right hit counts.
 FILL must equal the number of complete records.
 
+Spy record FIFO
+~~~~~~~~~~~~~~~
+
+``tb-spy-fifo`` runs ``mdt_spy_fifo`` as the spy's record FIFO uses it (140
+bits, 512 entries, the RAM write staged one cycle). Writes and reads come at
+random rates that change in phases, and every entry read is checked in order
+against a queue, with full and empty obeyed on both sides. Six resets of
+either side or both fall into the traffic, with a write and a read requested
+in the first cycle after each. The runs ``board`` (20,000 entries) and
+``board_b`` (30,000) take the board's clocks, 80.158 MHz for writes and 100
+MHz for reads, and ``slow_read`` reads at 40 MHz. A run fails if the FIFO
+never filled, never ran empty or no reset met stored entries.
+
+The staged write relies on the read side seeing a new write pointer only
+three read-clock edges later. The FIFO itself stops with an ``ERROR`` line
+when an entry is read while its write is still staged. With the read clock
+at 250 MHz, 3.1 times the write clock, that check fires in the first 131 ns.
+At 200 MHz it does not.
+
 SDRAM controller
 ~~~~~~~~~~~~~~~~
 
@@ -706,7 +729,7 @@ Planted faults
 
 Every testbench has one planted fault, compiled in with ``PLANT_FAULT``.
 The faults sit at the unit's ports, so they do not depend on the RTL
-behind them. ``make tb-units-bad`` runs all nine and fails when every
+behind them. ``make tb-units-bad`` runs all ten and fails when every
 one of them failed on a check line of its own testbench. It passes, which
 is the alarm, when a planted fault went through or a run did not finish.
 
@@ -719,6 +742,8 @@ matcher    The 20th hit of the run is lost                 ``FAIL hit count`` in
 monitors   The 30th code error of lane 5 is lost           ``FAIL addr 025 read 1693 ... expected 1694``
 spy        Bit 5 of the 22nd word written to the SDRAM     ``FAIL record 0 word 85``
            flipped
+spy-fifo   Bit 7 of the 3000th entry flipped at the read   ``FAIL read data differs from the entry
+           port                                            written``
 sdram      The 20th refresh command never reaches the      ``FAIL refresh gap`` (30.0 µs)
            chip
 flash      Bit 0 of the second data byte of a read lost    ``FAIL data 1 56``

@@ -1,8 +1,8 @@
-# Unit testbenches of the Ethernet, register, matcher, monitor, spy, SDRAM, flash and trigger units, and
+# Unit testbenches of the Ethernet, register, matcher, monitor, spy, spy FIFO, SDRAM, flash and trigger units, and
 # a check of the cell models of the gate-level smoke test, in Icarus
 
 TB_UNITS ?= build/tb_units
-TB_UNITS_LIST := eth regs matcher monitors spy sdram flash cells trigger
+TB_UNITS_LIST := eth regs matcher monitors spy spy-fifo sdram flash cells trigger
 TB_UNITS_VERDICT = python3 tests/units/verdict.py $@ $(TB_UNITS_EXPECT)
 
 .PHONY: tb-units tb-units-bad $(foreach unit,$(TB_UNITS_LIST),tb-$(unit) tb-$(unit)-bad)
@@ -110,6 +110,18 @@ tb-spy tb-spy-bad:
 		vvp -n $(TB_UNIT_DIR)/tb.vvp $$(echo $$run: | cut -d: -f2- | tr : ' ') > $(TB_UNIT_DIR)/$${run%%:*}.log || true; \
 	done
 	$(TB_UNITS_VERDICT) $(foreach run,$(TB_SPY_RUNS),$(TB_UNIT_DIR)/$(firstword $(subst :, ,$(run))).log) \
+		| tee $(TB_UNIT_DIR)/verdict.txt
+
+# Spy record FIFO with the staged RAM write, at clk_proc and clk_sys and with a slow read clock
+TB_SPY_FIFO_RUNS := board:+seed=1 board_b:+seed=2:+entries=30000 slow_read:+seed=3:+read_mhz=40
+
+tb-spy-fifo tb-spy-fifo-bad:
+	rm -rf $(TB_UNIT_DIR) && mkdir -p $(TB_UNIT_DIR)
+	iverilog -g2005 $(TB_UNITS_FAULT) -o $(TB_UNIT_DIR)/tb.vvp tests/units/spy/spy_fifo_tb.v rtl/mdt_spy_fifo.v
+	for run in $(TB_SPY_FIFO_RUNS); do \
+		vvp -n $(TB_UNIT_DIR)/tb.vvp $$(echo $$run: | cut -d: -f2- | tr : ' ') > $(TB_UNIT_DIR)/$${run%%:*}.log || true; \
+	done
+	$(TB_UNITS_VERDICT) $(foreach run,$(TB_SPY_FIFO_RUNS),$(TB_UNIT_DIR)/$(firstword $(subst :, ,$(run))).log) \
 		| tee $(TB_UNIT_DIR)/verdict.txt
 
 # SDRAM controller, then its reads with the delays of the longest board trace

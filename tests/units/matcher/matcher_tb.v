@@ -31,6 +31,7 @@ reg          chr_tick;
 reg  [7:0]   word_valid;
 reg  [255:0] word_data;
 reg  [11:0]  stamp;
+reg  [1:0]   stamp_step;
 reg          synced;
 reg  [7:0]   lane_dead;
 reg  [7:0]   lane_err;
@@ -49,8 +50,8 @@ wire         ev_late_hit, ev_format_err;
 
 mdt_matcher dut (
     .clk_lane(clk_lane), .rst_lane(rst_lane), .chr_tick(chr_tick), .word_valid(word_valid),
-    .word_data(word_data), .stamp(stamp), .synced(synced), .lane_dead(lane_dead), .lane_err(lane_err),
-    .clk_proc(clk_proc), .rst_proc(rst_proc), .cfg_pt_latency(cfg_p), .cfg_lookback(cfg_l),
+    .word_data(word_data), .stamp(stamp), .stamp_step(stamp_step), .synced(synced), .lane_dead(lane_dead),
+    .lane_err(lane_err), .clk_proc(clk_proc), .rst_proc(rst_proc), .cfg_pt_latency(cfg_p), .cfg_lookback(cfg_l),
     .cfg_deadline(dut_d), .cfg_window(cfg_w), .rgn_open(rgn_open), .rgn_slot(rgn_slot),
     .rgn_bcid(rgn_bcid), .rgn_tube_lo(rgn_tube_lo), .rgn_tube_hi(rgn_tube_hi),
     .hit_valid(hit_valid), .hit_tube(hit_tube), .hit_d(hit_d), .hit_done(hit_done),
@@ -157,6 +158,19 @@ function [11:0] mod3564;
     end
 endfunction
 
+// Step from the stamp of the previous tick, as the chamber receiver sends it
+reg [11:0] sent_stamp;
+reg [11:0] next_stamp;
+
+function [1:0] step_of;
+    input [11:0] from, to;
+    reg [11:0] d;
+    begin
+        d = mod3564(to + 3564 - from);
+        step_of = (d < 3) ? d[1:0] : 2'd3;
+    end
+endfunction
+
 always @(posedge clk_lane) begin
     chr_tick   <= 1'b0;
     word_valid <= 8'd0;
@@ -192,8 +206,11 @@ always @(posedge clk_lane) begin
         end
     end
     if (tick_cnt == 0 && !gap_on) begin
-        chr_tick <= 1'b1;
-        stamp    <= mod3564(stamp_of(g_abs) - chamber_off);
+        chr_tick   <= 1'b1;
+        next_stamp = mod3564(stamp_of(g_abs) - chamber_off);
+        stamp      <= next_stamp;
+        stamp_step <= step_of(sent_stamp, next_stamp);
+        sent_stamp = next_stamp;
         for (l = 0; l < 8; l = l + 1) begin
             word_valid[l] <= 1'b0;
             if (g_abs - last_word[l] >= 4 && !dead_lanes[l] && cross_abs >= burst_from && cross_abs < burst_to) begin
@@ -727,6 +744,7 @@ initial begin
     end
     plan_n = 0;
     chr_tick = 0; word_valid = 0; word_data = 0; stamp = 0; synced = 1; lane_dead = dead_lanes; lane_err = 0;
+    stamp_step = 0; sent_stamp = 0;
     rgn_open = 0; rgn_slot = 0; rgn_bcid = 0; rgn_tube_lo = 0; rgn_tube_hi = 0;
     rst_lane = 1; rst_proc = 1;
     #100000;
