@@ -1055,6 +1055,7 @@ int main(int argc, char** argv) {
         bench->drain_ops();
         Outcome got = run(*bench, region);
         score.compare(region, got, expected(region, tables, model_road).segment);
+        score.check(!context->gotFinish(), "no check of the RTL stopped the simulation with $finish");
         std::printf("%d passed, %d failed\n", score.passed, score.failed);
         return score.failed ? 1 : 0;
     }
@@ -1638,6 +1639,8 @@ int main(int argc, char** argv) {
                 bench->hold_errors, bench->first_hold_error.empty() ? "" : (", first at " + bench->first_hold_error).c_str());
     score.check(bench->hold_cycles > 0 && bench->hold_errors == 0,
                 "the result fields hold from res_valid until the next rgn_open or rst_proc");
+
+    score.check(!context->gotFinish(), "no check of the RTL stopped the simulation with $finish");
 
     std::printf("regions compared: %d, mismatched: %d\n", score.regions, score.region_mismatches);
     std::printf("%d passed, %d failed\n", score.passed, score.failed);
