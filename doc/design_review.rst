@@ -235,6 +235,6 @@ matcher testbenches, which have run but are not yet committed.
    * - R-26
      - moderate
      - The unsync age of R-20 is reset on a break entry, so the matcher's stamp compare (``tick_new``) now feeds a register of its own. That path is the critical ``clk_lane_left`` path on seeds 3 and 4 of commit 85c6b07, and seed 3 reaches 112.32 MHz against 120.237.
-     - The unsync age of a break entry is cleared in the cycle after its tick, from ``brk_pend``, so the break compare no longer reaches the age's data input. The stamp-follow compare still reaches its clock enable through ``tick_new``, which the err age, ``wr_c`` and the table write share, and it is the critical ``clk_lane_left`` path of seeds 1, 2 and 4 of commit 220a487 (122.79, 121.58 and 128.35 MHz). A stamp-step flag registered in the chamber receiver, where the new stamp is known a cycle before the tick, would take the compare out of the matcher.
-     - Place and route, runs/pnr-220a487
+     - The unsync age of a break entry is cleared in the cycle after its tick, from ``brk_pend``. The chamber receiver decides the step of its stamp in the tick stage and sends it with the stamp (``stamp_step``), so the matcher compares no stamps and ``tick_new`` is one LUT from a register. The matcher checks the step against the stamps in simulation.
+     - Matcher testbench and top-level cases with the step check, place and route (runs/pnr-2ae8e46)
      - open
