@@ -15,6 +15,7 @@ module mdt_chamber_rx #(
     input  wire         clk_eclk,       // 240 MHz edge clock of the left banks
     input  wire         clk_lane,       // 120 MHz left lane clock (CLKDIVF of clk_eclk)
     input  wire         rst_lane,       // lane-domain reset, also held while the bunch PLL is unlocked
+    input  wire         rst_words,      // copy of rst_lane for the live set and the word stages
     input  wire [7:0]   lane_in,        // from the LVDS input buffers
 
     // decoded words, one chamber character period per tick
@@ -194,13 +195,23 @@ wire        from_42  = zone[2:1] != 2'd0;
 
 // The direction is set in the first cycle of a move, a cycle before the
 // first MOVE. A park has priority on the write port, and the recentre's
-// zone goes in a cycle later, long before the move ends.
+// zone goes in a cycle later, long before the move ends. The park's zone is
+// registered first to keep the tuner's subtract off the store's write, and
+// its lane cannot start a recentre that soon after the park.
+reg         zone_park;
+reg  [2:0]  zone_park_index;
+reg  [2:0]  zone_park_value;
+
 always @(posedge clk_lane) begin
+    zone_park       <= park_load != 8'd0;
+    zone_park_index <= park_index;
+    zone_park_value <= park_zone;
+
     if (move_start)
         move_down <= !move_is_half || (move_up ? above_85 : from_42);
 
-    if (park_load != 8'd0)
-        zone_store[park_index] <= park_zone;
+    if (zone_park)
+        zone_store[zone_park_index] <= zone_park_value;
     else if (zone_due)
         zone_store[move_index] <= {zone[2:1] + {move_down, 1'b1}, zone[0]};
 
@@ -208,7 +219,7 @@ always @(posedge clk_lane) begin
         zone_due <= 1'b0;
     else if (move_start)
         zone_due <= move_is_half;
-    else if (park_load == 8'd0)
+    else if (!zone_park)
         zone_due <= 1'b0;
 end
 
@@ -489,7 +500,7 @@ always @(*) begin
 end
 
 always @(posedge clk_lane) begin
-    if (rst_lane || tick || live == 8'd0)
+    if (rst_words || tick || live == 8'd0)
         marker_checked <= 1'b0;
     else if (decide && marker_stall && group_ready)
         marker_checked <= 1'b1;
@@ -515,7 +526,7 @@ wire        timeout = marker_left[15];
 integer     j;
 
 always @(posedge clk_lane) begin
-    if (rst_lane) begin
+    if (rst_words) begin
         decide <= 1'b0;
         hold   <= HOLD_START;
         live   <= 8'd0;
@@ -545,15 +556,15 @@ always @(posedge clk_lane) begin
         expiring <= 1'b0;
     else if (marker_left == 16'd2)
         expiring <= 1'b1;
-    decide_tick <= !decide && !expiring && !rst_lane;
+    decide_tick <= !decide && !expiring && !rst_words;
 end
 
 assign lane_dead = ~live;
 
 // Tick stage
 always @(posedge clk_lane) begin
-    word_tick  <= tick && !rst_lane;
-    word_orbit <= tick && group_marker && !rst_lane;
+    word_tick  <= tick && !rst_words;
+    word_orbit <= tick && group_marker && !rst_words;
     word_pop   <= tick ? live | joining : 8'd0;
     word_char  <= head;
 
@@ -595,7 +606,7 @@ integer      w;
 
 always @(*)
     for (w = 0; w < 8; w = w + 1)
-        word_take[w] = !rst_lane && live[w] && word_pop[w] && !hunting[w] &&
+        word_take[w] = !rst_words && live[w] && word_pop[w] && !hunting[w] &&
                        word_char[10*w + 8 +: 2] == CLASS_DATA;
 
 always @(posedge clk_lane) begin
@@ -609,7 +620,7 @@ always @(posedge clk_lane) begin
     // idle that ends the hunt clears it. A joining lane was not live in the
     // tick cycle, so it starts from an empty word and hunts.
     for (m = 0; m < 8; m = m + 1) begin
-        if (rst_lane || !live[m])
+        if (rst_words || !live[m])
             hunting[m] <= 1'b1;
         else if (word_pop[m] && word_char[10*m + 8])
             hunting[m] <= word_char[10*m + 9];

@@ -20,6 +20,8 @@ module mdt_engine (
     input  wire [17:0]  rgn_yref,
     input  wire [12:0]  cfg_road,
 
+    // The hit stream and its ends may still show the previous region in
+    // the cycle of rgn_open, which the engine ignores
     input  wire         hit_valid,
     input  wire [8:0]   hit_tube,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -1188,7 +1190,7 @@ module mdt_engine (
         // its last cycle
         if (state == PROG && div_last && div_kind == 2'd2) begin
             state <= DONE;
-            if (final_seen) begin
+            if (final_seen && !result_sent) begin
                 result_sent <= 1'b1;
                 result_pulse <= 1'b1;
             end
@@ -1269,6 +1271,14 @@ module mdt_engine (
         end
         if (final_seen && flag_unsync)
             result_hits <= 5'd0;
+
+        // An unsynchronized region is reported as soon as its fields are
+        // zero, so that it is not sent with quality 6 while a fit that
+        // nobody reads is still running
+        if (final_seen && flag_unsync && !result_sent && state != IDLE) begin
+            result_sent <= 1'b1;
+            result_pulse <= 1'b1;
+        end
         if (state == WIN3) begin
             sum_a <= 16'sd0;
             sum_x <= 12'sd0;
@@ -1281,7 +1291,7 @@ module mdt_engine (
 
         // The flags of the first rgn_final are kept, so the result fields
         // hold after res_valid whatever comes before the next region
-        if (rgn_final && !final_seen) begin
+        if (rgn_final && !final_seen && !rgn_open) begin
             final_seen <= 1'b1;
             flag_late <= rgn_late;
             flag_lane <= rgn_lane_err;

@@ -37,6 +37,9 @@ module mdt_matcher (
     input  wire [8:0]   rgn_tube_hi,
 
     output wire [3:0]   hit_valid,      // per slot, at most one hit per cycle
+    output wire [3:0]   hit_unmasked,   // hit_valid, hit_done and rgn_final before the mask of the open slot
+    output wire [3:0]   done_unmasked,
+    output wire [3:0]   final_unmasked,
     output reg  [35:0]  hit_tube,       // slot s in [9*s +: 9]
     output reg  [67:0]  hit_d,          // slot s in [17*s +: 17], d = (t - 32 N) mod 114048
     output wire [3:0]   hit_done,       // pulse: no more hits for the slot's region
@@ -1043,6 +1046,9 @@ end
 
 // Outputs of the previous region are held back in the open cycle too
 assign hit_valid = hit_reg & ~open_now;
+assign hit_unmasked = hit_reg;
+assign done_unmasked = done_reg;
+assign final_unmasked = final_reg;
 assign hit_done  = done_reg & ~open_now;
 assign rgn_final = final_reg & ~open_now;
 

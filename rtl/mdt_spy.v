@@ -22,7 +22,7 @@ module mdt_spy (
     input  wire [1:0]     rgn_slot,
     input  wire [11:0]    rgn_bcid,
     input  wire [15:0]    rgn_slope,
-    input  wire [11:0]    hit_valid,            // matched hit stream of each engine
+    input  wire [11:0]    hit_valid,            // matched hit stream of each engine, may be set for the slot of rgn_open
     input  wire [107:0]   hit_tube,             // engine e in [9*e +: 9]
     input  wire [203:0]   hit_d,                // engine e in [17*e +: 17]
     input  wire [11:0]    res_valid,            // pulse: engine result
@@ -106,10 +106,17 @@ module mdt_spy (
     // the region open or one engine result.
     wire [89:0] chamber_fields;
 
+    // The matcher holds back the previous region's hit of a slot in the cycle
+    // of its open. Its flags reach the spy before that mask, which is applied
+    // here from the spy's own rgn_open, to keep the path from the open through
+    // the matcher off the row write.
+    wire [3:0]  opening = rgn_open ? 4'd1 << rgn_slot : 4'd0;
+    wire [11:0] hit_taken = hit_valid & ~{3{opening}};
+
     genvar g;
     generate
         for (g = 0; g < 3; g = g + 1) begin : chamber_row
-            wire [3:0] mask = hit_valid[4*g +: 4];
+            wire [3:0] mask = hit_taken[4*g +: 4];
             assign chamber_fields[30*g +: 30] =
                 mask[0] ? {mask, hit_tube[36*g +: 9], hit_d[68*g +: 17]} :
                 mask[1] ? {mask, hit_tube[36*g + 9 +: 9], hit_d[68*g + 17 +: 17]} :
@@ -146,8 +153,20 @@ module mdt_spy (
     wire         row_any = rgn_open || hit_valid != 0 || pending != 0;
     wire         row_write = capture && !records_overflow && row_any;
 
+    // Rows are registered once before the FIFO. A staged row that finds the
+    // FIFO full stops the capture, and the row behind it is dropped too.
+    reg          row_staged;
+    reg  [139:0] row_stage;
+    wire         row_store = row_staged && !records_overflow;
+
+    always @(posedge clk_proc or posedge rst_proc)
+        if (rst_proc) row_staged <= 0;
+        else row_staged <= row_write;
+
+    always @(posedge clk_proc)
+        row_stage <= row_in;
+
     // Slot guard, the open cycle and the three after it
-    wire [3:0]  opening = rgn_open ? 4'd1 << rgn_slot : 4'd0;
     reg  [11:0] guard_history;
     wire [3:0]  guard = opening | guard_history[3:0] | guard_history[7:4] | guard_history[11:8];
 
@@ -163,9 +182,9 @@ module mdt_spy (
             pending <= 0;
             records_overflow <= 0;
         end else begin
-            pending <= (pending & ~(row_write && !records_full ? pick : 12'd0) & ~{3{opening}}) |
+            pending <= (pending & ~(row_write ? pick : 12'd0) & ~{3{opening}}) |
                        (res_valid & ~{3{guard}});
-            if (row_write && records_full)
+            if (row_store && records_full)
                 records_overflow <= 1'b1;
         end
 
@@ -179,8 +198,8 @@ module mdt_spy (
     mdt_spy_fifo #(.WIDTH(140), .DEPTH_BITS(9), .WRITE_STAGE(1)) records_fifo (
         .clk_write  (clk_proc),
         .rst_write  (rst_proc),
-        .write      (row_write),
-        .write_data (row_in),
+        .write      (row_store),
+        .write_data (row_stage),
         .full       (records_full),
         .clk_read   (clk_sys),
         .rst_read   (rst_sys),

@@ -72,10 +72,10 @@ module mdt_spy_fifo #(
     assign full = write_reset || (write_pointer[TOP-1:0] == read_seen[TOP-1:0] && write_pointer[TOP] != read_seen[TOP]);
 
     // With WRITE_STAGE the address, data and enable of a write reach the RAM
-    // one clk_write cycle after the pointer has stepped. The read side sees
-    // the new pointer only through two synchronizer stages and write_seen,
-    // so it reads the entry no sooner than its fourth clk_read edge after
-    // the step, well after the entry was written at the board's clocks.
+    // one clk_write cycle after the pointer has stepped, and the Gray pointer
+    // that the read side sees is published at that same edge. A clk_write
+    // that stops or slows down can then never show the read side an entry
+    // before it is in the RAM.
     generate
         if (WRITE_STAGE) begin : staged
             reg              stage_write;
@@ -114,10 +114,12 @@ module mdt_spy_fifo #(
             read_gray_meta <= read_gray;
             read_gray_sync <= read_gray_meta;
             read_seen <= from_gray(read_gray_sync);
-            if (write && !full) begin
+            if (write && !full)
                 write_pointer <= write_pointer + 1'b1;
+            if (WRITE_STAGE)
+                write_gray <= to_gray(write_pointer);
+            else if (write && !full)
                 write_gray <= to_gray(write_pointer + 1'b1);
-            end
         end
 
     // Read side

@@ -104,8 +104,8 @@ module mdt_top (
     // Reset copies
     // A single rst_lane_left flop spent 5.9 ns of the 8.3 ns lane cycle in
     // routing to the far lanes. Every unit therefore takes its own registered
-    // copy of the bunch resets (one per chamber for the receivers, matchers
-    // and engines, the receivers' and matchers' apart), so all of them leave
+    // copy of the bunch resets (one per chamber for the receivers' lanes,
+    // their word stages, the matchers and the engines), so all of them leave
     // reset in the same cycle.
     localparam PROC_TRIGGER = 3;
     localparam PROC_REGS = 4;
@@ -114,16 +114,17 @@ module mdt_top (
     localparam LANE_MONITOR = 3;
     localparam LANE_SPY = 4;
     localparam LANE_MATCHER = 5;
+    localparam LANE_WORDS = 8;
     localparam RIGHT_TRIGGER = 0;
     localparam RIGHT_MONITOR = 1;
 
-    wire [7:0] rst_lane_copy;
+    wire [10:0] rst_lane_copy;
     wire [6:0] rst_proc_copy;
     wire [1:0] rst_right_copy;
 
     genvar r;
     generate
-        for (r = 0; r < 8; r = r + 1) begin : lane_copy
+        for (r = 0; r < 11; r = r + 1) begin : lane_copy
             mdt_reset_copy copy (.clk(clk_lane_left), .rst_async(bunch_hold), .rst_sync(rst_lane_left),
                                  .rst_out(rst_lane_copy[r]));
         end
@@ -188,10 +189,11 @@ module mdt_top (
 
     // matched hits, engine 4*c + slot
     wire [11:0]  hit_valid;
+    wire [11:0]  hit_unmasked;
+    wire [11:0]  done_unmasked;
+    wire [11:0]  final_unmasked;
     wire [107:0] hit_tube;
     wire [203:0] hit_d;
-    wire [11:0]  hit_done;
-    wire [11:0]  rgn_final;
     wire [11:0]  rgn_late;
     wire [11:0]  rgn_lane_err;
     wire [11:0]  rgn_unsync;
@@ -209,6 +211,7 @@ module mdt_top (
                 .clk_eclk(clk_eclk_left),
                 .clk_lane(clk_lane_left),
                 .rst_lane(rst_lane_copy[c]),
+                .rst_words(rst_lane_copy[LANE_WORDS + c]),
                 .lane_in(chamber_lane[8*c +: 8]),
                 .chr_tick(chr_tick),
                 .word_valid(word_valid),
@@ -250,10 +253,15 @@ module mdt_top (
                 .rgn_tube_lo(rgn_tube_lo[9*c +: 9]),
                 .rgn_tube_hi(rgn_tube_hi[9*c +: 9]),
                 .hit_valid(hit_valid[4*c +: 4]),
+                .hit_unmasked(hit_unmasked[4*c +: 4]),
+                .done_unmasked(done_unmasked[4*c +: 4]),
+                .final_unmasked(final_unmasked[4*c +: 4]),
                 .hit_tube(hit_tube[36*c +: 36]),
                 .hit_d(hit_d[68*c +: 68]),
-                .hit_done(hit_done[4*c +: 4]),
-                .rgn_final(rgn_final[4*c +: 4]),
+                /* verilator lint_off PINCONNECTEMPTY */
+                .hit_done(),
+                .rgn_final(),
+                /* verilator lint_on PINCONNECTEMPTY */
                 .rgn_late(rgn_late[4*c +: 4]),
                 .rgn_lane_err(rgn_lane_err[4*c +: 4]),
                 .rgn_unsync(rgn_unsync[4*c +: 4]),
@@ -307,11 +315,11 @@ module mdt_top (
                 .rgn_s(rgn_s),
                 .rgn_u(rgn_u),
                 .rgn_yref(rgn_yref[18*CHAMBER +: 18]),
-                .hit_valid(hit_valid[e]),
+                .hit_valid(hit_unmasked[e]),
                 .hit_tube(hit_tube[9*e +: 9]),
                 .hit_d(hit_d[17*e +: 17]),
-                .hit_done(hit_done[e]),
-                .rgn_final(rgn_final[e]),
+                .hit_done(done_unmasked[e]),
+                .rgn_final(final_unmasked[e]),
                 .rgn_late(rgn_late[e]),
                 .rgn_lane_err(rgn_lane_err[e]),
                 .rgn_unsync(rgn_unsync[e]),
@@ -583,7 +591,7 @@ module mdt_top (
         .rgn_slot(rgn_slot),
         .rgn_bcid(rgn_bcid),
         .rgn_slope(rgn_slope),
-        .hit_valid(hit_valid),
+        .hit_valid(hit_unmasked),
         .hit_tube(hit_tube),
         .hit_d(hit_d),
         .res_valid(res_valid),

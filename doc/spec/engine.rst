@@ -527,13 +527,28 @@ gates. Intercept, slope and the divider's quotient are reset when the
 selection ends (codes 3 and 4 never divide), and from the first
 ``rgn_final`` of an unsynchronized region on, intercept, slope, hits and
 the quotient are held at zero. That reset is a cycle after the flag is
-latched and ahead of ``res_valid``, which needs the latched flag too.
+latched.
+
+A region is reported once. Normally ``res_valid`` comes with the end of
+the fit or two cycles after ``rgn_final``, whichever is later. An
+unsynchronized region is reported two cycles after its ``rgn_final``, in
+the cycle after the fields became zero, even when the selection or the fit
+is still running, and the end of that fit sends no second pulse. Its
+quality 7 therefore reaches the trigger as soon as the matcher has decided
+the flag, where waiting for a fit with open signs (up to 209 cycles) could
+miss the release and have the trigger send quality 6.
 
 The five result fields keep the values they have in the cycle of
 ``res_valid`` until the next ``rgn_open`` or ``rst_proc``, so the trigger
 unit may read them later. Nothing changes the result registers, the flags or
-the divider's quotient after the pulse, because the program has ended and
-a second ``rgn_final`` of the same region is not part of the protocol.
+the divider's quotient after the pulse. The program has ended by then or,
+in an unsynchronized region, only writes registers that are held at zero,
+and a second ``rgn_final`` of the same region is not part of the protocol.
+
+``hit_valid``, ``hit_done`` and ``rgn_final`` may still show the slot's
+previous region in the cycle of ``rgn_open``. The engine ignores them
+there, because the open clears the pipeline and the acceptance and the
+flags are latched only outside an open cycle.
 
 Latency
 -------
@@ -766,9 +781,7 @@ Known shortfalls
   2\ :sup:`18`), so only −2 to 1 are exercised. The others rest on the
   range of B. The previous version's magnitude form had the same gap.
 * The zeroing of an unsynchronized region's fields starts a cycle after
-  the flag is latched. A variant that also zeroes them in the latching
-  cycle gave the same results in the engine testbench, as expected,
-  because ``res_valid`` follows the latched flag.
+  the flag is latched, and ``res_valid`` comes with it.
 * Latency is above that of the third architecture in every row of the
   latency table, by 8 cycles without open signs, 16 with one, 37 with three
   and 60 with six. The single multiplier lane of the program and the one

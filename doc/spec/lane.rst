@@ -291,7 +291,9 @@ Port               Dir   Meaning
 =================  ====  ===============================================================
 clk_eclk           in    240 MHz edge clock of the left banks
 clk_lane           in    120 MHz left lane clock
-rst_lane           in    Synchronous reset. All lanes retune, the live set empties.
+rst_lane           in    Synchronous reset. All lanes retune.
+rst_words          in    Copy of ``rst_lane`` from its own flop, for the live set and
+                         the word stages, which empty.
 lane_in[7:0]       in    The chamber's eight lanes from the LVDS input buffers
 chr_tick           out   One character period of the chamber grid
 word_valid[7:0]    out   Lane l completed a hit word at this tick
@@ -356,7 +358,9 @@ or more, and it is 42 or more when they are not 0. This is exactly the rule
 of a lane with a tap count. The direction is registered in the first cycle of the move,
 one cycle before its first MOVE pulse, and the zone moved by one half UI is
 written back a cycle later (two if a park is written in that cycle, which has
-the write port first). A lane drives DIRECTION from the mover's direction
+the write port first). The park's zone is registered once before it is
+written, a cycle after ``park_load``, which is long before that lane can ask
+for a recentre. A lane drives DIRECTION from the mover's direction
 while it is outside a scan round, and low in a round, so scan steps go up.
 The ``tap`` output of a lane core is 0 in the chamber, which never used it.
 

@@ -245,7 +245,10 @@ whatever its state:
 
 * From the cycle of ``rgn_open`` on, the slot shows no ``hit_valid``,
   ``hit_done`` or ``rgn_final`` of the previous region, and that region never
-  gets its ``rgn_final``.
+  gets its ``rgn_final``. The unmasked copies of these three can still show
+  the previous region in the open cycle itself. The engines and the spy take
+  them, because they see the open too and mask it themselves, which keeps
+  the path from ``rgn_open`` through the matcher off their registers.
 * Its words in the readers, the merge and the filter are dropped before the
   new region becomes active, so none of them reaches the new region.
 * It leaves the running history pass. A pass that is left without a region
@@ -288,6 +291,10 @@ Port               Width  Clock       Use
 ``hit_done``       4      clk_proc    Pulse, all used hits of the slot delivered
 ``rgn_final``      4      clk_proc    Pulse, late window over, flags valid
 ``rgn_late`` etc.  4      clk_proc    Flags, read with ``rgn_final``
+``*_unmasked``     4      clk_proc    ``hit_valid``, ``hit_done`` and ``rgn_final``
+                                      before the mask of the slot of ``rgn_open``
+                                      (``hit_unmasked``, ``done_unmasked``,
+                                      ``final_unmasked``), for engines and spy
 ``ev_late_hit``    1      clk_proc    One pulse per late hit, spread over cycles
 ``ev_format_err``  1      clk_proc    One pulse per word with tube > 431 or
                                       bcid > 3563, counted at its live read

@@ -19,7 +19,12 @@ Record capture
 In ``clk_proc`` the spy writes one row into the records FIFO in every cycle
 that brings a region open, a matched word or a waiting result. A chamber
 delivers at most one matched word per cycle, so one row carries the words
-of all three chambers and no chamber needs a queue of its own.
+of all three chambers and no chamber needs a queue of its own. Each row is
+registered once before the FIFO, which takes it a cycle later. The
+matcher's hit flags come to the spy ahead of the mask that hides a slot's
+old region in the cycle of its open, and the spy applies that mask itself
+from its own ``rgn_open``, so the path from the open through the matchers
+does not end at the row write.
 
 ==========================  ==========================================================
 Row bits                    Contents
@@ -51,7 +56,7 @@ normally leaves long before it. A late fit (a segment sent with quality 6)
 can come close to that open or meet it, and the following rule then
 applies:
 
-* A result that enters the records FIFO before the next open of its slot is
+* A result that is taken into a row before the next open of its slot is
   written into its own record. This holds for every result whose
   ``res_valid`` comes 17 cycles or more before that open.
 * A result that is still pending at that open is dropped.
@@ -67,7 +72,11 @@ other result or open is ahead of it, and its record stays incomplete when
 two or more are.
 
 The records FIFO has 512 rows of 140 bits in four EBRs. The capture
-overflows when the FIFO is full as a row is written. A flood of matched
+overflows when the FIFO is full as a row is written, and the row behind it
+is dropped too. The FIFO registers the RAM write once more and publishes
+its write pointer to ``clk_sys`` at the edge of that write, so a
+``clk_proc`` that stops after any edge, as at a loss of the bunch clock,
+never shows the record builder a row that is not in the RAM. A flood of matched
 words on every chamber in every cycle fills it after about 550 cycles, and
 the unit testbench floods for 1000 cycles to see the overflow.
 

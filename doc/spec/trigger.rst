@@ -488,7 +488,11 @@ picked from these registers by the character count.
 
 A chamber's segment is sent with quality 5 if the frame had no slot, and
 with quality 6 if the last fetch before the K27.7 did not see its flag or
-saw a different tag. Quality 5 and 6 frames carry bcid,
+saw a different tag, that is when the engine's result came too late. An
+engine reports an unsynchronized region two cycles after its
+``rgn_final``, without waiting for its fit, so such a chamber is sent with
+quality 6 only when the matcher's ``rgn_final`` itself comes that late,
+and otherwise with quality 7. Quality 5 and 6 frames carry bcid,
 region and the quality code, and zero in every other field. The nine data
 characters follow the K27.7 back to back, CRC last.
 

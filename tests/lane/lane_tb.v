@@ -102,7 +102,7 @@ module lane_tb;
     wire [8:0]   spy_char;
 
     mdt_chamber_rx #(.DWELL_BITS(DWELL_BITS)) dut (
-        .clk_eclk(clk_eclk), .clk_lane(clk_lane), .rst_lane(rst_lane), .lane_in(lane_in),
+        .clk_eclk(clk_eclk), .clk_lane(clk_lane), .rst_lane(rst_lane), .rst_words(rst_lane), .lane_in(lane_in),
         .chr_tick(chr_tick), .word_valid(word_valid), .word_data(word_data), .stamp(stamp),
         .synced(synced), .lane_dead(lane_dead), .ev_word(ev_word), .ev_code_err(ev_code_err),
         .ev_disp_err(ev_disp_err), .ev_realign(ev_realign), .ev_orbit(ev_orbit),
