@@ -363,9 +363,10 @@ a slot produces quality 5, and a chamber with a dead lane sends quality 2
 on every fitted segment. A chamber whose lanes step is out of sync from the
 first stepped character to the next orbit marker. Its words that end in that
 time are lost, and a region whose window or late band overlaps it sends
-quality 7 in that chamber. No case has a frame end within 100 UI of a slot's
-release, so the cases hold whether a slot frees when its segment frames
-start or when they end.
+quality 7 in that chamber. A lane has one header and so at most one step,
+which leaves one slip per chamber in a case. No case has a frame end within
+100 UI of a slot's release, so the cases hold whether a slot frees when its
+segment frames start or when they end.
 
 =====================  =====================================================================
 Case                   Contents
@@ -399,14 +400,26 @@ rejoin_after_window    D = 6 and L = 8, no background, one region on pretrigger 
                        chamber realigns and rejoins at the marker of bunch 0, 6.7 crossings
                        after the frame start and after the window end. Chamber 2 sends
                        quality 7.
+rejoin_in_window       D = 14 and L = 8, no background, one region on pretrigger lane 0
+                       whose frame starts 10 crossings before bunch 0, with pretrigger
+                       slope 0. The track is flat and passes through a wire of layer 0, so
+                       the wires of layers 0, 2, 3 and 5 give radii near zero and leave
+                       their signs open (four hits and four open signs in chamber 2). The
+                       track hits of chamber 2 arrive at q = −8 and those of chambers 0
+                       and 1 at q = −4. Two crossings after the frame start all eight lanes
+                       of chamber 2 step by 3 UI, and the chamber rejoins at the marker of
+                       bunch 0, so both fall inside the window. Chamber 2 sends quality 7,
+                       which outranks the 6 of an engine that finishes after the release
+                       time.
 =====================  =====================================================================
 
 The writer draws each case again with the next seed until the expected
 frames have the intended qualities (for example three open signs and 16
 matched hits in ``max_deadline``, or a tie reported by the double run and an
 intercept within 2 mm of the lower track in ``arrival_orders``), and fails if
-200 draws do not give them. Cases with background can carry quality 1 where
-a background hit falls in the late band.
+200 draws do not give them. In a chamber out of sync the writer counts the
+open signs that its hits would leave in sync. Cases with background can
+carry quality 1 where a background hit falls in the late band.
 
 ``model/tools/check_cases`` reads a case back from its files alone. It
 decodes the chamber lanes into words and stamps, the pretrigger lanes into

@@ -276,6 +276,10 @@ eth_single_region     single_region          Everything over RGMII, as above. Ca
 rejoin_after_window   rejoin_after_window    After the case, SYNC_LOSS of chambers 0 to 2 is
                                              read over the register bus and must give 0, 0
                                              and 1 with status 0.
+rejoin_in_window      rejoin_in_window       SYNC_LOSS as in ``rejoin_after_window``. The
+                                             frames of chambers 0 and 1 may be listed late,
+                                             and chamber 2 must send quality 7 even when its
+                                             engine has not finished, so it is never listed.
 ====================  =====================  =================================================
 
 The domain resets are forced on the outputs of the reset synchronizers in

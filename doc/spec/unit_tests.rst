@@ -29,6 +29,14 @@ back two ``clk_sys`` cycles after its address. Every region is compared with
 ``engine_fixed`` in all five result fields (intercept, slope_corr, chi2, hits,
 quality), and the engine must give exactly one ``res_valid`` pulse for it.
 
+An unsynchronized region (``rgn_unsync`` with its first ``rgn_final``) is
+checked against its own timing as well. Its ``res_valid`` must come in the
+second cycle after the ``rgn_final`` cycle, with quality 7 and the other four
+fields zero in that cycle. Its fit may still be running then, so the harness
+watches the region for 400 more cycles, longer than any fit takes, and a
+second pulse from the end of the fit fails the region. Every unsynchronized
+region of every case gets this check.
+
 The road half-width R is a harness option (``--road``, default 4000 LU,
 ``TB_ENGINE_ROAD`` in make). The harness drives ``cfg_road`` when the engine
 has that port and passes R to the model. While the port is missing, the model
@@ -99,6 +107,15 @@ Traffic in reset            ``rst_proc`` for 24 cycles, and a generator region
                             opens in the first cycle after the reset, just
                             after a second ``rgn_open`` in the last reset
                             cycle.
+Unsynchronized              61 regions with ``rgn_unsync``, on made-up tubes:
+                            48 score-limit regions, the ending going round
+                            ``hit_done`` then ``rgn_final``, both together and
+                            ``rgn_final`` alone, six latency regions (6 or 16
+                            kept, none, three or six open), 17 hits, two hits
+                            and no hits. Every one of these must end while the
+                            selection or the fit runs, as read from the engine
+                            state. Four more have ``rgn_final`` 300 cycles
+                            late, after the fit.
 Reopen                      ``rgn_open`` in mid-region drops the old region.
 Shadow bank                 Bank 1 is rewritten with other tables while bank 0
                             regions run (12 regions overlap the writes). Bank 0
@@ -179,9 +196,11 @@ build:
 =========================================  ========================================
 Check                                      Result
 =========================================  ========================================
-Regions compared with the model            5092, none mismatched
+Regions compared with the model            5162, none mismatched
 Score-limit regions                        2000, all keep 16 with six open
-Checks                                     5125 passed, 0 failed
+Unsynchronized regions                     115, every result two cycles
+                                           after ``rgn_final``, one pulse
+Checks                                     5325 passed, 0 failed
 Latency, 16 hits, 6 kept, six open         139 cycles, as documented
 Latency, 16 hits, none open                43 cycles, as documented
 Latency, 16 kept, six open                 149 cycles, as documented
@@ -191,6 +210,20 @@ Latency, 16 kept, six open, back to back   164 cycles
 An earlier engine took 176 cycles in the longest case against the 174 its
 document derived from the schedule, and this check failed on it until the
 document gave the measured figure.
+
+The engine before unsynchronized regions were reported at once failed the
+unsynchronized check on 99 of the 115 such regions (42 of the 54 generator
+regions and 57 of the 61 of their own case). Their ``res_valid`` came 4 to
+209 cycles after ``rgn_final``, when the selection or the fit ended, and the
+trigger unit sends such a result as not finished (quality 6) whenever it
+comes after the release time. The 16 that passed had ``rgn_final`` after
+the fit, and the fields and pulse counts were right on all 115. Two faults
+planted in copies of the present engine were caught as well. With the end
+of the fit allowed to pulse again, 96 regions gave two pulses. With the
+divider's quotient no longer held at zero, 110 regions showed a chi2 other
+than zero in the result cycle, and the hold check failed too. With every
+region of the case ending 300 cycles late, the check that they end while
+the engine is busy failed.
 
 Scored combinations and the high parts they reach:
 
@@ -647,6 +680,27 @@ segments must be region n's result or still the pattern, and a record marked
 complete must hold all three of its own segments and the right hit counts.
 FILL must equal the number of complete records.
 
+The run ``clock_loss`` stops the bunch clocks as a lost bunch PLL does.
+Two regions with all their results give two complete records first. Hits
+for slot 3, which is never opened, then bring the records FIFO round to the
+RAM row of the first open, and the next open (record 2) goes into that row
+at the last ``clk_proc`` edge. ``clk_proc`` and ``clk_lane_left`` stop right
+after that edge, and ``rst_proc`` and ``rst_lane_left`` are asserted 62 ns
+later. The clocks start again after 3 µs, and the resets end on the third
+``clk_proc`` edge. Two more regions follow. The cut region may have a record
+with its own header that stays incomplete, or no record at all (STARTED then
+stays at 2). Every other record must be complete and correct, and the two
+after the loss must take the next numbers. A read of the stale row would
+start a record with the header of record 0.
+
+On the spy before the FIFO was mended, the FIFO's own check stopped this
+run 43 ns after the clocks stopped (``ERROR mdt_spy_fifo: entry 0 read before
+its staged write``), so the log has no closing line and the target fails.
+Built with ``-DSYNTHESIS``, without that check, the run failed on record 2,
+which held the bcid and slope of record 0. A copy whose records FIFO writes
+its RAM at once (``WRITE_STAGE`` 0) gives the cut region an incomplete record
+of its own and passes, which exercises the other outcome.
+
 Spy record FIFO
 ~~~~~~~~~~~~~~~
 
@@ -660,11 +714,34 @@ in the first cycle after each. The runs ``board`` (20,000 entries) and
 MHz for reads, and ``slow_read`` reads at 40 MHz. A run fails if the FIFO
 never filled, never ran empty or no reset met stored entries.
 
-The staged write relies on the read side seeing a new write pointer only
-three read-clock edges later. The FIFO itself stops with an ``ERROR`` line
-when an entry is read while its write is still staged. With the read clock
-at 250 MHz, 3.1 times the write clock, that check fires in the first 131 ns.
-At 200 MHz it does not.
+The run ``clock_loss`` (seed 4) stops ``clk_write`` as a lost bunch clock
+does, at the board's clocks. After 1024 writes, so that the RAM holds older
+rows, it makes 40 trials. A trial reads in every cycle until at most six
+entries are stored, forces a write 1 to 24 write edges later and stops
+``clk_write`` high right after that edge. ``rst_write`` follows 50 to 75 ns
+after the stop. ``clk_write`` starts again 0.1 to 3.1 µs later at a random
+phase, and ``rst_write`` ends a quarter cycle after its third to fifth edge,
+with a write and a read requested in the first cycle after it. Traffic then
+runs on at random rates for 200 to 1000 checked entries before the next
+trial. A read of an entry whose RAM write never happened returns an older
+row and fails as read data that differ from the entry written. The run also
+fails if a stop edge did not take its write.
+
+The FIFO stops with an ``ERROR`` line of its own when an entry is read while
+its write is still staged. Before the mend the write pointer stepped at the
+edge of the write, a cycle ahead of the staged RAM write. The first trial of
+``clock_loss`` then read the entry of the stop edge 33 ns after the stop and
+hit that check, so the run had no closing line. Built with ``-DSYNTHESIS``,
+without the check, 39 of the 40 trials read the older row. In the other one
+the reset came first, 54 ns after the stop. The same FIFO also hit its check
+within 131 ns of ``board`` with the read clock at 250 MHz, 3.1 times the
+write clock, and not at 200 MHz.
+
+The mended FIFO publishes the Gray pointer at the edge of the RAM write. In
+``clock_loss`` the read side then never sees the entry of the stop edge, and
+the reset drops it in all 40 trials. At 250 MHz ``board`` reads every entry
+correctly and fails only because a read side that fast never lets the FIFO
+fill.
 
 SDRAM controller
 ~~~~~~~~~~~~~~~~

@@ -299,7 +299,12 @@ bool write_case(Case& test, const std::string& root, uint64_t seed, const Accept
                 EngineOutput output = engine_fixed(input);
                 segment = output.segment;
                 matched = int(match.hits.size());
-                open = int(std::count(output.open.begin(), output.open.end(), true));
+
+                // Open signs as if the chamber had stayed in sync
+                EngineInput synced = input;
+                synced.unsynced = false;
+                std::vector<bool> open_signs = engine_fixed(synced).open;
+                open = int(std::count(open_signs.begin(), open_signs.end(), true));
                 tied = seeded_double(input).tied;
             }
             frames.push_back({3 * region.lane + chamber, region.start_ui + kLatencyUi,
@@ -646,6 +651,53 @@ bool build_rejoin_case(const std::string& root, uint64_t seed) {
     return false;
 }
 
+// Chamber 2 slips by 3 UI two crossings after the frame start and rejoins at
+// the marker 10 crossings after it, both inside the window. A flat track
+// through the wires of layers 0, 2, 3 and 5 leaves every sign open.
+bool build_rejoin_in_window_case(const std::string& root, uint64_t seed) {
+    for (uint64_t attempt = 0; attempt < 200; ++attempt) {
+        Case test;
+        test.name = "rejoin_in_window";
+        test.title = "Chamber 2 slips 3 UI two crossings after the frame start and rejoins inside the window";
+        test.config.deadline = 14;
+        test.config.lookback = 8;
+        test.length = 20;
+        uint64_t case_seed = seed + 11000 + attempt;
+        Random random(case_seed ^ 0xA5A5A5A5ull);
+
+        int64_t crossing = -10 - test.config.pt_latency;
+        int column = 30 + int(random.next() % 10);
+        Wire wire = wire_position(tube_number(column, 0));
+        size_t region = add_region(test, random, crossing, wire.y + 0.05 * random.normal(), 0.0, 0);
+        test.regions[region].pretrigger.slope = 0;
+        test.regions[region].pretrigger.region = uint8_t(region_number(wire.y, 0.0));
+        move_arrivals(test, 0, region, -4);
+        move_arrivals(test, 1, region, -4);
+        move_arrivals(test, 2, region, -test.config.lookback);
+        test.slip_chamber = 2;
+        test.slip_ui = (crossing + test.config.pt_latency + 2) * kUiPerCrossing;
+        test.slip_step_ui = 3;
+
+        size_t sent = test.hits[2].size();
+        Accept accept = [sent](const std::vector<Frame>& frames) {
+            if (frames.size() != 3)
+                return false;
+            for (const Frame& frame : frames) {
+                bool good = frame.lane == 2 ? frame.segment.quality == kUnsynced &&
+                                                  size_t(frame.matched) == sent && frame.open >= 3
+                                            : frame.segment.quality == kFit;
+                if (!good)
+                    return false;
+            }
+            return true;
+        };
+        if (write_case(test, root, case_seed, accept))
+            return true;
+    }
+    std::fprintf(stderr, "stimulus: no acceptable draw for case rejoin_in_window\n");
+    return false;
+}
+
 bool build_cases(const std::string& root, uint64_t seed) {
     struct Builder {
         const char* name;
@@ -782,7 +834,8 @@ bool build_cases(const std::string& root, uint64_t seed) {
         }
         ++written;
     }
-    return build_order_cases(root, seed) && build_rejoin_case(root, seed);
+    return build_order_cases(root, seed) && build_rejoin_case(root, seed) &&
+           build_rejoin_in_window_case(root, seed);
 }
 
 }  // namespace

@@ -28,6 +28,12 @@ namespace {
 constexpr int kResultTimeout = 1000;
 constexpr int kRoadOff = 1 << 20;
 
+// An unsynchronized region gets its result in the second cycle after its
+// first rgn_final. Its fit may run on for about 210 cycles after the last
+// hit, so the region is watched that much longer for a second pulse.
+constexpr int kUnsyncWait = 2;
+constexpr int kUnsyncWatch = 400;
+
 // Table sets, by number in the replay file
 enum TableSet { kChamber0 = 0, kChamber1 = 1, kChamber2 = 2, kColumnSet = 10, kAlternateSet = 11, kMadeUpSet = 12 };
 
@@ -89,6 +95,7 @@ struct Outcome {
     long last_hit_cycle = -1;
     long final_cycle = -1;
     long result_cycle = -1;
+    int final_state = -1;            // engine state in the cycle of rgn_final
 };
 
 // Drives cfg_road where the engine has that port
@@ -518,6 +525,7 @@ Outcome run(Bench& bench, const Region& region) {
         top.rgn_late = region.late;
         top.rgn_lane_err = region.lane_error;
         top.rgn_unsync = region.unsynced;
+        out.final_state = top.rootp->mdt_engine__DOT__state;
         bench.proc_cycle();
         watch();
         out.final_cycle = bench.cycle;
@@ -560,7 +568,7 @@ Outcome run(Bench& bench, const Region& region) {
     }
 
     // a second pulse before the next rgn_open is an error
-    for (int wait = 0; wait < 8; ++wait) {
+    for (int wait = 0; wait < (region.unsynced ? kUnsyncWatch : 8); ++wait) {
         bench.proc_cycle();
         watch();
     }
@@ -664,6 +672,12 @@ bool read_region(const std::string& path, Region& region, int& road) {
     return true;
 }
 
+// From the cycle in which an input is high to the cycle in which a registered
+// output is high. The edges are those that sample the input and set the output.
+long cycles_between(long input_edge, long output_edge) {
+    return output_edge + 1 - input_edge;
+}
+
 // Pass and fail counts, and the first mismatching region
 class Score {
 public:
@@ -673,6 +687,32 @@ public:
     int failed = 0;
     int regions = 0;
     int region_mismatches = 0;
+
+    int unsync_regions = 0;
+    int unsync_failed = 0;
+    int unsync_late = 0;       // res_valid missing or not kUnsyncWait cycles after rgn_final
+    int unsync_repeated = 0;   // more than one pulse
+    int unsync_fields = 0;     // not quality 7 with every other field zero
+
+    // Result of an unsynchronized region: one pulse in the second cycle
+    // after rgn_final, quality 7 and every other field zero in that cycle
+    void check_unsync(const Region& region, const Outcome& got) {
+        ++unsync_regions;
+        long wait = got.valid ? cycles_between(got.final_cycle, got.result_cycle) : -1;
+        const Segment& s = got.segment;
+        bool on_time = wait == kUnsyncWait;
+        bool once = got.pulses == 1;
+        bool zero = got.valid && s.quality == kUnsynced && s.intercept == 0 && s.slope_corr == 0 && s.chi2 == 0 &&
+                    s.hits == 0;
+        unsync_late += !on_time;
+        unsync_repeated += !once;
+        unsync_fields += !zero;
+        unsync_failed += !(on_time && once && zero);
+        check(on_time && once && zero,
+              "unsynchronized region " + region.name + ": res_valid " + std::to_string(wait) +
+                  " cycles after rgn_final, " + std::to_string(got.pulses) + " pulses, fields " +
+                  (got.valid ? fields(s) : std::string("none")));
+    }
 
     void check(bool ok, const std::string& what) {
         if (ok) {
@@ -685,6 +725,8 @@ public:
 
     // One result pulse, equal to the model in every field
     bool compare(const Region& region, const Outcome& got, const Segment& want) {
+        if (region.unsynced)
+            check_unsync(region, got);
         ++regions;
         bool ok = got.valid && got.pulses == 1 && same(got.segment, want);
         if (ok) {
@@ -770,12 +812,6 @@ std::vector<MatchedHit> line_hits(int chamber, double intercept_mm, double slope
 // A hit on the column tables at distance r LU from its wire
 MatchedHit column_hit(int column, int layer, int radius) {
     return {uint16_t(tube_number(column, layer)), uint32_t(100 + radius)};
-}
-
-// From the cycle in which an input is high to the cycle in which a registered
-// output is high. The edges are those that sample the input and set the output.
-long cycles_between(long input_edge, long output_edge) {
-    return output_edge + 1 - input_edge;
 }
 
 // Latency figures of the engine document: the worst case and rgn_final
@@ -1187,6 +1223,73 @@ int main(int argc, char** argv) {
         std::printf("latency, 16 kept, six open, hits every cycle: %ld cycles\n", latency);
         score.check(latency > 0 && latency <= longest + 16,
                     "back-to-back latency within 16 cycles of hits every second cycle");
+    }
+
+    // Unsynchronized regions, most of them ending while the selection or the fit
+    // still runs: hits every cycle or every second cycle, rgn_final three cycles
+    // after hit_done, with it, or alone right after the last hit
+    {
+        Random unsync_random(seed ^ 0x75E7ull);
+        std::vector<Region> regions;
+        for (int i = 0; i < 48; ++i) {
+            Region region = lever_region(unsync_random, i % kLeverKinds, i);
+            region.ending = i % 3;
+            region.late = i % 5 == 0;
+            region.lane_error = i % 7 == 0;
+            regions.push_back(region);
+        }
+        for (int kept : {6, 16})
+            for (int opens : {0, 3, 6}) {
+                Region region = latency_region(unsync_random, kept, opens);
+                region.ending = 1;
+                regions.push_back(region);
+            }
+
+        // codes 3 and 4 without the flag, and a region without hits
+        Region overflow = lever_region(unsync_random, kLeverBoth, 100);
+        overflow.name = "overflow";
+        overflow.hits.push_back(overflow.hits[0]);
+        overflow.gaps.push_back(0);
+        overflow.ending = 1;
+        regions.push_back(overflow);
+        Region few = lever_region(unsync_random, kLeverBoth, 101);
+        few.name = "too_few";
+        few.hits.resize(2);
+        few.ending = 1;
+        regions.push_back(few);
+        Region empty = few;
+        empty.name = "no_hits";
+        empty.hits.clear();
+        empty.ending = 2;
+        regions.push_back(empty);
+
+        // rgn_final 300 cycles after hit_done, when the fit has ended
+        for (int i = 0; i < 4; ++i) {
+            Region region = lever_region(unsync_random, i, 200 + i);
+            region.ending = 3;
+            regions.push_back(region);
+        }
+
+        int busy = 0, ended = 0, checked_before = score.unsync_regions, failed_before = score.unsync_failed;
+        for (Region& region : regions) {
+            region.name = "unsync_" + region.name;
+            region.unsynced = true;
+            bench->write_tubes(0, region.tubes);
+            bench->drain_ops();
+            Outcome got = run(*bench, region);
+            score.compare(region, got, expected(region, tables, model_road).segment);
+            bool running = got.final_state != 0 && got.final_state != 12;
+            if (region.ending == 3)
+                ended += !running;
+            else
+                busy += running;
+        }
+        std::printf("unsynchronized regions of their own case: %d, %d of them with rgn_final while the selection or "
+                    "the fit ran, %d after the fit, %d failed\n", score.unsync_regions - checked_before, busy, ended,
+                    score.unsync_failed - failed_before);
+        score.check(busy == int(regions.size()) - 4 && ended == 4,
+                    "unsynchronized regions: rgn_final while the engine was busy in " + std::to_string(busy) +
+                        " and after the fit in " + std::to_string(ended));
     }
 
     // Arrival orders of one hit set
@@ -1642,6 +1745,9 @@ int main(int argc, char** argv) {
 
     score.check(!context->gotFinish(), "no check of the RTL stopped the simulation with $finish");
 
+    std::printf("unsynchronized regions: %d checked, %d failed (%d res_valid not %d cycles after rgn_final, %d not one "
+                "pulse, %d fields wrong)\n", score.unsync_regions, score.unsync_failed, score.unsync_late, kUnsyncWait,
+                score.unsync_repeated, score.unsync_fields);
     std::printf("regions compared: %d, mismatched: %d\n", score.regions, score.region_mismatches);
     std::printf("%d passed, %d failed\n", score.passed, score.failed);
     return score.failed ? 1 : 0;

@@ -83,6 +83,9 @@ const std::vector<Test> all_tests = {
     {"rejoin_after_window", "rejoin_after_window", 0.0, NO_DOMAIN, false, 800.0, false,
      {{0x010a4, 0, "SYNC_LOSS of chamber 0"}, {0x010a5, 0, "SYNC_LOSS of chamber 1"},
       {0x010a6, 1, "SYNC_LOSS of chamber 2"}}},
+    {"rejoin_in_window", "rejoin_in_window", 0.0, NO_DOMAIN, false, 800.0, false,
+     {{0x010a4, 0, "SYNC_LOSS of chamber 0"}, {0x010a5, 0, "SYNC_LOSS of chamber 1"},
+      {0x010a6, 1, "SYNC_LOSS of chamber 2"}}},
 };
 
 // Log of one test, printed by the parent in one piece

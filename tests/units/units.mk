@@ -100,7 +100,7 @@ tb-monitors tb-monitors-bad:
 TB_SDRAM_SOURCES := tests/units/sdram/sdram_model.v rtl/mdt_sdram.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v
 
 # Spy runs, name and plusargs
-TB_SPY_RUNS := sim late_fits:+late load_1:+load=1 load_2:+load=2 load_3:+load=3 load_4:+load=4
+TB_SPY_RUNS := sim late_fits:+late load_1:+load=1 load_2:+load=2 load_3:+load=3 load_4:+load=4 clock_loss:+clock_loss
 
 tb-spy tb-spy-bad:
 	rm -rf $(TB_UNIT_DIR) && mkdir -p $(TB_UNIT_DIR)
@@ -112,8 +112,10 @@ tb-spy tb-spy-bad:
 	$(TB_UNITS_VERDICT) $(foreach run,$(TB_SPY_RUNS),$(TB_UNIT_DIR)/$(firstword $(subst :, ,$(run))).log) \
 		| tee $(TB_UNIT_DIR)/verdict.txt
 
-# Spy record FIFO with the staged RAM write, at clk_proc and clk_sys and with a slow read clock
-TB_SPY_FIFO_RUNS := board:+seed=1 board_b:+seed=2:+entries=30000 slow_read:+seed=3:+read_mhz=40
+# Spy record FIFO with the staged RAM write, at clk_proc and clk_sys, with a slow read clock and
+# with clk_write stopped right after a write
+TB_SPY_FIFO_RUNS := board:+seed=1 board_b:+seed=2:+entries=30000 slow_read:+seed=3:+read_mhz=40 \
+	clock_loss:+seed=4:+losses=40
 
 tb-spy-fifo tb-spy-fifo-bad:
 	rm -rf $(TB_UNIT_DIR) && mkdir -p $(TB_UNIT_DIR)

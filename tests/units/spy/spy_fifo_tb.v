@@ -1,5 +1,5 @@
 `timescale 1ns/1fs
-// Spy record FIFO with the staged RAM write, under random traffic and resets of either side
+// Spy record FIFO with the staged RAM write, under random traffic, resets of either side and write clock losses
 module tb;
 
 localparam WIDTH = 140;
@@ -20,9 +20,18 @@ reg  clocks_on = 0;
 real write_half;
 real read_half;
 
+// A lost bunch clock stops clk_write high after its last rising edge, and it
+// starts again with a falling edge when write_running is set
+reg  write_running = 1;
+
 initial begin
     wait (clocks_on);
-    forever #(write_half) clk_write = ~clk_write;
+    forever begin
+        #(write_half);
+        if (!write_running)
+            wait (write_running);
+        clk_write = ~clk_write;
+    end
 end
 
 initial begin
@@ -86,6 +95,11 @@ integer write_phase = 0;
 integer write_hold = 0;
 integer word;
 
+// Clock loss: stop_in counts the write edges to the stop edge, which always
+// writes. The clock stops right after that edge.
+integer stop_in = -1;
+reg     stop_write = 0;
+
 always @(posedge clk_write) begin
     if (write_phase == 0) begin
         write_phase = 200 + pick(2000);
@@ -99,7 +113,14 @@ always @(posedge clk_write) begin
     end
     write_phase = write_phase - 1;
 
-    write <= in_reset || write_hold > 0 || pick(100) < write_percent;
+    if (stop_in == 0) begin
+        stop_write = write && !full;
+        write_running = 0;
+    end
+    if (stop_in >= 0)
+        stop_in = stop_in - 1;
+
+    write <= in_reset || write_hold > 0 || stop_in == 0 || pick(100) < write_percent;
     for (word = 0; word < 5; word = word + 1)
         write_data[32 * word +: 32] <= $random(seed);
     if (write_hold > 0)
@@ -138,6 +159,7 @@ end
 integer read_percent = 50;
 integer read_phase = 0;
 integer read_hold = 0;
+reg     read_all = 0;
 
 always @(posedge clk_read) begin
     if (read_phase == 0) begin
@@ -152,7 +174,7 @@ always @(posedge clk_read) begin
     end
     read_phase = read_phase - 1;
 
-    read <= in_reset || read_hold > 0 || pick(100) < read_percent;
+    read <= in_reset || read_hold > 0 || read_all || pick(100) < read_percent;
     if (read_hold > 0)
         read_hold = read_hold - 1;
 end
@@ -239,7 +261,56 @@ task wait_stored;
     end
 endtask
 
+// Loss of clk_write as the bunch PLL stops. The entry of the last edge is
+// still staged for the RAM when the clock stops, and rst_write follows 50 to
+// 75 ns later. The read side keeps reading and must never see that entry
+// before it is in the RAM.
+integer loss_writes = 0;
+integer loss_read = 0;
+integer loss_dropped = 0;
+
+task clock_loss;
+    real stop_at;
+    real reset_after;
+    real off_time;
+    integer taken;
+    begin
+        // Drained first, so the entry of the stop edge is next in line
+        read_all = 1;
+        while (queue_tail - queue_head > 6) @(posedge clk_read);
+        @(posedge clk_write) #(write_half / 2);
+        stop_in = 1 + pick(24);
+        wait (!write_running);
+        stop_at = $realtime;
+        loss_writes = loss_writes + stop_write;
+
+        #1;
+        taken = queue_tail;
+        reset_after = 50.0 + pick(2501) / 100.0;
+        #(reset_after - 1.0);
+        if (queue_head == taken)
+            loss_read = loss_read + 1;
+        loss_dropped = loss_dropped + taken - queue_head;
+        rst_write = 1;
+        $display("clock loss after %0d entries, %0d not read, write-side reset %0.2f ns after the stop at %0t",
+                 checked, taken - queue_head, reset_after, stop_at);
+
+        // Restart at a random phase, release three to five edges later
+        off_time = 100.0 + pick(3000) + pick(1000) / 1000.0;
+        #(off_time);
+        write_running = 1;
+        repeat (3 + pick(3)) @(posedge clk_write);
+        #(write_half / 2);
+        rst_write = 0;
+        write_hold = 8;
+        read_hold = 8;
+        read_all = 0;
+    end
+endtask
+
 integer step;
+integer losses;
+integer target;
 real limit;
 
 initial begin
@@ -267,6 +338,26 @@ initial begin
             rst_read = 0;
         end
     join
+
+    // Clock losses at random write edges, each followed by traffic
+    if ($value$plusargs("losses=%d", losses)) begin
+        while (writes_taken < 2 * DEPTH) @(posedge clk_write);
+        for (step = 0; step < losses; step = step + 1) begin
+            clock_loss;
+            target = checked + 200 + pick(800);
+            while (checked < target) @(posedge clk_read);
+        end
+        repeat (2) @(posedge clk_read);
+
+        $display("entries %0d read, %0d taken, %0d dropped", checked, writes_taken, dropped);
+        $display("%0d clock losses, %0d with a write at the stop edge, that entry read before the reset in %0d",
+                 losses, loss_writes, loss_read);
+        $display("entries not read before the reset %0d", loss_dropped);
+        if (loss_writes != losses)
+            fail("a stop edge did not take its write");
+        if (errors == 0) $display("PASS"); else $display("FAILED %0d", errors);
+        $finish;
+    end
 
     // Resets in mid-traffic, one side at a time, then both overlapping
     for (step = 1; step <= 6; step = step + 1) begin

@@ -3,8 +3,10 @@ module tb;
     reg clk_sys = 0, clk_proc = 0, clk_left = 0;
     reg rst_sys = 1, rst_proc = 1, rst_left = 1;
     always #5 clk_sys = ~clk_sys;
-    always #6.238 clk_proc = ~clk_proc;
-    always #4.158 clk_left = ~clk_left;
+    // The bunch clocks stop together when the bunch PLL does
+    reg bunch_running = 1;
+    always #6.238 if (bunch_running) clk_proc = ~clk_proc;
+    always #4.158 if (bunch_running) clk_left = ~clk_left;
 
     reg spy_req = 0, spy_we = 0; reg [7:0] spy_addr = 0; reg [31:0] spy_wdata = 0;
     wire spy_ack; wire [31:0] spy_rdata;
@@ -456,12 +458,141 @@ module tb;
         end
     endtask
 
+    // Rows taken by the records FIFO since its last reset, seen at its write port, and
+    // the row of the last open. With stop_after_open the bunch clocks stop right after
+    // the edge at which the FIFO takes an open row.
+    integer rows_taken = 0;
+    integer open_row = -1;
+    reg     stop_after_open = 0;
+    always @(posedge clk_proc or posedge rst_proc)
+        if (rst_proc)
+            rows_taken = 0;
+        else if (dut.records_fifo.write && !dut.records_fifo.full) begin
+            if (dut.records_fifo.write_data[139]) begin
+                open_row = rows_taken;
+                if (stop_after_open) bunch_running = 0;
+            end
+            rows_taken = rows_taken + 1;
+        end
+
+    // Loss of the bunch clock right after the clk_proc edge at which the records FIFO
+    // takes a region's open row. The FIFO holds that row in its write stage when the
+    // clock stops, and rst_proc follows 62 ns later. Filler rows first bring the
+    // write pointer round to the RAM row of the first open, so a read of the stale
+    // row starts a record with that open's header. Earlier records must stay
+    // complete, the cut region may have an incomplete record with its own header or
+    // none, and the next two regions must get complete records with the following
+    // numbers.
+    task clock_loss;
+        integer lost, lost_seen, first_open, ci, cw, cbad;
+        begin
+            regw(8'h00, 32'h1);
+            repeat (30) @(posedge clk_sys);
+            for (n = 0; n < 2; n = n + 1) begin
+                open_region(n, 300 + 11 * n, 16'h5000 + n);
+                if (n == 0) begin
+                    repeat (2) @(posedge clk_proc);
+                    first_open = open_row;
+                end
+                for (k = 0; k < 8; k = k + 1)
+                    for (c = 0; c < 3; c = c + 1)
+                        hit(c, 4'b0001 << n, 9'd60 + k + 40 * c, 32 * (300 + 11 * n) + 45 * k + c);
+                for (c = 0; c < 3; c = c + 1) result(c, n);
+                finish_record(n);
+            end
+            wait_fill(2);
+
+            // Hits for slot 3, which is never opened, one row every sixth cycle
+            while (rows_taken == first_open || (rows_taken - first_open) % 512 != 0) begin
+                @(posedge clk_proc);
+                hit_valid[3] <= 1;
+                hit_tube[27 +: 9] <= rows_taken % 432;
+                hit_d[51 +: 17] <= rows_taken;
+                @(posedge clk_proc); hit_valid <= 0;
+                repeat (4) @(posedge clk_proc);
+            end
+            regr(8'h04, r);
+            if (r[2] || !r[0]) begin errors = errors + 1; $display("FAIL capture stopped by the filler rows, STATUS %h", r); end
+
+            // The open goes into the FIFO at the last clk_proc edge
+            lost = nrec;
+            stop_after_open = 1;
+            open_region(2, 400, 16'h6000);
+            wait (!bunch_running);
+            stop_after_open = 0;
+            #62;
+            rst_proc = 1;
+            rst_left = 1;
+            $display("bunch clocks stopped at %0t after the open of record %0d in FIFO row %0d, rst_proc from %0t",
+                     $time - 62, lost, open_row, $time);
+            if (open_row % 512 != first_open % 512) begin
+                errors = errors + 1;
+                $display("FAIL open of the cut region in FIFO row %0d, not in row %0d", open_row, first_open);
+            end
+            #3000;
+            bunch_running = 1;
+            repeat (3) @(posedge clk_proc);
+            rst_proc <= 0;
+            rst_left <= 0;
+            repeat (20) @(posedge clk_sys);
+
+            // The cut region counts as started only if its open reached the builder
+            regr(8'h06, r);
+            lost_seen = r == lost + 1;
+            $display("records started after the loss %0d, the cut region %0s", r, lost_seen ? "among them" : "not");
+            if (r != lost && r != lost + 1) begin
+                errors = errors + 1;
+                $display("FAIL %0d records started after the clock loss, expected %0d or %0d", r, lost, lost + 1);
+            end
+            if (!lost_seen) begin
+                for (cw = 0; cw < 128; cw = cw + 1) expect_set[lost][cw] = 0;
+                nrec = lost;
+            end
+
+            for (n = 0; n < 2; n = n + 1) begin
+                open_region(n, 500 + 13 * n, 16'h7000 + n);
+                for (k = 0; k < 9; k = k + 1)
+                    for (c = 0; c < 3; c = c + 1)
+                        hit(c, 4'b0001 << n, 9'd100 + k + 40 * c, 32 * (500 + 13 * n) + 55 * k + c);
+                for (c = 0; c < 3; c = c + 1) result(c, n);
+                finish_record(n);
+            end
+            wait_fill(4);
+            regr(8'h04, r);
+            if (r[2]) begin errors = errors + 1; $display("FAIL overflow after the clock loss, STATUS %h", r); end
+            regr(8'h06, r);
+            if (r != nrec) begin errors = errors + 1; $display("FAIL %0d records started, expected %0d", r, nrec); end
+
+            cbad = 0;
+            for (ci = 0; ci < nrec; ci = ci + 1) begin
+                host_read(128 * ci, 128);
+                for (cw = 0; cw < 128; cw = cw + 1)
+                    if (expect_set[ci][cw] && (!lost_seen || ci != lost || cw < 3) && block[cw] !== expect_rec[ci][cw]) begin
+                        cbad = cbad + 1;
+                        if (cbad < 10) $display("FAIL record %0d word %0d read %h expected %h", ci, cw, block[cw],
+                                                expect_rec[ci][cw]);
+                    end
+                if (lost_seen && ci == lost && block[3] !== 0) begin
+                    cbad = cbad + 1;
+                    $display("FAIL cut record %0d has word 3 %h", ci, block[3]);
+                end
+            end
+            errors = errors + cbad;
+            $display("%0d records checked after the clock loss, %0d bad words", nrec, cbad);
+        end
+    endtask
+
     integer t0, w, bad, first_after;
     initial begin
         for (i = 0; i < 64; i = i + 1) for (j = 0; j < 128; j = j + 1) expect_set[i][j] = 0;
         #200 rst_sys = 0; rst_proc = 0; rst_left = 0;
         wait (mem_ready);
         regr(8'h04, r); $display("status after init %h", r);
+
+        if ($test$plusargs("clock_loss")) begin
+            clock_loss;
+            finish_run;
+        end
 
         // 24 regions on one slot sequence, each slot taken again right after its
         // release, every fit late
