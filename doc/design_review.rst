@@ -238,3 +238,21 @@ matcher testbenches, which have run but are not yet committed.
      - The unsync age of a break entry is cleared in the cycle after its tick, from ``brk_pend``. The chamber receiver decides the step of its stamp in the tick stage and sends it with the stamp (``stamp_step``), so the matcher compares no stamps and ``tick_new`` is one LUT from a register. The matcher checks the step against the stamps in simulation.
      - Matcher testbench and top-level cases with the step check, place and route (runs/pnr-2ae8e46)
      - open
+   * - R-27
+     - serious
+     - The spy's records FIFO, with its RAM write staged a cycle, published the write pointer at the edge of the write. A bunch clock that stopped after that edge let ``clk_sys`` read the row before it was in the RAM, so the record builder could take an older row as part of the running capture.
+     - The staged FIFO publishes its pointer at the edge of the RAM write.
+     - Spy FIFO testbench run clock_loss, spy testbench run clock_loss
+     - closed
+   * - R-28
+     - moderate
+     - An engine reported an unsynchronized region only when its selection and fit ended, up to 209 cycles with open signs, so the trigger sent quality 6 where quality 7 was known long before the release.
+     - The engine reports such a region two cycles after ``rgn_final``, with its fields already zero, and the end of the fit sends no second pulse.
+     - Engine testbench check of every unsynchronized region, top-level test rejoin_in_window
+     - closed
+   * - R-29
+     - moderate
+     - The critical ``clk_proc`` path of both routed seeds of commit 2ae8e46 ran from ``rgn_open`` through the matcher's mask of the open slot into ``hit_valid`` and the spy's row write (seed 1 at 75.68 MHz against 80.158).
+     - The matcher also gives its hit, done and final flags before that mask. The engines and the spy take those and mask the open themselves, and the spy registers each row once before its FIFO.
+     - Top-level testbench, spy and engine testbenches, place and route (runs/pnr-dc18d74)
+     - open

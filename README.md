@@ -57,7 +57,7 @@ Outside CI:
 |---|---|
 | `make -C model study-full` | Physics study at 2,000,000 tracks (about 6 minutes) |
 | `make release` | Every full-size run below, with place and route on seeds 1 to 4 |
-| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement pictures (4 to 4.5 hours at 93.6% of the device) |
+| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement pictures (2.5 to more than 7.5 hours at 93% of the device) |
 | `make bit SEED=n` | Bitstream |
 | `make tb-coverage` | Line coverage of the RTL under the top-level testbench |
 | `make tb-gate` | Smoke test of the synthesized netlist |
@@ -65,25 +65,21 @@ Outside CI:
 ## Status
 
 Figures below come from the run records and checks named with them, at the
-commits they name. On a clean clone of commit d21d621, with an empty HOME,
-`.ci/run` ended with 19 passed and 0 failed after 22 minutes on a machine
-shared with place-and-route runs. The top-level cases pass with 83 of 138
+commits they name. On a clean clone of commit 918e218, with an empty HOME,
+`.ci/run` ended with 19 passed and 0 failed after 17 minutes on a machine
+shared with place-and-route runs. The top-level cases pass with 85 of 141
 frames listed late and the planted-fault run with fault M010 listed as not
-caught (tests/known_misses.txt). Later commits change no RTL or CI check;
-they change documents, run records and the gate-level and coverage targets.
+caught (tests/known_misses.txt). The RTL is that of commit dc18d74, and
+later commits change no RTL or CI check.
 
 The design is complete at full width: every unit of the statement of work is
 built and simulates under the top-level testbench, and the twelve engines
-and every other unit fit the device together (78,249 of 83,640 logic cells,
-93.6%, at commit 220a487).
+and every other unit fit the device together (78,020 of 83,640 logic cells,
+93.3%, at commit dc18d74).
 
-Timing closure is open. The place and route of commit 220a487 at the
-board's clock (bunch clock 40.079 MHz, clk_proc 80.158 MHz), with the pins
-of the committed LPF, routed the committed seed 1 with every clock but
-clk_proc met (76.85 MHz, 4.1% short) and hold passing (runs/pnr-220a487).
-Seed 2 met every clock with hold passing, by 0.9% on clk_proc and 1.1% on
-clk_lane_left, seed 4 missed clk_proc by 5.7%, and seed 3 was still routing
-when this was written.
+Timing closure is open. Known issue 1 gives every routed seed of the last
+two layouts at the board's clock (bunch clock 40.079 MHz, clk_proc
+80.158 MHz) with the pins of the committed LPF.
 
 ### Met
 
@@ -92,7 +88,7 @@ when this was written.
 | Same hits as the double-precision fit on tracks of six or more hits, intercept within 30 µm, at 200 kHz per tube | 99.07% (target 98%) | runs/2026-12-20-physics-study-full.md |
 | RTL's fitted values bit-exact with the model | every engine region of the unit testbench, 5,101 regions | `make tb-engine` |
 | Segment exit time 768 UI after the pretrigger frame at the pins | −0.14 to +0.50 UI in every top-level case | `make tb-top`, doc/spec/trigger.rst |
-| The design fits the device | 78,249 of 83,640 logic cells (93.6%), 192 of 208 DP16KD, 121 of 156 MULT18X18D at commit 220a487 | `make pack`, runs/pnr-220a487 |
+| The design fits the device | 78,020 of 83,640 logic cells (93.3%), 192 of 208 DP16KD, 121 of 156 MULT18X18D at commit dc18d74 | `make pack`, runs/pnr-dc18d74 |
 | Every port with its pin and I/O standard | 96 ports on 129 pins | `make pincheck` |
 | No unknown on a control output after reset | four-state run clean | `make tb-fourstate` |
 | Ethernet stays up without the bunch clock, relock restores the configuration without register writes | clock and reset testbench | `make tb-clocks` |
@@ -104,28 +100,29 @@ when this was written.
 These are open, each with its cause. The failures they cause in CI are
 listed by item in tests/known_misses.txt.
 
-1. Timing closure. The release asks for every clock met on the committed
-   seed (seed 1) and on one of three others. On commit 220a487
-   (runs/pnr-220a487) seed 1 misses clk_proc by 4.1% (76.85 MHz against
-   80.158), seed 2 meets every clock (clk_proc 80.90, clk_lane_left
-   121.58 MHz), seed 4 misses clk_proc by 5.7% (75.60 MHz), and seed 3 had
-   not finished routing after 4 h 35 min. Hold passes on every routed
-   seed. On commit 85c6b07 seed 4 met every clock, seed 2 missed
-   clk_lane_left by 14.7% and clk_proc by 2.0%, seed 3 missed clk_lane_left
-   by 6.6%, and seed 1 did not finish (runs/pnr-85c6b07). Two clk_proc
-   paths cross the die: ``rgn_open`` through the slot decode that
-   synthesis shares between the engines of one slot (seed 1, 11.4 of 13.0
-   ns routing), and ``rgn_slot`` into the write address of the spy's
-   record FIFO (seeds 2 and 4). clk_lane_left meets on every routed seed,
-   by 1.1 to 6.7%, on the matcher's stamp-follow compare into the table
-   write and the tick enable (R-26). Routing takes 4 to 4.5 hours per seed
-   at 93.6% of the logic cells. A register copy of the slot decode per
-   engine, a registered slot for the spy, and a stamp-step flag from the
-   chamber receiver are the next steps.
-2. Latency. 55 of the 138 frames of the top-level cases carry the model's
-   bytes and 83 leave on time with quality 6 (not finished) where the model
-   has a fit (`make tb-top` on commit d21d621, the same 83 as on 85c6b07). Those 83 are listed in tests/top/late_frames.txt,
-   and the seventeen tests pass with exactly those late. The engine in rtl/
+1. Timing closure. The release asks for every clock met, hold too, on the
+   committed seed (seed 1) and on one of seeds 2 to 4. No layout has met
+   that yet.
+   On commit 2ae8e46 (runs/pnr-2ae8e46) seed 1 missed clk_lane_left by
+   4.4% (114.96 MHz against 120.237) and clk_proc by 5.6% (75.68 MHz
+   against 80.158), seed 4 met clk_lane_left by 3.9% (124.98 MHz) and
+   missed clk_proc by 5.3% (75.93 MHz), hold passed on both, and seeds 2
+   and 3 had not finished routing after about 27,000 s. Every other clock
+   met on both. On the earlier commit 220a487 seed 2 met every clock, by
+   0.9% on clk_proc, and seeds 1 and 4 missed clk_proc by 4.1% and 5.7%.
+   The clk_proc limit of 2ae8e46 ran from ``rgn_open`` through the
+   matcher's mask of the open slot into ``hit_valid`` and the spy's row
+   write (R-29), and clk_lane_left was limited by the fanout of a chamber's
+   lane reset copy (seed 4) and the tuner's park subtract into the zone
+   store (seed 1). Commit dc18d74 takes all three off those registers, and
+   its layout on seeds 1 to 4 was still routing when this was written
+   (runs/pnr-dc18d74). Routing takes 2.5 to more than 7.5 hours per seed at
+   93% of the logic cells.
+2. Latency. 56 of the 141 frames of the top-level cases carry the model's
+   bytes and 85 leave on time with quality 6 (not finished) where the model
+   has a fit (`make tb-top` on commit 918e218). Those 85 are listed in
+   tests/top/late_frames.txt, and the eighteen tests pass with exactly those
+   late. The engine in rtl/
    is the fourth architecture, taken for its area: 51 / 61 cycles from the last hit to the result with no open
    sign (6 / 16 kept hits), 71 / 82 with one open sign and up to 209 with
    six, where a result must leave about 50 to 54 cycles after the last hit.
@@ -146,7 +143,16 @@ listed by item in tests/known_misses.txt.
    result time of a region that ends within a cycle of opening. The lane
    testbench does not check the direction of a delay recentre (a planted
    wrong direction changed the lane log but no check). The trigger unit
-   testbench takes only the fast region-opening path.
+   testbench takes only the fast region-opening path. The spy FIFO
+   testbench stops its write clock only at the board's clock ratio (with a
+   40 MHz read clock the old FIFO would not always have failed), the spy
+   testbench reads signals inside the unit, and the engine testbench takes
+   the two-cycle report time of an unsynchronized region as a constant of
+   its own rather than from the engine document. tests/top/late_frames.txt
+   is written from a run log, so writing it from a run of faulty RTL would
+   list that fault's frames as late. A comment in rtl/mdt_spy.v says that
+   only 128 of the 512 records FIFO rows are used, but the capture
+   overflows only when all 512 are full.
 5. The hold check (flow/hold.py) computes global clock skew from the flat
    pip delays of nextpnr's database, not from measured figures. The RGMII
    timing budget uses assumed device figures, and the SDRAM budget takes the
