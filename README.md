@@ -101,23 +101,21 @@ These are open, each with its cause. The failures they cause in CI are
 listed by item in tests/known_misses.txt.
 
 1. Timing closure. The release asks for every clock met, hold too, on the
-   committed seed (seed 1) and on one of seeds 2 to 4. No layout has met
-   that yet.
-   On commit 2ae8e46 (runs/pnr-2ae8e46) seed 1 missed clk_lane_left by
-   4.4% (114.96 MHz against 120.237) and clk_proc by 5.6% (75.68 MHz
-   against 80.158), seed 4 met clk_lane_left by 3.9% (124.98 MHz) and
-   missed clk_proc by 5.3% (75.93 MHz), hold passed on both, and seeds 2
-   and 3 had not finished routing after about 27,000 s. Every other clock
-   met on both. On the earlier commit 220a487 seed 2 met every clock, by
-   0.9% on clk_proc, and seeds 1 and 4 missed clk_proc by 4.1% and 5.7%.
-   The clk_proc limit of 2ae8e46 ran from ``rgn_open`` through the
-   matcher's mask of the open slot into ``hit_valid`` and the spy's row
-   write (R-29), and clk_lane_left was limited by the fanout of a chamber's
-   lane reset copy (seed 4) and the tuner's park subtract into the zone
-   store (seed 1). Commit dc18d74 takes all three off those registers, and
-   its layout on seeds 1 to 4 was still routing when this was written
-   (runs/pnr-dc18d74). Routing takes 2.5 to more than 7.5 hours per seed at
-   93% of the logic cells.
+   committed seed (seed 1) and on one of seeds 2 to 4. On commit dc18d74
+   (runs/pnr-dc18d74) seed 2 meets every clock and hold, clk_lane_left by
+   0.4% (120.70 MHz against 120.237) and clk_proc by 8.0% (86.54 MHz
+   against 80.158). Seed 3 misses clk_lane_left by 3.1% (116.55 MHz) and
+   meets every other clock and hold, clk_proc by 4.6%. Seeds 1 and 4 were
+   still routing when this was written, so the release target is not yet
+   shown. Both clk_lane_left limits lie in the live set of chamber 1's
+   receiver in the crowded left strip: the lane reset copy that its decode
+   and buffer flush share with the lane receivers (seed 2), and seven LUTs
+   from the marker check into the live set, 6.74 ns of them routing
+   (seed 3). clk_lane_left thus has not regained the 14% it had before the
+   quality 2 repair. On commit 2ae8e46 (runs/pnr-2ae8e46) seed 1 missed
+   clk_lane_left by 4.4% and clk_proc by 5.6%, seed 4 missed clk_proc by
+   5.3%, and seeds 2 and 3 did not finish. Routing takes 1.5 to more than
+   7.5 hours per seed at 93% of the logic cells.
 2. Latency. 56 of the 141 frames of the top-level cases carry the model's
    bytes and 85 leave on time with quality 6 (not finished) where the model
    has a fit (`make tb-top` on commit 918e218). Those 85 are listed in
