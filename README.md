@@ -105,13 +105,14 @@ listed by item in tests/known_misses.txt.
    (runs/pnr-dc18d74) seed 2 meets every clock and hold, clk_lane_left by
    0.4% (120.70 MHz against 120.237) and clk_proc by 8.0% (86.54 MHz
    against 80.158). Seed 3 misses clk_lane_left by 3.1% (116.55 MHz) and
-   meets every other clock and hold, clk_proc by 4.6%. Seeds 1 and 4 were
-   still routing when this was written, so the release target is not yet
-   shown. Both clk_lane_left limits lie in the live set of chamber 1's
+   seed 4 by 1.9% (117.98 MHz); both meet every other clock and hold,
+   clk_proc by 4.6% and 4.2%. Seed 1 was still routing when this was
+   written, so the release target is not yet shown. Both clk_lane_left limits lie in the live set of chamber 1's
    receiver in the crowded left strip: the lane reset copy that its decode
    and buffer flush share with the lane receivers (seed 2), and seven LUTs
    from the marker check into the live set, 6.74 ns of them routing
-   (seed 3). clk_lane_left thus has not regained the 14% it had before the
+   (seed 3). Seed 4's lies in a lane receiver of chamber 2 whose phase
+   register the placer put 30 columns from its hunt logic. clk_lane_left thus has not regained the 14% it had before the
    quality 2 repair. On commit 2ae8e46 (runs/pnr-2ae8e46) seed 1 missed
    clk_lane_left by 4.4% and clk_proc by 5.6%, seed 4 missed clk_proc by
    5.3%, and seeds 2 and 3 did not finish. Routing takes 1.5 to more than
