@@ -130,8 +130,8 @@ sends no ``eth_rxc``.
 No unit takes the synchronizer output itself. Each takes its own copy
 (``rtl/mdt_reset_copy.v``), a register on the synchronizer output that is
 set asynchronously by ``bunch_hold``: one per chamber for the receiver's
-lanes, one for its live set and word stages, one for the matcher and one
-for the four engines of that chamber, and one each for the trigger,
+lanes, one for its decode, buffers, live set and word stages and one for
+the matcher, one per engine, and one each for the trigger,
 register map, monitor and spy. Every copy therefore leaves reset exactly
 one cycle after its synchronizer, in the same cycle as all the others, and
 each can be placed next to its loads. We added them after the first place

@@ -15,7 +15,7 @@ module mdt_chamber_rx #(
     input  wire         clk_eclk,       // 240 MHz edge clock of the left banks
     input  wire         clk_lane,       // 120 MHz left lane clock (CLKDIVF of clk_eclk)
     input  wire         rst_lane,       // lane-domain reset, also held while the bunch PLL is unlocked
-    input  wire         rst_words,      // copy of rst_lane for the live set and the word stages
+    input  wire         rst_words,      // copy of rst_lane for the decode, buffers, live set and word stages
     input  wire [7:0]   lane_in,        // from the LVDS input buffers
 
     // decoded words, one chamber character period per tick
@@ -308,11 +308,11 @@ generate
         /* verilator lint_on UNUSEDSIGNAL */
 
         always @(posedge clk_lane) begin
-            read_valid   <= cut_valid[l] && !rst_lane;
+            read_valid   <= cut_valid[l] && !rst_words;
             read_suspect <= cut_suspect[l];
             read_first   <= cut_first[l];
 
-            look_valid[l] <= read_valid && !rst_lane;
+            look_valid[l] <= read_valid && !rst_words;
             look_suspect  <= read_suspect;
             look_first    <= read_first;
             look_char[l]  <= table_entry[8:0];
@@ -331,12 +331,12 @@ generate
 
         // a wrong code still sets the disparity it carries
         always @(posedge clk_lane)
-            if (rst_lane)
+            if (rst_words)
                 rd <= 1'b0;
             else if (look_valid[l] && (look_check[2] || look_check[3]))
                 rd <= look_check[2];
 
-        wire       flush = rst_lane || !chr_aligned[l] || chr_realign[l];
+        wire       flush = rst_words || !chr_aligned[l] || chr_realign[l];
 
         // The fill level is counted on its own, which is cheaper than a
         // difference of two pointers with a wrap bit each.
@@ -373,9 +373,9 @@ generate
             at_marker[l]   <= head_marker[l];
             nearly_full[l] <= fill[4] || fill[3:1] == 3'b111;
 
-            ev_code_err[l] <= look_valid[l] && code_err && !rst_lane;
-            ev_disp_err[l] <= look_valid[l] && disp_err && !rst_lane;
-            ev_realign[l]  <= chr_realign[l] && !rst_lane;
+            ev_code_err[l] <= look_valid[l] && code_err && !rst_words;
+            ev_disp_err[l] <= look_valid[l] && disp_err && !rst_words;
+            ev_realign[l]  <= chr_realign[l] && !rst_words;
         end
 
         // a full buffer on a live lane means lost characters
@@ -650,7 +650,7 @@ end
 
 always @(posedge clk_lane) begin
     spy_pick  <= 8'd1 << spy_sel;
-    spy_valid <= (look_valid & spy_pick) != 8'd0 && !rst_lane;
+    spy_valid <= (look_valid & spy_pick) != 8'd0 && !rst_words;
     spy_char  <= spy_or;
 end
 

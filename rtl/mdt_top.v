@@ -105,12 +105,13 @@ module mdt_top (
     // A single rst_lane_left flop spent 5.9 ns of the 8.3 ns lane cycle in
     // routing to the far lanes. Every unit therefore takes its own registered
     // copy of the bunch resets (one per chamber for the receivers' lanes,
-    // their word stages, the matchers and the engines), so all of them leave
-    // reset in the same cycle.
+    // their word stages and the matchers, and one per engine), so all of
+    // them leave reset in the same cycle.
     localparam PROC_TRIGGER = 3;
     localparam PROC_REGS = 4;
     localparam PROC_MONITOR = 5;
     localparam PROC_SPY = 6;
+    localparam PROC_ENGINE = 7;
     localparam LANE_MONITOR = 3;
     localparam LANE_SPY = 4;
     localparam LANE_MATCHER = 5;
@@ -119,7 +120,7 @@ module mdt_top (
     localparam RIGHT_MONITOR = 1;
 
     wire [10:0] rst_lane_copy;
-    wire [6:0] rst_proc_copy;
+    wire [18:0] rst_proc_copy;
     wire [1:0] rst_right_copy;
 
     genvar r;
@@ -128,7 +129,7 @@ module mdt_top (
             mdt_reset_copy copy (.clk(clk_lane_left), .rst_async(bunch_hold), .rst_sync(rst_lane_left),
                                  .rst_out(rst_lane_copy[r]));
         end
-        for (r = 0; r < 7; r = r + 1) begin : proc_copy
+        for (r = 0; r < 19; r = r + 1) begin : proc_copy
             mdt_reset_copy copy (.clk(clk_proc), .rst_async(bunch_hold), .rst_sync(rst_proc),
                                  .rst_out(rst_proc_copy[r]));
         end
@@ -308,7 +309,7 @@ module mdt_top (
 
             mdt_engine core (
                 .clk_proc(clk_proc),
-                .rst_proc(rst_proc_copy[CHAMBER]),
+                .rst_proc(rst_proc_copy[PROC_ENGINE + e]),
                 .rgn_open(open_copy),
                 .rgn_bank(bank[CHAMBER]),
                 .rgn_slope(rgn_slope),

@@ -292,8 +292,8 @@ Port               Dir   Meaning
 clk_eclk           in    240 MHz edge clock of the left banks
 clk_lane           in    120 MHz left lane clock
 rst_lane           in    Synchronous reset. All lanes retune.
-rst_words          in    Copy of ``rst_lane`` from its own flop, for the live set and
-                         the word stages, which empty.
+rst_words          in    Copy of ``rst_lane`` from its own flop, for the decode, the
+                         buffers, the live set and the word stages, which empty.
 lane_in[7:0]       in    The chamber's eight lanes from the LVDS input buffers
 chr_tick           out   One character period of the chamber grid
 word_valid[7:0]    out   Lane l completed a hit word at this tick
