@@ -57,7 +57,7 @@ Outside CI:
 |---|---|
 | `make -C model study-full` | Physics study at 2,000,000 tracks (about 6 minutes) |
 | `make release` | Every full-size run below, with place and route on seeds 1 to 4 |
-| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement pictures (2.5 to more than 7.5 hours at 93% of the device) |
+| `make pnr SEED=n` | Place and route with the committed LPF, timing and hold report, placement pictures (1.5 to more than 8 hours at 93% of the device) |
 | `make bit SEED=n` | Bitstream |
 | `make tb-coverage` | Line coverage of the RTL under the top-level testbench |
 | `make tb-gate` | Smoke test of the synthesized netlist |
@@ -69,13 +69,13 @@ commits they name. On a clean clone of commit 918e218, with an empty HOME,
 `.ci/run` ended with 19 passed and 0 failed after 17 minutes on a machine
 shared with place-and-route runs. The top-level cases pass with 85 of 141
 frames listed late and the planted-fault run with fault M010 listed as not
-caught (tests/known_misses.txt). The RTL is that of commit dc18d74, and
+caught (tests/known_misses.txt). The RTL is that of commit 373f829, and
 later commits change no RTL or CI check.
 
 The design is complete at full width: every unit of the statement of work is
 built and simulates under the top-level testbench, and the twelve engines
-and every other unit fit the device together (78,020 of 83,640 logic cells,
-93.3%, at commit dc18d74).
+and every other unit fit the device together (77,972 of 83,640 logic cells,
+93.2%, at commit 373f829).
 
 Timing closure is open. Known issue 1 gives every routed seed of the last
 two layouts at the board's clock (bunch clock 40.079 MHz, clk_proc
@@ -88,7 +88,7 @@ two layouts at the board's clock (bunch clock 40.079 MHz, clk_proc
 | Same hits as the double-precision fit on tracks of six or more hits, intercept within 30 µm, at 200 kHz per tube | 99.07% (target 98%) | runs/2026-12-20-physics-study-full.md |
 | RTL's fitted values bit-exact with the model | every engine region of the unit testbench, 5,101 regions | `make tb-engine` |
 | Segment exit time 768 UI after the pretrigger frame at the pins | −0.14 to +0.50 UI in every top-level case | `make tb-top`, doc/spec/trigger.rst |
-| The design fits the device | 78,020 of 83,640 logic cells (93.3%), 192 of 208 DP16KD, 121 of 156 MULT18X18D at commit dc18d74 | `make pack`, runs/pnr-dc18d74 |
+| The design fits the device | 77,972 of 83,640 logic cells (93.2%), 192 of 208 DP16KD, 121 of 156 MULT18X18D at commit 373f829 | `make pack`, runs/pnr-373f829 |
 | Every port with its pin and I/O standard | 96 ports on 129 pins | `make pincheck` |
 | No unknown on a control output after reset | four-state run clean | `make tb-fourstate` |
 | Ethernet stays up without the bunch clock, relock restores the configuration without register writes | clock and reset testbench | `make tb-clocks` |
@@ -101,22 +101,24 @@ These are open, each with its cause. The failures they cause in CI are
 listed by item in tests/known_misses.txt.
 
 1. Timing closure. The release asks for every clock met, hold too, on the
-   committed seed (seed 1) and on one of seeds 2 to 4. On commit dc18d74
-   (runs/pnr-dc18d74) seed 2 meets every clock and hold, clk_lane_left by
-   0.4% (120.70 MHz against 120.237) and clk_proc by 8.0% (86.54 MHz
-   against 80.158). Seed 3 misses clk_lane_left by 3.1% (116.55 MHz) and
-   seed 4 by 1.9% (117.98 MHz); both meet every other clock and hold,
-   clk_proc by 4.6% and 4.2%. Seed 1 was still routing when this was
-   written, so the release target is not yet shown. Both clk_lane_left limits lie in the live set of chamber 1's
-   receiver in the crowded left strip: the lane reset copy that its decode
-   and buffer flush share with the lane receivers (seed 2), and seven LUTs
-   from the marker check into the live set, 6.74 ns of them routing
-   (seed 3). Seed 4's lies in a lane receiver of chamber 2 whose phase
-   register the placer put 30 columns from its hunt logic. clk_lane_left thus has not regained the 14% it had before the
-   quality 2 repair. On commit 2ae8e46 (runs/pnr-2ae8e46) seed 1 missed
-   clk_lane_left by 4.4% and clk_proc by 5.6%, seed 4 missed clk_proc by
-   5.3%, and seeds 2 and 3 did not finish. Routing takes 1.5 to more than
-   7.5 hours per seed at 93% of the logic cells.
+   committed seed (seed 1) and on one of seeds 2 to 4. On commit 373f829,
+   whose RTL main holds (runs/pnr-373f829), seeds 3 and 4 meet every clock
+   and hold: seed 4 with clk_lane_left at 145.45 MHz (21.0% above
+   120.237) and clk_proc at 90.21 MHz (12.5% above 80.158), seed 3 by
+   4.5% and 3.5%. Seeds 1 and 2 were still routing when this was written,
+   so the release target is not shown: the committed seed has no routed
+   result yet. The tightest paths left are a matcher's lane reset copy
+   across the die (seed 3, clk_lane_left), the live set of a chamber
+   receiver (seed 4), and engine multipliers that the placer puts far from
+   their engine (seed 3, clk_proc). The layout of the commit before,
+   dc18d74 (runs/pnr-dc18d74), met every clock on seed 2 (clk_lane_left
+   by 0.4%), missed clk_lane_left by 3.1% on seed 3 and by 1.9% on seed 4,
+   and its seed 1 had about 30,000 arcs left after 14,100 s of routing
+   when this was written. 373f829 gave each engine a processing reset copy
+   of its own and moved the receivers' decode and buffers onto their
+   word-stage reset copy, after the paths of that layout. Routing takes
+   1.2 hours to more than 7.5 hours per seed at 93% of the logic cells
+   (router1 times in the run records).
 2. Latency. 56 of the 141 frames of the top-level cases carry the model's
    bytes and 85 leave on time with quality 6 (not finished) where the model
    has a fit (`make tb-top` on commit 918e218). Those 85 are listed in
