@@ -65,8 +65,8 @@ Outside CI:
 ## Status
 
 Figures below come from the run records and checks named with them, at the
-commits they name. On a clean clone of commit 918e218, with an empty HOME,
-`.ci/run` ended with 19 passed and 0 failed after 17 minutes on a machine
+commits they name. On a clean clone of commit 373f829, with an empty HOME,
+`.ci/run` ended with 19 passed and 0 failed after about 15 minutes on a machine
 shared with place-and-route runs. The top-level cases pass with 85 of 141
 frames listed late and the planted-fault run with fault M010 listed as not
 caught (tests/known_misses.txt). The RTL is that of commit 373f829, and
@@ -121,7 +121,7 @@ listed by item in tests/known_misses.txt.
    (router1 times in the run records).
 2. Latency. 56 of the 141 frames of the top-level cases carry the model's
    bytes and 85 leave on time with quality 6 (not finished) where the model
-   has a fit (`make tb-top` on commit 918e218). Those 85 are listed in
+   has a fit (`make tb-top` in CI on commit 373f829). Those 85 are listed in
    tests/top/late_frames.txt, and the eighteen tests pass with exactly those
    late. The engine in rtl/
    is the fourth architecture, taken for its area: 51 / 61 cycles from the last hit to the result with no open
