@@ -105,15 +105,15 @@ listed by item in tests/known_misses.txt.
    whose RTL main holds (runs/pnr-373f829), seeds 3 and 4 meet every clock
    and hold: seed 4 with clk_lane_left at 145.45 MHz (21.0% above
    120.237) and clk_proc at 90.21 MHz (12.5% above 80.158), seed 3 by
-   4.5% and 3.5%. Seeds 1 and 2 were still routing when this was written,
-   so the release target is not shown: the committed seed has no routed
-   result yet. The tightest paths left are a matcher's lane reset copy
+   4.5% and 3.5%. Seeds 1 and 2 were still routing when this was written
+   (30,921 and 7,356 arcs left after 9,910 s), so the release target is
+   not shown: the committed seed has no routed result yet. The tightest paths left are a matcher's lane reset copy
    across the die (seed 3, clk_lane_left), the live set of a chamber
    receiver (seed 4), and engine multipliers that the placer puts far from
    their engine (seed 3, clk_proc). The layout of the commit before,
    dc18d74 (runs/pnr-dc18d74), met every clock on seed 2 (clk_lane_left
    by 0.4%), missed clk_lane_left by 3.1% on seed 3 and by 1.9% on seed 4,
-   and its seed 1 had about 30,000 arcs left after 14,100 s of routing
+   and its seed 1 still had 22,421 arcs left after 18,737 s of routing
    when this was written. 373f829 gave each engine a processing reset copy
    of its own and moved the receivers' decode and buffers onto their
    word-stage reset copy, after the paths of that layout. Routing takes
