@@ -105,12 +105,17 @@ listed by item in tests/known_misses.txt.
    whose RTL main holds (runs/pnr-373f829), seeds 3 and 4 meet every clock
    and hold: seed 4 with clk_lane_left at 145.45 MHz (21.0% above
    120.237) and clk_proc at 90.21 MHz (12.5% above 80.158), seed 3 by
-   4.5% and 3.5%. Seeds 1 and 2 were still routing when this was written
-   (30,921 and 7,356 arcs left after 9,910 s), so the release target is
-   not shown: the committed seed has no routed result yet. The tightest paths left are a matcher's lane reset copy
+   4.5% and 3.5%. Seed 2 misses clk_lane_left by 10.2% (107.94 MHz),
+   clk_tx by 4.8% (118.95 MHz against 125) and clk_proc by 0.6%
+   (79.69 MHz), with hold met. Seed 1 was still routing when this was
+   written (25,739 arcs left after 10,814 s), so the release target is not
+   shown: the committed seed has no routed result yet. The tightest paths left are a matcher's lane reset copy
    across the die (seed 3, clk_lane_left), the live set of a chamber
    receiver (seed 4), and engine multipliers that the placer puts far from
-   their engine (seed 3, clk_proc). The layout of the commit before,
+   their engine (seed 3, clk_proc). Seed 2 fails where the placer split a
+   lane receiver of chamber 2 from its phase register (clk_lane_left), put
+   the Ethernet transmit buffer's EBR across the die from its output
+   register (clk_tx), and spread engine 3's sum pass (clk_proc). The layout of the commit before,
    dc18d74 (runs/pnr-dc18d74), met every clock on seed 2 (clk_lane_left
    by 0.4%), missed clk_lane_left by 3.1% on seed 3 and by 1.9% on seed 4,
    and its seed 1 still had 22,421 arcs left after 18,737 s of routing
