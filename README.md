@@ -108,7 +108,7 @@ listed by item in tests/known_misses.txt.
    4.5% and 3.5%. Seed 2 misses clk_lane_left by 10.2% (107.94 MHz),
    clk_tx by 4.8% (118.95 MHz against 125) and clk_proc by 0.6%
    (79.69 MHz), with hold met. Seed 1 was still routing when this was
-   written (25,739 arcs left after 10,814 s), so the release target is not
+   written (15,018 arcs left after 13,021 s), so the release target is not
    shown: the committed seed has no routed result yet. The tightest paths left are a matcher's lane reset copy
    across the die (seed 3, clk_lane_left), the live set of a chamber
    receiver (seed 4), and engine multipliers that the placer puts far from
@@ -118,7 +118,7 @@ listed by item in tests/known_misses.txt.
    register (clk_tx), and spread engine 3's sum pass (clk_proc). The layout of the commit before,
    dc18d74 (runs/pnr-dc18d74), met every clock on seed 2 (clk_lane_left
    by 0.4%), missed clk_lane_left by 3.1% on seed 3 and by 1.9% on seed 4,
-   and its seed 1 still had 22,421 arcs left after 18,737 s of routing
+   and its seed 1 still had 17,280 arcs left after 21,792 s of routing
    when this was written. 373f829 gave each engine a processing reset copy
    of its own and moved the receivers' decode and buffers onto their
    word-stage reset copy, after the paths of that layout. Routing takes
