@@ -236,7 +236,7 @@ matcher testbenches, which have run but are not yet committed.
      - moderate
      - The unsync age of R-20 is reset on a break entry, so the matcher's stamp compare (``tick_new``) now feeds a register of its own. That path is the critical ``clk_lane_left`` path on seeds 3 and 4 of commit 85c6b07, and seed 3 reaches 112.32 MHz against 120.237.
      - The unsync age of a break entry is cleared in the cycle after its tick, from ``brk_pend``. The chamber receiver decides the step of its stamp in the tick stage and sends it with the stamp (``stamp_step``), so the matcher compares no stamps and ``tick_new`` is one LUT from a register. The matcher checks the step against the stamps in simulation.
-     - Matcher testbench and top-level cases with the step check, place and route (runs/pnr-2ae8e46, runs/pnr-dc18d74, runs/pnr-373f829: clk_lane_left 21.0% above its target on seed 4 and 4.5% on seed 3, seeds 1 and 2 not routed yet)
+     - Matcher testbench and top-level cases with the step check, place and route (runs/pnr-2ae8e46, runs/pnr-dc18d74, runs/pnr-373f829: clk_lane_left 21.0% above its target on seed 4 and 4.5% on seed 3, 3.7% and 10.2% short on seeds 1 and 2 where the placer split a receiver)
      - open
    * - R-27
      - serious
@@ -254,5 +254,5 @@ matcher testbenches, which have run but are not yet committed.
      - moderate
      - The critical ``clk_proc`` path of both routed seeds of commit 2ae8e46 ran from ``rgn_open`` through the matcher's mask of the open slot into ``hit_valid`` and the spy's row write (seed 1 at 75.68 MHz against 80.158).
      - The matcher also gives its hit, done and final flags before that mask. The engines and the spy take those and mask the open themselves, and the spy registers each row once before its FIFO.
-     - Top-level testbench, spy and engine testbenches, place and route (runs/pnr-dc18d74, runs/pnr-373f829: clk_proc met on every routed seed, seeds 1 and 2 of 373f829 not routed yet)
+     - Top-level testbench, spy and engine testbenches, place and route (runs/pnr-dc18d74, runs/pnr-373f829: clk_proc met on seeds 1, 3 and 4, 0.6% short on seed 2)
      - open

@@ -107,15 +107,23 @@ listed by item in tests/known_misses.txt.
    120.237) and clk_proc at 90.21 MHz (12.5% above 80.158), seed 3 by
    4.5% and 3.5%. Seed 2 misses clk_lane_left by 10.2% (107.94 MHz),
    clk_tx by 4.8% (118.95 MHz against 125) and clk_proc by 0.6%
-   (79.69 MHz), with hold met. Seed 1 was still routing when this was
-   written (15,018 arcs left after 13,021 s), so the release target is not
-   shown: the committed seed has no routed result yet. The tightest paths left are a matcher's lane reset copy
+   (79.69 MHz), with hold met. Seed 1, the committed seed, misses
+   clk_lane_right by 15.8% (101.31 MHz) and clk_lane_left by 3.7%
+   (115.78 MHz) and meets clk_proc by 3.5%, with hold met. The release
+   target is therefore not met: two of four seeds meet every clock, but
+   not the committed one. The tightest paths left are a matcher's lane reset copy
    across the die (seed 3, clk_lane_left), the live set of a chamber
    receiver (seed 4), and engine multipliers that the placer puts far from
    their engine (seed 3, clk_proc). Seed 2 fails where the placer split a
    lane receiver of chamber 2 from its phase register (clk_lane_left), put
    the Ethernet transmit buffer's EBR across the die from its output
-   register (clk_tx), and spread engine 3's sum pass (clk_proc). The layout of the commit before,
+   register (clk_tx), and spread engine 3's sum pass (clk_proc). Seed 1
+   fails where it put the trigger's request FIFO EBR across the die from
+   the setup logic that writes it (clk_lane_right) and spread chamber 2's
+   word take (clk_lane_left). With 192 of 208 EBRs and 93% of the logic
+   cells in use, the placer's spread of a unit is what decides; region
+   constraints for the lanes and FIFOs are the next thing to try. The
+   layout of the commit before,
    dc18d74 (runs/pnr-dc18d74), met every clock on seed 2 (clk_lane_left
    by 0.4%), missed clk_lane_left by 3.1% on seed 3 and by 1.9% on seed 4,
    and its seed 1 still had 17,280 arcs left after 21,792 s of routing
